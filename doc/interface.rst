@@ -1,0 +1,657 @@
+Interface specification
+=======================
+
+Parquetry-ULC takes four 25GBASE-R receive streams that carry the same O-RAN uplink sections from four radio units, and sends one combined stream to the DU-facing MAC. This page fixes what is seen at the ports and in the registers of both levels, the data formats, and the outcome wherever two requests meet on one resource. The floorplan, clocking and budgets are derived in the plan.
+
+Byte order on every 64-bit bus is the XGMII one: byte k of a beat is ``data[8k+7:8k]`` and byte 0 is first on the wire. Multi-byte header fields are big-endian on the wire, as in the eCPRI and O-RAN documents.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.10592 GHz core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - in
+     - 1
+     -
+     - recovered clock of link N, 390.625 MHz ±100 ppm
+   * - ``rx_rst0_n`` .. ``rx_rst3_n``
+     - in
+     - 1
+     - async
+     - reset of link N's receive domain
+   * - ``pcsN_data``
+     - in
+     - 64
+     - rx_clkN
+     - one 25GBASE-R word per cycle, XGMII style
+   * - ``pcsN_ctrl``
+     - in
+     - 8
+     - rx_clkN
+     - ``pcsN_ctrl[k]`` marks byte k as a control character
+   * - ``mac_data``
+     - out
+     - 64
+     - core_clk
+     - output frame bytes
+   * - ``mac_keep``
+     - out
+     - 8
+     - core_clk
+     - valid bytes, contiguous from byte 0; not all ones only on a last beat
+   * - ``mac_last``
+     - out
+     - 1
+     - core_clk
+     - last beat of a frame
+   * - ``mac_valid``
+     - out
+     - 1
+     - core_clk
+     - beat valid
+   * - ``mac_ready``
+     - in
+     - 1
+     - core_clk
+     - MAC accepts the beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - 200 MHz configuration ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - ring symbol
+   * - ``ring_in_frame``
+     - in
+     - 1
+     - ring_clk
+     - marks the first symbol of a ring packet
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - ring symbol
+   * - ``ring_out_frame``
+     - out
+     - 1
+     - ring_clk
+     - framing bit
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz shift clock
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects scan_clk at every clock root and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 14
+     - scan_clk
+     - chain inputs: ``3N+k`` is lane N's chain k, 12 the top's core_clk chain, 13 its ring_clk chain
+   * - ``scan_out``
+     - out
+     - 14
+     - scan_clk
+     - chain outputs, numbered as ``scan_in``
+
+``mac_valid``, ``mac_data``, ``mac_keep`` and ``mac_last`` follow the usual valid/ready rule: a beat moves in a cycle where ``mac_valid`` and ``mac_ready`` are both high, and once ``mac_valid`` is high the beat holds until it moves. ``mac_valid`` may fall between two beats of one frame, because sections are sent as their PRBs complete. The MAC must buffer a frame or accept gaps. ``mac_valid`` does not wait for ``mac_ready``.
+
+Lane ports
+----------
+
+Every lane port is driven from or captured by a flip-flop inside the lane. The top connects lane N's ports to its own flops, to the top's port buffers (``pcs``, ``rx_clk``, ``rx_rst_n``), or to its neighbours in the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``, ``rx_clk``, ``ring_clk``
+     - in
+     - 1
+     -
+     - clocks; in shift mode all three carry scan_clk
+   * - ``core_rst_n``, ``rx_rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - raw resets, each synchronized inside the lane
+   * - ``pcs_data``, ``pcs_ctrl``
+     - in
+     - 64, 8
+     - rx_clk
+     - as at the top
+   * - ``smp_valid``
+     - out
+     - 1
+     - core_clk
+     - a beat of two weighted REs
+   * - ``smp_data``
+     - out
+     - 64
+     - core_clk
+     - ``[15:0]`` RE 0 I, ``[31:16]`` RE 0 Q, ``[47:32]`` RE 1 I, ``[63:48]`` RE 1 Q, two's complement
+   * - ``smp_prb_first``, ``smp_prb_last``
+     - out
+     - 1
+     - core_clk
+     - first and last of the six beats of a PRB
+   * - ``smp_sec_last``
+     - out
+     - 1
+     - core_clk
+     - last beat of a section
+   * - ``sec_valid``
+     - out
+     - 1
+     - core_clk
+     - section descriptor
+   * - ``sec_frame``, ``sec_subframe``, ``sec_slot``, ``sec_symbol``
+     - out
+     - 8, 4, 6, 6
+     - core_clk
+     - frameId, subframeId, slotId and the section's symbol (symbolId after symInc)
+   * - ``sec_filter``
+     - out
+     - 4
+     - core_clk
+     - filterIndex
+   * - ``sec_eaxc``
+     - out
+     - 3
+     - core_clk
+     - eAxC index, ``ecpriPcid[2:0]``
+   * - ``sec_section_id``, ``sec_rb``, ``sec_sym_inc``
+     - out
+     - 12, 1, 1
+     - core_clk
+     - sectionId, rb, symInc
+   * - ``sec_start_prb``, ``sec_num_prb``
+     - out
+     - 10, 9
+     - core_clk
+     - startPrbu, PRB count (numPrbu, with 0 decoded to the carrier width)
+   * - ``sec_comp_hdr``
+     - out
+     - 8
+     - core_clk
+     - udCompHdr as received
+   * - ``wreq_valid``, ``wreq_eaxc``, ``wreq_prb``
+     - out
+     - 1, 3, 9
+     - core_clk
+     - weight request for one eAxC and PRB
+   * - ``wrsp_valid``, ``wrsp_weight``
+     - in
+     - 1, 16
+     - core_clk
+     - weight response, in request order
+   * - ``meas_valid``, ``meas_eaxc``, ``meas_prb``
+     - out
+     - 1, 3, 9
+     - core_clk
+     - noise measurement of one eAxC and PRB
+   * - ``meas_power``, ``meas_kind``
+     - out
+     - 16, 1
+     - core_clk
+     - measured power; kind 1 for a guard PRB, 0 for DMRS pilot differences
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring_clk
+     - ring from the previous node (west edge)
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring_clk
+     - ring to the next node (east edge)
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1, 1
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3, 3
+     - scan_clk
+     - chain 0 core_clk, 1 rx_clk, 2 ring_clk
+
+The lane-to-top interface has no back-pressure. The top takes every beat, descriptor, request and measurement in the cycle it is valid. ``sec_valid`` comes at least one cycle before the first ``smp_`` beat of its section and after the last beat of the previous section, so the top pairs beats with descriptors by order alone. After each descriptor the lane sends exactly six beats for every PRB of the section.
+
+Weight requests are credited. A lane has at most four requests outstanding, sends at most one request in any six cycles, and sends a section's first request in the cycle after the section header is parsed. The top answers every request with exactly one response, in order.
+
+Receive format
+--------------
+
+A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 0 or byte 4 of a word, followed by six preamble bytes (0x55) and the SFD (0xD5). It ends with the terminate character (0xFD, control) in any byte. Idle (0x07) and error (0xFE) are the other control characters. Between start and terminate a frame carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bytes
+     - accepted values
+   * - destination and source address
+     - 12
+     - any
+   * - VLAN tag (optional)
+     - 4
+     - TPID 0x8100, any TCI
+   * - EtherType
+     - 2
+     - 0xAEFE (eCPRI)
+   * - eCPRI common header
+     - 4
+     - revision 1 in the top nibble, message type 0 (IQ data), payload size
+   * - ecpriPcid, ecpriSeqid
+     - 4
+     - ``ecpriPcid[15:3]`` equal to the lane's ``PCID_MATCH``; ``ecpriPcid[2:0]`` is the eAxC index
+   * - O-RAN U-plane common header
+     - 4
+     - dataDirection 0 (uplink), payloadVersion 1, filterIndex, frameId, subframeId, slotId, symbolId
+   * - sections, each: section header
+     - 6
+     - sectionId, rb, symInc, startPrbu, numPrbu, udCompHdr 0x91 (9-bit BFP), one reserved byte
+   * - sections, each: PRBs
+     - 28 each
+     - udCompParam (exponent in the low nibble), then 12 REs of 9-bit I and 9-bit Q, most significant bit first
+   * - FCS
+     - 4
+     - CRC-32 of the frame from the destination address on
+
+The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-RAN Control, User and Synchronization Plane specification (section 6, U-plane messages, with the section header in its dynamic form, udCompHdr present). Sections follow one another until the eCPRI payload size is used up. A PRB count of 0 stands for the carrier width ``CARRIER_PRB``. With rb 1 the section's PRBs are every other one, ``startPrbu + 2k``. With symInc 1 the section's symbol is symbolId plus one, and so is that of every later section of the frame.
+
+A frame whose EtherType, eCPRI revision or message type, ``ecpriPcid`` match, dataDirection, payloadVersion or udCompHdr is wrong is dropped before its first section and counted in ``FRAMES_DROPPED``. The parser is cut-through, so a frame whose FCS is wrong has already passed on. It is counted in ``FCS_ERRORS`` and nothing else happens. A frame that ends inside a section (truncated, or cut by the elastic buffer's full check) completes that section with zero samples, which are weighted and measured like any others, and is counted in ``SECTIONS_TRUNCATED``.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - quantity
+     - format
+     - rule
+   * - received mantissa
+     - 9-bit two's complement
+     - ``m``, with the PRB's exponent ``x`` (0 to 15)
+   * - expanded sample
+     - 16-bit two's complement
+     - ``s = sat16(m * 2^x)``, so exponents above 7 can saturate
+   * - noise estimate
+     - 16-bit unsigned
+     - estimated noise power of one eAxC and PRB, in the units of ``meas_power``
+   * - weight
+     - 16-bit unsigned
+     - ``w = W(e)``, below
+   * - weighted sample
+     - 16-bit two's complement
+     - ``floor((s * w + 2^15) / 2^16)``
+   * - pool sum
+     - 18-bit two's complement
+     - sum of the weighted samples of the lanes that delivered the RE
+   * - output mantissa
+     - 9-bit two's complement
+     - recompressed from the pool sums of one PRB, below
+
+``sat16`` limits to -32768 and 32767. ``floor`` rounds towards minus infinity.
+
+Noise measurement
+-----------------
+
+A lane measures noise on every symbol that its ``DMRS_MASK`` marks, once for each PRB of each section, and sends one ``meas_`` word per PRB when the PRB's last beat has passed. Nothing is measured on other symbols.
+
+A guard PRB is one whose number ``p`` is below ``GUARD_LO`` or at least ``GUARD_HI``. Its power is the sum over its 12 REs of the expanded samples, ``G = sum(I^2 + Q^2)``, and ``meas_power = min(65535, floor(G / 2^MEAS_SHIFT))`` with ``meas_kind`` 1.
+
+Every other PRB is measured from its six DMRS pilots, on subcarriers 0, 2, 4, 6, 8 and 10 (configuration type 1, CDM group 0). Pilot ``j`` of PRB ``p`` carries the QPSK symbol of index ``n = 6p + j`` of the sequence of the NR physical layer specification (3GPP TS 38.211, section 6.4.1.1.1.1, PUSCH without transform precoding), whose real and imaginary signs are ``a = 1 - 2c(2n)`` and ``b = 1 - 2c(2n+1)``. ``c`` is the Gold sequence of section 5.2.1 of that specification, with
+
+``c_init = (2^17 * (14 * n_s + l + 1) * (2 * N_ID + 1) + 2 * N_ID + N_SCID) mod 2^31``
+
+where ``n_s = 2 * subframeId + slotId`` (30 kHz), ``l`` is the section's symbol, and ``N_ID`` and ``N_SCID`` are the lane's registers. The cover is removed without scaling, ``z_j = (I a + Q b) + i (Q a - I b)``, adjacent pilots are differenced, ``d_j = z_(j+1) - z_j`` for ``j`` from 0 to 4, and
+
+``P = sum over j of (Re(d_j)^2 + Im(d_j)^2)``
+
+``Q = min(2^20 - 1, floor(P / 2^MEAS_SHIFT))``, ``meas_power = min(65535, floor(Q * 19661 / 2^15))``, with ``meas_kind`` 0.
+
+The factor 19661/2^15 (0.6) brings the DMRS figure to the guard figure's scale. Both then read 12 times the per-RE noise power divided by ``2^MEAS_SHIFT``, because each difference carries four times the noise power of an RE and there are five of them. With a flat channel and no noise every difference is zero.
+
+Estimates and weights
+---------------------
+
+The top keeps one estimate for every lane, eAxC and PRB. Each ``meas_`` word updates its entry by the first-order recursion
+
+``e' = e + floor((m - e) / 2^ALPHA)``
+
+with ``m`` the measured power and ``ALPHA`` the top's register. The weight is the reciprocal of the estimate, read from a 128-entry table:
+
+- ``e`` of 0 is taken as 1, and ``n`` is the position of its leading one (0 to 15).
+- ``f = floor(e * 2^7 / 2^n)``, from 128 to 255.
+- ``T(f) = floor(2^22 / f)``.
+- For ``n`` up to 7, ``W = min(65535, T(f) * 2^(8-n))``. For ``n`` of 8 or more, ``W = floor(T(f) / 2^(n-8))``.
+
+So ``W(e)`` is about ``2^23 / e``, with an error under 0.8%, and every estimate below 128 gives 65535.
+
+After a core reset every entry of every lane holds the initial estimate 4096 (weight 2048) before any request is served. The top writes it into all 137 words of all eight estimate SRAMs in parallel, which takes 137 cycles. In that time weight requests are answered with 2048 and measurements are discarded.
+
+Each lane's entries live in two SRAMs: even PRBs in bank 0 and odd PRBs in bank 1, at word ``p/2`` (rounded down), with eAxC ``k`` in bits ``[16k+15:16k]``. A bank takes one operation a cycle. Where a weight read and an update read want the same bank in one cycle the update read goes first. An update's write-back waits in a one-word buffer for a cycle in which its bank is free. A read of the word in that buffer takes the buffered value, so a read always sees every update that was received before it. A weight request and a measurement of the same entry that arrive within 12 cycles of each other may be served in either order. A DMRS symbol's own measurements come after its weight requests, so it is weighted by the estimate from before its own update. Every operation completes within 12 cycles of its request (the plan derives the bound).
+
+Combining and recompression
+---------------------------
+
+The top adds the weighted samples of every lane that delivers a section into one pool sum per RE. It sends each PRB once every expected lane has delivered it or has passed it (below), or once it has waited ``AGE_LIMIT`` cycles since its first sample arrived. A lane is expected while its bit in ``LANE_ENABLE`` is set and its receive domain is out of reset.
+
+The 24 pool sums ``v`` of a PRB (12 REs, I and Q) are recompressed with one exponent:
+
+- ``u = v`` for ``v >= 0``, else ``u = -v - 1``. ``U`` is the bitwise OR of the 24 values of ``u``.
+- ``x = max(0, L - 8)``, where ``L`` is the bit length of ``U`` (0 for ``U = 0``), so ``x`` is 0 to 9.
+- Each mantissa is ``v`` for ``x = 0``, else ``floor((v + 2^(x-1)) / 2^x)``, limited to at most 255.
+
+Rounding can reach 256 only from the positive side, so the limit is the only saturation needed and a mantissa of -256 occurs only where ``v`` is exactly ``-256 * 2^x``.
+
+Output format
+-------------
+
+The top sends one frame on the MAC port for every section that it combines, without preamble and FCS, which the MAC adds. Each frame is a 32-byte header followed by the section's PRBs, so a frame of ``n`` PRBs is ``32 + 28n`` bytes and its last beat keeps ``(32 + 28n) mod 8`` bytes, or all eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value
+   * - 0-5
+     - destination address
+     - ``DA``
+   * - 6-11
+     - source address
+     - ``SA``
+   * - 12-13
+     - EtherType
+     - 0xAEFE
+   * - 14-17
+     - eCPRI common header
+     - 0x10, 0x00, payload size ``14 + 28n``
+   * - 18-19
+     - ecpriPcid
+     - ``{PCID_BASE[15:3], eAxC index}``
+   * - 20-21
+     - ecpriSeqid
+     - an 8-bit count per eAxC index from 0 after core reset, then 0x80 (E set, subsequence 0)
+   * - 22-25
+     - U-plane common header
+     - dataDirection 0, payloadVersion 1, the section's filterIndex, frameId, subframeId, slotId and symbol
+   * - 26-31
+     - section header
+     - sectionId, rb, symInc 0, startPrbu, numPrbu (0 for more than 255 PRBs), udCompHdr 0x91, reserved 0
+   * - 32-
+     - PRBs
+     - per PRB the exponent byte (``x`` in the low nibble), then 12 REs of 9-bit I and Q, most significant bit first
+
+The output carries symInc 0 because its symbol field already holds the section's own symbol.
+
+Deskew pool
+-----------
+
+The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and the time of its first arrival. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
+
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane.
+
+A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
+
+Where the samples of several lanes for one word arrive in the same few cycles, they are added in front of the SRAMs in any order, and the outcome is their sum. Lanes that add to one word in any order give the same sum, because integer addition is exact here.
+
+The pool sends in ring order, a section's header as soon as the previous section is sent, and each PRB once its four data words are complete.
+
+Configuration ring
+------------------
+
+The ring passes one 8-bit symbol and a framing bit per ring_clk cycle through one register stage in each node. The nodes are, in ring order, lanes 0 to 3 and then the top. A packet is three symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - framing bit
+     - contents
+   * - 0
+     - 1
+     - ``[7:5]`` hop count, ``[4]`` write, ``[3]`` done, ``[2:0]`` zero
+   * - 1
+     - 0
+     - register address
+   * - 2
+     - 0
+     - write data, or read data on the way back
+
+A node that sees a packet with done clear and a hop count above zero decrements the count and passes the packet on. With done clear and a count of zero the packet is for this node: a write takes symbol 2 into the addressed register, a read replaces symbol 2 with the register's value, and either sets done. A packet with done set passes unchanged. A packet that comes back with done clear found no node. Symbols with the framing bit clear outside a packet are idle and pass unchanged. Packets may follow one another with no idle symbol between them. An address with no register reads 0 and ignores writes, and still sets done.
+
+Registers are 8 bits, in the ring_clk domain. Configuration registers are copied to the core_clk domain as one block through a toggle handshake, after every write and after each core reset. Status registers are copied from core_clk to ring_clk as one snapshot, repeatedly, so a read returns a value at most about 100 ns old, and the two bytes of a 16-bit counter come from the same snapshot when read without a write in between. Counters are 16 bits, wrap, and clear on core reset.
+
+Lane registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x00
+     - bit 0 enables the lane
+   * - 0x01, 0x02
+     - ``PCID_MATCH``
+     - RW
+     - 0x00
+     - ``ecpriPcid[15:8]``, then bits 7:3 of the second byte are ``ecpriPcid[7:3]``
+   * - 0x03, 0x04
+     - ``CARRIER_PRB``
+     - RW
+     - 273
+     - low byte, then bit 0 is bit 8
+   * - 0x05, 0x06
+     - ``GUARD_LO``
+     - RW
+     - 0
+     - first PRB that is not a low guard PRB
+   * - 0x07, 0x08
+     - ``GUARD_HI``
+     - RW
+     - 273
+     - first high guard PRB
+   * - 0x09, 0x0A
+     - ``DMRS_MASK``
+     - RW
+     - 0x0804
+     - bit ``l`` marks symbol ``l`` (0 to 13) as a DMRS symbol
+   * - 0x0B, 0x0C
+     - ``N_ID``
+     - RW
+     - 0
+     - DMRS scrambling identity, low byte first
+   * - 0x0D
+     - ``N_SCID``
+     - RW
+     - 0
+     - bit 0
+   * - 0x0E
+     - ``MEAS_SHIFT``
+     - RW
+     - 8
+     - bits 4:0
+   * - 0x80, 0x81
+     - ``FRAMES_OK``
+     - RO
+     - 0
+     - frames accepted
+   * - 0x82, 0x83
+     - ``FCS_ERRORS``
+     - RO
+     - 0
+     - accepted frames with a wrong FCS
+   * - 0x84, 0x85
+     - ``FRAMES_DROPPED``
+     - RO
+     - 0
+     - frames dropped before their first section
+   * - 0x86, 0x87
+     - ``SECTIONS``
+     - RO
+     - 0
+     - section descriptors sent
+   * - 0x88, 0x89
+     - ``SECTIONS_TRUNCATED``
+     - RO
+     - 0
+     - sections completed with zero samples
+   * - 0x8A, 0x8B
+     - ``EB_OVERFLOWS``
+     - RO
+     - 0
+     - frames cut by the elastic buffer's full check
+   * - 0x8C
+     - ``EB_HIGH_WATER``
+     - RO
+     - 0
+     - most words ever held in the elastic buffer since core reset
+
+Top registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``LANE_ENABLE``
+     - RW
+     - 0x0
+     - bit N: lane N is expected in the pool
+   * - 0x01, 0x02
+     - ``AGE_LIMIT``
+     - RW
+     - 3100
+     - low byte, then bits 3:0 are bits 11:8, in core cycles
+   * - 0x03
+     - ``ALPHA``
+     - RW
+     - 3
+     - bits 2:0, recursion shift, 0 taken as 1
+   * - 0x04 .. 0x09
+     - ``DA``
+     - RW
+     - 0
+     - output destination address, first byte on the wire at 0x04
+   * - 0x0A .. 0x0F
+     - ``SA``
+     - RW
+     - 0
+     - output source address
+   * - 0x10, 0x11
+     - ``PCID_BASE``
+     - RW
+     - 0
+     - as ``PCID_MATCH``
+   * - 0x80, 0x81
+     - ``PRBS_SENT``
+     - RO
+     - 0
+     - PRBs sent on the MAC port
+   * - 0x82, 0x83
+     - ``SECTIONS_SENT``
+     - RO
+     - 0
+     - frames sent on the MAC port
+   * - 0x84 .. 0x8B
+     - ``SECTION_DROPS``
+     - RO
+     - 0
+     - two bytes for each lane, lane 0 first
+   * - 0x8C, 0x8D
+     - ``LATE_DROPS``
+     - RO
+     - 0
+     - data words delivered after their word was sent
+   * - 0x8E, 0x8F
+     - ``LOST_PRBS``
+     - RO
+     - 0
+     - PRBs sent as zeros because the pool was full
+   * - 0x90, 0x91
+     - ``POOL_HIGH_WATER``
+     - RO
+     - 0
+     - most pool words ever in use since core reset
+
+Elastic buffer
+--------------
+
+Each lane's elastic buffer holds ``EB_DEPTH`` words of 72 bits (the PCS word and its control flags). It is written in every rx_clk cycle while the lane is enabled and neither domain is in reset, idle words included, and read whenever it holds a word. The write and read pointers cross in Gray code through two-flop synchronizers. A word is read only after the synchronized write pointer shows it, so the reader never sees a word that is being written. Where a write would fill the buffer the rest of the frame is not written and ``EB_OVERFLOWS`` counts it. The reader drains one word a core cycle, 2.8 times faster than the link fills it, so legal traffic never reaches the full check.
+
+Resets
+------
+
+Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - what it does alone
+   * - ``core_rst_n``
+     - Clears the core_clk state of both levels: parser, expander, DMRS and noise units, sample FIFO, the elastic buffer as a whole, the pool, the trackers (which then load the initial estimates), the recompressor and the MAC formatter. ``mac_valid`` is low from the first cycle of reset. The core copy of each node's configuration returns to its reset values and is reloaded from the ring registers once both domains are out of reset. The ring registers themselves keep their values.
+   * - ``rx_rstN_n``
+     - Clears lane N's rx_clk state and its elastic buffer as a whole. The lane's parser sees an empty buffer, so a frame in progress ends as a truncated one. The top takes lane N out of the expected set for as long as the reset lasts. Other lanes go on.
+   * - ``ring_rst_n``
+     - Clears every node's ring registers and handshake state to reset values. The core copies keep their values, so traffic goes on with the configuration it had. ``ring_out_frame`` is low during reset. The next write after the reset transfers the whole block again.
+
+A two-domain structure (an elastic buffer, a ring handshake) is held in reset on both sides while either side is. Each side takes the other's reset through a ``ulc_reset_sync`` on its own clock and shows empty or not ready until both sides are out of reset. So a Gray pointer never moves by more than one code in a cycle, and a toggle never changes because of a reset. No port accepts a transfer while the logic behind it is in reset: ``pcs`` words are not written, a node in ring reset sends idle symbols and takes no packet, and the lanes send nothing on ``smp_``, ``sec_``, ``wreq_`` or ``meas_``. In the first cycle after a reset ends every port behaves as in normal operation.
