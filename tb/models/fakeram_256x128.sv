@@ -1,0 +1,24 @@
+// Behavioural model of the kit's 256x128 SRAM macro: read-before-write, full-word writes,
+// read data unknown after a cycle without enable
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
