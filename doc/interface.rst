@@ -300,6 +300,8 @@ A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 
 
 The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-RAN Control, User and Synchronization Plane specification (section 6, U-plane messages, with the section header in its dynamic form, udCompHdr present). Sections follow one another until the eCPRI payload size is used up. A PRB count of 0 stands for the carrier width ``CARRIER_PRB``. With rb 1 the section's PRBs are every other one, ``startPrbu + 2k``. With symInc 1 the section's symbol is symbolId plus one, and so is that of every later section of the frame.
 
+The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual.
+
 A frame whose EtherType, eCPRI revision or message type, ``ecpriPcid`` match, dataDirection, payloadVersion or udCompHdr is wrong is dropped before its first section and counted in ``FRAMES_DROPPED``. The parser is cut-through, so a frame whose FCS is wrong has already passed on. It is counted in ``FCS_ERRORS`` and nothing else happens. A frame that ends inside a section (truncated, or cut by the elastic buffer's full check) completes that section with zero samples, which are weighted and measured like any others, and is counted in ``SECTIONS_TRUNCATED``.
 
 Number formats
@@ -343,7 +345,7 @@ A lane measures noise on every symbol that its ``DMRS_MASK`` marks, once for eac
 
 A guard PRB is one whose number ``p`` is below ``GUARD_LO`` or at least ``GUARD_HI``. Its power is the sum over its 12 REs of the expanded samples, ``G = sum(I^2 + Q^2)``, and ``meas_power = min(65535, floor(G / 2^MEAS_SHIFT))`` with ``meas_kind`` 1.
 
-Every other PRB is measured from its six DMRS pilots, on subcarriers 0, 2, 4, 6, 8 and 10 (configuration type 1, CDM group 0). Pilot ``j`` of PRB ``p`` carries the QPSK symbol of index ``n = 6p + j`` of the sequence of the NR physical layer specification (3GPP TS 38.211, section 6.4.1.1.1.1, PUSCH without transform precoding), whose real and imaginary signs are ``a = 1 - 2c(2n)`` and ``b = 1 - 2c(2n+1)``. ``c`` is the Gold sequence of section 5.2.1 of that specification, with
+Every other PRB is measured from its six DMRS pilots, on subcarriers 0, 2, 4, 6, 8 and 10 (configuration type 1, CDM group 0). Pilot ``j`` of PRB ``p`` carries the QPSK symbol of index ``n = 6p + j`` of the sequence of the 3GPP specification *NR; Physical channels and modulation* (section 6.4.1.1.1.1, PUSCH without transform precoding), whose real and imaginary signs are ``a = 1 - 2c(2n)`` and ``b = 1 - 2c(2n+1)``. ``c`` is the Gold sequence of section 5.2.1 of that specification, with
 
 ``c_init = (2^17 * (14 * n_s + l + 1) * (2 * N_ID + 1) + 2 * N_ID + N_SCID) mod 2^31``
 
@@ -373,12 +375,12 @@ So ``W(e)`` is about ``2^23 / e``, with an error under 0.8%, and every estimate 
 
 After a core reset every entry of every lane holds the initial estimate 4096 (weight 2048) before any request is served. The top writes it into all 137 words of all eight estimate SRAMs in parallel, which takes 137 cycles. In that time weight requests are answered with 2048 and measurements are discarded.
 
-Each lane's entries live in two SRAMs: even PRBs in bank 0 and odd PRBs in bank 1, at word ``p/2`` (rounded down), with eAxC ``k`` in bits ``[16k+15:16k]``. A bank takes one operation a cycle. Where a weight read and an update read want the same bank in one cycle the update read goes first. An update's write-back waits in a one-word buffer for a cycle in which its bank is free. A read of the word in that buffer takes the buffered value, so a read always sees every update that was received before it. A weight request and a measurement of the same entry that arrive within 12 cycles of each other may be served in either order. A DMRS symbol's own measurements come after its weight requests, so it is weighted by the estimate from before its own update. Every operation completes within 12 cycles of its request (the plan derives the bound).
+Each lane's entries live in two SRAMs: even PRBs in bank 0 and odd PRBs in bank 1, at word ``p/2`` (rounded down), with eAxC ``k`` in bits ``[16k+15:16k]``. A bank takes one operation a cycle. Where a weight read and an update read want the same bank in one cycle the update read goes first. An update's write-back waits in a one-word buffer for a cycle in which its bank is free. A read of the word in that buffer takes the buffered value. A weight request and a measurement of the same entry that arrive within 12 cycles of each other may be served in either order. Otherwise the later one sees the earlier one's outcome. A DMRS symbol's own measurements come after its weight requests, so it is weighted by the estimate from before its own update. Every operation completes within 12 cycles of its request (the plan derives the bound).
 
 Combining and recompression
 ---------------------------
 
-The top adds the weighted samples of every lane that delivers a section into one pool sum per RE. It sends each PRB once every expected lane has delivered it or has passed it (below), or once it has waited ``AGE_LIMIT`` cycles since its first sample arrived. A lane is expected while its bit in ``LANE_ENABLE`` is set and its receive domain is out of reset.
+The top adds the weighted samples of every lane that delivers a section into one pool sum per RE. It sends each PRB once every expected lane has delivered it or has passed it (below), or once it has waited ``AGE_LIMIT`` cycles since its first sample arrived. A lane is expected while its bit in ``LANE_ENABLE`` is set and its receive domain is out of reset. ``LANE_ENABLE`` and each lane's ``CTRL`` are set together. A lane that is expected but sends nothing holds every PRB for ``AGE_LIMIT`` cycles.
 
 The 24 pool sums ``v`` of a PRB (12 REs, I and Q) are recompressed with one exponent:
 
@@ -434,7 +436,7 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and the time of its first arrival. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
 
@@ -558,6 +560,11 @@ Lane registers:
      - RO
      - 0
      - most words ever held in the elastic buffer since core reset
+   * - 0x8D, 0x8E
+     - ``SECTIONS_SKIPPED``
+     - RO
+     - 0
+     - sections with a PRB beyond the carrier
 
 Top registers:
 

@@ -1,0 +1,557 @@
+Parquetry-ULC plan
+==================
+
+Parquetry-ULC combines the uplink of one cell that four radio units receive. Each radio unit's 25GBASE-R stream enters a lane of its own, which brings it into core_clk, parses the eCPRI-carried O-RAN U-plane sections, expands the 9-bit block floating point IQ, measures noise per PRB and scales every RE by its PRB's weight. The top aligns the four weighted streams section by section, adds them per eAxC and PRB, recompresses the sum to 9-bit BFP and sends one frame per section to the DU-facing MAC. The top also keeps a noise estimate for every radio unit, eAxC and PRB, and forms each weight as the reciprocal of its estimate. The chip carries three of these blocks, one for each such cell.
+
+What is seen at the ports and in the registers is fixed in the interface specification. Here we derive the sizes, margins, floorplan and clocking that follow from it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 20 28
+
+   * - level
+     - module
+     - instances
+     - planned cells (estimate)
+     - cells after trial synthesis
+   * - lane partition
+     - ``ulc_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 26,000 each
+     - set by trial synthesis, see runs/
+   * - top
+     - ``ulc_top``
+     - the block
+     - 16,000 of its own, plus 16 SRAMs
+     - set by trial synthesis, see runs/
+
+The lane is hardened once and placed four times, with no parameter override. Each level is signed off under its module name. Every SRAM is the kit's ``fakeram_256x128`` (single port, 256 words of 128 bits, 16.72 by 84 um, every pin on its left edge on M4) behind ``ulc_sram_256x128``. Clock gates, clock muxes, synchronizers and reset synchronizers sit behind ``ulc_clock_gate``, ``ulc_clock_mux``, ``ulc_sync`` and ``ulc_reset_sync``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 14 18 14
+
+   * - clock
+     - frequency
+     - period in the constraints
+     - setup uncertainty
+     - where
+     - reset
+   * - ``core_clk``
+     - 1.10592 GHz (36 times 30.72 MHz), chip PLL
+     - 904.224 ps
+     - 27.1 ps
+     - both levels
+     - ``core_rst_n``
+   * - ``rx_clk0`` to ``rx_clk3`` (lane pin ``rx_clk``)
+     - 390.625 MHz ±100 ppm, recovered by each PCS
+     - 2,559.744 ps, the +100 ppm edge
+     - 76.8 ps
+     - lane N and the strip under it
+     - ``rx_rst0_n`` to ``rx_rst3_n``
+   * - ``ring_clk``
+     - 200 MHz
+     - 5,000 ps
+     - 150 ps
+     - both levels
+     - ``ring_rst_n``
+   * - ``scan_clk``
+     - 100 MHz
+     - 10,000 ps
+     - 300 ps
+     - shift mode only, at every clock root
+     - none
+
+All clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. Setup must be met at SS, 0.63 V and 100 C with 5% OCV, and hold there and at FF. The two modes are ``func`` and ``shift``, with one constraint file per mode and level. In shift mode ``scan_mode`` selects scan_clk at the ``ulc_clock_mux`` on every root of the top (core_clk, each rx_clk and ring_clk), so the lanes see scan_clk on all three clock pins and their shift constraints create one clock on them.
+
+Every raw reset is asserted asynchronously and released by a ``ulc_reset_sync`` on each clock that uses it. Behind the synchronizer all resets are synchronous, because ASAP7 scan flops have no asynchronous reset, and only control state is reset. The synchronizers are bypassed by ``scan_mode`` and are not scanned. What each reset does alone is specified in the interface specification, section Resets.
+
+Data crosses between domains only at these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - crossing
+     - scheme
+   * - elastic buffer write pointer, rx_clk to core_clk, and read pointer back
+     - Gray code through ``ulc_sync``, bus delay at most 700 ps and bit-to-bit spread at most 150 ps
+   * - elastic buffer words
+     - held data, read only once the synchronized write pointer shows them
+   * - lane enable into the receive domain
+     - level signal through ``ulc_sync``
+   * - configuration registers, ring_clk to core_clk
+     - held block with a toggle handshake through ``ulc_sync``
+   * - status snapshot, core_clk to ring_clk
+     - held block with a toggle handshake through ``ulc_sync``
+   * - raw resets
+     - ``ulc_reset_sync`` in every domain that uses them
+
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of at most 700 ps and ``set_false_path -hold``. A two-domain structure is reset as a whole. Each side takes the other side's reset through its own ``ulc_reset_sync`` and shows empty or not ready until both sides are out of reset, so a reset of one domain never moves a Gray pointer by more than one code and never turns a toggle.
+
+Lane pipeline
+-------------
+
+Data flows north through the lane. The receive domain and the write side of the elastic buffer are at the south edge, and the weighting and the top interface at the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - unit
+     - job
+     - cells (estimate)
+   * - rx input
+     - registers ``pcs_data`` and ``pcs_ctrl`` on rx_clk
+     - 300
+   * - elastic buffer
+     - dual-clock FIFO of ``EB_DEPTH`` words of 72 bits with Gray pointers and two-flop synchronizers, full check that cuts a frame
+     - 3,000
+   * - framer and parser
+     - frame boundaries from the control flags, Ethernet with optional VLAN, eCPRI IQ data header, U-plane common and section headers, FCS check, a weight request per PRB from the section header on
+     - 4,000
+   * - unpacker and expander
+     - aligns the byte stream, takes each PRB's exponent and two 9-bit I and Q pairs a cycle, expands them to 16 bits
+     - 3,500
+   * - DMRS cover
+     - Gold sequence state at PRB 0 of each DMRS symbol computed ahead, reloaded at every section header and jumped to the start PRB by fixed step matrices
+     - 2,500
+   * - noise meter
+     - removes the QPSK cover, differences adjacent pilots, sums squares per PRB, sums guard PRB power
+     - 4,500
+   * - sample FIFO and weighting
+     - holds at least 32 REs until their weight arrives, so the parser never waits, then multiplies and rounds
+     - 5,000
+   * - lane output
+     - section descriptors, sample and measurement ports
+     - 1,200
+   * - ring node
+     - ring stage, configuration and status registers and their crossings
+     - 2,000
+   * - total
+     -
+     - 26,000
+
+Lane and top exchange data on core_clk only, register to register, with a flop on each side of the boundary.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - unit
+     - job
+     - cells (estimate)
+   * - deskew pool
+     - adds each lane's weighted REs into the pool words of their section, tracks lane positions, completes words by mask or age, sends in ring order with the final sum forwarded
+     - 4,600
+   * - recompressor
+     - one exponent per PRB from its 24 sums, 24 rounding shifts to 9 bits, saturation at +255
+     - 3,000
+   * - MAC formatter
+     - output headers and PRBs packed on the 64-bit valid/ready port, skid buffer
+     - 2,000
+   * - trackers and reciprocal
+     - one tracker per lane on its two estimate SRAMs, recursion on DMRS measurements, weights by table, estimate initialization after core reset
+     - 4,000
+   * - ring node
+     - as in the lane
+     - 1,500
+   * - port buffers, clock muxes and reset synchronizers
+     - a buffer at every switching port, the scan muxes at each clock root
+     - 900
+   * - total
+     -
+     - 16,000
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - SRAMs
+     - count
+     - contents
+     - organization
+   * - deskew
+     - 8, one pool
+     - header words (descriptor and ring link) and data words (three REs of 18-bit I and Q sums, a 4-bit lane mask and the time of first arrival)
+     - 2,048 words, word ``a`` in SRAM ``a mod 8``
+   * - estimates
+     - 2 per lane
+     - 16-bit estimates of eight eAxCs a word, one word per PRB
+     - even PRBs in bank 0 and odd PRBs in bank 1, 137 and 136 words used, 2,184 entries a lane
+
+The sums of a data word take 108 bits and its mask 4, which leaves 16 bits for the arrival time. Ages up to 65,535 cycles (59 us) can then be told apart, far beyond the largest ``AGE_LIMIT`` of 4,095 cycles.
+
+Sizes and margins
+-----------------
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - quantity
+     - derivation
+     - value
+   * - RE rate at line rate
+     - 25 Gb/s over 28 bytes per 12 REs, headers ignored
+     - 1.34 G RE/s
+   * - RE rate of the carrier
+     - 273 PRBs of 12 REs, 28,000 symbols a second (30 kHz), eight eAxCs
+     - 734 M RE/s
+   * - lane capacity
+     - two REs a core cycle
+     - 2.21 G RE/s, 1.65 times line rate
+   * - elastic buffer fill
+     - 390.664 MHz (+100 ppm) over 1,105.92 MHz
+     - 0.353 words a core cycle
+   * - one-PRB section at line rate
+     - 34 bytes (section header and PRB) at 3.125 GB/s
+     - 12.0 core cycles
+
+The carrier uses 13.7 Gb/s of each 25 Gb/s link, so line-rate bursts are the case that sizes the lane.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer is written in every rx_clk cycle, idle words included, and read in every core cycle in which it holds a word. Nothing downstream stops the reader, because weights are requested from the section header on and samples wait in the sample FIFO. The reader is 2.8 times faster than the writer, so the buffer holds only the words in flight. A word written at an rx_clk edge is seen by the reader within 700 ps and two core_clk edges (2.5 ns) and read in that cycle. Its read pointer then needs a core_clk edge, 700 ps and two rx_clk edges (6.7 ns more) to reach the writer. The writer therefore counts each word for at most 9.2 ns, under four rx_clk cycles, and never sees more than five words held. The full check of the smallest accepted depth, 8, is never reached by legal traffic at ±100 ppm.
+
+No word is ever deleted or repeated, because the core side is faster than every link and the parser drops idle words itself. So the buffer never slips. Depth changes the lane's size and nothing else. Any even depth from 8 to 24 works, 16 is planned, and trial synthesis settles the figure against the lane outline. The value of ``EB_DEPTH`` is set by trial synthesis, see runs/.
+
+Deskew pool
+~~~~~~~~~~~
+
+A partial sum holds every lane's share of one RE, so the pool needs room only for REs that some expected lane has delivered and another has not. The worst case is one link 2.7 us behind the others at line rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - use
+     - words
+   * - data, 3,616 REs of 2.7 us at 1.34 G RE/s, three REs a word
+     - 1,206
+   * - headers, one a section and at most one section per PRB (302 PRBs)
+     - 302
+   * - free, 1,620 REs or 1.2 us of MAC back-pressure at line rate
+     - 540
+   * - total
+     - 2,048
+
+At the carrier's 734 M RE/s the same spread needs only 661 data words. Words are claimed one PRB at a time when the first lane delivers them and freed when they are sent. Claiming a whole section at its header would not fit. Three full-carrier sections (273 PRBs, 2.45 us each) are in flight at once with a 2.7 us spread, and they would hold 3,279 words.
+
+Each data word ages from its own first arrival. The reset ``AGE_LIMIT`` of 3,100 cycles is 2.80 us, which is 0.1 us more than the spread. A lane is matched to its section by key and not by time. Two links at ±100 ppm differ by at most 200 ppm, which moves arrivals by under 1 ns over 2.7 us, and the radio units send on the air interface's timing, so the spread does not grow. The deskew therefore never slips. MAC back-pressure beyond 1.2 us at line rate fills the pool, and PRBs are then sent as zeros and counted in ``LOST_PRBS``.
+
+Estimate banks and tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two REs a cycle a PRB passes a lane in 6 cycles. Even and odd PRBs alternate between the lane's two banks, so each bank meets one PRB every 12 cycles and serves one weight read and one update for it. Each operation must therefore finish within 12 cycles. Weight reads run ahead of the samples and updates follow them, so the two meet a bank at every offset. An update read goes first, and its write-back waits in a one-word buffer for a free cycle. A section with rb set uses one bank only and brings a PRB to it every 6 cycles. That is three accesses in six cycles, and ``sim_tracker_bound`` runs this case too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - update
+     - weight read
+   * - request
+     - 1
+     - 1
+   * - SRAM address
+     - 1
+     - 1
+   * - SRAM read
+     - 1
+     - 1
+   * - read data
+     - 1
+     - 1
+   * - entry select
+     - 1
+     - 1
+   * - recursion
+     - 2
+     -
+   * - reciprocal table
+     -
+     - 3
+   * - word merge
+     - 1
+     -
+   * - write-back
+     - 1
+     -
+   * - wait for the bank, at most
+     - 3
+     - 4
+   * - total, against 12
+     - 12
+     - 12
+
+Combine latency
+~~~~~~~~~~~~~~~
+
+Combine latency is counted with the lanes aligned, from a PRB's last RE leaving the latest elastic buffer to the MAC beat that carries the PRB's last byte with ``mac_ready`` high. An output frame has a 32-byte header and 28 bytes per PRB, so every even-numbered PRB of a section ends four bytes into a beat. The rest of that beat starts with the next PRB's exponent, which needs all of the next PRB. That PRB's last RE leaves the buffer at most four PCS words later (11.3 cycles at the slowest link), plus a synchronizer cycle, so the wait is at most 13 cycles. This leaves 19 cycles for the PRB's own pipeline and its beat, and the plan uses 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - core cycles
+   * - elastic buffer read to unpacker output
+     - 3
+   * - expander
+     - 1
+   * - sample FIFO and weighting, weight present
+     - 3
+   * - lane to top boundary
+     - 1
+   * - pool add with the final sum forwarded
+     - 3
+   * - recompressor
+     - 3
+   * - MAC formatter
+     - 2
+   * - own pipeline
+     - 16
+   * - wait for the next PRB, at most
+     - 13
+   * - output beat
+     - 1
+   * - total, against 32
+     - 30
+
+Clock budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 24 20
+
+   * - clock
+     - insertion limit
+     - inside a lane
+     - above the lane
+     - skew
+   * - ``core_clk``
+     - 600 ps
+     - 250 ps
+     - 300 ps
+     - 100 ps across both levels
+   * - ``rx_clkN``
+     - 600 ps
+     - the rest of the 600 ps
+     - port buffer and scan mux in the strip
+     - 80 ps
+
+The 600 ps limit lets the PCS and MAC blocks balance with us. For core_clk the split leaves 50 ps spare. The measured insertion and skew of each clock are set by the routed runs, see runs/.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static drop is limited to 3% per rail. A lane's cells see the drop of the top's grid and their own added together, so the limit is split between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - share
+     - counted
+   * - lane
+     - 1%
+     - the lane's own grid from its M6 supply pins, at the workload's power
+   * - top
+     - 2%
+     - from the chip's straps to the lane pins and the top's cells, with each SRAM at 1.5 mW (24 mW for 16)
+
+Pointer buses
+~~~~~~~~~~~~~
+
+Every elastic buffer pointer bus has a delay of at most 700 ps and a bit-to-bit arrival spread of at most 150 ps. The read pointer moves at most once per core cycle, so successive changes leave their flops at least 904 ps apart. A delay of at most 700 ps means each change has reached the synchronizer before the next one leaves, and a spread of at most 150 ps keeps the window in which bits of one change are in flight short. A capture edge then sees at most one bit moving and takes the old code or the new one, never a mix of two changes. The write pointer moves only once per 2,560 ps, so its margin is wider. The same 700 ps bound serves every other crossing.
+
+Floorplan
+---------
+
+The die is a rectangle about twice as wide as tall. Its size follows from trial synthesis at 58% utilization in the lanes and 52% at the top, where the top's figure counts its own cells and the 16 SRAMs over the die less the four lane footprints. The die size is set by trial synthesis, see runs/. Two fixed shapes bound it. The SRAM band of eight pairs is at least 340 um wide (eight times two 16.72 um SRAMs and a 9 um channel), and the height must hold the seven-row strip (1.9 um), a lane and an 84 um SRAM.
+
+The four lanes sit side by side on the south edge, each over its ``pcs`` pins, with channels of at most 12 um between them. Each lane is 1.5 times taller than wide, sized for 58% utilization. The lane outline is set by trial synthesis, see runs/. A strip of about seven rows runs along the south edge under the lanes. It holds the top's buffers for the 74 switching ports of each lane (``pcsN_data``, ``pcsN_ctrl``, ``rx_clkN`` and ``rx_rstN_n``) and the rx_clk scan muxes.
+
+Above the lanes the 16 SRAMs stand upright (R0 and MY) in facing pairs around vertical channels of about 9 um, so their M4 pins are entered along M4's direction. Each lane's estimate pair sits as close above its lane as the columns allow, with the lane's tracker in the pair's channel. The four deskew pairs sit in the middle of the band with the pool logic in their channels. The recompressor and MAC formatter sit between the deskew pairs, under the ``mac_`` pins and ``core_clk`` at the north centre. The top's ring node and scan control sit at the west edge, where the ring and scan ports enter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - level
+     - edge
+     - pins
+   * - top
+     - south
+     - ``pcsN_data``, ``pcsN_ctrl``, ``rx_clkN`` and ``rx_rstN_n`` under lane N
+   * - top
+     - north, centre
+     - ``mac_``, ``core_clk``, ``core_rst_n``
+   * - top
+     - west
+     - ``ring_``, ``ring_clk``, ``ring_rst_n`` and ``scan_``
+   * - lane
+     - south
+     - ``pcs_data`` and ``pcs_ctrl`` by byte, each control flag beside its byte, ``rx_clk`` and ``rx_rst_n`` in the middle
+   * - lane
+     - north
+     - ``smp_`` and ``sec_`` to the west, ``core_clk`` and ``core_rst_n`` in the middle, ``wreq_``, ``wrsp_`` and ``meas_`` to the east
+   * - lane
+     - west
+     - ``ring_in_``, ``ring_clk``, ``ring_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``
+   * - lane
+     - east
+     - ``ring_out_`` at the height of ``ring_in_``, ``scan_out``
+
+Lanes route on M1 to M6. The top routes up to M7, where one track in three over the whole die is left free for the chip's route-over. M7 runs north and south, so no top wire crosses a lane sideways. East-west top wiring runs on M5 and M6 over the SRAM band (the SRAMs block M1 to M4 only), in the south strip and in the channels.
+
+Lanes carry the kit's cell rails on M1 and M2 with straps on M5 and M6, and their supply pins are the M6 straps. The top has the same rails and straps in its own rows and adds M7 straps on tracks outside the chip's third. These join the lanes' M6 pins and, through M5 and M6, the SRAMs' M4 supply stripes, which run across the upright SRAMs at right angles to M7. The chip feeds the block where its M8 straps cross the top's M7 straps.
+
+Clock trees
+-----------
+
+core_clk enters at the north centre. A trunk on M5 to M7 feeds the four lane pins, the 16 SRAMs and the top's registers. Each lane's tree is built first, and the top's tree balances to the clock latency that the lane's timing view gives. SRAM clock pins are taken off the macro tree and hung on the register tree, because the tree builder otherwise clocks the SRAMs well ahead of the flops around them and hold repair then needs many buffers.
+
+Each rx_clk enters at the south edge under its lane, passes a port buffer and its scan mux in the strip, and has its whole tree inside the lane. ring_clk enters at the west edge and feeds the ring_clk pin of every lane and the top's ring node.
+
+Useful skew is used only on the tracker's SRAM loop (address register, SRAM, read data register, recursion and write-back), at most 60 ps a flop. Clock skew scheduling is described in Latch/Register Scheduling for Process Variation, sections I and V.A. The elastic buffers get none. Every offset applied is listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - flop
+     - offset
+   * - none applied yet
+     -
+
+Threshold voltages and scan
+---------------------------
+
+LVT is the base flavour and gives the flops and clock buffers. RVT serves non-critical logic and hold buffers, and SLVT is used on critical paths up to 32% of cells.
+
+Scan flops are SDFH, which has only an inverted output. Each chain stays within one clock domain and one level, never ends on the first stage of a synchronizer, and runs from the level's ``scan_in`` to its ``scan_out``. Chains shift at 100 MHz with scan_clk on every root. The top has no rx_clk flops of its own, because each ``pcs`` bus goes through port buffers straight to its lane's input registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - level
+     - chain
+     - domain
+   * - lane
+     - 0
+     - core_clk
+   * - lane
+     - 1
+     - rx_clk
+   * - lane
+     - 2
+     - ring_clk
+   * - top
+     - ``3N + k``
+     - lane N's chain k, through the top's ports
+   * - top
+     - 12
+     - the top's core_clk flops
+   * - top
+     - 13
+     - the top's ring_clk flops
+
+Chain lengths are set by trial synthesis, see runs/.
+
+Verification plan
+-----------------
+
+The interface specification and a reference model come before the RTL. The self-checking testbench ``ulc_top_tb`` is written from the specification by someone other than the RTL's author, and tests each lane where it stands. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - traffic and checks
+     - review rows
+   * - ``workload``
+     - line-rate traffic on all four links with arrival spread, prints ``FIGURE mre_per_s`` (at least 734) and gives the activity for power
+     -
+   * - ``spread``
+     - one link 2.7 us late and the others at ±100 ppm, 10-PRB and full-carrier sections, no drops, ``POOL_HIGH_WATER`` read back
+     - R1, R8, S1
+   * - ``one_prb``
+     - back-to-back one-PRB and two-PRB sections at line rate and +100 ppm, no overflow, ``EB_HIGH_WATER`` printed
+     - R2, R8
+   * - ``fields``
+     - sectionIds 17 and 42 on one eAxC and symbol, rb 1, numPrbu 0, symInc, VLAN tags, a DMRS symbol with eight eAxC sections at PRB 0 and one mid-band on a flat channel without noise, PRB maxima of ``2^(8+e) - 1`` for every exponent
+     - R3, R7, R10
+   * - ``loss``
+     - a section lost on one link and on the leading link, a lost frame of one-PRB sections, a reordered pair
+     - R5, S2, S3
+   * - ``backpressure``
+     - ``mac_ready`` low for 10 us with 1 us of spread, counters against the scoreboard
+     - R5
+   * - ``rst_rx``
+     - each rx reset alone in mid-traffic at every pointer value, ``rx_rst1_n`` held 100 us with the lane enabled, an access in the first cycle after release
+     - R5, R6, S4
+   * - ``rst_core``
+     - core reset alone in mid-traffic, initial estimates, weight 2048 during initialization, an access in the first cycle after release
+     - R6, S5
+   * - ``rst_ring``
+     - ring reset alone at both toggle parities, configuration kept, an access in the first cycle after release
+     - R6
+   * - ``ring``
+     - reads and writes at every node, back-to-back packets, an address with no register, a packet that finds no node
+     -
+   * - ``bad_frames``
+     - every rejected header field, bad FCS with a flipped frameId and a flipped startPrbu, truncated frames
+     - R5
+   * - ``seed2``
+     - random traffic on a second seed, mantissas of -256 counted against the model
+     - R10
+
+The project's own scripts cover what the bench and sign-off do not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - script or run
+     - figure
+     - review rows
+   * - ``sim_eb_depth``
+     - the one-PRB traffic at ``EB_DEPTH`` 8 and 24, same output and no overflow
+     - R2
+   * - ``sim_latency``
+     - combine latency over every PRB with the lanes aligned at line rate, frames starting in both halves of a word, with and without VLAN tags, maximum against 32
+     - R4
+   * - ``sim_tracker_bound``
+     - weight reads and updates into one bank at every offset from 0 to 11 and sections of even PRBs only, worst operation against 12
+     - R9
+   * - trial route of an SRAM pair
+     - global and detailed route of one pair with its channel logic, pin access and router violations, recorded in runs/
+     - R11
+   * - trial top placement
+     - top placement and global route with the lane abstracts, then sign-off's timing group, a buffer at every switching port and every rx_clk net routed, recorded in runs/
+     - R12
+
+Further scripts run a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, and flat timing across both levels. Others measure the targets that sign-off does not: SLVT share, insertion delay and skew across levels, pointer-bus spread and delay, utilization, channel widths, latency and the tracker bound. Sign-off runs at both levels with the specification's limits. None of these has run yet, and each result will be recorded in runs/.
