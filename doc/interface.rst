@@ -444,6 +444,19 @@ Where the samples of several lanes for one word arrive in the same few cycles, t
 
 The pool sends in ring order, a section's header as soon as the previous section is sent, and each PRB once its four data words are complete.
 
+These rules settle the cases where lanes come and go:
+
+- A header word is kept until the section's last data word is sent, and the whole section is freed then, so that a lagging lane can still compare keys with it.
+- When a section is freed, every lane whose position is at that section moves to the next one. A lane still delivering that section has the rest of its samples dropped and counted in ``LATE_DROPS``.
+- A lane that enters the expected set (when its ``LANE_ENABLE`` bit is set or its receive reset ends) starts at the oldest section in the pool and finds its section by key.
+- The pool ignores every beat and descriptor of a lane that is not expected. A lane that leaves the expected set in the middle of a section abandons it, and its earlier adds stay in the sums.
+- A lane's add counts only for itself in the mask, so a word never completes on another lane's behalf.
+- A PRB of a stored section that no lane has claimed within ``AGE_LIMIT`` cycles of the section's last stored word is sent with zero mantissas and exponent 0 and counted in ``LOST_PRBS``, and no later PRB of that section is stored. So a frame on the MAC port always ends.
+- A descriptor at the head whose key equals that of one of the last four sections sent is dropped and counted in ``SECTION_DROPS`` of its lane, so a lane later than ``AGE_LIMIT`` never sends a section twice.
+- Where no word is free for a section's header, the section is not stored and is counted in ``SECTION_DROPS`` of the lane that tried to claim it.
+
+A section that the leading lane lost is found by the lagging lanes only if it is still within their look-ahead. Otherwise it is dropped at each of them and counted, so it is lost from all four radio units. A lane that lost more than four sections in a row drops sections until the pool has sent the sections it missed.
+
 Configuration ring
 ------------------
 
