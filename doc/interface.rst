@@ -257,7 +257,9 @@ Every lane port is driven from or captured by a flip-flop inside the lane. The t
 
 The lane-to-top interface has no back-pressure. The top takes every beat, descriptor, request and measurement in the cycle it is valid. ``sec_valid`` comes at least one cycle before the first ``smp_`` beat of its section and after the last beat of the previous section, so the top pairs beats with descriptors by order alone. After each descriptor the lane sends exactly six beats for every PRB of the section.
 
-Weight requests are credited. A lane has at most four requests outstanding, sends at most one request in any six cycles, and sends a section's first request in the cycle after the section header is parsed. The top answers every request with exactly one response, in order.
+Samples wait for their PRB's weight in a sample FIFO of 32 REs, with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too.
+
+Weight requests are credited. A lane has at most four requests outstanding, sends at most one request in any six cycles, and sends a section's first request in the cycle after the section header is parsed. The top answers every request with exactly one response, in order. A lane sends at most one measurement in any six cycles.
 
 Receive format
 --------------
@@ -299,6 +301,8 @@ A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 
      - CRC-32 of the frame from the destination address on
 
 The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-RAN Control, User and Synchronization Plane specification (section 6, U-plane messages, with the section header in its dynamic form, udCompHdr present). Sections follow one another until the eCPRI payload size is used up. A PRB count of 0 stands for the carrier width ``CARRIER_PRB``. With rb 1 the section's PRBs are every other one, ``startPrbu + 2k``. With symInc 1 the section's symbol is symbolId plus one, and so is that of every later section of the frame.
+
+A control character other than terminate ends a frame with no FCS check. The preamble bytes are not checked. Only the first section's udCompHdr is checked, and later sections are taken as 9-bit BFP. A payload size under 14 bytes drops the frame. A section that is both truncated and skipped is counted only as skipped. Because the parser is cut-through, the FCS bytes of a frame cut inside a section are taken as section bytes, and an RE that is not fully received is zero. The zero fill of a cut section runs at one beat a cycle and holds back the next frame meanwhile, so a cut early in a long section at line rate can overflow the elastic buffer and cut later frames too.
 
 The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual.
 
@@ -478,7 +482,7 @@ The ring passes one 8-bit symbol and a framing bit per ring_clk cycle through on
      - 0
      - write data, or read data on the way back
 
-A node that sees a packet with done clear and a hop count above zero decrements the count and passes the packet on. With done clear and a count of zero the packet is for this node: a write takes symbol 2 into the addressed register, a read replaces symbol 2 with the register's value, and either sets done. A packet with done set passes unchanged. A packet that comes back with done clear found no node. Symbols with the framing bit clear outside a packet are idle and pass unchanged. Packets may follow one another with no idle symbol between them. An address with no register reads 0 and ignores writes, and still sets done.
+A node that sees a packet with done clear and a hop count above zero decrements the count and passes the packet on. With done clear and a count of zero the packet is for this node: a write takes symbol 2 into the addressed register, a read replaces symbol 2 with the register's value, and either sets done. A packet with done set passes unchanged. A packet that comes back with done clear found no node. A framing bit in the middle of a packet starts a new packet there. Symbols with the framing bit clear outside a packet are idle and pass unchanged. Packets may follow one another with no idle symbol between them. An address with no register reads 0 and ignores writes, and still sets done.
 
 Registers are 8 bits, in the ring_clk domain. Configuration registers are copied to the core_clk domain as one block through a toggle handshake, after every write and after each core reset. Status registers are copied from core_clk to ring_clk as one snapshot, repeatedly, so a read returns a value at most about 100 ns old, and the two bytes of a 16-bit counter come from the same snapshot when read without a write in between. Counters are 16 bits, wrap, and clear on core reset.
 
@@ -522,7 +526,7 @@ Lane registers:
      - ``DMRS_MASK``
      - RW
      - 0x0804
-     - bit ``l`` marks symbol ``l`` (0 to 13) as a DMRS symbol
+     - bit ``l`` marks symbol ``l`` (0 to 13) as a DMRS symbol; bits 15:14 are ignored
    * - 0x0B, 0x0C
      - ``N_ID``
      - RW
@@ -573,11 +577,16 @@ Lane registers:
      - RO
      - 0
      - most words ever held in the elastic buffer since core reset
-   * - 0x8D, 0x8E
+   * - 0x8E, 0x8F
      - ``SECTIONS_SKIPPED``
      - RO
      - 0
      - sections with a PRB beyond the carrier
+   * - 0x90, 0x91
+     - ``SAMPLE_DROPS``
+     - RO
+     - 0
+     - beats lost to a full sample FIFO
 
 Top registers:
 
@@ -659,7 +668,7 @@ Each lane's elastic buffer holds ``EB_DEPTH`` words of 72 bits (the PCS word and
 Resets
 ------
 
-Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous.
+Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 2.56 ns for ``core_rst_n`` and ``rx_rstN_n`` and 5 ns for ``ring_rst_n`` and ``core_rst_n`` at the ring.
 
 .. list-table::
    :header-rows: 1
