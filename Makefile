@@ -1,0 +1,132 @@
+# Parquetry-ULC
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Physical flow: synthesis, floorplan and placement of both levels
+# ---------------------------------------------------------------------------
+
+FLOW_BUILD := build/flow
+include tools/tools.mk
+
+design_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+LANE_RTL ?= $(call design_files,ulc_lane)
+TOP_RTL ?= $(call design_files,ulc_top)
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LANE_VIEWS := $(FLOW_BUILD)/ulc_lane/abstract
+LANE_LIBS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ulc_lane_$(corner).lib)
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+lefs_ulc_lane := $(KIT_LEFS)
+lefs_ulc_top := $(KIT_LEFS) $(SRAM_LEF) $(CURDIR)/$(LANE_VIEWS)/ulc_lane.lef
+
+# Stages follow content, not dates: a stamp is rewritten only when the names
+# or contents of its inputs change.
+define stamp
+@mkdir -p $(dir $(1))
+@{ echo $(2); cat $(2); } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+flow_files = $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*) tools/tools.mk sdc/$(1).func.sdc sdc/ulc_common.sdc
+
+# Synthesis
+$(FLOW_BUILD)/ulc_lane/synth.sum: FORCE
+	$(call stamp,$@,$(LANE_RTL) sdc/ulc_lane.func.sdc sdc/ulc_common.sdc tools/synth.tcl)
+
+$(FLOW_BUILD)/ulc_top/synth.sum: $(LANE_VIEWS)/ulc_lane_slow.lib FORCE
+	$(call stamp,$@,$(TOP_RTL) sdc/ulc_top.func.sdc sdc/ulc_common.sdc tools/synth.tcl $(LANE_VIEWS)/ulc_lane_slow.lib)
+
+$(FLOW_BUILD)/ulc_lane/synth/netlist.v: $(FLOW_BUILD)/ulc_lane/synth.sum
+	$(call synth_run,ulc_lane,$(LANE_RTL),,)
+
+$(FLOW_BUILD)/ulc_top/synth/netlist.v: $(FLOW_BUILD)/ulc_top/synth.sum
+	$(call synth_run,ulc_top,$(TOP_RTL),ulc_lane,$(SRAM_LIB) $(CURDIR)/$(LANE_VIEWS)/ulc_lane_slow.lib)
+
+# Floorplan: netlist and constraints into the flow, floorplan hooks, scan swap
+define floorplan_rule
+$(FLOW_BUILD)/$(1)/floorplan.sum: $(FLOW_BUILD)/$(1)/synth/netlist.v $(2) FORCE
+	$$(call stamp,$$@,$(FLOW_BUILD)/$(1)/synth/netlist.v $(2) $(call flow_files,$(1)))
+
+$(call results,$(1))/2_floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.sum
+	rm -rf $(addprefix $(FLOW_BUILD)/$(1)/,results logs reports objects)
+	mkdir -p $(call results,$(1))
+	cp $(FLOW_BUILD)/$(1)/synth/netlist.v $(call results,$(1))/1_2_yosys.v
+	echo "source $(CURDIR)/sdc/$(1).func.sdc" > $(call results,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1),do-1_synth do-floorplan)
+endef
+$(eval $(call floorplan_rule,ulc_lane,))
+$(eval $(call floorplan_rule,ulc_top,$(LANE_VIEWS)/ulc_lane.lef $(LANE_LIBS)))
+
+# Placement: global placement, scan stitching, repair and detailed
+# placement; then the DEF, the placed timing and a picture
+define place_rule
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb
+	$$(call orfs,$(1),do-place)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=placed_report)
+	PICTURE_LEFS='$(lefs_$(1))' PICTURE_DEF=$(CURDIR)/$(call results,$(1))/3_place.def \
+		PICTURE_PNG=$(CURDIR)/$(FLOW_BUILD)/$(1)/$(1).png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(FLOW_BUILD)/$(1)/picture.log 2>&1
+endef
+$(eval $(call place_rule,ulc_lane))
+$(eval $(call place_rule,ulc_top))
+
+# Lane abstract for the top: LEF and one Liberty view a corner, each from
+# a session of its own
+$(LANE_VIEWS)/ulc_lane.lef $(LANE_LIBS) &: $(call results,ulc_lane)/3_place.odb
+	$(foreach corner,slow typ fast,$(call orfs,ulc_lane,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=3_place \
+		ABSTRACT_DIR=$(CURDIR)/$(LANE_VIEWS)) &&) true
+
+# Checks of a placed level: floorplan and scan targets, the CI gate in both
+# modes, and equivalence with the RTL
+define check_rules
+.PHONY: check-floorplan-$(1) flow-check-$(1) equiv-$(1)
+check-floorplan-$(1): $(call results,$(1))/3_place.odb
+	CHECK_LEVEL=$(1) CHECK_DEF=$(call results,$(1))/3_place.def CHECK_LEFS='$(lefs_$(1))' \
+		openroad -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/check_floorplan.log 2>&1; \
+		status=$$$$?; grep -E '^(pass|FAIL) |^FLOORPLAN' $(FLOW_BUILD)/$(1)/check_floorplan.log; exit $$$$status
+
+flow-check-$(1): $(call results,$(1))/3_place.odb
+	$$(call flow_check,$(1),func,sdc/$(1).func.sdc)
+	$$(call flow_check,$(1),shift,sdc/$(1).shift.sdc)
+
+equiv-$(1): $(call results,$(1))/3_place.odb
+	$$(call equiv_run,$(1),$(2),$(3),$$(realpath $(FLOW_BUILD))/$(1)/equiv,$(4),$(5))
+endef
+$(eval $(call check_rules,ulc_lane,$(LANE_RTL),,,core_clk rx_clk ring_clk))
+$(eval $(call check_rules,ulc_top,$(TOP_RTL),ulc_lane,$(SRAM_LIB) $(CURDIR)/$(LANE_VIEWS)/ulc_lane_slow.lib,core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk))
+
+.PHONY: synth-ulc_lane synth-ulc_top floorplan-ulc_lane floorplan-ulc_top place-ulc_lane place-ulc_top flow ci-flow
+synth-ulc_lane: $(FLOW_BUILD)/ulc_lane/synth/netlist.v
+synth-ulc_top: $(FLOW_BUILD)/ulc_top/synth/netlist.v
+floorplan-ulc_lane: $(call results,ulc_lane)/2_floorplan.odb
+floorplan-ulc_top: $(call results,ulc_top)/2_floorplan.odb
+place-ulc_lane: $(call results,ulc_lane)/3_place.odb
+place-ulc_top: $(call results,ulc_top)/3_place.odb
+flow: place-ulc_lane place-ulc_top
+
+# Each own check seen to fail once on a bad input: a PCS pin moved to the
+# north edge, and constraints with an unmatched exception and a missing
+# output delay
+SELFTEST := $(FLOW_BUILD)/ulc_lane/selftest
+.PHONY: check-selftest
+check-selftest: $(call results,ulc_lane)/3_place.odb
+	mkdir -p $(SELFTEST)
+	python3 tests/cases/check_floorplan_moved_pin.py $(call results,ulc_lane)/3_place.def $(SELFTEST)/moved_pin.def
+	! CHECK_LEVEL=ulc_lane CHECK_DEF=$(SELFTEST)/moved_pin.def CHECK_LEFS='$(lefs_ulc_lane)' \
+		openroad -exit scripts/check_floorplan.tcl > $(SELFTEST)/check_floorplan.log 2>&1
+	grep 'FAIL  pin sides: 1 ports off their edge {pcs_data\[0\] (north)}' $(SELFTEST)/check_floorplan.log
+	! $(MAKE) --no-print-directory flow-check-selftest > $(SELFTEST)/flow_check.log 2>&1
+	grep 'FAIL  endpoints: 1 unconstrained' $(FLOW_BUILD)/ulc_lane/flow_check_selftest.log
+	grep 'STA-0366' $(FLOW_BUILD)/ulc_lane/flow_check_selftest.log
+
+.PHONY: flow-check-selftest
+flow-check-selftest:
+	$(call flow_check,ulc_lane,selftest,tests/cases/flow_check_unmatched.sdc)
+
+# CI: the lane through placement, its gate, its floorplan check, the proof,
+# and the own checks on their bad inputs
+ci-flow: flow-check-ulc_lane check-floorplan-ulc_lane equiv-ulc_lane check-selftest

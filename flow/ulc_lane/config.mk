@@ -1,0 +1,21 @@
+export DESIGN_NAME = ulc_lane
+export DESIGN_NICKNAME = ulc_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/sdc/ulc_lane.func.sdc
+
+# Floorplan
+# The core is 1.5 times taller than wide, sized so that the placed cells
+# (scan flops, port buffers, scan enable tree and taps included) fill 58%.
+export DIE_AREA = 0 0 72.144 108.0
+export CORE_AREA = 0.216 0.27 71.928 107.73
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.66
+
+# Scan: one chain a clock, clock:bit of scan_in and scan_out
+export SCAN_CHAINS = core_clk:0 rx_clk:1 ring_clk:2
+
+# Elastic buffer instance, fenced above the receive rows
+export EB_INSTANCE = u_front.u_elastic_buffer

@@ -1,0 +1,32 @@
+export DESIGN_NAME = ulc_top
+export DESIGN_NICKNAME = ulc_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(PROJECT_ROOT)/sdc/ulc_top.func.sdc
+
+# Macros: the lane abstract and the SRAM
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ulc_lane/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/ulc_lane.lef
+export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_slow.lib
+export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_fast.lib
+export TYP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_typ.lib
+
+# Floorplan
+# About twice as wide as tall: a strip of seven rows, the lanes, a band of
+# rows for the lane interface, the SRAMs, and a margin under the MAC pins.
+export DIE_AREA = 0 0 438.048 204.66
+export CORE_AREA = 0.216 0.27 437.832 204.39
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Scan: the top's own chains; the lane chains pass through to the lanes
+export SCAN_CHAINS = core_clk:12 ring_clk:13
+
+# SRAM instances: each tracker's two estimate banks (lane, bank) and the
+# pool's banks (pipe, bank), where bank k of both pipes forms a deskew pair
+export ESTIMATE_SRAM_PATTERN = u_tracker([0-3])\.u_bank([01])\.u_ram$$
+export DESKEW_SRAM_PATTERN = u_pool\.g_pipe\[([01])\]\.g_bank\[([0-3])\]\.u_sram\.u_ram$$

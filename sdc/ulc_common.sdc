@@ -1,0 +1,10 @@
+# Shared by every level and mode. Times in ps, loads in fF.
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl

@@ -1,0 +1,38 @@
+# ulc_top, scan shift mode
+source [file join [file dirname [info script]] ulc_common.sdc]
+
+# Clock
+# scan_mode selects scan_clk at every clock mux, so the top and all four
+# lanes shift on this one clock.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Shift held on
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks reach each clock mux only through a term that
+# scan_clk masks. They are held low here, so no data path is timed into the
+# shift clock.
+set_case_analysis 0 [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}]
+
+# SRAMs
+# The SRAM has only a typical view, so its delays and its setup checks are
+# derated 10% in place of the 5% that covers the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {scan_clk core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}]
+set_load 10 [all_outputs]
+
+# Every port on scan_clk
+# The rest of the chip shifts on the same clock, so each port keeps 40% of the
+# period for the other side.
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$scan -max 4000 [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]
