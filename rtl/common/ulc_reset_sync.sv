@@ -8,6 +8,9 @@ module ulc_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic raw_active;
+  logic sync_active;
+  logic func_mode;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -20,6 +23,28 @@ module ulc_reset_sync (
   end
 
   // In scan shift the raw reset drives the domain directly, so the tester holds it.
-  assign rst = scan_mode ? !rst_n_in : !stage2_n;
+  // Kit cells keep the bypass a plain AND-OR, which case analysis on scan_mode cuts.
+  INVx1_ASAP7_75t_L u_raw_inv (
+    .A (rst_n_in),
+    .Y (raw_active)
+  );
+
+  INVx1_ASAP7_75t_L u_sync_inv (
+    .A (stage2_n),
+    .Y (sync_active)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_inv (
+    .A (scan_mode),
+    .Y (func_mode)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (raw_active),
+    .A2 (scan_mode),
+    .B1 (sync_active),
+    .B2 (func_mode),
+    .Y  (rst)
+  );
 
 endmodule

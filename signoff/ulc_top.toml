@@ -1,0 +1,56 @@
+include = "signoff/ulc_top.limits.toml"
+design = "designs/ulc_top.json"
+
+[files]
+synth = "build/flow/ulc_top/synth/netlist.v"
+def = "build/flow/ulc_top/results/asap7/ulc_top/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ulc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ulc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ulc_lane"
+lef = "build/flow/ulc_lane/abstract/ulc_lane.lef"
+lib = { slow = "build/flow/ulc_lane/abstract/ulc_lane_slow.lib", fast = "build/flow/ulc_lane/abstract/ulc_lane_fast.lib", typical = "build/flow/ulc_lane/abstract/ulc_lane_typ.lib" }
+model = ["rtl/lane/ulc_lane.sv"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["core_clk", "rx_clk*", "ring_clk", "scan_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan chains are swapped in and stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
