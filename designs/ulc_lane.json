@@ -91,7 +91,7 @@
    "+test=rst_ring",
    "+test=ring",
    "+test=bad_frames",
-   "+test=workload +seed=2"
+   "+test=random +seed=5"
   ],
   "timescale": "1ns/1ps"
  },

@@ -6,7 +6,7 @@ import pathlib
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 RUNS = ["workload", "spread", "one_prb", "fields", "loss", "backpressure",
-        "rst_rx", "rst_core", "rst_ring", "ring", "bad_frames", "seed2"]
+        "rst_rx", "rst_core", "rst_ring", "ring", "bad_frames", "random"]
 
 
 def sources(*folders):
@@ -19,8 +19,8 @@ def sources(*folders):
 def plusargs():
     args = []
     for run in RUNS:
-        if run == "seed2":
-            args.append("+test=workload +seed=2")
+        if run == "random":
+            args.append("+test=random +seed=5")
         else:
             args.append(f"+test={run}")
     return args

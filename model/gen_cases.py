@@ -1,0 +1,814 @@
+"""Writes the bench's cases into tests/cases: python3 -m model.gen_cases [--only NAME]."""
+
+import argparse
+import os
+import sys
+
+from model import numerics
+from model.case import Case, SEEN_MANTISSA_M256, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
+from model.lane import LaneConfig
+from model.top import TopConfig
+from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+PCID_MATCH = 0x0A5A
+PCID_BASE = 0x1C3
+DMRS_EVERY_THIRD = 0x0924
+GO = 2000.0
+
+
+def symbol_sequence(first_subframe, first_slot, first_symbol, count):
+    """(subframe, slot, symbol) for count consecutive symbols."""
+    subframe, slot, symbol = first_subframe, first_slot, first_symbol
+    for _ in range(count):
+        yield subframe, slot, symbol
+        symbol += 1
+        if symbol == 14:
+            symbol = 0
+            slot += 1
+            if slot == 2:
+                slot = 0
+                subframe = (subframe + 1) % 10
+
+
+def split_range(rng, start, count, parts):
+    """Splits PRBs start .. start+count-1 into parts consecutive (start, count) pieces."""
+    cuts = sorted(rng.sample(range(1, count), parts - 1)) if parts > 1 else []
+    edges = [0] + cuts + [count]
+    return [(start + edges[i], edges[i + 1] - edges[i]) for i in range(parts)]
+
+
+def symbol_frames(case, frame_id, subframe, slot, symbol, eaxcs, prbs, max_sections=3, filter_index=0):
+    """One frame per eAxC covering PRBs 0 .. prbs-1 in one to max_sections sections."""
+    frames = []
+    for eaxc in eaxcs:
+        parts = case.rng.randint(1, max_sections)
+        sections = []
+        for number, (start, count) in enumerate(split_range(case.rng, 0, prbs, parts)):
+            section_id = (symbol * 97 + eaxc * 13 + number * 7 + subframe * 5 + slot) & 0xFFF
+            sections.append(SectionPlan(section_id, start, count))
+        frames.append(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections,
+                                filter_index=filter_index))
+    return frames
+
+
+def common_config(case, dmrs_mask=DMRS_EVERY_THIRD, meas_shift=6, guard=(2, 22), carrier=24):
+    identities = [(17, 0), (300, 1), (511, 0), (1007, 1)]
+    for lane in range(4):
+        n_id, n_scid = identities[lane]
+        case.lane_config[lane] = LaneConfig(enable=1, pcid_match=PCID_MATCH, carrier_prb=carrier,
+                                            guard_lo=guard[0], guard_hi=guard[1], dmrs_mask=dmrs_mask,
+                                            n_id=n_id, n_scid=n_scid, meas_shift=meas_shift)
+    case.top_config = TopConfig(lane_enable=0xF, age_limit=3100, alpha=3,
+                                da=bytes.fromhex("0a1b2c3d4e5f"), sa=bytes.fromhex("02c0ffee0042"),
+                                pcid_base=PCID_BASE)
+    case.vlan = [None, 0x2064, None, 0xE123]
+    gains = [complex(0.9, 0.3), complex(-0.4, 0.8), complex(0.2, -1.0), complex(0.7, 0.7)]
+    noises = [40.0, 90.0, 25.0, 140.0]
+    for lane in range(4):
+        case.channels[lane].gain = gains[lane]
+        case.channels[lane].noise = noises[lane]
+        case.channels[lane].amplitude = 1800.0
+
+
+def link_bytes(case, link):
+    return len(case.builds[link].words) * 8
+
+
+def finish(case, window=None):
+    """Script after the traffic: the output, counters and the end."""
+    last_go = max(case.go_ns)
+    traffic_end = max(case.times[n][-1] for n in range(4))
+    if window:
+        case.wait(window[0])
+        case.window(False)
+        case.wait(window[1])
+        case.window(True)
+    case.wait(traffic_end + 200.0)
+    case.wait_output()
+    case.delay(1000.0)
+    if all(not r.flags and not r.alternatives for r in case.records):
+        # mantissas of -256 come only from the rounding edge, so the count is worth its own check
+        count = sum(1 for r in case.records for k in range(r.key[7])
+                    for m in numerics.unpack_prb(r.frame[32 + 28 * k:60 + 28 * k])[1] if m == -256)
+        case.expect_count(SEEN_MANTISSA_M256, count)
+        case.notes.append(f"{count} mantissas of -256")
+    case.read_counters()
+    case.end()
+
+
+def go_links(case):
+    for link in sorted(range(4), key=lambda n: case.go_ns[n]):
+        case.wait(case.go_ns[link])
+        case.link_go(link)
+
+
+def workload(symbols=7, seed=11, name="workload"):
+    case = Case(name, seed)
+    common_config(case)
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.5599]
+    case.go_ns = [GO, GO + 320.0, GO + 750.0, GO + 1500.0]
+    frame_id = 0x37
+    for subframe, slot, symbol in symbol_sequence(3, 1, 1, symbols):
+        for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 24):
+            case.add_frame(plan_frame)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    start = max(case.go_ns) + 1500.0
+    stop = min(case.times[n][-1] for n in range(4)) - 200.0
+    finish(case, (start, stop))
+    return case
+
+
+def spread(seed=21):
+    """One link 2.7 us behind at line rate, full-carrier sections, the others at +/-100 ppm."""
+    case = Case("spread", seed)
+    common_config(case, carrier=273, guard=(3, 270))
+    case.rx_period = [2.559744, 2.560256, 2.559744, 2.560256]
+    case.go_ns = [GO, GO + 60.0, GO + 140.0, GO + 2700.0]
+    case.vlan = [0x2064, None, 0xE123, None]
+    frame_id = 0x52
+    sequence = list(symbol_sequence(6, 0, 1, 3))
+    subframe, slot, symbol = sequence[0]
+    for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 16):
+        case.add_frame(plan_frame)
+    subframe, slot, symbol = sequence[1]
+    for eaxc, section_id in ((0, 0x201), (1, 0x202)):
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol,
+                                 [SectionPlan(section_id, 0, 273, num_field=0)]))
+    subframe, slot, symbol = sequence[2]
+    for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 16):
+        case.add_frame(plan_frame)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    peak = case.peak_pool_words()
+    case.counter_ranges[(4, "pool_high_water")] = (int(0.8 * peak), 2048)
+    case.notes.append(f"model peak of data words in the pool {peak}")
+    finish(case)
+    return case
+
+
+def one_prb(seed=31):
+    """Back-to-back one-PRB and two-PRB sections at line rate, every link at +100 ppm."""
+    case = Case("one_prb", seed)
+    common_config(case, dmrs_mask=1 << 2, guard=(0, 273))
+    case.rx_period = [2.559744] * 4
+    case.go_ns = [GO, GO + 2.0, GO + 5.0, GO + 9.0]
+    frame_id = 0x61
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(2, 1, 1, 4)):
+        width = 1 if number % 2 == 0 else 2
+        for eaxc in range(8):
+            sections = []
+            for index, start in enumerate(range(0, 12, width)):
+                sections.append(SectionPlan((eaxc << 8) | (symbol << 4) | index, start, width))
+            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    for lane in range(4):
+        case.counter_ranges[(lane, "eb_high_water")] = (1, 24)
+    finish(case)
+    return case
+
+
+def solve_sum(target, exponents):
+    """Mantissas, one a lane, whose values weighted by 65535 add up to target."""
+    def value(mantissa, exponent):
+        return numerics.weighted(numerics.expand(mantissa, exponent), 65535)
+
+    order = sorted(range(len(exponents)), key=lambda lane: -exponents[lane])
+    mantissas = [0] * len(exponents)
+    remaining = target
+    for lane in order[:-2]:
+        exponent = exponents[lane]
+        mantissas[lane] = max(-256, min(255, int(round(remaining / (1 << exponent)))))
+        remaining -= value(mantissas[lane], exponents[lane])
+    second, last = order[-2], order[-1]
+    guess = int(round(remaining / (1 << exponents[second])))
+    for step in range(0, 300):
+        for mantissa in (guess + step, guess - step):
+            if not -256 <= mantissa <= 255:
+                continue
+            rest = remaining - value(mantissa, exponents[second])
+            for candidate in range(-256, 256):
+                if value(candidate, exponents[last]) == rest:
+                    mantissas[second] = mantissa
+                    mantissas[last] = candidate
+                    return mantissas
+    raise ValueError(f"cannot reach {target}")
+
+
+def recompressor_values(rng):
+    """Per PRB (exponents 0 to 9) and link: (exponent, mantissas) whose four-lane sum reaches
+    2^(8+e)-1 in RE 0 I and -2^(8+e) in RE 0 Q, or the nearest reachable values for e = 9."""
+    prbs = []
+    for exponent in range(10):
+        if exponent < 9:
+            high, low = (1 << (8 + exponent)) - 1, -(1 << (8 + exponent))
+        else:
+            high, low = 4 * 32767, -4 * 32767
+        lane_exponents = [0] + [max(0, min(8, exponent - 1))] * 3 if exponent < 9 else [8] * 4
+        per_link = [[0] * 24 for _ in range(4)]
+        for position, target in ((0, high), (1, low)):
+            for lane, mantissa in enumerate(solve_sum(target, lane_exponents)):
+                per_link[lane][position] = mantissa
+        for lane in range(4):
+            for position in range(2, 24):
+                per_link[lane][position] = rng.randint(-40, 40)
+        prbs.append([(lane_exponents[lane], per_link[lane]) for lane in range(4)])
+    return prbs
+
+
+def fields(seed=41):
+    """Header fields, the DMRS cover on eight eAxCs at PRB 0 and mid-band, and the recompressor
+    at every exponent."""
+    case = Case("fields", seed)
+    common_config(case, dmrs_mask=0x003E, guard=(0, 273), carrier=273, meas_shift=4)
+    case.top_config.alpha = 0          # taken as 1, so five zero measurements bring 4096 to 128
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.5601]
+    case.go_ns = [GO, GO + 30.0, GO + 90.0, GO + 200.0]
+    frame_id = 0x7A
+    gap = int(1.2 * 1000 * LINE_RATE_BYTES_PER_NS)
+    symbols = list(symbol_sequence(1, 0, 1, 8))
+    # symbols 1 to 5 are DMRS symbols with flat, noiseless pilots
+    for subframe, slot, symbol in symbols[:5]:
+        frames = []
+        for eaxc in range(8):
+            sections = [SectionPlan(16 + eaxc, 0, 4, pattern="zero_pilots")]
+            if eaxc == 5:
+                sections.append(SectionPlan(90, 137, 3, pattern="zero_pilots"))
+            if eaxc == 7:
+                sections.append(SectionPlan(91, 100, 10, pattern="zero_pilots"))
+            frames.append(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+        frames[-1].gap_after = gap
+        for plan_frame in frames:
+            case.add_frame(plan_frame)
+    subframe, slot, symbol = symbols[5]
+    # sections 17 and 42 on one eAxC and symbol, rb 1, numPrbu 0, symInc, exponents above 7
+    case.add_frame(FramePlan(3, frame_id, subframe, slot, symbol,
+                             [SectionPlan(17, 0, 2), SectionPlan(42, 2, 2)], filter_index=2))
+    case.add_frame(FramePlan(4, frame_id, subframe, slot, symbol, [SectionPlan(0xABC, 1, 6, rb=1)]))
+    case.add_frame(FramePlan(6, frame_id, subframe, slot, symbol, [SectionPlan(5, 0, 273, num_field=0)]))
+    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
+                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
+    case.add_frame(FramePlan(5, frame_id, subframe, slot, symbol, [SectionPlan(7, 137, 3)]))
+    case.add_frame(FramePlan(7, frame_id, subframe, slot, symbol,
+                             [SectionPlan(8, 100, 10, pattern="values",
+                                          values=recompressor_values(case.rng))]))
+    big = SectionPlan(9, 8, 2, pattern="values", values=[])
+    for _ in range(2):
+        big.values.append([(case.rng.randint(8, 15), [case.rng.randint(-256, 255) for _ in range(24)])
+                           for _ in range(4)])
+    case.add_frame(FramePlan(1, frame_id, subframe, slot, symbol, [big]))
+    subframe, slot, symbol = symbols[6]
+    # the weights of the next symbol show the estimates after the zero measurements
+    for eaxc in range(8):
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, [SectionPlan(60 + eaxc, 0, 4)]))
+    case.add_frame(FramePlan(5, frame_id, subframe, slot, symbol + 1, [SectionPlan(70, 137, 3)]))
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_fields(case)
+    finish(case)
+    return case
+
+
+def check_fields(case):
+    """The generator's own checks that the case reaches what it is meant to."""
+    lanes = [[s for e, s, _, _ in case.lane_sections[n]] for n in range(4)]
+    for sections in lanes:
+        measured = [m for s in sections for m in s.measurements]
+        if any(power != 0 for _, power, kind in measured if kind == 0):
+            raise ValueError("fields: a flat pilot PRB measured non-zero")
+        recompressor = next(s for s in sections if s.key.section_id == 8)
+        if any(w != 65535 for w in recompressor.weights):
+            raise ValueError(f"fields: recompressor PRBs weighted {recompressor.weights}")
+    record = next(r for r in case.records if r.key[5] == 8)
+    exponents = [record.frame[32 + 28 * k] for k in range(10)]
+    if exponents != list(range(10)):
+        raise ValueError(f"fields: recompressor exponents {exponents}")
+    case.expect_m256 = sum(1 for r in case.records for k in range((len(r.frame) - 32) // 28)
+                           for m in numerics.unpack_prb(r.frame[32 + 28 * k:60 + 28 * k])[1] if m == -256)
+
+
+FRAME_ID_OFFSET = 23
+START_PRB_OFFSET = 28
+
+
+def frames_of_symbols(case, frame_id, first, count, eaxcs=range(8), prbs=24, max_sections=3):
+    """Adds count symbols of frames; returns the plan indices of each symbol's frames."""
+    indices = []
+    for subframe, slot, symbol in symbol_sequence(*first, count):
+        symbol_indices = []
+        for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, eaxcs, prbs, max_sections):
+            symbol_indices.append(case.add_frame(plan_frame))
+        indices.append(symbol_indices)
+    return indices
+
+
+def loss(seed=51):
+    """Lost, reordered and corrupted sections on late links, a section lost on the leading link,
+    and a late lane that loses a frame of 46 one-PRB sections."""
+    case = Case("loss", seed)
+    common_config(case, dmrs_mask=1 << 2, guard=(0, 273))
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.5599]
+    case.go_ns = [GO, GO + 300.0, GO + 600.0, GO + 900.0]
+    frame_id = 0x90
+    for subframe, slot, symbol in symbol_sequence(0, 0, 0, 5):
+        frames = symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 24)
+        for eaxc, plan_frame in enumerate(frames):
+            per_link = {}
+            multi = len(plan_frame.sections) >= 2
+            if symbol == 1 and eaxc == 1 and multi:
+                per_link = {3: {"drop_sections": {1}}}                 # one section lost, late link
+            elif symbol == 1 and eaxc == 5:
+                per_link = {0: {"drop_sections": {len(plan_frame.sections) - 1}}} if multi else {0: "drop"}
+            elif symbol == 3 and eaxc == 2:
+                per_link = {3: {"flip": [(FRAME_ID_OFFSET, 0x10)]}}    # frameId flipped, FCS wrong
+            elif symbol == 3 and eaxc == 6:
+                per_link = {1: {"flip": [(START_PRB_OFFSET, 0x04)]}}   # startPrbu flipped, FCS wrong
+            index = case.add_frame(plan_frame, per_link)
+            if symbol == 4 and eaxc == 3:
+                case.reorder_after = index
+        if symbol == 4:
+            # a reordered pair of frames on link 2
+            frames2 = case.link_frames[2]
+            position = next(i for i, f in enumerate(frames2) if f.plan_index == case.reorder_after)
+            frames2[position], frames2[position + 1] = frames2[position + 1], frames2[position]
+    subframe, slot, symbol = 0, 0, 7
+    lost = FramePlan(6, frame_id, subframe, slot, symbol,
+                     [SectionPlan(0x400 + k, k, 1) for k in range(46)])
+    case.add_frame(lost, {2: "drop"})
+    frames_of_symbols(case, frame_id, (0, 0, 8), 1, prbs=12)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    shut_out_alternatives(case, 2, lost_key_prefix=(frame_id, 0, 0, 7, 6))
+    finish(case)
+    return case
+
+
+def shut_out_alternatives(case, lane, lost_key_prefix):
+    """After the lane loses the frame, the specification's look-ahead leaves it behind; a pool
+    that lets it catch up adds it again. Both are accepted, PRB by PRB, and the counters of
+    the lane are given as ranges."""
+    pool = case.pools[-1]
+    dropped = {d.section.key.as_tuple(): d for l, d in pool.drops if l == lane}
+    started = False
+    later = 0
+    for record in case.records:
+        key = record.key
+        if key[:5] == lost_key_prefix:
+            started = True
+            continue
+        if not started:
+            continue
+        later += 1
+        record.deadline_ns += pool.age_ns
+        delivery = dropped.get(key)
+        if delivery is not None:
+            entry = record.entry
+            entry.added[lane] = delivery
+            record.alternatives.append(case._frame_with(case.config_at(4, 0.0), entry, record.frame[20]))
+            del entry.added[lane]
+        else:
+            case.alternative_without(record, {lane})
+    counters = pool.counters
+    case.counter_ranges[(4, f"section_drops{lane}")] = (0, counters.section_drops[lane] + later)
+    case.counter_ranges[(4, "late_drops")] = (0, 4 * 300)
+
+
+def bad_frames(seed=61):
+    """Frames that the parser must drop, truncated frames, a disabled lane and a link driven past
+    the buffer's full check."""
+    case = Case("bad_frames", seed)
+    common_config(case, dmrs_mask=1 << 5, guard=(2, 22), carrier=273)
+    case.lane_config[3].enable = 0
+    case.top_config.lane_enable = 0x7
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
+    case.go_ns = [GO, GO + 400.0, GO + 100.0, GO + 50.0]
+    frame_id = 0xB3
+    bad = [
+        {"header_changes": {"ethertype": 0x0800}},
+        {"header_changes": {"pcid": ((PCID_MATCH ^ 0x40) << 3) | 1}},
+        {"header_changes": {"direction": 1}},
+        {"section_changes": {0: {"comp_hdr": 0x81}}},
+        {"header_changes": {"payload_version": 2}},
+        {"header_changes": {"ecpri_byte0": 0x20}},
+        {"header_changes": {"message_type": 2}},
+    ]
+    symbols = list(symbol_sequence(3, 0, 4, 4))
+    for number, (subframe, slot, symbol) in enumerate(symbols):
+        frames = symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 20)
+        for eaxc, plan_frame in enumerate(frames):
+            case.add_frame(plan_frame)
+            if number < 2 and eaxc < 4 or number == 2 and eaxc == 0:
+                kind = bad[(4 * number + eaxc) % len(bad)]
+                junk = FramePlan(eaxc, frame_id, subframe, slot, symbol, [SectionPlan(0x7F0 + eaxc, 0, 3)])
+                case.add_frame(junk, {link: dict(kind) for link in range(4)})
+    # truncated on every link at a different place, then on lane 1 alone
+    subframe, slot, symbol = symbols[-1]
+    symbol += 1
+    header_bytes = 26
+    cuts = {link: {"cut_at": header_bytes + 6 + 28 * (1 + link) + 1 + 9 * (link % 3)} for link in range(4)}
+    case.add_frame(FramePlan(2, frame_id, subframe, slot, symbol, [SectionPlan(0x111, 0, 6)]), cuts)
+    case.add_frame(FramePlan(3, frame_id, subframe, slot, symbol, [SectionPlan(0x112, 0, 6)]),
+                   {1: {"cut_at": header_bytes + 6 + 28 * 2 + 1 + 18}})
+    for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, range(4, 8), 12):
+        case.add_frame(plan_frame)
+    # link 2 alone, driven faster than the core can drain it, fills its buffer
+    stress = FramePlan(1, frame_id, subframe, slot, symbol + 1, [SectionPlan(0x333, 0, 100)])
+    stress_index = case.add_frame(stress, {0: "drop", 1: "drop", 3: "drop"})
+    case.link_frames[2][-1].extra_gap = 4000
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    start = case.builds[2].frame_starts[-1]
+    stress_ns = case.times[2][start // 8] - 400.0
+    case.period_changes.append((stress_ns, 2, 0.9))
+    case.compute()
+    for record in case.records:
+        if record.key[5] == 0x333:
+            record.flags |= OPTIONAL | ANYDATA
+            record.deadline_ns = 0
+    counters = case.lane_counters[-1][2]
+    case.counter_ranges[(2, "eb_overflows")] = (1, 1)
+    case.counter_ranges[(2, "sections_truncated")] = (counters.sections_truncated,
+                                                      counters.sections_truncated + 1)
+    case.counter_ranges[(2, "fcs_errors")] = (counters.fcs_errors, counters.fcs_errors + 1)
+    case.counter_ranges[(4, "prbs_sent")] = None
+    case.counter_ranges[(4, "sections_sent")] = None
+    case.wait(stress_ns)
+    case.op_rx_period(2, 0.9)
+    finish(case)
+    return case
+
+
+def backpressure(seed=71):
+    """mac_ready low for 10 us at line rate with 1 us of spread, then a random ready."""
+    case = Case("backpressure", seed)
+    common_config(case)
+    case.rx_period = [2.559744, 2.560256, 2.5599, 2.5601]
+    case.go_ns = [GO, GO + 330.0, GO + 660.0, GO + 1000.0]
+    case.lossy = True
+    frames_of_symbols(case, 0x21, (5, 1, 6), 8, prbs=24)
+    case.start_sequence()
+    go_links(case)
+    low_from, low_to = GO + 2000.0, GO + 12000.0
+    case.ready_low = [(low_from, low_to)]
+    case.wait(low_from)
+    case.mac_ready(0)
+    case.wait(low_to)
+    case.mac_ready(2, 650)
+    case.wait(low_to + 3000.0)
+    case.mac_ready(1)
+    case.compute()
+    for name in ("prbs_sent", "sections_sent", "lost_prbs"):
+        case.counter_ranges[(4, name)] = None
+    for lane in range(4):
+        case.counter_ranges[(4, f"section_drops{lane}")] = (0, 400)
+    case.counter_ranges[(4, "late_drops")] = (0, 4000)
+    case.counter_ranges[(4, "pool_high_water")] = (1800, 2048)
+    finish(case)
+    case.observed_checks = True
+    return case
+
+
+def nominal_starts(case, link):
+    """Start time (ns) of each of the link's frames, from the last compute."""
+    return [case.times[link][start // 8] for start in case.builds[link].frame_starts]
+
+
+def plan_rx_reset(case, link, assert_ns, release_ns, lag_ns=600.0):
+    """Holds the link's receive reset, and starts its next frame in the first cycle after. The
+    link comes back lag_ns behind its old place, so that it is not the leading lane then."""
+    starts = nominal_starts(case, link)
+    resume_frame = max(i for i, t in enumerate(starts) if t <= release_ns - lag_ns)
+    case.pause_before[link].add(resume_frame)
+    case.resume_ns[link].append(release_ns + 1.5 * case.rx_period[link])
+    case.rx_resets[link].append((assert_ns, release_ns))
+    return resume_frame
+
+
+def script_rx_reset(case, link, assert_ns, release_ns):
+    case.wait(assert_ns)
+    case.reset(1 + link, False)
+    case.wait(release_ns)
+    case.reset(1 + link, True)
+    case.wait_edges(1 + link, 1)
+    case.link_go(link)
+
+
+def rejoin_alternatives(case, link, after_ns):
+    """Sections after the lane is back may or may not include it: the specification does not
+    say where a returning lane finds its place in the ring."""
+    rejoined = 0
+    for record in case.records:
+        if record.completion > after_ns and link in record.entry.added:
+            case.alternative_without(record, {link})
+            rejoined += 1
+    drops = case.top_counters[-1].section_drops[link]
+    case.counter_ranges[(4, f"section_drops{link}")] = (drops, drops + rejoined)
+    case.counter_ranges[(4, "late_drops")] = (0, 4 * 600)
+
+
+def rst_rx(seed=81):
+    """A receive reset held with the lane enabled, then the leading lane's reset while the last
+    lane is 2.7 us behind."""
+    case = Case("rst_rx", seed)
+    common_config(case, dmrs_mask=1 << 13)
+    case.rx_period = [2.559744, 2.560256, 2.5599, 2.5601]
+    case.go_ns = [GO, GO + 200.0, GO + 400.0, GO + 2700.0]
+    case.vlan = [0x2064, None, 0xE123, None]
+    frames_of_symbols(case, 0x44, (7, 0, 0), 6, prbs=24)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    hold = (GO + 2000.0, GO + 5000.0)
+    leading = (GO + 6200.0, GO + 7400.0)
+    # short resets of lane 2 that catch its buffer pointers at other values
+    short = [(GO + 8000.0 + 430.0 * k + 37.0 * k * k, GO + 8150.0 + 430.0 * k + 37.0 * k * k) for k in range(5)]
+    plan_rx_reset(case, 1, *hold)
+    plan_rx_reset(case, 0, *leading)
+    for window in short:
+        case.compute()
+        plan_rx_reset(case, 2, *window, lag_ns=0.0)
+    case.compute()
+    script_rx_reset(case, 1, *hold)
+    script_rx_reset(case, 0, *leading)
+    for window in short:
+        script_rx_reset(case, 2, *window)
+    rejoin_alternatives(case, 1, hold[1])
+    rejoin_alternatives(case, 0, leading[1])
+    rejoin_alternatives(case, 2, short[0][1])
+    for link in (0, 1, 2):
+        counters = case.lane_counters[-1][link]
+        for name in ("frames_ok", "sections", "sections_truncated", "fcs_errors"):
+            value = getattr(counters, name)
+            case.counter_ranges[(link, name)] = (max(0, value - 1), value + 1)
+    case.notes.append("rx_rst1_n held 3 us, scaled from 100 us")
+    finish(case)
+    return case
+
+
+def rst_core(seed=91):
+    """A core reset in mid-traffic: in-flight sections may be lost, estimates restart at 4096."""
+    case = Case("rst_core", seed)
+    common_config(case, dmrs_mask=(1 << 1) | (1 << 5))
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
+    case.go_ns = [GO, GO + 40.0, GO + 90.0, GO + 150.0]
+    first = frames_of_symbols(case, 0x12, (1, 0, 1), 2, prbs=24)
+    second = frames_of_symbols(case, 0x12, (1, 0, 3), 4, prbs=24)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    starts = nominal_starts(case, 0)
+    last_symbol = first[-1]
+    assert_ns = starts[last_symbol[3]] + 100.0
+    release_ns = assert_ns + 300.0
+    resume_ns = release_ns + 1500.0
+    quiet_from = next(i for i, t in enumerate(starts) if t > assert_ns)
+    for link in range(4):
+        # the links fall quiet after the frame in progress and start again once the lanes run
+        frames = case.link_frames[link]
+        position = next(i for i, f in enumerate(frames) if f.plan_index == quiet_from)
+        gap_ns = resume_ns - nominal_starts(case, link)[position]
+        frames[position].extra_gap = int(gap_ns * LINE_RATE_BYTES_PER_NS) + 8
+    case.core_resets.append((assert_ns, release_ns))
+    case.compute()
+    case.wait(assert_ns - 150.0)
+    case.mac_ready(0)
+    case.wait(assert_ns)
+    case.reset(DOMAIN_CORE, False)
+    case.wait(release_ns)
+    case.reset(DOMAIN_CORE, True)
+    case.wait_edges(DOMAIN_CORE, 2)
+    case.mac_ready(1)
+    case.wait_edges(DOMAIN_RING, 1)
+    case.ring_read16(NODE_TOP, 0x82, 0, 0xFFFF)
+    case.ring_read(0, 0x00, 1)
+    for record in case.records:
+        if record.epoch == 0:
+            if record.completion > assert_ns - 600.0:
+                record.flags |= OPTIONAL | ANYDATA
+                record.deadline_ns = 0
+            else:
+                record.deadline_ns = min(record.deadline_ns, assert_ns)
+    finish(case)
+    return case
+
+
+def rst_ring(seed=101):
+    """A ring reset in mid-traffic: traffic goes on, the next write sends the whole block."""
+    case = Case("rst_ring", seed)
+    for lane in range(4):
+        case.lane_config[lane] = LaneConfig(enable=1, dmrs_mask=(1 << 2) | (1 << 5))
+    case.lane_config[3].meas_shift = 6
+    case.top_config = TopConfig(lane_enable=0xF, alpha=2)
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.5599]
+    case.go_ns = [GO, GO + 100.0, GO + 300.0, GO + 450.0]
+    case.vlan = [0x0005, None, None, 0x0FFF]
+    frames_of_symbols(case, 0x33, (0, 1, 1), 6, prbs=20)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    assert_ns, release_ns = GO + 3000.0, GO + 3200.0
+    write_ns = GO + 4000.0
+    case.wait(assert_ns)
+    case.reset(DOMAIN_RING, False)
+    case.wait(release_ns)
+    case.reset(DOMAIN_RING, True)
+    case.wait_edges(DOMAIN_RING, 1)
+    case.ring_read(0, 0x00, 0x00)
+    case.ring_read(NODE_TOP, 0x00, 0x00)
+    case.ring_read(3, 0x0E, 8)
+    case.ring_read16(2, 0x80, 1, 0xFFFF)
+    case.ring_sync()
+    case.wait(write_ns)
+    # the whole block goes over again: lane 3's MEAS_SHIFT and the top's ALPHA return to reset values
+    for lane in range(4):
+        case.ring_write(lane, 0x00, 1)
+    case.ring_write(NODE_TOP, 0x00, 0x0F)
+    case.ring_sync()
+    case.config_changes.append((write_ns + 300.0, 3, {"meas_shift": 8}))
+    case.config_changes.append((write_ns + 300.0, 4, {"alpha": 3}))
+    case.compute()
+    check_quiet(case, write_ns - 200.0, write_ns + 1200.0)
+    finish(case)
+    return case
+
+
+def check_quiet(case, start_ns, end_ns):
+    """No lane measures in the window, so a configuration change in it has one outcome."""
+    for link in range(4):
+        for _, section, _, prb_times in case.lane_sections[link]:
+            if section.measurements and any(start_ns <= t <= end_ns for t in prb_times):
+                raise ValueError(f"{case.name}: lane {link} measures at the configuration change")
+
+
+LANE_FIELDS = {0x00: 0x01, 0x01: 0xFF, 0x02: 0xF8, 0x03: 0xFF, 0x04: 0x01, 0x05: 0xFF, 0x06: 0x01,
+               0x07: 0xFF, 0x08: 0x01, 0x09: 0xFF, 0x0A: 0x3F, 0x0B: 0xFF, 0x0C: 0x03, 0x0D: 0x01,
+               0x0E: 0x1F}
+TOP_FIELDS = {0x00: 0x0F, 0x01: 0xFF, 0x02: 0x0F, 0x03: 0x07, 0x10: 0xFF, 0x11: 0xF8}
+TOP_FIELDS.update({address: 0xFF for address in range(0x04, 0x10)})
+# registers whose width the specification does not give: written only inside the likely field
+UNSIZED = {(0, 0x06), (0, 0x08), (0, 0x0A), (0, 0x0C)}
+
+
+def ring(seed=111):
+    """Every register at every node, packets for no node, packets with done set, back to back,
+    then a short burst of traffic."""
+    case = Case("ring", seed)
+    common_config(case)
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
+    case.rx_periods()
+    case.wait(100.0)
+    for domain in range(6):
+        case.reset(domain, True)
+    case.wait(500.0)
+    for node in range(5):
+        fields = LANE_FIELDS if node < 4 else TOP_FIELDS
+        for address, mask in sorted(fields.items()):
+            for pattern in (0xA5, 0x5A, 0xFF):
+                if (min(node, 1) * 0, address) in UNSIZED and node < 4:
+                    pattern &= mask
+                case.ring_write(node, address, pattern)
+                case.ring_read(node, address, pattern, pattern & mask)
+        status = range(0x80, 0x8D) if node < 4 else range(0x80, 0x92)
+        for address in status:
+            case.ring_read(node, address, 0, 0, check=address not in (0x8C,) or node == 4)
+        unused = (0x0F, 0x10, 0x40, 0x7F, 0x8D, 0xC0, 0xFF) if node < 4 else (0x12, 0x7F, 0x92, 0xFF)
+        for address in unused:
+            case.ring_write(node, address, 0xC3)
+            case.ring_read(node, address, 0)
+        case.ring_sync()
+    for hop in (5, 6, 7):
+        for write in (0, 1):
+            symbol = (hop << 5) | (write << 4)
+            case.ring_raw((symbol, 0x03, 0x5C), ((hop - 5) << 5) | (write << 4), 0x5C)
+    for hop in (0, 2, 4):
+        symbol = (hop << 5) | 0x18
+        case.ring_raw((symbol, 0x00, 0x99), symbol, 0x99)
+    case.ring_sync()
+    case.write_config()
+    case.ring_sync()
+    packets = sum(1 for _, _, op in case.script if op >> 56 in (0x04, 0x05, 0x07))
+    start = 600.0 + 15.0 * packets + 1500.0
+    case.go_ns = [start, start + 50.0, start + 100.0, start + 150.0]
+    frames_of_symbols(case, 0x05, (9, 1, 12), 2, prbs=16)
+    go_links(case)
+    case.compute()
+    finish(case)
+    return case
+
+
+def random_traffic(seed=5):
+    """Random sections, configuration, spread and ready."""
+    case = Case(f"random_seed{seed}", seed)
+    rng = case.rng
+    common_config(case, dmrs_mask=rng.choice((0x0804, 0x0924, 0x1112, 0x2490)),
+                  meas_shift=rng.randint(3, 9), guard=(rng.randint(0, 3), rng.randint(26, 30)),
+                  carrier=rng.randint(40, 273))
+    case.top_config.alpha = rng.randint(0, 7)
+    for lane in range(4):
+        case.lane_config[lane].n_id = rng.randint(0, 1007)
+        case.lane_config[lane].n_scid = rng.randint(0, 1)
+        case.channels[lane].noise = rng.uniform(10.0, 300.0)
+        case.channels[lane].amplitude = rng.uniform(300.0, 6000.0)
+        case.vlan[lane] = rng.choice((None, rng.randint(0, 0xFFFF)))
+    case.rx_period = [2.56 * (1 + rng.uniform(-1e-4, 1e-4)) for _ in range(4)]
+    case.go_ns = [GO + rng.uniform(0.0, 900.0) for _ in range(4)]
+    frame_id = rng.randint(0, 255)
+    for subframe, slot, symbol in symbol_sequence(rng.randint(0, 9), rng.randint(0, 1), 0, 7):
+        frames = []
+        for eaxc in rng.sample(range(8), rng.randint(4, 8)):
+            prbs = rng.randint(8, 30)
+            parts = rng.randint(1, 4)
+            sections = []
+            for number, (start, count) in enumerate(split_range(rng, 0, prbs, parts)):
+                section = SectionPlan(rng.randint(0, 4095), start, count)
+                sections.append(section)
+            if rng.random() < 0.3:
+                sections.append(SectionPlan(rng.randint(0, 4095), 31, rng.randint(1, 4), rb=1))
+            frames.append(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections,
+                                    filter_index=rng.randint(0, 15)))
+        size = sum(32 + sum(6 + 28 * s.count for s in f.sections) for f in frames)
+        frames[-1].gap_after = max(0, int(1300 * LINE_RATE_BYTES_PER_NS) - size)
+        for plan_frame in sorted(frames, key=lambda f: f.eaxc):
+            case.add_frame(plan_frame)
+    case.start_sequence()
+    case.mac_ready(2, rng.randint(600, 950))
+    go_links(case)
+    case.compute()
+    finish(case)
+    return case
+
+
+def latency(seed=121):
+    """Aligned lanes at line rate for the combine latency script: frames start in both halves
+    of the word, with and without a VLAN tag, and sections of every length up to 24 PRBs."""
+    case = Case("latency", seed)
+    common_config(case, dmrs_mask=1 << 3, guard=(0, 273))
+    case.rx_period = [2.559744] * 4
+    case.go_ns = [GO] * 4
+    case.write_word_map = True
+    frame_id = 0xC8
+    number = 0
+    for subframe, slot, symbol in symbol_sequence(4, 0, 0, 3):
+        for eaxc in range(8):
+            count = 1 + (number * 7) % 24
+            sections = [SectionPlan(0x100 + number, 0, count)]
+            if count < 20:
+                sections.append(SectionPlan(0x200 + number, count, 24 - count))
+            plan_frame = FramePlan(eaxc, frame_id, subframe, slot, symbol, sections)
+            plan_frame.vlan_tci = 0x0123 if number % 3 == 1 else None
+            case.add_frame(plan_frame)
+            number += 1
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    finish(case)
+    return case
+
+
+BUILDERS = {
+    "workload": workload,
+    "spread": spread,
+    "one_prb": one_prb,
+    "fields": fields,
+    "loss": loss,
+    "bad_frames": bad_frames,
+    "backpressure": backpressure,
+    "rst_rx": rst_rx,
+    "rst_core": rst_core,
+    "rst_ring": rst_ring,
+    "ring": ring,
+    "random_seed5": random_traffic,
+    "latency": latency,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--only", action="append", help="build only this case")
+    parser.add_argument("--out", default=CASES)
+    args = parser.parse_args(argv)
+    os.makedirs(args.out, exist_ok=True)
+    for name, builder in BUILDERS.items():
+        if args.only and name not in args.only:
+            continue
+        case = builder()
+        case.write(args.out)
+        sizes = sum(os.path.getsize(os.path.join(args.out, f)) for f in os.listdir(args.out)
+                    if f.startswith(case.name + "."))
+        end = max(r.deadline_ns for r in case.records)
+        print(f"{case.name}: {len(case.records)} frames, {sizes // 1024} KiB, last deadline {end / 1000:.1f} us",
+              file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,699 @@
+// Deskew pool: the eight deskew SRAMs as one ring of 2,048 words of running sums.
+// Each lane's front end places its sections in the ring and offers finished
+// words; two access pipes, one per word parity, add them into the SRAMs and
+// merge lanes that reach the same word together. New headers and PRBs are
+// claimed here at the head, one claim a cycle, and the tail sends the ring in
+// order to the recompressor and the formatter.
+module ulc_deskew_pool (
+  input  logic              core_clk,
+  input  logic              core_rst,
+  input  logic              scan_en,
+  input  logic [3:0]        lane_expected,
+  input  logic [11:0]       age_limit,
+  input  logic [3:0]        smp_valid,
+  input  logic [3:0][63:0]  smp_data,
+  input  logic [3:0]        smp_prb_first,
+  input  logic [3:0]        smp_prb_last,
+  input  logic [3:0]        smp_sec_last,
+  input  logic [3:0]        sec_valid,
+  input  logic [3:0][7:0]   sec_frame,
+  input  logic [3:0][3:0]   sec_subframe,
+  input  logic [3:0][5:0]   sec_slot,
+  input  logic [3:0][5:0]   sec_symbol,
+  input  logic [3:0][3:0]   sec_filter,
+  input  logic [3:0][2:0]   sec_eaxc,
+  input  logic [3:0][11:0]  sec_section_id,
+  input  logic [3:0]        sec_rb,
+  input  logic [3:0][9:0]   sec_start_prb,
+  input  logic [3:0][8:0]   sec_num_prb,
+  output logic [1:0]        rec_word_valid,
+  output logic [1:0][1:0]   rec_word_index,
+  output logic [1:0][107:0] rec_word_data,
+  output logic              rec_zero_prb,
+  input  logic              rec_taken,
+  output logic              hdr_valid,
+  output logic [7:0]        hdr_frame,
+  output logic [3:0]        hdr_subframe,
+  output logic [5:0]        hdr_slot,
+  output logic [5:0]        hdr_symbol,
+  output logic [3:0]        hdr_filter,
+  output logic [2:0]        hdr_eaxc,
+  output logic [11:0]       hdr_section_id,
+  output logic              hdr_rb,
+  output logic [9:0]        hdr_start_prb,
+  output logic [8:0]        hdr_num_prb,
+  input  logic              hdr_ready,
+  output logic [3:0][15:0]  section_drops,
+  output logic [15:0]       late_drops,
+  output logic [15:0]       lost_prbs,
+  output logic [15:0]       pool_high_water
+);
+
+  localparam logic [2:0] K_LANE_READ = 3'd2;
+  localparam logic [2:0] K_TAIL_HDR  = 3'd4;
+
+  // Cycle count for first-arrival times
+  logic [15:0] now;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      now <= '0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
+
+  // Section keys and the fields that travel with them
+  logic [3:0][57:0] lane_key_in;
+  logic [3:0][4:0]  lane_extra;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_key_in[lane] = {sec_num_prb[lane], sec_start_prb[lane], sec_section_id[lane], sec_eaxc[lane],
+                           sec_symbol[lane], sec_slot[lane], sec_subframe[lane], sec_frame[lane]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (sec_valid[lane]) begin
+        lane_extra[lane] <= {sec_rb[lane], sec_filter[lane]};
+      end
+    end
+  end
+
+  // Ring pointers and the head section
+  logic [11:0] head_ptr;
+  logic [11:0] tail_ptr;
+  logic [11:0] used;
+  logic        head_open;
+  logic [11:0] head_hdr;
+  logic [71:0] head_word;
+  logic [8:0]  head_claimed;
+  logic        head_truncated;
+  logic        close_valid;
+  logic [11:0] close_hdr;
+  logic [8:0]  close_stored;
+
+  assign used = head_ptr - tail_ptr;
+
+  // Free words, registered from the next head pointer and the current tail.
+  // The tail only frees words, so the count is never more than the truth.
+  logic [12:0] free_count;
+  logic [11:0] head_next;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      free_count <= 13'd2048;
+    end else begin
+      free_count <= 13'd2048 - {1'b0, head_next - tail_ptr};
+    end
+  end
+
+  // Recent PRB claims: their claim times, and the words not written yet.
+  // An entry keeps its time after its words are written, for the tail's age check.
+  logic [4:0]       fresh_valid;
+  logic [4:0][11:0] fresh_base;
+  logic [4:0][3:0]  fresh_mask;
+  logic [4:0][15:0] fresh_time;
+  logic [1:0]       fresh_slot;
+  logic [4:0][3:0]  fresh_cleared;
+  logic [1:0]       fresh_clear;
+  logic [1:0][11:0] fresh_clear_addr;
+  logic [1:0][4:0][11:0] fresh_clear_offset;
+  logic             evict_fresh;
+
+  // Lanes
+  logic [3:0]            claim_header;
+  logic [3:0][57:0]      claim_key;
+  logic [3:0]            claim_header_granted;
+  logic [3:0]            claim_header_full;
+  logic [3:0]            claim_prb;
+  logic [3:0][8:0]       claim_prb_index;
+  logic [3:0]            lane_header_read;
+  logic [3:0][11:0]      lane_header_read_addr;
+  logic [3:0]            lane_header_read_take;
+  logic [3:0]            lane_header_response;
+  logic [3:0][57:0]      lane_header_response_key;
+  logic [3:0][8:0]       lane_header_response_stored;
+  logic [3:0][1:0]       lane_data_valid;
+  logic [3:0][1:0][11:0] lane_data_addr;
+  logic [3:0][1:0][11:0] lane_data_base;
+  logic [3:0][1:0][1:0]  lane_data_index;
+  logic [3:0][1:0][95:0] lane_data_contrib;
+  logic [3:0][1:0]       lane_data_take;
+  logic [3:0][11:0]      lane_progress;
+  logic [3:0]            lane_pressure;
+  logic [3:0]            lane_section_drop;
+
+  logic        tail_section_valid;
+  logic [11:0] tail_section;
+  logic [57:0] tail_key;
+  logic [8:0]  tail_stored;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    ulc_pool_lane u_lane (
+      .core_clk               (core_clk),
+      .core_rst               (core_rst),
+      .scan_en                (scan_en),
+      .expected               (lane_expected[lane]),
+      .smp_valid              (smp_valid[lane]),
+      .smp_data               (smp_data[lane]),
+      .smp_prb_first          (smp_prb_first[lane]),
+      .smp_prb_last           (smp_prb_last[lane]),
+      .smp_sec_last           (smp_sec_last[lane]),
+      .sec_valid              (sec_valid[lane]),
+      .sec_key                (lane_key_in[lane]),
+      .head_ptr               (head_ptr),
+      .tail_ptr               (tail_ptr),
+      .used                   (used),
+      .head_open              (head_open),
+      .head_hdr               (head_hdr),
+      .head_key               (head_word[57:0]),
+      .head_claimed           (head_claimed),
+      .head_truncated         (head_truncated),
+      .tail_section_valid     (tail_section_valid),
+      .tail_section           (tail_section),
+      .tail_key               (tail_key),
+      .tail_stored            (tail_stored),
+      .close_valid            (close_valid),
+      .close_hdr              (close_hdr),
+      .close_stored           (close_stored),
+      .claim_header           (claim_header[lane]),
+      .claim_key              (claim_key[lane]),
+      .claim_header_granted   (claim_header_granted[lane]),
+      .claim_header_addr      (head_ptr),
+      .claim_header_full      (claim_header_full[lane]),
+      .claim_prb              (claim_prb[lane]),
+      .claim_prb_index        (claim_prb_index[lane]),
+      .header_read            (lane_header_read[lane]),
+      .header_read_addr       (lane_header_read_addr[lane]),
+      .header_read_take       (lane_header_read_take[lane]),
+      .header_response        (lane_header_response[lane]),
+      .header_response_key    (lane_header_response_key[lane]),
+      .header_response_stored (lane_header_response_stored[lane]),
+      .data_valid             (lane_data_valid[lane]),
+      .data_addr              (lane_data_addr[lane]),
+      .data_base              (lane_data_base[lane]),
+      .data_index             (lane_data_index[lane]),
+      .data_contrib           (lane_data_contrib[lane]),
+      .data_take              (lane_data_take[lane]),
+      .progress_q             (lane_progress[lane]),
+      .pressure               (lane_pressure[lane]),
+      .section_drop           (lane_section_drop[lane])
+    );
+  end
+
+  // Keys of the lanes compared a cycle ahead, for lanes that claim together
+  logic [3:0][57:0] key_next;
+  logic [3:0][3:0]  key_same;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      key_next[lane] = sec_valid[lane] ? lane_key_in[lane] : claim_key[lane];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        key_same[lane][other] <= key_next[lane] == key_next[other];
+      end
+    end
+  end
+
+  // Header writes waiting for a pipe
+  logic [1:0]       write_valid;
+  logic [1:0][11:0] write_addr;
+  logic [1:0][71:0] write_word;
+  logic [1:0]       pipe_header_write_take;
+
+  // Claims: one PRB or one header a cycle, PRBs first
+  logic       prb_claim;
+  logic       prb_wanted;
+  logic       prb_truncate;
+  logic       header_claim;
+  logic [1:0] header_winner;
+  logic       header_space;
+  logic       rewrite_old;
+  logic       force_close;
+
+  always_comb begin
+    prb_claim = 1'b0;
+    prb_truncate = 1'b0;
+    prb_wanted = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (claim_prb[lane] && claim_prb_index[lane] == head_claimed) begin
+        prb_wanted = 1'b1;
+      end
+    end
+    if (head_open && !head_truncated && prb_wanted) begin
+      if (free_count >= 13'd4) begin
+        prb_claim = 1'b1;
+      end else begin
+        prb_truncate = 1'b1;
+      end
+    end
+
+    header_winner = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (claim_header[lane]) begin
+        header_winner = 2'(lane);
+      end
+    end
+    rewrite_old = head_open && head_claimed != head_word[57:49];
+    header_space = free_count >= 13'd1;
+    header_claim = claim_header != '0 && !prb_claim && header_space && write_valid == 2'b00;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      claim_header_granted[lane] = header_claim && claim_header[lane] && key_same[lane][header_winner];
+      claim_header_full[lane] = claim_header[lane] && !header_space;
+    end
+  end
+
+  always_comb begin
+    head_next = head_ptr;
+    if (prb_claim) begin
+      head_next = head_ptr + 12'd4;
+    end else if (header_claim) begin
+      head_next = head_ptr + 12'd1;
+    end
+  end
+
+  assign evict_fresh = prb_claim && fresh_valid[{1'b0, fresh_slot}] &&
+                       (fresh_mask[{1'b0, fresh_slot}] & ~fresh_cleared[{1'b0, fresh_slot}]) != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      head_ptr       <= '0;
+      head_open      <= 1'b0;
+      head_hdr       <= '0;
+      head_claimed   <= '0;
+      head_truncated <= 1'b0;
+      close_valid    <= 1'b0;
+      write_valid    <= '0;
+      fresh_valid    <= '0;
+      fresh_slot     <= '0;
+    end else begin
+      close_valid <= 1'b0;
+
+      // Header writes leave as the pipes take them
+      for (int q = 0; q < 2; q++) begin
+        if (pipe_header_write_take[write_addr[q][0]] && write_valid[q] &&
+            !(q == 1 && write_valid[0] && write_addr[0][0] == write_addr[1][0])) begin
+          write_valid[q] <= 1'b0;
+        end
+      end
+
+      if (prb_claim) begin
+        head_ptr     <= head_ptr + 12'd4;
+        head_claimed <= head_claimed + 9'd1;
+        fresh_valid[{1'b0, fresh_slot}] <= 1'b1;
+        fresh_base[{1'b0, fresh_slot}]  <= head_ptr;
+        fresh_time[{1'b0, fresh_slot}]  <= now;
+        fresh_slot <= fresh_slot + 2'd1;
+        if (evict_fresh) begin
+          fresh_valid[4] <= 1'b1;
+          fresh_base[4]  <= fresh_base[{1'b0, fresh_slot}];
+          fresh_time[4]  <= fresh_time[{1'b0, fresh_slot}];
+        end
+      end
+      if (prb_truncate || force_close) begin
+        head_truncated <= 1'b1;
+      end
+
+      if (header_claim) begin
+        head_ptr       <= head_ptr + 12'd1;
+        head_open      <= 1'b1;
+        head_hdr       <= head_ptr;
+        head_word      <= {claim_key[header_winner][57:49], lane_extra[header_winner], claim_key[header_winner]};
+        head_claimed   <= '0;
+        head_truncated <= 1'b0;
+        write_valid[0] <= 1'b1;
+        write_addr[0]  <= head_ptr;
+        write_word[0]  <= {claim_key[header_winner][57:49], lane_extra[header_winner], claim_key[header_winner]};
+        if (head_open) begin
+          close_valid  <= 1'b1;
+          close_hdr    <= head_hdr;
+          close_stored <= head_claimed;
+        end
+        if (rewrite_old) begin
+          write_valid[1] <= 1'b1;
+          write_addr[1]  <= head_hdr;
+          write_word[1]  <= {head_claimed, head_word[62:0]};
+        end
+      end
+
+      // Fresh words written at last
+      for (int e = 0; e < 5; e++) begin
+        fresh_mask[e] <= fresh_mask[e] & ~fresh_cleared[e];
+      end
+      if (fresh_valid[4] && (fresh_mask[4] & ~fresh_cleared[4]) == '0 && !evict_fresh) begin
+        fresh_valid[4] <= 1'b0;
+      end
+      if (prb_claim) begin
+        fresh_mask[{1'b0, fresh_slot}] <= 4'b1111;
+        if (evict_fresh) begin
+          fresh_mask[4] <= fresh_mask[{1'b0, fresh_slot}] & ~fresh_cleared[{1'b0, fresh_slot}];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 5; e++) begin
+      fresh_cleared[e] = '0;
+      for (int p = 0; p < 2; p++) begin
+        if (fresh_clear[p] && fresh_valid[e] && fresh_clear_offset[p][e] < 12'd4) begin
+          fresh_cleared[e][fresh_clear_offset[p][e][1:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < 5; e++) begin
+        fresh_clear_offset[p][e] = fresh_clear_addr[p] - fresh_base[e];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && evict_fresh) begin
+      assert ((fresh_mask[4] & ~fresh_cleared[4]) == '0 || !fresh_valid[4])
+        else $error("pool fresh flush entry overwritten");
+    end
+  end
+
+  // Flush of fresh words that outlived their table entry
+  logic [1:0]       flush_valid;
+  logic [1:0][11:0] flush_addr;
+  logic [3:0][11:0] flush_word_addr;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      flush_word_addr[w] = fresh_base[4] + 12'(w);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      flush_valid[p] = 1'b0;
+      flush_addr[p]  = fresh_base[4];
+      for (int w = 3; w >= 0; w--) begin
+        if (fresh_valid[4] && fresh_mask[4][w] && flush_word_addr[w][0] == p[0]) begin
+          flush_valid[p] = 1'b1;
+          flush_addr[p]  = flush_word_addr[w];
+        end
+      end
+    end
+  end
+
+  // Lane order for the pipes: a lane whose word buffer is nearly full first,
+  // then the lane furthest behind, so the lanes ahead wait and merge with it
+  logic [3:0][1:0] lane_rank;
+
+  logic [3:0][11:0] lane_distance;
+  logic [3:0][1:0]  lane_place;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_distance[lane] = {!lane_pressure[lane], 11'(lane_progress[lane] - tail_ptr)};
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_place[lane] = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (other != lane && (lane_distance[other] < lane_distance[lane] ||
+                              (lane_distance[other] == lane_distance[lane] && other < lane))) begin
+          lane_place[lane] = lane_place[lane] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rank[lane_place[lane]] <= 2'(lane);
+    end
+  end
+
+  // Tail
+  logic [1:0]       tail_read_valid;
+  logic [1:0][11:0] tail_read_addr;
+  logic [1:0][11:0] tail_read_base;
+  logic [1:0][1:0]  tail_read_index;
+  logic [1:0]       tail_read_final;
+  logic [1:0]       tail_read_header;
+  logic [1:0]       tail_read_take;
+  logic [1:0]       deliver;
+  logic [1:0][1:0]  deliver_index;
+  logic [1:0]       read_back;
+  logic [1:0]       probe_done;
+  logic [1:0][1:0]  probe_index;
+  logic [1:0][15:0] probe_time;
+  logic [1:0]       tail_header_result;
+  logic [1:0][71:0] tail_header_word;
+  logic             tail_prb_valid;
+  logic [11:0]      tail_prb_base;
+  logic [3:0]       tail_got;
+  logic             forward_ok;
+  logic [62:0]      hdr_word;
+  logic             lost_prb;
+
+  ulc_pool_tail u_tail (
+    .core_clk           (core_clk),
+    .core_rst           (core_rst),
+    .head_ptr           (head_ptr),
+    .tail_ptr           (tail_ptr),
+    .expected           (lane_expected),
+    .lane_progress      (lane_progress),
+    .now                (now),
+    .age_limit          (age_limit),
+    .head_open          (head_open),
+    .head_hdr           (head_hdr),
+    .head_word          (head_word),
+    .head_claimed       (head_claimed),
+    .head_truncated     (head_truncated),
+    .close_valid        (close_valid),
+    .close_hdr          (close_hdr),
+    .close_stored       (close_stored),
+    .force_close        (force_close),
+    .fresh_valid        (fresh_valid),
+    .fresh_base         (fresh_base),
+    .fresh_time         (fresh_time),
+    .read_valid         (tail_read_valid),
+    .read_addr          (tail_read_addr),
+    .read_base          (tail_read_base),
+    .read_index         (tail_read_index),
+    .read_final         (tail_read_final),
+    .read_header        (tail_read_header),
+    .read_take          (tail_read_take),
+    .deliver            (deliver),
+    .deliver_index      (deliver_index),
+    .read_back          (read_back),
+    .probe_done         (probe_done),
+    .probe_index        (probe_index),
+    .probe_time         (probe_time),
+    .header_result      (tail_header_result),
+    .header_result_word (tail_header_word),
+    .prb_valid          (tail_prb_valid),
+    .prb_base           (tail_prb_base),
+    .prb_got            (tail_got),
+    .forward_ok         (forward_ok),
+    .section_valid      (tail_section_valid),
+    .section_hdr        (tail_section),
+    .section_key        (tail_key),
+    .section_stored     (tail_stored),
+    .rec_zero_prb       (rec_zero_prb),
+    .rec_taken          (rec_taken),
+    .hdr_valid          (hdr_valid),
+    .hdr_word           (hdr_word),
+    .hdr_ready          (hdr_ready),
+    .lost_prb           (lost_prb)
+  );
+
+  assign hdr_frame      = hdr_word[7:0];
+  assign hdr_subframe   = hdr_word[11:8];
+  assign hdr_slot       = hdr_word[17:12];
+  assign hdr_symbol     = hdr_word[23:18];
+  assign hdr_eaxc       = hdr_word[26:24];
+  assign hdr_section_id = hdr_word[38:27];
+  assign hdr_start_prb  = hdr_word[48:39];
+  assign hdr_num_prb    = hdr_word[57:49];
+  assign hdr_filter     = hdr_word[61:58];
+  assign hdr_rb         = hdr_word[62];
+
+  // Pipes and their SRAMs
+  logic [1:0][3:0]        pipe_data_valid;
+  logic [1:0][3:0][11:0]  pipe_data_addr;
+  logic [1:0][3:0][11:0]  pipe_data_base;
+  logic [1:0][3:0][1:0]   pipe_data_index;
+  logic [1:0][3:0][95:0]  pipe_data_contrib;
+  logic [1:0][3:0]        pipe_data_take;
+  logic [1:0][2:0]        pipe_late_words;
+  logic [1:0][3:0]        pipe_header_read_valid;
+  logic [1:0][3:0]        pipe_header_read_take;
+  logic [1:0]             pipe_header_write_valid;
+  logic [1:0][11:0]       pipe_header_write_addr;
+  logic [1:0][71:0]       pipe_header_write_word;
+  logic [1:0][3:0]        ram_enable;
+  logic [1:0][3:0]        ram_write;
+  logic [1:0][3:0][7:0]   ram_address;
+  logic [1:0][3:0][127:0] ram_write_data;
+  logic [1:0][3:0][127:0] ram_read_data;
+  logic [1:0]             result_valid;
+  logic [1:0][2:0]        result_kind;
+  logic [1:0][1:0]        result_lane;
+  logic [1:0][127:0]      result_word;
+  logic [1:0]             result_forward;
+  logic [1:0][1:0]        result_index;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        pipe_data_valid[p][lane]        = lane_data_valid[lane][p];
+        pipe_data_addr[p][lane]         = lane_data_addr[lane][p];
+        pipe_data_base[p][lane]         = lane_data_base[lane][p];
+        pipe_data_index[p][lane]        = lane_data_index[lane][p];
+        pipe_data_contrib[p][lane]      = lane_data_contrib[lane][p];
+        lane_data_take[lane][p]         = pipe_data_take[p][lane];
+        pipe_header_read_valid[p][lane] = lane_header_read[lane] && lane_header_read_addr[lane][0] == p[0];
+      end
+      pipe_header_write_valid[p] = 1'b0;
+      pipe_header_write_addr[p]  = write_addr[0];
+      pipe_header_write_word[p]  = write_word[0];
+      for (int q = 1; q >= 0; q--) begin
+        if (write_valid[q] && write_addr[q][0] == p[0]) begin
+          pipe_header_write_valid[p] = 1'b1;
+          pipe_header_write_addr[p]  = write_addr[q];
+          pipe_header_write_word[p]  = write_word[q];
+        end
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_header_read_take[lane] = pipe_header_read_take[lane_header_read_addr[lane][0]][lane];
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pipe
+    ulc_pool_pipe u_pipe (
+      .core_clk           (core_clk),
+      .core_rst           (core_rst),
+      .tail_ptr           (tail_ptr),
+      .used               (used),
+      .expected           (lane_expected),
+      .now                (now),
+      .age_limit          (age_limit),
+      .tail_prb_valid     (tail_prb_valid),
+      .tail_prb_base      (tail_prb_base),
+      .tail_got           (tail_got),
+      .forward_ok         (forward_ok),
+      .deliver            (deliver[p]),
+      .deliver_index      (deliver_index[p]),
+      .read_back          (read_back[p]),
+      .probe_done         (probe_done[p]),
+      .probe_index        (probe_index[p]),
+      .probe_time         (probe_time[p]),
+      .data_valid         (pipe_data_valid[p]),
+      .data_addr          (pipe_data_addr[p]),
+      .data_base          (pipe_data_base[p]),
+      .data_index         (pipe_data_index[p]),
+      .data_contrib       (pipe_data_contrib[p]),
+      .lane_rank          (lane_rank),
+      .data_take          (pipe_data_take[p]),
+      .late_words         (pipe_late_words[p]),
+      .header_read_valid  (pipe_header_read_valid[p]),
+      .header_read_addr   (lane_header_read_addr),
+      .header_read_take   (pipe_header_read_take[p]),
+      .tail_read_valid    (tail_read_valid[p]),
+      .tail_read_addr     (tail_read_addr[p]),
+      .tail_read_base     (tail_read_base[p]),
+      .tail_read_index    (tail_read_index[p]),
+      .tail_read_final    (tail_read_final[p]),
+      .tail_read_header   (tail_read_header[p]),
+      .tail_read_take     (tail_read_take[p]),
+      .header_write_valid (pipe_header_write_valid[p]),
+      .header_write_addr  (pipe_header_write_addr[p]),
+      .header_write_word  (pipe_header_write_word[p]),
+      .header_write_take  (pipe_header_write_take[p]),
+      .fresh_valid        (fresh_valid),
+      .fresh_base         (fresh_base),
+      .fresh_mask         (fresh_mask),
+      .fresh_time         (fresh_time),
+      .fresh_clear        (fresh_clear[p]),
+      .fresh_clear_addr   (fresh_clear_addr[p]),
+      .flush_valid        (flush_valid[p]),
+      .flush_addr         (flush_addr[p]),
+      .flush_time         (fresh_time[4]),
+      .ram_enable         (ram_enable[p]),
+      .ram_write          (ram_write[p]),
+      .ram_address        (ram_address[p]),
+      .ram_write_data     (ram_write_data[p]),
+      .ram_read_data      (ram_read_data[p]),
+      .result_valid       (result_valid[p]),
+      .result_kind        (result_kind[p]),
+      .result_lane        (result_lane[p]),
+      .result_word        (result_word[p]),
+      .result_forward     (result_forward[p]),
+      .result_index       (result_index[p])
+    );
+
+    for (genvar k = 0; k < 4; k++) begin : g_bank
+      ulc_sram_256x128 u_sram (
+        .clk        (core_clk),
+        .enable     (ram_enable[p][k]),
+        .write      (ram_write[p][k]),
+        .address    (ram_address[p][k]),
+        .write_data (ram_write_data[p][k]),
+        .read_data  (ram_read_data[p][k])
+      );
+    end
+
+    assign rec_word_valid[p]     = result_forward[p];
+    assign rec_word_index[p]     = result_index[p];
+    assign rec_word_data[p]      = result_word[p][107:0];
+    assign tail_header_result[p] = result_valid[p] && result_kind[p] == K_TAIL_HDR;
+    assign tail_header_word[p]   = result_word[p][71:0];
+  end
+
+  // Header responses to the lanes
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_header_response[lane]        = 1'b0;
+      lane_header_response_key[lane]    = result_word[0][57:0];
+      lane_header_response_stored[lane] = result_word[0][71:63];
+      for (int p = 0; p < 2; p++) begin
+        if (result_valid[p] && result_kind[p] == K_LANE_READ && result_lane[p] == 2'(lane)) begin
+          lane_header_response[lane]        = 1'b1;
+          lane_header_response_key[lane]    = result_word[p][57:0];
+          lane_header_response_stored[lane] = result_word[p][71:63];
+        end
+      end
+    end
+  end
+
+  // Status counters
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      section_drops   <= '0;
+      late_drops      <= '0;
+      lost_prbs       <= '0;
+      pool_high_water <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_section_drop[lane]) begin
+          section_drops[lane] <= section_drops[lane] + 16'd1;
+        end
+      end
+      late_drops <= late_drops + 16'(pipe_late_words[0]) + 16'(pipe_late_words[1]);
+      if (lost_prb) begin
+        lost_prbs <= lost_prbs + 16'd1;
+      end
+      if ({4'd0, used} > pool_high_water) begin
+        pool_high_water <= {4'd0, used};
+      end
+    end
+  end
+
+endmodule

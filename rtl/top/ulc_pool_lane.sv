@@ -1,0 +1,687 @@
+// Pool front end of one lane: places each section in the ring and turns the
+// lane's beats into pool words. A descriptor is matched against the section at
+// the lane's position, then up to three more, reading headers from the head
+// register, the tail register or the SRAMs. A lane at the head claims a new
+// header, and after a miss it searches further ahead and may claim at the head.
+// The packer builds a word of three REs from every one and a half beats, and up
+// to two finished words wait here until a pipe takes them.
+module ulc_pool_lane (
+  input  logic              core_clk,
+  input  logic              core_rst,
+  input  logic              scan_en,
+  input  logic              expected,
+
+  // Lane inputs
+  input  logic              smp_valid,
+  input  logic [63:0]       smp_data,
+  input  logic              smp_prb_first,
+  input  logic              smp_prb_last,
+  input  logic              smp_sec_last,
+  input  logic              sec_valid,
+  input  logic [57:0]       sec_key,
+
+  // Ring state
+  input  logic [11:0]       head_ptr,
+  input  logic [11:0]       tail_ptr,
+  input  logic [11:0]       used,
+  input  logic              head_open,
+  input  logic [11:0]       head_hdr,
+  input  logic [57:0]       head_key,
+  input  logic [8:0]        head_claimed,
+  input  logic              head_truncated,
+  input  logic              tail_section_valid,
+  input  logic [11:0]       tail_section,
+  input  logic [57:0]       tail_key,
+  input  logic [8:0]        tail_stored,
+  input  logic              close_valid,
+  input  logic [11:0]       close_hdr,
+  input  logic [8:0]        close_stored,
+
+  // Claims
+  output logic              claim_header,
+  output logic [57:0]       claim_key,
+  input  logic              claim_header_granted,
+  input  logic [11:0]       claim_header_addr,
+  input  logic              claim_header_full,
+  output logic              claim_prb,
+  output logic [8:0]        claim_prb_index,
+
+  // Header reads
+  output logic              header_read,
+  output logic [11:0]       header_read_addr,
+  input  logic              header_read_take,
+  input  logic              header_response,
+  input  logic [57:0]       header_response_key,
+  input  logic [8:0]        header_response_stored,
+
+  // Finished words, one offer to each pipe
+  output logic [1:0]        data_valid,
+  output logic [1:0][11:0]  data_addr,
+  output logic [1:0][11:0]  data_base,
+  output logic [1:0][1:0]   data_index,
+  output logic [1:0][95:0]  data_contrib,
+  input  logic [1:0]        data_take,
+
+  output logic [11:0]       progress_q,
+  output logic              pressure,
+  output logic              section_drop
+);
+
+  typedef enum logic [1:0] {
+    L_IDLE,
+    L_SEARCH,
+    L_PLACED,
+    L_DROP
+  } lane_state_t;
+
+  lane_state_t state;
+
+  logic lane_rst;
+  assign lane_rst = core_rst || !expected;
+
+  function automatic logic [11:0] prb_base(input logic [11:0] header, input logic [8:0] index);
+    return header + 12'd1 + {1'b0, index, 2'b00};
+  endfunction
+
+  function automatic logic behind_tail(input logic [11:0] addr, input logic [11:0] tail,
+                                       input logic [11:0] ring_used);
+    logic [11:0] distance;
+    distance = addr - tail;
+    return distance > ring_used;
+  endfunction
+
+  // A header the tail has just passed is still live while the tail sends its section
+  logic pos_stale;
+  logic cand_stale;
+  logic ahead_stale;
+
+  function automatic logic ring_after(input logic [11:0] first, input logic [11:0] second,
+                                      input logic [11:0] tail);
+    logic [11:0] first_distance;
+    logic [11:0] second_distance;
+    first_distance = first - tail;
+    second_distance = second - tail;
+    return first_distance > second_distance;
+  endfunction
+
+  // Section on the lane
+  logic [57:0] key;
+  logic        in_section;
+  logic [2:0]  beat;
+  logic [8:0]  prb;
+  logic [63:0] hold;
+
+  assign claim_key = key;
+
+  // Placement
+  logic [11:0] pos;
+  logic [11:0] hdr;
+  logic        open;
+  logic [8:0]  stored;
+  logic [11:0] cur_base;
+  logic        base_ok;
+  logic [8:0]  stored_now;
+  logic        open_now;
+
+  assign open_now   = open && head_open && head_hdr == hdr;
+  assign stored_now = open_now ? head_claimed :
+                      (close_valid && close_hdr == hdr) ? close_stored : stored;
+
+  // Word finished by this cycle's beat
+  logic        word_now;
+  logic [1:0]  index_now;
+  logic [95:0] contrib_now;
+
+  always_comb begin
+    word_now = smp_valid && (beat == 3'd1 || beat == 3'd2 || beat == 3'd4 || beat == 3'd5);
+    case (beat)
+      3'd1:    index_now = 2'd0;
+      3'd2:    index_now = 2'd1;
+      3'd4:    index_now = 2'd2;
+      default: index_now = 2'd3;
+    endcase
+    if (beat == 3'd1 || beat == 3'd4) begin
+      contrib_now = {smp_data[31:0], hold};
+    end else begin
+      contrib_now = {smp_data, hold[31:0]};
+    end
+  end
+
+  // Packer hold register
+  logic hold_clk;
+
+  ulc_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (smp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (beat == 3'd0 || beat == 3'd3) begin
+      hold <= smp_data;
+    end else begin
+      hold[31:0] <= smp_data[63:32];
+    end
+  end
+
+  // Waiting words, with an age so the oldest goes first
+  localparam int SLOTS = 3;
+
+  logic [SLOTS-1:0]        entry_valid;
+  logic [SLOTS-1:0]        entry_resolved;
+  logic [SLOTS-1:0][1:0]   entry_age;
+  logic [SLOTS-1:0][11:0]  entry_addr;
+  logic [SLOTS-1:0][11:0]  entry_base;
+  logic [SLOTS-1:0][1:0]   entry_index;
+  logic [SLOTS-1:0][8:0]   entry_prb;
+  logic [SLOTS-1:0][95:0]  entry_contrib;
+
+  logic        new_stored;
+  logic        new_claimable;
+  logic [11:0] new_addr;
+
+  // A search that outlasts the word buffer loses words, so the lane then sits
+  // out that section as a whole rather than add part of it.
+  logic        search_lost;
+  logic        discard;
+
+  assign new_stored    = state == L_PLACED && !discard && base_ok && prb < stored_now;
+  assign new_claimable = state == L_PLACED && !discard && open_now && !head_truncated && prb >= head_claimed;
+  assign new_addr      = cur_base + {10'd0, index_now};
+
+  // Offers to the pipes, oldest word of each parity first. Every word waits in a
+  // slot for at least a cycle, so the pipes see only registered offers.
+  logic [1:0]      offer_entry;
+  logic [1:0][1:0] offer_slot;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [2:0] best_age;
+      offer_entry[p] = 1'b0;
+      offer_slot[p] = '0;
+      best_age = '0;
+      for (int e = 0; e < SLOTS; e++) begin
+        if (entry_valid[e] && entry_resolved[e] && entry_addr[e][0] == p[0] &&
+            (!offer_entry[p] || {1'b0, entry_age[e]} >= best_age)) begin
+          offer_entry[p] = 1'b1;
+          offer_slot[p] = 2'(e);
+          best_age = {1'b0, entry_age[e]};
+        end
+      end
+      data_valid[p]   = offer_entry[p];
+      data_addr[p]    = entry_addr[offer_slot[p]];
+      data_base[p]    = entry_base[offer_slot[p]];
+      data_index[p]   = entry_index[offer_slot[p]];
+      data_contrib[p] = entry_contrib[offer_slot[p]];
+    end
+  end
+
+  logic [SLOTS-1:0] entry_taken;
+  logic             new_keep;
+  logic             slot_free;
+  logic [1:0]       free_slot;
+
+  always_comb begin
+    entry_taken = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (offer_entry[p] && data_take[p]) begin
+        entry_taken[offer_slot[p]] = 1'b1;
+      end
+    end
+    new_keep = word_now && (state == L_SEARCH || new_stored || new_claimable ||
+                            (state == L_PLACED && !discard && !base_ok));
+    slot_free = 1'b0;
+    free_slot = '0;
+    for (int e = SLOTS - 1; e >= 0; e--) begin
+      if (!entry_valid[e] || entry_taken[e]) begin
+        slot_free = 1'b1;
+        free_slot = 2'(e);
+      end
+    end
+  end
+
+  // Registered hint for the pipes: the word buffer is nearly full
+  logic full_now;
+  logic pressure_q;
+
+  always_comb begin
+    full_now = 1'b1;
+    for (int e = 0; e < SLOTS - 1; e++) begin
+      if (!entry_valid[e]) begin
+        full_now = 1'b0;
+      end
+    end
+  end
+
+  assign pressure = pressure_q;
+
+  // Search state
+  logic [11:0] cand;
+  logic [3:0]  steps;
+  logic        deep;
+  logic [1:0]  misses;
+  logic [11:0] ahead;
+  logic        waiting;
+  logic [11:0] request_addr;
+
+  logic [1:0]       cache_valid;
+  logic [1:0][11:0] cache_addr;
+  logic [1:0][57:0] cache_key;
+  logic [1:0][8:0]  cache_stored;
+  logic             cache_victim;
+
+  assign cache_victim = (cache_valid[0] && cache_addr[0] == pos) || !cache_valid[1];
+
+  logic        cand_at_head;
+  logic        past_open;
+  logic [11:0] past_hdr;
+  logic        cand_settling;
+  logic        cand_known;
+  logic [57:0] cand_key;
+  logic [8:0]  cand_stored;
+  logic        cand_open;
+  logic        cand_match;
+  logic [11:0] cand_next;
+  logic        may_claim;
+  logic [3:0]  step_limit;
+  logic [11:0] sync_point;
+
+  assign sync_point  = tail_section_valid ? tail_section : tail_ptr;
+  assign pos_stale   = behind_tail(pos, tail_ptr, used) && !(tail_section_valid && pos == tail_section);
+  assign cand_stale  = behind_tail(cand, tail_ptr, used) && !(tail_section_valid && cand == tail_section);
+  assign ahead_stale = behind_tail(ahead, tail_ptr, used) && !(tail_section_valid && ahead == tail_section);
+
+  always_comb begin
+    // Past the open head section the lane is at the head until that section
+    // closes, however many PRBs it still claims
+    cand_settling = past_open && close_valid && close_hdr == past_hdr;
+    cand_at_head = past_open ? !cand_settling : cand == head_ptr;
+    cand_known = 1'b1;
+    cand_open = 1'b0;
+    cand_key = cache_key[0];
+    cand_stored = cache_stored[0];
+    if (cache_valid[1] && cache_addr[1] == cand) begin
+      cand_key = cache_key[1];
+      cand_stored = cache_stored[1];
+    end
+    if (head_open && cand == head_hdr) begin
+      cand_key = head_key;
+      cand_stored = head_claimed;
+      cand_open = 1'b1;
+    end else if (tail_section_valid && cand == tail_section) begin
+      cand_key = tail_key;
+      cand_stored = tail_stored;
+    end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
+      cand_known = 1'b0;
+    end
+    cand_match = cand_key == key;
+    cand_next = cand_open ? head_ptr : prb_base(cand, cand_stored);
+    may_claim = steps == 4'd0 || misses != 2'd0;
+    step_limit = deep ? 4'd8 : 4'd4;
+  end
+
+  assign claim_header = state == L_SEARCH && cand_at_head && may_claim;
+  logic unresolved_waiting;
+
+  always_comb begin
+    unresolved_waiting = 1'b0;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (entry_valid[e] && !entry_resolved[e] && entry_prb[e] >= head_claimed) begin
+        unresolved_waiting = 1'b1;
+      end
+    end
+  end
+
+  // PRB claims are asked for from registers, with the PRB's index, so a request
+  // that was granted a cycle ago is not granted twice.
+  logic claim_prb_next;
+
+  assign claim_prb_next = state == L_PLACED && !discard && open_now && !head_truncated &&
+                          ((smp_valid && prb >= head_claimed) || unresolved_waiting);
+
+  // Header reads: the candidate while searching; between sections the header at
+  // the lane's position and the one after it, so a section lost on this lane
+  // costs no SRAM read when the next one arrives.
+  function automatic logic header_needed(input logic [11:0] addr, input logic [1:0] valid,
+                                         input logic [1:0][11:0] cached, input logic [11:0] head,
+                                         input logic hopen, input logic [11:0] hhdr,
+                                         input logic tvalid, input logic [11:0] tsection);
+    return addr != head && !(hopen && addr == hhdr) && !(tvalid && addr == tsection) &&
+           !(valid[0] && cached[0] == addr) && !(valid[1] && cached[1] == addr);
+  endfunction
+
+  logic        pos_cached;
+  logic [8:0]  pos_stored;
+  logic [11:0] pos_next;
+  logic        prefetch;
+  logic [11:0] prefetch_addr;
+
+  always_comb begin
+    pos_cached = 1'b0;
+    pos_stored = cache_stored[0];
+    for (int e = 0; e < 2; e++) begin
+      if (cache_valid[e] && cache_addr[e] == pos) begin
+        pos_cached = 1'b1;
+        pos_stored = cache_stored[e];
+      end
+    end
+    pos_next = prb_base(pos, pos_stored);
+    prefetch = 1'b0;
+    prefetch_addr = pos;
+    if (state == L_IDLE && !pos_stale) begin
+      if (header_needed(pos, cache_valid, cache_addr, head_ptr, head_open, head_hdr, tail_section_valid,
+                        tail_section)) begin
+        prefetch = 1'b1;
+      end else if (pos_cached && header_needed(pos_next, cache_valid, cache_addr, head_ptr, head_open,
+                                               head_hdr, tail_section_valid, tail_section)) begin
+        prefetch = 1'b1;
+        prefetch_addr = pos_next;
+      end
+    end
+  end
+
+  assign header_read = !waiting && ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale &&
+                                     !cand_settling) ||
+                                    prefetch);
+  assign header_read_addr = (state == L_SEARCH) ? cand : prefetch_addr;
+
+  // Progress: the oldest word the lane may still add to, registered for the tail
+  logic [11:0] progress;
+
+  always_comb begin
+    logic       found;
+    logic [2:0] best_age;
+    found = 1'b0;
+    best_age = '0;
+    progress = pos;
+    if (state == L_PLACED) begin
+      progress = (prb < stored_now) ? prb_base(hdr, prb) : prb_base(hdr, stored_now);
+    end
+    for (int e = 0; e < SLOTS; e++) begin
+      if (entry_valid[e] && entry_resolved[e] && (!found || {1'b0, entry_age[e]} >= best_age)) begin
+        found = 1'b1;
+        best_age = {1'b0, entry_age[e]};
+        progress = entry_base[e];
+      end
+    end
+  end
+
+  // Where the next descriptor's search starts: at the position, or after two
+  // misses where the last search stopped
+  logic        next_deep;
+  logic [11:0] next_ahead;
+  logic [11:0] search_start;
+
+  always_comb begin
+    next_deep = deep;
+    next_ahead = ahead;
+    if (state == L_SEARCH && misses != 2'd0) begin
+      next_deep = 1'b1;
+    end
+    if (state == L_SEARCH && !cand_at_head && ring_after(cand, ahead, sync_point)) begin
+      next_ahead = cand;
+    end
+    search_start = (next_deep && ring_after(next_ahead, pos, sync_point)) ? next_ahead : pos;
+  end
+
+  // Search step of this cycle
+  logic        placed_now;
+  logic [11:0] placed_hdr;
+  logic        placed_open;
+  logic        drop_now;
+  logic        step_now;
+  logic        go_deep;
+  logic        prb_done;
+
+  assign prb_done = smp_valid && beat == 3'd5;
+
+  always_comb begin
+    placed_now  = 1'b0;
+    placed_hdr  = cand;
+    placed_open = cand_open;
+    drop_now    = 1'b0;
+    step_now    = 1'b0;
+    go_deep     = 1'b0;
+    if (state == L_SEARCH && !cand_stale && !cand_settling) begin
+      if (cand_at_head) begin
+        if (claim_header_granted) begin
+          placed_now  = 1'b1;
+          placed_hdr  = claim_header_addr;
+          placed_open = 1'b1;
+        end else if (claim_header_full || !may_claim) begin
+          drop_now = 1'b1;
+        end
+      end else if (cand_known) begin
+        if (cand_match) begin
+          placed_now = 1'b1;
+        end else begin
+          step_now = 1'b1;
+          if (!deep && misses != 2'd0 && steps == 4'd3) begin
+            go_deep = 1'b1;
+          end else if (steps + 4'd1 == step_limit) begin
+            drop_now = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // State update
+
+  always_ff @(posedge core_clk) begin
+    section_drop <= 1'b0;
+    if (lane_rst) begin
+      state        <= L_IDLE;
+      in_section   <= 1'b0;
+      beat         <= '0;
+      prb          <= '0;
+      pos          <= sync_point;
+      hdr          <= '0;
+      open         <= 1'b0;
+      stored       <= '0;
+      base_ok      <= 1'b0;
+      cand         <= '0;
+      past_open    <= 1'b0;
+      steps        <= '0;
+      deep         <= 1'b1;
+      misses       <= 2'd2;
+      ahead        <= sync_point;
+      waiting      <= 1'b0;
+      cache_valid  <= '0;
+      entry_valid  <= '0;
+      pressure_q   <= 1'b0;
+      claim_prb    <= 1'b0;
+      progress_q   <= sync_point;
+      search_lost  <= 1'b0;
+      discard      <= 1'b0;
+    end else begin
+      // Beat counters
+      if (sec_valid) begin
+        in_section <= 1'b1;
+        beat <= '0;
+        prb <= '0;
+      end else if (smp_valid) begin
+        beat <= prb_done ? 3'd0 : beat + 3'd1;
+        if (prb_done) begin
+          prb <= prb + 9'd1;
+        end
+        if (smp_sec_last) begin
+          in_section <= 1'b0;
+        end
+      end
+
+      // Header reads and their responses, kept by address
+      if (header_read && header_read_take) begin
+        waiting <= 1'b1;
+        request_addr <= header_read_addr;
+      end
+      if (header_response) begin
+        waiting <= 1'b0;
+        cache_valid[cache_victim]  <= 1'b1;
+        cache_addr[cache_victim]   <= request_addr;
+        cache_key[cache_victim]    <= header_response_key;
+        cache_stored[cache_victim] <= header_response_stored;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (close_valid && cache_valid[e] && cache_addr[e] == close_hdr &&
+            !(header_response && cache_victim == e[0])) begin
+          cache_stored[e] <= close_stored;
+        end
+      end
+
+      if (close_valid && open && hdr == close_hdr) begin
+        open <= 1'b0;
+        stored <= close_stored;
+      end
+
+      // A position the tail has passed moves to the tail's section
+      if (state != L_PLACED && pos_stale) begin
+        pos    <= sync_point;
+        ahead  <= sync_point;
+        deep   <= 1'b1;
+        misses <= 2'd2;
+      end
+      if (ahead_stale) begin
+        ahead <= sync_point;
+      end
+
+      case (state)
+        L_DROP: begin
+          if (smp_valid && smp_sec_last) begin
+            state <= L_IDLE;
+          end
+        end
+        L_SEARCH: begin
+          if (cand_settling) begin
+            past_open <= 1'b0;
+            cand <= prb_base(past_hdr, close_stored);
+          end else if (cand_stale) begin
+            cand <= sync_point;
+          end else if (step_now) begin
+            cand  <= cand_next;
+            steps <= steps + 4'd1;
+            if (cand_open) begin
+              past_open <= 1'b1;
+              past_hdr  <= cand;
+            end
+            if (go_deep) begin
+              deep  <= 1'b1;
+              steps <= '0;
+              cand  <= ring_after(ahead, cand_next, sync_point) ? ahead : cand_next;
+            end else if (drop_now) begin
+              ahead <= cand_next;
+            end
+          end
+        end
+        L_PLACED: begin
+          if (smp_valid && smp_sec_last) begin
+            state <= L_IDLE;
+            pos   <= prb_base(hdr, stored_now);
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      if (state == L_SEARCH && new_keep && !slot_free) begin
+        search_lost <= 1'b1;
+      end
+      if (placed_now) begin
+        discard <= search_lost || (new_keep && !slot_free);
+        if (search_lost || (new_keep && !slot_free)) begin
+          section_drop <= 1'b1;
+        end
+        state  <= L_PLACED;
+        hdr    <= placed_hdr;
+        pos    <= placed_hdr;
+        open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
+        stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
+        misses <= '0;
+        deep   <= 1'b0;
+      end
+
+      if (drop_now) begin
+        section_drop <= 1'b1;
+        misses <= (misses == 2'd2) ? 2'd2 : misses + 2'd1;
+        state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
+      end
+
+      // A new descriptor starts a search, and one still searching is dropped
+      if (sec_valid) begin
+        // A search cut short by the next descriptor keeps how far it got
+        if (state == L_SEARCH && !placed_now && !drop_now) begin
+          section_drop <= 1'b1;
+          misses <= (misses == 2'd2) ? 2'd2 : misses + 2'd1;
+          if (misses != 2'd0) begin
+            deep <= 1'b1;
+          end
+          if (!cand_at_head && ring_after(cand, ahead, sync_point)) begin
+            ahead <= cand;
+          end
+        end
+        key   <= sec_key;
+        state <= L_SEARCH;
+        search_lost <= 1'b0;
+        steps <= '0;
+        cand <= search_start;
+        past_open <= 1'b0;
+      end
+
+      // Base address of the PRB on the lane, one cycle behind a change
+      cur_base <= prb_base(placed_now ? placed_hdr : hdr, prb_done ? prb + 9'd1 : (sec_valid ? 9'd0 : prb));
+      base_ok  <= !(placed_now || prb_done || sec_valid);
+      if (state != L_PLACED && !placed_now) begin
+        base_ok <= 1'b0;
+      end
+
+      // Waiting words
+      pressure_q <= full_now;
+      progress_q <= progress;
+      claim_prb <= claim_prb_next;
+      claim_prb_index <= (smp_valid && prb == head_claimed) ? prb : head_claimed;
+      for (int e = 0; e < SLOTS; e++) begin
+        if (new_keep && slot_free && entry_valid[e] && !entry_taken[e] && entry_age[e] != 2'd3) begin
+          entry_age[e] <= entry_age[e] + 2'd1;
+        end
+        if (entry_taken[e]) begin
+          entry_valid[e] <= 1'b0;
+        end else if (entry_valid[e] && !entry_resolved[e]) begin
+          if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
+            entry_resolved[e] <= 1'b1;
+            entry_base[e]     <= prb_base(hdr, entry_prb[e]);
+            entry_addr[e]     <= prb_base(hdr, entry_prb[e]) + {10'd0, entry_index[e]};
+          end else if ((state == L_PLACED && (discard || !(open_now && !head_truncated))) ||
+                       state == L_DROP || state == L_IDLE || drop_now || sec_valid) begin
+            entry_valid[e] <= 1'b0;
+          end
+        end
+      end
+      if (new_keep && slot_free) begin
+        entry_valid[free_slot]    <= 1'b1;
+        entry_resolved[free_slot] <= new_stored;
+        entry_age[free_slot]      <= '0;
+        entry_addr[free_slot]     <= new_addr;
+        entry_base[free_slot]     <= cur_base;
+        entry_index[free_slot]    <= index_now;
+        entry_prb[free_slot]      <= prb;
+        entry_contrib[free_slot]  <= contrib_now;
+      end
+    end
+  end
+
+  // Checks on the lane's marks and on the word buffer
+  always_ff @(posedge core_clk) begin
+    if (!lane_rst && smp_valid && in_section) begin
+      assert (smp_prb_first == (beat == 3'd0))
+        else $error("lane beat counter disagrees with smp_prb_first");
+      assert (smp_prb_last == (beat == 3'd5))
+        else $error("lane beat counter disagrees with smp_prb_last");
+    end
+    if (!lane_rst && new_keep && state == L_PLACED) begin
+      assert (slot_free)
+        else $error("pool lane word buffer overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,347 @@
+"""Unit tests of the reference model, with known answers where a standard gives them."""
+
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import numerics                                     # noqa: E402
+from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
+from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame   # noqa: E402
+from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
+from model.wire import frames_from_words, LinkStream, START    # noqa: E402
+
+
+# CRC-32 of IEEE 802.3
+
+def test_crc32_check_value():
+    assert numerics.crc32(b"123456789") == 0xCBF43926
+
+
+def test_crc32_residue_over_frame_and_fcs():
+    frame = bytes(range(60))
+    assert numerics.crc32(frame + numerics.fcs_bytes(frame)) == 0x2144DF1C
+
+
+# Gold sequence, TS 38.211 section 5.2.1
+
+def test_gold_first_sequence_after_nc():
+    # x1(1569) .. x1(1599) packed with x1(1569) in bit 0 is the widely used start state 0x54D21B24
+    x1 = [1] + [0] * 30
+    for n in range(1600):
+        x1.append(x1[n + 3] ^ x1[n])
+    state = sum(x1[1569 + i] << i for i in range(31))
+    assert state == 0x54D21B24
+
+
+def test_gold_with_zero_init_is_first_sequence():
+    x1 = [1] + [0] * 30
+    for n in range(1700):
+        x1.append(x1[n + 3] ^ x1[n])
+    assert numerics.gold_sequence(0, 64) == x1[1600:1664]
+
+
+def test_gold_against_shift_register_form():
+    def register_form(c_init, length):
+        x1 = 0x54D21B24
+        x2 = c_init
+        for _ in range(1600 - 31):
+            bit = ((x2 >> 3) ^ (x2 >> 2) ^ (x2 >> 1) ^ x2) & 1
+            x2 = (x2 >> 1) | (bit << 30)
+        for _ in range(31):
+            bit = ((x2 >> 3) ^ (x2 >> 2) ^ (x2 >> 1) ^ x2) & 1
+            x2 = (x2 >> 1) | (bit << 30)
+            bit = ((x1 >> 3) ^ x1) & 1
+            x1 = (x1 >> 1) | (bit << 30)
+        out = []
+        for _ in range(length):
+            out.append((x1 ^ x2) & 1)
+            bit1 = ((x1 >> 3) ^ x1) & 1
+            bit2 = ((x2 >> 3) ^ (x2 >> 2) ^ (x2 >> 1) ^ x2) & 1
+            x1 = (x1 >> 1) | (bit1 << 30)
+            x2 = (x2 >> 1) | (bit2 << 30)
+        return out
+    for c_init in (1, 0x1234567, (1 << 31) - 1, numerics.dmrs_c_init(4, 1, 11, 1007, 1)):
+        assert numerics.gold_sequence(c_init, 200) == register_form(c_init, 200)
+
+
+def test_dmrs_c_init():
+    assert numerics.dmrs_c_init(0, 0, 2, 0, 0) == (1 << 17) * 3
+    assert numerics.dmrs_c_init(1, 1, 0, 1, 1) == ((1 << 17) * (14 * 3 + 1) * 3 + 3) % (1 << 31)
+
+
+def test_cover_is_qpsk_of_sequence_index():
+    c_init = numerics.dmrs_c_init(2, 0, 11, 300, 1)
+    sequence = numerics.gold_sequence(c_init, 2 * 6 * 10)
+    cover = numerics.dmrs_cover(c_init, 7)
+    for j, (a, b) in enumerate(cover):
+        n = 6 * 7 + j
+        assert a == 1 - 2 * sequence[2 * n]
+        assert b == 1 - 2 * sequence[2 * n + 1]
+
+
+# Formats and arithmetic
+
+def test_pack_unpack_round_trip():
+    rng = random.Random(3)
+    for _ in range(50):
+        mantissas = [rng.randint(-256, 255) for _ in range(24)]
+        exponent = rng.randint(0, 15)
+        data = numerics.pack_prb(exponent, mantissas)
+        assert len(data) == 28
+        assert numerics.unpack_prb(data) == (exponent, mantissas)
+
+
+def test_pack_bit_order():
+    data = numerics.pack_prb(5, [-1] + [0] * 23)
+    assert data[0] == 5 and data[1] == 0xFF and data[2] == 0x80 and not any(data[3:])
+
+
+def test_expand_saturates():
+    assert numerics.expand(255, 7) == 32640
+    assert numerics.expand(-256, 7) == -32768
+    assert numerics.expand(255, 8) == 32767
+    assert numerics.expand(-256, 15) == -32768
+
+
+def test_weighted_rounding_and_limits():
+    assert numerics.weighted(32767, 65535) == 32767
+    assert numerics.weighted(-32768, 65535) == -32767
+    assert numerics.weighted(-1, 32768) == 0
+    assert numerics.weighted(-3, 32768) == -1
+    assert numerics.weighted(1000, 2048) == 31
+
+
+def test_weight_table():
+    assert numerics.weight_of(4096) == 2048
+    assert numerics.weight_of(0) == 65535
+    assert all(numerics.weight_of(e) == 65535 for e in range(1, 129))
+    assert numerics.weight_of(129) < 65535
+    for estimate in range(129, 65536):
+        ideal = (1 << 23) / estimate
+        assert abs(numerics.weight_of(estimate) - ideal) / ideal < 0.008
+
+
+def test_recursion():
+    assert numerics.update_estimate(4096, 0, 3) == 3584
+    assert numerics.update_estimate(4096, 0, 0) == 2048
+    assert numerics.update_estimate(1, 0, 1) == 0
+    assert numerics.update_estimate(100, 65535, 7) == 100 + (65435 >> 7)
+
+
+def test_recompress_saturation_at_every_exponent():
+    for exponent in range(1, 9):
+        top = (1 << (8 + exponent)) - 1
+        x, mantissas = numerics.recompress([top] + [0] * 23)
+        assert x == exponent and mantissas[0] == 255
+    x, mantissas = numerics.recompress([255, -256] + [0] * 22)
+    assert x == 0 and mantissas[:2] == [255, -256]
+
+
+def test_recompress_range_and_minus_256():
+    for value in range(-70000, -200):
+        x, mantissas = numerics.recompress([value] + [0] * 23)
+        assert -256 <= mantissas[0] <= 255
+        if value == -256 * (1 << x):
+            assert mantissas[0] == -256
+    # rounding also reaches -256 from just above -256 * 2^x
+    assert numerics.recompress([-65535] + [0] * 23) == (8, [-256] + [0] * 23)
+
+
+def test_dmrs_power_is_zero_for_a_flat_channel():
+    c_init = numerics.dmrs_c_init(0, 1, 2, 17, 0)
+    cover = numerics.dmrs_cover(c_init, 137)
+    gain = (37, -12)
+    pilots = [(gain[0] * a - gain[1] * b, gain[0] * b + gain[1] * a) for a, b in cover]
+    assert numerics.dmrs_power(pilots, cover, 0) == 0
+    pilots[3] = (pilots[3][0] + 64, pilots[3][1])
+    # one pilot off by 64 in I: two differences carry it, each with power 2 * 64^2 after the cover
+    assert numerics.dmrs_power(pilots, cover, 0) == (2 * 2 * 64 * 64 * 19661) >> 15
+
+
+def test_guard_power():
+    samples = [(100, -100)] * 12
+    assert numerics.guard_power(samples, 4) == (12 * 20000) >> 4
+    assert numerics.guard_power([(32767, 32767)] * 12, 0) == 65535
+
+
+# Wire format and framing
+
+def _plan(sections=((5, 0, 4),), symbol=3):
+    return FramePlan(2, 9, 1, 1, symbol, [SectionPlan(i, s, n) for i, s, n in sections])
+
+
+def _frame(plan, config, vlan=None, link=0, **options):
+    channel = Channel(complex(0.8, 0.2), 30.0, 1000.0, random.Random(link))
+    addresses = (bytes(6), bytes.fromhex("020000000001"))
+    return frame_bytes(plan, link, channel, config, config.pcid_match, addresses, vlan, 0, **options)
+
+
+def test_xgmii_start_lanes_and_gap():
+    config = LaneConfig(enable=1, pcid_match=7)
+    frames = [LinkFrame(0, _frame(_plan(), config)) for _ in range(8)]
+    build = build_link(frames)
+    chars = [(w.data >> (8 * k)) & 0xFF for w in build.words for k in range(8)]
+    controls = [(w.ctrl >> k) & 1 for w in build.words for k in range(8)]
+    starts = [i for i, (c, f) in enumerate(zip(chars, controls)) if f and c == START]
+    assert starts == build.frame_starts
+    assert all(start % 4 == 0 for start in starts)
+    gaps = [starts[i + 1] - starts[i] - (8 + len(frames[i].wire)) for i in range(len(starts) - 1)]
+    assert all(9 <= gap <= 15 for gap in gaps)
+    assert abs(sum(gaps) / len(gaps) - 12) < 1.5
+
+
+def test_lane_parses_what_the_generator_builds():
+    config = LaneConfig(enable=1, pcid_match=0x155, dmrs_mask=0)
+    plan = _plan(((17, 0, 3), (42, 3, 2)))
+    wire = _frame(plan, config, vlan=0x0123)
+    build = build_link([LinkFrame(0, wire)])
+    lane = Lane(config, Estimates(), 3)
+    lane.run_words(build.words)
+    assert lane.counters.frames_ok == 1 and lane.counters.fcs_errors == 0
+    assert [s.key.section_id for s in lane.sections] == [17, 42]
+    assert lane.sections[1].prbs == [3, 4]
+    assert all(w == 2048 for s in lane.sections for w in s.weights)
+
+
+def test_lane_drops_and_counts():
+    config = LaneConfig(enable=1, pcid_match=3, dmrs_mask=0)
+    good = _frame(_plan(), config)
+    cases = [
+        _frame(_plan(), config, header_changes={"ethertype": 0x0800}),
+        _frame(_plan(), config, header_changes={"pcid": (4 << 3) | 2}),
+        _frame(_plan(), config, header_changes={"direction": 1}),
+        _frame(_plan(), config, header_changes={"payload_version": 2}),
+        _frame(_plan(), config, header_changes={"message_type": 2}),
+        _frame(_plan(), config, section_changes={0: {"comp_hdr": 0x81}}),
+    ]
+    lane = Lane(config, Estimates(), 3)
+    lane.run_words(build_link([LinkFrame(0, f) for f in cases + [good]]).words)
+    assert lane.counters.frames_dropped == len(cases)
+    assert lane.counters.frames_ok == 1 and len(lane.sections) == 1
+
+
+def test_bad_fcs_is_counted_and_passed_on():
+    config = LaneConfig(enable=1, pcid_match=3, dmrs_mask=0)
+    wire = bytearray(_frame(_plan(), config))
+    wire[-1] ^= 0x80
+    lane = Lane(config, Estimates(), 3)
+    lane.run_words(build_link([LinkFrame(0, bytes(wire))]).words)
+    assert lane.counters.fcs_errors == 1 and len(lane.sections) == 1
+
+
+def test_truncated_section_is_completed_with_zeros():
+    config = LaneConfig(enable=1, pcid_match=3, dmrs_mask=0)
+    plan = _plan(((1, 0, 4), (2, 4, 4)))
+    full = _frame(plan, config, fcs=False)
+    sections_at = 26
+    cut = sections_at + 6 + 28 + 1 + 9      # inside the second PRB, after four REs
+    wire = _frame(plan, config, cut_at=cut)
+    lane = Lane(config, Estimates(), 3)
+    lane.run_words(build_link([LinkFrame(0, wire)]).words)
+    assert lane.counters.sections_truncated == 1 and len(lane.sections) == 1
+    section = lane.sections[0]
+    assert section.samples[1][8:] == [0] * 16 and section.samples[2] == [0] * 24
+    expected = numerics.unpack_prb(full[sections_at + 34:sections_at + 62])
+    assert section.samples[1][:8] == [numerics.expand(m, expected[0]) for m in expected[1][:8]]
+
+
+def test_break_ends_frame_unterminated():
+    config = LaneConfig(enable=1, pcid_match=3, dmrs_mask=0)
+    build = build_link([LinkFrame(0, _frame(_plan(((1, 0, 8),)), config))])
+    frames = frames_from_words(build.words, breaks=[10])
+    assert len(frames) == 1 and not frames[0][3]
+
+
+def test_dmrs_symbol_updates_estimates_after_its_own_weights():
+    config = LaneConfig(enable=1, pcid_match=3, dmrs_mask=1 << 3, n_id=77)
+    plan = _plan(((1, 0, 3),))
+    plan.sections[0].pattern = "zero_pilots"
+    estimates = Estimates()
+    lane = Lane(config, estimates, 1)
+    lane.run_words(build_link([LinkFrame(0, _frame(plan, config))]).words)
+    section = lane.sections[0]
+    assert section.weights == [2048] * 3
+    assert [m[1] for m in section.measurements] == [0, 0, 0]
+    assert estimates.values[2][0:3] == [2048] * 3
+
+
+# Pool rules
+
+def _delivery(lane, key_id, when, count=1):
+    class Section:
+        pass
+    section = Section()
+    from model.lane import SectionKey
+    section.key = SectionKey(1, 0, 0, 2, 0, key_id, 0, count, 0)
+    section.weighted = [[lane + 1] * 24 for _ in range(count)]
+    return Delivery(lane, section, when, [when + 10.0] * count)
+
+
+def test_pool_aligned_lanes_share_one_entry():
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    pool.run([_delivery(lane, k, 100.0 * k + lane) for k in range(3) for lane in range(4)])
+    assert len(pool.ring) == 3 and all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring)
+    assert prb_sums(pool.ring[0])[0][0] == 10
+
+
+def test_pool_section_lost_on_late_lane_is_passed():
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_delivery(lane, k, 100.0 * k + 50 * (lane == 3)) for k in range(4) for lane in range(4)
+                  if not (lane == 3 and k == 1)]
+    pool.run(deliveries)
+    assert sorted(pool.ring[1].added) == [0, 1, 2] and 3 in pool.ring[1].passed
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_reordered_pair_drops_the_late_one():
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    order = {1: 2, 2: 1}
+    deliveries = [_delivery(lane, order.get(k, k) if lane == 2 else k, 100.0 * k + 150 * (lane == 2))
+                  for k in range(4) for lane in range(4)]
+    pool.run(deliveries)
+    assert pool.counters.section_drops == [0, 0, 1, 0]
+    assert sorted(pool.ring[1].added) == [0, 1, 3]
+
+
+def test_pool_section_lost_on_leading_lane_is_dropped_by_the_others():
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_delivery(lane, k, 100.0 * k + (0 if lane == 0 else 150)) for k in range(4)
+                  for lane in range(4) if not (lane == 0 and k == 1)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 2, 3]
+    assert pool.counters.section_drops == [0, 1, 1, 1]
+
+
+def test_pool_leading_lane_behind_the_head_is_shut_out():
+    # The look-ahead rule read literally: a lane that leads by less than a section and loses one
+    # finds the others' section at its position and nothing beyond, so it drops every later section.
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_delivery(lane, k, 100.0 * k + (0 if lane == 0 else 60)) for k in range(6)
+                  for lane in range(4) if not (lane == 0 and k == 1)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4, 5]
+    assert pool.counters.section_drops == [4, 0, 0, 0]
+
+
+def test_output_frame_layout():
+    config = TopConfig(lane_enable=1, da=bytes(range(6)), sa=bytes(range(6, 12)), pcid_base=0x1C3)
+    pool = Pool(config, 0.904224)
+    pool.run([_delivery(0, 300, 0.0, count=3)])
+    entry = pool.ring[0]
+    entry.header.filter_index = 1
+    entry.header.rb = 0
+    frame = output_frame(config, entry.header, prb_sums(entry), 5)
+    assert len(frame) == 32 + 3 * 28
+    assert frame[12:14] == b"\xae\xfe" and frame[14:16] == b"\x10\x00"
+    assert int.from_bytes(frame[16:18], "big") == 14 + 3 * 28
+    assert int.from_bytes(frame[18:20], "big") == (0x1C3 << 3)
+    assert frame[20:22] == b"\x05\x80"
+    assert frame[22] == 0x11 and frame[29] == 3 and frame[30] == 0x91
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main([__file__, "-q"]))
