@@ -130,3 +130,26 @@ flow-check-selftest:
 # CI: the lane through placement, its gate, its floorplan check, the proof,
 # and the own checks on their bad inputs
 ci-flow: flow-check-ulc_lane check-floorplan-ulc_lane equiv-ulc_lane check-selftest
+
+# ---------------------------------------------------------------------------
+# CI: model tests, sign-off's function checks, the placed lane with its
+# gates, and the early constraint checks of both levels
+# ---------------------------------------------------------------------------
+
+CI_OUT := build/ci
+LANE_PLACED_DEF := $(call results,ulc_lane)/3_place.def
+
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow ci-early
+	@echo "CI PASS"
+
+ci-model:
+	python3 -m pytest -q tests
+
+ci-function:
+	signoff run signoff/ulc_lane.toml --only lock,design,bench --out $(CI_OUT)/ulc_lane_function
+	signoff run signoff/ulc_top.toml --only lock,design,bench --out $(CI_OUT)/ulc_top_function
+
+ci-early: place-ulc_lane synth-ulc_top
+	signoff run signoff/ulc_lane.toml --early $(LANE_PLACED_DEF) --out $(CI_OUT)/ulc_lane_early
+	signoff run signoff/ulc_top.toml --early $(FLOW_BUILD)/ulc_top/synth/netlist.v --out $(CI_OUT)/ulc_top_early
