@@ -28,7 +28,7 @@ lefs_ulc_top := $(KIT_LEFS) $(SRAM_LEF) $(CURDIR)/$(LANE_VIEWS)/ulc_lane.lef
 define stamp
 @mkdir -p $(dir $(1))
 @{ echo $(2); cat $(2); } | sha256sum > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
 flow_files = $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*) tools/tools.mk sdc/$(1).func.sdc sdc/ulc_common.sdc
 

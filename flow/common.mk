@@ -1,4 +1,4 @@
-# Settings shared by both levels, included by each level's config.mk.
+# Settings common to both levels, included by each level's config.mk.
 
 export PLATFORM = asap7
 export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))

@@ -1,4 +1,4 @@
-# Pin rows along the die edges, shared by both levels.
+# Pin rows along the die edges of both levels.
 
 # Bits of the ports that match the patterns, by name and then by index.
 proc ports_in_order {patterns} {

@@ -27,7 +27,7 @@ def fcs_bytes(data: bytes) -> bytes:
     return crc32(data).to_bytes(4, "little")
 
 
-# Saturation and rounding helpers
+# Saturation and rounding
 
 def sat16(value: int) -> int:
     return max(-32768, min(32767, value))
@@ -82,13 +82,13 @@ _RECIP = recip_table()
 
 def weight_of(estimate: int) -> int:
     value = max(estimate, 1)
-    lead = value.bit_length() - 1
-    fraction = (value << 7) >> lead
+    msb = value.bit_length() - 1
+    fraction = (value << 7) >> msb
     assert 128 <= fraction <= 255
     table = _RECIP[fraction - 128]
-    if lead <= 7:
-        return min(65535, table << (8 - lead))
-    return table >> (lead - 8)
+    if msb <= 7:
+        return min(65535, table << (8 - msb))
+    return table >> (msb - 8)
 
 
 def update_estimate(estimate: int, measured: int, alpha: int) -> int:

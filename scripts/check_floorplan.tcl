@@ -430,8 +430,8 @@ foreach chain $chains {
     dict lappend roots $root $bit
   }
 }
-set shared [dict filter $roots script {root bits} {expr {[llength $bits] > 1}}]
-finding [expr {![dict size $shared]}] "chains: one clock root each, [dict size $shared] shared"
+set multiple [dict filter $roots script {root bits} {expr {[llength $bits] > 1}}]
+finding [expr {![dict size $multiple]}] "chains: one clock root each, [dict size $multiple] with more than one"
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,4 +1,4 @@
-# Shared by every level and mode. Times in ps, loads in fF.
+# Common to every level and mode. Times in ps, loads in fF.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

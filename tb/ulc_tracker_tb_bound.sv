@@ -38,19 +38,19 @@ module ulc_tracker_tb_bound;
 
   function automatic int weight_of(input int estimate);
     int value;
-    int lead;
+    int msb;
     int fraction;
     int table_value;
     value = estimate < 1 ? 1 : estimate;
-    lead = 0;
+    msb = 0;
     for (int b = 0; b < 16; b++)
       if (value >> b != 0)
-        lead = b;
-    fraction = (value << 7) >> lead;
+        msb = b;
+    fraction = (value << 7) >> msb;
     table_value = (1 << 22) / fraction;
-    if (lead <= 7)
-      return (table_value << (8 - lead)) > 65535 ? 65535 : table_value << (8 - lead);
-    return table_value >> (lead - 8);
+    if (msb <= 7)
+      return (table_value << (8 - msb)) > 65535 ? 65535 : table_value << (8 - msb);
+    return table_value >> (msb - 8);
   endfunction
 
   function automatic int updated(input int estimate, input int power);
