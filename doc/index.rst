@@ -7,3 +7,4 @@ Parquetry-ULC is the noise-weighted uplink combiner of a fronthaul multiplexer. 
 - `Interface specification <interface.rst>`_ fixes the ports, formats and registers of both levels.
 - `Integration notes <integration.rst>`_ cover the hand-off views and what the chip must provide.
 - `Design review <design_review.rst>`_ lists the review's failing cases, their fixes and the runs that cover them.
+- `Project figures <figures.rst>`_ defines the figures that the project measures beside sign-off.
