@@ -87,7 +87,7 @@
    "+test=loss",
    "+test=backpressure",
    "+test=rst_rx",
-   "+test=rst_core",
+   "+test=rst_core +verilator+rand+reset+2",
    "+test=rst_ring",
    "+test=ring",
    "+test=bad_frames",
@@ -97,7 +97,9 @@
  },
  "spec": "doc/interface.rst",
  "model": "model/lane.py",
- "macros": [],
+ "macros": [
+  "fakeram_256x128"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "flow/ulc_lane/config.mk",

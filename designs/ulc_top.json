@@ -121,7 +121,7 @@
    "+test=loss",
    "+test=backpressure",
    "+test=rst_rx",
-   "+test=rst_core",
+   "+test=rst_core +verilator+rand+reset+2",
    "+test=rst_ring",
    "+test=ring",
    "+test=bad_frames",

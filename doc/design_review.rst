@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The recompressor took its exponent from the maximum before rounding, so a maximum of 511 with exponent 1 rounded to 256 and wrapped to -256, in about one PRB in 500.
      - medium
      - Rounded mantissas saturate at +255, and the specification states the rule for the model.
-     - ``fields``, ``seed2``
+     - ``fields``, ``random`` (seed 5)
      - planned
    * - R11
      - SRAMs turned by 90 degrees put their 267 M4 pins on an east-west edge, entered against M4's direction, and ran their supply stripes parallel to the M7 straps.

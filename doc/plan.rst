@@ -782,7 +782,7 @@ The interface specification and a reference model come before the RTL. The self-
    * - ``bad_frames``
      - every rejected header field, bad FCS with a flipped frameId and a flipped startPrbu, truncated frames
      - R5
-   * - ``seed2``
+   * - ``random`` (seed 5)
      - random traffic on a second seed, mantissas of -256 counted against the model
      - R10
 

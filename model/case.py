@@ -17,6 +17,7 @@ OUTPUT_PACE = 1.2
 CORE_SETTLE_NS = 600.0
 CUT_EARLY_WORDS = 8
 CUT_LATE_WORDS = 3
+PARTIAL_WINDOW_NS = 150.0
 
 # record flags, as the bench reads them
 OPTIONAL = 0x01
@@ -57,7 +58,8 @@ FIGURE_CODES = {"pool_high_water": 1, "eb_high_water_lane0": 2, "eb_high_water_l
                 "eb_high_water_lane2": 4, "eb_high_water_lane3": 5}
 
 LANE_STATUS = {"frames_ok": 0x80, "fcs_errors": 0x82, "frames_dropped": 0x84, "sections": 0x86,
-               "sections_truncated": 0x88, "eb_overflows": 0x8A}
+               "sections_truncated": 0x88, "eb_overflows": 0x8A,
+               "sections_skipped": 0x8E, "sample_drops": 0x90}
 TOP_STATUS = {"prbs_sent": 0x80, "sections_sent": 0x82, "section_drops": 0x84, "late_drops": 0x8C,
               "lost_prbs": 0x8E, "pool_high_water": 0x90}
 
@@ -93,6 +95,8 @@ class Case:
                          for n in range(4)]
         self.plan = []
         self.link_frames = [[], [], [], []]
+        self.lost_bytes = [0, 0, 0, 0]
+        self.core_settle_ns = CORE_SETTLE_NS
         self.pause_before = [set(), set(), set(), set()]
         self.resume_ns = [[], [], [], []]
         self.script = []
@@ -118,14 +122,21 @@ class Case:
 
     def add_frame(self, plan_frame, per_link=None):
         """Adds a frame of the plan to every link. per_link: link -> dict of frame_bytes
-        options, or 'drop' to leave it out on that link."""
+        options, 'drop' to leave it out on that link, or 'lost' to leave idle in its place."""
         index = len(self.plan)
         self.plan.append(plan_frame)
         for link in range(4):
             option = (per_link or {}).get(link, {})
             if option == "drop":
                 continue
-            self.link_frames[link].append(self._link_frame(index, link, option))
+            if option == "lost":
+                # start and preamble, frame, terminate and the gap before it
+                self.lost_bytes[link] += 8 + len(self._link_frame(index, link, {}).wire) + 1 + 12
+                continue
+            link_frame = self._link_frame(index, link, option)
+            link_frame.extra_gap += self.lost_bytes[link]
+            self.lost_bytes[link] = 0
+            self.link_frames[link].append(link_frame)
         return index
 
     def _link_frame(self, index, link, option):
@@ -193,7 +204,7 @@ class Case:
             if start <= when <= end:
                 return True
         for start, end in self.core_resets:
-            if start <= when <= end + CORE_SETTLE_NS:
+            if start <= when <= end + self.core_settle_ns:
                 return True
         return False
 
@@ -245,7 +256,7 @@ class Case:
         self.close_late_words = 0
         for epoch in range(epochs):
             top = self.config_at(4, self._epoch_start(epoch))
-            pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch])
+            pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch], expected=self.expected_lanes)
             self.pools.append(pool)
             self._records(epoch, pool, top)
         self.top_counters = [pool.counters for pool in self.pools]
@@ -378,6 +389,7 @@ class Case:
                 if variants or (delivery.section.truncated and self.rx_resets[lane]):
                     # the pool may also leave out a lane that has left the expected set
                     record.alternatives.append(self._frame_with(top, entry, sequence, without={lane}))
+                    record.alternatives += self._partial_frames(top, entry, sequence, lane)
             for lane, close in entry.close.items():
                 # PRBs that reach the pool at the age limit may come too late
                 record.alternatives.append(self._frame_with(top, entry, sequence, late={lane: close}))
@@ -385,6 +397,21 @@ class Case:
             self.records.append(record)
         for hook in self.record_hooks:
             hook(epoch, pool, top)
+
+    def _partial_frames(self, top, entry, sequence, lane):
+        """A lane that leaves the expected set in the middle of a PRB keeps its earlier adds in
+        the sums: the PRBs near its receive reset with only the lane's first REs added."""
+        delivery = entry.added[lane]
+        frames = []
+        for start, _ in self.rx_resets[lane]:
+            for k, when in enumerate(delivery.prb_times):
+                if abs(when - start) > PARTIAL_WINDOW_NS:
+                    continue
+                for kept in range(1, 12):
+                    values = [list(prb) for prb in delivery.section.weighted]
+                    values[k] = values[k][:2 * kept] + [0] * (24 - 2 * kept)
+                    frames.append(self._frame_with(top, entry, sequence, {lane: values}))
+        return frames
 
     def _frame_with(self, top, entry, sequence, replace=None, without=(), late=None):
         """The entry's frame with some lanes' samples replaced or left out."""
@@ -425,21 +452,7 @@ class Case:
 
     def _completion(self, entry, pool):
         """When the entry's last PRB completes, from the lanes that add to it or pass it."""
-        count = entry.key[7]
-        latest = 0.0
-        firsts = pool.first_times(entry)
-        for k in range(count):
-            done = 0.0
-            for lane, delivery in entry.added.items():
-                done = max(done, delivery.prb_times[k])
-            for lane, when in entry.passed.items():
-                done = max(done, when)
-            waiting = [lane for lane in self.expected_lanes(firsts[k])
-                       if lane not in entry.added and lane not in entry.passed]
-            if waiting:
-                done = max(done, firsts[k] + pool.age_ns)
-            latest = max(latest, done)
-        return latest
+        return pool.completion(entry)
 
     # script
 
@@ -534,6 +547,8 @@ class Case:
                 "sections": counters.sections,
                 "sections_truncated": counters.sections_truncated,
                 "eb_overflows": counters.eb_overflows,
+                "sections_skipped": counters.sections_skipped,
+                "sample_drops": counters.sample_drops,
             }
             for name, address in LANE_STATUS.items():
                 low, high = self.counter_ranges.get((link, name), (values[name], values[name]))

@@ -5,7 +5,7 @@ import os
 import sys
 
 from model import numerics
-from model.case import Case, SEEN_MANTISSA_M256, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
+from model.case import Case, CaseError, SEEN_MANTISSA_M256, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
 from model.lane import LaneConfig
 from model.top import TopConfig
 from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS
@@ -124,32 +124,65 @@ def workload(symbols=7, seed=11, name="workload"):
 
 
 def spread(seed=21):
-    """One link 2.7 us behind at line rate, full-carrier sections, the others at +/-100 ppm."""
+    """Full-carrier sections at line rate on every link, one link 2.7 us behind and the others
+    at +/-100 ppm, between symbols of 10-PRB, one-PRB and mixed sections."""
     case = Case("spread", seed)
     common_config(case, carrier=273, guard=(3, 270))
     case.rx_period = [2.559744, 2.560256, 2.559744, 2.560256]
     case.go_ns = [GO, GO + 60.0, GO + 140.0, GO + 2700.0]
     case.vlan = [0x2064, None, 0xE123, None]
     frame_id = 0x52
-    sequence = list(symbol_sequence(6, 0, 1, 3))
+    sequence = list(symbol_sequence(6, 0, 1, 4))
     subframe, slot, symbol = sequence[0]
     for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 16):
         case.add_frame(plan_frame)
     subframe, slot, symbol = sequence[1]
-    for eaxc, section_id in ((0, 0x201), (1, 0x202)):
+    for eaxc in range(8):
         case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol,
-                                 [SectionPlan(section_id, 0, 273, num_field=0)]))
+                                 [SectionPlan(0x200 + eaxc, 0, 273, num_field=0)]))
     subframe, slot, symbol = sequence[2]
-    for plan_frame in symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 16):
-        case.add_frame(plan_frame)
+    for eaxc in range(8):
+        sections = [SectionPlan(0x300 + 3 * eaxc + k, 10 * k, 10) for k in range(3)]
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+    subframe, slot, symbol = sequence[3]
+    for eaxc in range(8):
+        sections = [SectionPlan(0x400 + 16 * eaxc + k, 20 + k, 1) for k in range(12)]
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
     case.start_sequence()
     go_links(case)
     case.compute()
+    check_spread(case)
     peak = case.peak_pool_words()
     case.counter_ranges[(4, "pool_high_water")] = (int(0.8 * peak), 2048)
     case.notes.append(f"model peak of data words in the pool {peak}")
     finish(case)
     return case
+
+
+def check_spread(case):
+    """The case must tell per-PRB claims from per-section claims and per-word ages from
+    per-section ages: whole sections in flight overflow the pool, and a lane adds to a section
+    later than the age limit after the section's first word."""
+    pool = case.pools[-1]
+    events = []
+    oldest = 0.0
+    for entry in pool.ring:
+        last = max(max(d.prb_times) for d in entry.added.values())
+        events.append((entry.first_time, 1 + 4 * entry.key[7]))
+        events.append((last, -1 - 4 * entry.key[7]))
+        oldest = max(oldest, last - entry.first_time)
+    level = whole = 0
+    for _, change in sorted(events):
+        level += change
+        whole = max(whole, level)
+    if whole <= 2048:
+        raise ValueError(f"spread: whole sections in flight need only {whole} words")
+    if oldest <= pool.age_ns:
+        raise ValueError(f"spread: the latest add comes {oldest:.0f} ns after a section's first word")
+    if any(pool.counters.section_drops) or pool.counters.late_drops or pool.counters.lost_prbs:
+        raise ValueError("spread: the model drops or loses PRBs")
+    case.notes.append(f"whole sections in flight would need {whole} words; the latest add is "
+                      f"{oldest:.0f} ns after its section's first word")
 
 
 def one_prb(seed=31):
@@ -311,12 +344,13 @@ def frames_of_symbols(case, frame_id, first, count, eaxcs=range(8), prbs=24, max
 
 
 def loss(seed=51):
-    """Lost, reordered and corrupted sections on late links, a section lost on the leading link,
-    and a late lane that loses a frame of 46 one-PRB sections."""
+    """Lost, reordered and corrupted sections with the leading link 1 us ahead, the leading link
+    losing one section of four, then, with the links aligned, one link losing a frame of 46
+    one-PRB sections while traffic goes on at line rate, and a pause."""
     case = Case("loss", seed)
     common_config(case, dmrs_mask=1 << 2, guard=(0, 273))
     case.rx_period = [2.559744, 2.560256, 2.56, 2.5599]
-    case.go_ns = [GO, GO + 300.0, GO + 600.0, GO + 900.0]
+    case.go_ns = [GO, GO + 1000.0, GO + 1150.0, GO + 1300.0]
     frame_id = 0x90
     for subframe, slot, symbol in symbol_sequence(0, 0, 0, 5):
         frames = symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 24)
@@ -326,7 +360,10 @@ def loss(seed=51):
             if symbol == 1 and eaxc == 1 and multi:
                 per_link = {3: {"drop_sections": {1}}}                 # one section lost, late link
             elif symbol == 1 and eaxc == 5:
-                per_link = {0: {"drop_sections": {len(plan_frame.sections) - 1}}} if multi else {0: "drop"}
+                # A, X, B, C with X lost on the leading link
+                plan_frame.sections = [SectionPlan(0x0A0 + k, 6 * k, 6) for k in range(4)]
+                per_link = {0: {"drop_sections": {1}}}
+                case.lost_on_leader = (frame_id, subframe, slot, symbol, eaxc, 0x0A1)
             elif symbol == 3 and eaxc == 2:
                 per_link = {3: {"flip": [(FRAME_ID_OFFSET, 0x10)]}}    # frameId flipped, FCS wrong
             elif symbol == 3 and eaxc == 6:
@@ -339,47 +376,64 @@ def loss(seed=51):
             frames2 = case.link_frames[2]
             position = next(i for i, f in enumerate(frames2) if f.plan_index == case.reorder_after)
             frames2[position], frames2[position + 1] = frames2[position + 1], frames2[position]
-    subframe, slot, symbol = 0, 0, 7
-    lost = FramePlan(6, frame_id, subframe, slot, symbol,
-                     [SectionPlan(0x400 + k, k, 1) for k in range(46)])
-    case.add_frame(lost, {2: "drop"})
-    frames_of_symbols(case, frame_id, (0, 0, 8), 1, prbs=12)
+
+    # aligned links: a lost frame of one-PRB sections on link 2, then 3.8 us of line rate and a pause
+    aligned_from = len(case.plan)
+    subframe, slot = 0, 0
+    for eaxc in range(4):
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, 7,
+                                 [SectionPlan(0x300 + 16 * eaxc + k, k, 1) for k in range(12)]))
+    lost = FramePlan(6, frame_id, subframe, slot, 7, [SectionPlan(0x400 + k, k % 24, 1) for k in range(46)])
+    case.add_frame(lost, {2: "lost"})
+    for symbol in (8, 9, 10):
+        for eaxc in range(8):
+            plan_frame = FramePlan(eaxc, frame_id, subframe, slot, symbol,
+                                   [SectionPlan(0x500 + 16 * eaxc + k, 2 * k, 1) for k in range(12)])
+            if symbol == 10 and eaxc == 7:
+                plan_frame.gap_after = int(4500 * LINE_RATE_BYTES_PER_NS)
+            case.add_frame(plan_frame)
+    frames_of_symbols(case, frame_id, (0, 0, 11), 1, prbs=24)
     case.start_sequence()
     go_links(case)
     case.compute()
-    shut_out_alternatives(case, 2, lost_key_prefix=(frame_id, 0, 0, 7, 6))
+    align_links(case, aligned_from, max(frame_start(case, n, aligned_from) for n in range(4)) + 3500.0)
+    case.compute()
+    check_loss(case)
     finish(case)
     return case
 
 
-def shut_out_alternatives(case, lane, lost_key_prefix):
-    """After the lane loses the frame, the specification's look-ahead leaves it behind; a pool
-    that lets it catch up adds it again. Both are accepted, PRB by PRB, and the counters of
-    the lane are given as ranges."""
+def frame_start(case, link, plan_index):
+    position = next(i for i, f in enumerate(case.link_frames[link]) if f.plan_index == plan_index)
+    return nominal_starts(case, link)[position]
+
+
+def align_links(case, plan_index, start_ns):
+    """Idle on every link before the frame of the plan, so that it starts at start_ns on all."""
+    for link in range(4):
+        frames = case.link_frames[link]
+        position = next(i for i, f in enumerate(frames) if f.plan_index == plan_index)
+        nominal = nominal_starts(case, link)[position]
+        if nominal > start_ns:
+            raise CaseError(f"{case.name}: link {link} is still busy at {start_ns:.0f} ns")
+        frames[position].extra_gap += int((start_ns - nominal) * LINE_RATE_BYTES_PER_NS)
+
+
+def check_loss(case):
+    """The model's outcome of the two losses: the section lost on the leading link is dropped at
+    every other lane, and the lane that lost the frame of one-PRB sections drops every section
+    until the pause and adds to every one after it."""
     pool = case.pools[-1]
-    dropped = {d.section.key.as_tuple(): d for l, d in pool.drops if l == lane}
-    started = False
-    later = 0
-    for record in case.records:
-        key = record.key
-        if key[:5] == lost_key_prefix:
-            started = True
-            continue
-        if not started:
-            continue
-        later += 1
-        record.deadline_ns += pool.age_ns
-        delivery = dropped.get(key)
-        if delivery is not None:
-            entry = record.entry
-            entry.added[lane] = delivery
-            record.alternatives.append(case._frame_with(case.config_at(4, 0.0), entry, record.frame[20]))
-            del entry.added[lane]
-        else:
-            case.alternative_without(record, {lane})
-    counters = pool.counters
-    case.counter_ranges[(4, f"section_drops{lane}")] = (0, counters.section_drops[lane] + later)
-    case.counter_ranges[(4, "late_drops")] = (0, 4 * 300)
+    lost_key = case.lost_on_leader
+    dropped_at = sorted(lane for lane, d in pool.drops if d.section.key.as_tuple()[:6] == lost_key)
+    if dropped_at != [1, 2, 3] or any(e.key[:6] == lost_key for e in pool.ring):
+        raise ValueError(f"loss: the section lost on the leading link is dropped at {dropped_at}")
+    after_loss = [r for r in case.records if r.key[3] in (7, 8, 9, 10) and r.key[5] >= 0x400]
+    after_pause = [r for r in case.records if r.key[3] == 11]
+    if any(2 in r.entry.added for r in after_loss) or not all(2 in r.entry.added for r in after_pause):
+        raise ValueError("loss: lane 2 is not shut out exactly until the pause")
+    shut_out = sum(1 for lane, d in pool.drops if lane == 2)
+    case.notes.append(f"lane 2 drops {shut_out} sections after the lost frame and rejoins after the pause")
 
 
 def bad_frames(seed=61):
@@ -551,35 +605,68 @@ def rst_rx(seed=81):
             value = getattr(counters, name)
             case.counter_ranges[(link, name)] = (max(0, value - 1), value + 1)
     case.notes.append("rx_rst1_n held 3 us, scaled from 100 us")
+    check_mask(case, leading[0])
     finish(case)
     return case
 
 
+def check_mask(case, reset_ns):
+    """The case must tell a lane mask from a count of lanes: PRBs that lanes 0, 1 and 2 add
+    before lane 0's reset and lane 3 adds after it, which a count would send without lane 3."""
+    words = 0
+    for record in case.records:
+        added = record.entry.added
+        if not all(lane in added for lane in range(4)):
+            continue
+        for k in range(record.key[7]):
+            if all(added[lane].prb_times[k] < reset_ns for lane in (0, 1, 2)) \
+                    and added[3].prb_times[k] > reset_ns:
+                words += 4
+        if any(frame != record.frame and frame[32:] == case._frame_with(
+                case.config_at(4, record.completion), record.entry, record.frame[20], without={3})[32:]
+                for frame in record.alternatives):
+            raise ValueError("rst_rx: a frame may leave out lane 3")
+    if words < 100:
+        raise ValueError(f"rst_rx: only {words} words wait for lane 3 across lane 0's reset")
+    case.notes.append(f"{words} words wait for lane 3 across lane 0's reset")
+
+
 def rst_core(seed=91):
-    """A core reset in mid-traffic: in-flight sections may be lost, estimates restart at 4096."""
+    """Every estimate entry read after power-up, changed by a DMRS symbol, and read again after
+    a core reset in mid-traffic, with the first requests inside the initial fill."""
     case = Case("rst_core", seed)
-    common_config(case, dmrs_mask=(1 << 1) | (1 << 5))
+    common_config(case, dmrs_mask=1 << 2, carrier=273, guard=(3, 270))
     case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
     case.go_ns = [GO, GO + 40.0, GO + 90.0, GO + 150.0]
-    first = frames_of_symbols(case, 0x12, (1, 0, 1), 2, prbs=24)
-    second = frames_of_symbols(case, 0x12, (1, 0, 3), 4, prbs=24)
+    frame_id = 0x12
+    for symbol in (1, 2):
+        for eaxc in range(8):
+            case.add_frame(FramePlan(eaxc, frame_id, 1, 0, symbol,
+                                     [SectionPlan(0x100 * symbol + eaxc, 0, 273, num_field=0)]))
+    changed = frames_of_symbols(case, frame_id, (1, 0, 3), 1, prbs=24)[0]
+    for eaxc in range(8):
+        case.add_frame(FramePlan(eaxc, frame_id, 1, 0, 4, [SectionPlan(0x400 + eaxc, 0, 273, num_field=0)]))
     case.start_sequence()
     go_links(case)
     case.compute()
+
+    # reset inside the symbol after the DMRS symbol; the links fall quiet after the frame in
+    # progress and start again just after the release, so that the first weight requests
+    # come inside the initial fill
     starts = nominal_starts(case, 0)
-    last_symbol = first[-1]
-    assert_ns = starts[last_symbol[3]] + 100.0
+    assert_ns = starts[changed[4]] + 100.0
     release_ns = assert_ns + 300.0
-    resume_ns = release_ns + 1500.0
+    resume_ns = release_ns + 30.0
+    case.core_settle_ns = 20.0
     quiet_from = next(i for i, t in enumerate(starts) if t > assert_ns)
     for link in range(4):
-        # the links fall quiet after the frame in progress and start again once the lanes run
         frames = case.link_frames[link]
         position = next(i for i, f in enumerate(frames) if f.plan_index == quiet_from)
         gap_ns = resume_ns - nominal_starts(case, link)[position]
         frames[position].extra_gap = int(gap_ns * LINE_RATE_BYTES_PER_NS) + 8
     case.core_resets.append((assert_ns, release_ns))
     case.compute()
+    check_estimates(case, release_ns)
     case.wait(assert_ns - 150.0)
     case.mac_ready(0)
     case.wait(assert_ns)
@@ -600,6 +687,32 @@ def rst_core(seed=91):
                 record.deadline_ns = min(record.deadline_ns, assert_ns)
     finish(case)
     return case
+
+
+def check_estimates(case, release_ns):
+    """Every entry of every lane is weighted 2048 after power-up (symbol 1) and again after the
+    core reset (symbol 4), the DMRS symbol 2 moves the weights of symbol 3, and the first weight
+    requests after the reset come within the 137-cycle fill."""
+    for link in range(4):
+        sections = case.lane_sections[link]
+        for symbol, name in ((1, "after power-up"), (4, "after the core reset")):
+            seen = set()
+            for _, section, _, _ in sections:
+                if section.key.symbol != symbol:
+                    continue
+                if any(weight != 2048 for weight in section.weights):
+                    raise ValueError(f"rst_core: lane {link} has a weight other than 2048 {name}")
+                seen.update((section.key.eaxc, prb) for prb in section.prbs)
+            if len(seen) != 8 * 273:
+                raise ValueError(f"rst_core: lane {link} reads {len(seen)} entries {name}")
+        moved = [w for _, s, _, _ in sections if s.key.symbol == 3 for w in s.weights]
+        if not moved or all(w == 2048 for w in moved):
+            raise ValueError(f"rst_core: the DMRS symbol leaves lane {link}'s weights at 2048")
+        first = min(header for epoch, _, header, _ in sections if epoch == 1)
+        if first - release_ns > 137 * CORE_PERIOD_NS:
+            raise ValueError(f"rst_core: lane {link}'s first request comes {first - release_ns:.0f} ns "
+                             "after the release")
+    case.notes.append("every entry of every lane is weighted 2048 after power-up and after the core reset")
 
 
 def rst_ring(seed=101):
@@ -629,11 +742,14 @@ def rst_ring(seed=101):
     case.ring_read16(2, 0x80, 1, 0xFFFF)
     case.ring_sync()
     case.wait(write_ns)
-    # the whole block goes over again: lane 3's MEAS_SHIFT and the top's ALPHA return to reset values
+    # the whole block goes over again: every lane's DMRS_MASK, lane 3's MEAS_SHIFT and the top's
+    # ALPHA return to reset values
     for lane in range(4):
         case.ring_write(lane, 0x00, 1)
     case.ring_write(NODE_TOP, 0x00, 0x0F)
     case.ring_sync()
+    for lane in range(4):
+        case.config_changes.append((write_ns + 300.0, lane, {"dmrs_mask": LaneConfig().dmrs_mask}))
     case.config_changes.append((write_ns + 300.0, 3, {"meas_shift": 8}))
     case.config_changes.append((write_ns + 300.0, 4, {"alpha": 3}))
     case.compute()
@@ -808,6 +924,8 @@ def main(argv=None):
         end = max(r.deadline_ns for r in case.records)
         print(f"{case.name}: {len(case.records)} frames, {sizes // 1024} KiB, last deadline {end / 1000:.1f} us",
               file=sys.stderr)
+        for note in case.notes:
+            print(f"  {note}", file=sys.stderr)
 
 
 if __name__ == "__main__":

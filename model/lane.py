@@ -86,6 +86,8 @@ class LaneCounters:
     sections: int = 0
     sections_truncated: int = 0
     eb_overflows: int = 0
+    sections_skipped: int = 0
+    sample_drops: int = 0
     truncated_fcs: int = 0      # truncated frames, whose FCS is wrong by construction
 
 
@@ -209,6 +211,13 @@ class Lane:
             payload = available + bytes(28 * count - len(available))
             key = SectionKey(fields["frame"], fields["subframe"], fields["slot"], symbol, eaxc,
                              section_id, start_prb, count, rb)
+            if start_prb + (count - 1) * (1 + rb) >= min(config.carrier_prb, 274):
+                # a section with a PRB beyond the carrier is read and skipped whole
+                self.counters.sections_skipped += 1
+                if len(available) < 28 * count:
+                    break
+                offset += length
+                continue
             section = self._section(key, fields["filter"], rb, sym_inc, comp_hdr, payload, truncated,
                                     byte_base + offset + 6, byte_base + offset + 6, frame_index,
                                     min(byte_base + len(body), end_pos))

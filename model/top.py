@@ -6,6 +6,8 @@ from model import numerics
 from model.wire import ETHERTYPE_ECPRI, COMP_HDR_BFP9
 
 LOOK_AHEAD = 4
+SEND_LATENCY_CYCLES = 20
+SEND_PACE = 1.2
 
 
 @dataclass
@@ -66,16 +68,20 @@ class AmbiguousOrder(Exception):
 
 
 class Pool:
-    def __init__(self, config: TopConfig, core_period_ns: float, margin_ns: float = 70.0):
+    def __init__(self, config: TopConfig, core_period_ns: float, margin_ns: float = 70.0, expected=None):
         self.config = config
         self.core_period_ns = core_period_ns
         self.margin_ns = margin_ns
+        self.expected = expected or (lambda when: [lane for lane in range(4) if (config.lane_enable >> lane) & 1])
         self.counters = TopCounters()
         self.ring = []
         self.position = [0, 0, 0, 0]
         self.rejoining = set()
         self.close_calls = 0
+        self.free_calls = 0
         self.drops = []          # (lane, Delivery) dropped by the look-ahead rule
+        self.freed = 0           # sections sent, a prefix of the ring
+        self.last_sent = 0.0
 
     @property
     def age_ns(self):
@@ -86,6 +92,57 @@ class Pool:
         ahead of its position (the specification leaves this open; the bench also accepts the
         lane's absence from every later section)."""
         self.rejoining.add(lane)
+
+    def completion(self, entry: Entry):
+        """When the entry's last PRB completes, from the lanes that add to it or pass it so far.
+        A PRB that an expected lane has neither added to nor passed completes on age."""
+        latest = 0.0
+        firsts = self.first_times(entry)
+        for k in range(entry.key[7]):
+            done = 0.0
+            for delivery in entry.added.values():
+                done = max(done, delivery.prb_times[k])
+            for when in entry.passed.values():
+                done = max(done, when)
+            waiting = [lane for lane in self.expected(firsts[k])
+                       if lane not in entry.added and lane not in entry.passed]
+            if waiting:
+                done = max(done, firsts[k] + self.age_ns)
+            latest = max(latest, done)
+        return latest
+
+    def _free_until(self, when: float):
+        """Frees the sections sent by the given time. The pool sends in ring order, so they are
+        a prefix of the ring. Returns how far the prefix may reach with the sections sent
+        within margin_ns of the time."""
+        reach = self.freed
+        last_sent = self.last_sent
+        while reach < len(self.ring):
+            entry = self.ring[reach]
+            beats = (32 + 28 * entry.key[7] + 7) // 8
+            sent = max(self.completion(entry) + SEND_LATENCY_CYCLES * self.core_period_ns,
+                       last_sent + SEND_PACE * beats * self.core_period_ns)
+            if sent > when + self.margin_ns:
+                break
+            reach += 1
+            last_sent = sent
+            if sent <= when - self.margin_ns and self.freed == reach - 1:
+                self.freed = reach
+                self.last_sent = sent
+        return reach
+
+    def _place(self, key, position: int, searching: bool):
+        """Where a descriptor goes from a position: the ring's length to claim at the head, the
+        index of its section, or None to drop it."""
+        if position == len(self.ring):
+            return position
+        for ahead in range(len(self.ring) if searching else LOOK_AHEAD):
+            index = position + ahead
+            if index >= len(self.ring):
+                break
+            if self.ring[index].key == key:
+                return index
+        return None
 
     def deliver(self, delivery: Delivery):
         lane = delivery.lane
@@ -98,25 +155,28 @@ class Pool:
                     break
             else:
                 self.position[lane] = len(self.ring)
-        position = self.position[lane]
-        if position == len(self.ring):
+
+        # a lane whose position is at a section that the pool sends moves to the next one
+        reach = self._free_until(delivery.time)
+        position = max(self.position[lane], self.freed)
+        place = self._place(key, position, searching)
+        if place != self._place(key, max(position, reach), searching):
+            self.free_calls += 1
+        self.position[lane] = position
+
+        if place == len(self.ring):
             self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}))
             self.position[lane] = len(self.ring)
-            return
-        for ahead in range(len(self.ring) if searching else LOOK_AHEAD):
-            index = position + ahead
-            if index >= len(self.ring):
-                break
-            entry = self.ring[index]
-            if entry.key == key:
-                for skipped in self.ring[position:index]:
-                    skipped.passed[lane] = delivery.time
-                entry.added[lane] = delivery
-                self.position[lane] = index + 1
-                self._check_age(entry, lane)
-                return
-        self.counters.section_drops[lane] += 1
-        self.drops.append((lane, delivery))
+        elif place is not None:
+            entry = self.ring[place]
+            for skipped in self.ring[position:place]:
+                skipped.passed[lane] = delivery.time
+            entry.added[lane] = delivery
+            self.position[lane] = place + 1
+            self._check_age(entry, lane)
+        else:
+            self.counters.section_drops[lane] += 1
+            self.drops.append((lane, delivery))
 
     def _check_age(self, entry: Entry, lane: int):
         """Mark PRBs that this lane delivers after their word closed on age."""
@@ -160,11 +220,11 @@ class Pool:
 
 
 def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0,
-            trials=12, seed=1):
+            trials=12, seed=1, expected=None):
     """Runs the pool rules, then again with every lane's times moved by up to jitter_ns, and
     refuses a case whose outcome depends on that."""
     import random
-    pool = Pool(config, core_period_ns)
+    pool = Pool(config, core_period_ns, expected=expected)
     pool.run(deliveries, rejoins)
     reference = pool.outcome()
     rng = random.Random(seed)
@@ -174,11 +234,14 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
         for d in deliveries:
             offset = shift[d.lane]
             moved.append(Delivery(d.lane, d.section, d.time + offset, [t + offset for t in d.prb_times]))
-        trial = Pool(config, core_period_ns)
+        trial = Pool(config, core_period_ns, expected=expected)
         trial.run(moved, [(t + shift[lane], lane) for t, lane in rejoins])
         if trial.outcome() != reference:
             raise AmbiguousOrder("the pool outcome depends on lane timing within "
                                  f"{jitter_ns} ns")
+    if pool.free_calls:
+        raise AmbiguousOrder(f"{pool.free_calls} lanes deliver within {pool.margin_ns} ns of the "
+                             "time at which the section at their position is sent")
     return pool
 
 

@@ -21,6 +21,9 @@ def plusargs():
     for run in RUNS:
         if run == "random":
             args.append("+test=random +seed=5")
+        elif run == "rst_core":
+            # random SRAM and register start state, so the estimate fill is what sets the first weights
+            args.append("+test=rst_core +verilator+rand+reset+2")
         else:
             args.append(f"+test={run}")
     return args
@@ -71,7 +74,7 @@ lane_design = {
               "timescale": "1ns/1ps"},
     "spec": "doc/interface.rst",
     "model": "model/lane.py",
-    "macros": [],
+    "macros": ["fakeram_256x128"],
     "platform": "asap7",
     "flow": {"config": "flow/ulc_lane/config.mk", "sdc": ["sdc/ulc_lane.func.sdc"]},
     "goal": None,

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Elastic buffer high-water mark at EB_DEPTH 8, 16 and 24, with back-to-back one-PRB and
 # two-PRB sections at line rate (the testbench's one_prb run). Each depth builds a copy of
-# the lane with another default depth, since the lane instances take no override.
+# the lane with another default depth, since the lane instances take no override. The figure
+# is the writer's count of words held, which is what the full check acts on.
 # Usage: scripts/sim_eb_depth.sh [--limit WORDS]   (default: one word less than the depth)
 set -eu
 cd "$(dirname "$0")/.."
@@ -19,10 +20,10 @@ for depth in 8 16 24; do
   grep -q "EB_DEPTH = $depth" "$build/ulc_lane.sv" || { echo "EB_DEPTH not found in rtl/lane/ulc_lane.sv"; exit 1; }
   sed "s|^rtl/lane/ulc_lane.sv$|$build/ulc_lane.sv|" tb/files.f > "$build/files.f"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ulc_top_tb -Mdir "$build/obj" \
-    -f "$build/files.f" > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
+    -f "$build/files.f" tb/ulc_eb_probe.sv > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
   "$build/obj/Vulc_top_tb" +test=one_prb +period_ns=0.904224 > "$build/run.log" 2>&1 || true
 
-  high=$(sed -n 's/^FIGURE eb_high_water_lane[0-3] \([0-9]*\)$/\1/p' "$build/run.log" | sort -n | tail -1)
+  high=$(sed -n 's/^EB_HELD .* \([0-9]*\)$/\1/p' "$build/run.log" | sort -n | tail -1)
   allowed=${limit:-$((depth - 1))}
   if ! grep -q '^BENCH PASS' "$build/run.log"; then
     grep 'ERROR\|BENCH' "$build/run.log" | head -5

@@ -16,9 +16,16 @@ module ulc_top_tb;
   logic [3:0] rx_clk = 4'h0;
   logic       ring_clk = 1'b0;
   logic       scan_clk = 1'b0;
-  logic       core_rst_n = 1'b0;
-  logic [3:0] rx_rst_n = 4'h0;
-  logic       ring_rst_n = 1'b0;
+  logic       core_rst_n = 1'b1;
+  logic [3:0] rx_rst_n = 4'hf;
+  logic       ring_rst_n = 1'b1;
+
+  // Resets fall at time 0, so that the synchronizers assert on the edge from any start state.
+  initial begin
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'h0;
+    ring_rst_n = 1'b0;
+  end
 
   real core_half_ns = 0.452112;
   real rx_half_ns [4] = '{1.28, 1.28, 1.28, 1.28};

@@ -327,6 +327,39 @@ def test_pool_leading_lane_behind_the_head_is_shut_out():
     assert pool.counters.section_drops == [4, 0, 0, 0]
 
 
+def test_pool_shut_out_lane_rejoins_only_after_a_pause():
+    # Lane 2 loses ten sections. Sections then arrive every 100 ns: the pool frees the lost ones
+    # on age, but the lane's later sections stay more than four ahead of its position until a
+    # pause lets the pool send everything it waits for.
+    config = TopConfig(lane_enable=0xF, age_limit=1000)
+    pool = Pool(config, 0.904224)
+    deliveries = []
+    for k in range(60):
+        when = 100.0 * k + (5000.0 if k >= 50 else 0.0)
+        for lane in range(4):
+            if not (lane == 2 and 10 <= k < 20):
+                deliveries.append(_delivery(lane, k, when + lane))
+    pool.run(deliveries)
+    with_lane_2 = [e.key[5] for e in pool.ring if 2 in e.added]
+    assert with_lane_2 == list(range(10)) + list(range(50, 60))
+    assert pool.counters.section_drops == [0, 0, 30, 0]
+
+
+def test_lane_skips_a_section_beyond_the_carrier():
+    config = LaneConfig(enable=1, carrier_prb=24)
+    lane = Lane(config, Estimates(), 3)
+    plan = FramePlan(0, 1, 0, 0, 2, [SectionPlan(1, 20, 4), SectionPlan(2, 22, 4), SectionPlan(3, 0, 2)])
+    wire = frame_bytes(plan, 0, Channel(complex(1, 0), 10.0, 500.0, random.Random(1)), config,
+                       config.pcid_match, (bytes(6), bytes(6)), None, 0)
+    stream = LinkStream()
+    stream.frame(wire)
+    stream.idle(12)
+    for first, last, data, terminated in frames_from_words(stream.words()):
+        lane.run_frame(data, terminated, 8 * first, 8 * (last + 1))
+    assert [s.key.section_id for s in lane.sections] == [1, 3]
+    assert lane.counters.sections_skipped == 1 and lane.counters.sections == 2
+
+
 def test_output_frame_layout():
     config = TopConfig(lane_enable=1, da=bytes(range(6)), sa=bytes(range(6, 12)), pcid_base=0x1C3)
     pool = Pool(config, 0.904224)

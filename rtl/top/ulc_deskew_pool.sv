@@ -1,7 +1,7 @@
 // Deskew pool: the eight deskew SRAMs as one ring of 2,048 words of running sums.
 // Each lane's front end places its sections in the ring and offers finished
-// words; two access pipes, one per word parity, add them into the SRAMs and
-// merge lanes that reach the same word together. New headers and PRBs are
+// words; four access pipes, one per word address modulo four, add them into the
+// SRAMs and merge lanes that reach the same word together. New headers and PRBs are
 // claimed here at the head, one claim a cycle, and the tail sends the ring in
 // order to the recompressor and the formatter.
 module ulc_deskew_pool (
@@ -118,9 +118,9 @@ module ulc_deskew_pool (
   logic [4:0][15:0] fresh_time;
   logic [1:0]       fresh_slot;
   logic [4:0][3:0]  fresh_cleared;
-  logic [1:0]       fresh_clear;
-  logic [1:0][11:0] fresh_clear_addr;
-  logic [1:0][4:0][11:0] fresh_clear_offset;
+  logic [3:0]       fresh_clear;
+  logic [3:0][11:0] fresh_clear_addr;
+  logic [3:0][4:0][11:0] fresh_clear_offset;
   logic             evict_fresh;
 
   // Lanes
@@ -136,12 +136,12 @@ module ulc_deskew_pool (
   logic [3:0]            lane_header_response;
   logic [3:0][57:0]      lane_header_response_key;
   logic [3:0][8:0]       lane_header_response_stored;
-  logic [3:0][1:0]       lane_data_valid;
-  logic [3:0][1:0][11:0] lane_data_addr;
-  logic [3:0][1:0][11:0] lane_data_base;
-  logic [3:0][1:0][1:0]  lane_data_index;
-  logic [3:0][1:0][95:0] lane_data_contrib;
-  logic [3:0][1:0]       lane_data_take;
+  logic [3:0][3:0]       lane_data_valid;
+  logic [3:0][3:0][11:0] lane_data_addr;
+  logic [3:0][3:0][11:0] lane_data_base;
+  logic [3:0][3:0][1:0]  lane_data_index;
+  logic [3:0][3:0][95:0] lane_data_contrib;
+  logic [3:0][3:0]       lane_data_take;
   logic [3:0][11:0]      lane_progress;
   logic [3:0]            lane_pressure;
   logic [3:0]            lane_section_drop;
@@ -226,9 +226,13 @@ module ulc_deskew_pool (
   logic [1:0]       write_valid;
   logic [1:0][11:0] write_addr;
   logic [1:0][71:0] write_word;
-  logic [1:0]       pipe_header_write_take;
+  logic [3:0]       pipe_header_write_take;
 
-  // Claims: one PRB or one header a cycle, PRBs first
+  // Claims: one PRB or one header a cycle, PRBs first. PRBs leave the last
+  // eighth of the pool to headers, so that long MAC back-pressure loses PRBs
+  // of later sections before it loses whole sections.
+  localparam int HEADER_WORDS = 256;
+
   logic       prb_claim;
   logic       prb_wanted;
   logic       prb_truncate;
@@ -248,7 +252,7 @@ module ulc_deskew_pool (
       end
     end
     if (head_open && !head_truncated && prb_wanted) begin
-      if (free_count >= 13'd4) begin
+      if (free_count >= 13'(4 + HEADER_WORDS)) begin
         prb_claim = 1'b1;
       end else begin
         prb_truncate = 1'b1;
@@ -299,8 +303,8 @@ module ulc_deskew_pool (
 
       // Header writes leave as the pipes take them
       for (int q = 0; q < 2; q++) begin
-        if (pipe_header_write_take[write_addr[q][0]] && write_valid[q] &&
-            !(q == 1 && write_valid[0] && write_addr[0][0] == write_addr[1][0])) begin
+        if (pipe_header_write_take[write_addr[q][1:0]] && write_valid[q] &&
+            !(q == 1 && write_valid[0] && write_addr[0][1:0] == write_addr[1][1:0])) begin
           write_valid[q] <= 1'b0;
         end
       end
@@ -363,7 +367,7 @@ module ulc_deskew_pool (
   always_comb begin
     for (int e = 0; e < 5; e++) begin
       fresh_cleared[e] = '0;
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 4; p++) begin
         if (fresh_clear[p] && fresh_valid[e] && fresh_clear_offset[p][e] < 12'd4) begin
           fresh_cleared[e][fresh_clear_offset[p][e][1:0]] = 1'b1;
         end
@@ -372,7 +376,7 @@ module ulc_deskew_pool (
   end
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       for (int e = 0; e < 5; e++) begin
         fresh_clear_offset[p][e] = fresh_clear_addr[p] - fresh_base[e];
       end
@@ -387,8 +391,8 @@ module ulc_deskew_pool (
   end
 
   // Flush of fresh words that outlived their table entry
-  logic [1:0]       flush_valid;
-  logic [1:0][11:0] flush_addr;
+  logic [3:0]       flush_valid;
+  logic [3:0][11:0] flush_addr;
   logic [3:0][11:0] flush_word_addr;
 
   always_comb begin
@@ -398,11 +402,11 @@ module ulc_deskew_pool (
   end
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       flush_valid[p] = 1'b0;
       flush_addr[p]  = fresh_base[4];
       for (int w = 3; w >= 0; w--) begin
-        if (fresh_valid[4] && fresh_mask[4][w] && flush_word_addr[w][0] == p[0]) begin
+        if (fresh_valid[4] && fresh_mask[4][w] && flush_word_addr[w][1:0] == p[1:0]) begin
           flush_valid[p] = 1'b1;
           flush_addr[p]  = flush_word_addr[w];
         end
@@ -439,21 +443,21 @@ module ulc_deskew_pool (
   end
 
   // Tail
-  logic [1:0]       tail_read_valid;
-  logic [1:0][11:0] tail_read_addr;
-  logic [1:0][11:0] tail_read_base;
-  logic [1:0][1:0]  tail_read_index;
-  logic [1:0]       tail_read_final;
-  logic [1:0]       tail_read_header;
-  logic [1:0]       tail_read_take;
-  logic [1:0]       deliver;
-  logic [1:0][1:0]  deliver_index;
-  logic [1:0]       read_back;
-  logic [1:0]       probe_done;
-  logic [1:0][1:0]  probe_index;
-  logic [1:0][15:0] probe_time;
-  logic [1:0]       tail_header_result;
-  logic [1:0][71:0] tail_header_word;
+  logic [3:0]       tail_read_valid;
+  logic [3:0][11:0] tail_read_addr;
+  logic [3:0][11:0] tail_read_base;
+  logic [3:0][1:0]  tail_read_index;
+  logic [3:0]       tail_read_final;
+  logic [3:0]       tail_read_header;
+  logic [3:0]       tail_read_take;
+  logic [3:0]       deliver;
+  logic [3:0][1:0]  deliver_index;
+  logic [3:0]       read_back;
+  logic [3:0]       probe_done;
+  logic [3:0][1:0]  probe_index;
+  logic [3:0][15:0] probe_time;
+  logic [3:0]       tail_header_result;
+  logic [3:0][71:0] tail_header_word;
   logic             tail_prb_valid;
   logic [11:0]      tail_prb_base;
   logic [3:0]       tail_got;
@@ -525,32 +529,33 @@ module ulc_deskew_pool (
   assign hdr_rb         = hdr_word[62];
 
   // Pipes and their SRAMs
-  logic [1:0][3:0]        pipe_data_valid;
-  logic [1:0][3:0][11:0]  pipe_data_addr;
-  logic [1:0][3:0][11:0]  pipe_data_base;
-  logic [1:0][3:0][1:0]   pipe_data_index;
-  logic [1:0][3:0][95:0]  pipe_data_contrib;
-  logic [1:0][3:0]        pipe_data_take;
-  logic [1:0][2:0]        pipe_late_words;
-  logic [1:0][3:0]        pipe_header_read_valid;
-  logic [1:0][3:0]        pipe_header_read_take;
-  logic [1:0]             pipe_header_write_valid;
-  logic [1:0][11:0]       pipe_header_write_addr;
-  logic [1:0][71:0]       pipe_header_write_word;
-  logic [1:0][3:0]        ram_enable;
-  logic [1:0][3:0]        ram_write;
-  logic [1:0][3:0][7:0]   ram_address;
-  logic [1:0][3:0][127:0] ram_write_data;
-  logic [1:0][3:0][127:0] ram_read_data;
-  logic [1:0]             result_valid;
-  logic [1:0][2:0]        result_kind;
-  logic [1:0][1:0]        result_lane;
-  logic [1:0][127:0]      result_word;
-  logic [1:0]             result_forward;
-  logic [1:0][1:0]        result_index;
+  logic [3:0][3:0]        pipe_data_valid;
+  logic [3:0][3:0][11:0]  pipe_data_addr;
+  logic [3:0][3:0][11:0]  pipe_data_base;
+  logic [3:0][3:0][1:0]   pipe_data_index;
+  logic [3:0][3:0][95:0]  pipe_data_contrib;
+  logic [3:0][3:0]        pipe_data_take;
+  logic [3:0][2:0]        pipe_late_words;
+  logic [3:0][3:0]        pipe_header_read_valid;
+  logic [3:0][3:0]        pipe_header_read_take;
+  logic [3:0]             pipe_header_write_valid;
+  logic [3:0][11:0]       pipe_header_write_addr;
+  logic [3:0][71:0]       pipe_header_write_word;
+  logic [3:0][1:0]        ram_enable;
+  logic [3:0][1:0]        ram_write;
+  logic [3:0][1:0][7:0]   ram_address;
+  logic [3:0][1:0][127:0] ram_write_data;
+  logic [3:0][1:0][127:0] ram_read_data;
+  logic [3:0]             result_valid;
+  logic [3:0][2:0]        result_kind;
+  logic [3:0][1:0]        result_lane;
+  logic [3:0][127:0]      result_word;
+  logic [3:0]             result_forward;
+  logic [3:0][1:0]        result_index;
+  logic [3:0]             forward_block;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       for (int lane = 0; lane < 4; lane++) begin
         pipe_data_valid[p][lane]        = lane_data_valid[lane][p];
         pipe_data_addr[p][lane]         = lane_data_addr[lane][p];
@@ -558,13 +563,13 @@ module ulc_deskew_pool (
         pipe_data_index[p][lane]        = lane_data_index[lane][p];
         pipe_data_contrib[p][lane]      = lane_data_contrib[lane][p];
         lane_data_take[lane][p]         = pipe_data_take[p][lane];
-        pipe_header_read_valid[p][lane] = lane_header_read[lane] && lane_header_read_addr[lane][0] == p[0];
+        pipe_header_read_valid[p][lane] = lane_header_read[lane] && lane_header_read_addr[lane][1:0] == p[1:0];
       end
       pipe_header_write_valid[p] = 1'b0;
       pipe_header_write_addr[p]  = write_addr[0];
       pipe_header_write_word[p]  = write_word[0];
       for (int q = 1; q >= 0; q--) begin
-        if (write_valid[q] && write_addr[q][0] == p[0]) begin
+        if (write_valid[q] && write_addr[q][1:0] == p[1:0]) begin
           pipe_header_write_valid[p] = 1'b1;
           pipe_header_write_addr[p]  = write_addr[q];
           pipe_header_write_word[p]  = write_word[q];
@@ -572,11 +577,15 @@ module ulc_deskew_pool (
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
-      lane_header_read_take[lane] = pipe_header_read_take[lane_header_read_addr[lane][0]][lane];
+      lane_header_read_take[lane] = pipe_header_read_take[lane_header_read_addr[lane][1:0]][lane];
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_pipe
+  // Pipes p and p + 2 share a recompressor port; the upper one writes its word
+  // back instead of forwarding in a cycle where the lower one forwards.
+  assign forward_block = {deliver[1:0], 2'b00};
+
+  for (genvar p = 0; p < 4; p++) begin : g_pipe
     ulc_pool_pipe u_pipe (
       .core_clk           (core_clk),
       .core_rst           (core_rst),
@@ -589,6 +598,7 @@ module ulc_deskew_pool (
       .tail_prb_base      (tail_prb_base),
       .tail_got           (tail_got),
       .forward_ok         (forward_ok),
+      .forward_block      (forward_block[p]),
       .deliver            (deliver[p]),
       .deliver_index      (deliver_index[p]),
       .read_back          (read_back[p]),
@@ -639,7 +649,7 @@ module ulc_deskew_pool (
       .result_index       (result_index[p])
     );
 
-    for (genvar k = 0; k < 4; k++) begin : g_bank
+    for (genvar k = 0; k < 2; k++) begin : g_bank
       ulc_sram_256x128 u_sram (
         .clk        (core_clk),
         .enable     (ram_enable[p][k]),
@@ -650,11 +660,15 @@ module ulc_deskew_pool (
       );
     end
 
-    assign rec_word_valid[p]     = result_forward[p];
-    assign rec_word_index[p]     = result_index[p];
-    assign rec_word_data[p]      = result_word[p][107:0];
     assign tail_header_result[p] = result_valid[p] && result_kind[p] == K_TAIL_HDR;
     assign tail_header_word[p]   = result_word[p][71:0];
+  end
+
+  // Forwarded words to the recompressor
+  for (genvar q = 0; q < 2; q++) begin : g_port
+    assign rec_word_valid[q] = result_forward[q] || result_forward[q + 2];
+    assign rec_word_index[q] = result_forward[q + 2] ? result_index[q + 2] : result_index[q];
+    assign rec_word_data[q]  = result_forward[q + 2] ? result_word[q + 2][107:0] : result_word[q][107:0];
   end
 
   // Header responses to the lanes
@@ -663,7 +677,7 @@ module ulc_deskew_pool (
       lane_header_response[lane]        = 1'b0;
       lane_header_response_key[lane]    = result_word[0][57:0];
       lane_header_response_stored[lane] = result_word[0][71:63];
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 4; p++) begin
         if (result_valid[p] && result_kind[p] == K_LANE_READ && result_lane[p] == 2'(lane)) begin
           lane_header_response[lane]        = 1'b1;
           lane_header_response_key[lane]    = result_word[p][57:0];
@@ -686,7 +700,8 @@ module ulc_deskew_pool (
           section_drops[lane] <= section_drops[lane] + 16'd1;
         end
       end
-      late_drops <= late_drops + 16'(pipe_late_words[0]) + 16'(pipe_late_words[1]);
+      late_drops <= late_drops + 16'(pipe_late_words[0]) + 16'(pipe_late_words[1]) +
+                    16'(pipe_late_words[2]) + 16'(pipe_late_words[3]);
       if (lost_prb) begin
         lost_prbs <= lost_prbs + 16'd1;
       end

@@ -2,7 +2,8 @@
 // lane's beats into pool words. A descriptor is matched against the section at
 // the lane's position, then up to three more, reading headers from the head
 // register, the tail register or the SRAMs. A lane at the head claims a new
-// header, and after a miss it searches further ahead and may claim at the head.
+// header. A lane that has just entered the expected set searches from the
+// oldest section for as long as it takes, and claims at the head if it gets there.
 // The packer builds a word of three REs from every one and a half beats, and up
 // to two finished words wait here until a pipe takes them.
 module ulc_pool_lane (
@@ -55,12 +56,12 @@ module ulc_pool_lane (
   input  logic [8:0]        header_response_stored,
 
   // Finished words, one offer to each pipe
-  output logic [1:0]        data_valid,
-  output logic [1:0][11:0]  data_addr,
-  output logic [1:0][11:0]  data_base,
-  output logic [1:0][1:0]   data_index,
-  output logic [1:0][95:0]  data_contrib,
-  input  logic [1:0]        data_take,
+  output logic [3:0]        data_valid,
+  output logic [3:0][11:0]  data_addr,
+  output logic [3:0][11:0]  data_base,
+  output logic [3:0][1:0]   data_index,
+  output logic [3:0][95:0]  data_contrib,
+  input  logic [3:0]        data_take,
 
   output logic [11:0]       progress_q,
   output logic              pressure,
@@ -165,17 +166,21 @@ module ulc_pool_lane (
     end
   end
 
-  // Waiting words, with an age so the oldest goes first
-  localparam int SLOTS = 3;
+  // Waiting words, a FIFO whose head is offered to its pipe. A word whose
+  // section is dropped leaves a hole, which the head skips.
+  localparam int SLOTS = 8;
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   logic [SLOTS-1:0]        entry_valid;
   logic [SLOTS-1:0]        entry_resolved;
-  logic [SLOTS-1:0][1:0]   entry_age;
   logic [SLOTS-1:0][11:0]  entry_addr;
   logic [SLOTS-1:0][11:0]  entry_base;
   logic [SLOTS-1:0][1:0]   entry_index;
   logic [SLOTS-1:0][8:0]   entry_prb;
   logic [SLOTS-1:0][95:0]  entry_contrib;
+  logic [SLOT_BITS-1:0]    fifo_head;
+  logic [SLOT_BITS-1:0]    fifo_tail;
+  logic [SLOT_BITS:0]      fifo_count;
 
   logic        new_stored;
   logic        new_claimable;
@@ -190,77 +195,47 @@ module ulc_pool_lane (
   assign new_claimable = state == L_PLACED && !discard && open_now && !head_truncated && prb >= head_claimed;
   assign new_addr      = cur_base + {10'd0, index_now};
 
-  // Offers to the pipes, oldest word of each parity first. Every word waits in a
-  // slot for at least a cycle, so the pipes see only registered offers.
-  logic [1:0]      offer_entry;
-  logic [1:0][1:0] offer_slot;
+  // Offer of the head word to its pipe
+  logic head_ready;
+  logic head_taken;
+  logic head_pop;
+
+  assign head_ready = fifo_count != '0 && entry_valid[fifo_head] && entry_resolved[fifo_head];
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      logic [2:0] best_age;
-      offer_entry[p] = 1'b0;
-      offer_slot[p] = '0;
-      best_age = '0;
-      for (int e = 0; e < SLOTS; e++) begin
-        if (entry_valid[e] && entry_resolved[e] && entry_addr[e][0] == p[0] &&
-            (!offer_entry[p] || {1'b0, entry_age[e]} >= best_age)) begin
-          offer_entry[p] = 1'b1;
-          offer_slot[p] = 2'(e);
-          best_age = {1'b0, entry_age[e]};
-        end
-      end
-      data_valid[p]   = offer_entry[p];
-      data_addr[p]    = entry_addr[offer_slot[p]];
-      data_base[p]    = entry_base[offer_slot[p]];
-      data_index[p]   = entry_index[offer_slot[p]];
-      data_contrib[p] = entry_contrib[offer_slot[p]];
+    for (int p = 0; p < 4; p++) begin
+      data_valid[p]   = head_ready && entry_addr[fifo_head][1:0] == p[1:0];
+      data_addr[p]    = entry_addr[fifo_head];
+      data_base[p]    = entry_base[fifo_head];
+      data_index[p]   = entry_index[fifo_head];
+      data_contrib[p] = entry_contrib[fifo_head];
     end
   end
 
-  logic [SLOTS-1:0] entry_taken;
-  logic             new_keep;
-  logic             slot_free;
-  logic [1:0]       free_slot;
+  assign head_taken = (data_valid & data_take) != '0;
+  assign head_pop   = head_taken || (fifo_count != '0 && !entry_valid[fifo_head]);
 
-  always_comb begin
-    entry_taken = '0;
-    for (int p = 0; p < 2; p++) begin
-      if (offer_entry[p] && data_take[p]) begin
-        entry_taken[offer_slot[p]] = 1'b1;
-      end
-    end
-    new_keep = word_now && (state == L_SEARCH || new_stored || new_claimable ||
-                            (state == L_PLACED && !discard && !base_ok));
-    slot_free = 1'b0;
-    free_slot = '0;
-    for (int e = SLOTS - 1; e >= 0; e--) begin
-      if (!entry_valid[e] || entry_taken[e]) begin
-        slot_free = 1'b1;
-        free_slot = 2'(e);
-      end
-    end
-  end
+  // A word is written only into a slot that was free at the start of the
+  // cycle, so the write does not wait for the pipes' choice.
+  logic new_keep;
+  logic slot_free;
+
+  assign new_keep  = word_now && (state == L_SEARCH || new_stored || new_claimable ||
+                                  (state == L_PLACED && !discard && !base_ok));
+  assign slot_free = fifo_count != (SLOT_BITS+1)'(SLOTS);
 
   // Registered hint for the pipes: the word buffer is nearly full
   logic full_now;
   logic pressure_q;
 
-  always_comb begin
-    full_now = 1'b1;
-    for (int e = 0; e < SLOTS - 1; e++) begin
-      if (!entry_valid[e]) begin
-        full_now = 1'b0;
-      end
-    end
-  end
+  assign full_now = fifo_count >= (SLOT_BITS+1)'(SLOTS - 2);
 
   assign pressure = pressure_q;
 
   // Search state
   logic [11:0] cand;
-  logic [3:0]  steps;
+  logic [1:0]  steps;
   logic        deep;
-  logic [1:0]  misses;
   logic [11:0] ahead;
   logic        waiting;
   logic [11:0] request_addr;
@@ -284,7 +259,6 @@ module ulc_pool_lane (
   logic        cand_match;
   logic [11:0] cand_next;
   logic        may_claim;
-  logic [3:0]  step_limit;
   logic [11:0] sync_point;
 
   assign sync_point  = tail_section_valid ? tail_section : tail_ptr;
@@ -317,8 +291,7 @@ module ulc_pool_lane (
     end
     cand_match = cand_key == key;
     cand_next = cand_open ? head_ptr : prb_base(cand, cand_stored);
-    may_claim = steps == 4'd0 || misses != 2'd0;
-    step_limit = deep ? 4'd8 : 4'd4;
+    may_claim = steps == 2'd0 || deep;
   end
 
   assign claim_header = state == L_SEARCH && cand_at_head && may_claim;
@@ -381,7 +354,7 @@ module ulc_pool_lane (
     end
   end
 
-  assign header_read = !waiting && ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale &&
+  assign header_read = !lane_rst && !waiting && ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale &&
                                      !cand_settling) ||
                                     prefetch);
   assign header_read_addr = (state == L_SEARCH) ? cand : prefetch_addr;
@@ -390,25 +363,21 @@ module ulc_pool_lane (
   logic [11:0] progress;
 
   always_comb begin
-    logic       found;
-    logic [2:0] best_age;
-    found = 1'b0;
-    best_age = '0;
     progress = pos;
     if (state == L_PLACED) begin
       progress = (prb < stored_now) ? prb_base(hdr, prb) : prb_base(hdr, stored_now);
     end
-    for (int e = 0; e < SLOTS; e++) begin
-      if (entry_valid[e] && entry_resolved[e] && (!found || {1'b0, entry_age[e]} >= best_age)) begin
-        found = 1'b1;
-        best_age = {1'b0, entry_age[e]};
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      logic [SLOT_BITS-1:0] e;
+      e = fifo_head + SLOT_BITS'(k);
+      if ((SLOT_BITS+1)'(k) < fifo_count && entry_valid[e] && entry_resolved[e]) begin
         progress = entry_base[e];
       end
     end
   end
 
-  // Where the next descriptor's search starts: at the position, or after two
-  // misses where the last search stopped
+  // Where the next descriptor's search starts: at the position, or where an
+  // unfinished search of a rejoining lane stopped
   logic        next_deep;
   logic [11:0] next_ahead;
   logic [11:0] search_start;
@@ -416,9 +385,6 @@ module ulc_pool_lane (
   always_comb begin
     next_deep = deep;
     next_ahead = ahead;
-    if (state == L_SEARCH && misses != 2'd0) begin
-      next_deep = 1'b1;
-    end
     if (state == L_SEARCH && !cand_at_head && ring_after(cand, ahead, sync_point)) begin
       next_ahead = cand;
     end
@@ -431,7 +397,6 @@ module ulc_pool_lane (
   logic        placed_open;
   logic        drop_now;
   logic        step_now;
-  logic        go_deep;
   logic        prb_done;
 
   assign prb_done = smp_valid && beat == 3'd5;
@@ -442,7 +407,6 @@ module ulc_pool_lane (
     placed_open = cand_open;
     drop_now    = 1'b0;
     step_now    = 1'b0;
-    go_deep     = 1'b0;
     if (state == L_SEARCH && !cand_stale && !cand_settling) begin
       if (cand_at_head) begin
         if (claim_header_granted) begin
@@ -457,9 +421,7 @@ module ulc_pool_lane (
           placed_now = 1'b1;
         end else begin
           step_now = 1'b1;
-          if (!deep && misses != 2'd0 && steps == 4'd3) begin
-            go_deep = 1'b1;
-          end else if (steps + 4'd1 == step_limit) begin
+          if (!deep && steps == 2'd3) begin
             drop_now = 1'b1;
           end
         end
@@ -485,12 +447,17 @@ module ulc_pool_lane (
       past_open    <= 1'b0;
       steps        <= '0;
       deep         <= 1'b1;
-      misses       <= 2'd2;
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
-      entry_valid  <= '0;
       pressure_q   <= 1'b0;
+      // Waiting words whose place is known are still added after the lane
+      // leaves the expected set, because it delivered them while expected.
+      for (int e = 0; e < SLOTS; e++) begin
+        if (core_rst || (head_taken && fifo_head == SLOT_BITS'(e)) || !entry_resolved[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
       claim_prb    <= 1'b0;
       progress_q   <= sync_point;
       search_lost  <= 1'b0;
@@ -539,8 +506,6 @@ module ulc_pool_lane (
       if (state != L_PLACED && pos_stale) begin
         pos    <= sync_point;
         ahead  <= sync_point;
-        deep   <= 1'b1;
-        misses <= 2'd2;
       end
       if (ahead_stale) begin
         ahead <= sync_point;
@@ -560,16 +525,12 @@ module ulc_pool_lane (
             cand <= sync_point;
           end else if (step_now) begin
             cand  <= cand_next;
-            steps <= steps + 4'd1;
+            steps <= steps + 2'd1;
             if (cand_open) begin
               past_open <= 1'b1;
               past_hdr  <= cand;
             end
-            if (go_deep) begin
-              deep  <= 1'b1;
-              steps <= '0;
-              cand  <= ring_after(ahead, cand_next, sync_point) ? ahead : cand_next;
-            end else if (drop_now) begin
+            if (drop_now) begin
               ahead <= cand_next;
             end
           end
@@ -597,13 +558,11 @@ module ulc_pool_lane (
         pos    <= placed_hdr;
         open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
         stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
-        misses <= '0;
         deep   <= 1'b0;
       end
 
       if (drop_now) begin
         section_drop <= 1'b1;
-        misses <= (misses == 2'd2) ? 2'd2 : misses + 2'd1;
         state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
       end
 
@@ -612,10 +571,6 @@ module ulc_pool_lane (
         // A search cut short by the next descriptor keeps how far it got
         if (state == L_SEARCH && !placed_now && !drop_now) begin
           section_drop <= 1'b1;
-          misses <= (misses == 2'd2) ? 2'd2 : misses + 2'd1;
-          if (misses != 2'd0) begin
-            deep <= 1'b1;
-          end
           if (!cand_at_head && ring_after(cand, ahead, sync_point)) begin
             ahead <= cand;
           end
@@ -641,10 +596,7 @@ module ulc_pool_lane (
       claim_prb <= claim_prb_next;
       claim_prb_index <= (smp_valid && prb == head_claimed) ? prb : head_claimed;
       for (int e = 0; e < SLOTS; e++) begin
-        if (new_keep && slot_free && entry_valid[e] && !entry_taken[e] && entry_age[e] != 2'd3) begin
-          entry_age[e] <= entry_age[e] + 2'd1;
-        end
-        if (entry_taken[e]) begin
+        if (head_taken && fifo_head == SLOT_BITS'(e)) begin
           entry_valid[e] <= 1'b0;
         end else if (entry_valid[e] && !entry_resolved[e]) begin
           if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
@@ -658,15 +610,35 @@ module ulc_pool_lane (
         end
       end
       if (new_keep && slot_free) begin
-        entry_valid[free_slot]    <= 1'b1;
-        entry_resolved[free_slot] <= new_stored;
-        entry_age[free_slot]      <= '0;
-        entry_addr[free_slot]     <= new_addr;
-        entry_base[free_slot]     <= cur_base;
-        entry_index[free_slot]    <= index_now;
-        entry_prb[free_slot]      <= prb;
-        entry_contrib[free_slot]  <= contrib_now;
+        entry_valid[fifo_tail]    <= 1'b1;
+        entry_resolved[fifo_tail] <= new_stored;
+        entry_addr[fifo_tail]     <= new_addr;
+        entry_base[fifo_tail]     <= cur_base;
+        entry_index[fifo_tail]    <= index_now;
+        entry_prb[fifo_tail]      <= prb;
+        entry_contrib[fifo_tail]  <= contrib_now;
       end
+    end
+  end
+
+  // Word FIFO pointers
+  logic fifo_write;
+
+  assign fifo_write = !lane_rst && new_keep && slot_free;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fifo_head  <= '0;
+      fifo_tail  <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (head_pop) begin
+        fifo_head <= fifo_head + SLOT_BITS'(1);
+      end
+      if (fifo_write) begin
+        fifo_tail <= fifo_tail + SLOT_BITS'(1);
+      end
+      fifo_count <= fifo_count + (SLOT_BITS+1)'(fifo_write) - (SLOT_BITS+1)'(head_pop);
     end
   end
 

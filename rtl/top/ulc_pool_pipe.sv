@@ -1,4 +1,5 @@
-// One of the pool's two access pipes, owning the four SRAMs of one word parity.
+// One of the pool's four access pipes, owning the two SRAMs of one word address
+// modulo four.
 // Each cycle it takes one operation: a header write, a fresh-word write, a
 // header or tail read, or a data add that merges every lane offering the same
 // word. The add runs select, SRAM read, capture and add stages, and takes the
@@ -21,6 +22,7 @@ module ulc_pool_pipe (
   input  logic [11:0]       tail_prb_base,
   input  logic [3:0]        tail_got,
   input  logic              forward_ok,
+  input  logic              forward_block,
   output logic              deliver,
   output logic [1:0]        deliver_index,
   output logic              read_back,
@@ -69,12 +71,12 @@ module ulc_pool_pipe (
   input  logic [11:0]       flush_addr,
   input  logic [15:0]       flush_time,
 
-  // SRAMs of this parity, bank k holding words with address bits 2:1 equal to k
-  output logic [3:0]        ram_enable,
-  output logic [3:0]        ram_write,
-  output logic [3:0][7:0]   ram_address,
-  output logic [3:0][127:0] ram_write_data,
-  input  logic [3:0][127:0] ram_read_data,
+  // SRAMs of this pipe, bank k holding words with address bit 2 equal to k
+  output logic [1:0]        ram_enable,
+  output logic [1:0]        ram_write,
+  output logic [1:0][7:0]   ram_address,
+  output logic [1:0][127:0] ram_write_data,
+  input  logic [1:0][127:0] ram_read_data,
 
   // Results
   output logic              result_valid,
@@ -133,7 +135,7 @@ module ulc_pool_pipe (
   logic [127:0] h2_word;
 
   logic         wb_valid;
-  logic [10:1]  wb_addr;
+  logic [10:2]  wb_addr;
   logic [127:0] wb_word;
 
   // Candidate words: fresh, already in the pipe, or on the bank of a delayed write
@@ -177,8 +179,7 @@ module ulc_pool_pipe (
     for (int lane = 0; lane < 4; lane++) begin
       lane_fresh[lane] = fresh_lookup(data_base[lane], data_index[lane], fresh_valid, fresh_base, fresh_mask);
       lane_flight[lane] = in_flight(data_addr[lane], op_valid, op_addr, add_valid, add_addr, r_valid, r_addr);
-      lane_ok[lane] = data_valid[lane] &&
-                      !(wb_valid && data_addr[lane][2:1] == wb_addr[2:1] && !lane_fresh[lane] && !lane_flight[lane]);
+      lane_ok[lane] = data_valid[lane] && !(wb_valid && data_addr[lane][2] == wb_addr[2]);
       for (int other = 0; other < 4; other++) begin
         lane_same[lane][other] = data_addr[lane] == data_addr[other];
       end
@@ -203,14 +204,12 @@ module ulc_pool_pipe (
 
   assign tail_fresh = !tail_read_header &&
                       fresh_lookup(tail_read_base, tail_read_index, fresh_valid, fresh_base, fresh_mask);
-  assign tail_ok = tail_read_valid &&
-                   !(wb_valid && tail_read_addr[2:1] == wb_addr[2:1] && !tail_fresh &&
-                     !in_flight(tail_read_addr, op_valid, op_addr, add_valid, add_addr, r_valid, r_addr));
+  assign tail_ok = tail_read_valid && !(wb_valid && tail_read_addr[2] == wb_addr[2]);
 
   always_comb begin
     header_pick = '0;
     for (int lane = 3; lane >= 0; lane--) begin
-      if (header_read_valid[lane] && !(wb_valid && header_read_addr[lane][2:1] == wb_addr[2:1])) begin
+      if (header_read_valid[lane] && !(wb_valid && header_read_addr[lane][2] == wb_addr[2])) begin
         header_pick = 4'b0001 << lane;
       end
     end
@@ -306,29 +305,29 @@ module ulc_pool_pipe (
   end
 
   // SRAM access: the select read, a delayed write, or the result write
-  logic [1:0] select_bank;
+  logic       select_bank;
   logic       r_direct;
   logic       r_delay;
 
-  assign select_bank = select_addr[2:1];
-  assign r_direct = r_valid && r_write && !(select_read && select_bank == r_addr[2:1]) &&
-                    !(wb_valid && wb_addr[2:1] == r_addr[2:1]);
+  assign select_bank = select_addr[2];
+  assign r_direct = r_valid && r_write && !(select_read && select_bank == r_addr[2]) &&
+                    !(wb_valid && wb_addr[2] == r_addr[2]);
   assign r_delay = r_valid && r_write && !r_direct;
 
+  // Write data comes from registers alone; it is ignored in a read cycle.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
+    for (int bank = 0; bank < 2; bank++) begin
       ram_enable[bank]     = 1'b0;
       ram_write[bank]      = 1'b0;
       ram_address[bank]    = select_addr[10:3];
-      ram_write_data[bank] = r_word;
-      if (select_read && select_bank == 2'(bank)) begin
+      ram_write_data[bank] = (wb_valid && wb_addr[2] == 1'(bank)) ? wb_word : r_word;
+      if (select_read && select_bank == 1'(bank)) begin
         ram_enable[bank] = 1'b1;
-      end else if (wb_valid && wb_addr[2:1] == 2'(bank)) begin
+      end else if (wb_valid && wb_addr[2] == 1'(bank)) begin
         ram_enable[bank]     = 1'b1;
         ram_write[bank]      = 1'b1;
         ram_address[bank]    = wb_addr[10:3];
-        ram_write_data[bank] = wb_word;
-      end else if (r_direct && r_addr[2:1] == 2'(bank)) begin
+      end else if (r_direct && r_addr[2] == 1'(bank)) begin
         ram_enable[bank]  = 1'b1;
         ram_write[bank]   = 1'b1;
         ram_address[bank] = r_addr[10:3];
@@ -344,11 +343,11 @@ module ulc_pool_pipe (
     end
   end
 
+  // A delayed write always goes in the next cycle, because nothing reads its
+  // bank then, so its register simply follows the result.
   always_ff @(posedge core_clk) begin
-    if (r_delay) begin
-      wb_addr <= r_addr[10:1];
-      wb_word <= r_word;
-    end
+    wb_addr <= r_addr[10:2];
+    wb_word <= r_word;
   end
 
   // Select to capture
@@ -379,7 +378,7 @@ module ulc_pool_pipe (
   logic [2:0]   forward_select;
 
   always_comb begin
-    captured = ram_read_data[op_addr[2:1]];
+    captured = ram_read_data[op_addr[2]];
     for (int k = 0; k < 6; k++) begin
       value[18*k +: 18] = op_sum[18*k +: 18] + op_carry[18*k +: 18];
     end
@@ -464,7 +463,7 @@ module ulc_pool_pipe (
     word_late = add_valid && add_kind == K_DATA &&
                 ((add_addr - tail_ptr) >= used || (word_in_tail_prb && tail_got[tail_offset[1:0]]));
     forward_now = add_valid && (add_kind == K_DATA || add_kind == K_TAIL_READ) && word_complete &&
-                  !word_late && word_in_tail_prb && !tail_got[tail_offset[1:0]] && forward_ok;
+                  !word_late && word_in_tail_prb && !tail_got[tail_offset[1:0]] && forward_ok && !forward_block;
   end
 
   always_comb begin

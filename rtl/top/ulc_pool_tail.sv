@@ -31,23 +31,23 @@ module ulc_pool_tail (
   input  logic [4:0][15:0]  fresh_time,
 
   // Reads, one offer to each pipe
-  output logic [1:0]        read_valid,
-  output logic [1:0][11:0]  read_addr,
-  output logic [1:0][11:0]  read_base,
-  output logic [1:0][1:0]   read_index,
-  output logic [1:0]        read_final,
-  output logic [1:0]        read_header,
-  input  logic [1:0]        read_take,
+  output logic [3:0]        read_valid,
+  output logic [3:0][11:0]  read_addr,
+  output logic [3:0][11:0]  read_base,
+  output logic [3:0][1:0]   read_index,
+  output logic [3:0]        read_final,
+  output logic [3:0]        read_header,
+  input  logic [3:0]        read_take,
 
   // Results from the pipes
-  input  logic [1:0]        deliver,
-  input  logic [1:0][1:0]   deliver_index,
-  input  logic [1:0]        read_back,
-  input  logic [1:0]        probe_done,
-  input  logic [1:0][1:0]   probe_index,
-  input  logic [1:0][15:0]  probe_time,
-  input  logic [1:0]        header_result,
-  input  logic [1:0][71:0]  header_result_word,
+  input  logic [3:0]        deliver,
+  input  logic [3:0][1:0]   deliver_index,
+  input  logic [3:0]        read_back,
+  input  logic [3:0]        probe_done,
+  input  logic [3:0][1:0]   probe_index,
+  input  logic [3:0][15:0]  probe_time,
+  input  logic [3:0]        header_result,
+  input  logic [3:0][71:0]  header_result_word,
 
   // PRB being sent
   output logic              prb_valid,
@@ -142,7 +142,7 @@ module ulc_pool_tail (
     end
     aged = time_known && (now - prb_time) >= 16'(age_limit);
     delivered = prb_got;
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       if (deliver[p]) begin
         delivered = delivered | (4'b0001 << deliver_index[p]);
       end
@@ -174,29 +174,35 @@ module ulc_pool_tail (
   // Read offers: words every lane has passed, aged words, and one probe for the
   // claim time. They are registered, so an offer may be a cycle old when a pipe
   // takes it, and it counts only while its PRB is still the one being sent.
-  logic [1:0]       offer_valid;
-  logic [1:0][11:0] offer_addr;
-  logic [1:0][11:0] offer_base;
-  logic [1:0][1:0]  offer_index;
-  logic [1:0]       offer_final;
-  logic [1:0]       offer_header;
+  logic [3:0]       offer_valid;
+  logic [3:0][11:0] offer_addr;
+  logic [3:0][11:0] offer_base;
+  logic [3:0][1:0]  offer_index;
+  logic [3:0]       offer_final;
+  logic [3:0]       offer_header;
   logic [3:0] read_wanted;
+  logic [3:0] offer_current;
+  logic [3:0] taking;
   logic       probe_needed;
-  logic [1:0] probe_word;
 
+  // Until the PRB's claim time is known every missing word is read once. A
+  // word that has aged by then is sent at once, and the first word back gives
+  // the time for the others.
   always_comb begin
-    probe_needed = !time_known && !fresh_hit && prb_read_issued == 4'd0;
-    probe_word = 2'd0;
-    for (int w = 3; w >= 0; w--) begin
-      if (!prb_got[w]) begin
-        probe_word = 2'(w);
+    probe_needed = !time_known && !fresh_hit;
+    // A word that a pipe takes in this cycle is not offered again, so the
+    // other word of its pipe pair can follow it at once.
+    taking = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (offer_current[p]) begin
+        taking[read_index[p]] = 1'b1;
       end
     end
     for (int w = 0; w < 4; w++) begin
-      read_wanted[w] = prb_stored && forward_ok && !prb_got[w] && !prb_read_issued[w] &&
-                       ((position_done[w] && settled[w] == 2'd3) || aged || (probe_needed && probe_word == 2'(w)));
+      read_wanted[w] = prb_stored && forward_ok && !prb_got[w] && !prb_read_issued[w] && !taking[w] &&
+                       ((position_done[w] && settled[w] == 2'd3) || aged || probe_needed);
     end
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       offer_valid[p]  = 1'b0;
       offer_addr[p]   = tail_ptr;
       offer_base[p]   = tail_ptr;
@@ -207,11 +213,11 @@ module ulc_pool_tail (
         offer_valid[p]  = 1'b0;
       end else if (state == T_HEADER) begin
         offer_valid[p]  = tail_ptr != head_ptr && !(head_open && head_hdr == tail_ptr) &&
-                         tail_ptr[0] == p[0];
+                         tail_ptr[1:0] == p[1:0];
         offer_header[p] = 1'b1;
       end else begin
         for (int w = 3; w >= 0; w--) begin
-          if (read_wanted[w] && word_addr[w][0] == p[0]) begin
+          if (read_wanted[w] && word_addr[w][1:0] == p[1:0]) begin
             offer_valid[p] = 1'b1;
             offer_addr[p]  = word_addr[w];
             offer_index[p] = 2'(w);
@@ -220,15 +226,20 @@ module ulc_pool_tail (
         end
       end
     end
-  end
 
-  logic [1:0] offer_current;
+    // Pipes p and p + 2 share a recompressor port, so only one of them reads at a time
+    for (int p = 0; p < 2; p++) begin
+      if (offer_valid[p]) begin
+        offer_valid[p + 2] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       read_valid <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 4; p++) begin
         read_valid[p] <= offer_valid[p] && !(read_valid[p] && read_take[p] && read_addr[p] == offer_addr[p]);
       end
     end
@@ -240,7 +251,7 @@ module ulc_pool_tail (
   end
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 4; p++) begin
       offer_current[p] = read_valid[p] && read_take[p] && !read_header[p] && read_base[p] == tail_ptr &&
                          state == T_PRB;
     end
@@ -313,13 +324,13 @@ module ulc_pool_tail (
             tail_ptr    <= tail_ptr + 12'd1;
             prb         <= '0;
             state       <= T_PRB;
-          end else if (read_valid[tail_ptr[0]] && read_take[tail_ptr[0]] && read_header[tail_ptr[0]] &&
-                       read_addr[tail_ptr[0]] == tail_ptr) begin
+          end else if (read_valid[tail_ptr[1:0]] && read_take[tail_ptr[1:0]] && read_header[tail_ptr[1:0]] &&
+                       read_addr[tail_ptr[1:0]] == tail_ptr) begin
             state <= T_HEADER_WAIT;
           end
         end
         T_HEADER_WAIT: begin
-          for (int p = 0; p < 2; p++) begin
+          for (int p = 0; p < 4; p++) begin
             if (header_result[p]) begin
               fetched      <= 1'b1;
               fetched_word <= header_result_word[p];
@@ -349,7 +360,7 @@ module ulc_pool_tail (
               prb          <= prb + 9'd1;
             end
           end else if (prb_stored) begin
-            for (int p = 0; p < 2; p++) begin
+            for (int p = 0; p < 4; p++) begin
               if (offer_current[p]) begin
                 prb_read_issued[read_index[p]] <= 1'b1;
               end
