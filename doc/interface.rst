@@ -459,7 +459,9 @@ These rules settle the cases where lanes come and go:
 - A descriptor at the head whose key equals that of one of the last four sections sent is dropped and counted in ``SECTION_DROPS`` of its lane, so a lane later than ``AGE_LIMIT`` never sends a section twice.
 - Where no word is free for a section's header, the section is not stored and is counted in ``SECTION_DROPS`` of the lane that tried to claim it.
 
-A section that the leading lane lost is found by the lagging lanes only if it is still within their look-ahead. Otherwise it is dropped at each of them and counted, so it is lost from all four radio units. A lane that lost more than four sections in a row drops sections until the pool has sent the sections it missed.
+A section that the leading lane lost is found by the lagging lanes only if it is still within their look-ahead. Otherwise it is dropped at each of them and counted, so it is lost from all four radio units. For example, with lane 0 one microsecond ahead, a section lost on lane 0 between sections A and B is dropped at lanes 1 to 3 and sent by none.
+
+A lane that lost more than three sections in a row finds none of its later sections within its look-ahead, and drops and counts each one in ``SECTION_DROPS``. Its position moves on only as the pool sends the sections that it waits at, and each of those waits ``AGE_LIMIT`` cycles for it. So while the other lanes keep delivering, the lane stays out, and it adds again from the first section that arrives once the pool has sent every section more than three behind it. A lane that loses a frame of 46 one-PRB sections at line rate therefore drops every later section until the links pause, and the pool meanwhile holds ``AGE_LIMIT`` cycles of traffic. These two cases are known limitations of the look-ahead rule.
 
 Configuration ring
 ------------------
@@ -576,7 +578,7 @@ Lane registers:
      - ``EB_HIGH_WATER``
      - RO
      - 0
-     - most words ever held in the elastic buffer since core reset
+     - most words that the reader has found waiting in the elastic buffer since core reset, counted in core_clk. Words whose read has not yet reached the writer are not included, so the writer's own count can be up to two higher.
    * - 0x8E, 0x8F
      - ``SECTIONS_SKIPPED``
      - RO
