@@ -79,9 +79,11 @@ module ulc_elastic_buffer #(
 
   assign write_rst = rx_rst | core_rst_rx;
 
+  // The enable copy follows the core side only. Clearing it on a receive reset would
+  // lose the first two words after the release, and with them a frame's start.
   ulc_sync u_enable_sync (
     .clk (rx_clk),
-    .rst (write_rst),
+    .rst (core_rst_rx),
     .d   (cfg_enable),
     .q   (enable_rx)
   );
