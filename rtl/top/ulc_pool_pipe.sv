@@ -130,6 +130,10 @@ module ulc_pool_pipe (
   logic [1:0]   r_index;
 
   logic         h1_valid;
+  logic         op_fwd;
+  logic         add_fwd;
+  logic         r_fwd;
+  logic         h1_fwd;
   logic [11:0]  h1_addr;
   logic [127:0] h1_word;
   logic [127:0] h2_word;
@@ -138,7 +142,9 @@ module ulc_pool_pipe (
   logic [10:2]  wb_addr;
   logic [127:0] wb_word;
 
-  // Candidate words: fresh, already in the pipe, or on the bank of a delayed write
+  // Candidate words: fresh, already in the pipe, or on the bank of a delayed write.
+  // Only results that hold the word's current value are forwarded: a lane's
+  // header read of a word not yet written returns whatever the SRAM held.
   function automatic logic fresh_lookup(input logic [11:0] base, input logic [1:0] index,
                                         input logic [4:0] valid, input logic [4:0][11:0] bases,
                                         input logic [4:0][3:0] masks);
@@ -178,7 +184,8 @@ module ulc_pool_pipe (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_fresh[lane] = fresh_lookup(data_base[lane], data_index[lane], fresh_valid, fresh_base, fresh_mask);
-      lane_flight[lane] = in_flight(data_addr[lane], op_valid, op_addr, add_valid, add_addr, r_valid, r_addr);
+      lane_flight[lane] = in_flight(data_addr[lane], op_valid && op_fwd, op_addr, add_valid && add_fwd, add_addr,
+                                  r_valid && r_fwd, r_addr);
       lane_ok[lane] = data_valid[lane] && !(wb_valid && data_addr[lane][2] == wb_addr[2]);
       for (int other = 0; other < 4; other++) begin
         lane_same[lane][other] = data_addr[lane] == data_addr[other];
@@ -250,7 +257,8 @@ module ulc_pool_pipe (
           select_lane = 2'(lane);
         end
       end
-      select_read = !in_flight(select_addr, op_valid, op_addr, add_valid, add_addr, r_valid, r_addr);
+      select_read = !in_flight(select_addr, op_valid && op_fwd, op_addr, add_valid && add_fwd, add_addr,
+                                  r_valid && r_fwd, r_addr);
     end else if (tail_ok) begin
       select_kind       = tail_read_header ? K_TAIL_HDR : K_TAIL_READ;
       select_addr       = tail_read_addr;
@@ -258,7 +266,8 @@ module ulc_pool_pipe (
       select_fresh      = tail_fresh;
       select_fresh_time = fresh_stamp(tail_read_base, fresh_valid, fresh_base, fresh_time);
       select_read       = !tail_fresh &&
-                          !in_flight(tail_read_addr, op_valid, op_addr, add_valid, add_addr, r_valid, r_addr);
+                          !in_flight(tail_read_addr, op_valid && op_fwd, op_addr, add_valid && add_fwd, add_addr,
+                                  r_valid && r_fwd, r_addr);
     end else if (data_pick_valid) begin
       select_kind  = K_DATA;
       select_fresh = lane_fresh[data_pick];
@@ -275,8 +284,18 @@ module ulc_pool_pipe (
   assign header_read_take  = (select_kind == K_LANE_READ) ? header_pick : 4'b0000;
   assign tail_read_take    = select_kind == K_TAIL_READ || select_kind == K_TAIL_HDR;
   assign data_take         = select_lanes;
-  assign fresh_clear       = select_fresh && (select_kind == K_DATA || select_kind == K_FLUSH);
-  assign fresh_clear_addr  = select_addr;
+
+  // The pool clears a fresh word a cycle after its first write was chosen, so
+  // an operation chosen in between still sees it fresh. The forwarding of the
+  // add stage then gives it the written value, and a flush writes that value back.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fresh_clear <= 1'b0;
+    end else begin
+      fresh_clear <= select_fresh && (select_kind == K_DATA || select_kind == K_FLUSH);
+    end
+    fresh_clear_addr <= select_addr;
+  end
 
   // Merge of the lanes' contributions into sum and carry
   logic [107:0] merge_sum;
@@ -368,6 +387,8 @@ module ulc_pool_pipe (
     op_fresh      <= select_fresh;
     op_fresh_time <= select_fresh_time;
     op_read       <= select_read;
+    op_fwd        <= select_kind == K_DATA || select_kind == K_TAIL_READ || select_kind == K_HDR_WRITE ||
+                     select_kind == K_FLUSH;
     op_sum        <= merge_sum;
     op_carry      <= merge_carry;
   end
@@ -385,9 +406,9 @@ module ulc_pool_pipe (
     if (op_kind == K_HDR_WRITE) begin
       value = op_sum;
     end
-    forward_select[0] = add_valid && add_addr == op_addr;
-    forward_select[1] = !forward_select[0] && r_valid && r_addr == op_addr;
-    forward_select[2] = !forward_select[0] && !forward_select[1] && h1_valid && h1_addr == op_addr;
+    forward_select[0] = add_valid && add_fwd && add_addr == op_addr;
+    forward_select[1] = !forward_select[0] && r_valid && r_fwd && r_addr == op_addr;
+    forward_select[2] = !forward_select[0] && !forward_select[1] && h1_valid && h1_fwd && h1_addr == op_addr;
   end
 
   always_ff @(posedge core_clk) begin
@@ -408,6 +429,7 @@ module ulc_pool_pipe (
     add_fresh_time     <= op_fresh_time;
     add_value          <= value;
     add_forward_select <= forward_select;
+    add_fwd            <= op_fwd;
     if (op_read) begin
       add_captured <= captured;
     end
@@ -449,7 +471,9 @@ module ulc_pool_pipe (
         new_word = {20'd0, add_value};
       end
       K_FLUSH: begin
-        new_word = {add_fresh_time, 4'd0, 108'd0};
+        if (add_forward_select == 3'b000) begin
+          new_word = {add_fresh_time, 4'd0, 108'd0};
+        end
       end
       default: begin
       end
@@ -502,6 +526,8 @@ module ulc_pool_pipe (
     r_forward <= forward_now;
     r_index   <= tail_offset[1:0];
     h1_addr   <= r_addr;
+    r_fwd     <= add_fwd;
+    h1_fwd    <= r_fwd;
     h1_word   <= r_word;
     h2_word   <= h1_word;
   end
