@@ -18,13 +18,24 @@ proc finding {ok text} {
 }
 
 # Unconstrained endpoints
+# check_setup also lists data pins that only a set_max_delay from an
+# unclocked port reaches (scan_en in the functional mode). Those have a
+# slack, so they are constrained and not counted.
 with_output_to_variable report {check_setup -unconstrained_endpoints -verbose}
-set count 0
-regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $report -> count
-finding [expr {$count == 0}] "endpoints: $count unconstrained"
-if {$count} {
-  puts $report
+set unconstrained {}
+foreach line [split $report \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set objects [get_pins -quiet $name]
+  if {![llength $objects]} {
+    set objects [get_ports -quiet $name]
+  }
+  set slack [expr {[llength $objects] ? [get_property [lindex $objects 0] slack_max] : ""}]
+  if {$slack eq "" || abs($slack) > 1e20} {
+    lappend unconstrained $name
+  }
 }
+set count [llength $unconstrained]
+finding [expr {$count == 0}] "endpoints: $count unconstrained [lrange $unconstrained 0 9]"
 
 # Macros: placed and fixed, inside the core, apart, upright or mirrored about y
 set core [$block getCoreArea]
