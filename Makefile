@@ -73,12 +73,75 @@ endef
 $(eval $(call place_rule,ulc_lane))
 $(eval $(call place_rule,ulc_top))
 
-# Lane abstract for the top: LEF and one Liberty view a corner, each from
-# a session of its own
-$(LANE_VIEWS)/ulc_lane.lef $(LANE_LIBS) &: $(call results,ulc_lane)/3_place.odb
-	$(foreach corner,slow typ fast,$(call orfs,ulc_lane,run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=3_place \
-		ABSTRACT_DIR=$(CURDIR)/$(LANE_VIEWS)) &&) true
+# Clock tree, with the port budgets read again against it and the repair
+# after it
+define cts_rule
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb
+	$$(call orfs,$(1),do-cts)
+endef
+$(eval $(call cts_rule,ulc_lane))
+$(eval $(call cts_rule,ulc_top))
+
+# Global route with its repair, then detailed route and filler cells
+define route_rule
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
+	$$(call orfs,$(1),do-5_1_grt)
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+endef
+$(eval $(call route_rule,ulc_lane))
+$(eval $(call route_rule,ulc_top))
+
+# Final database, netlist and DEF, the GDS, the routed timing at each
+# corner and a picture
+define final_rule
+$(call results,$(1))/6_final.gds: $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1),do-finish)
+	$$(call orfs,$(1),do-gds)
+	$$(foreach corner,slow typ fast,$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/routed_report.tcl \
+		RUN_LOG_NAME_STEM=routed_report_$$(corner) CORNERS=$$(corner)) &&) true
+	PICTURE_LEFS='$(lefs_$(1))' PICTURE_DEF=$(CURDIR)/$(call results,$(1))/6_final.def \
+		PICTURE_PNG=$(CURDIR)/$(FLOW_BUILD)/$(1)/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(FLOW_BUILD)/$(1)/picture_routed.log 2>&1
+endef
+$(eval $(call final_rule,ulc_lane))
+$(eval $(call final_rule,ulc_top))
+
+# Abstract of a level: the LEF and one Liberty view a corner, each from a
+# session of its own, from the routed level. CI stops at placement, so its
+# top reads views of the placed lane (LANE_ABSTRACT_SOURCE=3_place).
+stage_file = $(call results,$(1))/$(if $(filter 6_final,$(2)),6_final.gds,$(2).odb)
+define abstract_rule
+$(FLOW_BUILD)/$(1)/abstract/$(1).lef $(foreach corner,slow typ fast,$(FLOW_BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: \
+		$(call stage_file,$(1),$(2))
+	$$(foreach corner,slow typ fast,$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$$(corner) CORNERS=$$(corner) ABSTRACT_SOURCE=$(2) \
+		ABSTRACT_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/abstract) &&) true
+endef
+LANE_ABSTRACT_SOURCE ?= 6_final
+$(eval $(call abstract_rule,ulc_lane,$(LANE_ABSTRACT_SOURCE)))
+$(eval $(call abstract_rule,ulc_top,6_final))
+
+# Hand-off of a routed level: GDS, netlist, SPEF, the SDC of each mode with
+# its port budgets resolved against the tree, the pin order and the
+# abstract. ASAP7 has one set of extraction rules, so the SPEF of every
+# corner is the same extraction.
+define handoff_rule
+.PHONY: handoff-$(1)
+handoff-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/abstract/$(1).lef
+	rm -rf $(FLOW_BUILD)/$(1)/handoff
+	$$(foreach mode,func shift,$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+		RUN_LOG_NAME_STEM=handoff_$$(mode) HANDOFF_MODE=$$(mode) \
+		HANDOFF_DIR=$(CURDIR)/$(FLOW_BUILD)/$(1)/handoff) > /dev/null &&) true
+	$$(foreach corner,slow typ fast,cp $(FLOW_BUILD)/$(1)/handoff/$(1).spef $(FLOW_BUILD)/$(1)/handoff/$(1)_$$(corner).spef &&) true
+	rm $(FLOW_BUILD)/$(1)/handoff/$(1).spef
+	cp $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/handoff/$(1).gds
+	cp $(call results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/handoff/$(1).v
+	cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(FLOW_BUILD)/$(1)/handoff/
+endef
+$(eval $(call handoff_rule,ulc_lane))
+$(eval $(call handoff_rule,ulc_top))
 
 # Checks of a placed level: floorplan and scan targets, the CI gate in both
 # modes, and equivalence with the RTL
@@ -106,7 +169,16 @@ floorplan-ulc_lane: $(call results,ulc_lane)/2_floorplan.odb
 floorplan-ulc_top: $(call results,ulc_top)/2_floorplan.odb
 place-ulc_lane: $(call results,ulc_lane)/3_place.odb
 place-ulc_top: $(call results,ulc_top)/3_place.odb
-flow: place-ulc_lane place-ulc_top
+define stage_targets
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(call results,$(1))/4_cts.odb
+grt-$(1): $(call results,$(1))/5_1_grt.odb
+route-$(1): $(call results,$(1))/5_route.odb
+final-$(1): $(call results,$(1))/6_final.gds
+endef
+$(eval $(call stage_targets,ulc_lane))
+$(eval $(call stage_targets,ulc_top))
+flow: handoff-ulc_lane place-ulc_top
 
 # Each own check seen to fail once on a bad input: a PCS pin moved to the
 # north edge, and constraints with an unmatched exception and a missing
@@ -150,6 +222,10 @@ ci-function:
 	signoff run signoff/ulc_lane.toml --only lock,design,bench --out $(CI_OUT)/ulc_lane_function
 	signoff run signoff/ulc_top.toml --only lock,design,bench --out $(CI_OUT)/ulc_top_function
 
-ci-early: place-ulc_lane synth-ulc_top
+ci-early: place-ulc_lane
+	$(MAKE) --no-print-directory synth-ulc_top LANE_ABSTRACT_SOURCE=3_place
 	signoff run signoff/ulc_lane.toml --early $(LANE_PLACED_DEF) --out $(CI_OUT)/ulc_lane_early
 	signoff run signoff/ulc_top.toml --early $(FLOW_BUILD)/ulc_top/synth/netlist.v --out $(CI_OUT)/ulc_top_early
+
+# Figures that sign-off does not measure
+include scripts/figures.mk

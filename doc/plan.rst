@@ -648,9 +648,13 @@ are derated 10% each way and its setup checks 10%.
      - input 362 ps
      - the top's register and wire take 40%, the lane keeps 60%
    * - lane
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``
      - input 362 ps, output 542 ps, each on its chain's clock
      - as the top interface
+   * - lane
+     - ``scan_en``
+     - at most 700 ps from the port, no hold check
+     - held low in functional mode and changed only on the way into or out of shift, so it is bounded like a raw reset
    * - top
      - ``scan_en``, ``scan_in``, ``scan_out``
      - input and output 100 ps, each on its chain's clock
@@ -667,8 +671,10 @@ In the lane these are rx_clk to core_clk (the write pointer and the buffer
 words), core_clk to rx_clk (the read pointer and the lane enable), ring_clk to
 core_clk (configuration and its toggle) and core_clk to ring_clk (status).
 At the top they are ring_clk and core_clk both ways, and core_clk to each
-rx_clkN. ``scan_en`` is timed on core_clk in functional mode, and these
-bounds cover its paths into the other domains.
+rx_clkN. ``scan_en`` is bounded the same way in functional mode. Timed on
+core_clk, its input delay would count from the tree's mean arrival (about
+235 ps in the lane), and the 700 ps bound into rx_clk and ring_clk would then
+leave about 50 ps for its buffer tree.
 
 In functional mode ``scan_mode`` and (at the top) ``scan_clk`` are held low.
 In shift mode ``scan_mode`` and ``scan_en`` are held high and one clock,
@@ -717,22 +723,15 @@ equal to the RTL, with ``scan_en`` held low and the scan outputs left out.
 Open points
 ~~~~~~~~~~~
 
-These were seen in the trial runs and are not settled:
+These were seen in the trial runs. The first two are settled and the third is open:
 
-- Synthesis builds the reset synchronizer's scan bypass as a glitch-free
-  OA222 with a third, consensus term. Case analysis on ``scan_mode`` cannot
-  cut the raw reset through that term, so in functional mode the raw resets
-  show paths to data pins. The lane meets them inside its 700 ps bound, but
-  its timing view then asks 580 to 650 ps of setup at its reset pins, which
-  leaves the top about 100 ps to reach the far lanes. Keeping the module
-  apart in synthesis did not help and broke the equivalence proof's register
-  pairing. Building the bypass from explicit AO22 and inverter cells in the
-  wrapper, as the clock gate wrapper does with its ICG, would let case
-  analysis cut it. The clock mux has the same third term.
-- ``scan_en`` crosses the top from the west edge to lane 3, about 330 um,
-  inside the 700 ps bound, and the lane's view asks 230 to 380 ps of setup at
-  its ``scan_en`` pin. It missed by up to 1 ns after placement, before any
-  timing repair.
+- The reset synchronizer's scan bypass and the clock mux were first built by
+  synthesis as glitch-free OA222 gates with a third, consensus term, which
+  case analysis on ``scan_mode`` cannot cut. Both are now built from explicit
+  AO22 and inverter cells in their wrappers, as the clock gate wrapper does
+  with its ICG, so the raw resets and functional clocks stop at them.
+- ``scan_en`` crosses the top from the west edge to lane 3, about 330 um. It
+  is bounded at 700 ps from the port at both levels, as above.
 - The top misses core_clk by 573 ps in synthesis, in the deskew pool. Timing
   placement then buffers those paths, which more than doubles the top's cells
   and raises its SLVT share. The top's placed figures wait for that RTL.

@@ -142,16 +142,30 @@ foreach chain $::env(SCAN_CHAINS) {
   }
   set tie [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
   if {$tie ne "NULL" && [llength [$tie getITerms]] <= 1 && ![llength [$tie getBTerms]]} {
     foreach iterm [$tie getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tie
   }
+
+  # The chain leaves through a port buffer of its own, because the last
+  # flop's output also feeds logic and port buffering ran before the stitch.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out${bit}_buffer"]
+  [$buffer findITerm A] connect $previous
+  set buffered [odb::dbNet_create $block "scan_out${bit}_buffered"]
+  [$buffer findITerm Y] connect $buffered
+  $scan_out connect $buffered
+  lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+  set x [expr {min(max($out_x, $core_x0), $core_x1 - 1)}]
+  set y [expr {min(max($out_y, $core_y0), $core_y1 - 1)}]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
   utl::info FLW 923 "$clock: [llength $ordered] flops from scan_in\[$bit\] to scan_out\[$bit\] in $bands bands"
   incr chained [llength $ordered]
 }
+
+global_connect
 
 # Every scan flop must be on a chain.
 set scan_flops 0

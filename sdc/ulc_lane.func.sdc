@@ -42,10 +42,8 @@ set_output_delay {*}$ring -max 2250 [get_ports {ring_out_*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
 
 # Scan ports, one chain per clock
-# scan_en is held static in this mode. It is timed on core_clk, and the
-# crossing bounds below cover its paths into the other two domains.
-set_input_delay {*}$core -max 362 [get_ports {scan_en scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0]}]
+set_input_delay {*}$core -max 362 [get_ports {scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
 set_input_delay {*}$rx -max 362 [get_ports {scan_in[1]}]
 set_input_delay {*}$rx -min 0 [get_ports {scan_in[1]}]
 set_input_delay {*}$ring -max 362 [get_ports {scan_in[2]}]
@@ -62,6 +60,15 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
 # ulc_reset_sync, so only a delay bound applies.
 set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+
+# Scan enable
+# scan_en is held low in this mode and changes only on the way into or out
+# of shift, so it is bounded like a raw reset. Timed on
+# core_clk, its input delay counts from the tree's mean arrival, and the
+# 700 ps crossing bound into rx_clk and ring_clk then leaves about 50 ps for
+# its buffer tree.
+set_max_delay 700 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Clock domain crossings
 # Every crossing goes through ulc_sync, or is held data qualified by a

@@ -3,7 +3,8 @@ design = "designs/ulc_lane.json"
 
 [files]
 synth = "build/flow/ulc_lane/synth/netlist.v"
-def = "build/flow/ulc_lane/results/asap7/ulc_lane/base/3_place.def"
+def = "build/flow/ulc_lane/results/asap7/ulc_lane/base/6_final.def"
+gds = "build/flow/ulc_lane/results/asap7/ulc_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +31,7 @@ modes = ["func"]
 output_ns = [0.0, 2.25]
 
 [[timing.port]]
-name = ["wrsp_*", "scan_en", "scan_in*"]
+name = ["wrsp_*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.362]
 
@@ -66,3 +67,41 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_elastic_buffer.write_gray", "u_front.u_elastic_buffer.read_gray", "u_front.u_elastic_buffer.overflow_toggle"]
+reason = "elastic buffer Gray pointers and the overflow count toggle, each through ulc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_request", "u_ring_node.cfg_acknowledge", "u_ring_node.status_request", "u_ring_node.status_acknowledge"]
+reason = "toggle handshakes of the configuration and status blocks, through ulc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_core[0]"]
+reason = "lane enable, a level into the receive domain through ulc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_elastic_buffer.g_row[*].row_word"]
+reason = "elastic buffer words, held until the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_send"]
+to = ["u_ring_node.cfg_core"]
+reason = "configuration block, held while its request toggle crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.stat_hold"]
+to = ["u_ring_node.stat_ring"]
+reason = "status snapshot, held while its request toggle crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "ring_rst_n"]
+reason = "raw resets, each through a ulc_reset_sync in every domain that uses it"

@@ -19,3 +19,7 @@ export SCAN_CHAINS = core_clk:0 rx_clk:1 ring_clk:2
 
 # Elastic buffer instance, fenced above the receive rows
 export EB_INSTANCE = u_front.u_elastic_buffer
+
+# Reports: the Gray pointer buses, source register and synchronizer
+export POINTER_BUSES = $(EB_INSTANCE).write_gray:$(EB_INSTANCE).u_write_pointer_sync \
+	$(EB_INSTANCE).read_gray:$(EB_INSTANCE).u_read_pointer_sync
