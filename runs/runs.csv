@@ -1,3 +1,6 @@
 run,commit,level,stage,core_wns_ps,core_tns_ps,rx_wns_ps,ring_wns_ps,hold_ps,overflow,drc,cells,area_um2,utilization_pct
 trial-1,ce95105,ulc_lane,place,-21.5,-82.8,48.7,89.2,not run,not run,not run,26161,3854,58.3
 trial-1,ce95105,ulc_top,place,-7587,not recorded,-670 to -1308,-1330,not run,not run,not run,122095,7843,63.8
+lane-route-1,893f32d,ulc_lane,route,33.9,0.0,381.4,324.8,-45.5,0,0,29787,4793,62.7
+lane-route-2,e7b6c6d,ulc_lane,route,27.4,0.0,420.2,324.4,6.7,0,0,29765,4797,62.7
+lane-signoff-5,03fec07,ulc_lane,signoff,31.3,0.0,not recorded,not recorded,6.7,0,0,29765,4797,62.7
