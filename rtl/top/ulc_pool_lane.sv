@@ -96,15 +96,6 @@ module ulc_pool_lane (
   logic cand_stale;
   logic ahead_stale;
 
-  function automatic logic ring_after(input logic [11:0] first, input logic [11:0] second,
-                                      input logic [11:0] tail);
-    logic [11:0] first_distance;
-    logic [11:0] second_distance;
-    first_distance = first - tail;
-    second_distance = second - tail;
-    return first_distance > second_distance;
-  endfunction
-
   // Section on the lane
   logic [57:0] key;
   logic        in_section;
@@ -195,25 +186,25 @@ module ulc_pool_lane (
   assign new_claimable = state == L_PLACED && !discard && open_now && !head_truncated && prb >= head_claimed;
   assign new_addr      = cur_base + {10'd0, index_now};
 
-  // Offer of the head word to its pipe
-  logic head_ready;
-  logic head_taken;
-  logic head_pop;
-
-  assign head_ready = fifo_count != '0 && entry_valid[fifo_head] && entry_resolved[fifo_head];
+  // Offer of the head word to its pipe, a register copy of the head slot so
+  // that the pipes see no slot multiplexer
+  logic        offer_valid;
+  logic [11:0] offer_addr;
+  logic [11:0] offer_base;
+  logic [1:0]  offer_index;
+  logic [95:0] offer_contrib;
+  logic        head_taken;
+  logic        head_pop;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      data_valid[p]   = head_ready && entry_addr[fifo_head][1:0] == p[1:0];
-      data_addr[p]    = entry_addr[fifo_head];
-      data_base[p]    = entry_base[fifo_head];
-      data_index[p]   = entry_index[fifo_head];
-      data_contrib[p] = entry_contrib[fifo_head];
+      data_valid[p]   = offer_valid && offer_addr[1:0] == p[1:0];
+      data_addr[p]    = offer_addr;
+      data_base[p]    = offer_base;
+      data_index[p]   = offer_index;
+      data_contrib[p] = offer_contrib;
     end
   end
-
-  assign head_taken = (data_valid & data_take) != '0;
-  assign head_pop   = head_taken || (fifo_count != '0 && !entry_valid[fifo_head]);
 
   // A word is written only into a slot that was free at the start of the
   // cycle, so the write does not wait for the pipes' choice.
@@ -253,7 +244,6 @@ module ulc_pool_lane (
   logic [11:0] past_hdr;
   logic        cand_settling;
   logic        cand_known;
-  logic [57:0] cand_key;
   logic [8:0]  cand_stored;
   logic        cand_open;
   logic        cand_match;
@@ -271,25 +261,26 @@ module ulc_pool_lane (
     // closes, however many PRBs it still claims
     cand_settling = past_open && close_valid && close_hdr == past_hdr;
     cand_at_head = past_open ? !cand_settling : cand == head_ptr;
+    // Each key source is compared with the lane's key at once, and only the
+    // match bit of the source that holds the candidate is picked.
     cand_known = 1'b1;
     cand_open = 1'b0;
-    cand_key = cache_key[0];
+    cand_match = cache_key[0] == key;
     cand_stored = cache_stored[0];
     if (cache_valid[1] && cache_addr[1] == cand) begin
-      cand_key = cache_key[1];
+      cand_match = cache_key[1] == key;
       cand_stored = cache_stored[1];
     end
     if (head_open && cand == head_hdr) begin
-      cand_key = head_key;
+      cand_match = head_key == key;
       cand_stored = head_claimed;
       cand_open = 1'b1;
     end else if (tail_section_valid && cand == tail_section) begin
-      cand_key = tail_key;
+      cand_match = tail_key == key;
       cand_stored = tail_stored;
     end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
       cand_known = 1'b0;
     end
-    cand_match = cand_key == key;
     cand_next = cand_open ? head_ptr : prb_base(cand, cand_stored);
     may_claim = steps == 2'd0 || deep;
   end
@@ -354,10 +345,24 @@ module ulc_pool_lane (
     end
   end
 
-  assign header_read = !lane_rst && !waiting && ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale &&
-                                     !cand_settling) ||
-                                    prefetch);
-  assign header_read_addr = (state == L_SEARCH) ? cand : prefetch_addr;
+  // Header read requests are registered for the pipes. A request that was
+  // taken is not raised again while its response is awaited.
+  logic        read_wanted;
+  logic [11:0] read_wanted_addr;
+
+  assign read_wanted = !lane_rst && !waiting &&
+                       ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale && !cand_settling) ||
+                        prefetch);
+  assign read_wanted_addr = (state == L_SEARCH) ? cand : prefetch_addr;
+
+  always_ff @(posedge core_clk) begin
+    if (lane_rst) begin
+      header_read <= 1'b0;
+    end else begin
+      header_read <= read_wanted && !(header_read && header_read_take);
+    end
+    header_read_addr <= read_wanted_addr;
+  end
 
   // Progress: the oldest word the lane may still add to, registered for the tail
   logic [11:0] progress;
@@ -378,17 +383,13 @@ module ulc_pool_lane (
 
   // Where the next descriptor's search starts: at the position, or where an
   // unfinished search of a rejoining lane stopped
-  logic        next_deep;
-  logic [11:0] next_ahead;
   logic [11:0] search_start;
 
   always_comb begin
-    next_deep = deep;
-    next_ahead = ahead;
-    if (state == L_SEARCH && !cand_at_head && ring_after(cand, ahead, sync_point)) begin
-      next_ahead = cand;
+    search_start = pos;
+    if (deep) begin
+      search_start = (state == L_SEARCH && !cand_at_head) ? cand : ahead;
     end
-    search_start = (next_deep && ring_after(next_ahead, pos, sync_point)) ? next_ahead : pos;
   end
 
   // Search step of this cycle
@@ -451,13 +452,6 @@ module ulc_pool_lane (
       waiting      <= 1'b0;
       cache_valid  <= '0;
       pressure_q   <= 1'b0;
-      // Waiting words whose place is known are still added after the lane
-      // leaves the expected set, because it delivered them while expected.
-      for (int e = 0; e < SLOTS; e++) begin
-        if (core_rst || (head_taken && fifo_head == SLOT_BITS'(e)) || !entry_resolved[e]) begin
-          entry_valid[e] <= 1'b0;
-        end
-      end
       claim_prb    <= 1'b0;
       progress_q   <= sync_point;
       search_lost  <= 1'b0;
@@ -571,7 +565,7 @@ module ulc_pool_lane (
         // A search cut short by the next descriptor keeps how far it got
         if (state == L_SEARCH && !placed_now && !drop_now) begin
           section_drop <= 1'b1;
-          if (!cand_at_head && ring_after(cand, ahead, sync_point)) begin
+          if (!cand_at_head) begin
             ahead <= cand;
           end
         end
@@ -583,8 +577,8 @@ module ulc_pool_lane (
         past_open <= 1'b0;
       end
 
-      // Base address of the PRB on the lane, one cycle behind a change
-      cur_base <= prb_base(placed_now ? placed_hdr : hdr, prb_done ? prb + 9'd1 : (sec_valid ? 9'd0 : prb));
+      // Base address of the PRB on the lane, valid two cycles after a change
+      cur_base <= prb_base(hdr, prb_done ? prb + 9'd1 : (sec_valid ? 9'd0 : prb));
       base_ok  <= !(placed_now || prb_done || sec_valid);
       if (state != L_PLACED && !placed_now) begin
         base_ok <= 1'b0;
@@ -595,50 +589,116 @@ module ulc_pool_lane (
       progress_q <= progress;
       claim_prb <= claim_prb_next;
       claim_prb_index <= (smp_valid && prb == head_claimed) ? prb : head_claimed;
-      for (int e = 0; e < SLOTS; e++) begin
-        if (head_taken && fifo_head == SLOT_BITS'(e)) begin
-          entry_valid[e] <= 1'b0;
-        end else if (entry_valid[e] && !entry_resolved[e]) begin
-          if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
-            entry_resolved[e] <= 1'b1;
-            entry_base[e]     <= prb_base(hdr, entry_prb[e]);
-            entry_addr[e]     <= prb_base(hdr, entry_prb[e]) + {10'd0, entry_index[e]};
-          end else if ((state == L_PLACED && (discard || !(open_now && !head_truncated))) ||
-                       state == L_DROP || state == L_IDLE || drop_now || sec_valid) begin
-            entry_valid[e] <= 1'b0;
-          end
-        end
-      end
-      if (new_keep && slot_free) begin
-        entry_valid[fifo_tail]    <= 1'b1;
-        entry_resolved[fifo_tail] <= new_stored;
-        entry_addr[fifo_tail]     <= new_addr;
-        entry_base[fifo_tail]     <= cur_base;
-        entry_index[fifo_tail]    <= index_now;
-        entry_prb[fifo_tail]      <= prb;
-        entry_contrib[fifo_tail]  <= contrib_now;
-      end
     end
   end
 
-  // Word FIFO pointers
-  logic fifo_write;
+  // Word slots: placement of waiting words once their PRB is claimed, and
+  // removal when their section is dropped. Waiting words whose place is known
+  // are still added after the lane leaves the expected set, because it
+  // delivered them while expected.
+  logic                   fifo_write;
+  logic [SLOTS-1:0]       valid_next;
+  logic [SLOTS-1:0]       resolved_next;
+  logic [SLOTS-1:0][11:0] addr_next;
+  logic [SLOTS-1:0][11:0] base_next;
 
   assign fifo_write = !lane_rst && new_keep && slot_free;
 
+  always_comb begin
+    valid_next    = entry_valid;
+    resolved_next = entry_resolved;
+    addr_next     = entry_addr;
+    base_next     = entry_base;
+    for (int e = 0; e < SLOTS; e++) begin
+      if (head_taken && fifo_head == SLOT_BITS'(e)) begin
+        valid_next[e] = 1'b0;
+      end else if (lane_rst) begin
+        if (core_rst || !entry_resolved[e]) begin
+          valid_next[e] = 1'b0;
+        end
+      end else if (entry_valid[e] && !entry_resolved[e]) begin
+        if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
+          resolved_next[e] = 1'b1;
+        end else if ((state == L_PLACED && (discard || !(open_now && !head_truncated))) ||
+                     state == L_DROP || state == L_IDLE || drop_now || sec_valid) begin
+          valid_next[e] = 1'b0;
+        end
+      end
+    end
+    // The place of a waiting word follows the lane's section until the word is
+    // resolved, so only the resolved flag waits for the claim.
+    for (int e = 0; e < SLOTS; e++) begin
+      if (entry_valid[e] && !entry_resolved[e]) begin
+        base_next[e] = prb_base(hdr, entry_prb[e]);
+        addr_next[e] = prb_base(hdr, entry_prb[e]) + {10'd0, entry_index[e]};
+      end
+    end
+    if (fifo_write) begin
+      valid_next[fifo_tail]    = 1'b1;
+      resolved_next[fifo_tail] = new_stored;
+      addr_next[fifo_tail]     = new_addr;
+      base_next[fifo_tail]     = cur_base;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    entry_valid    <= valid_next;
+    entry_resolved <= resolved_next;
+    entry_addr     <= addr_next;
+    entry_base     <= base_next;
+    if (fifo_write) begin
+      entry_index[fifo_tail]   <= index_now;
+      entry_prb[fifo_tail]     <= prb;
+      entry_contrib[fifo_tail] <= contrib_now;
+    end
+  end
+
+  // Word FIFO pointers and the next offer. The head moves when its word is
+  // taken or is a hole. The offer register loads the head slot, or the slot
+  // after it, from the slot registers, so the pipes' choice only picks one
+  // of the two. A change to a slot in this cycle reaches the offer a cycle
+  // later, which only delays the word.
+  logic [SLOT_BITS-1:0] head_after;
+  logic [SLOT_BITS:0]   count_kept;
+  logic                 offer_kept;
+  logic                 offer_after;
+
+  assign head_taken  = (data_valid & data_take) != '0;
+  assign head_pop    = head_taken || (fifo_count != '0 && !entry_valid[fifo_head]);
+  assign head_after  = fifo_head + SLOT_BITS'(1);
+  assign count_kept  = fifo_count + (SLOT_BITS+1)'(fifo_write);
+  assign offer_kept  = fifo_count != '0 && entry_valid[fifo_head] && entry_resolved[fifo_head];
+  assign offer_after = fifo_count > (SLOT_BITS+1)'(1) && entry_valid[head_after] && entry_resolved[head_after];
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_count <= '0;
+      fifo_head   <= '0;
+      fifo_tail   <= '0;
+      fifo_count  <= '0;
+      offer_valid <= 1'b0;
     end else begin
       if (head_pop) begin
-        fifo_head <= fifo_head + SLOT_BITS'(1);
+        fifo_head <= head_after;
       end
       if (fifo_write) begin
         fifo_tail <= fifo_tail + SLOT_BITS'(1);
       end
-      fifo_count <= fifo_count + (SLOT_BITS+1)'(fifo_write) - (SLOT_BITS+1)'(head_pop);
+      fifo_count  <= count_kept - (SLOT_BITS+1)'(head_pop);
+      offer_valid <= head_pop ? offer_after : offer_kept;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_pop) begin
+      offer_addr    <= entry_addr[head_after];
+      offer_base    <= entry_base[head_after];
+      offer_index   <= entry_index[head_after];
+      offer_contrib <= entry_contrib[head_after];
+    end else begin
+      offer_addr    <= entry_addr[fifo_head];
+      offer_base    <= entry_base[fifo_head];
+      offer_index   <= entry_index[fifo_head];
+      offer_contrib <= entry_contrib[fifo_head];
     end
   end
 

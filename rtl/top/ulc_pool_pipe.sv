@@ -104,7 +104,6 @@ module ulc_pool_pipe (
   logic         op_final;
   logic         op_fresh;
   logic [15:0]  op_fresh_time;
-  logic         op_read;
   logic [107:0] op_sum;
   logic [107:0] op_carry;
 
@@ -114,11 +113,9 @@ module ulc_pool_pipe (
   logic [3:0]   add_lanes;
   logic [1:0]   add_lane;
   logic         add_final;
-  logic         add_fresh;
-  logic [15:0]  add_fresh_time;
   logic [107:0] add_value;
-  logic [127:0] add_captured;
-  logic [2:0]   add_forward_select;
+  logic [127:0] add_old;
+  logic         add_forward;
 
   logic         r_valid;
   logic [2:0]   r_kind;
@@ -136,7 +133,6 @@ module ulc_pool_pipe (
   logic         h1_fwd;
   logic [11:0]  h1_addr;
   logic [127:0] h1_word;
-  logic [127:0] h2_word;
 
   logic         wb_valid;
   logic [10:2]  wb_addr;
@@ -386,7 +382,6 @@ module ulc_pool_pipe (
     op_final      <= select_final;
     op_fresh      <= select_fresh;
     op_fresh_time <= select_fresh_time;
-    op_read       <= select_read;
     op_fwd        <= select_kind == K_DATA || select_kind == K_TAIL_READ || select_kind == K_HDR_WRITE ||
                      select_kind == K_FLUSH;
     op_sum        <= merge_sum;
@@ -397,18 +392,29 @@ module ulc_pool_pipe (
   logic [127:0] captured;
   logic [107:0] value;
   logic [2:0]   forward_select;
+  logic [127:0] old_early;
 
   always_comb begin
     captured = ram_read_data[op_addr[2]];
+    // A header write has no carry row, so its word passes the adders unchanged
     for (int k = 0; k < 6; k++) begin
       value[18*k +: 18] = op_sum[18*k +: 18] + op_carry[18*k +: 18];
-    end
-    if (op_kind == K_HDR_WRITE) begin
-      value = op_sum;
     end
     forward_select[0] = add_valid && add_fwd && add_addr == op_addr;
     forward_select[1] = !forward_select[0] && r_valid && r_fwd && r_addr == op_addr;
     forward_select[2] = !forward_select[0] && !forward_select[1] && h1_valid && h1_fwd && h1_addr == op_addr;
+
+    // Old value, but for the result one stage ahead, which is known only in
+    // the add stage itself
+    if (forward_select[1]) begin
+      old_early = r_word;
+    end else if (forward_select[2]) begin
+      old_early = h1_word;
+    end else if (op_fresh) begin
+      old_early = {op_fresh_time, 4'd0, 108'd0};
+    end else begin
+      old_early = captured;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -425,14 +431,10 @@ module ulc_pool_pipe (
     add_lanes          <= op_lanes;
     add_lane           <= op_lane;
     add_final          <= op_final;
-    add_fresh          <= op_fresh;
-    add_fresh_time     <= op_fresh_time;
     add_value          <= value;
-    add_forward_select <= forward_select;
+    add_forward        <= forward_select[0];
     add_fwd            <= op_fwd;
-    if (op_read) begin
-      add_captured <= captured;
-    end
+    add_old            <= old_early;
   end
 
   // Add, completion and forwarding
@@ -447,17 +449,7 @@ module ulc_pool_pipe (
   logic         word_late;
 
   always_comb begin
-    if (add_forward_select[0]) begin
-      old_word = r_word;
-    end else if (add_forward_select[1]) begin
-      old_word = h1_word;
-    end else if (add_forward_select[2]) begin
-      old_word = h2_word;
-    end else if (add_fresh) begin
-      old_word = {add_fresh_time, 4'd0, 108'd0};
-    end else begin
-      old_word = add_captured;
-    end
+    old_word = add_forward ? r_word : add_old;
 
     new_word = old_word;
     case (add_kind)
@@ -469,11 +461,6 @@ module ulc_pool_pipe (
       end
       K_HDR_WRITE: begin
         new_word = {20'd0, add_value};
-      end
-      K_FLUSH: begin
-        if (add_forward_select == 3'b000) begin
-          new_word = {add_fresh_time, 4'd0, 108'd0};
-        end
       end
       default: begin
       end
@@ -496,6 +483,15 @@ module ulc_pool_pipe (
       for (int lane = 0; lane < 4; lane++) begin
         late_words = late_words + {2'd0, add_lanes[lane]};
       end
+    end
+  end
+
+  // Completion check: an add completes a word only with every expected lane
+  // in its mask, so a lane that leaves the set never completes one alone.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst && forward_now && add_kind == K_DATA) begin
+      assert ((~new_word[111:108] & expected) == 4'd0)
+        else $error("pool word sent before every expected lane added to it");
     end
   end
 
@@ -529,7 +525,6 @@ module ulc_pool_pipe (
     r_fwd     <= add_fwd;
     h1_fwd    <= r_fwd;
     h1_word   <= r_word;
-    h2_word   <= h1_word;
   end
 
   assign result_valid   = r_valid;
