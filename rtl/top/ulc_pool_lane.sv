@@ -3,9 +3,10 @@
 // the lane's position, then up to three more, reading headers from the head
 // register, the tail register or the SRAMs. A lane at the head claims a new
 // header. A lane that has just entered the expected set searches from the
-// oldest section for as long as it takes, and claims at the head if it gets there.
-// The packer builds a word of three REs from every one and a half beats, and up
-// to two finished words wait here until a pipe takes them.
+// oldest section for as long as it takes, and claims at the head if it gets
+// there without passing an open section. The packer builds a word of three REs
+// from every one and a half beats, and up to eight words wait in a FIFO whose
+// head is offered to the pipe of its address.
 module ulc_pool_lane (
   input  logic              core_clk,
   input  logic              core_rst,
@@ -285,7 +286,9 @@ module ulc_pool_lane (
     may_claim = steps == 2'd0 || deep;
   end
 
-  assign claim_header = state == L_SEARCH && cand_at_head && may_claim;
+  // A lane that has looked past the open head section never claims: the lane
+  // claiming that section may still be delivering it.
+  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !past_open;
   logic unresolved_waiting;
 
   always_comb begin
@@ -414,7 +417,7 @@ module ulc_pool_lane (
           placed_now  = 1'b1;
           placed_hdr  = claim_header_addr;
           placed_open = 1'b1;
-        end else if (claim_header_full || !may_claim) begin
+        end else if (claim_header_full || !may_claim || past_open) begin
           drop_now = 1'b1;
         end
       end else if (cand_known) begin
@@ -527,6 +530,8 @@ module ulc_pool_lane (
             if (drop_now) begin
               ahead <= cand_next;
             end
+          end else if (drop_now && past_open) begin
+            ahead <= past_hdr;
           end
         end
         L_PLACED: begin
@@ -688,17 +693,21 @@ module ulc_pool_lane (
     end
   end
 
+  // An offered word is resolved and never changes, so the offer holds until
+  // it is taken. The pipes' choice then only enables the load, and the slot
+  // to load is known from registers.
+  logic                 offer_load;
+  logic [SLOT_BITS-1:0] offer_slot;
+
+  assign offer_load = head_taken || !offer_valid;
+  assign offer_slot = (offer_valid || head_pop) ? head_after : fifo_head;
+
   always_ff @(posedge core_clk) begin
-    if (head_pop) begin
-      offer_addr    <= entry_addr[head_after];
-      offer_base    <= entry_base[head_after];
-      offer_index   <= entry_index[head_after];
-      offer_contrib <= entry_contrib[head_after];
-    end else begin
-      offer_addr    <= entry_addr[fifo_head];
-      offer_base    <= entry_base[fifo_head];
-      offer_index   <= entry_index[fifo_head];
-      offer_contrib <= entry_contrib[fifo_head];
+    if (offer_load) begin
+      offer_addr    <= entry_addr[offer_slot];
+      offer_base    <= entry_base[offer_slot];
+      offer_index   <= entry_index[offer_slot];
+      offer_contrib <= entry_contrib[offer_slot];
     end
   end
 

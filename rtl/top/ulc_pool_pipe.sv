@@ -477,12 +477,12 @@ module ulc_pool_pipe (
                   !word_late && word_in_tail_prb && !tail_got[tail_offset[1:0]] && forward_ok && !forward_block;
   end
 
-  always_comb begin
-    late_words = '0;
-    if (word_late) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        late_words = late_words + {2'd0, add_lanes[lane]};
-      end
+  // Late words, counted a cycle later
+  always_ff @(posedge core_clk) begin
+    if (core_rst || !word_late) begin
+      late_words <= '0;
+    end else begin
+      late_words <= 3'(add_lanes[0]) + 3'(add_lanes[1]) + 3'(add_lanes[2]) + 3'(add_lanes[3]);
     end
   end
 
