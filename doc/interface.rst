@@ -384,7 +384,7 @@ Each lane's entries live in two SRAMs: even PRBs in bank 0 and odd PRBs in bank 
 Combining and recompression
 ---------------------------
 
-The top adds the weighted samples of every lane that delivers a section into one pool sum per RE. It sends each PRB once every expected lane has delivered it or has passed it (below), or once it has waited ``AGE_LIMIT`` cycles since its first sample arrived. A lane is expected while its bit in ``LANE_ENABLE`` is set and its receive domain is out of reset. ``LANE_ENABLE`` and each lane's ``CTRL`` are set together. A lane that is expected but sends nothing holds every PRB for ``AGE_LIMIT`` cycles.
+The top adds the weighted samples of every lane that delivers a section into one pool sum per RE. It sends each PRB once every expected lane has delivered it or has passed it (below), or once it has waited ``AGE_LIMIT`` cycles since its age stamp (below). A lane is expected while its bit in ``LANE_ENABLE`` is set and its receive domain is out of reset. ``LANE_ENABLE`` and each lane's ``CTRL`` are set together. A lane that is expected but sends nothing holds every PRB for ``AGE_LIMIT`` cycles.
 
 The 24 pool sums ``v`` of a PRB (12 REs, I and Q) are recompressed with one exponent:
 
@@ -438,7 +438,7 @@ The output carries symInc 0 because its symbol field already holds the section's
 Deskew pool
 -----------
 
-The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample, so a word is never sent early. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
+The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
 Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
