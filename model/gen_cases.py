@@ -185,27 +185,67 @@ def check_spread(case):
                       f"{oldest:.0f} ns after its section's first word")
 
 
+SKIPPED_PER_FRAME = 9
+
+
 def one_prb(seed=31):
-    """Back-to-back one-PRB and two-PRB sections at line rate, every link at +100 ppm."""
+    """Back-to-back one-PRB and two-PRB sections at line rate, every link at +100 ppm. Each frame
+    is followed by short frames of one section beyond the carrier, and every other one of those is
+    cut inside its PRB, with a right FCS, so that frames end on every byte of a word. The frames,
+    sections and skipped sections of each lane pass 512."""
     case = Case("one_prb", seed)
     common_config(case, dmrs_mask=1 << 2, guard=(0, 273))
     case.rx_period = [2.559744] * 4
     case.go_ns = [GO, GO + 2.0, GO + 5.0, GO + 9.0]
     frame_id = 0x61
-    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(2, 1, 1, 4)):
+    cut_frames = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(2, 1, 1, 8)):
         width = 1 if number % 2 == 0 else 2
         for eaxc in range(8):
             sections = []
             for index, start in enumerate(range(0, 12, width)):
                 sections.append(SectionPlan((eaxc << 8) | (symbol << 4) | index, start, width))
             case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+            for k in range(SKIPPED_PER_FRAME):
+                skipped = FramePlan(eaxc, frame_id, subframe, slot, symbol, [SectionPlan(0xF00 | k, 24 + k, 1)])
+                per_link = None
+                if k % 2 == 1:
+                    # cut 1 to 8 bytes into the PRB
+                    length = 26 + 6 + 1 + len(cut_frames) % 8
+                    per_link = {link: {"cut_at": length + (4 if case.vlan[link] is not None else 0),
+                                       "cut_fcs": True} for link in range(4)}
+                index = case.add_frame(skipped, per_link)
+                if per_link:
+                    cut_frames.append(index)
     case.start_sequence()
     go_links(case)
     case.compute()
+    check_one_prb(case, cut_frames)
     for lane in range(4):
         case.counter_ranges[(lane, "eb_high_water")] = (1, 24)
     finish(case)
     return case
+
+
+def check_one_prb(case, cut_frames):
+    """Every link ends a cut frame with a right FCS on each of the eight bytes of a word, and
+    every lane counts more than 512 frames, sections and skipped sections."""
+    for link in range(4):
+        tails = set()
+        build = case.builds[link]
+        for position, link_frame in enumerate(build.frames):
+            if link_frame.plan_index in cut_frames:
+                # start character and seven preamble bytes, then the frame and its FCS
+                tails.add((build.frame_starts[position] + 8 + len(link_frame.wire)) % 8)
+        if tails != set(range(8)):
+            raise ValueError(f"one_prb: link {link} ends cut frames on bytes {sorted(tails)} of a word")
+        counters = case.lane_counters[-1][link]
+        if min(counters.frames_ok, counters.sections, counters.sections_skipped) <= 512 or counters.fcs_errors:
+            raise ValueError(f"one_prb: lane {link} counts {counters.frames_ok} frames, {counters.sections} "
+                             f"sections, {counters.sections_skipped} skipped and {counters.fcs_errors} FCS errors")
+    counters = case.lane_counters[-1][0]
+    case.notes.append(f"{counters.frames_ok} frames, {counters.sections} sections and "
+                      f"{counters.sections_skipped} skipped sections a lane")
 
 
 def solve_sum(target, exponents):
@@ -257,10 +297,12 @@ def recompressor_values(rng):
 
 
 def fields(seed=41):
-    """Header fields, the DMRS cover on eight eAxCs at PRB 0 and mid-band, and the recompressor
-    at every exponent."""
+    """Header fields, a carrier limit of 274 PRBs, the DMRS cover on eight eAxCs at PRB 0 and
+    mid-band, and the recompressor at every exponent."""
     case = Case("fields", seed)
-    common_config(case, dmrs_mask=0x003E, guard=(0, 273), carrier=273, meas_shift=4)
+    # MEAS_SHIFT 0 keeps every unit of pilot power in the measurement, and CARRIER_PRB above
+    # 274 is taken as 274
+    common_config(case, dmrs_mask=0x003E, guard=(0, 273), carrier=300, meas_shift=0)
     case.top_config.alpha = 0          # taken as 1, so five zero measurements bring 4096 to 128
     case.rx_period = [2.559744, 2.560256, 2.56, 2.5601]
     case.go_ns = [GO, GO + 30.0, GO + 90.0, GO + 200.0]
@@ -285,7 +327,8 @@ def fields(seed=41):
     case.add_frame(FramePlan(3, frame_id, subframe, slot, symbol,
                              [SectionPlan(17, 0, 2), SectionPlan(42, 2, 2)], filter_index=2))
     case.add_frame(FramePlan(4, frame_id, subframe, slot, symbol, [SectionPlan(0xABC, 1, 6, rb=1)]))
-    case.add_frame(FramePlan(6, frame_id, subframe, slot, symbol, [SectionPlan(5, 0, 273, num_field=0)]))
+    case.add_frame(FramePlan(6, frame_id, subframe, slot, symbol,
+                             [SectionPlan(5, 0, 274, num_field=0), SectionPlan(6, 270, 5), SectionPlan(10, 274, 1)]))
     case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
                              [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     case.add_frame(FramePlan(5, frame_id, subframe, slot, symbol, [SectionPlan(7, 137, 3)]))
@@ -313,7 +356,10 @@ def fields(seed=41):
 def check_fields(case):
     """The generator's own checks that the case reaches what it is meant to."""
     lanes = [[s for e, s, _, _ in case.lane_sections[n]] for n in range(4)]
-    for sections in lanes:
+    for link, sections in enumerate(lanes):
+        if case.lane_counters[-1][link].sections_skipped != 2 or \
+                not any(s.key.num_prb == 274 for s in sections):
+            raise ValueError(f"fields: lane {link} does not take CARRIER_PRB 300 as 274")
         measured = [m for s in sections for m in s.measurements]
         if any(power != 0 for _, power, kind in measured if kind == 0):
             raise ValueError("fields: a flat pilot PRB measured non-zero")

@@ -7,6 +7,7 @@ from model.wire import ETHERTYPE_ECPRI, TPID_VLAN, COMP_HDR_BFP9, frames_from_wo
 
 INITIAL_ESTIMATE = 4096
 ESTIMATE_PRBS = 274
+MAX_CARRIER_PRB = 274
 
 
 @dataclass
@@ -192,6 +193,7 @@ class Lane:
         symbol = fields["symbol"]
         eaxc = fields["pcid"] & 7
         offset = fields["sections_at"]
+        carrier = min(config.carrier_prb, MAX_CARRIER_PRB)
         while offset < payload_end:
             if offset + 6 > len(body):
                 if offset < len(body) and terminated:
@@ -202,7 +204,7 @@ class Lane:
             rb = (header[1] >> 3) & 1
             sym_inc = (header[1] >> 2) & 1
             start_prb = ((header[1] & 3) << 8) | header[2]
-            count = header[3] if header[3] else config.carrier_prb
+            count = header[3] if header[3] else carrier
             comp_hdr = header[4]
             symbol += sym_inc
             length = 6 + 28 * count
@@ -211,7 +213,7 @@ class Lane:
             payload = available + bytes(28 * count - len(available))
             key = SectionKey(fields["frame"], fields["subframe"], fields["slot"], symbol, eaxc,
                              section_id, start_prb, count, rb)
-            if start_prb + (count - 1) * (1 + rb) >= min(config.carrier_prb, 274):
+            if start_prb + (count - 1) * (1 + rb) >= carrier:
                 # a section with a PRB beyond the carrier is read and skipped whole
                 self.counters.sections_skipped += 1
                 if len(available) < 28 * count:

@@ -144,7 +144,7 @@ class LinkBuild:
 
 def frame_bytes(plan_frame: FramePlan, link: int, channel: Channel, lane_config, pcid_match: int,
                 addresses, vlan_tci, seqid: int, fcs=True, payload_size=None, header_changes=None,
-                section_changes=None, cut_at=None):
+                section_changes=None, cut_at=None, cut_fcs=False):
     header = FrameHeader(da=addresses[0], sa=addresses[1], pcid=(pcid_match << 3) | plan_frame.eaxc,
                          seqid=seqid, filter_index=plan_frame.filter_index,
                          frame_id=plan_frame.frame_id, subframe=plan_frame.subframe,
@@ -164,8 +164,9 @@ def frame_bytes(plan_frame: FramePlan, link: int, channel: Channel, lane_config,
         sections.append((section_header, prbs))
     frame = build_frame(header, sections, payload_size)
     if cut_at is not None:
-        # truncated frame: the bytes up to cut_at, then four zero bytes where an FCS would be
-        return frame[:cut_at] + bytes(4)
+        # truncated frame: the bytes up to cut_at, then four zero bytes where an FCS would be,
+        # or with cut_fcs the right FCS of the bytes kept
+        return with_fcs(frame[:cut_at]) if cut_fcs else frame[:cut_at] + bytes(4)
     return with_fcs(frame) if fcs else frame
 
 

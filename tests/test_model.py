@@ -360,6 +360,30 @@ def test_lane_skips_a_section_beyond_the_carrier():
     assert lane.counters.sections_skipped == 1 and lane.counters.sections == 2
 
 
+def test_carrier_above_274_is_taken_as_274():
+    config = LaneConfig(enable=1, pcid_match=3, carrier_prb=300, dmrs_mask=0)
+    plan = FramePlan(2, 9, 1, 1, 3, [SectionPlan(1, 0, 274, num_field=0), SectionPlan(2, 270, 5),
+                                     SectionPlan(3, 273, 1)])
+    lane = Lane(config, Estimates(), 3)
+    lane.run_words(build_link([LinkFrame(0, _frame(plan, config))]).words)
+    assert [(s.key.section_id, s.key.num_prb) for s in lane.sections] == [(1, 274), (3, 1)]
+    assert lane.counters.sections_skipped == 1
+
+
+def test_cut_skipped_section_with_a_right_fcs():
+    # a frame of odd length whose FCS is right: the cut section is counted only as skipped
+    config = LaneConfig(enable=1, pcid_match=3, carrier_prb=24, dmrs_mask=0)
+    plan = _plan(((1, 0, 2), (2, 24, 1)))
+    for cut in range(26 + 62 + 6 + 1, 26 + 62 + 6 + 9):
+        wire = _frame(plan, config, cut_at=cut, cut_fcs=True)
+        assert len(wire) == cut + 4
+        lane = Lane(config, Estimates(), 3)
+        lane.run_words(build_link([LinkFrame(0, wire)]).words)
+        counters = lane.counters
+        assert (counters.fcs_errors, counters.sections_skipped, counters.sections_truncated) == (0, 1, 0)
+        assert [s.key.section_id for s in lane.sections] == [1]
+
+
 def test_output_frame_layout():
     config = TopConfig(lane_enable=1, da=bytes(range(6)), sa=bytes(range(6, 12)), pcid_base=0x1C3)
     pool = Pool(config, 0.904224)
