@@ -257,7 +257,7 @@ Every lane port is driven from or captured by a flip-flop inside the lane. The t
 
 The lane-to-top interface has no back-pressure. The top takes every beat, descriptor, request and measurement in the cycle it is valid. ``sec_valid`` comes at least one cycle before the first ``smp_`` beat of its section and after the last beat of the previous section, so the top pairs beats with descriptors by order alone. After each descriptor the lane sends exactly six beats for every PRB of the section.
 
-Samples wait for their PRB's weight in a sample FIFO of 32 REs, with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too.
+Samples wait for their PRB's weight in a sample FIFO of 32 REs, with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too. Weights arrive within 12 cycles at every legal input rate, so ``SAMPLE_DROPS`` stays 0 for any traffic the links can carry, and the register is a fault indicator.
 
 Weight requests are credited. A lane has at most four requests outstanding, sends at most one request in any six cycles, and sends a section's first request in the cycle after the section header is parsed. The top answers every request with exactly one response, in order. A lane sends at most one measurement in any six cycles.
 
@@ -304,7 +304,7 @@ The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-
 
 A control character other than terminate ends a frame with no FCS check. The preamble bytes are not checked. Only the first section's udCompHdr is checked, and later sections are taken as 9-bit BFP. A payload size under 14 bytes drops the frame. A section that is both truncated and skipped is counted only as skipped. Because the parser is cut-through, the FCS bytes of a frame cut inside a section are taken as section bytes, and an RE that is not fully received is zero. The zero fill of a cut section runs at one beat a cycle and holds back the next frame meanwhile, so a cut early in a long section at line rate can overflow the elastic buffer and cut later frames too.
 
-The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual.
+The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual. A section of no PRBs (PRB count 0 with ``CARRIER_PRB`` 0) is skipped and counted the same way. A write to ``CARRIER_PRB`` takes effect from the next section header that the parser reads, so only traffic that follows the write by the ring's transfer time has a defined outcome.
 
 A frame whose EtherType, eCPRI revision or message type, ``ecpriPcid`` match, dataDirection, payloadVersion or udCompHdr is wrong is dropped before its first section and counted in ``FRAMES_DROPPED``. The parser is cut-through, so a frame whose FCS is wrong has already passed on. It is counted in ``FCS_ERRORS`` and nothing else happens. A frame that ends inside a section (truncated, or cut by the elastic buffer's full check) completes that section with zero samples, which are weighted and measured like any others, and is counted in ``SECTIONS_TRUNCATED``.
 
@@ -440,7 +440,7 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A lane holds at most eight finished words while it searches. A search that has not ended when that buffer is full also drops the section and counts it in ``SECTION_DROPS``. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. A PRB is claimed only while more than 256 words are free, so that the last 256 words are kept for section headers and a long MAC stall loses PRBs rather than whole sections. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
 

@@ -755,10 +755,10 @@ The interface specification and a reference model come before the RTL. The self-
      - one link 2.7 us late and the others at ±100 ppm, 10-PRB and full-carrier sections, no drops, ``POOL_HIGH_WATER`` read back
      - R1, R8, S1
    * - ``one_prb``
-     - back-to-back one-PRB and two-PRB sections at line rate and +100 ppm, no overflow, ``EB_HIGH_WATER`` printed
+     - back-to-back one-PRB and two-PRB sections at line rate and +100 ppm, no overflow, ``EB_HIGH_WATER`` printed, frames cut so that they end on every byte of a word, skipped sections and status counters past 512
      - R2, R8
    * - ``fields``
-     - sectionIds 17 and 42 on one eAxC and symbol, rb 1, numPrbu 0, symInc, VLAN tags, a DMRS symbol with eight eAxC sections at PRB 0 and one mid-band on a flat channel without noise, PRB maxima of ``2^(8+e) - 1`` for every exponent
+     - sectionIds 17 and 42 on one eAxC and symbol, rb 1, numPrbu 0, symInc, VLAN tags, a DMRS symbol with eight eAxC sections at PRB 0 and one mid-band on a flat channel without noise, PRB maxima of ``2^(8+e) - 1`` for every exponent, ``CARRIER_PRB`` 300 with a numPrbu 0 section and ``MEAS_SHIFT`` 0
      - R3, R7, R10
    * - ``loss``
      - a section lost on one link and on the leading link, a lost frame of one-PRB sections, a reordered pair
