@@ -211,16 +211,24 @@ ci-flow: flow-check-ulc_lane check-floorplan-ulc_lane equiv-ulc_lane check-selft
 CI_OUT := build/ci
 LANE_PLACED_DEF := $(call results,ulc_lane)/3_place.def
 
-.PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow ci-early
+# The function checks and the layout checks share nothing, so they run side
+# by side. Mutants are drawn at the top, whose draw spans the lane's modules
+# too; the lane's own draw runs in the full sign-off.
+.PHONY: ci ci-model ci-function ci-layout ci-early
+ci: ci-model
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "CI PASS"
 
 ci-model:
 	python3 -m pytest -q tests
 
 ci-function:
-	signoff run signoff/ulc_lane.toml --only lock,design,bench --out $(CI_OUT)/ulc_lane_function
-	signoff run signoff/ulc_top.toml --only lock,design,bench --out $(CI_OUT)/ulc_top_function
+	signoff run signoff/ulc_lane.toml --only lock,design,bench,coverage --out $(CI_OUT)/ulc_lane_function
+	signoff run signoff/ulc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ulc_top_function
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early
 
 ci-early: place-ulc_lane
 	$(MAKE) --no-print-directory synth-ulc_top LANE_ABSTRACT_SOURCE=3_place
@@ -229,3 +237,32 @@ ci-early: place-ulc_lane
 
 # Figures that sign-off does not measure
 include scripts/figures.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off: both levels from a clean checkout to GDS and their views, the
+# sign-off command at each level (the lane first, since the top asks for its
+# passing run), then the project's own scripts. Every script runs, and the
+# target fails if any of them failed.
+# ---------------------------------------------------------------------------
+
+OWN_CHECKS := \
+	"$(MAKE) --no-print-directory figures FIGURES_STAGE=6_final" \
+	"scripts/sim_scan_shift.sh ulc_lane $(call results,ulc_lane)/6_final.v" \
+	"scripts/sim_scan_shift.sh ulc_top $(call results,ulc_top)/6_final.v" \
+	"tools/sim_four_state.sh" \
+	"scripts/sim_latency.sh" \
+	"scripts/sim_tracker_bound.sh" \
+	"scripts/sim_high_water.sh" \
+	"scripts/sim_eb_depth.sh"
+
+.PHONY: signoff own-checks
+signoff: handoff-ulc_lane handoff-ulc_top
+	signoff run signoff/ulc_lane.toml
+	signoff run signoff/ulc_top.toml
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; sh -c "$$check" || failed="$$failed\n  $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then printf "OWN CHECKS FAIL:$$failed\n"; exit 1; fi; echo "OWN CHECKS PASS"
