@@ -226,9 +226,11 @@ ci-function:
 	signoff run signoff/ulc_lane.toml --only lock,design,bench,coverage --out $(CI_OUT)/ulc_lane_function
 	signoff run signoff/ulc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ulc_top_function
 
+# The layout checks run serially inside: the flow's stages would otherwise
+# take the job slots of the outer make and start out of order.
 ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory -j1 ci-flow
+	$(MAKE) --no-print-directory -j1 ci-early
 
 ci-early: place-ulc_lane
 	$(MAKE) --no-print-directory synth-ulc_top LANE_ABSTRACT_SOURCE=3_place
