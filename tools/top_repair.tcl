@@ -1,0 +1,7 @@
+# Repair settings of ulc_top in laypnr's own options, sourced by
+# flow/ulc_top/post_floorplan.tcl; the program keeps them in the database.
+# Setup repair goes by the worst end, and while the pool misses by far it
+# never reaches the rest of the top, whose long nets then keep the strings of
+# BUFx2 cells that slew repair lays every 40 um. So repair also closes the
+# ends within reach, and may choose any buffer size.
+set_opt_config -close_reachable 1 -disable_buffer_pruning 1
