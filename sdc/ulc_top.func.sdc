@@ -57,12 +57,11 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
 # Bit 3N+k is lane N's chain k (core_clk, rx_clkN, ring_clk), 12 is the top's
 # core_clk chain and 13 its ring_clk chain. They carry no data in this mode,
 # so they get a short budget that leaves the wires to the lanes most of the
-# period. scan_en is held static; it is timed on core_clk, and the crossing
-# bounds below cover its paths into the other domains.
+# period.
 set core_bits {scan_in[0] scan_in[3] scan_in[6] scan_in[9] scan_in[12]}
 set ring_bits {scan_in[2] scan_in[5] scan_in[8] scan_in[11] scan_in[13]}
-set_input_delay {*}$core -max 100 [get_ports [concat scan_en $core_bits]]
-set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_bits]]
+set_input_delay {*}$core -max 100 [get_ports $core_bits]
+set_input_delay {*}$core -min 0 [get_ports $core_bits]
 set_input_delay {*}$ring -max 100 [get_ports $ring_bits]
 set_input_delay {*}$ring -min 0 [get_ports $ring_bits]
 set_output_delay {*}$core -max 100 [get_ports [string map {scan_in scan_out} $core_bits]]
@@ -84,6 +83,13 @@ foreach lane {0 1 2 3} {
 set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst*_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst*_n ring_rst_n}]
 
+# Scan enable
+# scan_en is held low in this mode and changes only on the way into or out of
+# shift, so it is bounded like a raw reset, as in the lanes. The bound runs
+# from the port to the registers inside the lanes, through each lane's view.
+set_max_delay 700 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+
 # Clock domain crossings
 # Every crossing goes through ulc_sync, or is held data qualified by a
 # synchronized toggle. Hold does not apply between unrelated clocks.
@@ -92,13 +98,7 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst*_n ring_rst_n}]
 set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Configuration block and its toggle, no hold across domains
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Status snapshot, its toggle and scan_en into the ring node
+# Status snapshot and its toggle
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Status snapshot, its toggle and scan_en, no hold across domains
+# Status snapshot and its toggle, no hold across domains
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-foreach lane {0 1 2 3} {
-  # scan_en into lane N's receive domain
-  set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
-  # scan_en into lane N's receive domain, no hold across domains
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
-}

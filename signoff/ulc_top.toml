@@ -1,9 +1,10 @@
-include = "signoff/ulc_top.limits.toml"
+include = ["signoff/ulc_top.limits.toml", "signoff/ulc_top.sources.toml"]
 design = "designs/ulc_top.json"
 
 [files]
 synth = "build/flow/ulc_top/synth/netlist.v"
-def = "build/flow/ulc_top/results/asap7/ulc_top/base/3_place.def"
+def = "build/flow/ulc_top/results/asap7/ulc_top/base/6_final.def"
+gds = "build/flow/ulc_top/results/asap7/ulc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,11 +21,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "ulc_lane"
 lef = "build/flow/ulc_lane/abstract/ulc_lane.lef"
+gds = "build/flow/ulc_lane/results/asap7/ulc_lane/base/6_final.gds"
 lib = { slow = "build/flow/ulc_lane/abstract/ulc_lane_slow.lib", fast = "build/flow/ulc_lane/abstract/ulc_lane_fast.lib", typical = "build/flow/ulc_lane/abstract/ulc_lane_typ.lib" }
 model = ["rtl/lane/ulc_lane.sv"]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 

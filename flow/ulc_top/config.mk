@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export SDC_FILE = $(PROJECT_ROOT)/sdc/ulc_top.func.sdc
 
 # Macros: the lane abstract and the SRAM
-LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ulc_lane/abstract
+LANE_VIEWS ?= $(WORK_HOME)/../ulc_lane/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/ulc_lane.lef
 export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_slow.lib
 export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_fast.lib
@@ -19,14 +19,26 @@ export CORE_AREA = 0.216 0.27 437.832 204.39
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ulc_top/post_floorplan.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ulc_top/post_global_place.tcl
+
+# Clock tree
+# core_clk may spread 100 ps over both levels, lane flops included, so the
+# top's own tree is held to 60 ps.
+export CTS_ARGS = -repair_clock_nets -max_skew 60 -useful_skew 0
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_final_report.tcl
 
 # Scan: the top's own chains; the lane chains pass through to the lanes
 export SCAN_CHAINS = core_clk:12 ring_clk:13
 
 # SRAM instances: each tracker's two estimate banks (lane, bank) and the
-# pool's banks (pipe, bank), where bank k of both pipes forms a deskew pair
+# pool's pipes (pipe, bank), where the two banks of pipe k form deskew pair k
 export ESTIMATE_SRAM_PATTERN = u_tracker([0-3])\.u_bank([01])\.u_ram$$
-export DESKEW_SRAM_PATTERN = u_pool\.g_pipe\[([01])\]\.g_bank\[([0-3])\]\.u_sram\.u_ram$$
+export DESKEW_SRAM_PATTERN = u_pool\.g_pipe\[([0-3])\]\.g_bank\[([01])\]\.u_sram\.u_ram$$

@@ -25,8 +25,8 @@ foreach index {0 1 2 3} {
 }
 
 # SRAM columns from west to east: each lane's estimate pair over its side of
-# the lane row, the four deskew pairs in the middle. The pool's bank k of
-# each pipe forms deskew pair k. The left SRAM of a pair is mirrored, so both
+# the lane row, the four deskew pairs in the middle, one for each pipe of the
+# pool with its logic in the pair's channel. The left SRAM of a pair is mirrored, so both
 # face the channel with their pins.
 set columns {
   {estimate 0} {estimate 1} {deskew 0} {deskew 1} {deskew 2} {deskew 3} {estimate 2} {estimate 3}
@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp $::env(ESTIMATE_SRAM_PATTERN) $name -> lane bank]} {
     dict set srams [list estimate $lane] $bank $inst
-  } elseif {[regexp $::env(DESKEW_SRAM_PATTERN) $name -> side pair]} {
-    dict set srams [list deskew $pair] $side $inst
+  } elseif {[regexp $::env(DESKEW_SRAM_PATTERN) $name -> pair bank]} {
+    dict set srams [list deskew $pair] $bank $inst
   } else {
     utl::error FLW 932 "SRAM $name is neither an estimate nor a deskew SRAM"
   }

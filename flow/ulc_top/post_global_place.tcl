@@ -1,0 +1,92 @@
+# ulc_top after global placement: scan chains, then the lane branches of the
+# static control nets back at their lanes
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Placement takes the straight line from each chain stage to its lane, across
+# the lane beside it. The wire has to go round that lane instead, so each
+# stage goes to the rows between the lanes and the SRAMs, at the mouth of the
+# channel west of its lane or above its pin, from where it reaches its lane
+# and the next stage. The buffer of each lane pin goes back beside the pin.
+set block [ord::get_db_block]
+set lanes {}
+set sram_bottom 1e30
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "ulc_lane"} {
+    lappend lanes $inst
+  } elseif {$master eq "fakeram_256x128"} {
+    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
+set band_y [expr {([[[lindex $lanes 0] getBBox] yMax] + $sram_bottom) / 2}]
+
+proc driver_of {iterm} {
+  [[$iterm getNet] getFirstOutput] getInst
+}
+
+# Lower left corner of a cell 2 um outside the lane edge that holds the pin
+proc beside {iterm cell} {
+  set box [$iterm getBBox]
+  set lane [[$iterm getInst] getBBox]
+  set width [[$cell getMaster] getWidth]
+  set height [[$cell getMaster] getHeight]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap 2000
+  if {[$box xMin] <= [$lane xMin]} {
+    list [expr {[$lane xMin] - $gap - $width}] [expr {$y - $height / 2}]
+  } elseif {[$box xMax] >= [$lane xMax]} {
+    list [expr {[$lane xMax] + $gap}] [expr {$y - $height / 2}]
+  } elseif {[$box yMax] >= [$lane yMax]} {
+    list [expr {$x - $width / 2}] [expr {[$lane yMax] + $gap}]
+  } else {
+    list [expr {$x - $width / 2}] [expr {[$lane yMin] - $gap - $height}]
+  }
+}
+
+# The root of each chain, the buffers of the top's own loads and the buffers
+# ahead of them back to the port stand 4 um inside their port. Timed
+# placement adds buffers on the way to a root that it placed far away, and
+# these would keep the detour.
+proc inside_port {block port inst} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 4000), [$die xMax] - 4000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 4000), [$die yMax] - 4000)}]
+  $inst setLocation $x $y
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(scan_en|core_rst_n|ring_rst_n)_(root|top|ring|core)_\d*$} [$inst getName] -> port]} continue
+  inside_port $block $port $inst
+  set feed [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$feed ne "NULL" && [regexp {^BUF} [[[$feed getInst] getMaster] getName]]} {
+    inside_port $block $port [$feed getInst]
+    set feed [[[[$feed getInst] findITerm A] getNet] getFirstOutput]
+  }
+}
+
+foreach port {scan_en ring_rst_n core_rst_n} {
+  for {set index 0} {$index < [llength $lanes]} {incr index} {
+    set lane [lindex $lanes $index]
+    set pin [$lane findITerm $port]
+    set branch [driver_of $pin]
+    $branch setLocation {*}[beside $pin $branch]
+
+    # The stage of a pin on the lane's west edge goes to the channel mouth
+    # west of the lane (the first lane's 4 um west of it), that of a pin on
+    # the north edge above the pin.
+    set stage [driver_of [$branch findITerm A]]
+    set box [$pin getBBox]
+    if {[$box xMin] <= [[$lane getBBox] xMin] && $index == 0} {
+      set x [expr {[[$lane getBBox] xMin] - 4000}]
+    } elseif {[$box xMin] <= [[$lane getBBox] xMin]} {
+      set x [expr {([[[lindex $lanes [expr {$index - 1}]] getBBox] xMax] + [[$lane getBBox] xMin]) / 2}]
+    } else {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    $stage setLocation $x $band_y
+    utl::info FLW 955 [format "%s at %.1f %.1f um, ahead of %s" [$stage getName] \
+      [expr {$x / 1000.0}] [expr {$band_y / 1000.0}] [$lane getName]]
+  }
+}
