@@ -4,3 +4,7 @@ trial-1,ce95105,ulc_top,place,-7587,not recorded,-670 to -1308,-1330,not run,not
 lane-route-1,893f32d,ulc_lane,route,33.9,0.0,381.4,324.8,-45.5,0,0,29787,4793,62.7
 lane-route-2,e7b6c6d,ulc_lane,route,27.4,0.0,420.2,324.4,6.7,0,0,29765,4797,62.7
 lane-signoff-5,03fec07,ulc_lane,signoff,31.3,0.0,not recorded,not recorded,6.7,0,0,29765,4797,62.7
+top-1,893f32d,ulc_top,place,-4532,-14507201,-943,-891,not run,not run,not run,114082,14137,62.9
+top-2,893f32d,ulc_top,global route,-1456,not recorded,not measured,not measured,0.9 after tree,518412 tracks over 115%,not run,130271,17084,68.0
+top-3,893f32d,ulc_top,global route,-727,not recorded,54,54,2.3 after tree,433157 tracks over 115%,not run,122950,16623,67.2
+top-4,1446e0d,ulc_top,place,-2189,-6902257,-10,-10,not run,not run,not run,124159,16230,66.5
