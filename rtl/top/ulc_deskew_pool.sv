@@ -99,14 +99,24 @@ module ulc_deskew_pool (
 
   // Free words, registered from the next head pointer and the current tail.
   // The tail only frees words, so the count is never more than the truth.
+  // The claim arrives late, so it only picks one of three counts made from
+  // registers.
   logic [12:0] free_count;
-  logic [11:0] head_next;
+  logic [12:0] free_now;
+
+  assign free_now = 13'd2048 - {1'b0, used};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       free_count <= 13'd2048;
     end else begin
-      free_count <= 13'd2048 - {1'b0, head_next - tail_ptr};
+      if (prb_claim) begin
+        free_count <= free_now - 13'd4;
+      end else if (header_claim) begin
+        free_count <= free_now - 13'd1;
+      end else begin
+        free_count <= free_now;
+      end
     end
   end
 
@@ -214,10 +224,27 @@ module ulc_deskew_pool (
     end
   end
 
+  // One compare for each pair of lanes
+  logic [3:0][3:0] key_pair;
+
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
+      for (int other = lane + 1; other < 4; other++) begin
+        key_pair[lane][other] <= key_next[lane] == key_next[other];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
-        key_same[lane][other] <= key_next[lane] == key_next[other];
+        if (other == lane) begin
+          key_same[lane][other] = 1'b1;
+        end else if (other > lane) begin
+          key_same[lane][other] = key_pair[lane][other];
+        end else begin
+          key_same[lane][other] = key_pair[other][lane];
+        end
       end
     end
   end
@@ -226,7 +253,11 @@ module ulc_deskew_pool (
   logic [1:0]       write_valid;
   logic [1:0][11:0] write_addr;
   logic [1:0][71:0] write_word;
+  logic [71:0]      rewrite_word;
   logic [3:0]       pipe_header_write_take;
+
+  // A new header is written from the head register itself
+  assign write_word = {rewrite_word, head_word};
 
   // Claims: one PRB or one header a cycle, PRBs first. PRBs leave the last
   // eighth of the pool to headers, so that long MAC back-pressure loses PRBs
@@ -272,15 +303,6 @@ module ulc_deskew_pool (
     for (int lane = 0; lane < 4; lane++) begin
       claim_header_granted[lane] = header_claim && claim_header[lane] && key_same[lane][header_winner];
       claim_header_full[lane] = claim_header[lane] && !header_space;
-    end
-  end
-
-  always_comb begin
-    head_next = head_ptr;
-    if (prb_claim) begin
-      head_next = head_ptr + 12'd4;
-    end else if (header_claim) begin
-      head_next = head_ptr + 12'd1;
     end
   end
 
@@ -335,7 +357,6 @@ module ulc_deskew_pool (
         head_truncated <= 1'b0;
         write_valid[0] <= 1'b1;
         write_addr[0]  <= head_ptr;
-        write_word[0]  <= {claim_key[header_winner][57:49], lane_extra[header_winner], claim_key[header_winner]};
         if (head_open) begin
           close_valid  <= 1'b1;
           close_hdr    <= head_hdr;
@@ -344,7 +365,7 @@ module ulc_deskew_pool (
         if (rewrite_old) begin
           write_valid[1] <= 1'b1;
           write_addr[1]  <= head_hdr;
-          write_word[1]  <= {head_claimed, head_word[62:0]};
+          rewrite_word   <= {head_claimed, head_word[62:0]};
         end
       end
 
@@ -445,7 +466,7 @@ module ulc_deskew_pool (
   // Tail
   logic [3:0]       tail_read_valid;
   logic [3:0][11:0] tail_read_addr;
-  logic [3:0][11:0] tail_read_base;
+  logic [11:0]      tail_read_base;
   logic [3:0][1:0]  tail_read_index;
   logic [3:0]       tail_read_final;
   logic [3:0]       tail_read_header;
@@ -531,8 +552,11 @@ module ulc_deskew_pool (
   // Pipes and their SRAMs
   logic [3:0][3:0]        pipe_data_valid;
   logic [3:0][3:0][11:0]  pipe_data_addr;
-  logic [3:0][3:0][11:0]  pipe_data_base;
-  logic [3:0][3:0][1:0]   pipe_data_index;
+  logic [3:0]             lane_fresh;
+  logic [3:0][15:0]       lane_fresh_time;
+  logic [4:0]             tail_base_hit;
+  logic [15:0]            tail_fresh_time;
+  logic [3:0]             tail_read_fresh;
   logic [3:0][3:0][95:0]  pipe_data_contrib;
   logic [3:0][3:0]        pipe_data_take;
   logic [3:0][2:0]        pipe_late_words;
@@ -559,8 +583,6 @@ module ulc_deskew_pool (
       for (int lane = 0; lane < 4; lane++) begin
         pipe_data_valid[p][lane]        = lane_data_valid[lane][p];
         pipe_data_addr[p][lane]         = lane_data_addr[lane][p];
-        pipe_data_base[p][lane]         = lane_data_base[lane][p];
-        pipe_data_index[p][lane]        = lane_data_index[lane][p];
         pipe_data_contrib[p][lane]      = lane_data_contrib[lane][p];
         lane_data_take[lane][p]         = pipe_data_take[p][lane];
         pipe_header_read_valid[p][lane] = lane_header_read[lane] && lane_header_read_addr[lane][1:0] == p[1:0];
@@ -578,6 +600,39 @@ module ulc_deskew_pool (
     end
     for (int lane = 0; lane < 4; lane++) begin
       lane_header_read_take[lane] = pipe_header_read_take[lane_header_read_addr[lane][1:0]][lane];
+    end
+  end
+
+  // Fresh-word lookups, once for each lane's offer and once for the tail's
+  // PRB, whose four reads share one base
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_fresh[lane] = 1'b0;
+      lane_fresh_time[lane] = fresh_time[0];
+      for (int e = 0; e < 5; e++) begin
+        if (fresh_valid[e] && fresh_base[e] == lane_data_base[lane][0]) begin
+          lane_fresh_time[lane] = fresh_time[e];
+          if (fresh_mask[e][lane_data_index[lane][0]]) begin
+            lane_fresh[lane] = 1'b1;
+          end
+        end
+      end
+    end
+
+    tail_fresh_time = fresh_time[0];
+    for (int e = 0; e < 5; e++) begin
+      tail_base_hit[e] = fresh_valid[e] && fresh_base[e] == tail_read_base;
+      if (tail_base_hit[e]) begin
+        tail_fresh_time = fresh_time[e];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      tail_read_fresh[p] = 1'b0;
+      for (int e = 0; e < 5; e++) begin
+        if (tail_base_hit[e] && fresh_mask[e][tail_read_index[p]]) begin
+          tail_read_fresh[p] = 1'b1;
+        end
+      end
     end
   end
 
@@ -607,8 +662,6 @@ module ulc_deskew_pool (
       .probe_time         (probe_time[p]),
       .data_valid         (pipe_data_valid[p]),
       .data_addr          (pipe_data_addr[p]),
-      .data_base          (pipe_data_base[p]),
-      .data_index         (pipe_data_index[p]),
       .data_contrib       (pipe_data_contrib[p]),
       .lane_rank          (lane_rank),
       .data_take          (pipe_data_take[p]),
@@ -618,8 +671,8 @@ module ulc_deskew_pool (
       .header_read_take   (pipe_header_read_take[p]),
       .tail_read_valid    (tail_read_valid[p]),
       .tail_read_addr     (tail_read_addr[p]),
-      .tail_read_base     (tail_read_base[p]),
-      .tail_read_index    (tail_read_index[p]),
+      .tail_read_fresh    (tail_read_fresh[p]),
+      .tail_read_time     (tail_fresh_time),
       .tail_read_final    (tail_read_final[p]),
       .tail_read_header   (tail_read_header[p]),
       .tail_read_take     (tail_read_take[p]),
@@ -627,10 +680,8 @@ module ulc_deskew_pool (
       .header_write_addr  (pipe_header_write_addr[p]),
       .header_write_word  (pipe_header_write_word[p]),
       .header_write_take  (pipe_header_write_take[p]),
-      .fresh_valid        (fresh_valid),
-      .fresh_base         (fresh_base),
-      .fresh_mask         (fresh_mask),
-      .fresh_time         (fresh_time),
+      .data_fresh         (lane_fresh),
+      .data_fresh_time    (lane_fresh_time),
       .fresh_clear        (fresh_clear[p]),
       .fresh_clear_addr   (fresh_clear_addr[p]),
       .flush_valid        (flush_valid[p]),

@@ -5,7 +5,7 @@
 // header. A lane that has just entered the expected set searches from the
 // oldest section for as long as it takes, and claims at the head if it gets
 // there without passing an open section. The packer builds a word of three REs
-// from every one and a half beats, and up to eight words wait in a FIFO whose
+// from every one and a half beats, and up to six words wait in a FIFO whose
 // head is offered to the pipe of its address.
 module ulc_pool_lane (
   input  logic              core_clk,
@@ -159,13 +159,25 @@ module ulc_pool_lane (
   end
 
   // Waiting words, a FIFO whose head is offered to its pipe. A word whose
-  // section is dropped leaves a hole, which the head skips.
-  localparam int SLOTS = 8;
+  // section is dropped leaves a hole, which the head skips. Six slots is the
+  // least depth that passes every bench run. At five a lane overflows while
+  // its pipe serves tail and header reads first, so keep six until the pipes'
+  // order bounds the wait of a data word.
+  localparam int SLOTS = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
+
+  function automatic logic [SLOT_BITS-1:0] slot_plus(input logic [SLOT_BITS-1:0] slot,
+                                                     input logic [SLOT_BITS-1:0] step);
+    logic [SLOT_BITS:0] sum;
+    sum = {1'b0, slot} + {1'b0, step};
+    if (sum >= (SLOT_BITS+1)'(SLOTS)) begin
+      sum = sum - (SLOT_BITS+1)'(SLOTS);
+    end
+    return sum[SLOT_BITS-1:0];
+  endfunction
 
   logic [SLOTS-1:0]        entry_valid;
   logic [SLOTS-1:0]        entry_resolved;
-  logic [SLOTS-1:0][11:0]  entry_addr;
   logic [SLOTS-1:0][11:0]  entry_base;
   logic [SLOTS-1:0][1:0]   entry_index;
   logic [SLOTS-1:0][8:0]   entry_prb;
@@ -176,7 +188,6 @@ module ulc_pool_lane (
 
   logic        new_stored;
   logic        new_claimable;
-  logic [11:0] new_addr;
 
   // A search that outlasts the word buffer loses words, so the lane then sits
   // out that section as a whole rather than add part of it.
@@ -185,27 +196,17 @@ module ulc_pool_lane (
 
   assign new_stored    = state == L_PLACED && !discard && base_ok && prb < stored_now;
   assign new_claimable = state == L_PLACED && !discard && open_now && !head_truncated && prb >= head_claimed;
-  assign new_addr      = cur_base + {10'd0, index_now};
 
-  // Offer of the head word to its pipe, a register copy of the head slot so
-  // that the pipes see no slot multiplexer
+  // Offer of the head word to its pipe. Its place is a register copy of the
+  // head slot's, so that the pipes' compares see no slot multiplexer. The
+  // samples are read from the slot itself, which stays unchanged while offered.
   logic        offer_valid;
+  logic [3:0]  offer_to;
   logic [11:0] offer_addr;
   logic [11:0] offer_base;
   logic [1:0]  offer_index;
-  logic [95:0] offer_contrib;
   logic        head_taken;
   logic        head_pop;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      data_valid[p]   = offer_valid && offer_addr[1:0] == p[1:0];
-      data_addr[p]    = offer_addr;
-      data_base[p]    = offer_base;
-      data_index[p]   = offer_index;
-      data_contrib[p] = offer_contrib;
-    end
-  end
 
   // A word is written only into a slot that was free at the start of the
   // cycle, so the write does not wait for the pipes' choice.
@@ -377,7 +378,7 @@ module ulc_pool_lane (
     end
     for (int k = SLOTS - 1; k >= 0; k--) begin
       logic [SLOT_BITS-1:0] e;
-      e = fifo_head + SLOT_BITS'(k);
+      e = slot_plus(fifo_head, SLOT_BITS'(k));
       if ((SLOT_BITS+1)'(k) < fifo_count && entry_valid[e] && entry_resolved[e]) begin
         progress = entry_base[e];
       end
@@ -604,7 +605,6 @@ module ulc_pool_lane (
   logic                   fifo_write;
   logic [SLOTS-1:0]       valid_next;
   logic [SLOTS-1:0]       resolved_next;
-  logic [SLOTS-1:0][11:0] addr_next;
   logic [SLOTS-1:0][11:0] base_next;
 
   assign fifo_write = !lane_rst && new_keep && slot_free;
@@ -612,7 +612,6 @@ module ulc_pool_lane (
   always_comb begin
     valid_next    = entry_valid;
     resolved_next = entry_resolved;
-    addr_next     = entry_addr;
     base_next     = entry_base;
     for (int e = 0; e < SLOTS; e++) begin
       if (head_taken && fifo_head == SLOT_BITS'(e)) begin
@@ -635,13 +634,11 @@ module ulc_pool_lane (
     for (int e = 0; e < SLOTS; e++) begin
       if (entry_valid[e] && !entry_resolved[e]) begin
         base_next[e] = prb_base(hdr, entry_prb[e]);
-        addr_next[e] = prb_base(hdr, entry_prb[e]) + {10'd0, entry_index[e]};
       end
     end
     if (fifo_write) begin
       valid_next[fifo_tail]    = 1'b1;
       resolved_next[fifo_tail] = new_stored;
-      addr_next[fifo_tail]     = new_addr;
       base_next[fifo_tail]     = cur_base;
     end
   end
@@ -649,7 +646,6 @@ module ulc_pool_lane (
   always_ff @(posedge core_clk) begin
     entry_valid    <= valid_next;
     entry_resolved <= resolved_next;
-    entry_addr     <= addr_next;
     entry_base     <= base_next;
     if (fifo_write) begin
       entry_index[fifo_tail]   <= index_now;
@@ -664,13 +660,14 @@ module ulc_pool_lane (
   // of the two. A change to a slot in this cycle reaches the offer a cycle
   // later, which only delays the word.
   logic [SLOT_BITS-1:0] head_after;
+  logic [1:0]           offer_pipe_next;
   logic [SLOT_BITS:0]   count_kept;
   logic                 offer_kept;
   logic                 offer_after;
 
   assign head_taken  = (data_valid & data_take) != '0;
   assign head_pop    = head_taken || (fifo_count != '0 && !entry_valid[fifo_head]);
-  assign head_after  = fifo_head + SLOT_BITS'(1);
+  assign head_after  = slot_plus(fifo_head, SLOT_BITS'(1));
   assign count_kept  = fifo_count + (SLOT_BITS+1)'(fifo_write);
   assign offer_kept  = fifo_count != '0 && entry_valid[fifo_head] && entry_resolved[fifo_head];
   assign offer_after = fifo_count > (SLOT_BITS+1)'(1) && entry_valid[head_after] && entry_resolved[head_after];
@@ -681,15 +678,19 @@ module ulc_pool_lane (
       fifo_tail   <= '0;
       fifo_count  <= '0;
       offer_valid <= 1'b0;
+      offer_to    <= '0;
     end else begin
       if (head_pop) begin
         fifo_head <= head_after;
       end
       if (fifo_write) begin
-        fifo_tail <= fifo_tail + SLOT_BITS'(1);
+        fifo_tail <= slot_plus(fifo_tail, SLOT_BITS'(1));
       end
-      fifo_count  <= count_kept - (SLOT_BITS+1)'(head_pop);
+      fifo_count  <= head_pop ? count_kept - (SLOT_BITS+1)'(1) : count_kept;
       offer_valid <= head_pop ? offer_after : offer_kept;
+      for (int p = 0; p < 4; p++) begin
+        offer_to[p] <= (head_pop ? offer_after : offer_kept) && offer_pipe_next == p[1:0];
+      end
     end
   end
 
@@ -698,16 +699,36 @@ module ulc_pool_lane (
   // to load is known from registers.
   logic                 offer_load;
   logic [SLOT_BITS-1:0] offer_slot;
+  logic [SLOT_BITS-1:0] offer_from;
 
   assign offer_load = head_taken || !offer_valid;
   assign offer_slot = (offer_valid || head_pop) ? head_after : fifo_head;
 
+  // The offer's pipe is kept decoded, one valid bit for each pipe
+  logic [1:0] pipe_at_head;
+  logic [1:0] pipe_after;
+
+  assign pipe_at_head    = entry_base[fifo_head][1:0] + entry_index[fifo_head];
+  assign pipe_after      = entry_base[head_after][1:0] + entry_index[head_after];
+  assign offer_pipe_next = !offer_load ? offer_addr[1:0] :
+                           (offer_valid || head_pop) ? pipe_after : pipe_at_head;
+
   always_ff @(posedge core_clk) begin
     if (offer_load) begin
-      offer_addr    <= entry_addr[offer_slot];
+      offer_addr    <= entry_base[offer_slot] + {10'd0, entry_index[offer_slot]};
       offer_base    <= entry_base[offer_slot];
       offer_index   <= entry_index[offer_slot];
-      offer_contrib <= entry_contrib[offer_slot];
+      offer_from    <= offer_slot;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      data_valid[p]   = offer_to[p];
+      data_addr[p]    = offer_addr;
+      data_base[p]    = offer_base;
+      data_index[p]   = offer_index;
+      data_contrib[p] = entry_contrib[offer_from];
     end
   end
 

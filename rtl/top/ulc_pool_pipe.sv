@@ -33,8 +33,6 @@ module ulc_pool_pipe (
   // Lane words
   input  logic [3:0]        data_valid,
   input  logic [3:0][11:0]  data_addr,
-  input  logic [3:0][11:0]  data_base,
-  input  logic [3:0][1:0]   data_index,
   input  logic [3:0][95:0]  data_contrib,
   input  logic [3:0][1:0]   lane_rank,
   output logic [3:0]        data_take,
@@ -48,8 +46,8 @@ module ulc_pool_pipe (
   // Tail reads
   input  logic              tail_read_valid,
   input  logic [11:0]       tail_read_addr,
-  input  logic [11:0]       tail_read_base,
-  input  logic [1:0]        tail_read_index,
+  input  logic              tail_read_fresh,
+  input  logic [15:0]       tail_read_time,
   input  logic              tail_read_final,
   input  logic              tail_read_header,
   output logic              tail_read_take,
@@ -60,11 +58,9 @@ module ulc_pool_pipe (
   input  logic [71:0]       header_write_word,
   output logic              header_write_take,
 
-  // Fresh words
-  input  logic [4:0]        fresh_valid,
-  input  logic [4:0][11:0]  fresh_base,
-  input  logic [4:0][3:0]   fresh_mask,
-  input  logic [4:0][15:0]  fresh_time,
+  // Fresh words: whether each offer is one, and its claim time
+  input  logic [3:0]        data_fresh,
+  input  logic [3:0][15:0]  data_fresh_time,
   output logic              fresh_clear,
   output logic [11:0]       fresh_clear_addr,
   input  logic              flush_valid,
@@ -138,34 +134,14 @@ module ulc_pool_pipe (
   logic [10:2]  wb_addr;
   logic [127:0] wb_word;
 
+  // A delayed write always goes in the cycle after its result, so it takes
+  // its address and word from the stage that holds them then.
+  assign wb_addr = h1_addr[10:2];
+  assign wb_word = h1_word;
+
   // Candidate words: fresh, already in the pipe, or on the bank of a delayed write.
   // Only results that hold the word's current value are forwarded: a lane's
   // header read of a word not yet written returns whatever the SRAM held.
-  function automatic logic fresh_lookup(input logic [11:0] base, input logic [1:0] index,
-                                        input logic [4:0] valid, input logic [4:0][11:0] bases,
-                                        input logic [4:0][3:0] masks);
-    logic hit;
-    hit = 1'b0;
-    for (int e = 0; e < 5; e++) begin
-      if (valid[e] && bases[e] == base && masks[e][index]) begin
-        hit = 1'b1;
-      end
-    end
-    return hit;
-  endfunction
-
-  function automatic logic [15:0] fresh_stamp(input logic [11:0] base, input logic [4:0] valid,
-                                              input logic [4:0][11:0] bases, input logic [4:0][15:0] times);
-    logic [15:0] stamp;
-    stamp = times[0];
-    for (int e = 0; e < 5; e++) begin
-      if (valid[e] && bases[e] == base) begin
-        stamp = times[e];
-      end
-    end
-    return stamp;
-  endfunction
-
   function automatic logic in_flight(input logic [11:0] addr, input logic v0, input logic [11:0] a0,
                                      input logic v1, input logic [11:0] a1, input logic v2,
                                      input logic [11:0] a2);
@@ -179,7 +155,7 @@ module ulc_pool_pipe (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_fresh[lane] = fresh_lookup(data_base[lane], data_index[lane], fresh_valid, fresh_base, fresh_mask);
+      lane_fresh[lane] = data_fresh[lane];
       lane_flight[lane] = in_flight(data_addr[lane], op_valid && op_fwd, op_addr, add_valid && add_fwd, add_addr,
                                   r_valid && r_fwd, r_addr);
       lane_ok[lane] = data_valid[lane] && !(wb_valid && data_addr[lane][2] == wb_addr[2]);
@@ -205,8 +181,7 @@ module ulc_pool_pipe (
   logic        tail_fresh;
   logic        tail_ok;
 
-  assign tail_fresh = !tail_read_header &&
-                      fresh_lookup(tail_read_base, tail_read_index, fresh_valid, fresh_base, fresh_mask);
+  assign tail_fresh = !tail_read_header && tail_read_fresh;
   assign tail_ok = tail_read_valid && !(wb_valid && tail_read_addr[2] == wb_addr[2]);
 
   always_comb begin
@@ -235,7 +210,7 @@ module ulc_pool_pipe (
     select_lane       = '0;
     select_final      = 1'b0;
     select_fresh      = 1'b0;
-    select_fresh_time = fresh_stamp(data_base[data_pick], fresh_valid, fresh_base, fresh_time);
+    select_fresh_time = data_fresh_time[data_pick];
     select_read       = 1'b0;
     if (header_write_valid) begin
       select_kind = K_HDR_WRITE;
@@ -260,7 +235,7 @@ module ulc_pool_pipe (
       select_addr       = tail_read_addr;
       select_final      = tail_read_final;
       select_fresh      = tail_fresh;
-      select_fresh_time = fresh_stamp(tail_read_base, fresh_valid, fresh_base, fresh_time);
+      select_fresh_time = tail_read_time;
       select_read       = !tail_fresh &&
                           !in_flight(tail_read_addr, op_valid && op_fwd, op_addr, add_valid && add_fwd, add_addr,
                                   r_valid && r_fwd, r_addr);
@@ -356,13 +331,6 @@ module ulc_pool_pipe (
     end else begin
       wb_valid <= r_delay;
     end
-  end
-
-  // A delayed write always goes in the next cycle, because nothing reads its
-  // bank then, so its register simply follows the result.
-  always_ff @(posedge core_clk) begin
-    wb_addr <= r_addr[10:2];
-    wb_word <= r_word;
   end
 
   // Select to capture
@@ -466,8 +434,10 @@ module ulc_pool_pipe (
       end
     endcase
 
-    word_age = now - new_word[127:112];
-    lanes_complete = (~new_word[111:108] & expected) == 4'd0;
+    // Taken before the kind's multiplexer: an add keeps the time and only
+    // ORs its lanes into the mask, and other kinds carry no lanes
+    word_age = now - old_word[127:112];
+    lanes_complete = (~(old_word[111:108] | add_lanes) & expected) == 4'd0;
     word_complete = lanes_complete || (add_kind == K_TAIL_READ && (add_final || word_age >= 16'(age_limit)));
     tail_offset = add_addr - tail_prb_base;
     word_in_tail_prb = tail_prb_valid && tail_offset < 12'd4;
@@ -500,7 +470,7 @@ module ulc_pool_pipe (
   assign read_back     = add_valid && add_kind == K_TAIL_READ && word_in_tail_prb;
   assign probe_done    = read_back && !forward_now;
   assign probe_index   = tail_offset[1:0];
-  assign probe_time    = new_word[127:112];
+  assign probe_time    = old_word[127:112];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

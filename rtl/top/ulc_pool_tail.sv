@@ -33,7 +33,7 @@ module ulc_pool_tail (
   // Reads, one offer to each pipe
   output logic [3:0]        read_valid,
   output logic [3:0][11:0]  read_addr,
-  output logic [3:0][11:0]  read_base,
+  output logic [11:0]       read_base,
   output logic [3:0][1:0]   read_index,
   output logic [3:0]        read_final,
   output logic [3:0]        read_header,
@@ -91,6 +91,7 @@ module ulc_pool_tail (
   logic [11:0] wait_count;
   logic [3:0]  prb_read_issued;
 
+  assign section_key = hdr_word[57:0];
   assign num_prb = section_key[57:49];
   assign forward_ok = !rec_busy || rec_taken;
   assign section_valid = state == T_PRB;
@@ -176,7 +177,6 @@ module ulc_pool_tail (
   // takes it, and it counts only while its PRB is still the one being sent.
   logic [3:0]       offer_valid;
   logic [3:0][11:0] offer_addr;
-  logic [3:0][11:0] offer_base;
   logic [3:0][1:0]  offer_index;
   logic [3:0]       offer_final;
   logic [3:0]       offer_header;
@@ -205,7 +205,6 @@ module ulc_pool_tail (
     for (int p = 0; p < 4; p++) begin
       offer_valid[p]  = 1'b0;
       offer_addr[p]   = tail_ptr;
-      offer_base[p]   = tail_ptr;
       offer_index[p]  = '0;
       offer_final[p]  = 1'b0;
       offer_header[p] = 1'b0;
@@ -244,7 +243,7 @@ module ulc_pool_tail (
       end
     end
     read_addr   <= offer_addr;
-    read_base   <= offer_base;
+    read_base   <= tail_ptr;
     read_index  <= offer_index;
     read_final  <= offer_final;
     read_header <= offer_header;
@@ -252,7 +251,7 @@ module ulc_pool_tail (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      offer_current[p] = read_valid[p] && read_take[p] && !read_header[p] && read_base[p] == tail_ptr &&
+      offer_current[p] = read_valid[p] && read_take[p] && !read_header[p] && read_base == tail_ptr &&
                          state == T_PRB;
     end
   end
@@ -318,7 +317,6 @@ module ulc_pool_tail (
             hdr_valid   <= 1'b1;
             hdr_word    <= header_word[62:0];
             section_hdr <= tail_ptr;
-            section_key <= header_word[57:0];
             open        <= 1'b1;
             stored      <= header_word[71:63];
             tail_ptr    <= tail_ptr + 12'd1;
@@ -341,7 +339,6 @@ module ulc_pool_tail (
             hdr_valid   <= 1'b1;
             hdr_word    <= header_word[62:0];
             section_hdr <= tail_ptr;
-            section_key <= header_word[57:0];
             open        <= 1'b0;
             stored      <= header_word[71:63];
             tail_ptr    <= tail_ptr + 12'd1;
