@@ -172,6 +172,8 @@ Top
      -
      - 16,000
 
+The deskew pool as built is far above its estimate. Synthesized alone at the slow corner it takes 47,825 cells with 9,015 registers (commit of the pool's area changes, after 57,056 cells in the first version that met the clock). Most of it is in four places: each lane's word FIFO of six slots with its search state and header caches (about 24,600 cells over the four lanes), the four access pipes with their word stages (about 17,900), the tail (2,500) and the claim logic (6,500). The estimate counted the SRAM words and one adder stage, and left out the per-lane buffering that the spread and the look-ahead need and the four pipes that line-rate traffic needs once the lanes are spread, because two pipes would have to serve about two operations a cycle. The top therefore exceeds its planned 16,000 cells and the size check's ceiling. Cutting further needs a derived bound on the FIFO depth (four slots would save about 3,500 cells), one shared header cache, and merged pipe stages.
+
 Memories
 --------
 
@@ -574,7 +576,7 @@ Macros
 Lane N is the lane whose ``pcs_data[0]`` comes from port ``pcsN_data[0]``, so
 the macro script finds the lanes by connectivity. SRAMs are found by instance
 name: the two banks of tracker N form lane N's estimate pair, and bank k of
-both pool pipes forms deskew pair k. From west to east the columns are the
+pool pipe k forms deskew pair k. From west to east the columns are the
 estimate pairs of lanes 0 and 1, the four deskew pairs, and the estimate
 pairs of lanes 2 and 3. The left SRAM of each pair is mirrored (MY),
 so both face the channel with their M4 pins. Every macro sits on the 0.432 by
