@@ -670,7 +670,7 @@ Each lane's elastic buffer holds ``EB_DEPTH`` words of 72 bits (the PCS word and
 Resets
 ------
 
-Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 2.56 ns for ``core_rst_n`` and ``rx_rstN_n`` and 5 ns for ``ring_rst_n`` and ``core_rst_n`` at the ring.
+Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. At the top the synchronized core reset reaches the units through one register copy per region (each lane's boundary and tracker, the pool, the output path, the ring node), so the top's core units enter and leave reset together, one core cycle after the lanes. ``mac_valid`` is cleared straight from the synchronizer and is low from the first cycle of reset. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 2.56 ns for ``core_rst_n`` and ``rx_rstN_n`` and 5 ns for ``ring_rst_n`` and ``core_rst_n`` at the ring.
 
 .. list-table::
    :header-rows: 1

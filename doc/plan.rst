@@ -70,7 +70,7 @@ Clocks, modes and resets
 
 All clocks are asynchronous to each other. Setup uncertainty is 3% of each period and hold uncertainty is 8 ps. Setup must be met at SS, 0.63 V and 100 C with 5% OCV, and hold there and at FF. The two modes are ``func`` and ``shift``, with one constraint file per mode and level. In shift mode ``scan_mode`` selects scan_clk at the ``ulc_clock_mux`` on every root of the top (core_clk, each rx_clk and ring_clk), so the lanes see scan_clk on all three clock pins and their shift constraints create one clock on them.
 
-Every raw reset is asserted asynchronously and released by a ``ulc_reset_sync`` on each clock that uses it. Behind the synchronizer all resets are synchronous, because ASAP7 scan flops have no asynchronous reset, and only control state is reset. The synchronizers are bypassed by ``scan_mode`` and are not scanned. What each reset does alone is specified in the interface specification, section Resets.
+Every raw reset is asserted asynchronously and released by a ``ulc_reset_sync`` on each clock that uses it. Behind the synchronizer all resets are synchronous, because ASAP7 scan flops have no asynchronous reset, and only control state is reset. The synchronizers are bypassed by ``scan_mode`` and are not scanned. At the top the synchronized core reset is copied into one register per region, because a single net to the top's 5,700 reset registers missed core_clk by 390 ps after global route in top run 3. What each reset does alone is specified in the interface specification, section Resets.
 
 Data crosses between domains only at these points:
 
@@ -548,7 +548,7 @@ The top is built around fixed shapes. From south to north:
      - eight facing pairs
    * - north margin
      - 3.75 um and one row
-     - the MAC formatter's output flops, under the ``mac_`` pins
+     - the MAC formatter's two-entry output buffer, port multiplexer and read-pointer copies, under the ``mac_`` pins
 
 The channel between lanes is 11.664 um (27 times 0.432 um), under the 12 um
 limit, so the lanes stay on the grid. The SRAM band is eight pairs of two

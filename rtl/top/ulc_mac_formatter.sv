@@ -2,11 +2,13 @@
 // A section's 32-byte header goes out as soon as its descriptor arrives, then
 // each PRB is cut into beats straight from the recompressor's output register.
 // PRBs are 28 bytes, so an even PRB leaves its last four bytes in a carry that
-// opens the next PRB's first beat, or closes the frame. A two-entry skid buffer
-// drives the port, so the beat logic only sees a registered ready.
+// opens the next PRB's first beat, or closes the frame. Beats wait in a two-entry
+// buffer whose head drives the port, so mac_ready reaches only the buffer's pointer
+// and valid flags, and the beat logic sees only registered state.
 module ulc_mac_formatter (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         port_rst,
   input  logic [47:0]  da,
   input  logic [47:0]  sa,
   input  logic [12:0]  pcid_base,
@@ -64,10 +66,10 @@ module ulc_mac_formatter (
   logic [1:0]  prb_beat;
   logic [31:0] carry;
 
-  logic skid_valid;
+  logic buffer_full;
   logic beat_ok;
 
-  assign beat_ok = !skid_valid;
+  assign beat_ok = !buffer_full;
 
   // Header beats, byte 0 of a beat in bits 7:0
   logic [15:0] payload_size;
@@ -239,64 +241,75 @@ module ulc_mac_formatter (
     end
   end
 
-  // Skid buffer and port register
-  logic        out_prb_end;
-  logic [63:0] skid_data;
-  logic [7:0]  skid_keep;
-  logic        skid_last;
-  logic        skid_prb_end;
-  logic        out_move;
-  logic        out_load;
+  // Output buffer
+  logic [1:0][63:0] buffer_data;
+  logic [1:0][7:0]  buffer_keep;
+  logic [1:0]       buffer_last;
+  logic [1:0]       buffer_prb_end;
+  logic             write_pointer;
+  logic [3:0]       read_pointer;
+  logic             out_move;
 
   assign out_move = mac_valid && mac_ready;
-  assign out_load = !mac_valid || out_move;
+
+  // port_rst comes straight from the synchronizer, one cycle ahead of core_rst,
+  // so that mac_valid falls in the first cycle of reset.
+  always_ff @(posedge core_clk) begin
+    if (port_rst || core_rst)
+      mac_valid <= 1'b0;
+    else
+      mac_valid <= buffer_full || beat_valid || (mac_valid && !mac_ready);
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      mac_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      buffer_full   <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= '0;
     end else begin
-      if (out_load) begin
-        mac_valid  <= skid_valid || beat_valid;
-        skid_valid <= 1'b0;
-      end else if (beat_valid) begin
-        skid_valid <= 1'b1;
-      end
+      buffer_full   <= !out_move && (buffer_full || (mac_valid && beat_valid));
+      write_pointer <= write_pointer ^ beat_valid;
+      read_pointer  <= read_pointer ^ {4{out_move}};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        mac_data    <= skid_data;
-        mac_keep    <= skid_keep;
-        mac_last    <= skid_last;
-        out_prb_end <= skid_prb_end;
-      end else begin
-        mac_data    <= beat_data;
-        mac_keep    <= beat_keep;
-        mac_last    <= beat_last;
-        out_prb_end <= beat_prb_end;
-      end
-    end
-    if (!out_load && beat_valid) begin
-      skid_data    <= beat_data;
-      skid_keep    <= beat_keep;
-      skid_last    <= beat_last;
-      skid_prb_end <= beat_prb_end;
+    if (beat_valid) begin
+      buffer_data[write_pointer]    <= beat_data;
+      buffer_keep[write_pointer]    <= beat_keep;
+      buffer_last[write_pointer]    <= beat_last;
+      buffer_prb_end[write_pointer] <= beat_prb_end;
     end
   end
+
+  // Port multiplexer
+  // Four equal copies of the read pointer each select a quarter of the port, so
+  // no select net has more than about 20 loads between the flop and the pins.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_port
+    assign mac_data[16*quarter +: 16] = buffer_data[read_pointer[quarter]][16*quarter +: 16];
+    assign mac_keep[2*quarter +: 2]   = buffer_keep[read_pointer[quarter]][2*quarter +: 2];
+  end
+
+  assign mac_last = buffer_last[read_pointer[3]];
 
   // Sent counters
+  // A move is counted one cycle late, which keeps mac_ready off the counters.
+  logic sent_prb;
+  logic sent_section;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      sent_prb      <= 1'b0;
+      sent_section  <= 1'b0;
       prbs_sent     <= '0;
       sections_sent <= '0;
-    end else if (out_move) begin
-      if (out_prb_end) begin
+    end else begin
+      sent_prb     <= out_move && buffer_prb_end[read_pointer[0]];
+      sent_section <= out_move && mac_last;
+      if (sent_prb) begin
         prbs_sent <= prbs_sent + 16'd1;
       end
-      if (mac_last) begin
+      if (sent_section) begin
         sections_sent <= sections_sent + 16'd1;
       end
     end

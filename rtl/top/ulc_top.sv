@@ -1,8 +1,9 @@
 // Parquetry-ULC top level.
 // Clock roots take scan_clk in shift mode, every raw reset is synchronized here for the
-// top's own logic, and the four lanes pass their outputs through one register stage on
-// the top side before the pool and the trackers use them. The ring runs from ring_in
-// through lanes 0 to 3 and the top's node to ring_out.
+// top's own logic, with the core reset copied once more for each region, and the four
+// lanes pass their outputs through one register stage on the top side before the pool
+// and the trackers use them. The ring runs from ring_in through lanes 0 to 3 and the
+// top's node to ring_out.
 module ulc_top (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -154,6 +155,24 @@ module ulc_top (
     .scan_mode (scan_mode),
     .rst       (rx_rst_core[3])
   );
+
+  // Core reset copies
+  // The synchronized core reset reaches the units through one register per
+  // region, so no single net carries it across the die to every load. Every
+  // unit therefore enters and leaves reset one cycle after the synchronizer,
+  // all in the same cycle. mac_valid is also cleared by the synchronizer
+  // itself, so it still falls in the first cycle of reset.
+  logic [3:0]        lane_core_rst;
+  logic              pool_core_rst;
+  logic              output_core_rst;
+  logic              node_core_rst;
+
+  always_ff @(posedge core_clock) begin
+    lane_core_rst   <= {4{core_rst}};
+    pool_core_rst   <= core_rst;
+    output_core_rst <= core_rst;
+    node_core_rst   <= core_rst;
+  end
 
   // Lane ports
   logic [3:0]        lane_smp_valid;
@@ -419,7 +438,7 @@ module ulc_top (
 
   always_ff @(posedge core_clock) begin
     for (int n = 0; n < 4; n++) begin
-      if (core_rst) begin
+      if (lane_core_rst[n]) begin
         top_smp_valid[n] <= 1'b0;
         top_sec_valid[n] <= 1'b0;
         top_wreq_valid[n] <= 1'b0;
@@ -481,7 +500,7 @@ module ulc_top (
     .ring_rst       (ring_rst),
     .core_rst_ring  (core_rst_ring),
     .core_clk       (core_clock),
-    .core_rst       (core_rst),
+    .core_rst       (node_core_rst),
     .ring_rst_core  (ring_rst_core),
     .ring_in_data   (ring_link_data[4]),
     .ring_in_frame  (ring_link_frame[4]),
@@ -512,7 +531,7 @@ module ulc_top (
 
   // A lane whose receive domain is in reset leaves the expected set.
   always_ff @(posedge core_clock) begin
-    if (core_rst)
+    if (node_core_rst)
       lane_expected <= 4'b0000;
     else
       lane_expected <= cfg_lane_enable & ~rx_rst_core;
@@ -521,7 +540,7 @@ module ulc_top (
   // Trackers
   ulc_tracker u_tracker0 (
     .core_clk    (core_clock),
-    .core_rst    (core_rst),
+    .core_rst    (lane_core_rst[0]),
     .scan_en     (scan_en),
     .alpha       (cfg_alpha),
     .wreq_valid  (top_wreq_valid[0]),
@@ -537,7 +556,7 @@ module ulc_top (
 
   ulc_tracker u_tracker1 (
     .core_clk    (core_clock),
-    .core_rst    (core_rst),
+    .core_rst    (lane_core_rst[1]),
     .scan_en     (scan_en),
     .alpha       (cfg_alpha),
     .wreq_valid  (top_wreq_valid[1]),
@@ -553,7 +572,7 @@ module ulc_top (
 
   ulc_tracker u_tracker2 (
     .core_clk    (core_clock),
-    .core_rst    (core_rst),
+    .core_rst    (lane_core_rst[2]),
     .scan_en     (scan_en),
     .alpha       (cfg_alpha),
     .wreq_valid  (top_wreq_valid[2]),
@@ -569,7 +588,7 @@ module ulc_top (
 
   ulc_tracker u_tracker3 (
     .core_clk    (core_clock),
-    .core_rst    (core_rst),
+    .core_rst    (lane_core_rst[3]),
     .scan_en     (scan_en),
     .alpha       (cfg_alpha),
     .wreq_valid  (top_wreq_valid[3]),
@@ -614,7 +633,7 @@ module ulc_top (
 
   ulc_deskew_pool u_pool (
     .core_clk        (core_clock),
-    .core_rst        (core_rst),
+    .core_rst        (pool_core_rst),
     .scan_en         (scan_en),
     .lane_expected   (lane_expected),
     .age_limit       (cfg_age_limit),
@@ -659,7 +678,7 @@ module ulc_top (
 
   ulc_recompressor u_recompressor (
     .core_clk     (core_clock),
-    .core_rst     (core_rst),
+    .core_rst     (output_core_rst),
     .scan_en      (scan_en),
     .word_valid   (rec_word_valid),
     .word_index   (rec_word_index),
@@ -674,7 +693,8 @@ module ulc_top (
 
   ulc_mac_formatter u_mac_formatter (
     .core_clk       (core_clock),
-    .core_rst       (core_rst),
+    .core_rst       (output_core_rst),
+    .port_rst       (core_rst),
     .da             (cfg_da),
     .sa             (cfg_sa),
     .pcid_base      (cfg_pcid_base),
