@@ -17,12 +17,12 @@ The design is **not signed off**. The lane is routed and passes the full sign-of
 | core_clk setup, top, placed SS | WNS no worse than -45 ps | -2,189 ps (missed) | top-4, 1446e0d |
 | top, paths outside the pool, global route | no miss | scan_en +54 ps, resets +528 ps; core reset fanout -390 ps, mac_ready -236 ps (missed) | top-3 |
 | top global route | no overflow | 433,157 tracks over 115% of capacity (missed) | top-3 |
-| combined RE rate | at least 734 MRE/s | 1,221.1 | CI at 61079ec |
-| testbench on RTL | every run passes | 12 of 12 at both levels | CI at 61079ec |
+| combined RE rate | at least 734 MRE/s | 1,221.1 | CI at a2acc49 |
+| testbench on RTL | every run passes | 12 of 12 at both levels | CI at a2acc49 |
 | coverage, lines and branches | 90% | lane 99.8% and 99.4%; top passes | lane-signoff-5; CI |
-| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 25 of 30 (missed), 18 of 20 | lane-signoff-5; CI at 61079ec |
+| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 25 of 30 (missed), 18 of 20 | lane-signoff-5; CI at a2acc49 |
 | lane cells | about 26,000 | 24,216 synthesized, 29,765 routed, `EB_DEPTH` 16 | lane-signoff-5 |
-| top cells of its own | about 16,000 (size check at most 48,000) | 70,587 synthesized (missed, pool about 57,000) | top-4 |
+| top cells of its own | about 16,000 (size check at most 48,000) | 68,875 synthesized (missed; pool 47,825 alone) | synthesis at a2acc49 |
 | lane utilization | 58% | 57.4% placed, 62.7% routed | lane route 2 |
 | top utilization | 52% over the die less the lanes | 66.5% placed (missed) | top-4 |
 | lane channels | at most 12 um | 11.664 um | top-4 |
@@ -41,8 +41,8 @@ Every miss stands in `signoff/pending` or is listed above with its cause. Runs a
 
 ## Open work
 
-- The deskew pool meets 904.224 ps in synthesis but takes about 57,000 cells against the 4,600 planned, so the top exceeds the size check's ceiling, and its lane-to-pipe wiring overflows the interface rows above the lanes. The top's die was not re-derived while the pool is this size.
-- Two top paths need RTL changes: the core reset fans out to every register of the top in one cycle, and `mac_ready` reaches the formatter's move logic directly.
+- The deskew pool meets 904.224 ps in synthesis but takes 47,825 cells against the 4,600 planned (the plan says where they go), so the top exceeds the size check's ceiling, and its lane-to-pipe wiring overflows the interface rows above the lanes. The top's die was not re-derived while the pool is this size.
+- The core reset now reaches the top's units through one register copy per region, and `mac_ready` reaches eight flops (a2acc49). Neither change has been through placement yet, and the pool's copy still drives its 5,209 reset registers as one group. The gate-level simulation of the top's netlist has not run.
 - The top is not yet routed, so its GDS, hand-off views, sign-off run, flat timing across both levels, its scan shift simulation and its IR drop are not run. RTL freeze is not declared.
 - Two review cases (a section lost on the leading link, and a lane that lost a whole frame) are known limitations of the look-ahead rule, stated in the specification.
 
