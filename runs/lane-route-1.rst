@@ -1,5 +1,5 @@
 Lane route 1: first clock trees, routing and sign-off of ulc_lane
-================================================================
+=================================================================
 
 The placed lane was taken through the clock trees, global and detailed
 routing, filler cells and the GDS (``make final-ulc_lane``), and then

@@ -1,5 +1,5 @@
 Lane route 2: shift-mode hold, scan port buffers and the lane's sign-off
-======================================================================
+========================================================================
 
 This run rebuilt ulc_lane from synthesis to the GDS and its hand-off views
 (``make handoff-ulc_lane``) with the fixes that lane route 1 called for, and
