@@ -5,3 +5,8 @@
 # BUFx2 cells that slew repair lays every 40 um. So repair also closes the
 # ends within reach, and may choose any buffer size.
 set_opt_config -close_reachable 1 -disable_buffer_pruning 1
+
+# Repair after global route also buffers against crosstalk, which no limit
+# asks for. At the top that added 135,754 buffers (run top-5a) and the reroute
+# then failed on congestion, so it stays off.
+set_signoff_parts -noise_cures 0
