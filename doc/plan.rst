@@ -540,9 +540,10 @@ The top is built around fixed shapes. From south to north:
    * - lanes
      - 108.0 um
      - four lanes, 11.664 um channels between them
-   * - interface rows
-     - 6.48 um (at least 5.4 um, up to the 2.16 um grid)
-     - the top's flops at the lanes' north pins
+   * - interface band
+     - 38.88 um (18 steps of the 2.16 um grid)
+     - the top's flops at the lanes' north pins, the pool's lane front ends
+       and its wiring from the lanes to the pipes
    * - SRAMs
      - 84 um
      - eight facing pairs
@@ -556,19 +557,37 @@ limit, so the lanes stay on the grid. The SRAM band is eight pairs of two
 in all. The lane row is 4 x 72.144 + 3 x 11.664 = 323.6 um. Both are
 centred, and the room beside them holds the top's own logic.
 
-The top's utilization counts its own cells and the SRAMs against the die
-less the four lane footprints. With the bands above and a 108 um lane the die
-is 204.66 um tall, and the width follows from the top's cells. One trial top
-synthesis gave 7,235 um2 of the top's own cells, 7,935 um2 with scan flops,
-and the SRAMs take 22,472 um2. At 52% that needs 58,475 um2 besides the lanes
-(4 x 7,792 um2), so the die is 438.048 by 204.66 um, 2.14 times as wide as
-tall. The latest trial top run (7,843 um2 of own cells and 10,158 scan flops)
-comes to 53.1% on the same die.
+The interface band is sized for the pool's east-west wiring. Over the SRAMs
+only M6 runs east-west, so the pool's traffic between the lanes and the four
+pipes in the deskew channels crosses in the band. Each lane's front end feeds
+all four pipes with 138 bits a pipe (a 96-bit contribution with its address,
+base, index, valid and take, and the header read request), 552 bits a lane.
+With the front ends over their lanes, the cut at the west edge of the deskew
+pairs carries lanes 0 and 1, about 1,100 wires, and the cut at the east edge
+the same for lanes 2 and 3. In the band M4 gives 20.8 tracks a micron and M6
+about 13 once its straps are taken out, and M2 is left to the cells, so the
+band holds about 34 east-west tracks a micron. A band of 38.88 um has 1,320
+tracks, so that traffic fills 84% of them. Where placement moves the front
+ends next to the pipes the same cut carries only the 141 ``smp_`` and
+``sec_`` bits of each lane, and the rows left over hold pool logic.
 
-The top's RTL still misses core_clk by 573 ps in synthesis, and placement
-repair then doubles its cells, so the placed utilization (63.8% in the latest
-trial top run) says more about the RTL than about the outline. The outline is
-derived again once the top meets its clock in synthesis.
+The top's utilization counts its own cells and the SRAMs against the die
+less the four lane footprints. The die is 0.27 + 1.89 + 108 + 38.88 + 84 +
+4.02 = 237.06 um tall. For A um2 of the top's placed cells its width is
+W = (4 x 7,791.6 + (A + 22,472) / 0.52) / 237.06 um. Synthesis of the
+reworked pool gave 64,759 cells and 9,342 um2 of the top's own cells
+(10,286 um2 with scan flops), and we allow for placement repair with
+A = 16,000 um2. That gives W = 443.664 um (1,027 steps of 0.432 um), so
+the die is 443.664 by 237.06 um, 1.87 times as wide as tall. The SRAMs
+start at y = 149.04 um.
+
+Placement in run top-5a gave A = 13,078 um2 and 48.3%, inside the 4 point
+window but near its lower edge. With the repair's noise cures off (run
+top-5d) A fell to 11,823 um2 and 46.6%, under the window. The same formula
+with a 32.4 um band then gives a die of 421.2 by 230.58 um, 1.83 times as
+wide as tall, which run top-5f placed at 52.4%. That die routed as well but
+missed core_clk by 141 ps more in the pool (runs/top-5.rst), so the outline
+above stays until the pool's size settles.
 
 Macros
 ~~~~~~

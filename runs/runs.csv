@@ -8,3 +8,7 @@ top-1,893f32d,ulc_top,place,-4532,-14507201,-943,-891,not run,not run,not run,11
 top-2,893f32d,ulc_top,global route,-1456,not recorded,not measured,not measured,0.9 after tree,518412 tracks over 115%,not run,130271,17084,68.0
 top-3,893f32d,ulc_top,global route,-727,not recorded,54,54,2.3 after tree,433157 tracks over 115%,not run,122950,16623,67.2
 top-4,1446e0d,ulc_top,place,-2189,-6902257,-10,-10,not run,not run,not run,124159,16230,66.5
+top-5a,fe486c7,ulc_top,place,-571,-289631,18.1,18.1,not run,not run,not run,90256,13078,48.3
+top-5a,fe486c7,ulc_top,global route,-196 after tree,not recorded,not measured,not measured,2.0 after tree,failed after repair (8057 tracks over in the first pass),not run,not recorded,not recorded,not recorded
+top-5d,fe486c7,ulc_top,global route,-40.5,not recorded,126.1,126.1,not checked,2294 tracks over adjusted capacity,0 (router),78336,11823,46.6
+top-5f,fe486c7,ulc_top,global route,-181.5,not recorded,58.2,58.2,not checked,2869 tracks over adjusted capacity,0 (router),not recorded,11926,52.4

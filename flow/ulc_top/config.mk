@@ -13,16 +13,21 @@ export TYP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEW
 
 # Floorplan
 # About twice as wide as tall: a strip of seven rows, the lanes, a band of
-# rows for the lane interface, the SRAMs, and a margin under the MAC pins.
-export DIE_AREA = 0 0 438.048 204.66
-export CORE_AREA = 0.216 0.27 437.832 204.39
+# rows for the lane interface and the pool, the SRAMs, and a margin under the
+# MAC pins. The band is a whole number of 2.16 um grid steps.
+export DIE_AREA = 0 0 443.664 237.06
+export CORE_AREA = 0.216 0.27 443.448 236.79
+export INTERFACE_BAND = 38.88
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ulc_top/post_floorplan.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The pool's cells are spread over the band and the SRAM channels at a low
+# density, because packed at 0.62 they crowded the die's centre and global
+# route overflowed there.
+export PLACE_DENSITY = 0.42
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ulc_top/post_global_place.tcl
 
 # Clock tree

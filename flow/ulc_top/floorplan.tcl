@@ -25,14 +25,13 @@ set lane_y [expr {$core_y0 + $strip_rows * 0.27}]
 set row_width [expr {4 * $lane_width + 3 * $channel}]
 set lane_x0 [expr {floor(($die_x0 + $die_x1 - $row_width) / 2 / $grid_x) * $grid_x}]
 
-# SRAMs: eight facing pairs, 9 um channels, starting at least 5.4 um above
-# the lanes
+# SRAMs: eight facing pairs, 9 um channels, over the interface band
 set sram_master [[ord::get_db] findMaster fakeram_256x128]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_channel 9.0
 set pair_gap 2.592
-set sram_y [on_grid [expr {$lane_y + $lane_height + 5.4}] $grid_y]
+set sram_y [on_grid [expr {$lane_y + $lane_height + $::env(INTERFACE_BAND)}] $grid_y]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set band_width [expr {8 * $pair_width + 7 * $pair_gap}]
 set sram_x0 [expr {floor(($die_x0 + $die_x1 - $band_width) / 2 / $grid_x) * $grid_x}]
@@ -83,8 +82,9 @@ for {set index 0} {$index < 3} {incr index} {
 # Boundary registers in the rows above their lane
 # Lane and top meet register to register. The top's side of each lane port,
 # the flop that takes a lane output and the flop that drives a lane input,
-# stays in the band between its lane and the SRAMs, so the wire across the
-# boundary stays short whatever the pool's paths pull on.
+# stays in the lowest 8.64 um of the band over its lane, so the wire across
+# the boundary stays short whatever the pool's paths pull on.
+set boundary_height 8.64
 proc boundary_flop {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "ulc_lane" || [$inst findITerm CLK] eq "NULL"} {
@@ -130,7 +130,8 @@ dict for {index lane} $lanes {
   set box [$lane getBBox]
   set region [odb::dbRegion_create $block lane${index}_boundary]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [expr {round($sram_y * $dbu)}]
+  odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] \
+    [expr {[$box yMax] + round($boundary_height * $dbu)}]
   set group [odb::dbGroup_create $region lane${index}_boundary]
   foreach flop [lsort -unique $flops] {
     $group addInst $flop

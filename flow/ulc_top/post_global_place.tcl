@@ -4,22 +4,18 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Placement takes the straight line from each chain stage to its lane, across
 # the lane beside it. The wire has to go round that lane instead, so each
-# stage goes to the rows between the lanes and the SRAMs, at the mouth of the
-# channel west of its lane or above its pin, from where it reaches its lane
-# and the next stage. The buffer of each lane pin goes back beside the pin.
+# stage goes to the rows 3.24 um above the lanes, at the mouth of the channel
+# west of its lane or above its pin, from where it reaches its lane and the
+# next stage. The buffer of each lane pin goes back beside the pin.
 set block [ord::get_db_block]
 set lanes {}
-set sram_bottom 1e30
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "ulc_lane"} {
+  if {[[$inst getMaster] getName] eq "ulc_lane"} {
     lappend lanes $inst
-  } elseif {$master eq "fakeram_256x128"} {
-    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
   }
 }
 set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $lanes]
-set band_y [expr {([[[lindex $lanes 0] getBBox] yMax] + $sram_bottom) / 2}]
+set band_y [expr {[[[lindex $lanes 0] getBBox] yMax] + 3240}]
 
 proc driver_of {iterm} {
   [[$iterm getNet] getFirstOutput] getInst
