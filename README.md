@@ -4,7 +4,7 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed lane](doc/img/ulc_lane_routed.png)
 
-The design is **not signed off**. The lane is routed and passes the full sign-off (SIGNOFF PASS, run lane-signoff-5). The top passes its function checks but not its mutant bar, and it is placed and globally routed only: its deskew pool is far larger than planned, and global route overflows in the rows between the lanes and the SRAMs.
+The design is **not signed off**. The lane is routed and passes the full sign-off (SIGNOFF PASS, run lane-signoff-5). The top passes its function checks but not its mutant bar, and it has been taken through global route only: its deskew pool is far larger than planned, and on the outline re-derived for it global route still ends over the router's adjusted capacity, though no edge is short of real tracks.
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ The design is **not signed off**. The lane is routed and passes the full sign-of
 | sign-off, top | SIGNOFF PASS | not run (not routed) | |
 | core_clk setup, lane, SS, extracted | no miss | +31.3 ps (TT +201, FF +231) | lane-signoff-5 |
 | hold, lane, worst mode and corner | no miss | +6.7 ps (shift, FF) | lane-signoff-5 |
-| core_clk setup, top, placed SS | WNS no worse than -45 ps | -2,189 ps (missed) | top-4, 1446e0d |
+| core_clk setup, top, SS | WNS no worse than -45 ps | -40.5 ps at global route (pool); -19.3 ps outside the pool | top-5d, fe486c7 |
 | top, paths outside the pool, global route | no miss | scan_en +54 ps, resets +528 ps; core reset fanout -390 ps, mac_ready -236 ps (missed) | top-3 |
-| top global route | no overflow | 433,157 tracks over 115% of capacity (missed) | top-3 |
+| top global route | no overflow | 2,294 tracks over the adjusted capacity, no edge short of tracks (missed) | top-5d |
 | combined RE rate | at least 734 MRE/s | 1,221.1 | CI at a2acc49 |
 | testbench on RTL | every run passes | 12 of 12 at both levels | CI at a2acc49 |
 | coverage, lines and branches | 90% | lane 99.8% and 99.4%; top passes | lane-signoff-5; CI |
@@ -24,7 +24,7 @@ The design is **not signed off**. The lane is routed and passes the full sign-of
 | lane cells | about 26,000 | 24,216 synthesized, 29,765 routed, `EB_DEPTH` 16 | lane-signoff-5 |
 | top cells of its own | about 16,000 (size check at most 48,000) | 68,875 synthesized (missed; pool 47,825 alone) | synthesis at a2acc49 |
 | lane utilization | 58% | 57.4% placed, 62.7% routed | lane route 2 |
-| top utilization | 52% over the die less the lanes | 66.5% placed (missed) | top-4 |
+| top utilization | 52% over the die less the lanes | 46.6% placed on the 443.664 x 237.06 um die (missed, under the 48% floor) | top-5d |
 | lane channels | at most 12 um | 11.664 um | top-4 |
 | insertion delay, lane trees | at most 600 ps | core_clk 199 to 216 ps, rx_clk 196 to 217 ps | lane route 2 |
 | rx_clk skew / core_clk skew in the lane | 80 / 100 ps | 20.7 / 17.6 ps | lane route 2 |
@@ -43,7 +43,8 @@ Every miss stands in `signoff/pending` or is listed above with its cause. Runs a
 
 - The deskew pool meets 904.224 ps in synthesis but takes 47,825 cells against the 4,600 planned (the plan says where they go), so the top exceeds the size check's ceiling, and its lane-to-pipe wiring overflows the interface rows above the lanes. The top's die was not re-derived while the pool is this size.
 - The core reset now reaches the top's units through one register copy per region, and `mac_ready` reaches eight flops (a2acc49). Neither change has been through placement yet, and the pool's copy still drives its 5,209 reset registers as one group. The gate-level simulation of the top's netlist has not run.
-- The top is not yet routed, so its GDS, hand-off views, sign-off run, flat timing across both levels, its scan shift simulation and its IR drop are not run. RTL freeze is not declared.
+- The top is not yet routed through the finish stage. A detailed route of top-5d ended in seconds with no violations, which is too fast to trust before a timing and DRC check. Its GDS, hand-off views, sign-off run, flat timing across both levels, its scan shift simulation and its IR drop are not run. RTL freeze is not declared.
+- Synthesis warns that some reads of the pool lane's six-entry arrays can pass their end, where simulation gives X and the netlist any value; this needs a look before RTL freeze.
 - Two review cases (a section lost on the leading link, and a lane that lost a whole frame) are known limitations of the look-ahead rule, stated in the specification.
 
 ## Layout of the repository
