@@ -61,17 +61,19 @@ $(eval $(call floorplan_rule,ulc_lane,))
 $(eval $(call floorplan_rule,ulc_top,$(LANE_VIEWS)/ulc_lane.lef $(LANE_LIBS)))
 
 # Placement: global placement, scan stitching, repair and detailed
-# placement; then the DEF, the placed timing and a picture
+# placement, at the top a setup repair (second argument); then the DEF, the
+# placed timing and a picture
 define place_rule
 $(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb
 	$$(call orfs,$(1),do-place)
+	$(if $(2),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair))
 	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=placed_report)
 	PICTURE_LEFS='$(lefs_$(1))' PICTURE_DEF=$(CURDIR)/$(call results,$(1))/3_place.def \
 		PICTURE_PNG=$(CURDIR)/$(FLOW_BUILD)/$(1)/$(1).png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(FLOW_BUILD)/$(1)/picture.log 2>&1
 endef
 $(eval $(call place_rule,ulc_lane))
-$(eval $(call place_rule,ulc_top))
+$(eval $(call place_rule,ulc_top,setup))
 
 # Clock tree, with the port budgets read again against it and the repair
 # after it
@@ -82,16 +84,18 @@ endef
 $(eval $(call cts_rule,ulc_lane))
 $(eval $(call cts_rule,ulc_top))
 
-# Global route with its repair, then detailed route and filler cells
+# Global route with its repair, then detailed route and filler cells, at the
+# top a setup ECO on the routed wires (second argument)
 define route_rule
 $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
 	$$(call orfs,$(1),do-5_1_grt)
 
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
 	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(if $(2),$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco))
 endef
 $(eval $(call route_rule,ulc_lane))
-$(eval $(call route_rule,ulc_top))
+$(eval $(call route_rule,ulc_top,eco))
 
 # Final database, netlist and DEF, the GDS, the routed timing at each
 # corner and a picture

@@ -10,6 +10,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/u
 export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_slow.lib
 export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_fast.lib
 export TYP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(LANE_VIEWS)/ulc_lane_typ.lib
+# The routed lane's GDS goes into the top's merge
+export ADDITIONAL_GDS = $(LANE_VIEWS)/../results/asap7/ulc_lane/base/6_final.gds
 
 # Floorplan
 # About twice as wide as tall: a strip of seven rows, the lanes, a band of
@@ -36,6 +38,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ulc_top/post_global_place.tcl
 export CTS_ARGS = -repair_clock_nets -max_skew 60 -useful_skew 0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/post_cts.tcl
+
+# Setup ECO after detailed route: failing paths are sized against the
+# extracted wires with this much in hand
+export ECO_SETUP_MARGIN = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_final_report.tcl

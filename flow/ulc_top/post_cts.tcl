@@ -42,6 +42,7 @@ foreach {name head} $::sram_clock_heads {
 
 # Port budgets against the tree
 set ::clock_tree_built 1
+set_mode func
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -53,5 +54,20 @@ set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name
 set_clock_uncertainty -hold 28 $sram_clocks
 
 repair_timing_helper
+
+# Shift mode
+# scan_clk drives every tree, so the raw resets, the scan ports and the
+# paths between functional domains get a hold check here. Hold is repaired
+# with both modes loaded, so that no repair breaks the other mode.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold 28 $sram_clocks
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_mode func
+
 detailed_placement
 check_placement -verbose

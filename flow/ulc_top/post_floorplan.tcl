@@ -79,51 +79,55 @@ foreach port {scan_en core_rst_n ring_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst
     lappend outputs [output_net $block $buffer]
     incr branched
   }
-  if {[llength $inputs] == 1} continue
-
-  # Trunk: a chain of one stage a lane, from the port outwards. A port on the
-  # west edge has one arm, a port on the north edge one to each side.
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  if {[$box xMin] == [[$block getDieArea] xMin]} {
-    set arms [list [list west $inputs]]
+  if {[llength $inputs] == 1} {
+    set heads $inputs
   } else {
-    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set west_arm {}
-    set east_arm {}
-    foreach input $inputs x $lane_x {
-      if {$x < $port_x} {
-        set west_arm [linsert $west_arm 0 $input]
-      } else {
-        lappend east_arm $input
+    # Trunk: a chain of one stage a lane, from the port outwards. A port on the
+    # west edge has one arm, a port on the north edge one to each side.
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] == [[$block getDieArea] xMin]} {
+      set arms [list [list west $inputs]]
+    } else {
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set west_arm {}
+      set east_arm {}
+      foreach input $inputs x $lane_x {
+        if {$x < $port_x} {
+          set west_arm [linsert $west_arm 0 $input]
+        } else {
+          lappend east_arm $input
+        }
+      }
+      set arms [list [list west $west_arm] [list east $east_arm]]
+    }
+    set heads {}
+    foreach arm $arms {
+      lassign $arm side loads
+      set stage 0
+      while {[llength $loads]} {
+        set trunk [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+          -buffer_name ${port}_${side}${stage}_ -net_name ${port}_${side}${stage}_]
+        lappend kept $trunk
+        lappend outputs [output_net $block $trunk]
+        if {$stage == 0} {
+          lappend heads [get_pins [get_full_name $trunk]/A]
+        }
+        set loads [lrange $loads 1 end]
+        incr stage
       }
     }
-    set arms [list [list west $west_arm] [list east $east_arm]]
-  }
-  set heads {}
-  foreach arm $arms {
-    lassign $arm side loads
-    set stage 0
-    while {[llength $loads]} {
-      set trunk [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
-        -buffer_name ${port}_${side}${stage}_ -net_name ${port}_${side}${stage}_]
-      lappend kept $trunk
-      lappend outputs [output_net $block $trunk]
-      if {$stage == 0} {
-        lappend heads [get_pins [get_full_name $trunk]/A]
-      }
-      set loads [lrange $loads 1 end]
-      incr stage
-    }
+
+    # A root buffer at the port drives the heads of the arms
+    set root [insert_buffer -buffer_cell $trunk_cell -load_pins $heads \
+      -buffer_name ${port}_root_ -net_name ${port}_root_]
+    lappend kept $root
+    lappend outputs [output_net $block $root]
+    set heads [list [get_pins [get_full_name $root]/A]]
   }
 
-  # A root buffer at the port drives the heads of the arms, and the top's own
-  # loads get a buffer of their own. Both stand at the port after global
-  # placement, so the port's net stays a few microns long.
-  set root [insert_buffer -buffer_cell $trunk_cell -load_pins $heads \
-    -buffer_name ${port}_root_ -net_name ${port}_root_]
-  lappend kept $root
-  lappend outputs [output_net $block $root]
-  set heads [list [get_pins [get_full_name $root]/A]]
+  # The top's own loads get a buffer of their own, which stands at the port
+  # after global placement with the root, so the port's net stays a few
+  # microns long.
   set own {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [get_full_name [get_pins [string map {\\ {}} [$iterm getName]]]] ni [lmap pin $heads {get_full_name $pin}]} {

@@ -53,7 +53,7 @@ proc inside_port {block port inst} {
   $inst setLocation $x $y
 }
 foreach inst [$block getInsts] {
-  if {![regexp {^(scan_en|core_rst_n|ring_rst_n)_(root|top|ring|core)_\d*$} [$inst getName] -> port]} continue
+  if {![regexp {^(scan_en|core_rst_n|ring_rst_n|rx_rst\d_n)_(root|top|ring|core)_\d*$} [$inst getName] -> port]} continue
   inside_port $block $port $inst
   set feed [[[$inst findITerm A] getNet] getFirstOutput]
   while {$feed ne "NULL" && [regexp {^BUF} [[[$feed getInst] getMaster] getName]]} {
@@ -85,4 +85,97 @@ foreach port {scan_en ring_rst_n core_rst_n} {
     utl::info FLW 955 [format "%s at %.1f %.1f um, ahead of %s" [$stage getName] \
       [expr {$x / 1000.0}] [expr {$band_y / 1000.0}] [$lane getName]]
   }
+}
+
+# scan_clk distribution
+# In func mode scan_clk is held at its clock muxes, so repair treats its net
+# as data and strings small slew buffers on it: run top-6c reached the core
+# mux 640 ps after the ring mux, and shift mode then needed 9,000 hold
+# buffers. Each mux gets a chain of its own from a root at the port, kept
+# from repair. The chains go east of the port to the column west of the
+# first lane, along it, then to their mux, and a shorter chain takes more,
+# closer stages, so that scan_clk reaches every mux at about the same time.
+set scan_stage_cell BUFx4f_ASAP7_75t_L
+set scan_root_cell BUFx12f_ASAP7_75t_L
+
+# Stage delay in ps for a stage that drives s um of wire
+proc scan_stage_delay {s} {
+  expr {24.0 + 0.3 * $s + 0.0035 * $s * $s}
+}
+
+proc polyline_length {points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  return $length
+}
+
+# The point at distance d along a polyline
+proc polyline_point {points d} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set step [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    if {$d <= $step || $b eq [lindex $points end]} {
+      set t [expr {$step > 0 ? min(1.0, $d / $step) : 0.0}]
+      return [list [expr {[lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])}] \
+                   [expr {[lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set d [expr {$d - $step}]
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
+set column_x [expr {[[[lindex $lanes 0] getBBox] xMin] / double($dbu) - 4.0}]
+set routes {}
+foreach iterm [$scan_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set box [$iterm getBBox]
+  set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set points [list $pin_point [list $column_x [lindex $pin_point 1]] \
+                   [list $column_x [lindex $port_point 1]] $port_point]
+  lappend routes [list $iterm $points [polyline_length $points]]
+}
+if {[llength $routes] != 6} {
+  utl::error FLW 956 "scan_clk reaches [llength $routes] pins, not the six clock muxes"
+}
+
+# The longest chain sets the delay: stages of about 60 um
+set longest [tcl::mathfunc::max {*}[lmap route $routes {lindex $route 2}]]
+set stages [expr {max(1, int(ceil($longest / 60.0)))}]
+set target [expr {$stages * [scan_stage_delay [expr {$longest / $stages}]]}]
+
+set kept {}
+set heads {}
+foreach route $routes {
+  lassign $route iterm points length
+  set count [expr {max(1, int(ceil($length / 60.0)))}]
+  while {$count < 40 && [expr {($count + 1) * [scan_stage_delay [expr {$length / ($count + 1)}]]}] <= $target} {
+    incr count
+  }
+  set loads [list [get_pins [string map {\\ {}} [$iterm getName]]]]
+  set mux [[$iterm getInst] getName]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    lassign [polyline_point $points [expr {$length * $stage / double($count)}]] x y
+    set buffer [insert_buffer -buffer_cell $scan_stage_cell -load_pins $loads \
+      -location [list $x $y] -buffer_name scan_clk_${stage}_ -net_name scan_clk_${stage}_]
+    lappend kept $buffer
+    set loads [list [get_pins [get_full_name $buffer]/A]]
+  }
+  lappend heads {*}$loads
+  utl::info FLW 957 [format "scan_clk to %s: %d stages over %.1f um" $mux $count $length]
+}
+set root [insert_buffer -buffer_cell $scan_root_cell -load_pins $heads \
+  -buffer_name scan_clk_root_ -net_name scan_clk_root_]
+lappend kept $root
+[$block findInst [get_full_name $root]] setLocation \
+  [expr {int(([lindex $port_point 0] + 2.0) * $dbu)}] [expr {int([lindex $port_point 1] * $dbu)}]
+foreach buffer $kept {
+  set_dont_touch $buffer
+  set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+  set_dont_touch [get_nets [$net getName]]
 }
