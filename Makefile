@@ -255,6 +255,8 @@ OWN_CHECKS := \
 	"$(MAKE) --no-print-directory figures FIGURES_STAGE=6_final" \
 	"scripts/sim_scan_shift.sh ulc_lane $(call results,ulc_lane)/6_final.v" \
 	"scripts/sim_scan_shift.sh ulc_top $(call results,ulc_top)/6_final.v" \
+	"scripts/sim_scan_shift.sh --bad ulc_lane $(call results,ulc_lane)/6_final.v" \
+	"scripts/sim_scan_shift.sh --bad ulc_top $(call results,ulc_top)/6_final.v" \
 	"tools/sim_four_state.sh" \
 	"scripts/sim_latency.sh" \
 	"scripts/sim_tracker_bound.sh" \
