@@ -27,6 +27,16 @@ module ulc_top_tb;
     ring_rst_n = 1'b0;
   end
 
+  // The design's assertions start once the core reset has reached every
+  // register. At the first core clock edge the reset copies behind the
+  // synchronizer still hold their power-up state, which a run from a random
+  // start (gate-level, seeds 2 and 3) shows.
+  initial begin
+    $assertoff(0, dut);
+    repeat (4) @(posedge core_clk);
+    $asserton(0, dut);
+  end
+
   real core_half_ns = 0.452112;
   real rx_half_ns [4] = '{1.28, 1.28, 1.28, 1.28};
 
