@@ -112,6 +112,14 @@ endef
 $(eval $(call final_rule,ulc_lane))
 $(eval $(call final_rule,ulc_top))
 
+# Supply points of the top for sign-off's IR drop, from its placed DEF; the
+# file is committed, so this runs by hand when the outline changes
+.PHONY: sources-ulc_top
+sources-ulc_top: $(call results,ulc_top)/3_place.odb
+	SOURCES_LEFS='$(lefs_ulc_top)' SOURCES_DEF=$(call results,ulc_top)/3_place.def \
+		SOURCES_TOML=signoff/ulc_top.sources.toml openroad -exit flow/ulc_top/power_sources.tcl \
+		> $(FLOW_BUILD)/ulc_top/power_sources.log 2>&1
+
 # Abstract of a level: the LEF and one Liberty view a corner, each from a
 # session of its own, from the routed level. CI stops at placement, so its
 # top reads views of the placed lane (LANE_ABSTRACT_SOURCE=3_place).

@@ -23,8 +23,10 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Lanes: their M6 pins meet the M7 straps
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ulc_lane
+# Lanes: their M6 pins meet the M7 straps. The top's M6 straps stop 0.5 um
+# short of each lane: cut at the lane's edge, they ended 69 nm from lane 3's
+# M6 pins on the east side of run top-6g's die, under the M6 spacing rule.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ulc_lane -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: their M4 pins meet the M5 straps, which run over them

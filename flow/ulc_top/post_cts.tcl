@@ -36,9 +36,33 @@ foreach {name head} $::sram_clock_heads {
   if {$best eq ""} {
     utl::error FLW 961 "$name: no leaf of the tree from $head"
   }
-  $pin connect [$block findNet $best]
-  utl::info FLW 962 [format "%s clocked from %s, %.1f um away" $name $best [expr {$nearest / 1000.0}]]
+
+  # A leaf buffer of its own, a twin of the nearest leaf's on the same net,
+  # so that the SRAM is clocked with that leaf's flops and its pin and wire
+  # don't slow the leaf's edges: on the leaf itself 135 flop clock pins
+  # exceeded the 60 ps clock slew limit in run top-6e.
+  set leaf_driver [[$block findNet $best] getFirstOutput]
+  set leaf_buffer [$leaf_driver getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set twin_name [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $name] _]_clock_leaf
+  set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $twin_name]
+  set twin_net [odb::dbNet_create $block $twin_name]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $feed
+  [$twin findITerm Y] connect $twin_net
+  $pin connect $twin_net
+  set sram_box [$inst getBBox]
+  if {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set twin_x [expr {[$sram_box xMin] - [[$twin getMaster] getWidth] - 1000}]
+  } else {
+    set twin_x [expr {[$sram_box xMax] + 1000}]
+  }
+  $twin setLocation $twin_x [expr {$pin_y - [[$twin getMaster] getHeight] / 2}]
+  $twin setPlacementStatus PLACED
+  utl::info FLW 962 [format "%s clocked from %s beside it, twin of %s %.1f um away" $name \
+    [$twin getName] [$leaf_buffer getName] [expr {$nearest / 1000.0}]]
 }
+global_connect
 
 # Port budgets against the tree
 set ::clock_tree_built 1
