@@ -56,3 +56,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_request", "u_ring_node.cfg_acknowledge", "u_ring_node.status_request", "u_ring_node.status_acknowledge"]
+reason = "toggle handshakes of the top ring node's configuration and status blocks, through ulc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_send"]
+to = ["u_ring_node.cfg_core"]
+reason = "configuration block, held while its request toggle crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.stat_hold"]
+to = ["u_ring_node.stat_ring"]
+reason = "status snapshot, held while its request toggle crosses"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "rx_rst*_n"]
+to = ["u_core_rst_sync.stage*_n", "u_core_rst_ring_sync.stage*_n", "u_ring_rst_sync.stage*_n", "u_ring_rst_core_sync.stage*_n", "u_rx_rst_core_sync*.stage*_n"]
+reason = "raw resets, each through a ulc_reset_sync in every top domain that uses it"
+
+# A lane's reset pins meet its own synchronizers, which the lane's crossings
+# check passes; at the top they are macro pins
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "rx_rst*_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n", "u_lane*.rx_rst_n"]
+reason = "raw resets to the lane pins, each synchronized inside the lane in every domain that uses it"
