@@ -46,7 +46,7 @@ foreach {name head} $::sram_clock_heads {
   set feed [[$leaf_buffer findITerm A] getNet]
   set twin_name [regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} $name] _]_clock_leaf
   set twin [odb::dbInst_create $block [$leaf_buffer getMaster] $twin_name]
-  set twin_net [odb::dbNet_create $block $twin_name]
+  set twin_net [odb::dbNet_create $block clknet_$twin_name]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect $feed
   [$twin findITerm Y] connect $twin_net
