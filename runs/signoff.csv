@@ -3,7 +3,7 @@ ulc_lane,bench_eb_high_water_lane0,1
 ulc_lane,bench_eb_high_water_lane1,1
 ulc_lane,bench_eb_high_water_lane2,1
 ulc_lane,bench_eb_high_water_lane3,1
-ulc_lane,bench_mre_per_s,1220.8
+ulc_lane,bench_mre_per_s,1221.1
 ulc_lane,bench_pool_high_water,666
 ulc_lane,cell_area_um2,4796.79
 ulc_lane,core_area_um2,7706.17
