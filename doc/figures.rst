@@ -26,7 +26,7 @@ The SPEF is optional at the placed stage. With ``FIGURES_TOP_SPEF=`` and ``FIGUR
 The flat view
 -------------
 
-Three of the figures are timed on one flat view of the block. The top's netlist is linked with the lane's netlist in place of its abstract, the top's SPEF is read at the root and the lane's SPEF once under each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``). All three corners are loaded in one session: slow (SS), typical (TT) and fast (FF) standard cells of every flavour, and the SRAM's only view at each. The constraints are the top's for the mode, with its 5% derates on cells and nets and 10% on the SRAM. Inside the lanes the elastic buffer's write side crosses from each rx_clk into core_clk, which the top's constraints cannot name because those paths do not exist at the top. ``flat_crossings.sdc`` adds the lane's own bound for them (700 ps, no hold check). With propagated clocks the port budgets count from the flat view's mean clock arrival, as at sign-off.
+Three of the figures are timed on one flat view of the block. The top's netlist is linked with the lane's netlist in place of its abstract, the top's SPEF is read at the root and the lane's SPEF once under each of ``u_lane0`` to ``u_lane3`` (``read_spef -path``), all appended under one parasitics name, since a second SPEF read under its own name replaces the first. Each corner is a scene with that parasitics: slow (SS), typical (TT) and fast (FF) standard cells of every flavour, and the SRAM's only view at each. The loader stops if any driver with a load has no wires. The unloaded outputs of adders are left out of that count. The constraints are the top's for the mode, with its 5% derates on cells and nets and 10% on the SRAM. Inside the lanes the elastic buffer's write side crosses from each rx_clk into core_clk, and its read pointer and the lane enable cross back, which the top's constraints cannot name because those paths do not exist at the top. ``flat_crossings.sdc`` adds the lane's own bounds for both directions (700 ps, no hold check). With propagated clocks the port budgets count from the flat view's mean clock arrival, as at sign-off.
 
 Definitions
 -----------
@@ -57,7 +57,7 @@ Definitions
      - The latest late arrival of any bit of one bus at its D pin less the earliest early arrival of any bit, both from the launching clock's edge and over both transitions. So the launching clock's skew and the 5% derates count in it.
      - 150 ps at every corner
    * - utilization (``utilization.py``)
-     - Lane: its cells (taps included, fillers not) over its core. Top: its own cells and the SRAMs over the die less the four lane footprints.
+     - Lane: its cells (taps included, fillers not) over its core. Top: its own cells and the SRAMs over the die less the four lane footprints. Both on the placed DEFs at every stage, since the target sizes the floorplan and the tree, hold buffers and fill come later.
      - 58% in the lane and 52% at the top, each within 4 points
    * - channels (``utilization.py``)
      - Gap between the footprints of neighbouring lanes in the top's DEF.

@@ -74,7 +74,9 @@ figures-slvt: $(FIGURES_TOP_NETLIST) $(FIGURES_LANE_NETLIST)
 	-python3 scripts/figures/slvt_share.py $^ > $(FIGURES_OUT)/slvt_share.log 2>&1
 	@$(call figures_show,$(FIGURES_OUT)/slvt_share.log)
 
-figures-utilization: $(FIGURES_TOP_DEF) $(FIGURES_LANE_DEF)
+# Utilization sizes the floorplan, so it is read on the placed levels at
+# every stage: clock trees, hold buffers and fill come after it
+figures-utilization: $(call results,ulc_top)/3_place.def $(call results,ulc_lane)/3_place.def
 	mkdir -p $(FIGURES_OUT)
 	-python3 scripts/figures/utilization.py $^ $(lefs_ulc_top) > $(FIGURES_OUT)/utilization.log 2>&1
 	@$(call figures_show,$(FIGURES_OUT)/utilization.log)
@@ -88,6 +90,10 @@ figures-selftest: $(FIGURES_INPUTS) $(FIGURES_TOP_DEF) $(FIGURES_LANE_DEF)
 	! $(call figures_timing,func,flat_timing,$(FIGURES_CLOCKS),tests/cases/figures_ring_uncertainty.sdc,slow) \
 		> $(FIGURES_SELFTEST)/flat_timing.log 2>&1
 	grep '^FAIL setup/func/slow/ring_clk ' $(FIGURES_SELFTEST)/flat_timing.log
+	python3 tests/cases/figures_drop_spef_net.py $(FIGURES_TOP_SPEF) $(FIGURES_SELFTEST)/dropped_net.spef
+	! $(subst FIGURE_TOP_SPEF=$(FIGURES_TOP_SPEF),FIGURE_TOP_SPEF=$(FIGURES_SELFTEST)/dropped_net.spef,$(call figures_timing,func,flat_timing,$(FIGURES_CLOCKS),,slow)) \
+		> $(FIGURES_SELFTEST)/dropped_net.log 2>&1
+	grep '^FAIL flat_timing .* drivers have no parasitics' $(FIGURES_SELFTEST)/dropped_net.log
 	! $(call figures_timing,func,clock_trees,propagated,tests/cases/figures_late_sram_clock.sdc,slow) \
 		> $(FIGURES_SELFTEST)/clock_trees.log 2>&1
 	grep '^FAIL insertion/slow/core_clk .* at u_pool.g_pipe\[0\].g_bank\[0\].u_sram.u_ram/clk ' $(FIGURES_SELFTEST)/clock_trees.log

@@ -8,3 +8,9 @@ foreach lane {0 1 2 3} {
   # Elastic buffer write pointer and words, no hold across domains
   set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
 }
+
+foreach lane {0 1 2 3} {
+  # Elastic buffer read pointer and the lane enable, as in the lane's constraints
+  set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+}

@@ -66,21 +66,27 @@ proc clocks_at {pin corner} {
   lsort -unique $clocks
 }
 
-# Standard cells by corner: every flavour of the kit's five groups
+# Standard cells by corner: every flavour of the kit's five groups. Each
+# corner becomes a scene once the constraints are read.
 set platform $::env(PLATFORM_DIR)
 set kit_corner {slow SS typ TT fast FF}
 set groups {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz}
-define_corners {*}$corners
+set libraries {}
 foreach corner $corners {
   foreach flavour {LVT RVT SLVT} {
     foreach group $groups {
       set name [format $group "${flavour}_[dict get $kit_corner $corner]_nldm"]
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+      dict lappend libraries $corner $platform/lib/NLDM/asap7sc7p5t_$name
     }
   }
-  # The SRAM has only a typical view; the constraints derate it at every corner.
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
 }
+foreach corner $corners {
+  foreach file [dict get $libraries $corner] {
+    read_liberty $file
+  }
+}
+# The SRAM has only a typical view; the constraints derate it at every corner.
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Both netlists, the lane linked in place of its abstract
 puts "input top_netlist $::env(FIGURE_TOP_NETLIST)"
@@ -107,21 +113,23 @@ if {[llength $unknown]} {
   error "[llength $unknown] cells without a timing view, such as [lrange $unknown 0 2]"
 }
 
-# Parasitics: the lane's SPEF under each lane instance, the top's at the root.
-# While the levels are only placed, SPEF is optional and the output says so.
+# Parasitics: the top's SPEF at the root and the lane's under each lane
+# instance, appended under one name. Every corner uses the one extraction,
+# since ASAP7 has one set of rules. While the levels are only placed, SPEF
+# is optional and the output says so.
+set parasitics ""
 foreach {level file} [list top $::env(FIGURE_TOP_SPEF) lane $::env(FIGURE_LANE_SPEF)] {
   if {$file eq ""} {
     puts "note: no SPEF for the $level, its nets are timed without wires"
     continue
   }
   puts "input ${level}_spef $file"
-  foreach corner $corners {
-    if {$level eq "top"} {
-      read_spef -corner $corner $file
-    } else {
-      foreach lane $lanes {
-        read_spef -corner $corner -path $lane $file
-      }
+  set parasitics flat
+  if {$level eq "top"} {
+    read_spef -name flat $file
+  } else {
+    foreach lane $lanes {
+      read_spef -name flat -path $lane $file
     }
   }
 }
@@ -141,4 +149,38 @@ if {$propagated} {
   puts "clocks propagated"
 } else {
   puts "note: clocks ideal, as before the clock tree"
+}
+
+# One scene a corner, each with the appended parasitics
+foreach corner $corners {
+  set files [concat [dict get $libraries $corner] [list $platform/lib/NLDM/fakeram_256x128.lib]]
+  if {$parasitics ne ""} {
+    define_scene $corner -mode default -liberty $files -spef $parasitics
+  } else {
+    define_scene $corner -mode default -liberty $files
+  }
+}
+
+# A driver left without wires would be timed too fast. Outputs that drive
+# nothing, such as an adder's unused carry, have no wires to annotate.
+if {$parasitics ne ""} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $parasitics -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated 0
+  set unloaded 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr unannotated
+    } else {
+      incr unloaded
+    }
+  }
+  puts "parasitics: $unannotated loaded drivers without wires, $unloaded unloaded outputs"
+  if {$unannotated > 0} {
+    error "$unannotated drivers have no parasitics"
+  }
 }
