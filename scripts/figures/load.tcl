@@ -134,6 +134,17 @@ foreach {level file} [list top $::env(FIGURE_TOP_SPEF) lane $::env(FIGURE_LANE_S
   }
 }
 
+# One scene a corner, each with the appended parasitics. The scenes come
+# before the constraints, which annotate delays on them.
+foreach corner $corners {
+  set files [concat [dict get $libraries $corner] [list $platform/lib/NLDM/fakeram_256x128.lib]]
+  if {$parasitics ne ""} {
+    define_scene $corner -mode default -liberty $files -spef $parasitics
+  } else {
+    define_scene $corner -mode default -liberty $files
+  }
+}
+
 # Constraints. With a built tree the port budgets follow its mean arrival,
 # which only the flat timing needs and which takes minutes to find.
 set propagated [expr {$::env(FIGURE_CLOCKS) eq "propagated"}]
@@ -149,16 +160,6 @@ if {$propagated} {
   puts "clocks propagated"
 } else {
   puts "note: clocks ideal, as before the clock tree"
-}
-
-# One scene a corner, each with the appended parasitics
-foreach corner $corners {
-  set files [concat [dict get $libraries $corner] [list $platform/lib/NLDM/fakeram_256x128.lib]]
-  if {$parasitics ne ""} {
-    define_scene $corner -mode default -liberty $files -spef $parasitics
-  } else {
-    define_scene $corner -mode default -liberty $files
-  }
 }
 
 # A driver left without wires would be timed too fast. Outputs that drive
