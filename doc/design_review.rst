@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, and S1 to S5 from a second review of the revised pool and tracker. Every fix except those of S2 and S3 is in the plan and the interface specification. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11 waits for the top's detailed route.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, and S1 to S5 from a second review of the revised pool and tracker. Every fix except those of S2 and S3 is in the plan and the interface specification. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ The plan was reviewed against the requirements before design work, by working co
      - SRAMs turned by 90 degrees put their 267 M4 pins on an east-west edge, entered against M4's direction, and ran their supply stripes parallel to the M7 straps.
      - medium
      - SRAMs upright (R0 and MY) in facing pairs around vertical channels of about 9 um.
-     - trial route of an SRAM pair
-     - planned
+     - detailed route of the whole top with its 16 SRAMs (run top-6l: no router violation; sign-off's drc, lvs and routing checks pass)
+     - passed
    * - R12
      - Lanes flush with the south edge left no top rows for the buffers that sign-off needs at every switching port (74 a lane) or for the rx_clk scan muxes.
      - medium

@@ -432,7 +432,9 @@ Lanes carry the kit's cell rails on M1 and M2 with straps on M5 and M6, and thei
 Clock trees
 -----------
 
-core_clk enters at the north centre. A trunk on M5 to M7 feeds the four lane pins, the 16 SRAMs and the top's registers. Each lane's tree is built first, and the top's tree balances to the clock latency that the lane's timing view gives. SRAM clock pins are taken off the macro tree and hung on the register tree, because the tree builder otherwise clocks the SRAMs well ahead of the flops around them and hold repair then needs many buffers.
+core_clk enters at the north centre. A trunk on M5 to M7 feeds the four lane pins, the 16 SRAMs and the top's registers. Each lane's tree is built first, and the top's tree balances to the clock latency that the lane's timing view gives. SRAM clock pins are taken off the macro tree, because the tree builder otherwise clocks the SRAMs well ahead of the flops around them and hold repair then needs many buffers. Each SRAM then gets a leaf buffer of its own beside its clock pin, a twin of the nearest leaf buffer of the register tree and on the same net, so that it is clocked with that leaf's flops and its pin and wire do not slow that leaf's edges past the 60 ps clock slew limit.
+
+scan_clk reaches the six clock muxes through six chains of its own from one root buffer at its west-edge port, kept from repair. In functional mode scan_clk is held low, so repair would otherwise treat its net as data and string slew buffers on it (the core mux was reached 640 ps after the ring mux in top run 6d). A shorter chain takes more, closer stages, so that all six muxes see scan_clk within about 50 ps of each other.
 
 Each rx_clk enters at the south edge under its lane, passes a port buffer and its scan mux in the strip, and has its whole tree inside the lane. ring_clk enters at the west edge and feeds the ring_clk pin of every lane and the top's ring node.
 
@@ -541,7 +543,7 @@ The top is built around fixed shapes. From south to north:
      - 108.0 um
      - four lanes, 11.664 um channels between them
    * - interface band
-     - 38.88 um (18 steps of the 2.16 um grid)
+     - 36.72 um (17 steps of the 2.16 um grid)
      - the top's flops at the lanes' north pins, the pool's lane front ends
        and its wiring from the lanes to the pipes
    * - SRAMs
@@ -566,28 +568,46 @@ With the front ends over their lanes, the cut at the west edge of the deskew
 pairs carries lanes 0 and 1, about 1,100 wires, and the cut at the east edge
 the same for lanes 2 and 3. In the band M4 gives 20.8 tracks a micron and M6
 about 13 once its straps are taken out, and M2 is left to the cells, so the
-band holds about 34 east-west tracks a micron. A band of 38.88 um has 1,320
-tracks, so that traffic fills 84% of them. Where placement moves the front
+band holds about 34 east-west tracks a micron. A band of 36.72 um has 1,248
+tracks, so that traffic fills 88% of them. Where placement moves the front
 ends next to the pipes the same cut carries only the 141 ``smp_`` and
 ``sec_`` bits of each lane, and the rows left over hold pool logic.
 
 The top's utilization counts its own cells and the SRAMs against the die
-less the four lane footprints. The die is 0.27 + 1.89 + 108 + 38.88 + 84 +
-4.02 = 237.06 um tall. For A um2 of the top's placed cells its width is
-W = (4 x 7,791.6 + (A + 22,472) / 0.52) / 237.06 um. Synthesis of the
-reworked pool gave 64,759 cells and 9,342 um2 of the top's own cells
-(10,286 um2 with scan flops), and we allow for placement repair with
-A = 16,000 um2. That gives W = 443.664 um (1,027 steps of 0.432 um), so
-the die is 443.664 by 237.06 um, 1.87 times as wide as tall. The SRAMs
-start at y = 149.04 um.
+less the four lane footprints, with the cells as placed, before the clock
+tree, hold buffers and fill. For a band of B um the die is 0.27 + 1.89 +
+108 + B + 84 + 4.02 um tall, and for A um2 of the top's placed cells its
+width is W = (4 x 7,791.6 + (A + 22,472) / 0.52) / H. The top's placed cells
+came to A = 11,200 to 11,900 um2 once placement no longer buffered against
+crosstalk (runs top-5d to top-6g), which gives W of about 421 um and a band
+of about 32 um. Three dies ran through detailed route with the same scripts
+(runs/top-6.rst):
 
-Placement in run top-5a gave A = 13,078 um2 and 48.3%, inside the 4 point
-window but near its lower edge. With the repair's noise cures off (run
-top-5d) A fell to 11,823 um2 and 46.6%, under the window. The same formula
-with a 32.4 um band then gives a die of 421.2 by 230.58 um, 1.83 times as
-wide as tall, which run top-5f placed at 52.4%. That die routed as well but
-missed core_clk by 141 ps more in the pool (runs/top-5.rst), so the outline
-above stays until the pool's size settles.
+.. list-table::
+   :header-rows: 1
+
+   * - die (um)
+     - band
+     - placed utilization
+     - core_clk, routed
+   * - 443.664 x 237.06
+     - 38.88 um
+     - 46.2%
+     - +39.9 ps
+   * - 432.432 x 234.9
+     - 36.72 um
+     - 48.8%
+     - +35.0 ps
+   * - 421.2 x 230.58
+     - 32.4 um
+     - 52.1%
+     - -30.2 ps
+
+On the smallest die the pool's lane offers and tail reads miss core_clk,
+because its lane-to-pipe wiring then runs at 100% of the band's tracks. The
+outline is therefore 432.432 by 234.9 um (1,001 steps of 0.432 um), 1.84
+times as wide as tall, inside the 4 point window of the 52% target. The
+SRAMs start at y = 146.88 um. A die at 52% waits for a smaller pool.
 
 Macros
 ~~~~~~
@@ -744,7 +764,7 @@ equal to the RTL, with ``scan_en`` held low and the scan outputs left out.
 Open points
 ~~~~~~~~~~~
 
-These were seen in the trial runs. The first two are settled and the third is open:
+These were seen in the trial and top runs. All but the last are settled:
 
 - The reset synchronizer's scan bypass and the clock mux were first built by
   synthesis as glitch-free OA222 gates with a third, consensus term, which
@@ -753,9 +773,35 @@ These were seen in the trial runs. The first two are settled and the third is op
   with its ICG, so the raw resets and functional clocks stop at them.
 - ``scan_en`` crosses the top from the west edge to lane 3, about 330 um. It
   is bounded at 700 ps from the port at both levels, as above.
-- The top misses core_clk by 573 ps in synthesis, in the deskew pool. Timing
-  placement then buffers those paths, which more than doubles the top's cells
-  and raises its SLVT share. The top's placed figures wait for that RTL.
+- The deskew pool's compare and adder paths need sizing and buffering before
+  they come near the period, so the top repairs setup right after detailed
+  placement, before the tree. Its placed timing is read after that repair.
+- Synthesis warns that reads of the pool lane's six-slot arrays
+  (``entry_valid``, ``entry_resolved``, ``entry_base``, ``entry_index``,
+  ``entry_contrib``) can pass their end. Every index comes from ``fifo_head``
+  or from ``slot_plus``, which wraps below 6, and ``fifo_head`` is reset to 0
+  and only ever takes ``slot_plus`` of itself, so no index reaches 6 or 7.
+  No assertion checks it.
+- The top exceeds its planned size, as the deskew pool section says.
+
+Closure steps
+~~~~~~~~~~~~~
+
+After detailed route the top runs a scripted ECO on the extracted layout:
+setup by sizing and threshold swaps, hold in both modes with both loaded,
+and a new route for every net of a cell that changed or moved. The lanes are
+closed without one. The top's M6 straps stop 0.5 um short of each lane, since
+cut at the lane's edge they can end closer to a lane's M6 pin than the
+spacing rule allows.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit a2acc49. The lane's outline is 72.144 by
+108 um (7,791.6 um2, 57.4% placed), and the top's die is 432.432 by
+234.9 um (101,578 um2; 70,412 um2 outside the four lanes, 48.7% placed in
+run top-6l against the 52% target). A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 Verification plan
 -----------------
@@ -824,11 +870,11 @@ The project's own scripts cover what the bench and sign-off do not:
    * - ``sim_tracker_bound``
      - weight reads and updates into one bank at every offset from 0 to 11 and sections of even PRBs only, worst operation against 12
      - R9
-   * - trial route of an SRAM pair
-     - global and detailed route of one pair with its channel logic, pin access and router violations, recorded in runs/
+   * - detailed route of the top
+     - global and detailed route of the whole top with its 16 SRAMs and their channel logic, pin access and router violations, then sign-off's drc, lvs and routing checks, recorded in runs/
      - R11
    * - trial top placement
      - top placement and global route with the lane abstracts, then sign-off's timing group, a buffer at every switching port and every rx_clk net routed, recorded in runs/
      - R12
 
-Further scripts run a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, and flat timing across both levels. Others measure the targets that sign-off does not: SLVT share, insertion delay and skew across levels, pointer-bus spread and delay, utilization, channel widths, latency and the tracker bound. Sign-off runs at both levels with the specification's limits. None of these has run yet, and each result will be recorded in runs/.
+Further scripts run a scan shift simulation through every chain, a short four-state simulation in which no control output is unknown after reset, and flat timing across both levels. Others measure the targets that sign-off does not: SLVT share, insertion delay and skew across levels, pointer-bus spread and delay, utilization, channel widths, latency and the tracker bound. Sign-off runs at both levels with the specification's limits. Each of these has run, and runs/ records the result (verification-1, lane-signoff-5, top-6).

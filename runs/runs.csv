@@ -12,3 +12,11 @@ top-5a,fe486c7,ulc_top,place,-571,-289631,18.1,18.1,not run,not run,not run,9025
 top-5a,fe486c7,ulc_top,global route,-196 after tree,not recorded,not measured,not measured,2.0 after tree,failed after repair (8057 tracks over in the first pass),not run,not recorded,not recorded,not recorded
 top-5d,fe486c7,ulc_top,global route,-40.5,not recorded,126.1,126.1,not checked,2294 tracks over adjusted capacity,0 (router),78336,11823,46.6
 top-5f,fe486c7,ulc_top,global route,-181.5,not recorded,58.2,58.2,not checked,2869 tracks over adjusted capacity,0 (router),not recorded,11926,52.4
+top-6a,693d66a,ulc_top,place,+35.0,0.0,233.5,67.6,not run,not run,not run,79758,not recorded,not recorded
+top-6a,693d66a,ulc_top,final (sign-off timing),-32.2 (16 ends),-396.3,not recorded,not recorded,-148.2 removal and -74 hold in shift,2077 tracks over adjusted capacity,0 (router),not recorded,not recorded,not recorded
+top-6c,693d66a,ulc_top,final,-1402,-238671,109.5,109.5,7.0,not recorded,0 (router),not recorded,not recorded,not recorded
+top-6e,0000cfd,ulc_top,final (sign-off so-top-full1),+51.5,0.0,+90.1 (flow),+90.0 (flow),+12.5,1136 tracks over adjusted capacity,0,79699,12893,46.2
+top-6f,0000cfd,ulc_top,final,-30.2 (flow),-344.0,126.1,126.1,31.0,not recorded,0 (router),not recorded,not recorded,52.1
+top-6g,0000cfd,ulc_top,final,+35.0 (flow),0.0,not recorded,not recorded,31.1,not recorded,25 (router),not recorded,not recorded,48.8
+top-6l,e34da9b,ulc_top,final (sign-off so-top-final),+29.5,0.0,+95.8 (flow),+95.8 (flow),+12.0,no edge short of tracks,0,91452,12547,48.7
+lane-signoff-6,88dad93,ulc_lane,final (sign-off),+31.3,0.0,not recorded,not recorded,+6.7,none,0,29765,4797,57.4
