@@ -230,8 +230,11 @@ Project figures
 with each level's SPEF. Up to this run the figures' loader read the two
 SPEFs so that the second replaced the first: 194,108 drivers were left
 without wires, and the lane figures of lane route 2 were taken that way.
-The loader now appends both under one name and stops on any loaded driver
-without wires (``tests/cases/figures_drop_spef_net.py``).
+The loader now appends both under one name, defines one scene a corner
+before it reads the constraints, and stops on any loaded driver without
+wires (``tests/cases/figures_drop_spef_net.py``). ``make figures-selftest``
+on top-6l then passed: each figure failed on its bad input, the flat timing
+also on the SPEF without one clock leaf net.
 
 .. list-table::
    :header-rows: 1
