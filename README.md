@@ -51,6 +51,7 @@ The RTL is frozen as of a2acc49. The lane is 72.144 by 108 um and the top's die 
 - Flat timing across both levels finds what neither level's sign-off sees: scan_en's budget is not split between the levels (733 ps against 700), and in shift mode the lanes' rx_clk pins see scan_clk about 200 ps before their core_clk pins, which the lane's shift constraints do not allow for. Both need the lane's constraints to carry the top's figures and the lane closed again.
 - Two review cases (a section lost on the leading link, and a lane that lost a whole frame) are known limitations of the look-ahead rule, stated in the specification.
 - No assertion checks that the pool lane's slot indices stay below six; the plan gives the argument.
+- A reading of the header-claim logic for mutant survivor 2 suggests a weakness, not confirmed by any run: if a lane sits out the open head section after a search that overflowed its word buffer and then claims the next header while the open section's leading lane is still delivering, that section may be closed early and its later PRBs sent as zeros. The specification does not yet say whether a header claim that meets a PRB claim or a pending header write waits, or where a lane stands after sitting out a section. A directed bench case should settle it.
 
 ## Layout of the repository
 
