@@ -37,3 +37,8 @@ ir_drop_pct = 1.0                   # the lane's share of the 3% static limit; t
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 58% placed utilization of the lane's core
+[[goal]]
+figure = "die_area_um2"
+max = 7800
