@@ -137,11 +137,12 @@ $(eval $(call abstract_rule,ulc_top,6_final))
 
 # Hand-off of a routed level: GDS, netlist, SPEF, the SDC of each mode with
 # its port budgets resolved against the tree, the pin order and the
-# abstract. ASAP7 has one set of extraction rules, so the SPEF of every
-# corner is the same extraction.
+# abstract, and at the top each lane's pin order with what every lane pin
+# meets there (second argument). ASAP7 has one set of extraction rules, so
+# the SPEF of every corner is the same extraction.
 define handoff_rule
 .PHONY: handoff-$(1)
-handoff-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/abstract/$(1).lef
+handoff-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(if $(2),$(LANE_VIEWS)/ulc_lane.lef)
 	rm -rf $(FLOW_BUILD)/$(1)/handoff
 	$$(foreach mode,func shift,$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
 		RUN_LOG_NAME_STEM=handoff_$$(mode) HANDOFF_MODE=$$(mode) \
@@ -151,9 +152,11 @@ handoff-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/abstract/$(1).
 	cp $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/handoff/$(1).gds
 	cp $(call results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/handoff/$(1).v
 	cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(FLOW_BUILD)/$(1)/handoff/
+	$(if $(2),python3 scripts/pin_order.py --lane-lef $(LANE_VIEWS)/ulc_lane.lef --def $(call results,$(1))/6_final.def \
+		--out $(FLOW_BUILD)/$(1)/handoff/$(1).lane_pins.csv $(lefs_$(1)))
 endef
 $(eval $(call handoff_rule,ulc_lane))
-$(eval $(call handoff_rule,ulc_top))
+$(eval $(call handoff_rule,ulc_top,lane_pins))
 
 # Checks of a placed level: floorplan and scan targets, the CI gate in both
 # modes, and equivalence with the RTL
@@ -269,7 +272,8 @@ OWN_CHECKS := \
 	"scripts/sim_latency.sh" \
 	"scripts/sim_tracker_bound.sh" \
 	"scripts/sim_high_water.sh" \
-	"scripts/sim_eb_depth.sh"
+	"scripts/sim_eb_depth.sh" \
+	"python3 scripts/pin_order.py --bad"
 
 .PHONY: signoff own-checks
 signoff: handoff-ulc_lane handoff-ulc_top
