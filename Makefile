@@ -273,6 +273,8 @@ OWN_CHECKS := \
 	"scripts/sim_tracker_bound.sh" \
 	"scripts/sim_high_water.sh" \
 	"scripts/sim_eb_depth.sh" \
+	"scripts/sim_no_slip.sh" \
+	"scripts/sim_no_slip.sh --bad" \
 	"python3 scripts/pin_order.py --bad"
 
 .PHONY: signoff own-checks
