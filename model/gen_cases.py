@@ -8,7 +8,7 @@ from model import numerics
 from model.case import Case, CaseError, SEEN_MANTISSA_M256, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
 from model.lane import LaneConfig
 from model.top import TopConfig
-from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS
+from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS, build_link
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -937,6 +937,105 @@ def latency(seed=121):
     return case
 
 
+# Lane 3's lead is chosen so that its next header claim falls between two of lane 0's PRB
+# claims (155.6 to 159.5 ns do); the specification gives every lead the same outcome.
+CLAIM_LEAD_NS = 157.5
+CLAIM_GAP_NS = 300.0
+
+
+def header_claim(seed=131):
+    """Lane 3 enters the expected set 157.5 ns ahead of lane 0 while lane 2 is 350 ns behind, so its
+    search from the oldest section crosses about 45 one-PRB sections, outlasts its word
+    buffer and ends at a 48-PRB section that lane 0 has claimed by then. Lane 3 sits that section
+    out and reaches the next section of the frame while lane 0 is still delivering the long one,
+    whose every PRB must still be stored and summed."""
+    case = Case("header_claim", seed)
+    common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
+    case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
+    case.go_ns = [GO, GO + 40.0, GO + 350.0, GO]
+    frame_id = 0xD4
+    for eaxc in range(8):
+        sections = [SectionPlan(0x100 + 16 * eaxc + k, 2 * k, 1) for k in range(12)]
+        plan_frame = FramePlan(eaxc, frame_id, 2, 1, 0, sections)
+        if eaxc == 7:
+            # lanes 0 and 1 have claimed every earlier section before lane 3 rejoins
+            plan_frame.gap_after = int(CLAIM_GAP_NS * LINE_RATE_BYTES_PER_NS)
+        case.add_frame(plan_frame, {3: "drop"})
+    long_index = case.add_frame(FramePlan(0, frame_id, 2, 1, 1, [SectionPlan(0x200, 0, 48),
+                                                                 SectionPlan(0x201, 48, 2)]))
+    for eaxc in range(1, 4):
+        case.add_frame(FramePlan(eaxc, frame_id, 2, 1, 1, [SectionPlan(0x210 + eaxc, 0, 6),
+                                                           SectionPlan(0x220 + eaxc, 6, 1)]))
+    case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
+    case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
+
+    # link 3 starts with the long section's frame, ahead of link 0
+    case.go_ns[3] += frame_start(case, 0, long_index) - CLAIM_LEAD_NS - frame_start(case, 3, long_index)
+    release_ns = case.go_ns[3] - 300.0
+    case.rx_resets[3].append((50.0, release_ns))
+    case.rx_periods()
+    case.wait(100.0)
+    for domain in (0, 1, 2, 3, DOMAIN_RING):
+        case.reset(domain, True)
+    case.wait(500.0)
+    case.write_config()
+    case.ring_sync()
+    go_links(case)
+    case.wait(release_ns)
+    case.reset(4, True)
+    case.compute()
+    check_header_claim(case, long_index, release_ns)
+    rejoin_alternatives(case, 3, release_ns)
+    finish(case)
+    return case
+
+
+def check_header_claim(case, long_index, release_ns):
+    """Lane 3 delivers the long section ahead of lane 0, with at least 30 sections in the
+    pool when it rejoins, and every lane adds to every PRB of the long section."""
+    pool = case.pools[-1]
+    sections = case.plan[long_index].sections
+    entry = next(e for e in pool.ring if e.key[5] == sections[0].section_id)
+    if sorted(entry.added) != [0, 1, 2, 3] or entry.late or pool.counters.lost_prbs:
+        raise ValueError(f"header_claim: the long section has lanes {sorted(entry.added)}")
+    lead = entry.added[0].time - entry.added[3].time
+    if not 100.0 < lead < 200.0:
+        raise ValueError(f"header_claim: lane 3 leads lane 0 by {lead:.0f} ns")
+    waiting = sum(1 for e in pool.ring if e.first_time < entry.added[3].time
+                  and max(d.time for d in e.added.values()) > release_ns)
+    if waiting < 30:
+        raise ValueError(f"header_claim: {waiting} sections in the pool at lane 3's search")
+    case.notes.append(f"lane 3 leads lane 0 by {lead:.0f} ns over {waiting} sections in the pool")
+
+
+def carrier_zero(seed=141):
+    """CARRIER_PRB 0 on lane 1, whose radio unit sends a numPrbu 0 section at startPrbu 0 with no
+    PRBs: the lane reads and skips that section and every other one, and counts each in
+    SECTIONS_SKIPPED. The other lanes take numPrbu 0 as their carrier of 24 PRBs, and every PRB
+    waits the short AGE_LIMIT for lane 1, which is expected and sends nothing."""
+    case = Case("carrier_zero", seed)
+    common_config(case, dmrs_mask=1 << 13)
+    case.lane_config[1].carrier_prb = 0
+    case.top_config.age_limit = 400
+    case.go_ns = [GO, GO + 20.0, GO + 60.0, GO + 120.0]
+    frame_id = 0x3C
+    for eaxc in range(4):
+        sections = [SectionPlan(0x600 + eaxc, 0, 24, num_field=0), SectionPlan(0x610 + eaxc, 0, 2),
+                    SectionPlan(0x620 + eaxc, 1, 3, rb=1)]
+        case.add_frame(FramePlan(eaxc, frame_id, 4, 0, 5, sections), {1: "drop"})
+        sections = [SectionPlan(0x600 + eaxc, 0, 0, num_field=0), SectionPlan(0x610 + eaxc, 0, 2),
+                    SectionPlan(0x620 + eaxc, 1, 3, rb=1)]
+        case.add_frame(FramePlan(eaxc, frame_id, 4, 0, 5, sections), {0: "drop", 2: "drop", 3: "drop"})
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    counters = [case.lane_counters[-1][lane] for lane in range(4)]
+    if counters[1].sections or counters[1].sections_skipped != 12 or counters[0].sections != 12:
+        raise ValueError("carrier_zero: lane 1 does not skip every section")
+    finish(case)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "spread": spread,
@@ -951,6 +1050,8 @@ BUILDERS = {
     "ring": ring,
     "random_seed5": random_traffic,
     "latency": latency,
+    "header_claim": header_claim,
+    "carrier_zero": carrier_zero,
 }
 
 

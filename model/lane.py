@@ -213,8 +213,8 @@ class Lane:
             payload = available + bytes(28 * count - len(available))
             key = SectionKey(fields["frame"], fields["subframe"], fields["slot"], symbol, eaxc,
                              section_id, start_prb, count, rb)
-            if start_prb + (count - 1) * (1 + rb) >= carrier:
-                # a section with a PRB beyond the carrier is read and skipped whole
+            if count == 0 or start_prb + (count - 1) * (1 + rb) >= carrier:
+                # a section with a PRB beyond the carrier, or with none, is read and skipped whole
                 self.counters.sections_skipped += 1
                 if len(available) < 28 * count:
                     break
