@@ -58,7 +58,7 @@ Definitions
      - 150 ps at every corner
    * - utilization (``utilization.py``)
      - Lane: its cells (taps included, fillers not) over its core. Top: its own cells and the SRAMs over the die less the four lane footprints. Both on the placed DEFs at every stage, since the target sizes the floorplan and the tree, hold buffers and fill come later.
-     - 58% in the lane and 52% at the top, each within 4 points
+     - 58% in the lane and 52% at the top, each within 1 point
    * - channels (``utilization.py``)
      - Gap between the footprints of neighbouring lanes in the top's DEF.
      - 0 to 12 um

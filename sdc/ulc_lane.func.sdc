@@ -63,11 +63,10 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 
 # Scan enable
 # scan_en is held low in this mode and changes only on the way into or out
-# of shift, so it is bounded like a raw reset. Timed on
-# core_clk, its input delay counts from the tree's mean arrival, and the
-# 700 ps crossing bound into rx_clk and ring_clk then leaves about 50 ps for
-# its buffer tree.
-set_max_delay 700 -ignore_clock_latency -from [get_ports scan_en]
+# of shift, so it is bounded like a raw reset. Of the 700 ps from the top's
+# port to the flops, the lane keeps 380 ps from its pin, setup included, and
+# the top's wire to lane 3 takes the rest.
+set_max_delay 380 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Clock domain crossings

@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/ulc_top/shift_legs.tcl
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -verbose
 
 # Hold with both modes loaded, so that no repair breaks the other mode

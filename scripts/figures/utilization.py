@@ -8,7 +8,7 @@ import sys
 
 LANE_TARGET = 58.0
 TOP_TARGET = 52.0
-TOLERANCE = 4.0
+TOLERANCE = 1.0
 CHANNEL_LIMIT = 12.0
 
 
@@ -87,7 +87,7 @@ def main():
     lane_pct = 100.0 * cell_area(lane_cells) / area(lane_core)
     print(f"FIGURE utilization_pct/ulc_lane {lane_pct:.1f}")
     judge(abs(lane_pct - LANE_TARGET) <= TOLERANCE, "utilization/ulc_lane",
-          f"{lane_pct:.1f}% over a core of {area(lane_core):.0f} um2 (target {LANE_TARGET:.0f} within {TOLERANCE:.0f} points)")
+          f"{lane_pct:.1f}% over a core of {area(lane_core):.0f} um2 (target {LANE_TARGET:.0f} within {TOLERANCE:.0f} point)")
 
     # Top: its own cells and the SRAMs over the die less the lane footprints
     lanes = sorted((c for c in top_cells if c[1] == "ulc_lane"), key=lambda c: c[2])
@@ -96,7 +96,7 @@ def main():
     top_pct = 100.0 * cell_area(own) / free
     print(f"FIGURE utilization_pct/ulc_top {top_pct:.1f}")
     judge(abs(top_pct - TOP_TARGET) <= TOLERANCE, "utilization/ulc_top",
-          f"{top_pct:.1f}% over {free:.0f} um2 of die outside {len(lanes)} lanes (target {TOP_TARGET:.0f} within {TOLERANCE:.0f} points)")
+          f"{top_pct:.1f}% over {free:.0f} um2 of die outside {len(lanes)} lanes (target {TOP_TARGET:.0f} within {TOLERANCE:.0f} point)")
 
     # Channels between neighbouring lanes
     if len(lanes) < 2:
