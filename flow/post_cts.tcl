@@ -19,6 +19,9 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 estimate_parasitics -placement
 read_sdc -mode shift $::env(SHIFT_SDC)
+if {[info exists ::env(SHIFT_SKEW_SDC)]} {
+  read_sdc -mode shift $::env(SHIFT_SKEW_SDC)
+}
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_mode func

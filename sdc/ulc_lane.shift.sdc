@@ -8,16 +8,6 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk ring_clk}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Pin skew from the top
-# The top matches the scan legs of its clock muxes on the mean of SS and FF,
-# and its trees scale apart with the corner, so the rx_clk and ring_clk pins
-# may see scan_clk up to 40 ps before or after the core_clk pin (flat timing
-# of top-7c: 36 ps at SS, 33 ps at FF). Paths between the pins are timed
-# against that spread. Paths on one pin share its latency and get it back as
-# reconvergence pessimism.
-set_clock_latency -source -early -40 -clock [get_clocks scan_clk] [get_ports {rx_clk ring_clk}]
-set_clock_latency -source -late 40 -clock [get_clocks scan_clk] [get_ports {rx_clk ring_clk}]
-
 # Shift held on
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]

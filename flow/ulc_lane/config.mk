@@ -14,6 +14,9 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.66
 
+# Shift-mode hold repair also reads the top's pin skew
+export SHIFT_SKEW_SDC = $(FLOW_SCRIPTS)/ulc_lane/shift_skew.sdc
+
 # Scan: one chain a clock, clock:bit of scan_in and scan_out
 export SCAN_CHAINS = core_clk:0 rx_clk:1 ring_clk:2
 

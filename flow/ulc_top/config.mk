@@ -30,6 +30,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ulc_top/post_floorplan.tcl
 # density, because packed at 0.62 they crowded the die's centre and global
 # route overflowed there.
 export PLACE_DENSITY = 0.42
+
+# Setup repair keeps 20 ps in hand at the top, against 5 in the lane: the
+# pool's lane offers that cross between lane front ends ended between
+# +5.5 and -7.7 ps routed with 5 (top-7j, top-7k), so the routed ECO had too
+# little left to close them.
+export SETUP_SLACK_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ulc_top/post_global_place.tcl
 
 # Clock tree
@@ -41,7 +47,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/post_cts.tcl
 
 # Setup ECO after detailed route: failing paths are sized against the
 # extracted wires with this much in hand
-export ECO_SETUP_MARGIN = 15
+export ECO_SETUP_MARGIN = 25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_final_report.tcl

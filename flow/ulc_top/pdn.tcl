@@ -10,14 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M7 straps are single tracks: a wider M7 wire would cover tracks that the
-# chip keeps for its route-over. VDD and VSS take the two free tracks of one
-# group of three, so the third stays free.
+# chip keeps for its route-over. VDD and VSS take the two router tracks of
+# one group of three, so the third stays free: at an offset of 0.168 um each
+# VSS strap came 0.016 um into a kept track's spacing (run top-6l).
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.128 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 2.88 -offset 0.168 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.032 -spacing 0.032 -pitch 2.88 -offset 0.184 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

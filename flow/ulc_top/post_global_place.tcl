@@ -87,6 +87,17 @@ foreach port {scan_en ring_rst_n core_rst_n} {
   }
 }
 
+# Clock mux selects
+# Each mux's select inverter goes beside its AO22. Placement put the ring_clk
+# mux's inverter 160 um from it, next to the scan_mode port, and the one wire
+# between the two hand-placed cells broke the slew limit at SS (top-7j).
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_\w+_clock_mux\d*)\.u_select_inv$} [$inst getName] -> mux]} continue
+  set select [$block findInst $mux.u_select]
+  lassign [$select getLocation] x y
+  $inst setLocation [expr {$x + [[$select getMaster] getWidth]}] $y
+}
+
 # scan_clk distribution
 # In func mode scan_clk is held at its clock muxes, so repair treats its net
 # as data and strings small slew buffers on it: run top-6c reached the core
