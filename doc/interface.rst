@@ -440,11 +440,19 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A lane holds at most eight finished words while it searches. A search that has not ended when that buffer is full also drops the section and counts it in ``SECTION_DROPS``. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. Only a lane whose position is the head claims there, so a search that reaches the head from an earlier position ends the same way. A lane that has just entered the expected set searches on from the oldest section (see the rules below) and may claim at the head, but not after its search has passed the open head section. A lane holds up to six finished words while it searches or while its header claim waits. A lane whose words outgrow that buffer sits out its section, which is counted in ``SECTION_DROPS``. Where its search still ends in a match or a granted claim, the lane adds nothing to the section, and once its copy of the section has ended it stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
-A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. A PRB is claimed only while more than 256 words are free, so that the last 256 words are kept for section headers and a long MAC stall loses PRBs rather than whole sections. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
+A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. A PRB of the head section is claimed only while more than 256 words are free, so that the last 256 words are kept for section headers and a long MAC stall loses PRBs rather than whole sections. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
+
+The pool grants one claim a cycle, in this order: a PRB of the open head section, a PRB of the reserved section (below), then a header. A header claim therefore waits in a cycle in which a PRB claim is granted. It also waits while the header write of an earlier claim has not been taken by its pipe, and while it needs a reservation that does not fit (below). PRB claims pause in the cycle after a header claim, because the requests made in that cycle still name the section before it. At line rate a PRB takes about ten cycles on a link, so a header claim waits at most two cycles for PRB claims. The wait for the header write follows from the pipes' order (below). A lane whose header claim waits keeps its words in its buffer and sits out its section if they outgrow it. Where no word is free for the header the claim does not wait, and the section is dropped (see the rules below).
+
+A header claim does not close the open head section while a lane placed in it still delivers it. A lane delivers a section from its placement until the section's last beat or its next descriptor arrives, unless it sits the section out. Where the head section has ``u`` PRBs not yet claimed and such a lane exists, the claim reserves the section's remaining run of ``4u`` words (the PRB count is in its descriptor) and places the new header after the run in the same grant. The section becomes the reserved section. The lanes placed in it go on claiming its PRBs inside the run in PRB order, and these claims need no free word, because the run is reserved. A reservation needs at least ``4u + 1 + 256`` free words and no other reserved section, and otherwise the header claim waits. The reserved section is released when its last PRB is claimed. Where no lane delivers it any more before that, because each has finished or abandoned its copy or left the expected set, the section takes no more claims. Its PRBs that were never claimed are then sent as zeros with exponent 0 and counted in ``LOST_PRBS``. Their words stay reserved until the tail sends them, and the reserved section is released once the tail has sent it, so a reservation that is needed meanwhile waits. The ``AGE_LIMIT`` rule for unclaimed PRBs (below) applies to the reserved section as it does to the head section.
+
+A header claim that meets the open head section when no lane placed in it still delivers it closes that section with the PRBs claimed so far. Its other PRBs are sent as zeros and counted in ``LOST_PRBS``.
 
 Where the samples of several lanes for one word arrive in the same few cycles, they are added in front of the SRAMs in any order, and the outcome is their sum. Lanes that add to one word in any order give the same sum, because integer addition is exact here.
+
+Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), a lane's header read, a tail read, then a data add. Among the data words a lane whose buffer holds four or more words goes first, then the lane furthest behind, lanes in number order on a tie. Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding and asks again five cycles after its grant at the earliest.
 
 The pool sends in ring order, a section's header as soon as the previous section is sent, and each PRB once its four data words are complete.
 
@@ -655,7 +663,7 @@ Top registers:
      - ``LOST_PRBS``
      - RO
      - 0
-     - PRBs sent as zeros because the pool was full
+     - PRBs sent as zeros, because the pool was full or no lane claimed them (see Deskew pool)
    * - 0x90, 0x91
      - ``POOL_HIGH_WATER``
      - RO

@@ -942,6 +942,14 @@ def latency(seed=121):
 CLAIM_LEAD_NS = 157.5
 CLAIM_GAP_NS = 300.0
 
+# A lead just under that range brings one of lane 0's PRB claims up against lane 3's header
+# request, at the edge where the PRB claim is granted first and the header claim waits.
+WAIT_LEAD_NS = 155.2
+
+# Idle after the long section's frame, so that lane 0 claims several PRBs of it between lane 3's
+# last beat and lane 3's next descriptor
+SPLIT_GAP_NS = 40.0
+
 
 def header_claim(seed=131):
     """Lane 3 enters the expected set 157.5 ns ahead of lane 0 while lane 2 is 350 ns behind, so its
@@ -949,7 +957,45 @@ def header_claim(seed=131):
     buffer and ends at a 48-PRB section that lane 0 has claimed by then. Lane 3 sits that section
     out and reaches the next section of the frame while lane 0 is still delivering the long one,
     whose every PRB must still be stored and summed."""
-    case = Case("header_claim", seed)
+    case = claim_case("header_claim", seed, CLAIM_LEAD_NS)
+    rejoin_alternatives(case, 3, case.release_ns)
+    finish(case)
+    return case
+
+
+def header_claim_gap(seed=133):
+    """As header_claim, but the long section ends its frame and the next section of lane 3 follows
+    in a frame of its own, 40 ns of idle later. Lane 0 claims several PRBs of the long section
+    between lane 3's last beat and its header claim, which still reserves the rest of the long
+    section. Lane 3 stands after the section it sat out, so it must add to every later section."""
+    case = claim_case("header_claim_gap", seed, CLAIM_LEAD_NS, split_gap_ns=SPLIT_GAP_NS)
+    long_entry, next_entry = claim_entries(case)
+    last_beat = long_entry.added[3].prb_times[-1]
+    header = next_entry.added[3].time
+    between = sum(1 for t in long_entry.added[0].prb_times if last_beat < t < header)
+    if between < 3:
+        raise ValueError(f"header_claim_gap: lane 0 delivers {between} PRBs before lane 3's header")
+    case.notes.append(f"lane 0 delivers {between} PRBs of the long section between lane 3's "
+                      "last beat and its next header")
+    sit_out_alternatives(case, 3, long_entry)
+    finish(case)
+    return case
+
+
+def header_claim_wait(seed=135):
+    """As header_claim, with lane 3 2.3 ns closer to lane 0, so that lane 3's header claim for the
+    next section meets one of lane 0's PRB claims of the open long section and waits a cycle.
+    Lane 3 must still claim that header, reserve the rest of the long section and add to every
+    later section."""
+    case = claim_case("header_claim_wait", seed, WAIT_LEAD_NS)
+    long_entry, _ = claim_entries(case)
+    sit_out_alternatives(case, 3, long_entry)
+    finish(case)
+    return case
+
+
+def claim_case(name, seed, lead_ns, split_gap_ns=0.0):
+    case = Case(name, seed)
     common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
     case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
     case.go_ns = [GO, GO + 40.0, GO + 350.0, GO]
@@ -961,8 +1007,14 @@ def header_claim(seed=131):
             # lanes 0 and 1 have claimed every earlier section before lane 3 rejoins
             plan_frame.gap_after = int(CLAIM_GAP_NS * LINE_RATE_BYTES_PER_NS)
         case.add_frame(plan_frame, {3: "drop"})
-    long_index = case.add_frame(FramePlan(0, frame_id, 2, 1, 1, [SectionPlan(0x200, 0, 48),
-                                                                 SectionPlan(0x201, 48, 2)]))
+    if split_gap_ns:
+        long_frame = FramePlan(0, frame_id, 2, 1, 1, [SectionPlan(0x200, 0, 48)])
+        long_frame.gap_after = int(split_gap_ns * LINE_RATE_BYTES_PER_NS)
+        long_index = case.add_frame(long_frame)
+        case.add_frame(FramePlan(0, frame_id, 2, 1, 1, [SectionPlan(0x201, 48, 2)]))
+    else:
+        long_index = case.add_frame(FramePlan(0, frame_id, 2, 1, 1, [SectionPlan(0x200, 0, 48),
+                                                                     SectionPlan(0x201, 48, 2)]))
     for eaxc in range(1, 4):
         case.add_frame(FramePlan(eaxc, frame_id, 2, 1, 1, [SectionPlan(0x210 + eaxc, 0, 6),
                                                            SectionPlan(0x220 + eaxc, 6, 1)]))
@@ -970,9 +1022,9 @@ def header_claim(seed=131):
     case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
 
     # link 3 starts with the long section's frame, ahead of link 0
-    case.go_ns[3] += frame_start(case, 0, long_index) - CLAIM_LEAD_NS - frame_start(case, 3, long_index)
-    release_ns = case.go_ns[3] - 300.0
-    case.rx_resets[3].append((50.0, release_ns))
+    case.go_ns[3] += frame_start(case, 0, long_index) - lead_ns - frame_start(case, 3, long_index)
+    case.release_ns = case.go_ns[3] - 300.0
+    case.rx_resets[3].append((50.0, case.release_ns))
     case.rx_periods()
     case.wait(100.0)
     for domain in (0, 1, 2, 3, DOMAIN_RING):
@@ -981,12 +1033,10 @@ def header_claim(seed=131):
     case.write_config()
     case.ring_sync()
     go_links(case)
-    case.wait(release_ns)
+    case.wait(case.release_ns)
     case.reset(4, True)
     case.compute()
-    check_header_claim(case, long_index, release_ns)
-    rejoin_alternatives(case, 3, release_ns)
-    finish(case)
+    check_header_claim(case, long_index, case.release_ns)
     return case
 
 
@@ -997,15 +1047,40 @@ def check_header_claim(case, long_index, release_ns):
     sections = case.plan[long_index].sections
     entry = next(e for e in pool.ring if e.key[5] == sections[0].section_id)
     if sorted(entry.added) != [0, 1, 2, 3] or entry.late or pool.counters.lost_prbs:
-        raise ValueError(f"header_claim: the long section has lanes {sorted(entry.added)}")
+        raise ValueError(f"{case.name}: the long section has lanes {sorted(entry.added)}")
     lead = entry.added[0].time - entry.added[3].time
     if not 100.0 < lead < 200.0:
-        raise ValueError(f"header_claim: lane 3 leads lane 0 by {lead:.0f} ns")
+        raise ValueError(f"{case.name}: lane 3 leads lane 0 by {lead:.0f} ns")
     waiting = sum(1 for e in pool.ring if e.first_time < entry.added[3].time
                   and max(d.time for d in e.added.values()) > release_ns)
     if waiting < 30:
-        raise ValueError(f"header_claim: {waiting} sections in the pool at lane 3's search")
+        raise ValueError(f"{case.name}: {waiting} sections in the pool at lane 3's search")
     case.notes.append(f"lane 3 leads lane 0 by {lead:.0f} ns over {waiting} sections in the pool")
+
+
+def claim_entries(case):
+    """The long section and the one after it, which lane 3 must claim while lane 0 still
+    delivers the long one."""
+    pool = case.pools[-1]
+    long_entry = next(e for e in pool.ring if e.key[5] == 0x200)
+    next_entry = next(e for e in pool.ring if e.key[5] == 0x201)
+    header = next_entry.added[3].time
+    unclaimed = sum(1 for t in long_entry.added[0].prb_times if t > header)
+    if pool.ring.index(next_entry) != pool.ring.index(long_entry) + 1 or unclaimed < 4:
+        raise ValueError(f"{case.name}: {unclaimed} PRBs of the long section left at lane 3's header")
+    case.notes.append(f"{unclaimed} PRBs of the long section left to claim at lane 3's header")
+    return long_entry, next_entry
+
+
+def sit_out_alternatives(case, lane, entry):
+    """The lane sits out the section that ends its search, since its words outgrow its buffer
+    on the way: the section may lack the lane, and is then counted in SECTION_DROPS. Every later
+    section must have the lane."""
+    record = next(r for r in case.records if r.entry is entry)
+    case.alternative_without(record, {lane})
+    drops = case.top_counters[-1].section_drops[lane]
+    case.counter_ranges[(4, f"section_drops{lane}")] = (drops, drops + 1)
+    case.counter_ranges[(4, "late_drops")] = (0, 4 * 600)
 
 
 def carrier_zero(seed=141):
@@ -1051,6 +1126,8 @@ BUILDERS = {
     "random_seed5": random_traffic,
     "latency": latency,
     "header_claim": header_claim,
+    "header_claim_gap": header_claim_gap,
+    "header_claim_wait": header_claim_wait,
     "carrier_zero": carrier_zero,
 }
 

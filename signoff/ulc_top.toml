@@ -94,3 +94,21 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=carrier_zero"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=header_claim"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=header_claim_gap"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=header_claim_wait"]
+timescale = "1ns/1ps"

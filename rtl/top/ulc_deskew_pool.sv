@@ -95,6 +95,18 @@ module ulc_deskew_pool (
   logic [11:0] close_hdr;
   logic [8:0]  close_stored;
 
+  // Reserved section: the rest of a head section that a header claim met
+  // while a lane was still delivering it
+  logic        res_valid;
+  logic        res_closed;
+  logic [11:0] res_hdr;
+  logic [8:0]  res_num;
+  logic [8:0]  res_claimed;
+  logic [11:0] res_base;
+  logic [10:0] reserve_words;
+  logic [11:0] header_addr;
+  logic        res_passed;
+
   assign used = head_ptr - tail_ptr;
 
   // Free words, registered from the next head pointer and the current tail.
@@ -113,7 +125,7 @@ module ulc_deskew_pool (
       if (prb_claim) begin
         free_count <= free_now - 13'd4;
       end else if (header_claim) begin
-        free_count <= free_now - 13'd1;
+        free_count <= free_now - 13'd1 - {2'd0, reserve_words};
       end else begin
         free_count <= free_now;
       end
@@ -140,6 +152,7 @@ module ulc_deskew_pool (
   logic [3:0]            claim_header_full;
   logic [3:0]            claim_prb;
   logic [3:0][8:0]       claim_prb_index;
+  logic [3:0]            claim_prb_reserved;
   logic [3:0]            lane_header_read;
   logic [3:0][11:0]      lane_header_read_addr;
   logic [3:0]            lane_header_read_take;
@@ -155,6 +168,8 @@ module ulc_deskew_pool (
   logic [3:0][11:0]      lane_progress;
   logic [3:0]            lane_pressure;
   logic [3:0]            lane_section_drop;
+  logic [3:0]            lane_holding;
+  logic [3:0][11:0]      lane_hdr;
 
   logic        tail_section_valid;
   logic [11:0] tail_section;
@@ -189,13 +204,19 @@ module ulc_deskew_pool (
       .close_valid            (close_valid),
       .close_hdr              (close_hdr),
       .close_stored           (close_stored),
+      .res_open               (res_valid && !res_closed),
+      .res_valid              (res_valid),
+      .res_hdr                (res_hdr),
+      .res_num                (res_num),
+      .res_claimed            (res_claimed),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
       .claim_header_granted   (claim_header_granted[lane]),
-      .claim_header_addr      (head_ptr),
+      .claim_header_addr      (header_addr),
       .claim_header_full      (claim_header_full[lane]),
       .claim_prb              (claim_prb[lane]),
       .claim_prb_index        (claim_prb_index[lane]),
+      .claim_prb_reserved     (claim_prb_reserved[lane]),
       .header_read            (lane_header_read[lane]),
       .header_read_addr       (lane_header_read_addr[lane]),
       .header_read_take       (lane_header_read_take[lane]),
@@ -210,7 +231,9 @@ module ulc_deskew_pool (
       .data_take              (lane_data_take[lane]),
       .progress_q             (lane_progress[lane]),
       .pressure               (lane_pressure[lane]),
-      .section_drop           (lane_section_drop[lane])
+      .section_drop           (lane_section_drop[lane]),
+      .holding                (lane_holding[lane]),
+      .hdr                    (lane_hdr[lane])
     );
   end
 
@@ -259,36 +282,82 @@ module ulc_deskew_pool (
   // A new header is written from the head register itself
   assign write_word = {rewrite_word, head_word};
 
-  // Claims: one PRB or one header a cycle, PRBs first. PRBs leave the last
-  // eighth of the pool to headers, so that long MAC back-pressure loses PRBs
-  // of later sections before it loses whole sections.
+  // Claims: one a cycle, a PRB of the head section, then a PRB of the
+  // reserved section, then a header. Head PRBs leave the last eighth of the
+  // pool to headers, so that long MAC back-pressure loses PRBs of later
+  // sections before it loses whole sections.
   localparam int HEADER_WORDS = 256;
 
-  logic       prb_claim;
-  logic       prb_wanted;
-  logic       prb_truncate;
-  logic       header_claim;
-  logic [1:0] header_winner;
-  logic       header_space;
-  logic       rewrite_old;
-  logic       force_close;
+  logic        prb_claim;
+  logic        prb_wanted;
+  logic        prb_truncate;
+  logic        res_claim;
+  logic        res_last;
+  logic        header_claim;
+  logic [1:0]  header_winner;
+  logic        header_space;
+  logic        rewrite_old;
+  logic        force_close;
+  logic        force_close_res;
+  logic        header_claim_q;
+  logic        claim_valid;
+  logic [11:0] claim_base;
 
+  // Lanes still delivering the head or the reserved section
+  logic        head_held;
+  logic        res_held;
+
+  always_comb begin
+    head_held = 1'b0;
+    res_held  = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_holding[lane] && lane_hdr[lane] == head_hdr) begin
+        head_held = 1'b1;
+      end
+      if (lane_holding[lane] && lane_hdr[lane] == res_hdr) begin
+        res_held = 1'b1;
+      end
+    end
+  end
+
+  // A header claim that meets the head section with PRBs still to come
+  // reserves their words and places the new header after them
+  logic [8:0]  head_rest;
+  logic        reserve_needed;
+  logic        reserve_fits;
+
+  assign head_rest      = head_word[57:49] - head_claimed;
+  assign reserve_needed = head_open && !head_truncated && head_rest != '0 && head_held;
+  assign reserve_fits   = !res_valid && free_count >= {2'd0, head_rest, 2'b00} + 13'(1 + HEADER_WORDS);
+  assign reserve_words  = reserve_needed ? {head_rest, 2'b00} : '0;
+  assign header_addr    = head_ptr + {1'b0, reserve_words};
+
+  // Requests registered in the cycle of a header claim name the section
+  // before it, so PRB claims pause for that one cycle.
   always_comb begin
     prb_claim = 1'b0;
     prb_truncate = 1'b0;
     prb_wanted = 1'b0;
+    res_claim = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (claim_prb[lane] && claim_prb_index[lane] == head_claimed) begin
+      if (claim_prb[lane] && !claim_prb_reserved[lane] && claim_prb_index[lane] == head_claimed) begin
         prb_wanted = 1'b1;
       end
     end
-    if (head_open && !head_truncated && prb_wanted) begin
+    if (head_open && !head_truncated && prb_wanted && !header_claim_q) begin
       if (free_count >= 13'(4 + HEADER_WORDS)) begin
         prb_claim = 1'b1;
       end else begin
         prb_truncate = 1'b1;
       end
     end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (claim_prb[lane] && claim_prb_reserved[lane] && claim_prb_index[lane] == res_claimed &&
+          res_valid && !res_closed && !header_claim_q && !prb_claim) begin
+        res_claim = 1'b1;
+      end
+    end
+    res_last = res_claim && res_claimed + 9'd1 == res_num;
 
     header_winner = '0;
     for (int lane = 3; lane >= 0; lane--) begin
@@ -296,17 +365,21 @@ module ulc_deskew_pool (
         header_winner = 2'(lane);
       end
     end
-    rewrite_old = head_open && head_claimed != head_word[57:49];
+    rewrite_old = head_open && head_claimed != head_word[57:49] && !reserve_needed;
     header_space = free_count >= 13'd1;
-    header_claim = claim_header != '0 && !prb_claim && header_space && write_valid == 2'b00;
+    header_claim = claim_header != '0 && !prb_claim && !res_claim && header_space && write_valid == 2'b00 &&
+                   (!reserve_needed || reserve_fits);
 
     for (int lane = 0; lane < 4; lane++) begin
       claim_header_granted[lane] = header_claim && claim_header[lane] && key_same[lane][header_winner];
       claim_header_full[lane] = claim_header[lane] && !header_space;
     end
+
+    claim_valid = prb_claim || res_claim;
+    claim_base  = prb_claim ? head_ptr : res_base;
   end
 
-  assign evict_fresh = prb_claim && fresh_valid[{1'b0, fresh_slot}] &&
+  assign evict_fresh = claim_valid && fresh_valid[{1'b0, fresh_slot}] &&
                        (fresh_mask[{1'b0, fresh_slot}] & ~fresh_cleared[{1'b0, fresh_slot}]) != '0;
 
   always_ff @(posedge core_clk) begin
@@ -320,8 +393,12 @@ module ulc_deskew_pool (
       write_valid    <= '0;
       fresh_valid    <= '0;
       fresh_slot     <= '0;
+      res_valid      <= 1'b0;
+      res_closed     <= 1'b0;
+      header_claim_q <= 1'b0;
     end else begin
-      close_valid <= 1'b0;
+      close_valid    <= 1'b0;
+      header_claim_q <= header_claim;
 
       // Header writes leave as the pipes take them
       for (int q = 0; q < 2; q++) begin
@@ -334,8 +411,10 @@ module ulc_deskew_pool (
       if (prb_claim) begin
         head_ptr     <= head_ptr + 12'd4;
         head_claimed <= head_claimed + 9'd1;
+      end
+      if (claim_valid) begin
         fresh_valid[{1'b0, fresh_slot}] <= 1'b1;
-        fresh_base[{1'b0, fresh_slot}]  <= head_ptr;
+        fresh_base[{1'b0, fresh_slot}]  <= claim_base;
         fresh_time[{1'b0, fresh_slot}]  <= now;
         fresh_slot <= fresh_slot + 2'd1;
         if (evict_fresh) begin
@@ -344,23 +423,53 @@ module ulc_deskew_pool (
           fresh_time[4]  <= fresh_time[{1'b0, fresh_slot}];
         end
       end
-      if (prb_truncate || force_close) begin
+      if (prb_truncate || (force_close && !force_close_res)) begin
         head_truncated <= 1'b1;
       end
 
+      // Reserved section: it closes with its last PRB, and a run that its
+      // lanes left unfinished is held until the tail has sent it
+      if (res_claim) begin
+        res_claimed <= res_claimed + 9'd1;
+        res_base    <= res_base + 12'd4;
+      end
+      if (res_last) begin
+        res_valid    <= 1'b0;
+        close_valid  <= 1'b1;
+        close_hdr    <= res_hdr;
+        close_stored <= res_num;
+      end
+      if (res_valid && !res_closed && !res_held && !res_claim && !header_claim_q) begin
+        res_closed <= 1'b1;
+      end
+      if (force_close && force_close_res) begin
+        res_closed <= 1'b1;
+      end
+      if (res_valid && res_closed && res_passed) begin
+        res_valid <= 1'b0;
+      end
+
       if (header_claim) begin
-        head_ptr       <= head_ptr + 12'd1;
+        head_ptr       <= header_addr + 12'd1;
         head_open      <= 1'b1;
-        head_hdr       <= head_ptr;
+        head_hdr       <= header_addr;
         head_word      <= {claim_key[header_winner][57:49], lane_extra[header_winner], claim_key[header_winner]};
         head_claimed   <= '0;
         head_truncated <= 1'b0;
         write_valid[0] <= 1'b1;
-        write_addr[0]  <= head_ptr;
-        if (head_open) begin
+        write_addr[0]  <= header_addr;
+        if (head_open && !reserve_needed) begin
           close_valid  <= 1'b1;
           close_hdr    <= head_hdr;
           close_stored <= head_claimed;
+        end
+        if (reserve_needed) begin
+          res_valid   <= 1'b1;
+          res_closed  <= 1'b0;
+          res_hdr     <= head_hdr;
+          res_num     <= head_word[57:49];
+          res_claimed <= head_claimed;
+          res_base    <= head_ptr;
         end
         if (rewrite_old) begin
           write_valid[1] <= 1'b1;
@@ -376,7 +485,7 @@ module ulc_deskew_pool (
       if (fresh_valid[4] && (fresh_mask[4] & ~fresh_cleared[4]) == '0 && !evict_fresh) begin
         fresh_valid[4] <= 1'b0;
       end
-      if (prb_claim) begin
+      if (claim_valid) begin
         fresh_mask[{1'b0, fresh_slot}] <= 4'b1111;
         if (evict_fresh) begin
           fresh_mask[4] <= fresh_mask[{1'b0, fresh_slot}] & ~fresh_cleared[{1'b0, fresh_slot}];
@@ -384,6 +493,11 @@ module ulc_deskew_pool (
       end
     end
   end
+
+  assign force_close_res = res_valid && tail_section_valid && tail_section == res_hdr;
+
+  // The tail has sent a reserved section that its lanes left
+  assign res_passed = (res_hdr - tail_ptr) >= used && !(tail_section_valid && tail_section == res_hdr);
 
   always_comb begin
     for (int e = 0; e < 5; e++) begin
@@ -504,6 +618,10 @@ module ulc_deskew_pool (
     .close_hdr          (close_hdr),
     .close_stored       (close_stored),
     .force_close        (force_close),
+    .res_valid          (res_valid),
+    .res_closed         (res_closed),
+    .res_hdr            (res_hdr),
+    .res_claimed        (res_claimed),
     .fresh_valid        (fresh_valid),
     .fresh_base         (fresh_base),
     .fresh_time         (fresh_time),

@@ -38,6 +38,11 @@ module ulc_pool_lane (
   input  logic              close_valid,
   input  logic [11:0]       close_hdr,
   input  logic [8:0]        close_stored,
+  input  logic              res_open,
+  input  logic              res_valid,
+  input  logic [11:0]       res_hdr,
+  input  logic [8:0]        res_num,
+  input  logic [8:0]        res_claimed,
 
   // Claims
   output logic              claim_header,
@@ -47,6 +52,7 @@ module ulc_pool_lane (
   input  logic              claim_header_full,
   output logic              claim_prb,
   output logic [8:0]        claim_prb_index,
+  output logic              claim_prb_reserved,
 
   // Header reads
   output logic              header_read,
@@ -66,7 +72,9 @@ module ulc_pool_lane (
 
   output logic [11:0]       progress_q,
   output logic              pressure,
-  output logic              section_drop
+  output logic              section_drop,
+  output logic              holding,
+  output logic [11:0]       hdr
 );
 
   typedef enum logic [1:0] {
@@ -108,17 +116,37 @@ module ulc_pool_lane (
 
   // Placement
   logic [11:0] pos;
-  logic [11:0] hdr;
   logic        open;
   logic [8:0]  stored;
   logic [11:0] cur_base;
   logic        base_ok;
   logic [8:0]  stored_now;
   logic        open_now;
+  logic        head_now;
+  logic        reserved_now;
+  logic [8:0]  claimed_now;
+  logic        truncated_now;
 
-  assign open_now   = open && head_open && head_hdr == hdr;
-  assign stored_now = open_now ? head_claimed :
-                      (close_valid && close_hdr == hdr) ? close_stored : stored;
+  // The lane's section is open at the head or in the reserved section
+  assign head_now      = head_open && head_hdr == hdr;
+  assign reserved_now  = res_valid && res_hdr == hdr;
+  assign open_now      = open && (head_now || (res_open && reserved_now));
+  assign claimed_now   = head_now ? head_claimed : res_claimed;
+  assign truncated_now = head_now && head_truncated;
+  assign stored_now    = open_now ? claimed_now :
+                         (close_valid && close_hdr == hdr) ? close_stored :
+                         reserved_now ? res_claimed : stored;
+
+  // A lane whose copy ends while its section is still open at the head stands
+  // after it, at the head, until the section closes or is reserved
+  logic        after_open;
+  logic        after_settled;
+  logic        after_closed;
+  logic [11:0] after_pos;
+
+  assign after_closed  = close_valid && close_hdr == hdr;
+  assign after_settled = after_open && (after_closed || reserved_now);
+  assign after_pos     = prb_base(hdr, after_closed ? close_stored : res_num);
 
   // Word finished by this cycle's beat
   logic        word_now;
@@ -195,7 +223,7 @@ module ulc_pool_lane (
   logic        discard;
 
   assign new_stored    = state == L_PLACED && !discard && base_ok && prb < stored_now;
-  assign new_claimable = state == L_PLACED && !discard && open_now && !head_truncated && prb >= head_claimed;
+  assign new_claimable = state == L_PLACED && !discard && open_now && !truncated_now && prb >= claimed_now;
 
   // Offer of the head word to its pipe. Its place is a register copy of the
   // head slot's, so that the pipes' compares see no slot multiplexer. The
@@ -243,6 +271,7 @@ module ulc_pool_lane (
 
   logic        cand_at_head;
   logic        past_open;
+  logic        follow;
   logic [11:0] past_hdr;
   logic        cand_settling;
   logic        cand_known;
@@ -261,7 +290,7 @@ module ulc_pool_lane (
   always_comb begin
     // Past the open head section the lane is at the head until that section
     // closes, however many PRBs it still claims
-    cand_settling = past_open && close_valid && close_hdr == past_hdr;
+    cand_settling = past_open && ((close_valid && close_hdr == past_hdr) || (res_valid && res_hdr == past_hdr));
     cand_at_head = past_open ? !cand_settling : cand == head_ptr;
     // Each key source is compared with the lane's key at once, and only the
     // match bit of the source that holds the candidate is picked.
@@ -277,25 +306,33 @@ module ulc_pool_lane (
       cand_match = head_key == key;
       cand_stored = head_claimed;
       cand_open = 1'b1;
+    end else if (res_valid && cand == res_hdr) begin
+      cand_stored = res_claimed;
+      cand_open = res_open;
+      if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
+        cand_known = 1'b0;
+      end
     end else if (tail_section_valid && cand == tail_section) begin
       cand_match = tail_key == key;
       cand_stored = tail_stored;
     end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
       cand_known = 1'b0;
     end
-    cand_next = cand_open ? head_ptr : prb_base(cand, cand_stored);
+    cand_next = (res_valid && cand == res_hdr) ? prb_base(cand, res_num) :
+                cand_open ? head_ptr : prb_base(cand, cand_stored);
     may_claim = steps == 2'd0 || deep;
   end
 
-  // A lane that has looked past the open head section never claims: the lane
-  // claiming that section may still be delivering it.
-  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !past_open;
+  // A lane whose search has passed the open head section never claims. One
+  // that stands after that section follows the head while its PRBs are
+  // claimed, and may claim.
+  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !(past_open && !follow);
   logic unresolved_waiting;
 
   always_comb begin
     unresolved_waiting = 1'b0;
     for (int e = 0; e < SLOTS; e++) begin
-      if (entry_valid[e] && !entry_resolved[e] && entry_prb[e] >= head_claimed) begin
+      if (entry_valid[e] && !entry_resolved[e] && entry_prb[e] >= claimed_now) begin
         unresolved_waiting = 1'b1;
       end
     end
@@ -305,8 +342,8 @@ module ulc_pool_lane (
   // that was granted a cycle ago is not granted twice.
   logic claim_prb_next;
 
-  assign claim_prb_next = state == L_PLACED && !discard && open_now && !head_truncated &&
-                          ((smp_valid && prb >= head_claimed) || unresolved_waiting);
+  assign claim_prb_next = state == L_PLACED && !discard && open_now && !truncated_now &&
+                          ((smp_valid && prb >= claimed_now) || unresolved_waiting);
 
   // Header reads: the candidate while searching; between sections the header at
   // the lane's position and the one after it, so a section lost on this lane
@@ -337,7 +374,7 @@ module ulc_pool_lane (
     pos_next = prb_base(pos, pos_stored);
     prefetch = 1'b0;
     prefetch_addr = pos;
-    if (state == L_IDLE && !pos_stale) begin
+    if (state == L_IDLE && !pos_stale && !after_open) begin
       if (header_needed(pos, cache_valid, cache_addr, head_ptr, head_open, head_hdr, tail_section_valid,
                         tail_section)) begin
         prefetch = 1'b1;
@@ -390,7 +427,7 @@ module ulc_pool_lane (
   logic [11:0] search_start;
 
   always_comb begin
-    search_start = pos;
+    search_start = after_settled ? after_pos : pos;
     if (deep) begin
       search_start = (state == L_SEARCH && !cand_at_head) ? cand : ahead;
     end
@@ -418,7 +455,7 @@ module ulc_pool_lane (
           placed_now  = 1'b1;
           placed_hdr  = claim_header_addr;
           placed_open = 1'b1;
-        end else if (claim_header_full || !may_claim || past_open) begin
+        end else if (claim_header_full || !may_claim || (past_open && !follow)) begin
           drop_now = 1'b1;
         end
       end else if (cand_known) begin
@@ -433,6 +470,12 @@ module ulc_pool_lane (
       end
     end
   end
+
+  // Still delivering an open section, for the pool's header claims
+  logic holding_next;
+
+  assign holding_next = placed_now ? placed_open && !search_lost && !(new_keep && !slot_free) :
+                        state == L_PLACED && !discard && open_now && !(smp_valid && smp_sec_last) && !sec_valid;
 
   // State update
 
@@ -460,7 +503,11 @@ module ulc_pool_lane (
       progress_q   <= sync_point;
       search_lost  <= 1'b0;
       discard      <= 1'b0;
+      holding      <= 1'b0;
+      after_open   <= 1'b0;
+      follow       <= 1'b0;
     end else begin
+      holding <= holding_next;
       // Beat counters
       if (sec_valid) begin
         in_section <= 1'b1;
@@ -508,6 +555,13 @@ module ulc_pool_lane (
       if (ahead_stale) begin
         ahead <= sync_point;
       end
+      // Position after a section still open at the head
+      if (after_settled) begin
+        after_open <= 1'b0;
+        pos        <= after_pos;
+      end else if (after_open) begin
+        pos <= head_ptr;
+      end
 
       case (state)
         L_DROP: begin
@@ -518,7 +572,8 @@ module ulc_pool_lane (
         L_SEARCH: begin
           if (cand_settling) begin
             past_open <= 1'b0;
-            cand <= prb_base(past_hdr, close_stored);
+            follow    <= 1'b0;
+            cand <= prb_base(past_hdr, (close_valid && close_hdr == past_hdr) ? close_stored : res_num);
           end else if (cand_stale) begin
             cand <= sync_point;
           end else if (step_now) begin
@@ -537,8 +592,9 @@ module ulc_pool_lane (
         end
         L_PLACED: begin
           if (smp_valid && smp_sec_last) begin
-            state <= L_IDLE;
-            pos   <= prb_base(hdr, stored_now);
+            state      <= L_IDLE;
+            pos        <= prb_base(hdr, reserved_now ? res_num : stored_now);
+            after_open <= open && head_now;
           end
         end
         default: begin
@@ -559,6 +615,7 @@ module ulc_pool_lane (
         open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
         stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
         deep   <= 1'b0;
+        after_open <= 1'b0;
       end
 
       if (drop_now) begin
@@ -580,7 +637,9 @@ module ulc_pool_lane (
         search_lost <= 1'b0;
         steps <= '0;
         cand <= search_start;
-        past_open <= 1'b0;
+        past_open <= after_open && !after_settled;
+        follow <= after_open && !after_settled;
+        past_hdr <= hdr;
       end
 
       // Base address of the PRB on the lane, valid two cycles after a change
@@ -594,7 +653,8 @@ module ulc_pool_lane (
       pressure_q <= full_now;
       progress_q <= progress;
       claim_prb <= claim_prb_next;
-      claim_prb_index <= (smp_valid && prb == head_claimed) ? prb : head_claimed;
+      claim_prb_index <= (smp_valid && prb == claimed_now) ? prb : claimed_now;
+      claim_prb_reserved <= !head_now;
     end
   end
 
@@ -623,7 +683,7 @@ module ulc_pool_lane (
       end else if (entry_valid[e] && !entry_resolved[e]) begin
         if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
           resolved_next[e] = 1'b1;
-        end else if ((state == L_PLACED && (discard || !(open_now && !head_truncated))) ||
+        end else if ((state == L_PLACED && (discard || !(open_now && !truncated_now))) ||
                      state == L_DROP || state == L_IDLE || drop_now || sec_valid) begin
           valid_next[e] = 1'b0;
         end
@@ -743,6 +803,10 @@ module ulc_pool_lane (
     if (!lane_rst && new_keep && state == L_PLACED) begin
       assert (slot_free)
         else $error("pool lane word buffer overflow");
+    end
+    if (!core_rst) begin
+      assert (fifo_head < SLOT_BITS'(SLOTS) && fifo_tail < SLOT_BITS'(SLOTS) && offer_from < SLOT_BITS'(SLOTS))
+        else $error("pool lane slot index beyond the word buffer");
     end
   end
 

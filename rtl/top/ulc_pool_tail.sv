@@ -25,6 +25,12 @@ module ulc_pool_tail (
   input  logic [8:0]        close_stored,
   output logic              force_close,
 
+  // Reserved section
+  input  logic              res_valid,
+  input  logic              res_closed,
+  input  logic [11:0]       res_hdr,
+  input  logic [8:0]        res_claimed,
+
   // Claim times of recent PRBs
   input  logic [4:0]        fresh_valid,
   input  logic [4:0][11:0]  fresh_base,
@@ -97,11 +103,15 @@ module ulc_pool_tail (
   assign section_valid = state == T_PRB;
 
 
-  // PRB status
+  // PRB status. The PRBs of a reserved section that its lanes left hold
+  // their words, which are freed as they are sent as zeros.
   logic still_open;
+  logic reserved;
 
   assign still_open = open && head_open && head_hdr == section_hdr;
+  assign reserved   = res_valid && res_hdr == section_hdr;
   assign section_stored = still_open ? head_claimed :
+                          reserved ? res_claimed :
                           (close_valid && close_hdr == section_hdr) ? close_stored : stored;
 
   logic prb_stored;
@@ -109,8 +119,9 @@ module ulc_pool_tail (
   logic prb_unclaimed;
 
   assign prb_stored    = state == T_PRB && prb != num_prb && prb < section_stored;
-  assign prb_unclaimed = state == T_PRB && prb != num_prb && still_open && !head_truncated &&
-                         prb >= head_claimed;
+  assign prb_unclaimed = state == T_PRB && prb != num_prb &&
+                         ((still_open && !head_truncated && prb >= head_claimed) ||
+                          (reserved && !res_closed && prb >= res_claimed));
   assign prb_zero      = state == T_PRB && prb != num_prb && !prb_stored && !prb_unclaimed;
   assign prb_valid     = prb_stored;
   assign prb_base      = tail_ptr;
@@ -355,6 +366,9 @@ module ulc_pool_tail (
               rec_busy     <= 1'b1;
               lost_prb     <= 1'b1;
               prb          <= prb + 9'd1;
+              if (reserved) begin
+                tail_ptr <= tail_ptr + 12'd4;
+              end
             end
           end else if (prb_stored) begin
             for (int p = 0; p < 4; p++) begin
