@@ -139,7 +139,10 @@ $(eval $(call abstract_rule,ulc_top,6_final))
 # its port budgets resolved against the tree, the pin order and the
 # abstract, and at the top each lane's pin order with what every lane pin
 # meets there (second argument). ASAP7 has one set of extraction rules, so
-# the SPEF of every corner is the same extraction.
+# the SPEF of every corner is the same extraction. The top hands off its
+# abstract with the M7 obstruction cut clear of the chip's kept tracks
+# (third argument), after checking its routed M7 shapes against them. The
+# abstract that the flow itself reads stays whole.
 define handoff_rule
 .PHONY: handoff-$(1)
 handoff-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(if $(2),$(LANE_VIEWS)/ulc_lane.lef)
@@ -151,12 +154,15 @@ handoff-$(1): $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/abstract/$(1).
 	rm $(FLOW_BUILD)/$(1)/handoff/$(1).spef
 	cp $(call results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/handoff/$(1).gds
 	cp $(call results,$(1))/6_final.v $(FLOW_BUILD)/$(1)/handoff/$(1).v
-	cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(FLOW_BUILD)/$(1)/handoff/
+	cp $(FLOW_BUILD)/$(1)/abstract/$(1)_*.lib $(FLOW_BUILD)/$(1)/handoff/
+	$(if $(3),python3 scripts/keep_m7_tracks.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--def $(call results,$(1))/6_final.def --lef $(FLOW_BUILD)/$(1)/abstract/$(1).lef \
+		--out $(FLOW_BUILD)/$(1)/handoff/$(1).lef,cp $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/handoff/)
 	$(if $(2),python3 scripts/pin_order.py --lane-lef $(LANE_VIEWS)/ulc_lane.lef --def $(call results,$(1))/6_final.def \
 		--out $(FLOW_BUILD)/$(1)/handoff/$(1).lane_pins.csv $(lefs_$(1)))
 endef
 $(eval $(call handoff_rule,ulc_lane))
-$(eval $(call handoff_rule,ulc_top,lane_pins))
+$(eval $(call handoff_rule,ulc_top,lane_pins,keep_m7))
 
 # Checks of a placed level: floorplan and scan targets, the CI gate in both
 # modes, and equivalence with the RTL
@@ -237,6 +243,11 @@ ci: ci-model
 ci-model:
 	python3 -m pytest -q tests
 
+# Murphi models of the deskew pool's ordering rules, outside CI
+.PHONY: model
+model:
+	sh formal/run.sh
+
 ci-function:
 	signoff run signoff/ulc_lane.toml --only lock,design,bench,coverage --out $(CI_OUT)/ulc_lane_function
 	signoff run signoff/ulc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ulc_top_function
@@ -275,7 +286,8 @@ OWN_CHECKS := \
 	"scripts/sim_eb_depth.sh" \
 	"scripts/sim_no_slip.sh" \
 	"scripts/sim_no_slip.sh --bad" \
-	"python3 scripts/pin_order.py --bad"
+	"python3 scripts/pin_order.py --bad" \
+	"python3 scripts/keep_m7_tracks.py --bad"
 
 .PHONY: signoff own-checks
 signoff: handoff-ulc_lane handoff-ulc_top

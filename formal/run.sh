@@ -4,7 +4,10 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${FORMAL_BUILD:-$here/../build/formal}
-threads=${FORMAL_THREADS:-4}
+# One thread, so that a variant finds the same first counterexample, with its
+# message, on every run: with two threads rejoin_at_head ended on another
+# assertion.
+threads=${FORMAL_THREADS:-1}
 mkdir -p "$build"
 status=0
 
