@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, and S1 to S5 from a second review of the revised pool and tracker. Every fix except those of S2 and S3 is in the plan and the interface specification. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of the pool's next revision, which inserts a section that the leading link lost and walks a lane that lost sections back into step (plan, section "Deskew pool, next revision"). Every fix of the R and S rows except those of S2 and S3 is in the plan and the interface specification. S2 and S3 wait for the next revision, and so do the P rows except P3, whose reserve step is in the release, so these rows stay open. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed run ``header_claim`` passes with the reserve step.
 
 .. list-table::
    :header-rows: 1
@@ -94,14 +94,14 @@ The plan was reviewed against the requirements before design work, by working co
    * - S2
      - A section lost on the leading link never enters the pool. The other three lanes find no match for it under a pure look-ahead rule and drop it, so it is lost from all four radio units.
      - high
-     - See the interface specification, section Deskew pool.
+     - A known limitation of the release (interface specification, section Deskew pool). In the next revision the first lagging lane that finds no copy inserts the section at the head, the other lanes add to it, and it is sent once confirmed (plan, section "Deskew pool, next revision", and rows P1 to P8).
      - ``loss``
      - open
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - See the interface specification, section Deskew pool.
-     - ``loss``
+     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision").
+     - ``loss``, ``rst_rx``
      - open
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.
@@ -115,5 +115,53 @@ The plan was reviewed against the requirements before design work, by working co
      - After every core reset the top writes the initial estimate 4096 into all used words, all banks in parallel, in 137 cycles. Weight requests meanwhile get 2048 and measurements are discarded.
      - ``rst_core``
      - passed
+   * - P1
+     - An insert that other lanes had joined through their head claims was withdrawn by the inserting lane's next descriptor. With the links aligned and lane 0 three cycles ahead losing X, lane 0 inserted B, lanes 1 to 3 added to it, and C withdrew it, so B was lost although three links carried it.
+     - high
+     - Next revision: inserts sit at the head in ring order. An insert is confirmed by the inserting lane's later match in front of it, by a lane that finds it at its own position, or by the walk reaching it. It is withdrawn only when the walk finds an earlier copy, when the tail sends a section with its key, or when its lane leaves before another lane has added to it (otherwise the lowest lane that added takes it over), and every lane that added to a withdrawn insert counts it.
+     - ``loss`` (lane 0 three cycles ahead losing a 6-PRB section, lane 2 two cycles ahead of its 46-section loss)
+     - open
+   * - P2
+     - A lane that returned from an rx reset or was enabled 2.7 us behind walked from the tail's section to the head, found nothing and claimed its stale sections at the head, so every section went out twice. A lane later than ``AGE_LIMIT`` did the same.
+     - high
+     - Next revision: a rejoining lane, whose position is unknown, claims at the head only when the pool is empty and its key's time (frame, subframe, slot, symbol) is later than the latest time claimed. Otherwise it sits out and walks again from its position, where the sections claimed after its return wait for it.
+     - ``rst_rx`` and a ``LANE_ENABLE`` write with the lane 2.7 us late, ``spread`` with a lane 2.9 us late
+     - open
+   * - P3
+     - A header claim behind an open head section waited for it. A leader that lost a full-carrier section sat out every later section of the burst behind the lagging lane that claimed it, and a lane lagging by one section length was locked out or reordered its sections. In the frozen RTL such a claim closed the open section early instead, and its later PRBs were sent as zeros.
+     - high
+     - A header claim that meets the open head section while a lane placed in it still delivers it reserves that section's unclaimed run and places its header after it in the same grant. This reserve step is in the release.
+     - ``header_claim``
+     - passed
+   * - P4
+     - The inserted run was reserved below the oldest word in use, behind the space that the tail frees next, so the head stopped after about 0.6 us and lost about 120 PRBs to save one section. The largest-insert table counted only the moment of reservation.
+     - high
+     - Next revision: inserts are claimed at the head one PRB at a time like any section, and only the open head section's unclaimed rest is reserved. The largest reserved run is given for line-rate bursts of full-carrier sections.
+     - ``spread`` with ``loss``, lanes at 1, 1 and 2.7 us, one-PRB and full-carrier sections, ``LOST_PRBS`` 0 and ``POOL_HIGH_WATER`` read back
+     - open
+   * - P5
+     - The catch-up bound assumed a header read every six cycles, which the pipes' order did not give, and used 13 cycles a section where the loss run's frame gives 12.4.
+     - medium
+     - Next revision: header reads go ahead of header writes and the flush, and writes are held back from a bank while a header read waits for it, so a read comes every ``8 + n`` cycles at worst with ``n`` lanes walking. The bound ``ceil(d W / (T - W))`` is given for one and two walkers, and a lane within one section of the leaders needs no walk.
+     - ``loss`` with two lanes losing 46-section frames at once, ``rst_rx`` releasing two lanes in one cycle
+     - open
+   * - P6
+     - The text said that a corrupted copy of the section after an insert withdraws it, which is wrong, and it left out a corrupted copy of the inserted section itself.
+     - medium
+     - Next revision: a corrupted copy is a section of its own. A corrupted next copy is sat out and a later match confirms the insert. A corrupted copy of the inserted section is stated as a double fault that loses the true section at the other lanes.
+     - ``loss`` with ``bad_frames``, a flipped key in the inserting lane's B and in its X
+     - open
+   * - P7
+     - The window in which a second loss on the leading link is lost at every lane was stated as 2.7 us. It is the lag of the latest lane less that of the inserting lane plus the inserted section's length, up to 5.15 us.
+     - low
+     - Next revision: the window is stated as such.
+     - ``loss`` with two full-carrier losses 4 us apart on the leader
+     - open
+   * - P8
+     - The walk's header reads might add request terms to the pipe grant on the tail's read path, which has +35.0 ps routed on the 432.432 um die.
+     - low
+     - Next revision: the walk uses the lane's registered header read request and the existing grant of header reads, which already goes ahead of the tail's reads. The tail's new inputs are registered flags.
+     - trial top placement and routed top timing after synthesis of the changed RTL
+     - open
 
 The ``sim_`` entries are the project's own scripts, and the other names in code font are runs of the testbench. The two trial layouts are recorded in runs/.

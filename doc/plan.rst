@@ -172,7 +172,7 @@ Top
      -
      - 16,000
 
-The deskew pool as built is far above its estimate. Synthesized alone at the slow corner it takes 47,825 cells with 9,015 registers (commit of the pool's area changes, after 57,056 cells in the first version that met the clock). Most of it is in four places: each lane's word FIFO of six slots with its search state and header caches (about 24,600 cells over the four lanes), the four access pipes with their word stages (about 17,900), the tail (2,500) and the claim logic (6,500). The estimate counted the SRAM words and one adder stage, and left out the per-lane buffering that the spread and the look-ahead need and the four pipes that line-rate traffic needs once the lanes are spread, because two pipes would have to serve about two operations a cycle. The top therefore takes about 69,000 cells of its own in synthesis of the frozen RTL (68,422 in the sign-off size check of top-6l, buffers and ties aside) against the 16,000 planned, and the size check's ceiling follows that synthesis. Cutting further needs a derived bound on the FIFO depth (four slots would save about 3,500 cells), one shared header cache, and merged pipe stages.
+The deskew pool as built is far above its estimate. Synthesized alone at the slow corner it takes 47,825 cells with 9,015 registers (commit of the pool's area changes, after 57,056 cells in the first version that met the clock). Most of it is in four places: each lane's word FIFO of six slots with its search state and header caches (about 24,600 cells over the four lanes), the four access pipes with their word stages (about 17,900), the tail (2,500) and the claim logic (6,500). The estimate counted the SRAM words and one adder stage, and left out the per-lane buffering that the spread and the look-ahead need and the four pipes that line-rate traffic needs once the lanes are spread, because two pipes would have to serve about two operations a cycle. The top therefore takes about 69,000 cells of its own in synthesis of the frozen RTL (68,422 in the sign-off size check of top-6l, buffers and ties aside) against the 16,000 planned, and the size check's ceiling follows that synthesis. The header-claim fix (a reserved section, and a lane that stands after a section it sat out) takes the pool to 50,646 cells with 9,076 registers and 18,128.0 um2 in its own synthesis, 2,821 cells and 263 um2 more than before it, and the top to 67,281 cells of its own in synthesis (top-7j). Cutting further needs a derived bound on the FIFO depth (four slots would save about 3,500 cells), one shared header cache, and merged pipe stages.
 
 Memories
 --------
@@ -255,6 +255,8 @@ A partial sum holds every lane's share of one RE, so the pool needs room only fo
      - 2,048
 
 At the carrier's 734 M RE/s the same spread needs only 661 data words. Words are claimed one PRB at a time when the first lane delivers them and freed when they are sent. Claiming a whole section at its header would not fit. Three full-carrier sections (273 PRBs, 2.45 us each) are in flight at once with a 2.7 us spread, and they would hold 3,279 words.
+
+A section's words must follow its header in one run, so a header claim that meets the head section while a lane is still delivering it reserves the rest of that section and places the new header after it. The run of ``4u`` words for ``u`` unclaimed PRBs comes out of the free words at that claim and must leave 256 for headers, so it needs ``4u + 257``. In the worst case above 540 words are free, enough for 70 PRBs, and one-PRB sections never leave more than one PRB to reserve. Full-carrier sections back to back at line rate with the 2.7 us spread (1,209 words in use) leave room for 145 of 273 PRBs, and a longer rest makes the header claim wait. The run takes only words that the section would have claimed later, but PRBs that its lanes leave unclaimed hold their words until the tail sends them as zeros. One section is reserved at a time.
 
 Each data word ages from its own first arrival. The reset ``AGE_LIMIT`` of 3,100 cycles is 2.80 us, which is 0.1 us more than the spread. A lane is matched to its section by key and not by time. Two links at ±100 ppm differ by at most 200 ppm, which moves arrivals by under 1 ns over 2.7 us, and the radio units send on the air interface's timing, so the spread does not grow. The deskew therefore never slips. MAC back-pressure beyond 1.2 us at line rate fills the pool, and PRBs are then sent as zeros and counted in ``LOST_PRBS``.
 
@@ -436,9 +438,11 @@ core_clk enters at the north centre. A trunk on M5 to M7 feeds the four lane pin
 
 scan_clk reaches the six clock muxes through six chains of its own from one root buffer at its west-edge port, kept from repair. In functional mode scan_clk is held low, so repair would otherwise treat its net as data and string slew buffers on it (the core mux was reached 640 ps after the ring mux in top run 6d). A shorter chain takes more, closer stages, so that all six muxes see scan_clk within about 50 ps of each other.
 
+Below the muxes the trees differ. In top-6l each lane's rx_clk pin saw scan_clk about 260 ps before its core_clk pin at SS, and its ring_clk pin about 60 ps after it, while the lane's shift constraints take its three clock pins as one clock. Flat timing then found hold misses of up to 205.5 ps at the lanes' write-pointer synchronizers. The routed ECO therefore puts a chain of delay buffers on the scan leg of each early mux, ahead of its scan input, until every lane's three clock pins see scan_clk together on the extracted wires. The functional trees are left as they are. The legs are matched on the mean of the slow and the fast corner, because a buffer chain scales with the corner more than a tree with its wires does, and the pins then stay up to about 35 ps apart at SS and FF (top-7c). The lane's hold repair in shift mode reads that spread as 55 ps of source latency, early and late, on its rx_clk and ring_clk pins (flow only, ``flow/ulc_lane/shift_skew.sdc``), so paths between its clock pins keep that much hold in hand. The lane's own shift constraints still take its three pins as one clock, and flat timing checks the combination.
+
 Each rx_clk enters at the south edge under its lane, passes a port buffer and its scan mux in the strip, and has its whole tree inside the lane. ring_clk enters at the west edge and feeds the ring_clk pin of every lane and the top's ring node.
 
-Useful skew is used only on the tracker's SRAM loop (address register, SRAM, read data register, recursion and write-back), at most 60 ps a flop. Clock skew scheduling is described in Latch/Register Scheduling for Process Variation, sections I and V.A. The elastic buffers get none. Every offset applied is listed here.
+Useful skew is allowed only on the tracker's SRAM loop (address register, SRAM, read data register, recursion and write-back), at most 60 ps a flop. Clock skew scheduling is described in Latch/Register Scheduling for Process Variation, sections I and V.A. The elastic buffers get none. Every offset applied is listed here.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +450,10 @@ Useful skew is used only on the tracker's SRAM loop (address register, SRAM, rea
 
    * - flop
      - offset
-   * - none applied yet
-     -
+   * - none
+     - none used
+
+No offset is used, because the loop has time to spare in cycles and in picoseconds. The tracker bound script measures at most 7 cycles for a weight read and 6 for an update against the 12 that each bank allows (verification 1, and again in the own checks at e34da9b). On the routed top the worst setup slack at SS of a path through a tracker SRAM's pins is +296.5 ps (read data of ``u_tracker1.u_bank0`` into ``weight_estimate[12]``), +342.0 ps into the SRAMs, and the worst path between two flops of one tracker has +94.6 ps (top-6l, flat timing of both routed levels). Every one of these exceeds the 60 ps that an offset could move. The SRAM figures rest on its typical-only timing view and are estimates.
 
 Threshold voltages and scan
 ---------------------------
@@ -603,11 +609,14 @@ of about 32 um. Three dies ran through detailed route with the same scripts
      - 52.1%
      - -30.2 ps
 
-On the smallest die the pool's lane offers and tail reads miss core_clk,
-because its lane-to-pipe wiring then runs at 100% of the band's tracks. The
-outline is therefore 432.432 by 234.9 um (1,001 steps of 0.432 um), 1.84
-times as wide as tall, inside the 4 point window of the 52% target. The
-SRAMs start at y = 146.88 um. A die at 52% waits for a smaller pool.
+On the smallest die the pool's lane offers and tail reads missed core_clk
+in top-6f, with the lane-to-pipe wiring at 100% of the band's tracks. The
+setup repair after placement, the routed ECO and the SRAM clock leaves
+came after that run, and with them the same die met core_clk from top-7a
+on (+32.7 ps in the flow's timing of the routed layout, runs/top-7.rst).
+The outline is therefore 421.2 by 230.58 um (975 steps of 0.432 um), 97,120
+um2, 1.83 times as wide as tall, within 1 point of the 52% target (51.9% in
+top-7e). The SRAMs start at y = 142.56 um.
 
 Macros
 ~~~~~~
@@ -694,8 +703,8 @@ are derated 10% each way and its setup checks 10%.
      - as the top interface
    * - lane
      - ``scan_en``
-     - at most 700 ps from the port, no hold check
-     - held low in functional mode and changed only on the way into or out of shift, so it is bounded like a raw reset
+     - at most 380 ps from the pin to the flops, setup included, no hold check
+     - held low in functional mode and changed only on the way into or out of shift, so it is bounded like a raw reset; the lane's share of the 700 ps from the top's port (below)
    * - top
      - ``scan_en``, ``scan_in``, ``scan_out``
      - input and output 100 ps, each on its chain's clock
@@ -712,10 +721,15 @@ In the lane these are rx_clk to core_clk (the write pointer and the buffer
 words), core_clk to rx_clk (the read pointer and the lane enable), ring_clk to
 core_clk (configuration and its toggle) and core_clk to ring_clk (status).
 At the top they are ring_clk and core_clk both ways, and core_clk to each
-rx_clkN. ``scan_en`` is bounded the same way in functional mode. Timed on
-core_clk, its input delay would count from the tree's mean arrival (about
-235 ps in the lane), and the 700 ps bound into rx_clk and ring_clk would then
-leave about 50 ps for its buffer tree.
+rx_clkN. ``scan_en`` is bounded the same way in functional mode, 700 ps
+from the top's port to every flop of both levels. The top's share is its
+wire from the west edge to lane 3's pin, about 330 um through four
+repeaters, which took 302 ps in the flat timing of top-6l. The lane keeps
+the other 380 ps from its pin, setup included, for its tree to 6,345 scan
+enables, and its own constraints carry that bound. The top's constraints
+keep the 700 ps bound through each lane's timing view. That view's setup
+arc counts from the lane's clock pin, so the top cannot state its share on
+the lane pin itself, and the sum of both shares is checked by flat timing.
 
 In functional mode ``scan_mode`` and (at the top) ``scan_clk`` are held low.
 In shift mode ``scan_mode`` and ``scan_en`` are held high and one clock,
@@ -771,17 +785,21 @@ These were seen in the trial and top runs. All but the last are settled:
   case analysis on ``scan_mode`` cannot cut. Both are now built from explicit
   AO22 and inverter cells in their wrappers, as the clock gate wrapper does
   with its ICG, so the raw resets and functional clocks stop at them.
-- ``scan_en`` crosses the top from the west edge to lane 3, about 330 um. It
-  is bounded at 700 ps from the port at both levels, as above.
+- ``scan_en`` crosses the top from the west edge to lane 3, about 330 um.
+  With 700 ps from the port at both levels its flat delay was 733 ps in
+  top-6l, since the lane's tree took 431 ps. The bound is now split as
+  above, 380 ps in the lane.
 - The deskew pool's compare and adder paths need sizing and buffering before
   they come near the period, so the top repairs setup right after detailed
   placement, before the tree. Its placed timing is read after that repair.
 - Synthesis warns that reads of the pool lane's six-slot arrays
   (``entry_valid``, ``entry_resolved``, ``entry_base``, ``entry_index``,
-  ``entry_contrib``) can pass their end. Every index comes from ``fifo_head``
-  or from ``slot_plus``, which wraps below 6, and ``fifo_head`` is reset to 0
-  and only ever takes ``slot_plus`` of itself, so no index reaches 6 or 7.
-  No assertion checks it.
+  ``entry_contrib``) can pass their end. Every index is ``fifo_head``,
+  ``fifo_tail`` or ``offer_from``, or ``slot_plus`` of one of them, which
+  wraps below 6. The two pointers are reset to 0 and only ever take
+  ``slot_plus`` of themselves, and ``offer_from`` loads ``fifo_head`` or the
+  slot after it, so no index reaches 6 or 7. An assertion in
+  ``ulc_pool_lane`` checks all three in simulation.
 - The top exceeds its planned size, as the deskew pool section says.
 
 Closure steps
@@ -797,11 +815,89 @@ spacing rule allows.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit a2acc49. The lane's outline is 72.144 by
-108 um (7,791.6 um2, 57.4% placed), and the top's die is 432.432 by
-234.9 um (101,578 um2; 70,412 um2 outside the four lanes, 48.7% placed in
-run top-6l against the 52% target). A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL is frozen as of commit a2acc49. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. One change
+has been made since: the deskew pool's header-claim fix, because the
+directed runs ``header_claim``, ``header_claim_gap`` and
+``header_claim_wait`` failed on the frozen pool (17 PRBs sent as zeros, and
+a lane that sat out a section shut out of the next seven). It touches only
+``ulc_deskew_pool``, ``ulc_pool_lane`` and ``ulc_pool_tail``.
+
+The lane's outline is 72.144 by 108 um (7,791.6 um2, 57.8% placed). The
+top's die is 421.2 by 230.58 um (97,120 um2; 65,954 um2 outside the four
+lanes), with a 32.4 um band. That is the die of top-6f, which missed
+core_clk by 30.2 ps routed before the placement repair, the routed ECO and
+the SRAM clock leaves; it has met from top-7a on (runs/top-7.rst).
+
+Deskew pool, next revision
+--------------------------
+
+In the pool as released, a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause. The interface specification (section Deskew pool) states both as known limitations, and the design review lists them as S2 and S3. A revision that removes both has been designed, reviewed, model-checked and written as a first RTL version. It is not verified and is not in the RTL. Only its reserve step is in the release.
+
+Inserts at the head
+~~~~~~~~~~~~~~~~~~~
+
+A lane in step, not at the head, whose descriptor matches none of the sections that it compares (the section at its position and the three after it, the head section and the inserted section) inserts the section. It claims a header for it at the head as a leading lane would, delivers the section there and keeps its own position. The pool keeps one insert at a time in an insert register, which holds the header address, the key, the inserting lane, the mask of lanes that added to it and whether it is confirmed. Every other lane compares its descriptor with the inserted key as well and adds to the insert on a match. The insert is sent where it stands in the ring, which is the order in which the pool first saw it, so it leaves up to the inserting lane's lag (2.7 us at most) later than its place on the links.
+
+An insert is tentative at first, and the tail does not start a tentative section. It is confirmed when a later descriptor of the inserting lane matches a section in front of it, when a lane whose position is the insert matches it, or when the inserting lane's walk (below) reaches it without finding its key on the way. It is withdrawn only when that walk finds an earlier copy, when the tail sends a section with the same key, or when the inserting lane leaves the expected set while no other lane has added to it. The tail frees a withdrawn section's run without sending it, and every lane in its mask counts it in ``SECTION_DROPS``. While the register is busy, a second section lost on the leading link is lost at every lane. That window is the lag of the latest lane less that of the inserting lane, plus the inserted section's length, up to 5.15 us with full-carrier sections.
+
+An insert must never wait behind an open head section, because the inserting lane can hold only six words. The reserve step, which is already in the release, takes care of this. A header claim that meets the open head section while a lane placed in it still delivers it reserves that section's unclaimed rest, four words a PRB, and places the new header after it in the same grant.
+
+Catching up and rejoining
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane that sits out a section on a miss, or whose insert is still tentative, walks the ring towards the head. It reads one header at a time, starting after the four sections that it has compared, and compares each with its newest descriptor. On a match it passes every section from its position to the match and is in step again. The walk passes nothing before it matches, so the sections at the lane's position keep waiting for it, for up to ``AGE_LIMIT``. Header reads go first in each pipe, and writes are held back from a bank while a read waits for it, so a walk reads a header every ``W`` cycles, 5 with the pipe free and ``8 + n`` at worst with ``n`` lanes walking. A lane that lost ``d`` sections and then receives one every ``T`` cycles is matched again from its ``k``-th section after the loss, with ``k = ceil(d W / (T - W))``. The frame of 46 one-PRB sections in the ``loss`` run is 1,618 bytes, so ``T`` is 12.4 cycles at line rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - lane that lost the frame
+     - adds again from the section after the frame numbered
+   * - within one section of the leading lanes
+     - 1st (no walk)
+   * - walking alone, pipe free (``W`` = 5)
+     - 32nd
+   * - walking alone, worst case (``W`` = 9)
+     - 122nd
+   * - two lanes walking, worst case (``W`` = 10)
+     - 192nd
+
+The bound holds only while the sections at the lane's position still wait for it. The revision's text allows 1.4 us of lag for the 122nd section, but that leaves out the 46 lost sections. Counting them, the section at the lane's position waits for 167 sections of 12.4 cycles plus the lag, which is 3,177 cycles at 1 us of lag and above the ``AGE_LIMIT`` of 3,100, so the lag allowed is about 0.93 us. Three or four lanes that walk at once are not bounded. Their positions fall behind the tail and they rejoin.
+
+A lane whose position is unknown rejoins. That happens when it enters the expected set, or when the tail has sent the section at its position without it. Its position is set to the section that the tail sends next and it walks from there. It claims at the head only when the pool is empty and its key's time (frameId, subframeId, slotId, symbolId, with frameId compared modulo 256) is later than the latest time claimed, and otherwise it sits the section out. A lane that returns behind the others then matches once its descriptors reach the sections claimed after its return, and a lane that returns ahead of them leads again after the next pause in which the pool empties.
+
+Review and model
+~~~~~~~~~~~~~~~~
+
+An independent review worked the first version of these rules through by hand and found eight faults, which the design review lists as rows P1 to P8 with the answer to each. The four high ones were an insert withdrawn after other lanes had joined it, which lost the section at every lane (P1), a returning or very late lane that claimed stale sections at the head and sent them twice (P2), a leader locked out behind the lane that claimed a long section it had lost (P3), and an inserted run reserved below the tail, which blocked the head (P4). The rules above answer them: withdrawal only for an earlier copy, the empty-pool rule with a later time, the reserve step in place of a wait, and no run below the tail. The bound is now derived from the pipes' order (P5), the text on corrupted copies and on the window is corrected (P6, P7), and the walk uses the lane's registered header read request, so the grant on the tail's read path gains no term (P8).
+
+A Murphi model of the revised rules, with three lanes, four one-PRB sections over two symbols and a ring of eight words, passes in three configurations: lanes within the deskew window with liveness (4.3 M states, 113 s), one lane leaving and rejoining (6.5 M states, 37 s), and words that may age at any step (10.5 M states, 59 s). These figures are from one run of the model's script with four threads. With the old rules of P1, P2 and P3 the model gives the expected counterexample each time. It also found seven faults in the revised text, which now states each of these rules:
+
+- The tail withdraws a tentative insert when it sends a section with the same key, because the walk may not have read that copy before it was sent.
+- The empty-pool rule compares with the latest time claimed, which an insert of an older section does not move back.
+- A match with the inserted section does not move a rejoining lane.
+- When the inserting lane leaves, the lowest lane that added to the insert takes it over.
+- Header claims that wait are granted in the order of their descriptors.
+- An insert that waits goes on comparing its key, and adds to the section if another lane claims it meanwhile.
+- A leading lane stays leading when another lane inserts at the head.
+
+The model leaves out timing, data values, sections of more than one PRB, the pipes and a fourth lane, so it checks neither the bound nor the merge of adds in front of the SRAMs.
+
+First RTL version
+~~~~~~~~~~~~~~~~~
+
+The first RTL version follows the revised rules, with nine points where the text had to be made more precise. Eleven of the twelve bench runs pass with it, and so do ``carrier_zero`` and ``header_claim``. ``loss`` fails against its present expectation, because the section X that lane 0 loses is now sent as the sum of lanes 1 to 3, and lane 2 adds again right after its lost frame. The case has no new expectation yet. No run reaches a withdrawal, an inserting lane that leaves, an abandoned reservation or the tail's skip of a withdrawn section, and the catch-up bound has not been measured.
+
+Synthesized alone, the pool grows from 47,825 cells to between 62,136 and 65,859 (not recorded in runs/), against about 2,000 estimated for the change. The growth is in a header cache of five entries, the keys of the last sections sent, and the insert and reserve registers. The two registers also add about 40 bits that every front end sees, so about 40 more tracks at each cut of the interface band.
+
+Before it can land
+~~~~~~~~~~~~~~~~~~
+
+- The reference model's pool rules are rewritten but not finished, and the ``loss`` case with the new expectation is not generated. The rewrite found three points for the specification. A reordered pair of frames at one lane can be inserted and sent twice, which the RTL stops by checking an insert against the last four keys sent as well. The lag allowed for the catch-up bound is about 0.93 us, as above. X's place in the output can move with a few ns of timing, so the expected frames must allow either order or lose X as a whole frame.
+- Each of the model's seven findings needs a bench case, and so do the cases named in rows P1 to P8, among them a withdrawal, an inserting lane that leaves, an abandoned reservation and the tail's skip of a withdrawn section.
+- The catch-up bound must be measured in simulation for one and two walking lanes.
+- The size must come down or be accepted. At 62,000 to 66,000 cells for the pool, the top's own cells, its die and the size check's ceiling have to be redone, and the pipe-grant and tail-read paths read again in a trial placement and the routed top (P8).
 
 Verification plan
 -----------------
