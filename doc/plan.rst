@@ -799,7 +799,8 @@ These were seen in the trial and top runs. All but the last are settled:
   wraps below 6. The two pointers are reset to 0 and only ever take
   ``slot_plus`` of themselves, and ``offer_from`` loads ``fifo_head`` or the
   slot after it, so no index reaches 6 or 7. An assertion in
-  ``ulc_pool_lane`` checks all three in simulation.
+  ``ulc_pool_lane`` checks all three in simulation, and it fired on a
+  copy whose slot wrap was taken out (run one_prb).
 - The top exceeds its planned size, as the deskew pool section says.
 
 Closure steps
