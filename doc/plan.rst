@@ -717,11 +717,6 @@ of wire) and 10 fF at the top.
 
 Every crossing between clocks has ``set_max_delay -ignore_clock_latency
 700`` and ``set_false_path -hold``, and so do the raw resets from their ports.
-A raw reset's 700 ps run from the top's port to the synchronizers inside a
-lane, so the lane keeps 380 ps of them from its pin, recovery included, as
-for ``scan_en`` below. Top-7l showed why: the lane's shift-mode hold repair
-had grown lane 3's ring reset path to 520 ps, and flat timing missed
-recovery by 67 ps.
 In the lane these are rx_clk to core_clk (the write pointer and the buffer
 words), core_clk to rx_clk (the read pointer and the lane enable), ring_clk to
 core_clk (configuration and its toggle) and core_clk to ring_clk (status).

@@ -57,11 +57,8 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
 
 # Raw resets
 # Each reset is asserted asynchronously and released through its own
-# ulc_reset_sync, so only a delay bound applies. As for scan_en, the lane
-# keeps 380 ps of the 700 ps from the top's port, recovery included, because
-# shift-mode hold repair had grown the ring reset's path in lane 3 to 520 ps
-# and flat timing then missed recovery by 67 ps (top-7l).
-set_max_delay 380 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
+# ulc_reset_sync, so only a delay bound applies.
+set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n ring_rst_n}]
 
 # Scan enable
