@@ -3,7 +3,7 @@ Integration notes
 
 The chip places ``ulc_top`` three times, once for each cell that four radio units serve. Each copy holds four hardened ``ulc_lane`` partitions and 16 SRAMs, and connects to four PCS receive paths, one DU-facing MAC and the chip's configuration ring. Ports, formats and registers are specified in the interface specification, and the floorplan and budgets in the plan. This page gives what the chip team needs to place the block, route over it, feed it and time it.
 
-The design is not signed off yet. The lane passes its sign-off (lane sign-off 6, commit 88dad93). The top's last routed layout is run top-6l (commit e34da9b), whose sign-off run (so-top-final) passes timing, clocks, DRC, LVS and IR drop and stays open on mutants and size. The design is being closed again, so every figure below sits in a table that names its run, and the tables are replaced as new runs come in.
+The lane passes its sign-off (lane sign-off 14, commit 05abaa3). The top's final routed layout is run top-7l (commit 05abaa3), and its sign-off run, top sign-off 7l, passes too, with 28 checks passed and six that do not apply. Flat timing across both routed levels, which neither level's sign-off sees, still misses once in each mode, and both misses stay listed (see Known limitations). Every figure below names the run that made it.
 
 Hand-off views
 --------------
@@ -50,18 +50,20 @@ The block is a rectangle on the 0.432 by 2.16 um grid. All four lanes stand upri
    :header-rows: 1
    :widths: 40 60
 
-   * - item (run top-6l)
+   * - item (run top-7l)
      - value
    * - die of ``ulc_top``
-     - 432.432 x 234.9 um (101,578 um2)
+     - 421.2 x 230.58 um (97,120 um2)
    * - lane outline
      - 72.144 x 108.0 um
    * - lane origins
-     - x = 54.0, 137.808, 221.616 and 305.424 um, all at y = 2.16 um
+     - x = 48.384, 132.192, 216.0 and 299.808 um, all at y = 2.16 um
    * - channels between lanes
      - 11.664 um
+   * - interface band above the lanes
+     - 32.4 um, y = 110.16 to 142.56 um
    * - SRAM band
-     - y = 146.88 to 230.88 um
+     - y = 142.56 to 226.56 um
    * - routing layers
      - lanes M1 to M6, top M1 to M7, nothing above M7
 
@@ -72,15 +74,15 @@ The block is a rectangle on the 0.432 by 2.16 um grid. All four lanes stand upri
    * - edge
      - layer
      - pins
-     - contents and extent (run top-6l)
+     - contents and extent (run top-7l)
    * - south
      - M5
      - 296
-     - ``pcsN_data``, ``pcsN_ctrl``, ``rx_clkN`` and ``rx_rstN_n`` under lane N, lane 0 from x = 58.0 to 122.1 um and each further lane 83.808 um east
+     - ``pcsN_data``, ``pcsN_ctrl``, ``rx_clkN`` and ``rx_rstN_n`` under lane N, lane 0 from x = 52.4 to 116.5 um and each further lane 83.808 um east
    * - north
      - M5
      - 77
-     - ``mac_`` port, ``core_clk`` and ``core_rst_n``, x = 156.2 to 236.2 um
+     - ``mac_`` port, ``core_clk`` and ``core_rst_n``, x = 150.6 to 230.6 um
    * - west
      - M4
      - 51
@@ -116,16 +118,22 @@ The order follows one rule by edge. Inside a lane the PCS bytes lie on the south
 
 .. code-block:: text
 
-   u_lane1,1,pcs_ctrl[0],input,south,M5,3.996,141.804,2.202,port pcs1_ctrl[0],9,no
-   u_lane1,79,ring_out_data[3],output,east,M4,54.012,209.910,56.172,u_lane2/ring_in_data[3],0,no
-   u_lane1,85,scan_out[1],output,east,M4,65.004,209.910,67.164,port scan_out[4],6,no
+   u_lane1,1,pcs_ctrl[0],input,south,M5,3.996,136.188,2.202,port pcs1_ctrl[0],2,no
+   u_lane1,79,ring_out_data[3],output,east,M4,54.012,204.294,56.172,u_lane2/ring_in_data[3],0,no
+   u_lane1,85,scan_out[1],output,east,M4,65.004,204.294,67.164,port scan_out[4],7,no
 
-In top-6l every ``pcs`` pin of lane N is fed by the port of the same name and bit (through the port buffer and up to eight further buffers in the strip), lane N's ``scan_in[k]`` and ``scan_out[k]`` meet the top's ``scan_in[3N+k]`` and ``scan_out[3N+k]``, and the ring runs from the top's ``ring_in_`` ports through lanes 0 to 3 into the top's ring node. Twelve outputs of each lane are left open at the top: ``meas_kind``, ``sec_comp_hdr[7:0]``, ``sec_sym_inc``, ``smp_prb_first`` and ``smp_prb_last``.
+In top-7l every ``pcs`` pin of lane N is fed by the port of the same name and bit (through the port buffer and at most one further buffer in the strip), lane N's ``scan_in[k]`` and ``scan_out[k]`` meet the top's ``scan_in[3N+k]`` and ``scan_out[3N+k]``, and the ring runs from the top's ``ring_in_`` ports through lanes 0 to 3 into the top's ring node. Twelve outputs of each lane are left open at the top: ``meas_kind``, ``sec_comp_hdr[7:0]``, ``sec_sym_inc``, ``smp_prb_first`` and ``smp_prb_last``.
 
 Route-over and supply
 ---------------------
 
-One M7 track in three over the whole block belongs to the chip, at x = 0.144 + 0.192k um. The top's floorplan removes these tracks, so the router never uses them. In top-6l the routed DEF holds 23,428 M7 wire segments and 152 M7 vias, all running north and south and none on a kept track. The top's LEF does not show this yet. The abstract covers all of M7 with one obstruction, so until it is written with the kept tracks cut out, the chip's router must take the tracks from this page.
+One M7 track in three over the whole block belongs to the chip, at x = 0.144 + 0.192k um. The top's floorplan removes these tracks, so the router never uses them. The die of top-7l holds 2,193 of them.
+
+The top's hand-off LEF leaves the kept tracks free. Its M7 obstruction is cut into strips that stop 0.048 um either side of each kept track's centre. That is half the kit's M7 width plus its M7 spacing (0.032 um each), so a minimum-width chip wire on a kept track meets no obstruction closer than the spacing. The strips are 0.096 um wide, and the kit's spacing table asks 0.072 um beside a wire that wide, so they are written with ``DESIGNRULEWIDTH 0.032`` and take the rules of the minimum-width wires they stand for. The abstract that the top's own flow reads keeps its whole M7 obstruction.
+
+``make handoff-ulc_top`` writes this LEF with ``scripts/keep_m7_tracks.py``. Before it cuts, the script checks that no M7 wire, via or pin of the routed DEF, no track of the DEF's M7 grid and no M7 pin shape of the LEF comes within 0.048 um of a kept track's centre. It stops the hand-off if one does, or if the LEF holds a line that it does not read. Its self test (``--bad``) runs with the own checks.
+
+The check passes on top-7l. All 2,193 kept tracks are clear of the routed DEF's 35,672 M7 wire shapes, 82,679 M7 via shapes and 882 pin shapes, and of the 882 M7 pin shapes of the LEF, and the obstruction is cut into 2,194 strips. The M7 straps sit on the router's own tracks, 0.016 um east of where top-6l had them (``-offset 0.184`` in ``flow/ulc_top/pdn.tcl``). In top-6l every VSS strap reached 0.016 um into the keep-out of one kept track in fifteen, and the hand-off stopped before it wrote the LEF.
 
 The block has one supply pair, VDD and VSS. The chip feeds it where the chip's M8 straps cross the top's M7 straps, so the chip needs M8 straps of both nets across the whole block and vias at every crossing.
 
@@ -135,16 +143,16 @@ The block has one supply pair, VDD and VSS. The chip feeds it where the chip's M
 
    * - straps
      - position
-   * - top M7, VDD
-     - 150 straps 0.032 um wide over the full height, x = 0.448 + 2.88k um
-   * - top M7, VSS
-     - 150 straps, x = 0.384 + 2.88k um
+   * - top M7, VDD (run top-7l)
+     - 147 straps 0.032 um wide over the full height, centred at x = 0.464 + 2.88k um
+   * - top M7, VSS (run top-7l)
+     - 147 straps, centred at x = 0.400 + 2.88k um
    * - chip M8, VDD (assumed)
      - 11 straps, y = 2.7 + 21.6k um
    * - chip M8, VSS (assumed)
      - 11 straps, y = 13.5 + 21.6k um
 
-The M8 grid is an assumption that the chip team must confirm. Sign-off's IR drop check feeds the top at the 1,650 crossings of each net on this grid (``signoff/ulc_top.sources.toml``), so another grid changes the top's IR figures below. A lane's supply pins are its M6 straps at a 4.32 um pitch, which the top's M7 straps reach through M6.
+The M8 grid is an assumption that the chip team must confirm. Sign-off's IR drop check feeds the top at the 1,617 crossings of each net on this grid (``signoff/ulc_top.sources.toml``), so another grid changes the top's IR figures below. A lane's supply pins are its M6 straps at a 4.32 um pitch, which the top's M7 straps reach through M6.
 
 Clocks
 ------
@@ -163,49 +171,49 @@ All four clocks are unrelated to each other, and the PCS and MAC blocks balance 
      - run
    * - ``core_clk``
      - 600 / 100 ps
-     - 423.2 / 40.5
-     - 301.8 / 29.1
-     - 234.0 / 24.2
-     - figures of top-6l
+     - 446.8 / 49.2
+     - 316.0 / 34.6
+     - 243.3 / 28.0
+     - figures of top-7l
    * - ``rx_clk0`` to ``rx_clk3``
      - 600 / 80 ps
-     - 264.6 to 267.6 / 20.8
-     - 184.8 to 187.5 / 19.2
-     - 141.0 to 143.5 / 19.3
-     - figures of top-6l
+     - 264.3 to 266.6 / 14.5
+     - 187.6 to 190.9 / 18.0
+     - 142.9 to 146.8 / 18.4
+     - figures of top-7l
    * - ``ring_clk``
      - none
-     - 446.4 / 23.4
-     - 318.0 / 17.9
-     - 246.7 / 16.7
-     - top-6l, flat timing of both routed levels
+     - not measured in the final runs
+     - not measured in the final runs
+     - not measured in the final runs
+     -
    * - ``scan_clk``
      - none
-     - not measured
-     - not measured
-     - not measured
+     - not measured in the final runs
+     - not measured in the final runs
+     - not measured in the final runs
      -
 
-Each entry is insertion / skew in ps. scan_clk has not been measured flat. Sign-off only gives its mean arrival at the top's port registers, 741.3, 548.9 and 438.9 ps at SS, TT and FF (so-top-final). The port budgets count from the mean arrival at the port registers, which sign-off gives for the top's own registers:
+Each entry is insertion / skew in ps, and for the rx clocks the range of insertion over the four lanes with the largest skew. The project's clock tree figures cover core_clk and the rx clocks only, so ring_clk and scan_clk have no flat figure for top-7l. Sign-off gives scan_clk's mean arrival at the top's port registers, 803.8, 585.2 and 459.9 ps at SS, TT and FF over 906 port registers (top sign-off 7l). The port budgets count from the mean arrival at the port registers, which sign-off gives for the top's own registers:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - mean arrival (so-top-final)
+   * - mean arrival (top sign-off 7l)
      - SS
      - TT
      - FF
      - port registers
    * - ``core_clk``
-     - 377.4 ps
-     - 273.9 ps
-     - 216.0 ps
-     - 156
+     - 389.9 ps
+     - 283.1 ps
+     - 223.3 ps
+     - 155
    * - ``ring_clk``
-     - 423.2 ps
-     - 305.7 ps
-     - 238.8 ps
+     - 461.1 ps
+     - 335.4 ps
+     - 263.9 ps
      - 11
 
 The ``pcs`` ports have no register at the top. They pass the strip's buffers into each lane's input registers, whose arrivals are inside the rx_clk range above.
@@ -250,7 +258,7 @@ Budgets count from the mean arrival of the clock at the block's port registers, 
      - their chain's clock
      - 100 ps each way in ``func``, 4,000 ps each way on scan_clk in ``shift``
 
-In so-top-final the worst output setup slack at SS is +78.4 ps (``mac_data[41]``) and every port meets its budget in both modes at every corner.
+In top sign-off 7l the worst output setup slack at SS is +90.7 ps (``mac_data[48]``) and every port meets its budget in both modes at every corner. Sign-off times the lanes by their Liberty views. Flat timing across both levels finds the raw ``ring_rst_n`` 67.0 ps late for recovery at lane 3's ring reset synchronizer at SS (see Known limitations).
 
 Resets
 ------
@@ -292,16 +300,16 @@ Static drop is limited to 3% per rail. A lane's cells see the top's drop and the
      - run and conditions
    * - lane
      - 1%
-     - 0.22% / 0.22%
-     - lane sign-off 6, from the lane's M6 supply pins at the workload's power
+     - 0.22% / 0.24%
+     - lane sign-off 14, from the lane's M6 supply pins at the workload's power
    * - top
      - 2%
-     - 1.12% / 0.83%
-     - so-top-final, from the assumed M8 crossings, each SRAM at 1.5 mW and each lane at 7.5 mW
+     - 1.13% / 0.97%
+     - top sign-off 7l, from the assumed M8 crossings, each SRAM at 1.5 mW and each lane at the 7.72 mW of lane sign-off 14
    * - sum at a lane cell
      - 3%
-     - at most 1.34% / 1.05%
-     - the two rows added
+     - at most 1.36% / 1.22%
+     - the two rows added before rounding
 
 Scan
 ----
@@ -335,15 +343,40 @@ Scan
    * - 12
      - the top's core_clk flops
      - ``core_clk``
-     - 12,375
-     - complement
+     - 12,436
+     - true
    * - 13
      - the top's ring_clk flops
      - ``ring_clk``
      - 526
      - true
 
-The figures are from the scan shift simulation of the routed top-6l netlist with the routed lane inside (own checks at e34da9b). All 38,281 scan flops sit on exactly one chain. Within a chain the flops run in a serpentine from the scan input's side, and their order is the order of the ``SI`` connections in the hand-off netlist. No scan DEF is written.
+The figures are from the scan shift simulation of the routed top-7l netlist with the routed lane inside (own checks on top-7l), in which every chain shifts without a wrong bit. All 38,342 scan flops sit on exactly one chain. Within a chain the flops run in a serpentine from the scan input's side, and their order is the order of the ``SI`` connections in the hand-off netlist. No scan DEF is written.
+
+In shift mode scan_clk reaches every clock mux at about the same time, but the trees below the muxes differ, and a lane's shift constraints take its three clock pins as one clock. The routed ECO therefore puts a chain of delay buffers on the scan leg of each early mux (``flow/ulc_top/shift_legs.tcl``), so that every lane's core_clk, rx_clk and ring_clk pins see scan_clk together. It matches the core_clk pins to the ring_clk pins, then the ring_clk pins to the core_clk pins, then each lane's rx_clk pin to its core_clk pin, on the extracted wires and on the mean of the arrivals at SS and FF. The functional trees are left as they are. In top-7l the ECO reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 31 31
+
+   * - mux
+     - leg buffers
+     - pins before the ECO
+     - pins after the ECO
+   * - ``u_core_clock_mux``
+     - 6
+     - core_clk 86.7 ps before ring_clk
+     - core_clk 0.7 ps after ring_clk
+   * - ``u_ring_clock_mux``
+     - 1
+     - ring_clk 0.7 ps before core_clk
+     - ring_clk 18.6 ps after core_clk
+   * - ``u_rx_clock_mux0`` to ``u_rx_clock_mux3``
+     - 17, 16, 15 and 15
+     - rx_clk 234.0, 224.1, 209.2 and 206.1 ps before core_clk
+     - rx_clk 0.2 to 0.8 ps after core_clk
+
+The legs balance the block's own trees only, below the ``scan_clk`` port. The chip's scan_clk must reach that port as the port budgets assume (4,000 ps each way on ``scan_in`` and ``scan_out``, counted from the mean arrival at the port registers). A buffer chain scales with the corner more than a tree with its wires does, so the pins still drift apart at SS and FF, and flat timing in shift mode misses once at FF (see Known limitations).
 
 SRAM timing model
 -----------------
@@ -357,9 +390,9 @@ Every SRAM is the kit's ``fakeram_256x128``, which has one Liberty view at typic
    * - figure
      - how it rests on the SRAM model
    * - setup and hold slack of every path into or out of an SRAM, at SS and FF
-     - the SRAM's setup, hold and clock-to-output at typical, derated. Sign-off's worst setup and hold paths (so-top-final) are between flops, so its headline slacks do not depend on the model.
+     - the SRAM's setup, hold and clock-to-output at typical, derated. Sign-off's worst setup and hold paths (top sign-off 7l) are between flops or ports, so its headline slacks do not depend on the model.
    * - the tracker's SRAM loop, +296.5 ps setup at SS through the SRAM pins and +39.2 ps hold at FF into them
-     - as above (top-6l, flat timing of both routed levels)
+     - as above. These are figures of top-6l (flat timing of both routed levels), on the older outline, and were not measured in the final runs.
    * - workload power of the SRAMs
      - the typical Liberty view's power
    * - the top's IR drop
@@ -376,40 +409,39 @@ The workload run of the testbench offers line-rate traffic on all four links wit
    :header-rows: 1
    :widths: 50 25 25
 
-   * - part (so-top-final, TT)
+   * - part (top sign-off 7l, TT)
      - power
      - note
    * - top clock tree
-     - 8.9 mW
+     - 8.8 mW
      -
    * - top registers
-     - 17.4 mW
+     - 17.7 mW
      -
    * - top logic
-     - 14.1 mW
+     - 15.2 mW
      -
    * - four lanes
-     - 30.0 mW
-     - 7.5 mW each, from lane sign-off 6
+     - 30.9 mW
+     - 7.72 mW each, from lane sign-off 14
    * - 16 SRAMs
-     - 73.9 mW
-     - the rest of the 103.9 mW of macros, an estimate
+     - 74.0 mW
+     - the rest of the 104.8 mW of macros, an estimate
    * - block
-     - 144.3 mW
-     - 2,786 nJ over the run
+     - 146.5 mW
+     - 2,826 nJ over the run
 
 Known limitations
 -----------------
 
 These stay listed until a run closes them. Each has its figure in ``signoff/pending`` or in the run that found it.
 
-- The top's sign-off is open on mutants (25 of 30 caught over all modules, against 26) and on size (68,422 cells of the top's own in so-top-final, most of them in the deskew pool).
-- The die of 101,578 um2 misses the outline goal of 97,200 um2. The smaller die of top-6f missed core_clk by 30.2 ps routed.
-- Flat timing across both levels misses where neither level's sign-off looks: ``scan_en`` reaches a lane 3 flop 33.3 ps late at SS, because its 700 ps are not split between the levels, and in shift mode 24 D pins of the lanes' write-pointer synchronizers miss hold by up to 205.5 ps and two rx reset synchronizers miss removal by 4.1 ps, because scan_clk reaches a lane's rx_clk pin about 200 ps before its core_clk pin (figures of top-6l).
-- The top's LEF blocks all of M7, including the kept tracks (see Route-over and supply).
+- Flat timing across both routed levels misses in func mode at SS. The raw ``ring_rst_n`` reaches lane 3's ring reset synchronizer in 799 ps against its 700 ps bound (recovery -67.0 ps), 279 ps across the top and 520 ps inside the lane, where the lane's shift-mode hold repair added seven hold buffers to the path (figures of top-7l).
+- Flat timing across both routed levels misses in shift mode at FF. A status register of lane 0's ring node (``u_lane0/u_ring_node.stat_ring[30]``), clocked by ring_clk and fed from a core_clk register, misses hold by 17.7 ps. Such a path fails hold when its capturing ring_clk pin sees scan_clk later than the launching core_clk pin by more than the 55 ps that the lane's hold repair allows for. The same pin meets by 25.0 ps at SS and 10.0 ps at TT (figures of top-7l).
+- The top's mutants meet the bar with nothing to spare: 26 of 30 caught over all modules against 26, and 18 of 20 in control logic (top sign-off 7l). Over all modules mutants 2 (the pool's header space check), 5 (the noise meter's guard), 16 (the weighting's zero beats) and 27 (the expander's skip of a section with no PRB) survive, and in control logic 94 and 104 (a pool lane's section drop and prefetch). Each needs a better test.
+- In the release a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause (design review, rows S2 and S3). The interface specification (section Deskew pool) states both. The pool's next revision, which removes them, is described in the plan (section Deskew pool, next revision) and is not in the RTL.
+- The Murphi model of the release's ordering rules does not contain the reserve step, by which a header claim that meets the open head section reserves that section's unclaimed rest. In the release that step is exercised by the directed runs ``header_claim``, ``header_claim_gap`` and ``header_claim_wait`` and by no model.
+- The fix that places a lane after a section it sat out also handles two lanes that claim at the head in the cycle in which a reservation is made, where the losing lane must then compare with the section just claimed. No directed run reaches that path.
 - The chip's M8 grid is assumed, and the top's IR figures hold for that grid only.
 - Every SRAM figure rests on the typical-only model (see SRAM timing model).
-- In the RTL of top-6l a section lost on the leading link, and a lane that lost a whole frame, are known limitations of the pool's look-ahead rule. The interface specification (section Deskew pool) gives the rules for these cases.
-- A reading of the pool's header-claim logic suggests that a section could be closed early, and its later PRBs sent as zeros, when a lane that sat out the open head section claims the next header while that section's leading lane still delivers. No run has shown it yet.
-- No assertion checks that the pool lane's slot indices stay below six. The plan gives the argument.
 - No scan DEF comes with the hand-off.

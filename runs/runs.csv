@@ -20,3 +20,15 @@ top-6f,0000cfd,ulc_top,final,-30.2 (flow),-344.0,126.1,126.1,31.0,not recorded,0
 top-6g,0000cfd,ulc_top,final,+35.0 (flow),0.0,not recorded,not recorded,31.1,not recorded,25 (router),not recorded,not recorded,48.8
 top-6l,e34da9b,ulc_top,final (sign-off so-top-final),+29.5,0.0,+95.8 (flow),+95.8 (flow),+12.0,no edge short of tracks,0,91452,12547,48.7
 lane-signoff-6,88dad93,ulc_lane,final (sign-off),+31.3,0.0,not recorded,not recorded,+6.7,none,0,29765,4797,57.4
+lane-signoff-7,19356b3,ulc_lane,final (sign-off),+32.4,0.0,not recorded,not recorded,+6.8,none,0,not recorded,not recorded,57.4
+lane-signoff-8,19356b3 with skew in the level's SDC,ulc_lane,final (sign-off FAIL: sdc),+33.5,0.0,not recorded,not recorded,+8.6,none,0,not recorded,4912.5,57.8
+lane-signoff-14,e0c14a1,ulc_lane,final (sign-off),+33.4,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4978.6,57.8
+lane-signoff-15,3898861,ulc_lane,final (sign-off FAIL: shift removal, rx_rst_n port buffer),+27.1,0.0,not recorded,not recorded,-78.8 (removal),none,0,not recorded,4977.7,not read
+top-7a,19356b3 with legs at the tree,ulc_top,final,+32.7 (flow),0.0,not recorded,not recorded,+12.4,not recorded,0 (router),not recorded,not recorded,51.4
+top-7c,19356b3,ulc_top,final,+49.1 (flow),0.0,+156.1 (flow),+156.1 (flow),+28.0 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-7e,73415f5 with 40 ps skew,ulc_top,final,+16.6 (flow),0.0,+143.0 (flow),+143.0 (flow),+28.7 (SS),not recorded,0 (router),not recorded,not recorded,51.9
+top-7f,73415f5 on the frozen RTL,ulc_top,final,+20.6 (flow),0.0,+123.9 (flow),+123.9 (flow),+27.3 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-7i,before 217ee65 (undriven net),ulc_top,final (sign-off: gatesim FAIL),+16.6 (flow),0.0,+110.0 (flow),+110.0 (flow),+12.5 (FF),not recorded,0 (router),66405 (synthesized),not recorded,not read
+top-7j,217ee65,ulc_top,final (sign-off: slew FAIL),+5.5 (flow),0.0,+115.6 (flow),+115.6 (flow),+12.6 (FF),not recorded,0 (router),67281 (synthesized),not recorded,not read
+top-7k,217ee65 with margins 5 and 15,ulc_top,final,-7.7 (flow),-20.1,+116.7 (flow),+116.7 (flow),+29.0 (SS),not recorded,0 (router),67281 (synthesized),not recorded,not read
+top-7l,e0c14a1,ulc_top,final (sign-off),+15.3 (sign-off),0.0,+108.7 (flow),+108.7 (flow),+11.7 (sign-off),not recorded,0 (router),67281 (synthesized),not recorded,52.5

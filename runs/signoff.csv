@@ -5,35 +5,35 @@ ulc_lane,bench_eb_high_water_lane2,1
 ulc_lane,bench_eb_high_water_lane3,1
 ulc_lane,bench_mre_per_s,1221.1
 ulc_lane,bench_pool_high_water,666
-ulc_lane,cell_area_um2,4796.79
+ulc_lane,cell_area_um2,4978.6
 ulc_lane,core_area_um2,7706.17
 ulc_lane,die_area_um2,7791.55
 ulc_lane,excepted_endpoints,13494
 ulc_lane,exceptions,15
-ulc_lane,hold_slack_ns,0.006739
-ulc_lane,max_delays_ns,0.7
+ulc_lane,hold_slack_ns,0.008766
+ulc_lane,max_delays_ns,1.08
 ulc_lane,period_ns,0.904224
-ulc_lane,power_mw,7.49985
-ulc_lane,setup_slack_ns,0.031308
-ulc_lane,synth_cells,24216
+ulc_lane,power_mw,7.71963
+ulc_lane,setup_slack_ns,0.033435
+ulc_lane,synth_cells,24381
 ulc_lane,timed_endpoints,32316
-ulc_lane,wire_length_um,128487
+ulc_lane,wire_length_um,128849
 ulc_top,bench_eb_high_water_lane0,1
 ulc_top,bench_eb_high_water_lane1,1
 ulc_top,bench_eb_high_water_lane2,1
 ulc_top,bench_eb_high_water_lane3,1
 ulc_top,bench_mre_per_s,1221.1
 ulc_top,bench_pool_high_water,666
-ulc_top,cell_area_um2,12546.6
-ulc_top,core_area_um2,101244
-ulc_top,die_area_um2,101578
-ulc_top,excepted_endpoints,26514
+ulc_top,cell_area_um2,12979.5
+ulc_top,core_area_um2,96793.5
+ulc_top,die_area_um2,97120.3
+ulc_top,excepted_endpoints,26636
 ulc_top,exceptions,13
-ulc_top,hold_slack_ns,0.011972
+ulc_top,hold_slack_ns,0.01167
 ulc_top,max_delays_ns,0.7
 ulc_top,period_ns,0.904224
-ulc_top,power_mw,144.35
-ulc_top,setup_slack_ns,0.029506
-ulc_top,synth_cells,68855
-ulc_top,timed_endpoints,70079
-ulc_top,wire_length_um,1.2582e+06
+ulc_top,power_mw,146.453
+ulc_top,setup_slack_ns,0.015259
+ulc_top,synth_cells,67261
+ulc_top,timed_endpoints,70384
+ulc_top,wire_length_um,1.38817e+06

@@ -4,54 +4,58 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed top](doc/img/ulc_top_routed.png)
 
-The design is **not signed off**. The lane passes the full sign-off (SIGNOFF PASS, lane sign-off 6). The top is routed to GDS and its full sign-off run is OPEN: 27 checks pass, among them slack in both modes at SS, TT and FF, clocks, crossings, DRC, LVS, IR drop and the gate-level runs, and the mutant bar (25 of 30 against 26) stays open in `signoff/pending`, with the outline goal of at most 97,200 um2 that the 101,578 um2 die of that run misses. The RTL is frozen (see below).
+The design is **not signed off**. Both levels pass the sign-off command (SIGNOFF PASS: lane sign-off 14 and top sign-off 7l, both on the tree of e0c14a1, the top on its 52% outline with every check of 28 passing and nothing pending in sign-off), but two of the project's own flat timing figures across both levels miss (func -67.0 ps, shift -17.7 ps at FF), so `make own-checks` fails and the design is not signed off. Both misses stand in `signoff/pending` with their causes. One RTL change was made after the freeze (see below).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 6, 88dad93 |
-| sign-off, top | SIGNOFF PASS | OPEN on mutants and size, 27 checks pass | so-top-final, top-6l, e34da9b |
-| core_clk setup, lane, SS, extracted | no miss | +31.3 ps (TT +201, FF +231) | lane sign-off 6 |
-| core_clk setup, top, SS / TT / FF | no miss | +29.5 / +212.1 / +271.6 ps | so-top-final |
-| hold, worst mode and corner | no miss | lane +6.7 ps (shift, FF); top +12.0 ps (FF) | lane sign-off 6; so-top-final |
-| placed core_clk, SS, after placement repair | WNS no worse than -45 ps | lane -17.9 ps; top +9.8 ps | lane route 2; top-6l |
-| top detailed route | no violation | 0 (router), DRC and LVS pass | top-6l, so-top-final |
-| IR drop | at most 1% lane, 2% top | lane 0.22%; top 1.12% VDD, 0.83% VSS | lane sign-off 6; so-top-final |
-| power, workload at TT | reported | top 144.3 mW with four lanes at 7.5 mW | so-top-final |
-| combined RE rate | at least 734 MRE/s | 1,221.1 | so-top-final |
-| testbench on RTL | every run passes | 12 of 12 at both levels | so-top-final |
-| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.8% and 98.2% | lane sign-off 6; so-top-final |
-| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 25 of 30 (missed), 18 of 20 | lane sign-off 6; so-top-final |
-| lane cells | about 26,000 | 24,216 synthesized, 29,765 routed, `EB_DEPTH` 16 | lane sign-off 6 |
-| top cells of its own | at most 138,000 (twice the frozen RTL's synthesis; 16,000 planned) | 68,422 (the deskew pool alone 47,825, see the plan) | so-top-final |
-| utilization, placed | lanes 58%, top 52% (4 point window) | lane 57.4%; top 48.7% | figures of top-6l |
-| lane channels | at most 12 um | 11.664 um | figures of top-6l |
-| insertion delay, flat | at most 600 ps | core_clk 423.2 ps; rx_clk 264.6 to 267.6 ps (SS) | figures of top-6l |
-| skew, flat across both levels | core_clk 100 ps, rx_clk 80 ps | core_clk 40.5 ps with the SRAM pins; rx_clk 20.8 ps | figures of top-6l |
-| pointer buses, delay and spread | 700 / 150 ps | write 177.5 / 88.3 ps, read 142.3 / 93.4 ps (SS) | figures of top-6l |
-| flat timing, func | no miss | core_clk -33.3 ps at a lane 3 scan enable (missed); all else met | figures of top-6l |
-| flat timing, shift | no miss | no scan path misses; 24 lane synchronizer D pins -205.5 ps, removal -4.1 ps (missed) | figures of top-6l |
-| SLVT share | at most 32% | lane 6.9%, top 26.2%, all 15.3% | figures of top-6l |
-| combine latency | at most 32 cycles | 28 | own checks at e34da9b |
-| tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks at e34da9b |
-| scan shift through every chain | every chain | lane 3 chains, 6,345 flops; top 14 chains, 38,281 flops; pass | own checks at e34da9b |
-| four-state run after reset | no unknown control output | pass | own checks at e34da9b |
+| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 14, e0c14a1 |
+| sign-off, top | SIGNOFF PASS | PASS, 28 checks, both modes, SS, TT and FF | top sign-off 7l, e0c14a1 |
+| core_clk setup, lane, SS, extracted | no miss | +33.4 ps | lane sign-off 14 |
+| core_clk setup, top, SS | no miss | +15.3 ps (TT +189.9, FF +235.3) | top sign-off 7l |
+| hold, worst mode and corner | no miss | lane +8.8 ps; top +11.7 ps (func and shift, FF) | lane sign-off 14; top sign-off 7l |
+| top detailed route | no violation | 0 (router), DRC 0 on the sampled windows, LVS passes | top-7l, top sign-off 7l |
+| IR drop | at most 1% lane, 2% top | lane 0.24%; top 1.13% (7.9 mV) | lane sign-off 14; top sign-off 7l |
+| power, workload at TT | reported | top 146.5 mW with four lanes at 7.7 mW each | top sign-off 7l |
+| combined RE rate | at least 734 MRE/s | 1,221.1 | top sign-off 7l |
+| testbench on RTL | every run passes | 12 of 12 at both levels, and the directed runs `carrier_zero`, `header_claim`, `header_claim_gap`, `header_claim_wait` | top sign-off 7l |
+| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.7% and 98.0% | lane sign-off 14; top sign-off 7l |
+| mutants, all modules / control | 26 of 30, 14 of 20 | lane 28 of 30, 16 of 20; top 26 of 30, 18 of 20 | lane sign-off 14; top sign-off 7l |
+| lane cells | about 26,000 | 24,381 synthesized, `EB_DEPTH` 16 | lane sign-off 14 |
+| top cells of its own | at most 138,000 (twice the frozen RTL's synthesis; 16,000 planned) | 67,261 (sign-off size check), the deskew pool 50,646 in its own synthesis | top sign-off 7l |
+| outline | top die at most 97,200 um2, lane 7,800 um2 | top 421.2 x 230.58 um, 97,120 um2; lane 72.144 x 108 um, 7,791.6 um2 | top sign-off 7l |
+| utilization, placed | lanes 58%, top 52%, each within 1 point | lane 57.8%; top 52.5% | figures of top-7l |
+| lane channels | at most 12 um | 11.664 um | figures of top-7l |
+| insertion delay, flat | at most 600 ps | core_clk 446.8 ps (TT 316.0, FF 243.3); rx_clk up to 266.6 ps (SS) | figures of top-7l |
+| skew, flat across both levels | core_clk 100 ps with the SRAM pins, rx_clk 80 ps | core_clk 49.2 ps with the SRAM pins; rx_clk up to 18.4 ps | figures of top-7l |
+| pointer buses, delay and spread | 700 / 150 ps | write 282.9 / 105.4 ps, read 213.8 / 107.9 ps (SS) | figures of top-7l |
+| flat timing, func | no miss | core_clk -67.0 ps at lane 3's raw ring reset synchronizer (missed, listed); every other clock and corner met | figures of top-7l |
+| flat timing, shift | no miss | SS +25.0 ps, TT +10.0 ps, FF -17.7 ps at a lane 0 status register (missed, listed) | figures of top-7l |
+| SLVT share | at most 32% | lane 6.8%, top 30.1%, all 16.7% | figures of top-7l |
+| combine latency | at most 32 cycles | 28 (mean 22.5 over 566 PRBs) | own checks on top-7l |
+| tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks on top-7l |
+| scan shift through every chain | every chain | lane 3 chains, 6,345 flops; top 14 chains, 38,342 flops; pass, and each fails with one link cut | own checks on top-7l |
+| four-state run after reset | no unknown control output | pass, 19,569 core cycles | own checks on top-7l |
+| no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks on top-7l |
+| useful skew | at most 60 ps, tracker SRAM loop only | none used (the plan gives the reason) | plan, Clock trees |
 
-Every miss stands in `signoff/pending` with its figure and cause. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (the top's way to GDS in `runs/top-6.rst`).
+Every miss stands in `signoff/pending` with its figure and cause. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline and its closure in `runs/top-7.rst`, the no-slip runs in `runs/no-slip-1.rst`).
 
 ## RTL freeze
 
-The RTL is frozen as of a2acc49. The lane is 72.144 by 108 um and the top's die 432.432 by 234.9 um (101,578 um2, 70,412 um2 outside the four lanes), as `doc/plan.rst` derives them; a later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of a2acc49. One change has been made since, with failing directed runs as its reason: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap` and `header_claim_wait` failed on the frozen pool). The lane is 72.144 by 108 um and the top's die 421.2 by 230.58 um, as `doc/plan.rst` derives them. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open work
 
-- The deskew pool meets the clock but takes 47,825 cells against the 4,600 planned, so the top exceeds the size check's ceiling and its die sits at 48.7% rather than 52%; the plan says where the cells go and which cuts would bring them down.
-- Five mutants at the top survive the bench (noise meter guard load, weighting zero beats, a numPrbu 0 section at CARRIER_PRB 0, and pool-lane windows that no input with a specified outcome reaches), one short of the bar.
-- Flat timing across both levels finds what neither level's sign-off sees: scan_en's budget is not split between the levels (733 ps against 700), and in shift mode the lanes' rx_clk pins see scan_clk about 200 ps before their core_clk pins, which the lane's shift constraints do not allow for. Both need the lane's constraints to carry the top's figures and the lane closed again.
-- Two review cases (a section lost on the leading link, and a lane that lost a whole frame) are known limitations of the look-ahead rule, stated in the specification.
-- No assertion checks that the pool lane's slot indices stay below six; the plan gives the argument.
-- A reading of the header-claim logic for mutant survivor 2 suggests a weakness, not confirmed by any run: if a lane sits out the open head section after a search that overflowed its word buffer and then claims the next header while the open section's leading lane is still delivering, that section may be closed early and its later PRBs sent as zeros. The specification does not yet say whether a header claim that meets a PRB claim or a pending header write waits, or where a lane stands after sitting out a section. A directed bench case should settle it.
+- Flat timing of both routed levels misses twice (figures of top-7l, both in `signoff/pending`). In func mode the raw ring reset reaches lane 3's synchronizer 67 ps after its 700 ps bound, because the lane's shift-mode hold repair against the top's pin skew lengthened that path; splitting the bound made the lane miss shift removal instead (lane run 15). In shift mode a status register of lane 0 misses hold by 17.7 ps at FF, where the ring_clk pin sees scan_clk more than 55 ps after the core_clk pin, since the routed ECO gave the ring leg one buffer for a gap of 0.7 ps. Both need the lane's reset budgets set together with its shift removal, a leg that takes a buffer only where it brings the pins nearer, and both levels closed again.
+- The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision that fixes both (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8), model-checked in Murphi and written as a first RTL version, but its reference model and its `loss` case are not finished, its catch-up bound is not measured and it takes the pool to about 62,000 to 66,000 cells, so it is not in this release.
+- The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. No directed run reaches two lanes claiming at the head in the same cycle while a section is reserved, and three paths of the position fix are not reached by any run.
+- Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
+- The top takes 67,281 cells of its own against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
+- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together.
+- Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
+- The release run (`make signoff` on a clean checkout of one commit, then `signoff run --release` at each level) has not been made, so no release is named yet.
 
 ## Layout of the repository
 
