@@ -942,8 +942,9 @@ def latency(seed=121):
 CLAIM_LEAD_NS = 157.5
 CLAIM_GAP_NS = 300.0
 
-# A lead just under that range brings one of lane 0's PRB claims up against lane 3's header
-# request, at the edge where the PRB claim is granted first and the header claim waits.
+# A lead just under that range should bring one of lane 0's PRB claims up against lane 3's
+# header request, so that the header claim waits a cycle. No run has shown the wait inside the
+# pool; the outcome that the case checks is the same with or without it.
 WAIT_LEAD_NS = 155.2
 
 # Idle after the long section's frame, so that lane 0 claims several PRBs of it between lane 3's
