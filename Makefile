@@ -279,6 +279,7 @@ OWN_CHECKS := \
 	"scripts/sim_scan_shift.sh ulc_top $(call results,ulc_top)/6_final.v" \
 	"scripts/sim_scan_shift.sh --bad ulc_lane $(call results,ulc_lane)/6_final.v" \
 	"scripts/sim_scan_shift.sh --bad ulc_top $(call results,ulc_top)/6_final.v" \
+	"scripts/sim_scan_shift.sh --bad-reset $(call results,ulc_lane)/6_final.v" \
 	"tools/sim_four_state.sh" \
 	"scripts/sim_latency.sh" \
 	"scripts/sim_tracker_bound.sh" \

@@ -242,10 +242,15 @@ class Level:
 
 
 def harness(level, chains, cycles):
-    """A testbench that holds shift mode and plays a pseudo-random pattern through every chain."""
+    """A testbench that holds shift mode and plays a pseudo-random pattern through every chain.
+
+    The raw resets change at random on every shift cycle: the shift constraints take no hold on
+    them, because shift never selects what they reach, and the chains must show it."""
     count = len(chains)
+    resets = sorted(port for port in level.ports if RESET_PORTS.match(port))
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;", "  logic scan_clk = 1'b0;",
              f"  logic [{count - 1}:0] scan_in = '0;", f"  logic [{count - 1}:0] scan_out;",
+             f"  logic [{max(len(resets), 1) - 1}:0] resets = '1;", "  logic [31:0] reset_state = 32'h5eed1e55;",
              f"  logic [31:0] state [{count}];", "  int cycle = 0;", "  always #5 scan_clk = ~scan_clk;", ""]
 
     # Shift mode: scan_clk on its own port where the level has one, else on every clock port
@@ -258,7 +263,9 @@ def harness(level, chains, cycles):
             connections.append(f"    .{port}()")
         elif port == "scan_clk" or (CLOCK_PORTS.match(port) and not own_scan_clock):
             connections.append(f"    .{port}(scan_clk)")
-        elif RESET_PORTS.match(port) or port in ("scan_mode", "scan_en"):
+        elif RESET_PORTS.match(port):
+            connections.append(f"    .{port}(resets[{resets.index(port)}])")
+        elif port in ("scan_mode", "scan_en"):
             connections.append(f"    .{port}(1'b1)")
         else:
             connections.append(f"    .{port}('0)")
@@ -273,9 +280,14 @@ def harness(level, chains, cycles):
         "        scan_in[k] = state[k][0];",
         "        state[k] = {state[k][30:0], state[k][31] ^ state[k][21] ^ state[k][1] ^ state[k][0]};",
         "      end",
+        f"      for (int k = 0; k < {max(len(resets), 1)}; k++) begin",
+        "        resets[k] = reset_state[0];",
+        "        reset_state = {reset_state[30:0], reset_state[31] ^ reset_state[21] ^ reset_state[1] ^ reset_state[0]};",
+        "      end",
         "      @(posedge scan_clk);",
         "      #1;",
         '      $display("SHIFT %0d %b %b", cycle, scan_in, scan_out);',
+        '      $display("RESETS %0d %b", cycle, resets);',
         "      cycle++;",
         "    end",
         "    $finish;",
@@ -345,7 +357,8 @@ def trace(args):
 
     chains = level.chains()
     names = args.names + [""] * (len(chains) - len(args.names))
-    summary = {"level": name, "scan_flops": level.scan_flops(), "chains": []}
+    summary = {"level": name, "scan_flops": level.scan_flops(), "chains": [],
+               "resets": sorted(port for port in level.ports if RESET_PORTS.match(port))}
     used = {}
     for k, chain in enumerate(chains):
         for step in chain["steps"]:
@@ -376,6 +389,16 @@ def check(args):
     summary = json.load(open(args.summary))
     failed = compare(summary["chains"], args.log)
     chained = sum(chain["length"] for chain in summary["chains"])
+    # Every raw reset must have been seen low and high, and changing, while the chains shifted
+    patterns = [line.split()[2] for line in open(args.log) if line.startswith("RESETS ")]
+    for k, port in enumerate(summary.get("resets", [])):
+        bits = [pattern[::-1][k] for pattern in patterns if len(pattern) > k]
+        changes = sum(1 for a, b in zip(bits, bits[1:]) if a != b)
+        if "0" not in bits or "1" not in bits or changes < 32:
+            print(f"FAIL  reset {port} changed {changes} times during shift, at least 32 expected")
+            failed += 1
+    if summary.get("resets"):
+        print(f"resets {' '.join(summary['resets'])} changed at random on each of {len(patterns)} shift cycles")
     if chained != summary["scan_flops"]:
         print(f"FAIL  {chained} of {summary['scan_flops']} scan flops are on a chain")
         failed += 1

@@ -3,8 +3,31 @@
 # cells' functions read from the kit's Liberty files.
 # Usage: scripts/sim_scan_shift.sh [LEVEL [NETLIST]]   (default: the lane's placed netlist)
 #        scripts/sim_scan_shift.sh --bad LEVEL NETLIST   (passes when a copy with one chain broken fails)
+#        scripts/sim_scan_shift.sh --bad-reset NETLIST   (passes when a lane copy whose rx_clk chain
+#                                                         hangs on rx_rst_n fails, since the raw
+#                                                         resets change during shift)
+# The raw resets change at random on every shift cycle, which is what lets the shift constraints
+# take no hold on them.
 set -eu
 cd "$(dirname "$0")/.."
+
+# Lane copy with one scan enable tied to rx_rst_n, which must fail on chain 1 alone
+if [ "${1:-}" = --bad-reset ]; then
+  bad=${SCAN_BUILD:-build/verif/scan}/ulc_lane/bad_reset
+  mkdir -p "$bad"
+  python3 tests/cases/scan_reset_se.py "$2" "$bad/reset_se.v" || { echo "SCAN RESET SELF TEST FAIL: no copy"; exit 1; }
+  if SCAN_BUILD=$bad scripts/sim_scan_shift.sh ulc_lane "$bad/reset_se.v" > "$bad/shift.log" 2>&1; then
+    echo "SCAN RESET SELF TEST FAIL: the copy passed"
+    exit 1
+  fi
+  grep -E '^(FAIL|SCAN|resets)' "$bad/shift.log" || true
+  if [ "$(grep -c '^FAIL' "$bad/shift.log")" = 1 ] && grep -q '^FAIL  chain 1 (rx_clk):' "$bad/shift.log"; then
+    echo "SCAN RESET SELF TEST PASS: the lane fails on chain 1 (rx_clk) alone"
+    exit 0
+  fi
+  echo "SCAN RESET SELF TEST FAIL: the lane should fail on chain 1 (rx_clk) alone"
+  exit 1
+fi
 
 # Broken copy, which must fail on its broken chain alone
 if [ "${1:-}" = --bad ]; then

@@ -36,3 +36,14 @@ set_input_delay {*}$scan -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]
+
+# Raw resets
+# With scan_mode at 1 each ulc_reset_sync, the lanes' included, passes its raw
+# reset straight to its domain, and with scan_en at 1 every scan flop takes
+# its scan input, so the raw resets reach only the synchronizers' own stages,
+# whose outputs the bypass ignores, and scan flops' D pins, which shift does
+# not select. The tester holds them still through shift, and the scan shift
+# simulation (scripts/sim_scan_shift.sh) toggles them at random on every
+# shift cycle and still sees every chain intact. So hold does not apply to
+# them here, as in functional mode; their setup keeps the port budget above.
+set_false_path -hold -from [get_ports {core_rst_n rx_rst*_n ring_rst_n}]
