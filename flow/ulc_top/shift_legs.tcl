@@ -68,10 +68,13 @@ foreach lane $lanes {
   lappend legs u_rx_clock_mux$index [list $lane/rx_clk] [list $lane/core_clk]
 }
 
-# A leg takes buffers until its pins are no earlier than the pins they are
-# matched to. Its buffers then go to SLVT one at a time, each about 3 ps
-# faster, until the pins are within 2 ps on that mean, since one buffer is about 20 ps and
-# the lanes' own shift hold margins are a few ps.
+# A leg takes buffers while its pins are earlier than the pins they are
+# matched to, and keeps a buffer only if it brings the pins nearer: in run
+# top-7l the ring leg took one buffer for a gap of 0.7 ps and was left
+# 18.6 ps late, and flat shift timing missed hold by 17.7 ps at FF behind it.
+# Its buffers then go to SLVT one at a time, each about 3 ps faster, until the
+# pins are within 2 ps on that mean, since one buffer is about 20 ps and the
+# lanes' own shift hold margins are a few ps.
 set fast_cell BUFx2_ASAP7_75t_SL
 foreach {mux pins references} $legs {
   set select [$block findInst $mux.u_select]
@@ -89,8 +92,21 @@ foreach {mux pins references} $legs {
     set buffer [insert_buffer -buffer_cell $leg_cell -load_pins [list $scan_pin] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name ${mux}_scan_leg_ -net_name ${mux}_scan_leg_]
-    lappend buffers [$block findInst [get_full_name $buffer]]
-    set gap [expr {[leg_mean_arrival $references] - [leg_mean_arrival $pins]}]
+    set name [get_full_name $buffer]
+    set after [expr {[leg_mean_arrival $references] - [leg_mean_arrival $pins]}]
+    if {abs($after) >= abs($gap)} {
+      # Taken back: remove_buffers with no match would strip every buffer
+      if {$name eq "" || [$block findInst $name] eq "NULL"} {
+        utl::error FLW 974 "leg buffer of $mux not found"
+      }
+      remove_buffers [get_cells $name]
+      set after [expr {[leg_mean_arrival $references] - [leg_mean_arrival $pins]}]
+      utl::info FLW 975 [format "%s: another buffer brings the pins no nearer, taken back; %.1f ps ahead" $mux $after]
+      set gap $after
+      break
+    }
+    lappend buffers [$block findInst $name]
+    set gap $after
   }
   foreach buffer $buffers {
     if {$gap >= -2.0} break
