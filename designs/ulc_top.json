@@ -125,7 +125,11 @@
    "+test=rst_ring",
    "+test=ring",
    "+test=bad_frames",
-   "+test=random +seed=5"
+   "+test=random +seed=5",
+   "+test=carrier_zero",
+   "+test=header_claim",
+   "+test=header_claim_gap",
+   "+test=header_claim_wait"
   ],
   "timescale": "1ns/1ps"
  },
