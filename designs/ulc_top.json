@@ -125,11 +125,7 @@
    "+test=rst_ring",
    "+test=ring",
    "+test=bad_frames",
-   "+test=random +seed=5",
-   "+test=carrier_zero",
-   "+test=header_claim",
-   "+test=header_claim_gap",
-   "+test=header_claim_wait"
+   "+test=random +seed=5"
   ],
   "timescale": "1ns/1ps"
  },

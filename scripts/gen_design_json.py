@@ -7,8 +7,6 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 RUNS = ["workload", "spread", "one_prb", "fields", "loss", "backpressure",
         "rst_rx", "rst_core", "rst_ring", "ring", "bad_frames", "random"]
-# Directed runs of the deskew pool, in the top's own bench so that they count at a release too
-TOP_RUNS = RUNS + ["carrier_zero", "header_claim", "header_claim_gap", "header_claim_wait"]
 
 
 def sources(*folders):
@@ -18,9 +16,9 @@ def sources(*folders):
     return files
 
 
-def plusargs(runs=RUNS):
+def plusargs():
     args = []
-    for run in runs:
+    for run in RUNS:
         if run == "random":
             args.append("+test=random +seed=5")
         elif run == "rst_core":
@@ -54,7 +52,7 @@ top_design = {
     "reset": reset("core_rst_n"),
     "more_resets": [reset(f"rx_rst{n}_n") for n in range(4)] + [reset("ring_rst_n")],
     "bench": {"top": "ulc_top_tb", "files": bench, "inc": [], "data": ["tests/cases"],
-              "seconds": 40, "plusargs": plusargs(TOP_RUNS), "timescale": "1ns/1ps"},
+              "seconds": 40, "plusargs": plusargs(), "timescale": "1ns/1ps"},
     "spec": "doc/interface.rst",
     "model": "model/top.py",
     "macros": ["ulc_lane", "fakeram_256x128"],
