@@ -314,7 +314,7 @@ Static drop is limited to 3% per rail. A lane's cells see the top's drop and the
 Scan
 ----
 
-``scan_mode`` is static. When it is high every clock root of the block takes ``scan_clk`` and the reset synchronizers are bypassed, so the tester drives the raw resets directly and holds them high while shifting. ``scan_en`` enables shift, and chains shift at 100 MHz. Each chain stays in one clock domain of one level. Chain ``3N + k`` is lane N's chain k, entered at the top's ``scan_in[3N+k]`` and left at ``scan_out[3N+k]``, and chains 12 and 13 are the top's own. The scan flops have only an inverted output, so a chain with an odd count of inversions gives the complement of what was shifted in.
+``scan_mode`` is static. When it is high every clock root of the block takes ``scan_clk`` and the reset synchronizers are bypassed, so the tester drives the raw resets directly and holds them high while shifting. Shift itself does not depend on them: the scan shift simulation changes them at random on every shift cycle and every chain stays intact, so the shift constraints take no hold check on them. ``scan_en`` enables shift, and chains shift at 100 MHz. Each chain stays in one clock domain of one level. Chain ``3N + k`` is lane N's chain k, entered at the top's ``scan_in[3N+k]`` and left at ``scan_out[3N+k]``, and chains 12 and 13 are the top's own. The scan flops have only an inverted output, so a chain with an odd count of inversions gives the complement of what was shifted in.
 
 .. list-table::
    :header-rows: 1

@@ -438,7 +438,7 @@ core_clk enters at the north centre. A trunk on M5 to M7 feeds the four lane pin
 
 scan_clk reaches the six clock muxes through six chains of its own from one root buffer at its west-edge port, kept from repair. In functional mode scan_clk is held low, so repair would otherwise treat its net as data and string slew buffers on it (the core mux was reached 640 ps after the ring mux in top run 6d). A shorter chain takes more, closer stages, so that all six muxes see scan_clk within about 50 ps of each other.
 
-Below the muxes the trees differ. In top-6l each lane's rx_clk pin saw scan_clk about 260 ps before its core_clk pin at SS, and its ring_clk pin about 60 ps after it, while the lane's shift constraints take its three clock pins as one clock. Flat timing then found hold misses of up to 205.5 ps at the lanes' write-pointer synchronizers. The routed ECO therefore puts a chain of delay buffers on the scan leg of each early mux, ahead of its scan input, until every lane's three clock pins see scan_clk together on the extracted wires. The functional trees are left as they are. The legs are matched on the mean of the slow and the fast corner, because a buffer chain scales with the corner more than a tree with its wires does, and the pins then stay up to about 35 ps apart at SS and FF (top-7c). The lane's hold repair in shift mode reads that spread as 55 ps of source latency, early and late, on its rx_clk and ring_clk pins (flow only, ``flow/ulc_lane/shift_skew.sdc``), so paths between its clock pins keep that much hold in hand. The lane's own shift constraints still take its three pins as one clock, and flat timing checks the combination.
+Below the muxes the trees differ. In top-6l each lane's rx_clk pin saw scan_clk about 260 ps before its core_clk pin at SS, and its ring_clk pin about 60 ps after it, while the lane's shift constraints take its three clock pins as one clock. Flat timing then found hold misses of up to 205.5 ps at the lanes' write-pointer synchronizers. The routed ECO therefore puts a chain of delay buffers on the scan leg of each early mux, ahead of its scan input, until every lane's three clock pins see scan_clk together on the extracted wires. The functional trees are left as they are. The legs are matched on the mean of the slow and the fast corner, because a buffer chain scales with the corner more than a tree with its wires does, and the pins then stay up to about 35 ps apart at SS and FF (top-7c). A leg keeps a buffer only if it brings the pins nearer: in top-7l the ring leg took one for a gap of 0.7 ps, ended 18.6 ps late, and flat shift timing missed hold by 17.7 ps at FF behind it. The lane's hold repair in shift mode reads that spread as 55 ps of source latency, early and late, on its rx_clk and ring_clk pins (flow only, ``flow/ulc_lane/shift_skew.sdc``), so paths between its clock pins keep that much hold in hand. The lane's own shift constraints still take its three pins as one clock, and flat timing checks the combination.
 
 Each rx_clk enters at the south edge under its lane, passes a port buffer and its scan mux in the strip, and has its whole tree inside the lane. ring_clk enters at the west edge and feeds the ring_clk pin of every lane and the top's ring node.
 
@@ -739,6 +739,19 @@ functional clock ports are held low in shift mode too. Synthesis builds each
 clock mux with a third term that keeps it from glitching, and through that
 term a functional clock would otherwise be timed as data into scan_clk's
 network. Every other port has 4,000 ps each way on scan_clk.
+
+The raw resets have no hold check in shift mode either. With ``scan_mode``
+high each ``ulc_reset_sync`` passes its raw reset straight to its domain,
+and with ``scan_en`` high every scan flop takes its scan input, so a raw
+reset reaches only the synchronizers' own stages, whose outputs the bypass
+ignores, and scan flops' D pins, which shift does not select. The scan shift
+simulation changes every raw reset at random on each shift cycle and sees
+every chain intact at both levels, and it fails on a lane copy whose rx_clk
+chain hangs on ``rx_rst_n``. Before, the lane's hold repair met removal of
+each raw reset against scan_clk with 55 ps of pin skew, from an input delay
+of 0 at its pin: it put 14 buffers on the ring reset and took lane 3's path
+to its ring synchronizers to 520 ps, and with the top's 279 ps that missed
+the 700 ps recovery bound by 67 ps in flat timing (top-7l).
 
 Scan
 ~~~~
