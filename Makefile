@@ -284,6 +284,8 @@ OWN_CHECKS := \
 	"scripts/sim_latency.sh" \
 	"scripts/sim_tracker_bound.sh" \
 	"scripts/sim_high_water.sh" \
+	"scripts/sim_claim_pair.sh" \
+	"scripts/sim_claim_pair.sh --bad" \
 	"scripts/sim_eb_depth.sh" \
 	"scripts/sim_no_slip.sh" \
 	"scripts/sim_no_slip.sh --bad" \

@@ -440,8 +440,8 @@ These stay listed until a run closes them. Each has its figure in ``signoff/pend
 - Flat timing across both routed levels misses in shift mode at FF. A status register of lane 0's ring node (``u_lane0/u_ring_node.stat_ring[30]``), clocked by ring_clk and fed from a core_clk register, misses hold by 17.7 ps. Such a path fails hold when its capturing ring_clk pin sees scan_clk later than the launching core_clk pin by more than the 55 ps that the lane's hold repair allows for. The same pin meets by 25.0 ps at SS and 10.0 ps at TT (figures of top-7l).
 - The top's mutants meet the bar with nothing to spare: 26 of 30 caught over all modules against 26, and 18 of 20 in control logic (top sign-off 7l). Over all modules mutants 2 (the pool's header space check), 5 (the noise meter's guard), 16 (the weighting's zero beats) and 27 (the expander's skip of a section with no PRB) survive, and in control logic 94 and 104 (a pool lane's section drop and prefetch). Each needs a better test.
 - In the release a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause (design review, rows S2 and S3). The interface specification (section Deskew pool) states both. The pool's next revision, which removes them, is described in the plan (section Deskew pool, next revision) and is not in the RTL.
-- The Murphi model of the release's ordering rules does not contain the reserve step, by which a header claim that meets the open head section reserves that section's unclaimed rest. In the release that step is exercised by the directed runs ``header_claim``, ``header_claim_gap`` and ``header_claim_wait`` and by no model.
-- The fix that places a lane after a section it sat out also handles two lanes that claim at the head in the cycle in which a reservation is made, where the losing lane must then compare with the section just claimed. No directed run reaches that path.
+- The Murphi model of the release's ordering rules does not contain the reserve step, by which a header claim that meets the open head section reserves that section's unclaimed rest. In the release that step is exercised by the directed runs ``header_claim``, ``header_claim_gap``, ``header_claim_wait`` and ``header_claim_pair`` and by no model.
+- The fix that places a lane after a section it sat out also handles two lanes that claim at the head in the cycle in which a reservation is made, where the losing lane must then compare with the section just claimed. The directed run ``header_claim_pair`` reaches that path, and the claim probe of ``scripts/sim_claim_pair.sh`` shows lanes 1 and 3 placing their claims in the granting cycle.
 - The chip's M8 grid is assumed, and the top's IR figures hold for that grid only.
 - Every SRAM figure rests on the typical-only model (see SRAM timing model).
 - No scan DEF comes with the hand-off.

@@ -43,6 +43,7 @@ OP_READ16_OBSERVED = 0x0E
 OP_END = 0x0F
 OP_DELAY = 0x10
 OP_EXPECT_COUNT = 0x11
+OP_EXPECT_AT_LEAST = 0x12
 
 DOMAIN_CORE = 0
 DOMAIN_RING = 5
@@ -53,6 +54,7 @@ SEEN_LOST_PRBS = 1
 SEEN_PRBS = 2
 SEEN_FRAMES = 3
 SEEN_MANTISSA_M256 = 4
+SEEN_CLAIM_PAIRS = 5
 
 FIGURE_CODES = {"pool_high_water": 1, "eb_high_water_lane0": 2, "eb_high_water_lane1": 3,
                 "eb_high_water_lane2": 4, "eb_high_water_lane3": 5}
@@ -515,6 +517,9 @@ class Case:
 
     def expect_count(self, seen, value):
         self.op(OP_EXPECT_COUNT, (seen << 32) | value)
+
+    def expect_at_least(self, seen, value):
+        self.op(OP_EXPECT_AT_LEAST, (seen << 32) | value)
 
     def end(self):
         self.op(OP_END)

@@ -5,7 +5,7 @@ import os
 import sys
 
 from model import numerics
-from model.case import Case, CaseError, SEEN_MANTISSA_M256, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
+from model.case import Case, CaseError, SEEN_MANTISSA_M256, SEEN_CLAIM_PAIRS, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
 from model.lane import LaneConfig
 from model.top import TopConfig
 from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS, build_link
@@ -77,8 +77,9 @@ def link_bytes(case, link):
     return len(case.builds[link].words) * 8
 
 
-def finish(case, window=None):
-    """Script after the traffic: the output, counters and the end."""
+def finish(case, window=None, reach=()):
+    """Script after the traffic: the output, counters and the end. reach: (count, least) pairs
+    of what the bench must have seen."""
     last_go = max(case.go_ns)
     traffic_end = max(case.times[n][-1] for n in range(4))
     if window:
@@ -89,6 +90,8 @@ def finish(case, window=None):
     case.wait(traffic_end + 200.0)
     case.wait_output()
     case.delay(1000.0)
+    for seen, least in reach:
+        case.expect_at_least(seen, least)
     if all(not r.flags and not r.alternatives for r in case.records):
         # mantissas of -256 come only from the rounding edge, so the count is worth its own check
         count = sum(1 for r in case.records for k in range(r.key[7])
@@ -947,6 +950,12 @@ CLAIM_GAP_NS = 300.0
 # pool; the outcome that the case checks is the same with or without it.
 WAIT_LEAD_NS = 155.2
 
+# Links 1 and 3 of header_claim_pair run 0.2 ns apart in the bench's clocks, so their
+# descriptors share a core cycle only where no core edge falls between them. Of the leads tried
+# with the claim probe, 155.4 to 157.2 ns put both claims for the next header in one cycle,
+# granted at once with the reservation, and 157.5 ns split them by a cycle.
+PAIR_LEAD_NS = 156.3
+
 # Idle after the long section's frame, so that lane 0 claims several PRBs of it between lane 3's
 # last beat and lane 3's next descriptor
 SPLIT_GAP_NS = 40.0
@@ -995,19 +1004,60 @@ def header_claim_wait(seed=135):
     return case
 
 
-def claim_case(name, seed, lead_ns, split_gap_ns=0.0):
+def header_claim_pair(seed=137, apart_ns=0.0, name="header_claim_pair"):
+    """As header_claim, but lanes 1 and 3 both rejoin 156.3 ns ahead of lane 0, on links of the
+    same period whose frames have the same length (both carry a VLAN tag), and start in the same
+    nanosecond. Both sit out the 48-PRB section, and both descriptors of the next section reach
+    the pool in one core cycle while lane 0 still has about 18 PRBs of the long section to claim.
+    So two header claims meet at the head while the open head section must be reserved.
+
+    The lower-numbered lane 1 claims the header, which reserves the rest of the long section
+    and places the new header after it, and lane 3 then compares with the section just claimed
+    and adds to it. Every PRB of the long section must be stored and summed, with none lost.
+    Lanes 1 and 3 may each be absent from that section and count it in SECTION_DROPS, since
+    they sit it out, but both must add to every later section. With the claim probe bound
+    (scripts/sim_claim_pair.sh) the run must see the two claims meet at least once."""
+    case = claim_case(name, seed, PAIR_LEAD_NS, sitting=(1, 3), apart_ns=apart_ns)
+    long_entry, next_entry = claim_entries(case, 1)
+    claim_entries(case, 3)
+    apart = next_entry.added[3].time - next_entry.added[1].time
+    if abs(apart - apart_ns) > 0.5:
+        raise ValueError(f"{name}: lanes 1 and 3 reach the next header {apart:.2f} ns apart")
+    record = next(r for r in case.records if r.entry is long_entry)
+    for lanes in ({1}, {3}, {1, 3}):
+        case.alternative_without(record, lanes)
+    for lane in (1, 3):
+        drops = case.top_counters[-1].section_drops[lane]
+        case.counter_ranges[(4, f"section_drops{lane}")] = (drops, drops + 1)
+    case.counter_ranges[(4, "late_drops")] = (0, 4 * 600)
+    finish(case, reach=[(SEEN_CLAIM_PAIRS, 1)])
+    return case
+
+
+def header_claim_pair_apart(seed=137):
+    """Bad input of the claim probe: header_claim_pair with lane 3 two link words (about six core
+    cycles) behind lane 1. The frames are the same, but no two claims meet, so the run fails."""
+    return header_claim_pair(seed, apart_ns=2 * 2.56, name="header_claim_pair_apart")
+
+
+def claim_case(name, seed, lead_ns, split_gap_ns=0.0, sitting=(3,), apart_ns=0.0):
+    """sitting: the lanes that rejoin ahead of lane 0 and sit out the long section; each later
+    one starts apart_ns after the one before it."""
     case = Case(name, seed)
     common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
     case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
     case.go_ns = [GO, GO + 40.0, GO + 350.0, GO]
+    for lane in sitting:
+        case.rx_period[lane] = 2.56
+        case.go_ns[lane] = GO
     frame_id = 0xD4
     for eaxc in range(8):
         sections = [SectionPlan(0x100 + 16 * eaxc + k, 2 * k, 1) for k in range(12)]
         plan_frame = FramePlan(eaxc, frame_id, 2, 1, 0, sections)
         if eaxc == 7:
-            # lanes 0 and 1 have claimed every earlier section before lane 3 rejoins
+            # the other lanes have claimed every earlier section before the sitting lanes rejoin
             plan_frame.gap_after = int(CLAIM_GAP_NS * LINE_RATE_BYTES_PER_NS)
-        case.add_frame(plan_frame, {3: "drop"})
+        case.add_frame(plan_frame, {lane: "drop" for lane in sitting})
     if split_gap_ns:
         long_frame = FramePlan(0, frame_id, 2, 1, 1, [SectionPlan(0x200, 0, 48)])
         long_frame.gap_after = int(split_gap_ns * LINE_RATE_BYTES_PER_NS)
@@ -1022,54 +1072,61 @@ def claim_case(name, seed, lead_ns, split_gap_ns=0.0):
     case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
     case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
 
-    # link 3 starts with the long section's frame, ahead of link 0
-    case.go_ns[3] += frame_start(case, 0, long_index) - lead_ns - frame_start(case, 3, long_index)
-    case.release_ns = case.go_ns[3] - 300.0
-    case.rx_resets[3].append((50.0, case.release_ns))
+    # the sitting links start with the long section's frame, ahead of link 0
+    for order, lane in enumerate(sitting):
+        case.go_ns[lane] += (frame_start(case, 0, long_index) - lead_ns - frame_start(case, lane, long_index)
+                             + order * apart_ns)
+    case.release_ns = case.go_ns[sitting[0]] - 300.0
+    for lane in sitting:
+        case.rx_resets[lane].append((50.0, case.release_ns))
     case.rx_periods()
     case.wait(100.0)
-    for domain in (0, 1, 2, 3, DOMAIN_RING):
-        case.reset(domain, True)
+    held = [1 + lane for lane in sitting]
+    for domain in (DOMAIN_CORE, 1, 2, 3, 4, DOMAIN_RING):
+        if domain not in held:
+            case.reset(domain, True)
     case.wait(500.0)
     case.write_config()
     case.ring_sync()
     go_links(case)
     case.wait(case.release_ns)
-    case.reset(4, True)
+    for domain in held:
+        case.reset(domain, True)
     case.compute()
-    check_header_claim(case, long_index, case.release_ns)
+    for lane in sitting:
+        check_header_claim(case, long_index, case.release_ns, lane)
     return case
 
 
-def check_header_claim(case, long_index, release_ns):
-    """Lane 3 delivers the long section ahead of lane 0, with at least 30 sections in the
+def check_header_claim(case, long_index, release_ns, lane=3):
+    """The lane delivers the long section ahead of lane 0, with at least 30 sections in the
     pool when it rejoins, and every lane adds to every PRB of the long section."""
     pool = case.pools[-1]
     sections = case.plan[long_index].sections
     entry = next(e for e in pool.ring if e.key[5] == sections[0].section_id)
     if sorted(entry.added) != [0, 1, 2, 3] or entry.late or pool.counters.lost_prbs:
         raise ValueError(f"{case.name}: the long section has lanes {sorted(entry.added)}")
-    lead = entry.added[0].time - entry.added[3].time
+    lead = entry.added[0].time - entry.added[lane].time
     if not 100.0 < lead < 200.0:
-        raise ValueError(f"{case.name}: lane 3 leads lane 0 by {lead:.0f} ns")
-    waiting = sum(1 for e in pool.ring if e.first_time < entry.added[3].time
+        raise ValueError(f"{case.name}: lane {lane} leads lane 0 by {lead:.0f} ns")
+    waiting = sum(1 for e in pool.ring if e.first_time < entry.added[lane].time
                   and max(d.time for d in e.added.values()) > release_ns)
     if waiting < 30:
-        raise ValueError(f"{case.name}: {waiting} sections in the pool at lane 3's search")
-    case.notes.append(f"lane 3 leads lane 0 by {lead:.0f} ns over {waiting} sections in the pool")
+        raise ValueError(f"{case.name}: {waiting} sections in the pool at lane {lane}'s search")
+    case.notes.append(f"lane {lane} leads lane 0 by {lead:.0f} ns over {waiting} sections in the pool")
 
 
-def claim_entries(case):
-    """The long section and the one after it, which lane 3 must claim while lane 0 still
+def claim_entries(case, lane=3):
+    """The long section and the one after it, which the lane must claim while lane 0 still
     delivers the long one."""
     pool = case.pools[-1]
     long_entry = next(e for e in pool.ring if e.key[5] == 0x200)
     next_entry = next(e for e in pool.ring if e.key[5] == 0x201)
-    header = next_entry.added[3].time
+    header = next_entry.added[lane].time
     unclaimed = sum(1 for t in long_entry.added[0].prb_times if t > header)
     if pool.ring.index(next_entry) != pool.ring.index(long_entry) + 1 or unclaimed < 4:
-        raise ValueError(f"{case.name}: {unclaimed} PRBs of the long section left at lane 3's header")
-    case.notes.append(f"{unclaimed} PRBs of the long section left to claim at lane 3's header")
+        raise ValueError(f"{case.name}: {unclaimed} PRBs of the long section left at lane {lane}'s header")
+    case.notes.append(f"{unclaimed} PRBs of the long section left to claim at lane {lane}'s header")
     return long_entry, next_entry
 
 
@@ -1129,7 +1186,13 @@ BUILDERS = {
     "header_claim": header_claim,
     "header_claim_gap": header_claim_gap,
     "header_claim_wait": header_claim_wait,
+    "header_claim_pair": header_claim_pair,
     "carrier_zero": carrier_zero,
+}
+
+# Inputs on which a check of the bench must fail; only with --bad, and never into tests/cases
+BAD_BUILDERS = {
+    "header_claim_pair_apart": header_claim_pair_apart,
 }
 
 
@@ -1137,9 +1200,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", action="append", help="build only this case")
     parser.add_argument("--out", default=CASES)
+    parser.add_argument("--bad", action="store_true", help="build the bad inputs instead")
     args = parser.parse_args(argv)
+    if args.bad and os.path.abspath(args.out) == CASES:
+        parser.error("--bad needs an --out folder outside tests/cases")
     os.makedirs(args.out, exist_ok=True)
-    for name, builder in BUILDERS.items():
+    for name, builder in (BAD_BUILDERS if args.bad else BUILDERS).items():
         if args.only and name not in args.only:
             continue
         case = builder()

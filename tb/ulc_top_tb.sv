@@ -242,6 +242,12 @@ module ulc_top_tb;
   int  seen_prbs = 0;
   int  seen_frames = 0;
   int  seen_m256 = 0;
+
+  // Set by tb/ulc_pool_claim_probe.sv, which only scripts/sim_claim_pair.sh binds to the
+  // pool, because the sign-off bench may not reach inside the design
+  bit  claim_probe_bound = 1'b0;
+  int  claim_pairs = 0;
+
   int  sequence_count [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   logic        held_valid = 1'b0;
   logic [63:0] held_data;
@@ -587,8 +593,12 @@ module ulc_top_tb;
   localparam int OP_END             = 'h0f;
   localparam int OP_DELAY           = 'h10;
   localparam int OP_EXPECT_COUNT    = 'h11;
+  localparam int OP_EXPECT_AT_LEAST = 'h12;
 
   bit script_done = 1'b0;
+
+  string seen_names [6] = '{"", "lost PRBs", "PRBs", "frames", "mantissas of -256",
+                            "header claim pairs during a reservation"};
 
   function automatic int seen_count(input int which);
     case (which)
@@ -596,6 +606,7 @@ module ulc_top_tb;
       2: return seen_prbs;
       3: return seen_frames;
       4: return seen_m256;
+      5: return claim_probe_bound ? claim_pairs : -1;
       default: return -1;
     endcase
   endfunction
@@ -728,6 +739,16 @@ module ulc_top_tb;
           if (seen_count(int'(op[39:32])) != int'(op[31:0]))
             fail($sformatf("count %0d is %0d, the model has %0d", op[39:32], seen_count(int'(op[39:32])),
                            op[31:0]));
+        OP_EXPECT_AT_LEAST: begin
+          int value;
+          value = seen_count(int'(op[39:32]));
+          if (value < 0)
+            $display("NOTE %s are not counted without the pool probe", seen_names[op[34:32]]);
+          else if (value < int'(op[31:0]))
+            fail($sformatf("%s: %0d seen, the case needs at least %0d", seen_names[op[34:32]], value, op[31:0]));
+          else
+            $display("%s: %0d seen, the case needs at least %0d", seen_names[op[34:32]], value, op[31:0]);
+        end
         OP_END:
           script_done = 1'b1;
         default: begin

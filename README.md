@@ -50,7 +50,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 
 - Flat timing of both routed levels misses twice (figures of top-7l, both in `signoff/pending`). In func mode the raw ring reset reaches lane 3's synchronizer 67 ps after its 700 ps bound, because the lane's shift-mode hold repair against the top's pin skew lengthened that path; splitting the bound made the lane miss shift removal instead (lane run 15). In shift mode a status register of lane 0 misses hold by 17.7 ps at FF, where the ring_clk pin sees scan_clk more than 55 ps after the core_clk pin, since the routed ECO gave the ring leg one buffer for a gap of 0.7 ps. Both need the lane's reset budgets set together with its shift removal, a leg that takes a buffer only where it brings the pins nearer, and both levels closed again.
 - The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision that fixes both (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8), model-checked in Murphi and written as a first RTL version, but its reference model and its `loss` case are not finished, its catch-up bound is not measured and it takes the pool to about 62,000 to 66,000 cells, so it is not in this release.
-- The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. No directed run reaches two lanes claiming at the head in the same cycle while a section is reserved, and three paths of the position fix are not reached by any run.
+- The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
 - The top takes 67,281 cells of its own against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
 - The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together.
