@@ -740,11 +740,13 @@ clock mux with a third term that keeps it from glitching, and through that
 term a functional clock would otherwise be timed as data into scan_clk's
 network. Every other port has 4,000 ps each way on scan_clk.
 
-The raw resets have no hold check in shift mode either. With ``scan_mode``
-high each ``ulc_reset_sync`` passes its raw reset straight to its domain,
-and with ``scan_en`` high every scan flop takes its scan input, so a raw
-reset reaches only the synchronizers' own stages, whose outputs the bypass
-ignores, and scan flops' D pins, which shift does not select. The scan shift
+The raw resets are bounded in shift mode as in functional mode, 700 ps from
+the port with no hold check, and their paths through each synchronizer's
+bypass are false there. With ``scan_mode`` high each ``ulc_reset_sync``
+passes its raw reset straight to its domain, and with ``scan_en`` high every
+scan flop takes its scan input, so a raw reset reaches only the
+synchronizers' own stages, whose outputs the bypass ignores, and, through
+the bypass, scan flops' D pins, which shift does not select. The scan shift
 simulation changes every raw reset at random on each shift cycle and sees
 every chain intact at both levels, and it fails on a lane copy whose rx_clk
 chain hangs on ``rx_rst_n``. Before, the lane's hold repair met removal of
