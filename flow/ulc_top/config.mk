@@ -39,9 +39,11 @@ export SETUP_SLACK_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ulc_top/post_global_place.tcl
 
 # Clock tree
-# core_clk may spread 100 ps over both levels, lane flops included, so the
-# top's own tree is held to 60 ps.
-export CTS_ARGS = -repair_clock_nets -max_skew 60 -useful_skew 0
+# core_clk may spread 100 ps over both levels, lane flops included. The
+# pool's lane-to-lane paths span the tree's far branches, and in runs top-8a
+# and top-8b their launch came 70 to 86 ps after their capture at SS, so the
+# top's own tree is held to 30 ps.
+export CTS_ARGS = -repair_clock_nets -max_skew 30 -useful_skew 0
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/post_cts.tcl
 
