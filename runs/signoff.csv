@@ -5,19 +5,19 @@ ulc_lane,bench_eb_high_water_lane2,1
 ulc_lane,bench_eb_high_water_lane3,1
 ulc_lane,bench_mre_per_s,1221.1
 ulc_lane,bench_pool_high_water,666
-ulc_lane,cell_area_um2,4978.6
+ulc_lane,cell_area_um2,4972.8
 ulc_lane,core_area_um2,7706.17
 ulc_lane,die_area_um2,7791.55
-ulc_lane,excepted_endpoints,13494
-ulc_lane,exceptions,15
-ulc_lane,hold_slack_ns,0.008766
+ulc_lane,excepted_endpoints,17497
+ulc_lane,exceptions,18
+ulc_lane,hold_slack_ns,0.00881
 ulc_lane,max_delays_ns,1.08
 ulc_lane,period_ns,0.904224
-ulc_lane,power_mw,7.71963
-ulc_lane,setup_slack_ns,0.033435
+ulc_lane,power_mw,7.72012
+ulc_lane,setup_slack_ns,0.032783
 ulc_lane,synth_cells,24381
 ulc_lane,timed_endpoints,32316
-ulc_lane,wire_length_um,128849
+ulc_lane,wire_length_um,128785
 ulc_top,bench_eb_high_water_lane0,1
 ulc_top,bench_eb_high_water_lane1,1
 ulc_top,bench_eb_high_water_lane2,1
