@@ -3,7 +3,7 @@ Integration notes
 
 The chip places ``ulc_top`` three times, once for each cell that four radio units serve. Each copy holds four hardened ``ulc_lane`` partitions and 16 SRAMs, and connects to four PCS receive paths, one DU-facing MAC and the chip's configuration ring. Ports, formats and registers are specified in the interface specification, and the floorplan and budgets in the plan. This page gives what the chip team needs to place the block, route over it, feed it and time it.
 
-The lane passes its sign-off (lane sign-off 14, commit 05abaa3). The top's final routed layout is run top-7l (commit 05abaa3), and its sign-off run, top sign-off 7l, passes too, with 28 checks passed and six that do not apply. Flat timing across both routed levels, which neither level's sign-off sees, still misses once in each mode, and both misses stay listed (see Known limitations). Every figure below names the run that made it.
+The figures below come from run top-7l, the last top layout whose sign-off passed (top sign-off 7l, 28 checks, tree of e0c14a1), and from lane sign-off 14 unless a line names another run. Since then the shift-mode constraints of the raw resets, the scan legs, and the top's repair and clock tree settings have changed, and the current build differs. Its lane passes (lane sign-off 18, setup +32.8 ps, hold +8.8 ps), flat shift timing passes at every corner, and the flat raw-reset miss of top-7l is gone. The top's own core_clk setup misses by 58.9 ps at SS in its latest layout, top-8c (see Known limitations), so the hand-off views that make writes now come from a layout that is not signed off. Every figure below names the run that made it.
 
 Hand-off views
 --------------
@@ -258,7 +258,7 @@ Budgets count from the mean arrival of the clock at the block's port registers, 
      - their chain's clock
      - 100 ps each way in ``func``, 4,000 ps each way on scan_clk in ``shift``
 
-In top sign-off 7l the worst output setup slack at SS is +90.7 ps (``mac_data[48]``) and every port meets its budget in both modes at every corner. Sign-off times the lanes by their Liberty views. Flat timing across both levels finds the raw ``ring_rst_n`` 67.0 ps late for recovery at lane 3's ring reset synchronizer at SS (see Known limitations).
+In top sign-off 7l the worst output setup slack at SS is +90.7 ps (``mac_data[48]``) and every port meets its budget in both modes at every corner. Sign-off times the lanes by their Liberty views. Flat timing across both levels found the raw ``ring_rst_n`` 67.0 ps late for recovery at lane 3's ring reset synchronizer at SS in top-7l. That miss came from hold buffers that the lane's shift-mode repair put on the path, and it is gone since the shift constraints take no hold on the raw resets (run record top-8).
 
 Resets
 ------
@@ -436,8 +436,8 @@ Known limitations
 
 These stay listed until a run closes them. Each has its figure in ``signoff/pending`` or in the run that found it.
 
-- Flat timing across both routed levels misses in func mode at SS. The raw ``ring_rst_n`` reaches lane 3's ring reset synchronizer in 799 ps against its 700 ps bound (recovery -67.0 ps), 279 ps across the top and 520 ps inside the lane, where the lane's shift-mode hold repair added seven hold buffers to the path (figures of top-7l).
-- Flat timing across both routed levels misses in shift mode at FF. A status register of lane 0's ring node (``u_lane0/u_ring_node.stat_ring[30]``), clocked by ring_clk and fed from a core_clk register, misses hold by 17.7 ps. Such a path fails hold when its capturing ring_clk pin sees scan_clk later than the launching core_clk pin by more than the 55 ps that the lane's hold repair allows for. The same pin meets by 25.0 ps at SS and 10.0 ps at TT (figures of top-7l).
+- The top's core_clk setup misses at SS in the layouts built from the current constraints: -55.4, -53.1 and -58.9 ps in top-8a, top-8b and top-8c, on the pool lanes' offer compares and the pool's fresh-time updates, which met by 15.3 ps in top-7l on the same RTL and outline. The cause and the planned fix (the pool lanes' offer logic placed as one group) are in the run record top-8. Flat func timing misses on the same paths and nowhere else.
+- In shift mode the raw resets are bounded like functional-mode raw resets, with no hold check and their paths through the synchronizers' bypass false. The scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. Capture-mode timing of the raw resets is not constrained by any mode.
 - The top's mutants meet the bar with nothing to spare: 26 of 30 caught over all modules against 26, and 18 of 20 in control logic (top sign-off 7l). Over all modules mutants 2 (the pool's header space check), 5 (the noise meter's guard), 16 (the weighting's zero beats) and 27 (the expander's skip of a section with no PRB) survive, and in control logic 94 and 104 (a pool lane's section drop and prefetch). Each needs a better test.
 - In the release a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause (design review, rows S2 and S3). The interface specification (section Deskew pool) states both. The pool's next revision, which removes them, is described in the plan (section Deskew pool, next revision) and is not in the RTL.
 - The Murphi model of the release's ordering rules does not contain the reserve step, by which a header claim that meets the open head section reserves that section's unclaimed rest. In the release that step is exercised by the directed runs ``header_claim``, ``header_claim_gap``, ``header_claim_wait`` and ``header_claim_pair`` and by no model.

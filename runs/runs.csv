@@ -32,3 +32,9 @@ top-7i,before 217ee65 (undriven net),ulc_top,final (sign-off: gatesim FAIL),+16.
 top-7j,217ee65,ulc_top,final (sign-off: slew FAIL),+5.5 (flow),0.0,+115.6 (flow),+115.6 (flow),+12.6 (FF),not recorded,0 (router),67281 (synthesized),not recorded,not read
 top-7k,217ee65 with margins 5 and 15,ulc_top,final,-7.7 (flow),-20.1,+116.7 (flow),+116.7 (flow),+29.0 (SS),not recorded,0 (router),67281 (synthesized),not recorded,not read
 top-7l,e0c14a1,ulc_top,final (sign-off),+15.3 (sign-off),0.0,+108.7 (flow),+108.7 (flow),+11.7 (sign-off),not recorded,0 (router),67281 (synthesized),not recorded,52.5
+lane-signoff-16,4e04bf0,ulc_lane,final (sign-off FAIL: constrained),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,not read
+lane-signoff-17,raw resets with set_max_delay in shift,ulc_lane,final (sign-off FAIL: slack shift),+19.0 (flow),0.0,+97.0 (flow),+99.9 (flow),not recorded,none,not run,24381 (synthesized),not recorded,not read
+lane-signoff-18,56ac3ac,ulc_lane,final (sign-off),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
+top-8a,56ac3ac,ulc_top,final,-55.4 (flow),-1657.2,+151.5 (flow),+151.5 (flow),+29.8 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-8b,f74026a,ulc_top,final,-53.1 (flow),-2617.2,not recorded,not recorded,+28.4 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-8c,9b04fcd,ulc_top,final (sign-off FAIL: slack; electrical; levels; shift audit time-out),-60.4 (sign-off),-630.3,+147.8 (flow),+147.8 (flow),+11.9 (sign-off),not recorded,0 (router),67398 (synthesized),not recorded,not read

@@ -4,24 +4,24 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed top](doc/img/ulc_top_routed.png)
 
-The design is **not signed off**. Both levels pass the sign-off command (SIGNOFF PASS: lane sign-off 14 and top sign-off 7l, both on the tree of e0c14a1, the top on its 52% outline with every check of 28 passing and nothing pending in sign-off), but two of the project's own flat timing figures across both levels miss (func -67.0 ps, shift -17.7 ps at FF), so `make own-checks` fails and the design is not signed off. Both misses stand in `signoff/pending` with their causes. One RTL change was made after the freeze (see below).
+The design is **not signed off**. The lane passes its sign-off on the current files (lane sign-off 18, SIGNOFF PASS, setup +32.8 ps, hold +8.8 ps). The top's current layout, top-8c, fails its sign-off (top sign-off 8c): core_clk setup misses by 60.4 ps at SS in the deskew pool, one clock mux select net breaks the slew limit, the shift-mode timing audit did not finish within 60 minutes, and the levels check found no lane run for the lane's GDS. Its own checks fail on flat func timing (the same pool paths) and on the top's SLVT share (35.8%). Both flat timing misses of top-7l are fixed: shift mode takes no hold on the raw resets, which shift never uses, and a scan leg keeps a buffer only where it helps, so flat shift timing meets at every corner and no raw reset misses. The last top layout that passed sign-off is top-7l (top sign-off 7l, tree of e0c14a1), and the table below still gives its figures where the current run has none. Open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 14, e0c14a1 |
-| sign-off, top | SIGNOFF PASS | PASS, 28 checks, both modes, SS, TT and FF | top sign-off 7l, e0c14a1 |
-| core_clk setup, lane, SS, extracted | no miss | +33.4 ps | lane sign-off 14 |
-| core_clk setup, top, SS | no miss | +15.3 ps (TT +189.9, FF +235.3) | top sign-off 7l |
-| hold, worst mode and corner | no miss | lane +8.8 ps; top +11.7 ps (func and shift, FF) | lane sign-off 14; top sign-off 7l |
+| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 18, 56ac3ac |
+| sign-off, top | SIGNOFF PASS | FAIL, 22 checks pass (slack, electrical and levels fail, four timing checks time out); top-7l passed all 28 | top sign-off 8c, 9b04fcd; top sign-off 7l, e0c14a1 |
+| core_clk setup, lane, SS, extracted | no miss | +32.8 ps | lane sign-off 18 |
+| core_clk setup, top, SS | no miss | -60.4 ps (missed, listed); +15.3 ps in top-7l | top sign-off 8c; top sign-off 7l |
+| hold, worst mode and corner | no miss | lane +8.8 ps; top +11.9 ps | lane sign-off 18; top sign-off 8c |
 | top detailed route | no violation | 0 (router), DRC 0 on the sampled windows, LVS passes | top-7l, top sign-off 7l |
-| IR drop | at most 1% lane, 2% top | lane 0.24%; top 1.13% (7.9 mV) | lane sign-off 14; top sign-off 7l |
+| IR drop | at most 1% lane, 2% top | lane 0.24%; top 1.05% | lane sign-off 18; top sign-off 8c |
 | power, workload at TT | reported | top 146.5 mW with four lanes at 7.7 mW each | top sign-off 7l |
 | combined RE rate | at least 734 MRE/s | 1,221.1 | top sign-off 7l |
 | testbench on RTL | every run passes | 12 of 12 at both levels, and the directed runs `carrier_zero`, `header_claim`, `header_claim_gap`, `header_claim_wait` | top sign-off 7l |
 | coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.7% and 98.0% | lane sign-off 14; top sign-off 7l |
-| mutants, all modules / control | 26 of 30, 14 of 20 | lane 28 of 30, 16 of 20; top 26 of 30, 18 of 20 | lane sign-off 14; top sign-off 7l |
+| mutants, all modules / control | 26 of 30, 14 of 20 | lane 28 of 30, 16 of 20; top 26 of 30, 18 of 20, the same by the design's own bench | lane sign-off 18; top sign-off 8c |
 | lane cells | about 26,000 | 24,381 synthesized, `EB_DEPTH` 16 | lane sign-off 14 |
 | top cells of its own | at most 138,000 (twice the frozen RTL's synthesis; 16,000 planned) | 67,261 (sign-off size check), the deskew pool 50,646 in its own synthesis | top sign-off 7l |
 | outline | top die at most 97,200 um2, lane 7,800 um2 | top 421.2 x 230.58 um, 97,120 um2; lane 72.144 x 108 um, 7,791.6 um2 | top sign-off 7l |
@@ -30,9 +30,9 @@ The design is **not signed off**. Both levels pass the sign-off command (SIGNOFF
 | insertion delay, flat | at most 600 ps | core_clk 446.8 ps (TT 316.0, FF 243.3); rx_clk up to 266.6 ps (SS) | figures of top-7l |
 | skew, flat across both levels | core_clk 100 ps with the SRAM pins, rx_clk 80 ps | core_clk 49.2 ps with the SRAM pins; rx_clk up to 18.4 ps | figures of top-7l |
 | pointer buses, delay and spread | 700 / 150 ps | write 282.9 / 105.4 ps, read 213.8 / 107.9 ps (SS) | figures of top-7l |
-| flat timing, func | no miss | core_clk -67.0 ps at lane 3's raw ring reset synchronizer (missed, listed); every other clock and corner met | figures of top-7l |
-| flat timing, shift | no miss | SS +25.0 ps, TT +10.0 ps, FF -17.7 ps at a lane 0 status register (missed, listed) | figures of top-7l |
-| SLVT share | at most 32% | lane 6.8%, top 30.1%, all 16.7% | figures of top-7l |
+| flat timing, func | no miss | core_clk -58.5 ps at SS in the deskew pool (the top's own miss, listed); every raw reset, other clock and corner met | figures of top-8c |
+| flat timing, shift | no miss | SS +24.9 ps, TT +15.3 ps, FF +6.1 ps | figures of top-8c |
+| SLVT share | at most 32% | top 35.8% (missed, listed); 30.1% in top-7l | figures of top-8c; figures of top-7l |
 | combine latency | at most 32 cycles | 28 (mean 22.5 over 566 PRBs) | own checks on top-7l |
 | tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks on top-7l |
 | scan shift through every chain | every chain | lane 3 chains, 6,345 flops; top 14 chains, 38,342 flops; pass, and each fails with one link cut | own checks on top-7l |
@@ -48,14 +48,19 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 
 ## Open work
 
-- Flat timing of both routed levels misses twice (figures of top-7l, both in `signoff/pending`). In func mode the raw ring reset reaches lane 3's synchronizer 67 ps after its 700 ps bound, because the lane's shift-mode hold repair against the top's pin skew lengthened that path; splitting the bound made the lane miss shift removal instead (lane run 15). In shift mode a status register of lane 0 misses hold by 17.7 ps at FF, where the ring_clk pin sees scan_clk more than 55 ps after the core_clk pin, since the routed ECO gave the ring leg one buffer for a gap of 0.7 ps. Both need the lane's reset budgets set together with its shift removal, a leg that takes a buffer only where it brings the pins nearer, and both levels closed again.
+- The top's core_clk setup misses at SS in every layout built from the current files: -55.4, -53.1 and -58.9 ps in top-8a to top-8c (flow timing), and -60.4 ps in top sign-off 8c, on the pool lanes' offer compares and the pool's fresh-time updates. The same RTL and outline met by 15.3 ps in top-7l. The worst paths cross about 35 cells with two strings of inverters between pool lanes, and run between far branches of the clock tree. Letting repair spend more area and holding the tree to 30 ps of skew did not move the worst end. The fix at the cause, the pool lanes' offer logic placed as one group, has not been tried (run record top-8). Flat func timing misses on the same paths and nowhere else.
+- The top's SLVT share rose to 35.8% in top-8c (30.1% in top-7l), against 32%, after the repair was allowed to spend more area on slack. That setting did not help setup and should go back.
+- Top sign-off 8c's shift-mode timing audit at SS did not finish within 60 minutes (sdc, exceptions, clocks and constrained ended in ERROR), where top sign-off 7l's finished; the top's shift constraints now carry the raw resets' exceptions, and whether they are the cause was not checked. Its levels check found no lane run for the lane's GDS, although lane sign-off 18 passed on that build; this was not looked into.
+- The ring_clk mux's select inverter ends 120 um from its AO22, because placement after the hook that puts it beside the AO22 moved it back to the scan_mode port, and its net breaks the 320 ps slew limit at SS (361 ps, top sign-off 8c). Its placement must be held.
 - The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision that fixes both (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8), model-checked in Murphi and written as a first RTL version, but its reference model and its `loss` case are not finished, its catch-up bound is not measured and it takes the pool to about 62,000 to 66,000 cells, so it is not in this release.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
 - The top takes 67,281 cells of its own against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
-- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together.
+- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +6.1 ps at FF (figures of top-8c).
+- In shift mode the raw resets have no hold check and their paths through the synchronizers' bypass are false; the scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. No mode constrains them for capture.
+- At a release only the design's own twelve runs count for mutants, and they catch 26 of 30 (at the bar) and 18 of 20; none of the twelve makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
 - Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
-- The release run (`make signoff` on a clean checkout of one commit, then `signoff run --release` at each level) has not been made, so no release is named yet.
+- The release run (`make signoff` on a clean checkout of one commit, then `signoff run --release` at each level) has not been made, since the top does not pass sign-off, so no release is named.
 
 ## Layout of the repository
 
