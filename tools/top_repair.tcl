@@ -6,12 +6,6 @@
 # ends within reach, and may choose any buffer size.
 set_opt_config -close_reachable 1 -disable_buffer_pruning 1
 
-# With the die fixed by the outline, cell area after placement costs little:
-# in run top-8a repair stopped at -78 ps after global route with 26,813 um2
-# free (RSZ-9933), because further steps cost more area than the slack was
-# worth at the default price.
-set_opt_config -area_per_period 20
-
 # Repair after global route also buffers against crosstalk, which no limit
 # asks for. At the top that added 135,754 buffers (run top-5a) and the reroute
 # then failed on congestion, so it stays off.
