@@ -1,5 +1,10 @@
 include = ["signoff/ulc_top.limits.toml", "signoff/ulc_top.sources.toml"]
 design = "designs/ulc_top.json"
+# Tool time-outs doubled: the shift-mode timing audit traces each of the
+# 409 ports before and after the exceptions, about 2 s a port at SS with the
+# extracted wires, and in top sign-off 8c it had not finished within the
+# single time-out of 60 minutes.
+patience = 2
 
 [files]
 synth = "build/flow/ulc_top/synth/netlist.v"
