@@ -2,6 +2,22 @@
 # against the tree, then setup and hold repair
 set block [ord::get_db_block]
 
+# Clock mux selects
+# The tree builder moves each clock mux's AO22 to the root of its tree, and
+# leaves the select inverter where global placement put it: in run top-8c the
+# ring_clk mux went 120 um from its inverter, and the one wire between them
+# broke the slew limit at SS. Each inverter follows its AO22 again, and the
+# detailed placement below makes it legal.
+foreach inst [$block getInsts] {
+  if {![regexp {^(u_\w+_clock_mux\d*)\.u_select_inv$} [$inst getName] -> mux]} continue
+  set select [$block findInst $mux.u_select]
+  lassign [$select getLocation] x y
+  $inst setLocation [expr {$x + [[$select getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 963 [format "%s beside its AO22 at %.1f %.1f um" [$inst getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # Leaf nets of each tree: the nets at flop clock pins, with their drivers'
 # places and their heads (tree_head comes from pre_cts.tcl)
 set leaves {}
