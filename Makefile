@@ -30,7 +30,7 @@ define stamp
 @{ echo $(2); cat $(2); } | sha256sum > $(1).new
 @if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 endef
-flow_files = $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*) tools/tools.mk $(if $(filter ulc_top,$(1)),tools/top_repair.tcl) sdc/$(1).func.sdc sdc/$(1).shift.sdc sdc/ulc_common.sdc
+flow_files = $(wildcard flow/*.tcl flow/*.mk flow/$(1)/*) tools/tools.mk $(if $(filter ulc_top,$(1)),tools/top_repair.tcl tools/routed_repair.tcl) sdc/$(1).func.sdc sdc/$(1).shift.sdc sdc/ulc_common.sdc
 
 # Synthesis
 $(FLOW_BUILD)/ulc_lane/synth.sum: FORCE

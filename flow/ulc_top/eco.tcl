@@ -1,6 +1,6 @@
 # Setup ECO on the routed top: timing from the extracted wires, repair by
 # sizing and threshold swaps on the failing paths, hold kept in both modes,
-# then the changed nets routed again
+# then the changed nets routed again, and a routed repair of the late nets
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
@@ -82,6 +82,9 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair on the routed wires, rounds of repair, routing and extraction
+source $::env(PROJECT_ROOT)/tools/routed_repair.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
