@@ -3,7 +3,7 @@ Integration notes
 
 The chip places ``ulc_top`` three times, once for each cell that four radio units serve. Each copy holds four hardened ``ulc_lane`` partitions and 16 SRAMs, and connects to four PCS receive paths, one DU-facing MAC and the chip's configuration ring. Ports, formats and registers are specified in the interface specification, and the floorplan and budgets in the plan. This page gives what the chip team needs to place the block, route over it, feed it and time it.
 
-The figures below come from run top-7l, the last top layout whose sign-off passed (top sign-off 7l, 28 checks, tree of e0c14a1), and from lane sign-off 14 unless a line names another run. Since then the shift-mode constraints of the raw resets, the scan legs, and the top's repair and clock tree settings have changed, and the current build differs. Its lane passes (lane sign-off 18, setup +32.8 ps, hold +8.8 ps), flat shift timing passes at every corner, and the flat raw-reset miss of top-7l is gone. The top's own core_clk setup misses by 58.9 ps at SS in its latest layout, top-8c (see Known limitations), so the hand-off views that make writes now come from a layout that is not signed off. Every figure below names the run that made it.
+The figures below come from run top-7l, the last top layout whose sign-off passed (top sign-off 7l, 28 checks, tree of e0c14a1), and from lane sign-off 14 unless a line names another run. Since then the shift-mode constraints of the raw resets, the scan legs, the top's clock tree setting and its routed ECO have changed, and the current build differs. Its lane passes (lane sign-off 19, setup +32.8 ps, hold +8.8 ps), flat shift timing passes at every corner (+8.2 ps of hold at FF in the figures of top-9h), and the flat raw-reset miss of top-7l is gone. The top's own core_clk setup misses by 22.4 ps at SS in its latest layout, top-9h (top sign-off 9h, see Known limitations), so the hand-off views that make writes now come from a layout that is not signed off. Every figure below names the run that made it.
 
 Hand-off views
 --------------
@@ -436,7 +436,7 @@ Known limitations
 
 These stay listed until a run closes them. Each has its figure in ``signoff/pending`` or in the run that found it.
 
-- The top's core_clk setup misses at SS in the layouts built from the current constraints: -55.4, -53.1 and -58.9 ps in top-8a, top-8b and top-8c, on the pool lanes' offer compares and the pool's fresh-time updates, which met by 15.3 ps in top-7l on the same RTL and outline. The cause and the planned fix (the pool lanes' offer logic placed as one group) are in the run record top-8. Flat func timing misses on the same paths and nowhere else.
+- The top's core_clk setup misses at SS in the layouts built from the current constraints: -22.4 ps in top sign-off 9h (-13.4 ps in the flow's timing), at 13 pool lane ``offer_addr`` ends, whose compare paths run between the offer registers at the die's north edge, beside the pipes' SRAM address pins, and the pool lanes' entry compares at the west edge. Nine placement, clock and SRAM trials did not close it, and a routed repair of the late nets took it from -36.6 to -13.4 ps (run record top-9). Flat func timing misses on the same paths (-12.9 ps) and nowhere else. The top's SLVT share is 33.7%, against 32%.
 - In shift mode the raw resets are bounded like functional-mode raw resets, with no hold check and their paths through the synchronizers' bypass false. The scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. Capture-mode timing of the raw resets is not constrained by any mode.
 - The top's mutants meet the bar with nothing to spare: 26 of 30 caught over all modules against 26, and 18 of 20 in control logic (top sign-off 7l). Over all modules mutants 2 (the pool's header space check), 5 (the noise meter's guard), 16 (the weighting's zero beats) and 27 (the expander's skip of a section with no PRB) survive, and in control logic 94 and 104 (a pool lane's section drop and prefetch). Each needs a better test.
 - In the release a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause (design review, rows S2 and S3). The interface specification (section Deskew pool) states both. The pool's next revision, which removes them, is described in the plan (section Deskew pool, next revision) and is not in the RTL.

@@ -38,3 +38,15 @@ lane-signoff-18,56ac3ac,ulc_lane,final (sign-off),+32.8,0.0,not recorded,not rec
 top-8a,56ac3ac,ulc_top,final,-55.4 (flow),-1657.2,+151.5 (flow),+151.5 (flow),+29.8 (SS),not recorded,0 (router),not recorded,not recorded,not read
 top-8b,f74026a,ulc_top,final,-53.1 (flow),-2617.2,not recorded,not recorded,+28.4 (SS),not recorded,0 (router),not recorded,not recorded,not read
 top-8c,9b04fcd,ulc_top,final (sign-off FAIL: slack; electrical; levels; shift audit time-out),-60.4 (sign-off),-630.3,+147.8 (flow),+147.8 (flow),+11.9 (sign-off),not recorded,0 (router),67398 (synthesized),not recorded,not read
+lane-signoff-19,83d0678,ulc_lane,final (sign-off),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
+top-9a,83d0678 with the select inverters moved after the tree,ulc_top,final,-36.9 (flow),-396.4,+158.0 (flow),+158.0 (flow),+30.4 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-9b,top-9a with 2785 pool registers held in the band,ulc_top,place,-172.0,-114832.9,not recorded,not recorded,not run,not run,not run,not recorded,not recorded,not read
+top-9c,top-9b with timing-driven net weights up to 10 on 20% of ends,ulc_top,place,-87.9,-30229.3,not recorded,not recorded,not run,not run,not run,not recorded,not recorded,not read
+top-9d,top-9a at placement density 0.50,ulc_top,global route,-284.7 (placed +2.5),not recorded,not recorded,not recorded,not run,not recorded,not run,not recorded,not recorded,not read
+top-9e,top-9a with the net weights of top-9c,ulc_top,global route,-149.9 (placed -56.6),not recorded,not recorded,not recorded,not run,not recorded,not run,not recorded,not recorded,not read
+top-9f,top-9a with SLVT clock buffers,ulc_top,final,-44.7 (flow),-1309.5,+158.0 (flow),not recorded,+30.8 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-9g,top-9f with the pool lane offer registers in one box,ulc_top,final,-175.7 (flow),-9660.7,not recorded,not recorded,+29.6 (SS),not recorded,not recorded,not recorded,not recorded,not read
+top-9h,3fb57b0,ulc_top,final (sign-off FAIL: slack; stale pending rows),-22.4 (sign-off; -13.4 flow),-108.6,+158.0 (flow),+158.0 (flow),+10.9 (sign-off),not recorded,0 (router; DRC 0),67398 (synthesized),not recorded,52.5
+top-9i,3fb57b0 with wide_late_nets 1,ulc_top,final,-19.4 (flow),-114.1,not recorded,not recorded,+30.4 (SS),not recorded,0 (router),not recorded,not recorded,not read
+top-9j,3fb57b0 with mirrored SRAMs,ulc_top,place (global route stopped: SRAM pin access),+38.1,0.0,not recorded,not recorded,not run,not run,not run,not recorded,not recorded,not read
+top-9k,top-9j with the SRAMs 0.024 um higher,ulc_top,final,-88.8 (flow),-3024.6,not recorded,not recorded,+10.1 (SS),not recorded,not recorded,not recorded,not recorded,not read
