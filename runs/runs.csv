@@ -50,3 +50,4 @@ top-9h,3fb57b0,ulc_top,final (sign-off FAIL: slack; stale pending rows),-22.4 (s
 top-9i,3fb57b0 with wide_late_nets 1,ulc_top,final,-19.4 (flow),-114.1,not recorded,not recorded,+30.4 (SS),not recorded,0 (router),not recorded,not recorded,not read
 top-9j,3fb57b0 with mirrored SRAMs,ulc_top,place (global route stopped: SRAM pin access),+38.1,0.0,not recorded,not recorded,not run,not run,not run,not recorded,not recorded,not read
 top-9k,top-9j with the SRAMs 0.024 um higher,ulc_top,final,-88.8 (flow),-3024.6,not recorded,not recorded,+10.1 (SS),not recorded,not recorded,not recorded,not recorded,not read
+lane-release-1,efa3c5a,ulc_lane,final (sign-off --release),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8

@@ -276,3 +276,19 @@ both levels and the SRAM pins at SS, and the scan shift simulation, the
 four-state run, latency (28 cycles), the tracker bound (7 and 6 cycles), the
 claim-pair run, the six no-slip runs (pool at most 1,141 of 2,048 words) and
 every self test passed.
+
+Lane release run 1
+------------------
+
+``signoff run signoff/ulc_lane.toml --release --out ... -j 6`` on the lane
+build of lane run 19, at efa3c5a, 22 minutes beside CI:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS ulc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup +32.8 ps, hold +8.8 ps, coverage 99.8% and 99.4%, mutants 28 of 30
+and 16 of 20 by the design's own bench. No release run of the top was made,
+since its setup miss stays open, and no ``make signoff`` on a clean checkout.

@@ -10,7 +10,7 @@ The design is **not signed off**. The lane passes its sign-off on the current fi
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 19, 83d0678 (same figures as lane sign-off 18) |
+| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 19, 83d0678 (same figures as lane sign-off 18); with `--release` too, SIGNOFF PASS, 28 checks, at efa3c5a (lane release run 1) |
 | sign-off, top | SIGNOFF PASS | FAIL: setup misses (listed); the other fails were pending rows with nothing left under them, now removed; 22 checks pass; top-7l passed all 28 | top sign-off 9h, 3fb57b0; top sign-off 7l, e0c14a1 |
 | core_clk setup, lane, SS, extracted | no miss | +32.8 ps | lane sign-off 19 |
 | core_clk setup, top, SS | no miss | -22.4 ps, 13 ends (missed, listed; -13.4 ps in the flow's timing); -60.4 ps in top-8c; +15.3 ps in top-7l | top sign-off 9h; top sign-off 8c; top sign-off 7l |
@@ -51,7 +51,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 - The top's core_clk setup misses at SS: -22.4 ps in top sign-off 9h (-13.4 ps in the flow's timing), at 13 pool lane `offer_addr` ends. The offer registers stand at the die's north edge beside the pipes' SRAM address pins, and their compare paths run through the band and the pool lanes' entry compares at the west edge and back, up to 676 um between registers 5 um apart. Nine trials (run record top-9) did not close it: holding the pool's control registers or the lanes' offer registers in the band made the paths between them longer, a denser placement and stronger net weights lost time on the routed wires, SLVT clock buffers and wider spacing for late nets gained nothing, and SRAMs mirrored to bring their address pins to the band timed well when placed but lost 89 ps once routed. A routed repair of the late nets (`tools/routed_repair.tcl`) took the miss from -36.6 to -13.4 ps and stays in the flow. Flat func timing misses on the same paths (-12.9 ps) and nowhere else.
 - The top's SLVT share is 33.7% in top-9h, against 32% (30.1% in top-7l); the lane (6.8%) and all levels together (18.3%) pass. No threshold recovery runs after the routed repair yet.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. The tree's 757 buffers are the same before and after the ECO of top-9h, and its log names no such change, but buffers under other names on clock nets were not looked for.
-- Top sign-off 9h was not run again after its stale pending rows were removed, except for the levels check (`--only levels`, pass). No `make signoff` on a clean checkout and no `signoff run --release` has been made, so no release is named.
+- Top sign-off 9h was not run again after its stale pending rows were removed, except for the levels check (`--only levels`, pass).
 - The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision that fixes both (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8), model-checked in Murphi and written as a first RTL version, but its reference model and its `loss` case are not finished, its catch-up bound is not measured and it takes the pool to about 62,000 to 66,000 cells, so it is not in this release.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
@@ -60,7 +60,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 - In shift mode the raw resets have no hold check and their paths through the synchronizers' bypass are false; the scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. No mode constrains them for capture.
 - At a release only the design's own twelve runs count for mutants, and they catch 26 of 30 (at the bar) and 18 of 20; none of the twelve makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
 - Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
-- The release run (`make signoff` on a clean checkout of one commit, then `signoff run --release` at each level) has not been made, since the top does not pass sign-off, so no release is named.
+- The release run has not been made for the top, since the top does not pass sign-off, and no `make signoff` on a clean checkout has been run, so no release is named. The lane passes `signoff run signoff/ulc_lane.toml --release` on the build of efa3c5a (lane release run 1: 28 checks, setup +32.8 ps, hold +8.8 ps, mutants 28 of 30 and 16 of 20 by the design's own bench, record within 2% of `runs/signoff.csv`).
 
 ## Layout of the repository
 
