@@ -223,13 +223,14 @@ if {$level eq "ulc_top"} {
   }
   finding [expr {![llength $astray]}] "PCS pins: [llength $astray] not under their lane [lrange $astray 0 3]"
 
-  # SRAMs: upright in facing pairs, MY on the west of each channel
+  # SRAMs: facing pairs, MY and R0, or both flipped top to bottom (R180 and MX)
   set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
     [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? $inst : [continue]}}]]
   set problems {}
   foreach {left right} $srams {
     set channel_width [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
-    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0" || $channel_width < 8.0 || $channel_width > 10.0} {
+    set orients [list [$left getOrient] [$right getOrient]]
+    if {$orients ni {{MY R0} {R180 MX}} || $channel_width < 8.0 || $channel_width > 10.0} {
       lappend problems [format "%s %s and %s %s, channel %.2f um" [$left getName] [$left getOrient] [$right getName] [$right getOrient] $channel_width]
     }
   }

@@ -26,8 +26,14 @@ foreach index {0 1 2 3} {
 
 # SRAM columns from west to east: each lane's estimate pair over its side of
 # the lane row, the four deskew pairs in the middle, one for each pipe of the
-# pool with its logic in the pair's channel. The left SRAM of a pair is mirrored, so both
-# face the channel with their pins.
+# pool with its logic in the pair's channel. The left SRAM of a pair is
+# mirrored, so both face the channel with their pins.
+#
+# The deskew pairs are also flipped top to bottom. Their address, enable and
+# clock pins sit at the top of the pin edge, and in R0 they pulled the pool
+# lanes' offer registers to the die's north edge, 90 um from the compare
+# logic in the band (run record top-10). Flipped pins land half an M4
+# pitch off the tracks, so these SRAMs stand 0.024 um higher.
 set columns {
   {estimate 0} {estimate 1} {deskew 0} {deskew 1} {deskew 2} {deskew 3} {estimate 2} {estimate 3}
 }
@@ -53,8 +59,14 @@ foreach column $columns {
   set right [dict get $srams $column [lindex $banks 1]]
   set left_x [expr {$sram_x0 + $pair_index * ($pair_width + $pair_gap)}]
   set right_x [on_grid [expr {$left_x + $sram_width + $sram_channel}] $grid_x]
-  place_macro -macro_name [$left getName] -location [list $left_x $sram_y] -orientation MY -exact
-  place_macro -macro_name [$right getName] -location [list $right_x $sram_y] -orientation R0 -exact
+  if {[lindex $column 0] eq "deskew"} {
+    set y [expr {$sram_y + 0.024}]
+    place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation R180 -exact
+    place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation MX -exact
+  } else {
+    place_macro -macro_name [$left getName] -location [list $left_x $sram_y] -orientation MY -exact
+    place_macro -macro_name [$right getName] -location [list $right_x $sram_y] -orientation R0 -exact
+  }
   incr pair_index
 }
 
