@@ -8,6 +8,8 @@
 # the ECO with both modes loaded, so it is skipped here. -all_gains stays
 # off: at the end of a narrow miss it moves the clocks of late registers,
 # and the specification allows useful skew on the tracker's SRAM loop only.
-repair_routed_timing -rounds 3 -setup_margin 5 -skip_hold \
+# The margin of 25 ps covers sign-off's extraction, which reads the pool's
+# paths about 1 % (8 to 10 ps) slower than the flow's (run record top-10).
+repair_routed_timing -rounds 6 -setup_margin 25 -skip_hold \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -droute_end_iter 64]
