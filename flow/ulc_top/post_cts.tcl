@@ -18,6 +18,42 @@ foreach inst [$block getInsts] {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# scan_clk chains to the muxes' new places
+# Each chain was spread along its route to where global placement had its
+# mux, and the tree builder has moved the mux since. In run top-10f the ring
+# mux's last stage drove 79 ps of wire at FF (235 ps slew), a leg that
+# scales with the corner far less than the buffered ones, so shift hold
+# inside lane 2 missed by 5.2 ps at FF once the legs were matched on the
+# mean of SS and FF. The stages are spread again along the route to the
+# mux's new place; the detailed placement below makes them legal.
+source $::env(FLOW_SCRIPTS)/ulc_top/scan_clock_route.tcl
+foreach select [$block getInsts] {
+  if {![regexp {^u_\w+_clock_mux\d*\.u_select$} [$select getName]]} continue
+  set stages {}
+  set net [[$select findITerm B1] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^scan_clk_\d+_} [[$driver getInst] getName]]} break
+    lappend stages [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {![llength $stages]} {
+    utl::error FLW 964 "no scan_clk chain at [$select getName]"
+  }
+  set box [[$select findITerm B1] getBBox]
+  set points [scan_route $block [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                                      [expr {([$box yMin] + [$box yMax]) / 2000.0}]]]
+  set length [polyline_length $points]
+  set count [llength $stages]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    lassign [polyline_point $points [expr {$length * $stage / double($count)}]] x y
+    set inst [lindex $stages $stage]
+    $inst setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 965 [format "%s: %d scan_clk stages over %.1f um" [$select getName] $count $length]
+}
+
 # Leaf nets of each tree: the nets at flop clock pins, with their drivers'
 # places and their heads (tree_head comes from pre_cts.tcl)
 set leaves {}

@@ -109,46 +109,17 @@ foreach inst [$block getInsts] {
 set scan_stage_cell BUFx4f_ASAP7_75t_L
 set scan_root_cell BUFx12f_ASAP7_75t_L
 
-# Stage delay in ps for a stage that drives s um of wire
-proc scan_stage_delay {s} {
-  expr {24.0 + 0.3 * $s + 0.0035 * $s * $s}
-}
-
-proc polyline_length {points} {
-  set length 0.0
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    set length [expr {$length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-  }
-  return $length
-}
-
-# The point at distance d along a polyline
-proc polyline_point {points d} {
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    set step [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-    if {$d <= $step || $b eq [lindex $points end]} {
-      set t [expr {$step > 0 ? min(1.0, $d / $step) : 0.0}]
-      return [list [expr {[lindex $a 0] + $t * ([lindex $b 0] - [lindex $a 0])}] \
-                   [expr {[lindex $a 1] + $t * ([lindex $b 1] - [lindex $a 1])}]]
-    }
-    set d [expr {$d - $step}]
-  }
-}
+source $::env(FLOW_SCRIPTS)/ulc_top/scan_clock_route.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set scan_net [[$block findBTerm scan_clk] getNet]
-set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
-set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
-                     [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]]
-set column_x [expr {[[[lindex $lanes 0] getBBox] xMin] / double($dbu) - 4.0}]
 set routes {}
 foreach iterm [$scan_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set box [$iterm getBBox]
   set pin_point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set points [list $pin_point [list $column_x [lindex $pin_point 1]] \
-                   [list $column_x [lindex $port_point 1]] $port_point]
+  set points [scan_route $block $pin_point]
   lappend routes [list $iterm $points [polyline_length $points]]
 }
 if {[llength $routes] != 6} {
@@ -184,7 +155,7 @@ set root [insert_buffer -buffer_cell $scan_root_cell -load_pins $heads \
   -buffer_name scan_clk_root_ -net_name scan_clk_root_]
 lappend kept $root
 [$block findInst [get_full_name $root]] setLocation \
-  [expr {int(([lindex $port_point 0] + 2.0) * $dbu)}] [expr {int([lindex $port_point 1] * $dbu)}]
+  [expr {int(([lindex $points end 0] + 2.0) * $dbu)}] [expr {int([lindex $points end 1] * $dbu)}]
 foreach buffer $kept {
   set_dont_touch $buffer
   set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
