@@ -627,8 +627,14 @@ name: the two banks of tracker N form lane N's estimate pair, and bank k of
 pool pipe k forms deskew pair k. From west to east the columns are the
 estimate pairs of lanes 0 and 1, the four deskew pairs, and the estimate
 pairs of lanes 2 and 3. The left SRAM of each pair is mirrored (MY),
-so both face the channel with their M4 pins. Every macro sits on the 0.432 by
-2.16 um grid. Rows keep 0.5 um away from every macro.
+so both face the channel with their M4 pins. The four deskew pairs are also
+flipped top to bottom (R180 on the left, MX on the right), which brings
+their address, enable and clock pins down to the band, beside the pool
+lanes' compare logic. Upright, these pins drew the offer registers to the
+die's north edge, and the compare paths missed setup (run record top-10).
+Every macro sits on the 0.432 by 2.16 um grid, except that the flipped
+SRAMs stand 0.024 um higher, because flipped pins land half an M4 pitch off
+the tracks. Rows keep 0.5 um away from every macro.
 
 Pins
 ~~~~

@@ -51,3 +51,10 @@ top-9i,3fb57b0 with wide_late_nets 1,ulc_top,final,-19.4 (flow),-114.1,not recor
 top-9j,3fb57b0 with mirrored SRAMs,ulc_top,place (global route stopped: SRAM pin access),+38.1,0.0,not recorded,not recorded,not run,not run,not run,not recorded,not recorded,not read
 top-9k,top-9j with the SRAMs 0.024 um higher,ulc_top,final,-88.8 (flow),-3024.6,not recorded,not recorded,+10.1 (SS),not recorded,not recorded,not recorded,not recorded,not read
 lane-release-1,efa3c5a,ulc_lane,final (sign-off --release),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
+top-10a,e0246d0,ulc_top,final (rebuild of top-9h on an empty build folder),-13.4 (flow),-75.0,not recorded,not recorded,+11.1 (SS),not recorded,not recorded,not recorded,not recorded,not read
+top-10b,e0246d0 with all SRAMs flipped and 0.024 um higher,ulc_top,final,-88.8 (flow),-3024.6,not recorded,not recorded,+10.1 (SS),5645 tracks over adjusted capacity,not recorded,not recorded,not recorded,not read
+top-10c,e0246d0 with the deskew SRAMs flipped and 0.024 um higher,ulc_top,final,+5.8 (flow); -2.3 (sign-off timing only),0.0,not recorded,not recorded,+11.7 (SS),4207 tracks over adjusted capacity,not recorded,not recorded,not recorded,not read
+top-10d,top-10c with the routed repair at a 15 ps margin,ulc_top,final (ECO only),+15.1 (flow),0.0,not recorded,not recorded,+11.7 (SS),not recorded,not recorded,not recorded,not recorded,not read
+top-10e,top-10c with the routed repair at a 25 ps margin and six rounds,ulc_top,final (ECO only),+26.2 (flow),0.0,not recorded,not recorded,+11.4 (SS),not recorded,not recorded,not recorded,not recorded,not read
+top-10f,c920cda,ulc_top,final (make signoff on a clean clone: FAIL on the stale pending row and the recorded setup figure),+16.5 (sign-off; +26.2 flow),0.0,not recorded,not recorded,+11.3 (sign-off),4207 tracks over adjusted capacity,0 (DRC),67398 (synthesized),not recorded,not read
+top-10g,1cdcc1b,ulc_top,final,+6.1 (sign-off slack check; +14.8 flow),0.0,not recorded,not recorded,+11.4 (sign-off),not recorded,not recorded,not recorded,not recorded,not read

@@ -29,11 +29,11 @@ ulc_top,core_area_um2,96793.5
 ulc_top,die_area_um2,97120.3
 ulc_top,excepted_endpoints,28900
 ulc_top,exceptions,16
-ulc_top,hold_slack_ns,0.010884
+ulc_top,hold_slack_ns,0.011426
 ulc_top,max_delays_ns,0.7
 ulc_top,period_ns,0.904224
 ulc_top,power_mw,147.616
-ulc_top,setup_slack_ns,-0.022424
+ulc_top,setup_slack_ns,0.006138
 ulc_top,synth_cells,67398
 ulc_top,timed_endpoints,70377
 ulc_top,wire_length_um,1.41849e+06
