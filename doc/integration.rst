@@ -3,7 +3,9 @@ Integration notes
 
 The chip places ``ulc_top`` three times, once for each cell that four radio units serve. Each copy holds four hardened ``ulc_lane`` partitions and 16 SRAMs, and connects to four PCS receive paths, one DU-facing MAC and the chip's configuration ring. Ports, formats and registers are specified in the interface specification, and the floorplan and budgets in the plan. This page gives what the chip team needs to place the block, route over it, feed it and time it.
 
-The figures below come from run top-7l, the last top layout whose sign-off passed (top sign-off 7l, 28 checks, tree of e0c14a1), and from lane sign-off 14 unless a line names another run. Since then the shift-mode constraints of the raw resets, the scan legs, the top's clock tree setting and its routed ECO have changed, and the current build differs. Its lane passes (lane sign-off 19, setup +32.8 ps, hold +8.8 ps), flat shift timing passes at every corner (+8.2 ps of hold at FF in the figures of top-9h), and the flat raw-reset miss of top-7l is gone. The top's own core_clk setup misses by 22.4 ps at SS in its latest layout, top-9h (top sign-off 9h, see Known limitations), so the hand-off views that make writes now come from a layout that is not signed off. Every figure below names the run that made it.
+The figures below describe run top-10g, the current top layout (flow of 1cdcc1b), in which the four deskew SRAM pairs are flipped top to bottom. Outline, pins, straps, kept tracks and scan legs come from its routed layout, hand-off files and make log, and clock trees and flat timing from the figures of top-10g. Slacks, mean clock arrivals, IR drop, workload power and mutants come from clean sign-off 1, a ``make signoff`` on a clean clone of b2f708f. That run rebuilt both levels, and its top has the same routed DEF and netlist as top-10g. The scan chains come from the project's own checks that followed in the same run (own checks of clean sign-off 1). Only the tracker's SRAM loop slacks are older, from top-6l. Every figure names its run.
+
+Clean sign-off 1 gives SIGNOFF PASS at the top with 29 checks and at the lane with 27. The ``lock`` check of both is not applicable, because the clean clone has no copy of the specification's locked limits beside it. The top meets core_clk setup at SS by +6.1 ps and hold at FF by +11.4 ps (+14.8 ps of setup in the flow's own timing), and the lane by +32.8 ps and +8.8 ps as in lane sign-off 19. Flat timing of both levels passes in both modes at every corner, the top's SLVT share is 22.4% (figures of top-10g), and every own check passes (own checks of clean sign-off 1). The hand-off views that make writes therefore come from a layout that has passed sign-off at both levels. The release runs of the same commit, with the locked limits compared, passed at both levels (lane release run 2, top release run 1), so b2f708f is release 1.0.
 
 Hand-off views
 --------------
@@ -44,13 +46,13 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level hold t
 Outline and pins
 ----------------
 
-The block is a rectangle on the 0.432 by 2.16 um grid. All four lanes stand upright (orientation N) on the south edge, and the 16 SRAMs stand in a band above them.
+The block is a rectangle on the 0.432 by 2.16 um grid. All four lanes stand upright (orientation N) on the south edge, and the 16 SRAMs stand in a band above them. The SRAMs form facing pairs around vertical channels of about 9 um, with the M4 pins of both SRAMs towards the channel. From west to east the band holds the estimate pairs of lanes 0 and 1, the four deskew pairs of the pool and the estimate pairs of lanes 2 and 3. The estimate pairs stand upright (MY on the left, R0 on the right). The deskew pairs are flipped top to bottom (R180 on the left, MX on the right), so that their address, enable and clock pins face down towards the interface band, where the pool's compare logic sits. The flipped SRAMs stand 0.024 um above the 2.16 um grid, because their pins would otherwise land half an M4 pitch off the tracks. Up to top-9h the deskew pairs stood upright like the estimate pairs. Their address pins then drew the pool's offer registers to the die's north edge, and the top missed core_clk setup (run record top-10). The flip moves nothing at the block's edges, and the edge pins below have the same counts and extents as in top-7l.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - item (run top-7l)
+   * - item (run top-10g)
      - value
    * - die of ``ulc_top``
      - 421.2 x 230.58 um (97,120 um2)
@@ -63,7 +65,13 @@ The block is a rectangle on the 0.432 by 2.16 um grid. All four lanes stand upri
    * - interface band above the lanes
      - 32.4 um, y = 110.16 to 142.56 um
    * - SRAM band
-     - y = 142.56 to 226.56 um
+     - y = 142.56 to 226.584 um
+   * - estimate SRAMs, MY and R0, lower-left corners
+     - x = 31.536 and 57.456, 76.568 and 102.384, 301.728 and 327.456, 346.76 and 372.816 um, all at y = 142.56 um
+   * - deskew SRAMs, R180 and MX, lower-left corners
+     - x = 121.6 and 147.744, 166.632 and 192.672, 211.664 and 237.6, 256.696 and 282.528 um, all at y = 142.584 um
+   * - channels inside the SRAM pairs
+     - 9.0 to 9.4 um
    * - routing layers
      - lanes M1 to M6, top M1 to M7, nothing above M7
 
@@ -74,7 +82,7 @@ The block is a rectangle on the 0.432 by 2.16 um grid. All four lanes stand upri
    * - edge
      - layer
      - pins
-     - contents and extent (run top-7l)
+     - contents and extent (run top-10g)
    * - south
      - M5
      - 296
@@ -114,26 +122,26 @@ Pins are placed by script in a fixed order, and three generated files give it. `
    * - ``buffers``, ``inverted``
      - buffers and inverters on the way (the most on any branch), and whether the far end sees the pin inverted (``mixed`` where logic inverters give both)
 
-The order follows one rule by edge. Inside a lane the PCS bytes lie on the south edge in byte order, each control flag beside its byte, with ``rx_clk`` and ``rx_rst_n`` in the middle. Each top ``pcsN`` pin sits under the lane pin that it feeds, so the chip's PCS blocks should keep the same byte order to avoid crossing wires under the block. A few lines of the file for lane 1 show the kinds of far end:
+The order follows one rule by edge. Inside a lane the PCS bytes lie on the south edge in byte order, each control flag beside its byte, with ``rx_clk`` and ``rx_rst_n`` in the middle. Each top ``pcsN`` pin sits under the lane pin that it feeds, so the chip's PCS blocks should keep the same byte order to avoid crossing wires under the block. A few lines of the file of top-10g for lane 1 show the kinds of far end:
 
 .. code-block:: text
 
    u_lane1,1,pcs_ctrl[0],input,south,M5,3.996,136.188,2.202,port pcs1_ctrl[0],2,no
    u_lane1,79,ring_out_data[3],output,east,M4,54.012,204.294,56.172,u_lane2/ring_in_data[3],0,no
-   u_lane1,85,scan_out[1],output,east,M4,65.004,204.294,67.164,port scan_out[4],7,no
+   u_lane1,85,scan_out[1],output,east,M4,65.004,204.294,67.164,port scan_out[4],5,no
 
-In top-7l every ``pcs`` pin of lane N is fed by the port of the same name and bit (through the port buffer and at most one further buffer in the strip), lane N's ``scan_in[k]`` and ``scan_out[k]`` meet the top's ``scan_in[3N+k]`` and ``scan_out[3N+k]``, and the ring runs from the top's ``ring_in_`` ports through lanes 0 to 3 into the top's ring node. Twelve outputs of each lane are left open at the top: ``meas_kind``, ``sec_comp_hdr[7:0]``, ``sec_sym_inc``, ``smp_prb_first`` and ``smp_prb_last``.
+In top-10g every ``pcs`` pin of lane N is fed by the port of the same name and bit (through the port buffer and one further buffer in the strip, or two on 21 pins of lane 3), lane N's ``scan_in[k]`` and ``scan_out[k]`` meet the top's ``scan_in[3N+k]`` and ``scan_out[3N+k]``, and the ring runs from the top's ``ring_in_`` ports through lanes 0 to 3 into the top's ring node. Twelve outputs of each lane are left open at the top: ``meas_kind``, ``sec_comp_hdr[7:0]``, ``sec_sym_inc``, ``smp_prb_first`` and ``smp_prb_last``. The file of top-10g lists 1,220 lane pins, 48 of them unconnected.
 
 Route-over and supply
 ---------------------
 
-One M7 track in three over the whole block belongs to the chip, at x = 0.144 + 0.192k um. The top's floorplan removes these tracks, so the router never uses them. The die of top-7l holds 2,193 of them.
+One M7 track in three over the whole block belongs to the chip, at x = 0.144 + 0.192k um. The top's floorplan removes these tracks, so the router never uses them. The die holds 2,193 of them.
 
 The top's hand-off LEF leaves the kept tracks free. Its M7 obstruction is cut into strips that stop 0.048 um either side of each kept track's centre. That is half the kit's M7 width plus its M7 spacing (0.032 um each), so a minimum-width chip wire on a kept track meets no obstruction closer than the spacing. The strips are 0.096 um wide, and the kit's spacing table asks 0.072 um beside a wire that wide, so they are written with ``DESIGNRULEWIDTH 0.032`` and take the rules of the minimum-width wires they stand for. The abstract that the top's own flow reads keeps its whole M7 obstruction.
 
 ``make handoff-ulc_top`` writes this LEF with ``scripts/keep_m7_tracks.py``. Before it cuts, the script checks that no M7 wire, via or pin of the routed DEF, no track of the DEF's M7 grid and no M7 pin shape of the LEF comes within 0.048 um of a kept track's centre. It stops the hand-off if one does, or if the LEF holds a line that it does not read. Its self test (``--bad``) runs with the own checks.
 
-The check passes on top-7l. All 2,193 kept tracks are clear of the routed DEF's 35,672 M7 wire shapes, 82,679 M7 via shapes and 882 pin shapes, and of the 882 M7 pin shapes of the LEF, and the obstruction is cut into 2,194 strips. The M7 straps sit on the router's own tracks, 0.016 um east of where top-6l had them (``-offset 0.184`` in ``flow/ulc_top/pdn.tcl``). In top-6l every VSS strap reached 0.016 um into the keep-out of one kept track in fifteen, and the hand-off stopped before it wrote the LEF.
+The check passes on top-10g. All 2,193 kept tracks are clear of the routed DEF's 37,636 M7 wire shapes, 86,912 M7 via shapes, 882 pin shapes and 4,388 router tracks, and of the 882 M7 pin shapes of the LEF, and the obstruction is cut into 2,194 strips. The M7 straps sit on the router's own tracks, 0.016 um east of where top-6l had them (``-offset 0.184`` in ``flow/ulc_top/pdn.tcl``). In top-6l every VSS strap reached 0.016 um into the keep-out of one kept track in fifteen, and the hand-off stopped before it wrote the LEF.
 
 The block has one supply pair, VDD and VSS. The chip feeds it where the chip's M8 straps cross the top's M7 straps, so the chip needs M8 straps of both nets across the whole block and vias at every crossing.
 
@@ -143,9 +151,9 @@ The block has one supply pair, VDD and VSS. The chip feeds it where the chip's M
 
    * - straps
      - position
-   * - top M7, VDD (run top-7l)
+   * - top M7, VDD (run top-10g)
      - 147 straps 0.032 um wide over the full height, centred at x = 0.464 + 2.88k um
-   * - top M7, VSS (run top-7l)
+   * - top M7, VSS (run top-10g)
      - 147 straps, centred at x = 0.400 + 2.88k um
    * - chip M8, VDD (assumed)
      - 11 straps, y = 2.7 + 21.6k um
@@ -171,49 +179,49 @@ All four clocks are unrelated to each other, and the PCS and MAC blocks balance 
      - run
    * - ``core_clk``
      - 600 / 100 ps
-     - 446.8 / 49.2
-     - 316.0 / 34.6
-     - 243.3 / 28.0
-     - figures of top-7l
+     - 460.0 / 43.9
+     - 332.1 / 38.4
+     - 258.8 / 34.9
+     - figures of top-10g
    * - ``rx_clk0`` to ``rx_clk3``
      - 600 / 80 ps
-     - 264.3 to 266.6 / 14.5
-     - 187.6 to 190.9 / 18.0
-     - 142.9 to 146.8 / 18.4
-     - figures of top-7l
+     - 265.2 to 269.4 / 16.2
+     - 188.1 to 193.6 / 18.7
+     - 143.3 to 148.9 / 19.0
+     - figures of top-10g
    * - ``ring_clk``
      - none
-     - not measured in the final runs
-     - not measured in the final runs
-     - not measured in the final runs
+     - not measured
+     - not measured
+     - not measured
      -
    * - ``scan_clk``
      - none
-     - not measured in the final runs
-     - not measured in the final runs
-     - not measured in the final runs
+     - not measured
+     - not measured
+     - not measured
      -
 
-Each entry is insertion / skew in ps, and for the rx clocks the range of insertion over the four lanes with the largest skew. The project's clock tree figures cover core_clk and the rx clocks only, so ring_clk and scan_clk have no flat figure for top-7l. Sign-off gives scan_clk's mean arrival at the top's port registers, 803.8, 585.2 and 459.9 ps at SS, TT and FF over 906 port registers (top sign-off 7l). The port budgets count from the mean arrival at the port registers, which sign-off gives for the top's own registers:
+Each entry is insertion / skew in ps, and for the rx clocks the range of insertion over the four lanes with the largest skew. The project's clock tree figures cover core_clk and the rx clocks only, so ring_clk and scan_clk have no flat figure for top-10g. Sign-off gives scan_clk's mean arrival at the top's port registers in shift mode, 743.0, 542.5 and 426.5 ps at SS, TT and FF over 166 port registers (clean sign-off 1). The port budgets count from the mean arrival at the port registers, which sign-off gives for the top's own registers:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - mean arrival (top sign-off 7l)
+   * - mean arrival (clean sign-off 1)
      - SS
      - TT
      - FF
      - port registers
    * - ``core_clk``
-     - 389.9 ps
-     - 283.1 ps
-     - 223.3 ps
+     - 415.5 ps
+     - 303.8 ps
+     - 240.3 ps
      - 155
    * - ``ring_clk``
-     - 461.1 ps
-     - 335.4 ps
-     - 263.9 ps
+     - 445.5 ps
+     - 323.4 ps
+     - 252.0 ps
      - 11
 
 The ``pcs`` ports have no register at the top. They pass the strip's buffers into each lane's input registers, whose arrivals are inside the rx_clk range above.
@@ -258,7 +266,7 @@ Budgets count from the mean arrival of the clock at the block's port registers, 
      - their chain's clock
      - 100 ps each way in ``func``, 4,000 ps each way on scan_clk in ``shift``
 
-In top sign-off 7l the worst output setup slack at SS is +90.7 ps (``mac_data[48]``) and every port meets its budget in both modes at every corner. Sign-off times the lanes by their Liberty views. Flat timing across both levels found the raw ``ring_rst_n`` 67.0 ps late for recovery at lane 3's ring reset synchronizer at SS in top-7l. That miss came from hold buffers that the lane's shift-mode repair put on the path, and it is gone since the shift constraints take no hold on the raw resets (run record top-8).
+In clean sign-off 1 the worst output setup slack at SS is +96.8 ps (``mac_keep[4]``), and every port meets its budget in both modes at every corner. Sign-off times the lanes by their Liberty views. Flat timing across both levels meets setup and hold in both modes at every corner (figures of top-10g).
 
 Resets
 ------
@@ -301,15 +309,15 @@ Static drop is limited to 3% per rail. A lane's cells see the top's drop and the
    * - lane
      - 1%
      - 0.22% / 0.24%
-     - lane sign-off 14, from the lane's M6 supply pins at the workload's power
+     - lane sign-off 14, and the same in clean sign-off 1, from the lane's M6 supply pins at the workload's power
    * - top
      - 2%
-     - 1.13% / 0.97%
-     - top sign-off 7l, from the assumed M8 crossings, each SRAM at 1.5 mW and each lane at the 7.72 mW of lane sign-off 14
+     - 1.18% / 1.09%
+     - clean sign-off 1, from the assumed M8 crossings, each SRAM at 1.5 mW and each lane at the 7.72 mW of clean sign-off 1
    * - sum at a lane cell
      - 3%
-     - at most 1.36% / 1.22%
-     - the two rows added before rounding
+     - at most 1.41% / 1.33%
+     - clean sign-off 1 and clean sign-off 1, added before rounding
 
 Scan
 ----
@@ -351,9 +359,9 @@ Scan
      - 526
      - true
 
-The figures are from the scan shift simulation of the routed top-7l netlist with the routed lane inside (own checks on top-7l), in which every chain shifts without a wrong bit. All 38,342 scan flops sit on exactly one chain. Within a chain the flops run in a serpentine from the scan input's side, and their order is the order of the ``SI`` connections in the hand-off netlist. No scan DEF is written.
+The figures are from the scan shift simulation of the routed top-10g netlist with the routed lane inside (own checks of clean sign-off 1), in which every chain shifts without a wrong bit while all six raw resets change at random on each of the 13,436 shift cycles. All 38,342 scan flops sit on exactly one chain. Within a chain the flops run in a serpentine from the scan input's side, and their order is the order of the ``SI`` connections in the hand-off netlist. No scan DEF is written.
 
-In shift mode scan_clk reaches every clock mux at about the same time, but the trees below the muxes differ, and a lane's shift constraints take its three clock pins as one clock. The routed ECO therefore puts a chain of delay buffers on the scan leg of each early mux (``flow/ulc_top/shift_legs.tcl``), so that every lane's core_clk, rx_clk and ring_clk pins see scan_clk together. It matches the core_clk pins to the ring_clk pins, then the ring_clk pins to the core_clk pins, then each lane's rx_clk pin to its core_clk pin, on the extracted wires and on the mean of the arrivals at SS and FF. The functional trees are left as they are. In top-7l the ECO reports:
+In shift mode scan_clk reaches every clock mux at about the same time, but the trees below the muxes differ, and a lane's shift constraints take its three clock pins as one clock. The routed ECO therefore puts a chain of delay buffers on the scan leg of each early mux (``flow/ulc_top/shift_legs.tcl``), so that every lane's core_clk, rx_clk and ring_clk pins see scan_clk together. It matches the core_clk pins to the ring_clk pins, then the ring_clk pins to the core_clk pins, then each lane's rx_clk pin to its core_clk pin, on the extracted wires and on the mean of the arrivals at SS and FF. The functional trees are left as they are. The stages that carry scan_clk from its port to each mux are spread along the route to the place that the clock tree step gave the mux (``flow/ulc_top/post_cts.tcl``), so that no stage drives a long wire and each leg scales with the corner like the others. In top-10g the ECO reports:
 
 .. list-table::
    :header-rows: 1
@@ -364,19 +372,19 @@ In shift mode scan_clk reaches every clock mux at about the same time, but the t
      - pins before the ECO
      - pins after the ECO
    * - ``u_core_clock_mux``
-     - 6
-     - core_clk 86.7 ps before ring_clk
-     - core_clk 0.7 ps after ring_clk
-   * - ``u_ring_clock_mux``
      - 1
-     - ring_clk 0.7 ps before core_clk
-     - ring_clk 18.6 ps after core_clk
+     - core_clk 18.4 ps before ring_clk
+     - core_clk 3.9 ps before ring_clk
+   * - ``u_ring_clock_mux``
+     - 0
+     - ring_clk 3.9 ps after core_clk
+     - ring_clk 3.9 ps after core_clk
    * - ``u_rx_clock_mux0`` to ``u_rx_clock_mux3``
-     - 17, 16, 15 and 15
-     - rx_clk 234.0, 224.1, 209.2 and 206.1 ps before core_clk
-     - rx_clk 0.2 to 0.8 ps after core_clk
+     - 12, 10, 11 and 11
+     - rx_clk 175.2, 149.0, 151.8 and 164.7 ps before core_clk
+     - rx_clk 2.6, 5.2 and 6.3 ps before core_clk on lanes 0, 1 and 3, and 0.6 ps after it on lane 2
 
-The legs balance the block's own trees only, below the ``scan_clk`` port. The chip's scan_clk must reach that port as the port budgets assume (4,000 ps each way on ``scan_in`` and ``scan_out``, counted from the mean arrival at the port registers). A buffer chain scales with the corner more than a tree with its wires does, so the pins still drift apart at SS and FF, and flat timing in shift mode misses once at FF (see Known limitations).
+The legs balance the block's own trees only, below the ``scan_clk`` port. The chip's scan_clk must reach that port as the port budgets assume (4,000 ps each way on ``scan_in`` and ``scan_out``, counted from the mean arrival at the port registers). A buffer chain scales with the corner more than a tree with its wires does, so the pins still drift apart at SS and FF. Flat timing in shift mode meets hold by +24.9, +15.3 and +8.2 ps at SS, TT and FF (figures of top-10g).
 
 SRAM timing model
 -----------------
@@ -390,9 +398,9 @@ Every SRAM is the kit's ``fakeram_256x128``, which has one Liberty view at typic
    * - figure
      - how it rests on the SRAM model
    * - setup and hold slack of every path into or out of an SRAM, at SS and FF
-     - the SRAM's setup, hold and clock-to-output at typical, derated. Sign-off's worst setup and hold paths (top sign-off 7l) are between flops or ports, so its headline slacks do not depend on the model.
+     - the SRAM's setup, hold and clock-to-output at typical, derated. Sign-off's worst setup and hold paths (clean sign-off 1) are between flops, so its headline slacks do not depend on the model.
    * - the tracker's SRAM loop, +296.5 ps setup at SS through the SRAM pins and +39.2 ps hold at FF into them
-     - as above. These are figures of top-6l (flat timing of both routed levels), on the older outline, and were not measured in the final runs.
+     - as above. These are figures of top-6l (flat timing of both routed levels), on an older outline, and were not measured again since.
    * - workload power of the SRAMs
      - the typical Liberty view's power
    * - the top's IR drop
@@ -409,36 +417,35 @@ The workload run of the testbench offers line-rate traffic on all four links wit
    :header-rows: 1
    :widths: 50 25 25
 
-   * - part (top sign-off 7l, TT)
+   * - part (clean sign-off 1, TT)
      - power
      - note
    * - top clock tree
      - 8.8 mW
      -
    * - top registers
-     - 17.7 mW
+     - 17.8 mW
      -
    * - top logic
-     - 15.2 mW
+     - 15.3 mW
      -
    * - four lanes
      - 30.9 mW
-     - 7.72 mW each, from lane sign-off 14
+     - 7.72 mW each, from clean sign-off 1
    * - 16 SRAMs
-     - 74.0 mW
+     - 73.9 mW
      - the rest of the 104.8 mW of macros, an estimate
    * - block
-     - 146.5 mW
-     - 2,826 nJ over the run
+     - 146.7 mW
+     - 2,831 nJ over the run
 
 Known limitations
 -----------------
 
 These stay listed until a run closes them. Each has its figure in ``signoff/pending`` or in the run that found it.
 
-- The top's core_clk setup misses at SS in the layouts built from the current constraints: -22.4 ps in top sign-off 9h (-13.4 ps in the flow's timing), at 13 pool lane ``offer_addr`` ends, whose compare paths run between the offer registers at the die's north edge, beside the pipes' SRAM address pins, and the pool lanes' entry compares at the west edge. Nine placement, clock and SRAM trials did not close it, and a routed repair of the late nets took it from -36.6 to -13.4 ps (run record top-9). Flat func timing misses on the same paths (-12.9 ps) and nowhere else. The top's SLVT share is 33.7%, against 32%.
 - In shift mode the raw resets are bounded like functional-mode raw resets, with no hold check and their paths through the synchronizers' bypass false. The scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. Capture-mode timing of the raw resets is not constrained by any mode.
-- The top's mutants meet the bar with nothing to spare: 26 of 30 caught over all modules against 26, and 18 of 20 in control logic (top sign-off 7l). Over all modules mutants 2 (the pool's header space check), 5 (the noise meter's guard), 16 (the weighting's zero beats) and 27 (the expander's skip of a section with no PRB) survive, and in control logic 94 and 104 (a pool lane's section drop and prefetch). Each needs a better test.
+- The top's mutants meet the bar with nothing to spare: 26 of 30 caught over all modules against 26, and 18 of 20 in control logic (clean sign-off 1). Over all modules mutants 2 (the pool's header space check), 5 (the noise meter's guard), 16 (the weighting's zero beats) and 27 (the expander's skip of a section with no PRB) survive, and in control logic 94 and 104 (a pool lane's section drop and prefetch). Each needs a better test.
 - In the release a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause (design review, rows S2 and S3). The interface specification (section Deskew pool) states both. The pool's next revision, which removes them, is described in the plan (section Deskew pool, next revision) and is not in the RTL.
 - The Murphi model of the release's ordering rules does not contain the reserve step, by which a header claim that meets the open head section reserves that section's unclaimed rest. In the release that step is exercised by the directed runs ``header_claim``, ``header_claim_gap``, ``header_claim_wait`` and ``header_claim_pair`` and by no model.
 - The fix that places a lane after a section it sat out also handles two lanes that claim at the head in the cycle in which a reservation is made, where the losing lane must then compare with the section just claimed. The directed run ``header_claim_pair`` reaches that path, and the claim probe of ``scripts/sim_claim_pair.sh`` shows lanes 1 and 3 placing their claims in the granting cycle.

@@ -58,3 +58,7 @@ top-10d,top-10c with the routed repair at a 15 ps margin,ulc_top,final (ECO only
 top-10e,top-10c with the routed repair at a 25 ps margin and six rounds,ulc_top,final (ECO only),+26.2 (flow),0.0,not recorded,not recorded,+11.4 (SS),not recorded,not recorded,not recorded,not recorded,not read
 top-10f,c920cda,ulc_top,final (make signoff on a clean clone: FAIL on the stale pending row and the recorded setup figure),+16.5 (sign-off; +26.2 flow),0.0,not recorded,not recorded,+11.3 (sign-off),4207 tracks over adjusted capacity,0 (DRC),67398 (synthesized),not recorded,not read
 top-10g,1cdcc1b,ulc_top,final,+6.1 (sign-off slack check; +14.8 flow),0.0,not recorded,not recorded,+11.4 (sign-off),not recorded,not recorded,not recorded,not recorded,not read
+clean-signoff-1,b2f708f,ulc_top,make signoff on a clean clone (SIGNOFF PASS; own checks pass),+6.1 (sign-off; +14.8 flow),0.0,not recorded,not recorded,+11.4 (sign-off),not recorded,0 (DRC),67009 (size check),97120,52.4
+clean-signoff-1,b2f708f,ulc_lane,make signoff on a clean clone (SIGNOFF PASS),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
+lane-release-2,b2f708f,ulc_lane,final (sign-off --release: PASS),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
+top-release-1,b2f708f,ulc_top,final (sign-off --release: PASS),+6.1,0.0,not recorded,not recorded,+11.4,not recorded,0 (DRC),67009 (size check),97120,52.4

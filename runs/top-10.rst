@@ -228,3 +228,44 @@ Sign-off's timing of 10g (``signoff run signoff/ulc_top.toml --record
 these figures to ``runs/signoff.csv`` in place of top sign-off 9h's. The
 three pending rows (the top's setup, flat func timing and the SLVT share)
 are removed, since nothing is left under them.
+
+Clean sign-off 1
+----------------
+
+``make signoff`` on a clean clone of b2f708f, with its build folder empty
+and all 15 cores, rebuilt the lane (as lane run 19) and the top (as
+top-10g), ran sign-off at both levels and then ``make own-checks``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ulc_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ulc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   OWN CHECKS PASS
+
+``lock`` is not applicable in a clone without the specification's copy
+beside it; the release runs below compare it. The top's figures: setup
++6.1 ps at SS (+181.4 ps at TT, +224.3 ps at FF), hold +11.4 ps, IR drop
+1.18%, 146.7 mW at TT on the workload, DRC 0 on 258 rules, LVS, routing
+and gate-level runs pass, coverage 98.7% lines and 98.0% branches, mutants
+26 of 30 and 18 of 20, 67,009 cells of its own in a die of 97,120 um2, and
+every recorded figure within 2% of ``runs/signoff.csv``. The lane's figures
+are those of lane sign-off 19 (setup +32.8 ps, hold +8.8 ps, IR 0.24%).
+
+Release runs
+------------
+
+On the main checkout at b2f708f, whose build holds the same layouts (the
+top's final DEF and netlist are byte-identical to the clean clone's), with
+the specification's limits beside it:
+
+.. code-block:: text
+
+   signoff run signoff/ulc_lane.toml --release -j 6     (lane release run 2, 12 minutes)
+   SIGNOFF PASS ulc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/ulc_top.toml --release -j 8      (top release run 1, 45 minutes)
+   SIGNOFF PASS ulc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both compared the lock and the record (21 figures each within 2% of
+``runs/signoff.csv``), and at the top mutants bind by the design's own
+bench alone (26 of 30, at the bar). Their figures equal those of clean
+sign-off 1, so the README's table needed no change. b2f708f is release 1.0.

@@ -4,43 +4,43 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed top](doc/img/ulc_top_routed.png)
 
-The design is **not signed off**. The lane passes its sign-off on the current files (lane sign-off 19, SIGNOFF PASS, setup +32.8 ps, hold +8.8 ps). The top's current layout, top-9h, misses core_clk setup at SS by 22.4 ps in top sign-off 9h, at 13 pool lane offer registers of the deskew pool; every other check of that run passes, once the pending rows of the failures it fixed are removed (the select slew, the levels check and the shift-mode timing audit of top sign-off 8c). Its own checks fail on flat func timing (the same paths, -12.9 ps) and on the top's SLVT share (33.7% against 32%). The last top layout that passed sign-off is top-7l (top sign-off 7l, tree of e0c14a1), on other shift constraints. No release has been made. Open items stand in `signoff/pending` and below.
+The design is **signed off** at commit b2f708f: `make signoff` on a clean clone of that commit, with an empty build folder, rebuilt both levels and gave SIGNOFF PASS at `ulc_lane` (27 checks) and at `ulc_top` (29 checks, goals included), and `make own-checks` passed (clean sign-off run 1, run record top-10). This commit is **release 1.0**: `signoff run --release` passed on it at both levels, with the specification's limits compared (lane release run 2, 28 checks; top release run 1, 30 checks), and every figure in the table below comes from these runs and the layouts they judged. The top's layout is top-10g, in which the four deskew SRAM pairs are flipped top to bottom so that their address pins face the pool's compare logic. Open items stand in `signoff/pending` (empty) and under Open work below.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, both modes, SS, TT and FF | lane sign-off 19, 83d0678 (same figures as lane sign-off 18); with `--release` too, SIGNOFF PASS, 28 checks, at efa3c5a (lane release run 1) |
-| sign-off, top | SIGNOFF PASS | FAIL: setup misses (listed); the other fails were pending rows with nothing left under them, now removed; 22 checks pass; top-7l passed all 28 | top sign-off 9h, 3fb57b0; top sign-off 7l, e0c14a1 |
-| core_clk setup, lane, SS, extracted | no miss | +32.8 ps | lane sign-off 19 |
-| core_clk setup, top, SS | no miss | -22.4 ps, 13 ends (missed, listed; -13.4 ps in the flow's timing); -60.4 ps in top-8c; +15.3 ps in top-7l | top sign-off 9h; top sign-off 8c; top sign-off 7l |
-| hold, worst mode and corner | no miss | lane +8.8 ps; top +10.9 ps | lane sign-off 19; top sign-off 9h |
-| top detailed route | no violation | 0 (router), DRC 0 on 258 rules, LVS passes | top-9h, top sign-off 9h |
-| IR drop | at most 1% lane, 2% top | lane 0.24%; top 1.18% | lane sign-off 19; top sign-off 9h |
-| power, workload at TT | reported | top 147.6 mW with four lanes at 7.7 mW each | top sign-off 9h; lane sign-off 19 |
-| combined RE rate | at least 734 MRE/s | 1,221.1 | top sign-off 9h |
-| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the directed runs `carrier_zero`, `header_claim`, `header_claim_gap`, `header_claim_wait` passed in top sign-off 7l on the same RTL, and `header_claim_pair` passes in the own checks | top sign-off 9h; lane sign-off 19; top sign-off 7l |
-| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.7% and 98.0% (97.0% branches by the design's own bench) | lane sign-off 19; top sign-off 9h |
-| mutants, all modules / control | 26 of 30, 14 of 20 | lane 28 of 30, 16 of 20; top 26 of 30, 18 of 20 | lane sign-off 19; top sign-off 9h |
-| lane cells | about 26,000 | 24,381 synthesized, `EB_DEPTH` 16 | lane sign-off 14 |
-| top cells of its own | at most 138,000 (twice the frozen RTL's synthesis; 16,000 planned) | 67,009 (sign-off size check, buffers and ties aside), the deskew pool 50,646 in its own synthesis | top sign-off 9h |
-| outline | top die at most 97,200 um2, lane 7,800 um2 | top 421.2 x 230.58 um, 97,120 um2; lane 72.144 x 108 um, 7,791.6 um2 | top sign-off 9h; lane sign-off 19 |
-| utilization, placed | lanes 58%, top 52%, each within 1 point | lane 57.8%; top 52.5% | figures of top-9h |
-| lane channels | at most 12 um | 11.664 um | figures of top-9h |
-| insertion delay, flat | at most 600 ps | core_clk 476.1 ps (TT 344.2, FF 268.1); rx_clk up to 270.5 ps (SS) | figures of top-9h |
-| skew, flat across both levels | core_clk 100 ps with the SRAM pins, rx_clk 80 ps | core_clk 52.3 ps with the SRAM pins; rx_clk up to 18.9 ps | figures of top-9h |
-| pointer buses, delay and spread | 700 / 150 ps | write 282.3 / 104.2 ps, read 213.5 / 105.3 ps (SS) | figures of top-9h |
-| flat timing, func | no miss | core_clk -12.9 ps at SS in the deskew pool (the top's own miss, listed); every raw reset, other clock and corner met | figures of top-9h |
-| flat timing, shift | no miss | SS +24.9 ps, TT +15.3 ps, FF +8.2 ps | figures of top-9h |
-| SLVT share | at most 32% | top 33.7% (missed, listed); lane 6.8%; all 18.3%; 30.1% in top-7l | figures of top-9h; figures of top-7l |
-| combine latency | at most 32 cycles | 28 (mean 22.5 over 566 PRBs) | own checks on top-9h |
-| tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks on top-9h |
-| scan shift through every chain | every chain | lane 3 chains, 6,345 flops; top 14 chains, 38,342 flops; pass with every raw reset changing at random on each shift cycle, and each fails with one link cut | own checks on top-9h |
-| four-state run after reset | no unknown control output | pass, 19,569 core cycles | own checks on top-9h |
-| no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,141 of 2,048 words | no-slip-1, own checks on top-9h |
+| sign-off, lane | SIGNOFF PASS | PASS, 27 checks, both modes, SS, TT and FF; with `--release` too, SIGNOFF PASS, 28 checks | clean sign-off 1, b2f708f; lane release run 2, b2f708f |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks, goals included; with `--release` too, SIGNOFF PASS, 30 checks | clean sign-off 1, b2f708f; top release run 1, b2f708f |
+| core_clk setup, lane, SS, extracted | no miss | +32.8 ps | clean sign-off 1, b2f708f |
+| core_clk setup, top, SS | no miss | +6.1 ps (+14.8 ps in the flow's timing); -22.4 ps in top sign-off 9h before the SRAMs were flipped | clean sign-off 1, b2f708f; top sign-off 9h |
+| hold, worst mode and corner | no miss | lane +8.8 ps; top +11.4 ps | clean sign-off 1, b2f708f |
+| top detailed route | no violation | 0 (router), DRC 0 on 258 rules, LVS passes | clean sign-off 1, b2f708f |
+| IR drop | at most 1% lane, 2% top | lane 0.24%; top 1.18% | clean sign-off 1, b2f708f |
+| power, workload at TT | reported | top 146.7 mW with four lanes at 7.7 mW each | clean sign-off 1, b2f708f |
+| combined RE rate | at least 734 MRE/s | 1,221.1 | clean sign-off 1, b2f708f |
+| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the directed runs `carrier_zero`, `header_claim`, `header_claim_gap`, `header_claim_wait` passed in top sign-off 7l on the same RTL, and `header_claim_pair` passes in the own checks | clean sign-off 1, b2f708f; top sign-off 7l; own checks of clean sign-off 1 |
+| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.7% and 98.0% (97.5% and 97.0% by the design's own bench) | clean sign-off 1, b2f708f |
+| mutants, all modules / control | 26 of 30, 14 of 20 | lane 28 of 30, 16 of 20; top 26 of 30, 18 of 20 | clean sign-off 1, b2f708f |
+| lane cells | about 26,000 | 24,381 synthesized, `EB_DEPTH` 16 | clean sign-off 1, b2f708f |
+| top cells of its own | at most 138,000 (twice the frozen RTL's synthesis; 16,000 planned) | 67,009 (sign-off size check, buffers and ties aside), the deskew pool 50,646 in its own synthesis | clean sign-off 1, b2f708f |
+| outline | top die at most 97,200 um2, lane 7,800 um2 | top 421.2 x 230.58 um, 97,120 um2; lane 72.144 x 108 um, 7,791.6 um2 | clean sign-off 1, b2f708f |
+| utilization, placed | lanes 58%, top 52%, each within 1 point | lane 57.8%; top 52.4% | own checks of clean sign-off 1 |
+| lane channels | at most 12 um | 11.664 um | own checks of clean sign-off 1 |
+| insertion delay, flat | at most 600 ps | core_clk 460.0 ps (TT 332.1, FF 258.8); rx_clk up to 269.4 ps (SS) | own checks of clean sign-off 1 |
+| skew, flat across both levels | core_clk 100 ps with the SRAM pins, rx_clk 80 ps | core_clk 43.9 ps with the SRAM pins; rx_clk up to 19.0 ps | own checks of clean sign-off 1 |
+| pointer buses, delay and spread | 700 / 150 ps | write 282.3 / 105.2 ps, read 213.5 / 105.1 ps (SS) | own checks of clean sign-off 1 |
+| flat timing, func | no miss | core_clk +14.8 ps at SS; every raw reset, other clock and corner met | own checks of clean sign-off 1 |
+| flat timing, shift | no miss | hold SS +24.9 ps, TT +15.3 ps, FF +8.2 ps | own checks of clean sign-off 1 |
+| SLVT share | at most 32% | top 22.4%; lane 6.8%; all 13.5% | own checks of clean sign-off 1 |
+| combine latency | at most 32 cycles | 28 (mean 22.5 over 566 PRBs) | own checks of clean sign-off 1 |
+| tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks of clean sign-off 1 |
+| scan shift through every chain | every chain | lane 3 chains, 6,345 flops; top 14 chains, 38,342 flops; pass with every raw reset changing at random on each shift cycle, and each fails with one link cut | own checks of clean sign-off 1 |
+| four-state run after reset | no unknown control output | pass, 19,569 core cycles | own checks of clean sign-off 1 |
+| no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks of clean sign-off 1 |
 | useful skew | at most 60 ps, tracker SRAM loop only | none used (the plan gives the reason) | plan, Clock trees |
 
-Every miss stands in `signoff/pending` with its figure and cause. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline and its closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the no-slip runs in `runs/no-slip-1.rst`).
+Clean sign-off 1 is `make signoff` on a clean clone of b2f708f with an empty build folder; its own checks ran on the layouts it built (top-10g and lane run 19 again). Every miss would stand in `signoff/pending` with its figure and cause; the list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline and its closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and the clean sign-off run in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`).
 
 ## RTL freeze
 
@@ -48,19 +48,18 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 
 ## Open work
 
-- The top's core_clk setup misses at SS: -22.4 ps in top sign-off 9h (-13.4 ps in the flow's timing), at 13 pool lane `offer_addr` ends. The offer registers stand at the die's north edge beside the pipes' SRAM address pins, and their compare paths run through the band and the pool lanes' entry compares at the west edge and back, up to 676 um between registers 5 um apart. Nine trials (run record top-9) did not close it: holding the pool's control registers or the lanes' offer registers in the band made the paths between them longer, a denser placement and stronger net weights lost time on the routed wires, SLVT clock buffers and wider spacing for late nets gained nothing, and SRAMs mirrored to bring their address pins to the band timed well when placed but lost 89 ps once routed. A routed repair of the late nets (`tools/routed_repair.tcl`) took the miss from -36.6 to -13.4 ps and stays in the flow. Flat func timing misses on the same paths (-12.9 ps) and nowhere else.
-- The top's SLVT share is 33.7% in top-9h, against 32% (30.1% in top-7l); the lane (6.8%) and all levels together (18.3%) pass. No threshold recovery runs after the routed repair yet.
-- The routed repair may change the clock tree a little where a miss is under 4% of the period. The tree's 757 buffers are the same before and after the ECO of top-9h, and its log names no such change, but buffers under other names on clock nets were not looked for.
-- Top sign-off 9h was not run again after its stale pending rows were removed, except for the levels check (`--only levels`, pass).
+- The top's core_clk setup at SS is met by only +6.1 ps in sign-off (clean sign-off 1), at pool lane `offer_addr` ends. Sign-off's extraction reads the pool's paths about 1% slower than the flow's (8 to 10 ps), so the routed repair aims 25 ps past zero; the flow's +14.8 ps became +6.1 ps in sign-off (run record top-10).
+- The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
+- The routed repair may change the clock tree a little where a miss is under 4% of the period. In top-10g the tree's 720 buffers (`clkbuf*` and `clkload*`) have the same names, cells and places before and after the ECO, but buffers under other names on clock nets were not looked for.
 - The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision that fixes both (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8), model-checked in Murphi and written as a first RTL version, but its reference model and its `loss` case are not finished, its catch-up bound is not measured and it takes the pool to about 62,000 to 66,000 cells, so it is not in this release.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
-- The top takes 67,009 cells of its own (sign-off size check of top sign-off 9h) against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
-- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +8.2 ps at FF (figures of top-9h).
+- The top takes 67,009 cells of its own (sign-off size check of clean sign-off 1) against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
+- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +8.2 ps at FF (figures of top-10g).
 - In shift mode the raw resets have no hold check and their paths through the synchronizers' bypass are false; the scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. No mode constrains them for capture.
 - At a release only the design's own twelve runs count for mutants, and they catch 26 of 30 (at the bar) and 18 of 20; none of the twelve makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
 - Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
-- The release run has not been made for the top, since the top does not pass sign-off, and no `make signoff` on a clean checkout has been run, so no release is named. The lane passes `signoff run signoff/ulc_lane.toml --release` on the build of efa3c5a (lane release run 1: 28 checks, setup +32.8 ps, hold +8.8 ps, mutants 28 of 30 and 16 of 20 by the design's own bench, record within 2% of `runs/signoff.csv`).
+- Release 1.0 is b2f708f. The release runs were made on the main checkout's build of the same commit, whose layouts are the ones the clean run built (the top's final DEF and netlist are byte-identical); the clean run alone could not compare the locked limits, which lie outside the repository.
 
 ## Layout of the repository
 
