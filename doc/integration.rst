@@ -41,7 +41,7 @@ Hand-off views
      - ``ulc_lane.pins.csv``
      - ``ulc_top.pins.csv`` and ``ulc_top.lane_pins.csv``
 
-ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. Each Liberty view is written with its own corner alone loaded and from constraints without the port driving cells. Written otherwise, the fast view takes the slow clock-to-output, and hold at the next level looks better than it is.
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction. Each Liberty view is written with its own corner alone loaded and from constraints without the port driving cells. Written otherwise, the fast view takes the slow clock-to-output, and hold at the next level looks better than it is. In the lane views of the build of b2f708f the first clock-to-output arc runs from 353.4 ps (slow) through 246.0 ps (typical) to 185.4 ps (fast) at the smallest load and slew, so each view carries its own corner.
 
 Outline and pins
 ----------------

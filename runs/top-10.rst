@@ -269,3 +269,18 @@ Both compared the lock and the record (21 figures each within 2% of
 ``runs/signoff.csv``), and at the top mutants bind by the design's own
 bench alone (26 of 30, at the bar). Their figures equal those of clean
 sign-off 1, so the README's table needed no change. b2f708f is release 1.0.
+
+Clock nets across the routed ECO
+--------------------------------
+
+The routed repair runs without ``-all_gains``, which would move the clocks
+of late registers. To see whether it touched the clock trees in any other
+way, every net of the build of b2f708f that drives a clock pin or is marked
+as a clock net was listed with its driver and its loads, from
+``5_3_fillcell.odb`` (before the ECO) and ``5_route.odb`` (after it), in
+the router's own database reader. Leaving out the cells' masters, each of
+the 788 nets before the ECO is there after it with the same driver and
+loads. The ECO resized registers on 20 leaf nets, and one more net is
+marked as a clock net after it: ``scan_clk_7_20093``, between two buffers
+of a scan_clk leg, whose driver and load did not change. No
+clock buffer was added, removed or moved to another net.

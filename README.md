@@ -50,7 +50,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 
 - The top's core_clk setup at SS is met by only +6.1 ps in sign-off (clean sign-off 1), at pool lane `offer_addr` ends. Sign-off's extraction reads the pool's paths about 1% slower than the flow's (8 to 10 ps), so the routed repair aims 25 ps past zero; the flow's +14.8 ps became +6.1 ps in sign-off (run record top-10).
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
-- The routed repair may change the clock tree a little where a miss is under 4% of the period. In top-10g the tree's 720 buffers (`clkbuf*` and `clkload*`) have the same names, cells and places before and after the ECO, but buffers under other names on clock nets were not looked for.
+- The routed repair may change the clock tree a little where a miss is under 4% of the period. In top-10g every net that reaches a clock pin keeps its driver and its loads across the ECO (788 nets compared); the ECO resized registers, and one scan_clk leg net between two leg buffers is marked as a clock net only afterwards (run record top-10).
 - The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision that fixes both (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8), model-checked in Murphi and written as a first RTL version, but its reference model and its `loss` case are not finished, its catch-up bound is not measured and it takes the pool to about 62,000 to 66,000 cells, so it is not in this release.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
