@@ -100,8 +100,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision").
-     - ``loss``, ``rst_rx``
+     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk's RTL passes ``loss`` and ``catch_up_pair`` on a branch and was signed off once (top-11a), but ``catch_up_lane3`` shows it adding part of a section and it puts the top at 53.5% utilization, so it is not in the release (run record walk-1).
+     - ``loss``, ``rst_rx``, ``catch_up_pair``, ``catch_up_lane3``
      - open
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.
@@ -161,7 +161,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The walk's header reads might add request terms to the pipe grant on the tail's read path, which has +35.0 ps routed on the 432.432 um die.
      - low
      - Next revision: the walk uses the lane's registered header read request and the existing grant of header reads, which already goes ahead of the tail's reads. The tail's new inputs are registered flags.
-     - trial top placement and routed top timing after synthesis of the changed RTL
+     - trial top placement and routed top timing after synthesis of the changed RTL (run record walk-1: the read hold in the pipes' select made the lanes' read requests to their offer registers miss by 149 ps routed until it was registered; then +1.7 ps in sign-off)
      - open
 
 The ``sim_`` entries are the project's own scripts, and the other names in code font are runs of the testbench. The two trial layouts are recorded in runs/.

@@ -854,7 +854,7 @@ the SRAM clock leaves; it has met from top-7a on (runs/top-7.rst).
 Deskew pool, next revision
 --------------------------
 
-In the pool as released, a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause. The interface specification (section Deskew pool) states both as known limitations, and the design review lists them as S2 and S3. A revision that removes both has been designed, reviewed, model-checked and written as a first RTL version. It is not verified and is not in the RTL. Only its reserve step is in the release.
+In the pool as released, a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause. The interface specification (section Deskew pool) states both as known limitations, and the design review lists them as S2 and S3. A revision that removes both has been designed, reviewed and model-checked. Its catch-up walk, which would remove the second, has RTL, a reference model and bench runs on the branch ``walk-int``, but it is not in the release (below). The inserts, which would remove the first, have no RTL. Only the reserve step is in the release.
 
 Inserts at the head
 ~~~~~~~~~~~~~~~~~~~
@@ -906,20 +906,30 @@ A Murphi model of the revised rules, with three lanes, four one-PRB sections ove
 
 The model leaves out timing, data values, sections of more than one PRB, the pipes and a fourth lane, so it checks neither the bound nor the merge of adds in front of the SRAMs.
 
-First RTL version
-~~~~~~~~~~~~~~~~~
+RTL versions
+~~~~~~~~~~~~
 
-The first RTL version follows the revised rules, with nine points where the text had to be made more precise. Eleven of the twelve bench runs pass with it, and so do ``carrier_zero`` and ``header_claim``. ``loss`` fails against its present expectation, because the section X that lane 0 loses is now sent as the sum of lanes 1 to 3, and lane 2 adds again right after its lost frame. The case has no new expectation yet. No run reaches a withdrawal, an inserting lane that leaves, an abandoned reservation or the tail's skip of a withdrawn section, and the catch-up bound has not been measured.
+A first RTL version with the inserts followed these rules, with nine points where the text had to be made more precise. Eleven of the twelve bench runs passed with it, and so did ``carrier_zero`` and ``header_claim``. Synthesized alone, the pool grew from 47,825 cells to between 62,136 and 65,859 (not recorded in runs/), against about 2,000 estimated for the change. The growth was in a header cache of five entries, the keys of the last sections sent, and the insert and reserve registers. That version is not kept.
 
-Synthesized alone, the pool grows from 47,825 cells to between 62,136 and 65,859 (not recorded in runs/), against about 2,000 estimated for the change. The growth is in a header cache of five entries, the keys of the last sections sent, and the insert and reserve registers. The two registers also add about 40 bits that every front end sees, so about 40 more tracks at each cut of the interface band.
+The catch-up walk alone (row S3, without the inserts of row S2) was then written in five versions, and three of them were laid out in trial runs of the whole top (run record walk-1). Working it out changed four of the rules above:
+
+- A walking lane compares each new descriptor with the four sections from its position, not only with the first. With one compare, a corrupted frame of three sections on the latest link shut that lane out for 7,521 cycles in the ``loss`` run, which the release handles. The lane keeps the address and a 16-bit signature of the key of the three sections after its position, and a signature hit is checked against the full key. A cache of the four full keys did the same but took the top to 55.8% and missed core_clk by 132 ps routed.
+- A walk that reaches the head waits there and compares each section claimed after it, so a walking lane a few cycles ahead of the lanes that claim its sections still matches.
+- A walk asks for its next header from registers, a cycle after its compare, so it reads a header every 6 cycles with the pipe free. Asked in the cycle of the compare, the read path ran through a key compare, an address add and the cache compares, 29 levels.
+- Header reads go first in each pipe (row P5), and a lane's read is held while a header write of its word waits. Each lane compares its next read address with the pending header writes a cycle early and registers the result, since the compare in the pipes' select made the paths from the lanes' read requests to their offer registers miss by 149 ps routed.
+
+With these, ``W`` is at most 10 with one lane walking and 11 with two, and the bound for a frame of 46 one-PRB sections at line rate is the 192nd section for one walker with at most 0.13 us of lag. The plan's table above, made for ``W`` = 5 and 9, is replaced by these figures. In the ``loss`` run lane 2 adds again from the 37th section after its lost frame, and lane 3 from the first section after its corrupted frame. In ``catch_up_pair``, in which two lanes lose the same frame and idle follows each later frame, both are back from section 44 or 45. Every other bench run is unchanged.
+
+The walk adds 708 um2 of cells to the pool (17,985.0 to 18,693.3 um2 synthesized alone) and takes the top from 67,418 to 72,454 synthesized cells. On the release die the top's utilization is 53.5%, over the target of 52% within 1 point. A die of 432 by 230.58 um (99,611 um2) gave 51.4% but broke the outline goal and missed core_clk by 96.6 ps routed, so the walk cannot land on the locked die as it stands. The die that would give 52% is about 99,020 um2.
 
 Before it can land
 ~~~~~~~~~~~~~~~~~~
 
-- The reference model's pool rules are rewritten but not finished, and the ``loss`` case with the new expectation is not generated. The rewrite found three points for the specification. A reordered pair of frames at one lane can be inserted and sent twice, which the RTL stops by checking an insert against the last four keys sent as well. The lag allowed for the catch-up bound is about 0.93 us, as above. X's place in the output can move with a few ns of timing, so the expected frames must allow either order or lose X as a whole frame.
-- Each of the model's seven findings needs a bench case, and so do the cases named in rows P1 to P8, among them a withdrawal, an inserting lane that leaves, an abandoned reservation and the tail's skip of a withdrawn section.
-- The catch-up bound must be measured in simulation for one and two walking lanes.
-- The size must come down or be accepted. At 62,000 to 66,000 cells for the pool, the top's own cells, its die and the size check's ceiling have to be redone, and the pipe-grant and tail-read paths read again in a trial placement and the routed top (P8).
+- The last version was merged once and signed off as top-11a (28 of 29 checks, setup +1.7 ps), but a directed run written after it, ``catch_up_lane3``, shows a walking lane that matches one cycle before its last word of the section arrives adding three of its four words. The RTL must be fixed and the top laid out and signed off again (run record walk-1).
+- The top's utilization of 53.5%, above.
+- No bench run holds a header read behind a header write or moves a walking lane's position. Mutants in the kept signatures' tail move survive.
+- Two walking lanes have no bound at 12.4 cycles a section, so ``catch_up_pair`` puts idle between its frames and takes the model's slowest walk as its bound.
+- Row S2: the inserts have no RTL, and the size of their first version would not fit the outline.
 
 Verification plan
 -----------------

@@ -62,3 +62,9 @@ clean-signoff-1,b2f708f,ulc_top,make signoff on a clean clone (SIGNOFF PASS; own
 clean-signoff-1,b2f708f,ulc_lane,make signoff on a clean clone (SIGNOFF PASS),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
 lane-release-2,b2f708f,ulc_lane,final (sign-off --release: PASS),+32.8,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4972.8,57.8
 top-release-1,b2f708f,ulc_top,final (sign-off --release: PASS),+6.1,0.0,not recorded,not recorded,+11.4,not recorded,0 (DRC),67009 (size check),97120,52.4
+walk-1a,33bd5f9 on the release floorplan,ulc_top,final,-132.3 (flow),-57686.1,+40.2 (flow),+40.2 (flow),+23.2 (SS),233322 tracks over in the first global routes,not recorded,82873 (synthesized),97120,55.8
+walk-1b,bb91bc8 on the release floorplan,ulc_top,final,-148.6 (flow),-14188.1,+152.6 (flow),+152.6 (flow),+24.0 (SS),194255 tracks over in the first global routes,not recorded,73284 (synthesized),97120,53.7
+walk-1c,bb91bc8 on a 432 x 230.58 um die,ulc_top,final,-303.5 (flow),-124539.7,+136.0 (flow),+136.0 (flow),+29.7 (SS),206693 tracks over in the first global routes,not recorded,73284 (synthesized),99611,51.9
+walk-1d,a9be3cc on the release floorplan,ulc_top,final,+2.7 (flow),0.0,+161.9 (flow),+161.9 (flow),+31.2 (SS),180148 tracks over in the first global routes,not recorded,72454 (synthesized),97120,53.5
+walk-1e,a9be3cc on a 432 x 230.58 um die,ulc_top,final,-96.6 (flow),-3925.9,+148.7 (flow),+148.7 (flow),+25.2 (SS),197105 tracks over in the first global routes,not recorded,72454 (synthesized),99611,51.4
+top-11a,fb03491 (branch walk-top11a),ulc_top,final (sign-off: 28 passed; levels failed with the lane's run restarted in the same folder),+1.7 (sign-off; +2.7 flow),0.0,not recorded,not recorded,+11.4 (sign-off),180148 tracks over in the first global routes,0 (DRC),72434 (synthesized),97120,53.5
