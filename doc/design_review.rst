@@ -100,7 +100,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk's RTL passes ``loss`` and ``catch_up_pair`` on a branch and was signed off once (top-11a), but ``catch_up_lane3`` shows it adding part of a section and it puts the top at 53.5% utilization, so it is not in the release (run record walk-1).
+     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk's RTL passes ``loss`` and ``catch_up_pair`` on a branch and was signed off once (top-11a), but ``catch_up_lane3`` showed it adding part of a section and it puts the top at 53.5% utilization (run record walk-1). With the fix (branch ``walk-land``) every bench run passes, but no layout meets core_clk, so it is not in the release (run record walk-2).
      - ``loss``, ``rst_rx``, ``catch_up_pair``, ``catch_up_lane3``
      - open
    * - S4

@@ -925,8 +925,9 @@ The walk adds 708 um2 of cells to the pool (17,985.0 to 18,693.3 um2 synthesized
 Before it can land
 ~~~~~~~~~~~~~~~~~~
 
-- The last version was merged once and signed off as top-11a (28 of 29 checks, setup +1.7 ps), but a directed run written after it, ``catch_up_lane3``, shows a walking lane that matches one cycle before its last word of the section arrives adding three of its four words. The RTL must be fixed and the top laid out and signed off again (run record walk-1).
-- The top's utilization of 53.5%, above.
+- The last version was merged once and signed off as top-11a (28 of 29 checks, setup +1.7 ps), but a directed run written after it, ``catch_up_lane3``, showed a walking lane that matches one cycle before its last word of the section arrives adding three of its four words (run record walk-1). The fix, a one-cycle flag in which such a word is resolved against the section just finished, is on the branch ``walk-land`` and passes every bench run (run record walk-2).
+- With the fix no layout meets core_clk: -90.9 ps placed on the release floorplan and worse on three larger dies (walk-2a to walk-2d). The top's slack is set by the pool's offer loop, from a lane's offer registers through a pipe's select back to the lane's next offer in one cycle, and it moves by about 100 ps with small changes to the netlist. The walk needs that loop taken out of one cycle first, without halving the rate at which a lane's buffer drains (a registered take alone overflowed the buffer in three bench runs).
+- The top's utilization is 53.5% to 53.6% on the locked die, above, and no larger die tried met timing better.
 - No bench run holds a header read behind a header write or moves a walking lane's position. Mutants in the kept signatures' tail move survive.
 - Two walking lanes have no bound at 12.4 cycles a section, so ``catch_up_pair`` puts idle between its frames and takes the model's slowest walk as its bound.
 - Row S2: the inserts have no RTL, and the size of their first version would not fit the outline.

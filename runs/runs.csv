@@ -23,7 +23,7 @@ lane-signoff-6,88dad93,ulc_lane,final (sign-off),+31.3,0.0,not recorded,not reco
 lane-signoff-7,19356b3,ulc_lane,final (sign-off),+32.4,0.0,not recorded,not recorded,+6.8,none,0,not recorded,not recorded,57.4
 lane-signoff-8,19356b3 with skew in the level's SDC,ulc_lane,final (sign-off FAIL: sdc),+33.5,0.0,not recorded,not recorded,+8.6,none,0,not recorded,4912.5,57.8
 lane-signoff-14,e0c14a1,ulc_lane,final (sign-off),+33.4,0.0,not recorded,not recorded,+8.8,none,0,24381 (synthesized),4978.6,57.8
-lane-signoff-15,3898861,ulc_lane,final (sign-off FAIL: shift removal, rx_rst_n port buffer),+27.1,0.0,not recorded,not recorded,-78.8 (removal),none,0,not recorded,4977.7,not read
+lane-signoff-15,3898861,ulc_lane,"final (sign-off FAIL: shift removal, rx_rst_n port buffer)",+27.1,0.0,not recorded,not recorded,-78.8 (removal),none,0,not recorded,4977.7,not read
 top-7a,19356b3 with legs at the tree,ulc_top,final,+32.7 (flow),0.0,not recorded,not recorded,+12.4,not recorded,0 (router),not recorded,not recorded,51.4
 top-7c,19356b3,ulc_top,final,+49.1 (flow),0.0,+156.1 (flow),+156.1 (flow),+28.0 (SS),not recorded,0 (router),not recorded,not recorded,not read
 top-7e,73415f5 with 40 ps skew,ulc_top,final,+16.6 (flow),0.0,+143.0 (flow),+143.0 (flow),+28.7 (SS),not recorded,0 (router),not recorded,not recorded,51.9
@@ -68,3 +68,9 @@ walk-1c,bb91bc8 on a 432 x 230.58 um die,ulc_top,final,-303.5 (flow),-124539.7,+
 walk-1d,a9be3cc on the release floorplan,ulc_top,final,+2.7 (flow),0.0,+161.9 (flow),+161.9 (flow),+31.2 (SS),180148 tracks over in the first global routes,not recorded,72454 (synthesized),97120,53.5
 walk-1e,a9be3cc on a 432 x 230.58 um die,ulc_top,final,-96.6 (flow),-3925.9,+148.7 (flow),+148.7 (flow),+25.2 (SS),197105 tracks over in the first global routes,not recorded,72454 (synthesized),99611,51.4
 top-11a,fb03491 (branch walk-top11a),ulc_top,final (sign-off: 28 passed; levels failed with the lane's run restarted in the same folder),+1.7 (sign-off; +2.7 flow),0.0,not recorded,not recorded,+11.4 (sign-off),180148 tracks over in the first global routes,0 (DRC),72434 (synthesized),97120,53.5
+walk-2a,e66a43f (branch walk-land) with a 36.72 um band on a 421.2 x 234.9 um die,ulc_top,final,-177.3 (flow),-138559.9,+101.3 (flow),+101.3 (flow),+26.2 (SS),10953 tracks over after the first incremental route,not recorded,73790 (synthesized),98940,52.3
+walk-2b,e66a43f (branch walk-land) with a 34.56 um band on a 421.2 x 232.74 um die; six threads,ulc_top,final,-171.0 (flow),-12206.4,not recorded,not recorded,+28.3 (SS),9508 tracks over after the first incremental route,not recorded,73790 (synthesized),98030,53.0
+walk-2c,e66a43f (branch walk-land) on a 421.2 x 234.9 um die with the released band; six threads,ulc_top,global route (stopped),-233.0 (after the first repair at global route),not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,73790 (synthesized),98940,not recorded
+walk-2d,e66a43f (branch walk-land) on the release floorplan,ulc_top,global route (stopped),-90.9 placed; -225.9 after the first repair at global route,-2250.0 (placed),+108.5 (placed),+108.5 (placed),not recorded,not recorded,not recorded,73790 (synthesized),97120,53.6
+walk-2e,walk-2d's placement with its repair at high effort,ulc_top,place,-59.4,-1165.6,not recorded,not recorded,not run,not run,not run,73790 (synthesized),97120,not recorded
+walk-2f,walk-2d's placement repaired to -60 ps and then to +20 ps,ulc_top,place,-82.4,-533.6,not recorded,not recorded,not run,not run,not run,73790 (synthesized),97120,not recorded

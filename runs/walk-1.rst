@@ -205,7 +205,7 @@ With the read hold registered (a9be3cc) the pipe's select is as deep as in
 the release, and on the release floorplan the top placed at +16.3 ps and
 routed at +2.7 ps in the flow's timing, with hold at +31.2 ps at SS and the
 first global routes as crowded as the release's. The routed repair ended
-there with no end below zero, short of the 25 ps it aims for. SIGNOFF_SLACK
+there with no end below zero, short of the 25 ps it aims for.
 On the wider die the same RTL routed at -96.6 ps (89 ends), again at the
 lanes' offer registers and the tail's read index.
 
