@@ -100,8 +100,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk's RTL passes ``loss`` and ``catch_up_pair`` on a branch and was signed off once (top-11a), but ``catch_up_lane3`` showed it adding part of a section and it puts the top at 53.5% utilization (run record walk-1). With the fix (branch ``walk-land``) every bench run passes, but no layout meets core_clk, so it is not in the release (run record walk-2).
-     - ``loss``, ``rst_rx``, ``catch_up_pair``, ``catch_up_lane3``
+     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk's RTL passes ``loss`` and ``catch_up_pair`` on a branch and was signed off once (top-11a), but ``catch_up_lane3`` showed it adding part of a section and it puts the top at 53.5% utilization (run record walk-1). With the fix (branch ``walk-land``) every bench run passes, but no layout met core_clk (run record walk-2). With the pipes answering a cycle late (branch ``walk-take``) a layout meets core_clk on a die of 98,940 um2, above the outline goal, and none on the locked die; two walk faults found by directed runs are fixed on ``walk-fix`` (run records walk-3 and verification-2). The walk is not in the release.
+     - ``loss``, ``rst_rx``, ``catch_up_pair``, ``catch_up_lane3``, ``walk_head``, ``catch_up_buffer``, ``catch_up_age`` (on the branches)
      - open
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.

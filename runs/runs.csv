@@ -74,3 +74,11 @@ walk-2c,e66a43f (branch walk-land) on a 421.2 x 234.9 um die with the released b
 walk-2d,e66a43f (branch walk-land) on the release floorplan,ulc_top,global route (stopped),-90.9 placed; -225.9 after the first repair at global route,-2250.0 (placed),+108.5 (placed),+108.5 (placed),not recorded,not recorded,not recorded,73790 (synthesized),97120,53.6
 walk-2e,walk-2d's placement with its repair at high effort,ulc_top,place,-59.4,-1165.6,not recorded,not recorded,not run,not run,not run,73790 (synthesized),97120,not recorded
 walk-2f,walk-2d's placement repaired to -60 ps and then to +20 ps,ulc_top,place,-82.4,-533.6,not recorded,not recorded,not run,not run,not run,73790 (synthesized),97120,not recorded
+walk-3a,9bcc2f9 (branch walk-take) on the release floorplan,ulc_top,final,-96.3 (flow),-18984.5,not recorded,not recorded,+26.5 (SS),202673 tracks over in the first global routes,0 (router),78564 (synthesized),97120,55.5
+walk-3b,85bdee6 (branch walk-take) on the release floorplan,ulc_top,final,-220.2 (flow),-63566.6,+29.4 (flow),+29.4 (flow),+26.6 (SS),184039 tracks over in the first global routes,0 (router),76188 (synthesized),97120,54.4
+walk-3c,85bdee6 with each pool lane's control registers held in the band over its lane,ulc_top,place (stopped),-609.2,-786335.6,not recorded,not recorded,not run,not run,not run,76188 (synthesized),97120,not recorded
+walk-3d,85bdee6 on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-256.9 (flow),-25518.3,+127.0 (flow),+127.0 (flow),+26.7 (SS),153980 tracks over in the first global routes,0 (router),76188 (synthesized),98940,52.9
+walk-3e,c24a8a0 (branch walk-take) on the release floorplan,ulc_top,final,-114.7 (flow),-53257.1,+151.5 (flow),+151.5 (flow),+27.3 (SS),231350 tracks over in the first global routes,0 (router),76348 (synthesized),97120,54.7
+walk-3f,c24a8a0 on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-70.7 (flow),-2100.1,+180.8 (flow),+180.8 (flow),+28.9 (SS),140862 tracks over in the first global routes,0 (router),76348 (synthesized),98940,53.2
+walk-3g,7d9e10d (branch walk-take) on the release floorplan,ulc_top,final,-171.5 (flow),-23652.4,-7.5 (flow),-7.5 (flow),+24.5 (SS),197191 tracks over in the first global routes,0 (router),77455 (synthesized),97120,54.7
+walk-3h,7d9e10d on walk-2a's 421.2 x 234.9 um die,ulc_top,final,+26.0 (flow); +18.4 (sign-off --only slack),0.0,+109.6 (flow),+109.6 (flow),+26.9 (SS); +12.3 (FF sign-off),142501 tracks over in the first global routes,0 (router),77455 (synthesized),98940,53.0

@@ -40,7 +40,7 @@ The design is **signed off** at commit b2f708f: `make signoff` on a clean clone 
 | no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks of clean sign-off 1 |
 | useful skew | at most 60 ps, tracker SRAM loop only | none used (the plan gives the reason) | plan, Clock trees |
 
-Clean sign-off 1 is `make signoff` on a clean clone of b2f708f with an empty build folder; its own checks ran on the layouts it built (top-10g and lane run 19 again). Every miss would stand in `signoff/pending` with its figure and cause; the list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline and its closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and the clean sign-off run in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the catch-up walk's trial layouts and sign-off in `runs/walk-1.rst`, its partial-add fix and the layouts with it in `runs/walk-2.rst`).
+Clean sign-off 1 is `make signoff` on a clean clone of b2f708f with an empty build folder; its own checks ran on the layouts it built (top-10g and lane run 19 again). Every miss would stand in `signoff/pending` with its figure and cause; the list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline and its closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and the clean sign-off run in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the catch-up walk's trial layouts and sign-off in `runs/walk-1.rst`, its partial-add fix and the layouts with it in `runs/walk-2.rst`, the offers answered a cycle late in `runs/walk-3.rst`, and the walk's directed runs in `runs/verification-2.rst`).
 
 ## RTL freeze
 
@@ -51,7 +51,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 - The top's core_clk setup at SS is met by only +6.1 ps in sign-off (clean sign-off 1), at pool lane `offer_addr` ends. Sign-off's extraction reads the pool's paths about 1% slower than the flow's (8 to 10 ps), so the routed repair aims 25 ps past zero; the flow's +14.8 ps became +6.1 ps in sign-off (run record top-10).
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. In top-10g every net that reaches a clock pin keeps its driver and its loads across the ECO (788 nets compared); the ECO resized registers, and one scan_clk leg net between two leg buffers is marked as a clock net only afterwards (run record top-10).
-- The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8) and model-checked in Murphi. Its catch-up walk for S3 has RTL, a reference model and bench runs on the branch `walk-int` (lane 2 back from the 37th section after its lost frame in `loss`), and was signed off once as top-11a (28 of 29 checks, setup +1.7 ps), but the directed run `catch_up_lane3` showed it adding part of a section, and it takes the top to 53.5% utilization on the locked die (run record walk-1). The fix for the partial add is on the branch `walk-land` and passes every bench run, but no layout with it meets core_clk (-90.9 ps placed on the release floorplan, worse on larger dies), because the pool's offer loop decides the top's slack and moves by about 100 ps with small netlist changes, so the walk is not in the release (run record walk-2). The inserts for S2 have no RTL.
+- The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8) and model-checked in Murphi. Its catch-up walk for S3 has RTL, a reference model and bench runs on the branch `walk-int` (lane 2 back from the 37th section after its lost frame in `loss`), and was signed off once as top-11a (28 of 29 checks, setup +1.7 ps), but the directed run `catch_up_lane3` showed it adding part of a section, and it takes the top to 53.5% utilization on the locked die (run record walk-1). The fix for the partial add is on the branch `walk-land` and passes every bench run, but no layout with it met core_clk, because the pool's offer loop decided the top's slack (run record walk-2). With the pipes answering an offer a cycle late (branch `walk-take`), one layout meets core_clk (+18.4 ps in sign-off's timing), but only on a die of 98,940 um2, above the outline goal of 97,200 um2; on the locked die every layout missed it and the top is at 54.4% to 55.5% (run record walk-3). Directed runs found two more walk faults, fixed on the branch `walk-fix` (run record verification-2), whose layout is not yet timed. So the walk is not in the release. The inserts for S2 have no RTL.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
 - The top takes 67,009 cells of its own (sign-off size check of clean sign-off 1) against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
