@@ -929,7 +929,7 @@ Before it can land
 - With the fix no layout met core_clk: -90.9 ps placed on the release floorplan and worse on three larger dies (walk-2a to walk-2d), because the pool's offer loop, from a lane's offer registers through a pipe's select back to the lane's next offer, closed in one cycle (run record walk-2).
 - On the branch ``walk-take`` the pipes answer an offer a cycle late. A lane offers its next word each cycle while its words are taken and holds its oldest word once one is not, the word buffer has seven slots, and a nearly full lane's add goes before a tail read. The loop is gone from the placed timing, but on the locked die the pool's wiring across the interface band costs 100 to 300 ps at global route, and every layout there missed core_clk after routing (walk-3a to walk-3g). On walk-2a's die of 98,940 um2, with the tail pointer kept twice against its fanout, walk-3h met it: +26.0 ps routed in the flow and +18.4 ps in sign-off's timing, at 53.0% utilization (run record walk-3).
 - That die is above the outline goal of 97,200 um2, which follows the frozen RTL's placed area, and 53.0% is at the edge of the utilization window. The outline has to be settled before the walk can land: on the locked die the top is at 54.4% to 55.5%.
-- Directed runs for the walk's survivors found two faults (``walk_head`` and ``catch_up_buffer``, run record verification-2). Both are fixed on the branch ``walk-fix`` and the fixed walk is merged with walk-take and walk-2a's outline on ``walk-cand``, whose bench and coverage pass. Its layout is not yet timed. The fix leaves two survivors of its own, and a lane in step whose look-ahead reaches the head before its fourth compare still drops its section without walking, which no run reaches.
+- Directed runs for the walk's survivors found two faults (``walk_head`` and ``catch_up_buffer``, run record verification-2). Both are fixed on the branch ``walk-fix`` and the fixed walk is merged with walk-take and walk-2a's outline on ``walk-cand``, whose bench and coverage pass. Its layout missed core_clk by 66.1 ps routed on walk-2a's die (walk-3i), at paths from the head header register to a lane's search registers. The fix leaves two survivors of its own, and a lane in step whose look-ahead reaches the head before its fourth compare still drops its section without walking, which no run reaches.
 - No bench run holds a header read behind a header write. Survivors 91, 94 and 96 stay, with the reasons in run record verification-2.
 - Two walking lanes have no bound at 12.4 cycles a section, so ``catch_up_pair`` puts idle between its frames and takes the model's slowest walk as its bound.
 - Row S2: the inserts have no RTL, and the size of their first version would not fit the outline.

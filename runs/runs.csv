@@ -82,3 +82,4 @@ walk-3e,c24a8a0 (branch walk-take) on the release floorplan,ulc_top,final,-114.7
 walk-3f,c24a8a0 on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-70.7 (flow),-2100.1,+180.8 (flow),+180.8 (flow),+28.9 (SS),140862 tracks over in the first global routes,0 (router),76348 (synthesized),98940,53.2
 walk-3g,7d9e10d (branch walk-take) on the release floorplan,ulc_top,final,-171.5 (flow),-23652.4,-7.5 (flow),-7.5 (flow),+24.5 (SS),197191 tracks over in the first global routes,0 (router),77455 (synthesized),97120,54.7
 walk-3h,7d9e10d on walk-2a's 421.2 x 234.9 um die,ulc_top,final,+26.0 (flow); +18.4 (sign-off --only slack),0.0,+109.6 (flow),+109.6 (flow),+26.9 (SS); +12.3 (FF sign-off),142501 tracks over in the first global routes,0 (router),77455 (synthesized),98940,53.0
+walk-3i,3236710 (branch walk-cand) on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-66.1 (flow),-15261.8,+137.2 (flow),+137.2 (flow),+29.2 (SS),165310 tracks over in the first global routes,0 (router),77383 (synthesized),98940,53.4

@@ -6,7 +6,7 @@ Run record walk-2 found that the top's core_clk slack with the catch-up walk
 pipes' select, and the pipe's choice comes back as the lane's take and loads
 the next offer, all in one cycle. This record covers a handshake in which
 the pipes answer an offer a cycle late, the word buffer depth that it needs,
-two fixes to fanout that the layouts showed, and eight trial layouts. The
+two fixes to fanout that the layouts showed, and nine trial layouts. The
 loop is gone from the placed timing (-1.2 to -27.3 ps on the release
 floorplan against -90.9 ps in walk-2d). On the release die every layout
 still misses core_clk after routing, but on walk-2a's taller die walk-3h
@@ -138,6 +138,13 @@ figure script's, outside the four lanes, at the placed stage.
      - +10.0
      - -40.6
      - +26.0 (hold +26.9 ps at SS and +12.4 ps at FF)
+   * - walk-3i
+     - 3236710 (walk-cand: walk-3h's RTL with the two walk fixes), walk-2a's
+       die
+     - 53.4% (fails)
+     - -33.0
+     - -160.9
+     - -66.1 (559 ends, TNS -15,261.8 ps)
 
 Hold at SS after routing is +24.5 to +28.9 ps in every run and the router
 left no DRC violation in any of them.
@@ -237,13 +244,18 @@ mutants 26 of 30 and 16 of 20 control. The fix for ``catch_up_buffer``
 needs the write into the head slot answered as taken, which 09250ae had
 removed for timing, so the branch ``walk-cand`` (walk-take, walk-2a's
 outline and walk-fix) restores it. On walk-cand the bench and coverage
-pass, with the extra benches.
+pass, with the extra benches, and its layout, walk-3i, missed core_clk by
+66.1 ps routed (table above).
 
 What is open
 ------------
 
-- No layout of the fixed walk has been timed: walk-cand's RTL differs from
-  walk-3h's by the two walk fixes and the restored head-slot write.
+- The fixed walk misses core_clk by 66.1 ps routed on walk-2a's die
+  (walk-3i). Its worst paths run from the pool's head header register
+  (``head_hdr``) to lane 0's ``cand`` and ``pos`` registers, with 11
+  fanout buffers on the way, and these registers met in walk-3h. The path
+  has not been read against the fix's logic yet. The fixes add 0.4 points of
+  utilization (53.4%).
 - On the locked die (97,120 um2) every layout with the walk missed core_clk
   after routing (walk-2a to walk-2d, walk-3a to walk-3g), and the top is at
   54.4 to 55.5% utilization there. The outline that met is walk-2a's,

@@ -51,7 +51,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 - The top's core_clk setup at SS is met by only +6.1 ps in sign-off (clean sign-off 1), at pool lane `offer_addr` ends. Sign-off's extraction reads the pool's paths about 1% slower than the flow's (8 to 10 ps), so the routed repair aims 25 ps past zero; the flow's +14.8 ps became +6.1 ps in sign-off (run record top-10).
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. In top-10g every net that reaches a clock pin keeps its driver and its loads across the ECO (788 nets compared); the ECO resized registers, and one scan_clk leg net between two leg buffers is marked as a clock net only afterwards (run record top-10).
-- The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8) and model-checked in Murphi. Its catch-up walk for S3 has RTL, a reference model and bench runs on the branch `walk-int` (lane 2 back from the 37th section after its lost frame in `loss`), and was signed off once as top-11a (28 of 29 checks, setup +1.7 ps), but the directed run `catch_up_lane3` showed it adding part of a section, and it takes the top to 53.5% utilization on the locked die (run record walk-1). The fix for the partial add is on the branch `walk-land` and passes every bench run, but no layout with it met core_clk, because the pool's offer loop decided the top's slack (run record walk-2). With the pipes answering an offer a cycle late (branch `walk-take`), one layout meets core_clk (+18.4 ps in sign-off's timing), but only on a die of 98,940 um2, above the outline goal of 97,200 um2; on the locked die every layout missed it and the top is at 54.4% to 55.5% (run record walk-3). Directed runs found two more walk faults, fixed on the branch `walk-fix` (run record verification-2), whose layout is not yet timed. So the walk is not in the release. The inserts for S2 have no RTL.
+- The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8) and model-checked in Murphi. Its catch-up walk for S3 has RTL, a reference model and bench runs on the branch `walk-int` (lane 2 back from the 37th section after its lost frame in `loss`), and was signed off once as top-11a (28 of 29 checks, setup +1.7 ps), but the directed run `catch_up_lane3` showed it adding part of a section, and it takes the top to 53.5% utilization on the locked die (run record walk-1). The fix for the partial add is on the branch `walk-land` and passes every bench run, but no layout with it met core_clk, because the pool's offer loop decided the top's slack (run record walk-2). With the pipes answering an offer a cycle late (branch `walk-take`), one layout meets core_clk (+18.4 ps in sign-off's timing), but only on a die of 98,940 um2, above the outline goal of 97,200 um2; on the locked die every layout missed it and the top is at 54.4% to 55.5% (run record walk-3). Directed runs found two more walk faults, fixed on the branch `walk-fix` (run record verification-2); with them the same die misses core_clk by 66.1 ps routed (walk-3i). So the walk is not in the release. The inserts for S2 have no RTL.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
 - The top takes 67,009 cells of its own (sign-off size check of clean sign-off 1) against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
