@@ -202,8 +202,8 @@ $(eval $(call stage_targets,ulc_top))
 flow: handoff-ulc_lane place-ulc_top
 
 # Each own check seen to fail once on a bad input: a PCS pin moved to the
-# north edge, and constraints with an unmatched exception and a missing
-# output delay
+# north edge, a lane crowded 2 points over its utilization target, and
+# constraints with an unmatched exception and a missing output delay
 SELFTEST := $(FLOW_BUILD)/ulc_lane/selftest
 .PHONY: check-selftest
 check-selftest: $(call results,ulc_lane)/3_place.odb
@@ -212,6 +212,10 @@ check-selftest: $(call results,ulc_lane)/3_place.odb
 	! CHECK_LEVEL=ulc_lane CHECK_DEF=$(SELFTEST)/moved_pin.def CHECK_LEFS='$(lefs_ulc_lane)' \
 		openroad -exit scripts/check_floorplan.tcl > $(SELFTEST)/check_floorplan.log 2>&1
 	grep 'FAIL  pin sides: 1 ports off their edge {pcs_data\[0\] (north)}' $(SELFTEST)/check_floorplan.log
+	python3 tests/cases/check_floorplan_crowded.py $(call results,ulc_lane)/3_place.def $(SELFTEST)/crowded.def $(lefs_ulc_lane)
+	! CHECK_LEVEL=ulc_lane CHECK_DEF=$(SELFTEST)/crowded.def CHECK_LEFS='$(lefs_ulc_lane)' \
+		openroad -exit scripts/check_floorplan.tcl > $(SELFTEST)/check_floorplan_crowded.log 2>&1
+	grep 'FAIL  utilization: 60.0% placed, target 58% within 1 point' $(SELFTEST)/check_floorplan_crowded.log
 	! $(MAKE) --no-print-directory flow-check-selftest > $(SELFTEST)/flow_check.log 2>&1
 	grep 'FAIL  endpoints: 1 unconstrained' $(FLOW_BUILD)/ulc_lane/flow_check_selftest.log
 	grep 'STA-0366' $(FLOW_BUILD)/ulc_lane/flow_check_selftest.log

@@ -782,13 +782,15 @@ Checks
 ~~~~~~
 
 ``scripts/check_floorplan.tcl`` holds a placed level to these targets:
-outline and aspect ratio, utilization within 4 points of the target, macros
+outline and aspect ratio, utilization within 1 point of the target, macros
 inside the core and apart, no cell within 0.5 um of a macro, every pin on its
 edge and no higher than the level's top layer, supply pins on that layer, at
 the top the lane row, channels, SRAM pairs and the free M7 tracks, and for
 every chain its length, its single clock, its synchronizers kept in order and
-its end at ``scan_out``. It fails on a lane DEF in which one PCS pin has
-moved to the north edge.
+its end at ``scan_out``. Utilization is counted as in the figures: a lane's
+cells over its core, and the top's own cells and SRAMs over its die less the
+four lane footprints. The check fails on a lane DEF in which one PCS pin has
+moved to the north edge, and on one crowded to 60%.
 
 The CI gate in ``tools/flow_check.tcl`` reads each mode's SDC on the placed
 lane and fails on an unconstrained endpoint, a constraint that matches

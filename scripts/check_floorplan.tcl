@@ -78,9 +78,10 @@ if {$level eq "ulc_lane"} {
   set target 52.0
   set ratio [expr {$die_width / $die_height}]
   finding [expr {abs($ratio - 2.0) <= 0.2}] [format "outline: %.2f x %.2f um, width over height %.3f (about 2)" $die_width $die_height $ratio]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $lane_area)}]
+  set die_area [expr {$die_width * $die_height}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($die_area - $lane_area)}]
 }
-finding [expr {abs($utilization - $target) <= 4.0}] [format "utilization: %.1f%% placed, target %.0f%% within 4 points" $utilization $target]
+finding [expr {abs($utilization - $target) <= 1.0}] [format "utilization: %.1f%% placed, target %.0f%% within 1 point" $utilization $target]
 
 # Placement: every instance placed, macros inside the core and apart
 set unplaced 0
