@@ -37,7 +37,8 @@ foreach line [split $report \n] {
 set count [llength $unconstrained]
 finding [expr {$count == 0}] "endpoints: $count unconstrained [lrange $unconstrained 0 9]"
 
-# Macros: placed and fixed, inside the core, apart, upright or mirrored about y
+# Macros: placed and fixed, inside the core, apart, in the floorplan's orientations
+# (upright or mirrored about y, or either one flipped top to bottom)
 set core [$block getCoreArea]
 set illegal {}
 set macros {}
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend illegal "[$inst getName] not fixed"
   }
-  if {[$inst getOrient] ni {R0 MY}} {
+  if {[$inst getOrient] ni {R0 MY R180 MX}} {
     lappend illegal "[$inst getName] [$inst getOrient]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
