@@ -12,8 +12,9 @@ repair_timing_helper
 
 # Shift mode
 # scan_clk drives all three trees, so paths that cross between domains in
-# functional mode have a hold check here, as do the raw resets. Hold is
-# repaired with both modes loaded, so that no repair breaks the other mode.
+# functional mode have a hold check here. The raw resets have none, as the
+# shift constraints cut it. Hold is repaired with both modes loaded, so that
+# no repair breaks the other mode.
 set_mode shift
 define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)

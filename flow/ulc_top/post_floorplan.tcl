@@ -6,7 +6,7 @@ source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 source $::env(PROJECT_ROOT)/tools/top_repair.tcl
 
 # scan_en and the raw resets have 700 ps from the port to every register they
-# reach in another clock domain, and a lane takes up to 400 ps of that inside.
+# reach, and a lane keeps 380 ps of that for scan_en inside.
 # Left as one net with the top's own loads, repair strings the far lanes
 # behind the top's reset synchronizers and scan enable tree. So each lane pin
 # gets a buffer of its own beside it, and the lane buffers hang on a trunk of
@@ -141,8 +141,8 @@ foreach port {scan_en core_rst_n ring_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst
   lappend kept_nets {*}$outputs
 }
 
-# The scan enables of the top's ring_clk flops are bounded the same way, while
-# its core_clk flops have the whole period. Each group gets a buffer of its
+# The scan enables of the top's own flops are bounded the same way, 700 ps
+# from the port. Its ring_clk and core_clk groups each get a buffer of their
 # own, so the port drives only the lane trunk and these two.
 set ring_enables {}
 foreach cell [all_registers -clock [get_clocks ring_clk] -edge_triggered -cells] {
