@@ -73,7 +73,4 @@ top_supply_layer = "M7"
 figure = "bench_mre_per_s"
 min = 734
 
-# Outline at RTL freeze: 52% of the top's placed cells and SRAMs over the die less the four lane footprints
-[[goal]]
-figure = "die_area_um2"
-max = 97200
+# The top's outline goal is locked again at the next RTL freeze, from the repaired pool's placed area at 52%.
