@@ -271,7 +271,7 @@ In clean sign-off 1 the worst output setup slack at SS is +96.8 ps (``mac_keep[4
 Resets
 ------
 
-Each raw reset is active low and may be asserted at any time. It is released inside the block two edges of each clock that uses it after the port rises. The state behind it is cleared at a clock edge, so the clocks must run while a reset is asserted, and a reset must stay low for at least one period of the slower clock of each two-domain structure that it reaches (2.56 ns for ``core_rst_n`` and ``rx_rstN_n``, 5 ns for ``ring_rst_n``). The interface specification (section Resets) states exactly what each reset clears.
+Each raw reset is active low and may be asserted at any time. It is released inside the block two edges of each clock that uses it after the port rises. The state behind it is cleared at a clock edge, so the clocks must run while a reset is asserted, and a reset must stay low for at least one period of the slower clock of each two-domain structure that it reaches (5 ns for ``core_rst_n`` and ``ring_rst_n``, 2.56 ns for ``rx_rstN_n``). The interface specification (section Resets) states exactly what each reset clears.
 
 The resets may be released in any order. A usual bring-up is:
 

@@ -257,14 +257,14 @@ Every lane port is driven from or captured by a flip-flop inside the lane. The t
 
 The lane-to-top interface has no back-pressure. The top takes every beat, descriptor, request and measurement in the cycle it is valid. ``sec_valid`` comes at least one cycle before the first ``smp_`` beat of its section and after the last beat of the previous section, so the top pairs beats with descriptors by order alone. After each descriptor the lane sends exactly six beats for every PRB of the section.
 
-Samples wait for their PRB's weight in a sample FIFO of 32 REs, with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too. Weights arrive within 12 cycles at every legal input rate, so ``SAMPLE_DROPS`` stays 0 for any traffic the links can carry, and the register is a fault indicator.
+Samples wait for their PRB's weight in a sample FIFO of 34 REs (17 beats), with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too. Weights arrive within 12 cycles at every legal input rate, so ``SAMPLE_DROPS`` stays 0 for any traffic the links can carry, and the register is a fault indicator.
 
 Weight requests are credited. A lane has at most four requests outstanding, sends at most one request in any six cycles, and sends a section's first request in the cycle after the section header is parsed. The top answers every request with exactly one response, in order. A lane sends at most one measurement in any six cycles.
 
 Receive format
 --------------
 
-A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 0 or byte 4 of a word, followed by six preamble bytes (0x55) and the SFD (0xD5). It ends with the terminate character (0xFD, control) in any byte. Idle (0x07) and error (0xFE) are the other control characters. Between start and terminate a frame carries:
+A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 0 or byte 4 of a word, followed by six preamble bytes (0x55) and the SFD (0xD5). It ends with the terminate character (0xFD, control) in any byte. The next frame may start at the first byte 0 or byte 4 after the terminate character, in the same word or the next, so frames need no idle byte between them. Idle (0x07) and error (0xFE) are the other control characters. Between start and terminate a frame carries:
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 
      - 0xAEFE (eCPRI)
    * - eCPRI common header
      - 4
-     - revision 1 in the top nibble, message type 0 (IQ data), payload size
+     - revision 1 in the top nibble of the first byte, whose low nibble (reserved bits and the concatenation bit) is ignored, message type 0 (IQ data), payload size. Only the first eCPRI message of a frame is parsed.
    * - ecpriPcid, ecpriSeqid
      - 4
      - ``ecpriPcid[15:3]`` equal to the lane's ``PCID_MATCH``; ``ecpriPcid[2:0]`` is the eAxC index
@@ -300,13 +300,13 @@ A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 
      - 4
      - CRC-32 of the frame from the destination address on
 
-The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-RAN Control, User and Synchronization Plane specification (section 6, U-plane messages, with the section header in its dynamic form, udCompHdr present). Sections follow one another until the eCPRI payload size is used up. A PRB count of 0 stands for the carrier width ``CARRIER_PRB``. With rb 1 the section's PRBs are every other one, ``startPrbu + 2k``. With symInc 1 the section's symbol is symbolId plus one, and so is that of every later section of the frame.
+The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-RAN Control, User and Synchronization Plane specification (section 6, U-plane messages, with the section header in its dynamic form, udCompHdr present). Sections follow one another until the eCPRI payload size is used up or the frame ends, whichever comes first, and a section cut by either is completed with zero samples. A PRB count of 0 stands for the carrier width ``CARRIER_PRB``. With rb 1 the section's PRBs are every other one, ``startPrbu + 2k``. Each section with symInc 1 adds one to its own symbol and to that of every later section of the frame.
 
 A control character other than terminate ends a frame with no FCS check. The preamble bytes are not checked. Only the first section's udCompHdr is checked, and later sections are taken as 9-bit BFP. A payload size under 14 bytes drops the frame. A section that is both truncated and skipped is counted only as skipped. Because the parser is cut-through, the FCS bytes of a frame cut inside a section are taken as section bytes, and an RE that is not fully received is zero. The zero fill of a cut section runs at one beat a cycle and holds back the next frame meanwhile, so a cut early in a long section at line rate can overflow the elastic buffer and cut later frames too.
 
 The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual. A section of no PRBs (PRB count 0 with ``CARRIER_PRB`` 0) is skipped and counted the same way. A write to ``CARRIER_PRB`` takes effect from the next section header that the parser reads, so only traffic that follows the write by the ring's transfer time has a defined outcome.
 
-A frame whose EtherType, eCPRI revision or message type, ``ecpriPcid`` match, dataDirection, payloadVersion or udCompHdr is wrong is dropped before its first section and counted in ``FRAMES_DROPPED``. The parser is cut-through, so a frame whose FCS is wrong has already passed on. It is counted in ``FCS_ERRORS`` and nothing else happens. A frame that ends inside a section (truncated, or cut by the elastic buffer's full check) completes that section with zero samples, which are weighted and measured like any others, and is counted in ``SECTIONS_TRUNCATED``.
+A frame whose EtherType, eCPRI revision or message type, ``ecpriPcid`` match, dataDirection, payloadVersion or udCompHdr is wrong, or whose bytes (FCS included) end before its first section's udCompHdr, is dropped before its first section and counted in ``FRAMES_DROPPED``. The parser is cut-through, so a frame whose FCS is wrong has already passed on. It is counted in ``FCS_ERRORS`` and nothing else happens. A frame that ends inside a section (truncated, or cut by the elastic buffer's full check) completes that section with zero samples, which are weighted and measured like any others, and is counted in ``SECTIONS_TRUNCATED``.
 
 Number formats
 --------------
@@ -458,7 +458,7 @@ The pool sends in ring order, a section's header as soon as the previous section
 
 These rules settle the cases where lanes come and go:
 
-- A header word is kept until the section's last data word is sent, and the whole section is freed then, so that a lagging lane can still compare keys with it.
+- The tail frees a section's header word when it starts to send the section and keeps its key until the last data word is sent, so that a lagging lane can still compare keys with it.
 - When a section is freed, every lane whose position is at that section moves to the next one. A lane still delivering that section has the rest of its samples dropped and counted in ``LATE_DROPS``.
 - A lane that enters the expected set (when its ``LANE_ENABLE`` bit is set or its receive reset ends) starts at the oldest section in the pool and finds its section by key.
 - The pool ignores every beat and descriptor of a lane that is not expected. A lane that leaves the expected set in the middle of a section abandons it, and its earlier adds stay in the sums.
@@ -494,7 +494,7 @@ The ring passes one 8-bit symbol and a framing bit per ring_clk cycle through on
 
 A node that sees a packet with done clear and a hop count above zero decrements the count and passes the packet on. With done clear and a count of zero the packet is for this node: a write takes symbol 2 into the addressed register, a read replaces symbol 2 with the register's value, and either sets done. A packet with done set passes unchanged. A packet that comes back with done clear found no node. A framing bit in the middle of a packet starts a new packet there. Symbols with the framing bit clear outside a packet are idle and pass unchanged. Packets may follow one another with no idle symbol between them. An address with no register reads 0 and ignores writes, and still sets done.
 
-Registers are 8 bits, in the ring_clk domain. Configuration registers are copied to the core_clk domain as one block through a toggle handshake, after every write and after each core reset. Status registers are copied from core_clk to ring_clk as one snapshot, repeatedly, so a read returns a value at most about 100 ns old, and the two bytes of a 16-bit counter come from the same snapshot when read without a write in between. Counters are 16 bits, wrap, and clear on core reset.
+Registers are 8 bits, in the ring_clk domain. Configuration registers are copied to the core_clk domain as one block through a toggle handshake, after every write and after each core reset. Status registers are copied from core_clk to ring_clk as one snapshot, repeatedly, so a read returns a value at most about 100 ns old, and the two bytes of a 16-bit counter come from the same snapshot when the low byte is read first and no write comes in between. Counters are 16 bits, wrap, and clear on core reset.
 
 Lane registers:
 
@@ -673,12 +673,12 @@ Top registers:
 Elastic buffer
 --------------
 
-Each lane's elastic buffer holds ``EB_DEPTH`` words of 72 bits (the PCS word and its control flags). It is written in every rx_clk cycle while the lane is enabled and neither domain is in reset, idle words included, and read whenever it holds a word. The write and read pointers cross in Gray code through two-flop synchronizers. A word is read only after the synchronized write pointer shows it, so the reader never sees a word that is being written. Where a write would fill the buffer the rest of the frame is not written and ``EB_OVERFLOWS`` counts it. The reader drains one word a core cycle, 2.8 times faster than the link fills it, so legal traffic never reaches the full check.
+Each lane's elastic buffer holds ``EB_DEPTH`` words of 72 bits (the PCS word and its control flags). It is written in every rx_clk cycle while the lane is enabled and neither domain is in reset, idle words included, and read whenever it holds a word. The write and read pointers cross in Gray code through two-flop synchronizers. A word is read only after the synchronized write pointer shows it, so the reader never sees a word that is being written. Where a write finds the buffer full, that word and the rest of its frame are not written and ``EB_OVERFLOWS`` counts it. The reader drains one word a core cycle, 2.8 times faster than the link fills it, so legal traffic never reaches the full check.
 
 Resets
 ------
 
-Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. At the top the synchronized core reset reaches the units through one register copy per region (each lane's boundary and tracker, the pool, the output path, the ring node), so the top's core units enter and leave reset together, one core cycle after the lanes. ``mac_valid`` is cleared straight from the synchronizer and is low from the first cycle of reset. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 2.56 ns for ``core_rst_n`` and ``rx_rstN_n`` and 5 ns for ``ring_rst_n`` and ``core_rst_n`` at the ring.
+Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. At the top the synchronized core reset reaches the units through one register copy per region (each lane's boundary and tracker, the pool, the output path, the ring node), so the top's core units enter and leave reset together, one core cycle after the lanes. ``mac_valid`` is cleared straight from the synchronizer and is low from the first cycle of reset. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 5 ns for ``core_rst_n`` and ``ring_rst_n``, and 2.56 ns for ``rx_rstN_n``.
 
 .. list-table::
    :header-rows: 1
