@@ -302,7 +302,7 @@ A frame on ``pcs_data`` starts with the start character (0xFB, control) in byte 
 
 The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-RAN Control, User and Synchronization Plane specification (section 6, U-plane messages, with the section header in its dynamic form, udCompHdr present). Sections follow one another until the eCPRI payload size is used up. A PRB count of 0 stands for the carrier width ``CARRIER_PRB``. With rb 1 the section's PRBs are every other one, ``startPrbu + 2k``. With symInc 1 the section's symbol is symbolId plus one, and so is that of every later section of the frame.
 
-A control character other than terminate ends a frame with no FCS check. The preamble bytes are not checked. Only the first section's udCompHdr is checked, and later sections are taken as 9-bit BFP. A payload size under 14 bytes drops the frame. A section that is both truncated and skipped is counted only as skipped. Because the parser is cut-through, the FCS bytes of a frame cut inside a section are taken as section bytes, and an RE that is not fully received is zero. The zero fill of a cut section runs at one beat a cycle and holds back the next frame meanwhile, so a cut early in a long section at line rate can overflow the elastic buffer and cut later frames too.
+A control character other than terminate ends a frame with no FCS check. The preamble bytes are not checked. Only the first section's udCompHdr is checked, and later sections are taken as 9-bit BFP. A payload size under 14 bytes drops the frame. A section that is both truncated and skipped is counted only as skipped. Because the parser is cut-through, the FCS bytes of a frame cut inside a section are taken as section bytes, and an RE that is not fully received is zero. The zero fill of a cut section runs at one beat a cycle and holds back the next frame meanwhile, so a cut early in a long section at line rate can overflow the elastic buffer and cut later frames too. A skipped section is not filled.
 
 The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual. A section of no PRBs (PRB count 0 with ``CARRIER_PRB`` 0) is skipped and counted the same way. A write to ``CARRIER_PRB`` takes effect from the next section header that the parser reads, so only traffic that follows the write by the ring's transfer time has a defined outcome.
 

@@ -2,7 +2,6 @@
 module ulc_expander (
   input  logic        core_clk,
   input  logic        core_rst,
-  input  logic [8:0]  carrier_prb,
   input  logic        header_valid,
   input  logic        header_first,
   input  logic [11:0] header_section_id,
@@ -11,6 +10,7 @@ module ulc_expander (
   input  logic [9:0]  header_start_prb,
   input  logic [8:0]  header_num_prb,
   input  logic [7:0]  header_comp_hdr,
+  input  logic        header_skip,
   input  logic        header_cancel,
   input  logic [7:0]  frame_id,
   input  logic [3:0]  frame_subframe,
@@ -76,25 +76,21 @@ module ulc_expander (
 
   assign section_symbol = (header_first ? frame_symbol : running_symbol) + {5'd0, header_sym_inc};
 
-  // Sections reaching beyond the carrier
-  // Such a section still goes through the unpacker at the normal pace, so its bytes
-  // are read, and its descriptor and beats stop here.
-  logic [10:0] last_prb;
-  logic        header_live;
-  logic        skip;
-  logic        skipping;
-  logic        header_taken;
+  // Skipped sections
+  // The unpacker still reads such a section's bytes, and its descriptor and beats
+  // stop here.
+  logic header_live;
+  logic skipping;
+  logic header_taken;
 
-  assign last_prb = {1'b0, header_start_prb} + (({2'b00, header_num_prb} - 11'd1) << header_rb);
   assign header_live = header_valid && !(header_first && header_cancel);
-  assign skip = (header_num_prb == 9'd0) || (last_prb >= {2'b00, carrier_prb});
-  assign header_taken = header_live && !skip;
+  assign header_taken = header_live && !header_skip;
 
   always_ff @(posedge core_clk) begin
     if (core_rst)
       skipping <= 1'b0;
     else if (header_live)
-      skipping <= skip;
+      skipping <= header_skip;
   end
 
   always_ff @(posedge core_clk) begin
@@ -155,7 +151,7 @@ module ulc_expander (
       ev_section_skipped <= 1'b0;
     end else begin
       ev_section_truncated <= truncated && !skipping;
-      ev_section_skipped <= header_live && skip;
+      ev_section_skipped <= header_live && header_skip;
     end
   end
 

@@ -138,6 +138,7 @@ module ulc_lane_front #(
   logic [9:0]  header_start_prb;
   logic [8:0]  header_num_prb;
   logic [7:0]  header_comp_hdr;
+  logic        header_skip;
   logic        beat_valid;
   logic [35:0] beat_mantissas;
   logic [3:0]  beat_exponent;
@@ -167,6 +168,7 @@ module ulc_lane_front #(
     .header_start_prb  (header_start_prb),
     .header_num_prb    (header_num_prb),
     .header_comp_hdr   (header_comp_hdr),
+    .header_skip       (header_skip),
     .beat_valid        (beat_valid),
     .beat_mantissas    (beat_mantissas),
     .beat_exponent     (beat_exponent),
@@ -181,7 +183,6 @@ module ulc_lane_front #(
   ulc_expander u_expander (
     .core_clk             (core_clk),
     .core_rst             (core_rst),
-    .carrier_prb          (carrier_prb),
     .header_valid         (header_valid),
     .header_first         (header_first),
     .header_section_id    (header_section_id),
@@ -190,6 +191,7 @@ module ulc_lane_front #(
     .header_start_prb     (header_start_prb),
     .header_num_prb       (header_num_prb),
     .header_comp_hdr      (header_comp_hdr),
+    .header_skip          (header_skip),
     .header_cancel        (frame_drop),
     .frame_id             (frame_id),
     .frame_subframe       (frame_subframe),

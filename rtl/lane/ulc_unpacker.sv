@@ -3,7 +3,8 @@
 // behind them in the cycle it arrives. One item a cycle is cut from the front of the
 // ring and the incoming word together: a 6-byte section header, the first beat of a PRB
 // (exponent byte and two REs) or a later beat of two REs. When the payload ends inside a
-// section, its remaining beats go out one a cycle with every RE not fully received at zero.
+// section, its remaining beats go out one a cycle with every RE not fully received at zero,
+// unless the section is skipped, which then ends at once.
 module ulc_unpacker (
   input  logic        core_clk,
   input  logic        core_rst,
@@ -24,6 +25,7 @@ module ulc_unpacker (
   output logic [9:0]  header_start_prb,
   output logic [8:0]  header_num_prb,
   output logic [7:0]  header_comp_hdr,
+  output logic        header_skip,
   output logic        beat_valid,
   output logic [35:0] beat_mantissas,
   output logic [3:0]  beat_exponent,
@@ -140,13 +142,18 @@ module ulc_unpacker (
   logic       emit_header;
   logic       emit_beat;
   logic       finish;
+  logic       skipping;
+  logic       fill_allowed;
+  logic       cut_skipped;
 
   assign need = !in_section ? 7'd12 : (beat_index == 3'd0) ? 7'd11 : 7'd9;
   assign enough = available >= need;
   assign ending_now = ending || payload_end;
   assign emit_header = !flush && !in_section && enough;
   assign finish = !flush && !in_section && !enough && ending_now;
-  assign emit_beat = !flush && in_section && (enough || ending_now);
+  assign fill_allowed = !header_valid && !skipping;
+  assign emit_beat = !flush && in_section && (enough || (ending_now && fill_allowed));
+  assign cut_skipped = !flush && in_section && !enough && ending_now && !header_valid && skipping;
 
   // Section header fields
   function automatic logic [7:0] front_byte(input logic [FRONT-1:0][3:0] nibbles, input int index);
@@ -224,6 +231,8 @@ module ulc_unpacker (
         filling <= 1'b0;
         first_section <= 1'b0;
       end
+      if (cut_skipped)
+        in_section <= 1'b0;
       if (emit_beat) begin
         if (!enough)
           filling <= 1'b1;
@@ -286,6 +295,23 @@ module ulc_unpacker (
       beat_prb_last <= beat_index == 3'd5;
       beat_sec_last <= (beat_index == 3'd5) && (prbs_left == 9'd1);
     end
+  end
+
+  // Skipped sections
+  // A skipped section that the payload cuts short ends with no zero fill, because the fill
+  // would hold back the next frame for six cycles a PRB. The rule reads the registered
+  // header and is known from the section's second cycle, so a cut in the first cycle waits
+  // one cycle and the rule's adder stays off the queue's paths.
+  logic [10:0] last_prb;
+
+  assign last_prb = {1'b0, header_start_prb} + (({2'b00, header_num_prb} - 11'd1) << header_rb);
+  assign header_skip = (header_num_prb == 9'd0) || (last_prb >= {2'b00, carrier_prb});
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      skipping <= 1'b0;
+    else if (header_valid)
+      skipping <= header_skip;
   end
 
 endmodule
