@@ -269,6 +269,27 @@ module ulc_pool_lane (
 
   assign cache_victim = (cache_valid[0] && cache_addr[0] == pos) || !cache_valid[1];
 
+  // Entries whose section the tail has freed, found a cycle late. A live
+  // entry is less than 2,048 words ahead of the tail, so bit 11 of its
+  // distance is set only once the tail has passed it, and the entry goes
+  // long before the ring pointer comes round to its address again.
+  logic [1:0]       cache_freed;
+  logic [1:0][11:0] cache_distance;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      cache_distance[e] = cache_addr[e] - tail_ptr;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < 2; e++) begin
+      cache_freed[e] <= cache_distance[e][11] &&
+                        !(tail_section_valid && cache_addr[e] == tail_section) &&
+                        !(header_response && cache_victim == e[0]);
+    end
+  end
+
   logic        cand_at_head;
   logic        past_open;
   logic        follow;
@@ -527,6 +548,11 @@ module ulc_pool_lane (
       if (header_read && header_read_take) begin
         waiting <= 1'b1;
         request_addr <= header_read_addr;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (cache_freed[e]) begin
+          cache_valid[e] <= 1'b0;
+        end
       end
       if (header_response) begin
         waiting <= 1'b0;
