@@ -52,6 +52,10 @@ module ulc_deskew_pool (
   localparam logic [2:0] K_LANE_READ = 3'd2;
   localparam logic [2:0] K_TAIL_HDR  = 3'd4;
 
+  function automatic logic [23:0] section_time(input logic [57:0] section_key);
+    return {section_key[7:0], section_key[11:8], section_key[17:12], section_key[23:18]};
+  endfunction
+
   // Cycle count for first-arrival times
   logic [15:0] now;
 
@@ -175,6 +179,17 @@ module ulc_deskew_pool (
   logic [11:0] tail_section;
   logic [57:0] tail_key;
   logic [8:0]  tail_stored;
+  logic [3:0]       sent_valid;
+  logic [3:0][57:0] sent_key;
+
+  // Latest claimed time, taken from the head header register a cycle after
+  // each grant and forgotten after 65,536 cycles without a header claim
+  logic [23:0] latest_time;
+  logic        latest_known;
+  logic [15:0] claim_idle;
+  logic [23:0] head_time;
+  logic [23:0] head_step;
+  logic [3:0]  head_refused;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
@@ -209,6 +224,7 @@ module ulc_deskew_pool (
       .res_hdr                (res_hdr),
       .res_num                (res_num),
       .res_claimed            (res_claimed),
+      .head_refused           (head_refused[lane]),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
       .claim_header_granted   (claim_header_granted[lane]),
@@ -255,6 +271,32 @@ module ulc_deskew_pool (
       for (int other = lane + 1; other < 4; other++) begin
         key_pair[lane][other] <= key_next[lane] == key_next[other];
       end
+    end
+  end
+
+  // Head claim checks of each lane against the latest claimed time and the
+  // last four sections sent. They are registered from the key that the lane
+  // holds in the next cycle, so they are ready when a new search first
+  // reaches the head, and a change of the time or of the keys sent reaches
+  // them a cycle late.
+  logic [3:0][23:0] lane_step;
+  logic [3:0]       lane_sent;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_step[lane] = section_time(key_next[lane]) - latest_time;
+      lane_sent[lane] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (sent_valid[s] && sent_key[s] == key_next[lane]) begin
+          lane_sent[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_refused[lane] <= (latest_known && lane_step[lane][23] && lane_step[lane][22:0] != '0) || lane_sent[lane];
     end
   end
 
@@ -494,6 +536,30 @@ module ulc_deskew_pool (
     end
   end
 
+  assign head_time = section_time(head_word[57:0]);
+  assign head_step = head_time - latest_time;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      latest_known <= 1'b0;
+      claim_idle   <= '0;
+    end else if (header_claim_q) begin
+      latest_known <= 1'b1;
+      claim_idle   <= '0;
+    end else begin
+      claim_idle <= claim_idle + 16'd1;
+      if (claim_idle == 16'hFFFF) begin
+        latest_known <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (header_claim_q && (!latest_known || (head_step != '0 && !head_step[23]))) begin
+      latest_time <= head_time;
+    end
+  end
+
   assign force_close_res = res_valid && tail_section_valid && tail_section == res_hdr;
 
   // The tail has sent a reserved section that its lanes left
@@ -648,6 +714,8 @@ module ulc_deskew_pool (
     .section_hdr        (tail_section),
     .section_key        (tail_key),
     .section_stored     (tail_stored),
+    .sent_valid         (sent_valid),
+    .sent_key           (sent_key),
     .rec_zero_prb       (rec_zero_prb),
     .rec_taken          (rec_taken),
     .hdr_valid          (hdr_valid),

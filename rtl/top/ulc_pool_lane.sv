@@ -43,6 +43,7 @@ module ulc_pool_lane (
   input  logic [11:0]       res_hdr,
   input  logic [8:0]        res_num,
   input  logic [8:0]        res_claimed,
+  input  logic              head_refused,
 
   // Claims
   output logic              claim_header,
@@ -347,7 +348,7 @@ module ulc_pool_lane (
   // A lane whose search has passed the open head section never claims. One
   // that stands after that section follows the head while its PRBs are
   // claimed, and may claim.
-  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !(past_open && !follow);
+  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !(past_open && !follow) && !head_refused;
   logic unresolved_waiting;
 
   always_comb begin
@@ -476,7 +477,7 @@ module ulc_pool_lane (
           placed_now  = 1'b1;
           placed_hdr  = claim_header_addr;
           placed_open = 1'b1;
-        end else if (claim_header_full || !may_claim || (past_open && !follow)) begin
+        end else if (claim_header_full || !may_claim || (past_open && !follow) || head_refused) begin
           drop_now = 1'b1;
         end
       end else if (cand_known) begin

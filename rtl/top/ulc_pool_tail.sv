@@ -67,6 +67,10 @@ module ulc_pool_tail (
   output logic [57:0]       section_key,
   output logic [8:0]        section_stored,
 
+  // Keys of the last four sections sent, newest first
+  output logic [3:0]        sent_valid,
+  output logic [3:0][57:0]  sent_key,
+
   // Recompressor
   output logic              rec_zero_prb,
   input  logic              rec_taken,
@@ -287,6 +291,29 @@ module ulc_pool_tail (
   end
 
   assign header_go = header_known && (!hdr_valid || hdr_ready);
+
+  // A section counts as sent when the tail starts it, in the cycle in which
+  // its header is loaded for the formatter. Its key is taken from that
+  // register a cycle later.
+  logic header_sent;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      header_sent <= 1'b0;
+      sent_valid  <= '0;
+    end else begin
+      header_sent <= header_go;
+      if (header_sent) begin
+        sent_valid <= {sent_valid[2:0], 1'b1};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (header_sent) begin
+      sent_key <= {sent_key[2:0], section_key};
+    end
+  end
 
   // Waiting on a PRB no lane has delivered
   assign force_close = prb_unclaimed && wait_count >= age_limit;
