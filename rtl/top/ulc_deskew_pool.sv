@@ -190,6 +190,7 @@ module ulc_deskew_pool (
   logic [23:0] head_time;
   logic [23:0] head_step;
   logic [3:0]  head_refused;
+  logic [3:0]  head_later;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
@@ -225,6 +226,7 @@ module ulc_deskew_pool (
       .res_num                (res_num),
       .res_claimed            (res_claimed),
       .head_refused           (head_refused[lane]),
+      .head_later             (head_later[lane]),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
       .claim_header_granted   (claim_header_granted[lane]),
@@ -297,6 +299,7 @@ module ulc_deskew_pool (
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       head_refused[lane] <= (latest_known && lane_step[lane][23] && lane_step[lane][22:0] != '0) || lane_sent[lane];
+      head_later[lane]   <= !latest_known || (lane_step[lane] != '0 && !lane_step[lane][23]);
     end
   end
 

@@ -2,9 +2,11 @@
 // lane's beats into pool words. A descriptor is matched against the section at
 // the lane's position, then up to three more, reading headers from the head
 // register, the tail register or the SRAMs. A lane at the head claims a new
-// header. A lane that has just entered the expected set searches from the
-// oldest section for as long as it takes, and claims at the head if it gets
-// there without passing an open section. The packer builds a word of three REs
+// header, and so does a lane whose search reaches the head with a section
+// later than every one claimed. A lane that has just entered the expected set
+// searches from the oldest section for as long as it takes, and also claims at
+// the head if it gets there without passing an open section. No lane claims a
+// section sent already or earlier than the latest claimed. The packer builds a word of three REs
 // from every one and a half beats, and up to six words wait in a FIFO whose
 // head is offered to the pipe of its address.
 module ulc_pool_lane (
@@ -44,6 +46,7 @@ module ulc_pool_lane (
   input  logic [8:0]        res_num,
   input  logic [8:0]        res_claimed,
   input  logic              head_refused,
+  input  logic              head_later,
 
   // Claims
   output logic              claim_header,
@@ -342,13 +345,13 @@ module ulc_pool_lane (
     end
     cand_next = (res_valid && cand == res_hdr) ? prb_base(cand, res_num) :
                 cand_open ? head_ptr : prb_base(cand, cand_stored);
-    may_claim = steps == 2'd0 || deep;
+    // A search that has passed the open head section claims only a later
+    // section. A lane that stands after that section follows the head while
+    // its PRBs are claimed, and claims as the leading lane.
+    may_claim = !head_refused && (head_later || ((steps == 2'd0 || deep) && !(past_open && !follow)));
   end
 
-  // A lane whose search has passed the open head section never claims. One
-  // that stands after that section follows the head while its PRBs are
-  // claimed, and may claim.
-  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !(past_open && !follow) && !head_refused;
+  assign claim_header = state == L_SEARCH && cand_at_head && may_claim;
   logic unresolved_waiting;
 
   always_comb begin
@@ -477,7 +480,7 @@ module ulc_pool_lane (
           placed_now  = 1'b1;
           placed_hdr  = claim_header_addr;
           placed_open = 1'b1;
-        end else if (claim_header_full || !may_claim || (past_open && !follow) || head_refused) begin
+        end else if (claim_header_full || !may_claim) begin
           drop_now = 1'b1;
         end
       end else if (cand_known) begin
