@@ -672,6 +672,7 @@ module ulc_deskew_pool (
   ulc_pool_tail u_tail (
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .scan_en            (scan_en),
     .head_ptr           (head_ptr),
     .tail_ptr           (tail_ptr),
     .expected           (lane_expected),

@@ -6,6 +6,7 @@
 module ulc_pool_tail (
   input  logic              core_clk,
   input  logic              core_rst,
+  input  logic              scan_en,
 
   input  logic [11:0]       head_ptr,
   output logic [11:0]       tail_ptr,
@@ -309,10 +310,17 @@ module ulc_pool_tail (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (header_sent) begin
-      sent_key <= {sent_key[2:0], section_key};
-    end
+  logic sent_clk;
+
+  ulc_clock_gate u_sent_gate (
+    .clk         (core_clk),
+    .enable      (header_sent),
+    .test_enable (scan_en),
+    .gated_clk   (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk) begin
+    sent_key <= {sent_key[2:0], section_key};
   end
 
   // Waiting on a PRB no lane has delivered
