@@ -2,11 +2,11 @@
 // lane's beats into pool words. A descriptor is matched against the section at
 // the lane's position, then up to three more, reading headers from the head
 // register, the tail register or the SRAMs. A lane at the head claims a new
-// header, and so does a lane whose search reaches the head with a section
-// later than every one claimed. A lane that has just entered the expected set
-// searches from the oldest section for as long as it takes, and also claims at
-// the head if it gets there without passing an open section. No lane claims a
-// section sent already or earlier than the latest claimed. The packer builds a word of three REs
+// header, and so does a lane whose search reaches the head with a section later
+// than every one claimed, but none claims a section sent already or earlier than
+// the latest claimed. A lane that has just entered the expected set searches from the
+// oldest section for as long as it takes, and claims at the head if it gets
+// there without passing an open section. The packer builds a word of three REs
 // from every one and a half beats, and up to six words wait in a FIFO whose
 // head is offered to the pipe of its address.
 module ulc_pool_lane (
