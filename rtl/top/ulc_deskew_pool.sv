@@ -182,11 +182,15 @@ module ulc_deskew_pool (
   logic [3:0]       sent_valid;
   logic [3:0][57:0] sent_key;
 
-  // Latest claimed time, taken from the head header register a cycle after
-  // each grant and forgotten after 65,536 cycles without a header claim
-  logic [23:0] latest_time;
-  logic        latest_known;
-  logic [15:0] claim_idle;
+  // Latest claimed time of each eAxC, taken from the head header register a
+  // cycle after each grant and forgotten after 65,536 cycles without a header
+  // claim. It is kept per eAxC because the time of a U-plane stream rises only
+  // within its eAxC, and a frame with symInc may carry a later symbol than
+  // the next frame of another eAxC.
+  logic [7:0][23:0] latest_time;
+  logic [7:0]       latest_known;
+  logic [15:0]      claim_idle;
+  logic [2:0]       head_eaxc;
   logic [23:0] head_time;
   logic [23:0] head_step;
   logic [3:0]  head_refused;
@@ -286,7 +290,7 @@ module ulc_deskew_pool (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_step[lane] = section_time(key_next[lane]) - latest_time;
+      lane_step[lane] = section_time(key_next[lane]) - latest_time[key_next[lane][26:24]];
       lane_sent[lane] = 1'b0;
       for (int s = 0; s < 4; s++) begin
         if (sent_valid[s] && sent_key[s] == key_next[lane]) begin
@@ -298,8 +302,9 @@ module ulc_deskew_pool (
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_refused[lane] <= (latest_known && lane_step[lane][23] && lane_step[lane][22:0] != '0) || lane_sent[lane];
-      head_later[lane]   <= !latest_known || (lane_step[lane] != '0 && !lane_step[lane][23]);
+      head_refused[lane] <= (latest_known[key_next[lane][26:24]] && lane_step[lane][23] && lane_step[lane][22:0] != '0) ||
+                            lane_sent[lane];
+      head_later[lane]   <= !latest_known[key_next[lane][26:24]] || (lane_step[lane] != '0 && !lane_step[lane][23]);
     end
   end
 
@@ -540,26 +545,27 @@ module ulc_deskew_pool (
   end
 
   assign head_time = section_time(head_word[57:0]);
-  assign head_step = head_time - latest_time;
+  assign head_eaxc = head_word[26:24];
+  assign head_step = head_time - latest_time[head_eaxc];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      latest_known <= 1'b0;
+      latest_known <= '0;
       claim_idle   <= '0;
     end else if (header_claim_q) begin
-      latest_known <= 1'b1;
-      claim_idle   <= '0;
+      latest_known[head_eaxc] <= 1'b1;
+      claim_idle <= '0;
     end else begin
       claim_idle <= claim_idle + 16'd1;
       if (claim_idle == 16'hFFFF) begin
-        latest_known <= 1'b0;
+        latest_known <= '0;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (header_claim_q && (!latest_known || (head_step != '0 && !head_step[23]))) begin
-      latest_time <= head_time;
+    if (header_claim_q && (!latest_known[head_eaxc] || (head_step != '0 && !head_step[23]))) begin
+      latest_time[head_eaxc] <= head_time;
     end
   end
 
