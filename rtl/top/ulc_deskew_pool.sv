@@ -280,31 +280,49 @@ module ulc_deskew_pool (
     end
   end
 
-  // Head claim checks of each lane against the latest claimed time and the
-  // last four sections sent. They are registered from the key that the lane
-  // holds in the next cycle, so they are ready when a new search first
-  // reaches the head, and a change of the time or of the keys sent reaches
-  // them a cycle late.
-  logic [3:0][23:0] lane_step;
-  logic [3:0]       lane_sent;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_step[lane] = section_time(key_next[lane]) - latest_time[key_next[lane][26:24]];
-      lane_sent[lane] = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        if (sent_valid[s] && sent_key[s] == key_next[lane]) begin
-          lane_sent[lane] = 1'b1;
-        end
+  // Head claim checks of each lane against the latest claimed time of its
+  // eAxC and the last four sections sent. A new descriptor is checked from the
+  // lane's input registers and a held one from the lane's key, each into a
+  // register of its own, so that neither compare sits behind the key_next
+  // multiplexer. A change of the time or of the keys sent reaches them a
+  // cycle late.
+  function automatic logic [1:0] head_check(input logic [57:0] section_key,
+                                            input logic [7:0][23:0] latest,
+                                            input logic [7:0] known,
+                                            input logic [3:0] valid,
+                                            input logic [3:0][57:0] sent);
+    logic [23:0] step;
+    logic        repeated;
+    logic        refused;
+    logic        later;
+    step = section_time(section_key) - latest[section_key[26:24]];
+    repeated = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (valid[s] && sent[s] == section_key) begin
+        repeated = 1'b1;
       end
     end
-  end
+    refused = (known[section_key[26:24]] && step[23] && step[22:0] != '0) || repeated;
+    later = !known[section_key[26:24]] || (step != '0 && !step[23]);
+    return {refused, later};
+  endfunction
+
+  logic [3:0][1:0] check_new;
+  logic [3:0][1:0] check_held;
+  logic [3:0]      descriptor_new;
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_refused[lane] <= (latest_known[key_next[lane][26:24]] && lane_step[lane][23] && lane_step[lane][22:0] != '0) ||
-                            lane_sent[lane];
-      head_later[lane]   <= !latest_known[key_next[lane][26:24]] || (lane_step[lane] != '0 && !lane_step[lane][23]);
+      check_new[lane]  <= head_check(lane_key_in[lane], latest_time, latest_known, sent_valid, sent_key);
+      check_held[lane] <= head_check(claim_key[lane], latest_time, latest_known, sent_valid, sent_key);
+    end
+    descriptor_new <= sec_valid;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_refused[lane] = descriptor_new[lane] ? check_new[lane][1] : check_held[lane][1];
+      head_later[lane]   = descriptor_new[lane] ? check_new[lane][0] : check_held[lane][0];
     end
   end
 
