@@ -52,6 +52,10 @@ module ulc_deskew_pool (
   localparam logic [2:0] K_LANE_READ = 3'd2;
   localparam logic [2:0] K_TAIL_HDR  = 3'd4;
 
+  function automatic logic [23:0] section_time(input logic [57:0] section_key);
+    return {section_key[7:0], section_key[11:8], section_key[17:12], section_key[23:18]};
+  endfunction
+
   // Cycle count for first-arrival times
   logic [15:0] now;
 
@@ -175,6 +179,22 @@ module ulc_deskew_pool (
   logic [11:0] tail_section;
   logic [57:0] tail_key;
   logic [8:0]  tail_stored;
+  logic [3:0]       sent_valid;
+  logic [3:0][57:0] sent_key;
+
+  // Latest claimed time of each eAxC, taken from the head header register a
+  // cycle after each grant and forgotten after 65,536 cycles without a header
+  // claim. It is kept per eAxC because the time of a U-plane stream rises only
+  // within its eAxC, and a frame with symInc may carry a later symbol than
+  // the next frame of another eAxC.
+  logic [7:0][23:0] latest_time;
+  logic [7:0]       latest_known;
+  logic [15:0]      claim_idle;
+  logic [2:0]       head_eaxc;
+  logic [23:0] head_time;
+  logic [23:0] head_step;
+  logic [3:0]  head_refused;
+  logic [3:0]  head_later;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
@@ -209,6 +229,8 @@ module ulc_deskew_pool (
       .res_hdr                (res_hdr),
       .res_num                (res_num),
       .res_claimed            (res_claimed),
+      .head_refused           (head_refused[lane]),
+      .head_later             (head_later[lane]),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
       .claim_header_granted   (claim_header_granted[lane]),
@@ -255,6 +277,52 @@ module ulc_deskew_pool (
       for (int other = lane + 1; other < 4; other++) begin
         key_pair[lane][other] <= key_next[lane] == key_next[other];
       end
+    end
+  end
+
+  // Head claim checks of each lane against the latest claimed time of its
+  // eAxC and the last four sections sent. A new descriptor is checked from the
+  // lane's input registers and a held one from the lane's key, each into a
+  // register of its own, so that neither compare sits behind the key_next
+  // multiplexer. A change of the time or of the keys sent reaches them a
+  // cycle late.
+  function automatic logic [1:0] head_check(input logic [57:0] section_key,
+                                            input logic [7:0][23:0] latest,
+                                            input logic [7:0] known,
+                                            input logic [3:0] valid,
+                                            input logic [3:0][57:0] sent);
+    logic [23:0] step;
+    logic        repeated;
+    logic        refused;
+    logic        later;
+    step = section_time(section_key) - latest[section_key[26:24]];
+    repeated = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (valid[s] && sent[s] == section_key) begin
+        repeated = 1'b1;
+      end
+    end
+    refused = (known[section_key[26:24]] && step[23] && step[22:0] != '0) || repeated;
+    later = !known[section_key[26:24]] || (step != '0 && !step[23]);
+    return {refused, later};
+  endfunction
+
+  logic [3:0][1:0] check_new;
+  logic [3:0][1:0] check_held;
+  logic [3:0]      descriptor_new;
+
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      check_new[lane]  <= head_check(lane_key_in[lane], latest_time, latest_known, sent_valid, sent_key);
+      check_held[lane] <= head_check(claim_key[lane], latest_time, latest_known, sent_valid, sent_key);
+    end
+    descriptor_new <= sec_valid;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_refused[lane] = descriptor_new[lane] ? check_new[lane][1] : check_held[lane][1];
+      head_later[lane]   = descriptor_new[lane] ? check_new[lane][0] : check_held[lane][0];
     end
   end
 
@@ -494,6 +562,31 @@ module ulc_deskew_pool (
     end
   end
 
+  assign head_time = section_time(head_word[57:0]);
+  assign head_eaxc = head_word[26:24];
+  assign head_step = head_time - latest_time[head_eaxc];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      latest_known <= '0;
+      claim_idle   <= '0;
+    end else if (header_claim_q) begin
+      latest_known[head_eaxc] <= 1'b1;
+      claim_idle <= '0;
+    end else begin
+      claim_idle <= claim_idle + 16'd1;
+      if (claim_idle == 16'hFFFF) begin
+        latest_known <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (header_claim_q && (!latest_known[head_eaxc] || (head_step != '0 && !head_step[23]))) begin
+      latest_time[head_eaxc] <= head_time;
+    end
+  end
+
   assign force_close_res = res_valid && tail_section_valid && tail_section == res_hdr;
 
   // The tail has sent a reserved section that its lanes left
@@ -603,6 +696,7 @@ module ulc_deskew_pool (
   ulc_pool_tail u_tail (
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .scan_en            (scan_en),
     .head_ptr           (head_ptr),
     .tail_ptr           (tail_ptr),
     .expected           (lane_expected),
@@ -648,6 +742,8 @@ module ulc_deskew_pool (
     .section_hdr        (tail_section),
     .section_key        (tail_key),
     .section_stored     (tail_stored),
+    .sent_valid         (sent_valid),
+    .sent_key           (sent_key),
     .rec_zero_prb       (rec_zero_prb),
     .rec_taken          (rec_taken),
     .hdr_valid          (hdr_valid),

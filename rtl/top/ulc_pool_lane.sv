@@ -2,7 +2,9 @@
 // lane's beats into pool words. A descriptor is matched against the section at
 // the lane's position, then up to three more, reading headers from the head
 // register, the tail register or the SRAMs. A lane at the head claims a new
-// header. A lane that has just entered the expected set searches from the
+// header, and so does a lane whose search reaches the head with a section later
+// than every one claimed, but none claims a section sent already or earlier than
+// the latest claimed. A lane that has just entered the expected set searches from the
 // oldest section for as long as it takes, and claims at the head if it gets
 // there without passing an open section. The packer builds a word of three REs
 // from every one and a half beats, and up to six words wait in a FIFO whose
@@ -43,6 +45,8 @@ module ulc_pool_lane (
   input  logic [11:0]       res_hdr,
   input  logic [8:0]        res_num,
   input  logic [8:0]        res_claimed,
+  input  logic              head_refused,
+  input  logic              head_later,
 
   // Claims
   output logic              claim_header,
@@ -269,6 +273,27 @@ module ulc_pool_lane (
 
   assign cache_victim = (cache_valid[0] && cache_addr[0] == pos) || !cache_valid[1];
 
+  // Entries whose section the tail has freed, found a cycle late. A live
+  // entry is less than 2,048 words ahead of the tail, so bit 11 of its
+  // distance is set only once the tail has passed it, and the entry goes
+  // long before the ring pointer comes round to its address again.
+  logic [1:0]       cache_freed;
+  logic [1:0][11:0] cache_distance;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      cache_distance[e] = cache_addr[e] - tail_ptr;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < 2; e++) begin
+      cache_freed[e] <= cache_distance[e][11] &&
+                        !(tail_section_valid && cache_addr[e] == tail_section) &&
+                        !(header_response && cache_victim == e[0]);
+    end
+  end
+
   logic        cand_at_head;
   logic        past_open;
   logic        follow;
@@ -320,13 +345,13 @@ module ulc_pool_lane (
     end
     cand_next = (res_valid && cand == res_hdr) ? prb_base(cand, res_num) :
                 cand_open ? head_ptr : prb_base(cand, cand_stored);
-    may_claim = steps == 2'd0 || deep;
+    // A search that has passed the open head section claims only a later
+    // section. A lane that stands after that section follows the head while
+    // its PRBs are claimed, and claims as the leading lane.
+    may_claim = !head_refused && (head_later || ((steps == 2'd0 || deep) && !(past_open && !follow)));
   end
 
-  // A lane whose search has passed the open head section never claims. One
-  // that stands after that section follows the head while its PRBs are
-  // claimed, and may claim.
-  assign claim_header = state == L_SEARCH && cand_at_head && may_claim && !(past_open && !follow);
+  assign claim_header = state == L_SEARCH && cand_at_head && may_claim;
   logic unresolved_waiting;
 
   always_comb begin
@@ -455,7 +480,7 @@ module ulc_pool_lane (
           placed_now  = 1'b1;
           placed_hdr  = claim_header_addr;
           placed_open = 1'b1;
-        end else if (claim_header_full || !may_claim || (past_open && !follow)) begin
+        end else if (claim_header_full || !may_claim) begin
           drop_now = 1'b1;
         end
       end else if (cand_known) begin
@@ -527,6 +552,11 @@ module ulc_pool_lane (
       if (header_read && header_read_take) begin
         waiting <= 1'b1;
         request_addr <= header_read_addr;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (cache_freed[e]) begin
+          cache_valid[e] <= 1'b0;
+        end
       end
       if (header_response) begin
         waiting <= 1'b0;
