@@ -618,6 +618,13 @@ module ulc_pool_lane (
         after_open <= 1'b0;
       end
 
+      // A placed lane whose word finds the buffer full sits out the rest of
+      // its section, as a search that outgrew the buffer does
+      if (state == L_PLACED && new_keep && !slot_free) begin
+        discard      <= 1'b1;
+        section_drop <= 1'b1;
+      end
+
       if (drop_now) begin
         section_drop <= 1'b1;
         state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
@@ -799,10 +806,6 @@ module ulc_pool_lane (
         else $error("lane beat counter disagrees with smp_prb_first");
       assert (smp_prb_last == (beat == 3'd5))
         else $error("lane beat counter disagrees with smp_prb_last");
-    end
-    if (!lane_rst && new_keep && state == L_PLACED) begin
-      assert (slot_free)
-        else $error("pool lane word buffer overflow");
     end
     if (!core_rst) begin
       assert (fifo_head < SLOT_BITS'(SLOTS) && fifo_tail < SLOT_BITS'(SLOTS) && offer_from < SLOT_BITS'(SLOTS))
