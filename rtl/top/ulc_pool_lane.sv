@@ -187,12 +187,14 @@ module ulc_pool_lane (
   end
 
   // Waiting words, a FIFO whose head is offered to its pipe. A word whose
-  // section is dropped leaves a hole, which the head skips. Six slots is the
-  // least depth that passes every bench run. At five a lane overflows while
-  // its pipe serves tail and header reads first, so keep six until the pipes'
-  // order bounds the wait of a data word.
+  // section is dropped leaves a hole, which the head skips. From three words
+  // on, the lane is ranked first and its add goes ahead of header and tail
+  // reads, so that only header writes, a flush, delayed writes and other
+  // such lanes hold its head back. Six slots then absorb three refused
+  // cycles in a row at the fastest word rate.
   localparam int SLOTS = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int PRESSURE_WORDS = 3;
 
   function automatic logic [SLOT_BITS-1:0] slot_plus(input logic [SLOT_BITS-1:0] slot,
                                                      input logic [SLOT_BITS-1:0] step);
@@ -245,13 +247,9 @@ module ulc_pool_lane (
                                   (state == L_PLACED && !discard && !base_ok));
   assign slot_free = fifo_count != (SLOT_BITS+1)'(SLOTS);
 
-  // Registered hint for the pipes: the word buffer is nearly full
-  logic full_now;
-  logic pressure_q;
-
-  assign full_now = fifo_count >= (SLOT_BITS+1)'(SLOTS - 2);
-
-  assign pressure = pressure_q;
+  // Hint for the pipes, decoded from the count register itself so that the
+  // pool ranks the lane in the next cycle: the word buffer is nearly full
+  assign pressure = fifo_count >= (SLOT_BITS+1)'(PRESSURE_WORDS);
 
   // Search state
   logic [11:0] cand;
@@ -498,7 +496,6 @@ module ulc_pool_lane (
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
-      pressure_q   <= 1'b0;
       claim_prb    <= 1'b0;
       progress_q   <= sync_point;
       search_lost  <= 1'b0;
@@ -657,7 +654,6 @@ module ulc_pool_lane (
       end
 
       // Waiting words
-      pressure_q <= full_now;
       progress_q <= progress;
       claim_prb <= claim_prb_next;
       claim_prb_index <= (smp_valid && prb == claimed_now) ? prb : claimed_now;

@@ -35,6 +35,7 @@ module ulc_pool_pipe (
   input  logic [3:0][11:0]  data_addr,
   input  logic [3:0][95:0]  data_contrib,
   input  logic [3:0][1:0]   lane_rank,
+  input  logic [3:0]        rank_urgent,
   output logic [3:0]        data_take,
   output logic [2:0]        late_words,
 
@@ -178,6 +179,7 @@ module ulc_pool_pipe (
   logic [3:0]  header_pick;
   logic        data_pick_valid;
   logic [1:0]  data_pick;
+  logic        urgent_ok;
   logic        tail_fresh;
   logic        tail_ok;
 
@@ -192,16 +194,24 @@ module ulc_pool_pipe (
       end
     end
 
+    // Nearly full lanes are ranked ahead of the others, so when one of them
+    // offers a word here the pick below is such a lane
     data_pick_valid = 1'b0;
     data_pick = '0;
+    urgent_ok = 1'b0;
     for (int k = 3; k >= 0; k--) begin
       if (lane_ok[lane_rank[k]]) begin
         data_pick_valid = 1'b1;
         data_pick = lane_rank[k];
       end
+      if (rank_urgent[k] && lane_ok[lane_rank[k]]) begin
+        urgent_ok = 1'b1;
+      end
     end
   end
 
+  // Order: header write, flush, add of a nearly full lane, header read, tail
+  // read, other adds
   always_comb begin
     select_valid      = 1'b1;
     select_kind       = K_NONE;
@@ -220,7 +230,7 @@ module ulc_pool_pipe (
       select_addr       = flush_addr;
       select_fresh      = 1'b1;
       select_fresh_time = flush_time;
-    end else if (header_pick != '0) begin
+    end else if (header_pick != '0 && !urgent_ok) begin
       select_kind = K_LANE_READ;
       for (int lane = 0; lane < 4; lane++) begin
         if (header_pick[lane]) begin
@@ -230,7 +240,7 @@ module ulc_pool_pipe (
       end
       select_read = !in_flight(select_addr, op_valid && op_fwd, op_addr, add_valid && add_fwd, add_addr,
                                   r_valid && r_fwd, r_addr);
-    end else if (tail_ok) begin
+    end else if (tail_ok && !urgent_ok) begin
       select_kind       = tail_read_header ? K_TAIL_HDR : K_TAIL_READ;
       select_addr       = tail_read_addr;
       select_final      = tail_read_final;
