@@ -440,7 +440,7 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. Only a lane whose position is the head claims there, so a search that reaches the head from an earlier position ends the same way. A lane that has just entered the expected set searches on from the oldest section (see the rules below) and may claim at the head, but not after its search has passed the open head section. A lane holds up to six finished words while it searches or while its header claim waits. A lane whose words outgrow that buffer sits out its section, which is counted in ``SECTION_DROPS``. Where its search still ends in a match or a granted claim, the lane adds nothing to the section, and once its copy of the section has ended it stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. Only a lane whose position is the head claims there, so a search that reaches the head from an earlier position ends the same way. A lane that has just entered the expected set searches on from the oldest section (see the rules below) and may claim at the head, but not after its search has passed the open head section. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search and the search still ends in a match or a granted claim, the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. A PRB of the head section is claimed only while more than 256 words are free, so that the last 256 words are kept for section headers and a long MAC stall loses PRBs rather than whole sections. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
 
@@ -452,7 +452,7 @@ A header claim that meets the open head section when no lane placed in it still 
 
 Where the samples of several lanes for one word arrive in the same few cycles, they are added in front of the SRAMs in any order, and the outcome is their sum. Lanes that add to one word in any order give the same sum, because integer addition is exact here.
 
-Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), a lane's header read, a tail read, then a data add. Among the data words a lane whose buffer holds four or more words goes first, then the lane furthest behind, lanes in number order on a tie. Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding and asks again five cycles after its grant at the earliest.
+Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), the data add of a lane whose buffer holds three or more words, a lane's header read, a tail read, then the other data adds. Among the data words the lanes whose buffers hold three or more words go first, then the others, each group with the lane furthest behind first and lanes in number order on a tie. A lane's rank follows the count of its buffer one cycle late. At two REs a cycle this order leaves a lane's buffer room for three cycles in a row in which its oldest word is refused after it reaches three words. Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding and asks again five cycles after its grant at the earliest.
 
 The pool sends in ring order, a section's header as soon as the previous section is sent, and each PRB once its four data words are complete.
 

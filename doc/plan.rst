@@ -172,7 +172,7 @@ Top
      -
      - 16,000
 
-The deskew pool as built is far above its estimate. Synthesized alone at the slow corner it takes 47,825 cells with 9,015 registers (commit of the pool's area changes, after 57,056 cells in the first version that met the clock). Most of it is in four places: each lane's word FIFO of six slots with its search state and header caches (about 24,600 cells over the four lanes), the four access pipes with their word stages (about 17,900), the tail (2,500) and the claim logic (6,500). The estimate counted the SRAM words and one adder stage, and left out the per-lane buffering that the spread and the look-ahead need and the four pipes that line-rate traffic needs once the lanes are spread, because two pipes would have to serve about two operations a cycle. The top therefore takes about 69,000 cells of its own in synthesis of the frozen RTL (68,422 in the sign-off size check of top-6l, buffers and ties aside) against the 16,000 planned, and the size check's ceiling follows that synthesis. The header-claim fix (a reserved section, and a lane that stands after a section it sat out) takes the pool to 50,646 cells with 9,076 registers and 18,128.0 um2 in its own synthesis, 2,821 cells and 263 um2 more than before it, and the top to 67,281 cells of its own in synthesis (top-7j). Cutting further needs a derived bound on the FIFO depth (four slots would save about 3,500 cells), one shared header cache, and merged pipe stages.
+The deskew pool as built is far above its estimate. Synthesized alone at the slow corner it takes 47,825 cells with 9,015 registers (commit of the pool's area changes, after 57,056 cells in the first version that met the clock). Most of it is in four places: each lane's word FIFO of six slots with its search state and header caches (about 24,600 cells over the four lanes), the four access pipes with their word stages (about 17,900), the tail (2,500) and the claim logic (6,500). The estimate counted the SRAM words and one adder stage, and left out the per-lane buffering that the spread and the look-ahead need and the four pipes that line-rate traffic needs once the lanes are spread, because two pipes would have to serve about two operations a cycle. The top therefore takes about 69,000 cells of its own in synthesis of the frozen RTL (68,422 in the sign-off size check of top-6l, buffers and ties aside) against the 16,000 planned, and the size check's ceiling follows that synthesis. The header-claim fix (a reserved section, and a lane that stands after a section it sat out) takes the pool to 50,646 cells with 9,076 registers and 18,128.0 um2 in its own synthesis, 2,821 cells and 263 um2 more than before it, and the top to 67,281 cells of its own in synthesis (top-7j). The word buffer's six slots are derived in section Pool lane word buffer, so cutting further needs one shared header cache and merged pipe stages.
 
 Memories
 --------
@@ -258,7 +258,46 @@ At the carrier's 734 M RE/s the same spread needs only 661 data words. Words are
 
 A section's words must follow its header in one run, so a header claim that meets the head section while a lane is still delivering it reserves the rest of that section and places the new header after it. The run of ``4u`` words for ``u`` unclaimed PRBs comes out of the free words at that claim and must leave 256 for headers, so it needs ``4u + 257``. In the worst case above 540 words are free, enough for 70 PRBs, and one-PRB sections never leave more than one PRB to reserve. Full-carrier sections back to back at line rate with the 2.7 us spread (1,209 words in use) leave room for 145 of 273 PRBs, and a longer rest makes the header claim wait. The run takes only words that the section would have claimed later, but PRBs that its lanes leave unclaimed hold their words until the tail sends them as zeros. One section is reserved at a time.
 
-Each data word ages from its own first arrival. The reset ``AGE_LIMIT`` of 3,100 cycles is 2.80 us, which is 0.1 us more than the spread. A lane is matched to its section by key and not by time. Two links at ±100 ppm differ by at most 200 ppm, which moves arrivals by under 1 ns over 2.7 us, and the radio units send on the air interface's timing, so the spread does not grow. The deskew therefore never slips. MAC back-pressure beyond 1.2 us at line rate fills the pool, and PRBs are then sent as zeros and counted in ``LOST_PRBS``.
+Each data word ages from its own first arrival. The reset ``AGE_LIMIT`` of 3,100 cycles is 2.80 us, which is 0.1 us more than the spread. A lane is matched to its section by key and not by time. Two links at ±100 ppm differ by at most 200 ppm, which moves arrivals by under 1 ns over 2.7 us, and the radio units send on the air interface's timing, so the spread does not grow. The deskew therefore never slips, as long as no lane's word buffer overflows (below). MAC back-pressure beyond 1.2 us at line rate fills the pool, and PRBs are then sent as zeros and counted in ``LOST_PRBS``.
+
+Pool lane word buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+Each pool lane keeps its finished words in a FIFO of six slots and offers the oldest one to the pipe of its address. A lane finishes a word at beats 1, 2, 4 and 5 of each six-beat PRB, so at most two words in any three cycles, and consecutive words of a section go to consecutive pipes. A word is in its slot in the cycle after it is finished and in the offer register a cycle later, so a lane whose oldest word is never refused holds at most three words. The buffer therefore only has to cover the cycles in which a pipe takes something else while a lane's oldest word waits for it, and the words behind that one wait too, even for pipes that are idle.
+
+These are the causes, with the longest run of cycles that each can refuse the oldest word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - cause
+     - cycles
+     - bound
+   * - header write
+     - 2
+     - a claim writes the new header and may rewrite the one it closes; the next claim follows the leading lane's next descriptor, at least seven cycles later
+   * - flush
+     - 2
+     - a flush stays offered until its clear takes effect, a cycle after it was chosen
+   * - delayed write into the word's bank
+     - 4
+     - a run of delayed writes needs a write result for that bank in every cycle, and no add or read starts on the bank meanwhile, so the run ends with the results of the operations chosen in the three cycles before it
+   * - add of a lane ranked ahead
+     - 3
+     - one for each other lane, which then offers its next word to another pipe
+   * - header read
+     - 4 in 5 cycles
+     - one per lane every five cycles, and all four lanes may read headers from one pipe
+   * - tail read
+     - no bound
+     - a probe and a final read of each word of the PRB being sent; after MAC back-pressure every word of a PRB is read, a pipe pair at a time, as fast as the recompressor takes PRBs
+
+In the release's order (header write, flush, header read, tail read, then the adds) the oldest word waits behind all six. Header and tail reads have no bound tied to the lane's word rate, so no depth follows from that order. In the overflow found in verification of release 1.0 the oldest word of lane 1 waited six cycles (three adds of other lanes, a header read and a delayed write) while the lane finished four more words on top of three, and a buffer of seven slots also overflowed in random traffic.
+
+So a lane that holds three or more words is ranked first, and its add goes ahead of header and tail reads. The rank is registered from the lane's count register, so the pipes see it a cycle after the lane reaches three words (two cycles before, through a registered flag). Only the first four rows above can then refuse its oldest word. Counting from the cycle in which the lane reaches three words, with a word finished in that cycle and in the one before, its next words can come in cycles 2, 3 and 5. With the oldest word refused in cycles 1 to 3 the lane holds 6 words in cycle 4 and its head is taken then, so the word of cycle 5 finds a free slot. With one more refused cycle that word finds the buffer full. Six slots thus absorb three refused cycles in a row at the fastest word rate, seven would absorb four and eight six.
+
+Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that, or two causes at one pipe within a few cycles, at the lane's fastest word rate and just as it reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 132 runs of line-rate traffic with the other links 50 to 740 words behind the leading one, about half of them with random MAC stalls, showed at most three refused cycles in a row and five words held, where the release's order held six words in 19 lane runs and overflowed in two runs (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
 
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
