@@ -263,7 +263,7 @@ Each data word ages from its own first arrival. The reset ``AGE_LIMIT`` of 3,100
 Pool lane word buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each pool lane keeps its finished words in a FIFO of six slots and offers the oldest one to the pipe of its address. A lane finishes a word at beats 1, 2, 4 and 5 of each six-beat PRB, so at most two words in any three cycles, and consecutive words of a section go to consecutive pipes. A word is in its slot in the cycle after it is finished and in the offer register a cycle later, so a lane whose oldest word is never refused holds at most three words. The buffer therefore only has to cover the cycles in which a pipe takes something else while a lane's oldest word waits for it, and the words behind that one wait too, even for pipes that are idle.
+Each pool lane keeps its finished words in a FIFO of six slots and offers the oldest one to the pipe of its address. A lane finishes a word at beats 1, 2, 4 and 5 of each six-beat PRB, so at most two words in any three cycles, and consecutive words of a section go to consecutive pipes. A word is in its slot in the cycle after it is finished and in the offer register a cycle later, so a lane whose oldest word is never refused holds two words. The buffer therefore only has to cover the cycles in which the oldest word cannot go, and the words behind it wait too, even for pipes that are idle.
 
 These are the causes, with the longest run of cycles that each can refuse the oldest word:
 
@@ -274,6 +274,9 @@ These are the causes, with the longest run of cycles that each can refuse the ol
    * - cause
      - cycles
      - bound
+   * - claim of the word's PRB, leading lane only
+     - 2
+     - at the start of a section the header claim comes first and PRB claims pause in the cycle after it; a header claim that waits longer is the case of the sit-out rule
    * - header write
      - 2
      - a claim writes the new header and may rewrite the one it closes; the next claim follows the leading lane's next descriptor, at least seven cycles later
@@ -293,11 +296,11 @@ These are the causes, with the longest run of cycles that each can refuse the ol
      - no bound
      - a probe and a final read of each word of the PRB being sent; after MAC back-pressure every word of a PRB is read, a pipe pair at a time, as fast as the recompressor takes PRBs
 
-In the release's order (header write, flush, header read, tail read, then the adds) the oldest word waits behind all six. Header and tail reads have no bound tied to the lane's word rate, so no depth follows from that order. In the overflow found in verification of release 1.0 the oldest word of lane 1 waited six cycles (three adds of other lanes, a header read and a delayed write) while the lane finished four more words on top of three, and a buffer of seven slots also overflowed in random traffic.
+In the release's order (header write, flush, header read, tail read, then the adds) the oldest word waits behind all of them. Header and tail reads have no bound tied to the lane's word rate, so no depth follows from that order. In the overflow found in verification of release 1.0 the oldest word of lane 1 waited six cycles (three adds of other lanes, a header read and a delayed write) while the lane finished four more words on top of three.
 
-So a lane that holds three or more words is ranked first, and its add goes ahead of header and tail reads. The rank is registered from the lane's count register, so the pipes see it a cycle after the lane reaches three words (two cycles before, through a registered flag). Only the first four rows above can then refuse its oldest word. Counting from the cycle in which the lane reaches three words, with a word finished in that cycle and in the one before, its next words can come in cycles 2, 3 and 5. With the oldest word refused in cycles 1 to 3 the lane holds 6 words in cycle 4 and its head is taken then, so the word of cycle 5 finds a free slot. With one more refused cycle that word finds the buffer full. Six slots thus absorb three refused cycles in a row at the fastest word rate, seven would absorb four and eight six.
+So a lane that holds three or more words is ranked first, and its add goes ahead of header and tail reads. The rank is registered from the lane's count register, so the pipes see it a cycle after the lane reaches three words (two cycles before, through a registered flag). Only the first five rows above can then hold back its oldest word. Counting from the cycle in which the lane reaches three words, with a word finished in that cycle and in the one before, its next words can come in cycles 2, 3 and 5. With the oldest word refused in cycles 1 to 3 the lane holds 6 words in cycle 4 and its head is taken then, so the word of cycle 5 finds a free slot. With one more refused cycle that word finds the buffer full. Six slots thus absorb three refused cycles in a row at the fastest word rate, seven would absorb four and eight six.
 
-Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that, or two causes at one pipe within a few cycles, at the lane's fastest word rate and just as it reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 132 runs of line-rate traffic with the other links 50 to 740 words behind the leading one, about half of them with random MAC stalls, showed at most three refused cycles in a row and five words held, where the release's order held six words in 19 lane runs and overflowed in two runs (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
+Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that, or two causes at one pipe within a few cycles, at the lane's fastest word rate and just as it reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 332 runs of line-rate traffic with the other links 20 to 740 words behind the leading one, two thirds of them with random MAC stalls, showed at most three such cycles in a row and five words held. With the release's order 9 of the 332 runs overflowed, and with seven slots in that order 4 of the 1,328 lane runs filled every slot (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
 
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

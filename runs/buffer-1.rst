@@ -23,53 +23,65 @@ now sits out the rest of its section and counts it in ``SECTION_DROPS``
 Traffic runs
 ------------
 
-We wrote throw-away cases with the reference model's case generator: the
-four leading-link cases of the defect (60 frames of one to three sections of
-1 to 8 PRBs back to back at line rate, links 0, 230, 350 and 480 words apart
-in four orders), 88 cases with random spreads of 50 to 740 words, half of
-them with a random ``mac_ready``, and 40 harsher ones at ±100 ppm with
-sections of one to three PRBs, 13 of them of one-PRB sections, and two thirds
-with ``mac_ready`` high 30% to 90% of the time. A probe bound to each pool
-lane in a scratch build counted the words held and the refused cycles. The
-cases, the probe and the build are not kept, because the directed test of
-the defect is written separately from the specification.
+We wrote throw-away cases with the reference model's case generator, each of
+60 frames of one to three sections at line rate. Four follow the defect (1 to
+8 PRBs a section, 0 ppm, links 0, 230, 350 and 480 words apart in four
+orders). 88 put the other links 50 to 740 words behind the leading one, half
+of them with a random ``mac_ready``. 240 more run the links at ±100 ppm with
+the others 20 to 740 words behind, with sections of one PRB, of up to three
+or of up to eight, and about three quarters of them with ``mac_ready`` high
+30% to 95% of the time. A probe bound to each pool lane in a scratch build
+counted the words held and the cycles in which a lane ranked first was not
+taken. The cases, the probe and the build are not kept, because the directed
+test of the defect is written separately from the specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 37 21 21 21
 
-   * - 132 cases, 528 lane runs
-     - release (b2f708f RTL)
+   * - 332 cases
+     - release
+     - release, seven slots
      - a2d5d39
    * - runs stopped by the overflow assertion
-     - 2 (``buf_rand67``, lane 3 at 4,031 ns, and ``buf_harsh2``)
+     - 9
      - 0
-   * - lane runs that held six words
-     - 19 of 520
-     - 0 of 528
-   * - lane runs that held at most five
-     - 138 of 520
-     - 10 of 528
-   * - longest run of refused cycles of a lane with three or more words
+     - none (the assertion is gone, and no lane sat out)
+   * - lane runs that filled every slot
+     - 39 of 1,292
+     - 4 of 1,328
+     - 0 of 1,328
+   * - lane runs that held five words at most
+     - 302
+     - 303 (six at most: 136)
+     - 15
+   * - longest run of cycles in which a placed lane ranked first was not taken
      - not measured
-     - 3 (once)
-   * - bench result of the other runs
+     - not measured
+     - 3 (one lane run)
+   * - other bench results
+     - pass
      - pass
      - pass
 
-None of the four leading-link cases overflowed on the release RTL (at most
-five words), so the defect's own case was not reproduced here. The two
-stopped runs print no probe figures, so the release's column counts 520 lane
-runs. A copy of the fixed RTL with three slots, ranked from two words, showed
-the sit-out: in ``buf_rand67`` the lanes sat out 4, 7, 5 and 13 sections, as
-many as the probe saw full buffers, and ``SECTION_DROPS`` read back the same
-counts. ``LOST_PRBS`` read 43, because a leading lane that sits out its head
-section claims none of its later PRBs, and the next header claim closes the
-section with the PRBs claimed so far.
+The release's stopped runs are ``buf_rand67`` (lane 3 at 4,031 ns),
+``buf_harsh2`` and seven of the 240, two of them without MAC stalls. They
+print no probe figures, so the release's column counts 1,292 lane runs. None
+of the four cases that follow the defect overflowed on the release (at most
+five words), so the defect's own case was not reproduced here. The seven-slot
+column is the release with ``SLOTS`` 7 alone, which also moves its flag to
+five words.
 
 ::
 
     [4031000] %Error: ulc_pool_lane.sv:805: Assertion failed in ulc_top_tb.dut.u_pool.g_lane[3].u_lane: pool lane word buffer overflow
+
+A copy of the fixed RTL with three slots, ranked from two words, showed the
+sit-out: in ``buf_rand67`` the lanes sat out 4, 7, 5 and 13 sections, as
+many as the probe saw full buffers, and ``SECTION_DROPS`` read back the same
+counts. ``LOST_PRBS`` read 43, because a leading lane that sits out its head
+section claims none of its later PRBs, and the next header claim closes the
+section with the PRBs claimed so far.
 
 Synthesis
 ---------
