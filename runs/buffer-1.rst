@@ -149,9 +149,22 @@ directed runs) and coverage, with the workload at 1,221.1 MRE/s:
      - 97.5% and 97.0%
      - 97.4% and 96.9%
 
-The new sit-out of a placed lane is among the branches that no run reaches,
-because no bench input fills a placed lane's buffer, so a mutant drawn there
-would survive. The lock check is not applicable in this checkout, which has
-no locked limits beside it. Mutants, placement, routing and sign-off's timing
-were not run, so the +6.1 ps of the release's routed top is not checked
-against this change. The pipes' new order has had no review of its own.
+With mutants added (``--only lock,design,bench,coverage,mutants``) the
+draw caught 26 of 30 and 18 of 20 in control logic, as in the release. Two
+control survivors are in the pool lane: ``new_keep`` stuck at 0 in the
+buffer-full term of the placement-time sit-out (line 606), and
+``!pos_stale`` stuck at 1 in the header prefetch (line 375). The new sit-out
+of a placed lane is among the branches that no run reaches, because no bench
+input fills a lane's buffer, so a mutant drawn there would survive as well.
+
+The project's own pool scripts passed on a2d5d39: ``sim_no_slip`` (six runs,
+pool at most 1,143 words), ``sim_latency`` (28 cycles at worst, mean 22.5
+over 566 PRBs), ``sim_high_water`` (1,201 words with spread, 157 with
+one-PRB sections) and ``sim_claim_pair`` (three claim pairs during a
+reservation).
+
+The lock check is not applicable in this checkout, which has no locked limits
+beside it. Placement, routing and sign-off's timing were not run, so the
++6.1 ps of the release's routed top is not checked against this change, and
+neither is the placed utilization. The pipes' new order has had no review of
+its own.
