@@ -551,10 +551,10 @@ module ulc_deskew_pool (
 
   // Lane order for the pipes: lanes whose word buffers are nearly full first,
   // then the lane furthest behind, so the lanes ahead wait and merge with it.
-  // A nearly full lane's place is marked, since its add also goes before
-  // header and tail reads.
+  // The nearly full lanes are also flagged by lane, since their adds go
+  // before header and tail reads.
   logic [3:0][1:0] lane_rank;
-  logic [3:0]      rank_urgent;
+  logic [3:0]      lane_urgent;
 
   logic [3:0][11:0] lane_distance;
   logic [3:0][1:0]  lane_place;
@@ -576,8 +576,8 @@ module ulc_deskew_pool (
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_rank[lane_place[lane]]   <= 2'(lane);
-      rank_urgent[lane_place[lane]] <= lane_pressure[lane];
+      lane_rank[lane_place[lane]] <= 2'(lane);
+      lane_urgent[lane]           <= lane_pressure[lane];
     end
   end
 
@@ -786,7 +786,7 @@ module ulc_deskew_pool (
       .data_addr          (pipe_data_addr[p]),
       .data_contrib       (pipe_data_contrib[p]),
       .lane_rank          (lane_rank),
-      .rank_urgent        (rank_urgent),
+      .lane_urgent        (lane_urgent),
       .data_take          (pipe_data_take[p]),
       .late_words         (pipe_late_words[p]),
       .header_read_valid  (pipe_header_read_valid[p]),

@@ -35,7 +35,7 @@ module ulc_pool_pipe (
   input  logic [3:0][11:0]  data_addr,
   input  logic [3:0][95:0]  data_contrib,
   input  logic [3:0][1:0]   lane_rank,
-  input  logic [3:0]        rank_urgent,
+  input  logic [3:0]        lane_urgent,
   output logic [3:0]        data_take,
   output logic [2:0]        late_words,
 
@@ -194,20 +194,18 @@ module ulc_pool_pipe (
       end
     end
 
-    // Nearly full lanes are ranked ahead of the others, so when one of them
-    // offers a word here the pick below is such a lane
     data_pick_valid = 1'b0;
     data_pick = '0;
-    urgent_ok = 1'b0;
     for (int k = 3; k >= 0; k--) begin
       if (lane_ok[lane_rank[k]]) begin
         data_pick_valid = 1'b1;
         data_pick = lane_rank[k];
       end
-      if (rank_urgent[k] && lane_ok[lane_rank[k]]) begin
-        urgent_ok = 1'b1;
-      end
     end
+
+    // Nearly full lanes are ranked ahead of the others, so when one of them
+    // offers a word here the pick above is such a lane
+    urgent_ok = (lane_urgent & lane_ok) != '0;
   end
 
   // Order: header write, flush, add of a nearly full lane, header read, tail
