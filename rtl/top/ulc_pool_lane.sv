@@ -191,12 +191,14 @@ module ulc_pool_lane (
   end
 
   // Waiting words, a FIFO whose head is offered to its pipe. A word whose
-  // section is dropped leaves a hole, which the head skips. Six slots is the
-  // least depth that passes every bench run. At five a lane overflows while
-  // its pipe serves tail and header reads first, so keep six until the pipes'
-  // order bounds the wait of a data word.
+  // section is dropped leaves a hole, which the head skips. From three words
+  // on, the lane is ranked first and its add goes ahead of header and tail
+  // reads, so that only header writes, a flush, delayed writes and other
+  // such lanes hold its head back. Six slots then absorb three refused
+  // cycles in a row at the fastest word rate.
   localparam int SLOTS = 6;
   localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int PRESSURE_WORDS = 3;
 
   function automatic logic [SLOT_BITS-1:0] slot_plus(input logic [SLOT_BITS-1:0] slot,
                                                      input logic [SLOT_BITS-1:0] step);
@@ -249,13 +251,9 @@ module ulc_pool_lane (
                                   (state == L_PLACED && !discard && !base_ok));
   assign slot_free = fifo_count != (SLOT_BITS+1)'(SLOTS);
 
-  // Registered hint for the pipes: the word buffer is nearly full
-  logic full_now;
-  logic pressure_q;
-
-  assign full_now = fifo_count >= (SLOT_BITS+1)'(SLOTS - 2);
-
-  assign pressure = pressure_q;
+  // Hint for the pipes, decoded from the count register itself so that the
+  // pool ranks the lane in the next cycle: the word buffer is nearly full
+  assign pressure = fifo_count >= (SLOT_BITS+1)'(PRESSURE_WORDS);
 
   // Search state
   logic [11:0] cand;
@@ -523,7 +521,6 @@ module ulc_pool_lane (
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
-      pressure_q   <= 1'b0;
       claim_prb    <= 1'b0;
       progress_q   <= sync_point;
       search_lost  <= 1'b0;
@@ -648,6 +645,13 @@ module ulc_pool_lane (
         after_open <= 1'b0;
       end
 
+      // A placed lane whose word finds the buffer full sits out the rest of
+      // its section, as a search that outgrew the buffer does
+      if (state == L_PLACED && new_keep && !slot_free) begin
+        discard      <= 1'b1;
+        section_drop <= 1'b1;
+      end
+
       if (drop_now) begin
         section_drop <= 1'b1;
         state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
@@ -680,7 +684,6 @@ module ulc_pool_lane (
       end
 
       // Waiting words
-      pressure_q <= full_now;
       progress_q <= progress;
       claim_prb <= claim_prb_next;
       claim_prb_index <= (smp_valid && prb == claimed_now) ? prb : claimed_now;
@@ -829,10 +832,6 @@ module ulc_pool_lane (
         else $error("lane beat counter disagrees with smp_prb_first");
       assert (smp_prb_last == (beat == 3'd5))
         else $error("lane beat counter disagrees with smp_prb_last");
-    end
-    if (!lane_rst && new_keep && state == L_PLACED) begin
-      assert (slot_free)
-        else $error("pool lane word buffer overflow");
     end
     if (!core_rst) begin
       assert (fifo_head < SLOT_BITS'(SLOTS) && fifo_tail < SLOT_BITS'(SLOTS) && offer_from < SLOT_BITS'(SLOTS))
