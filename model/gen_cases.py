@@ -1169,6 +1169,83 @@ def carrier_zero(seed=141):
     return case
 
 
+# Directed cases of the lane parser and the pool word buffer
+
+from model.wire import SHORTEST_GAP  # noqa: E402
+
+SKIPPED_START_PRB = 150
+SKIPPED_PRBS = 120
+SKIPPED_KEPT_PRBS = 2
+SKIPPED_FOLLOWERS = 40
+EB_WORDS = 16
+
+
+def skipped_cut(seed=151):
+    """CARRIER_PRB 100 on every lane. A frame whose only section (startPrbu 150, 120 PRBs) lies
+    beyond the carrier ends after two PRBs of data with a right FCS, and 40 frames of one to three
+    short sections follow at the shortest gap. Each lane reads and skips that section, sends and
+    fills nothing for it, and takes every later frame whole, with no elastic buffer overflow."""
+    case = Case("skipped_cut", seed)
+    common_config(case, dmrs_mask=1 << 13, carrier=100)
+    case.rx_period = [2.559744] * 4
+    case.go_ns = [GO, GO + 20.0, GO + 60.0, GO + 120.0]
+    frame_id = 0x5C
+    rng = case.rng
+    symbols = symbol_sequence(5, 1, 2, 1 + SKIPPED_FOLLOWERS // 8)
+    subframe, slot, symbol = next(symbols)
+    for eaxc in range(2):
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, [SectionPlan(0x500 + eaxc, 0, 4)]))
+    skipped = FramePlan(2, frame_id, subframe, slot, symbol,
+                        [SectionPlan(0x5FF, SKIPPED_START_PRB, SKIPPED_PRBS)])
+    kept = 26 + 6 + 28 * SKIPPED_KEPT_PRBS
+    cut = {link: {"cut_at": kept + (4 if case.vlan[link] is not None else 0), "cut_fcs": True}
+           for link in range(4)}
+    skipped_index = case.add_frame(skipped, cut)
+    shortest_gap(case)
+    for subframe, slot, symbol in symbols:
+        for eaxc in range(8):
+            sections = []
+            for number in range(rng.randint(1, 3)):
+                sections.append(SectionPlan(0x600 + 16 * symbol + 2 * eaxc + 256 * number,
+                                            rng.randint(0, 96), rng.randint(1, 4)))
+            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+            shortest_gap(case)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_skipped_cut(case, skipped_index)
+    finish(case)
+    return case
+
+
+def shortest_gap(case):
+    """The last frame added follows the one before it after terminate and four idle characters."""
+    for link in range(4):
+        case.link_frames[link][-1].gap_before = SHORTEST_GAP
+
+
+def check_skipped_cut(case, skipped_index):
+    """Every lane counts the cut section as skipped alone, and a zero fill of its missing PRBs at
+    one beat a cycle would last long enough for the link to fill the elastic buffer."""
+    fill_ns = 6 * (SKIPPED_PRBS - SKIPPED_KEPT_PRBS) * CORE_PERIOD_NS
+    for link in range(4):
+        counters = case.lane_counters[-1][link]
+        if counters.sections_skipped != 1 or counters.sections_truncated or counters.eb_overflows:
+            raise ValueError(f"skipped_cut: lane {link} counts {counters.sections_skipped} skipped and "
+                             f"{counters.sections_truncated} truncated sections")
+        build = case.builds[link]
+        position = next(i for i, f in enumerate(build.frames) if f.plan_index == skipped_index)
+        end = (build.frame_starts[position] + 8 + len(build.frames[position].wire)) // 8
+        arriving = sum(1 for t in case.times[link] if case.times[link][end] < t <= case.times[link][end] + fill_ns)
+        followers = sum(1 for start in build.frame_starts[position + 1:]
+                        if case.times[link][start // 8] <= case.times[link][end] + fill_ns)
+        if arriving <= 2 * EB_WORDS or followers < 4:
+            raise ValueError(f"skipped_cut: link {link} sends {arriving} words and {followers} frames "
+                             "during a fill")
+    case.notes.append(f"a fill would last {fill_ns:.0f} ns, over which each link sends "
+                      f"{arriving} words and starts {followers} frames")
+
+
 BUILDERS = {
     "workload": workload,
     "spread": spread,
@@ -1189,6 +1266,10 @@ BUILDERS = {
     "header_claim_pair": header_claim_pair,
     "carrier_zero": carrier_zero,
 }
+
+BUILDERS.update({
+    "skipped_cut": skipped_cut,
+})
 
 # Inputs on which a check of the bench must fail; only with --bad, and never into tests/cases
 BAD_BUILDERS = {

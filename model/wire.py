@@ -11,6 +11,7 @@ PREAMBLE = bytes([0x55] * 6 + [0xD5])
 ETHERTYPE_ECPRI = 0xAEFE
 TPID_VLAN = 0x8100
 COMP_HDR_BFP9 = 0x91
+SHORTEST_GAP = 5           # terminate and four idle characters
 
 
 @dataclass
@@ -112,12 +113,13 @@ class LinkStream:
 
     def frame(self, wire_bytes: bytes, min_gap: int = 12):
         """Add one frame (with its FCS) after an inter-frame gap that averages min_gap
-        with the deficit idle count; the start character lands in byte 0 or 4."""
+        with the deficit idle count; the start character lands in byte 0 or 4. The deficit
+        never takes a gap below SHORTEST_GAP."""
         if self.frame_starts:
             self.idle(min_gap - 1)
             remainder = len(self.chars) % 4
             if remainder:
-                if self.deficit + remainder <= 3:
+                if self.deficit + remainder <= 3 and min_gap - remainder >= SHORTEST_GAP:
                     del self.chars[len(self.chars) - remainder:]
                     self.deficit += remainder
                 else:
