@@ -1171,6 +1171,8 @@ def carrier_zero(seed=141):
 
 # Directed cases of the lane parser and the pool word buffer
 
+import random  # noqa: E402
+
 from model.wire import SHORTEST_GAP  # noqa: E402
 
 SKIPPED_START_PRB = 150
@@ -1246,6 +1248,76 @@ def check_skipped_cut(case, skipped_index):
                       f"{arriving} words and starts {followers} frames")
 
 
+OVERFLOW_FRAMES = 60
+WORD_NS = 2.56
+
+# Seeds of buffer_overflow_random whose traffic overflows a lane's pool word buffer in release
+# 1.0, three of the four such seeds from 1 to 119
+OVERFLOW_SEEDS = (85, 98, 111)
+
+
+def buffer_overflow(seed=201):
+    """Links at 0 ppm, link 1 leading and the other three 230 to 480 words (0.6 to 1.2 us) behind
+    it, with 60 frames of one to three sections of 1 to 8 PRBs back to back at line rate,
+    mac_ready always high and AGE_LIMIT 3100. Every lane is placed in every section, so its pool word buffer must
+    never hold more than it can take, and every PRB must carry the sum of all four lanes."""
+    return overflow_case("buffer_overflow", seed, leader=1, spread_words=(230, 480))
+
+
+def buffer_overflow_random(seed):
+    """As buffer_overflow, with a random leading link, spreads of 50 to 740 words, and every
+    other seed a random mac_ready."""
+    rng = random.Random(seed)
+    stall = rng.randint(600, 950) if seed % 2 else None
+    return overflow_case(f"buffer_overflow_seed{seed}", seed, leader=rng.randint(0, 3),
+                         spread_words=(50, 740), ready_per_mille=stall)
+
+
+def overflow_case(name, seed, leader, spread_words, ready_per_mille=None):
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
+    rng = case.rng
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO + rng.randint(*spread_words) * WORD_NS for _ in range(4)]
+    case.go_ns[leader] = GO
+    frame_id = 0x6E
+    count = 0
+    for subframe, slot, symbol in symbol_sequence(8, 0, 1, (OVERFLOW_FRAMES + 7) // 8):
+        for eaxc in range(8):
+            if count == OVERFLOW_FRAMES:
+                break
+            sections = []
+            start = 0
+            for number in range(rng.randint(1, 3)):
+                width = rng.randint(1, 8)
+                sections.append(SectionPlan(0x700 + 16 * symbol + 2 * eaxc + 256 * number, start, width))
+                start += width
+            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+            count += 1
+    case.start_sequence()
+    if ready_per_mille:
+        case.mac_ready(2, ready_per_mille)
+    go_links(case)
+    case.compute()
+    check_overflow_case(case)
+    spreads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+    case.notes.append(f"links start {spreads} words after the first"
+                      + (f", mac_ready {ready_per_mille} per mille" if ready_per_mille else ""))
+    finish(case)
+    return case
+
+
+def check_overflow_case(case):
+    """Every lane adds to every section, and nothing is dropped, lost or late."""
+    pool = case.pools[-1]
+    partial = [e.key[5] for e in pool.ring if sorted(e.added) != [0, 1, 2, 3] or e.late or e.close]
+    counters = pool.counters
+    if partial or any(counters.section_drops) or counters.late_drops or counters.lost_prbs:
+        raise ValueError(f"{case.name}: sections {partial} lack a lane, or the pool drops")
+    if len(pool.ring) < OVERFLOW_FRAMES:
+        raise ValueError(f"{case.name}: {len(pool.ring)} sections")
+
+
 BUILDERS = {
     "workload": workload,
     "spread": spread,
@@ -1269,7 +1341,10 @@ BUILDERS = {
 
 BUILDERS.update({
     "skipped_cut": skipped_cut,
+    "buffer_overflow": buffer_overflow,
 })
+BUILDERS.update({f"buffer_overflow_seed{seed}": (lambda seed=seed: buffer_overflow_random(seed))
+                 for seed in OVERFLOW_SEEDS})
 
 # Inputs on which a check of the bench must fail; only with --bad, and never into tests/cases
 BAD_BUILDERS = {

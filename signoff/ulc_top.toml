@@ -130,3 +130,10 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=skipped_cut"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=buffer_overflow", "+test=buffer_overflow +seed=85", "+test=buffer_overflow +seed=98",
+            "+test=buffer_overflow +seed=111"]
+timescale = "1ns/1ps"
