@@ -12,7 +12,7 @@ from model import numerics                                     # noqa: E402
 from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
 from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame   # noqa: E402
 from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
-from model.wire import frames_from_words, LinkStream, START    # noqa: E402
+from model.wire import frames_from_words, LinkStream, START, SHORTEST_GAP    # noqa: E402
 
 
 # CRC-32 of IEEE 802.3
@@ -192,6 +192,18 @@ def test_xgmii_start_lanes_and_gap():
     gaps = [starts[i + 1] - starts[i] - (8 + len(frames[i].wire)) for i in range(len(starts) - 1)]
     assert all(9 <= gap <= 15 for gap in gaps)
     assert abs(sum(gaps) / len(gaps) - 12) < 1.5
+
+
+def test_shortest_gap_keeps_four_idles():
+    config = LaneConfig(enable=1, pcid_match=7)
+    # cut frames of every length modulo four, so that every gap needs its own padding
+    frames = [LinkFrame(0, _frame(_plan(), config, cut_at=60 + k, cut_fcs=True), SHORTEST_GAP) for k in range(12)]
+    build = build_link(frames)
+    starts = build.frame_starts
+    assert all(start % 4 == 0 for start in starts)
+    gaps = [starts[i + 1] - starts[i] - (8 + len(frames[i].wire)) for i in range(len(starts) - 1)]
+    assert all(SHORTEST_GAP <= gap <= SHORTEST_GAP + 3 for gap in gaps)
+    assert len(set(gaps)) == 4
 
 
 def test_lane_parses_what_the_generator_builds():
