@@ -93,6 +93,20 @@ from = ["core_rst_n", "ring_rst_n", "rx_rst*_n"]
 to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n", "u_lane*.rx_rst_n"]
 reason = "raw resets to the lane pins, each synchronized inside the lane in every domain that uses it"
 
+# Directed runs of the lane parser and the pool word buffer
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=skipped_cut"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=buffer_overflow", "+test=buffer_overflow +seed=85", "+test=buffer_overflow +seed=98",
+            "+test=buffer_overflow +seed=111"]
+timescale = "1ns/1ps"
+
 # Directed runs beyond the design's twelve
 [[extra_bench]]
 top = "ulc_top_tb"
@@ -122,18 +136,4 @@ timescale = "1ns/1ps"
 top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=header_claim_pair"]
-timescale = "1ns/1ps"
-
-# Directed runs of the lane parser and the pool word buffer
-[[extra_bench]]
-top = "ulc_top_tb"
-files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
-plusargs = ["+test=skipped_cut"]
-timescale = "1ns/1ps"
-
-[[extra_bench]]
-top = "ulc_top_tb"
-files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
-plusargs = ["+test=buffer_overflow", "+test=buffer_overflow +seed=85", "+test=buffer_overflow +seed=98",
-            "+test=buffer_overflow +seed=111"]
 timescale = "1ns/1ps"
