@@ -1238,9 +1238,10 @@ def check_skipped_cut(case, skipped_index):
         build = case.builds[link]
         position = next(i for i, f in enumerate(build.frames) if f.plan_index == skipped_index)
         end = (build.frame_starts[position] + 8 + len(build.frames[position].wire)) // 8
-        arriving = sum(1 for t in case.times[link] if case.times[link][end] < t <= case.times[link][end] + fill_ns)
+        cut_ns = case.times[link][end]
+        arriving = sum(1 for t in case.times[link] if cut_ns < t <= cut_ns + fill_ns)
         followers = sum(1 for start in build.frame_starts[position + 1:]
-                        if case.times[link][start // 8] <= case.times[link][end] + fill_ns)
+                        if case.times[link][start // 8] <= cut_ns + fill_ns)
         if arriving <= 2 * EB_WORDS or followers < 4:
             raise ValueError(f"skipped_cut: link {link} sends {arriving} words and {followers} frames "
                              "during a fill")
@@ -1259,8 +1260,9 @@ OVERFLOW_SEEDS = (85, 98, 111)
 def buffer_overflow(seed=201):
     """Links at 0 ppm, link 1 leading and the other three 230 to 480 words (0.6 to 1.2 us) behind
     it, with 60 frames of one to three sections of 1 to 8 PRBs back to back at line rate,
-    mac_ready always high and AGE_LIMIT 3100. Every lane is placed in every section, so its pool word buffer must
-    never hold more than it can take, and every PRB must carry the sum of all four lanes."""
+    mac_ready always high and AGE_LIMIT 3100. Every lane is placed in every section, so its pool
+    word buffer must never hold more than it can take, and every PRB must carry the sum of all
+    four lanes."""
     return overflow_case("buffer_overflow", seed, leader=1, spread_words=(230, 480))
 
 

@@ -197,7 +197,8 @@ def test_xgmii_start_lanes_and_gap():
 def test_shortest_gap_keeps_four_idles():
     config = LaneConfig(enable=1, pcid_match=7)
     # cut frames of every length modulo four, so that every gap needs its own padding
-    frames = [LinkFrame(0, _frame(_plan(), config, cut_at=60 + k, cut_fcs=True), SHORTEST_GAP) for k in range(12)]
+    frames = [LinkFrame(0, _frame(_plan(), config, cut_at=60 + k, cut_fcs=True), SHORTEST_GAP)
+              for k in range(12)]
     build = build_link(frames)
     starts = build.frame_starts
     assert all(start % 4 == 0 for start in starts)
