@@ -119,6 +119,7 @@ class Case:
         self.block_time = 0.0
         self.write_word_map = False
         self.record_hooks = []
+        self.open_lanes = {}                   # lane -> ns after which it may be absent from any section
 
     # traffic
 
@@ -253,15 +254,30 @@ class Case:
         self.cut_variants = {}
         for link in range(4):
             self._run_lane(link, deliveries, rejoins)
+        for epoch in range(epochs):
+            start = self._epoch_start(epoch)
+            rejoins[epoch] += [(start, lane) for lane in range(4)]
+            for when, lane in self.enable_times():
+                if start < when and (epoch + 1 == epochs or when < self.core_resets[epoch][0]):
+                    rejoins[epoch].append((when, lane))
         self.pools = []
         self.out_time = 0.0
         self.close_late_words = 0
         for epoch in range(epochs):
             top = self.config_at(4, self._epoch_start(epoch))
-            pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch], expected=self.expected_lanes)
+            pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch], expected=self.expected_lanes,
+                           open_lanes=self.open_lanes)
             self.pools.append(pool)
             self._records(epoch, pool, top)
         self.top_counters = [pool.counters for pool in self.pools]
+
+    def enable_times(self):
+        """(ns, lane) at which a configuration change brings a lane into the expected set."""
+        times = []
+        for when, _, _ in sorted(self.config_changes, key=lambda change: change[0]):
+            before = set(self.configured_lanes(when - 1e-3))
+            times += [(when, lane) for lane in self.configured_lanes(when) if lane not in before]
+        return times
 
     def _epoch_start(self, epoch):
         return 0.0 if epoch == 0 else self.core_resets[epoch - 1][1]
@@ -570,9 +586,10 @@ class Case:
         sent = [r for r in self.records if not r.flags & OPTIONAL and r.frame and r.epoch == epoch]
         values = {"prbs_sent": sum(r.key[7] for r in sent), "sections_sent": len(sent),
                   "late_drops": counters.late_drops, "lost_prbs": counters.lost_prbs}
-        if self.close_late_words and (4, "late_drops") not in self.counter_ranges:
-            self.counter_ranges[(4, "late_drops")] = (counters.late_drops,
-                                                     counters.late_drops + self.close_late_words)
+        either = self.pools[-1].either
+        open_words = self.close_late_words + self.pools[-1].either_words
+        if open_words and (4, "late_drops") not in self.counter_ranges:
+            self.counter_ranges[(4, "late_drops")] = (counters.late_drops, counters.late_drops + open_words)
         observed = {"prbs_sent": SEEN_PRBS, "sections_sent": SEEN_FRAMES, "lost_prbs": SEEN_LOST_PRBS}
         for name in ("prbs_sent", "sections_sent", "late_drops", "lost_prbs"):
             limits = self.counter_ranges.get((4, name), (values[name], values[name]))
@@ -583,7 +600,7 @@ class Case:
                 self.ring_read16(NODE_TOP, TOP_STATUS[name], limits[0], limits[1])
         for lane in range(4):
             value = counters.section_drops[lane]
-            low, high = self.counter_ranges.get((4, f"section_drops{lane}"), (value, value))
+            low, high = self.counter_ranges.get((4, f"section_drops{lane}"), (value - either[lane], value))
             self.ring_read16(NODE_TOP, TOP_STATUS["section_drops"] + 2 * lane, low, high)
         low, high = self.counter_ranges.get((4, "pool_high_water"), (1, 2048))
         self.ring_read16(NODE_TOP, TOP_STATUS["pool_high_water"], low, high, FIGURE_CODES["pool_high_water"])

@@ -332,8 +332,6 @@ def fields(seed=41):
     case.add_frame(FramePlan(4, frame_id, subframe, slot, symbol, [SectionPlan(0xABC, 1, 6, rb=1)]))
     case.add_frame(FramePlan(6, frame_id, subframe, slot, symbol,
                              [SectionPlan(5, 0, 274, num_field=0), SectionPlan(6, 270, 5), SectionPlan(10, 274, 1)]))
-    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
-                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     case.add_frame(FramePlan(5, frame_id, subframe, slot, symbol, [SectionPlan(7, 137, 3)]))
     case.add_frame(FramePlan(7, frame_id, subframe, slot, symbol,
                              [SectionPlan(8, 100, 10, pattern="values",
@@ -343,6 +341,10 @@ def fields(seed=41):
         big.values.append([(case.rng.randint(8, 15), [case.rng.randint(-256, 255) for _ in range(24)])
                            for _ in range(4)])
     case.add_frame(FramePlan(1, frame_id, subframe, slot, symbol, [big]))
+    # The symInc section comes last: its claim makes symbol 7 the latest claimed time, and the
+    # pool drops every later descriptor of symbol 6 as earlier than that.
+    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
+                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     subframe, slot, symbol = symbols[6]
     # the weights of the next symbol show the estimates after the zero measurements
     for eaxc in range(8):
@@ -607,8 +609,9 @@ def script_rx_reset(case, link, assert_ns, release_ns):
 
 
 def rejoin_alternatives(case, link, after_ns):
-    """Sections after the lane is back may or may not include it: the specification does not
-    say where a returning lane finds its place in the ring."""
+    """Sections after the lane is back may or may not include it: where a returning lane finds
+    its place hangs on the order of claims at the head, or on its word buffer while it searches.
+    The case sets case.open_lanes to match before its last compute."""
     rejoined = 0
     for record in case.records:
         if record.completion > after_ns and link in record.entry.added:
@@ -637,6 +640,7 @@ def rst_rx(seed=81):
     short = [(GO + 8000.0 + 430.0 * k + 37.0 * k * k, GO + 8150.0 + 430.0 * k + 37.0 * k * k) for k in range(5)]
     plan_rx_reset(case, 1, *hold)
     plan_rx_reset(case, 0, *leading)
+    case.open_lanes = {1: hold[1], 0: leading[1], 2: short[0][1]}
     for window in short:
         case.compute()
         plan_rx_reset(case, 2, *window, lag_ns=0.0)

@@ -8,6 +8,20 @@ from model.wire import ETHERTYPE_ECPRI, COMP_HDR_BFP9
 LOOK_AHEAD = 4
 SEND_LATENCY_CYCLES = 20
 SEND_PACE = 1.2
+RECENT_SENT = 4
+FORGET_CYCLES = 65536
+TIME_MODULUS = 1 << 24
+
+
+def section_time(key):
+    """(frameId, subframeId, slotId, symbol) as one number with the key's field widths."""
+    frame, subframe, slot, symbol = key[:4]
+    return (frame << 16) | (subframe << 12) | (slot << 6) | symbol
+
+
+def earlier(first, second):
+    """Whether section time first is earlier than second. Only frameId wraps, and it is on top."""
+    return 1 <= (second - first) % TIME_MODULUS < TIME_MODULUS // 2
 
 
 @dataclass
@@ -76,22 +90,34 @@ class Pool:
         self.counters = TopCounters()
         self.ring = []
         self.position = [0, 0, 0, 0]
+        self.ahead = [0, 0, 0, 0]      # where the next search of a lane in rejoining starts
         self.rejoining = set()
         self.close_calls = 0
         self.free_calls = 0
+        self.forget_calls = 0
         self.drops = []          # (lane, Delivery) dropped by the look-ahead rule
         self.freed = 0           # sections sent, a prefix of the ring
         self.last_sent = 0.0
+        self.latest = None       # latest claimed time T
+        self.last_claim = None   # ns of the last header claim
+        self.either = [0, 0, 0, 0]
+        self.either_words = 0
+        self.settle = {}         # lane -> ring index that must be sent before its next descriptor
 
     @property
     def age_ns(self):
         return self.config.age_limit * self.core_period_ns
 
+    @property
+    def forget_ns(self):
+        return FORGET_CYCLES * self.core_period_ns
+
     def rejoin(self, lane: int):
-        """A lane that comes back into the expected set looks for its next section anywhere
-        ahead of its position (the specification leaves this open; the bench also accepts the
-        lane's absence from every later section)."""
+        """A lane that enters the expected set searches from the oldest section in the pool,
+        with no look-ahead limit, until one of its descriptors is placed."""
         self.rejoining.add(lane)
+        self.position[lane] = 0
+        self.ahead[lane] = 0
 
     def completion(self, entry: Entry):
         """When the entry's last PRB completes, from the lanes that add to it or pass it so far.
@@ -131,52 +157,98 @@ class Pool:
                 self.last_sent = sent
         return reach
 
-    def _place(self, key, position: int, searching: bool):
-        """Where a descriptor goes from a position: the ring's length to claim at the head, the
-        index of its section, or None to drop it."""
-        if position == len(self.ring):
-            return position
-        for ahead in range(len(self.ring) if searching else LOOK_AHEAD):
-            index = position + ahead
-            if index >= len(self.ring):
-                break
-            if self.ring[index].key == key:
-                return index
-        return None
+    def latest_at(self, when: float):
+        """T as a descriptor at the given time sees it: unset after FORGET_CYCLES without a claim."""
+        if self.last_claim is None or when - self.last_claim > self.forget_ns:
+            return None
+        return self.latest
+
+    def _decide(self, key, start: int, deep: bool, sent: int, latest):
+        """Where a descriptor goes from the section where its search starts: ("add", index),
+        ("claim", ring length) or ("drop", None). sent: how many sections the pool has sent."""
+        ring = self.ring
+        end = len(ring) if deep else min(len(ring), start + LOOK_AHEAD)
+        for index in range(start, end):
+            if ring[index].key == key:
+                return "add", index
+        if not deep and start + LOOK_AHEAD <= len(ring):
+            return "drop", None
+
+        # the search reaches the head
+        time = section_time(key)
+        if latest is not None and earlier(time, latest):
+            return "drop", None
+        if any(entry.key == key for entry in ring[max(0, sent - RECENT_SENT):sent]):
+            return "drop", None
+        if start == len(ring) or latest is None or earlier(latest, time):
+            return "claim", len(ring)
+        return "drop", None
+
+    def _all_late(self, entry: Entry, delivery: Delivery):
+        firsts = self.first_times(entry)
+        return all(when - firsts[k] > self.age_ns + self.margin_ns for k, when in enumerate(delivery.prb_times))
+
+    def _pass(self, lane: int, first: int, last: int, when: float):
+        for entry in self.ring[first:last]:
+            if lane not in entry.added and lane not in entry.passed:
+                entry.passed[lane] = when
 
     def deliver(self, delivery: Delivery):
         lane = delivery.lane
         key = delivery.section.key.as_tuple()
-        searching = lane in self.rejoining
-        if searching:
-            self.rejoining.discard(lane)
-            for index in range(self.position[lane], len(self.ring)):
-                if self.ring[index].key == key:
-                    break
-            else:
-                self.position[lane] = len(self.ring)
+        when = delivery.time
+        deep = lane in self.rejoining
 
         # a lane whose position is at a section that the pool sends moves to the next one
-        reach = self._free_until(delivery.time)
-        position = max(self.position[lane], self.freed)
-        place = self._place(key, position, searching)
-        if place != self._place(key, max(position, reach), searching):
+        reach = self._free_until(when)
+        settle = self.settle.pop(lane, None)
+        if settle is not None and self.freed <= settle:
             self.free_calls += 1
+        position = max(self.position[lane], self.freed)
+        start = max(self.ahead[lane], position) if deep else position
+        latest = self.latest_at(when)
+        decision = self._decide(key, start, deep, self.freed, latest)
+        late = self._decide(key, max(start, reach), deep, reach, latest)
+        if decision != late:
+            kind, place = decision
+            if kind == "add" and late[0] == "drop" and self._all_late(self.ring[place], delivery):
+                # Found while the pool sends it, the section takes the lane's words as late ones.
+                # Either way no frame changes, only LATE_DROPS or SECTION_DROPS.
+                self.either[lane] += 1
+                self.either_words += 4 * len(delivery.prb_times)
+                self.settle[lane] = place
+                decision = late
+            else:
+                self.free_calls += 1
+        if self.last_claim is not None and abs(when - self.last_claim - self.forget_ns) < self.margin_ns:
+            other = self.latest if latest is None else None
+            if self._decide(key, start, deep, self.freed, other) != decision:
+                self.forget_calls += 1
         self.position[lane] = position
 
-        if place == len(self.ring):
-            self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}))
+        kind, place = decision
+        if kind == "claim":
+            self._pass(lane, position, len(self.ring), when)
+            self.ring.append(Entry(key, delivery.section, when, {lane: delivery}))
             self.position[lane] = len(self.ring)
-        elif place is not None:
+            self.rejoining.discard(lane)
+            time = section_time(key)
+            if latest is None or earlier(latest, time):
+                self.latest = time
+            self.last_claim = when
+        elif kind == "add":
             entry = self.ring[place]
-            for skipped in self.ring[position:place]:
-                skipped.passed[lane] = delivery.time
+            self._pass(lane, position, place, when)
             entry.added[lane] = delivery
             self.position[lane] = place + 1
+            self.rejoining.discard(lane)
             self._check_age(entry, lane)
         else:
             self.counters.section_drops[lane] += 1
             self.drops.append((lane, delivery))
+            if deep:
+                # the next search starts at the open head section that this one passed
+                self.ahead[lane] = len(self.ring) - 1 if start < len(self.ring) else start
 
     def _check_age(self, entry: Entry, lane: int):
         """Mark PRBs that this lane delivers after their word closed on age."""
@@ -214,19 +286,29 @@ class Pool:
                 self.deliver(item)
         return self.ring
 
-    def outcome(self):
-        """What the ports can tell apart: ring order, lanes and late PRBs per entry, drops."""
-        return ([(e.key, sorted(e.added)) for e in self.ring], list(self.counters.section_drops))
+    def outcome(self, open_lanes=None):
+        """What the ports can tell apart: ring order, lanes and late PRBs per entry, drops.
+        open_lanes: lane -> ns after which the case accepts the lane's absence from any section,
+        so its place there is left out."""
+        open_lanes = open_lanes or {}
+        entries = []
+        for entry in self.ring:
+            lanes = [lane for lane in sorted(entry.added)
+                     if lane not in open_lanes or entry.first_time < open_lanes[lane]]
+            entries.append((entry.key, lanes))
+        drops = [None if lane in open_lanes else count for lane, count in enumerate(self.counters.section_drops)]
+        return entries, drops
 
 
 def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0,
-            trials=12, seed=1, expected=None):
+            trials=12, seed=1, expected=None, open_lanes=None):
     """Runs the pool rules, then again with every lane's times moved by up to jitter_ns, and
     refuses a case whose outcome depends on that."""
     import random
+    open_lanes = {lane: when - jitter_ns for lane, when in (open_lanes or {}).items()}
     pool = Pool(config, core_period_ns, expected=expected)
     pool.run(deliveries, rejoins)
-    reference = pool.outcome()
+    reference = pool.outcome(open_lanes)
     rng = random.Random(seed)
     for _ in range(trials):
         shift = [rng.uniform(-jitter_ns, jitter_ns) for _ in range(4)]
@@ -236,12 +318,15 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
             moved.append(Delivery(d.lane, d.section, d.time + offset, [t + offset for t in d.prb_times]))
         trial = Pool(config, core_period_ns, expected=expected)
         trial.run(moved, [(t + shift[lane], lane) for t, lane in rejoins])
-        if trial.outcome() != reference:
+        if trial.outcome(open_lanes) != reference:
             raise AmbiguousOrder("the pool outcome depends on lane timing within "
                                  f"{jitter_ns} ns")
     if pool.free_calls:
         raise AmbiguousOrder(f"{pool.free_calls} lanes deliver within {pool.margin_ns} ns of the "
                              "time at which the section at their position is sent")
+    if pool.forget_calls:
+        raise AmbiguousOrder(f"{pool.forget_calls} descriptors reach the head within {pool.margin_ns} ns "
+                             "of the time at which the latest claimed time is forgotten")
     return pool
 
 

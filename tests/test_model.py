@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import numerics                                     # noqa: E402
 from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
-from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame   # noqa: E402
+from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier   # noqa: E402
 from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
 from model.wire import frames_from_words, LinkStream, START    # noqa: E402
 
@@ -343,6 +343,76 @@ def test_pool_shut_out_lane_rejoins_only_after_a_pause():
     with_lane_2 = [e.key[5] for e in pool.ring if 2 in e.added]
     assert with_lane_2 == list(range(10)) + list(range(50, 60))
     assert pool.counters.section_drops == [0, 0, 30, 0]
+
+
+def _timed(lane, key_id, when, symbol, frame=1):
+    delivery = _delivery(lane, key_id, when)
+    key = delivery.section.key
+    key.frame, key.symbol = frame, symbol
+    return delivery
+
+
+def test_section_time_wraps_on_frame_id_only():
+    def time(frame, subframe, slot, symbol):
+        return section_time((frame, subframe, slot, symbol))
+    assert earlier(time(1, 9, 1, 13), time(2, 0, 0, 0))
+    assert earlier(time(255, 9, 1, 13), time(0, 0, 0, 0))
+    assert earlier(time(200, 0, 0, 0), time(71, 0, 0, 0))
+    assert not earlier(time(72, 0, 0, 0), time(200, 0, 0, 0))
+    assert not earlier(time(3, 2, 1, 5), time(3, 2, 1, 5))
+    assert earlier(time(3, 2, 0, 13), time(3, 2, 1, 0))
+
+
+def test_pool_repeat_of_one_of_the_last_four_sent_is_dropped():
+    # sections sent one by one, 1 us apart; the pool is empty when each arrives
+    config = TopConfig(lane_enable=0xF, age_limit=400)
+    pool = Pool(config, 0.904224)
+    order = [0, 0, 1, 2, 0, 3, 4, 0]
+    pool.run([_delivery(lane, k, 1000.0 * n + lane) for n, k in enumerate(order) for lane in range(4)])
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4, 0]
+    assert pool.counters.section_drops == [2, 2, 2, 2]
+
+
+def test_pool_lane_later_than_the_latest_claimed_time_is_dropped():
+    # lane 3 delivers every symbol 1 us late, after the pool has sent it on age
+    config = TopConfig(lane_enable=0xF, age_limit=300)
+    pool = Pool(config, 0.904224)
+    deliveries = [_timed(lane, 0, 100.0 * k + (1000.0 if lane == 3 else lane), symbol=k)
+                  for k in range(12) for lane in range(4)]
+    pool.run(deliveries)
+    assert len(pool.ring) == 12 and all(sorted(e.added) == [0, 1, 2] for e in pool.ring)
+    assert pool.counters.section_drops == [0, 0, 0, 12]
+
+
+def test_pool_lane_ahead_claims_a_later_time_after_passing_the_head():
+    # lane 0 leads by 10 ns and loses symbol 4: its search for symbol 5 passes the others'
+    # section of symbol 4 at the head, and it claims symbol 5 there because that time is later
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_timed(lane, 0, 300.0 * k + (0 if lane == 0 else 10.0), symbol=k)
+                  for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
+    pool.run(deliveries)
+    assert [e.key[3] for e in pool.ring] == list(range(8))
+    assert [sorted(e.added) for e in pool.ring][4:6] == [[1, 2, 3], [0, 1, 2, 3]]
+    assert 0 in pool.ring[4].passed and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lane_entering_ahead_claims_its_first_later_time():
+    # lane 2 enters the expected set 20 ns ahead of the others, in the middle of traffic
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_timed(lane, 0, 100.0 * k + (0 if lane == 2 else 20.0), symbol=k)
+                  for k in range(10) for lane in range(4) if lane != 2 or k >= 4]
+    pool.run(deliveries, rejoins=[(350.0, 2)])
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 3]] * 4 + [[0, 1, 2, 3]] * 6
+
+
+def test_pool_latest_claimed_time_is_forgotten_after_65536_cycles():
+    # symbol 5 is claimed, then symbol 3 comes after a long idle: the pool forgets T and takes it
+    pool = Pool(TopConfig(lane_enable=0x1), 0.904224)
+    idle = 65536 * 0.904224
+    pool.run([_timed(0, 0, 100.0, symbol=5), _timed(0, 0, 200.0, symbol=3),
+              _timed(0, 0, 300.0 + idle, symbol=3)])
+    assert [e.key[3] for e in pool.ring] == [5, 3]
+    assert pool.counters.section_drops == [1, 0, 0, 0]
 
 
 def test_lane_skips_a_section_beyond_the_carrier():
