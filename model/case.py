@@ -133,8 +133,8 @@ class Case:
             if option == "drop":
                 continue
             if option == "lost":
-                # start and preamble, frame, terminate and the gap before it
-                self.lost_bytes[link] += 8 + len(self._link_frame(index, link, {}).wire) + 1 + 12
+                # start and preamble, frame, terminate, the gap before it and any idle after it
+                self.lost_bytes[link] += 8 + len(self._link_frame(index, link, {}).wire) + 1 + 12 + plan_frame.gap_after
                 continue
             link_frame = self._link_frame(index, link, option)
             link_frame.extra_gap += self.lost_bytes[link]

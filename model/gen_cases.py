@@ -1200,6 +1200,70 @@ BAD_BUILDERS = {
 }
 
 
+# Directed runs of the pool's claim rules: the latest claimed time, the last four sections sent
+# and the lanes' header caches
+
+RULE_GAP_NS = 1000.0
+WORD_NS = 2.56
+
+
+def one_section_frames(case, frame_id, first, count, prbs, eaxcs=range(8), section_base=0x100):
+    """count frames of one section each, at successive symbol times from first, with eAxCs in
+    turn and 1 to prbs PRBs at a random start inside the carrier of 24."""
+    indices = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(*first, count)):
+        size = case.rng.randint(1, prbs)
+        start = case.rng.randint(0, 24 - size)
+        eaxc = eaxcs[number % len(eaxcs)]
+        section = SectionPlan((section_base + number) & 0xFFF, start, size)
+        indices.append(case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, [section])))
+    return indices
+
+
+def sent_twice(seed=151):
+    """Sections A to E of one eAxC share one symbol time and differ in sectionId. Each group
+    arrives on aligned links after the pool has sent everything: A, A again, B and C, A on
+    link 2 alone, D and E, then A. The second A and the lone A are among the last four sections
+    sent, so every lane drops them and counts each in SECTION_DROPS. The last A comes after four
+    other sections and is sent again."""
+    case = Case("sent_twice", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 400
+    case.go_ns = [GO, GO + 3.0, GO + 6.0, GO + 9.0]
+    frame_id, subframe, slot, symbol = 0x2A, 3, 1, 9
+    sizes = {name: case.rng.randint(1, 3) for name in "ABCDE"}
+    sections = {name: SectionPlan(0x150 + number, 4 * number, sizes[name]) for number, name in enumerate("ABCDE")}
+    groups = [("A", None), ("A", None), ("BC", None), ("A", 2), ("DE", None), ("A", None)]
+    gap = int(RULE_GAP_NS * LINE_RATE_BYTES_PER_NS)
+    for names, alone in groups:
+        for number, name in enumerate(names):
+            plan_frame = FramePlan(5, frame_id, subframe, slot, symbol, [sections[name]])
+            if number == len(names) - 1:
+                plan_frame.gap_after = gap
+            per_link = None if alone is None else {link: "lost" for link in range(4) if link != alone}
+            case.add_frame(plan_frame, per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    sent = [sections_named(case, r.key[5]) for r in case.records]
+    drops = case.top_counters[-1].section_drops
+    if sent != list("ABCDEA") or drops != [1 + (lane == 2) for lane in range(4)]:
+        raise ValueError(f"sent_twice: the model sends {''.join(sent)} with drops {drops}")
+    case.notes.append(f"sections sent {''.join(sent)}, SECTION_DROPS {drops}")
+    finish(case)
+    return case
+
+
+def sections_named(case, section_id):
+    return "ABCDE"[section_id - 0x150]
+
+
+RULE_BUILDERS = {
+    "sent_twice": sent_twice,
+}
+BUILDERS.update(RULE_BUILDERS)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", action="append", help="build only this case")

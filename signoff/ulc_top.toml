@@ -123,3 +123,10 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=header_claim_pair"]
 timescale = "1ns/1ps"
+
+# Directed runs of the pool's claim rules
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=sent_twice"]
+timescale = "1ns/1ps"
