@@ -120,6 +120,7 @@ class Case:
         self.write_word_map = False
         self.record_hooks = []
         self.open_lanes = {}                   # lane -> ns after which it may be absent from any section
+        self.jitter_ns = 30.0                  # lane timing that the pool's outcome must not hang on
 
     # traffic
 
@@ -266,7 +267,7 @@ class Case:
         for epoch in range(epochs):
             top = self.config_at(4, self._epoch_start(epoch))
             pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch], expected=self.expected_lanes,
-                           open_lanes=self.open_lanes)
+                           open_lanes=self.open_lanes, jitter_ns=self.jitter_ns)
             self.pools.append(pool)
             self._records(epoch, pool, top)
         self.top_counters = [pool.counters for pool in self.pools]

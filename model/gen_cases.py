@@ -1258,8 +1258,69 @@ def sections_named(case, section_id):
     return "ABCDE"[section_id - 0x150]
 
 
+def late_lane(seed=153):
+    """Links at 0 ppm with link 1 390 words (about 1 us) behind the others, AGE_LIMIT 300 (271 ns),
+    and 50 frames of one one-PRB section each at line rate, one symbol time after another. Every
+    section is sent on age before lane 1 delivers it, so lane 1's descriptors are earlier than the
+    latest claimed time, or among the last four sent, and are dropped: 50 frames of lanes 0, 2
+    and 3, and SECTION_DROPS 50 at lane 1."""
+    case = Case("late_lane", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 300
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 390 * WORD_NS, GO, GO]
+    one_section_frames(case, 0x4B, (2, 0, 0), 50, prbs=1)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_late(case, [1], 50)
+    finish(case)
+    return case
+
+
+def late_lane_short_age(seed=155):
+    """As late_lane with AGE_LIMIT 0 and links 1 to 3 30 words (77 ns) behind link 0. Each
+    section is sent once lane 0 has added to it, before the others deliver it, and they must
+    drop it rather than claim it again. A lane that still finds the section while the pool sends
+    it counts its words in LATE_DROPS instead, so both counters take a range. With AGE_LIMIT 0
+    the head section closes on age before its PRB is claimed, which the model does not follow,
+    so a PRB may also go out as zeros and count in LOST_PRBS."""
+    case = Case("late_lane_short_age", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 0
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 30 * WORD_NS, GO + 30 * WORD_NS, GO + 30 * WORD_NS]
+    # The links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
+    # to a core cycle or two. Moved by 30 ns, a late lane would come within the model's 70 ns
+    # margin of the age limit, where its words may or may not be added.
+    case.jitter_ns = 3.0
+    case.lossy = True
+    one_section_frames(case, 0x4C, (5, 1, 3), 50, prbs=1)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_late(case, [1, 2, 3], 50)
+    case.counter_ranges[(4, "lost_prbs")] = None
+    finish(case)
+    return case
+
+
+def check_late(case, late, count):
+    """Every section is sent once, without the late lanes, each of which drops or adds late."""
+    pool = case.pools[-1]
+    if len(case.records) != count or any(sorted(r.entry.added) != [n for n in range(4) if n not in late]
+                                         for r in case.records):
+        raise ValueError(f"{case.name}: the model sends {len(case.records)} frames")
+    for lane in late:
+        if pool.counters.section_drops[lane] != count:
+            raise ValueError(f"{case.name}: lane {lane} drops {pool.counters.section_drops[lane]} sections")
+    case.notes.append(f"SECTION_DROPS {pool.counters.section_drops}, of which {pool.either} may be late adds")
+
+
 RULE_BUILDERS = {
     "sent_twice": sent_twice,
+    "late_lane": late_lane,
+    "late_lane_short_age": late_lane_short_age,
 }
 BUILDERS.update(RULE_BUILDERS)
 

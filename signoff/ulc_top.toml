@@ -130,3 +130,15 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=sent_twice"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=late_lane"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=late_lane_short_age"]
+timescale = "1ns/1ps"
