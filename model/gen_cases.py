@@ -1317,10 +1317,47 @@ def check_late(case, late, count):
     case.notes.append(f"SECTION_DROPS {pool.counters.section_drops}, of which {pool.either} may be late adds")
 
 
+def leader_lost_section(seed=157):
+    """Links at 0 ppm with link 2 leading and links 0, 3 and 1 2, 4 and 7 words (5 to 18 ns)
+    behind it. After four frames comes a frame of one 30-PRB section whose copy on link 2 carries
+    a wrong ecpriPcid, so lane 2 drops that frame and counts it in FRAMES_DROPPED. Lane 2's next
+    descriptor reaches the head past the others' 30-PRB section, and its time is later than every
+    time claimed, so it claims there. Lane 2 must add to each of the ten later sections."""
+    case = Case("leader_lost_section", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO + 2 * WORD_NS, GO + 7 * WORD_NS, GO, GO + 4 * WORD_NS]
+    frame_id = 0x5D
+    symbols = list(symbol_sequence(8, 1, 6, 15))
+    for number, (subframe, slot, symbol) in enumerate(symbols):
+        eaxc = (3 * number) % 8
+        per_link = None
+        if number == 4:
+            sections = [SectionPlan(0x300, 0, 30)]
+            per_link = {2: {"header_changes": {"pcid": ((PCID_MATCH ^ 0x100) << 3) | eaxc}}}
+        else:
+            size = case.rng.randint(1, 3)
+            sections = [SectionPlan(0x200 + number, case.rng.randint(0, 270 - size), size)]
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    later = [r for r in case.records if r.key[5] > 0x204 and r.key[5] < 0x300]
+    long_record = next(r for r in case.records if r.key[5] == 0x300)
+    if len(later) != 10 or any(2 not in r.entry.added for r in later) or 2 in long_record.entry.added:
+        raise ValueError(f"{case.name}: lane 2 is not in every later section")
+    if case.lane_counters[-1][2].frames_dropped != 1 or any(case.top_counters[-1].section_drops):
+        raise ValueError(f"{case.name}: lane 2 drops {case.lane_counters[-1][2].frames_dropped} frames")
+    case.notes.append("lane 2 claims the section after the one it lost and adds to every later one")
+    finish(case)
+    return case
+
+
 RULE_BUILDERS = {
     "sent_twice": sent_twice,
     "late_lane": late_lane,
     "late_lane_short_age": late_lane_short_age,
+    "leader_lost_section": leader_lost_section,
 }
 BUILDERS.update(RULE_BUILDERS)
 
