@@ -121,6 +121,7 @@ class Case:
         self.record_hooks = []
         self.open_lanes = {}                   # lane -> ns after which it may be absent from any section
         self.jitter_ns = 30.0                  # lane timing that the pool's outcome must not hang on
+        self.open_windows = []                 # (from ns, to ns) in which any section or lane may be missing
 
     # traffic
 
@@ -267,7 +268,8 @@ class Case:
         for epoch in range(epochs):
             top = self.config_at(4, self._epoch_start(epoch))
             pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch], expected=self.expected_lanes,
-                           open_lanes=self.open_lanes, jitter_ns=self.jitter_ns)
+                           open_lanes=self.open_lanes, jitter_ns=self.jitter_ns,
+                           open_windows=self.open_windows)
             self.pools.append(pool)
             self._records(epoch, pool, top)
         self.top_counters = [pool.counters for pool in self.pools]

@@ -1325,6 +1325,7 @@ def leader_lost_section(seed=157):
     time claimed, so it claims there. Lane 2 must add to each of the ten later sections."""
     case = Case("leader_lost_section", seed)
     common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
     case.rx_period = [2.56] * 4
     case.go_ns = [GO + 2 * WORD_NS, GO + 7 * WORD_NS, GO, GO + 4 * WORD_NS]
     frame_id = 0x5D
@@ -1353,11 +1354,106 @@ def leader_lost_section(seed=157):
     return case
 
 
+ENABLE_WINDOW_NS = 250.0
+
+
+def lane_enters_ahead(seed=159):
+    """Links at 0 ppm with link 1 20 words (51 ns) ahead of the others, and 80 frames of one
+    section of 1 to 6 PRBs at line rate, one symbol time after another. LANE_ENABLE leaves lane 1
+    out until a fifth of the traffic has passed, then takes it in. Lane 1's search passes the
+    open head section, and its section's time is later than every time claimed, so it claims at
+    the head and must add to every later section."""
+    case = Case("lane_enters_ahead", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.top_config.lane_enable = 0xD
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO + 20 * WORD_NS, GO, GO + 20 * WORD_NS, GO + 20 * WORD_NS]
+    indices = one_section_frames(case, 0x6E, (1, 1, 2), 80, prbs=6)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    enable_ns = nominal_starts(case, 1)[indices[16]]
+    case.config_changes.append((enable_ns, 4, {"lane_enable": 0xF}))
+    case.open_windows = [(enable_ns, enable_ns + ENABLE_WINDOW_NS)]
+    case.compute()
+    case.wait(enable_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x0F)
+    case.ring_sync()
+    check_ahead(case, 1, enable_ns)
+    finish(case)
+    return case
+
+
+def lane_returns_ahead(seed=161):
+    """As lane_enters_ahead with every lane enabled and link 3 12 words (31 ns) ahead. Lane 3's
+    receive reset of 200 ns in traffic takes it out of the expected set, and once it is back its
+    first complete section is later than every time claimed, so it claims at the head and must
+    add to every later section. The section that the reset cuts may hold part of lane 3's
+    samples or none."""
+    case = Case("lane_returns_ahead", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO, GO, GO - 12 * WORD_NS]
+    indices = one_section_frames(case, 0x6F, (6, 0, 9), 80, prbs=6)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    assert_ns = nominal_starts(case, 3)[indices[40]] + 30.0
+    release_ns = assert_ns + 200.0
+    case.rx_resets[3].append((assert_ns, release_ns))
+    case.open_windows = [(release_ns, release_ns + ENABLE_WINDOW_NS)]
+    case.compute()
+    case.wait(assert_ns)
+    case.reset(4, False)
+    case.wait(release_ns)
+    case.reset(4, True)
+    check_ahead(case, 3, release_ns)
+    for name in ("frames_ok", "sections", "sections_truncated", "fcs_errors"):
+        value = getattr(case.lane_counters[-1][3], name)
+        case.counter_ranges[(3, name)] = (max(0, value - 1), value + 1)
+    finish(case)
+    return case
+
+
+def check_ahead(case, lane, enter_ns):
+    """The lane claims its first section after it enters and is in every later section. Where
+    the lane's first descriptor comes more than a section ahead of the others, its claim makes
+    the others' section in between earlier than the latest claimed time, and every lane drops
+    it. So in the first 250 ns after the lane enters, plus the model's timing check, a section
+    may be missing or lack the lane."""
+    pool = case.pools[-1]
+    after = [r for r in case.records if r.entry.first_time > enter_ns]
+    first = next(r for r in after if lane in r.entry.added)
+    missing = [r.key[5] for r in after[after.index(first):] if lane not in r.entry.added]
+    if missing or min(first.entry.added, key=lambda n: first.entry.added[n].time) != lane:
+        raise ValueError(f"{case.name}: lane {lane} does not claim its first section, or misses {missing}")
+    start, end = case.open_windows[0]
+    window = [r for r in case.records
+              if start - 2 * case.jitter_ns <= r.entry.first_time <= end + 2 * case.jitter_ns]
+    for record in window:
+        record.flags |= OPTIONAL
+        record.deadline_ns = 0
+        case.alternative_without(record, {lane})
+    counters = pool.counters
+    for other in range(4):
+        drops = counters.section_drops[other]
+        case.counter_ranges[(4, f"section_drops{other}")] = (max(0, drops - len(window)), drops + len(window))
+    for name in ("prbs_sent", "sections_sent"):
+        case.counter_ranges[(4, name)] = None
+    skipped = sum(1 for r in after[:after.index(first)] if lane not in r.entry.added)
+    case.notes.append(f"lane {lane} claims its first section after {enter_ns:.0f} ns, {skipped} sections "
+                      f"after it enters, and adds to every later one; {len(window)} sections are open")
+
+
 RULE_BUILDERS = {
     "sent_twice": sent_twice,
     "late_lane": late_lane,
     "late_lane_short_age": late_lane_short_age,
     "leader_lost_section": leader_lost_section,
+    "lane_enters_ahead": lane_enters_ahead,
+    "lane_returns_ahead": lane_returns_ahead,
 }
 BUILDERS.update(RULE_BUILDERS)
 

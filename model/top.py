@@ -286,29 +286,42 @@ class Pool:
                 self.deliver(item)
         return self.ring
 
-    def outcome(self, open_lanes=None):
+    def outcome(self, open_lanes=None, open_windows=(), open_keys=()):
         """What the ports can tell apart: ring order, lanes and late PRBs per entry, drops.
         open_lanes: lane -> ns after which the case accepts the lane's absence from any section,
-        so its place there is left out."""
+        so its place there is left out. open_windows: (from ns, to ns) in which the case accepts
+        any lane's absence and drops, and open_keys the sections that may be missing then."""
         open_lanes = open_lanes or {}
+
+        def inside(when):
+            return any(start <= when <= end for start, end in open_windows)
+
         entries = []
         for entry in self.ring:
+            if entry.key in open_keys:
+                continue
             lanes = [lane for lane in sorted(entry.added)
                      if lane not in open_lanes or entry.first_time < open_lanes[lane]]
             entries.append((entry.key, lanes))
-        drops = [None if lane in open_lanes else count for lane, count in enumerate(self.counters.section_drops)]
-        return entries, drops
+        drops = [0, 0, 0, 0]
+        for lane, delivery in self.drops:
+            if not inside(delivery.time):
+                drops[lane] += 1
+        return entries, [None if lane in open_lanes else count for lane, count in enumerate(drops)]
 
 
 def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0,
-            trials=12, seed=1, expected=None, open_lanes=None):
+            trials=12, seed=1, expected=None, open_lanes=None, open_windows=()):
     """Runs the pool rules, then again with every lane's times moved by up to jitter_ns, and
     refuses a case whose outcome depends on that."""
     import random
     open_lanes = {lane: when - jitter_ns for lane, when in (open_lanes or {}).items()}
+    open_windows = [(start - 2 * jitter_ns, end + 2 * jitter_ns) for start, end in open_windows]
     pool = Pool(config, core_period_ns, expected=expected)
     pool.run(deliveries, rejoins)
-    reference = pool.outcome(open_lanes)
+    open_keys = {entry.key for entry in pool.ring
+                 if any(start <= entry.first_time <= end for start, end in open_windows)}
+    reference = pool.outcome(open_lanes, open_windows, open_keys)
     rng = random.Random(seed)
     for _ in range(trials):
         shift = [rng.uniform(-jitter_ns, jitter_ns) for _ in range(4)]
@@ -318,7 +331,7 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
             moved.append(Delivery(d.lane, d.section, d.time + offset, [t + offset for t in d.prb_times]))
         trial = Pool(config, core_period_ns, expected=expected)
         trial.run(moved, [(t + shift[lane], lane) for t, lane in rejoins])
-        if trial.outcome(open_lanes) != reference:
+        if trial.outcome(open_lanes, open_windows, open_keys) != reference:
             raise AmbiguousOrder("the pool outcome depends on lane timing within "
                                  f"{jitter_ns} ns")
     if pool.free_calls:

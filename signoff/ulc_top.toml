@@ -148,3 +148,15 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=leader_lost_section"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=lane_enters_ahead"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=lane_returns_ahead"]
+timescale = "1ns/1ps"
