@@ -1207,6 +1207,14 @@ RULE_GAP_NS = 1000.0
 WORD_NS = 2.56
 
 
+def frame_symbols(frame_id, subframe, slot, symbol):
+    """(frameId, subframe, slot, symbol) of one symbol after another, frameId counting on."""
+    while True:
+        for subframe, slot, symbol in symbol_sequence(subframe, slot, symbol, 28 * (10 - subframe) - 14 * slot - symbol):
+            yield frame_id, subframe, slot, symbol
+        frame_id, subframe, slot, symbol = (frame_id + 1) & 0xFF, 0, 0, 0
+
+
 def one_section_frames(case, frame_id, first, count, prbs, eaxcs=range(8), section_base=0x100):
     """count frames of one section each, at successive symbol times from first, with eAxCs in
     turn and 1 to prbs PRBs at a random start inside the carrier of 24."""
@@ -1447,6 +1455,77 @@ def check_ahead(case, lane, enter_ns):
                       f"after it enters, and adds to every later one; {len(window)} sections are open")
 
 
+RING_WORDS = 4096
+
+
+def cache_wrap(seed=163, bursts=3):
+    """Links at 0 ppm, links 2 and 0 leading and links 1 and 3 22 and 26 words (56 and 67 ns)
+    behind them, AGE_LIMIT 719, and random sections of 1 to 8 PRBs with nothing lost. Bursts of
+    short sections (1 to 3 PRBs, three to a frame), in which the late lanes read headers into
+    their caches, alternate with stretches of long ones (6 to 8 PRBs, one to a frame), in which
+    the late lanes find each section at the head and read none. Each stretch brings the pool's
+    12-bit ring pointer once round, so the next burst's first header lands at the address of the
+    last header of the burst before, which the late lanes may still hold in their caches. Lane 1
+    then finds that section neither at the head nor at the tail, which still waits for lane 3.
+    Every section must be the sum of all four lanes, with every SECTION_DROPS 0."""
+    case = Case("cache_wrap", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.top_config.age_limit = 719
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 22 * WORD_NS, GO, GO + 26 * WORD_NS]
+    rng = case.rng
+    times = frame_symbols(0x81, 7, 0, 0)
+    number = 0
+
+    def frame(sizes):
+        nonlocal number
+        frame_id, subframe, slot, symbol = next(times)
+        sections = []
+        start = rng.randint(0, 40)
+        for size in sizes:
+            sections.append(SectionPlan(0x100 + number % 0xE00, start, size))
+            start += size
+            number += 1
+        case.add_frame(FramePlan(number % 8, frame_id, subframe, slot, symbol, sections))
+
+    for burst in range(bursts):
+        for _ in range(rng.randint(4, 10)):
+            sizes = [rng.randint(1, 3) for _ in range(3)]
+            frame(sizes)
+        if burst == bursts - 1:
+            break
+        for sizes in stretch_sizes(rng, RING_WORDS - (1 + 4 * sizes[-1])):
+            frame([sizes])
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    words = sum(1 + 4 * r.key[7] for r in case.records)
+    if any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records):
+        raise ValueError(f"{case.name}: a section without every lane")
+    case.notes.append(f"{len(case.records)} sections take {words} pool words, {words / RING_WORDS:.1f} turns of the ring pointer")
+    finish(case)
+    return case
+
+
+def stretch_sizes(rng, words):
+    """PRB counts of 6 to 8 whose sections (a header word and four words a PRB) take exactly
+    the given number of pool words."""
+    sizes = []
+    while True:
+        if words < 600:
+            for count in range(1, 25):
+                rest = words - count
+                if rest % 4 == 0 and 6 * count <= rest // 4 <= 8 * count:
+                    tail = [6] * count
+                    for index in range(rest // 4 - 6 * count):
+                        tail[index % count] += 1
+                    return sizes + tail
+        sizes.append(rng.randint(6, 8))
+        words -= 1 + 4 * sizes[-1]
+        if words < 0:
+            raise ValueError("no stretch of that many words")
+
 RULE_BUILDERS = {
     "sent_twice": sent_twice,
     "late_lane": late_lane,
@@ -1454,6 +1533,7 @@ RULE_BUILDERS = {
     "leader_lost_section": leader_lost_section,
     "lane_enters_ahead": lane_enters_ahead,
     "lane_returns_ahead": lane_returns_ahead,
+    "cache_wrap": cache_wrap,
 }
 BUILDERS.update(RULE_BUILDERS)
 
