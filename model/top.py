@@ -165,7 +165,9 @@ class Pool:
 
     def _decide(self, key, start: int, deep: bool, sent: int, latest):
         """Where a descriptor goes from the section where its search starts: ("add", index),
-        ("claim", ring length) or ("drop", None). sent: how many sections the pool has sent."""
+        ("claim", ring length) or ("drop", None). sent: how many sections the pool has sent. A
+        section counts among the last four sent once the pool starts to send its header, which
+        it does as soon as the section before it is sent."""
         ring = self.ring
         end = len(ring) if deep else min(len(ring), start + LOOK_AHEAD)
         for index in range(start, end):
@@ -178,7 +180,7 @@ class Pool:
         time = section_time(key)
         if latest is not None and earlier(time, latest):
             return "drop", None
-        if any(entry.key == key for entry in ring[max(0, sent - RECENT_SENT):sent]):
+        if any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
             return "drop", None
         if start == len(ring) or latest is None or earlier(latest, time):
             return "claim", len(ring)

@@ -373,6 +373,16 @@ def test_pool_repeat_of_one_of_the_last_four_sent_is_dropped():
     assert pool.counters.section_drops == [2, 2, 2, 2]
 
 
+def test_pool_repeat_of_the_section_whose_header_is_sent_is_dropped():
+    # lane 1 comes 1 us late, so section 1 is still in the pool, but its header is being sent
+    pool = Pool(TopConfig(lane_enable=0x3), 0.904224)
+    deliveries = [_delivery(0, 0, 0.0), _delivery(1, 0, 10.0), _delivery(0, 1, 1000.0),
+                  _delivery(0, 1, 1200.0), _delivery(1, 1, 2000.0)]
+    pool.run(deliveries)
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1], [0, 1]]
+    assert pool.counters.section_drops == [1, 0, 0, 0]
+
+
 def test_pool_lane_later_than_the_latest_claimed_time_is_dropped():
     # lane 3 delivers every symbol 1 us late, after the pool has sent it on age
     config = TopConfig(lane_enable=0xF, age_limit=300)
