@@ -199,6 +199,21 @@ module ulc_top_tb;
     $readmemh($sformatf("tests/cases/%s.expect.hex", test_name), expect_mem);
     $readmemh($sformatf("tests/cases/%s.script.hex", test_name), script_mem);
 
+    // A missing file leaves an empty script and no expected frames, which would pass.
+    for (int file = 0; file < 6; file++) begin
+      string file_name;
+      int    handle;
+      if (file < 4)
+        file_name = $sformatf("tests/cases/%s.link%0d.hex", test_name, file);
+      else
+        file_name = $sformatf("tests/cases/%s.%s.hex", test_name, file == 4 ? "expect" : "script");
+      handle = $fopen(file_name, "r");
+      if (handle == 0)
+        fail($sformatf("case file %s cannot be read", file_name));
+      else
+        $fclose(handle);
+    end
+
     // index the expected frames; each one's other accepted PRBs follow it
     line = 0;
     while (expect_mem[line][63:56] == 8'ha5) begin
