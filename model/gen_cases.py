@@ -1232,8 +1232,8 @@ def sent_twice(seed=151):
     """Sections A to E of one eAxC share one symbol time and differ in sectionId. Each group
     arrives on aligned links after the pool has sent everything: A, A again, B and C, A on
     link 2 alone, D and E, then A. The second A and the lone A are among the last four sections
-    sent, so every lane drops them and counts each in SECTION_DROPS. The last A comes after four
-    other sections and is sent again."""
+    sent, so each lane that delivers them drops them and counts each in SECTION_DROPS. The last A
+    comes after four other sections and is sent again."""
     case = Case("sent_twice", seed)
     common_config(case, dmrs_mask=0)
     case.top_config.age_limit = 400
