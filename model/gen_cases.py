@@ -1526,6 +1526,38 @@ def stretch_sizes(rng, words):
         if words < 0:
             raise ValueError("no stretch of that many words")
 
+def claimed_time_forgotten(seed=165):
+    """Aligned links at 0 ppm carry section A of symbol 5, then section B of symbol 3 of the same
+    eAxC 50 us later, and B again 70 us after A. The first B comes about 55,300 core cycles after the
+    claim of A, while A's time is still the latest claimed time, so every lane drops it as
+    earlier. The second B comes about 77,500 cycles after that claim, when the pool has forgotten the
+    time, so B is claimed and sent once."""
+    case = Case("claimed_time_forgotten", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 2 * WORD_NS, GO + 4 * WORD_NS, GO + 6 * WORD_NS]
+    first = FramePlan(2, 0x3E, 4, 1, 5, [SectionPlan(0x0A0, 4, 2)])
+    first.gap_after = int(50000.0 * LINE_RATE_BYTES_PER_NS)
+    case.add_frame(first)
+    repeat = FramePlan(2, 0x3E, 4, 1, 3, [SectionPlan(0x0B0, 8, 3)])
+    repeat.gap_after = int(20000.0 * LINE_RATE_BYTES_PER_NS)
+    case.add_frame(repeat)
+    case.add_frame(FramePlan(2, 0x3E, 4, 1, 3, [SectionPlan(0x0B0, 8, 3)]))
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    drops = case.top_counters[-1].section_drops
+    if [r.key[5] for r in case.records] != [0x0A0, 0x0B0] or drops != [1, 1, 1, 1]:
+        raise ValueError(f"{case.name}: the model sends {[hex(r.key[5]) for r in case.records]}, drops {drops}")
+    claim = case.records[0].entry.first_time
+    delays = [d.time - claim for _, d in case.pools[-1].drops[:1]] + [case.records[1].entry.first_time - claim]
+    case.notes.append("B comes " + " and ".join(f"{t / CORE_PERIOD_NS:.0f}" for t in delays)
+                      + " core cycles after the claim of A")
+    finish(case)
+    return case
+
+
 RULE_BUILDERS = {
     "sent_twice": sent_twice,
     "late_lane": late_lane,
@@ -1534,6 +1566,7 @@ RULE_BUILDERS = {
     "lane_enters_ahead": lane_enters_ahead,
     "lane_returns_ahead": lane_returns_ahead,
     "cache_wrap": cache_wrap,
+    "claimed_time_forgotten": claimed_time_forgotten,
 }
 BUILDERS.update(RULE_BUILDERS)
 
