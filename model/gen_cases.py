@@ -332,8 +332,6 @@ def fields(seed=41):
     case.add_frame(FramePlan(4, frame_id, subframe, slot, symbol, [SectionPlan(0xABC, 1, 6, rb=1)]))
     case.add_frame(FramePlan(6, frame_id, subframe, slot, symbol,
                              [SectionPlan(5, 0, 274, num_field=0), SectionPlan(6, 270, 5), SectionPlan(10, 274, 1)]))
-    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
-                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     case.add_frame(FramePlan(5, frame_id, subframe, slot, symbol, [SectionPlan(7, 137, 3)]))
     case.add_frame(FramePlan(7, frame_id, subframe, slot, symbol,
                              [SectionPlan(8, 100, 10, pattern="values",
@@ -343,6 +341,10 @@ def fields(seed=41):
         big.values.append([(case.rng.randint(8, 15), [case.rng.randint(-256, 255) for _ in range(24)])
                            for _ in range(4)])
     case.add_frame(FramePlan(1, frame_id, subframe, slot, symbol, [big]))
+    # The symInc section comes last: its claim makes symbol 7 the latest claimed time, and the
+    # pool drops every later descriptor of symbol 6 as earlier than that.
+    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
+                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     subframe, slot, symbol = symbols[6]
     # the weights of the next symbol show the estimates after the zero measurements
     for eaxc in range(8):
@@ -607,8 +609,9 @@ def script_rx_reset(case, link, assert_ns, release_ns):
 
 
 def rejoin_alternatives(case, link, after_ns):
-    """Sections after the lane is back may or may not include it: the specification does not
-    say where a returning lane finds its place in the ring."""
+    """Sections after the lane is back may or may not include it: where a returning lane finds
+    its place hangs on the order of claims at the head, or on its word buffer while it searches.
+    The case sets case.open_lanes to match before its last compute."""
     rejoined = 0
     for record in case.records:
         if record.completion > after_ns and link in record.entry.added:
@@ -637,6 +640,7 @@ def rst_rx(seed=81):
     short = [(GO + 8000.0 + 430.0 * k + 37.0 * k * k, GO + 8150.0 + 430.0 * k + 37.0 * k * k) for k in range(5)]
     plan_rx_reset(case, 1, *hold)
     plan_rx_reset(case, 0, *leading)
+    case.open_lanes = {1: hold[1], 0: leading[1], 2: short[0][1]}
     for window in short:
         case.compute()
         plan_rx_reset(case, 2, *window, lag_ns=0.0)
@@ -1352,6 +1356,377 @@ BUILDERS.update({f"buffer_overflow_seed{seed}": (lambda seed=seed: buffer_overfl
 BAD_BUILDERS = {
     "header_claim_pair_apart": header_claim_pair_apart,
 }
+
+
+# Directed runs of the pool's claim rules: the latest claimed time, the last four sections sent
+# and the lanes' header caches
+
+RULE_GAP_NS = 1000.0
+WORD_NS = 2.56
+
+
+def frame_symbols(frame_id, subframe, slot, symbol):
+    """(frameId, subframe, slot, symbol) of one symbol after another, frameId counting on."""
+    while True:
+        for subframe, slot, symbol in symbol_sequence(subframe, slot, symbol, 28 * (10 - subframe) - 14 * slot - symbol):
+            yield frame_id, subframe, slot, symbol
+        frame_id, subframe, slot, symbol = (frame_id + 1) & 0xFF, 0, 0, 0
+
+
+def one_section_frames(case, frame_id, first, count, prbs, eaxcs=range(8), section_base=0x100):
+    """count frames of one section each, at successive symbol times from first, with eAxCs in
+    turn and 1 to prbs PRBs at a random start inside the carrier of 24."""
+    indices = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(*first, count)):
+        size = case.rng.randint(1, prbs)
+        start = case.rng.randint(0, 24 - size)
+        eaxc = eaxcs[number % len(eaxcs)]
+        section = SectionPlan((section_base + number) & 0xFFF, start, size)
+        indices.append(case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, [section])))
+    return indices
+
+
+def sent_twice(seed=151):
+    """Sections A to E of one eAxC share one symbol time and differ in sectionId. Each group
+    arrives on aligned links after the pool has sent everything: A, A again, B and C, A on
+    link 2 alone, D and E, then A. The second A and the lone A are among the last four sections
+    sent, so each lane that delivers them drops them and counts each in SECTION_DROPS. The last A
+    comes after four other sections and is sent again."""
+    case = Case("sent_twice", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 400
+    case.go_ns = [GO, GO + 3.0, GO + 6.0, GO + 9.0]
+    frame_id, subframe, slot, symbol = 0x2A, 3, 1, 9
+    sizes = {name: case.rng.randint(1, 3) for name in "ABCDE"}
+    sections = {name: SectionPlan(0x150 + number, 4 * number, sizes[name]) for number, name in enumerate("ABCDE")}
+    groups = [("A", None), ("A", None), ("BC", None), ("A", 2), ("DE", None), ("A", None)]
+    gap = int(RULE_GAP_NS * LINE_RATE_BYTES_PER_NS)
+    for names, alone in groups:
+        for number, name in enumerate(names):
+            plan_frame = FramePlan(5, frame_id, subframe, slot, symbol, [sections[name]])
+            if number == len(names) - 1:
+                plan_frame.gap_after = gap
+            per_link = None if alone is None else {link: "lost" for link in range(4) if link != alone}
+            case.add_frame(plan_frame, per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    sent = [sections_named(case, r.key[5]) for r in case.records]
+    drops = case.top_counters[-1].section_drops
+    if sent != list("ABCDEA") or drops != [1 + (lane == 2) for lane in range(4)]:
+        raise ValueError(f"sent_twice: the model sends {''.join(sent)} with drops {drops}")
+    case.notes.append(f"sections sent {''.join(sent)}, SECTION_DROPS {drops}")
+    finish(case)
+    return case
+
+
+def sections_named(case, section_id):
+    return "ABCDE"[section_id - 0x150]
+
+
+def late_lane(seed=153):
+    """Links at 0 ppm with link 1 390 words (about 1 us) behind the others, AGE_LIMIT 300 (271 ns),
+    and 50 frames of one one-PRB section each at line rate, one symbol time after another. Every
+    section is sent on age before lane 1 delivers it, so lane 1's descriptors are earlier than the
+    latest claimed time, or among the last four sent, and are dropped: 50 frames of lanes 0, 2
+    and 3, and SECTION_DROPS 50 at lane 1."""
+    case = Case("late_lane", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 300
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 390 * WORD_NS, GO, GO]
+    one_section_frames(case, 0x4B, (2, 0, 0), 50, prbs=1)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_late(case, [1], 50)
+    finish(case)
+    return case
+
+
+def late_lane_short_age(seed=155):
+    """As late_lane with AGE_LIMIT 0 and links 1 to 3 30 words (77 ns) behind link 0. Each
+    section is sent once lane 0 has added to it, before the others deliver it, and they must
+    drop it rather than claim it again. A lane that still finds the section while the pool sends
+    it counts its words in LATE_DROPS instead, so both counters take a range. With AGE_LIMIT 0
+    the head section closes on age before its PRB is claimed, which the model does not follow,
+    so a PRB may also go out as zeros and count in LOST_PRBS."""
+    case = Case("late_lane_short_age", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 0
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 30 * WORD_NS, GO + 30 * WORD_NS, GO + 30 * WORD_NS]
+    # The links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
+    # to a core cycle or two. Moved by 30 ns, a late lane would come within the model's 70 ns
+    # margin of the age limit, where its words may or may not be added.
+    case.jitter_ns = 3.0
+    case.lossy = True
+    one_section_frames(case, 0x4C, (5, 1, 3), 50, prbs=1)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_late(case, [1, 2, 3], 50)
+    case.counter_ranges[(4, "lost_prbs")] = None
+    finish(case)
+    return case
+
+
+def check_late(case, late, count):
+    """Every section is sent once, without the late lanes, each of which drops or adds late."""
+    pool = case.pools[-1]
+    if len(case.records) != count or any(sorted(r.entry.added) != [n for n in range(4) if n not in late]
+                                         for r in case.records):
+        raise ValueError(f"{case.name}: the model sends {len(case.records)} frames")
+    for lane in late:
+        if pool.counters.section_drops[lane] != count:
+            raise ValueError(f"{case.name}: lane {lane} drops {pool.counters.section_drops[lane]} sections")
+    case.notes.append(f"SECTION_DROPS {pool.counters.section_drops}, of which {pool.either} may be late adds")
+
+
+def leader_lost_section(seed=157):
+    """Links at 0 ppm with link 2 leading and links 0, 3 and 1 2, 4 and 7 words (5 to 18 ns)
+    behind it. After four frames comes a frame of one 30-PRB section whose copy on link 2 carries
+    a wrong ecpriPcid, so lane 2 drops that frame and counts it in FRAMES_DROPPED. Lane 2's next
+    descriptor reaches the head past the others' 30-PRB section, and its time is later than every
+    time claimed, so it claims there. Lane 2 must add to each of the ten later sections."""
+    case = Case("leader_lost_section", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO + 2 * WORD_NS, GO + 7 * WORD_NS, GO, GO + 4 * WORD_NS]
+    frame_id = 0x5D
+    symbols = list(symbol_sequence(8, 1, 6, 15))
+    for number, (subframe, slot, symbol) in enumerate(symbols):
+        eaxc = (3 * number) % 8
+        per_link = None
+        if number == 4:
+            sections = [SectionPlan(0x300, 0, 30)]
+            per_link = {2: {"header_changes": {"pcid": ((PCID_MATCH ^ 0x100) << 3) | eaxc}}}
+        else:
+            size = case.rng.randint(1, 3)
+            sections = [SectionPlan(0x200 + number, case.rng.randint(0, 270 - size), size)]
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    later = [r for r in case.records if r.key[5] > 0x204 and r.key[5] < 0x300]
+    long_record = next(r for r in case.records if r.key[5] == 0x300)
+    if len(later) != 10 or any(2 not in r.entry.added for r in later) or 2 in long_record.entry.added:
+        raise ValueError(f"{case.name}: lane 2 is not in every later section")
+    if case.lane_counters[-1][2].frames_dropped != 1 or any(case.top_counters[-1].section_drops):
+        raise ValueError(f"{case.name}: lane 2 drops {case.lane_counters[-1][2].frames_dropped} frames")
+    case.notes.append("lane 2 claims the section after the one it lost and adds to every later one")
+    finish(case)
+    return case
+
+
+ENABLE_WINDOW_NS = 250.0
+
+
+def lane_enters_ahead(seed=159):
+    """Links at 0 ppm with link 1 20 words (51 ns) ahead of the others, and 80 frames of one
+    section of 1 to 6 PRBs at line rate, one symbol time after another. LANE_ENABLE leaves lane 1
+    out until a fifth of the traffic has passed, then takes it in. Lane 1's search passes the
+    open head section, and its section's time is later than every time claimed, so it claims at
+    the head and must add to every later section."""
+    case = Case("lane_enters_ahead", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.top_config.lane_enable = 0xD
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO + 20 * WORD_NS, GO, GO + 20 * WORD_NS, GO + 20 * WORD_NS]
+    indices = one_section_frames(case, 0x6E, (1, 1, 2), 80, prbs=6)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    enable_ns = nominal_starts(case, 1)[indices[16]]
+    case.config_changes.append((enable_ns, 4, {"lane_enable": 0xF}))
+    case.open_windows = [(enable_ns, enable_ns + ENABLE_WINDOW_NS)]
+    case.compute()
+    case.wait(enable_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x0F)
+    case.ring_sync()
+    check_ahead(case, 1, enable_ns)
+    finish(case)
+    return case
+
+
+def lane_returns_ahead(seed=161):
+    """As lane_enters_ahead with every lane enabled and link 3 12 words (31 ns) ahead. Lane 3's
+    receive reset of 200 ns in traffic takes it out of the expected set, and once it is back its
+    first complete section is later than every time claimed, so it claims at the head and must
+    add to every later section. The section that the reset cuts may hold part of lane 3's
+    samples or none."""
+    case = Case("lane_returns_ahead", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO, GO, GO - 12 * WORD_NS]
+    indices = one_section_frames(case, 0x6F, (6, 0, 9), 80, prbs=6)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    assert_ns = nominal_starts(case, 3)[indices[40]] + 30.0
+    release_ns = assert_ns + 200.0
+    case.rx_resets[3].append((assert_ns, release_ns))
+    case.open_windows = [(release_ns, release_ns + ENABLE_WINDOW_NS)]
+    case.compute()
+    case.wait(assert_ns)
+    case.reset(4, False)
+    case.wait(release_ns)
+    case.reset(4, True)
+    check_ahead(case, 3, release_ns)
+    for name in ("frames_ok", "sections", "sections_truncated", "fcs_errors"):
+        value = getattr(case.lane_counters[-1][3], name)
+        case.counter_ranges[(3, name)] = (max(0, value - 1), value + 1)
+    finish(case)
+    return case
+
+
+def check_ahead(case, lane, enter_ns):
+    """The lane claims its first section after it enters and is in every later section. Where
+    the lane's first descriptor comes more than a section ahead of the others, its claim makes
+    the others' section in between earlier than the latest claimed time, and every lane drops
+    it. So in the first 250 ns after the lane enters, plus the model's timing check, a section
+    may be missing or lack the lane."""
+    pool = case.pools[-1]
+    after = [r for r in case.records if r.entry.first_time > enter_ns]
+    first = next(r for r in after if lane in r.entry.added)
+    missing = [r.key[5] for r in after[after.index(first):] if lane not in r.entry.added]
+    if missing or min(first.entry.added, key=lambda n: first.entry.added[n].time) != lane:
+        raise ValueError(f"{case.name}: lane {lane} does not claim its first section, or misses {missing}")
+    start, end = case.open_windows[0]
+    window = [r for r in case.records
+              if start - 2 * case.jitter_ns <= r.entry.first_time <= end + 2 * case.jitter_ns]
+    for record in window:
+        record.flags |= OPTIONAL
+        record.deadline_ns = 0
+        case.alternative_without(record, {lane})
+    counters = pool.counters
+    for other in range(4):
+        drops = counters.section_drops[other]
+        case.counter_ranges[(4, f"section_drops{other}")] = (max(0, drops - len(window)), drops + len(window))
+    for name in ("prbs_sent", "sections_sent"):
+        case.counter_ranges[(4, name)] = None
+    skipped = sum(1 for r in after[:after.index(first)] if lane not in r.entry.added)
+    case.notes.append(f"lane {lane} claims its first section after {enter_ns:.0f} ns, {skipped} sections "
+                      f"after it enters, and adds to every later one; {len(window)} sections are open")
+
+
+RING_WORDS = 4096
+
+
+def cache_wrap(seed=163, bursts=3):
+    """Links at 0 ppm, links 2 and 0 leading and links 1 and 3 22 and 26 words (56 and 67 ns)
+    behind them, AGE_LIMIT 719, and random sections of 1 to 8 PRBs with nothing lost. Bursts of
+    short sections (1 to 3 PRBs, three to a frame), in which the late lanes read headers into
+    their caches, alternate with stretches of long ones (6 to 8 PRBs, one to a frame), in which
+    the late lanes find each section at the head and read none. Each stretch brings the pool's
+    12-bit ring pointer once round, so the next burst's first header lands at the address of the
+    last header of the burst before, which the late lanes may still hold in their caches. Lane 1
+    then finds that section neither at the head nor at the tail, which still waits for lane 3.
+    Every section must be the sum of all four lanes, with every SECTION_DROPS 0."""
+    case = Case("cache_wrap", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.top_config.age_limit = 719
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 22 * WORD_NS, GO, GO + 26 * WORD_NS]
+    rng = case.rng
+    times = frame_symbols(0x81, 7, 0, 0)
+    number = 0
+
+    def frame(sizes):
+        nonlocal number
+        frame_id, subframe, slot, symbol = next(times)
+        sections = []
+        start = rng.randint(0, 40)
+        for size in sizes:
+            sections.append(SectionPlan(0x100 + number % 0xE00, start, size))
+            start += size
+            number += 1
+        case.add_frame(FramePlan(number % 8, frame_id, subframe, slot, symbol, sections))
+
+    for burst in range(bursts):
+        for _ in range(rng.randint(4, 10)):
+            sizes = [rng.randint(1, 3) for _ in range(3)]
+            frame(sizes)
+        if burst == bursts - 1:
+            break
+        for sizes in stretch_sizes(rng, RING_WORDS - (1 + 4 * sizes[-1])):
+            frame([sizes])
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    words = sum(1 + 4 * r.key[7] for r in case.records)
+    if any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records):
+        raise ValueError(f"{case.name}: a section without every lane")
+    case.notes.append(f"{len(case.records)} sections take {words} pool words, {words / RING_WORDS:.1f} turns of the ring pointer")
+    finish(case)
+    return case
+
+
+def stretch_sizes(rng, words):
+    """PRB counts of 6 to 8 whose sections (a header word and four words a PRB) take exactly
+    the given number of pool words."""
+    sizes = []
+    while True:
+        if words < 600:
+            for count in range(1, 25):
+                rest = words - count
+                if rest % 4 == 0 and 6 * count <= rest // 4 <= 8 * count:
+                    tail = [6] * count
+                    for index in range(rest // 4 - 6 * count):
+                        tail[index % count] += 1
+                    return sizes + tail
+        sizes.append(rng.randint(6, 8))
+        words -= 1 + 4 * sizes[-1]
+        if words < 0:
+            raise ValueError("no stretch of that many words")
+
+def claimed_time_forgotten(seed=165):
+    """Aligned links at 0 ppm carry section A of symbol 5, then section B of symbol 3 of the same
+    eAxC 50 us later, and B again 70 us after A. The first B comes about 55,300 core cycles after the
+    claim of A, while A's time is still the latest claimed time, so every lane drops it as
+    earlier. The second B comes about 77,500 cycles after that claim, when the pool has forgotten the
+    time, so B is claimed and sent once."""
+    case = Case("claimed_time_forgotten", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.rx_period = [2.56] * 4
+    case.go_ns = [GO, GO + 2 * WORD_NS, GO + 4 * WORD_NS, GO + 6 * WORD_NS]
+    first = FramePlan(2, 0x3E, 4, 1, 5, [SectionPlan(0x0A0, 4, 2)])
+    first.gap_after = int(50000.0 * LINE_RATE_BYTES_PER_NS)
+    case.add_frame(first)
+    repeat = FramePlan(2, 0x3E, 4, 1, 3, [SectionPlan(0x0B0, 8, 3)])
+    repeat.gap_after = int(20000.0 * LINE_RATE_BYTES_PER_NS)
+    case.add_frame(repeat)
+    case.add_frame(FramePlan(2, 0x3E, 4, 1, 3, [SectionPlan(0x0B0, 8, 3)]))
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    drops = case.top_counters[-1].section_drops
+    if [r.key[5] for r in case.records] != [0x0A0, 0x0B0] or drops != [1, 1, 1, 1]:
+        raise ValueError(f"{case.name}: the model sends {[hex(r.key[5]) for r in case.records]}, drops {drops}")
+    claim = case.records[0].entry.first_time
+    delays = [d.time - claim for _, d in case.pools[-1].drops[:1]] + [case.records[1].entry.first_time - claim]
+    case.notes.append("B comes " + " and ".join(f"{t / CORE_PERIOD_NS:.0f}" for t in delays)
+                      + " core cycles after the claim of A")
+    finish(case)
+    return case
+
+
+RULE_BUILDERS = {
+    "sent_twice": sent_twice,
+    "late_lane": late_lane,
+    "late_lane_short_age": late_lane_short_age,
+    "leader_lost_section": leader_lost_section,
+    "lane_enters_ahead": lane_enters_ahead,
+    "lane_returns_ahead": lane_returns_ahead,
+    "cache_wrap": cache_wrap,
+    "claimed_time_forgotten": claimed_time_forgotten,
+}
+BUILDERS.update(RULE_BUILDERS)
 
 
 def main(argv=None):
