@@ -332,6 +332,8 @@ def fields(seed=41):
     case.add_frame(FramePlan(4, frame_id, subframe, slot, symbol, [SectionPlan(0xABC, 1, 6, rb=1)]))
     case.add_frame(FramePlan(6, frame_id, subframe, slot, symbol,
                              [SectionPlan(5, 0, 274, num_field=0), SectionPlan(6, 270, 5), SectionPlan(10, 274, 1)]))
+    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
+                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     case.add_frame(FramePlan(5, frame_id, subframe, slot, symbol, [SectionPlan(7, 137, 3)]))
     case.add_frame(FramePlan(7, frame_id, subframe, slot, symbol,
                              [SectionPlan(8, 100, 10, pattern="values",
@@ -341,10 +343,6 @@ def fields(seed=41):
         big.values.append([(case.rng.randint(8, 15), [case.rng.randint(-256, 255) for _ in range(24)])
                            for _ in range(4)])
     case.add_frame(FramePlan(1, frame_id, subframe, slot, symbol, [big]))
-    # The symInc section comes last: its claim makes symbol 7 the latest claimed time, and the
-    # pool drops every later descriptor of symbol 6 as earlier than that.
-    case.add_frame(FramePlan(0, frame_id, subframe, slot, symbol,
-                             [SectionPlan(300, 0, 4), SectionPlan(301, 4, 2, sym_inc=1)]))
     subframe, slot, symbol = symbols[6]
     # the weights of the next symbol show the estimates after the zero measurements
     for eaxc in range(8):

@@ -98,7 +98,8 @@ class Pool:
         self.drops = []          # (lane, Delivery) dropped by the look-ahead rule
         self.freed = 0           # sections sent, a prefix of the ring
         self.last_sent = 0.0
-        self.latest = None       # latest claimed time T
+        self.latest = {}         # latest claimed time T of each eAxC
+        self.last_key = {}       # key of the last section claimed for each eAxC
         self.last_claim = None   # ns of the last header claim
         self.either = [0, 0, 0, 0]
         self.either_words = 0
@@ -158,9 +159,10 @@ class Pool:
         return reach
 
     def latest_at(self, when: float):
-        """T as a descriptor at the given time sees it: unset after FORGET_CYCLES without a claim."""
+        """T of every eAxC as a descriptor at the given time sees it: all unset after
+        FORGET_CYCLES without a claim."""
         if self.last_claim is None or when - self.last_claim > self.forget_ns:
-            return None
+            return {}
         return self.latest
 
     def _decide(self, key, start: int, deep: bool, sent: int, latest):
@@ -178,7 +180,11 @@ class Pool:
 
         # the search reaches the head
         time = section_time(key)
+        last_key = self.last_key.get(key[4]) if latest else None
+        latest = latest.get(key[4])
         if latest is not None and earlier(time, latest):
+            return "drop", None
+        if latest == time and last_key == key:
             return "drop", None
         if any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
             return "drop", None
@@ -223,7 +229,7 @@ class Pool:
             else:
                 self.free_calls += 1
         if self.last_claim is not None and abs(when - self.last_claim - self.forget_ns) < self.margin_ns:
-            other = self.latest if latest is None else None
+            other = self.latest if not latest else {}
             if self._decide(key, start, deep, self.freed, other) != decision:
                 self.forget_calls += 1
         self.position[lane] = position
@@ -235,8 +241,11 @@ class Pool:
             self.position[lane] = len(self.ring)
             self.rejoining.discard(lane)
             time = section_time(key)
-            if latest is None or earlier(latest, time):
-                self.latest = time
+            if not latest:
+                self.latest = {}
+            if key[4] not in self.latest or earlier(self.latest[key[4]], time):
+                self.latest[key[4]] = time
+            self.last_key[key[4]] = key
             self.last_claim = when
         elif kind == "add":
             entry = self.ring[place]
