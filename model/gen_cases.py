@@ -1426,8 +1426,8 @@ def late_lane(seed=153):
     """Links at 0 ppm with link 1 390 words (about 1 us) behind the others, AGE_LIMIT 300 (271 ns),
     and 50 frames of one one-PRB section each at line rate, one symbol time after another. Every
     section is sent on age before lane 1 delivers it, so lane 1's descriptors are earlier than the
-    latest claimed time, or among the last four sent, and are dropped: 50 frames of lanes 0, 2
-    and 3, and SECTION_DROPS 50 at lane 1."""
+    latest claimed time of their eAxC, or are the last section claimed for it, and are dropped:
+    50 frames of lanes 0, 2 and 3, and SECTION_DROPS 50 at lane 1."""
     case = Case("late_lane", seed)
     common_config(case, dmrs_mask=0)
     case.top_config.age_limit = 300
