@@ -440,7 +440,7 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section that is new to the pool, whose time is not earlier than the latest claimed time of its eAxC and whose key differs from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below) and whose search has not passed the open head section, and by any lane whose section's time is later than the latest claimed time of its eAxC. Any other search that reaches the head ends as one without a match. A lane holds up to six finished words while it searches or while its header claim waits. A lane whose words outgrow that buffer sits out its section, which is counted in ``SECTION_DROPS``. Where its search still ends in a match or a granted claim, the lane adds nothing to the section, and once its copy of the section has ended it stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section that is new to the pool, whose time is not earlier than the latest claimed time of its eAxC and whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below) and whose search has not passed the open head section, and by any lane whose section's time is later than the latest claimed time of its eAxC. Any other search that reaches the head ends as one without a match. A lane holds up to six finished words while it searches or while its header claim waits. A lane whose words outgrow that buffer sits out its section, which is counted in ``SECTION_DROPS``. Where its search still ends in a match or a granted claim, the lane adds nothing to the section, and once its copy of the section has ended it stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim may see the latest claimed time from before or after that claim.
 
@@ -468,14 +468,14 @@ These rules settle the cases where lanes come and go:
 - The pool ignores every beat and descriptor of a lane that is not expected. A lane that leaves the expected set in the middle of a section abandons it, and its earlier adds stay in the sums.
 - A lane's add counts only for itself in the mask, so a word never completes on another lane's behalf.
 - A PRB of a stored section that no lane has claimed within ``AGE_LIMIT`` cycles of the section's last stored word is sent with zero mantissas and exponent 0 and counted in ``LOST_PRBS``, and no later PRB of that section is stored. So a frame on the MAC port always ends.
-- A lane later than ``AGE_LIMIT`` delivers sections that were sent already. Where its search reaches the head with one of them, the section is refused if its time is earlier than the latest claimed time of its eAxC or its key is one of the last four sent.
+- A lane later than ``AGE_LIMIT`` delivers sections that were sent already. Where its search reaches the head with one of them, the section is refused if its time is earlier than the latest claimed time of its eAxC, or its key is that of the last section claimed for its eAxC or one of the last four sent.
 - Where no word is free for a section's header, the section is not stored and is counted in ``SECTION_DROPS`` of the lane that tried to claim it.
 
 A section that the leading lane lost is claimed by a lagging lane only if that lane's search reaches the head before the leading lane has claimed a later time of the same eAxC. Otherwise it is dropped at each of them and counted, so it is lost from all four radio units. For example, with lane 0 one microsecond ahead, a section lost on lane 0 between sections A and B is dropped at lanes 1 to 3 and sent by none.
 
 A lane that lost more than three sections in a row finds none of its later sections within its look-ahead, and drops and counts each one in ``SECTION_DROPS``. Its position moves on only as the pool sends the sections that it waits at, and each of those waits ``AGE_LIMIT`` cycles for it. So while the other lanes keep delivering, the lane stays out. Once the pool has sent every section more than three behind it, the lane adds again from the first section that it finds within its look-ahead, or, where it runs ahead of the others, from its first section with a later time. A lane that loses a frame of 46 one-PRB sections at line rate therefore drops every later section until the links pause, and the pool meanwhile holds ``AGE_LIMIT`` cycles of traffic.
 
-A section that arrives again with the latest claimed time of its eAxC, at the leading lane or at a lane that has just entered the expected set, is refused only while its key is one of the last four sent. Once more than four sections of that time have been sent after it, the lane claims it and it is sent a second time. This can happen where a link repeats a section of a symbol that has more than four sections, or where a lane later than ``AGE_LIMIT`` finds the pool empty.
+A section that arrives again with the latest claimed time of its eAxC, at the leading lane or at a lane that has just entered the expected set, is refused only while it is the last section claimed for its eAxC or one of the last four sent. Once another section of that eAxC and time has been claimed and more than four sections have been sent after it, the lane claims it and it is sent a second time. This can happen where a link repeats a section of an eAxC that has several sections in one symbol, or where a lane later than ``AGE_LIMIT`` finds the pool empty.
 
 A section whose time is earlier than a time claimed for its eAxC before the section first arrives is never claimed, so it is lost from all four radio units. This happens where a lane that runs ahead of the others claims a later section of the same eAxC before they deliver the sections in between.
 

@@ -182,13 +182,15 @@ module ulc_deskew_pool (
   logic [3:0]       sent_valid;
   logic [3:0][57:0] sent_key;
 
-  // Latest claimed time of each eAxC, taken from the head header register a
-  // cycle after each grant and forgotten after 65,536 cycles without a header
-  // claim. It is kept per eAxC because the time of a U-plane stream rises only
-  // within its eAxC, and a frame with symInc may carry a later symbol than
-  // the next frame of another eAxC.
+  // Latest claimed time of each eAxC, and the rest of the key of its last
+  // claim, taken from the head header register a cycle after each grant and
+  // forgotten after 65,536 cycles without a header claim. They are kept per
+  // eAxC because the time of a U-plane stream rises only within its eAxC, and
+  // a frame with symInc may carry a later symbol than the next frame of
+  // another eAxC.
   logic [7:0][23:0] latest_time;
   logic [7:0]       latest_known;
+  logic [7:0][30:0] latest_rest;
   logic [15:0]      claim_idle;
   logic [2:0]       head_eaxc;
   logic [23:0] head_time;
@@ -280,8 +282,8 @@ module ulc_deskew_pool (
     end
   end
 
-  // Head claim checks of each lane against the latest claimed time of its
-  // eAxC and the last four sections sent. A new descriptor is checked from the
+  // Head claim checks of each lane against the latest claimed time and
+  // section of its eAxC and the last four sections sent. A new descriptor is checked from the
   // lane's input registers and a held one from the lane's key, each into a
   // register of its own, so that neither compare sits behind the key_next
   // multiplexer. A change of the time or of the keys sent reaches them a
@@ -289,6 +291,7 @@ module ulc_deskew_pool (
   function automatic logic [1:0] head_check(input logic [57:0] section_key,
                                             input logic [7:0][23:0] latest,
                                             input logic [7:0] known,
+                                            input logic [7:0][30:0] rest,
                                             input logic [3:0] valid,
                                             input logic [3:0][57:0] sent);
     logic [23:0] step;
@@ -302,6 +305,9 @@ module ulc_deskew_pool (
         repeated = 1'b1;
       end
     end
+    if (known[section_key[26:24]] && step == '0 && rest[section_key[26:24]] == section_key[57:27]) begin
+      repeated = 1'b1;
+    end
     refused = (known[section_key[26:24]] && step[23] && step[22:0] != '0) || repeated;
     later = !known[section_key[26:24]] || (step != '0 && !step[23]);
     return {refused, later};
@@ -313,8 +319,8 @@ module ulc_deskew_pool (
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      check_new[lane]  <= head_check(lane_key_in[lane], latest_time, latest_known, sent_valid, sent_key);
-      check_held[lane] <= head_check(claim_key[lane], latest_time, latest_known, sent_valid, sent_key);
+      check_new[lane]  <= head_check(lane_key_in[lane], latest_time, latest_known, latest_rest, sent_valid, sent_key);
+      check_held[lane] <= head_check(claim_key[lane], latest_time, latest_known, latest_rest, sent_valid, sent_key);
     end
     descriptor_new <= sec_valid;
   end
@@ -584,6 +590,9 @@ module ulc_deskew_pool (
   always_ff @(posedge core_clk) begin
     if (header_claim_q && (!latest_known[head_eaxc] || (head_step != '0 && !head_step[23]))) begin
       latest_time[head_eaxc] <= head_time;
+    end
+    if (header_claim_q) begin
+      latest_rest[head_eaxc] <= head_word[57:27];
     end
   end
 
