@@ -442,7 +442,7 @@ The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by 
 
 Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section that is new to the pool, whose time is not earlier than the latest claimed time of its eAxC and whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below) and whose search has not passed the open head section, and by any lane whose section's time is later than the latest claimed time of its eAxC. Any other search that reaches the head ends as one without a match. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search and the search still ends in a match or a granted claim, the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
-A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim may see the latest claimed time from before or after that claim.
+A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim, or of the start of a section's send, may see the latest claimed time, the last claimed section and the last four sections sent from before or after it.
 
 A section whose time is later than every time claimed for its eAxC is therefore new. A lane that runs ahead of the others, because it entered the expected set or came back from a receive reset ahead of them, or because its position stands at a section that it never had, claims at the head from its first section with a later time, and the other lanes then find that section by key.
 
