@@ -83,4 +83,5 @@ walk-3f,c24a8a0 on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-70.7 (flow),-21
 walk-3g,7d9e10d (branch walk-take) on the release floorplan,ulc_top,final,-171.5 (flow),-23652.4,-7.5 (flow),-7.5 (flow),+24.5 (SS),197191 tracks over in the first global routes,0 (router),77455 (synthesized),97120,54.7
 walk-3h,7d9e10d on walk-2a's 421.2 x 234.9 um die,ulc_top,final,+26.0 (flow); +18.4 (sign-off --only slack),0.0,+109.6 (flow),+109.6 (flow),+26.9 (SS); +12.3 (FF sign-off),142501 tracks over in the first global routes,0 (router),77455 (synthesized),98940,53.0
 walk-3i,3236710 (branch walk-cand) on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-66.1 (flow),-15261.8,+137.2 (flow),+137.2 (flow),+29.2 (SS),165310 tracks over in the first global routes,0 (router),77383 (synthesized),98940,53.4
-buffer-1,a2d5d39,ulc_top,synth,met by the layout estimate (5 ps spare); -141.7 by ideal clocks before repair,-71744.5 by ideal clocks before repair,not run,not run,not run,not run,not run,68457 (synthesized),not run,not run
+buffer-1a,a2d5d39 on the release floorplan,ulc_top,place,-5.5 (placed after the placement repair),not recorded,not recorded,not recorded,not run,not run,not run,68457 (synthesized),97120,not read
+buffer-1b,82cf08e on the release floorplan,ulc_top,route (before the GDS merge),+25.3 (flow),0.0,+131.9 (flow),+131.9 (flow),+12.2 (FF flow),147024 tracks over in the first global routes,0 (router),66957 (synthesized),97120,not read
