@@ -885,7 +885,12 @@ has been made since: the deskew pool's header-claim fix, because the
 directed runs ``header_claim``, ``header_claim_gap`` and
 ``header_claim_wait`` failed on the frozen pool (17 PRBs sent as zeros, and
 a lane that sat out a section shut out of the next seven). It touches only
-``ulc_deskew_pool``, ``ulc_pool_lane`` and ``ulc_pool_tail``.
+``ulc_deskew_pool``, ``ulc_pool_lane`` and ``ulc_pool_tail``. A second
+change fixes the pool lane's word buffer, because verification of release
+1.0 found a lane's buffer overflowing in line-rate traffic with spread links,
+and 9 of 332 traffic runs overflowed on the release (run record buffer-1).
+It touches only ``ulc_deskew_pool``, ``ulc_pool_lane`` and
+``ulc_pool_pipe``.
 
 The lane's outline is 72.144 by 108 um (7,791.6 um2, 57.8% placed). The
 top's die is 421.2 by 230.58 um (97,120 um2; 65,954 um2 outside the four

@@ -168,9 +168,18 @@ at SS and FF:
      - 0
 
 The routed repair aims 25 ps past zero, and it stopped at +25.3 ps here and
-at +14.8 ps in the release. Sign-off's timing (``--only slack``), which read
-the release 8.7 ps slower than the flow, was not run on this layout, and
-neither were the flat timing, the utilization and the other own checks.
+at +14.8 ps in the release. Sign-off's timing passed on this layout
+(``signoff run signoff/ulc_top.toml --only slack``, 42 of 42 items), with
+core_clk setup at +20.0 ps and hold at +12.0 ps, where clean sign-off 1 read
+the release at +6.1 and +11.4 ps:
+
+::
+
+    PASS  slack        42 of 42 items passed, 390 s
+    figures: period_ns=0.90422 setup_slack_ns=0.019983 hold_slack_ns=0.011983
+
+The other sign-off checks, the flat timing, the utilization and the other
+own checks were not run on this layout.
 
 Sign-off and what was not run
 -----------------------------

@@ -84,4 +84,4 @@ walk-3g,7d9e10d (branch walk-take) on the release floorplan,ulc_top,final,-171.5
 walk-3h,7d9e10d on walk-2a's 421.2 x 234.9 um die,ulc_top,final,+26.0 (flow); +18.4 (sign-off --only slack),0.0,+109.6 (flow),+109.6 (flow),+26.9 (SS); +12.3 (FF sign-off),142501 tracks over in the first global routes,0 (router),77455 (synthesized),98940,53.0
 walk-3i,3236710 (branch walk-cand) on walk-2a's 421.2 x 234.9 um die,ulc_top,final,-66.1 (flow),-15261.8,+137.2 (flow),+137.2 (flow),+29.2 (SS),165310 tracks over in the first global routes,0 (router),77383 (synthesized),98940,53.4
 buffer-1a,a2d5d39 on the release floorplan,ulc_top,place,-5.5 (placed after the placement repair),not recorded,not recorded,not recorded,not run,not run,not run,68457 (synthesized),97120,not read
-buffer-1b,82cf08e on the release floorplan,ulc_top,route (before the GDS merge),+25.3 (flow),0.0,+131.9 (flow),+131.9 (flow),+12.2 (FF flow),147024 tracks over in the first global routes,0 (router),66957 (synthesized),97120,not read
+buffer-1b,82cf08e on the release floorplan,ulc_top,route (before the GDS merge),+25.3 (flow); +20.0 (sign-off --only slack),0.0,+131.9 (flow),+131.9 (flow),+12.2 (FF flow); +12.0 (sign-off),147024 tracks over in the first global routes,0 (router),66957 (synthesized),97120,not read

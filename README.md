@@ -44,7 +44,7 @@ Clean sign-off 1 is `make signoff` on a clean clone of b2f708f with an empty bui
 
 ## RTL freeze
 
-The RTL is frozen as of a2acc49. One change has been made since, with failing directed runs as its reason: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap` and `header_claim_wait` failed on the frozen pool). The lane is 72.144 by 108 um and the top's die 421.2 by 230.58 um, as `doc/plan.rst` derives them. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of a2acc49. Two changes have been made since, each for a failure found in verification: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap` and `header_claim_wait` failed on the frozen pool), and the pool lane word buffer's fix (a lane's buffer overflowed in line-rate traffic with spread links, run record buffer-1). The lane is 72.144 by 108 um and the top's die 421.2 by 230.58 um, as `doc/plan.rst` derives them. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open work
 
@@ -52,6 +52,7 @@ The RTL is frozen as of a2acc49. One change has been made since, with failing di
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. In top-10g every net that reaches a clock pin keeps its driver and its loads across the ECO (788 nets compared); the ECO resized registers, and one scan_clk leg net between two leg buffers is marked as a clock net only afterwards (run record top-10).
 - The deskew pool's two known limitations stay: a section lost on the leading link is lost from all four radio units (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8) and model-checked in Murphi. Its catch-up walk for S3 has RTL, a reference model and bench runs on the branch `walk-int` (lane 2 back from the 37th section after its lost frame in `loss`), and was signed off once as top-11a (28 of 29 checks, setup +1.7 ps), but the directed run `catch_up_lane3` showed it adding part of a section, and it takes the top to 53.5% utilization on the locked die (run record walk-1). The fix for the partial add is on the branch `walk-land` and passes every bench run, but no layout with it met core_clk, because the pool's offer loop decided the top's slack (run record walk-2). With the pipes answering an offer a cycle late (branch `walk-take`), one layout meets core_clk (+18.4 ps in sign-off's timing), but only on a die of 98,940 um2, above the outline goal of 97,200 um2; on the locked die every layout missed it and the top is at 54.4% to 55.5% (run record walk-3). Directed runs found two more walk faults, fixed on the branch `walk-fix` (run record verification-2); with them the same die misses core_clk by 66.1 ps routed (walk-3i). So the walk is not in the release. The inserts for S2 have no RTL.
+- A pool lane's word buffer of six slots absorbs three cycles in a row in which the oldest word of a lane holding three or more words is refused. The pipes' order does not exclude a run of four delayed writes into its bank, or two causes together, so a lane can still fill its buffer in legal traffic, and it then sits out the rest of its section and counts it in `SECTION_DROPS`; 332 traffic runs with spread links showed at most five words held (plan, section Pool lane word buffer; run record buffer-1). A seventh slot would cover the longest single cause for about 2,500 cells. The sit-out of a placed lane is reached by no bench run.
 - The Murphi models (`make model`) check the release's look-ahead rules without the reserve step; the reserve step and the position after a sat-out section are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - Four mutants at the top survive (26 of 30, at the bar): a header claim at a full pool, the noise meter's guard load, the weighting's zero beats and a numPrbu 0 section at CARRIER_PRB 0, which no input with a specified outcome reaches.
 - The top takes 67,009 cells of its own (sign-off size check of clean sign-off 1) against the 16,000 planned, most of them in the deskew pool (50,646); the plan says where they go.
