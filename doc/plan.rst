@@ -300,7 +300,7 @@ In the release's order (header write, flush, header read, tail read, then the ad
 
 So a lane that holds three or more words is ranked first, and its add goes ahead of header and tail reads. The rank is registered from the lane's count register, so the pipes see it a cycle after the lane reaches three words (two cycles before, through a registered flag). Only the first five rows above can then hold back its oldest word. Counting from the cycle in which the lane reaches three words, with a word finished in that cycle and in the one before, its next words can come in cycles 2, 3 and 5. With the oldest word refused in cycles 1 to 3 the lane holds 6 words in cycle 4 and its head is taken then, so the word of cycle 5 finds a free slot. With one more refused cycle that word finds the buffer full. Six slots thus absorb three refused cycles in a row at the fastest word rate, seven would absorb four and eight six.
 
-Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that, or two causes at one pipe within a few cycles, at the lane's fastest word rate and just as it reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 332 runs of line-rate traffic with the other links 20 to 740 words behind the leading one, two thirds of them with random MAC stalls, showed at most three such cycles in a row and five words held. With the release's order 9 of the 332 runs overflowed, and with seven slots in that order 4 of the 1,328 lane runs filled every slot (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
+Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that run, or two causes at one pipe within a few cycles, and it fills the buffer only at the lane's fastest word rate and just as the lane reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 332 runs of line-rate traffic with the other links 20 to 740 words behind the leading one, two thirds of them with random MAC stalls, showed at most three such cycles in a row and five words held. With the release's order 9 of the 332 runs overflowed, and with seven slots in that order 4 of the 1,328 lane runs filled every slot (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
 
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
