@@ -300,7 +300,7 @@ In the release's order (header write, flush, header read, tail read, then the ad
 
 So a lane that holds three or more words is ranked first, and its add goes ahead of header and tail reads. The rank is registered from the lane's count register, so the pipes see it a cycle after the lane reaches three words (two cycles before, through a registered flag). Only the first five rows above can then hold back its oldest word. Counting from the cycle in which the lane reaches three words, with a word finished in that cycle and in the one before, its next words can come in cycles 2, 3 and 5. With the oldest word refused in cycles 1 to 3 the lane holds 6 words in cycle 4 and its head is taken then, so the word of cycle 5 finds a free slot. With one more refused cycle that word finds the buffer full. Six slots thus absorb three refused cycles in a row at the fastest word rate, seven would absorb four and eight six.
 
-Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that, or two causes at one pipe within a few cycles, at the lane's fastest word rate and just as it reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 332 runs of line-rate traffic with the other links 20 to 740 words behind the leading one, two thirds of them with random MAC stalls, showed at most three such cycles in a row and five words held. With the release's order 9 of the 332 runs overflowed, and with seven slots in that order 4 of the 1,328 lane runs filled every slot (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
+Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that run, or two causes at one pipe within a few cycles, and it fills the buffer only at the lane's fastest word rate and just as the lane reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 332 runs of line-rate traffic with the other links 20 to 740 words behind the leading one, two thirds of them with random MAC stalls, showed at most three such cycles in a row and five words held. With the release's order 9 of the 332 runs overflowed, and with seven slots in that order 4 of the 1,328 lane runs filled every slot (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
 
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -887,7 +887,12 @@ has been made since: the deskew pool's header-claim fix, because the
 directed runs ``header_claim``, ``header_claim_gap`` and
 ``header_claim_wait`` failed on the frozen pool (17 PRBs sent as zeros, and
 a lane that sat out a section shut out of the next seven). It touches only
-``ulc_deskew_pool``, ``ulc_pool_lane`` and ``ulc_pool_tail``.
+``ulc_deskew_pool``, ``ulc_pool_lane`` and ``ulc_pool_tail``. A second
+change fixes the pool lane's word buffer, because verification of release
+1.0 found a lane's buffer overflowing in line-rate traffic with spread links,
+and 9 of 332 traffic runs overflowed on the release (run record buffer-1).
+It touches only ``ulc_deskew_pool``, ``ulc_pool_lane`` and
+``ulc_pool_pipe``.
 
 The lane's outline is 72.144 by 108 um (7,791.6 um2, 57.8% placed). The
 top's die is 421.2 by 230.58 um (97,120 um2; 65,954 um2 outside the four
