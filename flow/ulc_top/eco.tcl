@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/ulc_top/shift_legs.tcl
+
+# Slew and load from the extracted wires, which sign-off limits at every
+# corner: in fix-1c one net of six loads left 8.5 ps over the 320 ps limit
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -verbose
 
 # Hold with both modes loaded, so that no repair breaks the other mode
