@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of the pool's next revision, which inserts a section that the leading link lost and walks a lane that lost sections back into step (plan, section "Deskew pool, next revision"). Every fix of the R and S rows except those of S2 and S3 is in the plan and the interface specification. S2 and S3 wait for the next revision, and so do the P rows except P3, whose reserve step is in the release, so these rows stay open. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed run ``header_claim`` passes with the reserve step.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of the pool's next revision, which inserts a section that the leading link lost and walks a lane that lost sections back into step (plan, section "Deskew pool, next revision"). Every fix of the R and S rows except those of S2 and S3 is in the plan and the interface specification. S2 and S3 wait for the next revision, and so do the P rows except P2 and P3, whose rejoin rule by time and reserve step are in the RTL, so these rows stay open. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed runs ``header_claim`` and ``leader_lost_section`` and P2's ``late_lane``, ``late_lane_short_age``, ``lane_enters_ahead`` and ``lane_returns_ahead`` pass with the head-claim rules.
 
 .. list-table::
    :header-rows: 1
@@ -94,14 +94,14 @@ The plan was reviewed against the requirements before design work, by working co
    * - S2
      - A section lost on the leading link never enters the pool. The other three lanes find no match for it under a pure look-ahead rule and drop it, so it is lost from all four radio units.
      - high
-     - A known limitation of the release (interface specification, section Deskew pool). In the next revision the first lagging lane that finds no copy inserts the section at the head, the other lanes add to it, and it is sent once confirmed (plan, section "Deskew pool, next revision", and rows P1 to P8).
+     - A known limitation (interface specification, section Deskew pool): the section is sent only where a lagging lane reaches the head with it before the leading lane claims a later time of its eAxC. In the next revision the first lagging lane that finds no copy inserts the section at the head, the other lanes add to it, and it is sent once confirmed (plan, section "Deskew pool, next revision", and rows P1 to P8).
      - ``loss``
      - open
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A known limitation of the release (interface specification, section Deskew pool). In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk's RTL passes ``loss`` and ``catch_up_pair`` on a branch and was signed off once (top-11a), but ``catch_up_lane3`` showed it adding part of a section and it puts the top at 53.5% utilization (run record walk-1). With the fix (branch ``walk-land``) every bench run passes, but no layout met core_clk (run record walk-2). With the pipes answering a cycle late (branch ``walk-take``) a layout meets core_clk on a die of 98,940 um2, above the outline goal, and none on the locked die; two walk faults found by directed runs are fixed on ``walk-fix`` (run records walk-3 and verification-2). The walk is not in the release.
-     - ``loss``, ``rst_rx``, ``catch_up_pair``, ``catch_up_lane3``, ``walk_head``, ``catch_up_buffer``, ``catch_up_age`` (on the branches)
+     - A known limitation (interface specification, section Deskew pool). A lane that ends up ahead of the others adds again from its first section later than every time claimed for its eAxC, but a lane that lost a frame is behind and stays out. In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk was written and laid out in trial runs but is not in the RTL (run records walk-1 to walk-3 and verification-2).
+     - ``loss``, ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``
      - open
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.
@@ -124,14 +124,14 @@ The plan was reviewed against the requirements before design work, by working co
    * - P2
      - A lane that returned from an rx reset or was enabled 2.7 us behind walked from the tail's section to the head, found nothing and claimed its stale sections at the head, so every section went out twice. A lane later than ``AGE_LIMIT`` did the same.
      - high
-     - Next revision: a rejoining lane, whose position is unknown, claims at the head only when the pool is empty and its key's time (frame, subframe, slot, symbol) is later than the latest time claimed. Otherwise it sits out and walks again from its position, where the sections claimed after its return wait for it.
-     - ``rst_rx`` and a ``LANE_ENABLE`` write with the lane 2.7 us late, ``spread`` with a lane 2.9 us late
-     - open
+     - In the RTL: a search that reaches the head claims there only with a section whose time is not earlier than the latest time claimed for its eAxC, that is not the last section claimed for its eAxC and not one of the last four sent. A lane that is not leading, or a rejoining lane that passed the open head section, claims only with a later time. The next revision's walk from the lane's position is not in the RTL.
+     - ``late_lane``, ``late_lane_short_age``, ``claimed_time_forgotten``, ``sent_twice``; the rx reset and ``LANE_ENABLE`` cases with the lane 2.7 us late are not run
+     - passed for the runs named
    * - P3
      - A header claim behind an open head section waited for it. A leader that lost a full-carrier section sat out every later section of the burst behind the lagging lane that claimed it, and a lane lagging by one section length was locked out or reordered its sections. In the frozen RTL such a claim closed the open section early instead, and its later PRBs were sent as zeros.
      - high
-     - A header claim that meets the open head section while a lane placed in it still delivers it reserves that section's unclaimed run and places its header after it in the same grant. This reserve step is in the release.
-     - ``header_claim``
+     - A header claim that meets the open head section while a lane placed in it still delivers it reserves that section's unclaimed run and places its header after it in the same grant. A leader whose position stands at the section that another lane claimed claims its next section at the head, since that section's time is later than every time claimed for its eAxC. Both are in the RTL.
+     - ``header_claim``, ``leader_lost_section``
      - passed
    * - P4
      - The inserted run was reserved below the oldest word in use, behind the space that the tail frees next, so the head stopped after about 0.6 us and lost about 120 PRBs to save one section. The largest-insert table counted only the moment of reservation.

@@ -591,7 +591,7 @@ The top is built around fixed shapes. From south to north:
      - 108.0 um
      - four lanes, 11.664 um channels between them
    * - interface band
-     - 36.72 um (17 steps of the 2.16 um grid)
+     - 34.56 um (16 steps of the 2.16 um grid)
      - the top's flops at the lanes' north pins, the pool's lane front ends
        and its wiring from the lanes to the pipes
    * - SRAMs
@@ -656,9 +656,19 @@ in top-6f, with the lane-to-pipe wiring at 100% of the band's tracks. The
 setup repair after placement, the routed ECO and the SRAM clock leaves
 came after that run, and with them the same die met core_clk from top-7a
 on (+32.7 ps in the flow's timing of the routed layout, runs/top-7.rst).
-The outline is therefore 421.2 by 230.58 um (975 steps of 0.432 um), 97,120
+The outline was therefore 421.2 by 230.58 um (975 steps of 0.432 um), 97,120
 um2, 1.83 times as wide as tall, within 1 point of the 52% target (51.9% in
-top-7e). The SRAMs start at y = 142.56 um.
+top-7e, 52.4% in release 1.0).
+
+The pool's repairs after release 1.0 (sections already sent refused at the
+head, claims by time, the header cache and the word buffer's order) took the
+top's placed cells and SRAMs to 35,680 um2, 54.1% of that die outside the
+lanes (run fix-1b). The die is therefore 427.68 by 232.74 um (990 steps of
+0.432 um), 99,538 um2, with a band of 34.56 um, 1.84 times as wide as tall,
+at 52.3% placed (run fix-1c). The lanes and the SRAM columns stay centred,
+so the extra width goes to the margins east and west of them, and the extra
+height to the band, where the pool's lane logic sits. The SRAMs start at
+y = 144.72 um.
 
 Macros
 ~~~~~~
@@ -892,18 +902,26 @@ change fixes the pool lane's word buffer, because verification of release
 1.0 found a lane's buffer overflowing in line-rate traffic with spread links,
 and 9 of 332 traffic runs overflowed on the release (run record buffer-1).
 It touches only ``ulc_deskew_pool``, ``ulc_pool_lane`` and
-``ulc_pool_pipe``.
+``ulc_pool_pipe``. With it come the other mends of the defects found in
+verification of release 1.0, each with a directed run that fails on the
+release: the pool refuses at the head a section already sent (``sent_twice``,
+``late_lane``, ``late_lane_short_age``, ``claimed_time_forgotten``), a lane
+may claim at the head with a section later than every time claimed for its
+eAxC (``leader_lost_section``, ``lane_enters_ahead``, ``lane_returns_ahead``),
+a lane's cached header is dropped once the tail has freed its section
+(``cache_wrap``), and the lane's unpacker ends a skipped section cut short at
+once (``skipped_cut``). They touch ``ulc_deskew_pool``, ``ulc_pool_lane``,
+``ulc_pool_tail``, ``ulc_unpacker``, ``ulc_expander`` and
+``ulc_lane_front``.
 
-The lane's outline is 72.144 by 108 um (7,791.6 um2, 57.8% placed). The
-top's die is 421.2 by 230.58 um (97,120 um2; 65,954 um2 outside the four
-lanes), with a 32.4 um band. That is the die of top-6f, which missed
-core_clk by 30.2 ps routed before the placement repair, the routed ECO and
-the SRAM clock leaves; it has met from top-7a on (runs/top-7.rst).
+The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
+427.68 by 232.74 um (99,538 um2; 68,372 um2 outside the four lanes), with a
+34.56 um band (section Top outline above).
 
 Deskew pool, next revision
 --------------------------
 
-In the pool as released, a section that the leading link lost is dropped at every lane, and a lane that lost more than three sections in a row stays shut out until the links pause. The interface specification (section Deskew pool) states both as known limitations, and the design review lists them as S2 and S3. A revision that removes both has been designed, reviewed and model-checked. Its catch-up walk, which would remove the second, has RTL, a reference model and bench runs on the branch ``walk-int``, but it is not in the release (below). The inserts, which would remove the first, have no RTL. Only the reserve step is in the release.
+In the pool as built, a section that the leading link lost is dropped at every lane unless a lagging lane reaches the head with it first, and a lane that lost more than three sections in a row stays shut out until the links pause. The interface specification (section Deskew pool) states both as known limitations, and the design review lists them as S2 and S3. A revision that removes both has been designed, reviewed and model-checked. Its catch-up walk, which would remove the second, was written and laid out in trial runs (run records walk-1 to walk-3), but its RTL is not in the repository. The inserts, which would remove the first, have no RTL. Of this revision only the reserve step is in the RTL, and a simpler form of its rejoin rule: a lane claims at the head with a section whose time is later than every time claimed for its eAxC (interface specification, section Deskew pool).
 
 Inserts at the head
 ~~~~~~~~~~~~~~~~~~~
@@ -974,14 +992,13 @@ The walk adds 708 um2 of cells to the pool (17,985.0 to 18,693.3 um2 synthesized
 Before it can land
 ~~~~~~~~~~~~~~~~~~
 
-- The last version was merged once and signed off as top-11a (28 of 29 checks, setup +1.7 ps), but a directed run written after it, ``catch_up_lane3``, showed a walking lane that matches one cycle before its last word of the section arrives adding three of its four words (run record walk-1). The fix, a one-cycle flag in which such a word is resolved against the section just finished, is on the branch ``walk-land`` and passes every bench run (run record walk-2).
-- With the fix no layout met core_clk: -90.9 ps placed on the release floorplan and worse on three larger dies (walk-2a to walk-2d), because the pool's offer loop, from a lane's offer registers through a pipe's select back to the lane's next offer, closed in one cycle (run record walk-2).
-- On the branch ``walk-take`` the pipes answer an offer a cycle late. A lane offers its next word each cycle while its words are taken and holds its oldest word once one is not, the word buffer has seven slots, and a nearly full lane's add goes before a tail read. The loop is gone from the placed timing, but on the locked die the pool's wiring across the interface band costs 100 to 300 ps at global route, and every layout there missed core_clk after routing (walk-3a to walk-3g). On walk-2a's die of 98,940 um2, with the tail pointer kept twice against its fanout, walk-3h met it: +26.0 ps routed in the flow and +18.4 ps in sign-off's timing, at 53.0% utilization (run record walk-3).
-- That die is above the outline goal of 97,200 um2, which follows the frozen RTL's placed area, and 53.0% is at the edge of the utilization window. The outline has to be settled before the walk can land: on the locked die the top is at 54.4% to 55.5%.
-- Directed runs for the walk's survivors found two faults (``walk_head`` and ``catch_up_buffer``, run record verification-2). Both are fixed on the branch ``walk-fix`` and the fixed walk is merged with walk-take and walk-2a's outline on ``walk-cand``, whose bench and coverage pass. Its layout missed core_clk by 66.1 ps routed on walk-2a's die (walk-3i), at paths from the head header register to a lane's search registers. The fix leaves two survivors of its own, and a lane in step whose look-ahead reaches the head before its fourth compare still drops its section without walking, which no run reaches.
-- No bench run holds a header read behind a header write. Survivors 91, 94 and 96 stay, with the reasons in run record verification-2.
-- Two walking lanes have no bound at 12.4 cycles a section, so ``catch_up_pair`` puts idle between its frames and takes the model's slowest walk as its bound.
-- Row S2: the inserts have no RTL, and the size of their first version would not fit the outline.
+The walk's versions were kept on branches that are not in the repository, so the next attempt starts from the rules above and the run records. These points stand from that work:
+
+- A walking lane that matches one cycle before its last word of the section arrives must resolve that word against the section just finished, or it adds three of its four words (``catch_up_lane3``, run record walk-1).
+- The pool's offer loop, from a lane's offer registers through a pipe's select back to the lane's next offer, closed in one cycle and decided the top's slack with the walk (run record walk-2). With the pipes answering an offer a cycle late one layout met core_clk on a die of 98,940 um2 (+18.4 ps in sign-off's timing, run record walk-3).
+- Directed runs found two more walk faults (``walk_head`` and ``catch_up_buffer``, run record verification-2), and a layout with both fixed missed core_clk by 66.1 ps routed at paths from the head header register to a lane's search registers (walk-3i).
+- No bench run holds a header read behind a header write, two walking lanes have no bound at 12.4 cycles a section, and a lane in step whose look-ahead reaches the head before its fourth compare drops its section without walking.
+- Row S2: the inserts have no RTL, and their first version grew the pool by 14,000 to 18,000 cells.
 
 Verification plan
 -----------------
