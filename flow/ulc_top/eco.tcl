@@ -40,12 +40,40 @@ proc report_both {} {
 extracted_timing
 report_both
 
-# Routed wires stay where no pin moved
+# Routed wires stay where no pin moved: nets of every cell that changed or
+# moved lose their wires and are routed again from fresh guides
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
 }
+proc route_changed {before} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 970 "[dict size $touched] nets routed again"
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set before [cell_places]
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/ulc_top/shift_legs.tcl
@@ -63,33 +91,22 @@ set_mode func
 
 detailed_placement
 check_placement -verbose
-
-# Nets of every cell that changed or moved lose their wires and are routed
-# again from fresh guides
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-utl::info FLW 970 "[dict size $touched] nets routed again"
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_changed $before
 
 # Repair on the routed wires, rounds of repair, routing and extraction
 source $::env(PROJECT_ROOT)/tools/routed_repair.tcl
+
+# Slew and load once more, since the routed repair rebuilds logic cones
+# whose new nets it judges by its own extraction, which reads these slews 3
+# to 7% faster than sign-off's: in fix-1d five pins ended up to 4.8 ps over
+# the 320 ps limit at SS
+extracted_timing
+set before [cell_places]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+detailed_placement
+check_placement -verbose
+route_changed $before
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
