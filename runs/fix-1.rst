@@ -188,6 +188,12 @@ and the top's sign-off ran with ``--record``:
      - 26 and 18 / 28 and 16
      - 27 and 18 / 27 and 16
 
+``make own-checks`` then passed on the same build (``OWN CHECKS PASS``): top
+utilization 52.3% and lane 57.6%, flat core_clk setup +5.4 ps at SS and flat
+shift hold +8.8 ps at FF, core_clk insertion 454.5 ps and skew 38.8 ps with
+the SRAM pins, SLVT 24.7% at the top, combine latency 28 cycles, and every
+scan chain, four-state, claim-pair and no-slip run with its self test.
+
 The lane's mutants lost one catch: survivor 23 is the unpacker's
 first-section flag at a frame end. The runs were not made with
 ``--release``.
