@@ -44,11 +44,11 @@ its electrical check on one net at SS::
 
 The net ``_018586_`` has six loads behind an OA22x2. fix-1d adds a slew and
 load repair on the extracted wires to the routed ECO, ahead of its setup
-repair (1703b59), which resized 24 cells and added 21 buffers. Sign-off then
+repair (501b45c), which resized 24 cells and added 21 buffers. Sign-off then
 found five other pins over, up to 4.8 ps, on nets that the routed repair had
 built after that step. The flow's extraction reads their slews 3 to 7% faster
 than sign-off's (302.9 against 324.9 ps on ``remap25082/B1``). fix-1e repeats
-the slew and load repair after the routed repair (a4c97a2), which resized 8
+the slew and load repair after the routed repair (72f39c9), which resized 8
 cells, added 5 buffers and routed 14 nets again. fix-1e is the ECO step alone
 rerun on fix-1d's routed database, and the sign-off build of this commit
 makes it again from synthesis.
@@ -71,28 +71,28 @@ makes it again from synthesis.
      - +11.6 ps
      - not read
    * - fix-1b
-     - 8281653
+     - 20f1d3e
      - 421.2 x 230.58 um
      - -7.9 ps
      - +10.8 ps
      - +10.5 ps
      - 54.1%
    * - fix-1c
-     - bf0fa3c
+     - 82cdf43
      - 427.68 x 232.74 um
      - -23.5 ps
      - +8.2 ps
      - +10.7 ps
      - 52.3%
    * - fix-1d
-     - 1703b59
+     - 501b45c
      - 427.68 x 232.74 um
      - -23.5 ps
      - +5.2 ps
      - +11.8 ps
      - 52.3%
    * - fix-1e
-     - a4c97a2
+     - 72f39c9
      - 427.68 x 232.74 um
      - -23.5 ps
      - +5.1 ps
@@ -141,7 +141,7 @@ read before its build was overwritten.
 Sign-off run fix-1
 ------------------
 
-On the main checkout at fe6b7ce, with the specification's limits beside it,
+On the main checkout at c75f5cb, with the specification's limits beside it,
 the steps of ``make signoff`` ran one at a time: the lane's flow and views
 (lane run 20), the lane's sign-off while the top was built from synthesis,
 the top's sign-off, then ``make own-checks``. The top's build came out byte

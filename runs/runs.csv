@@ -87,7 +87,7 @@ buffer-1a,a2d5d39 on the release floorplan,ulc_top,place,-5.5 (placed after the 
 buffer-1b,82cf08e on the release floorplan,ulc_top,route (before the GDS merge),+25.3 (flow); +20.0 (sign-off --only slack),0.0,+131.9 (flow),+131.9 (flow),+12.2 (FF flow); +12.0 (sign-off),147024 tracks over in the first global routes,0 (router),66957 (synthesized),97120,not read
 lane-run-20,49826c1,ulc_lane,final,+22.1 (flow),0.0,+152.5 (flow),not recorded,+9.6 (FF flow),not recorded,0 (router),24368 (synthesized),7791.6,57.6
 fix-1a,6adce19 merged with 5df39b5 on the release die,ulc_top,final,-22.8 (flow),-51.4,+145.2 (flow),+145.2 (flow),+11.6 (FF flow),not recorded,0 (router),70020 (synthesized),97120,not read
-fix-1b,8281653 on the release die,ulc_top,final,+10.8 (flow),0.0,+133.5 (flow),+133.5 (flow),+10.5 (FF flow),not recorded,0 (router),76619 (synthesized),97120,54.1
-fix-1c,bf0fa3c,ulc_top,final,+8.2 (flow); +8.8 (sign-off --only slack),0.0,+138.6 (flow),+138.6 (flow),+10.7 (FF flow); +10.5 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
-fix-1d,1703b59,ulc_top,final,+5.2 (flow); +7.1 (sign-off --only slack),0.0,+139.0 (flow),+139.0 (flow),+11.8 (FF flow); +11.6 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
-fix-1e,a4c97a2 (routed ECO of fix-1d run again),ulc_top,final,+5.1 (flow); +7.1 (sign-off --only slack),0.0,+139.0 (flow),+139.0 (flow),+11.8 (FF flow); +11.6 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
+fix-1b,20f1d3e on the release die,ulc_top,final,+10.8 (flow),0.0,+133.5 (flow),+133.5 (flow),+10.5 (FF flow),not recorded,0 (router),76619 (synthesized),97120,54.1
+fix-1c,82cdf43,ulc_top,final,+8.2 (flow); +8.8 (sign-off --only slack),0.0,+138.6 (flow),+138.6 (flow),+10.7 (FF flow); +10.5 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
+fix-1d,501b45c,ulc_top,final,+5.2 (flow); +7.1 (sign-off --only slack),0.0,+139.0 (flow),+139.0 (flow),+11.8 (FF flow); +11.6 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
+fix-1e,72f39c9 (routed ECO of fix-1d run again),ulc_top,final,+5.1 (flow); +7.1 (sign-off --only slack),0.0,+139.0 (flow),+139.0 (flow),+11.8 (FF flow); +11.6 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3

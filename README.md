@@ -4,7 +4,7 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed top](doc/img/ulc_top_routed.png)
 
-The design is **signed off** at commit fe6b7ce, which carries the mends of the defects that verification of release 1.0 found: the steps of `make signoff` on its checkout gave SIGNOFF PASS at `ulc_lane` (27 checks) and at `ulc_top` (29 checks, goals included), each with the specification's limits compared, and `make own-checks` passed (sign-off run fix-1, run record fix-1). Every figure in the table below comes from these runs and the layouts they judged: lane run 20 and the top's layout fix-1e, which the build made again from synthesis, byte for byte. Release 1.0 (b2f708f, run record top-10) is the last commit signed off with `--release`. Open items stand in `signoff/pending` (empty) and under Open work below.
+The design is **signed off** at commit c75f5cb, which carries the mends of the defects that verification of release 1.0 found: the steps of `make signoff` on its checkout gave SIGNOFF PASS at `ulc_lane` (27 checks) and at `ulc_top` (29 checks, goals included), each with the specification's limits compared, and `make own-checks` passed (sign-off run fix-1, run record fix-1). Every figure in the table below comes from these runs and the layouts they judged: lane run 20 and the top's layout fix-1e, which the build made again from synthesis, byte for byte. Release 1.0 (b2f708f, run record top-10) is the last commit signed off with `--release`. Open items stand in `signoff/pending` (empty) and under Open work below.
 
 ## Targets and results
 
