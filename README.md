@@ -61,6 +61,7 @@ The RTL is frozen as of a2acc49. Three changes have been made since, each for fa
 - Mutants survive at both levels (27 of 30 each, and 18 and 16 of 20 in control logic); among them, at the top, a placed lane's sit-out on a full word buffer and a pool lane's prefetch, and, at the lane, the unpacker's first-section flag at a frame end. The integration notes list them; each needs a better test.
 - The top takes 75,869 cells of its own (sign-off size check of sign-off run fix-1) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1).
 - The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +8.8 ps at FF (own checks of sign-off run fix-1).
+- `make flow-check-ulc_top`, the CI gate's script run on the placed top (not part of CI), passes in functional mode and with every macro orientation of the floorplan, but fails in shift mode on 7 unconstrained endpoints: the D pins of the top's core reset copies (`lane_core_rst`, `node_core_rst`, `output_core_rst`, `pool_core_rst`), whose only paths come from the raw reset through the synchronizer's bypass, which the shift constraints make false. Sign-off's constrained check passes. Whether release 1.0 failed the same way was not run.
 - In shift mode the raw resets have no hold check and their paths through the synchronizers' bypass are false; the scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. No mode constrains them for capture.
 - Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
 - Release 1.0 is b2f708f. This commit was signed off without `--release`, so the release bars (mutants by the design's own twelve runs alone) were not judged on it; they count 27 of 30 and 18 of 20 at the top in sign-off run fix-1. None of the twelve runs makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
