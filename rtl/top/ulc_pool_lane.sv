@@ -259,6 +259,7 @@ module ulc_pool_lane (
   logic [11:0] cand;
   logic [1:0]  steps;
   logic        deep;
+  logic        walk;
   logic [11:0] ahead;
   logic        waiting;
   logic [11:0] request_addr;
@@ -462,6 +463,7 @@ module ulc_pool_lane (
   logic        placed_open;
   logic        drop_now;
   logic        step_now;
+  logic        walk_now;
   logic        prb_done;
 
   assign prb_done = smp_valid && beat == 3'd5;
@@ -472,6 +474,7 @@ module ulc_pool_lane (
     placed_open = cand_open;
     drop_now    = 1'b0;
     step_now    = 1'b0;
+    walk_now    = 1'b0;
     if (state == L_SEARCH && !cand_stale && !cand_settling) begin
       if (cand_at_head) begin
         if (claim_header_granted) begin
@@ -486,8 +489,8 @@ module ulc_pool_lane (
           placed_now = 1'b1;
         end else begin
           step_now = 1'b1;
-          if (!deep && steps == 2'd3) begin
-            drop_now = 1'b1;
+          if (!deep && !walk && steps == 2'd3) begin
+            walk_now = 1'b1;
           end
         end
       end
@@ -518,6 +521,7 @@ module ulc_pool_lane (
       past_open    <= 1'b0;
       steps        <= '0;
       deep         <= 1'b1;
+      walk         <= 1'b0;
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
@@ -604,14 +608,18 @@ module ulc_pool_lane (
           end else if (cand_stale) begin
             cand <= sync_point;
           end else if (step_now) begin
-            cand  <= cand_next;
-            steps <= steps + 2'd1;
+            // A walking lane checks its position, then goes on from where
+            // its walk stopped
+            cand <= (walk && steps == 2'd0 && !cand_open) ? ahead : cand_next;
+            if (steps != 2'd3) begin
+              steps <= steps + 2'd1;
+            end
             if (cand_open) begin
               past_open <= 1'b1;
               past_hdr  <= cand;
             end
-            if (drop_now) begin
-              ahead <= cand_next;
+            if (walk_now) begin
+              walk <= 1'b1;
             end
           end else if (drop_now && past_open) begin
             ahead <= past_hdr;
@@ -642,6 +650,7 @@ module ulc_pool_lane (
         open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
         stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
         deep   <= 1'b0;
+        walk   <= 1'b0;
         after_open <= 1'b0;
       end
 
@@ -653,6 +662,7 @@ module ulc_pool_lane (
       end
 
       if (drop_now) begin
+        walk <= 1'b0;
         section_drop <= 1'b1;
         state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
       end
@@ -662,7 +672,7 @@ module ulc_pool_lane (
         // A search cut short by the next descriptor keeps how far it got
         if (state == L_SEARCH && !placed_now && !drop_now) begin
           section_drop <= 1'b1;
-          if (!cand_at_head) begin
+          if (!cand_at_head && !(walk && steps == 2'd0)) begin
             ahead <= cand;
           end
         end
