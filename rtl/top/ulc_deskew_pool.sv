@@ -174,6 +174,11 @@ module ulc_deskew_pool (
   logic [3:0]            lane_section_drop;
   logic [3:0]            lane_holding;
   logic [3:0][11:0]      lane_hdr;
+  logic [3:0][11:0]      lane_position;
+  logic [3:0]            lane_claim_insert;
+  logic [3:0]            lane_insert_hit;
+  logic [3:0][11:0]      lane_insert_hdr;
+  logic [3:0]            lane_insert_refused;
 
   logic        tail_section_valid;
   logic [11:0] tail_section;
@@ -181,6 +186,7 @@ module ulc_deskew_pool (
   logic [8:0]  tail_stored;
   logic [3:0]       sent_valid;
   logic [3:0][57:0] sent_key;
+  logic             sent_new;
 
   // Latest claimed time of each eAxC, and the rest of the key of its last
   // claim, taken from the head header register a cycle after each grant and
@@ -233,6 +239,12 @@ module ulc_deskew_pool (
       .res_claimed            (res_claimed),
       .head_refused           (head_refused[lane]),
       .head_later             (head_later[lane]),
+      .insert_hit             (lane_insert_hit[lane]),
+      .insert_hdr             (lane_insert_hdr[lane]),
+      .insert_refused         (lane_insert_refused[lane]),
+      .insert_valid           (insert_valid),
+      .insert_at              (insert_at),
+      .claim_insert           (lane_claim_insert[lane]),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
       .claim_header_granted   (claim_header_granted[lane]),
@@ -257,7 +269,8 @@ module ulc_deskew_pool (
       .pressure               (lane_pressure[lane]),
       .section_drop           (lane_section_drop[lane]),
       .holding                (lane_holding[lane]),
-      .hdr                    (lane_hdr[lane])
+      .hdr                    (lane_hdr[lane]),
+      .position               (lane_position[lane])
     );
   end
 
@@ -288,7 +301,7 @@ module ulc_deskew_pool (
   // register of its own, so that neither compare sits behind the key_next
   // multiplexer. A change of the time or of the keys sent reaches them a
   // cycle late.
-  function automatic logic [1:0] head_check(input logic [57:0] section_key,
+  function automatic logic [2:0] head_check(input logic [57:0] section_key,
                                             input logic [7:0][23:0] latest,
                                             input logic [7:0] known,
                                             input logic [7:0][30:0] rest,
@@ -310,11 +323,11 @@ module ulc_deskew_pool (
     end
     refused = (known[section_key[26:24]] && step[23] && step[22:0] != '0) || repeated;
     later = !known[section_key[26:24]] || (step != '0 && !step[23]);
-    return {refused, later};
+    return {repeated, refused, later};
   endfunction
 
-  logic [3:0][1:0] check_new;
-  logic [3:0][1:0] check_held;
+  logic [3:0][2:0] check_new;
+  logic [3:0][2:0] check_held;
   logic [3:0]      descriptor_new;
 
   always_ff @(posedge core_clk) begin
@@ -329,6 +342,121 @@ module ulc_deskew_pool (
     for (int lane = 0; lane < 4; lane++) begin
       head_refused[lane] = descriptor_new[lane] ? check_new[lane][1] : check_held[lane][1];
       head_later[lane]   = descriptor_new[lane] ? check_new[lane][0] : check_held[lane][0];
+    end
+  end
+
+  // Inserts: sections missing from the pool that a lagging lane claimed at
+  // the head. An entry stays until every expected lane has passed the
+  // section at which the inserting lane stood, so that no lane still to
+  // deliver the section makes a second copy of it.
+  localparam int INSERTS = 4;
+
+  logic [INSERTS-1:0]       insert_valid;
+  logic [INSERTS-1:0][11:0] insert_at;
+  logic [INSERTS-1:0][57:0] insert_key;
+  logic [INSERTS-1:0][11:0] insert_anchor;
+  logic [INSERTS-1:0]       insert_done;
+  logic [1:0]               insert_slot;
+  logic                     insert_full;
+  logic                     insert_claim;
+  logic                     insert_claim_q;
+  logic [3:0]               insert_block;
+  logic [3:0]               claim_request;
+
+  // Latest time sent of each eAxC: an insert earlier than that is a
+  // corrupted or stale copy, or was sent already
+  logic [7:0][23:0] sent_time;
+  logic [7:0]       sent_known;
+  logic [23:0]      sent_step;
+
+  function automatic logic earlier(input logic [23:0] time_a, input logic [23:0] time_b);
+    logic [23:0] step;
+    step = time_b - time_a;
+    return step != '0 && !step[23];
+  endfunction
+
+  assign sent_step = section_time(sent_key[0]) - sent_time[sent_key[0][26:24]];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst || claim_idle == 16'hFFFF) begin
+      sent_known <= '0;
+    end else if (sent_new) begin
+      sent_known[sent_key[0][26:24]] <= 1'b1;
+    end
+    if (sent_new && (!sent_known[sent_key[0][26:24]] || (sent_step != '0 && !sent_step[23]))) begin
+      sent_time[sent_key[0][26:24]] <= section_time(sent_key[0]);
+    end
+  end
+
+  always_comb begin
+    insert_slot = '0;
+    for (int e = INSERTS - 1; e >= 0; e--) begin
+      if (!insert_valid[e]) begin
+        insert_slot = 2'(e);
+      end
+    end
+    insert_full = insert_valid == '1;
+  end
+
+  // A lane's key against the inserts and the section just claimed
+  always_ff @(posedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_insert_hit[lane] <= 1'b0;
+      lane_insert_hdr[lane] <= '0;
+      for (int e = 0; e < INSERTS; e++) begin
+        if (insert_valid[e] && insert_key[e] == claim_key[lane]) begin
+          lane_insert_hit[lane] <= 1'b1;
+          lane_insert_hdr[lane] <= insert_at[e];
+        end
+      end
+      insert_block[lane] <= insert_full || (head_open && claim_key[lane] == head_word[57:0]) ||
+                            (sent_known[claim_key[lane][26:24]] &&
+                             earlier(section_time(claim_key[lane]), sent_time[claim_key[lane][26:24]]));
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_insert_refused[lane] = check_held[lane][2] || insert_block[lane];
+    end
+  end
+
+  // Entries passed by every expected lane, or whose anchor the tail has
+  // freed, found a cycle late
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < INSERTS; e++) begin
+      logic        passed;
+      logic [11:0] anchor_distance;
+      anchor_distance = insert_anchor[e] - tail_ptr;
+      passed = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_expected[lane] && 12'(lane_progress[lane] - tail_ptr) <= anchor_distance) begin
+          passed = 1'b0;
+        end
+      end
+      insert_done[e] <= (passed || anchor_distance > used) && !(insert_claim && insert_slot == 2'(e));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      insert_valid   <= '0;
+      insert_claim_q <= 1'b0;
+    end else begin
+      insert_claim_q <= insert_claim;
+      for (int e = 0; e < INSERTS; e++) begin
+        if (insert_valid[e] && insert_done[e]) begin
+          insert_valid[e] <= 1'b0;
+        end
+      end
+      if (insert_claim) begin
+        insert_valid[insert_slot] <= 1'b1;
+      end
+    end
+    if (insert_claim) begin
+      insert_at[insert_slot]     <= header_addr;
+      insert_key[insert_slot]    <= claim_key[header_winner];
+      insert_anchor[insert_slot] <= lane_position[header_winner];
     end
   end
 
@@ -433,21 +561,26 @@ module ulc_deskew_pool (
     end
     res_last = res_claim && res_claimed + 9'd1 == res_num;
 
+    // An insert waits a cycle after any header claim, until its checks have
+    // seen that claim, and is held back while refused
+    claim_request = claim_header & ~(lane_claim_insert & ({4{header_claim_q || insert_full}} | lane_insert_refused));
     header_winner = '0;
     for (int lane = 3; lane >= 0; lane--) begin
-      if (claim_header[lane]) begin
+      if (claim_request[lane]) begin
         header_winner = 2'(lane);
       end
     end
     rewrite_old = head_open && head_claimed != head_word[57:49] && !reserve_needed;
     header_space = free_count >= 13'd1;
-    header_claim = claim_header != '0 && !prb_claim && !res_claim && header_space && write_valid == 2'b00 &&
+    header_claim = claim_request != '0 && !prb_claim && !res_claim && header_space && write_valid == 2'b00 &&
                    (!reserve_needed || reserve_fits);
 
     for (int lane = 0; lane < 4; lane++) begin
-      claim_header_granted[lane] = header_claim && claim_header[lane] && key_same[lane][header_winner];
+      claim_header_granted[lane] = header_claim && claim_request[lane] && key_same[lane][header_winner];
       claim_header_full[lane] = claim_header[lane] && !header_space;
     end
+
+    insert_claim = header_claim && lane_claim_insert[header_winner];
 
     claim_valid = prb_claim || res_claim;
     claim_base  = prb_claim ? head_ptr : res_base;
@@ -577,7 +710,9 @@ module ulc_deskew_pool (
       latest_known <= '0;
       claim_idle   <= '0;
     end else if (header_claim_q) begin
-      latest_known[head_eaxc] <= 1'b1;
+      if (!insert_claim_q) begin
+        latest_known[head_eaxc] <= 1'b1;
+      end
       claim_idle <= '0;
     end else begin
       claim_idle <= claim_idle + 16'd1;
@@ -588,10 +723,10 @@ module ulc_deskew_pool (
   end
 
   always_ff @(posedge core_clk) begin
-    if (header_claim_q && (!latest_known[head_eaxc] || (head_step != '0 && !head_step[23]))) begin
+    if (header_claim_q && !insert_claim_q && (!latest_known[head_eaxc] || (head_step != '0 && !head_step[23]))) begin
       latest_time[head_eaxc] <= head_time;
     end
-    if (header_claim_q) begin
+    if (header_claim_q && !insert_claim_q) begin
       latest_rest[head_eaxc] <= head_word[57:27];
     end
   end
@@ -756,6 +891,7 @@ module ulc_deskew_pool (
     .section_key        (tail_key),
     .section_stored     (tail_stored),
     .sent_valid         (sent_valid),
+    .sent_new           (sent_new),
     .sent_key           (sent_key),
     .rec_zero_prb       (rec_zero_prb),
     .rec_taken          (rec_taken),

@@ -48,6 +48,14 @@ module ulc_pool_lane (
   input  logic              head_refused,
   input  logic              head_later,
 
+  // Inserts
+  input  logic              insert_hit,
+  input  logic [11:0]       insert_hdr,
+  input  logic              insert_refused,
+  input  logic [3:0]        insert_valid,
+  input  logic [3:0][11:0]  insert_at,
+  output logic              claim_insert,
+
   // Claims
   output logic              claim_header,
   output logic [57:0]       claim_key,
@@ -78,7 +86,8 @@ module ulc_pool_lane (
   output logic              pressure,
   output logic              section_drop,
   output logic              holding,
-  output logic [11:0]       hdr
+  output logic [11:0]       hdr,
+  output logic [11:0]       position
 );
 
   typedef enum logic [1:0] {
@@ -95,6 +104,15 @@ module ulc_pool_lane (
 
   function automatic logic [11:0] prb_base(input logic [11:0] header, input logic [8:0] index);
     return header + 12'd1 + {1'b0, index, 2'b00};
+  endfunction
+
+  // A section of the same eAxC with a later time comes after this one on
+  // every link
+  function automatic logic later_same(input logic [57:0] other, input logic [57:0] mine);
+    logic [23:0] step;
+    step = {other[7:0], other[11:8], other[17:12], other[23:18]} -
+           {mine[7:0], mine[11:8], mine[17:12], mine[23:18]};
+    return other[26:24] == mine[26:24] && step != '0 && !step[23];
   endfunction
 
   function automatic logic behind_tail(input logic [11:0] addr, input logic [11:0] tail,
@@ -212,6 +230,7 @@ module ulc_pool_lane (
 
   logic [SLOTS-1:0]        entry_valid;
   logic [SLOTS-1:0]        entry_resolved;
+  logic [SLOTS-1:0]        entry_insert;
   logic [SLOTS-1:0][11:0]  entry_base;
   logic [SLOTS-1:0][1:0]   entry_index;
   logic [SLOTS-1:0][8:0]   entry_prb;
@@ -260,6 +279,11 @@ module ulc_pool_lane (
   logic [1:0]  steps;
   logic        deep;
   logic        walk;
+  logic        evidence;
+  logic        inserting;
+  logic        joining;
+  logic        in_insert;
+  logic        pushed;
   logic [11:0] ahead;
   logic        waiting;
   logic [11:0] request_addr;
@@ -302,6 +326,8 @@ module ulc_pool_lane (
   logic [8:0]  cand_stored;
   logic        cand_open;
   logic        cand_match;
+  logic        cand_later;
+  logic        cand_insert;
   logic [11:0] cand_next;
   logic        may_claim;
   logic [11:0] sync_point;
@@ -318,16 +344,25 @@ module ulc_pool_lane (
     cand_at_head = past_open ? !cand_settling : cand == head_ptr;
     // Each key source is compared with the lane's key at once, and only the
     // match bit of the source that holds the candidate is picked.
+    cand_insert = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (insert_valid[e] && insert_at[e] == cand) begin
+        cand_insert = 1'b1;
+      end
+    end
     cand_known = 1'b1;
     cand_open = 1'b0;
     cand_match = cache_key[0] == key;
+    cand_later = later_same(cache_key[0], key);
     cand_stored = cache_stored[0];
     if (cache_valid[1] && cache_addr[1] == cand) begin
       cand_match = cache_key[1] == key;
+      cand_later = later_same(cache_key[1], key);
       cand_stored = cache_stored[1];
     end
     if (head_open && cand == head_hdr) begin
       cand_match = head_key == key;
+      cand_later = later_same(head_key, key);
       cand_stored = head_claimed;
       cand_open = 1'b1;
     end else if (res_valid && cand == res_hdr) begin
@@ -338,6 +373,7 @@ module ulc_pool_lane (
       end
     end else if (tail_section_valid && cand == tail_section) begin
       cand_match = tail_key == key;
+      cand_later = later_same(tail_key, key);
       cand_stored = tail_stored;
     end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
       cand_known = 1'b0;
@@ -350,7 +386,9 @@ module ulc_pool_lane (
     may_claim = !head_refused && (head_later || ((steps == 2'd0 || deep) && !(past_open && !follow)));
   end
 
-  assign claim_header = state == L_SEARCH && cand_at_head && may_claim;
+  assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) || inserting);
+  assign claim_insert = inserting;
+  assign position     = pos;
   logic unresolved_waiting;
 
   always_comb begin
@@ -434,13 +472,13 @@ module ulc_pool_lane (
 
   always_comb begin
     progress = pos;
-    if (state == L_PLACED) begin
+    if (state == L_PLACED && !in_insert) begin
       progress = (prb < stored_now) ? prb_base(hdr, prb) : prb_base(hdr, stored_now);
     end
     for (int k = SLOTS - 1; k >= 0; k--) begin
       logic [SLOT_BITS-1:0] e;
       e = slot_plus(fifo_head, SLOT_BITS'(k));
-      if ((SLOT_BITS+1)'(k) < fifo_count && entry_valid[e] && entry_resolved[e]) begin
+      if ((SLOT_BITS+1)'(k) < fifo_count && entry_valid[e] && entry_resolved[e] && !entry_insert[e]) begin
         progress = entry_base[e];
       end
     end
@@ -464,6 +502,9 @@ module ulc_pool_lane (
   logic        drop_now;
   logic        step_now;
   logic        walk_now;
+  logic        skip_now;
+  logic        insert_now;
+  logic        join_now;
   logic        prb_done;
 
   assign prb_done = smp_valid && beat == 3'd5;
@@ -475,7 +516,20 @@ module ulc_pool_lane (
     drop_now    = 1'b0;
     step_now    = 1'b0;
     walk_now    = 1'b0;
-    if (state == L_SEARCH && !cand_stale && !cand_settling) begin
+    skip_now    = 1'b0;
+    insert_now  = 1'b0;
+    join_now    = 1'b0;
+    if (state == L_SEARCH && inserting) begin
+      if (claim_header_granted) begin
+        placed_now  = 1'b1;
+        placed_hdr  = claim_header_addr;
+        placed_open = 1'b1;
+      end else if (insert_hit) begin
+        join_now = 1'b1;
+      end else if (insert_refused || claim_header_full) begin
+        drop_now = 1'b1;
+      end
+    end else if (state == L_SEARCH && !cand_stale && !cand_settling) begin
       if (cand_at_head) begin
         if (claim_header_granted) begin
           placed_now  = 1'b1;
@@ -487,11 +541,25 @@ module ulc_pool_lane (
       end else if (cand_known) begin
         if (cand_match) begin
           placed_now = 1'b1;
-        end else begin
+        end else if (joining) begin
+          drop_now = 1'b1;
+        end else if (cand_insert) begin
+          // An insert stands out of order, so it is passed without counting
           step_now = 1'b1;
-          if (!deep && !walk && steps == 2'd3) begin
+          skip_now = 1'b1;
+        end else if (!deep && !walk && steps == 2'd3) begin
+          // Four compares without a match: join or make an insert of a
+          // section missing from the pool, or walk on for one further ahead
+          if (insert_hit) begin
+            join_now = 1'b1;
+          end else if (!pushed && (evidence || cand_later)) begin
+            insert_now = 1'b1;
+          end else begin
+            step_now = 1'b1;
             walk_now = 1'b1;
           end
+        end else begin
+          step_now = 1'b1;
         end
       end
     end
@@ -522,6 +590,11 @@ module ulc_pool_lane (
       steps        <= '0;
       deep         <= 1'b1;
       walk         <= 1'b0;
+      evidence     <= 1'b0;
+      inserting    <= 1'b0;
+      joining      <= 1'b0;
+      in_insert    <= 1'b0;
+      pushed       <= 1'b0;
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
@@ -582,6 +655,7 @@ module ulc_pool_lane (
       if (state != L_PLACED && pos_stale) begin
         pos    <= sync_point;
         ahead  <= sync_point;
+        pushed <= 1'b1;
       end
       if (ahead_stale) begin
         ahead <= sync_point;
@@ -610,26 +684,41 @@ module ulc_pool_lane (
           end else if (step_now) begin
             // A walking lane checks its position, then goes on from where
             // its walk stopped
-            cand <= (walk && steps == 2'd0 && !cand_open) ? ahead : cand_next;
-            if (steps != 2'd3) begin
+            cand <= (walk && steps == 2'd0 && !cand_open && !skip_now) ? ahead : cand_next;
+            if (steps != 2'd3 && !skip_now) begin
               steps <= steps + 2'd1;
             end
-            if (cand_open) begin
+            if (cand_open && !skip_now) begin
               past_open <= 1'b1;
               past_hdr  <= cand;
             end
             if (walk_now) begin
               walk <= 1'b1;
             end
+            if (cand_later && !walk && !deep && !skip_now) begin
+              evidence <= 1'b1;
+            end
           end else if (drop_now && past_open) begin
             ahead <= past_hdr;
           end
+          if (join_now) begin
+            cand      <= insert_hdr;
+            joining   <= 1'b1;
+            inserting <= 1'b0;
+          end
+          if (insert_now) begin
+            inserting <= 1'b1;
+          end
         end
         L_PLACED: begin
+          // After its copy of an insert the lane is back at its position
           if (smp_valid && smp_sec_last) begin
             state      <= L_IDLE;
-            pos        <= prb_base(hdr, reserved_now ? res_num : stored_now);
-            after_open <= open && head_now;
+            in_insert  <= 1'b0;
+            if (!in_insert) begin
+              pos        <= prb_base(hdr, reserved_now ? res_num : stored_now);
+              after_open <= open && head_now;
+            end
           end
         end
         default: begin
@@ -646,7 +735,14 @@ module ulc_pool_lane (
         end
         state  <= L_PLACED;
         hdr    <= placed_hdr;
-        pos    <= placed_hdr;
+        if (joining || inserting) begin
+          in_insert <= 1'b1;
+        end else begin
+          pos    <= placed_hdr;
+          pushed <= 1'b0;
+        end
+        joining   <= 1'b0;
+        inserting <= 1'b0;
         open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
         stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
         deep   <= 1'b0;
@@ -662,7 +758,9 @@ module ulc_pool_lane (
       end
 
       if (drop_now) begin
-        walk <= 1'b0;
+        walk      <= 1'b0;
+        joining   <= 1'b0;
+        inserting <= 1'b0;
         section_drop <= 1'b1;
         state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
       end
@@ -678,6 +776,10 @@ module ulc_pool_lane (
         end
         key   <= sec_key;
         state <= L_SEARCH;
+        evidence  <= 1'b0;
+        inserting <= 1'b0;
+        joining   <= 1'b0;
+        in_insert <= 1'b0;
         search_lost <= 1'b0;
         steps <= '0;
         cand <= search_start;
@@ -708,6 +810,7 @@ module ulc_pool_lane (
   logic                   fifo_write;
   logic [SLOTS-1:0]       valid_next;
   logic [SLOTS-1:0]       resolved_next;
+  logic [SLOTS-1:0]       insert_next;
   logic [SLOTS-1:0][11:0] base_next;
 
   assign fifo_write = !lane_rst && new_keep && slot_free;
@@ -715,6 +818,7 @@ module ulc_pool_lane (
   always_comb begin
     valid_next    = entry_valid;
     resolved_next = entry_resolved;
+    insert_next   = entry_insert;
     base_next     = entry_base;
     for (int e = 0; e < SLOTS; e++) begin
       if (head_taken && fifo_head == SLOT_BITS'(e)) begin
@@ -726,6 +830,7 @@ module ulc_pool_lane (
       end else if (entry_valid[e] && !entry_resolved[e]) begin
         if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
           resolved_next[e] = 1'b1;
+          insert_next[e]   = in_insert;
         end else if ((state == L_PLACED && (discard || !(open_now && !truncated_now))) ||
                      state == L_DROP || state == L_IDLE || drop_now || sec_valid) begin
           valid_next[e] = 1'b0;
@@ -742,6 +847,7 @@ module ulc_pool_lane (
     if (fifo_write) begin
       valid_next[fifo_tail]    = 1'b1;
       resolved_next[fifo_tail] = new_stored;
+      insert_next[fifo_tail]   = in_insert;
       base_next[fifo_tail]     = cur_base;
     end
   end
@@ -749,6 +855,7 @@ module ulc_pool_lane (
   always_ff @(posedge core_clk) begin
     entry_valid    <= valid_next;
     entry_resolved <= resolved_next;
+    entry_insert   <= insert_next;
     entry_base     <= base_next;
     if (fifo_write) begin
       entry_index[fifo_tail]   <= index_now;

@@ -70,6 +70,7 @@ module ulc_pool_tail (
 
   // Keys of the last four sections sent, newest first
   output logic [3:0]        sent_valid,
+  output logic              sent_new,
   output logic [3:0][57:0]  sent_key,
 
   // Recompressor
@@ -301,9 +302,11 @@ module ulc_pool_tail (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       header_sent <= 1'b0;
+      sent_new    <= 1'b0;
       sent_valid  <= '0;
     end else begin
       header_sent <= header_go;
+      sent_new    <= header_sent;
       if (header_sent) begin
         sent_valid <= {sent_valid[2:0], 1'b1};
       end
