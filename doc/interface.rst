@@ -440,7 +440,7 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane's section is dropped and counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section that is new to the pool, whose time is not earlier than the latest claimed time of its eAxC and whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below) and whose search has not passed the open head section, and by any lane whose section's time is later than the latest claimed time of its eAxC. Any other search that reaches the head ends as one without a match. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search and the search still ends in a match or a granted claim, the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section that is new to the pool, whose time is not earlier than the latest claimed time of its eAxC and whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below) and whose search has not passed the open head section, and by any lane whose section's time is later than the latest claimed time of its eAxC. Any other search that reaches the head ends as one without a match. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search and the search still ends in a match or a granted claim, the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim, or of the start of a section's send, may see the latest claimed time, the last claimed section and the last four sections sent from before or after it.
 
@@ -471,15 +471,22 @@ These rules settle the cases where lanes come and go:
 - A lane later than ``AGE_LIMIT`` delivers sections that were sent already. Where its search reaches the head with one of them, the section is refused if its time is earlier than the latest claimed time of its eAxC, or its key is that of the last section claimed for its eAxC or one of the last four sent.
 - Where no word is free for a section's header, the section is not stored and is counted in ``SECTION_DROPS`` of the lane that tried to claim it.
 
-A section that the leading lane lost is claimed by a lagging lane only if that lane's search reaches the head before the leading lane has claimed a later time of the same eAxC. Otherwise it is dropped at each of them and counted, so it is lost from all four radio units. For example, with lane 0 one microsecond ahead, a section lost on lane 0 between sections A and B is dropped at lanes 1 to 3 and sent by none.
+A lane that lost sections walks. Where its four compares find no match, do not reach the head and give no cause for an insert (below), the lane compares its descriptor with the following sections one at a time towards the head, with no limit, as a lane that has just entered the expected set does. It passes nothing while it walks, so the sections at its position keep waiting for it. Where its next descriptor arrives before a match, its section is dropped and counted, the new descriptor is compared with the section at the lane's position, and with no match there the walk goes on from the section where it stopped. A match places the lane there. It passes the sections from its position to the match and is in step again. A walk that reaches the head claims there only under the rule above for a search that reaches the head. Otherwise its section is dropped, and the lane is in step again at its position.
 
-A lane that lost more than three sections in a row finds none of its later sections within its look-ahead, and drops and counts each one in ``SECTION_DROPS``. Its position moves on only as the pool sends the sections that it waits at, and each of those waits ``AGE_LIMIT`` cycles for it. So while the other lanes keep delivering, the lane stays out. Once the pool has sent every section more than three behind it, the lane adds again from the first section that it finds within its look-ahead, or, where it runs ahead of the others, from its first section with a later time. A lane that loses a frame of 46 one-PRB sections at line rate therefore drops every later section until the links pause, and the pool meanwhile holds ``AGE_LIMIT`` cycles of traffic.
+A walk reads one header every ``W`` cycles at most, with ``W`` = WALK_W (plan, section Deskew pool). A lane that lost ``d`` sections in a row, while no other section is missing from the pool, and whose link then delivers a section every ``T`` cycles, is placed again by its ``k``-th section after the loss at the latest, with ``k`` = WALK_K. It adds to every section from there on. A lane that loses a frame of 43 one-PRB sections at line rate (``T`` = 12.4 cycles) is placed again by section WALK_43 after the frame, and the sections at its position meanwhile wait at most WALK_WAIT cycles for it, well under ``AGE_LIMIT``.
 
-A section that arrives again with the latest claimed time of its eAxC, at the leading lane or at a lane that has just entered the expected set, is refused only while it is the last section claimed for its eAxC or one of the last four sent. Once another section of that eAxC and time has been claimed and more than four sections have been sent after it, the lane claims it and it is sent a second time. This can happen where a link repeats a section of an eAxC that has several sections in one symbol, or where a lane later than ``AGE_LIMIT`` finds the pool empty.
+A section that the leading link lost is inserted by the lagging lanes. A lane is in step unless it has just entered the expected set, walks, or has had its position moved by the tail since its last placement. Where the four compares of a lane in step fail, the lane first looks for its key among the inserts in the pool and joins that insert on a match. Otherwise, where one of the four sections has the same eAxC as its descriptor and a later time, its section comes before that one on every link, so it is not in the pool, and the lane inserts it. It claims a header for the section at the head, as a leading lane would, adds its PRBs there and keeps its own position. After its copy of the section the lane stands at its position again, and so does a lane that joined. An insert is refused, and its section dropped and counted, where its key is that of the last section claimed for its eAxC, of one of the last four sent or of the section just claimed at the head, where its time is earlier than the latest time sent for its eAxC, or where four inserts are already in the pool. The pool keeps the latest time sent for each eAxC, and forgets it with the latest claimed time. An insert moves neither the latest claimed time nor the last section claimed of its eAxC. A search passes an insert whose key differs without counting it among its four compares, so a leading lane whose position is at an insert still leads. The pool keeps an insert in its list until every expected lane has passed the section at which the inserting lane stood, or until the tail has freed that section. The insert is sent where the head was when it was claimed, so it leaves the MAC port up to the lead of the leading lane over the inserting lane later than its place on the links. Two lanes that insert the same section in the same cycle share one insert.
 
-A section whose time is earlier than a time claimed for its eAxC before the section first arrives is never claimed, so it is lost from all four radio units. This happens where a lane that runs ahead of the others claims a later section of the same eAxC before they deliver the sections in between.
+For example, with lane 0 one microsecond ahead and sections A, X, B of eAxC 3 in symbols 4, 5 and 6, a section X lost on lane 0 finds B (same eAxC, later symbol) among the four compares of lane 1. Lane 1 inserts X, and lanes 2 and 3 join it.
 
-These cases are known limitations of the look-ahead and claim rules.
+These cases are still lost or sent wrongly, and are known limitations of the rules:
+
+- A section that the leading link lost, where no lagging lane has a later section of its eAxC among its four compares, is walked for and dropped at every lane, unless a walk reaches the head with it while its time is later than every time claimed for its eAxC. This is the case where the section's neighbours of the same eAxC carry the same time (several sections of one eAxC in a symbol), or where more than three sections of other eAxCs follow it.
+- While four inserts are in the pool, a further section lost on the leading link is dropped at every lane.
+- A copy whose key was corrupted on its link and that meets the conditions of an insert is sent as a section of its own, with that lane's samples. A corrupted time earlier than the latest time sent for its eAxC is refused.
+- A lane that walks to the head because its newest section is missing from the pool starts again from its position, so the bound above holds only while no other section is missing.
+- A section that arrives again with the latest claimed time of its eAxC, at the leading lane or at a lane that has just entered the expected set, is refused only while it is the last section claimed for its eAxC or one of the last four sent. Once another section of that eAxC and time has been claimed and more than four sections have been sent after it, the lane claims it and it is sent a second time. This can happen where a link repeats a section of an eAxC that has several sections in one symbol, or where a lane later than ``AGE_LIMIT`` finds the pool empty.
+- A section whose time is earlier than a time claimed for its eAxC before the section first arrives is not claimed at the head. Unless a lagging lane inserts it, it is lost from all four radio units. This happens where a lane that runs ahead of the others claims a later section of the same eAxC before they deliver the sections in between.
 
 Configuration ring
 ------------------

@@ -280,6 +280,7 @@ module ulc_pool_lane (
   logic        deep;
   logic        walk;
   logic        evidence;
+  logic        deciding;
   logic        inserting;
   logic        joining;
   logic        in_insert;
@@ -503,6 +504,7 @@ module ulc_pool_lane (
   logic        step_now;
   logic        walk_now;
   logic        skip_now;
+  logic        decide_now;
   logic        insert_now;
   logic        join_now;
   logic        prb_done;
@@ -517,6 +519,7 @@ module ulc_pool_lane (
     step_now    = 1'b0;
     walk_now    = 1'b0;
     skip_now    = 1'b0;
+    decide_now  = 1'b0;
     insert_now  = 1'b0;
     join_now    = 1'b0;
     if (state == L_SEARCH && inserting) begin
@@ -528,6 +531,17 @@ module ulc_pool_lane (
         join_now = 1'b1;
       end else if (insert_refused || claim_header_full) begin
         drop_now = 1'b1;
+      end
+    end else if (state == L_SEARCH && deciding) begin
+      // Four compares without a match, decided a cycle later from
+      // registers: join or make an insert of a section missing from the
+      // pool, or walk on for one further ahead
+      if (insert_hit) begin
+        join_now = 1'b1;
+      end else if (evidence && !pushed) begin
+        insert_now = 1'b1;
+      end else begin
+        walk_now = 1'b1;
       end
     end else if (state == L_SEARCH && !cand_stale && !cand_settling) begin
       if (cand_at_head) begin
@@ -547,19 +561,9 @@ module ulc_pool_lane (
           // An insert stands out of order, so it is passed without counting
           step_now = 1'b1;
           skip_now = 1'b1;
-        end else if (!deep && !walk && steps == 2'd3) begin
-          // Four compares without a match: join or make an insert of a
-          // section missing from the pool, or walk on for one further ahead
-          if (insert_hit) begin
-            join_now = 1'b1;
-          end else if (!pushed && (evidence || cand_later)) begin
-            insert_now = 1'b1;
-          end else begin
-            step_now = 1'b1;
-            walk_now = 1'b1;
-          end
         end else begin
-          step_now = 1'b1;
+          step_now   = 1'b1;
+          decide_now = !deep && !walk && steps == 2'd3;
         end
       end
     end
@@ -591,6 +595,7 @@ module ulc_pool_lane (
       deep         <= 1'b1;
       walk         <= 1'b0;
       evidence     <= 1'b0;
+      deciding     <= 1'b0;
       inserting    <= 1'b0;
       joining      <= 1'b0;
       in_insert    <= 1'b0;
@@ -692,14 +697,20 @@ module ulc_pool_lane (
               past_open <= 1'b1;
               past_hdr  <= cand;
             end
-            if (walk_now) begin
-              walk <= 1'b1;
+            if (decide_now) begin
+              deciding <= 1'b1;
             end
             if (cand_later && !walk && !deep && !skip_now) begin
               evidence <= 1'b1;
             end
           end else if (drop_now && past_open) begin
             ahead <= past_hdr;
+          end
+          if (deciding) begin
+            deciding <= 1'b0;
+          end
+          if (walk_now) begin
+            walk <= 1'b1;
           end
           if (join_now) begin
             cand      <= insert_hdr;
@@ -735,7 +746,7 @@ module ulc_pool_lane (
         end
         state  <= L_PLACED;
         hdr    <= placed_hdr;
-        if (joining || inserting) begin
+        if (joining || inserting || (!cand_at_head && cand_insert)) begin
           in_insert <= 1'b1;
         end else begin
           pos    <= placed_hdr;
@@ -759,6 +770,7 @@ module ulc_pool_lane (
 
       if (drop_now) begin
         walk      <= 1'b0;
+        deciding  <= 1'b0;
         joining   <= 1'b0;
         inserting <= 1'b0;
         section_drop <= 1'b1;
@@ -777,6 +789,7 @@ module ulc_pool_lane (
         key   <= sec_key;
         state <= L_SEARCH;
         evidence  <= 1'b0;
+        deciding  <= 1'b0;
         inserting <= 1'b0;
         joining   <= 1'b0;
         in_insert <= 1'b0;
