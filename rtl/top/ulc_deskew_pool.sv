@@ -363,8 +363,8 @@ module ulc_deskew_pool (
   logic [3:0]               insert_block;
   logic [3:0]               claim_request;
 
-  // Latest time sent of each eAxC: an insert earlier than that is a
-  // corrupted or stale copy, or was sent already
+  // Latest time sent in full of each eAxC: an insert earlier than that is
+  // a corrupted or stale copy, or was sent already
   logic [7:0][23:0] sent_time;
   logic [7:0]       sent_known;
   logic [23:0]      sent_step;
@@ -375,16 +375,21 @@ module ulc_deskew_pool (
     return step != '0 && !step[23];
   endfunction
 
-  assign sent_step = section_time(sent_key[0]) - sent_time[sent_key[0][26:24]];
+  // A section has left in full once the next one starts, so the time is
+  // taken from the section before the one just started
+  logic done_new;
+
+  assign done_new  = sent_new && sent_valid[1];
+  assign sent_step = section_time(sent_key[1]) - sent_time[sent_key[1][26:24]];
 
   always_ff @(posedge core_clk) begin
     if (core_rst || claim_idle == 16'hFFFF) begin
       sent_known <= '0;
-    end else if (sent_new) begin
-      sent_known[sent_key[0][26:24]] <= 1'b1;
+    end else if (done_new) begin
+      sent_known[sent_key[1][26:24]] <= 1'b1;
     end
-    if (sent_new && (!sent_known[sent_key[0][26:24]] || (sent_step != '0 && !sent_step[23]))) begin
-      sent_time[sent_key[0][26:24]] <= section_time(sent_key[0]);
+    if (done_new && (!sent_known[sent_key[1][26:24]] || (sent_step != '0 && !sent_step[23]))) begin
+      sent_time[sent_key[1][26:24]] <= section_time(sent_key[1]);
     end
   end
 
@@ -422,19 +427,26 @@ module ulc_deskew_pool (
   end
 
   // Entries passed by every expected lane, or whose anchor the tail has
-  // freed, found a cycle late
+  // freed, found a cycle late. Distances count from the section the tail
+  // sends, whose header is live until its last word has left. A live
+  // address is less than 2,048 words ahead of it, so bit 11 of the
+  // distance marks one the tail has passed.
+  logic [11:0] live_base;
+
+  assign live_base = tail_section_valid ? tail_section : tail_ptr;
+
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < INSERTS; e++) begin
       logic        passed;
       logic [11:0] anchor_distance;
-      anchor_distance = insert_anchor[e] - tail_ptr;
+      anchor_distance = insert_anchor[e] - live_base;
       passed = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_expected[lane] && 12'(lane_progress[lane] - tail_ptr) <= anchor_distance) begin
+        if (lane_expected[lane] && 12'(lane_progress[lane] - live_base) <= anchor_distance) begin
           passed = 1'b0;
         end
       end
-      insert_done[e] <= (passed || anchor_distance > used) && !(insert_claim && insert_slot == 2'(e));
+      insert_done[e] <= (passed || anchor_distance[11]) && !(insert_claim && insert_slot == 2'(e));
     end
   end
 

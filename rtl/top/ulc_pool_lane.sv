@@ -4,11 +4,13 @@
 // register, the tail register or the SRAMs. A lane at the head claims a new
 // header, and so does a lane whose search reaches the head with a section later
 // than every one claimed, but none claims a section sent already or earlier than
-// the latest claimed. A lane that has just entered the expected set searches from the
-// oldest section for as long as it takes, and claims at the head if it gets
-// there without passing an open section. The packer builds a word of three REs
-// from every one and a half beats, and up to six words wait in a FIFO whose
-// head is offered to the pipe of its address.
+// the latest claimed. Where the four compares fail, the lane joins an insert
+// with its key, inserts a section that a later one of its eAxC shows to be
+// missing, or walks on towards the head. A lane that has just entered the
+// expected set searches from the oldest section for as long as it takes, and
+// claims at the head if it gets there without passing an open section. The
+// packer builds a word of three REs from every one and a half beats, and up
+// to six words wait in a FIFO whose head is offered to the pipe of its address.
 module ulc_pool_lane (
   input  logic              core_clk,
   input  logic              core_rst,
@@ -108,7 +110,7 @@ module ulc_pool_lane (
 
   // A section of the same eAxC with a later time comes after this one on
   // every link
-  function automatic logic later_same(input logic [57:0] other, input logic [57:0] mine);
+  function automatic logic later_same(input logic [26:0] other, input logic [26:0] mine);
     logic [23:0] step;
     step = {other[7:0], other[11:8], other[17:12], other[23:18]} -
            {mine[7:0], mine[11:8], mine[17:12], mine[23:18]};
@@ -279,7 +281,9 @@ module ulc_pool_lane (
   logic [1:0]  steps;
   logic        deep;
   logic        walk;
-  logic        evidence;
+  logic        step_pending;
+  logic [26:0] step_key;
+  logic        step_later;
   logic        deciding;
   logic        inserting;
   logic        joining;
@@ -327,7 +331,7 @@ module ulc_pool_lane (
   logic [8:0]  cand_stored;
   logic        cand_open;
   logic        cand_match;
-  logic        cand_later;
+  logic [26:0] cand_key;
   logic        cand_insert;
   logic [11:0] cand_next;
   logic        may_claim;
@@ -354,16 +358,16 @@ module ulc_pool_lane (
     cand_known = 1'b1;
     cand_open = 1'b0;
     cand_match = cache_key[0] == key;
-    cand_later = later_same(cache_key[0], key);
+    cand_key = cache_key[0][26:0];
     cand_stored = cache_stored[0];
     if (cache_valid[1] && cache_addr[1] == cand) begin
       cand_match = cache_key[1] == key;
-      cand_later = later_same(cache_key[1], key);
+      cand_key = cache_key[1][26:0];
       cand_stored = cache_stored[1];
     end
     if (head_open && cand == head_hdr) begin
       cand_match = head_key == key;
-      cand_later = later_same(head_key, key);
+      cand_key = head_key[26:0];
       cand_stored = head_claimed;
       cand_open = 1'b1;
     end else if (res_valid && cand == res_hdr) begin
@@ -374,7 +378,7 @@ module ulc_pool_lane (
       end
     end else if (tail_section_valid && cand == tail_section) begin
       cand_match = tail_key == key;
-      cand_later = later_same(tail_key, key);
+      cand_key = tail_key[26:0];
       cand_stored = tail_stored;
     end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
       cand_known = 1'b0;
@@ -496,6 +500,18 @@ module ulc_pool_lane (
     end
   end
 
+  // Evidence of a missing section, a cycle after each compare: the key
+  // compared is registered first, so the time compare stays off the
+  // candidate's paths
+  assign step_later = step_pending && later_same(step_key, key[26:0]);
+
+  // The pool compares a new key with the inserts two cycles after its
+  // descriptor, so a hit in the first cycle of a search is the last key's
+  logic in_step;
+  logic key_fresh;
+
+  assign in_step = state == L_SEARCH && !deep && !walk && !joining && !inserting;
+
   // Search step of this cycle
   logic        placed_now;
   logic [11:0] placed_hdr;
@@ -532,38 +548,44 @@ module ulc_pool_lane (
       end else if (insert_refused || claim_header_full) begin
         drop_now = 1'b1;
       end
-    end else if (state == L_SEARCH && deciding) begin
-      // Four compares without a match, decided a cycle later from
-      // registers: join or make an insert of a section missing from the
-      // pool, or walk on for one further ahead
-      if (insert_hit) begin
-        join_now = 1'b1;
-      end else if (evidence && !pushed) begin
-        insert_now = 1'b1;
-      end else begin
-        walk_now = 1'b1;
-      end
-    end else if (state == L_SEARCH && !cand_stale && !cand_settling) begin
-      if (cand_at_head) begin
-        if (claim_header_granted) begin
-          placed_now  = 1'b1;
-          placed_hdr  = claim_header_addr;
-          placed_open = 1'b1;
-        end else if (claim_header_full || !may_claim) begin
-          drop_now = 1'b1;
+    end else begin
+      if (state == L_SEARCH && !deciding && !cand_stale && !cand_settling) begin
+        if (cand_at_head) begin
+          if (claim_header_granted) begin
+            placed_now  = 1'b1;
+            placed_hdr  = claim_header_addr;
+            placed_open = 1'b1;
+          end else if (claim_header_full || !may_claim) begin
+            drop_now = 1'b1;
+          end
+        end else if (cand_known) begin
+          if (cand_match) begin
+            placed_now = 1'b1;
+          end else if (joining) begin
+            drop_now = 1'b1;
+          end else if (cand_insert) begin
+            // An insert stands out of order, so it is passed without counting
+            step_now = 1'b1;
+            skip_now = 1'b1;
+          end else begin
+            step_now   = 1'b1;
+            decide_now = !deep && !walk && steps == 2'd3;
+          end
         end
-      end else if (cand_known) begin
-        if (cand_match) begin
-          placed_now = 1'b1;
-        end else if (joining) begin
-          drop_now = 1'b1;
-        end else if (cand_insert) begin
-          // An insert stands out of order, so it is passed without counting
-          step_now = 1'b1;
-          skip_now = 1'b1;
-        end else begin
-          step_now   = 1'b1;
-          decide_now = !deep && !walk && steps == 2'd3;
+      end
+
+      // A lane in step that misses joins an insert of its key, or inserts a
+      // section that a later one of its eAxC, compared a cycle ago, shows
+      // to be missing. With neither after four compares it walks on.
+      if (in_step && !placed_now) begin
+        if (insert_hit && !key_fresh) begin
+          join_now = 1'b1;
+          drop_now = 1'b0;
+        end else if (step_later && !pushed) begin
+          insert_now = 1'b1;
+          drop_now   = 1'b0;
+        end else if (deciding) begin
+          walk_now = 1'b1;
         end
       end
     end
@@ -594,7 +616,7 @@ module ulc_pool_lane (
       steps        <= '0;
       deep         <= 1'b1;
       walk         <= 1'b0;
-      evidence     <= 1'b0;
+      step_pending <= 1'b0;
       deciding     <= 1'b0;
       inserting    <= 1'b0;
       joining      <= 1'b0;
@@ -612,6 +634,9 @@ module ulc_pool_lane (
       follow       <= 1'b0;
     end else begin
       holding <= holding_next;
+      key_fresh <= sec_valid;
+      step_pending <= step_now && !skip_now && !walk && !deep;
+      step_key     <= cand_key;
       // Beat counters
       if (sec_valid) begin
         in_section <= 1'b1;
@@ -659,8 +684,10 @@ module ulc_pool_lane (
       // A position the tail has passed moves to the tail's section
       if (state != L_PLACED && pos_stale) begin
         pos    <= sync_point;
-        ahead  <= sync_point;
         pushed <= 1'b1;
+        if (!walk) begin
+          ahead <= sync_point;
+        end
       end
       if (ahead_stale) begin
         ahead <= sync_point;
@@ -700,11 +727,10 @@ module ulc_pool_lane (
             if (decide_now) begin
               deciding <= 1'b1;
             end
-            if (cand_later && !walk && !deep && !skip_now) begin
-              evidence <= 1'b1;
-            end
           end else if (drop_now && past_open) begin
             ahead <= past_hdr;
+          end else if (drop_now && walk) begin
+            ahead <= cand;
           end
           if (deciding) begin
             deciding <= 1'b0;
@@ -716,9 +742,11 @@ module ulc_pool_lane (
             cand      <= insert_hdr;
             joining   <= 1'b1;
             inserting <= 1'b0;
+            deciding  <= 1'b0;
           end
           if (insert_now) begin
             inserting <= 1'b1;
+            deciding  <= 1'b0;
           end
         end
         L_PLACED: begin
@@ -768,8 +796,9 @@ module ulc_pool_lane (
         section_drop <= 1'b1;
       end
 
+      // A walk that found nothing up to the head waits there for the lane's
+      // next descriptor
       if (drop_now) begin
-        walk      <= 1'b0;
         deciding  <= 1'b0;
         joining   <= 1'b0;
         inserting <= 1'b0;
@@ -788,7 +817,7 @@ module ulc_pool_lane (
         end
         key   <= sec_key;
         state <= L_SEARCH;
-        evidence  <= 1'b0;
+        step_pending <= 1'b0;
         deciding  <= 1'b0;
         inserting <= 1'b0;
         joining   <= 1'b0;
