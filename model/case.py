@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from model import numerics
 from model.lane import Lane, LaneConfig, Estimates
-from model.top import TopConfig, Delivery, combine, prb_sums, output_frame, prb_bytes
+from model.top import TopConfig, Delivery, combine, prb_sums, output_frame, prb_bytes, WALK_CYCLES
 from model.traffic import (Channel, LinkFrame, build_link, frame_bytes, LINE_RATE_BYTES_PER_NS)
 from model.wire import IDLE_WORD, frames_from_words
 
@@ -122,6 +122,7 @@ class Case:
         self.open_lanes = {}                   # lane -> ns after which it may be absent from any section
         self.jitter_ns = 30.0                  # lane timing that the pool's outcome must not hang on
         self.open_windows = []                 # (from ns, to ns) in which any section or lane may be missing
+        self.walk_cycles = WALK_CYCLES         # core cycles per header that a walking lane reads
 
     # traffic
 
@@ -269,7 +270,7 @@ class Case:
             top = self.config_at(4, self._epoch_start(epoch))
             pool = combine(top, CORE_PERIOD_NS, deliveries[epoch], rejoins[epoch], expected=self.expected_lanes,
                            open_lanes=self.open_lanes, jitter_ns=self.jitter_ns,
-                           open_windows=self.open_windows)
+                           open_windows=self.open_windows, walk_cycles=self.walk_cycles)
             self.pools.append(pool)
             self._records(epoch, pool, top)
         self.top_counters = [pool.counters for pool in self.pools]
@@ -385,6 +386,7 @@ class Case:
     def _records(self, epoch, pool, top):
         ready = 0.0
         self.seq = [0] * 8
+        dropped = {(lane, delivery.section.key.as_tuple()): delivery for lane, delivery in pool.drops}
         for entry in pool.ring:
             header = entry.header
             count = entry.key[7]
@@ -411,6 +413,15 @@ class Case:
                     # the pool may also leave out a lane that has left the expected set
                     record.alternatives.append(self._frame_with(top, entry, sequence, without={lane}))
                     record.alternatives += self._partial_frames(top, entry, sequence, lane)
+            for lane in range(4):
+                if (lane, entry.key) not in pool.open_union:
+                    continue
+                # a walking lane before its bound may add to the section or drop it
+                if lane in entry.added:
+                    record.alternatives.append(self._frame_with(top, entry, sequence, without={lane}))
+                elif (lane, entry.key) in dropped:
+                    record.alternatives.append(self._frame_with(top, entry, sequence,
+                                                                extra={lane: dropped[(lane, entry.key)]}))
             for lane, close in entry.close.items():
                 # PRBs that reach the pool at the age limit may come too late
                 record.alternatives.append(self._frame_with(top, entry, sequence, late={lane: close}))
@@ -434,13 +445,15 @@ class Case:
                     frames.append(self._frame_with(top, entry, sequence, {lane: values}))
         return frames
 
-    def _frame_with(self, top, entry, sequence, replace=None, without=(), late=None):
-        """The entry's frame with some lanes' samples replaced or left out."""
+    def _frame_with(self, top, entry, sequence, replace=None, without=(), late=None, extra=None):
+        """The entry's frame with some lanes' samples replaced, left out or added."""
         count = entry.key[7]
         sums = []
+        lanes = dict(entry.added)
+        lanes.update(extra or {})
         for k in range(count):
             total = [0] * 24
-            for lane, delivery in entry.added.items():
+            for lane, delivery in lanes.items():
                 if lane in without or k in entry.late.get(lane, ()) or k in (late or {}).get(lane, ()):
                     continue
                 values = (replace or {}).get(lane, delivery.section.weighted)[k]
@@ -454,6 +467,20 @@ class Case:
         frame = self._frame_with(top, record.entry, record.frame[20], without=lanes)
         if frame != record.frame:
             record.alternatives.append(frame)
+
+    @staticmethod
+    def walk_drop_range(pool):
+        """Per lane, the open sections of walking lanes that the model dropped and added."""
+        dropped = [0, 0, 0, 0]
+        added = [0, 0, 0, 0]
+        drops = {(lane, delivery.section.key.as_tuple()) for lane, delivery in pool.drops}
+        keys = {entry.key: entry for entry in pool.ring}
+        for lane, key in pool.open_union:
+            if (lane, key) in drops:
+                dropped[lane] += 1
+            elif key in keys and lane in keys[key].added:
+                added[lane] += 1
+        return dropped, added
 
     def peak_pool_words(self, epoch=-1):
         """Most data words that some lane has delivered and some lane has not, by the model's
@@ -601,9 +628,11 @@ class Case:
                 self.read16_observed(NODE_TOP, TOP_STATUS[name], observed[name])
             else:
                 self.ring_read16(NODE_TOP, TOP_STATUS[name], limits[0], limits[1])
+        dropped_open, added_open = self.walk_drop_range(self.pools[-1])
         for lane in range(4):
             value = counters.section_drops[lane]
-            low, high = self.counter_ranges.get((4, f"section_drops{lane}"), (value - either[lane], value))
+            low, high = self.counter_ranges.get((4, f"section_drops{lane}"),
+                                                (value - either[lane] - dropped_open[lane], value + added_open[lane]))
             self.ring_read16(NODE_TOP, TOP_STATUS["section_drops"] + 2 * lane, low, high)
         low, high = self.counter_ranges.get((4, "pool_high_water"), (1, 2048))
         self.ring_read16(NODE_TOP, TOP_STATUS["pool_high_water"], low, high, FIGURE_CODES["pool_high_water"])

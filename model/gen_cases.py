@@ -392,6 +392,9 @@ def frames_of_symbols(case, frame_id, first, count, eaxcs=range(8), prbs=24, max
     return indices
 
 
+LOSS_LAG_WORDS = 30
+
+
 def loss(seed=51):
     """Lost, reordered and corrupted sections with the leading link 1 us ahead, the leading link
     losing one section of four, then, with the links aligned, one link losing a frame of 46
@@ -445,7 +448,9 @@ def loss(seed=51):
     case.start_sequence()
     go_links(case)
     case.compute()
-    align_links(case, aligned_from, max(frame_start(case, n, aligned_from) for n in range(4)) + 3500.0)
+    # The lane that loses the frame trails the others, so that its walk finds each section claimed
+    case.aligned_ns = max(frame_start(case, n, aligned_from) for n in range(4)) + 3500.0
+    align_links(case, aligned_from, case.aligned_ns, {2: LOSS_LAG_WORDS * WORD_NS})
     case.compute()
     check_loss(case)
     finish(case)
@@ -457,32 +462,69 @@ def frame_start(case, link, plan_index):
     return nominal_starts(case, link)[position]
 
 
-def align_links(case, plan_index, start_ns):
-    """Idle on every link before the frame of the plan, so that it starts at start_ns on all."""
+def align_links(case, plan_index, start_ns, lag_ns=None):
+    """Idle on every link before the frame of the plan, so that it starts at start_ns on all, or
+    lag_ns[link] later."""
     for link in range(4):
         frames = case.link_frames[link]
         position = next(i for i, f in enumerate(frames) if f.plan_index == plan_index)
         nominal = nominal_starts(case, link)[position]
-        if nominal > start_ns:
-            raise CaseError(f"{case.name}: link {link} is still busy at {start_ns:.0f} ns")
-        frames[position].extra_gap += int((start_ns - nominal) * LINE_RATE_BYTES_PER_NS)
+        start = start_ns + (lag_ns or {}).get(link, 0.0)
+        if nominal > start:
+            raise CaseError(f"{case.name}: link {link} is still busy at {start:.0f} ns")
+        frames[position].extra_gap += int((start - nominal) * LINE_RATE_BYTES_PER_NS)
 
 
 def check_loss(case):
     """The model's outcome of the two losses: the section lost on the leading link is dropped at
-    every other lane, and the lane that lost the frame of one-PRB sections drops every section
-    until the pause and adds to every one after it."""
+    every other lane, and the lane that lost the frame of one-PRB sections walks from its next
+    descriptor, adds to every section from the walk's bound on and to every one after the pause."""
     pool = case.pools[-1]
     lost_key = case.lost_on_leader
     dropped_at = sorted(lane for lane, d in pool.drops if d.section.key.as_tuple()[:6] == lost_key)
     if dropped_at != [1, 2, 3] or any(e.key[:6] == lost_key for e in pool.ring):
         raise ValueError(f"loss: the section lost on the leading link is dropped at {dropped_at}")
-    after_loss = [r for r in case.records if r.key[3] in (7, 8, 9, 10) and r.key[5] >= 0x400]
+    walk = check_walk(case, 2, case.aligned_ns)
     after_pause = [r for r in case.records if r.key[3] == 11]
-    if any(2 in r.entry.added for r in after_loss) or not all(2 in r.entry.added for r in after_pause):
-        raise ValueError("loss: lane 2 is not shut out exactly until the pause")
-    shut_out = sum(1 for lane, d in pool.drops if lane == 2)
-    case.notes.append(f"lane 2 drops {shut_out} sections after the lost frame and rejoins after the pause")
+    if not all(2 in r.entry.added for r in after_pause):
+        raise ValueError("loss: lane 2 is missing after the pause")
+    case.notes.append(walk_note(case, 2, walk))
+
+
+def check_walk(case, lane, after_ns):
+    """The walk of the lane that begins after the given time: the model must add the lane to every
+    section of its descriptors from the bound on, and list every earlier one as open."""
+    pool = case.pools[-1]
+    walks = [(walk, count, how) for other, walk, count, how in pool.walk_log
+             if other == lane and walk.start > after_ns]
+    if not walks:
+        raise ValueError(f"{case.name}: lane {lane} does not walk after {after_ns:.0f} ns")
+    walk, count, how = walks[0]
+    descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
+    keys = {entry.key: entry for entry in pool.ring}
+    for number, delivery in enumerate(descriptors[:count], 1):
+        key = delivery.section.key.as_tuple()
+        if number < count and (lane, key) not in pool.open_union and key in keys:
+            raise ValueError(f"{case.name}: lane {lane}'s descriptor {number} of its walk is not open")
+    if walk.bound is not None:
+        first = descriptors[walk.bound - 1].section.key.as_tuple()
+        missing = [d for d in descriptors[walk.bound - 1:] if d.section.key.as_tuple() in keys
+                   and lane not in keys[d.section.key.as_tuple()].added]
+        if count > walk.bound or lane not in keys[first].added or missing:
+            raise ValueError(f"{case.name}: lane {lane} is missing from {len(missing)} sections after its bound")
+    return walk, count, how
+
+
+def walk_note(case, lane, found):
+    walk, count, how = found
+    pool = case.pools[-1]
+    period = pool.section_cycles(lane, walk.start)
+    dropped, added = case.walk_drop_range(pool)
+    bound = f"bound k = {walk.bound}" if walk.bound is not None else "no bound (T <= W)"
+    return (f"lane {lane} walks after {walk.lost} lost sections at {walk.start:.0f} ns, W = {pool.walk_cycles}, "
+            f"T = {period:.1f} cycles, {bound}, the model places it at descriptor {count} ({how}); "
+            f"SECTION_DROPS {pool.counters.section_drops[lane] - dropped[lane]} to "
+            f"{pool.counters.section_drops[lane] + added[lane]}")
 
 
 def bad_frames(seed=61):

@@ -1,5 +1,7 @@
 """The top: deskew pool rules, recompression and the output frame format."""
 
+import bisect
+import math
 from dataclasses import dataclass, field
 
 from model import numerics
@@ -11,6 +13,8 @@ SEND_PACE = 1.2
 RECENT_SENT = 4
 FORGET_CYCLES = 65536
 TIME_MODULUS = 1 << 24
+WALK_CYCLES = 11
+STEADY_GAP_NS = 1000.0
 
 
 def section_time(key):
@@ -22,6 +26,23 @@ def section_time(key):
 def earlier(first, second):
     """Whether section time first is earlier than second. Only frameId wraps, and it is on top."""
     return 1 <= (second - first) % TIME_MODULUS < TIME_MODULUS // 2
+
+
+def walk_bound(lost, walk_cycles, section_cycles):
+    """The descriptor after a loss of lost sections in a row (1 for the first one) from which a
+    walking lane adds again at the latest, or None where its link is no faster than the walk."""
+    if section_cycles is None or section_cycles <= walk_cycles:
+        return None
+    return math.ceil((lost + LOOK_AHEAD) * walk_cycles / (section_cycles - walk_cycles)) + 1
+
+
+@dataclass
+class Walk:
+    """A lane whose four compares failed: it passes nothing until its walk finds a section."""
+    start: float               # ns of the descriptor that began the walk
+    lost: int                  # sections between the lane's position and that descriptor's
+    bound: object              # walk_bound() of the walk, or None
+    count: int = 0             # descriptors since the walk began, that one included
 
 
 @dataclass
@@ -82,8 +103,10 @@ class AmbiguousOrder(Exception):
 
 
 class Pool:
-    def __init__(self, config: TopConfig, core_period_ns: float, margin_ns: float = 70.0, expected=None):
+    def __init__(self, config: TopConfig, core_period_ns: float, margin_ns: float = 70.0, expected=None,
+                 walk_cycles: float = WALK_CYCLES):
         self.config = config
+        self.walk_cycles = walk_cycles
         self.core_period_ns = core_period_ns
         self.margin_ns = margin_ns
         self.expected = expected or (lambda when: [lane for lane in range(4) if (config.lane_enable >> lane) & 1])
@@ -104,6 +127,11 @@ class Pool:
         self.either = [0, 0, 0, 0]
         self.either_words = 0
         self.settle = {}         # lane -> ring index that must be sent before its next descriptor
+        self.walks = {}          # lane -> Walk
+        self.walk_log = []       # (lane, Walk, descriptor count at which it ended, how)
+        self.pushed = set()      # lanes whose position the tail moved since their last placement
+        self.open_adds = {}      # (lane, key) -> Delivery that the lane may add or drop
+        self.lane_times = {}     # lane -> sorted descriptor times, for the walk's timing
 
     @property
     def age_ns(self):
@@ -117,6 +145,8 @@ class Pool:
         """A lane that enters the expected set searches from the oldest section in the pool,
         with no look-ahead limit, until one of its descriptors is placed."""
         self.rejoining.add(lane)
+        self.walks.pop(lane, None)
+        self.pushed.discard(lane)
         self.position[lane] = 0
         self.ahead[lane] = 0
 
@@ -215,7 +245,58 @@ class Pool:
         position = max(self.position[lane], self.freed)
         start = max(self.ahead[lane], position) if deep else position
         latest = self.latest_at(when)
+        if position > self.position[lane]:
+            self.pushed.add(lane)
+        self.position[lane] = position
+        walking = lane in self.walks
         decision = self._decide(key, start, deep, self.freed, latest)
+        # The rules name only a lane in step. A pushed lane walks too, as the design's does, but
+        # never inserts, because the section it misses may have been sent already.
+        missed = decision[0] == "drop" and not deep and position + LOOK_AHEAD <= len(self.ring)
+        if not walking:
+            decision = self._timing_calls(delivery, key, start, deep, reach, latest, decision)
+
+        if walking:
+            decision = self._walk_on(delivery, key, position, latest)
+        elif missed:
+            decision = self._walk_from(delivery, key, position, latest)
+        if decision[0] == "pass":
+            return
+
+        kind, place = decision
+        if kind == "claim":
+            self._pass(lane, position, len(self.ring), when)
+            self.ring.append(Entry(key, delivery.section, when, {lane: delivery}))
+            self.position[lane] = len(self.ring)
+            self.rejoining.discard(lane)
+            self.pushed.discard(lane)
+            time = section_time(key)
+            if not latest:
+                self.latest = {}
+            if key[4] not in self.latest or earlier(self.latest[key[4]], time):
+                self.latest[key[4]] = time
+            self.last_key[key[4]] = key
+            self.last_claim = when
+        elif kind == "add":
+            entry = self.ring[place]
+            self._pass(lane, position, place, when)
+            entry.added[lane] = delivery
+            self.position[lane] = place + 1
+            self.rejoining.discard(lane)
+            self.pushed.discard(lane)
+            self._check_age(entry, lane)
+        else:
+            self.counters.section_drops[lane] += 1
+            self.drops.append((lane, delivery))
+            if deep:
+                # the next search starts at the open head section that this one passed
+                self.ahead[lane] = len(self.ring) - 1 if start < len(self.ring) else start
+
+    def _timing_calls(self, delivery: Delivery, key, start: int, deep: bool, reach: int, latest, decision):
+        """Counts the descriptors whose outcome hangs on when the pool sends a section or forgets
+        the latest claimed times."""
+        lane = delivery.lane
+        when = delivery.time
         late = self._decide(key, max(start, reach), deep, reach, latest)
         if decision != late:
             kind, place = decision
@@ -232,34 +313,89 @@ class Pool:
             other = self.latest if not latest else {}
             if self._decide(key, start, deep, self.freed, other) != decision:
                 self.forget_calls += 1
-        self.position[lane] = position
+        return decision
 
-        kind, place = decision
-        if kind == "claim":
-            self._pass(lane, position, len(self.ring), when)
-            self.ring.append(Entry(key, delivery.section, when, {lane: delivery}))
-            self.position[lane] = len(self.ring)
-            self.rejoining.discard(lane)
-            time = section_time(key)
-            if not latest:
-                self.latest = {}
-            if key[4] not in self.latest or earlier(self.latest[key[4]], time):
-                self.latest[key[4]] = time
-            self.last_key[key[4]] = key
-            self.last_claim = when
-        elif kind == "add":
-            entry = self.ring[place]
-            self._pass(lane, position, place, when)
-            entry.added[lane] = delivery
-            self.position[lane] = place + 1
-            self.rejoining.discard(lane)
-            self._check_age(entry, lane)
-        else:
-            self.counters.section_drops[lane] += 1
-            self.drops.append((lane, delivery))
-            if deep:
-                # the next search starts at the open head section that this one passed
-                self.ahead[lane] = len(self.ring) - 1 if start < len(self.ring) else start
+    # walk
+
+    def section_cycles(self, lane: int, when: float):
+        """Mean descriptor spacing (core cycles) of the lane's steady run from the given time, up
+        to its first gap of more than STEADY_GAP_NS."""
+        times = self.lane_times.get(lane, [])
+        times = times[bisect.bisect_left(times, when):]
+        end = 1
+        while end < len(times) and times[end] - times[end - 1] <= STEADY_GAP_NS:
+            end += 1
+        if end < 2:
+            return None
+        return (times[end - 1] - times[0]) / (end - 1) / self.core_period_ns
+
+    def _next_time(self, lane: int, when: float):
+        times = self.lane_times.get(lane, ())
+        index = bisect.bisect_right(times, when)
+        return times[index] if index < len(times) else math.inf
+
+    def _find(self, key, start: int):
+        for index in range(start, len(self.ring)):
+            if self.ring[index].key == key:
+                return index
+        return None
+
+    def _walk_from(self, delivery: Delivery, key, position: int, latest):
+        """The first descriptor of a walk: its four compares at the position have failed."""
+        found = self._find(key, position + LOOK_AHEAD)
+        lost = (found if found is not None else len(self.ring)) - position
+        bound = walk_bound(lost, self.walk_cycles, self.section_cycles(delivery.lane, delivery.time))
+        self.walks[delivery.lane] = Walk(delivery.time, lost, bound)
+        return self._walk_on(delivery, key, position, latest, first=True)
+
+    def _walk_on(self, delivery: Delivery, key, position: int, latest, first=False):
+        """A descriptor of a walking lane. Before the bound the model takes the latest outcome
+        that the rules allow, which is a drop unless the link pauses long enough for a walk from
+        the position to reach the section, and it lists the lane's add to that section as open.
+        From the bound on, the lane is placed wherever its section is."""
+        lane = delivery.lane
+        walk = self.walks[lane]
+        walk.count += 1
+        when = delivery.time
+        if not first and position < len(self.ring) and self.ring[position].key == key:
+            self._end_walk(lane, "position")
+            return "add", position
+        if walk.bound is not None and walk.count >= walk.bound:
+            self._end_walk(lane, "bound")
+            return self._walk_end(delivery, key, position, latest, self._words_end(delivery))
+        self.open_adds[(lane, key)] = delivery
+        found = self._find(key, position)
+        reach = ((found if found is not None else len(self.ring)) - position + LOOK_AHEAD) * self.walk_cycles
+        done = when + reach * self.core_period_ns
+        if done < self._next_time(lane, when) - self.margin_ns:
+            self._end_walk(lane, "pause")
+            return self._walk_end(delivery, key, position, latest, done)
+        return "drop", None
+
+    @staticmethod
+    def _words_end(delivery: Delivery):
+        return max([delivery.time] + list(delivery.prb_times))
+
+    def _end_walk(self, lane: int, how: str):
+        """The lane is in step again, also where the tail moved its position during the walk."""
+        walk = self.walks.pop(lane)
+        self.pushed.discard(lane)
+        self.walk_log.append((lane, walk, walk.count, how))
+
+    def _walk_end(self, delivery: Delivery, key, position: int, latest, when: float):
+        """A walk that matches passes the sections before its match at the given time. A walk
+        that reaches the head claims there under the rule for any search that reaches it."""
+        lane = delivery.lane
+        found = self._find(key, position)
+        if found is None:
+            return self._decide(key, position, True, self.freed, latest)
+        entry = self.ring[found]
+        self._pass(lane, position, found, when)
+        entry.added[lane] = delivery
+        self.position[lane] = found + 1
+        self.pushed.discard(lane)
+        self._check_age(entry, lane)
+        return "pass", None
 
     def _check_age(self, entry: Entry, lane: int):
         """Mark PRBs that this lane delivers after their word closed on age."""
@@ -288,6 +424,12 @@ class Pool:
 
     def run(self, deliveries, rejoins=()):
         """deliveries: Delivery objects from all lanes; rejoins: (time, lane)."""
+        self.deliveries = sorted(deliveries, key=lambda d: d.time)
+        self.lane_times = {}
+        for d in deliveries:
+            self.lane_times.setdefault(d.lane, []).append(d.time)
+        for times in self.lane_times.values():
+            times.sort()
         events = [(d.time, 1, d) for d in deliveries] + [(t, 0, lane) for t, lane in rejoins]
         events.sort(key=lambda item: (item[0], item[1]))
         for _, kind, item in events:
@@ -297,11 +439,12 @@ class Pool:
                 self.deliver(item)
         return self.ring
 
-    def outcome(self, open_lanes=None, open_windows=(), open_keys=()):
+    def outcome(self, open_lanes=None, open_windows=(), open_keys=(), open_adds=()):
         """What the ports can tell apart: ring order, lanes and late PRBs per entry, drops.
         open_lanes: lane -> ns after which the case accepts the lane's absence from any section,
         so its place there is left out. open_windows: (from ns, to ns) in which the case accepts
-        any lane's absence and drops, and open_keys the sections that may be missing then."""
+        any lane's absence and drops, and open_keys the sections that may be missing then.
+        open_adds: (lane, key) of walking lanes that may add to the section or drop it."""
         open_lanes = open_lanes or {}
 
         def inside(when):
@@ -312,37 +455,49 @@ class Pool:
             if entry.key in open_keys:
                 continue
             lanes = [lane for lane in sorted(entry.added)
-                     if lane not in open_lanes or entry.first_time < open_lanes[lane]]
+                     if (lane not in open_lanes or entry.first_time < open_lanes[lane])
+                     and (lane, entry.key) not in open_adds]
             entries.append((entry.key, lanes))
         drops = [0, 0, 0, 0]
         for lane, delivery in self.drops:
-            if not inside(delivery.time):
+            if not inside(delivery.time) and (lane, delivery.section.key.as_tuple()) not in open_adds:
                 drops[lane] += 1
         return entries, [None if lane in open_lanes else count for lane, count in enumerate(drops)]
 
 
 def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0,
-            trials=12, seed=1, expected=None, open_lanes=None, open_windows=()):
+            trials=12, seed=1, expected=None, open_lanes=None, open_windows=(), walk_cycles=WALK_CYCLES):
     """Runs the pool rules, then again with every lane's times moved by up to jitter_ns, and
-    refuses a case whose outcome depends on that."""
+    refuses a case whose outcome depends on that. A walking lane's open adds of any run are left
+    out of every comparison."""
     import random
     open_lanes = {lane: when - jitter_ns for lane, when in (open_lanes or {}).items()}
     open_windows = [(start - 2 * jitter_ns, end + 2 * jitter_ns) for start, end in open_windows]
-    pool = Pool(config, core_period_ns, expected=expected)
+    pool = Pool(config, core_period_ns, expected=expected, walk_cycles=walk_cycles)
     pool.run(deliveries, rejoins)
     open_keys = {entry.key for entry in pool.ring
                  if any(start <= entry.first_time <= end for start, end in open_windows)}
-    reference = pool.outcome(open_lanes, open_windows, open_keys)
     rng = random.Random(seed)
+    others = []
     for _ in range(trials):
         shift = [rng.uniform(-jitter_ns, jitter_ns) for _ in range(4)]
         moved = []
         for d in deliveries:
             offset = shift[d.lane]
             moved.append(Delivery(d.lane, d.section, d.time + offset, [t + offset for t in d.prb_times]))
-        trial = Pool(config, core_period_ns, expected=expected)
+        trial = Pool(config, core_period_ns, expected=expected, walk_cycles=walk_cycles)
         trial.run(moved, [(t + shift[lane], lane) for t, lane in rejoins])
-        if trial.outcome(open_lanes, open_windows, open_keys) != reference:
+        others.append(trial)
+    open_adds = set(pool.open_adds)
+    for trial in others:
+        open_adds |= set(trial.open_adds)
+    # a section that is in no lane's pool stays dropped at every lane
+    keys = {entry.key for entry in pool.ring}
+    open_adds = {(lane, key) for lane, key in open_adds if key in keys}
+    pool.open_union = open_adds
+    reference = pool.outcome(open_lanes, open_windows, open_keys, open_adds)
+    for trial in others:
+        if trial.outcome(open_lanes, open_windows, open_keys, open_adds) != reference:
             raise AmbiguousOrder("the pool outcome depends on lane timing within "
                                  f"{jitter_ns} ns")
     if pool.free_calls:

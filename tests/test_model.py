@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import numerics                                     # noqa: E402
 from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
-from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier   # noqa: E402
+from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier, walk_bound   # noqa: E402
 from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
 from model.wire import frames_from_words, LinkStream, START, SHORTEST_GAP    # noqa: E402
 
@@ -340,12 +340,12 @@ def test_pool_leading_lane_behind_the_head_is_shut_out():
     assert pool.counters.section_drops == [4, 0, 0, 0]
 
 
-def test_pool_shut_out_lane_rejoins_only_after_a_pause():
-    # Lane 2 loses ten sections. Sections then arrive every 100 ns: the pool frees the lost ones
-    # on age, but the lane's later sections stay more than four ahead of its position until a
-    # pause lets the pool send everything it waits for.
-    config = TopConfig(lane_enable=0xF, age_limit=1000)
-    pool = Pool(config, 0.904224)
+def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
+    # Lane 2 loses ten sections among sections 100 ns (110.6 cycles) apart, so with W = 11 its
+    # bound is ceil(14 * 11 / 99.6) + 1 = 3: the first two descriptors after the loss are open, and
+    # the model takes the latest outcome, a drop.
+    config = TopConfig(lane_enable=0xF, age_limit=3100)
+    pool = Pool(config, 0.904224, walk_cycles=11)
     deliveries = []
     for k in range(60):
         when = 100.0 * k + (5000.0 if k >= 50 else 0.0)
@@ -354,8 +354,34 @@ def test_pool_shut_out_lane_rejoins_only_after_a_pause():
                 deliveries.append(_delivery(lane, k, when + lane))
     pool.run(deliveries)
     with_lane_2 = [e.key[5] for e in pool.ring if 2 in e.added]
-    assert with_lane_2 == list(range(10)) + list(range(50, 60))
-    assert pool.counters.section_drops == [0, 0, 30, 0]
+    assert with_lane_2 == list(range(10)) + list(range(22, 60))
+    assert pool.counters.section_drops == [0, 0, 2, 0]
+    assert sorted(key[5] for lane, key in pool.open_adds) == [20, 21]
+    assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
+        == [(2, 10, 3, 3, "bound")]
+    assert all(2 in e.passed for e in pool.ring[10:22])
+
+
+def test_pool_walk_ends_in_a_pause_before_its_bound():
+    # A link no faster than the walk gives no bound, and the walk finds its section in the pause.
+    config = TopConfig(lane_enable=0xF, age_limit=4000)
+    pool = Pool(config, 0.904224, walk_cycles=11)
+    deliveries = []
+    for k in range(40):
+        when = 9.0 * k + (4000.0 if k >= 30 else 0.0)
+        for lane in range(4):
+            if not (lane == 2 and 5 <= k < 15):
+                deliveries.append(_delivery(lane, k, when + 3 * (lane == 2)))
+    pool.run(deliveries)
+    assert [(lane, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] == [(2, None, 15, "pause")]
+    assert all(2 in e.added for e in pool.ring[29:])
+    assert pool.counters.section_drops == [0, 0, 14, 0]
+
+
+def test_walk_bound():
+    assert walk_bound(46, 11, 13.4) == 231
+    assert walk_bound(43, 6, 12.0) == 48
+    assert walk_bound(3, 11, 11.0) is None
 
 
 def _timed(lane, key_id, when, symbol, frame=1):
