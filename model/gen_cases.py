@@ -1560,6 +1560,83 @@ def leader_lost_section(seed=157):
     return case
 
 
+LOST_FRAME_SECTIONS = 43
+LOST_LINK = 2
+LOST_LAG_WORDS = 4
+LOST_BEFORE = 4
+
+
+def lost_frame(seed=171):
+    """Links at 0 ppm, link 2 four words (10 ns) behind the others, and frames of 43 one-PRB
+    sections back to back. Link 2 loses the fifth frame, so lane 2 walks from its next descriptor
+    and must add to every section from its bound on, in time."""
+    return lost_frames_case("lost_frame", seed, 1)
+
+
+def lost_frames(seed=173):
+    """As lost_frame, with four to six frames in a row lost on link 2."""
+    return lost_frames_case("lost_frames", seed, random.Random(seed).randint(4, 6))
+
+
+def lost_frames_case(name, seed, lost, after=8):
+    while True:
+        case = Case(name, seed)
+        common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+        case.vlan = [None] * 4
+        case.rx_period = [WORD_NS] * 4
+        case.go_ns = [GO] * 4
+        case.go_ns[LOST_LINK] += LOST_LAG_WORDS * WORD_NS
+        # whole words at 0 ppm keep the links' spacing, so the lag needs only a small timing check
+        case.jitter_ns = 3.0
+        frame_id = 0x2C
+        symbols = symbol_sequence(2, 0, 0, LOST_BEFORE + lost + after)
+        for number, (subframe, slot, symbol) in enumerate(symbols):
+            sections = [SectionPlan(0x100 * (number % 8) + k, k, 1) for k in range(LOST_FRAME_SECTIONS)]
+            per_link = {LOST_LINK: "lost"} if LOST_BEFORE <= number < LOST_BEFORE + lost else None
+            case.add_frame(FramePlan(number % 8, frame_id, subframe, slot, symbol, sections), per_link)
+        case.start_sequence()
+        go_links(case)
+        case.compute()
+        bounds = [walk.bound for lane, walk, _, _ in case.pools[-1].walk_log if lane == LOST_LINK]
+        if not bounds or bounds[0] is None:
+            raise ValueError(f"{name}: lane {LOST_LINK} has no bound")
+        needed = bounds[0] + LOST_FRAME_SECTIONS
+        if (after - 1) * LOST_FRAME_SECTIONS >= needed:
+            break
+        after = needed // LOST_FRAME_SECTIONS + 2
+    walk = check_walk(case, LOST_LINK, case.times[LOST_LINK][0])
+    case.notes.append(f"{lost} frames of {LOST_FRAME_SECTIONS} sections lost, {after} frames after them")
+    case.notes.append(walk_note(case, LOST_LINK, walk))
+    check_in_time(case, LOST_LINK, walk)
+    finish(case)
+    return case
+
+
+def check_in_time(case, lane, found):
+    """Where the bound comes before the section at the lane's position has waited AGE_LIMIT for
+    it, every section of the lane from the bound on must leave by a deadline earlier than its
+    first word plus AGE_LIMIT, so that one that waits for the lane misses it."""
+    walk, _, _ = found
+    pool = case.pools[-1]
+    descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
+    wait_ns = descriptors[walk.bound - 1].time - walk.start + walk.lost * pool.section_cycles(lane, walk.start) \
+        * pool.core_period_ns
+    if wait_ns >= pool.age_ns:
+        case.notes.append(f"the bound comes {wait_ns:.0f} ns after the lost section that the lane's position "
+                          f"waits at, beyond AGE_LIMIT ({pool.age_ns:.0f} ns), so no deadline is checked "
+                          "against AGE_LIMIT")
+        return
+    keys = {d.section.key.as_tuple() for d in descriptors[walk.bound - 1:]}
+    checked = [r for r in case.records if r.key in keys]
+    late = [r for r in checked if r.deadline_ns >= r.entry.first_time + pool.age_ns]
+    if late:
+        raise ValueError(f"{case.name}: {len(late)} of {len(checked)} sections from the bound on have a deadline "
+                         f"after their first word plus AGE_LIMIT, the first at {late[0].entry.first_time:.0f} ns")
+    margin = min(r.entry.first_time + pool.age_ns - r.deadline_ns for r in checked)
+    case.notes.append(f"{len(checked)} sections from the bound on have deadlines at least {margin:.0f} ns before "
+                      "their first word plus AGE_LIMIT")
+
+
 ENABLE_WINDOW_NS = 250.0
 
 
@@ -1765,6 +1842,8 @@ RULE_BUILDERS = {
     "lane_returns_ahead": lane_returns_ahead,
     "cache_wrap": cache_wrap,
     "claimed_time_forgotten": claimed_time_forgotten,
+    "lost_frame": lost_frame,
+    "lost_frames": lost_frames,
 }
 BUILDERS.update(RULE_BUILDERS)
 
