@@ -7,7 +7,7 @@ import sys
 from model import numerics
 from model.case import Case, CaseError, SEEN_MANTISSA_M256, SEEN_CLAIM_PAIRS, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
 from model.lane import LaneConfig
-from model.top import TopConfig
+from model.top import TopConfig, AmbiguousOrder
 from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS, build_link
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1637,6 +1637,56 @@ def check_in_time(case, lane, found):
                       "their first word plus AGE_LIMIT")
 
 
+LEADER_LOSS_FRAMES = 24
+LEADER_LOSS_EVERY = 6
+LEADER_LOSS_PERIOD_NS = 180.0
+
+
+def leader_loss(seed=175):
+    """Links at 0 ppm, link 0 1 us ahead of the others, and 24 frames of one section of 1 to 8
+    PRBs, one eAxC or two in turn. Link 0's copy of every sixth frame carries a wrong ecpriPcid,
+    so lane 0 drops it. The first lagging lane to find a later section of the eAxC among its four
+    compares inserts the section at the head, and the other two add to that insert, so each one
+    is sent as the sum of lanes 1 to 3 where the head was, later than its place on the links."""
+    case = Case("leader_loss", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO, GO + 390 * WORD_NS, GO + 392 * WORD_NS, GO + 395 * WORD_NS]
+    frame_id = 0x61
+    lost = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(4, 0, 2, LEADER_LOSS_FRAMES)):
+        eaxc = 0 if number < LEADER_LOSS_FRAMES // 2 else number % 2
+        size = case.rng.randint(1, 8)
+        sections = [SectionPlan(0x40 + number, case.rng.randint(0, 273 - size), size)]
+        per_link = None
+        if number % LEADER_LOSS_EVERY == LEADER_LOSS_EVERY - 1:
+            per_link = {0: {"header_changes": {"pcid": ((PCID_MATCH ^ 0x100) << 3) | eaxc}}}
+            lost.append(0x40 + number)
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
+        # Frames start every 180 ns, so the lagging lanes' descriptors fall 80 ns or more from the
+        # leading lane's and the place of each insert in the ring does not hang on timing.
+        for link in range(4):
+            frame = case.link_frames[link][-1]
+            frame.gap_after = int(LEADER_LOSS_PERIOD_NS * LINE_RATE_BYTES_PER_NS) - len(frame.wire) - 21
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    order = [r.key[5] for r in case.records]
+    for section_id in lost:
+        record = next((r for r in case.records if r.key[5] == section_id), None)
+        if record is None or sorted(record.entry.added) != [1, 2, 3]:
+            raise ValueError(f"{case.name}: section {section_id:#x} is not sent as the sum of lanes 1 to 3")
+    if case.lane_counters[-1][0].frames_dropped != len(lost) or any(pool.counters.section_drops):
+        raise ValueError(f"{case.name}: drops {pool.counters.section_drops}")
+    moved = [f"{section_id:#x} after {order[order.index(section_id) - 1]:#x}" for section_id in lost]
+    case.notes.append(f"{len(pool.insert_log)} inserts by lanes {sorted({lane for lane, _, _ in pool.insert_log})}, "
+                      f"sent {', '.join(moved)}")
+    finish(case)
+    return case
+
+
 ENABLE_WINDOW_NS = 250.0
 
 
@@ -1844,6 +1894,7 @@ RULE_BUILDERS = {
     "claimed_time_forgotten": claimed_time_forgotten,
     "lost_frame": lost_frame,
     "lost_frames": lost_frames,
+    "leader_loss": leader_loss,
 }
 BUILDERS.update(RULE_BUILDERS)
 
@@ -1857,10 +1908,16 @@ def main(argv=None):
     if args.bad and os.path.abspath(args.out) == CASES:
         parser.error("--bad needs an --out folder outside tests/cases")
     os.makedirs(args.out, exist_ok=True)
+    failed = []
     for name, builder in (BAD_BUILDERS if args.bad else BUILDERS).items():
         if args.only and name not in args.only:
             continue
-        case = builder()
+        try:
+            case = builder()
+        except (CaseError, AmbiguousOrder, ValueError) as error:
+            print(f"{name}: NOT WRITTEN: {error}", file=sys.stderr)
+            failed.append(name)
+            continue
         case.write(args.out)
         sizes = sum(os.path.getsize(os.path.join(args.out, f)) for f in os.listdir(args.out)
                     if f.startswith(case.name + "."))
@@ -1869,6 +1926,8 @@ def main(argv=None):
               file=sys.stderr)
         for note in case.notes:
             print(f"  {note}", file=sys.stderr)
+    if failed:
+        sys.exit(f"cases not written: {', '.join(failed)}")
 
 
 if __name__ == "__main__":

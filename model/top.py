@@ -14,6 +14,7 @@ RECENT_SENT = 4
 FORGET_CYCLES = 65536
 TIME_MODULUS = 1 << 24
 WALK_CYCLES = 11
+INSERTS = 4
 STEADY_GAP_NS = 1000.0
 
 
@@ -87,6 +88,7 @@ class Entry:
     passed: dict = field(default_factory=dict)    # lane -> time
     late: dict = field(default_factory=dict)      # lane -> list of late PRB indices
     close: dict = field(default_factory=dict)     # lane -> PRBs that arrive at the age limit
+    stand: object = None       # for an insert, the inserting lane's position
 
 
 @dataclass
@@ -132,6 +134,10 @@ class Pool:
         self.pushed = set()      # lanes whose position the tail moved since their last placement
         self.open_adds = {}      # (lane, key) -> Delivery that the lane may add or drop
         self.lane_times = {}     # lane -> sorted descriptor times, for the walk's timing
+        self.now = 0.0
+        self.inserts = []        # ring indices of the inserts in the pool's insert list
+        self.insert_log = []     # (lane, ring index, ns) of every insert
+        self.refused_inserts = []
 
     @property
     def age_ns(self):
@@ -236,6 +242,7 @@ class Pool:
         key = delivery.section.key.as_tuple()
         when = delivery.time
         deep = lane in self.rejoining
+        self.now = when
 
         # a lane whose position is at a section that the pool sends moves to the next one
         reach = self._free_until(when)
@@ -243,10 +250,14 @@ class Pool:
         if settle is not None and self.freed <= settle:
             self.free_calls += 1
         position = max(self.position[lane], self.freed)
+        if any(lane not in entry.added and lane not in entry.passed
+               for entry in self.ring[self.position[lane]:position]):
+            self.pushed.add(lane)
+        # an insert that the lane added to stands at or after its position, and its search passes it
+        while position < len(self.ring) and lane in self.ring[position].added:
+            position += 1
         start = max(self.ahead[lane], position) if deep else position
         latest = self.latest_at(when)
-        if position > self.position[lane]:
-            self.pushed.add(lane)
         self.position[lane] = position
         walking = lane in self.walks
         decision = self._decide(key, start, deep, self.freed, latest)
@@ -258,6 +269,8 @@ class Pool:
 
         if walking:
             decision = self._walk_on(delivery, key, position, latest)
+        elif missed and lane not in self.pushed:
+            decision = self._insert(delivery, key, position, latest)
         elif missed:
             decision = self._walk_from(delivery, key, position, latest)
         if decision[0] == "pass":
@@ -277,6 +290,9 @@ class Pool:
                 self.latest[key[4]] = time
             self.last_key[key[4]] = key
             self.last_claim = when
+        elif kind == "add" and place in self._live_inserts():
+            self.ring[place].added[lane] = delivery
+            self._check_age(self.ring[place], lane)
         elif kind == "add":
             entry = self.ring[place]
             self._pass(lane, position, place, when)
@@ -314,6 +330,44 @@ class Pool:
             if self._decide(key, start, deep, self.freed, other) != decision:
                 self.forget_calls += 1
         return decision
+
+    # insert
+
+    def _live_inserts(self):
+        """The insert list: an insert leaves it once the pool sends it or every expected lane's
+        position has passed the section at which the inserting lane stood."""
+        lanes = self.expected(self.now)
+        self.inserts = [index for index in self.inserts if index >= self.freed
+                        and not all(self.position[lane] > self.ring[index].stand for lane in lanes)]
+        return self.inserts
+
+    def _insert(self, delivery: Delivery, key, position: int, latest):
+        """A lane in step whose four compares failed: it joins an insert of its key, or inserts its
+        section at the head where a later section of its eAxC shows that the pool lacks it, or
+        walks."""
+        lane = delivery.lane
+        live = self._live_inserts()
+        for index in live:
+            if self.ring[index].key == key:
+                return "add", index
+        time = section_time(key)
+        later = any(entry.key[4] == key[4] and earlier(time, section_time(entry.key))
+                    for entry in self.ring[position:position + LOOK_AHEAD])
+        if not later:
+            return self._walk_from(delivery, key, position, latest)
+        sent = self.freed
+        refused = (self.last_key.get(key[4]) == key
+                   or any(entry.key == key for entry in self.ring[max(0, sent + 1 - RECENT_SENT):sent + 1])
+                   or (self.ring and self.ring[-1].key == key)
+                   or len(live) >= INSERTS)
+        if refused:
+            self.refused_inserts.append((lane, key, delivery.time))
+            return "drop", None
+        self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}, stand=position))
+        self.inserts.append(len(self.ring) - 1)
+        self.insert_log.append((lane, len(self.ring) - 1, delivery.time))
+        self.last_key[key[4]] = key
+        return "pass", None
 
     # walk
 

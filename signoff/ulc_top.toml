@@ -199,3 +199,10 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=lost_frames"]
 timescale = "1ns/1ps"
+
+# Directed run of the pool's inserts
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=leader_loss"]
+timescale = "1ns/1ps"

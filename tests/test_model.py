@@ -378,6 +378,20 @@ def test_pool_walk_ends_in_a_pause_before_its_bound():
     assert pool.counters.section_drops == [0, 0, 14, 0]
 
 
+def test_pool_section_lost_on_leading_lane_is_inserted_at_the_head():
+    # Lane 0 leads by 1 us and loses section 5. Lane 1 finds section 6 of the same eAxC and a later
+    # time among its four compares, so it inserts 5 at the head, and lanes 2 and 3 join it.
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_timed(lane, k, 100.0 * k + (0 if lane == 0 else 1000 + 5 * lane), symbol=k)
+                  for k in range(20) for lane in range(4) if not (lane == 0 and k == 5)]
+    pool.run(deliveries)
+    order = [e.key[5] for e in pool.ring]
+    assert order.index(5) == 15 and sorted(pool.ring[15].added) == [1, 2, 3] and 0 in pool.ring[15].passed
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 15)]
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+    assert all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring if e.key[5] != 5)
+
+
 def test_walk_bound():
     assert walk_bound(46, 11, 13.4) == 231
     assert walk_bound(43, 6, 12.0) == 48
