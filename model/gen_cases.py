@@ -7,7 +7,7 @@ import sys
 from model import numerics
 from model.case import Case, CaseError, SEEN_MANTISSA_M256, SEEN_CLAIM_PAIRS, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
 from model.lane import LaneConfig
-from model.top import TopConfig
+from model.top import TopConfig, AmbiguousOrder
 from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS, build_link
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -392,6 +392,9 @@ def frames_of_symbols(case, frame_id, first, count, eaxcs=range(8), prbs=24, max
     return indices
 
 
+LOSS_LAG_WORDS = 30
+
+
 def loss(seed=51):
     """Lost, reordered and corrupted sections with the leading link 1 us ahead, the leading link
     losing one section of four, then, with the links aligned, one link losing a frame of 46
@@ -445,7 +448,9 @@ def loss(seed=51):
     case.start_sequence()
     go_links(case)
     case.compute()
-    align_links(case, aligned_from, max(frame_start(case, n, aligned_from) for n in range(4)) + 3500.0)
+    # The lane that loses the frame trails the others, so that its walk finds each section claimed
+    case.aligned_ns = max(frame_start(case, n, aligned_from) for n in range(4)) + 3500.0
+    align_links(case, aligned_from, case.aligned_ns, {2: LOSS_LAG_WORDS * WORD_NS})
     case.compute()
     check_loss(case)
     finish(case)
@@ -457,32 +462,69 @@ def frame_start(case, link, plan_index):
     return nominal_starts(case, link)[position]
 
 
-def align_links(case, plan_index, start_ns):
-    """Idle on every link before the frame of the plan, so that it starts at start_ns on all."""
+def align_links(case, plan_index, start_ns, lag_ns=None):
+    """Idle on every link before the frame of the plan, so that it starts at start_ns on all, or
+    lag_ns[link] later."""
     for link in range(4):
         frames = case.link_frames[link]
         position = next(i for i, f in enumerate(frames) if f.plan_index == plan_index)
         nominal = nominal_starts(case, link)[position]
-        if nominal > start_ns:
-            raise CaseError(f"{case.name}: link {link} is still busy at {start_ns:.0f} ns")
-        frames[position].extra_gap += int((start_ns - nominal) * LINE_RATE_BYTES_PER_NS)
+        start = start_ns + (lag_ns or {}).get(link, 0.0)
+        if nominal > start:
+            raise CaseError(f"{case.name}: link {link} is still busy at {start:.0f} ns")
+        frames[position].extra_gap += int((start - nominal) * LINE_RATE_BYTES_PER_NS)
 
 
 def check_loss(case):
     """The model's outcome of the two losses: the section lost on the leading link is dropped at
-    every other lane, and the lane that lost the frame of one-PRB sections drops every section
-    until the pause and adds to every one after it."""
+    every other lane, and the lane that lost the frame of one-PRB sections walks from its next
+    descriptor, adds to every section from the walk's bound on and to every one after the pause."""
     pool = case.pools[-1]
     lost_key = case.lost_on_leader
     dropped_at = sorted(lane for lane, d in pool.drops if d.section.key.as_tuple()[:6] == lost_key)
     if dropped_at != [1, 2, 3] or any(e.key[:6] == lost_key for e in pool.ring):
         raise ValueError(f"loss: the section lost on the leading link is dropped at {dropped_at}")
-    after_loss = [r for r in case.records if r.key[3] in (7, 8, 9, 10) and r.key[5] >= 0x400]
+    walk = check_walk(case, 2, case.aligned_ns)
     after_pause = [r for r in case.records if r.key[3] == 11]
-    if any(2 in r.entry.added for r in after_loss) or not all(2 in r.entry.added for r in after_pause):
-        raise ValueError("loss: lane 2 is not shut out exactly until the pause")
-    shut_out = sum(1 for lane, d in pool.drops if lane == 2)
-    case.notes.append(f"lane 2 drops {shut_out} sections after the lost frame and rejoins after the pause")
+    if not all(2 in r.entry.added for r in after_pause):
+        raise ValueError("loss: lane 2 is missing after the pause")
+    case.notes.append(walk_note(case, 2, walk))
+
+
+def check_walk(case, lane, after_ns):
+    """The walk of the lane that begins after the given time: the model must add the lane to every
+    section of its descriptors from the bound on, and list every earlier one as open."""
+    pool = case.pools[-1]
+    walks = [(walk, count, how) for other, walk, count, how in pool.walk_log
+             if other == lane and walk.start > after_ns]
+    if not walks:
+        raise ValueError(f"{case.name}: lane {lane} does not walk after {after_ns:.0f} ns")
+    walk, count, how = walks[0]
+    descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
+    keys = {entry.key: entry for entry in pool.ring}
+    for number, delivery in enumerate(descriptors[:count], 1):
+        key = delivery.section.key.as_tuple()
+        if number < count and (lane, key) not in pool.open_union and key in keys:
+            raise ValueError(f"{case.name}: lane {lane}'s descriptor {number} of its walk is not open")
+    if walk.bound is not None:
+        first = descriptors[walk.bound - 1].section.key.as_tuple()
+        missing = [d for d in descriptors[walk.bound - 1:] if d.section.key.as_tuple() in keys
+                   and lane not in keys[d.section.key.as_tuple()].added]
+        if count > walk.bound or lane not in keys[first].added or missing:
+            raise ValueError(f"{case.name}: lane {lane} is missing from {len(missing)} sections after its bound")
+    return walk, count, how
+
+
+def walk_note(case, lane, found):
+    walk, count, how = found
+    pool = case.pools[-1]
+    period = pool.section_cycles(lane, walk.start)
+    dropped, added = case.walk_drop_range(pool)
+    bound = f"bound k = {walk.bound}" if walk.bound is not None else "no bound (T <= W)"
+    return (f"lane {lane} walks after {walk.lost} lost sections at {walk.start:.0f} ns, W = {pool.walk_cycles}, "
+            f"T = {period:.1f} cycles, {bound}, the model places it at descriptor {count} ({how}); "
+            f"SECTION_DROPS {pool.counters.section_drops[lane] - dropped[lane]} to "
+            f"{pool.counters.section_drops[lane] + added[lane]}")
 
 
 def bad_frames(seed=61):
@@ -1518,6 +1560,133 @@ def leader_lost_section(seed=157):
     return case
 
 
+LOST_FRAME_SECTIONS = 43
+LOST_LINK = 2
+LOST_LAG_WORDS = 4
+LOST_BEFORE = 4
+
+
+def lost_frame(seed=171):
+    """Links at 0 ppm, link 2 four words (10 ns) behind the others, and frames of 43 one-PRB
+    sections back to back. Link 2 loses the fifth frame, so lane 2 walks from its next descriptor
+    and must add to every section from its bound on, in time."""
+    return lost_frames_case("lost_frame", seed, 1)
+
+
+def lost_frames(seed=173):
+    """As lost_frame, with four to six frames in a row lost on link 2."""
+    return lost_frames_case("lost_frames", seed, random.Random(seed).randint(4, 6))
+
+
+def lost_frames_case(name, seed, lost, after=8):
+    while True:
+        case = Case(name, seed)
+        common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+        case.vlan = [None] * 4
+        case.rx_period = [WORD_NS] * 4
+        case.go_ns = [GO] * 4
+        case.go_ns[LOST_LINK] += LOST_LAG_WORDS * WORD_NS
+        # whole words at 0 ppm keep the links' spacing, so the lag needs only a small timing check
+        case.jitter_ns = 3.0
+        frame_id = 0x2C
+        symbols = symbol_sequence(2, 0, 0, LOST_BEFORE + lost + after)
+        for number, (subframe, slot, symbol) in enumerate(symbols):
+            sections = [SectionPlan(0x100 * (number % 8) + k, k, 1) for k in range(LOST_FRAME_SECTIONS)]
+            per_link = {LOST_LINK: "lost"} if LOST_BEFORE <= number < LOST_BEFORE + lost else None
+            case.add_frame(FramePlan(number % 8, frame_id, subframe, slot, symbol, sections), per_link)
+        case.start_sequence()
+        go_links(case)
+        case.compute()
+        bounds = [walk.bound for lane, walk, _, _ in case.pools[-1].walk_log if lane == LOST_LINK]
+        if not bounds or bounds[0] is None:
+            raise ValueError(f"{name}: lane {LOST_LINK} has no bound")
+        needed = bounds[0] + LOST_FRAME_SECTIONS
+        if (after - 1) * LOST_FRAME_SECTIONS >= needed:
+            break
+        after = needed // LOST_FRAME_SECTIONS + 2
+    walk = check_walk(case, LOST_LINK, case.times[LOST_LINK][0])
+    case.notes.append(f"{lost} frames of {LOST_FRAME_SECTIONS} sections lost, {after} frames after them")
+    case.notes.append(walk_note(case, LOST_LINK, walk))
+    check_in_time(case, LOST_LINK, walk)
+    finish(case)
+    return case
+
+
+def check_in_time(case, lane, found):
+    """Where the bound comes before the section at the lane's position has waited AGE_LIMIT for
+    it, every section of the lane from the bound on must leave by a deadline earlier than its
+    first word plus AGE_LIMIT, so that one that waits for the lane misses it."""
+    walk, _, _ = found
+    pool = case.pools[-1]
+    descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
+    wait_ns = descriptors[walk.bound - 1].time - walk.start + walk.lost * pool.section_cycles(lane, walk.start) \
+        * pool.core_period_ns
+    if wait_ns >= pool.age_ns:
+        case.notes.append(f"the bound comes {wait_ns:.0f} ns after the lost section that the lane's position "
+                          f"waits at, beyond AGE_LIMIT ({pool.age_ns:.0f} ns), so no deadline is checked "
+                          "against AGE_LIMIT")
+        return
+    keys = {d.section.key.as_tuple() for d in descriptors[walk.bound - 1:]}
+    checked = [r for r in case.records if r.key in keys]
+    late = [r for r in checked if r.deadline_ns >= r.entry.first_time + pool.age_ns]
+    if late:
+        raise ValueError(f"{case.name}: {len(late)} of {len(checked)} sections from the bound on have a deadline "
+                         f"after their first word plus AGE_LIMIT, the first at {late[0].entry.first_time:.0f} ns")
+    margin = min(r.entry.first_time + pool.age_ns - r.deadline_ns for r in checked)
+    case.notes.append(f"{len(checked)} sections from the bound on have deadlines at least {margin:.0f} ns before "
+                      "their first word plus AGE_LIMIT")
+
+
+LEADER_LOSS_FRAMES = 24
+LEADER_LOSS_EVERY = 6
+LEADER_LOSS_PERIOD_NS = 180.0
+
+
+def leader_loss(seed=175):
+    """Links at 0 ppm, link 0 1 us ahead of the others, and 24 frames of one section of 1 to 8
+    PRBs, one eAxC or two in turn. Link 0's copy of every sixth frame carries a wrong ecpriPcid,
+    so lane 0 drops it. The first lagging lane to find a later section of the eAxC among its four
+    compares inserts the section at the head, and the other two add to that insert, so each one
+    is sent as the sum of lanes 1 to 3 where the head was, later than its place on the links."""
+    case = Case("leader_loss", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO, GO + 390 * WORD_NS, GO + 392 * WORD_NS, GO + 395 * WORD_NS]
+    frame_id = 0x61
+    lost = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(4, 0, 2, LEADER_LOSS_FRAMES)):
+        eaxc = 0 if number < LEADER_LOSS_FRAMES // 2 else number % 2
+        size = case.rng.randint(1, 8)
+        sections = [SectionPlan(0x40 + number, case.rng.randint(0, 273 - size), size)]
+        per_link = None
+        if number % LEADER_LOSS_EVERY == LEADER_LOSS_EVERY - 1:
+            per_link = {0: {"header_changes": {"pcid": ((PCID_MATCH ^ 0x100) << 3) | eaxc}}}
+            lost.append(0x40 + number)
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
+        # Frames start every 180 ns, so the lagging lanes' descriptors fall 80 ns or more from the
+        # leading lane's and the place of each insert in the ring does not hang on timing.
+        for link in range(4):
+            frame = case.link_frames[link][-1]
+            frame.gap_after = int(LEADER_LOSS_PERIOD_NS * LINE_RATE_BYTES_PER_NS) - len(frame.wire) - 21
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    order = [r.key[5] for r in case.records]
+    for section_id in lost:
+        record = next((r for r in case.records if r.key[5] == section_id), None)
+        if record is None or sorted(record.entry.added) != [1, 2, 3]:
+            raise ValueError(f"{case.name}: section {section_id:#x} is not sent as the sum of lanes 1 to 3")
+    if case.lane_counters[-1][0].frames_dropped != len(lost) or any(pool.counters.section_drops):
+        raise ValueError(f"{case.name}: drops {pool.counters.section_drops}")
+    moved = [f"{section_id:#x} after {order[order.index(section_id) - 1]:#x}" for section_id in lost]
+    case.notes.append(f"{len(pool.insert_log)} inserts by lanes {sorted({lane for lane, _, _ in pool.insert_log})}, "
+                      f"sent {', '.join(moved)}")
+    finish(case)
+    return case
+
+
 ENABLE_WINDOW_NS = 250.0
 
 
@@ -1723,6 +1892,9 @@ RULE_BUILDERS = {
     "lane_returns_ahead": lane_returns_ahead,
     "cache_wrap": cache_wrap,
     "claimed_time_forgotten": claimed_time_forgotten,
+    "lost_frame": lost_frame,
+    "lost_frames": lost_frames,
+    "leader_loss": leader_loss,
 }
 BUILDERS.update(RULE_BUILDERS)
 
@@ -1736,10 +1908,16 @@ def main(argv=None):
     if args.bad and os.path.abspath(args.out) == CASES:
         parser.error("--bad needs an --out folder outside tests/cases")
     os.makedirs(args.out, exist_ok=True)
+    failed = []
     for name, builder in (BAD_BUILDERS if args.bad else BUILDERS).items():
         if args.only and name not in args.only:
             continue
-        case = builder()
+        try:
+            case = builder()
+        except (CaseError, AmbiguousOrder, ValueError) as error:
+            print(f"{name}: NOT WRITTEN: {error}", file=sys.stderr)
+            failed.append(name)
+            continue
         case.write(args.out)
         sizes = sum(os.path.getsize(os.path.join(args.out, f)) for f in os.listdir(args.out)
                     if f.startswith(case.name + "."))
@@ -1748,6 +1926,8 @@ def main(argv=None):
               file=sys.stderr)
         for note in case.notes:
             print(f"  {note}", file=sys.stderr)
+    if failed:
+        sys.exit(f"cases not written: {', '.join(failed)}")
 
 
 if __name__ == "__main__":
