@@ -825,6 +825,12 @@ module ulc_pool_lane (
         search_lost <= 1'b0;
         steps <= '0;
         cand <= search_start;
+        // A walking lane whose position the tail has moved is far behind its
+        // descriptors, so it goes straight on with its walk
+        if (walk && pushed) begin
+          steps <= 2'd1;
+          cand  <= (state == L_SEARCH && !cand_at_head) ? cand : ahead;
+        end
         past_open <= after_open && !after_settled;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;
