@@ -1682,6 +1682,7 @@ def leader_loss(seed=175):
         raise ValueError(f"{case.name}: drops {pool.counters.section_drops}")
     moved = [f"{section_id:#x} after {order[order.index(section_id) - 1]:#x}" for section_id in lost]
     case.notes.append(f"{len(pool.insert_log)} inserts by lanes {sorted({lane for lane, _, _ in pool.insert_log})}, "
+                      f"{len(pool.joins)} joins by lanes {sorted({lane for lane, _, _ in pool.joins})}, "
                       f"sent {', '.join(moved)}")
     finish(case)
     return case

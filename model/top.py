@@ -13,7 +13,7 @@ SEND_PACE = 1.2
 RECENT_SENT = 4
 FORGET_CYCLES = 65536
 TIME_MODULUS = 1 << 24
-WALK_CYCLES = 11
+WALK_CYCLES = 6
 INSERTS = 4
 STEADY_GAP_NS = 1000.0
 
@@ -44,6 +44,7 @@ class Walk:
     lost: int                  # sections between the lane's position and that descriptor's
     bound: object              # walk_bound() of the walk, or None
     count: int = 0             # descriptors since the walk began, that one included
+    head: object = None        # ring length where the walk waits after reaching the head
 
 
 @dataclass
@@ -89,6 +90,7 @@ class Entry:
     late: dict = field(default_factory=dict)      # lane -> list of late PRB indices
     close: dict = field(default_factory=dict)     # lane -> PRBs that arrive at the age limit
     stand: object = None       # for an insert, the inserting lane's position
+    sent_ns: object = None     # when the pool has sent it
 
 
 @dataclass
@@ -138,6 +140,8 @@ class Pool:
         self.inserts = []        # ring indices of the inserts in the pool's insert list
         self.insert_log = []     # (lane, ring index, ns) of every insert
         self.refused_inserts = []
+        self.joins = []          # (lane, ring index, ns) of every join
+        self.forgotten_at = -math.inf
 
     @property
     def age_ns(self):
@@ -192,7 +196,13 @@ class Pool:
             if sent <= when - self.margin_ns and self.freed == reach - 1:
                 self.freed = reach
                 self.last_sent = sent
+                entry.sent_ns = sent
         return reach
+
+    def _claimed(self, when: float):
+        if self.last_claim is not None and when - self.last_claim > self.forget_ns:
+            self.forgotten_at = self.last_claim + self.forget_ns
+        self.last_claim = when
 
     def latest_at(self, when: float):
         """T of every eAxC as a descriptor at the given time sees it: all unset after
@@ -201,17 +211,24 @@ class Pool:
             return {}
         return self.latest
 
-    def _decide(self, key, start: int, deep: bool, sent: int, latest):
+    def _decide(self, key, start: int, deep: bool, sent: int, latest, leading=True):
         """Where a descriptor goes from the section where its search starts: ("add", index),
         ("claim", ring length) or ("drop", None). sent: how many sections the pool has sent. A
         section counts among the last four sent once the pool starts to send its header, which
-        it does as soon as the section before it is sent."""
+        it does as soon as the section before it is sent. Live inserts of other keys are passed
+        uncounted, and a search that starts at the head, or at inserts before it, leads unless
+        leading is False (a walk that waits at the head)."""
         ring = self.ring
-        end = len(ring) if deep else min(len(ring), start + LOOK_AHEAD)
-        for index in range(start, end):
+        live = self._live_inserts()
+        compares = 0
+        index = start
+        while index < len(ring) and (deep or compares < LOOK_AHEAD):
             if ring[index].key == key:
                 return "add", index
-        if not deep and start + LOOK_AHEAD <= len(ring):
+            if index not in live:
+                compares += 1
+            index += 1
+        if index < len(ring):
             return "drop", None
 
         # the search reaches the head
@@ -224,7 +241,8 @@ class Pool:
             return "drop", None
         if any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
             return "drop", None
-        if start == len(ring) or latest is None or earlier(latest, time):
+        at_head = leading and all(index in live for index in range(start, len(ring)))
+        if at_head or latest is None or earlier(latest, time):
             return "claim", len(ring)
         return "drop", None
 
@@ -259,20 +277,27 @@ class Pool:
         start = max(self.ahead[lane], position) if deep else position
         latest = self.latest_at(when)
         self.position[lane] = position
-        walking = lane in self.walks
-        decision = self._decide(key, start, deep, self.freed, latest)
-        # The rules name only a lane in step. A pushed lane walks too, as the design's does, but
-        # never inserts, because the section it misses may have been sent already.
-        missed = decision[0] == "drop" and not deep and position + LOOK_AHEAD <= len(self.ring)
-        if not walking:
-            decision = self._timing_calls(delivery, key, start, deep, reach, latest, decision)
 
-        if walking:
+        # a pushed lane walks and joins, but never inserts, because its section may have been sent
+        if lane in self.walks:
             decision = self._walk_on(delivery, key, position, latest)
-        elif missed and lane not in self.pushed:
-            decision = self._insert(delivery, key, position, latest)
-        elif missed:
-            decision = self._walk_from(delivery, key, position, latest)
+        elif deep:
+            def search(first, sent, times):
+                return self._decide(key, first, True, sent, times)
+            decision = self._timing_calls(delivery, search, start, reach, latest)
+        else:
+            pushed = lane in self.pushed
+
+            def search(first, sent, times):
+                return self._step(key, first, sent, times, pushed)
+            decision = self._timing_calls(delivery, search, start, reach, latest)
+            if decision[0] == "refuse":
+                self.refused_inserts.append((lane, key, when))
+                decision = "drop", None
+            elif decision[0] == "insert":
+                decision = self._insert(delivery, key, position)
+            elif decision[0] == "walk":
+                decision = self._walk_from(delivery, key, position, latest)
         if decision[0] == "pass":
             return
 
@@ -289,9 +314,10 @@ class Pool:
             if key[4] not in self.latest or earlier(self.latest[key[4]], time):
                 self.latest[key[4]] = time
             self.last_key[key[4]] = key
-            self.last_claim = when
+            self._claimed(when)
         elif kind == "add" and place in self._live_inserts():
             self.ring[place].added[lane] = delivery
+            self.joins.append((lane, place, when))
             self._check_age(self.ring[place], lane)
         elif kind == "add":
             entry = self.ring[place]
@@ -308,12 +334,13 @@ class Pool:
                 # the next search starts at the open head section that this one passed
                 self.ahead[lane] = len(self.ring) - 1 if start < len(self.ring) else start
 
-    def _timing_calls(self, delivery: Delivery, key, start: int, deep: bool, reach: int, latest, decision):
-        """Counts the descriptors whose outcome hangs on when the pool sends a section or forgets
-        the latest claimed times."""
+    def _timing_calls(self, delivery: Delivery, search, start: int, reach: int, latest):
+        """The search's outcome, with a count of the descriptors whose outcome hangs on when the
+        pool sends a section or forgets the latest claimed times."""
         lane = delivery.lane
         when = delivery.time
-        late = self._decide(key, max(start, reach), deep, reach, latest)
+        decision = search(start, self.freed, latest)
+        late = search(max(start, reach), reach, latest)
         if decision != late:
             kind, place = decision
             if kind == "add" and late[0] == "drop" and self._all_late(self.ring[place], delivery):
@@ -327,7 +354,7 @@ class Pool:
                 self.free_calls += 1
         if self.last_claim is not None and abs(when - self.last_claim - self.forget_ns) < self.margin_ns:
             other = self.latest if not latest else {}
-            if self._decide(key, start, deep, self.freed, other) != decision:
+            if search(start, self.freed, other) != decision:
                 self.forget_calls += 1
         return decision
 
@@ -341,32 +368,68 @@ class Pool:
                         and not all(self.position[lane] > self.ring[index].stand for lane in lanes)]
         return self.inserts
 
-    def _insert(self, delivery: Delivery, key, position: int, latest):
-        """A lane in step whose four compares failed: it joins an insert of its key, or inserts its
-        section at the head where a later section of its eAxC shows that the pool lacks it, or
-        walks."""
-        lane = delivery.lane
+    def _step(self, key, start: int, sent: int, latest, pushed: bool):
+        """The search of a lane in step, one compare at a time from its position. After each
+        compare without a match the lane joins an insert of its key, or, where the section just
+        compared has its eAxC and a later time, inserts its own section ("insert", or "refuse").
+        After four compares with neither it walks. Inserts of other keys are passed uncounted."""
+        ring = self.ring
         live = self._live_inserts()
-        for index in live:
-            if self.ring[index].key == key:
-                return "add", index
+        joined = next((index for index in live if ring[index].key == key), None)
         time = section_time(key)
-        later = any(entry.key[4] == key[4] and earlier(time, section_time(entry.key))
-                    for entry in self.ring[position:position + LOOK_AHEAD])
-        if not later:
-            return self._walk_from(delivery, key, position, latest)
-        sent = self.freed
-        refused = (self.last_key.get(key[4]) == key
-                   or any(entry.key == key for entry in self.ring[max(0, sent + 1 - RECENT_SENT):sent + 1])
-                   or (self.ring and self.ring[-1].key == key)
-                   or len(live) >= INSERTS)
-        if refused:
-            self.refused_inserts.append((lane, key, delivery.time))
-            return "drop", None
+        compares = 0
+        index = start
+        while index < len(ring):
+            entry = ring[index]
+            if entry.key == key:
+                return "add", index
+            if index in live:
+                index += 1
+                continue
+            compares += 1
+            if joined is not None:
+                return "add", joined
+            if not pushed and entry.key[4] == key[4] and earlier(time, section_time(entry.key)):
+                return ("refuse", None) if self._refused(key, sent, latest) else ("insert", None)
+            if compares == LOOK_AHEAD:
+                return "walk", None
+            index += 1
+        decision = self._decide(key, start, False, sent, latest)
+        if decision[0] == "drop" and joined is not None:
+            return "add", joined
+        return decision
+
+    def _sent_latest(self, eaxc: int, sent: int):
+        """Latest time of the eAxC among the sections sent in full (those before the one whose
+        header the pool sends), forgotten with the latest claimed time."""
+        since = self.forgotten_at
+        if self.last_claim is not None and self.now - self.last_claim > self.forget_ns:
+            since = self.last_claim + self.forget_ns
+        latest = None
+        for entry in self.ring[:sent]:
+            if entry.key[4] != eaxc or (entry.sent_ns is not None and entry.sent_ns < since):
+                continue
+            time = section_time(entry.key)
+            if latest is None or earlier(latest, time):
+                latest = time
+        return latest
+
+    def _refused(self, key, sent: int, latest):
+        sent_time = self._sent_latest(key[4], sent)
+        return ((latest and self.last_key.get(key[4]) == key)
+                or any(entry.key == key for entry in self.ring[max(0, sent + 1 - RECENT_SENT):sent + 1])
+                or (self.ring and self.ring[-1].key == key)
+                or len(self._live_inserts()) >= INSERTS
+                or (sent_time is not None and earlier(section_time(key), sent_time)))
+
+    def _insert(self, delivery: Delivery, key, position: int):
+        """The lane claims a header for its section at the head and keeps its position. The
+        insert moves neither the latest claimed time nor the last claimed key of its eAxC."""
+        lane = delivery.lane
         self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}, stand=position))
         self.inserts.append(len(self.ring) - 1)
         self.insert_log.append((lane, len(self.ring) - 1, delivery.time))
-        self.last_key[key[4]] = key
+        self._claimed(delivery.time)
         return "pass", None
 
     # walk
@@ -406,7 +469,8 @@ class Pool:
         """A descriptor of a walking lane. Before the bound the model takes the latest outcome
         that the rules allow, which is a drop unless the link pauses long enough for a walk from
         the position to reach the section, and it lists the lane's add to that section as open.
-        From the bound on, the lane is placed wherever its section is."""
+        From the bound on, the lane is placed wherever its section is. A walk that reached the
+        head waits there and goes on from there with the next descriptor."""
         lane = delivery.lane
         walk = self.walks[lane]
         walk.count += 1
@@ -414,16 +478,16 @@ class Pool:
         if not first and position < len(self.ring) and self.ring[position].key == key:
             self._end_walk(lane, "position")
             return "add", position
+        if walk.head is not None:
+            return self._walk_end(delivery, key, position, latest, self._words_end(delivery), "head")
         if walk.bound is not None and walk.count >= walk.bound:
-            self._end_walk(lane, "bound")
-            return self._walk_end(delivery, key, position, latest, self._words_end(delivery))
+            return self._walk_end(delivery, key, position, latest, self._words_end(delivery), "bound")
         self.open_adds[(lane, key)] = delivery
         found = self._find(key, position)
         reach = ((found if found is not None else len(self.ring)) - position + LOOK_AHEAD) * self.walk_cycles
         done = when + reach * self.core_period_ns
         if done < self._next_time(lane, when) - self.margin_ns:
-            self._end_walk(lane, "pause")
-            return self._walk_end(delivery, key, position, latest, done)
+            return self._walk_end(delivery, key, position, latest, done, "pause")
         return "drop", None
 
     @staticmethod
@@ -436,18 +500,27 @@ class Pool:
         self.pushed.discard(lane)
         self.walk_log.append((lane, walk, walk.count, how))
 
-    def _walk_end(self, delivery: Delivery, key, position: int, latest, when: float):
-        """A walk that matches passes the sections before its match at the given time. A walk
-        that reaches the head claims there under the rule for any search that reaches it."""
+    def _walk_end(self, delivery: Delivery, key, position: int, latest, when: float, how: str):
+        """A walk that matches passes the sections before its match at the given time, and one
+        that matches an insert joins it. A walk that reaches the head claims there under the rule
+        for any search that reaches it, or drops the section and waits at the head."""
         lane = delivery.lane
-        found = self._find(key, position)
+        walk = self.walks[lane]
+        found = self._find(key, position if walk.head is None else walk.head)
         if found is None:
-            return self._decide(key, position, True, self.freed, latest)
+            decision = self._decide(key, len(self.ring), True, self.freed, latest, leading=False)
+            if decision[0] == "claim":
+                self._end_walk(lane, how)
+            else:
+                walk.head = len(self.ring)
+            return decision
+        self._end_walk(lane, how)
         entry = self.ring[found]
+        if found in self._live_inserts():
+            return "add", found
         self._pass(lane, position, found, when)
         entry.added[lane] = delivery
         self.position[lane] = found + 1
-        self.pushed.discard(lane)
         self._check_age(entry, lane)
         return "pass", None
 

@@ -535,3 +535,56 @@ def test_output_frame_layout():
 
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-q"]))
+
+
+def test_pool_lane_inserts_after_one_compare_short_of_the_head():
+    # Lane 0 leads by 150 ns and loses symbol 5, so the head holds symbol 6 when lane 1 delivers
+    # symbol 5. Its first compare shows a later section of its eAxC, and it inserts at once, where
+    # a search on to the head would be refused. Lane 0's next search passes the insert and claims.
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_timed(lane, k, 100.0 * k + (0 if lane == 0 else 150 + 2 * lane), symbol=k)
+                  for k in range(10) for lane in range(4) if not (lane == 0 and k == 5)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4, 6, 5, 7, 8, 9]
+    assert sorted(pool.ring[6].added) == [1, 2, 3]
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 6)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(2, 6), (3, 6)]
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_insert_earlier_than_the_time_sent_in_full_is_refused():
+    # Lane 3's copy of section 5 carries frameId 0, earlier than the sections the pool has sent.
+    pool = Pool(TopConfig(lane_enable=0xF, age_limit=300), 0.904224)
+    deliveries = []
+    for k in range(8):
+        for lane in range(4):
+            delivery = _timed(lane, k, 1000.0 * k + lane, symbol=k)
+            if lane == 3 and k == 5:
+                delivery.section.key.frame = 0
+            deliveries.append(delivery)
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == list(range(8)) and not pool.insert_log
+    assert [(lane, key[0], key[5]) for lane, key, _ in pool.refused_inserts] == [(3, 0, 5)]
+    assert pool.counters.section_drops == [0, 0, 0, 1]
+    assert sorted(pool.ring[5].added) == [0, 1, 2]
+
+
+def test_pool_walk_that_reaches_the_head_waits_there():
+    # Lane 2 loses sections 10 to 19, and section 21 reaches the pool from lane 2 alone. With
+    # W = 6 the bound is the second descriptor, 21, whose walk reaches the head and is refused
+    # there. The walk waits at the head, so descriptor 22 is found among the sections claimed since.
+    pool = Pool(TopConfig(lane_enable=0xF, age_limit=3100), 0.904224)
+    deliveries = [_delivery(lane, k, 100.0 * k + (3 if lane == 2 else lane)) for k in range(30)
+                  for lane in range(4) if not (lane == 2 and 10 <= k < 20) and not (lane != 2 and k == 21)]
+    pool.run(deliveries)
+    assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
+        == [(2, 10, 2, 3, "head")]
+    assert 21 not in [e.key[5] for e in pool.ring]
+    assert [e.key[5] for e in pool.ring if 2 in e.added] == list(range(10)) + list(range(22, 30))
+    assert pool.counters.section_drops == [0, 0, 2, 0]
+
+
+def test_walk_bound_takes_w_6_by_default():
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    assert pool.walk_cycles == 6
+
