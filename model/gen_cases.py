@@ -5,7 +5,8 @@ import os
 import sys
 
 from model import numerics
-from model.case import Case, CaseError, SEEN_MANTISSA_M256, SEEN_CLAIM_PAIRS, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS
+from model.case import Case, CaseError, SEEN_MANTISSA_M256, SEEN_CLAIM_PAIRS, NODE_TOP, DOMAIN_CORE, DOMAIN_RING, OPTIONAL, ANYDATA, CORE_PERIOD_NS, \
+    OUTPUT_SLACK_NS
 from model.lane import LaneConfig
 from model.top import TopConfig, AmbiguousOrder
 from model.traffic import FramePlan, SectionPlan, LINE_RATE_BYTES_PER_NS, build_link
@@ -1612,29 +1613,34 @@ def lost_frames_case(name, seed, lost, after=8):
     return case
 
 
+IN_TIME_MARGIN_NS = 500.0
+
+
 def check_in_time(case, lane, found):
-    """Where the bound comes before the section at the lane's position has waited AGE_LIMIT for
-    it, every section of the lane from the bound on must leave by a deadline earlier than its
-    first word plus AGE_LIMIT, so that one that waits for the lane misses it."""
+    """Every section of the lane from its bound on must leave by its first word plus AGE_LIMIT,
+    so that one that waits for the lane on age misses its deadline. Where the model's deadline is
+    later than that, it is brought in, which needs the model's send time IN_TIME_MARGIN_NS ahead
+    of it."""
     walk, _, _ = found
     pool = case.pools[-1]
     descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
-    wait_ns = descriptors[walk.bound - 1].time - walk.start + walk.lost * pool.section_cycles(lane, walk.start) \
-        * pool.core_period_ns
-    if wait_ns >= pool.age_ns:
-        case.notes.append(f"the bound comes {wait_ns:.0f} ns after the lost section that the lane's position "
-                          f"waits at, beyond AGE_LIMIT ({pool.age_ns:.0f} ns), so no deadline is checked "
-                          "against AGE_LIMIT")
-        return
     keys = {d.section.key.as_tuple() for d in descriptors[walk.bound - 1:]}
     checked = [r for r in case.records if r.key in keys]
-    late = [r for r in checked if r.deadline_ns >= r.entry.first_time + pool.age_ns]
-    if late:
-        raise ValueError(f"{case.name}: {len(late)} of {len(checked)} sections from the bound on have a deadline "
-                         f"after their first word plus AGE_LIMIT, the first at {late[0].entry.first_time:.0f} ns")
-    margin = min(r.entry.first_time + pool.age_ns - r.deadline_ns for r in checked)
-    case.notes.append(f"{len(checked)} sections from the bound on have deadlines at least {margin:.0f} ns before "
-                      "their first word plus AGE_LIMIT")
+    sent = {id(r): r.deadline_ns - OUTPUT_SLACK_NS for r in checked}
+    close = [r for r in checked if sent[id(r)] > r.entry.first_time + pool.age_ns - IN_TIME_MARGIN_NS]
+    if close:
+        raise ValueError(f"{case.name}: {len(close)} of {len(checked)} sections from the bound on are sent less "
+                         f"than {IN_TIME_MARGIN_NS:.0f} ns before their first word plus AGE_LIMIT, the first "
+                         f"at {close[0].entry.first_time:.0f} ns")
+    moved = 0
+    for record in checked:
+        limit = int(record.entry.first_time + pool.age_ns)
+        if record.deadline_ns > limit:
+            record.deadline_ns = limit
+            moved += 1
+    margin = min(r.entry.first_time + pool.age_ns - sent[id(r)] for r in checked)
+    case.notes.append(f"{len(checked)} sections from the bound on are sent at least {margin:.0f} ns before their "
+                      f"first word plus AGE_LIMIT, and {moved} deadlines are brought in to that time")
 
 
 LEADER_LOSS_FRAMES = 24

@@ -588,3 +588,23 @@ def test_walk_bound_takes_w_6_by_default():
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
     assert pool.walk_cycles == 6
 
+
+def test_in_time_check_fails_where_the_bound_leaves_no_margin():
+    from types import SimpleNamespace
+    from model import gen_cases
+    from model.case import OUTPUT_SLACK_NS
+
+    def record(key, first, sent):
+        return SimpleNamespace(key=key, entry=SimpleNamespace(first_time=first), deadline_ns=sent + OUTPUT_SLACK_NS)
+    deliveries = [SimpleNamespace(lane=2, time=100.0 * k, section=SimpleNamespace(
+        key=SimpleNamespace(as_tuple=lambda k=k: (k,)))) for k in range(4)]
+    pool = SimpleNamespace(deliveries=deliveries, age_ns=2800.0)
+    walk = SimpleNamespace(start=0.0, bound=2)
+    good = SimpleNamespace(name="good", pools=[pool], notes=[],
+                           records=[record((k,), 100.0 * k, 100.0 * k + 2000.0) for k in range(4)])
+    gen_cases.check_in_time(good, 2, (walk, 2, "bound"))
+    assert [r.deadline_ns for r in good.records[1:]] == [2900, 3000, 3100]
+    bad = SimpleNamespace(name="bad", pools=[pool], notes=[],
+                          records=[record((k,), 100.0 * k, 100.0 * k + 2400.0) for k in range(4)])
+    with pytest.raises(ValueError):
+        gen_cases.check_in_time(bad, 2, (walk, 2, "bound"))
