@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of the pool's next revision, which inserts a section that the leading link lost and walks a lane that lost sections back into step (plan, section "Deskew pool, next revision"). Every fix of the R and S rows except those of S2 and S3 is in the plan and the interface specification. S2 and S3 wait for the next revision, and so do the P rows except P2 and P3, whose rejoin rule by time and reserve step are in the RTL, so these rows stay open. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed runs ``header_claim`` and ``leader_lost_section`` and P2's ``late_lane``, ``late_lane_short_age``, ``lane_enters_ahead`` and ``lane_returns_ahead`` pass with the head-claim rules.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of a revision of the pool that inserts a section that the leading link lost and walks a lane that lost sections back into step. The pool as built follows a simpler form of that revision (plan, section "Deskew pool: walk and inserts"): an insert is made only where the lane's compares prove the section missing, so it is never tentative or withdrawn. Every fix of the R and S rows is in the plan and the interface specification. Part of S2 stays open, and so do the P rows whose runs were not made. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed runs ``header_claim`` and ``leader_lost_section`` and P2's ``late_lane``, ``late_lane_short_age``, ``lane_enters_ahead`` and ``lane_returns_ahead`` pass with the head-claim rules.
 
 .. list-table::
    :header-rows: 1
@@ -94,15 +94,15 @@ The plan was reviewed against the requirements before design work, by working co
    * - S2
      - A section lost on the leading link never enters the pool. The other three lanes find no match for it under a pure look-ahead rule and drop it, so it is lost from all four radio units.
      - high
-     - A known limitation (interface specification, section Deskew pool): the section is sent only where a lagging lane reaches the head with it before the leading lane claims a later time of its eAxC. In the next revision the first lagging lane that finds no copy inserts the section at the head, the other lanes add to it, and it is sent once confirmed (plan, section "Deskew pool, next revision", and rows P1 to P8).
-     - ``loss``
-     - open
+     - A lagging lane in step whose compares show a later section of the lost section's eAxC inserts it at the head, and the other lanes join it by key. Where no compare shows one (several sections of the eAxC in one symbol, or more than three sections of other eAxCs after it), the section is still lost at every lane, a known limitation (interface specification, section Deskew pool; plan, section "Deskew pool: walk and inserts").
+     - ``leader_loss`` (three inserts, six joins); ``loss`` (its section lost on the leader has neighbours of the same time and is still lost)
+     - passed for ``leader_loss``; open for sections whose neighbours show no later time
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A known limitation (interface specification, section Deskew pool). A lane that ends up ahead of the others adds again from its first section later than every time claimed for its eAxC, but a lane that lost a frame is behind and stays out. In the next revision a lane within one section of the leaders matches the head section at once, and a lane further behind walks the ring one header per read until its newest descriptor matches, with the bound derived from the pipes' order (plan, section "Deskew pool, next revision"). The walk was written and laid out in trial runs but is not in the RTL (run records walk-1 to walk-3 and verification-2).
-     - ``loss``, ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``
-     - open
+     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A lane that ends up ahead of the others adds again from its first section later than every time claimed for its eAxC. The bound is stated for a read every 6 cycles, as measured. In congested pipes a bounded model check found reads 17 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
+     - ``lost_frame``, ``lost_frames``, ``loss`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``
+     - passed, with the bound at ``W`` = 6
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.
      - medium
@@ -119,12 +119,12 @@ The plan was reviewed against the requirements before design work, by working co
      - An insert that other lanes had joined through their head claims was withdrawn by the inserting lane's next descriptor. With the links aligned and lane 0 three cycles ahead losing X, lane 0 inserted B, lanes 1 to 3 added to it, and C withdrew it, so B was lost although three links carried it.
      - high
      - Next revision: inserts sit at the head in ring order. An insert is confirmed by the inserting lane's later match in front of it, by a lane that finds it at its own position, or by the walk reaching it. It is withdrawn only when the walk finds an earlier copy, when the tail sends a section with its key, or when its lane leaves before another lane has added to it (otherwise the lowest lane that added takes it over), and every lane that added to a withdrawn insert counts it.
-     - ``loss`` (lane 0 three cycles ahead losing a 6-PRB section, lane 2 two cycles ahead of its 46-section loss)
-     - open
+     - ``loss`` (lane 0 three cycles ahead losing a 6-PRB section, lane 2 two cycles ahead of its 46-section loss). As built there is no withdrawal: an insert is made only on proof that the section is missing, and lanes join it by key (``leader_loss``).
+     - closed by the simpler design; the listed ``loss`` variant not run
    * - P2
      - A lane that returned from an rx reset or was enabled 2.7 us behind walked from the tail's section to the head, found nothing and claimed its stale sections at the head, so every section went out twice. A lane later than ``AGE_LIMIT`` did the same.
      - high
-     - In the RTL: a search that reaches the head claims there only with a section whose time is not earlier than the latest time claimed for its eAxC, that is not the last section claimed for its eAxC and not one of the last four sent. A lane that is not leading, or a rejoining lane that passed the open head section, claims only with a later time. The next revision's walk from the lane's position is not in the RTL.
+     - In the RTL: a search that reaches the head claims there only with a section whose time is not earlier than the latest time claimed for its eAxC, that is not the last section claimed for its eAxC and not one of the last four sent. A lane that is not leading, or a rejoining lane that passed the open head section, claims only with a later time. A walking lane keeps its position until it matches, and a walk that reaches the head claims only under the same rule.
      - ``late_lane``, ``late_lane_short_age``, ``claimed_time_forgotten``, ``sent_twice``; the rx reset and ``LANE_ENABLE`` cases with the lane 2.7 us late are not run
      - passed for the runs named
    * - P3
@@ -136,31 +136,31 @@ The plan was reviewed against the requirements before design work, by working co
    * - P4
      - The inserted run was reserved below the oldest word in use, behind the space that the tail frees next, so the head stopped after about 0.6 us and lost about 120 PRBs to save one section. The largest-insert table counted only the moment of reservation.
      - high
-     - Next revision: inserts are claimed at the head one PRB at a time like any section, and only the open head section's unclaimed rest is reserved. The largest reserved run is given for line-rate bursts of full-carrier sections.
-     - ``spread`` with ``loss``, lanes at 1, 1 and 2.7 us, one-PRB and full-carrier sections, ``LOST_PRBS`` 0 and ``POOL_HIGH_WATER`` read back
-     - open
+     - Inserts are claimed at the head one PRB at a time like any section, and only the open head section's unclaimed rest is reserved. This is in the RTL.
+     - ``leader_loss`` (one-PRB to eight-PRB sections, leader 1 us ahead); the listed full-carrier case at 2.7 us is not run
+     - passed for ``leader_loss``; the full-carrier case open
    * - P5
      - The catch-up bound assumed a header read every six cycles, which the pipes' order did not give, and used 13 cycles a section where the loss run's frame gives 12.4.
      - medium
-     - Next revision: header reads go ahead of header writes and the flush, and writes are held back from a bank while a header read waits for it, so a read comes every ``8 + n`` cycles at worst with ``n`` lanes walking. The bound ``ceil(d W / (T - W))`` is given for one and two walkers, and a lane within one section of the leaders needs no walk.
-     - ``loss`` with two lanes losing 46-section frames at once, ``rst_rx`` releasing two lanes in one cycle
-     - open
+     - As built, header reads keep their place behind header writes, flushes, the adds of nearly full lanes and delayed writes. A read comes every 6 cycles with the pipe free, and a bounded model check found 17 with one lane walking in congested pipes. The bound ``ceil((d + 4) W / (T - W)) + 1`` is stated for ``W`` = 6 (plan, section "Deskew pool: walk and inserts").
+     - ``lost_frame``, ``lost_frames``, ``loss``; two lanes losing frames at once and ``rst_rx`` releasing two lanes in one cycle are not run
+     - open: no worst-case bound
    * - P6
      - The text said that a corrupted copy of the section after an insert withdraws it, which is wrong, and it left out a corrupted copy of the inserted section itself.
      - medium
-     - Next revision: a corrupted copy is a section of its own. A corrupted next copy is sat out and a later match confirms the insert. A corrupted copy of the inserted section is stated as a double fault that loses the true section at the other lanes.
-     - ``loss`` with ``bad_frames``, a flipped key in the inserting lane's B and in its X
-     - open
+     - A corrupted copy is a section of its own. One whose time was corrupted to an earlier one is refused as an insert by the latest time sent in full, and one that meets the insert's conditions is sent on its own with that lane's samples, a known limitation (interface specification, section Deskew pool).
+     - ``loss`` (link 3's copies with frameId corrupted from 0x90 to 0x80, refused); a flipped key that meets the insert's conditions is not run
+     - passed for ``loss``; open otherwise
    * - P7
      - The window in which a second loss on the leading link is lost at every lane was stated as 2.7 us. It is the lag of the latest lane less that of the inserting lane plus the inserted section's length, up to 5.15 us.
      - low
-     - Next revision: the window is stated as such.
-     - ``loss`` with two full-carrier losses 4 us apart on the leader
+     - As built the pool holds four inserts, each until every expected lane has passed the section at which its lane stood, and a fifth section lost meanwhile is dropped at every lane (interface specification, section Deskew pool).
+     - ``leader_loss`` (at most two inserts at once); a fifth insert is not run
      - open
    * - P8
      - The walk's header reads might add request terms to the pipe grant on the tail's read path, which has +35.0 ps routed on the 432.432 um die.
      - low
-     - Next revision: the walk uses the lane's registered header read request and the existing grant of header reads, which already goes ahead of the tail's reads. The tail's new inputs are registered flags.
+     - The walk uses the lane's registered header read request and the existing grant of header reads, which already goes ahead of the tail's reads. The lane decides between join, insert and walk from registers, a cycle after each compare.
      - trial top placement and routed top timing after synthesis of the changed RTL (run record walk-1: the read hold in the pipes' select made the lanes' read requests to their offer registers miss by 149 ps routed until it was registered; then +1.7 ps in sign-off)
      - open
 

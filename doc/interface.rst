@@ -471,11 +471,11 @@ These rules settle the cases where lanes come and go:
 - A lane later than ``AGE_LIMIT`` delivers sections that were sent already. Where its search reaches the head with one of them, the section is refused if its time is earlier than the latest claimed time of its eAxC, or its key is that of the last section claimed for its eAxC or one of the last four sent.
 - Where no word is free for a section's header, the section is not stored and is counted in ``SECTION_DROPS`` of the lane that tried to claim it.
 
-A lane that lost sections walks. Where its four compares find no match, do not reach the head and give no cause for an insert (below), the lane compares its descriptor with the following sections one at a time towards the head, with no limit, as a lane that has just entered the expected set does. It passes nothing while it walks, so the sections at its position keep waiting for it. Where its next descriptor arrives before a match, its section is dropped and counted, the new descriptor is compared with the section at the lane's position, and with no match there the walk goes on from the section where it stopped. A match places the lane there. It passes the sections from its position to the match and is in step again. A walk that reaches the head claims there only under the rule above for a search that reaches the head. Otherwise its section is dropped, and the lane is in step again at its position.
+A lane that lost sections walks. Where its four compares find no match, do not reach the head and give no cause for an insert (below), the lane compares its descriptor with the following sections one at a time towards the head, with no limit, as a lane that has just entered the expected set does. It passes nothing while it walks, so the sections at its position keep waiting for it. Where its next descriptor arrives before a match, its section is dropped and counted, the new descriptor is compared with the section at the lane's position, and with no match there the walk goes on from the section where it stopped. A walking lane whose position the tail has moved since its last placement leaves out the compare at its position. A match places the lane there. It passes the sections from its position to the match and is in step again. A walk that reaches the head claims there only under the rule above for a search that reaches the head. Otherwise its section is dropped and the walk waits at the head, so the lane's next descriptor is compared with the sections claimed since. When the tail moves a walking lane's position, the walk keeps its place, unless the tail has passed that too.
 
 A walk reads one header every ``W`` cycles at most, with ``W`` = WALK_W (plan, section Deskew pool). A lane that lost ``d`` sections in a row, while no other section is missing from the pool, and whose link then delivers a section every ``T`` cycles, is placed again by its ``k``-th section after the loss at the latest, with ``k`` = WALK_K. It adds to every section from there on. A lane that loses a frame of 43 one-PRB sections at line rate (``T`` = 12.4 cycles) is placed again by section WALK_43 after the frame, and the sections at its position meanwhile wait at most WALK_WAIT cycles for it, well under ``AGE_LIMIT``.
 
-A section that the leading link lost is inserted by the lagging lanes. A lane is in step unless it has just entered the expected set, walks, or has had its position moved by the tail since its last placement. Where the four compares of a lane in step fail, the lane first looks for its key among the inserts in the pool and joins that insert on a match. Otherwise, where one of the four sections has the same eAxC as its descriptor and a later time, its section comes before that one on every link, so it is not in the pool, and the lane inserts it. It claims a header for the section at the head, as a leading lane would, adds its PRBs there and keeps its own position. After its copy of the section the lane stands at its position again, and so does a lane that joined. An insert is refused, and its section dropped and counted, where its key is that of the last section claimed for its eAxC, of one of the last four sent or of the section just claimed at the head, where its time is earlier than the latest time sent for its eAxC, or where four inserts are already in the pool. The pool keeps the latest time sent for each eAxC, and forgets it with the latest claimed time. An insert moves neither the latest claimed time nor the last section claimed of its eAxC. A search passes an insert whose key differs without counting it among its four compares, so a leading lane whose position is at an insert still leads. The pool keeps an insert in its list until every expected lane has passed the section at which the inserting lane stood, or until the tail has freed that section. The insert is sent where the head was when it was claimed, so it leaves the MAC port up to the lead of the leading lane over the inserting lane later than its place on the links. Two lanes that insert the same section in the same cycle share one insert.
+A section that the leading link lost is inserted by the lagging lanes. A lane is in step unless it has just entered the expected set, walks, or has had its position moved by the tail since its last placement. After each compare without a match, a lane in step looks for its key among the inserts in the pool and joins that insert on a match. Otherwise, where the section it has just compared has the same eAxC as its descriptor and a later time, its section comes before that one on every link, so it is not in the pool, and the lane inserts it. With neither after four compares, the lane walks. It claims a header for the section at the head, as a leading lane would, adds its PRBs there and keeps its own position. After its copy of the section the lane stands at its position again, and so does a lane that joined. An insert is refused, and its section dropped and counted, where its key is that of the last section claimed for its eAxC, of one of the last four sent or of the section just claimed at the head, where its time is earlier than the latest time of its eAxC among the sections sent in full, or where four inserts are already in the pool. A section is sent in full when the pool starts the header of the next one. The pool keeps the latest time sent in full for each eAxC, and forgets it with the latest claimed time. An insert moves neither the latest claimed time nor the last section claimed of its eAxC. A search passes an insert whose key differs without counting it among its four compares, so a leading lane whose position is at an insert still leads. The pool keeps an insert in its list until every expected lane has passed the section at which the inserting lane stood, or until the tail has freed that section. The insert is sent where the head was when it was claimed, so it leaves the MAC port up to the lead of the leading lane over the inserting lane later than its place on the links. Two lanes that insert the same section in the same cycle share one insert.
 
 For example, with lane 0 one microsecond ahead and sections A, X, B of eAxC 3 in symbols 4, 5 and 6, a section X lost on lane 0 finds B (same eAxC, later symbol) among the four compares of lane 1. Lane 1 inserts X, and lanes 2 and 3 join it.
 
@@ -483,8 +483,8 @@ These cases are still lost or sent wrongly, and are known limitations of the rul
 
 - A section that the leading link lost, where no lagging lane has a later section of its eAxC among its four compares, is walked for and dropped at every lane, unless a walk reaches the head with it while its time is later than every time claimed for its eAxC. This is the case where the section's neighbours of the same eAxC carry the same time (several sections of one eAxC in a symbol), or where more than three sections of other eAxCs follow it.
 - While four inserts are in the pool, a further section lost on the leading link is dropped at every lane.
-- A copy whose key was corrupted on its link and that meets the conditions of an insert is sent as a section of its own, with that lane's samples. A corrupted time earlier than the latest time sent for its eAxC is refused.
-- A lane that walks to the head because its newest section is missing from the pool starts again from its position, so the bound above holds only while no other section is missing.
+- A copy whose key was corrupted on its link and that meets the conditions of an insert is sent as a section of its own, with that lane's samples. A corrupted time earlier than the latest time sent in full for its eAxC is refused.
+- The bound above holds only while no other section is missing from the pool. A walk that reaches the head because the lane's newest section is missing waits there, and the lane's later sections are then found only from its position or from the head.
 - A section that arrives again with the latest claimed time of its eAxC, at the leading lane or at a lane that has just entered the expected set, is refused only while it is the last section claimed for its eAxC or one of the last four sent. Once another section of that eAxC and time has been claimed and more than four sections have been sent after it, the lane claims it and it is sent a second time. This can happen where a link repeats a section of an eAxC that has several sections in one symbol, or where a lane later than ``AGE_LIMIT`` finds the pool empty.
 - A section whose time is earlier than a time claimed for its eAxC before the section first arrives is not claimed at the head. Unless a lagging lane inserts it, it is lost from all four radio units. This happens where a lane that runs ahead of the others claims a later section of the same eAxC before they deliver the sections in between.
 

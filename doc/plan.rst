@@ -300,7 +300,7 @@ In the release's order (header write, flush, header read, tail read, then the ad
 
 So a lane that holds three or more words is ranked first, and its add goes ahead of header and tail reads. The rank is registered from the lane's count register, so the pipes see it a cycle after the lane reaches three words (two cycles before, through a registered flag). Only the first five rows above can then hold back its oldest word. Counting from the cycle in which the lane reaches three words, with a word finished in that cycle and in the one before, its next words can come in cycles 2, 3 and 5. With the oldest word refused in cycles 1 to 3 the lane holds 6 words in cycle 4 and its head is taken then, so the word of cycle 5 finds a free slot. With one more refused cycle that word finds the buffer full. Six slots thus absorb three refused cycles in a row at the fastest word rate, seven would absorb four and eight six.
 
-Six slots cover each cause alone except the longest run of delayed writes, which needs adds to the word's bank in each of the four cycles before the lane is ranked first. A run of four or more refused cycles needs that run, or two causes at one pipe within a few cycles, and it fills the buffer only at the lane's fastest word rate and just as the lane reaches three words. The order does not exclude this, so it is a remaining risk. The twelve bench runs and 332 runs of line-rate traffic with the other links 20 to 740 words behind the leading one, two thirds of them with random MAC stalls, showed at most three such cycles in a row and five words held. With the release's order 9 of the 332 runs overflowed, and with seven slots in that order 4 of the 1,328 lane runs filled every slot (run record buffer-1). A seventh slot would cover the longest single cause, at 2,492 more cells and 283 um2 in the pool's own synthesis, which by synthesized area would take the top from 52.4% to about 52.9% placed. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool).
+Six slots do not cover every legal run. A bounded model check of four unmodified pipes, with four lanes modelled cycle for cycle from the lane's count and offer registers, beats into each lane at most five in eight cycles with a burst of up to 16 after a stall of the lane's sample FIFO, and at most one header write per pipe in 12 cycles, lost a word 11 cycles from idle. In that trace a tail read on the bank of the lane's head word, in the cycle in which the lane reaches three words, starts a run of three delayed writes (a header word and the adds of two lanes to one word a cycle apart), and then another nearly full lane nearer the tail goes first. Without a burst six slots lose a word after 14 cycles. Seven and eight slots, ranking from two words, and ranking the fullest lane or the oldest head word first fail the same way within 14 cycles, because the lanes nearer the tail come back to the pipe every four words and go ahead again. One pass of every cause is 11 refused cycles, which would need about 11 slots under an order that keeps the oldest head word first. That is an estimate, not a bound, and at about 2,500 cells a slot it was not built. The bench runs and the 332 traffic runs of run record buffer-1 never lost a word with six slots, but the pool does not guarantee it. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool). The model check ran from a scratch folder and is not in the repository (run record pool-2).
 
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,12 +663,14 @@ top-7e, 52.4% in release 1.0).
 The pool's repairs after release 1.0 (sections already sent refused at the
 head, claims by time, the header cache and the word buffer's order) took the
 top's placed cells and SRAMs to 35,680 um2, 54.1% of that die outside the
-lanes (run fix-1b). The die is therefore 427.68 by 232.74 um (990 steps of
-0.432 um), 99,538 um2, with a band of 34.56 um, 1.84 times as wide as tall,
-at 52.3% placed (run fix-1c). The lanes and the SRAM columns stay centred,
+lanes (run fix-1b), and a die of 427.68 by 232.74 um put them at 52.3%
+(run fix-1c). The walk and the inserts then took them to 53.9% of that die
+(run pool-2a). The die is therefore 434.16 by 234.9 um (1,005 steps of
+0.432 um), 101,984 um2, with a band of 36.72 um, 1.85 times as wide as tall,
+at 51.7% placed (run pool-2b). The lanes and the SRAM columns stay centred,
 so the extra width goes to the margins east and west of them, and the extra
 height to the band, where the pool's lane logic sits. The SRAMs start at
-y = 144.72 um.
+y = 146.904 um.
 
 Macros
 ~~~~~~
@@ -912,93 +914,57 @@ a lane's cached header is dropped once the tail has freed its section
 (``cache_wrap``), and the lane's unpacker ends a skipped section cut short at
 once (``skipped_cut``). They touch ``ulc_deskew_pool``, ``ulc_pool_lane``,
 ``ulc_pool_tail``, ``ulc_unpacker``, ``ulc_expander`` and
-``ulc_lane_front``.
+``ulc_lane_front``. A third change adds the walk and the inserts, because
+the directed runs ``lost_frame``, ``lost_frames`` and ``leader_loss`` failed
+on the pool (a lane shut out until the links paused, and sections lost on the
+leading link dropped at every lane). It touches ``ulc_deskew_pool``,
+``ulc_pool_lane`` and ``ulc_pool_tail``.
 
 The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
-427.68 by 232.74 um (99,538 um2; 68,372 um2 outside the four lanes), with a
-34.56 um band (section Top outline above).
+434.16 by 234.9 um (101,984 um2; 70,818 um2 outside the four lanes), with a
+36.72 um band (section Top outline above).
 
-Deskew pool, next revision
---------------------------
+Deskew pool: walk and inserts
+-----------------------------
 
-In the pool as built, a section that the leading link lost is dropped at every lane unless a lagging lane reaches the head with it first, and a lane that lost more than three sections in a row stays shut out until the links pause. The interface specification (section Deskew pool) states both as known limitations, and the design review lists them as S2 and S3. A revision that removes both has been designed, reviewed and model-checked. Its catch-up walk, which would remove the second, was written and laid out in trial runs (run records walk-1 to walk-3), but its RTL is not in the repository. The inserts, which would remove the first, have no RTL. Of this revision only the reserve step is in the RTL, and a simpler form of its rejoin rule: a lane claims at the head with a section whose time is later than every time claimed for its eAxC (interface specification, section Deskew pool).
+Two cases of the pool's first version are handled by a walk and by inserts (design review rows S3 and S2). The interface specification (section Deskew pool) gives the rules. This section gives the reasoning and the bound.
 
-Inserts at the head
-~~~~~~~~~~~~~~~~~~~
+A lane that lost sections finds its next section beyond its four compares. It walks: the search goes on from the fourth compare, one header at a time, with no limit and without passing anything, and each new descriptor resumes it where the last one stopped, after one compare at the lane's position. That compare catches the lane's next section where the one before was missing from the pool. The sections at the lane's position wait for it meanwhile, as they did before. A walk that reaches the head waits there, so a walking lane a few cycles ahead of the lanes that claim its next sections still finds them. Once the tail has moved the lane's position, the lane is far behind its descriptors and leaves out the compare at its position, because at positions the tail moves each such compare costs a header read.
 
-A lane in step, not at the head, whose descriptor matches none of the sections that it compares (the section at its position and the three after it, the head section and the inserted section) inserts the section. It claims a header for it at the head as a leading lane would, delivers the section there and keeps its own position. The pool keeps one insert at a time in an insert register, which holds the header address, the key, the inserting lane, the mask of lanes that added to it and whether it is confirmed. Every other lane compares its descriptor with the inserted key as well and adds to the insert on a match. The insert is sent where it stands in the ring, which is the order in which the pool first saw it, so it leaves up to the inserting lane's lag (2.7 us at most) later than its place on the links.
+The walk reads a header every ``W`` cycles. From a grant in cycle ``g`` the pipe reads the SRAM, returns the header in ``g + 3``, the lane compares in ``g + 4`` and asks again in ``g + 5``, so the next grant comes in ``g + 6`` at the earliest. In the line-rate runs ``W`` was 6.0 (650 reads in 3,887 cycles in ``lost_frames``). A header read waits in its pipe behind header writes, flushes, the adds of nearly full lanes, delayed writes to its bank and the reads of walking lanes with a lower number. A bounded model check of the four pipes with data at line rate found waits of up to 11 cycles with one lane walking (``W`` = 17), and no upper bound was proven. A walk whose ``W`` exceeds the section interval ``T`` does not catch up, so the bound below is stated for ``W`` = 6.
 
-An insert is tentative at first, and the tail does not start a tentative section. It is confirmed when a later descriptor of the inserting lane matches a section in front of it, when a lane whose position is the insert matches it, or when the inserting lane's walk (below) reaches it without finding its key on the way. It is withdrawn only when that walk finds an earlier copy, when the tail sends a section with the same key, or when the inserting lane leaves the expected set while no other lane has added to it. The tail frees a withdrawn section's run without sending it, and every lane in its mask counts it in ``SECTION_DROPS``. While the register is busy, a second section lost on the leading link is lost at every lane. That window is the lag of the latest lane less that of the inserting lane, plus the inserted section's length, up to 5.15 us with full-carrier sections.
-
-An insert must never wait behind an open head section, because the inserting lane can hold only six words. The reserve step, which is already in the release, takes care of this. A header claim that meets the open head section while a lane placed in it still delivers it reserves that section's unclaimed rest, four words a PRB, and places the new header after it in the same grant.
-
-Catching up and rejoining
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A lane that sits out a section on a miss, or whose insert is still tentative, walks the ring towards the head. It reads one header at a time, starting after the four sections that it has compared, and compares each with its newest descriptor. On a match it passes every section from its position to the match and is in step again. The walk passes nothing before it matches, so the sections at the lane's position keep waiting for it, for up to ``AGE_LIMIT``. Header reads go first in each pipe, and writes are held back from a bank while a read waits for it, so a walk reads a header every ``W`` cycles, 5 with the pipe free and ``8 + n`` at worst with ``n`` lanes walking. A lane that lost ``d`` sections and then receives one every ``T`` cycles is matched again from its ``k``-th section after the loss, with ``k = ceil(d W / (T - W))``. The frame of 46 one-PRB sections in the ``loss`` run is 1,618 bytes, so ``T`` is 12.4 cycles at line rate:
+Counting the four sections compared before the walk starts, a lane that lost ``d`` sections and then receives one every ``T`` cycles compares its ``k``-th descriptor after the loss in time, with ``k = ceil((d + 4) W / (T - W)) + 1``. The bench asserts that the lane adds to every section from its ``k``-th on, and that those sections leave without waiting ``AGE_LIMIT`` for it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 38
+   :widths: 22 14 14 18 32
 
-   * - lane that lost the frame
-     - adds again from the section after the frame numbered
-   * - within one section of the leading lanes
-     - 1st (no walk)
-   * - walking alone, pipe free (``W`` = 5)
-     - 32nd
-   * - walking alone, worst case (``W`` = 9)
-     - 122nd
-   * - two lanes walking, worst case (``W`` = 10)
-     - 192nd
+   * - run
+     - ``d``
+     - ``T`` (cycles)
+     - ``k`` (``W`` = 6)
+     - lane placed again at descriptor
+   * - ``lost_frame``
+     - 43
+     - 12.4
+     - 46
+     - 41
+   * - ``loss``
+     - 46
+     - 13.4
+     - 42
+     - 37
+   * - ``lost_frames``
+     - 215
+     - 12.4
+     - 207
+     - 204
 
-The bound holds only while the sections at the lane's position still wait for it. The revision's text allows 1.4 us of lag for the 122nd section, but that leaves out the 46 lost sections. Counting them, the section at the lane's position waits for 167 sections of 12.4 cycles plus the lag, which is 3,177 cycles at 1 us of lag and above the ``AGE_LIMIT`` of 3,100, so the lag allowed is about 0.93 us. Three or four lanes that walk at once are not bounded. Their positions fall behind the tail and they rejoin.
+A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides after each compare, from the key it registered a cycle before, so the time compare stays off the search's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
 
-A lane whose position is unknown rejoins. That happens when it enters the expected set, or when the tail has sent the section at its position without it. Its position is set to the section that the tail sends next and it walks from there. It claims at the head only when the pool is empty and its key's time (frameId, subframeId, slotId, symbolId, with frameId compared modulo 256) is later than the latest time claimed, and otherwise it sits the section out. A lane that returns behind the others then matches once its descriptors reach the sections claimed after its return, and a lane that returns ahead of them leads again after the next pause in which the pool empties.
+The reasoning needs a section of the same eAxC with a later time among the lane's four compares. Where the lost section's neighbours of its eAxC carry the same time (several sections in one symbol), or more than three sections of other eAxCs follow it, no compare shows it, the lane walks, and the section is lost at every lane as before. A tentative insert that the walk confirms later would cover those cases, but it needs the tail to withdraw a section, and a first version of such inserts grew the pool by 14,000 to 18,000 cells, so it was not built. The design review keeps this part of row S2 open.
 
-Review and model
-~~~~~~~~~~~~~~~~
-
-An independent review worked the first version of these rules through by hand and found eight faults, which the design review lists as rows P1 to P8 with the answer to each. The four high ones were an insert withdrawn after other lanes had joined it, which lost the section at every lane (P1), a returning or very late lane that claimed stale sections at the head and sent them twice (P2), a leader locked out behind the lane that claimed a long section it had lost (P3), and an inserted run reserved below the tail, which blocked the head (P4). The rules above answer them: withdrawal only for an earlier copy, the empty-pool rule with a later time, the reserve step in place of a wait, and no run below the tail. The bound is now derived from the pipes' order (P5), the text on corrupted copies and on the window is corrected (P6, P7), and the walk uses the lane's registered header read request, so the grant on the tail's read path gains no term (P8).
-
-A Murphi model of the revised rules, with three lanes, four one-PRB sections over two symbols and a ring of eight words, passes in three configurations: lanes within the deskew window with liveness (4.3 M states, 113 s), one lane leaving and rejoining (6.5 M states, 37 s), and words that may age at any step (10.5 M states, 59 s). These figures are from one run of the model's script with four threads. With the old rules of P1, P2 and P3 the model gives the expected counterexample each time. It also found seven faults in the revised text, which now states each of these rules:
-
-- The tail withdraws a tentative insert when it sends a section with the same key, because the walk may not have read that copy before it was sent.
-- The empty-pool rule compares with the latest time claimed, which an insert of an older section does not move back.
-- A match with the inserted section does not move a rejoining lane.
-- When the inserting lane leaves, the lowest lane that added to the insert takes it over.
-- Header claims that wait are granted in the order of their descriptors.
-- An insert that waits goes on comparing its key, and adds to the section if another lane claims it meanwhile.
-- A leading lane stays leading when another lane inserts at the head.
-
-The model leaves out timing, data values, sections of more than one PRB, the pipes and a fourth lane, so it checks neither the bound nor the merge of adds in front of the SRAMs.
-
-RTL versions
-~~~~~~~~~~~~
-
-A first RTL version with the inserts followed these rules, with nine points where the text had to be made more precise. Eleven of the twelve bench runs passed with it, and so did ``carrier_zero`` and ``header_claim``. Synthesized alone, the pool grew from 47,825 cells to between 62,136 and 65,859 (not recorded in runs/), against about 2,000 estimated for the change. The growth was in a header cache of five entries, the keys of the last sections sent, and the insert and reserve registers. That version is not kept.
-
-The catch-up walk alone (row S3, without the inserts of row S2) was then written in five versions, and three of them were laid out in trial runs of the whole top (run record walk-1). Working it out changed four of the rules above:
-
-- A walking lane compares each new descriptor with the four sections from its position, not only with the first. With one compare, a corrupted frame of three sections on the latest link shut that lane out for 7,521 cycles in the ``loss`` run, which the release handles. The lane keeps the address and a 16-bit signature of the key of the three sections after its position, and a signature hit is checked against the full key. A cache of the four full keys did the same but took the top to 55.8% and missed core_clk by 132 ps routed.
-- A walk that reaches the head waits there and compares each section claimed after it, so a walking lane a few cycles ahead of the lanes that claim its sections still matches.
-- A walk asks for its next header from registers, a cycle after its compare, so it reads a header every 6 cycles with the pipe free. Asked in the cycle of the compare, the read path ran through a key compare, an address add and the cache compares, 29 levels.
-- Header reads go first in each pipe (row P5), and a lane's read is held while a header write of its word waits. Each lane compares its next read address with the pending header writes a cycle early and registers the result, since the compare in the pipes' select made the paths from the lanes' read requests to their offer registers miss by 149 ps routed.
-
-With these, ``W`` is at most 10 with one lane walking and 11 with two, and the bound for a frame of 46 one-PRB sections at line rate is the 192nd section for one walker with at most 0.13 us of lag. The plan's table above, made for ``W`` = 5 and 9, is replaced by these figures. In the ``loss`` run lane 2 adds again from the 37th section after its lost frame, and lane 3 from the first section after its corrupted frame. In ``catch_up_pair``, in which two lanes lose the same frame and idle follows each later frame, both are back from section 44 or 45. Every other bench run is unchanged.
-
-The walk adds 708 um2 of cells to the pool (17,985.0 to 18,693.3 um2 synthesized alone) and takes the top from 67,418 to 72,454 synthesized cells. On the release die the top's utilization is 53.5%, over the target of 52% within 1 point. A die of 432 by 230.58 um (99,611 um2) gave 51.4% but broke the outline goal and missed core_clk by 96.6 ps routed, so the walk cannot land on the locked die as it stands. The die that would give 52% is about 99,020 um2.
-
-Before it can land
-~~~~~~~~~~~~~~~~~~
-
-The walk's versions were kept on branches that are not in the repository, so the next attempt starts from the rules above and the run records. These points stand from that work:
-
-- A walking lane that matches one cycle before its last word of the section arrives must resolve that word against the section just finished, or it adds three of its four words (``catch_up_lane3``, run record walk-1).
-- The pool's offer loop, from a lane's offer registers through a pipe's select back to the lane's next offer, closed in one cycle and decided the top's slack with the walk (run record walk-2). With the pipes answering an offer a cycle late one layout met core_clk on a die of 98,940 um2 (+18.4 ps in sign-off's timing, run record walk-3).
-- Directed runs found two more walk faults (``walk_head`` and ``catch_up_buffer``, run record verification-2), and a layout with both fixed missed core_clk by 66.1 ps routed at paths from the head header register to a lane's search registers (walk-3i).
-- No bench run holds a header read behind a header write, two walking lanes have no bound at 12.4 cycles a section, and a lane in step whose look-ahead reaches the head before its fourth compare drops its section without walking.
-- Row S2: the inserts have no RTL, and their first version grew the pool by 14,000 to 18,000 cells.
+The walk and the inserts take the top from 52,327 to 52,900 um2 in synthesis, and its placed cells from 53.9% of the 99,538 um2 die outside the lanes to 51.7% of the new die (run record pool-2). Directed runs check them, each failing on release 1.0: ``lost_frame`` and ``lost_frames`` (one and five frames of 43 one-PRB sections lost on one link), ``loss`` (a frame of 46), and ``leader_loss`` (every sixth frame lost on the leading link 1 us ahead, three inserts and six joins).
 
 Verification plan
 -----------------

@@ -44,19 +44,20 @@ Sign-off run fix-1 ran the steps of `make signoff` one at a time on the main che
 
 ## RTL freeze
 
-The RTL is frozen as of a2acc49. Three changes have been made since, each for failures found in verification, with directed runs that fail without them: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap`, `header_claim_wait`), the pool lane word buffer's order (`buffer_overflow` and its three seeds, run record buffer-1), and the mends found in verification of release 1.0. The last refuse at the pool's head a section already sent (`sent_twice`, `late_lane`, `late_lane_short_age`, `claimed_time_forgotten`), let a lane claim at the head with a section later than every time claimed for its eAxC (`leader_lost_section`, `lane_enters_ahead`, `lane_returns_ahead`), drop a lane's cached header once the tail has freed its section (`cache_wrap`) and end a skipped section cut short at once in the lane's unpacker (`skipped_cut`). The lane is 72.144 by 108 um and the top's die 427.68 by 232.74 um, as `doc/plan.rst` derives them; the top's outline goal is locked again at the next RTL freeze. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of a2acc49. Four changes have been made since, each for failures found in verification, with directed runs that fail without them: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap`, `header_claim_wait`), the pool lane word buffer's order (`buffer_overflow` and its three seeds, run record buffer-1), and the mends found in verification of release 1.0. The last refuse at the pool's head a section already sent (`sent_twice`, `late_lane`, `late_lane_short_age`, `claimed_time_forgotten`), let a lane claim at the head with a section later than every time claimed for its eAxC (`leader_lost_section`, `lane_enters_ahead`, `lane_returns_ahead`), drop a lane's cached header once the tail has freed its section (`cache_wrap`) and end a skipped section cut short at once in the lane's unpacker (`skipped_cut`). The fourth adds the pool's walk, by which a lane that lost sections catches up (`lost_frame`, `lost_frames`, `loss`), and its inserts, by which the lagging lanes send a section lost on the leading link (`leader_loss`). The lane is 72.144 by 108 um and the top's die 434.16 by 234.9 um, as `doc/plan.rst` derives them; the top's outline goal is locked again at the next RTL freeze. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open work
 
 - The top's core_clk setup at SS is met by only +7.1 ps in sign-off (sign-off run fix-1), +5.1 ps in the flow's timing. The routed repair aims 25 ps past zero but ends short of it on the pool's lane paths (run record fix-1).
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e.
-- A section lost on the leading link is sent only where a lagging lane reaches the head with it before the leading lane has claimed a later time of its eAxC (review row S2), and a lane that lost a whole frame stays out while traffic continues (S3). The next revision (inserts at the head, a catch-up walk) is designed in the plan, reviewed (rows P1 to P8) and model-checked in Murphi. The walk was written and laid out in trial runs (run records walk-1 to walk-3, verification-2), but its RTL is not in the repository. The inserts have no RTL.
+- A section lost on the leading link is inserted by the lagging lanes only where one of them finds a later section of its eAxC among its four compares (review row S2). With several sections of one eAxC in a symbol, or more than three sections of other eAxCs after it, the section is still lost at every lane; `loss` has such a section. A tentative insert that a walk confirms would cover this, but needs the tail to withdraw a section and was not built. Four inserts can be in the pool at once, and no run makes a fifth. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
+- A lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames` and `loss` with W = 6, the read interval measured at line rate (review row S3). A bounded model check of the pipes found reads up to 17 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
 - The head-claim rules leave three cases, which the interface specification states (section Deskew pool). A section repeated with the latest time of its eAxC is sent again once another section of that eAxC and time has been claimed and four others have been sent. A lane that enters more than one section ahead of the others can make their section in between earlier than the latest claimed time, so it is refused at every lane; `lane_enters_ahead` and `lane_returns_ahead` therefore accept missing sections for 250 ns after the lane enters. The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. No bench run repeats a section after more than four of the same time were sent, and the frameId wrap from 255 to 0 is tested in the model's unit tests only.
 - The pool compares keys without rb, although the interface specification lists rb in the key (found by reading; the release does the same, and no run has two sections that differ only in rb).
-- A pool lane's word buffer of six slots absorbs three cycles in a row in which the oldest word of a lane holding three or more words is refused. The pipes' order does not exclude a run of four delayed writes into its bank, or two causes together, so a lane can still fill its buffer in legal traffic, and it then sits out the rest of its section and counts it in `SECTION_DROPS`; 332 traffic runs with spread links showed at most five words held (plan, section Pool lane word buffer; run record buffer-1). A seventh slot would cover the longest single cause for about 2,500 cells. The sit-out of a placed lane is reached by no bench run, and where the lane that sits out leads, the rest of its head section is sent as zeros for every lane.
-- The Murphi models (`make model`) check the look-ahead rules without the reserve step and without the head-claim rules by time; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
-- The reference model leaves out the lanes' header caches and word buffers, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it).
+- A pool lane's word buffer of six slots can overflow in legal traffic. A bounded model check of the four pipes with four lanes modelled from the lane's count and offer registers lost a word 11 cycles from idle: a tail read in the cycle in which the lane reaches three words starts a run of delayed writes into its bank, and a nearly full lane nearer the tail then goes first. Seven or eight slots and three other rank orders fail the same way. The lane then sits out the rest of its section and counts it in `SECTION_DROPS`. The bench and the 332 traffic runs of run record buffer-1 never lost a word (plan, section Pool lane word buffer). The model check ran from a scratch folder and is not in the repository. The sit-out of a placed lane is reached by no bench run, and where the lane that sits out leads, the rest of its head section is sent as zeros for every lane.
+- The Murphi models (`make model`) check the look-ahead rules without the reserve step, the head-claim rules by time, the walk and the inserts; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
+- The reference model leaves out the lanes' header caches and word buffers, places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it).
 - Parser cases that the model and the RTL settle differently, or that no run reaches: a frame cut in a section's last four bytes, where the four FCS bytes complete the section and the lane counts no truncation while the model counts one; an eCPRI payload size that ends inside a section, which the RTL fills with zeros and the model reads on; frames less than 9 bytes apart, which the model never writes; and a frame whose bytes end inside its first section header, which the lane counts as received with no section and no drop. A write lost to a full elastic buffer is counted in `EB_OVERFLOWS` only inside a frame or at a start word.
 - Mutants survive at both levels (27 of 30 each, and 18 and 16 of 20 in control logic); among them, at the top, a placed lane's sit-out on a full word buffer and a pool lane's prefetch, and, at the lane, the unpacker's first-section flag at a frame end. The integration notes list them; each needs a better test.
 - The top takes 75,869 cells of its own (sign-off size check of sign-off run fix-1) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1).
