@@ -473,7 +473,7 @@ These rules settle the cases where lanes come and go:
 
 A lane that lost sections walks. Where its four compares find no match, do not reach the head and give no cause for an insert (below), the lane compares its descriptor with the following sections one at a time towards the head, with no limit, as a lane that has just entered the expected set does. It passes nothing while it walks, so the sections at its position keep waiting for it. Where its next descriptor arrives before a match, its section is dropped and counted, the new descriptor is compared with the section at the lane's position, and with no match there the walk goes on from the section where it stopped. A walking lane whose position the tail has moved since its last placement leaves out the compare at its position. A match places the lane there. It passes the sections from its position to the match and is in step again. A walk that reaches the head claims there only under the rule above for a search that reaches the head. Otherwise its section is dropped and the walk waits at the head, so the lane's next descriptor is compared with the sections claimed since. When the tail moves a walking lane's position, the walk keeps its place, unless the tail has passed that too.
 
-A walk reads one header every ``W`` cycles at most, with ``W`` = WALK_W (plan, section Deskew pool). A lane that lost ``d`` sections in a row, while no other section is missing from the pool, and whose link then delivers a section every ``T`` cycles, is placed again by its ``k``-th section after the loss at the latest, with ``k`` = WALK_K. It adds to every section from there on. A lane that loses a frame of 43 one-PRB sections at line rate (``T`` = 12.4 cycles) is placed again by section WALK_43 after the frame, and the sections at its position meanwhile wait at most WALK_WAIT cycles for it, well under ``AGE_LIMIT``.
+A walk reads a header every ``W`` cycles, 6 with the pipes free and 6 on average in the line-rate runs. A lane that lost ``d`` sections in a row, while no other section is missing from the pool, and whose link then delivers a section every ``T`` cycles, is placed again by its ``k``-th section after the loss at the latest, with ``k = ceil((d + 4) W / (T - W)) + 1``, and adds to every section from there on. For ``W`` = 6, a lane that loses a frame of 43 one-PRB sections at line rate (``T`` = 12.4 cycles) is placed again by section 46 after the frame, and the sections at its position meanwhile wait about 1,100 cycles for it, less than ``AGE_LIMIT``. A header read waits behind the pipes' other work (see the order below), and in congested pipes ``W`` can exceed ``T``. The bound then does not hold (plan, section Deskew pool: walk and inserts).
 
 A section that the leading link lost is inserted by the lagging lanes. A lane is in step unless it has just entered the expected set, walks, or has had its position moved by the tail since its last placement. After each compare without a match, a lane in step looks for its key among the inserts in the pool and joins that insert on a match. Otherwise, where the section it has just compared has the same eAxC as its descriptor and a later time, its section comes before that one on every link, so it is not in the pool, and the lane inserts it. With neither after four compares, the lane walks. It claims a header for the section at the head, as a leading lane would, adds its PRBs there and keeps its own position. After its copy of the section the lane stands at its position again, and so does a lane that joined. An insert is refused, and its section dropped and counted, where its key is that of the last section claimed for its eAxC, of one of the last four sent or of the section just claimed at the head, where its time is earlier than the latest time of its eAxC among the sections sent in full, or where four inserts are already in the pool. A section is sent in full when the pool starts the header of the next one. The pool keeps the latest time sent in full for each eAxC, and forgets it with the latest claimed time. An insert moves neither the latest claimed time nor the last section claimed of its eAxC. A search passes an insert whose key differs without counting it among its four compares, so a leading lane whose position is at an insert still leads. The pool keeps an insert in its list until every expected lane has passed the section at which the inserting lane stood, or until the tail has freed that section. The insert is sent where the head was when it was claimed, so it leaves the MAC port up to the lead of the leading lane over the inserting lane later than its place on the links. Two lanes that insert the same section in the same cycle share one insert.
 
