@@ -1694,6 +1694,57 @@ def leader_loss(seed=175):
     return case
 
 
+INSERT_OTHER_FRAMES = 16
+INSERT_OTHER_LOST = (5, 10)
+
+
+def insert_after_other(seed=177):
+    """Links at 0 ppm, links 1 to 3 1 us ahead of link 0, and 16 frames of one section of 1 to 8
+    PRBs, of eAxCs 0 and 1 in turn, every 180 ns. The copies of frames 5 and 10 on links 1 to 3
+    carry a wrong ecpriPcid, so only lane 0 delivers them. Lane 0's first compare finds the
+    section of the other eAxC after the lost one, and its second the next section of its own
+    eAxC, so it inserts its section after the second compare. Each such section must be sent with
+    lane 0 alone, and no lane may drop a section."""
+    case = Case("insert_after_other", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO + 390 * WORD_NS, GO, GO + 2 * WORD_NS, GO + 5 * WORD_NS]
+    frame_id = 0x63
+    lost = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(6, 1, 4, INSERT_OTHER_FRAMES)):
+        eaxc = number % 2
+        size = case.rng.randint(1, 8)
+        sections = [SectionPlan(0x60 + number, case.rng.randint(0, 273 - size), size)]
+        per_link = None
+        if number in INSERT_OTHER_LOST:
+            bad = {"header_changes": {"pcid": ((PCID_MATCH ^ 0x100) << 3) | eaxc}}
+            per_link = {link: bad for link in (1, 2, 3)}
+            lost.append(0x60 + number)
+        case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
+        for link in range(4):
+            frame = case.link_frames[link][-1]
+            frame.gap_after = int(LEADER_LOSS_PERIOD_NS * LINE_RATE_BYTES_PER_NS) - len(frame.wire) - 21
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    for section_id in lost:
+        record = next((r for r in case.records if r.key[5] == section_id), None)
+        if record is None or sorted(record.entry.added) != [0]:
+            raise ValueError(f"{case.name}: section {section_id:#x} is not sent with lane 0 alone")
+    if [lane for lane, _, _ in pool.insert_log] != [0] * len(lost) or any(pool.counters.section_drops):
+        raise ValueError(f"{case.name}: inserts {pool.insert_log}, drops {pool.counters.section_drops}")
+    dropped = [case.lane_counters[-1][lane].frames_dropped for lane in range(4)]
+    if dropped != [0] + [len(lost)] * 3:
+        raise ValueError(f"{case.name}: FRAMES_DROPPED {dropped}")
+    order = [r.key[5] for r in case.records]
+    moved = [f"{section_id:#x} after {order[order.index(section_id) - 1]:#x}" for section_id in lost]
+    case.notes.append(f"{len(pool.insert_log)} inserts by lane 0, sent {', '.join(moved)}")
+    finish(case)
+    return case
+
+
 ENABLE_WINDOW_NS = 250.0
 
 
@@ -1902,6 +1953,7 @@ RULE_BUILDERS = {
     "lost_frame": lost_frame,
     "lost_frames": lost_frames,
     "leader_loss": leader_loss,
+    "insert_after_other": insert_after_other,
 }
 BUILDERS.update(RULE_BUILDERS)
 

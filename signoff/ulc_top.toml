@@ -200,9 +200,15 @@ files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=lost_frames"]
 timescale = "1ns/1ps"
 
-# Directed run of the pool's inserts
+# Directed runs of the pool's inserts
 [[extra_bench]]
 top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=leader_loss"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=insert_after_other"]
 timescale = "1ns/1ps"
