@@ -1745,6 +1745,48 @@ def insert_after_other(seed=177):
     return case
 
 
+SAME_TIME_SECTIONS = 8
+SAME_TIME_SYMBOLS = 3
+
+
+def late_lane_same_time(seed=179, delay_words=175):
+    """Aligned links at 0 ppm, AGE_LIMIT 300 (271 ns), and one eAxC whose symbols carry eight
+    one-section frames each, so that the sections of a symbol share one time. After the first
+    symbol, link 0 falls delay_words behind. The tail sends the next symbol without lane 0 and
+    moves its position, and when lane 0 delivers that symbol's first section, the latest time
+    sent in full equals its time and its compares reach the next symbol. A lane whose position
+    the tail moved never inserts, so lane 0 drops that section and every later one."""
+    case = Case("late_lane_same_time", seed)
+    common_config(case, dmrs_mask=0)
+    case.top_config.age_limit = 300
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO] * 4
+    # the links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
+    case.jitter_ns = 3.0
+    frame_id = 0x4D
+    # One section of a later symbol closes the run. Without it lane 0's last symbol would reach
+    # an empty pool with the latest claimed time, and a search at the head claims that again.
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(3, 0, 5, SAME_TIME_SYMBOLS + 1)):
+        for k in range(SAME_TIME_SECTIONS if number < SAME_TIME_SYMBOLS else 1):
+            section = SectionPlan(0x180 + SAME_TIME_SECTIONS * number + k, case.rng.randint(0, 23), 1)
+            per_link = {0: {"extra_gap": delay_words * 8}} if (number, k) == (1, 0) else None
+            case.add_frame(FramePlan(4, frame_id, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    late = SAME_TIME_SECTIONS * (SAME_TIME_SYMBOLS - 1) + 1
+    pool = case.pools[-1]
+    if len(case.records) != SAME_TIME_SECTIONS * SAME_TIME_SYMBOLS + 1 or pool.insert_log \
+            or pool.counters.section_drops != [late, 0, 0, 0] \
+            or any(sorted(r.entry.added) != [0, 1, 2, 3][r.key[5] >= 0x188:] for r in case.records):
+        raise ValueError(f"{case.name}: the model sends {len(case.records)} frames, drops "
+                         f"{pool.counters.section_drops}")
+    case.notes.append(f"SECTION_DROPS {pool.counters.section_drops}")
+    finish(case)
+    return case
+
+
 ENABLE_WINDOW_NS = 250.0
 
 
@@ -1954,6 +1996,7 @@ RULE_BUILDERS = {
     "lost_frames": lost_frames,
     "leader_loss": leader_loss,
     "insert_after_other": insert_after_other,
+    "late_lane_same_time": late_lane_same_time,
 }
 BUILDERS.update(RULE_BUILDERS)
 
