@@ -91,3 +91,7 @@ fix-1b,20f1d3e on the release die,ulc_top,final,+10.8 (flow),0.0,+133.5 (flow),+
 fix-1c,82cdf43,ulc_top,final,+8.2 (flow); +8.8 (sign-off --only slack),0.0,+138.6 (flow),+138.6 (flow),+10.7 (FF flow); +10.5 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
 fix-1d,501b45c,ulc_top,final,+5.2 (flow); +7.1 (sign-off --only slack),0.0,+139.0 (flow),+139.0 (flow),+11.8 (FF flow); +11.6 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
 fix-1e,72f39c9 (routed ECO of fix-1d run again),ulc_top,final,+5.1 (flow); +7.1 (sign-off --only slack),0.0,+139.0 (flow),+139.0 (flow),+11.8 (FF flow); +11.6 (sign-off),not recorded,0 (router),76619 (synthesized),99538,52.3
+pool-2a,040c383 on the 99538 um2 die,ulc_top,place,-331.3 (flow),-37470.8,+156.9 (flow),+156.9 (flow),not run,not run,not run,not read,99538,not read
+pool-2b,ac6c7a2 on the 99538 um2 die,ulc_top,place,-102.5 (flow),-364.5,not read,not read,not run,not run,not run,not read,99538,not read
+pool-2c,76c3f80 on the 99538 um2 die,ulc_top,place,+12.3 (flow),0.0,not read,not read,not run,not run,not run,not read,99538,53.9
+pool-2d,f5d823a,ulc_top,final,+39.1 (flow),0.0,+144.4 (flow),+144.4 (flow),+11.9 (FF flow),not recorded,0 (router),not read,101984,51.7

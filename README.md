@@ -4,27 +4,27 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed top](doc/img/ulc_top_routed.png)
 
-The design is **signed off** at commit c75f5cb, which carries the mends of the defects that verification of release 1.0 found: the steps of `make signoff` on its checkout gave SIGNOFF PASS at `ulc_lane` (27 checks) and at `ulc_top` (29 checks, goals included), each with the specification's limits compared, and `make own-checks` passed (sign-off run fix-1, run record fix-1). Every figure in the table below comes from these runs and the layouts they judged: lane run 20 and the top's layout fix-1e, which the build made again from synthesis, byte for byte. Release 1.0 (b2f708f, run record top-10) is the last commit signed off with `--release`. Open items stand in `signoff/pending` (empty) and under Open work below.
+The design is **signed off** at commit 50a1d3a, which adds to the pool a walk, by which a lane that lost sections catches up, and inserts, by which the lagging lanes send a section lost on the leading link: the steps of `make signoff` on its checkout gave SIGNOFF PASS at `ulc_lane` (28 checks, lock included) and at `ulc_top` (29 checks, goals included), each with the specification's limits compared, and `make own-checks` passed (sign-off run pool-2, run record pool-2). Every figure in the table below comes from these runs and the layouts they judged: lane run 20 and the top's layout pool-2d, which the build made again from synthesis, byte for byte. Release 1.0 (b2f708f, run record top-10) is the last commit signed off with `--release`. Open items stand in `signoff/pending` (empty) and under Open work below.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 27 checks, both modes, SS, TT and FF, with the specification's limits compared | sign-off run fix-1 |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks, goals included, with the specification's limits compared | sign-off run fix-1 |
-| core_clk setup, lane, SS, extracted | no miss | +27.5 ps | sign-off run fix-1 |
-| core_clk setup, top, SS | no miss | +7.1 ps (+5.1 ps in the flow's timing) | sign-off run fix-1 |
-| hold, worst mode and corner | no miss | lane +9.6 ps; top +11.6 ps | sign-off run fix-1 |
-| top detailed route | no violation | 0 (router), DRC 0 on 258 rules, LVS passes | sign-off run fix-1 |
-| IR drop | at most 1% lane, 2% top | lane 0.20%; top 1.30% | sign-off run fix-1 |
-| power, workload at TT | reported | top 145.4 mW with four lanes at 7.5 mW each | sign-off run fix-1 |
-| combined RE rate | at least 734 MRE/s | 1,221.1 | sign-off run fix-1 |
-| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the 18 directed runs of the extra benches pass in the coverage check, and `header_claim_pair` passes in the own checks | sign-off run fix-1 and its own checks |
-| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.6% and 98.1% | sign-off run fix-1 |
-| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 27 of 30, 18 of 20 | sign-off run fix-1 |
-| lane cells | about 26,000 | 24,368 synthesized, `EB_DEPTH` 16 | sign-off run fix-1 |
-| top cells of its own | 138,000 set (twice the frozen RTL's synthesis; 16,000 planned), at most 1.5 times that | 75,869 (sign-off size check, buffers and ties aside) | sign-off run fix-1 |
-| outline | top die from its placed area at 52% (locked again at the next RTL freeze), lane 7,800 um2 | top 427.68 x 232.74 um, 99,538 um2; lane 72.144 x 108 um, 7,791.6 um2 | sign-off run fix-1 |
+| sign-off, lane | SIGNOFF PASS | PASS, 28 checks, both modes, SS, TT and FF, with the specification's limits compared | sign-off run pool-2 |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks, goals included, with the specification's limits compared | sign-off run pool-2 |
+| core_clk setup, lane, SS, extracted | no miss | +27.5 ps | sign-off run pool-2 |
+| core_clk setup, top, SS | no miss | +41.9 ps (+39.1 ps in the flow's timing) | sign-off run pool-2 |
+| hold, worst mode and corner | no miss | lane +9.6 ps; top +11.6 ps | sign-off run pool-2 |
+| top detailed route | no violation | 0 (router), DRC 0 on 258 rules, LVS passes | sign-off run pool-2 |
+| IR drop | at most 1% lane, 2% top | lane 0.20%; top 1.03% | sign-off run pool-2 |
+| power, workload at TT | reported | top 146.7 mW with four lanes at 7.5 mW each | sign-off run pool-2 |
+| combined RE rate | at least 734 MRE/s | 1,221.1 | sign-off run pool-2 |
+| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the 23 directed runs of the extra benches pass in the coverage check, and `header_claim_pair` passes in the own checks | sign-off run pool-2 and its own checks |
+| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.5% and 97.9% (95.9% and 95.1% by the twelve runs alone) | sign-off run pool-2 |
+| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 27 of 30, 17 of 20 | sign-off run pool-2 |
+| lane cells | about 26,000 | 24,368 synthesized, `EB_DEPTH` 16 | sign-off run pool-2 |
+| top cells of its own | 138,000 set (twice the frozen RTL's synthesis; 16,000 planned), at most 1.5 times that | 80,016 (sign-off size check, buffers and ties aside) | sign-off run pool-2 |
+| outline | top die from its placed area at 52% (locked again at the next RTL freeze), lane 7,800 um2 | top 434.16 x 234.9 um, 101,984 um2; lane 72.144 x 108 um, 7,791.6 um2 | sign-off run pool-2 |
 | utilization, placed | lanes 58%, top 52%, each within 1 point | lane 57.6%; top 52.3% | own checks of sign-off run fix-1 |
 | lane channels | at most 12 um | 11.664 um | own checks of sign-off run fix-1 |
 | insertion delay, flat | at most 600 ps | core_clk 454.5 ps (TT 324.5, FF 252.3); rx_clk up to 254.2 ps (SS) | own checks of sign-off run fix-1 |
@@ -40,7 +40,7 @@ The design is **signed off** at commit c75f5cb, which carries the mends of the d
 | no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks of sign-off run fix-1 |
 | useful skew | at most 60 ps, tracker SRAM loop only | none used (the plan gives the reason) | plan, Clock trees |
 
-Sign-off run fix-1 ran the steps of `make signoff` one at a time on the main checkout, with the specification's limits beside it: the lane's flow and views, the lane's sign-off while the top was built from synthesis, the top's sign-off, then `make own-checks`. The lane's first sign-off failed only its record check, on power (7.49 against 7.72 mW) and excepted endpoints (17,502 against 17,497), so both levels were signed off with `--record`, which wrote their figures to `runs/signoff.csv`. Every miss would stand in `signoff/pending` with its figure and cause; the list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline's first closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and release 1.0's sign-off in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the catch-up walk's trial layouts in `runs/walk-1.rst` to `runs/walk-3.rst` and its directed runs in `runs/verification-2.rst`, the word buffer's order in `runs/buffer-1.rst`, and the layouts after the pool and parser mends with this sign-off in `runs/fix-1.rst`).
+Sign-off run pool-2 ran the steps of `make signoff` one at a time on the main checkout at 50a1d3a, with the specification's limits beside it: both levels' flows and views (the lane's unchanged from lane run 20, the top's from synthesis, equal byte for byte to trial layout pool-2d), the lane's sign-off, the top's sign-off with `--record`, which wrote its changed figures to `runs/signoff.csv`, then `make own-checks`. The lane's sign-off passed its record check against the figures of sign-off run fix-1. Every miss would stand in `signoff/pending` with its figure and cause; the list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline's first closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and release 1.0's sign-off in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the first catch-up walk's trial layouts in `runs/walk-1.rst` to `runs/walk-3.rst` and its directed runs in `runs/verification-2.rst`, the word buffer's order in `runs/buffer-1.rst`, the layouts after the pool and parser mends in `runs/fix-1.rst`, and the walk and inserts with this sign-off in `runs/pool-2.rst`).
 
 ## RTL freeze
 
@@ -48,9 +48,8 @@ The RTL is frozen as of a2acc49. Four changes have been made since, each for fai
 
 ## Open work
 
-- The top's core_clk setup at SS is met by only +7.1 ps in sign-off (sign-off run fix-1), +5.1 ps in the flow's timing. The routed repair aims 25 ps past zero but ends short of it on the pool's lane paths (run record fix-1).
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
-- The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e.
+- The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e or pool-2d.
 - A section lost on the leading link is inserted by the lagging lanes only where one of them finds a later section of its eAxC among its four compares (review row S2). With several sections of one eAxC in a symbol, or more than three sections of other eAxCs after it, the section is still lost at every lane; `loss` has such a section. A tentative insert that a walk confirms would cover this, but needs the tail to withdraw a section and was not built. Four inserts can be in the pool at once, and no run makes a fifth. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
 - A lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames` and `loss` with W = 6, the read interval measured at line rate (review row S3). A bounded model check of the pipes found reads up to 17 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
 - The head-claim rules leave three cases, which the interface specification states (section Deskew pool). A section repeated with the latest time of its eAxC is sent again once another section of that eAxC and time has been claimed and four others have been sent. A lane that enters more than one section ahead of the others can make their section in between earlier than the latest claimed time, so it is refused at every lane; `lane_enters_ahead` and `lane_returns_ahead` therefore accept missing sections for 250 ns after the lane enters. The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. No bench run repeats a section after more than four of the same time were sent, and the frameId wrap from 255 to 0 is tested in the model's unit tests only.
@@ -59,13 +58,13 @@ The RTL is frozen as of a2acc49. Four changes have been made since, each for fai
 - The Murphi models (`make model`) check the look-ahead rules without the reserve step, the head-claim rules by time, the walk and the inserts; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - The reference model leaves out the lanes' header caches and word buffers, places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it).
 - Parser cases that the model and the RTL settle differently, or that no run reaches: a frame cut in a section's last four bytes, where the four FCS bytes complete the section and the lane counts no truncation while the model counts one; an eCPRI payload size that ends inside a section, which the RTL fills with zeros and the model reads on; frames less than 9 bytes apart, which the model never writes; and a frame whose bytes end inside its first section header, which the lane counts as received with no section and no drop. A write lost to a full elastic buffer is counted in `EB_OVERFLOWS` only inside a frame or at a start word.
-- Mutants survive at both levels (27 of 30 each, and 18 and 16 of 20 in control logic); among them, at the top, a placed lane's sit-out on a full word buffer and a pool lane's prefetch, and, at the lane, the unpacker's first-section flag at a frame end. The integration notes list them; each needs a better test.
-- The top takes 75,869 cells of its own (sign-off size check of sign-off run fix-1) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1).
+- Mutants survive at both levels (27 of 30 each; 17 and 16 of 20 in control logic). At the top, 2 (the pool's header space check), 5 (the noise meter's guard) and 16 (the weighting's zero beats), and in control logic 95 (a placed lane's sit-out on a full word buffer), 107 (a pool lane's prefetch) and 108 (removal of a lane's waiting words); at the lane, 10, 23 and 30, and in control logic 99, 106, 107 and 109 (sign-off runs pool-2 and fix-1). The integration notes list them; each needs a better test.
+- The top takes 80,016 cells of its own (sign-off size check of sign-off run pool-2) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1), and the walk and the inserts to 80,479 (sign-off run pool-2).
 - The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +8.8 ps at FF (own checks of sign-off run fix-1).
 - `make flow-check-ulc_top`, the CI gate's script run on the placed top (not part of CI), passes in functional mode and with every macro orientation of the floorplan, but fails in shift mode on 7 unconstrained endpoints: the D pins of the top's core reset copies (`lane_core_rst`, `node_core_rst`, `output_core_rst`, `pool_core_rst`), whose only paths come from the raw reset through the synchronizer's bypass, which the shift constraints make false. Sign-off's constrained check passes. Whether release 1.0 failed the same way was not run.
 - In shift mode the raw resets have no hold check and their paths through the synchronizers' bypass are false; the scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. No mode constrains them for capture.
 - Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
-- Release 1.0 is b2f708f. This commit was signed off without `--release`, so the release bars (mutants by the design's own twelve runs alone) were not judged on it; they count 27 of 30 and 18 of 20 at the top in sign-off run fix-1. None of the twelve runs makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
+- Release 1.0 is b2f708f. This commit was signed off without `--release`, so the release bars were not judged on it. By the design's own twelve runs alone the top's coverage is 95.9% of lines and 95.1% of branches, and its mutants 27 of 30 and 15 of 20 in control logic (sign-off run pool-2), because the inserts and the walk are reached mainly by the directed runs. None of the twelve runs makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
 
 ## Layout of the repository
 
