@@ -162,3 +162,16 @@ Not run or not checked
 - Two lanes walking at once, a fifth insert in the pool, and a corrupted key
   that meets the insert's conditions.
 - The Murphi models were not extended to the walk and the inserts.
+
+Own checks
+----------
+
+``make own-checks`` on the same build ended OWN CHECKS FAIL, on one
+figure: the top's SLVT share is 32.2% of its own cells (36,102 of 112,188),
+over the 32% that the check applies to each level. The lane is at 6.9% and
+the whole design at 18.9%. fix-1e's top was at 24.7%. Every other check
+passed: utilization 51.7% at the top and 57.6% at the lane, flat func setup
++22.5 ps at SS, flat shift hold +8.8 ps at FF, core_clk insertion 455.9 ps
+and skew 47.5 ps with the SRAM pins, latency 28 cycles, every scan chain
+(14 at the top with 39,837 flops), the four-state run and the six no-slip
+runs. No threshold recovery was run on this layout.
