@@ -456,7 +456,7 @@ A header claim that meets the open head section when no lane placed in it still 
 
 Where the samples of several lanes for one word arrive in the same few cycles, they are added in front of the SRAMs in any order, and the outcome is their sum. Lanes that add to one word in any order give the same sum, because integer addition is exact here.
 
-Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), the data add of a lane whose buffer holds three or more words, a lane's header read, a tail read, then the other data adds. Among the data words the lanes whose buffers hold three or more words go first, then the others, each group with the lane furthest behind first and lanes in number order on a tie. A lane's rank follows the count of its buffer one cycle late. At two REs a cycle this order leaves a lane's buffer room for three cycles in a row in which its oldest word is refused after it reaches three words. Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding and asks again five cycles after its grant at the earliest.
+Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), the data add of a lane whose buffer holds three or more words, a lane's header read, a tail read, then the other data adds. Among the data words the lanes whose buffers hold three or more words go first, then the others, each group with the lane furthest behind first and lanes in number order on a tie. A lane's rank follows the count of its buffer one cycle late. At two REs a cycle this order leaves a lane's buffer room for three cycles in a row in which its oldest word is refused after it reaches three words. Legal traffic can refuse it longer, for example through a run of delayed writes into its bank, and the lane then sits out its section as stated above (plan, section Pool lane word buffer). Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding and asks again five cycles after its grant at the earliest.
 
 The pool sends in ring order, a section's header as soon as the previous section is sent, and each PRB once its four data words are complete.
 
