@@ -40,7 +40,7 @@ The design is **signed off** at commit 50a1d3a, which adds to the pool a walk, b
 | no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks of sign-off run pool-2 |
 | useful skew | at most 60 ps, tracker SRAM loop only | none used (the plan gives the reason) | plan, Clock trees |
 
-Sign-off run pool-2 ran the steps of `make signoff` one at a time on the main checkout at 50a1d3a, with the specification's limits beside it: both levels' flows and views (the lane's unchanged from lane run 20, the top's from synthesis, equal byte for byte to trial layout pool-2d), the lane's sign-off, the top's sign-off with `--record`, which wrote its changed figures to `runs/signoff.csv`, then `make own-checks`, which ended OWN CHECKS FAIL on the top's SLVT share alone. The lane's sign-off passed its record check against the figures of sign-off run fix-1. Every miss would stand in `signoff/pending` with its figure and cause; the list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline's first closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and release 1.0's sign-off in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the first catch-up walk's trial layouts in `runs/walk-1.rst` to `runs/walk-3.rst` and its directed runs in `runs/verification-2.rst`, the word buffer's order in `runs/buffer-1.rst`, the layouts after the pool and parser mends in `runs/fix-1.rst`, and the walk and inserts with this sign-off in `runs/pool-2.rst`).
+Sign-off run pool-2 ran the steps of `make signoff` one at a time on the main checkout at 50a1d3a, with the specification's limits beside it: both levels' flows and views (the lane's unchanged from lane run 20, the top's from synthesis, equal byte for byte to trial layout pool-2d), the lane's sign-off, the top's sign-off with `--record`, which wrote its changed figures to `runs/signoff.csv`, then `make own-checks`, which ended OWN CHECKS FAIL on the top's SLVT share alone. The lane's sign-off passed its record check against the figures of sign-off run fix-1. A miss of sign-off would stand in `signoff/pending` with its figure and cause, and that list is empty. The own checks' one miss, the top's SLVT share, stands under Open work. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline's first closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and release 1.0's sign-off in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the first catch-up walk's trial layouts in `runs/walk-1.rst` to `runs/walk-3.rst` and its directed runs in `runs/verification-2.rst`, the word buffer's order in `runs/buffer-1.rst`, the layouts after the pool and parser mends in `runs/fix-1.rst`, and the walk and inserts with this sign-off in `runs/pool-2.rst`).
 
 ## RTL freeze
 
