@@ -201,7 +201,8 @@ module ulc_deskew_pool (
   logic [2:0]       head_eaxc;
   logic [23:0] head_time;
   logic [23:0] head_step;
-  logic [3:0]  head_refused;
+  logic [3:0]  head_repeated;
+  logic [3:0]  head_earlier;
   logic [3:0]  head_later;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -237,7 +238,8 @@ module ulc_deskew_pool (
       .res_hdr                (res_hdr),
       .res_num                (res_num),
       .res_claimed            (res_claimed),
-      .head_refused           (head_refused[lane]),
+      .head_repeated          (head_repeated[lane]),
+      .head_earlier           (head_earlier[lane]),
       .head_later             (head_later[lane]),
       .insert_hit             (lane_insert_hit[lane]),
       .insert_hdr             (lane_insert_hdr[lane]),
@@ -309,7 +311,7 @@ module ulc_deskew_pool (
                                             input logic [3:0][57:0] sent);
     logic [23:0] step;
     logic        repeated;
-    logic        refused;
+    logic        earlier_time;
     logic        later;
     step = section_time(section_key) - latest[section_key[26:24]];
     repeated = 1'b0;
@@ -321,9 +323,9 @@ module ulc_deskew_pool (
     if (known[section_key[26:24]] && step == '0 && rest[section_key[26:24]] == section_key[57:27]) begin
       repeated = 1'b1;
     end
-    refused = (known[section_key[26:24]] && step[23] && step[22:0] != '0) || repeated;
+    earlier_time = known[section_key[26:24]] && step[23] && step[22:0] != '0;
     later = !known[section_key[26:24]] || (step != '0 && !step[23]);
-    return {repeated, refused, later};
+    return {repeated, earlier_time, later};
   endfunction
 
   logic [3:0][2:0] check_new;
@@ -340,7 +342,8 @@ module ulc_deskew_pool (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_refused[lane] = descriptor_new[lane] ? check_new[lane][1] : check_held[lane][1];
+      head_repeated[lane] = descriptor_new[lane] ? check_new[lane][2] : check_held[lane][2];
+      head_earlier[lane]  = descriptor_new[lane] ? check_new[lane][1] : check_held[lane][1];
       head_later[lane]   = descriptor_new[lane] ? check_new[lane][0] : check_held[lane][0];
     end
   end

@@ -2,9 +2,8 @@
 // lane's beats into pool words. A descriptor is matched against the section at
 // the lane's position, then up to three more, reading headers from the head
 // register, the tail register or the SRAMs. A lane at the head claims a new
-// header, and so does a lane whose search reaches the head with a section later
-// than every one claimed, but none claims a section sent already or earlier than
-// the latest claimed. Where the four compares fail, the lane joins an insert
+// header, and a lane whose search reaches the head after passing sections waits
+// for its next descriptor to do so. Where the four compares fail, the lane joins an insert
 // with its key, inserts a section that a later one of its eAxC shows to be
 // missing, or walks on towards the head. A lane that has just entered the
 // expected set searches from the oldest section for as long as it takes, and
@@ -47,7 +46,8 @@ module ulc_pool_lane (
   input  logic [11:0]       res_hdr,
   input  logic [8:0]        res_num,
   input  logic [8:0]        res_claimed,
-  input  logic              head_refused,
+  input  logic              head_repeated,
+  input  logic              head_earlier,
   input  logic              head_later,
 
   // Inserts
@@ -289,6 +289,8 @@ module ulc_pool_lane (
   logic        joining;
   logic        in_insert;
   logic        pushed;
+  logic        waited;
+  logic        wait_claim;
   logic [11:0] ahead;
   logic        waiting;
   logic [11:0] request_addr;
@@ -335,6 +337,8 @@ module ulc_pool_lane (
   logic        cand_insert;
   logic [11:0] cand_next;
   logic        may_claim;
+  logic        lead_claim;
+  logic        head_refused;
   logic [11:0] sync_point;
 
   assign sync_point  = tail_section_valid ? tail_section : tail_ptr;
@@ -387,11 +391,16 @@ module ulc_pool_lane (
                 cand_open ? head_ptr : prb_base(cand, cand_stored);
     // A search that has passed the open head section claims only a later
     // section. A lane that stands after that section follows the head while
-    // its PRBs are claimed, and claims as the leading lane.
-    may_claim = !head_refused && (head_later || ((steps == 2'd0 || deep) && !(past_open && !follow)));
+    // its PRBs are claimed, and claims as the leading lane. A lane that passed
+    // sections to get here may lag behind a section that the leading link
+    // lost, so it claims only when its previous search ended here as well.
+    // Times refuse only lanes that may carry a section sent already.
+    lead_claim   = (steps == 2'd0 || deep) && !(past_open && !follow);
+    head_refused = head_repeated || (deep && head_earlier) || (pushed && !head_later);
+    may_claim    = !head_refused && !search_lost && (lead_claim || (deep && head_later) || wait_claim);
   end
 
-  assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) || inserting);
+  assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) || (inserting && !search_lost));
   assign claim_insert = inserting;
   assign position     = pos;
   logic unresolved_waiting;
@@ -523,6 +532,8 @@ module ulc_pool_lane (
   logic        decide_now;
   logic        insert_now;
   logic        join_now;
+  logic        head_drop;
+  logic        wait_now;
   logic        prb_done;
 
   assign prb_done = smp_valid && beat == 3'd5;
@@ -538,6 +549,7 @@ module ulc_pool_lane (
     decide_now  = 1'b0;
     insert_now  = 1'b0;
     join_now    = 1'b0;
+    head_drop   = 1'b0;
     if (state == L_SEARCH && inserting) begin
       if (claim_header_granted) begin
         placed_now  = 1'b1;
@@ -545,7 +557,7 @@ module ulc_pool_lane (
         placed_open = 1'b1;
       end else if (insert_hit) begin
         join_now = 1'b1;
-      end else if (insert_refused || claim_header_full) begin
+      end else if (insert_refused || claim_header_full || search_lost) begin
         drop_now = 1'b1;
       end
     end else begin
@@ -556,7 +568,8 @@ module ulc_pool_lane (
             placed_hdr  = claim_header_addr;
             placed_open = 1'b1;
           end else if (claim_header_full || !may_claim) begin
-            drop_now = 1'b1;
+            drop_now  = 1'b1;
+            head_drop = 1'b1;
           end
         end else if (cand_known) begin
           if (cand_match) begin
@@ -589,6 +602,7 @@ module ulc_pool_lane (
         end
       end
     end
+    wait_now = head_drop && drop_now && !lead_claim;
   end
 
   // Still delivering an open section, for the pool's header claims
@@ -622,6 +636,8 @@ module ulc_pool_lane (
       joining      <= 1'b0;
       in_insert    <= 1'b0;
       pushed       <= 1'b0;
+      waited       <= 1'b0;
+      wait_claim   <= 1'b0;
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
@@ -782,6 +798,8 @@ module ulc_pool_lane (
         end
         joining   <= 1'b0;
         inserting <= 1'b0;
+        waited     <= 1'b0;
+        wait_claim <= 1'b0;
         open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
         stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
         deep   <= 1'b0;
@@ -798,6 +816,9 @@ module ulc_pool_lane (
 
       // A walk that found nothing up to the head waits there for the lane's
       // next descriptor
+      if (wait_now) begin
+        waited <= 1'b1;
+      end
       if (drop_now) begin
         deciding  <= 1'b0;
         joining   <= 1'b0;
@@ -825,12 +846,8 @@ module ulc_pool_lane (
         search_lost <= 1'b0;
         steps <= '0;
         cand <= search_start;
-        // A walking lane whose position the tail has moved is far behind its
-        // descriptors, so it goes straight on with its walk
-        if (walk && pushed) begin
-          steps <= 2'd1;
-          cand  <= (state == L_SEARCH && !cand_at_head) ? cand : ahead;
-        end
+        // A second section of the frame that found no place waits too
+        wait_claim <= (waited || wait_now) && !placed_now && sec_key[26:0] != key[26:0];
         past_open <= after_open && !after_settled;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;
