@@ -204,6 +204,9 @@ module ulc_deskew_pool (
   logic [3:0]  head_repeated;
   logic [3:0]  head_earlier;
   logic [3:0]  head_later;
+  logic        head_recent;
+  logic        head_insert;
+  logic [6:0]  head_quiet;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
@@ -241,6 +244,8 @@ module ulc_deskew_pool (
       .head_repeated          (head_repeated[lane]),
       .head_earlier           (head_earlier[lane]),
       .head_later             (head_later[lane]),
+      .head_recent            (head_recent),
+      .head_insert            (head_insert),
       .insert_hit             (lane_insert_hit[lane]),
       .insert_hdr             (lane_insert_hdr[lane]),
       .insert_refused         (lane_insert_refused[lane]),
@@ -537,6 +542,9 @@ module ulc_deskew_pool (
     end
   end
 
+  // The open head section took a claim within the last 127 cycles
+  assign head_recent = head_open && head_quiet != 7'h7F;
+
   // A header claim that meets the head section with PRBs still to come
   // reserves their words and places the new header after them
   logic [8:0]  head_rest;
@@ -607,6 +615,8 @@ module ulc_deskew_pool (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       head_ptr       <= '0;
+      head_quiet     <= 7'h7F;
+      head_insert    <= 1'b0;
       head_open      <= 1'b0;
       head_hdr       <= '0;
       head_claimed   <= '0;
@@ -630,6 +640,11 @@ module ulc_deskew_pool (
         end
       end
 
+      if (header_claim || prb_claim) begin
+        head_quiet <= '0;
+      end else if (head_quiet != 7'h7F) begin
+        head_quiet <= head_quiet + 7'd1;
+      end
       if (prb_claim) begin
         head_ptr     <= head_ptr + 12'd4;
         head_claimed <= head_claimed + 9'd1;
@@ -672,6 +687,7 @@ module ulc_deskew_pool (
       end
 
       if (header_claim) begin
+        head_insert    <= insert_claim;
         head_ptr       <= header_addr + 12'd1;
         head_open      <= 1'b1;
         head_hdr       <= header_addr;

@@ -49,6 +49,8 @@ module ulc_pool_lane (
   input  logic              head_repeated,
   input  logic              head_earlier,
   input  logic              head_later,
+  input  logic              head_recent,
+  input  logic              head_insert,
 
   // Inserts
   input  logic              insert_hit,
@@ -291,6 +293,7 @@ module ulc_pool_lane (
   logic        pushed;
   logic        waited;
   logic        wait_claim;
+  logic        pos_skip;
   logic [11:0] ahead;
   logic        waiting;
   logic [11:0] request_addr;
@@ -395,9 +398,14 @@ module ulc_pool_lane (
     // sections to get here may lag behind a section that the leading link
     // lost, so it claims only when its previous search ended here as well.
     // Times refuse only lanes that may carry a section sent already.
-    lead_claim   = (steps == 2'd0 || deep) && !(past_open && !follow);
+    // A lane that passed only the open head section soon after its last claim
+    // is level with the leading lane. One that passed only an insert there
+    // stood at the head when it was inserted, so it leads.
+    lead_claim   = ((steps == 2'd0 || deep) && !(past_open && !follow)) ||
+                   (steps == 2'd1 && past_open && !follow && head_insert);
     head_refused = head_repeated || (deep && head_earlier) || (pushed && !head_later);
-    may_claim    = !head_refused && !search_lost && (lead_claim || (deep && head_later) || wait_claim);
+    may_claim    = !head_refused && !search_lost &&
+                   (lead_claim || ((deep || (steps == 2'd1 && past_open && head_recent)) && head_later) || wait_claim);
   end
 
   assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) || (inserting && !search_lost));
@@ -468,7 +476,7 @@ module ulc_pool_lane (
   logic [11:0] read_wanted_addr;
 
   assign read_wanted = !lane_rst && !waiting &&
-                       ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale && !cand_settling) ||
+                       ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale && !cand_settling && !pos_skip) ||
                         prefetch);
   assign read_wanted_addr = (state == L_SEARCH) ? cand : prefetch_addr;
 
@@ -550,6 +558,7 @@ module ulc_pool_lane (
     insert_now  = 1'b0;
     join_now    = 1'b0;
     head_drop   = 1'b0;
+    pos_skip    = 1'b0;
     if (state == L_SEARCH && inserting) begin
       if (claim_header_granted) begin
         placed_now  = 1'b1;
@@ -584,6 +593,9 @@ module ulc_pool_lane (
             step_now   = 1'b1;
             decide_now = !deep && !walk && steps == 2'd3;
           end
+        end else if (walk && pushed && steps == 2'd0) begin
+          // Reading the header at a pushed position would halve the walk
+          pos_skip = 1'b1;
         end
       end
 
@@ -729,6 +741,9 @@ module ulc_pool_lane (
             cand <= prb_base(past_hdr, (close_valid && close_hdr == past_hdr) ? close_stored : res_num);
           end else if (cand_stale) begin
             cand <= sync_point;
+          end else if (pos_skip) begin
+            cand  <= ahead;
+            steps <= 2'd1;
           end else if (step_now) begin
             // A walking lane checks its position, then goes on from where
             // its walk stopped
