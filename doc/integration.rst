@@ -287,7 +287,7 @@ The resets may be released in any order. A usual bring-up is:
    * - reset alone
      - what the chip sees
    * - ``core_rst_n``
-     - ``mac_valid`` falls in the first cycle of reset and the MAC port stays quiet until after release. Every section in flight is lost. The ring registers keep their values and the configuration is reloaded from them after release.
+     - ``mac_valid`` falls at the first core_clk edge after the reset falls, so a beat can still move at that edge. The MAC port then stays quiet until after release. Every section in flight is lost. The ring registers keep their values and the configuration is reloaded from them after release.
    * - ``rx_rstN_n``
      - Lane N's receive side and elastic buffer are cleared, and a frame in progress ends as a truncated one. The top leaves lane N out of the combine for as long as the reset lasts, and the other lanes go on. The chip should hold ``rx_rstN_n`` low whenever link N has no lock or ``rx_clkN`` is not running.
    * - ``ring_rst_n``

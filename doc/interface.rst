@@ -257,7 +257,7 @@ Every lane port is driven from or captured by a flip-flop inside the lane. The t
 
 The lane-to-top interface has no back-pressure. The top takes every beat, descriptor, request and measurement in the cycle it is valid. ``sec_valid`` comes at least one cycle before the first ``smp_`` beat of its section and after the last beat of the previous section, so the top pairs beats with descriptors by order alone. After each descriptor the lane sends exactly six beats for every PRB of the section.
 
-Samples wait for their PRB's weight in a sample FIFO of 34 REs (17 beats), with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too. Weights arrive within 12 cycles at every legal input rate, so ``SAMPLE_DROPS`` stays 0 for any traffic the links can carry, and the register is a fault indicator.
+Samples wait for their PRB's weight in a sample FIFO of 34 REs (17 beats), with a queue of four section descriptors. Legal traffic never fills either, because weights arrive within 12 cycles. Should the FIFO fill, the beats that do not fit are counted in ``SAMPLE_DROPS`` and sent as zero beats at the end of their section, so every section still has six beats per PRB. The section's kept beats move up to fill the gap, and each is weighted with the weight of the PRB whose place it takes. A descriptor that finds the queue full loses its whole section, nothing is sent for it, and its beats are counted in ``SAMPLE_DROPS`` too. Weights arrive within 12 cycles at every legal input rate, so ``SAMPLE_DROPS`` stays 0 for any traffic the links can carry, and the register is a fault indicator.
 
 Weight requests are credited. A lane has at most four requests outstanding, sends at most one request in any six cycles, and sends a section's first request in the cycle after the section header is parsed. The top answers every request with exactly one response, in order. A lane sends at most one measurement in any six cycles.
 
@@ -304,7 +304,7 @@ The layouts follow the eCPRI specification (section 3.2.4.1, IQ data) and the O-
 
 A control character other than terminate ends a frame with no FCS check. The preamble bytes are not checked. Only the first section's udCompHdr is checked, and later sections are taken as 9-bit BFP. A payload size under 14 bytes drops the frame. A section that is both truncated and skipped is counted only as skipped. Because the parser is cut-through, the FCS bytes of a frame cut inside a section are taken as section bytes, and an RE that is not fully received is zero. The zero fill of a cut section runs at one beat a cycle and holds back the next frame meanwhile, so a cut early in a long section at line rate can overflow the elastic buffer and cut later frames too. A skipped section is not filled.
 
-The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual. A section of no PRBs (PRB count 0 with ``CARRIER_PRB`` 0) is skipped and counted the same way. A write to ``CARRIER_PRB`` takes effect from the next section header that the parser reads, so only traffic that follows the write by the ring's transfer time has a defined outcome.
+The carrier has at most 274 PRBs, numbered from 0, and ``CARRIER_PRB`` above 274 is taken as 274. A section with a PRB at or beyond ``CARRIER_PRB`` is skipped whole: its bytes are read and nothing is sent for it, and it is counted in ``SECTIONS_SKIPPED``. The frame's later sections are parsed as usual. A section of no PRBs (PRB count 0 with ``CARRIER_PRB`` 0) is skipped and counted the same way. A write to ``CARRIER_PRB`` takes effect from the next section header that the parser reads once the write has reached the core_clk domain (section Configuration ring).
 
 A frame whose EtherType, eCPRI revision or message type, ``ecpriPcid`` match, dataDirection, payloadVersion or udCompHdr is wrong, or whose bytes (FCS included) end before its first section's udCompHdr, is dropped before its first section and counted in ``FRAMES_DROPPED``. The parser is cut-through, so a frame whose FCS is wrong has already passed on. It is counted in ``FCS_ERRORS`` and nothing else happens. A frame that ends inside a section (truncated, or cut by the elastic buffer's full check) completes that section with zero samples, which are weighted and measured like any others, and is counted in ``SECTIONS_TRUNCATED``.
 
@@ -431,14 +431,14 @@ The top sends one frame on the MAC port for every section that it combines, with
      - sectionId, rb, symInc 0, startPrbu, numPrbu (0 for more than 255 PRBs), udCompHdr 0x91, reserved 0
    * - 32-
      - PRBs
-     - per PRB the exponent byte (``x`` in the low nibble), then 12 REs of 9-bit I and Q, most significant bit first
+     - per PRB the exponent byte (``x`` in the low nibble, 0 in the high nibble), then 12 REs of 9-bit I and Q, most significant bit first
 
 The output carries symInc 0 because its symbol field already holds the section's own symbol.
 
 Deskew pool
 -----------
 
-The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane. A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
+The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane, except that an insert takes its place at the head when it is claimed (below). A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
 Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section that is new to the pool, whose time is not earlier than the latest claimed time of its eAxC and whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below) and whose search has not passed the open head section, and by any lane whose section's time is later than the latest claimed time of its eAxC. Any other search that reaches the head ends as one without a match. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search and the search still ends in a match or a granted claim, the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
@@ -511,7 +511,7 @@ The ring passes one 8-bit symbol and a framing bit per ring_clk cycle through on
 
 A node that sees a packet with done clear and a hop count above zero decrements the count and passes the packet on. With done clear and a count of zero the packet is for this node: a write takes symbol 2 into the addressed register, a read replaces symbol 2 with the register's value, and either sets done. A packet with done set passes unchanged. A packet that comes back with done clear found no node. A framing bit in the middle of a packet starts a new packet there. Symbols with the framing bit clear outside a packet are idle and pass unchanged. Packets may follow one another with no idle symbol between them. An address with no register reads 0 and ignores writes, and still sets done.
 
-Registers are 8 bits, in the ring_clk domain. Configuration registers are copied to the core_clk domain as one block through a toggle handshake, after every write and after each core reset. Status registers are copied from core_clk to ring_clk as one snapshot, repeatedly, so a read returns a value at most about 100 ns old, and the two bytes of a 16-bit counter come from the same snapshot when the low byte is read first and no write comes in between. Counters are 16 bits, wrap, and clear on core reset.
+Registers are 8 bits, in the ring_clk domain. Every two-byte register other than ``PCID_MATCH`` and ``PCID_BASE`` has its low byte at the lower address, and a 9-bit value has bit 8 in bit 0 of the second byte. Configuration registers are copied to the core_clk domain as one block through a toggle handshake, after every write and after each core reset. Every configuration register takes effect only after this transfer, and only traffic that follows a write by the ring's transfer time has a defined outcome. A PRB measured during a ``GUARD_HI`` write, for example, can give a value of neither setting. Status registers are copied from core_clk to ring_clk as one snapshot, repeatedly, so a read returns a value at most about 100 ns old, and the two bytes of a 16-bit counter come from the same snapshot when the low byte is read first and no write comes in between. Counters are 16 bits, wrap, and clear on core reset.
 
 Lane registers:
 
@@ -538,7 +538,7 @@ Lane registers:
      - ``CARRIER_PRB``
      - RW
      - 273
-     - low byte, then bit 0 is bit 8
+     - carrier width in PRBs, 9 bits
    * - 0x05, 0x06
      - ``GUARD_LO``
      - RW
@@ -558,7 +558,7 @@ Lane registers:
      - ``N_ID``
      - RW
      - 0
-     - DMRS scrambling identity, low byte first
+     - DMRS scrambling identity
    * - 0x0D
      - ``N_SCID``
      - RW
@@ -635,7 +635,7 @@ Top registers:
      - ``AGE_LIMIT``
      - RW
      - 3100
-     - low byte, then bits 3:0 are bits 11:8, in core cycles
+     - 12 bits, in core cycles
    * - 0x03
      - ``ALPHA``
      - RW
@@ -695,7 +695,7 @@ Each lane's elastic buffer holds ``EB_DEPTH`` words of 72 bits (the PCS word and
 Resets
 ------
 
-Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. At the top the synchronized core reset reaches the units through one register copy per region (each lane's boundary and tracker, the pool, the output path, the ring node), so the top's core units enter and leave reset together, one core cycle after the lanes. ``mac_valid`` is cleared straight from the synchronizer and is low from the first cycle of reset. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 5 ns for ``core_rst_n`` and ``ring_rst_n``, and 2.56 ns for ``rx_rstN_n``.
+Each raw reset is asserted asynchronously and released synchronously by a ``ulc_reset_sync`` on every clock that uses it. Behind it every reset is synchronous. At the top the synchronized core reset reaches the units through one register copy per region (each lane's boundary and tracker, the pool, the output path, the ring node), so the top's core units enter and leave reset together, one core cycle after the lanes. ``mac_valid`` is cleared straight from the synchronizer and falls at the first core_clk edge after ``core_rst_n`` falls, so a beat can still move at that edge. A raw reset must stay asserted for at least one period of the slower clock of each two-domain structure it reaches, 5 ns for ``core_rst_n`` and ``ring_rst_n``, and 2.56 ns for ``rx_rstN_n``.
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +704,7 @@ Each raw reset is asserted asynchronously and released synchronously by a ``ulc_
    * - reset
      - what it does alone
    * - ``core_rst_n``
-     - Clears the core_clk state of both levels: parser, expander, DMRS and noise units, sample FIFO, the elastic buffer as a whole, the pool, the trackers (which then load the initial estimates), the recompressor and the MAC formatter. ``mac_valid`` is low from the first cycle of reset. The core copy of each node's configuration returns to its reset values and is reloaded from the ring registers once both domains are out of reset. The ring registers themselves keep their values.
+     - Clears the core_clk state of both levels: parser, expander, DMRS and noise units, sample FIFO, the elastic buffer as a whole, the pool, the trackers (which then load the initial estimates), the recompressor and the MAC formatter. ``mac_valid`` falls at the first core_clk edge after ``core_rst_n`` falls, so a beat can still move at that edge. The core copy of each node's configuration returns to its reset values and is reloaded from the ring registers once both domains are out of reset. The ring registers themselves keep their values.
    * - ``rx_rstN_n``
      - Clears lane N's rx_clk state and its elastic buffer as a whole. The lane's parser sees an empty buffer, so a frame in progress ends as a truncated one. The top takes lane N out of the expected set for as long as the reset lasts. Other lanes go on.
    * - ``ring_rst_n``
