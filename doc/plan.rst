@@ -929,7 +929,7 @@ Deskew pool: walk and inserts
 
 Two cases of the pool's first version are handled by a walk and by inserts (design review rows S3 and S2). The interface specification (section Deskew pool) gives the rules. This section gives the reasoning and the bound.
 
-A lane that lost sections finds its next section beyond its four compares. It walks: the search goes on from the fourth compare, one header at a time, with no limit and without passing anything, and each new descriptor resumes it where the last one stopped, after one compare at the lane's position. That compare catches the lane's next section where the one before was missing from the pool. The sections at the lane's position wait for it meanwhile, as they did before. A walk that reaches the head waits there, so a walking lane a few cycles ahead of the lanes that claim its next sections still finds them. Once the tail has moved the lane's position, the lane is far behind its descriptors and leaves out the compare at its position, because at positions the tail moves each such compare costs a header read.
+A lane that lost sections finds its next section beyond its four compares. It walks: the search goes on from the fourth compare, one header at a time, with no limit and without passing anything, and each new descriptor resumes it where the last one stopped, after one compare at the lane's position. That compare catches the lane's next section where the one before was missing from the pool. The sections at the lane's position wait for it meanwhile, as they did before. A walk that reaches the head waits there, so a walking lane a few cycles ahead of the lanes that claim its next sections still finds them. Once the tail has moved the lane's position, the lane makes that compare only where the header at its position is at hand (head or tail register, or one of the lane's two kept headers). At positions that the tail moves, a header read for every descriptor would take half of the walk's reads, and a walk at line rate would then never catch up (``lost_frames``). The compare still catches a lane whose walk has run past its own next section, as after the leading link's receive reset, where the tail moves the three lagging lanes onto the section that they deliver next.
 
 The walk reads a header every ``W`` cycles. From a grant in cycle ``g`` the pipe reads the SRAM, returns the header in ``g + 3``, the lane compares in ``g + 4`` and asks again in ``g + 5``, so the next grant comes in ``g + 6`` at the earliest. In the line-rate runs ``W`` was 6.0 (650 reads in 3,887 cycles in ``lost_frames``). A header read waits in its pipe behind header writes, flushes, the adds of nearly full lanes, delayed writes to its bank and the reads of walking lanes with a lower number. A bounded model check of the four pipes with data at line rate found waits of up to 11 cycles with one lane walking (``W`` = 17), and no upper bound was proven. A walk whose ``W`` exceeds the section interval ``T`` does not catch up, so the bound below is stated for ``W`` = 6.
 
@@ -963,6 +963,12 @@ Counting the four sections compared before the walk starts, a lane that lost ``d
 A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides after each compare, from the key it registered a cycle before, so the time compare stays off the search's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
 
 The reasoning needs a section of the same eAxC with a later time among the lane's four compares. Where the lost section's neighbours of its eAxC carry the same time (several sections in one symbol), or more than three sections of other eAxCs follow it, no compare shows it, the lane walks, and the section is lost at every lane as before. A tentative insert that the walk confirms later would cover those cases, but it needs the tail to withdraw a section, and a first version of such inserts grew the pool by 14,000 to 18,000 cells, so it was not built. The design review keeps this part of row S2 open.
+
+A search that reaches the head after passing sections has either lost them on its own link, or lags the leading lane and carries a section that the leading link lost. A claim there moves the lane to the head, and in the second case it passes the sections that the lane still delivers, which then go out without it (with the leading link 1 us ahead, every later section until the lane's next placement). One descriptor cannot tell the cases apart, but the next one can: a lagging lane finds its next section at its position, while a lane that lost the sections it passed reaches the head again. So the first search drops its section and keeps the position, and the second claims at the head, unless both descriptors have the same eAxC and time, as the sections of one lost frame do. A lane that lost sections and leads therefore loses one more section, except where it passed only the open head section: if that section is an insert, the lane stood at the head when it was made and leads, and if the section took its last claim within the last 127 cycles, the lane is level with the leading lane (``leader_lost_section``). The 127 cycles are about 50 link words, well under a lagging lane's lag in the runs that lose a section on the leading link (40 words and more, with several sections in between). The lagging lane's own section stays lost unless an insert catches it (row S2).
+
+A time earlier than the latest claimed one does not prove that a section was sent. A single frameId corrupted to a later value (its FCS is wrong, but the frame has already passed on) makes the real sections of that eAxC look earlier until their time passes it, and a stream that pauses for more than 128 frames comes back with a time that counts as earlier. Times therefore refuse a head claim only for lanes that may carry a section sent already: a lane whose position the tail has moved, which is later than ``AGE_LIMIT``, and a lane that has just entered. A late lane's section with the latest claimed time was claimed by the other lanes first, so for such a lane an equal time is refused too, and two sections of one eAxC and time are no longer sent twice. A lane in step finds every section that is still in the pool, and the keys of the last section claimed for each eAxC and of the last four sent catch a link that repeats a section.
+
+A search that outgrew the lane's word buffer adds nothing to its section. A header that it claimed got no samples from it, and its next claim closed that section with no PRB claimed, so a section that the other lanes still delivered went out as zeros. Such a search now claims nothing and drops its section. Where that lane was leading, the section then reaches the pool only as the other lanes' section lost on the leading link (above).
 
 The walk and the inserts take the top from 52,327 to 52,900 um2 in synthesis, and its placed cells from 53.9% of the 99,538 um2 die outside the lanes to 51.7% of the new die (run record pool-2). Directed runs check them, each failing on release 1.0: ``lost_frame`` and ``lost_frames`` (one and five frames of 43 one-PRB sections lost on one link), ``loss`` (a frame of 46), and ``leader_loss`` (every sixth frame lost on the leading link 1 us ahead, three inserts and six joins).
 
