@@ -1528,8 +1528,9 @@ def leader_lost_section(seed=157):
     """Links at 0 ppm with link 2 leading and links 0, 3 and 1 2, 4 and 7 words (5 to 18 ns)
     behind it. After four frames comes a frame of one 30-PRB section whose copy on link 2 carries
     a wrong ecpriPcid, so lane 2 drops that frame and counts it in FRAMES_DROPPED. Lane 2's next
-    descriptor reaches the head past the others' 30-PRB section, and its time is later than every
-    time claimed, so it claims there. Lane 2 must add to each of the ten later sections."""
+    descriptor reaches the head past only the others' 30-PRB section, which lane 0 is still
+    claiming, and its time is later than every time claimed, so it claims there. Lane 2 must add
+    to each of the ten later sections."""
     case = Case("leader_lost_section", seed)
     common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
     case.vlan = [None] * 4
@@ -1765,8 +1766,8 @@ def late_lane_same_time(seed=179, delay_words=175):
     # the links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
     case.jitter_ns = 3.0
     frame_id = 0x4D
-    # One section of a later symbol closes the run. Without it lane 0's last symbol would reach
-    # an empty pool with the latest claimed time, and a search at the head claims that again.
+    # One section of a later symbol closes the run, so that lane 0's last symbol is earlier than
+    # the latest claimed time
     for number, (subframe, slot, symbol) in enumerate(symbol_sequence(3, 0, 5, SAME_TIME_SYMBOLS + 1)):
         for k in range(SAME_TIME_SECTIONS if number < SAME_TIME_SYMBOLS else 1):
             section = SectionPlan(0x180 + SAME_TIME_SECTIONS * number + k, case.rng.randint(0, 23), 1)
@@ -1858,7 +1859,9 @@ def check_ahead(case, lane, enter_ns):
     may be missing or lack the lane."""
     pool = case.pools[-1]
     after = [r for r in case.records if r.entry.first_time > enter_ns]
-    first = next(r for r in after if lane in r.entry.added)
+    first = next((r for r in after if lane in r.entry.added), None)
+    if first is None:
+        raise ValueError(f"{case.name}: lane {lane} adds to no section after {enter_ns:.0f} ns")
     missing = [r.key[5] for r in after[after.index(first):] if lane not in r.entry.added]
     if missing or min(first.entry.added, key=lambda n: first.entry.added[n].time) != lane:
         raise ValueError(f"{case.name}: lane {lane} does not claim its first section, or misses {missing}")
@@ -1953,10 +1956,12 @@ def stretch_sizes(rng, words):
 
 def claimed_time_forgotten(seed=165):
     """Aligned links at 0 ppm carry section A of symbol 5, then section B of symbol 3 of the same
-    eAxC 50 us later, and B again 70 us after A. The first B comes about 55,300 core cycles after the
-    claim of A, while A's time is still the latest claimed time, so every lane drops it as
-    earlier. The second B comes about 77,500 cycles after that claim, when the pool has forgotten the
-    time, so B is claimed and sent once."""
+    eAxC 50 us later, and B again 70 us after A. LANE_ENABLE is cleared 10 us after A and set again
+    10 us later, so every lane has just entered the expected set when B comes, and such a lane
+    claims only a time that is not earlier than the latest claimed time. The first B comes about
+    55,300 core cycles after the claim of A, while A's time is still the latest claimed time, so
+    every lane drops it as earlier. The second B comes about 77,500 cycles after that claim, when
+    the pool has forgotten the time, so B is claimed and sent once."""
     case = Case("claimed_time_forgotten", seed)
     common_config(case, dmrs_mask=0)
     case.vlan = [None] * 4
@@ -1971,14 +1976,25 @@ def claimed_time_forgotten(seed=165):
     case.add_frame(FramePlan(2, 0x3E, 4, 1, 3, [SectionPlan(0x0B0, 8, 3)]))
     case.start_sequence()
     go_links(case)
+    off_ns, on_ns = GO + 10000.0, GO + 20000.0
+    case.config_changes += [(off_ns, 4, {"lane_enable": 0x0}), (on_ns, 4, {"lane_enable": 0xF})]
     case.compute()
-    drops = case.top_counters[-1].section_drops
-    if [r.key[5] for r in case.records] != [0x0A0, 0x0B0] or drops != [1, 1, 1, 1]:
-        raise ValueError(f"{case.name}: the model sends {[hex(r.key[5]) for r in case.records]}, drops {drops}")
-    claim = case.records[0].entry.first_time
-    delays = [d.time - claim for _, d in case.pools[-1].drops[:1]] + [case.records[1].entry.first_time - claim]
-    case.notes.append("B comes " + " and ".join(f"{t / CORE_PERIOD_NS:.0f}" for t in delays)
-                      + " core cycles after the claim of A")
+    case.wait(off_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x00)
+    case.ring_sync()
+    case.wait(on_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x0F)
+    case.ring_sync()
+    pool = case.pools[-1]
+    claim = case.records[0].entry.first_time if case.records else 0.0
+    dropped = [d.time - claim for _, d in pool.drops]
+    sent = [r.entry.first_time - claim for r in case.records[1:]]
+    if [r.key[5] for r in case.records] != [0x0A0, 0x0B0] or pool.counters.section_drops != [1, 1, 1, 1] \
+            or not all(40000.0 < t < 60000.0 for t in dropped) or not 60000.0 < sent[0] < 80000.0:
+        raise ValueError(f"{case.name}: the model sends {[hex(r.key[5]) for r in case.records]}, drops "
+                         f"{pool.counters.section_drops}")
+    case.notes.append(f"B comes {dropped[0] / CORE_PERIOD_NS:.0f} and {sent[0] / CORE_PERIOD_NS:.0f} core "
+                      "cycles after the claim of A")
     finish(case)
     return case
 

@@ -15,6 +15,7 @@ FORGET_CYCLES = 65536
 TIME_MODULUS = 1 << 24
 WALK_CYCLES = 6
 INSERTS = 4
+RECENT_CYCLES = 127
 STEADY_GAP_NS = 1000.0
 
 
@@ -45,6 +46,7 @@ class Walk:
     bound: object              # walk_bound() of the walk, or None
     count: int = 0             # descriptors since the walk began, that one included
     head: object = None        # ring length where the walk waits after reaching the head
+    absent: object = None      # key of the last descriptor, where its section is not in the pool
 
 
 @dataclass
@@ -134,6 +136,10 @@ class Pool:
         self.walks = {}          # lane -> Walk
         self.walk_log = []       # (lane, Walk, descriptor count at which it ended, how)
         self.pushed = set()      # lanes whose position the tail moved since their last placement
+        self.waited = {}         # lane -> key of its last descriptor, where that search reached the head
+        self.head_calls = 0
+        self.recent_calls = 0
+        self.skip_calls = 0
         self.open_adds = {}      # (lane, key) -> Delivery that the lane may add or drop
         self.lane_times = {}     # lane -> sorted descriptor times, for the walk's timing
         self.now = 0.0
@@ -157,6 +163,7 @@ class Pool:
         self.rejoining.add(lane)
         self.walks.pop(lane, None)
         self.pushed.discard(lane)
+        self.waited.pop(lane, None)
         self.position[lane] = 0
         self.ahead[lane] = 0
 
@@ -211,18 +218,22 @@ class Pool:
             return {}
         return self.latest
 
-    def _decide(self, key, start: int, deep: bool, sent: int, latest, leading=True):
+    def _decide(self, key, start: int, sent: int, latest, unlimited=False, entered=False, pushed=False,
+                waited=None, leading=True):
         """Where a descriptor goes from the section where its search starts: ("add", index),
-        ("claim", ring length) or ("drop", None). sent: how many sections the pool has sent. A
-        section counts among the last four sent once the pool starts to send its header, which
-        it does as soon as the section before it is sent. Live inserts of other keys are passed
-        uncounted, and a search that starts at the head, or at inserts before it, leads unless
-        leading is False (a walk that waits at the head)."""
+        ("claim", ring length), ("drop", "head") for a search that reaches the head and claims
+        nothing, or ("drop", None). sent: how many sections the pool has sent. A section counts
+        among the last four sent once the pool starts to send its header, which it does as soon as
+        the section before it is sent. Live inserts of other keys are passed uncounted, and a
+        search that starts at the head, or at inserts before it, leads unless leading is False (a
+        walk that waits at the head). entered: the lane has just entered the expected set. waited:
+        the key of the lane's previous descriptor where that search reached the head and claimed
+        nothing."""
         ring = self.ring
         live = self._live_inserts()
         compares = 0
         index = start
-        while index < len(ring) and (deep or compares < LOOK_AHEAD):
+        while index < len(ring) and (unlimited or compares < LOOK_AHEAD):
             if ring[index].key == key:
                 return "add", index
             if index not in live:
@@ -231,20 +242,42 @@ class Pool:
         if index < len(ring):
             return "drop", None
 
-        # the search reaches the head
+        # the search reaches the head: keys refuse every lane, times only pushed and entering ones
         time = section_time(key)
         last_key = self.last_key.get(key[4]) if latest else None
         latest = latest.get(key[4])
-        if latest is not None and earlier(time, latest):
-            return "drop", None
-        if latest == time and last_key == key:
-            return "drop", None
-        if any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
-            return "drop", None
-        at_head = leading and all(index in live for index in range(start, len(ring)))
-        if at_head or latest is None or earlier(latest, time):
+        later = latest is None or earlier(latest, time)
+        if last_key == key or any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
+            return "drop", "head"
+        if pushed and not later:
+            return "drop", "head"
+        passed = [index for index in range(start, len(ring)) if index not in live]
+        at_head = leading and not passed
+        if entered:
+            if latest is not None and earlier(time, latest):
+                return "drop", "head"
+            return ("claim", len(ring)) if at_head or later else ("drop", "head")
+        if at_head or (waited is not None and waited[:5] != key[:5]):
             return "claim", len(ring)
-        return "drop", None
+
+        # A lane that passed only the open head section leads where that section is an insert, and
+        # is level with the leading lane where the section took a claim in the last 127 cycles.
+        if leading and passed == [len(ring) - 1]:
+            head = ring[-1]
+            if head.stand is not None or (later and self._recent(head)):
+                return "claim", len(ring)
+        return "drop", "head"
+
+    def _recent(self, entry: Entry):
+        """Whether the open head section took its last header or PRB claim within RECENT_CYCLES
+        of now. A PRB is claimed when its first lane delivers it, so the model counts from the
+        first delivery of each PRB and calls the outcome open within margin_ns of the limit."""
+        claims = [entry.first_time] + [when for when in self.first_times(entry) if when <= self.now + self.margin_ns]
+        quiet = self.now - max(claims)
+        limit = RECENT_CYCLES * self.core_period_ns
+        if abs(quiet - limit) < self.margin_ns:
+            self.recent_calls += 1
+        return quiet < limit
 
     def _all_late(self, entry: Entry, delivery: Delivery):
         firsts = self.first_times(entry)
@@ -271,25 +304,22 @@ class Pool:
         if any(lane not in entry.added and lane not in entry.passed
                for entry in self.ring[self.position[lane]:position]):
             self.pushed.add(lane)
-        # an insert that the lane added to stands at or after its position, and its search passes it
-        while position < len(self.ring) and lane in self.ring[position].added:
-            position += 1
         start = max(self.ahead[lane], position) if deep else position
         latest = self.latest_at(when)
         self.position[lane] = position
+        pushed = lane in self.pushed
+        waited = self.waited.get(lane)
 
         # a pushed lane walks and joins, but never inserts, because its section may have been sent
         if lane in self.walks:
             decision = self._walk_on(delivery, key, position, latest)
         elif deep:
             def search(first, sent, times):
-                return self._decide(key, first, True, sent, times)
+                return self._decide(key, first, sent, times, unlimited=True, entered=True, pushed=pushed)
             decision = self._timing_calls(delivery, search, start, reach, latest)
         else:
-            pushed = lane in self.pushed
-
             def search(first, sent, times):
-                return self._step(key, first, sent, times, pushed)
+                return self._step(key, first, sent, times, pushed, waited)
             decision = self._timing_calls(delivery, search, start, reach, latest)
             if decision[0] == "refuse":
                 self.refused_inserts.append((lane, key, when))
@@ -298,6 +328,11 @@ class Pool:
                 decision = self._insert(delivery, key, position)
             elif decision[0] == "walk":
                 decision = self._walk_from(delivery, key, position, latest)
+        # a search that reached the head without a claim lets the lane's next one claim there
+        if decision == ("drop", "head"):
+            self.waited[lane] = key
+        else:
+            self.waited.pop(lane, None)
         if decision[0] == "pass":
             return
 
@@ -368,7 +403,7 @@ class Pool:
                         and not all(self.position[lane] > self.ring[index].stand for lane in lanes)]
         return self.inserts
 
-    def _step(self, key, start: int, sent: int, latest, pushed: bool):
+    def _step(self, key, start: int, sent: int, latest, pushed: bool, waited):
         """The search of a lane in step, one compare at a time from its position. After each
         compare without a match the lane joins an insert of its key, or, where the section just
         compared has its eAxC and a later time, inserts its own section ("insert", or "refuse").
@@ -394,7 +429,7 @@ class Pool:
             if compares == LOOK_AHEAD:
                 return "walk", None
             index += 1
-        decision = self._decide(key, start, False, sent, latest)
+        decision = self._decide(key, start, sent, latest, pushed=pushed, waited=waited)
         if decision[0] == "drop" and joined is not None:
             return "add", joined
         return decision
@@ -462,7 +497,7 @@ class Pool:
         found = self._find(key, position + LOOK_AHEAD)
         lost = (found if found is not None else len(self.ring)) - position
         bound = walk_bound(lost, self.walk_cycles, self.section_cycles(delivery.lane, delivery.time))
-        self.walks[delivery.lane] = Walk(delivery.time, lost, bound)
+        self.walks[delivery.lane] = Walk(delivery.time, lost, bound, absent=self.waited.get(delivery.lane))
         return self._walk_on(delivery, key, position, latest, first=True)
 
     def _walk_on(self, delivery: Delivery, key, position: int, latest, first=False):
@@ -476,14 +511,23 @@ class Pool:
         walk.count += 1
         when = delivery.time
         if not first and position < len(self.ring) and self.ring[position].key == key:
+            # a pushed lane makes this compare only where the header is at hand
+            if lane in self.pushed:
+                self.skip_calls += 1
             self._end_walk(lane, "position")
             return "add", position
+
+        # A walk may reach the head with a section missing from the pool before the model's
+        # bound, and then the lane's next section that is missing as well claims there.
+        found = self._find(key, position)
+        if found is None and walk.head is None and walk.absent is not None and walk.absent[:5] != key[:5]:
+            self.head_calls += 1
+        walk.absent = key if found is None else None
         if walk.head is not None:
             return self._walk_end(delivery, key, position, latest, self._words_end(delivery), "head")
         if walk.bound is not None and walk.count >= walk.bound:
             return self._walk_end(delivery, key, position, latest, self._words_end(delivery), "bound")
         self.open_adds[(lane, key)] = delivery
-        found = self._find(key, position)
         reach = ((found if found is not None else len(self.ring)) - position + LOOK_AHEAD) * self.walk_cycles
         done = when + reach * self.core_period_ns
         if done < self._next_time(lane, when) - self.margin_ns:
@@ -508,7 +552,8 @@ class Pool:
         walk = self.walks[lane]
         found = self._find(key, position if walk.head is None else walk.head)
         if found is None:
-            decision = self._decide(key, len(self.ring), True, self.freed, latest, leading=False)
+            decision = self._decide(key, len(self.ring), self.freed, latest, unlimited=True,
+                                    pushed=lane in self.pushed, waited=self.waited.get(lane), leading=False)
             if decision[0] == "claim":
                 self._end_walk(lane, how)
             else:
@@ -630,6 +675,15 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
     if pool.free_calls:
         raise AmbiguousOrder(f"{pool.free_calls} lanes deliver within {pool.margin_ns} ns of the "
                              "time at which the section at their position is sent")
+    if pool.head_calls:
+        raise AmbiguousOrder(f"{pool.head_calls} descriptors of walking lanes are missing from the pool after "
+                             "a descriptor that may have waited at the head")
+    if pool.recent_calls:
+        raise AmbiguousOrder(f"{pool.recent_calls} searches pass the open head section within {pool.margin_ns} ns "
+                             f"of {RECENT_CYCLES} cycles after its last claim")
+    if pool.skip_calls:
+        raise AmbiguousOrder(f"{pool.skip_calls} sections are at the position of a pushed walking lane, which "
+                             "may leave out that compare")
     if pool.forget_calls:
         raise AmbiguousOrder(f"{pool.forget_calls} descriptors reach the head within {pool.margin_ns} ns "
                              "of the time at which the latest claimed time is forgotten")
