@@ -1999,6 +1999,54 @@ def claimed_time_forgotten(seed=165):
     return case
 
 
+# Directed runs of the head claims of lanes that passed sections: a lane that lags behind a
+# section lost on the leading link waits for its next descriptor, and times refuse only lanes
+# that may carry a section sent already
+
+LAG_WORDS = 390
+
+
+def wrong_pcid(eaxc):
+    return {"header_changes": {"pcid": ((PCID_MATCH ^ 0x100) << 3) | eaxc}}
+
+
+def lagging_at_head(seed=181):
+    """Links at 0 ppm, link 0 390 words (1 us) ahead of links 1 to 3, and eight frames of one
+    section of 1 to 4 PRBs back to back, then idle. Link 0's copy of the seventh frame, the only
+    one of eAxC 2, carries a wrong ecpriPcid, so lane 0 drops it and claims the eighth (eAxC 5, 3
+    PRBs) at the head 1 us before the other lanes deliver the seventh. Each lagging lane's search
+    for the seventh passes the eighth and reaches the head, so the lane drops the seventh, keeps
+    its position and finds the eighth there. The eighth must be the sum of all four lanes."""
+    case = Case("lagging_at_head", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO, GO + LAG_WORDS * WORD_NS, GO + (LAG_WORDS + 2) * WORD_NS, GO + (LAG_WORDS + 5) * WORD_NS]
+    eaxcs = [0, 1, 3, 4, 0, 1, 2, 5]
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(3, 1, 2, len(eaxcs))):
+        size = 3 if number == 7 else case.rng.randint(1, 4)
+        section = SectionPlan(0x70 + number, case.rng.randint(0, 273 - size), size)
+        per_link = {0: wrong_pcid(eaxcs[number])} if number == 6 else None
+        case.add_frame(FramePlan(eaxcs[number], 0x65, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    sent = [r.key[5] for r in case.records]
+    if sent != [0x70 + n for n in range(8) if n != 6] or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records):
+        raise ValueError(f"{case.name}: the model sends {[hex(n) for n in sent]}")
+    if pool.counters.section_drops != [0, 1, 1, 1] or case.lane_counters[-1][0].frames_dropped != 1:
+        raise ValueError(f"{case.name}: SECTION_DROPS {pool.counters.section_drops}")
+    case.notes.append(f"the seventh is dropped at lanes 1 to 3, SECTION_DROPS {pool.counters.section_drops}")
+    finish(case)
+    return case
+
+
+HEAD_BUILDERS = {
+    "lagging_at_head": lagging_at_head,
+}
+
+
 RULE_BUILDERS = {
     "sent_twice": sent_twice,
     "late_lane": late_lane,
@@ -2015,6 +2063,7 @@ RULE_BUILDERS = {
     "late_lane_same_time": late_lane_same_time,
 }
 BUILDERS.update(RULE_BUILDERS)
+BUILDERS.update(HEAD_BUILDERS)
 
 
 def main(argv=None):

@@ -218,3 +218,10 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=late_lane_same_time"]
 timescale = "1ns/1ps"
+
+# Directed runs of head claims after a search that passed sections
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=lagging_at_head"]
+timescale = "1ns/1ps"
