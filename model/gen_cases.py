@@ -2042,8 +2042,53 @@ def lagging_at_head(seed=181):
     return case
 
 
+WALK_AT_HEAD_FRAMES = 40
+WALK_AT_HEAD_LOST = 10
+
+
+def lagging_walk_at_head(seed=183):
+    """Links at 0 ppm, link 0 70 to 120 words (0.2 to 0.3 us) ahead of each of links 1 to 3, and
+    40 frames of one section of 1 to 4 PRBs back to back, of eAxCs 0 to 6 in turn. Link 0's copy of
+    frame 10, the only frame of eAxC 7, carries a wrong ecpriPcid. A lagging lane whose four
+    compares for that section find nothing walks, and where the walk reaches the head before the
+    lane's next descriptor it drops the section there and keeps its position. The lane's next
+    descriptor finds its section at the position, so every later section must be the sum of all
+    four lanes."""
+    case = Case("lagging_walk_at_head", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    rng = case.rng
+    # A lead of under 70 words can leave a lagging lane level with the leading lane, whose search
+    # then claims at the head as soon as it passes the open head section.
+    case.go_ns = [GO] + [GO + rng.randint(70, 120) * WORD_NS for _ in range(3)]
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(5, 0, 1, WALK_AT_HEAD_FRAMES)):
+        eaxc = 7 if number == WALK_AT_HEAD_LOST else number % 7
+        size = rng.randint(1, 4)
+        section = SectionPlan(0x90 + number, rng.randint(0, 273 - size), size)
+        per_link = {0: wrong_pcid(eaxc)} if number == WALK_AT_HEAD_LOST else None
+        case.add_frame(FramePlan(eaxc, 0x66, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    lost = 0x90 + WALK_AT_HEAD_LOST
+    sent = [r.key[5] for r in case.records]
+    walkers = sorted({lane for lane, walk, _, _ in pool.walk_log})
+    if lost in sent or len(sent) != WALK_AT_HEAD_FRAMES - 1 \
+            or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records) \
+            or pool.counters.section_drops != [0, 1, 1, 1] or not walkers:
+        raise ValueError(f"{case.name}: the model sends {len(sent)} sections, drops {pool.counters.section_drops}, "
+                         f"walks of lanes {walkers}")
+    leads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns[1:])
+    case.notes.append(f"links 1 to 3 start {leads} words after link 0, lanes {walkers} walk for the lost section")
+    finish(case)
+    return case
+
+
 HEAD_BUILDERS = {
     "lagging_at_head": lagging_at_head,
+    "lagging_walk_at_head": lagging_walk_at_head,
 }
 
 
