@@ -2086,9 +2086,61 @@ def lagging_walk_at_head(seed=183):
     return case
 
 
+FRAME_ID_FIRST = 99
+FRAME_ID_FRAMES = 36
+FRAME_ID_HIT = 109
+FRAME_ID_CORRUPT = 125
+FRAME_ID_PERIOD_NS = 160.0
+
+
+def corrupt_frame_id(seed=185):
+    """Links at 0 ppm, link 0 leading links 1 to 3 by 28 to 30 words, and 36 frames of one section,
+    of eAxC k mod 3 for frame k, with frameIds 99 to 134, that start every 160 ns. A bit error on link 0 turns the frameId
+    of its copy of frame 109 (eAxC 1) into 125, after the FCS. Lane 0 claims that copy at the head,
+    which makes 125 the latest claimed time of eAxC 1, and the lagging lanes insert 109, since
+    the copy has its eAxC and a later time. Times do not refuse the leading lane, so the five later
+    sections of eAxC 1 (frameIds 112 to 124) must each be the sum of all four lanes."""
+    case = Case("corrupt_frame_id", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO, GO + 28 * WORD_NS, GO + 29 * WORD_NS, GO + 30 * WORD_NS]
+    rng = case.rng
+    for number in range(FRAME_ID_FRAMES):
+        frame_id = FRAME_ID_FIRST + number
+        size = rng.randint(1, 4)
+        section = SectionPlan(0x180 + number, rng.randint(0, 273 - size), size)
+        per_link = None
+        if frame_id == FRAME_ID_HIT:
+            per_link = {0: {"flip": [(FRAME_ID_OFFSET, FRAME_ID_HIT ^ FRAME_ID_CORRUPT)]}}
+        case.add_frame(FramePlan(number % 3, frame_id, 2, 0, 5, [section]), per_link)
+        # the lagging lanes' descriptors fall at least 70 ns from any of lane 0's, so the place
+        # of the insert in the ring does not hang on timing
+        for link in range(4):
+            frame = case.link_frames[link][-1]
+            frame.gap_after = int(FRAME_ID_PERIOD_NS * LINE_RATE_BYTES_PER_NS) - len(frame.wire) - 21
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    later = [r for r in case.records if r.key[4] == 1 and FRAME_ID_HIT < r.key[0] < FRAME_ID_CORRUPT]
+    corrupt = [r for r in case.records if r.key[4] == 1 and r.key[0] == FRAME_ID_CORRUPT]
+    hit = [r for r in case.records if r.key[0] == FRAME_ID_HIT]
+    if len(later) != 5 or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in later) \
+            or len(corrupt) != 1 or sorted(corrupt[0].entry.added) != [0] \
+            or len(hit) != 1 or sorted(hit[0].entry.added) != [1, 2, 3] or any(pool.counters.section_drops):
+        raise ValueError(f"{case.name}: the model sends {len(later)} later sections of eAxC 1, drops "
+                         f"{pool.counters.section_drops}")
+    case.notes.append(f"{len(pool.insert_log)} insert by lanes {sorted({lane for lane, _, _ in pool.insert_log})}, "
+                      f"{len(later)} later sections of eAxC 1 with all four lanes")
+    finish(case)
+    return case
+
+
 HEAD_BUILDERS = {
     "lagging_at_head": lagging_at_head,
     "lagging_walk_at_head": lagging_walk_at_head,
+    "corrupt_frame_id": corrupt_frame_id,
 }
 
 
