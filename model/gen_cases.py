@@ -2137,10 +2137,60 @@ def corrupt_frame_id(seed=185):
     return case
 
 
+PAUSED_EAXC = 3
+PAUSED_FIRST = 4
+PAUSED_LAST_OTHER = 140
+PAUSED_BACK = 154
+
+
+def paused_stream(seed=187):
+    """Links at 0 ppm within 6 words. eAxC 3 sends four frames at frameId 4 and pauses, while
+    eAxCs 0 to 2 go on with frameIds rising to 140. eAxC 3 comes back with eight frames at frameId
+    154, which is more than 127 frames after 4 and so counts as earlier than its latest claimed
+    time. Times refuse only lanes that may carry a section sent already, so the leading lane
+    claims each of the eight and all of them must be sent with all four lanes."""
+    case = Case("paused_stream", seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO, GO + 2 * WORD_NS, GO + 4 * WORD_NS, GO + 6 * WORD_NS]
+    rng = case.rng
+    number = 0
+
+    def frame(eaxc, frame_id, symbol):
+        nonlocal number
+        size = rng.randint(1, 3)
+        section = SectionPlan(0x200 + number, rng.randint(0, 273 - size), size)
+        case.add_frame(FramePlan(eaxc, frame_id, 0, 0, symbol, [section]))
+        number += 1
+
+    for symbol in range(4):
+        frame(PAUSED_EAXC, PAUSED_FIRST, symbol)
+    for frame_id in range(PAUSED_FIRST, PAUSED_LAST_OTHER + 1, 4):
+        for eaxc in range(3):
+            frame(eaxc, frame_id, 0)
+    for symbol in range(8):
+        frame(PAUSED_EAXC, PAUSED_BACK, symbol)
+        frame(symbol % 3, PAUSED_LAST_OTHER + 1 + symbol, 0)
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    pool = case.pools[-1]
+    back = [r for r in case.records if r.key[4] == PAUSED_EAXC and r.key[0] == PAUSED_BACK]
+    if len(back) != 8 or len(case.records) != number or any(pool.counters.section_drops) \
+            or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records):
+        raise ValueError(f"{case.name}: the model sends {len(back)} sections of eAxC {PAUSED_EAXC} at frameId "
+                         f"{PAUSED_BACK}, drops {pool.counters.section_drops}")
+    case.notes.append(f"{len(case.records)} sections, {len(back)} of eAxC {PAUSED_EAXC} at frameId {PAUSED_BACK}")
+    finish(case)
+    return case
+
+
 HEAD_BUILDERS = {
     "lagging_at_head": lagging_at_head,
     "lagging_walk_at_head": lagging_walk_at_head,
     "corrupt_frame_id": corrupt_frame_id,
+    "paused_stream": paused_stream,
 }
 
 
