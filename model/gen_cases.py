@@ -2186,11 +2186,65 @@ def paused_stream(seed=187):
     return case
 
 
+RESET_FRAMES = 80
+RESET_AFTER = 16
+RESET_GAP_WORDS = 80
+
+
+def leader_rx_reset(seed=189):
+    """Links at 0 ppm, one link 592 to 828 words (1.5 to 2.1 us) ahead of the other three,
+    AGE_LIMIT 3100, and 80 frames of one section of 1 to 6 PRBs at line rate, one symbol time after
+    another, with 80 idle words after frame 16 on every link. The leading link's receive reset is
+    held for 100 to 150 ns inside that gap. The lane comes back 1.5 us or more ahead, searches
+    from the oldest section in the pool and claims at the head, and the others find each of its
+    sections by key. Every section after the reset must carry all four lanes, apart from the
+    returning lane's first sections, which it may sit out while it searches."""
+    case = Case("leader_rx_reset", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    rng = case.rng
+    leader = rng.randint(0, 3)
+    lead = rng.randint(592, 828)
+    case.go_ns = [GO + (lead + rng.randint(0, 6)) * WORD_NS for _ in range(4)]
+    case.go_ns[leader] = GO
+    indices = one_section_frames(case, 0x71, (3, 0, 4), RESET_FRAMES, prbs=6)
+    for link in range(4):
+        frame = next(f for f in case.link_frames[link] if f.plan_index == indices[RESET_AFTER])
+        frame.gap_after = RESET_GAP_WORDS * 8
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    starts = nominal_starts(case, leader)
+    gap_start = starts[indices[RESET_AFTER] + 1] - RESET_GAP_WORDS * WORD_NS
+    assert_ns = gap_start + 30.0
+    release_ns = assert_ns + rng.uniform(100.0, 150.0)
+    if release_ns > starts[indices[RESET_AFTER] + 1] - 20.0:
+        raise ValueError(f"{case.name}: the reset ends after the gap")
+    case.rx_resets[leader].append((assert_ns, release_ns))
+    case.open_windows = [(release_ns, release_ns + ENABLE_WINDOW_NS)]
+    case.compute()
+    case.wait(assert_ns)
+    case.reset(1 + leader, False)
+    case.wait(release_ns)
+    case.reset(1 + leader, True)
+    check_ahead(case, leader, release_ns)
+    pool = case.pools[-1]
+    after = [r for r in case.records if r.entry.first_time > release_ns + ENABLE_WINDOW_NS + 2 * case.jitter_ns]
+    if len(after) < 50 or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in after):
+        raise ValueError(f"{case.name}: {len(after)} sections after the reset")
+    case.notes.append(f"link {leader} leads by {lead} words, reset {release_ns - assert_ns:.0f} ns; "
+                      f"{len(after)} later sections with all four lanes")
+    finish(case)
+    return case
+
+
 HEAD_BUILDERS = {
     "lagging_at_head": lagging_at_head,
     "lagging_walk_at_head": lagging_walk_at_head,
     "corrupt_frame_id": corrupt_frame_id,
     "paused_stream": paused_stream,
+    "leader_rx_reset": leader_rx_reset,
 }
 
 

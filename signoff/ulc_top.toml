@@ -243,3 +243,9 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=paused_stream"]
 timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=leader_rx_reset"]
+timescale = "1ns/1ps"
