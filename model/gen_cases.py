@@ -2239,12 +2239,49 @@ def leader_rx_reset(seed=189):
     return case
 
 
+ONE_TIME_FRAMES = 40
+
+
+def late_lane_one_time(seed=191):
+    """Links at +-100 ppm, AGE_LIMIT 200 to 500, one link 200 to 1,000 words (0.5 to 2.5 us)
+    behind the other three, and 40 frames of one or two sections, all of one eAxC and one symbol
+    time, then idle. The pool sends each section on age before the late lane delivers it, and
+    moves the late lane's position, so each of its copies has the latest claimed time of its
+    eAxC and is refused. Each section must be sent once, without the late lane."""
+    case = Case("late_lane_one_time", seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    rng = case.rng
+    case.top_config.age_limit = rng.randint(200, 500)
+    case.rx_period = [2.559744, 2.560256, 2.559744, 2.560256]
+    late = rng.randint(0, 3)
+    case.go_ns = [GO + rng.randint(0, 4) * WORD_NS for _ in range(4)]
+    case.go_ns[late] = GO + rng.randint(200, 1000) * WORD_NS
+    number = 0
+    for _ in range(ONE_TIME_FRAMES):
+        sections = []
+        for _ in range(rng.randint(1, 2)):
+            size = rng.randint(1, 3)
+            sections.append(SectionPlan(0x300 + number, rng.randint(0, 24 - size), size))
+            number += 1
+        case.add_frame(FramePlan(6, 0x3A, 7, 1, 11, sections))
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    check_late(case, [late], number)
+    case.notes.append(f"link {late} starts {(case.go_ns[late] - GO) / WORD_NS:.0f} words late, "
+                      f"AGE_LIMIT {case.top_config.age_limit}")
+    finish(case)
+    return case
+
+
 HEAD_BUILDERS = {
     "lagging_at_head": lagging_at_head,
     "lagging_walk_at_head": lagging_walk_at_head,
     "corrupt_frame_id": corrupt_frame_id,
     "paused_stream": paused_stream,
     "leader_rx_reset": leader_rx_reset,
+    "late_lane_one_time": late_lane_one_time,
 }
 
 
