@@ -346,9 +346,11 @@ class Pool:
             time = section_time(key)
             if not latest:
                 self.latest = {}
-            if key[4] not in self.latest or earlier(self.latest[key[4]], time):
+            prior = self.latest.get(key[4])
+            if prior is None or earlier(prior, time):
                 self.latest[key[4]] = time
-            self.last_key[key[4]] = key
+            if prior is None or not earlier(time, prior):
+                self.last_key[key[4]] = key
             self._claimed(when)
         elif kind == "add" and place in self._live_inserts():
             self.ring[place].added[lane] = delivery
