@@ -95,13 +95,13 @@ The plan was reviewed against the requirements before design work, by working co
      - A section lost on the leading link never enters the pool. The other three lanes find no match for it under a pure look-ahead rule and drop it, so it is lost from all four radio units.
      - high
      - A lagging lane in step whose compares show a later section of the lost section's eAxC inserts it at the head, and the other lanes join it by key. Where no compare shows one (several sections of the eAxC in one symbol, or more than three sections of other eAxCs after it), the section is still lost at every lane, a known limitation (interface specification, section Deskew pool; plan, section "Deskew pool: walk and inserts").
-     - ``leader_loss`` (three inserts, six joins); ``loss`` (its section lost on the leader has neighbours of the same time and is still lost)
+     - ``leader_loss`` (three inserts, six joins); ``corrupt_frame_id`` (one insert); ``lagging_at_head`` (a section whose neighbours show no later time, dropped at every lane without moving the lagging lanes); ``loss`` (its section lost on the leader has neighbours of the same time and is still lost)
      - passed for ``leader_loss``; open for sections whose neighbours show no later time
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A lane that ends up ahead of the others adds again from its first section later than every time claimed for its eAxC. The bound is stated for a read every 6 cycles, as measured. In congested pipes a bounded model check found reads 17 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
-     - ``lost_frame``, ``lost_frames``, ``loss`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``
+     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A walk that reaches the head waits there, and the lane claims at the head with the next descriptor that reaches it, so a lane that lags the leading lane is not moved past its own sections. The bound is stated for a read every 6 cycles, as measured. In congested pipes a bounded model check found reads 17 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
+     - ``lost_frame``, ``lost_frames``, ``loss`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``; for a walk that reaches the head, ``lagging_walk_at_head`` and ``leader_rx_reset``
      - passed, with the bound at ``W`` = 6
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.

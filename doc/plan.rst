@@ -918,7 +918,15 @@ once (``skipped_cut``). They touch ``ulc_deskew_pool``, ``ulc_pool_lane``,
 the directed runs ``lost_frame``, ``lost_frames`` and ``leader_loss`` failed
 on the pool (a lane shut out until the links paused, and sections lost on the
 leading link dropped at every lane). It touches ``ulc_deskew_pool``,
-``ulc_pool_lane`` and ``ulc_pool_tail``.
+``ulc_pool_lane`` and ``ulc_pool_tail``. A fourth change revises the head
+claims, because six directed runs failed on the pool with the walk and the
+inserts: a lagging lane claimed at the head and passed its own later sections
+(``lagging_at_head``, ``lagging_walk_at_head``), one corrupt frameId or a
+paused stream blocked its eAxC (``corrupt_frame_id``, ``paused_stream``), the
+lagging lanes walked past their own sections after the leading link's receive
+reset (``leader_rx_reset``), and a late lane sent sections of the latest time
+again (``late_lane_one_time``). It touches ``ulc_deskew_pool`` and
+``ulc_pool_lane`` (section Deskew pool: walk and inserts).
 
 The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
 434.16 by 234.9 um (101,984 um2; 70,818 um2 outside the four lanes), with a
