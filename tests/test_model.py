@@ -447,16 +447,29 @@ def test_pool_lane_later_than_the_latest_claimed_time_is_dropped():
     assert pool.counters.section_drops == [0, 0, 0, 12]
 
 
-def test_pool_lane_ahead_claims_a_later_time_after_passing_the_head():
+def test_pool_lane_level_with_the_head_claims_a_later_time_after_passing_it():
     # lane 0 leads by 10 ns and loses symbol 4: its search for symbol 5 passes the others'
-    # section of symbol 4 at the head, and it claims symbol 5 there because that time is later
+    # section of symbol 4 at the head within 127 cycles of its claim, so lane 0 is level with
+    # the leading lane and claims symbol 5 there because that time is later
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
-    deliveries = [_timed(lane, 0, 300.0 * k + (0 if lane == 0 else 10.0), symbol=k)
+    deliveries = [_timed(lane, 0, 100.0 * k + (0 if lane == 0 else 10.0), symbol=k)
                   for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
     pool.run(deliveries)
     assert [e.key[3] for e in pool.ring] == list(range(8))
     assert [sorted(e.added) for e in pool.ring][4:6] == [[1, 2, 3], [0, 1, 2, 3]]
     assert 0 in pool.ring[4].passed and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lane_past_an_old_head_section_waits_for_its_next_descriptor():
+    # as above with 300 ns between symbols: the head section's last claim is older than 127
+    # cycles, so lane 0 may lag the others, drops symbol 5 and claims symbol 6 at the head
+    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    deliveries = [_timed(lane, 0, 300.0 * k + (0 if lane == 0 else 10.0), symbol=k)
+                  for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
+    pool.run(deliveries)
+    assert [e.key[3] for e in pool.ring] == list(range(8))
+    assert [sorted(e.added) for e in pool.ring][4:7] == [[1, 2, 3], [1, 2, 3], [0, 1, 2, 3]]
+    assert pool.counters.section_drops == [1, 0, 0, 0]
 
 
 def test_pool_lane_entering_ahead_claims_its_first_later_time():
