@@ -502,6 +502,8 @@ Threshold voltages and scan
 
 LVT is the base flavour and gives the flops and clock buffers. RVT serves non-critical logic and hold buffers, and SLVT is used on critical paths up to 32% of cells.
 
+The repairs turn cells to SLVT wherever that mends a path, and nothing turns them back when later steps leave the path with slack to spare. The top's routed ECO therefore ends with a threshold recovery. SLVT cells that keep at least 50 ps of setup slack on every path through them, in both modes and at both corners, go back to their LVT twins, the most slack first, until SLVT is 30% of the top's cells. A swap is taken back if it leaves hold through the cell or its input drivers under the flow's 10 ps margin, or its output slew within 10% of the limit. LVT and SLVT cells of the kit differ only in their implant layers, so no wire moves. Registers and clock cells keep their flavour, since their clock pins load the balanced tree. The 50 ps covers the 8 to 10 ps by which sign-off has read the top's long pool paths worse than the flow (top-10), so that a path slowed by the recovery stays about as far from failing as the layout's worst end.
+
 Scan flops are SDFH, which has only an inverted output. Each chain stays within one clock domain and one level, never ends on the first stage of a synchronizer, and runs from the level's ``scan_in`` to its ``scan_out``. Chains shift at 100 MHz with scan_clk on every root. The top has no rx_clk flops of its own, because each ``pcs`` bus goes through port buffers straight to its lane's input registers.
 
 .. list-table::

@@ -51,6 +51,15 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/ulc_top/post_cts.tcl
 # extracted wires with this much in hand
 export ECO_SETUP_MARGIN = 25
 
+# Threshold recovery at the end of the ECO: SLVT cells with 50 ps of setup
+# in hand go back to LVT until they are 30% of the top's cells, two points
+# under the limit, so that a rebuild that adds a few hundred cells still
+# passes. Sign-off read the long pool paths 8 to 10 ps worse than the flow
+# (top-10c, top-10f, top-10g), so a path slowed here stays about as far
+# from failing as the layout's worst end.
+export VT_RECOVERY_SHARE = 30
+export VT_RECOVERY_SETUP_MARGIN = 50
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/ulc_top/pre_final_report.tcl
 

@@ -1,6 +1,7 @@
 # Setup ECO on the routed top: timing from the extracted wires, repair by
 # sizing and threshold swaps on the failing paths, hold kept in both modes,
-# then the changed nets routed again, and a routed repair of the late nets
+# then the changed nets routed again, a routed repair of the late nets, and
+# SLVT cells with slack to spare turned back to LVT
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(LAYER_PARASITICS_FILE)
@@ -112,5 +113,8 @@ global_connect
 check_placement -verbose
 
 extracted_timing
+report_both
+
+source $::env(FLOW_SCRIPTS)/ulc_top/vt_recovery.tcl
 report_both
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -48,7 +48,7 @@ The RTL is frozen as of a2acc49. Four changes have been made since, each for fai
 
 ## Open work
 
-- The top's SLVT share is 32.2% of its own cells (36,102 of 112,188), 0.2 points over the 32% that the project's own check applies to each level; the lane is at 6.9% and the whole design at 18.9% (own checks of sign-off run pool-2). The repairs of layout pool-2d swapped more cells to SLVT than those of fix-1e (24.7%), and the layout ended at +41.9 ps in sign-off, so the share has room. A recovery that turns SLVT cells with over 100 ps of slack in both modes back to LVT, which share their footprint, took an older layout from 33.7% to 30.0% with no slack change (run record top-10), but it is not in the flow and was not run on this layout.
+- The top's SLVT share is 32.2% of its own cells (36,102 of 112,188), 0.2 points over the 32% that the project's own check applies to each level; the lane is at 6.9% and the whole design at 18.9% (own checks of sign-off run pool-2). The repairs of layout pool-2d swapped more cells to SLVT than those of fix-1e (24.7%), and the layout ended at +41.9 ps in sign-off, so the share has room. A recovery that turns SLVT cells with over 100 ps of slack in both modes back to LVT, which share their footprint, took an older layout from 33.7% to 30.0% with no slack change (run record top-10). The top's routed ECO now ends with such a recovery, at a 50 ps setup margin down to 30%. On a rebuild of pool-2d with it (trial layout slvt-1) it turned 2,446 cells back to LVT, which took the top to 30.0% (33,656 of 112,188 cells) and the whole design to 17.9%, with the flow's setup (+39.1 ps at SS) and hold (+11.9 ps at FF) unchanged. Sign-off has not been run on that layout.
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e or pool-2d.
 - A section lost on the leading link is inserted by the lagging lanes only where one of them finds a later section of its eAxC among its four compares (review row S2). With several sections of one eAxC in a symbol, or more than three sections of other eAxCs after it, the section is still lost at every lane; `loss` has such a section. A tentative insert that a walk confirms would cover this, but needs the tail to withdraw a section and was not built. Four inserts can be in the pool at once, and no run makes a fifth. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
