@@ -247,7 +247,9 @@ class Pool:
         last_key = self.last_key.get(key[4]) if latest else None
         latest = latest.get(key[4])
         later = latest is None or earlier(latest, time)
-        if last_key == key or any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
+        # the pool keeps the rest of the last claimed key beside the latest time, not its own time
+        repeat = last_key is not None and latest == time and last_key[5:] == key[5:]
+        if repeat or any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
             return "drop", "head"
         if pushed and not later:
             return "drop", "head"
@@ -346,11 +348,9 @@ class Pool:
             time = section_time(key)
             if not latest:
                 self.latest = {}
-            prior = self.latest.get(key[4])
-            if prior is None or earlier(prior, time):
+            if key[4] not in self.latest or earlier(self.latest[key[4]], time):
                 self.latest[key[4]] = time
-            if prior is None or not earlier(time, prior):
-                self.last_key[key[4]] = key
+            self.last_key[key[4]] = key
             self._claimed(when)
         elif kind == "add" and place in self._live_inserts():
             self.ring[place].added[lane] = delivery
@@ -453,7 +453,9 @@ class Pool:
 
     def _refused(self, key, sent: int, latest):
         sent_time = self._sent_latest(key[4], sent)
-        return ((latest and self.last_key.get(key[4]) == key)
+        last_key = self.last_key.get(key[4])
+        return ((latest and last_key is not None and latest.get(key[4]) == section_time(key)
+                 and last_key[5:] == key[5:])
                 or any(entry.key == key for entry in self.ring[max(0, sent + 1 - RECENT_SENT):sent + 1])
                 or (self.ring and self.ring[-1].key == key)
                 or len(self._live_inserts()) >= INSERTS

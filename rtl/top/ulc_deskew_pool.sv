@@ -189,7 +189,7 @@ module ulc_deskew_pool (
   logic             sent_new;
 
   // Latest claimed time of each eAxC, and the rest of the key of its last
-  // claim at that time, taken from the head header register a cycle after each grant and
+  // claim, taken from the head header register a cycle after each grant and
   // forgotten after 65,536 cycles without a header claim. They are kept per
   // eAxC because the time of a U-plane stream rises only within its eAxC, and
   // a frame with symInc may carry a later symbol than the next frame of
@@ -757,7 +757,7 @@ module ulc_deskew_pool (
     if (header_claim_q && !insert_claim_q && (!latest_known[head_eaxc] || (head_step != '0 && !head_step[23]))) begin
       latest_time[head_eaxc] <= head_time;
     end
-    if (header_claim_q && !insert_claim_q && (!latest_known[head_eaxc] || !(head_step[23] && head_step[22:0] != '0))) begin
+    if (header_claim_q && !insert_claim_q) begin
       latest_rest[head_eaxc] <= head_word[57:27];
     end
   end
