@@ -95,3 +95,7 @@ pool-2a,040c383 on the 99538 um2 die,ulc_top,place,-331.3 (flow),-37470.8,+156.9
 pool-2b,ac6c7a2 on the 99538 um2 die,ulc_top,place,-102.5 (flow),-364.5,not read,not read,not run,not run,not run,not read,99538,not read
 pool-2c,76c3f80 on the 99538 um2 die,ulc_top,place,+12.3 (flow),0.0,not read,not read,not run,not run,not run,not read,99538,53.9
 pool-2d,f5d823a,ulc_top,final,+39.1 (flow),0.0,+144.4 (flow),+144.4 (flow),+11.9 (FF flow),not recorded,0 (router),not read,101984,51.7
+pool-3a,05653c6 (6 threads),ulc_top,final,+17.4 (flow),0.0,+185.9 (flow),+185.9 (flow),+11.7 (FF flow),not recorded,0 (router),not read,101984,not read
+pool-3b,0b00de5,ulc_top,final,-232.1 (flow),-1997.9,not read,not read,+11.6 (FF flow),not recorded,0 (router),not read,101984,not read
+slvt-1,4c6a124 with the threshold recovery,ulc_top,final,+39.1 (flow),0.0,+144.4 (flow),+144.4 (flow),+11.9 (FF flow),not recorded,0 (router),not read,101984,51.7
+pool-3c,1e28f70,ulc_top,final,+17.4 (flow); +23.1 (sign-off),0.0,+185.9 (flow),+185.9 (flow),+11.7 (FF flow); +11.3 (sign-off),not recorded,0 (router),80777 (synthesized),101984,51.8
