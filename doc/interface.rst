@@ -440,7 +440,7 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane, except that an insert takes its place at the head when it is claimed (below). A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below), and by a lane that has not been placed since an earlier search of it reached the head without a match, where its descriptor differs in eAxC or time from the one before it. A search that passes only the open head section still leads where that section is an insert (below), because a lane whose position is at an insert stood at the head when it was made. It also claims where the head section took its last claim (header or PRB) within the last 127 cycles and the section's time is later than the latest claimed time of its eAxC, because the lane is then level with the leading lane. A lane that has just entered claims only a section whose time is not earlier than the latest claimed time of its eAxC, and once its search has passed the open head section, unless that section is an insert, only one whose time is later. A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC. The search of any other lane that reaches the head ends without a match, and the lane keeps its position. Such a lane has passed sections that are either lost on its own link or still to come on it, with a section that the leading link lost, and one descriptor cannot tell these apart. A lagging lane finds its next section at its position, and a lane that lost the sections it passed reaches the head again with its next descriptor and claims there. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below), and by a lane that has not been placed since an earlier search of it reached the head without a match, where its descriptor differs in eAxC or time from the one before it. A search that passes only the open head section still leads where that section is an insert (below), because a lane whose position is at an insert stood at the head when it was made. It also claims where the head section took its last claim (header or PRB) within the last 127 cycles and the section's time is later than the latest claimed time of its eAxC, because the lane is then level with the leading lane. A lane that has just entered claims only a section whose time is not earlier than the latest claimed time of its eAxC, and once its search has passed the open head section, unless that section is an insert, only one whose time is later. A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC. The search of any other lane that reaches the head ends without a match, and the lane keeps its position. Such a lane has passed sections that it either lost on its own link or has still to deliver, and in the second case its own section was lost on the leading link. One descriptor cannot tell these apart. A lagging lane finds its next section at its position, and a lane that lost the sections it passed reaches the head again with its next descriptor and claims there. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. Beside it the pool keeps the sectionId, startPrbu and PRB count of the last section claimed for the eAxC, and a key counts as that of the last section claimed for its eAxC where its time equals the latest claimed time and these fields equal the ones kept. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim, or of the start of a section's send, may see the latest claimed time, the last claimed section and the last four sections sent from before or after it.
 
