@@ -488,6 +488,7 @@ These cases are still lost or sent wrongly, and are known limitations of the rul
 - A section that arrives again at the leading lane is refused only while it is the last section claimed for its eAxC or one of the last four sent, and at a lane that has just entered also where its time is earlier than the latest claimed time. Otherwise the lane claims it and it is sent a second time. This can happen where a link repeats a section after more than four others, for example of an eAxC that has several sections in one symbol.
 - Where a lane that runs ahead of the others claims later sections before they deliver the sections in between, a lagging lane whose sections are missing from the pool inserts them only under the rule above. Otherwise it drops one and claims the next at the head, and then passes the sections claimed by the lane ahead, which go out without it.
 - A leading link that loses two frames in a row, with different eAxC or time, makes each lagging lane claim the second at the head and pass the sections claimed since.
+- A lane that lags the leading lane by less than 127 cycles, and whose section the leading link lost, claims it at the head after passing only the open head section, which then goes out without that lane.
 
 Configuration ring
 ------------------

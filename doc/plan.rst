@@ -974,7 +974,7 @@ A section that the leading link lost never enters the pool through that lane. A 
 
 The reasoning needs a section of the same eAxC with a later time among the lane's four compares. Where the lost section's neighbours of its eAxC carry the same time (several sections in one symbol), or more than three sections of other eAxCs follow it, no compare shows it, the lane walks, and the section is lost at every lane as before. A tentative insert that the walk confirms later would cover those cases, but it needs the tail to withdraw a section, and a first version of such inserts grew the pool by 14,000 to 18,000 cells, so it was not built. The design review keeps this part of row S2 open.
 
-A search that reaches the head after passing sections has either lost them on its own link, or lags the leading lane and carries a section that the leading link lost. A claim there moves the lane to the head, and in the second case it passes the sections that the lane still delivers, which then go out without it (with the leading link 1 us ahead, every later section until the lane's next placement). One descriptor cannot tell the cases apart, but the next one can: a lagging lane finds its next section at its position, while a lane that lost the sections it passed reaches the head again. So the first search drops its section and keeps the position, and the second claims at the head, unless both descriptors have the same eAxC and time, as the sections of one lost frame do. A lane that lost sections and leads therefore loses one more section, except where it passed only the open head section: if that section is an insert, the lane stood at the head when it was made and leads, and if the section took its last claim within the last 127 cycles, the lane is level with the leading lane (``leader_lost_section``). The 127 cycles are about 50 link words, well under a lagging lane's lag in the runs that lose a section on the leading link (40 words and more, with several sections in between). The lagging lane's own section stays lost unless an insert catches it (row S2).
+A search that reaches the head after passing sections has either lost them on its own link, or lags the leading lane and carries a section that the leading link lost. A claim there moves the lane to the head, and in the second case it passes the sections that the lane still delivers, which then go out without it (with the leading link 1 us ahead, every later section until the lane's next placement). One descriptor cannot tell the cases apart, but the next one can: a lagging lane finds its next section at its position, while a lane that lost the sections it passed reaches the head again. So the first search drops its section and keeps the position, and the second claims at the head, unless both descriptors have the same eAxC and time, as the sections of one lost frame do. A lane that lost sections and leads therefore loses one more section, except where it passed only the open head section: if that section is an insert, the lane stood at the head when it was made and leads, and if the section took its last claim within the last 127 cycles, the lane is level with the leading lane (``leader_lost_section``). The 127 cycles are about 45 link words. A lane that lags the leading lane by less than that, and whose own section the leading link lost, is taken as level with it: it claims at the head, and the head section that it passed goes out without it (``lagging_walk_at_head`` therefore draws leads of 70 words and more). The lagging lane's own section stays lost unless an insert catches it (row S2).
 
 A time earlier than the latest claimed one does not prove that a section was sent. A single frameId corrupted to a later value (its FCS is wrong, but the frame has already passed on) makes the real sections of that eAxC look earlier until their time passes it, and a stream that pauses for more than 128 frames comes back with a time that counts as earlier. Times therefore refuse a head claim only for lanes that may carry a section sent already: a lane whose position the tail has moved, which is later than ``AGE_LIMIT``, and a lane that has just entered. A late lane's section with the latest claimed time was claimed by the other lanes first, so for such a lane an equal time is refused too, and two sections of one eAxC and time are no longer sent twice. A lane in step finds every section that is still in the pool, and the keys of the last section claimed for each eAxC and of the last four sent catch a link that repeats a section.
 

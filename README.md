@@ -52,7 +52,7 @@ The RTL is frozen as of a2acc49. Five changes have been made since, each for fai
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e, pool-2d or pool-3c.
 - A section lost on the leading link is inserted by the lagging lanes only where one of them finds a later section of its eAxC among its four compares (review row S2). With several sections of one eAxC in a symbol, or more than three sections of other eAxCs after it, the section is still lost at every lane; `loss` has such a section. A tentative insert that a walk confirms would cover this, but needs the tail to withdraw a section and was not built. Four inserts can be in the pool at once, and no run makes a fifth. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
 - A lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames` and `loss` with W = 6, the read interval measured at line rate (review row S3). A bounded model check of the pipes found reads up to 17 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
-- The head-claim rules leave these cases, which the interface specification states (section Deskew pool). A section that a link repeats after more than four others is sent again at the leading lane, unless it is the last section claimed with the latest time of its eAxC. A lane that enters more than one section ahead of the others claims sections that the others reach the head past: their section in between is dropped, and where it has no later section of its eAxC among their compares, their next one claims at the head and passes the sections of the lane ahead, which go out without them; `lane_enters_ahead` and `lane_returns_ahead` therefore accept missing sections and lanes for 250 ns after the lane enters. A leading link that loses two frames in a row, of different eAxC or time, makes each lagging lane claim the second at the head in the same way; no run loses two such frames. A lane that lost sections and leads drops one more section before it claims at the head, unless it passed only the open head section within 127 cycles of that section's last claim, or an insert. The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. The frameId wrap from 255 to 0 is tested in the model's unit tests only.
+- The head-claim rules leave these cases, which the interface specification states (section Deskew pool). A section that a link repeats after more than four others is sent again at the leading lane, unless it is the last section claimed with the latest time of its eAxC. A lane that enters more than one section ahead of the others claims sections that the others reach the head past: their section in between is dropped, and where it has no later section of its eAxC among their compares, their next one claims at the head and passes the sections of the lane ahead, which go out without them; `lane_enters_ahead` and `lane_returns_ahead` therefore accept missing sections and lanes for 250 ns after the lane enters. A leading link that loses two frames in a row, of different eAxC or time, makes each lagging lane claim the second at the head in the same way; no run loses two such frames. A lane that lags the leading lane by less than 127 cycles and whose section the leading link lost claims it after passing the open head section, which then goes out without that lane; no run makes this case. A lane that lost sections and leads drops one more section before it claims at the head, unless it passed only the open head section within 127 cycles of that section's last claim, or an insert. The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. The frameId wrap from 255 to 0 is tested in the model's unit tests only.
 - The pool compares keys without rb, although the interface specification lists rb in the key (found by reading; the release does the same, and no run has two sections that differ only in rb).
 - A pool lane's word buffer of six slots can overflow in legal traffic. A bounded model check of the four pipes with four lanes modelled from the lane's count and offer registers lost a word 11 cycles from idle: a tail read in the cycle in which the lane reaches three words starts a run of delayed writes into its bank, and a nearly full lane nearer the tail then goes first. Seven or eight slots and three other rank orders fail the same way. The lane then sits out the rest of its section and counts it in `SECTION_DROPS`. The bench and the 332 traffic runs of run record buffer-1 never lost a word (plan, section Pool lane word buffer). The model check ran from a scratch folder and is not in the repository. The sit-out of a placed lane is reached by no bench run, and where the lane that sits out leads, the rest of its head section is sent as zeros for every lane.
 - The Murphi models (`make model`) check the look-ahead rules without the reserve step, the head-claim rules by time, the walk and the inserts; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
