@@ -1049,6 +1049,19 @@ def header_claim_wait(seed=135):
     return case
 
 
+def header_claim_wait_lane(lane, seed):
+    """header_claim_wait with the lane trading links with lane 3, so that it sits out the long
+    section and its header claim for the next section waits at the head while the leader still
+    claims PRBs of the open long section. The lane must still claim that header, reserve the
+    rest of the long section and add to every later section. Where lane 0 sits out, lane 3
+    leads on its link."""
+    case = claim_case(f"header_claim_wait_lane{lane}", seed, WAIT_LEAD_NS, sitting=(lane,), trade=(lane, 3))
+    long_entry, _ = claim_entries(case, lane)
+    sit_out_alternatives(case, lane, long_entry)
+    finish(case)
+    return case
+
+
 def header_claim_pair(seed=137, apart_ns=0.0, name="header_claim_pair"):
     """As header_claim, but lanes 1 and 3 both rejoin 156.3 ns ahead of lane 0, on links of the
     same period whose frames have the same length (both carry a VLAN tag), and start in the same
@@ -1085,13 +1098,22 @@ def header_claim_pair_apart(seed=137):
     return header_claim_pair(seed, apart_ns=2 * 2.56, name="header_claim_pair_apart")
 
 
-def claim_case(name, seed, lead_ns, split_gap_ns=0.0, sitting=(3,), apart_ns=0.0):
-    """sitting: the lanes that rejoin ahead of lane 0 and sit out the long section; each later
-    one starts apart_ns after the one before it."""
+def claim_case(name, seed, lead_ns, split_gap_ns=0.0, sitting=(3,), apart_ns=0.0, trade=()):
+    """sitting: the lanes that rejoin ahead of the leader and sit out the long section; each later
+    one starts apart_ns after the one before it. trade: two lanes that trade links. The leader is
+    the lane on link timing 0, which is lane 0 unless it trades."""
     case = Case(name, seed)
     common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
-    case.rx_period = [2.559744, 2.560256, 2.56, 2.56]
-    case.go_ns = [GO, GO + 40.0, GO + 350.0, GO]
+    links = list(range(4))
+    if trade:
+        first, second = trade
+        links[first], links[second] = links[second], links[first]
+    leader = links.index(0)
+    case.leader = leader
+    periods = [2.559744, 2.560256, 2.56, 2.56]
+    starts = [GO, GO + 40.0, GO + 350.0, GO]
+    case.rx_period = [periods[links[lane]] for lane in range(4)]
+    case.go_ns = [starts[links[lane]] for lane in range(4)]
     for lane in sitting:
         case.rx_period[lane] = 2.56
         case.go_ns[lane] = GO
@@ -1117,9 +1139,9 @@ def claim_case(name, seed, lead_ns, split_gap_ns=0.0, sitting=(3,), apart_ns=0.0
     case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
     case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
 
-    # the sitting links start with the long section's frame, ahead of link 0
+    # the sitting links start with the long section's frame, ahead of the leader
     for order, lane in enumerate(sitting):
-        case.go_ns[lane] += (frame_start(case, 0, long_index) - lead_ns - frame_start(case, lane, long_index)
+        case.go_ns[lane] += (frame_start(case, leader, long_index) - lead_ns - frame_start(case, lane, long_index)
                              + order * apart_ns)
     case.release_ns = case.go_ns[sitting[0]] - 300.0
     for lane in sitting:
@@ -1144,31 +1166,33 @@ def claim_case(name, seed, lead_ns, split_gap_ns=0.0, sitting=(3,), apart_ns=0.0
 
 
 def check_header_claim(case, long_index, release_ns, lane=3):
-    """The lane delivers the long section ahead of lane 0, with at least 30 sections in the
+    """The lane delivers the long section ahead of the leader, with at least 30 sections in the
     pool when it rejoins, and every lane adds to every PRB of the long section."""
     pool = case.pools[-1]
     sections = case.plan[long_index].sections
     entry = next(e for e in pool.ring if e.key[5] == sections[0].section_id)
     if sorted(entry.added) != [0, 1, 2, 3] or entry.late or pool.counters.lost_prbs:
         raise ValueError(f"{case.name}: the long section has lanes {sorted(entry.added)}")
-    lead = entry.added[0].time - entry.added[lane].time
+    leader = case.leader
+    lead = entry.added[leader].time - entry.added[lane].time
     if not 100.0 < lead < 200.0:
-        raise ValueError(f"{case.name}: lane {lane} leads lane 0 by {lead:.0f} ns")
+        raise ValueError(f"{case.name}: lane {lane} leads lane {leader} by {lead:.0f} ns")
     waiting = sum(1 for e in pool.ring if e.first_time < entry.added[lane].time
                   and max(d.time for d in e.added.values()) > release_ns)
     if waiting < 30:
         raise ValueError(f"{case.name}: {waiting} sections in the pool at lane {lane}'s search")
-    case.notes.append(f"lane {lane} leads lane 0 by {lead:.0f} ns over {waiting} sections in the pool")
+    case.notes.append(f"lane {lane} leads lane {leader} by {lead:.0f} ns over {waiting} sections in the pool")
 
 
 def claim_entries(case, lane=3):
-    """The long section and the one after it, which the lane must claim while lane 0 still
+    """The long section and the one after it, which the lane must claim while the leader still
     delivers the long one."""
     pool = case.pools[-1]
+    leader = case.leader
     long_entry = next(e for e in pool.ring if e.key[5] == 0x200)
     next_entry = next(e for e in pool.ring if e.key[5] == 0x201)
     header = next_entry.added[lane].time
-    unclaimed = sum(1 for t in long_entry.added[0].prb_times if t > header)
+    unclaimed = sum(1 for t in long_entry.added[leader].prb_times if t > header)
     if pool.ring.index(next_entry) != pool.ring.index(long_entry) + 1 or unclaimed < 4:
         raise ValueError(f"{case.name}: {unclaimed} PRBs of the long section left at lane {lane}'s header")
     case.notes.append(f"{unclaimed} PRBs of the long section left to claim at lane {lane}'s header")
@@ -1382,6 +1406,9 @@ BUILDERS = {
     "header_claim": header_claim,
     "header_claim_gap": header_claim_gap,
     "header_claim_wait": header_claim_wait,
+    "header_claim_wait_lane0": lambda: header_claim_wait_lane(0, 139),
+    "header_claim_wait_lane1": lambda: header_claim_wait_lane(1, 143),
+    "header_claim_wait_lane2": lambda: header_claim_wait_lane(2, 147),
     "header_claim_pair": header_claim_pair,
     "carrier_zero": carrier_zero,
 }

@@ -135,6 +135,12 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=header_claim_wait_lane0", "+test=header_claim_wait_lane1", "+test=header_claim_wait_lane2"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=header_claim_pair"]
 timescale = "1ns/1ps"
 
