@@ -991,8 +991,9 @@ CLAIM_LEAD_NS = 157.5
 CLAIM_GAP_NS = 300.0
 
 # A lead just under that range should bring one of lane 0's PRB claims up against lane 3's
-# header request, so that the header claim waits a cycle. No run has shown the wait inside the
-# pool; the outcome that the case checks is the same with or without it.
+# header request, so that the header claim waits a cycle. A lane that takes a waiting header
+# claim as a full pool fails the run, so the wait does happen; the outcome that the case
+# checks is the same with or without it.
 WAIT_LEAD_NS = 155.2
 
 # Links 1 and 3 of header_claim_pair run 0.2 ns apart in the bench's clocks, so their

@@ -19,7 +19,7 @@ The design is **signed off** at commit 1e28f70, which revises the pool's head cl
 | IR drop | at most 1% lane, 2% top | lane 0.20%; top 1.25% | sign-off run pool-3 |
 | power, workload at TT | reported | top 148.2 mW with four lanes at 7.5 mW each | sign-off run pool-3 |
 | combined RE rate | at least 734 MRE/s | 1,221.1 | sign-off run pool-3 |
-| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the 29 directed runs of the extra benches pass in the coverage check, and `header_claim_pair` passes in the own checks | sign-off run pool-3 and its own checks |
+| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the 29 directed runs of the extra benches pass in the coverage check, and `header_claim_pair` passes in the own checks; three more added since (`header_claim_wait_lane0` to `header_claim_wait_lane2`) pass in CI | sign-off run pool-3 and its own checks; CI |
 | coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.6% and 97.9% (95.8% and 95.2% by the twelve runs alone) | sign-off run pool-3 |
 | mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 27 of 30, 17 of 20 | sign-off run pool-3 |
 | lane cells | about 26,000 | 24,368 synthesized, `EB_DEPTH` 16 | sign-off run pool-3 |
@@ -58,7 +58,7 @@ The RTL is frozen as of a2acc49. Five changes have been made since, each for fai
 - The Murphi models (`make model`) check the look-ahead rules without the reserve step, the head-claim rules by time, the walk and the inserts; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
 - The reference model leaves out the lanes' header caches and word buffers, so it has no search that outgrows the buffer and then claims nothing. It places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it). The generator refuses a case where a pushed walking lane may find its section at its position, since the RTL makes that compare only where the header is at hand.
 - Parser cases that the model and the RTL settle differently, or that no run reaches: a frame cut in a section's last four bytes, where the four FCS bytes complete the section and the lane counts no truncation while the model counts one; an eCPRI payload size that ends inside a section, which the RTL fills with zeros and the model reads on; frames less than 9 bytes apart, which the model never writes; and a frame whose bytes end inside its first section header, which the lane counts as received with no section and no drop. A write lost to a full elastic buffer is counted in `EB_OVERFLOWS` only inside a frame or at a start word.
-- Mutants survive at both levels (27 of 30 each; 17 and 16 of 20 in control logic). At the top, 2 (the pool's header space check), 5 (the noise meter's guard) and 16 (the weighting's zero beats), and in control logic 95 (a placed lane's sit-out on a full word buffer), 108 (a pool lane's prefetch) and 109 (removal of a lane's waiting words); at the lane, 10, 23 and 30, and in control logic 99, 106, 107 and 109 (sign-off run pool-3). The integration notes list them; each needs a better test.
+- Mutants survive at both levels (27 of 30 each; 17 and 16 of 20 in control logic). At the top, 2 (the pool's header space check, which the runs `header_claim_wait_lane0` to `header_claim_wait_lane2`, added after sign-off run pool-3, now catch for each lane in a verilator build of the bench; sign-off's mutant check has not been run with them), 5 (the noise meter's guard) and 16 (the weighting's zero beats), and in control logic 95 (a placed lane's sit-out on a full word buffer), 108 (a pool lane's prefetch) and 109 (removal of a lane's waiting words); at the lane, 10, 23 and 30, and in control logic 99, 106, 107 and 109 (sign-off run pool-3). The integration notes list them; each needs a better test.
 - The top takes 80,315 cells of its own (sign-off size check of sign-off run pool-3) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1), the walk and the inserts to 80,479 (sign-off run pool-2), and the revised head claims to 80,777 (sign-off run pool-3).
 - The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +8.8 ps at FF (own checks of sign-off run pool-3).
 - `make flow-check-ulc_top`, the CI gate's script run on the placed top (not part of CI), passes in functional mode and with every macro orientation of the floorplan, but fails in shift mode on 7 unconstrained endpoints: the D pins of the top's core reset copies (`lane_core_rst`, `node_core_rst`, `output_core_rst`, `pool_core_rst`), whose only paths come from the raw reset through the synchronizer's bypass, which the shift constraints make false. Sign-off's constrained check passes. Whether release 1.0 failed the same way was not run.
