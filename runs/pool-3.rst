@@ -189,3 +189,11 @@ lane and 17.3% over the design, flat func setup +17.7 ps at SS, flat shift
 hold +8.8 ps at FF, core_clk insertion 505.1 ps and skew 61.5 ps at SS with
 the SRAM pins, latency 28 cycles, every scan chain (14 at the top with
 39,857 flops), the four-state run and the six no-slip runs.
+
+After the sign-off, the runs ``header_claim_wait_lane0`` to
+``header_claim_wait_lane2`` were added for the surviving mutant 2, a lane
+that takes its waiting header claim as a full pool. Each makes that lane's
+header claim wait while the leading lane claims PRBs, and each fails in a
+verilator build of the bench with the mutant in its own lane (lane 3's is
+caught by ``header_claim_wait``). Sign-off's mutant check has not been run
+with them.
