@@ -1608,16 +1608,48 @@ def lost_frames(seed=173):
     return lost_frames_case("lost_frames", seed, random.Random(seed).randint(4, 6))
 
 
-def lost_frames_case(name, seed, lost, after=8):
+BACKPRESSURE_PERIODS = (2.559744, 2.560256)
+BACKPRESSURE_AGE_LIMIT = 800
+BACKPRESSURE_READY = 750
+BACKPRESSURE_SPREAD_WORDS = 30
+BACKPRESSURE_LAG_WORDS = 12
+
+
+# Seeds of lost_frame_backpressure whose timing fails on the RTL of the walk: seed 3 places the
+# walking lane in the cycle of its next descriptor, seed 5 a cycle before its section's last word
+BACKPRESSURE_SEEDS = (3, 5)
+
+
+def lost_frame_backpressure(seed=BACKPRESSURE_SEEDS[0], name="lost_frame_backpressure"):
+    """As lost_frame, with the links at +-100 ppm within 30 words of each other, the lost link
+    last, AGE_LIMIT 800 and a random mac_ready of 750 per mille, with three frames after the loss
+    and a fourth that the bound adds."""
+    return lost_frames_case(name, seed, 1, after=3, drift=True,
+                            age_limit=BACKPRESSURE_AGE_LIMIT, ready_per_mille=BACKPRESSURE_READY)
+
+
+def lost_frames_case(name, seed, lost, after=8, drift=False, age_limit=None, ready_per_mille=None):
     while True:
         case = Case(name, seed)
         common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
         case.vlan = [None] * 4
-        case.rx_period = [WORD_NS] * 4
-        case.go_ns = [GO] * 4
-        case.go_ns[LOST_LINK] += LOST_LAG_WORDS * WORD_NS
-        # whole words at 0 ppm keep the links' spacing, so the lag needs only a small timing check
-        case.jitter_ns = 3.0
+        if drift:
+            # The lost link trails the others by at least 12 words (31 ns), so that they claim
+            # each section first and the order does not hang on the 30 ns timing check.
+            rng = case.rng
+            case.rx_period = [rng.choice(BACKPRESSURE_PERIODS) for _ in range(4)]
+            lag = rng.randint(BACKPRESSURE_LAG_WORDS, BACKPRESSURE_SPREAD_WORDS)
+            case.go_ns = [GO + rng.randint(0, lag - BACKPRESSURE_LAG_WORDS) * WORD_NS for _ in range(4)]
+            case.go_ns[rng.choice([n for n in range(4) if n != LOST_LINK])] = GO
+            case.go_ns[LOST_LINK] = GO + lag * WORD_NS
+        else:
+            case.rx_period = [WORD_NS] * 4
+            case.go_ns = [GO] * 4
+            case.go_ns[LOST_LINK] += LOST_LAG_WORDS * WORD_NS
+            # whole words at 0 ppm keep the links' spacing, so the lag needs only a small timing check
+            case.jitter_ns = 3.0
+        if age_limit is not None:
+            case.top_config.age_limit = age_limit
         frame_id = 0x2C
         symbols = symbol_sequence(2, 0, 0, LOST_BEFORE + lost + after)
         for number, (subframe, slot, symbol) in enumerate(symbols):
@@ -1625,6 +1657,8 @@ def lost_frames_case(name, seed, lost, after=8):
             per_link = {LOST_LINK: "lost"} if LOST_BEFORE <= number < LOST_BEFORE + lost else None
             case.add_frame(FramePlan(number % 8, frame_id, subframe, slot, symbol, sections), per_link)
         case.start_sequence()
+        if ready_per_mille:
+            case.mac_ready(2, ready_per_mille)
         go_links(case)
         case.compute()
         bounds = [walk.bound for lane, walk, _, _ in case.pools[-1].walk_log if lane == LOST_LINK]
@@ -1636,8 +1670,13 @@ def lost_frames_case(name, seed, lost, after=8):
         after = needed // LOST_FRAME_SECTIONS + 2
     walk = check_walk(case, LOST_LINK, case.times[LOST_LINK][0])
     case.notes.append(f"{lost} frames of {LOST_FRAME_SECTIONS} sections lost, {after} frames after them")
+    if drift:
+        starts = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+        ppm = ", ".join(f"{(WORD_NS / p - 1) * 1e6:+.0f}" for p in case.rx_period)
+        case.notes.append(f"links start {starts} words after the first, at {ppm} ppm, AGE_LIMIT "
+                          f"{case.top_config.age_limit}, mac_ready {ready_per_mille} per mille")
     case.notes.append(walk_note(case, LOST_LINK, walk))
-    check_in_time(case, LOST_LINK, walk)
+    check_in_time(case, LOST_LINK, walk, bring_in=not ready_per_mille)
     finish(case)
     return case
 
@@ -1645,17 +1684,24 @@ def lost_frames_case(name, seed, lost, after=8):
 IN_TIME_MARGIN_NS = 500.0
 
 
-def check_in_time(case, lane, found):
+def check_in_time(case, lane, found, bring_in=True):
     """Every section of the lane from its bound on must leave by its first word plus AGE_LIMIT,
     so that one that waits for the lane on age misses its deadline. Where the model's deadline is
     later than that, it is brought in, which needs the model's send time IN_TIME_MARGIN_NS ahead
-    of it."""
+    of it. Without bring_in the deadlines stay as they are and only the margin is noted."""
     walk, _, _ = found
     pool = case.pools[-1]
     descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
     keys = {d.section.key.as_tuple() for d in descriptors[walk.bound - 1:]}
     checked = [r for r in case.records if r.key in keys]
     sent = {id(r): r.deadline_ns - OUTPUT_SLACK_NS for r in checked}
+    if not bring_in:
+        # The model paces the MAC port at 1.2 cycles a beat and cannot follow a random
+        # mac_ready, so a deadline brought in to the age would fail on the port's backlog alone.
+        margin = min(r.entry.first_time + pool.age_ns - sent[id(r)] for r in checked)
+        case.notes.append(f"{len(checked)} sections from the bound on, the model sends them at least {margin:.0f} ns "
+                          "before their first word plus AGE_LIMIT, deadlines kept")
+        return
     close = [r for r in checked if sent[id(r)] > r.entry.first_time + pool.age_ns - IN_TIME_MARGIN_NS]
     if close:
         raise ValueError(f"{case.name}: {len(close)} of {len(checked)} sections from the bound on are sent less "
@@ -2324,6 +2370,8 @@ RULE_BUILDERS = {
     "claimed_time_forgotten": claimed_time_forgotten,
     "lost_frame": lost_frame,
     "lost_frames": lost_frames,
+    "lost_frame_backpressure": lost_frame_backpressure,
+    "lost_frame_backpressure_seed5": lambda: lost_frame_backpressure(5, "lost_frame_backpressure_seed5"),
     "leader_loss": leader_loss,
     "insert_after_other": insert_after_other,
     "late_lane_same_time": late_lane_same_time,

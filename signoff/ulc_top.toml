@@ -206,6 +206,12 @@ files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=lost_frames"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=lost_frame_backpressure", "+test=lost_frame_backpressure +seed=5"]
+timescale = "1ns/1ps"
+
 # Directed runs of the pool's inserts
 [[extra_bench]]
 top = "ulc_top_tb"
