@@ -543,6 +543,7 @@ module ulc_pool_lane (
   logic        head_drop;
   logic        wait_now;
   logic        prb_done;
+  logic        placed_late;
 
   assign prb_done = smp_valid && beat == 3'd5;
 
@@ -615,6 +616,10 @@ module ulc_pool_lane (
       end
     end
     wait_now = head_drop && drop_now && !lead_claim;
+    // A compare that places the lane as its next descriptor arrives comes too
+    // late for the section's words, so the lane stands after that section
+    placed_late = placed_now && sec_valid && state == L_SEARCH && !inserting && !joining &&
+                  !cand_at_head && !cand_insert;
   end
 
   // Still delivering an open section, for the pool's header claims
@@ -784,7 +789,6 @@ module ulc_pool_lane (
           // After its copy of an insert the lane is back at its position
           if (smp_valid && smp_sec_last) begin
             state      <= L_IDLE;
-            in_insert  <= 1'b0;
             if (!in_insert) begin
               pos        <= prb_base(hdr, reserved_now ? res_num : stored_now);
               after_open <= open && head_now;
@@ -866,6 +870,20 @@ module ulc_pool_lane (
         past_open <= after_open && !after_settled;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;
+        if (placed_late) begin
+          section_drop <= 1'b1;
+          if (cand_open) begin
+            pos        <= head_ptr;
+            after_open <= 1'b1;
+            cand       <= head_ptr;
+            past_open  <= 1'b1;
+            follow     <= 1'b1;
+            past_hdr   <= cand;
+          end else begin
+            pos  <= cand_next;
+            cand <= cand_next;
+          end
+        end
       end
 
       // Base address of the PRB on the lane, valid two cycles after a change
@@ -908,7 +926,9 @@ module ulc_pool_lane (
           valid_next[e] = 1'b0;
         end
       end else if (entry_valid[e] && !entry_resolved[e]) begin
-        if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
+        // The last word of a section placed a cycle before its end is
+        // resolved after the section, while the lane still holds its place
+        if ((state == L_PLACED || state == L_IDLE) && !discard && entry_prb[e] < stored_now) begin
           resolved_next[e] = 1'b1;
           insert_next[e]   = in_insert;
         end else if ((state == L_PLACED && (discard || !(open_now && !truncated_now))) ||
