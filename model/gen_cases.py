@@ -1345,49 +1345,99 @@ def buffer_overflow_random(seed):
                          spread_words=(50, 740), ready_per_mille=stall)
 
 
-def overflow_case(name, seed, leader, spread_words, ready_per_mille=None):
+def overflow_case(name, seed, leader, spread_words, ready_per_mille=None, ppm=None, age_limit=None,
+                  frames=OVERFLOW_FRAMES, long_prbs=None, beyond=None, losses=None):
+    """ppm: largest link offset. long_prbs: (chance, most PRBs) of a long section. beyond: chance
+    of a last section past the carrier. losses: chance of a frame lost on the most lagging link."""
     case = Case(name, seed)
     common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
     rng = case.rng
     case.rx_period = [WORD_NS] * 4
+    if ppm:
+        case.rx_period = [WORD_NS * (1 + rng.uniform(-ppm, ppm) * 1e-6) for _ in range(4)]
+    if age_limit:
+        case.top_config.age_limit = age_limit
     case.go_ns = [GO + rng.randint(*spread_words) * WORD_NS for _ in range(4)]
     case.go_ns[leader] = GO
+    lagging = max(range(4), key=lambda link: case.go_ns[link])
+    lost = []
     frame_id = 0x6E
     count = 0
-    for subframe, slot, symbol in symbol_sequence(8, 0, 1, (OVERFLOW_FRAMES + 7) // 8):
+    for subframe, slot, symbol in symbol_sequence(8, 0, 1, (frames + 7) // 8):
         for eaxc in range(8):
-            if count == OVERFLOW_FRAMES:
+            if count == frames:
                 break
             sections = []
             start = 0
             for number in range(rng.randint(1, 3)):
                 width = rng.randint(1, 8)
+                if long_prbs and rng.random() < long_prbs[0]:
+                    width = rng.randint(9, long_prbs[1])
                 sections.append(SectionPlan(0x700 + 16 * symbol + 2 * eaxc + 256 * number, start, width))
                 start += width
-            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+            if beyond and rng.random() < beyond:
+                sections.append(SectionPlan(0x7F0 + eaxc, 273 - rng.randint(1, 4), rng.randint(5, 12)))
+            per_link = None
+            # a loss right after another would make the lane walk, which is not what is measured
+            if losses and 4 <= count < frames - 4 and (not lost or count - lost[-1] > 4) and rng.random() < losses:
+                per_link = {lagging: "lost"}
+                lost.append(count)
+            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
             count += 1
     case.start_sequence()
     if ready_per_mille:
         case.mac_ready(2, ready_per_mille)
     go_links(case)
     case.compute()
-    check_overflow_case(case)
+    check_overflow_case(case, frames, delivered=bool(losses or beyond))
     spreads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
     case.notes.append(f"links start {spreads} words after the first"
                       + (f", mac_ready {ready_per_mille} per mille" if ready_per_mille else ""))
+    if ppm:
+        offsets = ", ".join(f"{(period / WORD_NS - 1) * 1e6:+.0f}" for period in case.rx_period)
+        case.notes.append(f"links at {offsets} ppm, AGE_LIMIT {case.top_config.age_limit}")
+    if losses:
+        case.notes.append(f"link {lagging} loses frames {lost}")
     finish(case)
     return case
 
 
-def check_overflow_case(case):
-    """Every lane adds to every section, and nothing is dropped, lost or late."""
+def check_overflow_case(case, frames=OVERFLOW_FRAMES, delivered=False):
+    """Every lane adds to every section, and nothing is dropped, lost or late. With delivered,
+    every lane adds to every section that it delivered."""
     pool = case.pools[-1]
-    partial = [e.key[5] for e in pool.ring if sorted(e.added) != [0, 1, 2, 3] or e.late or e.close]
+    lanes = {}
+    for delivery in pool.deliveries:
+        lanes.setdefault(delivery.section.key.as_tuple(), set()).add(delivery.lane)
+    partial = [e.key[5] for e in pool.ring if e.late or e.close
+               or set(e.added) != (lanes.get(e.key, set()) if delivered else {0, 1, 2, 3})]
     counters = pool.counters
     if partial or any(counters.section_drops) or counters.late_drops or counters.lost_prbs:
         raise ValueError(f"{case.name}: sections {partial} lack a lane, or the pool drops")
-    if len(pool.ring) < OVERFLOW_FRAMES:
+    if len(pool.ring) < frames:
         raise ValueError(f"{case.name}: {len(pool.ring)} sections")
+
+
+PPM_OVERFLOW_FRAMES = 70
+PPM_SPREAD_WORDS = 265
+PPM_AGE_LIMIT = 1138
+
+# Seeds of buffer_overflow_ppm whose traffic overflows a lane's pool word buffer in the RTL of
+# commit 0d9866f, three of the seven such seeds from 1 to 600. In 108 and 388 the lane searches
+# four sections after a lost frame, and in 506 the leading lane's words wait for their pipes.
+PPM_OVERFLOW_SEEDS = (108, 388, 506)
+
+
+def buffer_overflow_ppm(seed):
+    """Links at up to 100 ppm, spreads up to 265 words, AGE_LIMIT 1138 and mac_ready 600 to 950
+    per mille, with 70 frames of one to three sections of 1 to 8 PRBs, one in ten of up to 60
+    PRBs, now and then a last section past the carrier, and the most lagging link losing a
+    single frame now and then. Every PRB must carry the sum of every lane that delivered it."""
+    rng = random.Random(seed)
+    return overflow_case(f"buffer_overflow_ppm_seed{seed}", seed, leader=rng.randint(0, 3),
+                         spread_words=(0, PPM_SPREAD_WORDS), ready_per_mille=rng.randint(600, 950),
+                         ppm=100, age_limit=PPM_AGE_LIMIT, frames=PPM_OVERFLOW_FRAMES,
+                         long_prbs=(0.1, 60), beyond=0.05, losses=0.04)
 
 
 BUILDERS = {
@@ -1420,6 +1470,8 @@ BUILDERS.update({
 })
 BUILDERS.update({f"buffer_overflow_seed{seed}": (lambda seed=seed: buffer_overflow_random(seed))
                  for seed in OVERFLOW_SEEDS})
+BUILDERS.update({f"buffer_overflow_ppm_seed{seed}": (lambda seed=seed: buffer_overflow_ppm(seed))
+                 for seed in PPM_OVERFLOW_SEEDS})
 
 # Inputs on which a check of the bench must fail; only with --bad, and never into tests/cases
 BAD_BUILDERS = {

@@ -107,6 +107,13 @@ plusargs = ["+test=buffer_overflow", "+test=buffer_overflow +seed=85", "+test=bu
             "+test=buffer_overflow +seed=111"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=buffer_overflow_ppm +seed=108", "+test=buffer_overflow_ppm +seed=388",
+            "+test=buffer_overflow_ppm +seed=506"]
+timescale = "1ns/1ps"
+
 # Directed runs beyond the design's twelve
 [[extra_bench]]
 top = "ulc_top_tb"
