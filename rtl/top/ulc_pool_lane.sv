@@ -298,32 +298,49 @@ module ulc_pool_lane (
   logic        waiting;
   logic [11:0] request_addr;
 
-  logic [1:0]       cache_valid;
-  logic [1:0][11:0] cache_addr;
-  logic [1:0][57:0] cache_key;
-  logic [1:0][8:0]  cache_stored;
-  logic             cache_victim;
+  // Header cache. A new header replaces an empty entry, else the one
+  // furthest from the lane's position, so the position and the sections
+  // after it stay at hand.
+  localparam int CACHE = 4;
 
-  assign cache_victim = (cache_valid[0] && cache_addr[0] == pos) || !cache_valid[1];
+  logic [CACHE-1:0]       cache_valid;
+  logic [CACHE-1:0][11:0] cache_addr;
+  logic [CACHE-1:0][57:0] cache_key;
+  logic [CACHE-1:0][8:0]  cache_stored;
+  logic [1:0]             cache_victim;
+
+  always_comb begin
+    logic [11:0] far;
+    logic [11:0] reach;
+    cache_victim = '0;
+    far = '0;
+    for (int e = 0; e < CACHE; e++) begin
+      reach = cache_valid[e] ? cache_addr[e] - pos : 12'hFFF;
+      if (e == 0 || reach > far) begin
+        cache_victim = 2'(e);
+        far = reach;
+      end
+    end
+  end
 
   // Entries whose section the tail has freed, found a cycle late. A live
   // entry is less than 2,048 words ahead of the tail, so bit 11 of its
   // distance is set only once the tail has passed it, and the entry goes
   // long before the ring pointer comes round to its address again.
-  logic [1:0]       cache_freed;
-  logic [1:0][11:0] cache_distance;
+  logic [CACHE-1:0]       cache_freed;
+  logic [CACHE-1:0][11:0] cache_distance;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < CACHE; e++) begin
       cache_distance[e] = cache_addr[e] - tail_ptr;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < CACHE; e++) begin
       cache_freed[e] <= cache_distance[e][11] &&
                         !(tail_section_valid && cache_addr[e] == tail_section) &&
-                        !(header_response && cache_victim == e[0]);
+                        !(header_response && cache_victim == 2'(e));
     end
   end
 
@@ -333,6 +350,7 @@ module ulc_pool_lane (
   logic [11:0] past_hdr;
   logic        cand_settling;
   logic        cand_known;
+  logic        cand_cached;
   logic [8:0]  cand_stored;
   logic        cand_open;
   logic        cand_match;
@@ -364,13 +382,17 @@ module ulc_pool_lane (
     end
     cand_known = 1'b1;
     cand_open = 1'b0;
+    cand_cached = 1'b0;
     cand_match = cache_key[0] == key;
     cand_key = cache_key[0][26:0];
     cand_stored = cache_stored[0];
-    if (cache_valid[1] && cache_addr[1] == cand) begin
-      cand_match = cache_key[1] == key;
-      cand_key = cache_key[1][26:0];
-      cand_stored = cache_stored[1];
+    for (int e = 0; e < CACHE; e++) begin
+      if (cache_valid[e] && cache_addr[e] == cand) begin
+        cand_cached = 1'b1;
+        cand_match = cache_key[e] == key;
+        cand_key = cache_key[e][26:0];
+        cand_stored = cache_stored[e];
+      end
     end
     if (head_open && cand == head_hdr) begin
       cand_match = head_key == key;
@@ -380,14 +402,14 @@ module ulc_pool_lane (
     end else if (res_valid && cand == res_hdr) begin
       cand_stored = res_claimed;
       cand_open = res_open;
-      if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
+      if (!cand_cached) begin
         cand_known = 1'b0;
       end
     end else if (tail_section_valid && cand == tail_section) begin
       cand_match = tail_key == key;
       cand_key = tail_key[26:0];
       cand_stored = tail_stored;
-    end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
+    end else if (!cand_cached) begin
       cand_known = 1'b0;
     end
     cand_next = (res_valid && cand == res_hdr) ? prb_base(cand, res_num) :
@@ -429,43 +451,58 @@ module ulc_pool_lane (
   assign claim_prb_next = state == L_PLACED && !discard && open_now && !truncated_now &&
                           ((smp_valid && prb >= claimed_now) || unresolved_waiting);
 
-  // Header reads: the candidate while searching; between sections the header at
-  // the lane's position and the one after it, so a section lost on this lane
-  // costs no SRAM read when the next one arrives.
-  function automatic logic header_needed(input logic [11:0] addr, input logic [1:0] valid,
-                                         input logic [1:0][11:0] cached, input logic [11:0] head,
-                                         input logic hopen, input logic [11:0] hhdr,
-                                         input logic tvalid, input logic [11:0] tsection);
-    return addr != head && !(hopen && addr == hhdr) && !(tvalid && addr == tsection) &&
-           !(valid[0] && cached[0] == addr) && !(valid[1] && cached[1] == addr);
-  endfunction
-
-  logic        pos_cached;
-  logic [8:0]  pos_stored;
-  logic [11:0] pos_next;
+  // Lookahead: between searches the lane reads the headers of its position
+  // and the three sections after it that are not in the head, tail or
+  // reserved registers, one step a cycle, so that a search after up to three
+  // sections lost on its link finds its match without a read.
+  logic [11:0] look;
+  logic [1:0]  look_depth;
+  logic [11:0] look_from;
+  logic        look_done;
+  logic        look_known;
+  logic        look_at_head;
+  logic [11:0] look_next;
   logic        prefetch;
-  logic [11:0] prefetch_addr;
 
   always_comb begin
-    pos_cached = 1'b0;
-    pos_stored = cache_stored[0];
-    for (int e = 0; e < 2; e++) begin
-      if (cache_valid[e] && cache_addr[e] == pos) begin
-        pos_cached = 1'b1;
-        pos_stored = cache_stored[e];
+    logic [8:0] look_stored;
+    look_known  = 1'b0;
+    look_stored = cache_stored[0];
+    for (int e = 0; e < CACHE; e++) begin
+      if (cache_valid[e] && cache_addr[e] == look) begin
+        look_known  = 1'b1;
+        look_stored = cache_stored[e];
       end
     end
-    pos_next = prb_base(pos, pos_stored);
-    prefetch = 1'b0;
-    prefetch_addr = pos;
-    if (state == L_IDLE && !pos_stale && !after_open) begin
-      if (header_needed(pos, cache_valid, cache_addr, head_ptr, head_open, head_hdr, tail_section_valid,
-                        tail_section)) begin
-        prefetch = 1'b1;
-      end else if (pos_cached && header_needed(pos_next, cache_valid, cache_addr, head_ptr, head_open,
-                                               head_hdr, tail_section_valid, tail_section)) begin
-        prefetch = 1'b1;
-        prefetch_addr = pos_next;
+    if (tail_section_valid && look == tail_section) begin
+      look_known  = 1'b1;
+      look_stored = tail_stored;
+    end
+    look_next = prb_base(look, look_stored);
+    if (res_valid && look == res_hdr) begin
+      look_known = 1'b1;
+      look_next  = prb_base(look, res_num);
+    end
+    // Nothing after the head, or after the open head section, is known
+    // yet, so the look waits there for the head to move on
+    look_at_head = look == head_ptr || (head_open && look == head_hdr);
+    prefetch  = state != L_SEARCH && !look_done && !look_known && !look_at_head && !pos_stale && !after_open &&
+                !(behind_tail(look, tail_ptr, used) && !(tail_section_valid && look == tail_section));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_rst || pos != look_from || (behind_tail(look, tail_ptr, used) &&
+                                         !(tail_section_valid && look == tail_section))) begin
+      look       <= pos;
+      look_from  <= pos;
+      look_depth <= '0;
+      look_done  <= 1'b0;
+    end else if (!look_done && look_known && !look_at_head) begin
+      if (look_depth == 2'd3) begin
+        look_done <= 1'b1;
+      end else begin
+        look       <= look_next;
+        look_depth <= look_depth + 2'd1;
       end
     end
   end
@@ -478,7 +515,7 @@ module ulc_pool_lane (
   assign read_wanted = !lane_rst && !waiting &&
                        ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale && !cand_settling && !pos_skip) ||
                         prefetch);
-  assign read_wanted_addr = (state == L_SEARCH) ? cand : prefetch_addr;
+  assign read_wanted_addr = (state == L_SEARCH) ? cand : look;
 
   always_ff @(posedge core_clk) begin
     if (lane_rst) begin
@@ -690,7 +727,7 @@ module ulc_pool_lane (
         waiting <= 1'b1;
         request_addr <= header_read_addr;
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < CACHE; e++) begin
         if (cache_freed[e]) begin
           cache_valid[e] <= 1'b0;
         end
@@ -702,9 +739,9 @@ module ulc_pool_lane (
         cache_key[cache_victim]    <= header_response_key;
         cache_stored[cache_victim] <= header_response_stored;
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < CACHE; e++) begin
         if (close_valid && cache_valid[e] && cache_addr[e] == close_hdr &&
-            !(header_response && cache_victim == e[0])) begin
+            !(header_response && cache_victim == 2'(e))) begin
           cache_stored[e] <= close_stored;
         end
       end
