@@ -451,6 +451,20 @@ module ulc_pool_lane (
   assign claim_prb_next = state == L_PLACED && !discard && open_now && !truncated_now &&
                           ((smp_valid && prb >= claimed_now) || unresolved_waiting);
 
+  function automatic logic header_needed(input logic [11:0] addr, input logic [CACHE-1:0] valid,
+                                         input logic [CACHE-1:0][11:0] cached, input logic [11:0] head,
+                                         input logic hopen, input logic [11:0] hhdr,
+                                         input logic tvalid, input logic [11:0] tsection);
+    logic needed;
+    needed = addr != head && !(hopen && addr == hhdr) && !(tvalid && addr == tsection);
+    for (int e = 0; e < CACHE; e++) begin
+      if (valid[e] && cached[e] == addr) begin
+        needed = 1'b0;
+      end
+    end
+    return needed;
+  endfunction
+
   // Lookahead: between searches the lane reads the headers of its position
   // and the three sections after it that are not in the head, tail or
   // reserved registers, one step a cycle, so that a search after up to three
@@ -511,11 +525,12 @@ module ulc_pool_lane (
   // taken is not raised again while its response is awaited.
   logic        read_wanted;
   logic [11:0] read_wanted_addr;
+  logic        read_early;
 
   assign read_wanted = !lane_rst && !waiting &&
                        ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale && !cand_settling && !pos_skip) ||
-                        prefetch);
-  assign read_wanted_addr = (state == L_SEARCH) ? cand : look;
+                        read_early || prefetch);
+  assign read_wanted_addr = read_early ? cand_next : (state == L_SEARCH) ? cand : look;
 
   always_ff @(posedge core_clk) begin
     if (lane_rst) begin
@@ -653,6 +668,12 @@ module ulc_pool_lane (
       end
     end
     wait_now = head_drop && drop_now && !lead_claim;
+    // A step asks for the next header in the cycle it moves there, which
+    // saves a cycle of every walk step
+    read_early = step_now && walk && !deep && steps != 2'd0 && !cand_open &&
+                 !sec_valid &&
+                 header_needed(cand_next, cache_valid, cache_addr, head_ptr, head_open, head_hdr,
+                               tail_section_valid, tail_section);
     // A compare that places the lane as its next descriptor arrives comes too
     // late for the section's words, so the lane stands after that section
     placed_late = placed_now && sec_valid && state == L_SEARCH && !inserting && !joining &&
