@@ -301,7 +301,7 @@ module ulc_pool_lane (
   // Header cache. A new header replaces an empty entry, else the one
   // furthest from the lane's position, so the position and the sections
   // after it stay at hand.
-  localparam int CACHE = 4;
+  localparam int CACHE = 3;
 
   logic [CACHE-1:0]       cache_valid;
   logic [CACHE-1:0][11:0] cache_addr;
@@ -309,15 +309,15 @@ module ulc_pool_lane (
   logic [CACHE-1:0][8:0]  cache_stored;
   logic [1:0]             cache_victim;
 
-  always_comb begin
+  // Chosen a cycle ahead, as it only decides which header to keep
+  always_ff @(posedge core_clk) begin
     logic [11:0] far;
     logic [11:0] reach;
-    cache_victim = '0;
     far = '0;
     for (int e = 0; e < CACHE; e++) begin
       reach = cache_valid[e] ? cache_addr[e] - pos : 12'hFFF;
       if (e == 0 || reach > far) begin
-        cache_victim = 2'(e);
+        cache_victim <= 2'(e);
         far = reach;
       end
     end
@@ -474,6 +474,8 @@ module ulc_pool_lane (
   logic [11:0] look_from;
   logic        look_done;
   logic        look_known;
+  logic        look_cached;
+  logic [2:0]  look_fill;
   logic        look_at_head;
   logic [11:0] look_next;
   logic        prefetch;
@@ -488,14 +490,17 @@ module ulc_pool_lane (
         look_stored = cache_stored[e];
       end
     end
+    look_cached = look_known;
     if (tail_section_valid && look == tail_section) begin
+      look_cached = 1'b0;
       look_known  = 1'b1;
       look_stored = tail_stored;
     end
     look_next = prb_base(look, look_stored);
     if (res_valid && look == res_hdr) begin
-      look_known = 1'b1;
-      look_next  = prb_base(look, res_num);
+      look_cached = 1'b0;
+      look_known  = 1'b1;
+      look_next   = prb_base(look, res_num);
     end
     // Nothing after the head, or after the open head section, is known
     // yet, so the look waits there for the head to move on
@@ -510,13 +515,17 @@ module ulc_pool_lane (
       look       <= pos;
       look_from  <= pos;
       look_depth <= '0;
+      look_fill  <= '0;
       look_done  <= 1'b0;
     end else if (!look_done && look_known && !look_at_head) begin
-      if (look_depth == 2'd3) begin
+      // The look ends three sections after the position, or where the
+      // headers it keeps fill the cache
+      if (look_depth == 2'd3 || 32'(look_fill) + 32'(look_cached) == CACHE) begin
         look_done <= 1'b1;
       end else begin
         look       <= look_next;
         look_depth <= look_depth + 2'd1;
+        look_fill  <= look_fill + 3'(look_cached);
       end
     end
   end
@@ -596,6 +605,7 @@ module ulc_pool_lane (
   logic        wait_now;
   logic        prb_done;
   logic        placed_late;
+  logic        late_after;
 
   assign prb_done = smp_valid && beat == 3'd5;
 
@@ -676,8 +686,8 @@ module ulc_pool_lane (
                                tail_section_valid, tail_section);
     // A compare that places the lane as its next descriptor arrives comes too
     // late for the section's words, so the lane stands after that section
-    placed_late = placed_now && sec_valid && state == L_SEARCH && !inserting && !joining &&
-                  !cand_at_head && !cand_insert;
+    placed_late = sec_valid && state == L_SEARCH && !inserting && !joining && !deciding && !cand_stale &&
+                  !cand_settling && !cand_at_head && cand_known && cand_match && !cand_insert;
   end
 
   // Still delivering an open section, for the pool's header claims
@@ -723,6 +733,7 @@ module ulc_pool_lane (
       holding      <= 1'b0;
       after_open   <= 1'b0;
       follow       <= 1'b0;
+      late_after   <= 1'b0;
     end else begin
       holding <= holding_next;
       key_fresh <= sec_valid;
@@ -783,6 +794,11 @@ module ulc_pool_lane (
       if (ahead_stale) begin
         ahead <= sync_point;
       end
+      late_after <= 1'b0;
+      if (late_after) begin
+        pos <= prb_base(hdr, reserved_now ? res_num : stored_now);
+      end
+
       // Position after a section still open at the head
       if (after_settled) begin
         after_open <= 1'b0;
@@ -928,18 +944,17 @@ module ulc_pool_lane (
         past_open <= after_open && !after_settled;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;
+        // The position follows a cycle later, as after a copy that ended
         if (placed_late) begin
           section_drop <= 1'b1;
+          cand         <= cand_next;
           if (cand_open) begin
-            pos        <= head_ptr;
             after_open <= 1'b1;
-            cand       <= head_ptr;
             past_open  <= 1'b1;
             follow     <= 1'b1;
             past_hdr   <= cand;
           end else begin
-            pos  <= cand_next;
-            cand <= cand_next;
+            late_after <= 1'b1;
           end
         end
       end
