@@ -440,7 +440,9 @@ Deskew pool
 
 The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by word across the SRAMs (word ``a`` is in SRAM ``a mod 8``, at address ``floor(a/8)``). The pool is a ring in the order in which sections first arrive at any expected lane, except that an insert takes its place at the head when it is claimed (below). A section takes a header word, which holds its descriptor and its place in the ring, and four data words per PRB, each holding three REs of 18-bit I and Q sums, the mask of lanes that have added to it and its age stamp. The stamp is the cycle in which the word's PRB was claimed, which is at most a few cycles before the word's own first sample. A word can therefore complete on age those few cycles early, which the 0.1 us margin of the reset ``AGE_LIMIT`` over the spread covers. Words are claimed when the first lane delivers them, one PRB at a time, and freed when they are sent. So a section of 273 PRBs needs only the words that some lane has delivered and some expected lane has not.
 
-Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below), and by a lane that has not been placed since an earlier search of it reached the head without a match, where its descriptor differs in eAxC or time from the one before it. A search that passes only the open head section still leads where that section is an insert (below), because a lane whose position is at an insert stood at the head when it was made. It also claims where the head section took its last claim (header or PRB) within the last 127 cycles and the section's time is later than the latest claimed time of its eAxC, because the lane is then level with the leading lane. A lane that has just entered claims only a section whose time is not earlier than the latest claimed time of its eAxC, and once its search has passed the open head section, unless that section is an insert, only one whose time is later. A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC. The search of any other lane that reaches the head ends without a match, and the lane keeps its position. Such a lane has passed sections that it either lost on its own link or has still to deliver, and in the second case its own section was lost on the leading link. One descriptor cannot tell these apart. A lagging lane finds its next section at its position, and a lane that lost the sections it passed reaches the head again with its next descriptor and claims there. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below), and by a lane that has not been placed since an earlier search of it reached the head without a match, where its descriptor differs in eAxC or time from the one before it. A search that passes only the open head section still leads where that section is an insert (below), because a lane whose position is at an insert stood at the head when it was made. It also claims where the head section took its last claim (header or PRB) within the last 127 cycles and the section's time is later than the latest claimed time of its eAxC, because the lane is then level with the leading lane. A lane that has just entered claims only a section whose time is not earlier than the latest claimed time of its eAxC, and once its search has passed the open head section, unless that section is an insert, only one whose time is later. A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC. The search of any other lane that reaches the head ends without a match, and the lane keeps its position. Such a lane has passed sections that it either lost on its own link or has still to deliver, and in the second case its own section was lost on the leading link. One descriptor cannot tell these apart. A lagging lane finds its next section at its position, and a lane that lost the sections it passed reaches the head again with its next descriptor and claims there. A match found in the cycle in which the lane's next descriptor arrives comes too late for the section's words: the section is counted in ``SECTION_DROPS``, the lane stands after it, and the new descriptor is compared from there.
+
+Between searches a lane keeps the headers of its position and of the sections after it at hand, so that its four compares need no SRAM read. Headers in the head, tail and reserved-section registers are at hand already. The lane reads the others one at a time into a cache of three headers, up to the third section after its position, and a new header replaces the one furthest from the position. A lane whose link lost up to three sections then finds its next section within a few cycles of its descriptor. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. Beside it the pool keeps the sectionId, startPrbu and PRB count of the last section claimed for the eAxC, and a key counts as that of the last section claimed for its eAxC where its time equals the latest claimed time and these fields equal the ones kept. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim, or of the start of a section's send, may see the latest claimed time, the last claimed section and the last four sections sent from before or after it.
 
@@ -456,7 +458,7 @@ A header claim that meets the open head section when no lane placed in it still 
 
 Where the samples of several lanes for one word arrive in the same few cycles, they are added in front of the SRAMs in any order, and the outcome is their sum. Lanes that add to one word in any order give the same sum, because integer addition is exact here.
 
-Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), the data add of a lane whose buffer holds three or more words, a lane's header read, a tail read, then the other data adds. Among the data words the lanes whose buffers hold three or more words go first, then the others, each group with the lane furthest behind first and lanes in number order on a tie. A lane's rank follows the count of its buffer one cycle late. At two REs a cycle this order leaves a lane's buffer room for three cycles in a row in which its oldest word is refused after it reaches three words. Legal traffic can refuse it longer, for example through a run of delayed writes into its bank, and the lane then sits out its section as stated above (plan, section Pool lane word buffer). Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding and asks again five cycles after its grant at the earliest.
+Each of the four pipes owns the two SRAMs of one word address modulo four and starts one operation a cycle. Where requests meet in one pipe it takes them in this order: a header write, a flush (the first write of a claimed word that no lane has added to yet), the data add of a lane whose buffer holds three or more words, a lane's header read, a tail read, then the other data adds. Among the data words the lanes whose buffers hold three or more words go first, then the others, each group with the lane furthest behind first and lanes in number order on a tie. A lane's rank follows the count of its buffer one cycle late. At two REs a cycle this order leaves a lane's buffer room for three cycles in a row in which its oldest word is refused after it reaches three words. Legal traffic can refuse it longer, for example through a run of delayed writes into its bank, and the lane then sits out its section as stated above (plan, section Pool lane word buffer). Every lane that offers the same word joins that add. The result of an add, a header write or a flush is written a cycle late where a read or an earlier delayed write uses its bank in that cycle, and no read or add starts on a bank while a delayed write goes in, so a header read that meets a pending header write of its word returns the written word. A lane has one header read outstanding. A walking lane asks for the next header in the cycle in which it compares the last one, four cycles after that read's grant, and any other lane asks a cycle later.
 
 The pool sends in ring order, a section's header as soon as the previous section is sent, and each PRB once its four data words are complete.
 
@@ -471,9 +473,9 @@ These rules settle the cases where lanes come and go:
 - A lane later than ``AGE_LIMIT`` delivers sections that were sent already, and the tail has moved its position. Where its search reaches the head with one of them, the section is refused unless its time is later than the latest claimed time of its eAxC, and also where its key is that of the last section claimed for its eAxC or one of the last four sent.
 - Where no word is free for a section's header, the section is not stored and is counted in ``SECTION_DROPS`` of the lane that tried to claim it.
 
-A lane that lost sections walks. Where its four compares find no match, do not reach the head and give no cause for an insert (below), the lane compares its descriptor with the following sections one at a time towards the head, with no limit, as a lane that has just entered the expected set does. It passes nothing while it walks, so the sections at its position keep waiting for it. Where its next descriptor arrives before a match, its section is dropped and counted, the new descriptor is compared with the section at the lane's position, and with no match there the walk goes on from the section where it stopped. A match places the lane there. It passes the sections from its position to the match and is in step again. A walk that reaches the head claims there only under the rule above for a search that reaches the head. Otherwise its section is dropped and the walk waits at the head, so the lane's next descriptor is compared with the section at its position and then with the sections claimed since. A walking lane whose position the tail has moved since its last placement makes that compare only where the header at its position is at hand (in the head or tail register or among the two headers that the lane keeps), since a header read there for every descriptor would halve the walk. When the tail moves a walking lane's position, the walk keeps its place, unless the tail has passed that too.
+A lane that lost sections walks. Where its four compares find no match, do not reach the head and give no cause for an insert (below), the lane compares its descriptor with the following sections one at a time towards the head, with no limit, as a lane that has just entered the expected set does. It passes nothing while it walks, so the sections at its position keep waiting for it. Where its next descriptor arrives before a match, its section is dropped and counted, the new descriptor is compared with the section at the lane's position, and with no match there the walk goes on from the section where it stopped. A match places the lane there. It passes the sections from its position to the match and is in step again. A walk that reaches the head claims there only under the rule above for a search that reaches the head. Otherwise its section is dropped and the walk waits at the head, so the lane's next descriptor is compared with the section at its position and then with the sections claimed since. A walking lane whose position the tail has moved since its last placement makes that compare only where the header at its position is at hand (in the head or tail register or among the headers that the lane keeps), since a header read there for every descriptor would halve the walk. When the tail moves a walking lane's position, the walk keeps its place, unless the tail has passed that too.
 
-A walk reads a header every ``W`` cycles, 6 with the pipes free and 6 on average in the line-rate runs. A lane that lost ``d`` sections in a row, while no other section is missing from the pool, and whose link then delivers a section every ``T`` cycles, is placed again by its ``k``-th section after the loss at the latest, with ``k = ceil((d + 4) W / (T - W)) + 1``, and adds to every section from there on. For ``W`` = 6, a lane that loses a frame of 43 one-PRB sections at line rate (``T`` = 12.4 cycles) is placed again by section 46 after the frame, and the sections at its position meanwhile wait about 1,100 cycles for it, less than ``AGE_LIMIT``. A header read waits behind the pipes' other work (see the order below), and in congested pipes ``W`` can exceed ``T``. The bound then does not hold (plan, section Deskew pool: walk and inserts).
+A walk reads a header every ``W`` cycles, 5 with the pipes free. A refused read, and a step to an insert or to where the walk stopped, add cycles, and in the runs with ``mac_ready`` high 750 cycles in 1,000 ``W`` averaged 5.35 to 5.54. The bound below is stated for ``W`` = 6. A lane that lost ``d`` sections in a row, while no other section is missing from the pool, and whose link then delivers a section every ``T`` cycles, is placed again by its ``k``-th section after the loss at the latest, with ``k = ceil((d + 4) W / (T - W)) + 1``, and adds to every section from there on. For ``W`` = 6, a lane that loses a frame of 43 one-PRB sections at line rate (``T`` = 12.4 cycles) is placed again by section 46 after the frame, and the sections at its position meanwhile wait about 1,100 cycles for it, less than ``AGE_LIMIT``. A header read waits behind the pipes' other work (see the order below), and in congested pipes ``W`` can exceed ``T``. The bound then does not hold (plan, section Deskew pool: walk and inserts).
 
 A section that the leading link lost is inserted by the lagging lanes. A lane is in step unless it has just entered the expected set, walks, or has had its position moved by the tail since its last placement. After each compare without a match, a lane in step looks for its key among the inserts in the pool and joins that insert on a match. Otherwise, where the section it has just compared has the same eAxC as its descriptor and a later time, its section comes before that one on every link, so it is not in the pool, and the lane inserts it. With neither after four compares, the lane walks. It claims a header for the section at the head, as a leading lane would, adds its PRBs there and keeps its own position. After its copy of the section the lane stands at its position again, and so does a lane that joined. An insert is refused, and its section dropped and counted, where its key is that of the last section claimed for its eAxC, of one of the last four sent or of the section just claimed at the head, where its time is earlier than the latest time of its eAxC among the sections sent in full, or where four inserts are already in the pool. A section is sent in full when the pool starts the header of the next one. The pool keeps the latest time sent in full for each eAxC, and forgets it with the latest claimed time. An insert moves neither the latest claimed time nor the last section claimed of its eAxC. A search passes an insert whose key differs without counting it among its four compares, so a leading lane whose position is at an insert still leads. The pool keeps an insert in its list until every expected lane has passed the section at which the inserting lane stood, or until the tail has freed that section. The insert is sent where the head was when it was claimed, so it leaves the MAC port up to the lead of the leading lane over the inserting lane later than its place on the links. Two lanes that insert the same section in the same cycle share one insert.
 

@@ -302,6 +302,8 @@ So a lane that holds three or more words is ranked first, and its add goes ahead
 
 Six slots do not cover every legal run. A bounded model check of four unmodified pipes, with four lanes modelled cycle for cycle from the lane's count and offer registers, beats into each lane at most five in eight cycles with a burst of up to 16 after a stall of the lane's sample FIFO, and at most one header write per pipe in 12 cycles, lost a word 11 cycles from idle. In that trace a tail read on the bank of the lane's head word, in the cycle in which the lane reaches three words, starts a run of three delayed writes (a header word and the adds of two lanes to one word a cycle apart), and then another nearly full lane nearer the tail goes first. Without a burst six slots lose a word after 14 cycles. Seven and eight slots, ranking from two words, and ranking the fullest lane or the oldest head word first fail the same way within 14 cycles, because the lanes nearer the tail come back to the pipe every four words and go ahead again. One pass of every cause is 11 refused cycles, which would need about 11 slots under an order that keeps the oldest head word first. That is an estimate, not a bound, and at about 2,500 cells a slot it was not built. The bench runs and the 332 traffic runs of run record buffer-1 never lost a word with six slots, but the pool does not guarantee it. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool). The model check ran from a scratch folder and is not in the repository (run record pool-2).
 
+The same buffer also holds a searching lane's words, which wait unplaced until the search ends, so the search must end within about 15 cycles of the lane's first beat. A lane in step whose link lost one to three sections finds its section at the second to fourth compare. Before the header lookahead it read those headers from the SRAMs one at a time, six cycles a read, and a lane whose position was the tail's section read three of them. In the ``buffer_overflow_ppm`` traffic (links at up to 100 ppm, spreads up to 265 words, ``mac_ready`` 600 to 950 per mille, now and then a single frame lost on the most lagging link) six of the seven seeds out of 600 that lost a word did so this way. The lane therefore keeps the headers of its position and of the next three sections at hand between searches: those in the head, tail and reserved registers as they are, the others in a cache of three headers that a lookahead fills one read at a time. Its four compares then need no read in those cases. The seventh seed (506) is a pipe-order case, in which the leading lane's oldest word is refused for six of eight cycles (a tail read, another lane's add and four delayed writes). With the lookahead all 600 seeds pass, 506 among them, because its lanes then meet the pipes at other cycles, but the pipe order still has no proven bound (run record pool-4). Three entries cost about 1,500 cells over the two-entry cache, and four entries did not pass placement at the top (run record pool-4).
+
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -939,9 +941,9 @@ Deskew pool: walk and inserts
 
 Two cases of the pool's first version are handled by a walk and by inserts (design review rows S3 and S2). The interface specification (section Deskew pool) gives the rules. This section gives the reasoning and the bound.
 
-A lane that lost sections finds its next section beyond its four compares. It walks: the search goes on from the fourth compare, one header at a time, with no limit and without passing anything, and each new descriptor resumes it where the last one stopped, after one compare at the lane's position. That compare catches the lane's next section where the one before was missing from the pool. The sections at the lane's position wait for it meanwhile, as they did before. A walk that reaches the head waits there, so a walking lane a few cycles ahead of the lanes that claim its next sections still finds them. Once the tail has moved the lane's position, the lane makes that compare only where the header at its position is at hand (head or tail register, or one of the lane's two kept headers). At positions that the tail moves, a header read for every descriptor would take half of the walk's reads, and a walk at line rate would then never catch up (``lost_frames``). The compare still catches a lane whose walk has run past its own next section, as after the leading link's receive reset, where the tail moves the three lagging lanes onto the section that they deliver next.
+A lane that lost sections finds its next section beyond its four compares. It walks: the search goes on from the fourth compare, one header at a time, with no limit and without passing anything, and each new descriptor resumes it where the last one stopped, after one compare at the lane's position. That compare catches the lane's next section where the one before was missing from the pool. The sections at the lane's position wait for it meanwhile, as they did before. A walk that reaches the head waits there, so a walking lane a few cycles ahead of the lanes that claim its next sections still finds them. Once the tail has moved the lane's position, the lane makes that compare only where the header at its position is at hand (head or tail register, or one of the lane's kept headers). At positions that the tail moves, a header read for every descriptor would take half of the walk's reads, and a walk at line rate would then never catch up (``lost_frames``). The compare still catches a lane whose walk has run past its own next section, as after the leading link's receive reset, where the tail moves the three lagging lanes onto the section that they deliver next.
 
-The walk reads a header every ``W`` cycles. From a grant in cycle ``g`` the pipe reads the SRAM, returns the header in ``g + 3``, the lane compares in ``g + 4`` and asks again in ``g + 5``, so the next grant comes in ``g + 6`` at the earliest. In the line-rate runs ``W`` was 6.0 (650 reads in 3,887 cycles in ``lost_frames``). A header read waits in its pipe behind header writes, flushes, the adds of nearly full lanes, delayed writes to its bank and the reads of walking lanes with a lower number. A bounded model check of the four pipes with data at line rate found waits of up to 11 cycles with one lane walking (``W`` = 17), and no upper bound was proven. A walk whose ``W`` exceeds the section interval ``T`` does not catch up, so the bound below is stated for ``W`` = 6.
+The walk reads a header every ``W`` cycles. From a grant in cycle ``g`` the pipe reads the SRAM and returns the header in ``g + 3``. The lane compares in ``g + 4`` and, where the compare steps on, asks for the next header in that same cycle from the header's PRB count, so the next grant comes in ``g + 5`` at the earliest. A step to where the walk stopped, past an insert or onto a header in the head or tail register asks a cycle later. In ``lost_frames`` ``W`` averaged 5.51 (382 reads, 8 at most), in ``lost_frame`` 5.37 and in ``lost_frame_backpressure`` 5.35 (run record pool-4). At six cycles a step, ``W`` averaged 6.1 to 6.2 in the back-pressure runs, and seed 24 of 48 missed the bound below by one section. A header read waits in its pipe behind header writes, flushes, the adds of nearly full lanes, delayed writes to its bank and the reads of walking lanes with a lower number. A bounded model check of the four pipes with data at line rate found waits of up to 11 cycles with one lane walking (``W`` = 16), and no upper bound was proven. A walk whose ``W`` exceeds the section interval ``T`` does not catch up. The bound below is stated for ``W`` = 6, which leaves every walk of the runs about half a cycle a step.
 
 Counting the four sections compared before the walk starts, a lane that lost ``d`` sections and then receives one every ``T`` cycles compares its ``k``-th descriptor after the loss in time, with ``k = ceil((d + 4) W / (T - W)) + 1``. The bench asserts that the lane adds to every section from its ``k``-th on, and that those sections leave without waiting ``AGE_LIMIT`` for it:
 
@@ -958,17 +960,22 @@ Counting the four sections compared before the walk starts, a lane that lost ``d
      - 43
      - 12.4
      - 46
-     - 41
+     - 33
    * - ``loss``
      - 46
      - 13.4
      - 42
-     - 37
+     - 29
    * - ``lost_frames``
      - 215
      - 12.4
      - 207
-     - 204
+     - 172
+   * - ``lost_frame_backpressure``
+     - 43
+     - 12.3
+     - 46
+     - 33
 
 A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides after each compare, from the key it registered a cycle before, so the time compare stays off the search's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
 
