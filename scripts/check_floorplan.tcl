@@ -378,7 +378,7 @@ proc chain_step {net scan_out} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return [list $cell $net]
         }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|CKINV|INV)} [[$cell getMaster] getName]]} {
           set output [[$cell findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next $output
