@@ -28,8 +28,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ulc_top/post_floorplan.tcl
 # Placement
 # The pool's cells are spread over the band and the SRAM channels at a low
 # density, because packed at 0.62 they crowded the die's centre and global
-# route overflowed there.
-export PLACE_DENSITY = 0.42
+# route overflowed there. At 0.42 the pool lanes' header lookahead spread the
+# header claim loop (lane, claim arbiter, head and insert registers) across
+# the die, and the two trials routed to the end missed core_clk by 28.8 and
+# 40.8 ps on it; at 0.46 the same netlist met it (run record pool-4).
+export PLACE_DENSITY = 0.46
 
 # Setup repair keeps 20 ps in hand at the top, against 5 in the lane: the
 # pool's lane offers that cross between lane front ends ended between
