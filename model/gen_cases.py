@@ -1345,49 +1345,99 @@ def buffer_overflow_random(seed):
                          spread_words=(50, 740), ready_per_mille=stall)
 
 
-def overflow_case(name, seed, leader, spread_words, ready_per_mille=None):
+def overflow_case(name, seed, leader, spread_words, ready_per_mille=None, ppm=None, age_limit=None,
+                  frames=OVERFLOW_FRAMES, long_prbs=None, beyond=None, losses=None):
+    """ppm: largest link offset. long_prbs: (chance, most PRBs) of a long section. beyond: chance
+    of a last section past the carrier. losses: chance of a frame lost on the most lagging link."""
     case = Case(name, seed)
     common_config(case, dmrs_mask=1 << 13, guard=(0, 273), carrier=273)
     rng = case.rng
     case.rx_period = [WORD_NS] * 4
+    if ppm:
+        case.rx_period = [WORD_NS * (1 + rng.uniform(-ppm, ppm) * 1e-6) for _ in range(4)]
+    if age_limit:
+        case.top_config.age_limit = age_limit
     case.go_ns = [GO + rng.randint(*spread_words) * WORD_NS for _ in range(4)]
     case.go_ns[leader] = GO
+    lagging = max(range(4), key=lambda link: case.go_ns[link])
+    lost = []
     frame_id = 0x6E
     count = 0
-    for subframe, slot, symbol in symbol_sequence(8, 0, 1, (OVERFLOW_FRAMES + 7) // 8):
+    for subframe, slot, symbol in symbol_sequence(8, 0, 1, (frames + 7) // 8):
         for eaxc in range(8):
-            if count == OVERFLOW_FRAMES:
+            if count == frames:
                 break
             sections = []
             start = 0
             for number in range(rng.randint(1, 3)):
                 width = rng.randint(1, 8)
+                if long_prbs and rng.random() < long_prbs[0]:
+                    width = rng.randint(9, long_prbs[1])
                 sections.append(SectionPlan(0x700 + 16 * symbol + 2 * eaxc + 256 * number, start, width))
                 start += width
-            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections))
+            if beyond and rng.random() < beyond:
+                sections.append(SectionPlan(0x7F0 + eaxc, 273 - rng.randint(1, 4), rng.randint(5, 12)))
+            per_link = None
+            # a loss right after another would make the lane walk, which is not what is measured
+            if losses and 4 <= count < frames - 4 and (not lost or count - lost[-1] > 4) and rng.random() < losses:
+                per_link = {lagging: "lost"}
+                lost.append(count)
+            case.add_frame(FramePlan(eaxc, frame_id, subframe, slot, symbol, sections), per_link)
             count += 1
     case.start_sequence()
     if ready_per_mille:
         case.mac_ready(2, ready_per_mille)
     go_links(case)
     case.compute()
-    check_overflow_case(case)
+    check_overflow_case(case, frames, delivered=bool(losses or beyond))
     spreads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
     case.notes.append(f"links start {spreads} words after the first"
                       + (f", mac_ready {ready_per_mille} per mille" if ready_per_mille else ""))
+    if ppm:
+        offsets = ", ".join(f"{(period / WORD_NS - 1) * 1e6:+.0f}" for period in case.rx_period)
+        case.notes.append(f"links at {offsets} ppm, AGE_LIMIT {case.top_config.age_limit}")
+    if losses:
+        case.notes.append(f"link {lagging} loses frames {lost}")
     finish(case)
     return case
 
 
-def check_overflow_case(case):
-    """Every lane adds to every section, and nothing is dropped, lost or late."""
+def check_overflow_case(case, frames=OVERFLOW_FRAMES, delivered=False):
+    """Every lane adds to every section, and nothing is dropped, lost or late. With delivered,
+    every lane adds to every section that it delivered."""
     pool = case.pools[-1]
-    partial = [e.key[5] for e in pool.ring if sorted(e.added) != [0, 1, 2, 3] or e.late or e.close]
+    lanes = {}
+    for delivery in pool.deliveries:
+        lanes.setdefault(delivery.section.key.as_tuple(), set()).add(delivery.lane)
+    partial = [e.key[5] for e in pool.ring if e.late or e.close
+               or set(e.added) != (lanes.get(e.key, set()) if delivered else {0, 1, 2, 3})]
     counters = pool.counters
     if partial or any(counters.section_drops) or counters.late_drops or counters.lost_prbs:
         raise ValueError(f"{case.name}: sections {partial} lack a lane, or the pool drops")
-    if len(pool.ring) < OVERFLOW_FRAMES:
+    if len(pool.ring) < frames:
         raise ValueError(f"{case.name}: {len(pool.ring)} sections")
+
+
+PPM_OVERFLOW_FRAMES = 70
+PPM_SPREAD_WORDS = 265
+PPM_AGE_LIMIT = 1138
+
+# Seeds of buffer_overflow_ppm whose traffic overflows a lane's pool word buffer in the RTL of
+# commit 0d9866f, three of the seven such seeds from 1 to 600. In 108 and 388 the lane searches
+# four sections after a lost frame, and in 506 the leading lane's words wait for their pipes.
+PPM_OVERFLOW_SEEDS = (108, 388, 506)
+
+
+def buffer_overflow_ppm(seed):
+    """Links at up to 100 ppm, spreads up to 265 words, AGE_LIMIT 1138 and mac_ready 600 to 950
+    per mille, with 70 frames of one to three sections of 1 to 8 PRBs, one in ten of up to 60
+    PRBs, now and then a last section past the carrier, and the most lagging link losing a
+    single frame now and then. Every PRB must carry the sum of every lane that delivered it."""
+    rng = random.Random(seed)
+    return overflow_case(f"buffer_overflow_ppm_seed{seed}", seed, leader=rng.randint(0, 3),
+                         spread_words=(0, PPM_SPREAD_WORDS), ready_per_mille=rng.randint(600, 950),
+                         ppm=100, age_limit=PPM_AGE_LIMIT, frames=PPM_OVERFLOW_FRAMES,
+                         long_prbs=(0.1, 60), beyond=0.05, losses=0.04)
 
 
 BUILDERS = {
@@ -1420,6 +1470,8 @@ BUILDERS.update({
 })
 BUILDERS.update({f"buffer_overflow_seed{seed}": (lambda seed=seed: buffer_overflow_random(seed))
                  for seed in OVERFLOW_SEEDS})
+BUILDERS.update({f"buffer_overflow_ppm_seed{seed}": (lambda seed=seed: buffer_overflow_ppm(seed))
+                 for seed in PPM_OVERFLOW_SEEDS})
 
 # Inputs on which a check of the bench must fail; only with --bad, and never into tests/cases
 BAD_BUILDERS = {
@@ -1608,16 +1660,48 @@ def lost_frames(seed=173):
     return lost_frames_case("lost_frames", seed, random.Random(seed).randint(4, 6))
 
 
-def lost_frames_case(name, seed, lost, after=8):
+BACKPRESSURE_PERIODS = (2.559744, 2.560256)
+BACKPRESSURE_AGE_LIMIT = 800
+BACKPRESSURE_READY = 750
+BACKPRESSURE_SPREAD_WORDS = 30
+BACKPRESSURE_LAG_WORDS = 12
+
+
+# Seeds of lost_frame_backpressure whose timing fails on the RTL of the walk: seed 3 places the
+# walking lane in the cycle of its next descriptor, seed 5 a cycle before its section's last word
+BACKPRESSURE_SEEDS = (3, 5)
+
+
+def lost_frame_backpressure(seed=BACKPRESSURE_SEEDS[0], name="lost_frame_backpressure"):
+    """As lost_frame, with the links at +-100 ppm within 30 words of each other, the lost link
+    last, AGE_LIMIT 800 and a random mac_ready of 750 per mille, with three frames after the loss
+    and a fourth that the bound adds."""
+    return lost_frames_case(name, seed, 1, after=3, drift=True,
+                            age_limit=BACKPRESSURE_AGE_LIMIT, ready_per_mille=BACKPRESSURE_READY)
+
+
+def lost_frames_case(name, seed, lost, after=8, drift=False, age_limit=None, ready_per_mille=None):
     while True:
         case = Case(name, seed)
         common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
         case.vlan = [None] * 4
-        case.rx_period = [WORD_NS] * 4
-        case.go_ns = [GO] * 4
-        case.go_ns[LOST_LINK] += LOST_LAG_WORDS * WORD_NS
-        # whole words at 0 ppm keep the links' spacing, so the lag needs only a small timing check
-        case.jitter_ns = 3.0
+        if drift:
+            # The lost link trails the others by at least 12 words (31 ns), so that they claim
+            # each section first and the order does not hang on the 30 ns timing check.
+            rng = case.rng
+            case.rx_period = [rng.choice(BACKPRESSURE_PERIODS) for _ in range(4)]
+            lag = rng.randint(BACKPRESSURE_LAG_WORDS, BACKPRESSURE_SPREAD_WORDS)
+            case.go_ns = [GO + rng.randint(0, lag - BACKPRESSURE_LAG_WORDS) * WORD_NS for _ in range(4)]
+            case.go_ns[rng.choice([n for n in range(4) if n != LOST_LINK])] = GO
+            case.go_ns[LOST_LINK] = GO + lag * WORD_NS
+        else:
+            case.rx_period = [WORD_NS] * 4
+            case.go_ns = [GO] * 4
+            case.go_ns[LOST_LINK] += LOST_LAG_WORDS * WORD_NS
+            # whole words at 0 ppm keep the links' spacing, so the lag needs only a small timing check
+            case.jitter_ns = 3.0
+        if age_limit is not None:
+            case.top_config.age_limit = age_limit
         frame_id = 0x2C
         symbols = symbol_sequence(2, 0, 0, LOST_BEFORE + lost + after)
         for number, (subframe, slot, symbol) in enumerate(symbols):
@@ -1625,6 +1709,8 @@ def lost_frames_case(name, seed, lost, after=8):
             per_link = {LOST_LINK: "lost"} if LOST_BEFORE <= number < LOST_BEFORE + lost else None
             case.add_frame(FramePlan(number % 8, frame_id, subframe, slot, symbol, sections), per_link)
         case.start_sequence()
+        if ready_per_mille:
+            case.mac_ready(2, ready_per_mille)
         go_links(case)
         case.compute()
         bounds = [walk.bound for lane, walk, _, _ in case.pools[-1].walk_log if lane == LOST_LINK]
@@ -1636,8 +1722,13 @@ def lost_frames_case(name, seed, lost, after=8):
         after = needed // LOST_FRAME_SECTIONS + 2
     walk = check_walk(case, LOST_LINK, case.times[LOST_LINK][0])
     case.notes.append(f"{lost} frames of {LOST_FRAME_SECTIONS} sections lost, {after} frames after them")
+    if drift:
+        starts = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+        ppm = ", ".join(f"{(WORD_NS / p - 1) * 1e6:+.0f}" for p in case.rx_period)
+        case.notes.append(f"links start {starts} words after the first, at {ppm} ppm, AGE_LIMIT "
+                          f"{case.top_config.age_limit}, mac_ready {ready_per_mille} per mille")
     case.notes.append(walk_note(case, LOST_LINK, walk))
-    check_in_time(case, LOST_LINK, walk)
+    check_in_time(case, LOST_LINK, walk, bring_in=not ready_per_mille)
     finish(case)
     return case
 
@@ -1645,17 +1736,24 @@ def lost_frames_case(name, seed, lost, after=8):
 IN_TIME_MARGIN_NS = 500.0
 
 
-def check_in_time(case, lane, found):
+def check_in_time(case, lane, found, bring_in=True):
     """Every section of the lane from its bound on must leave by its first word plus AGE_LIMIT,
     so that one that waits for the lane on age misses its deadline. Where the model's deadline is
     later than that, it is brought in, which needs the model's send time IN_TIME_MARGIN_NS ahead
-    of it."""
+    of it. Without bring_in the deadlines stay as they are and only the margin is noted."""
     walk, _, _ = found
     pool = case.pools[-1]
     descriptors = [d for d in pool.deliveries if d.lane == lane and d.time >= walk.start]
     keys = {d.section.key.as_tuple() for d in descriptors[walk.bound - 1:]}
     checked = [r for r in case.records if r.key in keys]
     sent = {id(r): r.deadline_ns - OUTPUT_SLACK_NS for r in checked}
+    if not bring_in:
+        # The model paces the MAC port at 1.2 cycles a beat and cannot follow a random
+        # mac_ready, so a deadline brought in to the age would fail on the port's backlog alone.
+        margin = min(r.entry.first_time + pool.age_ns - sent[id(r)] for r in checked)
+        case.notes.append(f"{len(checked)} sections from the bound on, the model sends them at least {margin:.0f} ns "
+                          "before their first word plus AGE_LIMIT, deadlines kept")
+        return
     close = [r for r in checked if sent[id(r)] > r.entry.first_time + pool.age_ns - IN_TIME_MARGIN_NS]
     if close:
         raise ValueError(f"{case.name}: {len(close)} of {len(checked)} sections from the bound on are sent less "
@@ -2324,6 +2422,8 @@ RULE_BUILDERS = {
     "claimed_time_forgotten": claimed_time_forgotten,
     "lost_frame": lost_frame,
     "lost_frames": lost_frames,
+    "lost_frame_backpressure": lost_frame_backpressure,
+    "lost_frame_backpressure_seed5": lambda: lost_frame_backpressure(5, "lost_frame_backpressure_seed5"),
     "leader_loss": leader_loss,
     "insert_after_other": insert_after_other,
     "late_lane_same_time": late_lane_same_time,

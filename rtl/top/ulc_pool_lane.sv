@@ -298,32 +298,49 @@ module ulc_pool_lane (
   logic        waiting;
   logic [11:0] request_addr;
 
-  logic [1:0]       cache_valid;
-  logic [1:0][11:0] cache_addr;
-  logic [1:0][57:0] cache_key;
-  logic [1:0][8:0]  cache_stored;
-  logic             cache_victim;
+  // Header cache. A new header replaces an empty entry, else the one
+  // furthest from the lane's position, so the position and the sections
+  // after it stay at hand.
+  localparam int CACHE = 3;
 
-  assign cache_victim = (cache_valid[0] && cache_addr[0] == pos) || !cache_valid[1];
+  logic [CACHE-1:0]       cache_valid;
+  logic [CACHE-1:0][11:0] cache_addr;
+  logic [CACHE-1:0][57:0] cache_key;
+  logic [CACHE-1:0][8:0]  cache_stored;
+  logic [1:0]             cache_victim;
+
+  // Chosen a cycle ahead, as it only decides which header to keep
+  always_ff @(posedge core_clk) begin
+    logic [11:0] far;
+    logic [11:0] reach;
+    far = '0;
+    for (int e = 0; e < CACHE; e++) begin
+      reach = cache_valid[e] ? cache_addr[e] - pos : 12'hFFF;
+      if (e == 0 || reach > far) begin
+        cache_victim <= 2'(e);
+        far = reach;
+      end
+    end
+  end
 
   // Entries whose section the tail has freed, found a cycle late. A live
   // entry is less than 2,048 words ahead of the tail, so bit 11 of its
   // distance is set only once the tail has passed it, and the entry goes
   // long before the ring pointer comes round to its address again.
-  logic [1:0]       cache_freed;
-  logic [1:0][11:0] cache_distance;
+  logic [CACHE-1:0]       cache_freed;
+  logic [CACHE-1:0][11:0] cache_distance;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < CACHE; e++) begin
       cache_distance[e] = cache_addr[e] - tail_ptr;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < CACHE; e++) begin
       cache_freed[e] <= cache_distance[e][11] &&
                         !(tail_section_valid && cache_addr[e] == tail_section) &&
-                        !(header_response && cache_victim == e[0]);
+                        !(header_response && cache_victim == 2'(e));
     end
   end
 
@@ -333,6 +350,7 @@ module ulc_pool_lane (
   logic [11:0] past_hdr;
   logic        cand_settling;
   logic        cand_known;
+  logic        cand_cached;
   logic [8:0]  cand_stored;
   logic        cand_open;
   logic        cand_match;
@@ -364,13 +382,17 @@ module ulc_pool_lane (
     end
     cand_known = 1'b1;
     cand_open = 1'b0;
+    cand_cached = 1'b0;
     cand_match = cache_key[0] == key;
     cand_key = cache_key[0][26:0];
     cand_stored = cache_stored[0];
-    if (cache_valid[1] && cache_addr[1] == cand) begin
-      cand_match = cache_key[1] == key;
-      cand_key = cache_key[1][26:0];
-      cand_stored = cache_stored[1];
+    for (int e = 0; e < CACHE; e++) begin
+      if (cache_valid[e] && cache_addr[e] == cand) begin
+        cand_cached = 1'b1;
+        cand_match = cache_key[e] == key;
+        cand_key = cache_key[e][26:0];
+        cand_stored = cache_stored[e];
+      end
     end
     if (head_open && cand == head_hdr) begin
       cand_match = head_key == key;
@@ -380,14 +402,14 @@ module ulc_pool_lane (
     end else if (res_valid && cand == res_hdr) begin
       cand_stored = res_claimed;
       cand_open = res_open;
-      if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
+      if (!cand_cached) begin
         cand_known = 1'b0;
       end
     end else if (tail_section_valid && cand == tail_section) begin
       cand_match = tail_key == key;
       cand_key = tail_key[26:0];
       cand_stored = tail_stored;
-    end else if (!(cache_valid[0] && cache_addr[0] == cand) && !(cache_valid[1] && cache_addr[1] == cand)) begin
+    end else if (!cand_cached) begin
       cand_known = 1'b0;
     end
     cand_next = (res_valid && cand == res_hdr) ? prb_base(cand, res_num) :
@@ -429,43 +451,81 @@ module ulc_pool_lane (
   assign claim_prb_next = state == L_PLACED && !discard && open_now && !truncated_now &&
                           ((smp_valid && prb >= claimed_now) || unresolved_waiting);
 
-  // Header reads: the candidate while searching; between sections the header at
-  // the lane's position and the one after it, so a section lost on this lane
-  // costs no SRAM read when the next one arrives.
-  function automatic logic header_needed(input logic [11:0] addr, input logic [1:0] valid,
-                                         input logic [1:0][11:0] cached, input logic [11:0] head,
+  function automatic logic header_needed(input logic [11:0] addr, input logic [CACHE-1:0] valid,
+                                         input logic [CACHE-1:0][11:0] cached, input logic [11:0] head,
                                          input logic hopen, input logic [11:0] hhdr,
                                          input logic tvalid, input logic [11:0] tsection);
-    return addr != head && !(hopen && addr == hhdr) && !(tvalid && addr == tsection) &&
-           !(valid[0] && cached[0] == addr) && !(valid[1] && cached[1] == addr);
-  endfunction
-
-  logic        pos_cached;
-  logic [8:0]  pos_stored;
-  logic [11:0] pos_next;
-  logic        prefetch;
-  logic [11:0] prefetch_addr;
-
-  always_comb begin
-    pos_cached = 1'b0;
-    pos_stored = cache_stored[0];
-    for (int e = 0; e < 2; e++) begin
-      if (cache_valid[e] && cache_addr[e] == pos) begin
-        pos_cached = 1'b1;
-        pos_stored = cache_stored[e];
+    logic needed;
+    needed = addr != head && !(hopen && addr == hhdr) && !(tvalid && addr == tsection);
+    for (int e = 0; e < CACHE; e++) begin
+      if (valid[e] && cached[e] == addr) begin
+        needed = 1'b0;
       end
     end
-    pos_next = prb_base(pos, pos_stored);
-    prefetch = 1'b0;
-    prefetch_addr = pos;
-    if (state == L_IDLE && !pos_stale && !after_open) begin
-      if (header_needed(pos, cache_valid, cache_addr, head_ptr, head_open, head_hdr, tail_section_valid,
-                        tail_section)) begin
-        prefetch = 1'b1;
-      end else if (pos_cached && header_needed(pos_next, cache_valid, cache_addr, head_ptr, head_open,
-                                               head_hdr, tail_section_valid, tail_section)) begin
-        prefetch = 1'b1;
-        prefetch_addr = pos_next;
+    return needed;
+  endfunction
+
+  // Lookahead: between searches the lane reads the headers of its position
+  // and the three sections after it that are not in the head, tail or
+  // reserved registers, one step a cycle, so that a search after up to three
+  // sections lost on its link finds its match without a read.
+  logic [11:0] look;
+  logic [1:0]  look_depth;
+  logic [11:0] look_from;
+  logic        look_done;
+  logic        look_known;
+  logic        look_cached;
+  logic [2:0]  look_fill;
+  logic        look_at_head;
+  logic [11:0] look_next;
+  logic        prefetch;
+
+  always_comb begin
+    logic [8:0] look_stored;
+    look_known  = 1'b0;
+    look_stored = cache_stored[0];
+    for (int e = 0; e < CACHE; e++) begin
+      if (cache_valid[e] && cache_addr[e] == look) begin
+        look_known  = 1'b1;
+        look_stored = cache_stored[e];
+      end
+    end
+    look_cached = look_known;
+    if (tail_section_valid && look == tail_section) begin
+      look_cached = 1'b0;
+      look_known  = 1'b1;
+      look_stored = tail_stored;
+    end
+    look_next = prb_base(look, look_stored);
+    if (res_valid && look == res_hdr) begin
+      look_cached = 1'b0;
+      look_known  = 1'b1;
+      look_next   = prb_base(look, res_num);
+    end
+    // Nothing after the head, or after the open head section, is known
+    // yet, so the look waits there for the head to move on
+    look_at_head = look == head_ptr || (head_open && look == head_hdr);
+    prefetch  = state != L_SEARCH && !look_done && !look_known && !look_at_head && !pos_stale && !after_open &&
+                !(behind_tail(look, tail_ptr, used) && !(tail_section_valid && look == tail_section));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_rst || pos != look_from || (behind_tail(look, tail_ptr, used) &&
+                                         !(tail_section_valid && look == tail_section))) begin
+      look       <= pos;
+      look_from  <= pos;
+      look_depth <= '0;
+      look_fill  <= '0;
+      look_done  <= 1'b0;
+    end else if (!look_done && look_known && !look_at_head) begin
+      // The look ends three sections after the position, or where the
+      // headers it keeps fill the cache
+      if (look_depth == 2'd3 || 32'(look_fill) + 32'(look_cached) == CACHE) begin
+        look_done <= 1'b1;
+      end else begin
+        look       <= look_next;
+        look_depth <= look_depth + 2'd1;
+        look_fill  <= look_fill + 3'(look_cached);
       end
     end
   end
@@ -474,11 +534,12 @@ module ulc_pool_lane (
   // taken is not raised again while its response is awaited.
   logic        read_wanted;
   logic [11:0] read_wanted_addr;
+  logic        read_early;
 
   assign read_wanted = !lane_rst && !waiting &&
                        ((state == L_SEARCH && !cand_at_head && !cand_known && !cand_stale && !cand_settling && !pos_skip) ||
-                        prefetch);
-  assign read_wanted_addr = (state == L_SEARCH) ? cand : prefetch_addr;
+                        read_early || prefetch);
+  assign read_wanted_addr = read_early ? cand_next : (state == L_SEARCH) ? cand : look;
 
   always_ff @(posedge core_clk) begin
     if (lane_rst) begin
@@ -543,6 +604,8 @@ module ulc_pool_lane (
   logic        head_drop;
   logic        wait_now;
   logic        prb_done;
+  logic        placed_late;
+  logic        late_after;
 
   assign prb_done = smp_valid && beat == 3'd5;
 
@@ -615,6 +678,16 @@ module ulc_pool_lane (
       end
     end
     wait_now = head_drop && drop_now && !lead_claim;
+    // A step asks for the next header in the cycle it moves there, which
+    // saves a cycle of every walk step
+    read_early = step_now && walk && !deep && steps != 2'd0 && !cand_open &&
+                 !sec_valid &&
+                 header_needed(cand_next, cache_valid, cache_addr, head_ptr, head_open, head_hdr,
+                               tail_section_valid, tail_section);
+    // A compare that places the lane as its next descriptor arrives comes too
+    // late for the section's words, so the lane stands after that section
+    placed_late = sec_valid && state == L_SEARCH && !inserting && !joining && !deciding && !cand_stale &&
+                  !cand_settling && !cand_at_head && cand_known && cand_match && !cand_insert;
   end
 
   // Still delivering an open section, for the pool's header claims
@@ -660,6 +733,7 @@ module ulc_pool_lane (
       holding      <= 1'b0;
       after_open   <= 1'b0;
       follow       <= 1'b0;
+      late_after   <= 1'b0;
     end else begin
       holding <= holding_next;
       key_fresh <= sec_valid;
@@ -685,7 +759,7 @@ module ulc_pool_lane (
         waiting <= 1'b1;
         request_addr <= header_read_addr;
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < CACHE; e++) begin
         if (cache_freed[e]) begin
           cache_valid[e] <= 1'b0;
         end
@@ -697,9 +771,9 @@ module ulc_pool_lane (
         cache_key[cache_victim]    <= header_response_key;
         cache_stored[cache_victim] <= header_response_stored;
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < CACHE; e++) begin
         if (close_valid && cache_valid[e] && cache_addr[e] == close_hdr &&
-            !(header_response && cache_victim == e[0])) begin
+            !(header_response && cache_victim == 2'(e))) begin
           cache_stored[e] <= close_stored;
         end
       end
@@ -720,6 +794,11 @@ module ulc_pool_lane (
       if (ahead_stale) begin
         ahead <= sync_point;
       end
+      late_after <= 1'b0;
+      if (late_after) begin
+        pos <= prb_base(hdr, reserved_now ? res_num : stored_now);
+      end
+
       // Position after a section still open at the head
       if (after_settled) begin
         after_open <= 1'b0;
@@ -784,7 +863,6 @@ module ulc_pool_lane (
           // After its copy of an insert the lane is back at its position
           if (smp_valid && smp_sec_last) begin
             state      <= L_IDLE;
-            in_insert  <= 1'b0;
             if (!in_insert) begin
               pos        <= prb_base(hdr, reserved_now ? res_num : stored_now);
               after_open <= open && head_now;
@@ -866,6 +944,19 @@ module ulc_pool_lane (
         past_open <= after_open && !after_settled;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;
+        // The position follows a cycle later, as after a copy that ended
+        if (placed_late) begin
+          section_drop <= 1'b1;
+          cand         <= cand_next;
+          if (cand_open) begin
+            after_open <= 1'b1;
+            past_open  <= 1'b1;
+            follow     <= 1'b1;
+            past_hdr   <= cand;
+          end else begin
+            late_after <= 1'b1;
+          end
+        end
       end
 
       // Base address of the PRB on the lane, valid two cycles after a change
@@ -908,7 +999,9 @@ module ulc_pool_lane (
           valid_next[e] = 1'b0;
         end
       end else if (entry_valid[e] && !entry_resolved[e]) begin
-        if (state == L_PLACED && !discard && entry_prb[e] < stored_now) begin
+        // The last word of a section placed a cycle before its end is
+        // resolved after the section, while the lane still holds its place
+        if ((state == L_PLACED || state == L_IDLE) && !discard && entry_prb[e] < stored_now) begin
           resolved_next[e] = 1'b1;
           insert_next[e]   = in_insert;
         end else if ((state == L_PLACED && (discard || !(open_now && !truncated_now))) ||
