@@ -100,8 +100,8 @@ The plan was reviewed against the requirements before design work, by working co
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A walk that reaches the head waits there, and the lane claims at the head with the next descriptor that reaches it, so a lane that lags the leading lane is not moved past its own sections. The bound is stated for a read every 6 cycles, as measured. In congested pipes a bounded model check found reads 17 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
-     - ``lost_frame``, ``lost_frames``, ``loss`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``; for a walk that reaches the head, ``lagging_walk_at_head`` and ``leader_rx_reset``
+     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A walk that reaches the head waits there, and the lane claims at the head with the next descriptor that reaches it, so a lane that lags the leading lane is not moved past its own sections. A walk step takes 5 cycles with the pipes free, and the bound is stated for a read every 6 cycles, above the means of 5.2 to 5.5 measured in the runs. In congested pipes a bounded model check found reads 16 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
+     - ``lost_frame``, ``lost_frames``, ``loss``, ``lost_frame_backpressure`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``; for a walk that reaches the head, ``lagging_walk_at_head`` and ``leader_rx_reset``
      - passed, with the bound at ``W`` = 6
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.
