@@ -154,3 +154,64 @@ Not run or not checked
   behind header writes, flushes, nearly full lanes' adds and delayed writes.
 - A section lost on the leading link with no later section of its eAxC
   among the lagging lanes' four compares is still dropped at every lane.
+
+Sign-off run pool-4
+-------------------
+
+The steps of ``make signoff`` ran one at a time on the main checkout with
+the specification's limits beside it: both levels' flows and views at
+7c2517d (the lane's unchanged from lane run 20; the top rebuilt from
+synthesis, layout pool-4j, whose routed timing equals pool-4h's), the lane's
+sign-off at 7c2517d, then the top's sign-off with ``--record`` and
+``make own-checks``, both at 035c1c2, which adds only documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pool-3
+     - pool-4
+   * - ``ulc_lane`` sign-off
+     - PASS, 28 checks
+     - PASS, 28 checks
+   * - ``ulc_top`` sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - core_clk setup at SS (sign-off)
+     - +23.1 ps
+     - +15.5 ps
+   * - hold, worst mode and corner
+     - +11.3 ps
+     - +10.8 ps
+   * - IR drop
+     - 1.25%
+     - 1.14%
+   * - power at TT
+     - 148.2 mW
+     - 146.2 mW
+   * - cells of its own (size check)
+     - 80,315
+     - 86,520
+   * - coverage, lines and branches
+     - 98.6%, 97.9%
+     - 98.1%, 97.6%
+   * - mutants, all and control
+     - 27 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - SLVT share of the top (own checks)
+     - 28.6%
+     - 24.5%
+   * - utilization of the top (own checks)
+     - 51.8%
+     - 52.3%
+
+By the twelve design runs alone the top's coverage is 95.3% of lines and
+94.8% of branches, and its mutants 27 of 30 and 14 of 20 in control logic.
+The survivors are the top's 5 and 16, and 95, 104 and 109 in control logic;
+104 keeps the lookahead reading while the lane's position is behind the
+tail, which no run tells apart. Mutant 2 of pool-3 is caught.
+
+``make own-checks`` on the same build ended OWN CHECKS PASS: flat func setup
++22.5 ps at SS, flat shift hold +6.3 ps at FF, core_clk insertion 522.8 ps
+and skew 67.7 ps at SS with the SRAM pins, latency 28 cycles, 14 scan chains
+at the top with 40,313 flops, the four-state run and the six no-slip runs.

@@ -99,3 +99,13 @@ pool-3a,05653c6 (6 threads),ulc_top,final,+17.4 (flow),0.0,+185.9 (flow),+185.9 
 pool-3b,0b00de5,ulc_top,final,-232.1 (flow),-1997.9,not read,not read,+11.6 (FF flow),not recorded,0 (router),not read,101984,not read
 slvt-1,4c6a124 with the threshold recovery,ulc_top,final,+39.1 (flow),0.0,+144.4 (flow),+144.4 (flow),+11.9 (FF flow),not recorded,0 (router),not read,101984,51.7
 pool-3c,1e28f70,ulc_top,final,+17.4 (flow); +23.1 (sign-off),0.0,+185.9 (flow),+185.9 (flow),+11.7 (FF flow); +11.3 (sign-off),not recorded,0 (router),80777 (synthesized),101984,51.8
+pool-4a,64099fb (four cache entries),ulc_top,cts,-222.2 (flow),not recorded,not read,not read,not run,not read,not run,87684 (synthesized),101984,not read
+pool-4b,three cache entries and the early walk read (before 684cf40),ulc_top,cts,-45.2 (flow),-8455.9,not read,not read,not run,not read,not run,not read,101984,not read
+pool-4c,684cf40,ulc_top,final,-28.8 (flow),-221.1,+164.2 (flow),+164.2 (flow),+11.1 (FF flow),not recorded,not read,87972 (synthesized),101984,52.4
+pool-4d,684cf40 with a region for the pool's claim registers,ulc_top,cts,-254.1 (flow),-364176.6,not read,not read,not run,not read,not run,not read,101984,not read
+pool-4e,684cf40 with placement repair margin 40 ps,ulc_top,final,-40.8 (flow),-3351.7,not read,not read,not read,not recorded,not read,not read,101984,not read
+pool-4f,8e0bba8 (one-bit key compares),ulc_top,route,-20.8 (flow),-805.6,not read,not read,+11.4 (flow),not recorded,not run,not read,101984,not read
+pool-4g,pool-4f with the head word a cycle after the claim,ulc_top,route,-98.4 (flow),-24994.5,not read,not read,+10.1 (flow),not recorded,not run,not read,101984,not read
+pool-4h,684cf40 at placement density 0.46 (7 threads),ulc_top,final,+25.4 (flow),0.0,+178.8 (flow),+178.8 (flow),+10.9 (FF flow),not recorded,0 (router),87972 (synthesized),101984,52.3
+pool-4i,8e0bba8 at placement density 0.46,ulc_top,eco,-7.0 (flow),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
+pool-4j,035c1c2 (pool-4h rebuilt on the main checkout),ulc_top,final,+25.4 (flow); +15.5 (sign-off),0.0,+178.8 (flow),+178.8 (flow),+10.9 (FF flow); +10.8 (sign-off),not recorded,0 (router),87952 (synthesized by sign-off),101984,52.3

@@ -4,67 +4,68 @@ Parquetry-ULC is the noise-weighted uplink combiner of a shared-cell fronthaul m
 
 ![routed top](doc/img/ulc_top_routed.png)
 
-The design is **signed off** at commit 1e28f70, which revises the pool's head claims so that a lane lagging the leading lane is no longer moved past its own sections and a corrupt or paused stream no longer blocks its eAxC, and ends the top's routed ECO with a threshold recovery: the steps of `make signoff` on its checkout gave SIGNOFF PASS at `ulc_lane` (28 checks, lock included) and at `ulc_top` (29 checks, goals included), each with the specification's limits compared, and `make own-checks` passed (sign-off run pool-3, run record pool-3). Every figure in the table below comes from these runs and the layouts they judged: lane run 20 and the top's layout pool-3c, built from synthesis. Release 1.0 (b2f708f, run record top-10) is the last commit signed off with `--release`. Open items stand in `signoff/pending` (empty) and under Open work below.
+The design is **signed off** at commit 035c1c2, which mends two placement races of the pool lanes, shortens the walk step to five cycles and adds the lanes' header lookahead, so that a lane that lost a frame is placed again by the walk's bound under MAC back-pressure and a search after a lost frame no longer outgrows the lane's word buffer: the steps of `make signoff` on its checkout gave SIGNOFF PASS at `ulc_lane` (28 checks, lock included) and at `ulc_top` (29 checks, goals included), each with the specification's limits compared, and `make own-checks` passed (sign-off run pool-4, run record pool-4). Every figure in the table below comes from these runs and the layouts they judged: lane run 20 and the top's layout pool-4h, built from synthesis. Release 1.0 (b2f708f, run record top-10) is the last commit signed off with `--release`. Open items stand in `signoff/pending` (empty) and under Open work below.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 28 checks, both modes, SS, TT and FF, with the specification's limits compared | sign-off run pool-3 |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks, goals included, with the specification's limits compared | sign-off run pool-3 |
-| core_clk setup, lane, SS, extracted | no miss | +27.5 ps | sign-off run pool-3 |
-| core_clk setup, top, SS | no miss | +23.1 ps (+17.4 ps in the flow's timing) | sign-off run pool-3 |
-| hold, worst mode and corner | no miss | lane +9.6 ps; top +11.3 ps | sign-off run pool-3 |
-| top detailed route | no violation | 0 (router), DRC 0 on 258 rules, LVS passes | sign-off run pool-3 |
-| IR drop | at most 1% lane, 2% top | lane 0.20%; top 1.25% | sign-off run pool-3 |
-| power, workload at TT | reported | top 148.2 mW with four lanes at 7.5 mW each | sign-off run pool-3 |
-| combined RE rate | at least 734 MRE/s | 1,221.1 | sign-off run pool-3 |
-| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the 29 directed runs of the extra benches pass in the coverage check, and `header_claim_pair` passes in the own checks; three more added since (`header_claim_wait_lane0` to `header_claim_wait_lane2`) pass in CI | sign-off run pool-3 and its own checks; CI |
-| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.6% and 97.9% (95.8% and 95.2% by the twelve runs alone) | sign-off run pool-3 |
-| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 27 of 30, 17 of 20 | sign-off run pool-3 |
-| lane cells | about 26,000 | 24,368 synthesized, `EB_DEPTH` 16 | sign-off run pool-3 |
-| top cells of its own | 138,000 set (twice the frozen RTL's synthesis; 16,000 planned), at most 1.5 times that | 80,315 (sign-off size check, buffers and ties aside) | sign-off run pool-3 |
-| outline | top die from its placed area at 52% (locked again at the next RTL freeze), lane 7,800 um2 | top 434.16 x 234.9 um, 101,984 um2; lane 72.144 x 108 um, 7,791.6 um2 | sign-off run pool-3 |
-| utilization, placed | lanes 58%, top 52%, each within 1 point | lane 57.6%; top 51.8% | own checks of sign-off run pool-3 |
-| lane channels | at most 12 um | 11.664 um | own checks of sign-off run pool-3 |
-| insertion delay, flat | at most 600 ps | core_clk 505.1 ps (TT 360.5, FF 280.2); rx_clk up to 252.4 ps (SS) | own checks of sign-off run pool-3 |
-| skew, flat across both levels | core_clk 100 ps with the SRAM pins, rx_clk 80 ps | core_clk 61.5 ps with the SRAM pins; rx_clk up to 26.7 ps | own checks of sign-off run pool-3 |
-| pointer buses, delay and spread | 700 / 150 ps | write 280.7 / 100.6 ps, read 228.5 / 119.9 ps (SS) | own checks of sign-off run pool-3 |
-| flat timing, func | no miss | core_clk +17.7 ps at SS; every raw reset, other clock and corner met | own checks of sign-off run pool-3 |
-| flat timing, shift | no miss | hold SS +25.0 ps, TT +15.9 ps, FF +8.8 ps | own checks of sign-off run pool-3 |
-| SLVT share | at most 32% of cells | top 28.6% (32,758 of 114,504 cells); lane 6.9%; whole design 17.3% | own checks of sign-off run pool-3 |
-| combine latency | at most 32 cycles | 28 (mean 22.5 over 566 PRBs) | own checks of sign-off run pool-3 |
-| tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks of sign-off run pool-3 |
-| scan shift through every chain | every chain | lane 3 chains, 6,346 flops; top 14 chains, 39,857 flops; pass with every raw reset changing at random on each shift cycle, and each fails with one link cut | own checks of sign-off run pool-3 |
-| four-state run after reset | no unknown control output | pass, 19,569 core cycles | own checks of sign-off run pool-3 |
-| no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks of sign-off run pool-3 |
+| sign-off, lane | SIGNOFF PASS | PASS, 28 checks, both modes, SS, TT and FF, with the specification's limits compared | sign-off run pool-4 |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks, goals included, with the specification's limits compared | sign-off run pool-4 |
+| core_clk setup, lane, SS, extracted | no miss | +27.5 ps | sign-off run pool-4 |
+| core_clk setup, top, SS | no miss | +15.5 ps (+25.4 ps in the flow's timing) | sign-off run pool-4 |
+| hold, worst mode and corner | no miss | lane +9.6 ps; top +10.8 ps | sign-off run pool-4 |
+| top detailed route | no violation | 0 (router), DRC 0 on 258 rules, LVS passes | sign-off run pool-4 |
+| IR drop | at most 1% lane, 2% top | lane 0.20%; top 1.14% | sign-off run pool-4 |
+| power, workload at TT | reported | top 146.2 mW with four lanes at 7.5 mW each | sign-off run pool-4 |
+| combined RE rate | at least 734 MRE/s | 1,221.1 | sign-off run pool-4 |
+| testbench on RTL | every run passes | 12 of 12 at both levels, and on the top's synthesized and routed netlists from four start states; the 37 directed runs of the extra benches pass in the coverage check, and `header_claim_pair` passes in the own checks | sign-off run pool-4 and its own checks |
+| coverage, lines and branches | 90% | lane 99.8% and 99.4%; top 98.1% and 97.6% (95.3% and 94.8% by the twelve runs alone) | sign-off run pool-4 |
+| mutants, all modules / control | 26 of 30, 14 of 20 | lane 27 of 30, 16 of 20; top 28 of 30, 17 of 20 | sign-off run pool-4 |
+| lane cells | about 26,000 | 24,368 synthesized, `EB_DEPTH` 16 | sign-off run pool-4 |
+| top cells of its own | 138,000 set (twice the frozen RTL's synthesis; 16,000 planned), at most 1.5 times that | 86,520 (sign-off size check, buffers and ties aside) | sign-off run pool-4 |
+| outline | top die from its placed area at 52% (locked again at the next RTL freeze), lane 7,800 um2 | top 434.16 x 234.9 um, 101,984 um2; lane 72.144 x 108 um, 7,791.6 um2 | sign-off run pool-4 |
+| utilization, placed | lanes 58%, top 52%, each within 1 point | lane 57.6%; top 52.3% | own checks of sign-off run pool-4 |
+| lane channels | at most 12 um | 11.664 um | own checks of sign-off run pool-4 |
+| insertion delay, flat | at most 600 ps | core_clk 522.8 ps (TT 384.2, FF 302.9); rx_clk up to 253.1 ps (SS) | own checks of sign-off run pool-4 |
+| skew, flat across both levels | core_clk 100 ps with the SRAM pins, rx_clk 80 ps | core_clk 67.7 ps with the SRAM pins; rx_clk up to 26.7 ps | own checks of sign-off run pool-4 |
+| pointer buses, delay and spread | 700 / 150 ps | write 280.7 / 101.1 ps, read 228.5 / 118.8 ps (SS) | own checks of sign-off run pool-4 |
+| flat timing, func | no miss | core_clk +22.5 ps at SS; every raw reset, other clock and corner met | own checks of sign-off run pool-4 |
+| flat timing, shift | no miss | hold SS +25.0 ps, TT +15.9 ps, FF +6.3 ps | own checks of sign-off run pool-4 |
+| SLVT share | at most 32% of cells | top 24.5% (29,576 of 120,682 cells); lane 6.9%; whole design 15.6% | own checks of sign-off run pool-4 |
+| combine latency | at most 32 cycles | 28 (mean 22.5 over 566 PRBs) | own checks of sign-off run pool-4 |
+| tracker bound | at most 12 cycles | 7 (weight), 6 (update) | own checks of sign-off run pool-4 |
+| scan shift through every chain | every chain | lane 3 chains, 6,346 flops; top 14 chains, 40,313 flops; pass with every raw reset changing at random on each shift cycle, and each fails with one link cut | own checks of sign-off run pool-4 |
+| four-state run after reset | no unknown control output | pass, 19,569 core cycles | own checks of sign-off run pool-4 |
+| no slip at ±100 ppm, 2.7 us spread | no dropped, repeated or lost word or PRB | six runs, all counts 0; elastic buffers at most 1 word (writer's count 3); pool at most 1,143 of 2,048 words | no-slip-1, own checks of sign-off run pool-4 |
 | useful skew | at most 60 ps, tracker SRAM loop only | none used (the plan gives the reason) | plan, Clock trees |
 
-Sign-off run pool-3 ran the steps of `make signoff` one at a time on the main checkout at 1e28f70, with the specification's limits beside it: both levels' flows and views (the lane's unchanged from lane run 20, the top's from synthesis, with the same netlist and routed timing as trial layout pool-3a), the lane's sign-off, the top's sign-off with `--record`, which wrote its changed figures to `runs/signoff.csv`, then `make own-checks`, which ended OWN CHECKS PASS. A first top sign-off of the same build failed only its levels check, because the lane's sign-off was run again into the folder that check reads while the top's run started; the top's levels check alone then passed, and the whole top sign-off was run again and passed. A miss of sign-off would stand in `signoff/pending` with its figure and cause, and that list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline's first closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and release 1.0's sign-off in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the first catch-up walk's trial layouts in `runs/walk-1.rst` to `runs/walk-3.rst` and its directed runs in `runs/verification-2.rst`, the word buffer's order in `runs/buffer-1.rst`, the layouts after the pool and parser mends in `runs/fix-1.rst`, the walk and inserts in `runs/pool-2.rst`, and the revised head claims and the threshold recovery with this sign-off in `runs/pool-3.rst`).
+Sign-off run pool-4 ran the steps of `make signoff` one at a time on the main checkout, with the specification's limits beside it: both levels' flows and views at 7c2517d (the lane's unchanged from lane run 20, the top's from synthesis, with the same netlist and routed timing as trial layout pool-4h), the lane's sign-off at 7c2517d, then the top's sign-off with `--record`, which wrote its changed figures to `runs/signoff.csv`, and `make own-checks`, which ended OWN CHECKS PASS, both at 035c1c2, which adds only documents. A miss of sign-off would stand in `signoff/pending` with its figure and cause, and that list is empty. Runs are listed in `runs/runs.csv`, with a record of each run that decided something in `runs/` (this outline's first closure in `runs/top-7.rst`, the shift-mode fixes in `runs/top-8.rst`, the setup trials and the routed repair in `runs/top-9.rst`, the flipped SRAMs, the scan_clk chains and release 1.0's sign-off in `runs/top-10.rst`, the no-slip runs in `runs/no-slip-1.rst`, the first catch-up walk's trial layouts in `runs/walk-1.rst` to `runs/walk-3.rst` and its directed runs in `runs/verification-2.rst`, the word buffer's order in `runs/buffer-1.rst`, the layouts after the pool and parser mends in `runs/fix-1.rst`, the walk and inserts in `runs/pool-2.rst`, the revised head claims and the threshold recovery in `runs/pool-3.rst`, and the placement races, the walk step, the header lookahead and the placement density with this sign-off in `runs/pool-4.rst`).
 
 ## RTL freeze
 
-The RTL is frozen as of a2acc49. Five changes have been made since, each for failures found in verification, with directed runs that fail without them: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap`, `header_claim_wait`), the pool lane word buffer's order (`buffer_overflow` and its three seeds, run record buffer-1), and the mends found in verification of release 1.0. The last refuse at the pool's head a section already sent (`sent_twice`, `late_lane`, `late_lane_short_age`, `claimed_time_forgotten`), let a lane claim at the head with a section later than every time claimed for its eAxC (`leader_lost_section`, `lane_enters_ahead`, `lane_returns_ahead`), drop a lane's cached header once the tail has freed its section (`cache_wrap`) and end a skipped section cut short at once in the lane's unpacker (`skipped_cut`). The fourth adds the pool's walk, by which a lane that lost sections catches up (`lost_frame`, `lost_frames`, `loss`), and its inserts, by which the lagging lanes send a section lost on the leading link (`leader_loss`). The fifth revises the pool's head claims: a lane whose search passed sections claims at the head only with its next descriptor, times refuse a claim only for a lane whose position the tail has moved or that has just entered, a search that outgrew its word buffer claims nothing, and a walking lane compares the section at its position with each new descriptor (`lagging_at_head`, `lagging_walk_at_head`, `corrupt_frame_id`, `paused_stream`, `leader_rx_reset`, `late_lane_one_time`). The lane is 72.144 by 108 um and the top's die 434.16 by 234.9 um, as `doc/plan.rst` derives them; the top's outline goal is locked again at the next RTL freeze. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of a2acc49. Six changes have been made since, each for failures found in verification, with directed runs that fail without them: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap`, `header_claim_wait`), the pool lane word buffer's order (`buffer_overflow` and its three seeds, run record buffer-1), and the mends found in verification of release 1.0. The last refuse at the pool's head a section already sent (`sent_twice`, `late_lane`, `late_lane_short_age`, `claimed_time_forgotten`), let a lane claim at the head with a section later than every time claimed for its eAxC (`leader_lost_section`, `lane_enters_ahead`, `lane_returns_ahead`), drop a lane's cached header once the tail has freed its section (`cache_wrap`) and end a skipped section cut short at once in the lane's unpacker (`skipped_cut`). The fourth adds the pool's walk, by which a lane that lost sections catches up (`lost_frame`, `lost_frames`, `loss`), and its inserts, by which the lagging lanes send a section lost on the leading link (`leader_loss`). The fifth revises the pool's head claims: a lane whose search passed sections claims at the head only with its next descriptor, times refuse a claim only for a lane whose position the tail has moved or that has just entered, a search that outgrew its word buffer claims nothing, and a walking lane compares the section at its position with each new descriptor (`lagging_at_head`, `lagging_walk_at_head`, `corrupt_frame_id`, `paused_stream`, `leader_rx_reset`, `late_lane_one_time`). The sixth, in the pool lane only, places a lane found in the cycle of its next descriptor after that section, keeps the last word of a section placed a beat before its end, asks for a walk's next header in the cycle of its compare, and keeps the headers of the lane's position and the three sections after it at hand (`lost_frame_backpressure`, `buffer_overflow_ppm`). The lane is 72.144 by 108 um and the top's die 434.16 by 234.9 um, as `doc/plan.rst` derives them; the top's outline goal is locked again at the next RTL freeze. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open work
 
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
-- The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e, pool-2d or pool-3c.
+- The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e, pool-2d, pool-3c or pool-4h.
 - A section lost on the leading link is inserted by the lagging lanes only where one of them finds a later section of its eAxC among its four compares (review row S2). With several sections of one eAxC in a symbol, or more than three sections of other eAxCs after it, the section is still lost at every lane; `loss` has such a section. A tentative insert that a walk confirms would cover this, but needs the tail to withdraw a section and was not built. Four inserts can be in the pool at once, and no run makes a fifth. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
-- A lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames` and `loss` with W = 6, the read interval measured at line rate (review row S3). A bounded model check of the pipes found reads up to 17 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
+- A lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames`, `loss` and `lost_frame_backpressure` with W = 6 (review row S3). A walk step takes 5 cycles with the pipes free, and its mean was 5.2 to 5.5 cycles in those runs (run record pool-4). A bounded model check of the pipes found reads up to 16 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
 - The head-claim rules leave these cases, which the interface specification states (section Deskew pool). A section that a link repeats after more than four others is sent again at the leading lane, unless it is the last section claimed with the latest time of its eAxC. A lane that enters more than one section ahead of the others claims sections that the others reach the head past: their section in between is dropped, and where it has no later section of its eAxC among their compares, their next one claims at the head and passes the sections of the lane ahead, which go out without them; `lane_enters_ahead` and `lane_returns_ahead` therefore accept missing sections and lanes for 250 ns after the lane enters. A leading link that loses two frames in a row, of different eAxC or time, makes each lagging lane claim the second at the head in the same way; no run loses two such frames. A lane that lags the leading lane by less than 127 cycles and whose section the leading link lost claims it after passing the open head section, which then goes out without that lane; no run makes this case. A lane that lost sections and leads drops one more section before it claims at the head, unless it passed only the open head section within 127 cycles of that section's last claim, or an insert. The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. The frameId wrap from 255 to 0 is tested in the model's unit tests only.
 - The pool compares keys without rb, although the interface specification lists rb in the key (found by reading; the release does the same, and no run has two sections that differ only in rb).
-- A pool lane's word buffer of six slots can overflow in legal traffic. A bounded model check of the four pipes with four lanes modelled from the lane's count and offer registers lost a word 11 cycles from idle: a tail read in the cycle in which the lane reaches three words starts a run of delayed writes into its bank, and a nearly full lane nearer the tail then goes first. Seven or eight slots and three other rank orders fail the same way. The lane then sits out the rest of its section and counts it in `SECTION_DROPS`. The bench and the 332 traffic runs of run record buffer-1 never lost a word (plan, section Pool lane word buffer). The model check ran from a scratch folder and is not in the repository. The sit-out of a placed lane is reached by no bench run, and where the lane that sits out leads, the rest of its head section is sent as zeros for every lane.
+- A pool lane's word buffer of six slots can still overflow in legal traffic through the pipe order. A bounded model check of the four pipes with four lanes modelled from the lane's count and offer registers lost a word 11 cycles from idle: a tail read in the cycle in which the lane reaches three words starts a run of delayed writes into its bank, and a nearly full lane nearer the tail then goes first. Seven or eight slots, three other rank orders, and results always written in their cycle with round-robin or oldest-first order among nearly full lanes fail the same way (run records pool-2 and pool-4). A search after a lost frame no longer fills the buffer, since the header lookahead keeps the four compares' headers at hand, and all 600 seeds of the `buffer_overflow_ppm` traffic pass; seed 506, which lost a word through the pipe order on the earlier RTL, passes only because its lanes now meet the pipes at other cycles. The lane then sits out the rest of its section and counts it in `SECTION_DROPS`. The model check ran from a scratch folder and is not in the repository. The sit-out of a placed lane is reached by no bench run, and where the lane that sits out leads, the rest of its head section is sent as zeros for every lane.
 - The Murphi models (`make model`) check the look-ahead rules without the reserve step, the head-claim rules by time, the walk and the inserts; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
-- The reference model leaves out the lanes' header caches and word buffers, so it has no search that outgrows the buffer and then claims nothing. It places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it). The generator refuses a case where a pushed walking lane may find its section at its position, since the RTL makes that compare only where the header is at hand.
+- The reference model leaves out the lanes' header caches, lookahead and word buffers, so it has no search that outgrows the buffer and then claims nothing. It places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it). The generator refuses a case where a pushed walking lane may find its section at its position, since the RTL makes that compare only where the header is at hand.
 - Parser cases that the model and the RTL settle differently, or that no run reaches: a frame cut in a section's last four bytes, where the four FCS bytes complete the section and the lane counts no truncation while the model counts one; an eCPRI payload size that ends inside a section, which the RTL fills with zeros and the model reads on; frames less than 9 bytes apart, which the model never writes; and a frame whose bytes end inside its first section header, which the lane counts as received with no section and no drop. A write lost to a full elastic buffer is counted in `EB_OVERFLOWS` only inside a frame or at a start word.
-- Mutants survive at both levels (27 of 30 each; 17 and 16 of 20 in control logic). At the top, 2 (the pool's header space check, which the runs `header_claim_wait_lane0` to `header_claim_wait_lane2`, added after sign-off run pool-3, now catch for each lane in a verilator build of the bench; sign-off's mutant check has not been run with them), 5 (the noise meter's guard) and 16 (the weighting's zero beats), and in control logic 95 (a placed lane's sit-out on a full word buffer), 108 (a pool lane's prefetch) and 109 (removal of a lane's waiting words); at the lane, 10, 23 and 30, and in control logic 99, 106, 107 and 109 (sign-off run pool-3). The integration notes list them; each needs a better test.
-- The top takes 80,315 cells of its own (sign-off size check of sign-off run pool-3) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1), the walk and the inserts to 80,479 (sign-off run pool-2), and the revised head claims to 80,777 (sign-off run pool-3).
-- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +8.8 ps at FF (own checks of sign-off run pool-3).
+- Mutants survive at both levels (top 28 of 30, lane 27 of 30; 17 and 16 of 20 in control logic). At the top, 5 (the noise meter's guard) and 16 (the weighting's zero beats), and in control logic 95 (a placed lane's sit-out on a full word buffer), 104 (a pool lane's lookahead read while its position is behind the tail) and 109 (removal of a lane's waiting words); at the lane, 10, 23 and 30, and in control logic 99, 106, 107 and 109 (sign-off run pool-4). The top's mutant 2 of pool-3 is now caught. The integration notes list them; each needs a better test.
+- The top takes 86,520 cells of its own (sign-off size check of sign-off run pool-4) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1), the walk and the inserts to 80,479 (sign-off run pool-2), the revised head claims to 80,777 (sign-off run pool-3), and the lanes' header lookahead and early walk read to 87,952 (sign-off run pool-4).
+- The lane's shift-mode hold repair reads the top's pin skew from a flow-only file, since sign-off does not take a source latency on a port; the lane's own shift constraints take its three clock pins as one clock, and only flat timing checks the two levels together. Flat shift hold is met at every corner, by +6.3 ps at FF (own checks of sign-off run pool-4).
 - `make flow-check-ulc_top`, the CI gate's script run on the placed top (not part of CI), passes in functional mode and with every macro orientation of the floorplan, but fails in shift mode on 7 unconstrained endpoints: the D pins of the top's core reset copies (`lane_core_rst`, `node_core_rst`, `output_core_rst`, `pool_core_rst`), whose only paths come from the raw reset through the synchronizer's bypass, which the shift constraints make false. Sign-off's constrained check passes. Whether release 1.0 failed the same way was not run.
 - In shift mode the raw resets have no hold check and their paths through the synchronizers' bypass are false; the scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. No mode constrains them for capture.
+- The floorplan check's scan chain trace follows at most 16 buffers or inverters from a flop to the next one's SI. On the placed top of pool-4h one SI hangs 18 deep in the buffer tree of a `head_word` bit, so `make check-floorplan-ulc_top` (not part of CI or the own checks) reports chain 12 as stopping after 6,233 flops; every SI traces back through buffers to a flop, and the scan shift simulation of the own checks passes all 14 chains.
 - Each lane drives 12 outputs that the top does not use (48 pins), and every SRAM figure rests on the SRAM's typical-only model, so it is an estimate.
-- Release 1.0 is b2f708f. This commit was signed off without `--release`, so the release bars were not judged on it. By the design's own twelve runs alone the top's coverage is 95.8% of lines and 95.2% of branches, and its mutants 27 of 30 and 15 of 20 in control logic (sign-off run pool-3), because the inserts and the walk are reached mainly by the directed runs. None of the twelve runs makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
+- Release 1.0 is b2f708f. This commit was signed off without `--release`, so the release bars were not judged on it. By the design's own twelve runs alone the top's coverage is 95.3% of lines and 94.8% of branches, and its mutants 27 of 30 and 14 of 20 in control logic (sign-off run pool-4), because the inserts and the walk are reached mainly by the directed runs. None of the twelve runs makes a header claim reserve a section, so a mutant drawn in the reserve logic would survive at a release.
 
 ## Layout of the repository
 
