@@ -442,7 +442,7 @@ The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by 
 
 Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four sections the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A search that reaches the head claims a new header there only for a section whose key differs from that of the last section claimed for its eAxC and from those of the last four sections sent (below). Such a claim is made by the leading lane, by a lane that has just entered the expected set (see the rules below), and by a lane that has not been placed since an earlier search of it reached the head without a match, where its descriptor differs in eAxC or time from the one before it. A search that passes only the open head section still leads where that section is an insert (below), because a lane whose position is at an insert stood at the head when it was made. It also claims where the head section took its last claim (header or PRB) within the last 127 cycles and the section's time is later than the latest claimed time of its eAxC, because the lane is then level with the leading lane. A lane that has just entered claims only a section whose time is not earlier than the latest claimed time of its eAxC, and once its search has passed the open head section, unless that section is an insert, only one whose time is later. A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC. The search of any other lane that reaches the head ends without a match, and the lane keeps its position. Such a lane has passed sections that it either lost on its own link or has still to deliver, and in the second case its own section was lost on the leading link. One descriptor cannot tell these apart. A lagging lane finds its next section at its position, and a lane that lost the sections it passed reaches the head again with its next descriptor and claims there. A match found in the cycle in which the lane's next descriptor arrives comes too late for the section's words: the section is counted in ``SECTION_DROPS``, the lane stands after it, and the new descriptor is compared from there.
 
-Between searches a lane keeps the headers of its position and of the sections after it at hand, so that its four compares need no SRAM read. Headers in the head, tail and reserved-section registers are at hand already. The lane reads the others one at a time into a cache of three headers, up to the third section after its position, and a new header replaces the one furthest from the position. A lane whose link lost up to three sections then finds its next section within a few cycles of its descriptor. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
+Between searches a lane keeps the headers of its position and of the sections after it at hand, so that its four compares need no SRAM read. Headers in the head, tail and reserved-section registers are at hand already. The lane reads the others one at a time into a cache of three headers, up to the third section after its position or until the cache holds three of them, and a new header replaces the one furthest from the position. A lane whose link lost up to three sections then finds its next section within a few cycles of its descriptor, with one header read where its position and the next three sections are all outside those registers. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
 A section's time is the 24-bit number {frameId, subframeId, slotId, symbol} of its key (8, 4, 6 and 6 bits). Time ``t`` is earlier than time ``u`` when ``u - t`` modulo 2^24 lies between 1 and 2^23 - 1, so the fields count in that order and a frameId 1 to 127 ahead is later. The pool keeps a latest claimed time for each of the eight eAxC indexes: the latest time of the header claims granted for that eAxC since core reset. It is kept per eAxC because a stream's time rises only within its eAxC, and a message with symInc can carry a later symbol than the next message of another eAxC. Beside it the pool keeps the sectionId, startPrbu and PRB count of the last section claimed for the eAxC, and a key counts as that of the last section claimed for its eAxC where its time equals the latest claimed time and these fields equal the ones kept. All eight are forgotten after 65,536 core cycles without a header claim. Until the first claim of an eAxC after core reset or after they are forgotten, every section's time of that eAxC counts as later. A section counts as sent when the pool starts to send its header, and core reset clears the keys of the last four. A claim that is refused or granted within 30 ns of another lane's header claim, or of the start of a section's send, may see the latest claimed time, the last claimed section and the last four sections sent from before or after it.
 

@@ -302,7 +302,7 @@ So a lane that holds three or more words is ranked first, and its add goes ahead
 
 Six slots do not cover every legal run. A bounded model check of four unmodified pipes, with four lanes modelled cycle for cycle from the lane's count and offer registers, beats into each lane at most five in eight cycles with a burst of up to 16 after a stall of the lane's sample FIFO, and at most one header write per pipe in 12 cycles, lost a word 11 cycles from idle. In that trace a tail read on the bank of the lane's head word, in the cycle in which the lane reaches three words, starts a run of three delayed writes (a header word and the adds of two lanes to one word a cycle apart), and then another nearly full lane nearer the tail goes first. Without a burst six slots lose a word after 14 cycles. Seven and eight slots, ranking from two words, and ranking the fullest lane or the oldest head word first fail the same way within 14 cycles, because the lanes nearer the tail come back to the pipe every four words and go ahead again. One pass of every cause is 11 refused cycles, which would need about 11 slots under an order that keeps the oldest head word first. That is an estimate, not a bound, and at about 2,500 cells a slot it was not built. The bench runs and the 332 traffic runs of run record buffer-1 never lost a word with six slots, but the pool does not guarantee it. A lane whose word finds the buffer full sits out the rest of its section and counts it, as the interface specification states (section Deskew pool). The model check ran from a scratch folder and is not in the repository (run record pool-2).
 
-The same buffer also holds a searching lane's words, which wait unplaced until the search ends, so the search must end within about 15 cycles of the lane's first beat. A lane in step whose link lost one to three sections finds its section at the second to fourth compare. Before the header lookahead it read those headers from the SRAMs one at a time, six cycles a read, and a lane whose position was the tail's section read three of them. In the ``buffer_overflow_ppm`` traffic (links at up to 100 ppm, spreads up to 265 words, ``mac_ready`` 600 to 950 per mille, now and then a single frame lost on the most lagging link) six of the seven seeds out of 600 that lost a word did so this way. The lane therefore keeps the headers of its position and of the next three sections at hand between searches: those in the head, tail and reserved registers as they are, the others in a cache of three headers that a lookahead fills one read at a time. Its four compares then need no read in those cases. The seventh seed (506) is a pipe-order case, in which the leading lane's oldest word is refused for six of eight cycles (a tail read, another lane's add and four delayed writes). With the lookahead all 600 seeds pass, 506 among them, because its lanes then meet the pipes at other cycles, but the pipe order still has no proven bound (run record pool-4). With two entries a lane whose position is in the SRAMs still read its fourth compare, and ``loss`` then lost a section. The caches, lookahead and early walk read took the synthesized top from 80,797 to 87,972 cells, and its placement density went from 0.42 to 0.46 to keep the header claim loop within the period (run record pool-4).
+The same buffer also holds a searching lane's words, which wait unplaced until the search ends, so the search must end within about 15 cycles of the lane's first beat. A lane in step whose link lost one to three sections finds its section at the second to fourth compare. Before the header lookahead it read those headers from the SRAMs one at a time, six cycles a read, and a lane whose position was the tail's section read three of them. In the ``buffer_overflow_ppm`` traffic (links at up to 100 ppm, spreads up to 265 words, ``mac_ready`` 600 to 950 per mille, now and then a single frame lost on the most lagging link) six of the seven seeds out of 600 that lost a word did so this way. The lane therefore keeps the headers of its position and of the next three sections at hand between searches: those in the head, tail and reserved registers as they are, the others in a cache of three headers that a lookahead fills one read at a time. Its four compares then need no read, or one where none of the four headers is in a register. The seventh seed (506) is a pipe-order case, in which the leading lane's oldest word is refused for six of eight cycles (a tail read, another lane's add and four delayed writes). With the lookahead all 600 seeds pass, 506 among them, because its lanes then meet the pipes at other cycles, but the pipe order still has no proven bound (run record pool-4). With two entries a lane whose position is in the SRAMs still read its fourth compare, and ``loss`` then lost a section. The caches, lookahead and early walk read took the synthesized top from 80,797 to 87,972 cells, and its placement density went from 0.42 to 0.46 to keep the header claim loop within the period (run record pool-4).
 
 Estimate banks and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
