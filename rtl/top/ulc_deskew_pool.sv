@@ -92,7 +92,7 @@ module ulc_deskew_pool (
   logic [11:0] used;
   logic        head_open;
   logic [11:0] head_hdr;
-  logic [71:0] head_word;
+  logic [88:0] head_word;
   logic [8:0]  head_claimed;
   logic        head_truncated;
   logic        close_valid;
@@ -163,6 +163,8 @@ module ulc_deskew_pool (
   logic [3:0]            lane_header_response;
   logic [3:0][57:0]      lane_header_response_key;
   logic [3:0][8:0]       lane_header_response_stored;
+  logic [3:0][16:0]      lane_header_response_stamp;
+  logic [3:0][16:0]      claim_stamp;
   logic [3:0][3:0]       lane_data_valid;
   logic [3:0][3:0][11:0] lane_data_addr;
   logic [3:0][3:0][11:0] lane_data_base;
@@ -183,6 +185,7 @@ module ulc_deskew_pool (
   logic        tail_section_valid;
   logic [11:0] tail_section;
   logic [57:0] tail_key;
+  logic [16:0] tail_stamp;
   logic [8:0]  tail_stored;
   logic [3:0]       sent_valid;
   logic [3:0][57:0] sent_key;
@@ -204,9 +207,16 @@ module ulc_deskew_pool (
   logic [3:0]  head_repeated;
   logic [3:0]  head_earlier;
   logic [3:0]  head_later;
-  logic        head_recent;
   logic        head_insert;
-  logic [6:0]  head_quiet;
+
+  // Stamp of the last header claim that was not an insert, with its entry
+  // mark, forgotten with the latest claimed times
+  logic [16:0] last_stamp;
+  logic        last_known;
+  logic [3:0]  claim_granted_q;
+  logic [3:0]  foreign_mark;
+  logic [3:0]  lane_timed;
+  logic [3:0]  others_timed;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
@@ -244,7 +254,14 @@ module ulc_deskew_pool (
       .head_repeated          (head_repeated[lane]),
       .head_earlier           (head_earlier[lane]),
       .head_later             (head_later[lane]),
-      .head_recent            (head_recent),
+      .now                    (now),
+      .head_stamp             (head_word[88:72]),
+      .tail_stamp             (tail_stamp),
+      .last_stamp             (last_stamp),
+      .last_known             (last_known),
+      .foreign_mark           (foreign_mark[lane]),
+      .others_timed           (others_timed[lane]),
+      .timed_out              (lane_timed[lane]),
       .head_insert            (head_insert),
       .insert_hit             (lane_insert_hit[lane]),
       .insert_hdr             (lane_insert_hdr[lane]),
@@ -254,6 +271,7 @@ module ulc_deskew_pool (
       .claim_insert           (lane_claim_insert[lane]),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
+      .claim_stamp            (claim_stamp[lane]),
       .claim_header_granted   (claim_header_granted[lane]),
       .claim_header_addr      (header_addr),
       .claim_header_full      (claim_header_full[lane]),
@@ -266,6 +284,7 @@ module ulc_deskew_pool (
       .header_response        (lane_header_response[lane]),
       .header_response_key    (lane_header_response_key[lane]),
       .header_response_stored (lane_header_response_stored[lane]),
+      .header_response_stamp  (lane_header_response_stamp[lane]),
       .data_valid             (lane_data_valid[lane]),
       .data_addr              (lane_data_addr[lane]),
       .data_base              (lane_data_base[lane]),
@@ -497,8 +516,8 @@ module ulc_deskew_pool (
   // Header writes waiting for a pipe
   logic [1:0]       write_valid;
   logic [1:0][11:0] write_addr;
-  logic [1:0][71:0] write_word;
-  logic [71:0]      rewrite_word;
+  logic [1:0][88:0] write_word;
+  logic [88:0]      rewrite_word;
   logic [3:0]       pipe_header_write_take;
 
   // A new header is written from the head register itself
@@ -541,9 +560,6 @@ module ulc_deskew_pool (
       end
     end
   end
-
-  // The open head section took a claim within the last 127 cycles
-  assign head_recent = head_open && head_quiet != 7'h7F;
 
   // A header claim that meets the head section with PRBs still to come
   // reserves their words and places the new header after them
@@ -615,7 +631,6 @@ module ulc_deskew_pool (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       head_ptr       <= '0;
-      head_quiet     <= 7'h7F;
       head_insert    <= 1'b0;
       head_open      <= 1'b0;
       head_hdr       <= '0;
@@ -640,11 +655,6 @@ module ulc_deskew_pool (
         end
       end
 
-      if (header_claim || prb_claim) begin
-        head_quiet <= '0;
-      end else if (head_quiet != 7'h7F) begin
-        head_quiet <= head_quiet + 7'd1;
-      end
       if (prb_claim) begin
         head_ptr     <= head_ptr + 12'd4;
         head_claimed <= head_claimed + 9'd1;
@@ -691,7 +701,8 @@ module ulc_deskew_pool (
         head_ptr       <= header_addr + 12'd1;
         head_open      <= 1'b1;
         head_hdr       <= header_addr;
-        head_word      <= {claim_key[header_winner][57:49], lane_extra[header_winner], claim_key[header_winner]};
+        head_word      <= {claim_stamp[header_winner], claim_key[header_winner][57:49], lane_extra[header_winner],
+                           claim_key[header_winner]};
         head_claimed   <= '0;
         head_truncated <= 1'b0;
         write_valid[0] <= 1'b1;
@@ -712,7 +723,7 @@ module ulc_deskew_pool (
         if (rewrite_old) begin
           write_valid[1] <= 1'b1;
           write_addr[1]  <= head_hdr;
-          rewrite_word   <= {head_claimed, head_word[62:0]};
+          rewrite_word   <= {head_word[88:72], head_claimed, head_word[62:0]};
         end
       end
 
@@ -739,17 +750,37 @@ module ulc_deskew_pool (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       latest_known <= '0;
+      last_known   <= 1'b0;
       claim_idle   <= '0;
     end else if (header_claim_q) begin
       if (!insert_claim_q) begin
         latest_known[head_eaxc] <= 1'b1;
+        last_known              <= 1'b1;
       end
       claim_idle <= '0;
     end else begin
       claim_idle <= claim_idle + 16'd1;
       if (claim_idle == 16'hFFFF) begin
         latest_known <= '0;
+        last_known   <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (header_claim_q && !insert_claim_q) begin
+      last_stamp <= head_word[88:72];
+    end
+    claim_granted_q <= claim_header_granted;
+  end
+
+  // A marked claim of another lane, for the lanes that have yet to take
+  // over its timing. A lane's first claims are marked only where an
+  // expected lane of another timing is there to be misled by them.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      others_timed[lane] = (lane_timed & lane_expected & ~(4'b1 << lane)) != '0;
+      foreign_mark[lane] = header_claim_q && !insert_claim_q && head_word[88] && !claim_granted_q[lane];
     end
   end
 
@@ -864,7 +895,7 @@ module ulc_deskew_pool (
   logic [3:0][1:0]  probe_index;
   logic [3:0][15:0] probe_time;
   logic [3:0]       tail_header_result;
-  logic [3:0][71:0] tail_header_word;
+  logic [3:0][88:0] tail_header_word;
   logic             tail_prb_valid;
   logic [11:0]      tail_prb_base;
   logic [3:0]       tail_got;
@@ -920,6 +951,7 @@ module ulc_deskew_pool (
     .section_valid      (tail_section_valid),
     .section_hdr        (tail_section),
     .section_key        (tail_key),
+    .section_stamp      (tail_stamp),
     .section_stored     (tail_stored),
     .sent_valid         (sent_valid),
     .sent_new           (sent_new),
@@ -958,7 +990,7 @@ module ulc_deskew_pool (
   logic [3:0][3:0]        pipe_header_read_take;
   logic [3:0]             pipe_header_write_valid;
   logic [3:0][11:0]       pipe_header_write_addr;
-  logic [3:0][71:0]       pipe_header_write_word;
+  logic [3:0][88:0]       pipe_header_write_word;
   logic [3:0][1:0]        ram_enable;
   logic [3:0][1:0]        ram_write;
   logic [3:0][1:0][7:0]   ram_address;
@@ -1107,7 +1139,7 @@ module ulc_deskew_pool (
     end
 
     assign tail_header_result[p] = result_valid[p] && result_kind[p] == K_TAIL_HDR;
-    assign tail_header_word[p]   = result_word[p][71:0];
+    assign tail_header_word[p]   = result_word[p][88:0];
   end
 
   // Forwarded words to the recompressor
@@ -1123,11 +1155,13 @@ module ulc_deskew_pool (
       lane_header_response[lane]        = 1'b0;
       lane_header_response_key[lane]    = result_word[0][57:0];
       lane_header_response_stored[lane] = result_word[0][71:63];
+      lane_header_response_stamp[lane]  = result_word[0][88:72];
       for (int p = 0; p < 4; p++) begin
         if (result_valid[p] && result_kind[p] == K_LANE_READ && result_lane[p] == 2'(lane)) begin
           lane_header_response[lane]        = 1'b1;
           lane_header_response_key[lane]    = result_word[p][57:0];
           lane_header_response_stored[lane] = result_word[p][71:63];
+          lane_header_response_stamp[lane]  = result_word[p][88:72];
         end
       end
     end

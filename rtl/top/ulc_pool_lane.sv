@@ -1,15 +1,16 @@
 // Pool front end of one lane: places each section in the ring and turns the
 // lane's beats into pool words. A descriptor is matched against the section at
 // the lane's position, then up to three more, reading headers from the head
-// register, the tail register or the SRAMs. A lane at the head claims a new
-// header, and a lane whose search reaches the head after passing sections waits
-// for its next descriptor to do so. Where the four compares fail, the lane joins an insert
-// with its key, inserts a section that a later one of its eAxC shows to be
-// missing, or walks on towards the head. A lane that has just entered the
-// expected set searches from the oldest section for as long as it takes, and
-// claims at the head if it gets there without passing an open section. The
-// packer builds a word of three REs from every one and a half beats, and up
-// to six words wait in a FIFO whose head is offered to the pipe of its address.
+// register, the tail register or the SRAMs. Every header carries a stamp of
+// the claiming lane's timing, and the lane's lag behind it tells whether a
+// search that finds nothing lags a section the leading link lost (the lane
+// inserts it and keeps its position) or leads (the lane claims at the head).
+// Where the four compares fail otherwise, the lane walks on towards the head.
+// A lane that has just entered the expected set has no lag: it searches from
+// the oldest section for as long as it takes, and claims at the head only a
+// section that cannot be in the pool. The packer builds a word of three REs
+// from every one and a half beats, and up to six words wait in a FIFO whose
+// head is offered to the pipe of its address.
 module ulc_pool_lane (
   input  logic              core_clk,
   input  logic              core_rst,
@@ -49,7 +50,14 @@ module ulc_pool_lane (
   input  logic              head_repeated,
   input  logic              head_earlier,
   input  logic              head_later,
-  input  logic              head_recent,
+  input  logic [15:0]       now,
+  input  logic [16:0]       head_stamp,
+  input  logic [16:0]       tail_stamp,
+  input  logic [16:0]       last_stamp,
+  input  logic              last_known,
+  input  logic              foreign_mark,
+  input  logic              others_timed,
+  output logic              timed_out,
   input  logic              head_insert,
 
   // Inserts
@@ -63,6 +71,7 @@ module ulc_pool_lane (
   // Claims
   output logic              claim_header,
   output logic [57:0]       claim_key,
+  output logic [16:0]       claim_stamp,
   input  logic              claim_header_granted,
   input  logic [11:0]       claim_header_addr,
   input  logic              claim_header_full,
@@ -77,6 +86,7 @@ module ulc_pool_lane (
   input  logic              header_response,
   input  logic [57:0]       header_response_key,
   input  logic [8:0]        header_response_stored,
+  input  logic [16:0]       header_response_stamp,
 
   // Finished words, one offer to each pipe
   output logic [3:0]        data_valid,
@@ -291,8 +301,6 @@ module ulc_pool_lane (
   logic        joining;
   logic        in_insert;
   logic        pushed;
-  logic        waited;
-  logic        wait_claim;
   logic        pos_skip;
   logic [11:0] ahead;
   logic        waiting;
@@ -307,6 +315,7 @@ module ulc_pool_lane (
   logic [CACHE-1:0][11:0] cache_addr;
   logic [CACHE-1:0][57:0] cache_key;
   logic [CACHE-1:0][8:0]  cache_stored;
+  logic [CACHE-1:0][16:0] cache_stamp;
   logic [1:0]             cache_victim;
 
   // Chosen a cycle ahead, as it only decides which header to keep
@@ -355,12 +364,50 @@ module ulc_pool_lane (
   logic        cand_open;
   logic        cand_match;
   logic [26:0] cand_key;
+  logic [16:0] cand_stamp;
   logic        cand_insert;
   logic [11:0] cand_next;
   logic        may_claim;
   logic        lead_claim;
   logic        head_refused;
   logic [11:0] sync_point;
+
+  // Stamps and lag. A header's stamp is the cycle in which the claiming
+  // lane's descriptor arrived, less that lane's lag, so stamps follow the
+  // timing of one link. A lane's lag is measured at each placement by key.
+  // Stamps within STAMP_BAND cycles of a descriptor's expected stamp are
+  // taken as level with it.
+  localparam logic [15:0] STAMP_BAND = 16'd8;
+
+  function automatic logic stamp_after(input logic [15:0] stamp, input logic [15:0] expect_at);
+    logic [15:0] step;
+    step = stamp - expect_at;
+    return !step[15] && step > STAMP_BAND;
+  endfunction
+
+  logic [15:0] desc_time;
+  logic [15:0] lag;
+  logic        lag_known;
+  logic [11:0] entry_window;
+  logic [15:0] expect_stamp;
+  logic [15:0] expect_next;
+  logic        timed;
+  logic        stamp_behind;
+  logic        key_fresh;
+  logic        search_whole;
+  logic        search_overflow;
+  logic [16:0] step_stamp;
+  logic        step_after;
+  logic        lag_take;
+  logic [15:0] lag_sample;
+  logic        placed_match;
+  logic        mark_pending;
+
+  assign timed           = lag_known && !deep;
+  assign search_overflow = state == L_SEARCH && new_keep && !slot_free;
+  assign expect_next     = (sec_valid ? now : desc_time) - lag;
+  assign claim_stamp     = {(!lag_known && others_timed) || entry_window != '0, expect_stamp};
+  assign timed_out       = lag_known;
 
   assign sync_point  = tail_section_valid ? tail_section : tail_ptr;
   assign pos_stale   = behind_tail(pos, tail_ptr, used) && !(tail_section_valid && pos == tail_section);
@@ -386,17 +433,20 @@ module ulc_pool_lane (
     cand_match = cache_key[0] == key;
     cand_key = cache_key[0][26:0];
     cand_stored = cache_stored[0];
+    cand_stamp = cache_stamp[0];
     for (int e = 0; e < CACHE; e++) begin
       if (cache_valid[e] && cache_addr[e] == cand) begin
         cand_cached = 1'b1;
         cand_match = cache_key[e] == key;
         cand_key = cache_key[e][26:0];
         cand_stored = cache_stored[e];
+        cand_stamp = cache_stamp[e];
       end
     end
     if (head_open && cand == head_hdr) begin
       cand_match = head_key == key;
       cand_key = head_key[26:0];
+      cand_stamp = head_stamp;
       cand_stored = head_claimed;
       cand_open = 1'b1;
     end else if (res_valid && cand == res_hdr) begin
@@ -408,29 +458,30 @@ module ulc_pool_lane (
     end else if (tail_section_valid && cand == tail_section) begin
       cand_match = tail_key == key;
       cand_key = tail_key[26:0];
+      cand_stamp = tail_stamp;
       cand_stored = tail_stored;
     end else if (!cand_cached) begin
       cand_known = 1'b0;
     end
     cand_next = (res_valid && cand == res_hdr) ? prb_base(cand, res_num) :
                 cand_open ? head_ptr : prb_base(cand, cand_stored);
-    // A search that has passed the open head section claims only a later
-    // section. A lane that stands after that section follows the head while
-    // its PRBs are claimed, and claims as the leading lane. A lane that passed
-    // sections to get here may lag behind a section that the leading link
-    // lost, so it claims only when its previous search ended here as well.
-    // Times refuse only lanes that may carry a section sent already.
-    // A lane that passed only the open head section soon after its last claim
-    // is level with the leading lane. One that passed only an insert there
-    // stood at the head when it was inserted, so it leads.
-    lead_claim   = ((steps == 2'd0 || deep) && !(past_open && !follow)) ||
+    // A lane with a lag claims at the head unless the last claim there was
+    // stamped after its descriptor's expected stamp, which shows the section
+    // missing from the pool, so it inserts it instead. A lane that has just
+    // entered has no lag: it claims a time later than every time claimed for
+    // its eAxC, or any time not earlier where its search covered the whole
+    // pool without passing the open head section.
+    lead_claim   = deep ? search_whole && !(past_open && !follow) :
+                   (steps == 2'd0 && !(past_open && !follow)) ||
                    (steps == 2'd1 && past_open && !follow && head_insert);
     head_refused = head_repeated || (deep && head_earlier) || (pushed && !head_later);
-    may_claim    = !head_refused && !search_lost &&
-                   (lead_claim || ((deep || (steps == 2'd1 && past_open && head_recent)) && head_later) || wait_claim);
+    may_claim    = !head_refused && !search_lost && !search_overflow &&
+                   (timed ? !stamp_behind && !key_fresh && !insert_hit && !step_later && !step_after :
+                            lead_claim || head_later);
   end
 
-  assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) || (inserting && !search_lost));
+  assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) ||
+                                              (inserting && !search_lost && !search_overflow));
   assign claim_insert = inserting;
   assign position     = pos;
   logic unresolved_waiting;
@@ -582,11 +633,12 @@ module ulc_pool_lane (
   // compared is registered first, so the time compare stays off the
   // candidate's paths
   assign step_later = step_pending && later_same(step_key, key[26:0]);
+  assign step_after = step_pending && timed &&
+                      stamp_after(step_stamp[15:0], expect_stamp);
 
   // The pool compares a new key with the inserts two cycles after its
   // descriptor, so a hit in the first cycle of a search is the last key's
   logic in_step;
-  logic key_fresh;
 
   assign in_step = state == L_SEARCH && !deep && !walk && !joining && !inserting;
 
@@ -602,7 +654,6 @@ module ulc_pool_lane (
   logic        insert_now;
   logic        join_now;
   logic        head_drop;
-  logic        wait_now;
   logic        prb_done;
   logic        placed_late;
   logic        late_after;
@@ -611,6 +662,7 @@ module ulc_pool_lane (
 
   always_comb begin
     placed_now  = 1'b0;
+    placed_match = 1'b0;
     placed_hdr  = cand;
     placed_open = cand_open;
     drop_now    = 1'b0;
@@ -629,7 +681,7 @@ module ulc_pool_lane (
         placed_open = 1'b1;
       end else if (insert_hit) begin
         join_now = 1'b1;
-      end else if (insert_refused || claim_header_full || search_lost) begin
+      end else if (insert_refused || claim_header_full || search_lost || search_overflow) begin
         drop_now = 1'b1;
       end
     end else begin
@@ -639,13 +691,21 @@ module ulc_pool_lane (
             placed_now  = 1'b1;
             placed_hdr  = claim_header_addr;
             placed_open = 1'b1;
+          end else if (timed && key_fresh && !claim_header_full && !search_overflow) begin
+            // The insert compare of the new key is a cycle away
+          end else if (timed && insert_hit && !claim_header_full && !search_overflow) begin
+            join_now = 1'b1;
+          end else if (timed && (stamp_behind || step_later || step_after) && !pushed && !claim_header_full &&
+                       !search_lost && !search_overflow) begin
+            insert_now = 1'b1;
           end else if (claim_header_full || !may_claim) begin
             drop_now  = 1'b1;
             head_drop = 1'b1;
           end
         end else if (cand_known) begin
           if (cand_match) begin
-            placed_now = 1'b1;
+            placed_now   = 1'b1;
+            placed_match = 1'b1;
           end else if (joining) begin
             drop_now = 1'b1;
           end else if (cand_insert) begin
@@ -669,7 +729,7 @@ module ulc_pool_lane (
         if (insert_hit && !key_fresh) begin
           join_now = 1'b1;
           drop_now = 1'b0;
-        end else if (step_later && !pushed) begin
+        end else if ((step_later || step_after) && !pushed) begin
           insert_now = 1'b1;
           drop_now   = 1'b0;
         end else if (deciding) begin
@@ -677,7 +737,6 @@ module ulc_pool_lane (
         end
       end
     end
-    wait_now = head_drop && drop_now && !lead_claim;
     // A step asks for the next header in the cycle it moves there, which
     // saves a cycle of every walk step
     read_early = step_now && walk && !deep && steps != 2'd0 && !cand_open &&
@@ -721,8 +780,15 @@ module ulc_pool_lane (
       joining      <= 1'b0;
       in_insert    <= 1'b0;
       pushed       <= 1'b0;
-      waited       <= 1'b0;
-      wait_claim   <= 1'b0;
+      lag          <= '0;
+      lag_known    <= 1'b0;
+      entry_window <= '0;
+      lag_take     <= 1'b0;
+      mark_pending <= 1'b0;
+      desc_time    <= '0;
+      expect_stamp <= '0;
+      stamp_behind   <= 1'b0;
+      search_whole <= 1'b1;
       ahead        <= sync_point;
       waiting      <= 1'b0;
       cache_valid  <= '0;
@@ -739,6 +805,36 @@ module ulc_pool_lane (
       key_fresh <= sec_valid;
       step_pending <= step_now && !skip_now && !walk && !deep;
       step_key     <= cand_key;
+      step_stamp   <= cand_stamp;
+
+      // Expected stamp of the descriptor, and whether the last claim at the
+      // head was stamped after it
+      expect_stamp <= expect_next;
+      stamp_behind <= last_known && (stamp_after(last_stamp[15:0], expect_next) ||
+                                   (last_stamp[16] && mark_pending));
+      if (sec_valid) begin
+        desc_time <= now;
+      end
+
+      // Lag, from a placement by key a cycle ago
+      lag_take   <= placed_match || placed_late;
+      lag_sample <= desc_time - cand_stamp[15:0];
+      if (entry_window != '0) begin
+        entry_window <= entry_window - 12'd1;
+      end
+      if (lag_take) begin
+        lag          <= lag_sample;
+        lag_known    <= 1'b1;
+        entry_window <= '0;
+      end
+
+      // A marked claim of another lane is taken as later than any expected
+      // stamp until the lane is next placed by key or claims
+      if (foreign_mark) begin
+        mark_pending <= 1'b1;
+      end else if (lag_take) begin
+        mark_pending <= 1'b0;
+      end
       // Beat counters
       if (sec_valid) begin
         in_section <= 1'b1;
@@ -770,6 +866,7 @@ module ulc_pool_lane (
         cache_addr[cache_victim]   <= request_addr;
         cache_key[cache_victim]    <= header_response_key;
         cache_stored[cache_victim] <= header_response_stored;
+        cache_stamp[cache_victim]  <= header_response_stamp;
       end
       for (int e = 0; e < CACHE; e++) begin
         if (close_valid && cache_valid[e] && cache_addr[e] == close_hdr &&
@@ -891,8 +988,16 @@ module ulc_pool_lane (
         end
         joining   <= 1'b0;
         inserting <= 1'b0;
-        waited     <= 1'b0;
-        wait_claim <= 1'b0;
+        // A lane without a lag takes its first claim's timing, and marks its
+        // claims for a while so that lanes behind it insert rather than pass them
+        if (cand_at_head && !inserting && !joining) begin
+          mark_pending <= 1'b0;
+          if (!lag_known) begin
+            lag          <= '0;
+            lag_known    <= 1'b1;
+            entry_window <= others_timed ? '1 : '0;
+          end
+        end
         open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
         stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
         deep   <= 1'b0;
@@ -907,11 +1012,6 @@ module ulc_pool_lane (
         section_drop <= 1'b1;
       end
 
-      // A walk that found nothing up to the head waits there for the lane's
-      // next descriptor
-      if (wait_now) begin
-        waited <= 1'b1;
-      end
       if (drop_now) begin
         deciding  <= 1'b0;
         joining   <= 1'b0;
@@ -939,8 +1039,7 @@ module ulc_pool_lane (
         search_lost <= 1'b0;
         steps <= '0;
         cand <= search_start;
-        // A second section of the frame that found no place waits too
-        wait_claim <= (waited || wait_now) && !placed_now && sec_key[26:0] != key[26:0];
+        search_whole <= !deep || search_start == pos;
         past_open <= after_open && !after_settled;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;

@@ -56,7 +56,7 @@ module ulc_pool_pipe (
   // Header writes
   input  logic              header_write_valid,
   input  logic [11:0]       header_write_addr,
-  input  logic [71:0]       header_write_word,
+  input  logic [88:0]       header_write_word,
   output logic              header_write_take,
 
   // Fresh words: whether each offer is one, and its claim time
@@ -298,7 +298,7 @@ module ulc_pool_pipe (
       merge_carry[18*k +: 18] = c2;
     end
     if (select_kind == K_HDR_WRITE) begin
-      merge_sum = {36'd0, header_write_word};
+      merge_sum = {19'd0, header_write_word};
     end
   end
 

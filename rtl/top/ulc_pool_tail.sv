@@ -18,7 +18,7 @@ module ulc_pool_tail (
   // Head section
   input  logic              head_open,
   input  logic [11:0]       head_hdr,
-  input  logic [71:0]       head_word,
+  input  logic [88:0]       head_word,
   input  logic [8:0]        head_claimed,
   input  logic              head_truncated,
   input  logic              close_valid,
@@ -54,7 +54,7 @@ module ulc_pool_tail (
   input  logic [3:0][1:0]   probe_index,
   input  logic [3:0][15:0]  probe_time,
   input  logic [3:0]        header_result,
-  input  logic [3:0][71:0]  header_result_word,
+  input  logic [3:0][88:0]  header_result_word,
 
   // PRB being sent
   output logic              prb_valid,
@@ -66,6 +66,7 @@ module ulc_pool_tail (
   output logic              section_valid,
   output logic [11:0]       section_hdr,
   output logic [57:0]       section_key,
+  output logic [16:0]       section_stamp,
   output logic [8:0]        section_stored,
 
   // Keys of the last four sections sent, newest first
@@ -275,9 +276,9 @@ module ulc_pool_tail (
 
   // Header capture, from the head register or from a read
   logic        fetched;
-  logic [71:0] fetched_word;
+  logic [88:0] fetched_word;
   logic        header_known;
-  logic [71:0] header_word;
+  logic [88:0] header_word;
   logic        header_go;
 
   always_comb begin
@@ -365,6 +366,7 @@ module ulc_pool_tail (
           if (header_go) begin
             hdr_valid   <= 1'b1;
             hdr_word    <= header_word[62:0];
+            section_stamp <= header_word[88:72];
             section_hdr <= tail_ptr;
             open        <= 1'b1;
             stored      <= header_word[71:63];
@@ -387,6 +389,7 @@ module ulc_pool_tail (
             fetched     <= 1'b0;
             hdr_valid   <= 1'b1;
             hdr_word    <= header_word[62:0];
+            section_stamp <= header_word[88:72];
             section_hdr <= tail_ptr;
             open        <= 1'b0;
             stored      <= header_word[71:63];
