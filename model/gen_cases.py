@@ -2432,6 +2432,695 @@ BUILDERS.update(RULE_BUILDERS)
 BUILDERS.update(HEAD_BUILDERS)
 
 
+# Directed runs of sections lost at the leading lane and of lanes that enter, checked against the
+# requirement: every section that the links delivered intact is sent once, as the sum of every
+# expected lane that delivered it. Their expected frames come from the lanes' deliveries alone,
+# and the pool model's outcome must be the same, or the case is not written.
+
+import copy  # noqa: E402
+import itertools  # noqa: E402
+from dataclasses import dataclass, field  # noqa: E402
+
+from model.top import Delivery, Entry, Pool, WALK_CYCLES, walk_bound  # noqa: E402
+
+# With GEN_CASES_UNCHECKED=1 in the environment, a difference between the pool model and the
+# requirement is printed as a note and the case is written all the same. It is a debugging switch
+# for trying the runs on a design whose model has not caught up.
+UNCHECKED = os.environ.get("GEN_CASES_UNCHECKED") == "1"
+
+# Claims from different lanes this close may reach the pool in either order: a search or walk
+# takes a few cycles more than a claim at the head, and each lane's clock crossing a cycle or two
+CLAIM_ORDER_NS = 20.0
+
+# A lane that must add to a section delivers each PRB at least this long before the age limit
+AGE_MARGIN_NS = 100.0
+
+
+@dataclass
+class Wanted:
+    """A section that some expected lane delivered intact: the lanes that must be in its sum and
+    those that may be, each with its delivery."""
+    key: tuple
+    first: Delivery
+    lanes: dict = field(default_factory=dict)
+    optional: dict = field(default_factory=dict)
+    early: bool = True
+
+    def claims(self):
+        """Deliveries at which the section may take its place in the ring: the first of a lane
+        that must add to it, and, where early, any optional lane's before that."""
+        first = min(self.lanes.values(), key=lambda d: d.time)
+        early = [d for d in self.optional.values() if d.time < first.time] if self.early else []
+        return sorted(early + [first], key=lambda d: d.time)
+
+
+def section_name(key):
+    return f"{key[5]:#x}"
+
+
+def lane_deliveries(case):
+    """Every section that a lane delivered while it was expected, from the lanes' model alone."""
+    deliveries = []
+    for link in range(4):
+        for _, section, header_time, prb_times in case.lane_sections[link]:
+            if link in case.expected_lanes(header_time):
+                deliveries.append(Delivery(link, section, header_time, prb_times))
+    return sorted(deliveries, key=lambda d: d.time)
+
+
+def wanted_sections(case, optional=lambda delivery, wanted: False, early=True):
+    """The requirement's outcome, in the order of first arrival. optional(delivery, wanted) says
+    where a lane may be left out of a section's sum. Without early, a lane that may be left out
+    never places a section ahead of the lanes that must add to it."""
+    by_key = {}
+    for delivery in lane_deliveries(case):
+        key = delivery.section.key.as_tuple()
+        if delivery.section.truncated:
+            raise CaseError(f"{case.name}: lane {delivery.lane} delivers {section_name(key)} truncated")
+        wanted = by_key.setdefault(key, Wanted(key, delivery, early=early))
+        if delivery.lane in wanted.lanes or delivery.lane in wanted.optional:
+            raise CaseError(f"{case.name}: lane {delivery.lane} delivers {section_name(key)} twice")
+        if optional(delivery, wanted):
+            wanted.optional[delivery.lane] = delivery
+        else:
+            wanted.lanes[delivery.lane] = delivery
+    age_ns = case.top_config.age_limit * CORE_PERIOD_NS
+    for wanted in by_key.values():
+        if not wanted.lanes:
+            raise CaseError(f"{case.name}: section {section_name(wanted.key)} has no lane that must add to it")
+        firsts = [min(d.prb_times[k] for d in wanted.lanes.values()) for k in range(wanted.key[7])]
+        for delivery in wanted.lanes.values():
+            if any(when - firsts[k] > age_ns - AGE_MARGIN_NS for k, when in enumerate(delivery.prb_times)):
+                raise CaseError(f"{case.name}: lane {delivery.lane} delivers {section_name(wanted.key)} "
+                                "too close to the age limit")
+    return sorted(by_key.values(), key=lambda w: w.claims()[0].time)
+
+
+def model_outcome(case):
+    """Runs the pool model. Returns the reason where it refuses the case."""
+    try:
+        case.compute()
+    except AmbiguousOrder as error:
+        return f"the pool model refuses the case: {error}"
+    return None
+
+
+def claim_clusters(wanted):
+    """Groups the claims of every section by time. Claims from different lanes closer than
+    CLAIM_ORDER_NS share a group, whose order the run leaves free."""
+    slots = sorted(((d.time, d.lane, index) for index, w in enumerate(wanted) for d in w.claims()))
+    clusters = []
+    reach = -1
+    for position, (when, lane, _) in enumerate(slots):
+        if position > reach:
+            clusters.append([])
+        clusters[-1].append(slots[position][2])
+        for later in range(position + 1, len(slots)):
+            if slots[later][0] - when >= CLAIM_ORDER_NS:
+                break
+            if slots[later][1] != lane:
+                reach = max(reach, later)
+    return clusters
+
+
+def required_frames(case, wanted):
+    """Writes the expected frames and counter limits of the requirement. A section whose place in
+    the ring is open gets an optional frame at each place, and the design's SECTIONS_SENT and
+    PRBS_SENT must then count every section once."""
+    pool = Pool(case.top_config, CORE_PERIOD_NS, expected=case.expected_lanes)
+    pool.open_union = set()
+    for w in wanted:
+        pool.ring.append(Entry(w.key, w.first.section, w.claims()[0].time, {**w.lanes, **w.optional}))
+    case.records = []
+    case.out_time = 0.0
+    case.close_late_words = 0
+    case._records(0, pool, case.config_at(4, 0.0))
+    case.pools = [pool]
+    case.top_counters = [pool.counters]
+    by_index = case.records
+    for record, w in zip(by_index, wanted):
+        lanes = sorted(w.optional)
+        for size in range(1, len(lanes) + 1):
+            for subset in itertools.combinations(lanes, size):
+                case.alternative_without(record, set(subset))
+
+    records = []
+    for cluster in claim_clusters(wanted):
+        if len(cluster) == 1 and len(wanted[cluster[0]].claims()) == 1:
+            records.append(by_index[cluster[0]])
+            continue
+        # every order of the group is a subsequence of that many copies of it
+        for _ in range(len(cluster)):
+            for index in cluster:
+                optional = copy.copy(by_index[index])
+                optional.flags |= OPTIONAL
+                records.append(optional)
+    latest = 0.0
+    for record in records:
+        latest = max(latest, record.deadline_ns)
+        record.deadline_ns = latest
+    case.records = records
+
+    for lane in range(4):
+        optional = sum(1 for w in wanted if lane in w.optional)
+        case.counter_ranges[(4, f"section_drops{lane}")] = (0, optional)
+    optional_prbs = sum(w.key[7] for w in wanted for _ in w.optional)
+    case.counter_ranges[(4, "late_drops")] = (0, 4 * optional_prbs)
+    case.counter_ranges[(4, "lost_prbs")] = (0, 0)
+    case.counter_ranges[(4, "sections_sent")] = (len(wanted), len(wanted))
+    prbs = sum(w.key[7] for w in wanted)
+    case.counter_ranges[(4, "prbs_sent")] = (prbs, prbs)
+
+
+def outcome_differences(case, wanted, pool, refused):
+    """Where the pool model's outcome is not the requirement's, as text."""
+    if refused:
+        return [refused]
+    problems = []
+    by_key = {w.key: w for w in wanted}
+    counts = {}
+    for entry in pool.ring:
+        name = section_name(entry.key)
+        w = by_key.get(entry.key)
+        counts[entry.key] = counts.get(entry.key, 0) + 1
+        if w is None:
+            problems.append(f"{name} is sent but no expected lane delivered it intact")
+            continue
+        whole = {lane for lane in entry.added if not entry.late.get(lane)}
+        if not set(w.lanes) <= whole or not whole <= set(w.lanes) | set(w.optional):
+            problems.append(f"{name} is sent with lanes {sorted(whole)}, required {sorted(w.lanes)}"
+                            + (f" and maybe {sorted(w.optional)}" if w.optional else ""))
+    for key, count in counts.items():
+        if count > 1:
+            problems.append(f"{section_name(key)} is sent {count} times")
+    missing = [section_name(w.key) for w in wanted if w.key not in counts]
+    if missing:
+        problems.append(f"{', '.join(missing)} not sent")
+
+    # the bench's own walk over the expected frames, with the model's ring as the MAC port
+    position = 0
+    for entry in pool.ring:
+        while position < len(case.records) and case.records[position].key != entry.key \
+                and (case.records[position].flags & OPTIONAL or case.records[position].key not in counts):
+            position += 1
+        if position == len(case.records) or case.records[position].key != entry.key:
+            problems.append(f"{section_name(entry.key)} is sent out of order")
+            break
+        position += 1
+
+    for lane in range(4):
+        low, high = case.counter_ranges[(4, f"section_drops{lane}")]
+        if not low <= pool.counters.section_drops[lane] <= high:
+            problems.append(f"SECTION_DROPS {pool.counters.section_drops}")
+            break
+    if pool.counters.late_drops > case.counter_ranges[(4, "late_drops")][1]:
+        problems.append(f"LATE_DROPS {pool.counters.late_drops}")
+    if pool.counters.lost_prbs:
+        problems.append(f"LOST_PRBS {pool.counters.lost_prbs}")
+    return problems
+
+
+def settle_requirement(case, wanted, refused):
+    """Writes the requirement's frames and checks the pool model against them."""
+    pool = None if refused else case.pools[-1]
+    required_frames(case, wanted)
+    problems = outcome_differences(case, wanted, pool, refused)
+    if pool is not None:
+        case.notes.append(f"pool model: SECTION_DROPS {pool.counters.section_drops}, LATE_DROPS "
+                          f"{pool.counters.late_drops}, LOST_PRBS {pool.counters.lost_prbs}")
+    if problems and not UNCHECKED:
+        raise ValueError(f"{case.name}: {'; '.join(problems)}")
+    for problem in problems:
+        case.notes.append(f"NOT AS REQUIRED: {problem}")
+
+
+def required_note(case, wanted):
+    """Which lanes each section of the requirement sums, where that is not every lane."""
+    groups = {}
+    for w in wanted:
+        lanes = "".join(str(lane) for lane in sorted(w.lanes))
+        if w.optional:
+            lanes += "+" + "".join(str(lane) for lane in sorted(w.optional))
+        groups.setdefault(lanes, []).append(section_name(w.key))
+    parts = [f"{lanes}: {len(names)}" + (f" ({', '.join(names)})" if len(names) <= 6 else "")
+             for lanes, names in sorted(groups.items(), key=lambda item: -len(item[1]))]
+    case.notes.append(f"required sums, lanes that must add (+ that may): {'; '.join(parts)}")
+
+
+TWO_LOSS_EAXCS = (0, 1, 3, 4, 0, 1, 5, 2, 6)
+TWO_LOSS_LOST = (6, 7)
+
+
+def leader_loss_two(seed=193, name="leader_loss_two"):
+    """Links at 0 ppm, link 2 390 words (1 us) ahead of links 0, 1 and 3, and nine frames of one
+    section of 1 to 4 PRBs back to back, then idle. Link 2's copies of the seventh and eighth
+    frames (eAxCs 5 and 2, the only ones of their eAxCs) carry a wrong ecpriPcid. The seventh and
+    eighth must each be sent as the sum of lanes 0, 1 and 3, and every other frame as the sum of
+    all four."""
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO + (LAG_WORDS + 2) * WORD_NS, GO + LAG_WORDS * WORD_NS, GO, GO + (LAG_WORDS + 5) * WORD_NS]
+    # the links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
+    case.jitter_ns = 3.0
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(2, 0, 3, len(TWO_LOSS_EAXCS))):
+        eaxc = TWO_LOSS_EAXCS[number]
+        size = case.rng.randint(1, 4)
+        section = SectionPlan(0xA0 + number, case.rng.randint(0, 273 - size), size)
+        per_link = {2: wrong_pcid(eaxc)} if number in TWO_LOSS_LOST else None
+        case.add_frame(FramePlan(eaxc, 0x67, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    lost = [w for w in wanted if w.key[5] - 0xA0 in TWO_LOSS_LOST]
+    if len(wanted) != len(TWO_LOSS_EAXCS) or [sorted(w.lanes) for w in lost] != [[0, 1, 3]] * 2 \
+            or case.lane_counters[-1][2].frames_dropped != 2:
+        raise ValueError(f"{case.name}: the links deliver {len(wanted)} sections")
+    case.notes.append("sent in the order " + ", ".join(section_name(w.key) for w in wanted))
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+def leader_case(name, seed, leader, lead_words, lag_words=(0, 2, 5)):
+    """Links at 0 ppm with the leading link lead_words ahead of the others, which are lag_words
+    apart, for the runs whose leading link loses sections."""
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    others = [lane for lane in range(4) if lane != leader]
+    case.go_ns = [GO] * 4
+    for lane, lag in zip(others, lag_words):
+        case.go_ns[lane] = GO + (lead_words + lag) * WORD_NS
+    # the links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
+    case.jitter_ns = 3.0
+    case.leader = leader
+    return case
+
+
+def check_lost_at_leader(case, wanted, lost_ids):
+    """Each section lost on the leading link is wanted from the three other lanes, every other
+    one from all four, and the leading lane drops the lost frames before their first section."""
+    others = sorted(set(range(4)) - {case.leader})
+    lost = [w for w in wanted if w.key[5] in lost_ids]
+    kept = [w for w in wanted if w.key[5] not in lost_ids]
+    if len(lost) != len(lost_ids) or any(sorted(w.lanes) != others for w in lost) \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in kept) \
+            or case.lane_counters[-1][case.leader].frames_dropped != len(lost_ids):
+        raise ValueError(f"{case.name}: the links deliver {len(kept)} sections to every lane and "
+                         f"{len(lost)} to lanes {others}")
+    order = [w.key[5] for w in wanted]
+    case.notes.append("lost sections placed " + ", ".join(
+        f"{section_id:#x} after {order[order.index(section_id) - 1]:#x}" for section_id in lost_ids))
+
+
+NEAR_FRAMES = 24
+NEAR_LOST = 10
+
+
+def leader_loss_near(seed=148, name="leader_loss_near"):
+    """Links at 0 ppm, link 0 15 to 44 words ahead of the others, and 24 frames of one section of
+    1 to 4 PRBs back to back, of eAxCs 0 to 7 in turn. Link 0's copy of frame 10 carries a wrong
+    ecpriPcid. That section must be sent as the sum of lanes 1 to 3, and every other one as the
+    sum of all four."""
+    rng = random.Random(seed)
+    lead = rng.randint(15, 44)
+    case = leader_case(name, seed, 0, lead, lag_words=sorted(rng.randint(0, 3) for _ in range(3)))
+    lost = 0xC0 + NEAR_LOST
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(6, 1, 0, NEAR_FRAMES)):
+        eaxc = number % 8
+        size = case.rng.randint(1, 4)
+        section = SectionPlan(0xC0 + number, case.rng.randint(0, 273 - size), size)
+        per_link = {0: wrong_pcid(eaxc)} if number == NEAR_LOST else None
+        case.add_frame(FramePlan(eaxc, 0x68, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_lost_at_leader(case, wanted, [lost])
+    leads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+    case.notes.append(f"links start {leads} words after link 0")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+PAIR_FRAMES = 40
+PAIR_LOST = ((14, 6), (15, 7))
+
+
+def leader_loss_pair_stream(seed=63, name="leader_loss_pair_stream"):
+    """Links at 0 ppm, link 3 40 to 120 words ahead of the others, and 40 frames of one section of
+    1 to 4 PRBs back to back. Frames 14 and 15, of eAxCs 6 and 7, carry a wrong ecpriPcid on link
+    3, and every other frame is of eAxC 0 to 5 in turn, so no lagging lane finds a later section
+    of a lost one's eAxC. The two must be sent as the sum of lanes 0 to 2, and every other section
+    as the sum of all four."""
+    rng = random.Random(seed)
+    lead = rng.randint(40, 120)
+    case = leader_case(name, seed, 3, lead, lag_words=sorted(rng.randint(0, 5) for _ in range(3)))
+    lost = dict(PAIR_LOST)
+    number_kept = 0
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(1, 0, 4, PAIR_FRAMES)):
+        if number in lost:
+            eaxc = lost[number]
+        else:
+            eaxc = number_kept % 6
+            number_kept += 1
+        size = case.rng.randint(1, 4)
+        section = SectionPlan(0xE0 + number, case.rng.randint(0, 273 - size), size)
+        per_link = {3: wrong_pcid(eaxc)} if number in lost else None
+        case.add_frame(FramePlan(eaxc, 0x69, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_lost_at_leader(case, wanted, [0xE0 + number for number in lost])
+    leads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+    case.notes.append(f"links start {leads} words after link 3")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+INTERLEAVED_FRAMES = 30
+INTERLEAVED_LOSSES = 24
+INTERLEAVED_EVERY = 6
+
+
+def leader_loss_interleaved(seed=199, name="leader_loss_interleaved"):
+    """Links at 0 ppm, link 0 1 us (390 words) ahead of the others, and 30 frames of one section of
+    1 to 8 PRBs, of eAxCs 0 to 7 drawn at random, that start every 180 ns. Link 0's copy of every
+    sixth of the first 24 carries a wrong ecpriPcid. Each of those four must be sent as the sum of
+    lanes 1 to 3, and every other section as the sum of all four."""
+    case = leader_case(name, seed, 0, LAG_WORDS)
+    lost = []
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(8, 0, 5, INTERLEAVED_FRAMES)):
+        eaxc = case.rng.randint(0, 7)
+        size = case.rng.randint(1, 8)
+        section = SectionPlan(0x120 + number, case.rng.randint(0, 273 - size), size)
+        per_link = None
+        if number < INTERLEAVED_LOSSES and number % INTERLEAVED_EVERY == INTERLEAVED_EVERY - 1:
+            per_link = {0: wrong_pcid(eaxc)}
+            lost.append(0x120 + number)
+        case.add_frame(FramePlan(eaxc, 0x6A, subframe, slot, symbol, [section]), per_link)
+        # Frames start every 180 ns, so the lagging lanes' descriptors fall 80 ns or more from the
+        # leading lane's and the place of each lost section in the ring does not hang on timing.
+        for link in range(4):
+            frame = case.link_frames[link][-1]
+            frame.gap_after = int(LEADER_LOSS_PERIOD_NS * LINE_RATE_BYTES_PER_NS) - len(frame.wire) - 21
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_lost_at_leader(case, wanted, lost)
+    eaxcs = [plan.eaxc for plan in case.plan]
+    case.notes.append(f"eAxCs {''.join(str(e) for e in eaxcs)}, lost frames of eAxCs "
+                      f"{[eaxcs[section_id - 0x120] for section_id in lost]}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+RESET_GAP_LEAD_WORDS = 693
+
+
+def leader_reset_gap(seed=228, name="leader_reset_gap"):
+    """Links at 0 ppm, link 3 693 words (1.77 us) ahead of the other three, AGE_LIMIT 3100, and 80
+    frames of one section of 1 to 6 PRBs at line rate, one symbol time after another, with 80 idle
+    words after frame 16 on every link. Link 3's receive reset is held for 100 to 300 ns from 30 ns
+    into that gap, so it can reach into frame 17. Every section must be sent, at least as the sum
+    of lanes 0 to 2, and lane 3 must be in every section that it delivers once it is back, apart
+    from those in the first 250 ns, which it may sit out while it searches the pool."""
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    rng = case.rng
+    case.go_ns = [GO + RESET_GAP_LEAD_WORDS * WORD_NS for _ in range(4)]
+    case.go_ns[3] = GO
+    # the links carry the same frames whole words apart at 0 ppm, so the lanes keep their spacing
+    case.jitter_ns = 3.0
+    indices = one_section_frames(case, 0x72, (5, 1, 2), RESET_FRAMES, prbs=6)
+    for link in range(4):
+        frame = next(f for f in case.link_frames[link] if f.plan_index == indices[RESET_AFTER])
+        frame.gap_after = RESET_GAP_WORDS * 8
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    starts = nominal_starts(case, 3)
+    gap_start = starts[indices[RESET_AFTER] + 1] - RESET_GAP_WORDS * WORD_NS
+    assert_ns = gap_start + 30.0
+    release_ns = assert_ns + rng.uniform(100.0, 300.0)
+    case.rx_resets[3].append((assert_ns, release_ns))
+    case.open_windows = [(release_ns, release_ns + ENABLE_WINDOW_NS)]
+    window_end = release_ns + ENABLE_WINDOW_NS + 2 * case.jitter_ns
+    case.wait(assert_ns)
+    case.reset(4, False)
+    case.wait(release_ns)
+    case.reset(4, True)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case, lambda delivery, w: delivery.lane == 3
+                             and release_ns <= delivery.time <= window_end)
+    later = [w for w in wanted if w.key[5] >= 0x100 + indices[RESET_AFTER] + 1]
+    back = next(w for w in later if 3 in w.lanes or 3 in w.optional)
+    if len(wanted) != RESET_FRAMES or any(not {0, 1, 2} <= set(w.lanes) for w in wanted):
+        raise ValueError(f"{case.name}: the links deliver {len(wanted)} sections")
+    for counter in ("frames_ok", "sections", "sections_truncated", "fcs_errors"):
+        value = getattr(case.lane_counters[-1][3], counter)
+        case.counter_ranges[(3, counter)] = (max(0, value - 1), value + 1)
+    cut = starts[indices[RESET_AFTER] + 1] < release_ns + 2.2 * WORD_NS
+    case.notes.append(f"link 3 leads by {(min(case.go_ns[:3]) - GO) / WORD_NS:.0f} words, reset "
+                      f"{release_ns - assert_ns:.0f} ns, {'into frame 17' if cut else 'inside the gap'}; "
+                      f"lane 3 first delivers {section_name(back.key)} after the reset")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+RESET_START_FRAMES = 24
+RESET_START_LEAD_WORDS = 22
+RESET_START_HELD = 3
+
+
+def leader_reset_start(seed=203, name="leader_reset_start"):
+    """Links at 0 ppm, link 3 22 words (56 ns) ahead of the others, AGE_LIMIT 3100, and 24 frames of
+    one section of 1 to 4 PRBs back to back, the third of one PRB. Link 3's receive reset is held
+    from power-up until just before frame 4 on its link, so lane 3 enters the expected set with
+    frame 4, which reaches it before lanes 0 to 2 deliver frame 3. Frames 1 to 3 must be sent as
+    the sum of lanes 0 to 2, and frame 4 and every later one as the sum of all four."""
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.rx_period = [WORD_NS] * 4
+    case.go_ns = [GO + RESET_START_LEAD_WORDS * WORD_NS] * 4
+    case.go_ns[3] = GO
+    case.jitter_ns = 3.0
+    rng = case.rng
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(7, 0, 9, RESET_START_FRAMES)):
+        size = 1 if number == RESET_START_HELD - 1 else rng.randint(1, 4)
+        section = SectionPlan(0x1A0 + number, rng.randint(0, 273 - size), size)
+        case.add_frame(FramePlan(number % 8, 0x6B, subframe, slot, symbol, [section]))
+    case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
+    case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
+
+    # the release comes five words before the start of frame 4 on link 3, inside frame 3's tail
+    release_ns = nominal_starts(case, 3)[RESET_START_HELD] - 5 * WORD_NS
+    case.rx_resets[3].append((50.0, release_ns))
+    case.rx_periods()
+    case.wait(100.0)
+    for domain in (DOMAIN_CORE, 1, 2, 3, DOMAIN_RING):
+        case.reset(domain, True)
+    case.wait(500.0)
+    case.write_config()
+    case.ring_sync()
+    go_links(case)
+    case.wait(release_ns)
+    case.reset(4, True)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    held = [w for w in wanted if w.key[5] < 0x1A0 + RESET_START_HELD]
+    if len(wanted) != RESET_START_FRAMES or any(sorted(w.lanes) != [0, 1, 2] for w in held) \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in wanted if w not in held):
+        raise ValueError(f"{case.name}: the links deliver {len(wanted)} sections")
+    fourth = next(w for w in wanted if w.key[5] == 0x1A0 + RESET_START_HELD)
+    ahead = held[-1].first.time - fourth.lanes[3].time
+    if ahead < CLAIM_ORDER_NS:
+        raise ValueError(f"{case.name}: lane 3 delivers frame 4 {ahead:.1f} ns before lanes 0 to 2 deliver frame 3")
+    case.notes.append(f"lane 3 delivers frame 4 {ahead:.1f} ns before lanes 0 to 2 deliver frame 3")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+REPEAT_FRAMES = 50
+REPEAT_GROUP = range(20, 34)
+REPEAT_ENTER = 26
+REPEAT_LAG_WORDS = 46
+
+
+def entering_lane_repeat(seed=205, name="entering_lane_repeat"):
+    """Links at up to 100 ppm within 120 words of each other, lane 1 46 words (118 ns) behind lane
+    0, and 50 frames of one to three sections of 1 to 4 PRBs back to back. Frames 20 to 33 are all
+    of eAxC 4 and one symbol time, and the others one symbol time after another. LANE_ENABLE is 1
+    until frame 26 starts on link 0, then 3, so lane 1 enters in the middle of that group, behind
+    lane 0. Each section must be sent once, and lane 1 must be in every section that lane 0
+    delivers more than 310 ns after the write."""
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=0)
+    case.vlan = [None] * 4
+    case.top_config.lane_enable = 0x1
+    rng = case.rng
+    case.rx_period = [WORD_NS * (1 + rng.uniform(-100, 100) * 1e-6) for _ in range(4)]
+    case.go_ns = [GO, GO + REPEAT_LAG_WORDS * WORD_NS] + [GO + rng.randint(0, 120) * WORD_NS for _ in range(2)]
+    # lanes 0 and 1 drift by under 2 ns against each other over the run, which the model follows
+    case.jitter_ns = 3.0
+    times = symbol_sequence(4, 1, 0, REPEAT_FRAMES)
+    number = 0
+    indices = []
+    for frame in range(REPEAT_FRAMES):
+        subframe, slot, symbol = next(times)
+        if frame in REPEAT_GROUP:
+            eaxc = 4
+            subframe, slot, symbol = 4, 1, 13
+        else:
+            eaxc = frame % 4
+        sections = []
+        for _ in range(rng.randint(1, 3)):
+            size = rng.randint(1, 4)
+            sections.append(SectionPlan(0x200 + number, rng.randint(0, 24 - size), size))
+            number += 1
+        indices.append(case.add_frame(FramePlan(eaxc, 0x6C, subframe, slot, symbol, sections)))
+    case.start_sequence()
+    go_links(case)
+    case.compute()
+    enable_ns = nominal_starts(case, 0)[indices[REPEAT_ENTER]]
+    case.config_changes.append((enable_ns, 4, {"lane_enable": 0x3}))
+    case.open_windows = [(enable_ns, enable_ns + ENABLE_WINDOW_NS)]
+    window_end = enable_ns + ENABLE_WINDOW_NS + 2 * case.jitter_ns
+    case.wait(enable_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x03)
+    case.ring_sync()
+    refused = model_outcome(case)
+    wanted = wanted_sections(case, lambda delivery, w: delivery.lane == 1 and w.first.time <= window_end)
+    group = [w for w in wanted if w.key[4] == 4 and w.key[3] == 13]
+    lag = [w.lanes[1].time - w.first.time for w in wanted if 1 in w.lanes]
+    before = sum(1 for w in group if w.first.time < enable_ns)
+    if len(wanted) != number or any(0 not in w.lanes for w in wanted) or not lag or not 0 < before < len(group):
+        raise ValueError(f"{case.name}: lane 1 does not enter inside the group of one eAxC and time")
+    case.notes.append(f"lane 1 enters at {enable_ns:.0f} ns, {min(lag):.0f} to {max(lag):.0f} ns behind lane 0, "
+                      f"{sum(1 for w in group if w.first.time > window_end)} of the group's {len(group)} "
+                      "sections later than 250 ns after it")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+LEADER_LOST_SECTIONS = 43
+LEADER_LOST_BEFORE = 6
+LEADER_LOST_AFTER = 3
+# The walk's bound is taken for W = 6.5 cycles, over the 5.35 to 5.54 measured with this mac_ready,
+# because under back-pressure a header read can wait behind the pipes' other work
+LEADER_LOST_WALK_CYCLES = 6.5
+
+# Seeds whose lane 2 is placed late on the RTL of da398de: in 10 its walk waits at the head from
+# frame 8 to the end of frame 9, and in 2 the first section of frame 9 places it, the next
+# descriptor's search is cut off, and it walks again to the middle of that frame
+LEADER_LOST_SEEDS = (10, 2)
+
+
+def leader_lost_frame_backpressure(seed=LEADER_LOST_SEEDS[0], name="leader_lost_frame_backpressure"):
+    """Links at up to 100 ppm, link 2 two or three words ahead of the nearest other link and the
+    other three within 30 words of it, AGE_LIMIT 800 and mac_ready 750 per mille. Six frames of one
+    to three sections of 1 to 4 PRBs come first, then a frame of 43 one-PRB sections of one eAxC
+    and time that link 2 loses, then three more such frames at line rate. Lanes 0, 1 and 3 claim
+    the lost frame, and lane 2 walks from its next descriptor. Every section must be sent, the
+    lost ones as the sum of lanes 0, 1 and 3, and lane 2 must be in every section from the walk's
+    bound on, its 54th descriptor after the loss."""
+    case = Case(name, seed)
+    common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
+    case.vlan = [None] * 4
+    case.top_config.age_limit = BACKPRESSURE_AGE_LIMIT
+    rng = case.rng
+    case.rx_period = [rng.choice(BACKPRESSURE_PERIODS) for _ in range(4)]
+    # the lagging links are 8 words or more apart, so the nearest one stays the nearest
+    near = rng.randint(2, 3)
+    middle = rng.randint(near + 8, 20)
+    lags = [near, middle, rng.randint(middle + 8, BACKPRESSURE_SPREAD_WORDS)]
+    rng.shuffle(lags)
+    case.go_ns = [GO + lag * WORD_NS for lag in lags[:2]] + [GO] + [GO + lags[2] * WORD_NS]
+    # The links drift by under 2 ns against each other over the run, which the model follows, and
+    # each lane's clock crossing adds a core cycle at most, so the timing check need not move
+    # lane 2 behind the others.
+    case.jitter_ns = 2.0
+    times = symbol_sequence(3, 1, 2, LEADER_LOST_BEFORE + 1 + LEADER_LOST_AFTER)
+    for number in range(LEADER_LOST_BEFORE):
+        subframe, slot, symbol = next(times)
+        sections = []
+        for _ in range(rng.randint(1, 3)):
+            size = rng.randint(1, 4)
+            sections.append(SectionPlan(0x40 + len(sections) + 4 * number, rng.randint(0, 273 - size), size))
+        case.add_frame(FramePlan(number, 0x6D, subframe, slot, symbol, sections))
+    for number in range(1 + LEADER_LOST_AFTER):
+        subframe, slot, symbol = next(times)
+        eaxc = (6 + number) % 8
+        sections = [SectionPlan(0x100 * (number + 1) + k, k, 1) for k in range(LEADER_LOST_SECTIONS)]
+        case.add_frame(FramePlan(eaxc, 0x6D, subframe, slot, symbol, sections), {2: "lost"} if number == 0 else None)
+    case.start_sequence()
+    case.mac_ready(2, BACKPRESSURE_READY)
+    go_links(case)
+    refused = model_outcome(case)
+    loss_ns = min(d.time for d in lane_deliveries(case) if d.section.key.section_id >= 0x100)
+    after = [d for d in lane_deliveries(case) if d.lane == 2 and d.time > loss_ns]
+    period = (after[-1].time - after[0].time) / (len(after) - 1) / CORE_PERIOD_NS
+    bound = walk_bound(LEADER_LOST_SECTIONS, LEADER_LOST_WALK_CYCLES, period)
+    walking = {d.section.key.as_tuple() for d in after[:bound - 1]}
+
+    # Lane 2 leads by less than the spacing of one-PRB sections, so it never places a section
+    # ahead of one that the other lanes have still to claim.
+    wanted = wanted_sections(case, lambda delivery, w: delivery.lane == 2 and w.key in walking, early=False)
+    lost = [w for w in wanted if 0x100 <= w.key[5] < 0x200]
+    if len(lost) != LEADER_LOST_SECTIONS or any(sorted(w.lanes) != [0, 1, 3] for w in lost) \
+            or len(after) != LEADER_LOST_AFTER * LEADER_LOST_SECTIONS:
+        raise ValueError(f"{case.name}: the links deliver {len(lost)} lost sections and {len(after)} after them")
+    starts = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+    ppm = ", ".join(f"{(WORD_NS / p - 1) * 1e6:+.0f}" for p in case.rx_period)
+    case.notes.append(f"links start {starts} words after link 2, at {ppm} ppm; lane 2's descriptors come every "
+                      f"{period:.1f} cycles after the loss, so the bound is descriptor {bound} with W = "
+                      f"{LEADER_LOST_WALK_CYCLES} ({walk_bound(LEADER_LOST_SECTIONS, WALK_CYCLES, period)} "
+                      f"with W = {WALK_CYCLES})")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+REQUIRED_BUILDERS = {
+    "entering_lane_repeat": entering_lane_repeat,
+    "leader_loss_two": leader_loss_two,
+    "leader_loss_near": leader_loss_near,
+    "leader_loss_pair_stream": leader_loss_pair_stream,
+    "leader_loss_interleaved": leader_loss_interleaved,
+    "leader_reset_gap": leader_reset_gap,
+    "leader_reset_start": leader_reset_start,
+    "leader_lost_frame_backpressure": leader_lost_frame_backpressure,
+}
+REQUIRED_BUILDERS.update({
+    f"leader_lost_frame_backpressure_seed{seed}":
+        (lambda seed=seed: leader_lost_frame_backpressure(seed, f"leader_lost_frame_backpressure_seed{seed}"))
+    for seed in LEADER_LOST_SEEDS[1:]})
+BUILDERS.update(REQUIRED_BUILDERS)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", action="append", help="build only this case")

@@ -274,3 +274,13 @@ top = "ulc_top_tb"
 files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
 plusargs = ["+test=late_lane_one_time"]
 timescale = "1ns/1ps"
+
+# Directed runs checked against the requirement at the leading lane
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=entering_lane_repeat", "+test=leader_loss_two", "+test=leader_loss_pair_stream",
+            "+test=leader_loss_near", "+test=leader_reset_gap", "+test=leader_reset_start",
+            "+test=leader_lost_frame_backpressure", "+test=leader_lost_frame_backpressure +seed=2",
+            "+test=leader_loss_interleaved"]
+timescale = "1ns/1ps"
