@@ -355,6 +355,7 @@ module ulc_pool_lane (
 
   logic        cand_at_head;
   logic        past_open;
+  logic        past_skip;
   logic        follow;
   logic [11:0] past_hdr;
   logic        cand_settling;
@@ -404,7 +405,10 @@ module ulc_pool_lane (
   logic        mark_pending;
 
   assign timed           = lag_known && !deep;
-  assign search_overflow = state == L_SEARCH && new_keep && !slot_free;
+  // A search whose buffer is this full would sit out a section it claims,
+  // which would close that section empty, so it claims nothing
+  assign search_overflow = state == L_SEARCH &&
+                           ((new_keep && !slot_free) || fifo_count >= (SLOT_BITS+1)'(SLOTS - 1));
   assign expect_next     = (sec_valid ? now : desc_time) - lag;
   assign claim_stamp     = {(!lag_known && others_timed) || entry_window != '0, expect_stamp};
   assign timed_out       = lag_known;
@@ -471,8 +475,8 @@ module ulc_pool_lane (
     // entered has no lag: it claims a time later than every time claimed for
     // its eAxC, or any time not earlier where its search covered the whole
     // pool without passing the open head section.
-    lead_claim   = deep ? search_whole && !(past_open && !follow) :
-                   (steps == 2'd0 && !(past_open && !follow)) ||
+    lead_claim   = deep ? search_whole && !(past_open && !past_skip && !follow) :
+                   (steps == 2'd0 && !(past_open && !past_skip && !follow)) ||
                    (steps == 2'd1 && past_open && !follow && head_insert);
     head_refused = head_repeated || (deep && head_earlier) || (pushed && !head_later);
     may_claim    = !head_refused && !search_lost && !search_overflow &&
@@ -771,6 +775,7 @@ module ulc_pool_lane (
       base_ok      <= 1'b0;
       cand         <= '0;
       past_open    <= 1'b0;
+      past_skip    <= 1'b0;
       steps        <= '0;
       deep         <= 1'b1;
       walk         <= 1'b0;
@@ -927,13 +932,20 @@ module ulc_pool_lane (
             if (steps != 2'd3 && !skip_now) begin
               steps <= steps + 2'd1;
             end
-            if (cand_open && !skip_now) begin
+            // An open insert passed at the head is followed like any open
+            // head section, since the head moves on with its PRB claims
+            if (cand_open) begin
               past_open <= 1'b1;
+              past_skip <= skip_now;
               past_hdr  <= cand;
             end
             if (decide_now) begin
               deciding <= 1'b1;
             end
+          end else if (drop_now && deep && head_drop && !search_lost && !search_overflow) begin
+            // A new lane's search that reached the head and may not claim
+            // there starts its next search from the oldest section again
+            ahead <= pos;
           end else if (drop_now && past_open) begin
             ahead <= past_hdr;
           end else if (drop_now && walk) begin
@@ -1041,6 +1053,7 @@ module ulc_pool_lane (
         cand <= search_start;
         search_whole <= !deep || search_start == pos;
         past_open <= after_open && !after_settled;
+        past_skip <= 1'b0;
         follow <= after_open && !after_settled;
         past_hdr <= hdr;
         // The position follows a cycle later, as after a copy that ended
