@@ -567,11 +567,24 @@ module ulc_deskew_pool (
   logic        reserve_needed;
   logic        reserve_fits;
 
+  // The room for a reservation is judged from the counts of the cycle
+  // before, with a margin for the one PRB claim that cycle may take. A
+  // header claim is never granted in the cycle after another, since its
+  // header write is still pending then. The run of the head section ends
+  // at a fixed word, kept from its claim, so the new header's address needs
+  // no adder.
+  logic [11:0] head_end;
+  logic        reserve_room;
+
   assign head_rest      = head_word[57:49] - head_claimed;
-  assign reserve_needed = head_open && !head_truncated && head_rest != '0 && head_held;
-  assign reserve_fits   = !res_valid && free_count >= {2'd0, head_rest, 2'b00} + 13'(1 + HEADER_WORDS);
+  assign reserve_needed = head_open && !head_truncated && head_word[57:49] != head_claimed && head_held;
+  assign reserve_fits   = !res_valid && reserve_room;
   assign reserve_words  = reserve_needed ? {head_rest, 2'b00} : '0;
-  assign header_addr    = head_ptr + {1'b0, reserve_words};
+  assign header_addr    = reserve_needed ? head_end : head_ptr;
+
+  always_ff @(posedge core_clk) begin
+    reserve_room <= free_count >= {2'd0, head_rest, 2'b00} + 13'(1 + HEADER_WORDS + 4);
+  end
 
   // Requests registered in the cycle of a header claim name the section
   // before it, so PRB claims pause for that one cycle.
@@ -699,6 +712,7 @@ module ulc_deskew_pool (
       if (header_claim) begin
         head_insert    <= insert_claim;
         head_ptr       <= header_addr + 12'd1;
+        head_end       <= header_addr + 12'd1 + {1'b0, claim_key[header_winner][57:49], 2'b00};
         head_open      <= 1'b1;
         head_hdr       <= header_addr;
         head_word      <= {claim_stamp[header_winner], claim_key[header_winner][57:49], lane_extra[header_winner],

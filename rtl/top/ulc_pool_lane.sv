@@ -1010,8 +1010,14 @@ module ulc_pool_lane (
             entry_window <= others_timed ? '1 : '0;
           end
         end
-        open   <= placed_open && !(close_valid && close_hdr == placed_hdr);
-        stored <= (close_valid && close_hdr == placed_hdr) ? close_stored : cand_stored;
+        // A header just claimed is open with nothing stored
+        if (claim_header_granted) begin
+          open   <= 1'b1;
+          stored <= '0;
+        end else begin
+          open   <= placed_open && !(close_valid && close_hdr == cand);
+          stored <= (close_valid && close_hdr == cand) ? close_stored : cand_stored;
+        end
         deep   <= 1'b0;
         walk   <= 1'b0;
         after_open <= 1'b0;
