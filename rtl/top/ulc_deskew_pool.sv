@@ -572,7 +572,8 @@ module ulc_deskew_pool (
   // header claim is never granted in the cycle after another, since its
   // header write is still pending then. The run of the head section ends
   // at a fixed word, kept from its claim, so the new header's address needs
-  // no adder.
+  // no adder. It is taken from the head registers a cycle after the
+  // claim, before the next header claim can be granted.
   logic [11:0] head_end;
   logic        reserve_room;
 
@@ -584,6 +585,7 @@ module ulc_deskew_pool (
 
   always_ff @(posedge core_clk) begin
     reserve_room <= free_count >= {2'd0, head_rest, 2'b00} + 13'(1 + HEADER_WORDS + 4);
+    head_end     <= head_hdr + 12'd1 + {1'b0, head_word[57:49], 2'b00};
   end
 
   // Requests registered in the cycle of a header claim name the section
@@ -712,7 +714,6 @@ module ulc_deskew_pool (
       if (header_claim) begin
         head_insert    <= insert_claim;
         head_ptr       <= header_addr + 12'd1;
-        head_end       <= header_addr + 12'd1 + {1'b0, claim_key[header_winner][57:49], 2'b00};
         head_open      <= 1'b1;
         head_hdr       <= header_addr;
         head_word      <= {claim_stamp[header_winner], claim_key[header_winner][57:49], lane_extra[header_winner],
@@ -828,6 +829,14 @@ module ulc_deskew_pool (
       for (int e = 0; e < 5; e++) begin
         fresh_clear_offset[p][e] = fresh_clear_addr[p] - fresh_base[e];
       end
+    end
+  end
+
+  // The head section's end and the reservation room are a cycle old
+  always_ff @(posedge core_clk) begin
+    if (!core_rst) begin
+      assert (!(header_claim && header_claim_q))
+        else $error("pool header claims in consecutive cycles");
     end
   end
 
