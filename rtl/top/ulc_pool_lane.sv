@@ -399,6 +399,7 @@ module ulc_pool_lane (
   logic        search_overflow;
   logic [16:0] step_stamp;
   logic        step_after;
+  logic        step_missing;
   logic        lag_take;
   logic [15:0] lag_sample;
   logic        placed_match;
@@ -480,7 +481,7 @@ module ulc_pool_lane (
                    (steps == 2'd1 && past_open && !follow && head_insert);
     head_refused = head_repeated || (deep && head_earlier) || (pushed && !head_later);
     may_claim    = !head_refused && !search_lost && !search_overflow &&
-                   (timed ? !stamp_behind && !key_fresh && !insert_hit && !step_later && !step_after :
+                   (timed ? !stamp_behind && !key_fresh && !insert_hit && !step_pending && !step_missing :
                             lead_claim || head_later);
   end
 
@@ -695,11 +696,12 @@ module ulc_pool_lane (
             placed_now  = 1'b1;
             placed_hdr  = claim_header_addr;
             placed_open = 1'b1;
-          end else if (timed && key_fresh && !claim_header_full && !search_overflow) begin
-            // The insert compare of the new key is a cycle away
+          end else if (timed && (key_fresh || step_pending) && !claim_header_full && !search_overflow) begin
+            // The insert compare of the new key, or the evidence of the
+            // compare just made, is a cycle away
           end else if (timed && insert_hit && !claim_header_full && !search_overflow) begin
             join_now = 1'b1;
-          end else if (timed && (stamp_behind || step_later || step_after) && !pushed && !claim_header_full &&
+          end else if (timed && (stamp_behind || step_missing) && !pushed && !claim_header_full &&
                        !search_lost && !search_overflow) begin
             insert_now = 1'b1;
           end else if (claim_header_full || !may_claim) begin
@@ -780,6 +782,7 @@ module ulc_pool_lane (
       deep         <= 1'b1;
       walk         <= 1'b0;
       step_pending <= 1'b0;
+      step_missing <= 1'b0;
       deciding     <= 1'b0;
       inserting    <= 1'b0;
       joining      <= 1'b0;
@@ -811,6 +814,7 @@ module ulc_pool_lane (
       step_pending <= step_now && !skip_now && !walk && !deep;
       step_key     <= cand_key;
       step_stamp   <= cand_stamp;
+      step_missing <= step_later || step_after;
 
       // Expected stamp of the descriptor, and whether the last claim at the
       // head was stamped after it
