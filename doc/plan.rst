@@ -986,13 +986,13 @@ Counting the four sections compared before the walk starts, a lane that lost ``d
 
 A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides after each compare, from the key it registered a cycle before, so the time compare stays off the search's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
 
-The reasoning needs a section of the same eAxC with a later time among the lane's four compares. Where the lost section's neighbours of its eAxC carry the same time (several sections in one symbol), or more than three sections of other eAxCs follow it, no compare shows it, the lane walks, and the section is lost at every lane as before. A tentative insert that the walk confirms later would cover those cases, but it needs the tail to withdraw a section, and a first version of such inserts grew the pool by 14,000 to 18,000 cells, so it was not built. The design review keeps this part of row S2 open.
+The same-eAxC reasoning needs a later section of the lane's eAxC among its four compares, which eight eAxCs in symbol order seldom give, and it cannot judge a search that reaches the head. Stamps give the same proof for any section. Each header carries the cycle in which the claiming lane's descriptor arrived, less that lane's lag, so the stamps follow the timing of one link. A lane measures its lag at every placement by key, and its descriptor's expected stamp is then the stamp that its section carries if it is in the pool, to within the spread of a descriptor's arrival behind its link. Where the lane compares a section stamped more than 8 cycles later than that, the section came after its own on the stamping link. Every link carries the sections in one order, so the lane's own section would lie before that one in the ring, and the lane compared everything from its position: the section is missing, and the lane inserts it. A search that reaches the head where the last stamp is at most 8 cycles later than the expected stamp is level with the head or ahead of it. Its section is not in the pool yet, and the sections that it passed came before its own on its link, so it lost them, and it claims at the head and passes them. The band must exceed the arrival spread, which is a word (2.8 cycles) for the start character's place in the word and a cycle of the clock crossing, and the drift between placements, and stay below the time between two sections of a link (12.4 cycles for one-PRB sections at line rate). Eight cycles meet both, and keep the drift of links 200 ppm apart within the band for 40,000 cycles without a placement.
 
-A search that reaches the head after passing sections has either lost them on its own link, or lags the leading lane and carries a section that the leading link lost. A claim there moves the lane to the head, and in the second case it passes the sections that the lane still delivers, which then go out without it (with the leading link 1 us ahead, every later section until the lane's next placement). One descriptor cannot tell the cases apart, but the next one can: a lagging lane finds its next section at its position, while a lane that lost the sections it passed reaches the head again. So the first search drops its section and keeps the position, and the second claims at the head, unless both descriptors have the same eAxC and time, as the sections of one lost frame do. A lane that lost sections and leads therefore loses one more section, except where it passed only the open head section: if that section is an insert, the lane stood at the head when it was made and leads, and if the section took its last claim within the last 127 cycles, the lane is level with the leading lane (``leader_lost_section``). The 127 cycles are about 45 link words. A lane that lags the leading lane by less than that, and whose own section the leading link lost, is taken as level with it: it claims at the head, and the head section that it passed goes out without it (``lagging_walk_at_head`` therefore draws leads of 70 words and more). The lagging lane's own section stays lost unless an insert catches it (row S2).
+A lane that enters the expected set has no lag, and its timing may differ from the stamps by up to the 2.7 us spread. It claims at the head only a section that cannot be in the pool: one with a time later than every time claimed for its eAxC, or one whose time is not earlier where its search compared the whole pool from the oldest section. Its searches resume where the last one was cut off, so that a lane that enters ahead reaches the head, but start again from the oldest section after a search that reached the head and was refused there, because its next section may lie anywhere in the pool (``entering_lane_repeat``). Its first claim gives it lag 0, and, where another lane already has a lag, its claims carry an entry mark for 4,096 cycles or until it is placed by key. A lane that has a mark pending, from a marked claim of another lane until its own next placement or claim, takes a marked last claim as later than its expected stamp. The lanes behind a lane that came back ahead therefore insert the sections that it lost rather than pass its claims (``leader_reset_start``, ``leader_reset_gap``), and their first placement on one of its sections takes over its timing. The mark is pending only until then, because after that the lane's lag is measured on the new timing, and a lane that leads never sees its own marks. Marks count only at the head and not in the four compares, where a marked section that the lane passes on its way to its own would otherwise start an insert.
 
 A time earlier than the latest claimed one does not prove that a section was sent. A single frameId corrupted to a later value (its FCS is wrong, but the frame has already passed on) makes the real sections of that eAxC look earlier until their time passes it, and a stream that pauses for more than 128 frames comes back with a time that counts as earlier. Times therefore refuse a head claim only for lanes that may carry a section sent already: a lane whose position the tail has moved, which is later than ``AGE_LIMIT``, and a lane that has just entered. A late lane's section with the latest claimed time was claimed by the other lanes first, so for such a lane an equal time is refused too, and two sections of one eAxC and time are no longer sent twice. A lane in step finds every section that is still in the pool, and the keys of the last section claimed for each eAxC and of the last four sent catch a link that repeats a section.
 
-A search that outgrew the lane's word buffer adds nothing to its section. A header that it claimed got no samples from it, and its next claim closed that section with no PRB claimed, so a section that the other lanes still delivered went out as zeros. Such a search now claims nothing and drops its section. Where that lane was leading, the section then reaches the pool only as the other lanes' section lost on the leading link (above).
+A search that outgrew the lane's word buffer adds nothing to its section. A header that it claimed got no samples from it, and its next claim closed that section with no PRB claimed, so a section that the other lanes still delivered went out as zeros. Such a search now claims nothing and drops its section, and so does a search whose buffer holds five words or more, because its words then overflow in the cycles before its first PRB claim resolves them, and it would sit out the section that it claimed. Where that lane was leading, the section then reaches the pool as the other lanes' insert (above).
 
 The walk and the inserts take the top from 52,327 to 52,900 um2 in synthesis, and its placed cells from 53.9% of the 99,538 um2 die outside the lanes to 51.7% of the new die (run record pool-2). Directed runs check them, each failing on release 1.0: ``lost_frame`` and ``lost_frames`` (one and five frames of 43 one-PRB sections lost on one link), ``loss`` (a frame of 46), and ``leader_loss`` (every sixth frame lost on the leading link 1 us ahead, three inserts and six joins).
 

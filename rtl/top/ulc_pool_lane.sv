@@ -401,16 +401,20 @@ module ulc_pool_lane (
   logic        step_after;
   logic        step_missing;
   logic        lag_take;
-  logic [15:0] lag_sample;
+  logic [15:0] place_time;
+  logic [16:0] place_stamp;
+  logic [15:0] now_less_lag;
+  logic        restart;
   logic        placed_match;
   logic        mark_pending;
+  logic        claim_taken;
 
   assign timed           = lag_known && !deep;
   // A search whose buffer is this full would sit out a section it claims,
   // which would close that section empty, so it claims nothing
   assign search_overflow = state == L_SEARCH &&
                            ((new_keep && !slot_free) || fifo_count >= (SLOT_BITS+1)'(SLOTS - 1));
-  assign expect_next     = (sec_valid ? now : desc_time) - lag;
+  assign expect_next     = sec_valid ? now_less_lag : expect_stamp;
   assign claim_stamp     = {(!lag_known && others_timed) || entry_window != '0, expect_stamp};
   assign timed_out       = lag_known;
 
@@ -630,7 +634,7 @@ module ulc_pool_lane (
   always_comb begin
     search_start = after_settled ? after_pos : pos;
     if (deep) begin
-      search_start = (state == L_SEARCH && !cand_at_head) ? cand : ahead;
+      search_start = restart ? pos : (state == L_SEARCH && !cand_at_head) ? cand : ahead;
     end
   end
 
@@ -793,6 +797,8 @@ module ulc_pool_lane (
       entry_window <= '0;
       lag_take     <= 1'b0;
       mark_pending <= 1'b0;
+      claim_taken  <= 1'b0;
+      restart      <= 1'b0;
       desc_time    <= '0;
       expect_stamp <= '0;
       stamp_behind   <= 1'b0;
@@ -827,21 +833,34 @@ module ulc_pool_lane (
 
       // Lag, from a placement by key a cycle ago
       lag_take   <= placed_match || placed_late;
-      lag_sample <= desc_time - cand_stamp[15:0];
+      place_time  <= desc_time;
+      place_stamp <= cand_stamp;
+      // The count runs one a cycle, so this is the next cycle's now less the lag
+      now_less_lag <= now + 16'd1 - lag;
       if (entry_window != '0) begin
         entry_window <= entry_window - 12'd1;
       end
       if (lag_take) begin
-        lag          <= lag_sample;
+        lag          <= place_time - place_stamp[15:0];
         lag_known    <= 1'b1;
         entry_window <= '0;
+      end
+
+      // A lane without a lag takes its first claim's timing, a cycle after
+      // the grant, and marks its claims for a while so that lanes behind it
+      // insert rather than pass them
+      claim_taken <= placed_now && cand_at_head && !inserting && !joining;
+      if (claim_taken && !lag_known) begin
+        lag          <= '0;
+        lag_known    <= 1'b1;
+        entry_window <= others_timed ? '1 : '0;
       end
 
       // A marked claim of another lane is taken as later than any expected
       // stamp until the lane is next placed by key or claims
       if (foreign_mark) begin
         mark_pending <= 1'b1;
-      end else if (lag_take) begin
+      end else if (lag_take || claim_taken) begin
         mark_pending <= 1'b0;
       end
       // Beat counters
@@ -946,10 +965,6 @@ module ulc_pool_lane (
             if (decide_now) begin
               deciding <= 1'b1;
             end
-          end else if (drop_now && deep && head_drop && !search_lost && !search_overflow) begin
-            // A new lane's search that reached the head and may not claim
-            // there starts its next search from the oldest section again
-            ahead <= pos;
           end else if (drop_now && past_open) begin
             ahead <= past_hdr;
           end else if (drop_now && walk) begin
@@ -1004,16 +1019,6 @@ module ulc_pool_lane (
         end
         joining   <= 1'b0;
         inserting <= 1'b0;
-        // A lane without a lag takes its first claim's timing, and marks its
-        // claims for a while so that lanes behind it insert rather than pass them
-        if (cand_at_head && !inserting && !joining) begin
-          mark_pending <= 1'b0;
-          if (!lag_known) begin
-            lag          <= '0;
-            lag_known    <= 1'b1;
-            entry_window <= others_timed ? '1 : '0;
-          end
-        end
         // A header just claimed is open with nothing stored
         if (claim_header_granted) begin
           open   <= 1'b1;
@@ -1034,6 +1039,11 @@ module ulc_pool_lane (
         section_drop <= 1'b1;
       end
 
+      // A new lane's search that reached the head and may not claim there
+      // starts its next search from the oldest section again
+      if (drop_now && deep && head_drop && !search_lost && !search_overflow) begin
+        restart <= 1'b1;
+      end
       if (drop_now) begin
         deciding  <= 1'b0;
         joining   <= 1'b0;
@@ -1062,6 +1072,7 @@ module ulc_pool_lane (
         steps <= '0;
         cand <= search_start;
         search_whole <= !deep || search_start == pos;
+        restart      <= 1'b0;
         past_open <= after_open && !after_settled;
         past_skip <= 1'b0;
         follow <= after_open && !after_settled;
