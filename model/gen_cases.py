@@ -2140,9 +2140,10 @@ def lagging_at_head(seed=181):
     """Links at 0 ppm, link 0 390 words (1 us) ahead of links 1 to 3, and eight frames of one
     section of 1 to 4 PRBs back to back, then idle. Link 0's copy of the seventh frame, the only
     one of eAxC 2, carries a wrong ecpriPcid, so lane 0 drops it and claims the eighth (eAxC 5, 3
-    PRBs) at the head 1 us before the other lanes deliver the seventh. Each lagging lane's search
-    for the seventh passes the eighth and reaches the head, so the lane drops the seventh, keeps
-    its position and finds the eighth there. The eighth must be the sum of all four lanes."""
+    PRBs) at the head 1 us before the other lanes deliver the seventh. The eighth's stamp is later
+    than the expected stamp of each lagging lane's seventh, so lane 1 inserts the seventh after
+    the eighth, lanes 2 and 3 join it, and each keeps its position and finds the eighth there. The
+    seventh must be the sum of lanes 1 to 3 and every other section the sum of all four."""
     case = Case("lagging_at_head", seed)
     common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
     case.vlan = [None] * 4
@@ -2159,11 +2160,13 @@ def lagging_at_head(seed=181):
     case.compute()
     pool = case.pools[-1]
     sent = [r.key[5] for r in case.records]
-    if sent != [0x70 + n for n in range(8) if n != 6] or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records):
+    lanes = [[1, 2, 3] if r.key[5] == 0x76 else [0, 1, 2, 3] for r in case.records]
+    if sent != [0x70 + n for n in (0, 1, 2, 3, 4, 5, 7, 6)] or [sorted(r.entry.added) for r in case.records] != lanes:
         raise ValueError(f"{case.name}: the model sends {[hex(n) for n in sent]}")
-    if pool.counters.section_drops != [0, 1, 1, 1] or case.lane_counters[-1][0].frames_dropped != 1:
+    if pool.counters.section_drops != [0, 0, 0, 0] or case.lane_counters[-1][0].frames_dropped != 1:
         raise ValueError(f"{case.name}: SECTION_DROPS {pool.counters.section_drops}")
-    case.notes.append(f"the seventh is dropped at lanes 1 to 3, SECTION_DROPS {pool.counters.section_drops}")
+    case.notes.append(f"the seventh is inserted by lane {pool.insert_log[0][0]} after the eighth, "
+                      f"SECTION_DROPS {pool.counters.section_drops}")
     finish(case)
     return case
 

@@ -14,8 +14,12 @@ RECENT_SENT = 4
 FORGET_CYCLES = 65536
 TIME_MODULUS = 1 << 24
 WALK_CYCLES = 6
+FASTEST_WALK_CYCLES = 5
 INSERTS = 4
-RECENT_CYCLES = 127
+STAMP_MODULUS = 1 << 16
+STAMP_BAND = 8
+STAMP_MARGIN = 2
+ENTRY_CYCLES = 4096
 STEADY_GAP_NS = 1000.0
 
 
@@ -44,9 +48,10 @@ class Walk:
     start: float               # ns of the descriptor that began the walk
     lost: int                  # sections between the lane's position and that descriptor's
     bound: object              # walk_bound() of the walk, or None
+    origin: int = 0            # ring index after the four compares, where the walk reads first
     count: int = 0             # descriptors since the walk began, that one included
     head: object = None        # ring length where the walk waits after reaching the head
-    absent: object = None      # key of the last descriptor, where its section is not in the pool
+    caught: bool = False       # a walk at its fastest may have placed the lane already
 
 
 @dataclass
@@ -93,6 +98,18 @@ class Entry:
     close: dict = field(default_factory=dict)     # lane -> PRBs that arrive at the age limit
     stand: object = None       # for an insert, the inserting lane's position
     sent_ns: object = None     # when the pool has sent it
+    stamp: float = 0.0         # ns: the claiming lane's descriptor less its lag
+    mark: object = None        # the lane whose entry mark the header may carry
+    mark_on: bool = False      # whether it carries the mark by the model's times
+    mark_open: bool = False    # the claim falls within margin_ns of the end of the lane's entry claims
+
+
+@dataclass
+class View:
+    """What a search sees of the claims so far: the latest claimed times and the last stamp."""
+    latest: dict
+    last: object               # Entry of the last header claim that was not an insert, or None
+    forgotten: bool = False
 
 
 @dataclass
@@ -108,6 +125,22 @@ class AmbiguousOrder(Exception):
     """The outcome depends on an order that the specification leaves free."""
 
 
+class Fork:
+    """The readings of the tests in one run of a decision that fall within timing the
+    specification leaves open: the given ones first, then the model's own times."""
+
+    def __init__(self, given):
+        self.taken = list(given)
+        self.count = 0
+
+    def __call__(self, nominal):
+        if self.count == len(self.taken):
+            self.taken.append(nominal)
+        value = self.taken[self.count]
+        self.count += 1
+        return value
+
+
 class Pool:
     def __init__(self, config: TopConfig, core_period_ns: float, margin_ns: float = 70.0, expected=None,
                  walk_cycles: float = WALK_CYCLES):
@@ -120,7 +153,7 @@ class Pool:
         self.ring = []
         self.position = [0, 0, 0, 0]
         self.ahead = [0, 0, 0, 0]      # where the next search of a lane in rejoining starts
-        self.rejoining = set()
+        self.rejoining = set(range(4))    # lanes without a lag, as after core reset
         self.close_calls = 0
         self.free_calls = 0
         self.forget_calls = 0
@@ -136,9 +169,11 @@ class Pool:
         self.walks = {}          # lane -> Walk
         self.walk_log = []       # (lane, Walk, descriptor count at which it ended, how)
         self.pushed = set()      # lanes whose position the tail moved since their last placement
-        self.waited = {}         # lane -> key of its last descriptor, where that search reached the head
+        self.lag = [None] * 4    # ns, None for a lane without a lag
+        self.entry_end = [None] * 4     # ns at which a lane's entry claims end
+        self.last_entry = None   # the last header claim that was not an insert
         self.head_calls = 0
-        self.recent_calls = 0
+        self.stamp_calls = 0
         self.skip_calls = 0
         self.open_adds = {}      # (lane, key) -> Delivery that the lane may add or drop
         self.lane_times = {}     # lane -> sorted descriptor times, for the walk's timing
@@ -163,7 +198,8 @@ class Pool:
         self.rejoining.add(lane)
         self.walks.pop(lane, None)
         self.pushed.discard(lane)
-        self.waited.pop(lane, None)
+        self.lag[lane] = None
+        self.entry_end[lane] = None
         self.position[lane] = 0
         self.ahead[lane] = 0
 
@@ -212,74 +248,138 @@ class Pool:
         self.last_claim = when
 
     def latest_at(self, when: float):
-        """T of every eAxC as a descriptor at the given time sees it: all unset after
-        FORGET_CYCLES without a claim."""
+        """T of every eAxC and the last stamp as a descriptor at the given time sees them: all
+        unset after FORGET_CYCLES without a header claim."""
         if self.last_claim is None or when - self.last_claim > self.forget_ns:
-            return {}
-        return self.latest
+            return View({}, None, True)
+        return View(self.latest, self.last_entry)
 
-    def _decide(self, key, start: int, sent: int, latest, unlimited=False, entered=False, pushed=False,
-                waited=None, leading=True):
-        """Where a descriptor goes from the section where its search starts: ("add", index),
-        ("claim", ring length), ("drop", "head") for a search that reaches the head and claims
-        nothing, or ("drop", None). sent: how many sections the pool has sent. A section counts
-        among the last four sent once the pool starts to send its header, which it does as soon as
-        the section before it is sent. Live inserts of other keys are passed uncounted, and a
-        search that starts at the head, or at inserts before it, leads unless leading is False (a
-        walk that waits at the head). entered: the lane has just entered the expected set. waited:
-        the key of the lane's previous descriptor where that search reached the head and claimed
-        nothing."""
+    # stamps and lags
+
+    def _wrap(self, ns: float):
+        """A time difference as the pool's 16-bit stamps hold it, back in ns."""
+        cycles = ns / self.core_period_ns
+        cycles = (cycles + STAMP_MODULUS / 2) % STAMP_MODULUS - STAMP_MODULUS / 2
+        return cycles * self.core_period_ns
+
+    def _expected(self, lane: int, when: float):
+        return when - self.lag[lane]
+
+    def _measure(self, lane: int, entry: Entry, when: float):
+        """A placement by key in a section that is not an insert: the lane takes the section's
+        timing and its entry claims end."""
+        self.lag[lane] = self._wrap(when - entry.stamp)
+        self.entry_end[lane] = None
+
+    def _later(self, entry: Entry, expected: float, fork):
+        difference = self._wrap(entry.stamp - expected) / self.core_period_ns
+        if abs(difference - STAMP_BAND) < STAMP_MARGIN:
+            return fork(difference > STAMP_BAND)
+        return difference > STAMP_BAND
+
+    def _marking(self, lane: int):
+        """Whether the lane's own entry claims go on now, and whether now is within margin_ns
+        of their end."""
+        end = self.entry_end[lane]
+        if end is None:
+            return False, False
+        return self.now < end, abs(self.now - end) < self.margin_ns
+
+    def _marked(self, entry: Entry, lane: int, fork):
+        """Whether the header carries another lane's entry mark, as the lane sees it. A lane
+        whose own entry claims go on ignores every mark."""
+        if entry.mark is None or entry.mark == lane:
+            return False
+        carries = fork(entry.mark_on) if entry.mark_open else entry.mark_on
+        if not carries:
+            return False
+        ignoring, edge = self._marking(lane)
+        if edge:
+            ignoring = fork(ignoring)
+        return not ignoring
+
+    def _claim_mark(self, lane: int, when: float):
+        end = self.entry_end[lane]
+        if end is None or when >= end + self.margin_ns:
+            return None, False, False
+        return lane, when < end, abs(when - end) < self.margin_ns
+
+    @staticmethod
+    def _readings(decide):
+        """Every decision that the tests within timing the specification leaves open allow, the
+        one by the model's own times first."""
+        decisions = []
+        pending = [[]]
+        while pending:
+            given = pending.pop()
+            fork = Fork(given)
+            decision = decide(fork)
+            if decision not in decisions:
+                decisions.append(decision)
+            for point in range(len(given), fork.count):
+                pending.append(fork.taken[:point] + [not fork.taken[point]])
+        return decisions
+
+    def _settle(self, decide):
+        """The decision by the model's times, counted as open where another reading differs."""
+        decisions = self._readings(decide)
+        if len(decisions) > 1:
+            self.stamp_calls += 1
+        return decisions[0]
+
+    def _decide(self, key, start: int, sent: int, latest, pushed=False):
+        """Where the descriptor of a lane without a lag goes from the section where its search
+        starts: ("add", index), ("claim", ring length) or ("drop", "head"). The search has no
+        look-ahead limit. sent: how many sections the pool has sent. A section counts among the
+        last four sent once the pool starts to send its header, which it does as soon as the
+        section before it is sent. Keys refuse a claim at the head, and so do times: never one
+        earlier than the latest claimed time of the eAxC, and once the search has passed a section
+        other than an insert, only a later one."""
         ring = self.ring
         live = self._live_inserts()
-        compares = 0
-        index = start
-        while index < len(ring) and (unlimited or compares < LOOK_AHEAD):
+        for index in range(start, len(ring)):
             if ring[index].key == key:
                 return "add", index
-            if index not in live:
-                compares += 1
-            index += 1
-        if index < len(ring):
-            return "drop", None
 
-        # the search reaches the head: keys refuse every lane, times only pushed and entering ones
         time = section_time(key)
         last_key = self.last_key.get(key[4]) if latest else None
         latest = latest.get(key[4])
         later = latest is None or earlier(latest, time)
-        # the pool keeps the rest of the last claimed key beside the latest time, not its own time
-        repeat = last_key is not None and latest == time and last_key[5:] == key[5:]
-        if repeat or any(entry.key == key for entry in ring[max(0, sent + 1 - RECENT_SENT):sent + 1]):
+        if self._repeat(key, sent, last_key, latest):
             return "drop", "head"
         if pushed and not later:
             return "drop", "head"
+        if latest is not None and earlier(time, latest):
+            return "drop", "head"
         passed = [index for index in range(start, len(ring)) if index not in live]
-        at_head = leading and not passed
-        if entered:
-            if latest is not None and earlier(time, latest):
+        return ("claim", len(ring)) if not passed or later else ("drop", "head")
+
+    def _repeat(self, key, sent: int, last_key, latest):
+        """The key is that of the last section claimed for its eAxC or of one of the last four
+        sent. The pool keeps the rest of the last claimed key beside the latest time."""
+        if last_key is not None and latest == section_time(key) and last_key[5:] == key[5:]:
+            return True
+        return any(entry.key == key for entry in self.ring[max(0, sent + 1 - RECENT_SENT):sent + 1])
+
+    def _head(self, key, sent: int, view: View, pushed: bool, lane: int, expected: float, fork):
+        """A search or walk of a lane with a lag that reaches the head without a match. Where the
+        last stamp is later than the descriptor's expected stamp, or carries another lane's entry
+        mark, the lane lags the lane that claimed there, so it inserts its section (a pushed lane
+        drops it). Otherwise it claims a header, refused by key, and for a pushed lane also by a
+        time that is not later than the latest claimed time of its eAxC."""
+        last = view.last
+        if last is not None and (self._later(last, expected, fork) or self._marked(last, lane, fork)):
+            if pushed:
                 return "drop", "head"
-            return ("claim", len(ring)) if at_head or later else ("drop", "head")
-        if at_head or (waited is not None and waited[:5] != key[:5]):
-            return "claim", len(ring)
-
-        # A lane that passed only the open head section leads where that section is an insert, and
-        # is level with the leading lane where the section took a claim in the last 127 cycles.
-        if leading and passed == [len(ring) - 1]:
-            head = ring[-1]
-            if head.stand is not None or (later and self._recent(head)):
-                return "claim", len(ring)
-        return "drop", "head"
-
-    def _recent(self, entry: Entry):
-        """Whether the open head section took its last header or PRB claim within RECENT_CYCLES
-        of now. A PRB is claimed when its first lane delivers it, so the model counts from the
-        first delivery of each PRB and calls the outcome open within margin_ns of the limit."""
-        claims = [entry.first_time] + [when for when in self.first_times(entry) if when <= self.now + self.margin_ns]
-        quiet = self.now - max(claims)
-        limit = RECENT_CYCLES * self.core_period_ns
-        if abs(quiet - limit) < self.margin_ns:
-            self.recent_calls += 1
-        return quiet < limit
+            return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
+        time = section_time(key)
+        last_key = self.last_key.get(key[4]) if view.latest else None
+        latest = view.latest.get(key[4])
+        if self._repeat(key, sent, last_key, latest):
+            return "drop", "head"
+        if pushed and latest is not None and not earlier(latest, time):
+            return "drop", "head"
+        return "claim", len(self.ring)
 
     def _all_late(self, entry: Entry, delivery: Delivery):
         firsts = self.first_times(entry)
@@ -307,46 +407,50 @@ class Pool:
                for entry in self.ring[self.position[lane]:position]):
             self.pushed.add(lane)
         start = max(self.ahead[lane], position) if deep else position
-        latest = self.latest_at(when)
+        view = self.latest_at(when)
         self.position[lane] = position
         pushed = lane in self.pushed
-        waited = self.waited.get(lane)
 
         # a pushed lane walks and joins, but never inserts, because its section may have been sent
         if lane in self.walks:
-            decision = self._walk_on(delivery, key, position, latest)
+            decision = self._walk_on(delivery, key, position, view)
         elif deep:
-            def search(first, sent, times):
-                return self._decide(key, first, sent, times, unlimited=True, entered=True, pushed=pushed)
-            decision = self._timing_calls(delivery, search, start, reach, latest)
+            def search(first, sent, seen):
+                return self._decide(key, first, sent, seen.latest, pushed)
+            decision = self._timing_calls(delivery, search, start, reach, view)
         else:
-            def search(first, sent, times):
-                return self._step(key, first, sent, times, pushed, waited)
-            decision = self._timing_calls(delivery, search, start, reach, latest)
-            if decision[0] == "refuse":
-                self.refused_inserts.append((lane, key, when))
-                decision = "drop", None
-            elif decision[0] == "insert":
-                decision = self._insert(delivery, key, position)
-            elif decision[0] == "walk":
-                decision = self._walk_from(delivery, key, position, latest)
-        # a search that reached the head without a claim lets the lane's next one claim there
-        if decision == ("drop", "head"):
-            self.waited[lane] = key
-        else:
-            self.waited.pop(lane, None)
+            expected = self._expected(lane, when)
+
+            def search(first, sent, seen):
+                return self._settle(lambda fork: self._step(key, first, sent, seen, pushed, lane, expected, fork))
+            decision = self._timing_calls(delivery, search, start, reach, view)
+            if decision[0] == "walk":
+                decision = self._walk_from(delivery, key, position, view)
+        if decision[0] == "refuse":
+            self.refused_inserts.append((lane, key, when))
+            decision = "drop", None
+        elif decision[0] == "insert":
+            decision = self._insert(delivery, key, position)
         if decision[0] == "pass":
             return
 
         kind, place = decision
         if kind == "claim":
             self._pass(lane, position, len(self.ring), when)
-            self.ring.append(Entry(key, delivery.section, when, {lane: delivery}))
+            if self.lag[lane] is None:
+                # a lane without a lag takes the timing of its first claim
+                self.lag[lane] = 0.0
+                self.entry_end[lane] = when + ENTRY_CYCLES * self.core_period_ns
+            mark, mark_on, mark_open = self._claim_mark(lane, when)
+            entry = Entry(key, delivery.section, when, {lane: delivery}, stamp=when - self.lag[lane],
+                          mark=mark, mark_on=mark_on, mark_open=mark_open)
+            self.ring.append(entry)
+            self.last_entry = entry
             self.position[lane] = len(self.ring)
             self.rejoining.discard(lane)
             self.pushed.discard(lane)
             time = section_time(key)
-            if not latest:
+            if view.forgotten:
                 self.latest = {}
             if key[4] not in self.latest or earlier(self.latest[key[4]], time):
                 self.latest[key[4]] = time
@@ -360,6 +464,7 @@ class Pool:
             entry = self.ring[place]
             self._pass(lane, position, place, when)
             entry.added[lane] = delivery
+            self._measure(lane, entry, when)
             self.position[lane] = place + 1
             self.rejoining.discard(lane)
             self.pushed.discard(lane)
@@ -371,13 +476,13 @@ class Pool:
                 # the next search starts at the open head section that this one passed
                 self.ahead[lane] = len(self.ring) - 1 if start < len(self.ring) else start
 
-    def _timing_calls(self, delivery: Delivery, search, start: int, reach: int, latest):
+    def _timing_calls(self, delivery: Delivery, search, start: int, reach: int, view: View):
         """The search's outcome, with a count of the descriptors whose outcome hangs on when the
         pool sends a section or forgets the latest claimed times."""
         lane = delivery.lane
         when = delivery.time
-        decision = search(start, self.freed, latest)
-        late = search(max(start, reach), reach, latest)
+        decision = search(start, self.freed, view)
+        late = search(max(start, reach), reach, view)
         if decision != late:
             kind, place = decision
             if kind == "add" and late[0] == "drop" and self._all_late(self.ring[place], delivery):
@@ -390,7 +495,7 @@ class Pool:
             else:
                 self.free_calls += 1
         if self.last_claim is not None and abs(when - self.last_claim - self.forget_ns) < self.margin_ns:
-            other = self.latest if not latest else {}
+            other = View(self.latest, self.last_entry) if view.forgotten else View({}, None, True)
             if search(start, self.freed, other) != decision:
                 self.forget_calls += 1
         return decision
@@ -405,11 +510,14 @@ class Pool:
                         and not all(self.position[lane] > self.ring[index].stand for lane in lanes)]
         return self.inserts
 
-    def _step(self, key, start: int, sent: int, latest, pushed: bool, waited):
-        """The search of a lane in step, one compare at a time from its position. After each
-        compare without a match the lane joins an insert of its key, or, where the section just
-        compared has its eAxC and a later time, inserts its own section ("insert", or "refuse").
-        After four compares with neither it walks. Inserts of other keys are passed uncounted."""
+    def _step(self, key, start: int, sent: int, view: View, pushed: bool, lane: int, expected: float, fork):
+        """The search of a lane with a lag, one compare at a time from its position. After each
+        compare without a match the lane joins an insert of its key. Otherwise it inserts its own
+        section ("insert", or "refuse") where the section just compared has its eAxC and a later
+        time, a stamp later than the descriptor's expected stamp, or another lane's entry mark,
+        since its section then comes before that one on the links. After four compares with none
+        of these it walks. Inserts of other keys are passed uncounted. A pushed lane never inserts
+        before the head."""
         ring = self.ring
         live = self._live_inserts()
         joined = next((index for index in live if ring[index].key == key), None)
@@ -426,13 +534,14 @@ class Pool:
             compares += 1
             if joined is not None:
                 return "add", joined
-            if not pushed and entry.key[4] == key[4] and earlier(time, section_time(entry.key)):
-                return ("refuse", None) if self._refused(key, sent, latest) else ("insert", None)
+            if not pushed and (entry.key[4] == key[4] and earlier(time, section_time(entry.key))
+                               or self._later(entry, expected, fork) or self._marked(entry, lane, fork)):
+                return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
             if compares == LOOK_AHEAD:
                 return "walk", None
             index += 1
-        decision = self._decide(key, start, sent, latest, pushed=pushed, waited=waited)
-        if decision[0] == "drop" and joined is not None:
+        decision = self._head(key, sent, view, pushed, lane, expected, fork)
+        if decision[0] != "claim" and joined is not None:
             return "add", joined
         return decision
 
@@ -465,7 +574,8 @@ class Pool:
         """The lane claims a header for its section at the head and keeps its position. The
         insert moves neither the latest claimed time nor the last claimed key of its eAxC."""
         lane = delivery.lane
-        self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}, stand=position))
+        self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}, stand=position,
+                               stamp=delivery.time - self.lag[lane]))
         self.inserts.append(len(self.ring) - 1)
         self.insert_log.append((lane, len(self.ring) - 1, delivery.time))
         self._claimed(delivery.time)
@@ -496,15 +606,21 @@ class Pool:
                 return index
         return None
 
-    def _walk_from(self, delivery: Delivery, key, position: int, latest):
+    def _walk_from(self, delivery: Delivery, key, position: int, view: View):
         """The first descriptor of a walk: its four compares at the position have failed."""
         found = self._find(key, position + LOOK_AHEAD)
         lost = (found if found is not None else len(self.ring)) - position
         bound = walk_bound(lost, self.walk_cycles, self.section_cycles(delivery.lane, delivery.time))
-        self.walks[delivery.lane] = Walk(delivery.time, lost, bound, absent=self.waited.get(delivery.lane))
-        return self._walk_on(delivery, key, position, latest, first=True)
+        live = self._live_inserts()
+        origin = position
+        compares = 0
+        while origin < len(self.ring) and compares < LOOK_AHEAD:
+            compares += origin not in live
+            origin += 1
+        self.walks[delivery.lane] = Walk(delivery.time, lost, bound, origin)
+        return self._walk_on(delivery, key, position, view, first=True)
 
-    def _walk_on(self, delivery: Delivery, key, position: int, latest, first=False):
+    def _walk_on(self, delivery: Delivery, key, position: int, view: View, first=False):
         """A descriptor of a walking lane. Before the bound the model takes the latest outcome
         that the rules allow, which is a drop unless the link pauses long enough for a walk from
         the position to reach the section, and it lists the lane's add to that section as open.
@@ -521,22 +637,43 @@ class Pool:
             self._end_walk(lane, "position")
             return "add", position
 
-        # A walk may reach the head with a section missing from the pool before the model's
-        # bound, and then the lane's next section that is missing as well claims there.
         found = self._find(key, position)
-        if found is None and walk.head is None and walk.absent is not None and walk.absent[:5] != key[:5]:
-            self.head_calls += 1
-        walk.absent = key if found is None else None
         if walk.head is not None:
-            return self._walk_end(delivery, key, position, latest, self._words_end(delivery), "head")
+            return self._walk_end(delivery, key, position, view, self._words_end(delivery), "head")
         if walk.bound is not None and walk.count >= walk.bound:
-            return self._walk_end(delivery, key, position, latest, self._words_end(delivery), "bound")
+            return self._walk_end(delivery, key, position, view, self._words_end(delivery), "bound")
         self.open_adds[(lane, key)] = delivery
         reach = ((found if found is not None else len(self.ring)) - position + LOOK_AHEAD) * self.walk_cycles
         done = when + reach * self.core_period_ns
-        if done < self._next_time(lane, when) - self.margin_ns:
-            return self._walk_end(delivery, key, position, latest, done, "pause")
+        following = self._next_time(lane, when)
+        if done < following - self.margin_ns:
+            return self._walk_end(delivery, key, position, view, done, "pause")
+
+        # A walk at its fastest may already have placed the lane, which then inserts a section that
+        # is missing from the pool, or it may reach the head with that section and insert or claim it.
+        headers = (following + self.margin_ns - walk.start) / (FASTEST_WALK_CYCLES * self.core_period_ns)
+        fastest = walk.origin + headers
+        if found is None and (walk.caught or fastest >= len(self.ring)) \
+                and not self._dropped_anyway(delivery, key, view):
+            self.head_calls += 1
+        if found is not None and fastest >= found:
+            walk.caught = True
         return "drop", None
+
+    def _dropped_anyway(self, delivery: Delivery, key, view: View):
+        """Whether a walking lane's section that is missing from the pool is dropped wherever the
+        walk stands: refused as an insert and as a claim, or, for a pushed lane, which never
+        inserts before the head, dropped at the head under every reading."""
+        lane = delivery.lane
+        last_key = self.last_key.get(key[4]) if view.latest else None
+        latest = view.latest.get(key[4])
+        if self._refused(key, self.freed, view.latest) and self._repeat(key, self.freed, last_key, latest):
+            return True
+        if lane not in self.pushed:
+            return False
+        expected = self._expected(lane, delivery.time)
+        decisions = self._readings(lambda fork: self._head(key, self.freed, view, True, lane, expected, fork))
+        return all(kind == "drop" for kind, _ in decisions)
 
     @staticmethod
     def _words_end(delivery: Delivery):
@@ -548,16 +685,18 @@ class Pool:
         self.pushed.discard(lane)
         self.walk_log.append((lane, walk, walk.count, how))
 
-    def _walk_end(self, delivery: Delivery, key, position: int, latest, when: float, how: str):
+    def _walk_end(self, delivery: Delivery, key, position: int, view: View, when: float, how: str):
         """A walk that matches passes the sections before its match at the given time, and one
-        that matches an insert joins it. A walk that reaches the head claims there under the rule
-        for any search that reaches it, or drops the section and waits at the head."""
+        that matches an insert joins it. A walk that reaches the head decides there as any search
+        that reaches it does. Where it claims, the walk ends. Otherwise it inserts or drops the
+        section and waits at the head."""
         lane = delivery.lane
         walk = self.walks[lane]
         found = self._find(key, position if walk.head is None else walk.head)
         if found is None:
-            decision = self._decide(key, len(self.ring), self.freed, latest, unlimited=True,
-                                    pushed=lane in self.pushed, waited=self.waited.get(lane), leading=False)
+            expected = self._expected(lane, delivery.time)
+            pushed = lane in self.pushed
+            decision = self._settle(lambda fork: self._head(key, self.freed, view, pushed, lane, expected, fork))
             if decision[0] == "claim":
                 self._end_walk(lane, how)
             else:
@@ -569,6 +708,7 @@ class Pool:
             return "add", found
         self._pass(lane, position, found, when)
         entry.added[lane] = delivery
+        self._measure(lane, entry, delivery.time)
         self.position[lane] = found + 1
         self._check_age(entry, lane)
         return "pass", None
@@ -680,11 +820,12 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
         raise AmbiguousOrder(f"{pool.free_calls} lanes deliver within {pool.margin_ns} ns of the "
                              "time at which the section at their position is sent")
     if pool.head_calls:
-        raise AmbiguousOrder(f"{pool.head_calls} descriptors of walking lanes are missing from the pool after "
-                             "a descriptor that may have waited at the head")
-    if pool.recent_calls:
-        raise AmbiguousOrder(f"{pool.recent_calls} searches pass the open head section within {pool.margin_ns} ns "
-                             f"of {RECENT_CYCLES} cycles after its last claim")
+        raise AmbiguousOrder(f"{pool.head_calls} descriptors of walking lanes are missing from the pool where "
+                             "a walk at its fastest may have placed the lane or reached the head")
+    if pool.stamp_calls:
+        raise AmbiguousOrder(f"{pool.stamp_calls} decisions hang on a stamp within {STAMP_MARGIN} cycles of the "
+                             f"{STAMP_BAND}-cycle band or on an entry mark within {pool.margin_ns} ns of the end "
+                             "of its lane's entry claims")
     if pool.skip_calls:
         raise AmbiguousOrder(f"{pool.skip_calls} sections are at the position of a pushed walking lane, which "
                              "may leave out that compare")

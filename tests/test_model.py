@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import numerics                                     # noqa: E402
 from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
-from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier, walk_bound   # noqa: E402
+from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier, walk_bound, \
+    combine, AmbiguousOrder   # noqa: E402
 from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
 from model.wire import frames_from_words, LinkStream, START, SHORTEST_GAP    # noqa: E402
 
@@ -294,6 +295,13 @@ def _delivery(lane, key_id, when, count=1):
     return Delivery(lane, section, when, [when + 10.0] * count)
 
 
+def _in_step(pool, lags):
+    """The pool long after core reset: each lane has its lag in ns and none makes entry claims."""
+    pool.rejoining.clear()
+    pool.lag = list(lags)
+    return pool
+
+
 def test_pool_aligned_lanes_share_one_entry():
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
     pool.run([_delivery(lane, k, 100.0 * k + lane) for k in range(3) for lane in range(4)])
@@ -302,7 +310,7 @@ def test_pool_aligned_lanes_share_one_entry():
 
 
 def test_pool_section_lost_on_late_lane_is_passed():
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 0, 0, 50])
     deliveries = [_delivery(lane, k, 100.0 * k + 50 * (lane == 3)) for k in range(4) for lane in range(4)
                   if not (lane == 3 and k == 1)]
     pool.run(deliveries)
@@ -311,7 +319,7 @@ def test_pool_section_lost_on_late_lane_is_passed():
 
 
 def test_pool_reordered_pair_drops_the_late_one():
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 0, 150, 0])
     order = {1: 2, 2: 1}
     deliveries = [_delivery(lane, order.get(k, k) if lane == 2 else k, 100.0 * k + 150 * (lane == 2))
                   for k in range(4) for lane in range(4)]
@@ -320,24 +328,32 @@ def test_pool_reordered_pair_drops_the_late_one():
     assert sorted(pool.ring[1].added) == [0, 1, 3]
 
 
-def test_pool_section_lost_on_leading_lane_is_dropped_by_the_others():
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+def test_pool_lagging_lane_inserts_on_a_later_stamp():
+    # Lane 0 leads by 150 ns and loses section 1. Every section has one eAxC and one time, so only
+    # the stamp of section 2, 100 ns (110 cycles) after lane 1's expected stamp, shows that
+    # section 1 comes before it. Lane 1 inserts section 1 and lanes 2 and 3 join it.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 150, 150, 150])
     deliveries = [_delivery(lane, k, 100.0 * k + (0 if lane == 0 else 150)) for k in range(4)
                   for lane in range(4) if not (lane == 0 and k == 1)]
     pool.run(deliveries)
-    assert [e.key[5] for e in pool.ring] == [0, 2, 3]
-    assert pool.counters.section_drops == [0, 1, 1, 1]
+    assert [e.key[5] for e in pool.ring] == [0, 2, 1, 3]
+    assert sorted(pool.ring[2].added) == [1, 2, 3] and pool.ring[2].stamp == pytest.approx(250.0 - 150.0)
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 2)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(2, 2), (3, 2)]
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
-def test_pool_leading_lane_behind_the_head_is_shut_out():
-    # The look-ahead rule read literally: a lane that leads by less than a section and loses one
-    # finds the others' section at its position and nothing beyond, so it drops every later section.
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+def test_pool_level_lane_claims_past_a_section_it_lost():
+    # Lane 0 leads by 60 ns and loses section 1. Its search for section 2 passes the others'
+    # section 1, whose stamp is 40 ns before lane 0's expected stamp, so lane 0 claims at the head.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 60, 60, 60])
     deliveries = [_delivery(lane, k, 100.0 * k + (0 if lane == 0 else 60)) for k in range(6)
                   for lane in range(4) if not (lane == 0 and k == 1)]
     pool.run(deliveries)
     assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4, 5]
-    assert pool.counters.section_drops == [4, 0, 0, 0]
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3], [1, 2, 3]] + [[0, 1, 2, 3]] * 4
+    assert 0 in pool.ring[1].passed and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
 def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
@@ -345,7 +361,7 @@ def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
     # bound is ceil(14 * 11 / 99.6) + 1 = 3: the first two descriptors after the loss are open, and
     # the model takes the latest outcome, a drop.
     config = TopConfig(lane_enable=0xF, age_limit=3100)
-    pool = Pool(config, 0.904224, walk_cycles=11)
+    pool = _in_step(Pool(config, 0.904224, walk_cycles=11), [0, 1, 2, 3])
     deliveries = []
     for k in range(60):
         when = 100.0 * k + (5000.0 if k >= 50 else 0.0)
@@ -365,7 +381,7 @@ def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
 def test_pool_walk_ends_in_a_pause_before_its_bound():
     # A link no faster than the walk gives no bound, and the walk finds its section in the pause.
     config = TopConfig(lane_enable=0xF, age_limit=4000)
-    pool = Pool(config, 0.904224, walk_cycles=11)
+    pool = _in_step(Pool(config, 0.904224, walk_cycles=11), [0, 0, 3, 0])
     deliveries = []
     for k in range(40):
         when = 9.0 * k + (4000.0 if k >= 30 else 0.0)
@@ -447,29 +463,104 @@ def test_pool_lane_later_than_the_latest_claimed_time_is_dropped():
     assert pool.counters.section_drops == [0, 0, 0, 12]
 
 
-def test_pool_lane_level_with_the_head_claims_a_later_time_after_passing_it():
-    # lane 0 leads by 10 ns and loses symbol 4: its search for symbol 5 passes the others'
-    # section of symbol 4 at the head within 127 cycles of its claim, so lane 0 is level with
-    # the leading lane and claims symbol 5 there because that time is later
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
-    deliveries = [_timed(lane, 0, 100.0 * k + (0 if lane == 0 else 10.0), symbol=k)
+@pytest.mark.parametrize("spacing", [100.0, 300.0])
+def test_pool_level_lane_claims_after_passing_the_head_section(spacing):
+    # Lane 0 leads by 10 ns and loses symbol 4. Its search for symbol 5 passes the others' section
+    # of symbol 4 at the head, stamped earlier than lane 0's expected stamp, so it claims there
+    # however long ago that section took its last claim.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 10, 10, 10])
+    deliveries = [_timed(lane, 0, spacing * k + (0 if lane == 0 else 10.0), symbol=k)
                   for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
     pool.run(deliveries)
     assert [e.key[3] for e in pool.ring] == list(range(8))
     assert [sorted(e.added) for e in pool.ring][4:6] == [[1, 2, 3], [0, 1, 2, 3]]
-    assert 0 in pool.ring[4].passed and pool.counters.section_drops == [0, 0, 0, 0]
+    assert 0 in pool.ring[4].passed and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
-def test_pool_lane_past_an_old_head_section_waits_for_its_next_descriptor():
-    # as above with 300 ns between symbols: the head section's last claim is older than 127
-    # cycles, so lane 0 may lag the others, drops symbol 5 and claims symbol 6 at the head
+def _spread(lane, k, when):
+    # eAxCs in turn and rising times, so that no compare within four shows the same eAxC
+    delivery = _timed(lane, k, when, symbol=k % 14, frame=1 + k // 14)
+    delivery.section.key.eaxc = k % 8
+    return delivery
+
+
+def test_pool_lane_entering_ahead_marks_its_claims_and_the_lanes_behind_insert_then_take_its_timing():
+    # Lanes 0, 1 and 3 are in step, and lane 2 enters 250 ns ahead of them at 5 us. Its first
+    # section 53 is later than every time claimed of its eAxC, so lane 2 claims at the head with
+    # lag 0 and marks its claims. Lane 0's compares for sections 51 and 52 meet lane 2's marked
+    # claims, so it inserts them and lanes 1 and 3 join. Lane 0 then finds 53 by key and takes a
+    # lag of 250 ns, and every later section carries all four lanes.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 2, None, 4])
+    pool.rejoining = {2}
+    offsets = {0: 0.0, 1: 2.0, 2: -250.0, 3: 4.0}
+    deliveries = [_spread(lane, k, 100.0 * k + offsets[lane]) for k in range(70) for lane in range(4)
+                  if lane != 2 or k >= 53]
+    pool.run(deliveries, rejoins=[(5000.0, 2)])
+    order = [e.key[5] for e in pool.ring]
+    assert order[50:56] == [50, 53, 51, 54, 52, 55]
+    assert all(e.mark == 2 and e.mark_on for e in pool.ring if 2 in e.added and e.first_time == e.added[2].time)
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(0, 51), (0, 52)]
+    assert sorted(lane for lane, _, _ in pool.joins) == [1, 1, 3, 3]
+    assert [round(lag) for lag in pool.lag] == [250, 252, 0, 254]
+    assert all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring if e.key[5] >= 53)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entry_marks_make_a_lane_behind_insert_rather_than_pass_a_section_it_lost():
+    # After core reset lane 0 claims first and marks its claims for 4,096 cycles. Lane 3 runs 50
+    # ns behind and loses section 1. Its compare for section 2 meets lane 0's marked section 1, so
+    # lane 3 inserts rather than passes it. Section 2 is the last claimed of its eAxC, so the insert
+    # is refused and dropped, lane 3 keeps its position, and section 3 goes the same way.
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
-    deliveries = [_timed(lane, 0, 300.0 * k + (0 if lane == 0 else 10.0), symbol=k)
-                  for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
+    deliveries = [_spread(lane, k, 100.0 * k + 50 * (lane == 3)) for k in range(4) for lane in range(4)
+                  if not (lane == 3 and k == 1)]
     pool.run(deliveries)
-    assert [e.key[3] for e in pool.ring] == list(range(8))
-    assert [sorted(e.added) for e in pool.ring][4:7] == [[1, 2, 3], [1, 2, 3], [0, 1, 2, 3]]
-    assert pool.counters.section_drops == [1, 0, 0, 0]
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3]
+    assert all(e.mark == 0 and e.mark_on for e in pool.ring)
+    assert [(lane, key[5]) for lane, key, _ in pool.refused_inserts] == [(3, 2), (3, 3)]
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3]] + [[0, 1, 2]] * 3
+    assert pool.position[3] == 1 and pool.counters.section_drops == [0, 0, 0, 2]
+
+
+def test_pool_entry_mark_on_the_last_stamp_makes_the_leading_lane_insert():
+    # After core reset lane 1 claims section 0 first, but lane 0 is ahead from section 1 on. The last
+    # stamp that is not an insert stays lane 1's marked claim, so lane 0 inserts every later
+    # section at the head and lane 1 joins, although both lanes have taken one timing.
+    pool = Pool(TopConfig(lane_enable=0x3), 0.904224)
+    deliveries = [_spread(1, 0, 0.0), _spread(0, 0, 1.0)]
+    deliveries += [_spread(lane, k, 100.0 * k + lane) for k in range(1, 8) for lane in range(2)]
+    pool.run(deliveries)
+    assert pool.ring[0].mark == 1 and pool.last_entry is pool.ring[0]
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(0, k) for k in range(1, 8)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(1, k) for k in range(1, 8)]
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entry_claims_end_after_4096_cycles():
+    # A lane alone claims every section. Its claims in the 4,096 cycles from its first carry its
+    # entry mark, and once they end it still claims at the head, because the mark is its own.
+    period = 0.904224
+    pool = Pool(TopConfig(lane_enable=0x1), period)
+    pool.run([_spread(0, k, 100.0 * k) for k in range(50)])
+    assert [e.mark_on for e in pool.ring] == [100.0 * k < 4096 * period for k in range(50)]
+    assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_stamp_near_the_band_edge_is_open():
+    # Lane 1 takes a lag of 150 ns at section 0. After lane 0's entry claims have ended, lane 0
+    # loses section 1 and claims section 2 8.5 cycles after the expected stamp of lane 1's section
+    # 1, so whether lane 1 inserts hangs on timing and the case is refused. At 12 cycles it inserts.
+    period = 0.904224
+
+    def deliveries(cycles):
+        return [_delivery(0, 0, 0.0), _delivery(1, 0, 150.0), _delivery(0, 2, 5100.0 + cycles * period),
+                _delivery(1, 1, 5250.0), _delivery(1, 2, 5350.0)]
+    with pytest.raises(AmbiguousOrder):
+        combine(TopConfig(lane_enable=0x3), period, deliveries(8.5), trials=0)
+    pool = combine(TopConfig(lane_enable=0x3), period, deliveries(12.0), trials=0)
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 1)]
+    assert pool.stamp_calls == 0 and pool.counters.section_drops == [0, 0, 0, 0]
 
 
 def test_pool_lane_entering_ahead_claims_its_first_later_time():
@@ -582,19 +673,21 @@ def test_pool_insert_earlier_than_the_time_sent_in_full_is_refused():
     assert sorted(pool.ring[5].added) == [0, 1, 2]
 
 
-def test_pool_walk_that_reaches_the_head_waits_there():
+def test_pool_level_walk_claims_a_missing_section_at_the_head():
     # Lane 2 loses sections 10 to 19, and section 21 reaches the pool from lane 2 alone. With
-    # W = 6 the bound is the second descriptor, 21, whose walk reaches the head and is refused
-    # there. The walk waits at the head, so descriptor 22 is found among the sections claimed since.
-    pool = Pool(TopConfig(lane_enable=0xF, age_limit=3100), 0.904224)
+    # W = 6 the bound is the second descriptor, 21, whose walk reaches the head. The last stamp
+    # is earlier than lane 2's expected stamp, since lane 2 runs 3 ns behind the others, so the
+    # walk claims section 21 there and lane 2 is in step again.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF, age_limit=3100), 0.904224), [0, 1, 3, 3])
     deliveries = [_delivery(lane, k, 100.0 * k + (3 if lane == 2 else lane)) for k in range(30)
                   for lane in range(4) if not (lane == 2 and 10 <= k < 20) and not (lane != 2 and k == 21)]
     pool.run(deliveries)
     assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
-        == [(2, 10, 2, 3, "head")]
-    assert 21 not in [e.key[5] for e in pool.ring]
-    assert [e.key[5] for e in pool.ring if 2 in e.added] == list(range(10)) + list(range(22, 30))
-    assert pool.counters.section_drops == [0, 0, 2, 0]
+        == [(2, 10, 2, 2, "bound")]
+    assert [e.key[5] for e in pool.ring] == list(range(30))
+    assert sorted(pool.ring[21].added) == [2] and not pool.insert_log
+    assert [e.key[5] for e in pool.ring if 2 in e.added] == list(range(10)) + list(range(21, 30))
+    assert pool.counters.section_drops == [0, 0, 1, 0]
 
 
 def test_walk_bound_takes_w_6_by_default():
