@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 from model import numerics
 from model.lane import Lane, LaneConfig, Estimates
-from model.top import TopConfig, Delivery, combine, prb_sums, output_frame, prb_bytes, WALK_CYCLES
+from model.top import TopConfig, Delivery, combine, readings, prb_sums, output_frame, prb_bytes, WALK_CYCLES
 from model.traffic import (Channel, LinkFrame, build_link, frame_bytes, LINE_RATE_BYTES_PER_NS)
 from model.wire import IDLE_WORD, frames_from_words
 
@@ -264,6 +264,7 @@ class Case:
                 if start < when and (epoch + 1 == epochs or when < self.core_resets[epoch][0]):
                     rejoins[epoch].append((when, lane))
         self.pools = []
+        self.pool_inputs = list(zip(deliveries, rejoins))
         self.out_time = 0.0
         self.close_late_words = 0
         for epoch in range(epochs):
@@ -467,6 +468,51 @@ class Case:
         frame = self._frame_with(top, record.entry, record.frame[20], without=lanes)
         if frame != record.frame:
             record.alternatives.append(frame)
+
+    def sit_out_inserts(self, lane, start_ns, end_ns):
+        """A lane that has just entered may sit out its sections for a while, because its search
+        of the pool can outlast its descriptors, which the model does not follow. Where it sits out
+        a section that it delivers between start_ns and end_ns, and the other lanes lag behind it,
+        they insert that section at the head when they deliver it. Each such insert is added as an
+        optional frame where it would go out, in every reading of the timing check. Sitting out a
+        section must not change any section outside the window. Returns the keys so placed."""
+        epoch = len(self.pools) - 1
+        pool = self.pools[epoch]
+        deliveries, rejoins = self.pool_inputs[epoch]
+        top = self.config_at(4, self._epoch_start(epoch))
+        window = {entry.key for entry in pool.ring if start_ns <= entry.first_time <= end_ns}
+        reference = pool.outcome(open_keys=window, open_adds=pool.open_union)
+        placed = []
+        for delivery in deliveries:
+            key = delivery.section.key.as_tuple()
+            if delivery.lane != lane or not start_ns <= delivery.time <= end_ns or key not in window:
+                continue
+            others = [d for d in deliveries if d is not delivery]
+            anchors = set()
+            for variant in readings(top, CORE_PERIOD_NS, others, rejoins, self.jitter_ns, expected=self.expected_lanes,
+                                    walk_cycles=self.walk_cycles):
+                shown = variant.outcome(open_keys=window, open_adds=pool.open_union)
+                if shown[0] != reference[0]:
+                    raise CaseError(f"{self.name}: lane {lane} sitting out {key[5]:#x} changes sections outside "
+                                    "the window")
+                index = next((i for i, e in enumerate(variant.ring) if e.key == key), None)
+                if index is None or lane in variant.ring[index].added:
+                    continue
+                anchor = next((e.key for e in variant.ring[index + 1:] if e.key not in window), None)
+                if anchor in anchors:
+                    continue
+                anchors.add(anchor)
+                entry = variant.ring[index]
+                record = Record(OPTIONAL, self._frame_with(top, entry, 0), 0.0, key=key, epoch=epoch)
+                record.entry = entry
+                record.completion = variant.completion(entry)
+                for other, close in entry.close.items():
+                    record.alternatives.append(self._frame_with(top, entry, 0, late={other: close}))
+                where = next((i for i, r in enumerate(self.records) if r.epoch == epoch and r.key == anchor),
+                             len(self.records))
+                self.records.insert(where, record)
+                placed.append(key)
+        return placed
 
     @staticmethod
     def walk_drop_range(pool):

@@ -397,13 +397,16 @@ LOSS_LAG_WORDS = 30
 
 
 def loss(seed=51):
-    """Lost, reordered and corrupted sections with the leading link 1 us ahead, the leading link
-    losing one section of four, then, with the links aligned, one link losing a frame of 46
+    """Lost, reordered and corrupted sections with the leading link about 1 us ahead, the leading
+    link losing one section of four, then, with the links aligned, one link losing a frame of 46
     one-PRB sections while traffic goes on at line rate, and a pause."""
     case = Case("loss", seed)
     common_config(case, dmrs_mask=1 << 2, guard=(0, 273))
     case.rx_period = [2.559744, 2.560256, 2.56, 2.5599]
-    case.go_ns = [GO, GO + 1000.0, GO + 1150.0, GO + 1300.0]
+    # Lane 1 inserts the section lost on the leading link at the head. At 910 ns behind link 0 it
+    # does so in the middle of a long section of lane 0, so the insert's place in the ring does
+    # not hang on timing. At 1 us it would come within 3 ns of a header claim of lane 0.
+    case.go_ns = [GO, GO + 910.0, GO + 1150.0, GO + 1300.0]
     frame_id = 0x90
     for subframe, slot, symbol in symbol_sequence(0, 0, 0, 5):
         frames = symbol_frames(case, frame_id, subframe, slot, symbol, range(8), 24)
@@ -477,14 +480,20 @@ def align_links(case, plan_index, start_ns, lag_ns=None):
 
 
 def check_loss(case):
-    """The model's outcome of the two losses: the section lost on the leading link is dropped at
-    every other lane, and the lane that lost the frame of one-PRB sections walks from its next
-    descriptor, adds to every section from the walk's bound on and to every one after the pause."""
+    """The model's outcome of the two losses: a lagging lane inserts the section lost on the
+    leading link and the other two join it, and the lane that lost the frame of one-PRB sections
+    walks from its next descriptor, adds to every section from the walk's bound on and to every one
+    after the pause."""
     pool = case.pools[-1]
     lost_key = case.lost_on_leader
-    dropped_at = sorted(lane for lane, d in pool.drops if d.section.key.as_tuple()[:6] == lost_key)
-    if dropped_at != [1, 2, 3] or any(e.key[:6] == lost_key for e in pool.ring):
-        raise ValueError(f"loss: the section lost on the leading link is dropped at {dropped_at}")
+    places = [index for index, e in enumerate(pool.ring) if e.key[:6] == lost_key]
+    inserted = [lane for lane, index, _ in pool.insert_log if index in places]
+    if len(places) != 1 or len(inserted) != 1 or sorted(pool.ring[places[0]].added) != [1, 2, 3]:
+        lanes = [sorted(pool.ring[index].added) for index in places]
+        raise ValueError(f"loss: the section lost on the leading link is sent with lanes {lanes}, "
+                         f"inserted by lanes {inserted}")
+    case.notes.append(f"lane {inserted[0]} inserts the section lost on link 0 after "
+                      f"{section_name(pool.ring[places[0] - 1].key)}")
     walk = check_walk(case, 2, case.aligned_ns)
     after_pause = [r for r in case.records if r.key[3] == 11]
     if not all(2 in r.entry.added for r in after_pause):
@@ -1982,7 +1991,8 @@ def check_ahead(case, lane, enter_ns):
     the lane's first descriptor comes more than a section ahead of the others, its claim makes
     the others' section in between earlier than the latest claimed time, and every lane drops
     it. So in the first 250 ns after the lane enters, plus the model's timing check, a section
-    may be missing or lack the lane."""
+    may be missing or lack the lane. A section that the lane sits out there while it searches
+    may also come later, inserted by the lanes behind it."""
     pool = case.pools[-1]
     after = [r for r in case.records if r.entry.first_time > enter_ns]
     first = next((r for r in after if lane in r.entry.added), None)
@@ -2005,8 +2015,10 @@ def check_ahead(case, lane, enter_ns):
     for name in ("prbs_sent", "sections_sent"):
         case.counter_ranges[(4, name)] = None
     skipped = sum(1 for r in after[:after.index(first)] if lane not in r.entry.added)
+    inserted = case.sit_out_inserts(lane, start - 2 * case.jitter_ns, end + 2 * case.jitter_ns)
     case.notes.append(f"lane {lane} claims its first section after {enter_ns:.0f} ns, {skipped} sections "
-                      f"after it enters, and adds to every later one; {len(window)} sections are open")
+                      f"after it enters, and adds to every later one; {len(window)} sections are open, "
+                      f"{len(set(inserted))} of them also as inserts of the other lanes, at {len(inserted)} places")
 
 
 RING_WORDS = 4096
@@ -2173,16 +2185,17 @@ def lagging_at_head(seed=181):
 
 WALK_AT_HEAD_FRAMES = 40
 WALK_AT_HEAD_LOST = 10
+WALK_AT_HEAD_GAP_NS = 400.0
 
 
 def lagging_walk_at_head(seed=183):
     """Links at 0 ppm, link 0 70 to 120 words (0.2 to 0.3 us) ahead of each of links 1 to 3, and
-    40 frames of one section of 1 to 4 PRBs back to back, of eAxCs 0 to 6 in turn. Link 0's copy of
-    frame 10, the only frame of eAxC 7, carries a wrong ecpriPcid. A lagging lane whose four
-    compares for that section find nothing walks, and where the walk reaches the head before the
-    lane's next descriptor it drops the section there and keeps its position. The lane's next
-    descriptor finds its section at the position, so every later section must be the sum of all
-    four lanes."""
+    40 frames of one section of 1 to 4 PRBs back to back, of eAxCs 0 to 6 in turn, with 400 ns of
+    idle after frame 11. Link 0's copy of frame 10, the only frame of eAxC 7, carries a wrong
+    ecpriPcid. A lagging lane's first compare for that section finds frame 11, stamped later than
+    the section's expected stamp, so the first lagging lane inserts frame 10 at the head, in lane
+    0's idle time after frame 11, and the others join. Each lane keeps its position, so frame 10
+    must be the sum of lanes 1 to 3 and every other frame the sum of all four lanes."""
     case = Case("lagging_walk_at_head", seed)
     common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
     case.vlan = [None] * 4
@@ -2196,21 +2209,30 @@ def lagging_walk_at_head(seed=183):
         size = rng.randint(1, 4)
         section = SectionPlan(0x90 + number, rng.randint(0, 273 - size), size)
         per_link = {0: wrong_pcid(eaxc)} if number == WALK_AT_HEAD_LOST else None
-        case.add_frame(FramePlan(eaxc, 0x66, subframe, slot, symbol, [section]), per_link)
+        plan_frame = FramePlan(eaxc, 0x66, subframe, slot, symbol, [section])
+        if number == WALK_AT_HEAD_LOST + 1:
+            # Lane 0 idles while the lagging lanes insert, since an insert within 30 ns of one of
+            # its header claims would leave the insert's place in the ring to timing
+            plan_frame.gap_after = int(WALK_AT_HEAD_GAP_NS * LINE_RATE_BYTES_PER_NS)
+        case.add_frame(plan_frame, per_link)
     case.start_sequence()
     go_links(case)
     case.compute()
     pool = case.pools[-1]
     lost = 0x90 + WALK_AT_HEAD_LOST
     sent = [r.key[5] for r in case.records]
-    walkers = sorted({lane for lane, walk, _, _ in pool.walk_log})
-    if lost in sent or len(sent) != WALK_AT_HEAD_FRAMES - 1 \
-            or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in case.records) \
-            or pool.counters.section_drops != [0, 1, 1, 1] or not walkers:
-        raise ValueError(f"{case.name}: the model sends {len(sent)} sections, drops {pool.counters.section_drops}, "
-                         f"walks of lanes {walkers}")
+    order = [0x90 + n for n in range(WALK_AT_HEAD_FRAMES) if n != WALK_AT_HEAD_LOST]
+    order.insert(WALK_AT_HEAD_LOST + 1, lost)
+    inserts = [lane for lane, index, _ in pool.insert_log if pool.ring[index].key[5] == lost]
+    if sent != order or len(inserts) != 1 \
+            or any(sorted(r.entry.added) != ([1, 2, 3] if r.key[5] == lost else [0, 1, 2, 3]) for r in case.records) \
+            or pool.counters.section_drops != [0, 0, 0, 0]:
+        raise ValueError(f"{case.name}: the model sends {[hex(n) for n in sent]}, drops {pool.counters.section_drops}, "
+                         f"inserts of the lost section by lanes {inserts}")
     leads = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns[1:])
-    case.notes.append(f"links 1 to 3 start {leads} words after link 0, lanes {walkers} walk for the lost section")
+    joins = sorted(lane for lane, index, _ in pool.joins if pool.ring[index].key[5] == lost)
+    case.notes.append(f"links 1 to 3 start {leads} words after link 0, lane {inserts[0]} inserts frame 10 after "
+                      f"frame 11 and lanes {joins} join it")
     finish(case)
     return case
 
@@ -2359,7 +2381,8 @@ def leader_rx_reset(seed=189):
     case.reset(1 + leader, True)
     check_ahead(case, leader, release_ns)
     pool = case.pools[-1]
-    after = [r for r in case.records if r.entry.first_time > release_ns + ENABLE_WINDOW_NS + 2 * case.jitter_ns]
+    after = [r for r in case.records if not r.flags & OPTIONAL
+             and r.entry.first_time > release_ns + ENABLE_WINDOW_NS + 2 * case.jitter_ns]
     if len(after) < 50 or any(sorted(r.entry.added) != [0, 1, 2, 3] for r in after):
         raise ValueError(f"{case.name}: {len(after)} sections after the reset")
     case.notes.append(f"link {leader} leads by {lead} words, reset {release_ns - assert_ns:.0f} ns; "

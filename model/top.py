@@ -152,7 +152,6 @@ class Pool:
         self.counters = TopCounters()
         self.ring = []
         self.position = [0, 0, 0, 0]
-        self.ahead = [0, 0, 0, 0]      # where the next search of a lane in rejoining starts
         self.rejoining = set(range(4))    # lanes without a lag, as after core reset
         self.close_calls = 0
         self.free_calls = 0
@@ -171,6 +170,7 @@ class Pool:
         self.pushed = set()      # lanes whose position the tail moved since their last placement
         self.lag = [None] * 4    # ns, None for a lane without a lag
         self.entry_end = [None] * 4     # ns at which a lane's entry claims end
+        self.cleared = [-math.inf] * 4  # ns of a lane's last placement by key or own header claim
         self.last_entry = None   # the last header claim that was not an insert
         self.head_calls = 0
         self.stamp_calls = 0
@@ -192,16 +192,19 @@ class Pool:
     def forget_ns(self):
         return FORGET_CYCLES * self.core_period_ns
 
-    def rejoin(self, lane: int):
+    def rejoin(self, lane: int, when: float = 0.0):
         """A lane that enters the expected set searches from the oldest section in the pool,
-        with no look-ahead limit, until one of its descriptors is placed."""
+        with no look-ahead limit, until one of its descriptors is placed. Its position is the
+        section that the tail sends as it enters, so only the sections sent after that push it."""
+        self.now = max(self.now, when)
+        self._free_until(when)
         self.rejoining.add(lane)
         self.walks.pop(lane, None)
         self.pushed.discard(lane)
         self.lag[lane] = None
         self.entry_end[lane] = None
-        self.position[lane] = 0
-        self.ahead[lane] = 0
+        self.cleared[lane] = when
+        self.position[lane] = self.freed
 
     def completion(self, entry: Entry):
         """When the entry's last PRB completes, from the lanes that add to it or pass it so far.
@@ -266,10 +269,11 @@ class Pool:
         return when - self.lag[lane]
 
     def _measure(self, lane: int, entry: Entry, when: float):
-        """A placement by key in a section that is not an insert: the lane takes the section's
-        timing and its entry claims end."""
+        """A placement by key, also in an insert: the lane takes the section's timing, its entry
+        claims end and it has no mark pending."""
         self.lag[lane] = self._wrap(when - entry.stamp)
         self.entry_end[lane] = None
+        self.cleared[lane] = when
 
     def _later(self, entry: Entry, expected: float, fork):
         difference = self._wrap(entry.stamp - expected) / self.core_period_ns
@@ -277,28 +281,22 @@ class Pool:
             return fork(difference > STAMP_BAND)
         return difference > STAMP_BAND
 
-    def _marking(self, lane: int):
-        """Whether the lane's own entry claims go on now, and whether now is within margin_ns
-        of their end."""
-        end = self.entry_end[lane]
-        if end is None:
-            return False, False
-        return self.now < end, abs(self.now - end) < self.margin_ns
-
     def _marked(self, entry: Entry, lane: int, fork):
-        """Whether the header carries another lane's entry mark, as the lane sees it. A lane
-        whose own entry claims go on ignores every mark."""
-        if entry.mark is None or entry.mark == lane:
+        """Whether the last stamp's entry mark counts as later for the lane: the header carries
+        another lane's mark, and the lane has had a mark pending since that claim, because it has
+        been neither placed by key nor granted a header claim of its own."""
+        if entry.mark is None or entry.mark == lane or entry.first_time <= self.cleared[lane]:
             return False
-        carries = fork(entry.mark_on) if entry.mark_open else entry.mark_on
-        if not carries:
-            return False
-        ignoring, edge = self._marking(lane)
-        if edge:
-            ignoring = fork(ignoring)
-        return not ignoring
+        return fork(entry.mark_on) if entry.mark_open else entry.mark_on
+
+    def _others_timed(self, lane: int, when: float):
+        return any(self.lag[other] is not None for other in self.expected(when) if other != lane)
 
     def _claim_mark(self, lane: int, when: float):
+        """The entry mark of a header claim: a lane without a lag marks it where another expected
+        lane has a lag, and so do its entry claims after that first one."""
+        if self.lag[lane] is None:
+            return (lane, True, False) if self._others_timed(lane, when) else (None, False, False)
         end = self.entry_end[lane]
         if end is None or when >= end + self.margin_ns:
             return None, False, False
@@ -328,13 +326,14 @@ class Pool:
         return decisions[0]
 
     def _decide(self, key, start: int, sent: int, latest, pushed=False):
-        """Where the descriptor of a lane without a lag goes from the section where its search
-        starts: ("add", index), ("claim", ring length) or ("drop", "head"). The search has no
-        look-ahead limit. sent: how many sections the pool has sent. A section counts among the
-        last four sent once the pool starts to send its header, which it does as soon as the
-        section before it is sent. Keys refuse a claim at the head, and so do times: never one
-        earlier than the latest claimed time of the eAxC, and once the search has passed a section
-        other than an insert, only a later one."""
+        """Where the descriptor of a lane without a lag goes from its position: ("add", index),
+        ("claim", ring length) or ("drop", "head"). The search has no look-ahead limit and the
+        model never cuts it short, so it always covers the pool from the position. sent: how many
+        sections the pool has sent. A section counts among the last four sent once the pool starts
+        to send its header, which it does as soon as the section before it is sent. Keys refuse a
+        claim at the head, and so do times: never one earlier than the latest claimed time of the
+        eAxC, and where the search passed the head section (the last header claimed, which stays
+        open until the next claim) other than an insert, only a later one."""
         ring = self.ring
         live = self._live_inserts()
         for index in range(start, len(ring)):
@@ -351,8 +350,8 @@ class Pool:
             return "drop", "head"
         if latest is not None and earlier(time, latest):
             return "drop", "head"
-        passed = [index for index in range(start, len(ring)) if index not in live]
-        return ("claim", len(ring)) if not passed or later else ("drop", "head")
+        passed_head = start < len(ring) and len(ring) - 1 not in live
+        return ("claim", len(ring)) if not passed_head or later else ("drop", "head")
 
     def _repeat(self, key, sent: int, last_key, latest):
         """The key is that of the last section claimed for its eAxC or of one of the last four
@@ -362,11 +361,12 @@ class Pool:
         return any(entry.key == key for entry in self.ring[max(0, sent + 1 - RECENT_SENT):sent + 1])
 
     def _head(self, key, sent: int, view: View, pushed: bool, lane: int, expected: float, fork):
-        """A search or walk of a lane with a lag that reaches the head without a match. Where the
-        last stamp is later than the descriptor's expected stamp, or carries another lane's entry
-        mark, the lane lags the lane that claimed there, so it inserts its section (a pushed lane
-        drops it). Otherwise it claims a header, refused by key, and for a pushed lane also by a
-        time that is not later than the latest claimed time of its eAxC."""
+        """A search or walk of a lane with a lag that reaches the head without a match or an
+        insert to join. Where the last stamp is later than the descriptor's expected stamp, or
+        carries another lane's entry mark while the lane has a mark pending, the lane lags the
+        lane that claimed there, so it inserts its section (a pushed lane drops it). Otherwise it
+        claims a header, refused by key, and for a pushed lane also by a time that is not later
+        than the latest claimed time of its eAxC."""
         last = view.last
         if last is not None and (self._later(last, expected, fork) or self._marked(last, lane, fork)):
             if pushed:
@@ -406,7 +406,7 @@ class Pool:
         if any(lane not in entry.added and lane not in entry.passed
                for entry in self.ring[self.position[lane]:position]):
             self.pushed.add(lane)
-        start = max(self.ahead[lane], position) if deep else position
+        start = position
         view = self.latest_at(when)
         self.position[lane] = position
         pushed = lane in self.pushed
@@ -437,11 +437,13 @@ class Pool:
         kind, place = decision
         if kind == "claim":
             self._pass(lane, position, len(self.ring), when)
+            mark, mark_on, mark_open = self._claim_mark(lane, when)
             if self.lag[lane] is None:
                 # a lane without a lag takes the timing of its first claim
                 self.lag[lane] = 0.0
-                self.entry_end[lane] = when + ENTRY_CYCLES * self.core_period_ns
-            mark, mark_on, mark_open = self._claim_mark(lane, when)
+                if mark is not None:
+                    self.entry_end[lane] = when + ENTRY_CYCLES * self.core_period_ns
+            self.cleared[lane] = when
             entry = Entry(key, delivery.section, when, {lane: delivery}, stamp=when - self.lag[lane],
                           mark=mark, mark_on=mark_on, mark_open=mark_open)
             self.ring.append(entry)
@@ -457,9 +459,13 @@ class Pool:
             self.last_key[key[4]] = key
             self._claimed(when)
         elif kind == "add" and place in self._live_inserts():
-            self.ring[place].added[lane] = delivery
+            # a join keeps the lane's position, but it is a placement by key
+            entry = self.ring[place]
+            entry.added[lane] = delivery
             self.joins.append((lane, place, when))
-            self._check_age(self.ring[place], lane)
+            self._measure(lane, entry, when)
+            self.rejoining.discard(lane)
+            self._check_age(entry, lane)
         elif kind == "add":
             entry = self.ring[place]
             self._pass(lane, position, place, when)
@@ -472,9 +478,6 @@ class Pool:
         else:
             self.counters.section_drops[lane] += 1
             self.drops.append((lane, delivery))
-            if deep:
-                # the next search starts at the open head section that this one passed
-                self.ahead[lane] = len(self.ring) - 1 if start < len(self.ring) else start
 
     def _timing_calls(self, delivery: Delivery, search, start: int, reach: int, view: View):
         """The search's outcome, with a count of the descriptors whose outcome hangs on when the
@@ -514,10 +517,11 @@ class Pool:
         """The search of a lane with a lag, one compare at a time from its position. After each
         compare without a match the lane joins an insert of its key. Otherwise it inserts its own
         section ("insert", or "refuse") where the section just compared has its eAxC and a later
-        time, a stamp later than the descriptor's expected stamp, or another lane's entry mark,
-        since its section then comes before that one on the links. After four compares with none
-        of these it walks. Inserts of other keys are passed uncounted. A pushed lane never inserts
-        before the head."""
+        time, or a stamp later than the descriptor's expected stamp, since its section then comes
+        before that one on the links. Either waits for the next compare, which places the lane on a
+        match. Entry marks count only at the head. After four compares with none of these it walks.
+        Inserts of other keys are passed uncounted. A pushed lane never inserts before the head. At
+        the head it joins an insert of its key before anything else."""
         ring = self.ring
         live = self._live_inserts()
         joined = next((index for index in live if ring[index].key == key), None)
@@ -532,18 +536,22 @@ class Pool:
                 index += 1
                 continue
             compares += 1
+            if joined is None and (pushed or not (entry.key[4] == key[4] and earlier(time, section_time(entry.key))
+                                                  or self._later(entry, expected, fork))):
+                if compares == LOOK_AHEAD:
+                    return "walk", None
+                index += 1
+                continue
+            # The lane acts on a compare a cycle later, while it makes the next one, and a match
+            # there places it. The model takes that header as at hand.
+            if compares < LOOK_AHEAD and index + 1 < len(ring) and ring[index + 1].key == key:
+                return "add", index + 1
             if joined is not None:
                 return "add", joined
-            if not pushed and (entry.key[4] == key[4] and earlier(time, section_time(entry.key))
-                               or self._later(entry, expected, fork) or self._marked(entry, lane, fork)):
-                return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
-            if compares == LOOK_AHEAD:
-                return "walk", None
-            index += 1
-        decision = self._head(key, sent, view, pushed, lane, expected, fork)
-        if decision[0] != "claim" and joined is not None:
+            return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
+        if joined is not None:
             return "add", joined
-        return decision
+        return self._head(key, sent, view, pushed, lane, expected, fork)
 
     def _sent_latest(self, eaxc: int, sent: int):
         """Latest time of the eAxC among the sections sent in full (those before the one whose
@@ -694,6 +702,8 @@ class Pool:
         walk = self.walks[lane]
         found = self._find(key, position if walk.head is None else walk.head)
         if found is None:
+            found = next((index for index in self._live_inserts() if self.ring[index].key == key), None)
+        if found is None:
             expected = self._expected(lane, delivery.time)
             pushed = lane in self.pushed
             decision = self._settle(lambda fork: self._head(key, self.freed, view, pushed, lane, expected, fork))
@@ -748,9 +758,9 @@ class Pool:
             times.sort()
         events = [(d.time, 1, d) for d in deliveries] + [(t, 0, lane) for t, lane in rejoins]
         events.sort(key=lambda item: (item[0], item[1]))
-        for _, kind, item in events:
+        for when, kind, item in events:
             if kind == 0:
-                self.rejoin(item)
+                self.rejoin(item, when)
             else:
                 self.deliver(item)
         return self.ring
@@ -781,20 +791,15 @@ class Pool:
         return entries, [None if lane in open_lanes else count for lane, count in enumerate(drops)]
 
 
-def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0,
-            trials=12, seed=1, expected=None, open_lanes=None, open_windows=(), walk_cycles=WALK_CYCLES):
-    """Runs the pool rules, then again with every lane's times moved by up to jitter_ns, and
-    refuses a case whose outcome depends on that. A walking lane's open adds of any run are left
-    out of every comparison."""
+def readings(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0, trials=12,
+             seed=1, expected=None, walk_cycles=WALK_CYCLES):
+    """The pool run by the model's times, then the runs with every lane's times moved by up to
+    jitter_ns."""
     import random
-    open_lanes = {lane: when - jitter_ns for lane, when in (open_lanes or {}).items()}
-    open_windows = [(start - 2 * jitter_ns, end + 2 * jitter_ns) for start, end in open_windows]
     pool = Pool(config, core_period_ns, expected=expected, walk_cycles=walk_cycles)
     pool.run(deliveries, rejoins)
-    open_keys = {entry.key for entry in pool.ring
-                 if any(start <= entry.first_time <= end for start, end in open_windows)}
     rng = random.Random(seed)
-    others = []
+    pools = [pool]
     for _ in range(trials):
         shift = [rng.uniform(-jitter_ns, jitter_ns) for _ in range(4)]
         moved = []
@@ -803,7 +808,21 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
             moved.append(Delivery(d.lane, d.section, d.time + offset, [t + offset for t in d.prb_times]))
         trial = Pool(config, core_period_ns, expected=expected, walk_cycles=walk_cycles)
         trial.run(moved, [(t + shift[lane], lane) for t, lane in rejoins])
-        others.append(trial)
+        pools.append(trial)
+    return pools
+
+
+def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), jitter_ns=30.0,
+            trials=12, seed=1, expected=None, open_lanes=None, open_windows=(), walk_cycles=WALK_CYCLES):
+    """Runs the pool rules, then again with every lane's times moved by up to jitter_ns, and
+    refuses a case whose outcome depends on that. A walking lane's open adds of any run are left
+    out of every comparison."""
+    open_lanes = {lane: when - jitter_ns for lane, when in (open_lanes or {}).items()}
+    open_windows = [(start - 2 * jitter_ns, end + 2 * jitter_ns) for start, end in open_windows]
+    pool, *others = readings(config, core_period_ns, deliveries, rejoins, jitter_ns, trials, seed, expected,
+                             walk_cycles)
+    open_keys = {entry.key for entry in pool.ring
+                 if any(start <= entry.first_time <= end for start, end in open_windows)}
     open_adds = set(pool.open_adds)
     for trial in others:
         open_adds |= set(trial.open_adds)

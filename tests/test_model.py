@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import numerics                                     # noqa: E402
 from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
-from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier, walk_bound, \
+from model.top import Pool, TopConfig, Delivery, Entry, prb_sums, output_frame, section_time, earlier, walk_bound, \
     combine, AmbiguousOrder   # noqa: E402
 from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
 from model.wire import frames_from_words, LinkStream, START, SHORTEST_GAP    # noqa: E402
@@ -488,8 +488,9 @@ def _spread(lane, k, when):
 def test_pool_lane_entering_ahead_marks_its_claims_and_the_lanes_behind_insert_then_take_its_timing():
     # Lanes 0, 1 and 3 are in step, and lane 2 enters 250 ns ahead of them at 5 us. Its first
     # section 53 is later than every time claimed of its eAxC, so lane 2 claims at the head with
-    # lag 0 and marks its claims. Lane 0's compares for sections 51 and 52 meet lane 2's marked
-    # claims, so it inserts them and lanes 1 and 3 join. Lane 0 then finds 53 by key and takes a
+    # lag 0 and, as the other lanes have a lag, marks its claims. Lane 0's searches for sections 51
+    # and 52 reach the head, where the last stamp carries lane 2's mark and lane 0 has a mark
+    # pending, so it inserts them and lanes 1 and 3 join. Lane 0 then finds 53 by key and takes a
     # lag of 250 ns, and every later section carries all four lanes.
     pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 2, None, 4])
     pool.rejoining = {2}
@@ -507,50 +508,142 @@ def test_pool_lane_entering_ahead_marks_its_claims_and_the_lanes_behind_insert_t
     assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
-def test_pool_entry_marks_make_a_lane_behind_insert_rather_than_pass_a_section_it_lost():
-    # After core reset lane 0 claims first and marks its claims for 4,096 cycles. Lane 3 runs 50
-    # ns behind and loses section 1. Its compare for section 2 meets lane 0's marked section 1, so
-    # lane 3 inserts rather than passes it. Section 2 is the last claimed of its eAxC, so the insert
-    # is refused and dropped, lane 3 keeps its position, and section 3 goes the same way.
+def test_pool_first_claims_after_core_reset_are_unmarked():
+    # After core reset no lane has a lag, so lane 0's first claims carry no entry mark. Lane 3 runs
+    # 50 ns behind and loses section 1. Its search for section 2 passes lane 0's section 1, stamped
+    # before lane 3's expected stamp, and adds to section 2.
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
     deliveries = [_spread(lane, k, 100.0 * k + 50 * (lane == 3)) for k in range(4) for lane in range(4)
                   if not (lane == 3 and k == 1)]
     pool.run(deliveries)
     assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3]
-    assert all(e.mark == 0 and e.mark_on for e in pool.ring)
-    assert [(lane, key[5]) for lane, key, _ in pool.refused_inserts] == [(3, 2), (3, 3)]
-    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3]] + [[0, 1, 2]] * 3
-    assert pool.position[3] == 1 and pool.counters.section_drops == [0, 0, 0, 2]
+    assert all(e.mark is None for e in pool.ring)
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3], [0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]]
+    assert 3 in pool.ring[1].passed and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
-def test_pool_entry_mark_on_the_last_stamp_makes_the_leading_lane_insert():
-    # After core reset lane 1 claims section 0 first, but lane 0 is ahead from section 1 on. The last
-    # stamp that is not an insert stays lane 1's marked claim, so lane 0 inserts every later
-    # section at the head and lane 1 joins, although both lanes have taken one timing.
+def test_pool_leading_lane_claims_after_the_first_claim_of_another_lane():
+    # After core reset lane 1 claims section 0 first, but lane 0 is ahead from section 1 on. The
+    # first claim is unmarked, so lane 0 claims every later section at the head and lane 1 adds.
     pool = Pool(TopConfig(lane_enable=0x3), 0.904224)
     deliveries = [_spread(1, 0, 0.0), _spread(0, 0, 1.0)]
     deliveries += [_spread(lane, k, 100.0 * k + lane) for k in range(1, 8) for lane in range(2)]
     pool.run(deliveries)
-    assert pool.ring[0].mark == 1 and pool.last_entry is pool.ring[0]
-    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(0, k) for k in range(1, 8)]
-    assert [(lane, index) for lane, index, _ in pool.joins] == [(1, k) for k in range(1, 8)]
+    assert pool.ring[0].mark is None and pool.last_entry is pool.ring[-1]
+    assert [e.key[5] for e in pool.ring] == list(range(8)) and not pool.insert_log
+    assert all(sorted(e.added) == [0, 1] for e in pool.ring)
     assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
 def test_pool_entry_claims_end_after_4096_cycles():
-    # A lane alone claims every section. Its claims in the 4,096 cycles from its first carry its
-    # entry mark, and once they end it still claims at the head, because the mark is its own.
+    # Lane 0 enters while lane 1 has a lag, so its claims in the 4,096 cycles from its first carry
+    # its entry mark. Once they end it still claims at the head, because the mark is its own. A
+    # lane alone after core reset never marks its claims.
     period = 0.904224
-    pool = Pool(TopConfig(lane_enable=0x1), period)
+    pool = Pool(TopConfig(lane_enable=0x3), period)
+    pool.rejoining = {0}
+    pool.lag[1] = 0.0
     pool.run([_spread(0, k, 100.0 * k) for k in range(50)])
     assert [e.mark_on for e in pool.ring] == [100.0 * k < 4096 * period for k in range(50)]
     assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 0]
+    alone = Pool(TopConfig(lane_enable=0x1), period)
+    alone.run([_spread(0, k, 100.0 * k) for k in range(50)])
+    assert all(e.mark is None for e in alone.ring)
+
+
+def test_pool_mark_pending_ends_with_a_placement_by_key():
+    # Lanes 0 and 1 are in step, and lane 2 enters 50 ns ahead of them and delivers section 5
+    # alone. Its claim carries its entry mark, but lane 0 finds section 5 by key before its search
+    # for section 6 reaches the head, so it has no mark pending there and claims.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), 0.904224), [0, 2, None, None])
+    pool.rejoining = {2}
+    deliveries = [_spread(lane, k, 100.0 * k + lane) for k in range(8) for lane in range(2)]
+    deliveries.append(_spread(2, 5, 450.0))
+    pool.run(deliveries, rejoins=[(420.0, 2)])
+    assert [e.key[5] for e in pool.ring] == list(range(8)) and not pool.insert_log
+    assert pool.ring[5].mark == 2 and pool.ring[5].mark_on and pool.ring[6].mark is None
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1]] * 5 + [[0, 1, 2]] + [[0, 1]] * 2
+    assert pool.lag[0] == pytest.approx(50.0) and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entry_mark_among_the_compares_makes_no_insert():
+    # Lane 0 loses section 1, whose header carries lane 1's entry mark. Only the last stamp's mark
+    # counts, so lane 0's search for section 2 passes section 1 and adds to section 2.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 0])
+    pool.run([_spread(1, k, 100.0 * k) for k in range(3)] + [_spread(0, 0, 5.0)])
+    pool.ring[1].mark, pool.ring[1].mark_on = 1, True
+    pool.run([_spread(0, 2, 205.0)])
+    assert sorted(pool.ring[2].added) == [0, 1] and 0 in pool.ring[1].passed
+    assert not pool.insert_log and not pool.refused_inserts and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entering_lane_claims_an_equal_time_only_where_it_passes_no_head_section():
+    # Sections 0 to 2 of one eAxC share one time. Lane 1 enters while lane 0's section 1 is the head
+    # section, so its search for section 2 passes it and the equal time is refused. Where lane 1
+    # enters after the pool has sent both, its search passes nothing and claims section 2.
+    config = TopConfig(lane_enable=0x3, age_limit=300)
+    pool = Pool(config, 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0), _delivery(1, 2, 150.0)], rejoins=[(120.0, 1)])
+    assert [e.key[5] for e in pool.ring] == [0, 1] and pool.counters.section_drops == [0, 1, 0, 0]
+    pool = Pool(config, 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0), _delivery(1, 2, 5000.0)], rejoins=[(4000.0, 1)])
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2] and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lane_pushed_before_its_first_placement_claims_only_a_later_time():
+    # Lane 1 enters while sections 0 and 1 wait for it. The pool sends both before its first
+    # descriptor, so the tail has moved its position and the equal time of section 2 is refused.
+    pool = Pool(TopConfig(lane_enable=0x3, age_limit=300), 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0), _delivery(1, 2, 5000.0)], rejoins=[(120.0, 1)])
+    assert 1 in pool.pushed and pool.counters.section_drops == [0, 1, 0, 0]
+
+
+def test_pool_entering_lane_claims_an_equal_time_past_an_insert_at_the_head():
+    # As above, but the head section is an insert. The search passes section 1 and the insert,
+    # which stands out of order, and claims section 2.
+    pool = Pool(TopConfig(lane_enable=0x3, age_limit=300), 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0)])
+    insert = _delivery(0, 9, 110.0)
+    pool.ring.append(Entry(insert.section.key.as_tuple(), insert.section, 110.0, {0: insert}, stand=0, stamp=110.0))
+    pool.inserts.append(2)
+    pool.run([_delivery(1, 2, 150.0)], rejoins=[(120.0, 1)])
+    assert [e.key[5] for e in pool.ring] == [0, 1, 9, 2] and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_match_at_the_next_compare_goes_before_an_insert():
+    # Lane 1 runs 100 ns behind lane 0 and has B before A1 and A2 on its link. Its first compare
+    # for B meets A1, level with B's expected stamp, and its second meets A2, stamped 50 ns later.
+    # The lane acts on that a cycle later, while it compares B, so it adds to B and inserts nothing.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 100])
+    deliveries = [_timed(0, k, when, symbol=3 if k == 0 else 4) for k, when in enumerate((0.0, 100.0, 150.0, 200.0))]
+    deliveries += [_timed(1, 0, 100.0, symbol=3), _timed(1, 3, 200.0, symbol=4)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3] and sorted(pool.ring[3].added) == [0, 1]
+    assert not pool.insert_log and not pool.refused_inserts and pool.counters.section_drops == [0, 0, 0, 0]
+    assert pool.lag[1] == pytest.approx(0.0)
+
+
+def test_pool_lane_at_the_head_joins_an_insert_of_its_key_before_claiming():
+    # Lane 0 delivers X after B and C, lanes 1 and 2 before B. Lane 1 inserts X on B's later time
+    # and lane 2 joins. Lane 0's position is already at the head when X comes, and as X is still
+    # in the insert list it joins rather than claims X again, and measures its lag there.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), 0.904224), [0, 50, 110])
+    orders = {0: (0, 2, 3, 1), 1: (0, 1, 2, 3), 2: (0, 1, 2, 3)}
+    offsets = {0: [0.0, 100.0, 200.0, 290.0], 1: [50.0, 150.0, 250.0, 350.0], 2: [110.0, 210.0, 310.0, 410.0]}
+    deliveries = [_timed(lane, k, offsets[lane][n], symbol=k) for lane in range(3) for n, k in enumerate(orders[lane])]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 2, 1, 3]
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 2)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(2, 2), (0, 2)]
+    assert sorted(pool.ring[2].added) == [0, 1, 2] and pool.lag[0] == pytest.approx(190.0)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
 def test_pool_stamp_near_the_band_edge_is_open():
-    # Lane 1 takes a lag of 150 ns at section 0. After lane 0's entry claims have ended, lane 0
-    # loses section 1 and claims section 2 8.5 cycles after the expected stamp of lane 1's section
-    # 1, so whether lane 1 inserts hangs on timing and the case is refused. At 12 cycles it inserts.
+    # Lane 1 takes a lag of 150 ns at section 0. Lane 0 loses section 1 and claims section 2 8.5
+    # cycles after the expected stamp of lane 1's section 1, so whether lane 1 inserts hangs on
+    # timing and the case is refused. At 12 cycles it inserts.
     period = 0.904224
 
     def deliveries(cycles):
