@@ -297,6 +297,7 @@ module ulc_pool_lane (
   logic [26:0] step_key;
   logic        step_later;
   logic        deciding;
+  logic        deciding_late;
   logic        inserting;
   logic        joining;
   logic        in_insert;
@@ -386,6 +387,12 @@ module ulc_pool_lane (
     return !step[15] && step > STAMP_BAND;
   endfunction
 
+  function automatic logic stamp_before(input logic [15:0] stamp, input logic [15:0] expect_at);
+    logic [15:0] step;
+    step = expect_at - stamp;
+    return !step[15] && step > STAMP_BAND;
+  endfunction
+
   logic [15:0] desc_time;
   logic [15:0] lag;
   logic        lag_known;
@@ -408,8 +415,16 @@ module ulc_pool_lane (
   logic        placed_match;
   logic        mark_pending;
   logic        claim_taken;
+  logic        stamp_ahead;
+  logic        jump_now;
 
   assign timed           = lag_known && !deep;
+
+  // A lane with a lag whose descriptor is expected later than the last
+  // claim at the head goes there at once, since its section cannot be in
+  // the pool and the sections it passes are ones its link lost
+  assign jump_now = state == L_SEARCH && timed && stamp_ahead && !cand_at_head && !(head_open && cand == head_hdr) && !key_fresh && !step_pending && !insert_hit &&
+                    !deciding && !deciding_late && !inserting && !joining && !cand_stale && !cand_settling;
   // A search whose buffer is this full would sit out a section it claims,
   // which would close that section empty, so it claims nothing
   assign search_overflow = state == L_SEARCH &&
@@ -694,8 +709,10 @@ module ulc_pool_lane (
         drop_now = 1'b1;
       end
     end else begin
-      if (state == L_SEARCH && !deciding && !cand_stale && !cand_settling) begin
-        if (cand_at_head) begin
+      if (state == L_SEARCH && !deciding && !deciding_late && !cand_stale && !cand_settling) begin
+        if (jump_now) begin
+          // Nothing in the pool was claimed as late as this section
+        end else if (cand_at_head) begin
           if (claim_header_granted) begin
             placed_now  = 1'b1;
             placed_hdr  = claim_header_addr;
@@ -733,16 +750,17 @@ module ulc_pool_lane (
       end
 
       // A lane in step that misses joins an insert of its key, or inserts a
-      // section that a later one of its eAxC, compared a cycle ago, shows
-      // to be missing. With neither after four compares it walks on.
+      // section that a compare two cycles ago shows to be missing, by a later
+      // stamp or a later time of its eAxC. With neither after four compares
+      // it walks on.
       if (in_step && !placed_now) begin
         if (insert_hit && !key_fresh) begin
           join_now = 1'b1;
           drop_now = 1'b0;
-        end else if ((step_later || step_after) && !pushed) begin
+        end else if (step_missing && !pushed) begin
           insert_now = 1'b1;
           drop_now   = 1'b0;
-        end else if (deciding) begin
+        end else if (deciding_late) begin
           walk_now = 1'b1;
         end
       end
@@ -755,7 +773,8 @@ module ulc_pool_lane (
                                tail_section_valid, tail_section);
     // A compare that places the lane as its next descriptor arrives comes too
     // late for the section's words, so the lane stands after that section
-    placed_late = sec_valid && state == L_SEARCH && !inserting && !joining && !deciding && !cand_stale &&
+    placed_late = sec_valid && state == L_SEARCH && !inserting && !joining && !deciding && !deciding_late &&
+                  !cand_stale &&
                   !cand_settling && !cand_at_head && cand_known && cand_match && !cand_insert;
   end
 
@@ -788,6 +807,7 @@ module ulc_pool_lane (
       step_pending <= 1'b0;
       step_missing <= 1'b0;
       deciding     <= 1'b0;
+      deciding_late <= 1'b0;
       inserting    <= 1'b0;
       joining      <= 1'b0;
       in_insert    <= 1'b0;
@@ -797,6 +817,7 @@ module ulc_pool_lane (
       entry_window <= '0;
       lag_take     <= 1'b0;
       mark_pending <= 1'b0;
+      stamp_ahead  <= 1'b0;
       claim_taken  <= 1'b0;
       restart      <= 1'b0;
       desc_time    <= '0;
@@ -825,6 +846,7 @@ module ulc_pool_lane (
       // Expected stamp of the descriptor, and whether the last claim at the
       // head was stamped after it
       expect_stamp <= expect_next;
+      stamp_ahead  <= !last_known || (stamp_before(last_stamp[15:0], expect_next) && !(last_stamp[16] && mark_pending));
       stamp_behind <= last_known && (stamp_after(last_stamp[15:0], expect_next) ||
                                    (last_stamp[16] && mark_pending));
       if (sec_valid) begin
@@ -945,6 +967,10 @@ module ulc_pool_lane (
             cand <= prb_base(past_hdr, (close_valid && close_hdr == past_hdr) ? close_stored : res_num);
           end else if (cand_stale) begin
             cand <= sync_point;
+          end else if (jump_now) begin
+            // The open head section is still compared, since it may have
+            // been claimed with this key after the stamp was read
+            cand <= head_open ? head_hdr : head_ptr;
           end else if (pos_skip) begin
             cand  <= ahead;
             steps <= 2'd1;
@@ -970,6 +996,7 @@ module ulc_pool_lane (
           end else if (drop_now && walk) begin
             ahead <= cand;
           end
+          deciding_late <= deciding;
           if (deciding) begin
             deciding <= 1'b0;
           end
@@ -981,10 +1008,12 @@ module ulc_pool_lane (
             joining   <= 1'b1;
             inserting <= 1'b0;
             deciding  <= 1'b0;
+            deciding_late <= 1'b0;
           end
           if (insert_now) begin
             inserting <= 1'b1;
             deciding  <= 1'b0;
+            deciding_late <= 1'b0;
           end
         end
         L_PLACED: begin
@@ -1046,6 +1075,7 @@ module ulc_pool_lane (
       end
       if (drop_now) begin
         deciding  <= 1'b0;
+        deciding_late <= 1'b0;
         joining   <= 1'b0;
         inserting <= 1'b0;
         section_drop <= 1'b1;
@@ -1065,6 +1095,7 @@ module ulc_pool_lane (
         state <= L_SEARCH;
         step_pending <= 1'b0;
         deciding  <= 1'b0;
+        deciding_late <= 1'b0;
         inserting <= 1'b0;
         joining   <= 1'b0;
         in_insert <= 1'b0;
