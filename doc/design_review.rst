@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of a revision of the pool that inserts a section that the leading link lost and walks a lane that lost sections back into step. The pool as built follows a simpler form of that revision (plan, section "Deskew pool: walk and inserts"): an insert is made only where the lane's compares prove the section missing, so it is never tentative or withdrawn. Every fix of the R and S rows is in the plan and the interface specification. Part of S2 stays open, and so do the P rows whose runs were not made. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed runs ``header_claim`` and ``leader_lost_section`` and P2's ``late_lane``, ``late_lane_short_age``, ``lane_enters_ahead`` and ``lane_returns_ahead`` pass with the head-claim rules.
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R12 come from the review of the first plan, S1 to S5 from a second review of the revised pool and tracker, and P1 to P8 from a third review, of a revision of the pool that inserts a section that the leading link lost and walks a lane that lost sections back into step. The pool as built follows a simpler form of that revision (plan, section "Deskew pool: walk and inserts"): an insert is made only where the lane's compares or the header stamps prove the section missing, so it is never tentative or withdrawn. Every fix of the R and S rows is in the plan and the interface specification. The P rows whose runs were not made stay open. A row's status stays planned until its run has passed. The bench runs passed from commit bbf0afa on (all twelve, at both levels), the ``sim_`` scripts passed in the runs of the verification record in runs/, and R12's strip was placed and its paths met at global route in top run 3. R11's SRAM pairs routed clean with the whole top in run top-6l. P3's directed runs ``header_claim`` and ``leader_lost_section`` and P2's ``late_lane``, ``late_lane_short_age``, ``lane_enters_ahead`` and ``lane_returns_ahead`` pass with the head-claim rules.
 
 .. list-table::
    :header-rows: 1
@@ -94,14 +94,14 @@ The plan was reviewed against the requirements before design work, by working co
    * - S2
      - A section lost on the leading link never enters the pool. The other three lanes find no match for it under a pure look-ahead rule and drop it, so it is lost from all four radio units.
      - high
-     - A lagging lane in step whose compares show a later section of the lost section's eAxC inserts it at the head, and the other lanes join it by key. Where no compare shows one (several sections of the eAxC in one symbol, or more than three sections of other eAxCs after it), the section is still lost at every lane, a known limitation (interface specification, section Deskew pool; plan, section "Deskew pool: walk and inserts").
-     - ``leader_loss`` (three inserts, six joins); ``corrupt_frame_id`` (one insert); ``lagging_at_head`` (a section whose neighbours show no later time, dropped at every lane without moving the lagging lanes); ``loss`` (its section lost on the leader has neighbours of the same time and is still lost)
-     - passed for ``leader_loss``; open for sections whose neighbours show no later time
+     - Every header carries a stamp of the claiming lane's timing, and each lane measures its lag behind it at every placement. A lagging lane in step that compares a section stamped after its descriptor's expected stamp, or one of its eAxC with a later time, or that reaches the head where the last claim was stamped after it, inserts the section at the head, and the other lanes join it by key. Four inserts can be in the pool at once (interface specification, section Deskew pool; plan, section "Deskew pool: walk and inserts").
+     - ``leader_loss`` (three inserts, six joins); ``leader_loss_interleaved`` (four lost sections of eight eAxCs); ``leader_loss_two``, ``leader_loss_pair_stream`` and ``leader_loss_near`` (two lost sections in a row, and a leader 27 words ahead); ``lagging_at_head`` and ``lagging_walk_at_head`` (the only section of its eAxC); ``loss``; ``corrupt_frame_id``
+     - passed in the runs of pool-5; a fifth insert at once is refused
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high
-     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A walk that reaches the head waits there, and the lane claims at the head with the next descriptor that reaches it, so a lane that lags the leading lane is not moved past its own sections. A walk step takes 5 cycles with the pipes free, and the bound is stated for a read every 6 cycles, above the means of 5.2 to 5.5 measured in the runs. In congested pipes a bounded model check found reads 16 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
-     - ``lost_frame``, ``lost_frames``, ``loss``, ``lost_frame_backpressure`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``; for a walk that reaches the head, ``lagging_walk_at_head`` and ``leader_rx_reset``
+     - A lane whose four compares fail walks the ring one header per read without passing anything, until its newest descriptor matches, and is placed again by its ``k``-th section after the loss, ``k = ceil((d + 4) W / (T - W)) + 1``. A lane whose descriptor is expected later than the last claim at the head goes there at once and claims, so a lane that lost sections while it led walks not at all, and a walk that reaches the head inserts or claims there by the stamps. A walk step takes 5 cycles with the pipes free, and the bound is stated for a read every 6 cycles, above the means of 5.2 to 5.5 measured in the runs. In congested pipes a bounded model check found reads 16 cycles apart, above a one-PRB section's 12.4, so no bound holds there (plan, section "Deskew pool: walk and inserts").
+     - ``lost_frame``, ``lost_frames``, ``loss``, ``lost_frame_backpressure`` (bound asserted); ``rst_rx``; for a lane ahead, ``lane_enters_ahead`` and ``lane_returns_ahead``; for a leading lane that lost a frame under MAC back-pressure, ``leader_lost_frame_backpressure`` (two seeds, placed again by its first section); for the lanes behind a leading link's receive reset, ``leader_rx_reset``, ``leader_reset_gap`` and ``leader_reset_start``
      - passed, with the bound at ``W`` = 6
    * - S4
      - A count of lanes completes words without a healthy lane when another lane is reset. Lanes 0, 1 and 2 have added to a word, lane 2 enters rx reset, the expected count falls to three and the word is sent without lane 3.

@@ -939,6 +939,25 @@ header lookahead, because the directed runs ``lost_frame_backpressure`` and
 frame, a word dropped uncounted, and searches that outgrew the word buffer;
 run record pool-4).
 
+A sixth change adds the header stamps and the lanes' lags, by which a lane
+that finds nothing tells a section lost on the leading link (it inserts it)
+from sections lost on its own link (it claims at the head), because nine
+directed runs failed on the signed-off RTL of pool-4: a lane that had just
+entered claimed a section still in the pool (``entering_lane_repeat``),
+lagging lanes passed their own sections after one or two sections lost on
+the leading link (``leader_loss_two``, ``leader_loss_pair_stream``,
+``leader_loss_near``), a section lost on the leading link with no later
+section of its eAxC among the compares was dropped at every lane
+(``leader_loss_interleaved``), sections that the other lanes delivered were
+lost or sent as zeros after the leading link's receive reset
+(``leader_reset_gap``, ``leader_reset_start``), and a leading lane that lost a
+frame stayed out of every later section under MAC back-pressure
+(``leader_lost_frame_backpressure``, two seeds). With it, an open insert passed
+at the head is followed until it settles, and two adders leave the header
+claim's path (the head section's end and the room for a reservation are
+taken a cycle ahead). It touches ``ulc_deskew_pool``, ``ulc_pool_lane``,
+``ulc_pool_pipe`` and ``ulc_pool_tail`` (run record pool-5).
+
 The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
 434.16 by 234.9 um (101,984 um2; 70,818 um2 outside the four lanes), with a
 36.72 um band (section Top outline above).
@@ -984,9 +1003,9 @@ Counting the four sections compared before the walk starts, a lane that lost ``d
      - 46
      - 33
 
-A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides after each compare, from the key it registered a cycle before, so the time compare stays off the search's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
+A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides two cycles after each compare, from the key and stamp it registered and then from a registered result, so the time and stamp compares stay off the search's and the claim's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
 
-The same-eAxC reasoning needs a later section of the lane's eAxC among its four compares, which eight eAxCs in symbol order seldom give, and it cannot judge a search that reaches the head. Stamps give the same proof for any section. Each header carries the cycle in which the claiming lane's descriptor arrived, less that lane's lag, so the stamps follow the timing of one link. A lane measures its lag at every placement by key, and its descriptor's expected stamp is then the stamp that its section carries if it is in the pool, to within the spread of a descriptor's arrival behind its link. Where the lane compares a section stamped more than 8 cycles later than that, the section came after its own on the stamping link. Every link carries the sections in one order, so the lane's own section would lie before that one in the ring, and the lane compared everything from its position: the section is missing, and the lane inserts it. A search that reaches the head where the last stamp is at most 8 cycles later than the expected stamp is level with the head or ahead of it. Its section is not in the pool yet, and the sections that it passed came before its own on its link, so it lost them, and it claims at the head and passes them. The band must exceed the arrival spread, which is a word (2.8 cycles) for the start character's place in the word and a cycle of the clock crossing, and the drift between placements, and stay below the time between two sections of a link (12.4 cycles for one-PRB sections at line rate). Eight cycles meet both, and keep the drift of links 200 ppm apart within the band for 40,000 cycles without a placement.
+The same-eAxC reasoning needs a later section of the lane's eAxC among its four compares, which eight eAxCs in symbol order seldom give, and it cannot judge a search that reaches the head. Stamps give the same proof for any section. Each header carries the cycle in which the claiming lane's descriptor arrived, less that lane's lag, so the stamps follow the timing of one link. A lane measures its lag at every placement by key, and its descriptor's expected stamp is then the stamp that its section carries if it is in the pool, to within the spread of a descriptor's arrival behind its link. Where the lane compares a section stamped more than 8 cycles later than that, the section came after its own on the stamping link. Every link carries the sections in one order, so the lane's own section would lie before that one in the ring, and the lane compared everything from its position: the section is missing, and the lane inserts it. A search that reaches the head where the last stamp is at most 8 cycles later than the expected stamp is level with the head or ahead of it. Its section is not in the pool yet, and the sections that it passed came before its own on its link, so it lost them, and it claims at the head and passes them. Where the expected stamp is more than 8 cycles later than the last stamp, this holds before the lane compares anything, so it goes to the head at once and a lane that lost a frame while it led is placed again by its first section after the loss, with no walk (``leader_lost_frame_backpressure``). It still compares the open head section, which another lane may have claimed with its key in the cycles that the last stamp takes to reach the lane. The band must exceed the arrival spread, which is a word (2.8 cycles) for the start character's place in the word and a cycle of the clock crossing, and the drift between placements, and stay below the time between two sections of a link (12.4 cycles for one-PRB sections at line rate). Eight cycles meet both, and keep the drift of links 200 ppm apart within the band for 40,000 cycles without a placement.
 
 A lane that enters the expected set has no lag, and its timing may differ from the stamps by up to the 2.7 us spread. It claims at the head only a section that cannot be in the pool: one with a time later than every time claimed for its eAxC, or one whose time is not earlier where its search compared the whole pool from the oldest section. Its searches resume where the last one was cut off, so that a lane that enters ahead reaches the head, but start again from the oldest section after a search that reached the head and was refused there, because its next section may lie anywhere in the pool (``entering_lane_repeat``). Its first claim gives it lag 0, and, where another lane already has a lag, its claims carry an entry mark for 4,096 cycles or until it is placed by key. A lane that has a mark pending, from a marked claim of another lane until its own next placement or claim, takes a marked last claim as later than its expected stamp. The lanes behind a lane that came back ahead therefore insert the sections that it lost rather than pass its claims (``leader_reset_start``, ``leader_reset_gap``), and their first placement on one of its sections takes over its timing. The mark is pending only until then, because after that the lane's lag is measured on the new timing, and a lane that leads never sees its own marks. Marks count only at the head and not in the four compares, where a marked section that the lane passes on its way to its own would otherwise start an insert.
 

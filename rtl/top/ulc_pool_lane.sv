@@ -123,9 +123,18 @@ module ulc_pool_lane (
   // A section of the same eAxC with a later time comes after this one on
   // every link
   function automatic logic later_same(input logic [26:0] other, input logic [26:0] mine);
+    logic [23:0] later;
+    logic [23:0] earlier;
+    logic [12:0] low;
+    logic [11:0] high;
+    logic [11:0] high_borrow;
     logic [23:0] step;
-    step = {other[7:0], other[11:8], other[17:12], other[23:18]} -
-           {mine[7:0], mine[11:8], mine[17:12], mine[23:18]};
+    later       = {other[7:0], other[11:8], other[17:12], other[23:18]};
+    earlier     = {mine[7:0], mine[11:8], mine[17:12], mine[23:18]};
+    low         = {1'b0, later[11:0]} - {1'b0, earlier[11:0]};
+    high        = later[23:12] - earlier[23:12];
+    high_borrow = later[23:12] - earlier[23:12] - 12'd1;
+    step        = {low[12] ? high_borrow : high, low[11:0]};
     return other[26:24] == mine[26:24] && step != '0 && !step[23];
   endfunction
 
@@ -381,15 +390,27 @@ module ulc_pool_lane (
   // taken as level with it.
   localparam logic [15:0] STAMP_BAND = 16'd8;
 
+  // The difference of two stamps, with its upper byte selected by the
+  // lower byte's borrow so that the two byte subtractors run side by side
+  function automatic logic [15:0] stamp_step(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic [8:0] low;
+    logic [7:0] high;
+    logic [7:0] high_borrow;
+    low         = {1'b0, minuend[7:0]} - {1'b0, subtrahend[7:0]};
+    high        = minuend[15:8] - subtrahend[15:8];
+    high_borrow = minuend[15:8] - subtrahend[15:8] - 8'd1;
+    return {low[8] ? high_borrow : high, low[7:0]};
+  endfunction
+
   function automatic logic stamp_after(input logic [15:0] stamp, input logic [15:0] expect_at);
     logic [15:0] step;
-    step = stamp - expect_at;
+    step = stamp_step(stamp, expect_at);
     return !step[15] && step > STAMP_BAND;
   endfunction
 
   function automatic logic stamp_before(input logic [15:0] stamp, input logic [15:0] expect_at);
     logic [15:0] step;
-    step = expect_at - stamp;
+    step = stamp_step(expect_at, stamp);
     return !step[15] && step > STAMP_BAND;
   endfunction
 
@@ -846,8 +867,8 @@ module ulc_pool_lane (
       // Expected stamp of the descriptor, and whether the last claim at the
       // head was stamped after it
       expect_stamp <= expect_next;
-      stamp_ahead  <= !last_known || (stamp_before(last_stamp[15:0], expect_next) && !(last_stamp[16] && mark_pending));
-      stamp_behind <= last_known && (stamp_after(last_stamp[15:0], expect_next) ||
+      stamp_ahead  <= !last_known || (stamp_before(last_stamp[15:0], expect_stamp) && !(last_stamp[16] && mark_pending));
+      stamp_behind <= last_known && (stamp_after(last_stamp[15:0], expect_stamp) ||
                                    (last_stamp[16] && mark_pending));
       if (sec_valid) begin
         desc_time <= now;
