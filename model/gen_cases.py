@@ -3069,9 +3069,10 @@ def leader_lost_frame_backpressure(seed=LEADER_LOST_SEEDS[0], name="leader_lost_
     other three within 30 words of it, AGE_LIMIT 800 and mac_ready 750 per mille. Six frames of one
     to three sections of 1 to 4 PRBs come first, then a frame of 43 one-PRB sections of one eAxC
     and time that link 2 loses, then three more such frames at line rate. Lanes 0, 1 and 3 claim
-    the lost frame, and lane 2 walks from its next descriptor. Every section must be sent, the
-    lost ones as the sum of lanes 0, 1 and 3, and lane 2 must be in every section from the walk's
-    bound on, its 54th descriptor after the loss."""
+    the lost frame. Lane 2's next descriptor is expected after their last stamp, so lane 2 goes to
+    the head with it, where the pool model has it claim. Every section must be sent, the lost ones
+    as the sum of lanes 0, 1 and 3, and lane 2 must be in every section from the walk's bound on,
+    its 54th descriptor after the loss."""
     case = Case(name, seed)
     common_config(case, dmrs_mask=0, guard=(0, 273), carrier=273)
     case.vlan = [None] * 4

@@ -127,13 +127,17 @@ class AmbiguousOrder(Exception):
 
 class Fork:
     """The readings of the tests in one run of a decision that fall within timing the
-    specification leaves open: the given ones first, then the model's own times."""
+    specification leaves open: the given ones first, then the model's own times. A test of a kind
+    outside kinds takes the model's reading and is not counted."""
 
-    def __init__(self, given):
+    def __init__(self, given, kinds=None):
         self.taken = list(given)
         self.count = 0
+        self.kinds = kinds
 
-    def __call__(self, nominal):
+    def __call__(self, nominal, kind="stamp"):
+        if self.kinds is not None and kind not in self.kinds:
+            return nominal
         if self.count == len(self.taken):
             self.taken.append(nominal)
         value = self.taken[self.count]
@@ -174,6 +178,7 @@ class Pool:
         self.last_entry = None   # the last header claim that was not an insert
         self.head_calls = 0
         self.stamp_calls = 0
+        self.jump_calls = 0
         self.skip_calls = 0
         self.open_adds = {}      # (lane, key) -> Delivery that the lane may add or drop
         self.lane_times = {}     # lane -> sorted descriptor times, for the walk's timing
@@ -281,6 +286,20 @@ class Pool:
             return fork(difference > STAMP_BAND)
         return difference > STAMP_BAND
 
+    def _before(self, entry: Entry, expected: float, fork):
+        difference = self._wrap(expected - entry.stamp) / self.core_period_ns
+        if abs(difference - STAMP_BAND) < STAMP_MARGIN:
+            return fork(difference > STAMP_BAND)
+        return difference > STAMP_BAND
+
+    def _ahead(self, view: View, lane: int, expected: float, fork):
+        """Whether the descriptor is expected more than STAMP_BAND cycles after the last stamp, or
+        there is none. A marked last stamp that counts as later for the lane is not earlier."""
+        last = view.last
+        if last is None:
+            return True
+        return self._before(last, expected, fork) and not self._marked(last, lane, fork)
+
     def _marked(self, entry: Entry, lane: int, fork):
         """Whether the last stamp's entry mark counts as later for the lane: the header carries
         another lane's mark, and the lane has had a mark pending since that claim, because it has
@@ -303,14 +322,14 @@ class Pool:
         return lane, when < end, abs(when - end) < self.margin_ns
 
     @staticmethod
-    def _readings(decide):
+    def _readings(decide, kinds=None):
         """Every decision that the tests within timing the specification leaves open allow, the
         one by the model's own times first."""
         decisions = []
         pending = [[]]
         while pending:
             given = pending.pop()
-            fork = Fork(given)
+            fork = Fork(given, kinds)
             decision = decide(fork)
             if decision not in decisions:
                 decisions.append(decision)
@@ -319,10 +338,18 @@ class Pool:
         return decisions
 
     def _settle(self, decide):
-        """The decision by the model's times, counted as open where another reading differs."""
+        """The decision by the model's times, counted as open where another reading differs: on a
+        stamp or mark where those readings alone differ, else on a header read in the compares.
+        Drops count as one outcome, whether or not the lane walks on from the head."""
+        def outcomes(kinds=None):
+            return {("drop",) if kind == "drop" else (kind, place)
+                    for kind, place in self._readings(decide, kinds)}
         decisions = self._readings(decide)
-        if len(decisions) > 1:
-            self.stamp_calls += 1
+        if len(outcomes()) > 1:
+            if len(outcomes({"stamp"})) > 1:
+                self.stamp_calls += 1
+            else:
+                self.jump_calls += 1
         return decisions[0]
 
     def _decide(self, key, start: int, sent: int, latest, pushed=False):
@@ -366,7 +393,9 @@ class Pool:
         carries another lane's entry mark while the lane has a mark pending, the lane lags the
         lane that claimed there, so it inserts its section (a pushed lane drops it). Otherwise it
         claims a header, refused by key, and for a pushed lane also by a time that is not later
-        than the latest claimed time of its eAxC."""
+        than the latest claimed time of its eAxC. The lanes' word buffers are not modelled, so
+        neither is the gate under which a search whose buffer is full, or holds five words or
+        more, ends with neither a claim nor an insert."""
         last = view.last
         if last is not None and (self._later(last, expected, fork) or self._marked(last, lane, fork)):
             if pushed:
@@ -426,6 +455,7 @@ class Pool:
             decision = self._timing_calls(delivery, search, start, reach, view)
             if decision[0] == "walk":
                 decision = self._walk_from(delivery, key, position, view)
+        waits = decision[1] == "walk"
         if decision[0] == "refuse":
             self.refused_inserts.append((lane, key, when))
             decision = "drop", None
@@ -478,6 +508,9 @@ class Pool:
         else:
             self.counters.section_drops[lane] += 1
             self.drops.append((lane, delivery))
+            if waits:
+                # a lane that went to the head in place of its walk walks on from there
+                self.walks[lane] = Walk(when, 0, None, len(self.ring), head=len(self.ring))
 
     def _timing_calls(self, delivery: Delivery, search, start: int, reach: int, view: View):
         """The search's outcome, with a count of the descriptors whose outcome hangs on when the
@@ -514,44 +547,96 @@ class Pool:
         return self.inserts
 
     def _step(self, key, start: int, sent: int, view: View, pushed: bool, lane: int, expected: float, fork):
-        """The search of a lane with a lag, one compare at a time from its position. After each
-        compare without a match the lane joins an insert of its key. Otherwise it inserts its own
-        section ("insert", or "refuse") where the section just compared has its eAxC and a later
-        time, or a stamp later than the descriptor's expected stamp, since its section then comes
-        before that one on the links. Either waits for the next compare, which places the lane on a
-        match. Entry marks count only at the head. After four compares with none of these it walks.
-        Inserts of other keys are passed uncounted. A pushed lane never inserts before the head. At
-        the head it joins an insert of its key before anything else."""
+        """The search of a lane with a lag, a cycle at a time from its position, with every header
+        at hand. A compare without a match shows the lane's section missing where the section has
+        its eAxC and a later time, or a stamp later than the descriptor's expected stamp. That
+        evidence acts two cycles after the compare, so a match by the next two compares comes
+        first, and the lane then inserts its section ("insert", or "refuse") and keeps its
+        position. From the second cycle on a lane whose key is among the inserts joins that insert.
+        After four compares with none of these the lane walks, two cycles later. Inserts of other
+        keys are passed uncounted, and a pushed lane never inserts before the head. At the head the
+        lane waits for the evidence of its last compare.
+
+        A lane ahead of the last stamp whose key is not among the inserts jumps to the open head
+        section (the last header claimed) in its first cycle that follows no compare, and compares
+        from there. With every header at hand that is after an insert passed or after its four
+        compares, in place of the walk. A header read makes that cycle earlier, which the model
+        does not know, so each compare before the fourth is a test of kind "jump"."""
         ring = self.ring
         live = self._live_inserts()
         joined = next((index for index in live if ring[index].key == key), None)
         time = section_time(key)
-        compares = 0
-        index = start
-        while index < len(ring):
-            entry = ring[index]
-            if entry.key == key:
-                return "add", index
-            if index in live:
-                index += 1
-                continue
-            compares += 1
-            if joined is None and (pushed or not (entry.key[4] == key[4] and earlier(time, section_time(entry.key))
-                                                  or self._later(entry, expected, fork))):
-                if compares == LOOK_AHEAD:
-                    return "walk", None
-                index += 1
-                continue
-            # The lane acts on a compare a cycle later, while it makes the next one, and a match
-            # there places it. The model takes that header as at hand.
-            if compares < LOOK_AHEAD and index + 1 < len(ring) and ring[index + 1].key == key:
-                return "add", index + 1
-            if joined is not None:
-                return "add", joined
+        jumping = []
+
+        def ahead():
+            if not jumping:
+                jumping.append(joined is None and self._ahead(view, lane, expected, fork))
+            return jumping[0]
+
+        def insert():
             return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
-        if joined is not None:
-            return "add", joined
-        return self._head(key, sent, view, pushed, lane, expected, fork)
+
+        index = start
+        compares = 0
+        cycle = 0
+        compared = False    # a compare in this cycle, whose evidence acts two cycles later
+        evidence = set()
+        fourth = None
+        walking = False
+        while True:
+            cycle += 1
+            fresh = cycle == 1
+            after = compared
+            compared = False
+            missing = cycle in evidence
+            last = len(ring) - 1
+
+            if fourth is None or cycle > fourth + 2:
+                if index > last:
+                    if walking:
+                        # a walk makes no evidence, and it goes on after a drop
+                        decision = self._head(key, sent, view, pushed, lane, expected, fork)
+                        return (decision[0], "walk") if decision[0] in ("drop", "refuse") else decision
+                    if joined is not None and not fresh:
+                        return "add", joined
+                    if missing and not pushed:
+                        return insert()
+                    if fresh or after:
+                        continue
+                    if missing:
+                        # that evidence refuses the claim of a pushed lane
+                        return "drop", "head"
+                    return self._head(key, sent, view, pushed, lane, expected, fork)
+                if index < last and not fresh and not after and (walking or ahead()):
+                    index = last
+                elif index < last and not walking and ahead() and fork(False, "jump"):
+                    # the header is not at hand, so the lane jumps in the next cycle
+                    pass
+                else:
+                    entry = ring[index]
+                    if entry.key == key:
+                        return "add", index
+                    if index not in live:
+                        compares += 1
+                        compared = not walking
+                        if compared and joined is None and (entry.key[4] == key[4]
+                                                            and earlier(time, section_time(entry.key))
+                                                            or self._later(entry, expected, fork)):
+                            evidence.add(cycle + 2)
+                        if compares == LOOK_AHEAD:
+                            fourth = cycle
+                    index += 1
+
+            if walking:
+                continue
+            if joined is not None and not fresh:
+                return "add", joined
+            if missing and not pushed:
+                return insert()
+            if fourth is not None and cycle == fourth + 2:
+                if not ahead():
+                    return "walk", None
+                walking = True
 
     def _sent_latest(self, eaxc: int, sent: int):
         """Latest time of the eAxC among the sections sent in full (those before the one whose
@@ -638,12 +723,24 @@ class Pool:
         walk = self.walks[lane]
         walk.count += 1
         when = delivery.time
+        ahead = False
+        if not first and not any(self.ring[index].key == key for index in self._live_inserts()):
+            expected = self._expected(lane, when)
+            aheads = self._readings(lambda fork: self._ahead(view, lane, expected, fork))
+            if len(aheads) > 1:
+                self.stamp_calls += 1
+            ahead = aheads[0]
         if not first and position < len(self.ring) and self.ring[position].key == key:
-            # a pushed lane makes this compare only where the header is at hand
+            # A pushed lane makes this compare only where the header is at hand, and a lane ahead
+            # of the last stamp goes to the head first where it has to read that header.
             if lane in self.pushed:
                 self.skip_calls += 1
+            elif ahead:
+                self.jump_calls += 1
             self._end_walk(lane, "position")
             return "add", position
+        if ahead:
+            return self._walk_jump(delivery, key, position, view, expected)
 
         found = self._find(key, position)
         if walk.head is not None:
@@ -667,6 +764,25 @@ class Pool:
         if found is not None and fastest >= found:
             walk.caught = True
         return "drop", None
+
+    def _walk_jump(self, delivery: Delivery, key, position: int, view: View, expected: float):
+        """A walking lane ahead of the last stamp goes from its position to the open head section,
+        compares there and decides at the head, where a drop leaves it waiting. A walk makes no
+        evidence, and it ends with any placement, an insert too."""
+        lane = delivery.lane
+        pushed = lane in self.pushed
+
+        def decide(fork):
+            last = len(self.ring) - 1
+            if position < last and self.ring[last].key == key:
+                return "add", last
+            return self._head(key, self.freed, view, pushed, lane, expected, fork)
+        decision = self._settle(decide)
+        if decision[0] in ("drop", "refuse"):
+            self.walks[lane].head = len(self.ring)
+        else:
+            self._end_walk(lane, "jump")
+        return decision
 
     def _dropped_anyway(self, delivery: Delivery, key, view: View):
         """Whether a walking lane's section that is missing from the pool is dropped wherever the
@@ -845,6 +961,9 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
         raise AmbiguousOrder(f"{pool.stamp_calls} decisions hang on a stamp within {STAMP_MARGIN} cycles of the "
                              f"{STAMP_BAND}-cycle band or on an entry mark within {pool.margin_ns} ns of the end "
                              "of its lane's entry claims")
+    if pool.jump_calls:
+        raise AmbiguousOrder(f"{pool.jump_calls} searches of lanes ahead of the last stamp find their section, or "
+                             "evidence that it is missing, in a compare that a header read would leave out")
     if pool.skip_calls:
         raise AmbiguousOrder(f"{pool.skip_calls} sections are at the position of a pushed walking lane, which "
                              "may leave out that compare")

@@ -648,7 +648,7 @@ def test_pool_stamp_near_the_band_edge_is_open():
 
     def deliveries(cycles):
         return [_delivery(0, 0, 0.0), _delivery(1, 0, 150.0), _delivery(0, 2, 5100.0 + cycles * period),
-                _delivery(1, 1, 5250.0), _delivery(1, 2, 5350.0)]
+                _delivery(1, 1, 5250.0), _delivery(1, 2, 5252.0 + cycles * period)]
     with pytest.raises(AmbiguousOrder):
         combine(TopConfig(lane_enable=0x3), period, deliveries(8.5), trials=0)
     pool = combine(TopConfig(lane_enable=0x3), period, deliveries(12.0), trials=0)
@@ -767,16 +767,16 @@ def test_pool_insert_earlier_than_the_time_sent_in_full_is_refused():
 
 
 def test_pool_level_walk_claims_a_missing_section_at_the_head():
-    # Lane 2 loses sections 10 to 19, and section 21 reaches the pool from lane 2 alone. With
-    # W = 6 the bound is the second descriptor, 21, whose walk reaches the head. The last stamp
-    # is earlier than lane 2's expected stamp, since lane 2 runs 3 ns behind the others, so the
-    # walk claims section 21 there and lane 2 is in step again.
+    # Lane 2 loses sections 10 to 19, and section 21 reaches the pool from lane 2 alone. Its
+    # compares for section 20 fail and it walks. The last stamp, that of section 20, is then
+    # 110 cycles earlier than the expected stamp of section 21, so the walk goes to the head at
+    # once and claims section 21 there, and lane 2 is in step again.
     pool = _in_step(Pool(TopConfig(lane_enable=0xF, age_limit=3100), 0.904224), [0, 1, 3, 3])
     deliveries = [_delivery(lane, k, 100.0 * k + (3 if lane == 2 else lane)) for k in range(30)
                   for lane in range(4) if not (lane == 2 and 10 <= k < 20) and not (lane != 2 and k == 21)]
     pool.run(deliveries)
     assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
-        == [(2, 10, 2, 2, "bound")]
+        == [(2, 10, 2, 2, "jump")]
     assert [e.key[5] for e in pool.ring] == list(range(30))
     assert sorted(pool.ring[21].added) == [2] and not pool.insert_log
     assert [e.key[5] for e in pool.ring if 2 in e.added] == list(range(10)) + list(range(21, 30))
@@ -807,3 +807,77 @@ def test_in_time_check_fails_where_the_bound_leaves_no_margin():
                           records=[record((k,), 100.0 * k, 100.0 * k + 2400.0) for k in range(4)])
     with pytest.raises(ValueError):
         gen_cases.check_in_time(bad, 2, (walk, 2, "bound"))
+
+
+def test_pool_match_two_compares_after_the_evidence_goes_before_an_insert():
+    # As above, but A3 comes between A2 and B on lane 0's link. The evidence of the compare with A2
+    # acts two cycles later, when the lane compares B, so it adds to B and inserts nothing.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 100])
+    times = (0.0, 100.0, 150.0, 160.0, 190.0)
+    deliveries = [_timed(0, k, when, symbol=3 if k == 0 else 4) for k, when in enumerate(times)]
+    deliveries += [_timed(1, 0, 100.0, symbol=3), _timed(1, 4, 200.0, symbol=4)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4] and sorted(pool.ring[4].added) == [0, 1]
+    assert not pool.insert_log and not pool.refused_inserts and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def _frame_sections(lane, frame, when, spacing, count=20):
+    # a frame of one-PRB sections of one eAxC and time, one every spacing ns
+    deliveries = []
+    for k in range(count):
+        delivery = _timed(lane, 100 * frame + k, when + spacing * k, symbol=frame)
+        delivery.section.key.eaxc = frame
+        deliveries.append(delivery)
+    return deliveries
+
+
+def test_pool_leading_lane_that_lost_a_frame_claims_its_next_section_at_once():
+    # Lane 0 leads lanes 1 to 3 by 5 to 25 ns, with one section every 11 ns (12.2 cycles), and
+    # loses frame 1. Lanes 1 to 3 claim its sections at the head. Lane 0's first section of frame
+    # 2 is expected 12 cycles after the last stamp, so after its four compares it goes straight to
+    # the open head section, compares there, and claims its section at the head. The other lanes
+    # find it by key, and no lane walks or drops a section.
+    period = 0.904224
+    offsets = (0.0, 5.0, 15.0, 25.0)
+    deliveries = [d for frame in range(3) for lane in range(4) if not (lane == 0 and frame == 1)
+                  for d in _frame_sections(lane, frame, 1000.0 + 220.0 * frame + offsets[lane], 11.0)]
+    pool = combine(TopConfig(lane_enable=0xF), period, deliveries, trials=0)
+    assert [e.key[5] for e in pool.ring] == list(range(20)) + list(range(100, 120)) + list(range(200, 220))
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3]] * 20 + [[1, 2, 3]] * 20 + [[0, 1, 2, 3]] * 20
+    assert all(0 in e.passed for e in pool.ring[20:40])
+    assert pool.ring[40].first_time == pool.ring[40].added[0].time
+    assert not pool.walk_log and not pool.walks and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lagging_lane_whose_section_is_in_the_pool_does_not_jump():
+    # Lane 3 runs 305 ns behind the others, with one section every 100 ns, and loses frame 1. Its
+    # first section after the loss is in the pool 20 sections after its position, and the last
+    # stamp is 200 ns later than its expected stamp, so it walks rather than go to the head. With
+    # W = 6 the bound is its third descriptor, and no section is claimed twice.
+    period = 0.904224
+    offsets = (0.0, 1.0, 2.0, 305.0)
+    deliveries = [d for frame in range(3) for lane in range(4) if not (lane == 3 and frame == 1)
+                  for d in _frame_sections(lane, frame, 1000.0 + 2000.0 * frame + offsets[lane], 100.0)]
+    pool = Pool(TopConfig(lane_enable=0xF), period)
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == list(range(20)) + list(range(100, 120)) + list(range(200, 220))
+    assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
+        == [(3, 20, 3, 3, "bound")]
+    assert [e.key[5] for e in pool.ring[40:] if 3 not in e.added] == [200, 201]
+    assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 2]
+
+
+def test_pool_lane_ahead_of_the_last_stamp_with_its_section_among_its_compares_is_open():
+    # Lane 1 takes a lag of 20 ns, loses section 2 and delivers section 3 170 ns late, once lane 0
+    # has claimed section 4 too, so it is expected 55 cycles after the last stamp. With its headers
+    # at hand its second compare finds section 3. Where its position's header has to be read, it
+    # goes to the head first and claims section 3 again, so the case is refused.
+    period = 0.904224
+    deliveries = [_delivery(0, k, 100.0 * k) for k in range(5)]
+    deliveries += [_delivery(1, 0, 20.0), _delivery(1, 1, 120.0), _delivery(1, 3, 470.0)]
+    with pytest.raises(AmbiguousOrder, match="header read"):
+        combine(TopConfig(lane_enable=0x3), period, deliveries, trials=0)
+    pool = Pool(TopConfig(lane_enable=0x3), period)
+    pool.run(deliveries)
+    assert sorted(pool.ring[3].added) == [0, 1] and pool.jump_calls and not pool.stamp_calls
