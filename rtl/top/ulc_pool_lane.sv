@@ -525,8 +525,13 @@ module ulc_pool_lane (
                             lead_claim || head_later);
   end
 
-  assign claim_header = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) ||
-                                              (inserting && !search_lost && !search_overflow));
+  // A claim is asked for from a register, a cycle after the lane decides
+  // on it, so the pool's choice among the lanes starts from registers. A
+  // request is withdrawn with the decision that ends the search.
+  logic claim_want;
+
+  assign claim_want = state == L_SEARCH && ((cand_at_head && may_claim && !inserting) ||
+                                            (inserting && !search_lost && !search_overflow));
   assign claim_insert = inserting;
   assign position     = pos;
   logic unresolved_waiting;
@@ -729,16 +734,16 @@ module ulc_pool_lane (
       end else if (insert_refused || claim_header_full || search_lost || search_overflow) begin
         drop_now = 1'b1;
       end
+    end else if (state == L_SEARCH && claim_header_granted) begin
+      placed_now  = 1'b1;
+      placed_hdr  = claim_header_addr;
+      placed_open = 1'b1;
     end else begin
       if (state == L_SEARCH && !deciding && !deciding_late && !cand_stale && !cand_settling) begin
         if (jump_now) begin
           // Nothing in the pool was claimed as late as this section
         end else if (cand_at_head) begin
-          if (claim_header_granted) begin
-            placed_now  = 1'b1;
-            placed_hdr  = claim_header_addr;
-            placed_open = 1'b1;
-          end else if (timed && (key_fresh || step_pending) && !claim_header_full && !search_overflow) begin
+          if (timed && (key_fresh || step_pending) && !claim_header_full && !search_overflow) begin
             // The insert compare of the new key, or the evidence of the
             // compare just made, is a cycle away
           end else if (timed && insert_hit && !claim_header_full && !search_overflow) begin
@@ -841,6 +846,7 @@ module ulc_pool_lane (
       stamp_ahead  <= 1'b0;
       claim_taken  <= 1'b0;
       restart      <= 1'b0;
+      claim_header <= 1'b0;
       desc_time    <= '0;
       expect_stamp <= '0;
       stamp_behind   <= 1'b0;
@@ -858,6 +864,7 @@ module ulc_pool_lane (
       late_after   <= 1'b0;
     end else begin
       holding <= holding_next;
+      claim_header <= claim_want && !sec_valid && !placed_now && !drop_now && !insert_now && !join_now;
       key_fresh <= sec_valid;
       step_pending <= step_now && !skip_now && !walk && !deep;
       step_key     <= cand_key;
@@ -892,7 +899,7 @@ module ulc_pool_lane (
       // A lane without a lag takes its first claim's timing, a cycle after
       // the grant, and marks its claims for a while so that lanes behind it
       // insert rather than pass them
-      claim_taken <= placed_now && cand_at_head && !inserting && !joining;
+      claim_taken <= claim_header_granted && !inserting;
       if (claim_taken && !lag_known) begin
         lag          <= '0;
         lag_known    <= 1'b1;
@@ -1061,7 +1068,7 @@ module ulc_pool_lane (
         end
         state  <= L_PLACED;
         hdr    <= placed_hdr;
-        if (joining || inserting || (!cand_at_head && cand_insert)) begin
+        if (joining || inserting || (!claim_header_granted && !cand_at_head && cand_insert)) begin
           in_insert <= 1'b1;
         end else begin
           pos    <= placed_hdr;
