@@ -456,7 +456,7 @@ A lane that runs ahead of the others, because it entered the expected set or cam
 
 A data word is complete when every expected lane has added to it or has passed its section. A word that is older than ``AGE_LIMIT`` is complete too, and a lane that delivers into a word already sent has its samples dropped and counted in ``LATE_DROPS``. A PRB of the head section is claimed only while more than 256 words are free, so that the last 256 words are kept for section headers and a long MAC stall loses PRBs rather than whole sections. Where no word is free for the leading lane's next PRB, that PRB and the rest of its section are not stored. The section is still sent in full, its missing PRBs as zero mantissas with exponent 0, and every such PRB is counted in ``LOST_PRBS``.
 
-The pool grants one claim a cycle, in this order: a PRB of the open head section, a PRB of the reserved section (below), then a header. A header claim therefore waits in a cycle in which a PRB claim is granted. It also waits while the header write of an earlier claim has not been taken by its pipe, so never follows another header claim in the next cycle, and while it needs a reservation that does not fit (below). PRB claims pause in the cycle after a header claim, because the requests made in that cycle still name the section before it. At line rate a PRB takes about ten cycles on a link, so a header claim waits at most two cycles for PRB claims. The wait for the header write follows from the pipes' order (below). A lane whose header claim waits keeps its words in its buffer and sits out its section if they outgrow it. Where no word is free for the header the claim does not wait, and the section is dropped (see the rules below).
+The pool grants one claim a cycle, in this order: a PRB of the open head section, a PRB of the reserved section (below), then a header. A lane asks for a header claim or an insert from a register, a cycle after it decides on it, and withdraws the request with any decision that ends its search, so a leading lane's header is granted at the earliest two cycles after its descriptor. A header claim therefore waits in a cycle in which a PRB claim is granted. It also waits while the header write of an earlier claim has not been taken by its pipe, so never follows another header claim in the next cycle, and while it needs a reservation that does not fit (below). PRB claims pause in the cycle after a header claim, because the requests made in that cycle still name the section before it. At line rate a PRB takes about ten cycles on a link, so a header claim waits at most two cycles for PRB claims. The wait for the header write follows from the pipes' order (below). A lane whose header claim waits keeps its words in its buffer and sits out its section if they outgrow it. Where no word is free for the header the claim does not wait, and the section is dropped (see the rules below).
 
 A header claim does not close the open head section while a lane placed in it still delivers it. A lane delivers a section from its placement until the section's last beat or its next descriptor arrives, unless it sits the section out. Where the head section has ``u`` PRBs not yet claimed and such a lane exists, the claim reserves the section's remaining run of ``4u`` words (the PRB count is in its descriptor) and places the new header after the run in the same grant. The section becomes the reserved section. The lanes placed in it go on claiming its PRBs inside the run in PRB order, and these claims need no free word, because the run is reserved. A reservation needs at least ``4u + 1 + 256 + 4`` free words in the cycle before the claim (the 4 cover a PRB claim in that cycle) and no other reserved section, and otherwise the header claim waits. The reserved section is released when its last PRB is claimed. Where no lane delivers it any more before that, because each has finished or abandoned its copy or left the expected set, the section takes no more claims. Its PRBs that were never claimed are then sent as zeros with exponent 0 and counted in ``LOST_PRBS``. Their words stay reserved until the tail sends them, and the reserved section is released once the tail has sent it, so a reservation that is needed meanwhile waits. The ``AGE_LIMIT`` rule for unclaimed PRBs (below) applies to the reserved section as it does to the head section.
 
