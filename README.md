@@ -44,19 +44,19 @@ Sign-off run pool-4 ran the steps of `make signoff` one at a time on the main ch
 
 ## RTL freeze
 
-The RTL is frozen as of a2acc49. Six changes have been made since, each for failures found in verification, with directed runs that fail without them: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap`, `header_claim_wait`), the pool lane word buffer's order (`buffer_overflow` and its three seeds, run record buffer-1), and the mends found in verification of release 1.0. The last refuse at the pool's head a section already sent (`sent_twice`, `late_lane`, `late_lane_short_age`, `claimed_time_forgotten`), let a lane claim at the head with a section later than every time claimed for its eAxC (`leader_lost_section`, `lane_enters_ahead`, `lane_returns_ahead`), drop a lane's cached header once the tail has freed its section (`cache_wrap`) and end a skipped section cut short at once in the lane's unpacker (`skipped_cut`). The fourth adds the pool's walk, by which a lane that lost sections catches up (`lost_frame`, `lost_frames`, `loss`), and its inserts, by which the lagging lanes send a section lost on the leading link (`leader_loss`). The fifth revises the pool's head claims: a lane whose search passed sections claims at the head only with its next descriptor, times refuse a claim only for a lane whose position the tail has moved or that has just entered, a search that outgrew its word buffer claims nothing, and a walking lane compares the section at its position with each new descriptor (`lagging_at_head`, `lagging_walk_at_head`, `corrupt_frame_id`, `paused_stream`, `leader_rx_reset`, `late_lane_one_time`). The sixth, in the pool lane only, places a lane found in the cycle of its next descriptor after that section, keeps the last word of a section placed a beat before its end, asks for a walk's next header in the cycle of its compare, and keeps the headers of the lane's position and the three sections after it at hand (`lost_frame_backpressure`, `buffer_overflow_ppm`). The lane is 72.144 by 108 um and the top's die 434.16 by 234.9 um, as `doc/plan.rst` derives them; the top's outline goal is locked again at the next RTL freeze. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of a2acc49. Seven changes have been made since, each for failures found in verification, with directed runs that fail without them: the deskew pool's header-claim fix (`header_claim`, `header_claim_gap`, `header_claim_wait`), the pool lane word buffer's order (`buffer_overflow` and its three seeds, run record buffer-1), and the mends found in verification of release 1.0. The last refuse at the pool's head a section already sent (`sent_twice`, `late_lane`, `late_lane_short_age`, `claimed_time_forgotten`), let a lane claim at the head with a section later than every time claimed for its eAxC (`leader_lost_section`, `lane_enters_ahead`, `lane_returns_ahead`), drop a lane's cached header once the tail has freed its section (`cache_wrap`) and end a skipped section cut short at once in the lane's unpacker (`skipped_cut`). The fourth adds the pool's walk, by which a lane that lost sections catches up (`lost_frame`, `lost_frames`, `loss`), and its inserts, by which the lagging lanes send a section lost on the leading link (`leader_loss`). The fifth revises the pool's head claims: a lane whose search passed sections claims at the head only with its next descriptor, times refuse a claim only for a lane whose position the tail has moved or that has just entered, a search that outgrew its word buffer claims nothing, and a walking lane compares the section at its position with each new descriptor (`lagging_at_head`, `lagging_walk_at_head`, `corrupt_frame_id`, `paused_stream`, `leader_rx_reset`, `late_lane_one_time`). The sixth, in the pool lane only, places a lane found in the cycle of its next descriptor after that section, keeps the last word of a section placed a beat before its end, asks for a walk's next header in the cycle of its compare, and keeps the headers of the lane's position and the three sections after it at hand (`lost_frame_backpressure`, `buffer_overflow_ppm`). The seventh gives every pool header a stamp of the claiming lane's timing and every lane a lag behind it, so that a lane whose search finds nothing inserts a section lost on the leading link and claims at the head only where it is level or ahead; it also makes an entering lane claim only sections that cannot be in the pool, sends a lane ahead of the last claim straight to the head, marks the first claims of a lane that comes back ahead, and takes the pool's choice among the lanes' claims from registers (`entering_lane_repeat`, `leader_loss_two`, `leader_loss_pair_stream`, `leader_loss_near`, `leader_reset_gap`, `leader_reset_start`, `leader_lost_frame_backpressure` with two seeds, `leader_loss_interleaved`). The lane is 72.144 by 108 um and the top's die 434.16 by 234.9 um, as `doc/plan.rst` derives them; the top's outline goal is locked again at the next RTL freeze. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open work
 
 - The flipped deskew SRAMs stand 0.024 um off the 0.432 by 2.16 um grid, because their pins would otherwise lie half an M4 pitch off the tracks.
 - The routed repair may change the clock tree a little where a miss is under 4% of the period. That every net that reaches a clock pin keeps its driver and loads across the ECO was compared for top-10g only (788 nets, run record top-10), not for fix-1e, pool-2d, pool-3c or pool-4h.
-- A section lost on the leading link is inserted by the lagging lanes only where one of them finds a later section of its eAxC among its four compares (review row S2). With several sections of one eAxC in a symbol, or more than three sections of other eAxCs after it, the section is still lost at every lane; `loss` has such a section. A tentative insert that a walk confirms would cover this, but needs the tail to withdraw a section and was not built. Four inserts can be in the pool at once, and no run makes a fifth. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
-- A lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames`, `loss` and `lost_frame_backpressure` with W = 6 (review row S3). A walk step takes 5 cycles with the pipes free, and its mean was 5.2 to 5.5 cycles in those runs (run record pool-4). A bounded model check of the pipes found reads up to 16 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
-- The head-claim rules leave these cases, which the interface specification states (section Deskew pool). A section that a link repeats after more than four others is sent again at the leading lane, unless it is the last section claimed with the latest time of its eAxC. A lane that enters more than one section ahead of the others claims sections that the others reach the head past: their section in between is dropped, and where it has no later section of its eAxC among their compares, their next one claims at the head and passes the sections of the lane ahead, which go out without them; `lane_enters_ahead` and `lane_returns_ahead` therefore accept missing sections and lanes for 250 ns after the lane enters. A leading link that loses two frames in a row, of different eAxC or time, makes each lagging lane claim the second at the head in the same way; no run loses two such frames. A lane that lags the leading lane by less than 127 cycles and whose section the leading link lost claims it after passing the open head section, which then goes out without that lane; no run makes this case. A lane that lost sections and leads drops one more section before it claims at the head, unless it passed only the open head section within 127 cycles of that section's last claim, or an insert. The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. The frameId wrap from 255 to 0 is tested in the model's unit tests only.
+- A section lost on the leading link is inserted by the lagging lanes where a compare or the last claim at the head is stamped later than the descriptor's expected stamp, or where a compare shows a later section of its eAxC (review row S2). Four inserts can be in the pool at once, and a fifth is refused and its section dropped at every lane; `leader_reset_gap` and `leader_loss_interleaved` make up to four. A copy whose key was corrupted can be inserted and sent on its own, unless its time was corrupted to an earlier one.
+- A lane whose descriptor is expected later than the last claim at the head goes there at once, so a lane that lost sections while it led is placed again by its first section after them (`leader_lost_frame_backpressure`, no drops). A lagging lane that lost sections walks and is placed again by its k-th section, k = ceil((d + 4) W / (T - W)) + 1, which the bench asserts in `lost_frame`, `lost_frames`, `loss` and `lost_frame_backpressure` with W = 6 (review row S3). A walk step takes 5 cycles with the pipes free, and its mean was 5.2 to 5.5 cycles in those runs (run record pool-4). A bounded model check of the pipes found reads up to 16 cycles apart with one lane walking in congested pipes, above a one-PRB section's 12.4 cycles, so no worst-case bound is proven (plan, section Deskew pool: walk and inserts). No run walks two lanes at once.
+- The head-claim rules leave these cases, which the interface specification states (section Deskew pool). A section that a link repeats after more than four others is sent again at the leading lane, unless it is the last section claimed with the latest time of its eAxC. A lane that enters a few hundred cycles behind the others and whose first search meets a section lost on the leading link claims it at the head with lag 0, and can then send a later section of its own a second time; no run makes this case. Stamps hold while a lane's lag changes by less than 8 cycles between its placements: a link that falls further behind at once (as in `late_lane_same_time`) counts as ahead, goes to the head and is refused there only by the time and key checks, and after a pause of more than 40,000 cycles with links 200 ppm apart a section lost on the leading link can be taken as new. A search whose word buffer holds five words claims nothing, so a lane that comes back ahead of the others can drop its first sections, which the others then insert (`leader_rx_reset`, `leader_reset_gap`). The latest claimed time is forgotten after 65,536 core cycles without a claim, so a lane later than that can send a section again. The frameId wrap from 255 to 0 is tested in the model's unit tests only.
 - The pool compares keys without rb, although the interface specification lists rb in the key (found by reading; the release does the same, and no run has two sections that differ only in rb).
 - A pool lane's word buffer of six slots can still overflow in legal traffic through the pipe order. A bounded model check of the four pipes with four lanes modelled from the lane's count and offer registers lost a word 11 cycles from idle: a tail read in the cycle in which the lane reaches three words starts a run of delayed writes into its bank, and a nearly full lane nearer the tail then goes first. Seven or eight slots, three other rank orders, and results always written in their cycle with round-robin or oldest-first order among nearly full lanes fail the same way (run records pool-2 and pool-4). A search after a lost frame no longer fills the buffer, since the header lookahead keeps the four compares' headers at hand, and all 600 seeds of the `buffer_overflow_ppm` traffic pass; seed 506, which lost a word through the pipe order on the earlier RTL, passes only because its lanes now meet the pipes at other cycles. The lane then sits out the rest of its section and counts it in `SECTION_DROPS`. The model check ran from a scratch folder and is not in the repository. The sit-out of a placed lane is reached by no bench run, and where the lane that sits out leads, the rest of its head section is sent as zeros for every lane.
 - The Murphi models (`make model`) check the look-ahead rules without the reserve step, the head-claim rules by time, the walk and the inserts; the reserve step, the position after a sat-out section and the claim rules are checked by the directed runs only. The directed run `header_claim_pair` makes two lanes claim at the head in the cycle in which a reservation is made, which only `scripts/sim_claim_pair.sh` can show, because the sign-off bench may not reach inside the design. Three paths of the position fix are not reached by any run.
-- The reference model leaves out the lanes' header caches, lookahead and word buffers, so it has no search that outgrows the buffer and then claims nothing. It places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and does not let a lane that has just entered the expected set claim at the head with the time of the latest claim after passing a closed head section, which the RTL allows (found by reading; no run reaches it). The generator refuses a case where a pushed walking lane may find its section at its position, since the RTL makes that compare only where the header is at hand.
+- The reference model follows the pool's stamps, lags, entry marks, jump and inserts, but leaves out the lanes' header caches, lookahead and word buffers, so it has no search that outgrows the buffer or meets its five-word claim limit, and it takes a claim in the cycle of the decision where the RTL asks a cycle later (inside the timing that the generator leaves open). It places a walking lane at its bound at the latest rather than following its reads, takes the last ring entry as the open head section, and keeps a walk waiting at the head after an insert where the RTL ends it. The generator refuses a case whose outcome hangs on timing that the specification leaves open; `entering_lane_repeat` and `leader_loss_pair_stream` are written with its debugging switch `GEN_CASES_UNCHECKED`, because all of their timing readings meet the requirement but differ in order or in an entering lane's optional adds.
 - Parser cases that the model and the RTL settle differently, or that no run reaches: a frame cut in a section's last four bytes, where the four FCS bytes complete the section and the lane counts no truncation while the model counts one; an eCPRI payload size that ends inside a section, which the RTL fills with zeros and the model reads on; frames less than 9 bytes apart, which the model never writes; and a frame whose bytes end inside its first section header, which the lane counts as received with no section and no drop. A write lost to a full elastic buffer is counted in `EB_OVERFLOWS` only inside a frame or at a start word.
 - Mutants survive at both levels (top 28 of 30, lane 27 of 30; 17 and 16 of 20 in control logic). At the top, 5 (the noise meter's guard) and 16 (the weighting's zero beats), and in control logic 95 (a placed lane's sit-out on a full word buffer), 104 (a pool lane's lookahead read while its position is behind the tail) and 109 (removal of a lane's waiting words); at the lane, 10, 23 and 30, and in control logic 99, 106, 107 and 109 (sign-off run pool-4). The top's mutant 2 of pool-3 is now caught. The integration notes list them; each needs a better test.
 - The top takes 86,520 cells of its own (sign-off size check of sign-off run pool-4) against the 16,000 planned, most of them in the deskew pool. The mends after release 1.0 took the synthesized top from 67,418 to 76,619 cells, most of it in the head-claim checks, which compare each lane's key twice with the four keys sent and with its eAxC's latest claimed time and key (run record fix-1), the walk and the inserts to 80,479 (sign-off run pool-2), the revised head claims to 80,777 (sign-off run pool-3), and the lanes' header lookahead and early walk read to 87,952 (sign-off run pool-4).
