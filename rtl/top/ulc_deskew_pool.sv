@@ -218,6 +218,13 @@ module ulc_deskew_pool (
   logic [3:0]  lane_timed;
   logic [3:0]  others_timed;
 
+  // The insert list, declared ahead of the lanes that read it, since a
+  // name used before its declaration would make an implicit one-bit net
+  localparam int INSERTS = 4;
+
+  logic [INSERTS-1:0]       insert_valid;
+  logic [INSERTS-1:0][11:0] insert_at;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
       .core_clk               (core_clk),
@@ -376,10 +383,6 @@ module ulc_deskew_pool (
   // the head. An entry stays until every expected lane has passed the
   // section at which the inserting lane stood, so that no lane still to
   // deliver the section makes a second copy of it.
-  localparam int INSERTS = 4;
-
-  logic [INSERTS-1:0]       insert_valid;
-  logic [INSERTS-1:0][11:0] insert_at;
   logic [INSERTS-1:0][57:0] insert_key;
   logic [INSERTS-1:0][11:0] insert_anchor;
   logic [INSERTS-1:0]       insert_done;
