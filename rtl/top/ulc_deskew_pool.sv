@@ -329,11 +329,9 @@ module ulc_deskew_pool (
   end
 
   // Head claim checks of each lane against the latest claimed time and
-  // section of its eAxC and the last four sections sent. A new descriptor is checked from the
-  // lane's input registers and a held one from the lane's key, each into a
-  // register of its own, so that neither compare sits behind the key_next
-  // multiplexer. A change of the time or of the keys sent reaches them a
-  // cycle late.
+  // section of its eAxC and the last four sections sent, from the lane's key
+  // register. A change of the time or of the keys sent reaches them a cycle
+  // late.
   function automatic logic [2:0] head_check(input logic [57:0] section_key,
                                             input logic [7:0][23:0] latest,
                                             input logic [7:0] known,
@@ -359,23 +357,21 @@ module ulc_deskew_pool (
     return {repeated, earlier_time, later};
   endfunction
 
-  logic [3:0][2:0] check_new;
+  // The checks of a lane's key are registered from its key register, so a
+  // lane's first cycle after a descriptor has none and it waits there
   logic [3:0][2:0] check_held;
-  logic [3:0]      descriptor_new;
 
   always_ff @(posedge core_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      check_new[lane]  <= head_check(lane_key_in[lane], latest_time, latest_known, latest_rest, sent_valid, sent_key);
       check_held[lane] <= head_check(claim_key[lane], latest_time, latest_known, latest_rest, sent_valid, sent_key);
     end
-    descriptor_new <= sec_valid;
   end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_repeated[lane] = descriptor_new[lane] ? check_new[lane][2] : check_held[lane][2];
-      head_earlier[lane]  = descriptor_new[lane] ? check_new[lane][1] : check_held[lane][1];
-      head_later[lane]   = descriptor_new[lane] ? check_new[lane][0] : check_held[lane][0];
+      head_repeated[lane] = check_held[lane][2];
+      head_earlier[lane]  = check_held[lane][1];
+      head_later[lane]    = check_held[lane][0];
     end
   end
 

@@ -520,7 +520,7 @@ module ulc_pool_lane (
                    (steps == 2'd0 && !(past_open && !past_skip && !follow)) ||
                    (steps == 2'd1 && past_open && !follow && head_insert);
     head_refused = head_repeated || (deep && head_earlier) || (pushed && !head_later);
-    may_claim    = !head_refused && !search_lost && !search_overflow &&
+    may_claim    = !head_refused && !search_lost && !search_overflow && !key_fresh &&
                    (timed ? !stamp_behind && !key_fresh && !insert_hit && !step_pending && !step_missing :
                             lead_claim || head_later);
   end
@@ -743,7 +743,7 @@ module ulc_pool_lane (
         if (jump_now) begin
           // Nothing in the pool was claimed as late as this section
         end else if (cand_at_head) begin
-          if (timed && (key_fresh || step_pending) && !claim_header_full && !search_overflow) begin
+          if ((key_fresh || (timed && step_pending)) && !claim_header_full && !search_overflow) begin
             // The insert compare of the new key, or the evidence of the
             // compare just made, is a cycle away
           end else if (timed && insert_hit && !claim_header_full && !search_overflow) begin
