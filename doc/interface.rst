@@ -444,7 +444,7 @@ Each lane has a position in the ring. A lane whose position is at the head is th
 
 Every section header carries a stamp, which tells a lane whose search finds nothing whether it lags the head or is level with it. The stamp is the core cycle (modulo 2^16) in which the claiming lane's descriptor arrived, less that lane's lag. A lane's lag is the cycle in which its descriptor arrived less the stamp of the section in which that descriptor placed it, measured at every placement by key (at its position, further on in a search or walk, in an insert, or in the cycle of its next descriptor). A descriptor's expected stamp is its arrival cycle less the lane's lag: the stamp that its section carries if another lane claimed it. A stamp is later than the expected stamp where it exceeds it by more than 8 cycles. The 8 cycles cover the spread of a descriptor's arrival behind its link (word alignment and the clock crossing) and the drift of the links between placements, and lie below the 12 cycles that a one-PRB section takes at line rate, so the next section of a link is always stamped later. The pool keeps the stamp of the last header claim that is not an insert.
 
-A search that compares a section stamped later than its expected stamp has passed the place of its own section, which is therefore missing from the pool, and the lane inserts it (below), unless one of its next two compares, which come before that evidence is acted on, finds its section. A search that reaches the head without a match inserts its section too where the last stamp is later than the expected stamp. Otherwise the lane is level with the head or ahead of it: its section is not in the pool, the sections that it passed are ones that its own link lost, and it claims a new header at the head. A lane whose descriptor's expected stamp is more than 8 cycles later than the last stamp does not compare the sections before the head at all: it goes to the open head section (or the head) at once, because none of them can be its own, and the compare there catches a claim of its section made meanwhile. A lane that lost sections while it led is therefore placed again by its first section after the loss. A lane whose key is among the inserts joins that insert instead. In the first cycle of a descriptor a lane at the head waits, because the pool compares its key with the inserts a cycle later. A head claim is refused where the section's key is that of the last section claimed for its eAxC or of one of the last four sections sent (below). A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC and never inserts, so its section is dropped otherwise.
+A search that compares a section stamped later than its expected stamp has passed the place of its own section, which is therefore missing from the pool, and the lane inserts it (below), unless one of its next two compares, which come before that evidence is acted on, finds its section. A search that reaches the head without a match inserts its section too where the last stamp is later than the expected stamp. Otherwise the lane is level with the head or ahead of it: its section is not in the pool, the sections that it passed are ones that its own link lost, and it claims a new header at the head. A lane whose descriptor's expected stamp is more than 8 cycles later than the last stamp does not compare the sections before the head at all: it goes to the open head section (or the head) at once, because none of them can be its own, and the compare there catches a claim of its section made meanwhile. A lane that lost sections while it led is therefore placed again by its first section after the loss. A lane whose key is among the inserts joins that insert instead. In the first cycle of a descriptor every lane at the head waits, because the pool checks its key against the inserts, the latest claimed times and the sections sent a cycle later. A head claim is refused where the section's key is that of the last section claimed for its eAxC or of one of the last four sections sent (below). A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC and never inserts, so its section is dropped otherwise.
 
 A lane that has just entered the expected set has no lag until it is first placed by key or claims a header, and it takes lag 0 with that claim. Until then it claims at the head only a section whose time is later than the latest claimed time of its eAxC, or one whose time is not earlier where the search of that descriptor started at the lane's position, so compared every section in the pool, and passed no open head section other than an insert. Such a claim cannot repeat a section that is still in the pool. A search of such a lane starts where the previous one was cut off by the next descriptor, and at the lane's position again after a search that reached the head and was refused there. Where another expected lane has a lag, the new lane may run ahead of it with timing of its own, so its claims carry an entry mark for 4,096 cycles from its first claim, or until it is first placed by key. A lane has a mark pending from a granted marked claim of another lane until its own next placement by key or header claim, and while it has one it takes a marked last claim as stamped later than any expected stamp. The lanes behind a lane that entered ahead therefore insert the sections that it lost, rather than pass its claims, and take over its timing as they find its sections by key.
 

@@ -955,8 +955,14 @@ frame stayed out of every later section under MAC back-pressure
 (``leader_lost_frame_backpressure``, two seeds). With it, an open insert passed
 at the head is followed until it settles, and two adders leave the header
 claim's path (the head section's end and the room for a reservation are
-taken a cycle ahead). It touches ``ulc_deskew_pool``, ``ulc_pool_lane``,
-``ulc_pool_pipe`` and ``ulc_pool_tail`` (run record pool-5).
+taken a cycle ahead), the lanes ask for claims from a register, and a
+lane waits in the first cycle after a descriptor, so the pool checks only the
+lanes' key registers and no longer the incoming keys. The pool's insert list
+is declared ahead of the lanes that read it, because the synthesis front end
+read it there as an implicit one-bit net, so the synthesized lanes of every
+earlier layout never saw an insert. It touches ``ulc_deskew_pool``,
+``ulc_pool_lane``, ``ulc_pool_pipe`` and ``ulc_pool_tail`` (run record
+pool-5).
 
 The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
 434.16 by 234.9 um (101,984 um2; 70,818 um2 outside the four lanes), with a

@@ -109,3 +109,11 @@ pool-4g,pool-4f with the head word a cycle after the claim,ulc_top,route,-98.4 (
 pool-4h,684cf40 at placement density 0.46 (7 threads),ulc_top,final,+25.4 (flow),0.0,+178.8 (flow),+178.8 (flow),+10.9 (FF flow),not recorded,0 (router),87972 (synthesized),101984,52.3
 pool-4i,8e0bba8 at placement density 0.46,ulc_top,eco,-7.0 (flow),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
 pool-4j,035c1c2 (pool-4h rebuilt on the main checkout),ulc_top,final,+25.4 (flow); +15.5 (sign-off),0.0,+178.8 (flow),+178.8 (flow),+10.9 (FF flow); +10.8 (sign-off),not recorded,0 (router),87952 (synthesized by sign-off),101984,52.3
+pool-5a,6114c95 (stamps and lags; worktree build),ulc_top,final,-84.7 (flow),-26151.7,not read,not read,+27.2 (SS flow),not recorded,not run,not read,101984,not read
+pool-5b,c4beb3c (head section end from the claim),ulc_top,grt,-231.1 (flow; stopped),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
+pool-5c,3a0b6c4 (registered compare evidence),ulc_top,final,-39.6 (flow),-3533.7,not read,not read,+23.1 (SS flow),not recorded,not run,90930 (synthesized),101984,not read
+pool-5d,c1a7c37 (claim lag and restart registered),ulc_top,grt,-156.0 (flow; stopped),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
+pool-5e,ebd53a1 (jump and two-cycle evidence),ulc_top,final,-46.9 (flow),-629.3,+340.2 (flow),not read,+10.6 (FF flow),not recorded,not run,87231 (synthesized),101984,not read
+pool-5f,8c743c1 (carry-select stamp and time differences),ulc_top,final,-22.2 (flow),-214.7,not read,not read,+28.4 (SS flow),not recorded,not run,87472 (synthesized),101984,not read
+pool-5g,d0e6c24 (registered claim requests),ulc_top,cts,-125.2 (flow; stopped),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
+pool-5h,bde74fe (insert list declared ahead of the lanes),ulc_top,final,-79.9 (flow),-181.1,not read,not read,+24.3 (SS flow),not recorded,not run,90824 (synthesized),101984,not read
