@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import numerics                                     # noqa: E402
 from model.lane import Lane, LaneConfig, Estimates              # noqa: E402
-from model.top import Pool, TopConfig, Delivery, prb_sums, output_frame, section_time, earlier, walk_bound   # noqa: E402
+from model.top import Pool, TopConfig, Delivery, Entry, prb_sums, output_frame, section_time, earlier, walk_bound, \
+    combine, AmbiguousOrder   # noqa: E402
 from model.traffic import FramePlan, SectionPlan, Channel, frame_bytes, build_link, LinkFrame  # noqa: E402
 from model.wire import frames_from_words, LinkStream, START, SHORTEST_GAP    # noqa: E402
 
@@ -294,6 +295,13 @@ def _delivery(lane, key_id, when, count=1):
     return Delivery(lane, section, when, [when + 10.0] * count)
 
 
+def _in_step(pool, lags):
+    """The pool long after core reset: each lane has its lag in ns and none makes entry claims."""
+    pool.rejoining.clear()
+    pool.lag = list(lags)
+    return pool
+
+
 def test_pool_aligned_lanes_share_one_entry():
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
     pool.run([_delivery(lane, k, 100.0 * k + lane) for k in range(3) for lane in range(4)])
@@ -302,7 +310,7 @@ def test_pool_aligned_lanes_share_one_entry():
 
 
 def test_pool_section_lost_on_late_lane_is_passed():
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 0, 0, 50])
     deliveries = [_delivery(lane, k, 100.0 * k + 50 * (lane == 3)) for k in range(4) for lane in range(4)
                   if not (lane == 3 and k == 1)]
     pool.run(deliveries)
@@ -311,7 +319,7 @@ def test_pool_section_lost_on_late_lane_is_passed():
 
 
 def test_pool_reordered_pair_drops_the_late_one():
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 0, 150, 0])
     order = {1: 2, 2: 1}
     deliveries = [_delivery(lane, order.get(k, k) if lane == 2 else k, 100.0 * k + 150 * (lane == 2))
                   for k in range(4) for lane in range(4)]
@@ -320,24 +328,32 @@ def test_pool_reordered_pair_drops_the_late_one():
     assert sorted(pool.ring[1].added) == [0, 1, 3]
 
 
-def test_pool_section_lost_on_leading_lane_is_dropped_by_the_others():
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+def test_pool_lagging_lane_inserts_on_a_later_stamp():
+    # Lane 0 leads by 150 ns and loses section 1. Every section has one eAxC and one time, so only
+    # the stamp of section 2, 100 ns (110 cycles) after lane 1's expected stamp, shows that
+    # section 1 comes before it. Lane 1 inserts section 1 and lanes 2 and 3 join it.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 150, 150, 150])
     deliveries = [_delivery(lane, k, 100.0 * k + (0 if lane == 0 else 150)) for k in range(4)
                   for lane in range(4) if not (lane == 0 and k == 1)]
     pool.run(deliveries)
-    assert [e.key[5] for e in pool.ring] == [0, 2, 3]
-    assert pool.counters.section_drops == [0, 1, 1, 1]
+    assert [e.key[5] for e in pool.ring] == [0, 2, 1, 3]
+    assert sorted(pool.ring[2].added) == [1, 2, 3] and pool.ring[2].stamp == pytest.approx(250.0 - 150.0)
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 2)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(2, 2), (3, 2)]
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
-def test_pool_leading_lane_behind_the_head_is_shut_out():
-    # The look-ahead rule read literally: a lane that leads by less than a section and loses one
-    # finds the others' section at its position and nothing beyond, so it drops every later section.
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
+def test_pool_level_lane_claims_past_a_section_it_lost():
+    # Lane 0 leads by 60 ns and loses section 1. Its search for section 2 passes the others'
+    # section 1, whose stamp is 40 ns before lane 0's expected stamp, so lane 0 claims at the head.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 60, 60, 60])
     deliveries = [_delivery(lane, k, 100.0 * k + (0 if lane == 0 else 60)) for k in range(6)
                   for lane in range(4) if not (lane == 0 and k == 1)]
     pool.run(deliveries)
     assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4, 5]
-    assert pool.counters.section_drops == [4, 0, 0, 0]
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3], [1, 2, 3]] + [[0, 1, 2, 3]] * 4
+    assert 0 in pool.ring[1].passed and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
 def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
@@ -345,7 +361,7 @@ def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
     # bound is ceil(14 * 11 / 99.6) + 1 = 3: the first two descriptors after the loss are open, and
     # the model takes the latest outcome, a drop.
     config = TopConfig(lane_enable=0xF, age_limit=3100)
-    pool = Pool(config, 0.904224, walk_cycles=11)
+    pool = _in_step(Pool(config, 0.904224, walk_cycles=11), [0, 1, 2, 3])
     deliveries = []
     for k in range(60):
         when = 100.0 * k + (5000.0 if k >= 50 else 0.0)
@@ -365,7 +381,7 @@ def test_pool_lane_that_lost_sections_walks_and_adds_from_its_bound():
 def test_pool_walk_ends_in_a_pause_before_its_bound():
     # A link no faster than the walk gives no bound, and the walk finds its section in the pause.
     config = TopConfig(lane_enable=0xF, age_limit=4000)
-    pool = Pool(config, 0.904224, walk_cycles=11)
+    pool = _in_step(Pool(config, 0.904224, walk_cycles=11), [0, 0, 3, 0])
     deliveries = []
     for k in range(40):
         when = 9.0 * k + (4000.0 if k >= 30 else 0.0)
@@ -447,29 +463,197 @@ def test_pool_lane_later_than_the_latest_claimed_time_is_dropped():
     assert pool.counters.section_drops == [0, 0, 0, 12]
 
 
-def test_pool_lane_level_with_the_head_claims_a_later_time_after_passing_it():
-    # lane 0 leads by 10 ns and loses symbol 4: its search for symbol 5 passes the others'
-    # section of symbol 4 at the head within 127 cycles of its claim, so lane 0 is level with
-    # the leading lane and claims symbol 5 there because that time is later
-    pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
-    deliveries = [_timed(lane, 0, 100.0 * k + (0 if lane == 0 else 10.0), symbol=k)
+@pytest.mark.parametrize("spacing", [100.0, 300.0])
+def test_pool_level_lane_claims_after_passing_the_head_section(spacing):
+    # Lane 0 leads by 10 ns and loses symbol 4. Its search for symbol 5 passes the others' section
+    # of symbol 4 at the head, stamped earlier than lane 0's expected stamp, so it claims there
+    # however long ago that section took its last claim.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 10, 10, 10])
+    deliveries = [_timed(lane, 0, spacing * k + (0 if lane == 0 else 10.0), symbol=k)
                   for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
     pool.run(deliveries)
     assert [e.key[3] for e in pool.ring] == list(range(8))
     assert [sorted(e.added) for e in pool.ring][4:6] == [[1, 2, 3], [0, 1, 2, 3]]
-    assert 0 in pool.ring[4].passed and pool.counters.section_drops == [0, 0, 0, 0]
+    assert 0 in pool.ring[4].passed and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
 
 
-def test_pool_lane_past_an_old_head_section_waits_for_its_next_descriptor():
-    # as above with 300 ns between symbols: the head section's last claim is older than 127
-    # cycles, so lane 0 may lag the others, drops symbol 5 and claims symbol 6 at the head
+def _spread(lane, k, when):
+    # eAxCs in turn and rising times, so that no compare within four shows the same eAxC
+    delivery = _timed(lane, k, when, symbol=k % 14, frame=1 + k // 14)
+    delivery.section.key.eaxc = k % 8
+    return delivery
+
+
+def test_pool_lane_entering_ahead_marks_its_claims_and_the_lanes_behind_insert_then_take_its_timing():
+    # Lanes 0, 1 and 3 are in step, and lane 2 enters 250 ns ahead of them at 5 us. Its first
+    # section 53 is later than every time claimed of its eAxC, so lane 2 claims at the head with
+    # lag 0 and, as the other lanes have a lag, marks its claims. Lane 0's searches for sections 51
+    # and 52 reach the head, where the last stamp carries lane 2's mark and lane 0 has a mark
+    # pending, so it inserts them and lanes 1 and 3 join. Lane 0 then finds 53 by key and takes a
+    # lag of 250 ns, and every later section carries all four lanes.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 2, None, 4])
+    pool.rejoining = {2}
+    offsets = {0: 0.0, 1: 2.0, 2: -250.0, 3: 4.0}
+    deliveries = [_spread(lane, k, 100.0 * k + offsets[lane]) for k in range(70) for lane in range(4)
+                  if lane != 2 or k >= 53]
+    pool.run(deliveries, rejoins=[(5000.0, 2)])
+    order = [e.key[5] for e in pool.ring]
+    assert order[50:56] == [50, 53, 51, 54, 52, 55]
+    assert all(e.mark == 2 and e.mark_on for e in pool.ring if 2 in e.added and e.first_time == e.added[2].time)
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(0, 51), (0, 52)]
+    assert sorted(lane for lane, _, _ in pool.joins) == [1, 1, 3, 3]
+    assert [round(lag) for lag in pool.lag] == [250, 252, 0, 254]
+    assert all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring if e.key[5] >= 53)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_first_claims_after_core_reset_are_unmarked():
+    # After core reset no lane has a lag, so lane 0's first claims carry no entry mark. Lane 3 runs
+    # 50 ns behind and loses section 1. Its search for section 2 passes lane 0's section 1, stamped
+    # before lane 3's expected stamp, and adds to section 2.
     pool = Pool(TopConfig(lane_enable=0xF), 0.904224)
-    deliveries = [_timed(lane, 0, 300.0 * k + (0 if lane == 0 else 10.0), symbol=k)
-                  for k in range(8) for lane in range(4) if not (lane == 0 and k == 4)]
+    deliveries = [_spread(lane, k, 100.0 * k + 50 * (lane == 3)) for k in range(4) for lane in range(4)
+                  if not (lane == 3 and k == 1)]
     pool.run(deliveries)
-    assert [e.key[3] for e in pool.ring] == list(range(8))
-    assert [sorted(e.added) for e in pool.ring][4:7] == [[1, 2, 3], [1, 2, 3], [0, 1, 2, 3]]
-    assert pool.counters.section_drops == [1, 0, 0, 0]
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3]
+    assert all(e.mark is None for e in pool.ring)
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3], [0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]]
+    assert 3 in pool.ring[1].passed and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_leading_lane_claims_after_the_first_claim_of_another_lane():
+    # After core reset lane 1 claims section 0 first, but lane 0 is ahead from section 1 on. The
+    # first claim is unmarked, so lane 0 claims every later section at the head and lane 1 adds.
+    pool = Pool(TopConfig(lane_enable=0x3), 0.904224)
+    deliveries = [_spread(1, 0, 0.0), _spread(0, 0, 1.0)]
+    deliveries += [_spread(lane, k, 100.0 * k + lane) for k in range(1, 8) for lane in range(2)]
+    pool.run(deliveries)
+    assert pool.ring[0].mark is None and pool.last_entry is pool.ring[-1]
+    assert [e.key[5] for e in pool.ring] == list(range(8)) and not pool.insert_log
+    assert all(sorted(e.added) == [0, 1] for e in pool.ring)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entry_claims_end_after_4096_cycles():
+    # Lane 0 enters while lane 1 has a lag, so its claims in the 4,096 cycles from its first carry
+    # its entry mark. Once they end it still claims at the head, because the mark is its own. A
+    # lane alone after core reset never marks its claims.
+    period = 0.904224
+    pool = Pool(TopConfig(lane_enable=0x3), period)
+    pool.rejoining = {0}
+    pool.lag[1] = 0.0
+    pool.run([_spread(0, k, 100.0 * k) for k in range(50)])
+    assert [e.mark_on for e in pool.ring] == [100.0 * k < 4096 * period for k in range(50)]
+    assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 0]
+    alone = Pool(TopConfig(lane_enable=0x1), period)
+    alone.run([_spread(0, k, 100.0 * k) for k in range(50)])
+    assert all(e.mark is None for e in alone.ring)
+
+
+def test_pool_mark_pending_ends_with_a_placement_by_key():
+    # Lanes 0 and 1 are in step, and lane 2 enters 50 ns ahead of them and delivers section 5
+    # alone. Its claim carries its entry mark, but lane 0 finds section 5 by key before its search
+    # for section 6 reaches the head, so it has no mark pending there and claims.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), 0.904224), [0, 2, None, None])
+    pool.rejoining = {2}
+    deliveries = [_spread(lane, k, 100.0 * k + lane) for k in range(8) for lane in range(2)]
+    deliveries.append(_spread(2, 5, 450.0))
+    pool.run(deliveries, rejoins=[(420.0, 2)])
+    assert [e.key[5] for e in pool.ring] == list(range(8)) and not pool.insert_log
+    assert pool.ring[5].mark == 2 and pool.ring[5].mark_on and pool.ring[6].mark is None
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1]] * 5 + [[0, 1, 2]] + [[0, 1]] * 2
+    assert pool.lag[0] == pytest.approx(50.0) and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entry_mark_among_the_compares_makes_no_insert():
+    # Lane 0 loses section 1, whose header carries lane 1's entry mark. Only the last stamp's mark
+    # counts, so lane 0's search for section 2 passes section 1 and adds to section 2.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 0])
+    pool.run([_spread(1, k, 100.0 * k) for k in range(3)] + [_spread(0, 0, 5.0)])
+    pool.ring[1].mark, pool.ring[1].mark_on = 1, True
+    pool.run([_spread(0, 2, 205.0)])
+    assert sorted(pool.ring[2].added) == [0, 1] and 0 in pool.ring[1].passed
+    assert not pool.insert_log and not pool.refused_inserts and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_entering_lane_claims_an_equal_time_only_where_it_passes_no_head_section():
+    # Sections 0 to 2 of one eAxC share one time. Lane 1 enters while lane 0's section 1 is the head
+    # section, so its search for section 2 passes it and the equal time is refused. Where lane 1
+    # enters after the pool has sent both, its search passes nothing and claims section 2.
+    config = TopConfig(lane_enable=0x3, age_limit=300)
+    pool = Pool(config, 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0), _delivery(1, 2, 150.0)], rejoins=[(120.0, 1)])
+    assert [e.key[5] for e in pool.ring] == [0, 1] and pool.counters.section_drops == [0, 1, 0, 0]
+    pool = Pool(config, 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0), _delivery(1, 2, 5000.0)], rejoins=[(4000.0, 1)])
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2] and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lane_pushed_before_its_first_placement_claims_only_a_later_time():
+    # Lane 1 enters while sections 0 and 1 wait for it. The pool sends both before its first
+    # descriptor, so the tail has moved its position and the equal time of section 2 is refused.
+    pool = Pool(TopConfig(lane_enable=0x3, age_limit=300), 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0), _delivery(1, 2, 5000.0)], rejoins=[(120.0, 1)])
+    assert 1 in pool.pushed and pool.counters.section_drops == [0, 1, 0, 0]
+
+
+def test_pool_entering_lane_claims_an_equal_time_past_an_insert_at_the_head():
+    # As above, but the head section is an insert. The search passes section 1 and the insert,
+    # which stands out of order, and claims section 2.
+    pool = Pool(TopConfig(lane_enable=0x3, age_limit=300), 0.904224)
+    pool.run([_delivery(0, 0, 0.0), _delivery(0, 1, 100.0)])
+    insert = _delivery(0, 9, 110.0)
+    pool.ring.append(Entry(insert.section.key.as_tuple(), insert.section, 110.0, {0: insert}, stand=0, stamp=110.0))
+    pool.inserts.append(2)
+    pool.run([_delivery(1, 2, 150.0)], rejoins=[(120.0, 1)])
+    assert [e.key[5] for e in pool.ring] == [0, 1, 9, 2] and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_match_at_the_next_compare_goes_before_an_insert():
+    # Lane 1 runs 100 ns behind lane 0 and has B before A1 and A2 on its link. Its first compare
+    # for B meets A1, level with B's expected stamp, and its second meets A2, stamped 50 ns later.
+    # The lane acts on that a cycle later, while it compares B, so it adds to B and inserts nothing.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 100])
+    deliveries = [_timed(0, k, when, symbol=3 if k == 0 else 4) for k, when in enumerate((0.0, 100.0, 150.0, 200.0))]
+    deliveries += [_timed(1, 0, 100.0, symbol=3), _timed(1, 3, 200.0, symbol=4)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3] and sorted(pool.ring[3].added) == [0, 1]
+    assert not pool.insert_log and not pool.refused_inserts and pool.counters.section_drops == [0, 0, 0, 0]
+    assert pool.lag[1] == pytest.approx(0.0)
+
+
+def test_pool_lane_at_the_head_joins_an_insert_of_its_key_before_claiming():
+    # Lane 0 delivers X after B and C, lanes 1 and 2 before B. Lane 1 inserts X on B's later time
+    # and lane 2 joins. Lane 0's position is already at the head when X comes, and as X is still
+    # in the insert list it joins rather than claims X again, and measures its lag there.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), 0.904224), [0, 50, 110])
+    orders = {0: (0, 2, 3, 1), 1: (0, 1, 2, 3), 2: (0, 1, 2, 3)}
+    offsets = {0: [0.0, 100.0, 200.0, 290.0], 1: [50.0, 150.0, 250.0, 350.0], 2: [110.0, 210.0, 310.0, 410.0]}
+    deliveries = [_timed(lane, k, offsets[lane][n], symbol=k) for lane in range(3) for n, k in enumerate(orders[lane])]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 2, 1, 3]
+    assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 2)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(2, 2), (0, 2)]
+    assert sorted(pool.ring[2].added) == [0, 1, 2] and pool.lag[0] == pytest.approx(190.0)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_stamp_near_the_band_edge_is_open():
+    # Lane 1 takes a lag of 150 ns at section 0. Lane 0 loses section 1 and claims section 2 8.5
+    # cycles after the expected stamp of lane 1's section 1, so whether lane 1 inserts hangs on
+    # timing and the case is refused. At 12 cycles it inserts.
+    period = 0.904224
+
+    def deliveries(cycles):
+        return [_delivery(0, 0, 0.0), _delivery(1, 0, 150.0), _delivery(0, 2, 5100.0 + cycles * period),
+                _delivery(1, 1, 5250.0), _delivery(1, 2, 5252.0 + cycles * period)]
+    with pytest.raises(AmbiguousOrder):
+        combine(TopConfig(lane_enable=0x3), period, deliveries(8.5), trials=0)
+    pool = combine(TopConfig(lane_enable=0x3), period, deliveries(12.0), trials=0)
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 1)]
+    assert pool.stamp_calls == 0 and pool.counters.section_drops == [0, 0, 0, 0]
 
 
 def test_pool_lane_entering_ahead_claims_its_first_later_time():
@@ -582,19 +766,21 @@ def test_pool_insert_earlier_than_the_time_sent_in_full_is_refused():
     assert sorted(pool.ring[5].added) == [0, 1, 2]
 
 
-def test_pool_walk_that_reaches_the_head_waits_there():
-    # Lane 2 loses sections 10 to 19, and section 21 reaches the pool from lane 2 alone. With
-    # W = 6 the bound is the second descriptor, 21, whose walk reaches the head and is refused
-    # there. The walk waits at the head, so descriptor 22 is found among the sections claimed since.
-    pool = Pool(TopConfig(lane_enable=0xF, age_limit=3100), 0.904224)
+def test_pool_level_walk_claims_a_missing_section_at_the_head():
+    # Lane 2 loses sections 10 to 19, and section 21 reaches the pool from lane 2 alone. Its
+    # compares for section 20 fail and it walks. The last stamp, that of section 20, is then
+    # 110 cycles earlier than the expected stamp of section 21, so the walk goes to the head at
+    # once and claims section 21 there, and lane 2 is in step again.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF, age_limit=3100), 0.904224), [0, 1, 3, 3])
     deliveries = [_delivery(lane, k, 100.0 * k + (3 if lane == 2 else lane)) for k in range(30)
                   for lane in range(4) if not (lane == 2 and 10 <= k < 20) and not (lane != 2 and k == 21)]
     pool.run(deliveries)
     assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
-        == [(2, 10, 2, 3, "head")]
-    assert 21 not in [e.key[5] for e in pool.ring]
-    assert [e.key[5] for e in pool.ring if 2 in e.added] == list(range(10)) + list(range(22, 30))
-    assert pool.counters.section_drops == [0, 0, 2, 0]
+        == [(2, 10, 2, 2, "jump")]
+    assert [e.key[5] for e in pool.ring] == list(range(30))
+    assert sorted(pool.ring[21].added) == [2] and not pool.insert_log
+    assert [e.key[5] for e in pool.ring if 2 in e.added] == list(range(10)) + list(range(21, 30))
+    assert pool.counters.section_drops == [0, 0, 1, 0]
 
 
 def test_walk_bound_takes_w_6_by_default():
@@ -621,3 +807,77 @@ def test_in_time_check_fails_where_the_bound_leaves_no_margin():
                           records=[record((k,), 100.0 * k, 100.0 * k + 2400.0) for k in range(4)])
     with pytest.raises(ValueError):
         gen_cases.check_in_time(bad, 2, (walk, 2, "bound"))
+
+
+def test_pool_match_two_compares_after_the_evidence_goes_before_an_insert():
+    # As above, but A3 comes between A2 and B on lane 0's link. The evidence of the compare with A2
+    # acts two cycles later, when the lane compares B, so it adds to B and inserts nothing.
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 100])
+    times = (0.0, 100.0, 150.0, 160.0, 190.0)
+    deliveries = [_timed(0, k, when, symbol=3 if k == 0 else 4) for k, when in enumerate(times)]
+    deliveries += [_timed(1, 0, 100.0, symbol=3), _timed(1, 4, 200.0, symbol=4)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == [0, 1, 2, 3, 4] and sorted(pool.ring[4].added) == [0, 1]
+    assert not pool.insert_log and not pool.refused_inserts and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def _frame_sections(lane, frame, when, spacing, count=20):
+    # a frame of one-PRB sections of one eAxC and time, one every spacing ns
+    deliveries = []
+    for k in range(count):
+        delivery = _timed(lane, 100 * frame + k, when + spacing * k, symbol=frame)
+        delivery.section.key.eaxc = frame
+        deliveries.append(delivery)
+    return deliveries
+
+
+def test_pool_leading_lane_that_lost_a_frame_claims_its_next_section_at_once():
+    # Lane 0 leads lanes 1 to 3 by 5 to 25 ns, with one section every 11 ns (12.2 cycles), and
+    # loses frame 1. Lanes 1 to 3 claim its sections at the head. Lane 0's first section of frame
+    # 2 is expected 12 cycles after the last stamp, so after its four compares it goes straight to
+    # the open head section, compares there, and claims its section at the head. The other lanes
+    # find it by key, and no lane walks or drops a section.
+    period = 0.904224
+    offsets = (0.0, 5.0, 15.0, 25.0)
+    deliveries = [d for frame in range(3) for lane in range(4) if not (lane == 0 and frame == 1)
+                  for d in _frame_sections(lane, frame, 1000.0 + 220.0 * frame + offsets[lane], 11.0)]
+    pool = combine(TopConfig(lane_enable=0xF), period, deliveries, trials=0)
+    assert [e.key[5] for e in pool.ring] == list(range(20)) + list(range(100, 120)) + list(range(200, 220))
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1, 2, 3]] * 20 + [[1, 2, 3]] * 20 + [[0, 1, 2, 3]] * 20
+    assert all(0 in e.passed for e in pool.ring[20:40])
+    assert pool.ring[40].first_time == pool.ring[40].added[0].time
+    assert not pool.walk_log and not pool.walks and not pool.insert_log
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lagging_lane_whose_section_is_in_the_pool_does_not_jump():
+    # Lane 3 runs 305 ns behind the others, with one section every 100 ns, and loses frame 1. Its
+    # first section after the loss is in the pool 20 sections after its position, and the last
+    # stamp is 200 ns later than its expected stamp, so it walks rather than go to the head. With
+    # W = 6 the bound is its third descriptor, and no section is claimed twice.
+    period = 0.904224
+    offsets = (0.0, 1.0, 2.0, 305.0)
+    deliveries = [d for frame in range(3) for lane in range(4) if not (lane == 3 and frame == 1)
+                  for d in _frame_sections(lane, frame, 1000.0 + 2000.0 * frame + offsets[lane], 100.0)]
+    pool = Pool(TopConfig(lane_enable=0xF), period)
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == list(range(20)) + list(range(100, 120)) + list(range(200, 220))
+    assert [(lane, walk.lost, walk.bound, count, how) for lane, walk, count, how in pool.walk_log] \
+        == [(3, 20, 3, 3, "bound")]
+    assert [e.key[5] for e in pool.ring[40:] if 3 not in e.added] == [200, 201]
+    assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 2]
+
+
+def test_pool_lane_ahead_of_the_last_stamp_with_its_section_among_its_compares_is_open():
+    # Lane 1 takes a lag of 20 ns, loses section 2 and delivers section 3 170 ns late, once lane 0
+    # has claimed section 4 too, so it is expected 55 cycles after the last stamp. With its headers
+    # at hand its second compare finds section 3. Where its position's header has to be read, it
+    # goes to the head first and claims section 3 again, so the case is refused.
+    period = 0.904224
+    deliveries = [_delivery(0, k, 100.0 * k) for k in range(5)]
+    deliveries += [_delivery(1, 0, 20.0), _delivery(1, 1, 120.0), _delivery(1, 3, 470.0)]
+    with pytest.raises(AmbiguousOrder, match="header read"):
+        combine(TopConfig(lane_enable=0x3), period, deliveries, trials=0)
+    pool = Pool(TopConfig(lane_enable=0x3), period)
+    pool.run(deliveries)
+    assert sorted(pool.ring[3].added) == [0, 1] and pool.jump_calls and not pool.stamp_calls
