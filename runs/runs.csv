@@ -117,3 +117,4 @@ pool-5e,ebd53a1 (jump and two-cycle evidence),ulc_top,final,-46.9 (flow),-629.3,
 pool-5f,8c743c1 (carry-select stamp and time differences),ulc_top,final,-22.2 (flow),-214.7,not read,not read,+28.4 (SS flow),not recorded,not run,87472 (synthesized),101984,not read
 pool-5g,d0e6c24 (registered claim requests),ulc_top,cts,-125.2 (flow; stopped),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
 pool-5h,bde74fe (insert list declared ahead of the lanes),ulc_top,final,-79.9 (flow),-181.1,not read,not read,+24.3 (SS flow),not recorded,not run,90824 (synthesized),101984,not read
+pool-5i,45220d3 (head checks from the key register),ulc_top,final,+13.6 (flow),0.0,+144.9 (flow),+144.9 (flow),+12.4 (FF flow),not recorded,0 (router),84235 (synthesized),101984,not read
