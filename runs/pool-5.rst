@@ -143,3 +143,47 @@ from the routed paths before the next change.
 Removing the incoming-key check took 6,600 cells from the synthesized top
 (90,824 on bde74fe, 84,235 on 45220d3), and with it the last path that
 missed.
+
+Sign-off run pool-5
+-------------------
+
+The top's build of pool-5i was taken over on the main checkout at 4c5b5b9,
+whose RTL, constraints and flow equal 45220d3's, so its content stamps held
+and only the hand-off ran. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - result
+   * - ``signoff run signoff/ulc_lane.toml``
+     - 4c5b5b9
+     - SIGNOFF PASS, 28 checks; setup +27.5 ps, hold +9.6 ps (lane run 20)
+   * - ``make own-checks``
+     - 4c5b5b9
+     - OWN CHECKS FAIL on the flat timing figures alone; the scan, four-state,
+       latency, tracker, high-water, claim-pair, no-slip, pin-order and M7
+       checks and their self tests passed
+   * - ``signoff run signoff/ulc_top.toml --record``
+     - 1e3ad6e
+     - SIGNOFF PASS, 29 checks; setup +18.8 ps at SS (``tail_ptr`` to
+       ``rec_busy``), hold +11.4 ps (shift, FF), IR 0.96%, 147.1 mW,
+       DRC 0 on 258 rules, 83,721 cells of its own, lines 98.3%, branches
+       97.8%, mutants 28 of 30 and 18 of 20
+
+The flat timing across both levels missed hold in two places::
+
+    FAIL hold/func/fast/ring_clk -8.4 ps at u_ring_node.cfg_send[67]$_DFFE_PP_/SI
+    FAIL hold/shift/typ/scan_clk -1.2 ps at u_lane1/u_ring_node.cfg_core[104]$_SDFFE_PP0P_/D
+    FAIL hold/shift/fast/scan_clk -20.6 ps at u_lane1/u_ring_node.cfg_core[29]$_SDFFE_PP0P_/D
+
+The shift-mode path runs inside lane 1 from its ring_clk pin (scan_clk at the
+pin after 316 ps at FF) to its core_clk pin (399 ps), an 83 ps skew against
+the 55 ps that the lane's hold repair allows for. The top's scan legs are
+matched on the mean over the four lanes' pins, and lane 1's core_clk pin hangs
+on a leaf buffer of 66 ps. Mending it needs a lane layout repaired for the
+wider skew, or legs matched for each lane, and both sign-offs again, which did
+not fit this run. The functional ring_clk miss at the top's own ring node
+does not show in the top's sign-off, which reads the lanes' views; the
+difference was not traced.
