@@ -20,6 +20,8 @@ STAMP_MODULUS = 1 << 16
 STAMP_BAND = 8
 STAMP_MARGIN = 2
 ENTRY_CYCLES = 4096
+STAMP_LIFE_CYCLES = 16384
+OLD_CLEAR_CYCLES = 12288
 STEADY_GAP_NS = 1000.0
 
 
@@ -106,10 +108,12 @@ class Entry:
 
 @dataclass
 class View:
-    """What a search sees of the claims so far: the latest claimed times and the last stamp."""
+    """What a search sees of the claims so far: the latest claimed times, the last stamp and
+    whether the pool is old, so that no header's stamp counts."""
     latest: dict
     last: object               # Entry of the last header claim that was not an insert, or None
-    forgotten: bool = False
+    forgotten: bool = False    # the latest claimed times are forgotten
+    old: bool = False
 
 
 @dataclass
@@ -188,6 +192,19 @@ class Pool:
         self.refused_inserts = []
         self.joins = []          # (lane, ring index, ns) of every join
         self.forgotten_at = -math.inf
+        self.lag_at = [0.0] * 4  # ns of a lane's last lag measurement or head claim other than an insert
+        self.aged_lag = [None] * 4   # the lag that each lane forgot last
+        self.lag_calls = 0
+        self.last_calls = 0
+        self.old_calls = 0
+
+        # old pool: the mark's time and head position, the first ring index that can still be the
+        # tail, and every time at which the pool became old or young again
+        self.old = False
+        self.old_mark = None
+        self.old_head = 0
+        self.old_scan = 0
+        self.old_edges = []
 
     @property
     def age_ns(self):
@@ -197,16 +214,22 @@ class Pool:
     def forget_ns(self):
         return FORGET_CYCLES * self.core_period_ns
 
+    @property
+    def life_ns(self):
+        return STAMP_LIFE_CYCLES * self.core_period_ns
+
     def rejoin(self, lane: int, when: float = 0.0):
         """A lane that enters the expected set searches from the oldest section in the pool,
         with no look-ahead limit, until one of its descriptors is placed. Its position is the
         section that the tail sends as it enters, so only the sections sent after that push it."""
         self.now = max(self.now, when)
+        self._age_lags(when)
         self._free_until(when)
         self.rejoining.add(lane)
         self.walks.pop(lane, None)
         self.pushed.discard(lane)
         self.lag[lane] = None
+        self.aged_lag[lane] = None
         self.entry_end[lane] = None
         self.cleared[lane] = when
         self.position[lane] = self.freed
@@ -256,11 +279,70 @@ class Pool:
         self.last_claim = when
 
     def latest_at(self, when: float):
-        """T of every eAxC and the last stamp as a descriptor at the given time sees them: all
-        unset after FORGET_CYCLES without a header claim."""
+        """T of every eAxC and the last stamp as a descriptor at the given time sees them. The
+        latest claimed times are unset after FORGET_CYCLES without a header claim, and the last
+        stamp STAMP_LIFE_CYCLES after its own claim, which inserts do not restart."""
+        old = self._old_at(when)
+        last = self.last_entry
+        if last is not None and when - last.first_time >= self.life_ns:
+            last = None
         if self.last_claim is None or when - self.last_claim > self.forget_ns:
-            return View({}, None, True)
-        return View(self.latest, self.last_entry)
+            return View({}, last, True, old)
+        return View(self.latest, last, False, old)
+
+    # old pool
+
+    def _old_at(self, when: float):
+        """Whether the pool is old at the given time, from the sections sent by then. The pool
+        turns old when the tail section's stamp is STAMP_LIFE_CYCLES old, and it is young again
+        once the tail has passed the head position of that moment, within OLD_CLEAR_CYCLES of it.
+        Otherwise it takes the mark again from the head position of that time."""
+        ring = self.ring
+        while True:
+            if self.old:
+                last = ring[self.old_head - 1]
+                if last.sent_ns is None or last.sent_ns > when:
+                    return True
+                passed = last.sent_ns
+                if passed - self.old_mark < OLD_CLEAR_CYCLES * self.core_period_ns:
+                    self.old = False
+                    self.old_scan = self.old_head
+                    self.old_edges.append(passed)
+                else:
+                    self._mark_old(passed, self.old_head)
+                continue
+            index = self.old_scan
+            if index >= len(ring):
+                return False
+            entry = ring[index]
+            since = entry.first_time
+            if index > 0 and ring[index - 1].sent_ns is not None:
+                since = max(since, ring[index - 1].sent_ns)
+            aged = max(since, entry.stamp + self.life_ns)
+            sent = entry.sent_ns if entry.sent_ns is not None else math.inf
+            if aged < sent and aged <= when:
+                self._mark_old(aged, index + 1)
+                self.old_edges.append(aged)
+                continue
+            if sent > when:
+                return False
+            self.old_scan = index + 1
+
+    def _mark_old(self, when: float, head: int):
+        """The pool is old from the given time until the tail passes the head position then."""
+        while head < len(self.ring) and self.ring[head].first_time <= when:
+            head += 1
+        self.old = True
+        self.old_mark = when
+        self.old_head = head
+
+    def _old_near(self, when: float):
+        """Whether the pool turns old or young within margin_ns of the given time."""
+        if any(abs(when - edge) < self.margin_ns for edge in self.old_edges[-2:]):
+            return True
+        if self.old or self.old_scan >= len(self.ring):
+            return False
+        return abs(self.ring[self.old_scan].stamp + self.life_ns - when) < self.margin_ns
 
     # stamps and lags
 
@@ -274,11 +356,30 @@ class Pool:
         return when - self.lag[lane]
 
     def _measure(self, lane: int, entry: Entry, when: float):
-        """A placement by key, also in an insert: the lane takes the section's timing, its entry
-        claims end and it has no mark pending."""
-        self.lag[lane] = self._wrap(when - entry.stamp)
-        self.entry_end[lane] = None
+        """A placement by key, also in an insert: the lane has no mark pending, and unless the
+        pool is old it takes the section's timing and its entry claims end. Returns whether the
+        lane measured a lag."""
         self.cleared[lane] = when
+        self.entry_end[lane] = None
+        if self._old_at(when):
+            return False
+        self.lag[lane] = self._wrap(when - entry.stamp)
+        self.lag_at[lane] = when
+        self.rejoining.discard(lane)
+        return True
+
+    def _age_lags(self, when: float):
+        """A lag is forgotten STAMP_LIFE_CYCLES after its last measurement or head claim, and
+        the lane then searches as one without a lag."""
+        for lane, lag in enumerate(self.lag):
+            if lag is not None and when - self.lag_at[lane] >= self.life_ns:
+                self.aged_lag[lane] = self.lag[lane]
+                self.lag[lane] = None
+                self.entry_end[lane] = None
+                self.rejoining.add(lane)
+                walk = self.walks.pop(lane, None)
+                if walk is not None:
+                    self.walk_log.append((lane, walk, walk.count, "lag"))
 
     def _later(self, entry: Entry, expected: float, fork):
         difference = self._wrap(entry.stamp - expected) / self.core_period_ns
@@ -423,8 +524,8 @@ class Pool:
         lane = delivery.lane
         key = delivery.section.key.as_tuple()
         when = delivery.time
-        deep = lane in self.rejoining
         self.now = when
+        self._age_lags(when)
 
         # a lane whose position is at a section that the pool sends moves to the next one
         reach = self._free_until(when)
@@ -443,16 +544,9 @@ class Pool:
         # a pushed lane walks and joins, but never inserts, because its section may have been sent
         if lane in self.walks:
             decision = self._walk_on(delivery, key, position, view)
-        elif deep:
-            def search(first, sent, seen):
-                return self._decide(key, first, sent, seen.latest, pushed)
-            decision = self._timing_calls(delivery, search, start, reach, view)
         else:
-            expected = self._expected(lane, when)
-
-            def search(first, sent, seen):
-                return self._settle(lambda fork: self._step(key, first, sent, seen, pushed, lane, expected, fork))
-            decision = self._timing_calls(delivery, search, start, reach, view)
+            decision = self._search(delivery, key, start, reach, view, pushed)
+            self._lag_calls(delivery, key, start, reach, view, pushed, decision)
             if decision[0] == "walk":
                 decision = self._walk_from(delivery, key, position, view)
         waits = decision[1] == "walk"
@@ -474,6 +568,7 @@ class Pool:
                 if mark is not None:
                     self.entry_end[lane] = when + ENTRY_CYCLES * self.core_period_ns
             self.cleared[lane] = when
+            self.lag_at[lane] = when
             entry = Entry(key, delivery.section, when, {lane: delivery}, stamp=when - self.lag[lane],
                           mark=mark, mark_on=mark_on, mark_open=mark_open)
             self.ring.append(entry)
@@ -494,7 +589,6 @@ class Pool:
             entry.added[lane] = delivery
             self.joins.append((lane, place, when))
             self._measure(lane, entry, when)
-            self.rejoining.discard(lane)
             self._check_age(entry, lane)
         elif kind == "add":
             entry = self.ring[place]
@@ -502,7 +596,6 @@ class Pool:
             entry.added[lane] = delivery
             self._measure(lane, entry, when)
             self.position[lane] = place + 1
-            self.rejoining.discard(lane)
             self.pushed.discard(lane)
             self._check_age(entry, lane)
         else:
@@ -512,9 +605,56 @@ class Pool:
                 # a lane that went to the head in place of its walk walks on from there
                 self.walks[lane] = Walk(when, 0, None, len(self.ring), head=len(self.ring))
 
+    def _search(self, delivery: Delivery, key, start: int, reach: int, view: View, pushed: bool):
+        """The decision of a lane that does not walk."""
+        lane = delivery.lane
+        when = delivery.time
+        if lane in self.rejoining:
+            def search(first, sent, seen):
+                return self._decide(key, first, sent, seen.latest, pushed)
+            return self._timing_calls(delivery, search, start, reach, view)
+        expected = self._expected(lane, when)
+
+        def search(first, sent, seen):
+            return self._settle(lambda fork: self._step(key, first, sent, seen, pushed, lane, expected, fork))
+        return self._timing_calls(delivery, search, start, reach, view)
+
+    def _lag_calls(self, delivery: Delivery, key, start: int, reach: int, view: View, pushed: bool, decision):
+        """Counts a descriptor whose decision changes where a lag that ends within margin_ns of
+        it ends on the other side."""
+        counts = ("free_calls", "stamp_calls", "jump_calls", "forget_calls", "last_calls", "old_calls",
+                  "either_words")
+        for lane in range(len(self.lag)):
+            if abs(delivery.time - self.lag_at[lane] - self.life_ns) >= self.margin_ns:
+                continue
+            if self.lag[lane] is None and self.aged_lag[lane] is None:
+                continue
+            kept = self.lag[lane], lane in self.rejoining, self.entry_end[lane]
+            saved = {name: getattr(self, name) for name in counts}
+            either, settle = list(self.either), dict(self.settle)
+            if self.lag[lane] is None:
+                self.lag[lane] = self.aged_lag[lane]
+                self.rejoining.discard(lane)
+            else:
+                self.lag[lane] = None
+                self.rejoining.add(lane)
+            other = self._search(delivery, key, start, reach, view, pushed)
+            for name, value in saved.items():
+                setattr(self, name, value)
+            self.either, self.settle = either, settle
+            self.lag[lane], self.entry_end[lane] = kept[0], kept[2]
+            if kept[1]:
+                self.rejoining.add(lane)
+            else:
+                self.rejoining.discard(lane)
+            if other != decision:
+                self.lag_calls += 1
+                return
+
     def _timing_calls(self, delivery: Delivery, search, start: int, reach: int, view: View):
         """The search's outcome, with a count of the descriptors whose outcome hangs on when the
-        pool sends a section or forgets the latest claimed times."""
+        pool sends a section, forgets the latest claimed times or the last stamp, or turns old or
+        young."""
         lane = delivery.lane
         when = delivery.time
         decision = search(start, self.freed, view)
@@ -531,9 +671,17 @@ class Pool:
             else:
                 self.free_calls += 1
         if self.last_claim is not None and abs(when - self.last_claim - self.forget_ns) < self.margin_ns:
-            other = View(self.latest, self.last_entry) if view.forgotten else View({}, None, True)
+            other = View(self.latest if view.forgotten else {}, view.last, not view.forgotten, view.old)
             if search(start, self.freed, other) != decision:
                 self.forget_calls += 1
+        if self.last_entry is not None and abs(when - self.last_entry.first_time - self.life_ns) < self.margin_ns:
+            other = View(view.latest, self.last_entry if view.last is None else None, view.forgotten, view.old)
+            if search(start, self.freed, other) != decision:
+                self.last_calls += 1
+        if self._old_near(when):
+            other = View(view.latest, view.last, view.forgotten, not view.old)
+            if search(start, self.freed, other) != decision:
+                self.old_calls += 1
         return decision
 
     # insert
@@ -621,7 +769,7 @@ class Pool:
                         compared = not walking
                         if compared and joined is None and (entry.key[4] == key[4]
                                                             and earlier(time, section_time(entry.key))
-                                                            or self._later(entry, expected, fork)):
+                                                            or not view.old and self._later(entry, expected, fork)):
                             evidence.add(cycle + 2)
                         if compares == LOOK_AHEAD:
                             fourth = cycle
@@ -970,6 +1118,15 @@ def combine(config: TopConfig, core_period_ns: float, deliveries, rejoins=(), ji
     if pool.forget_calls:
         raise AmbiguousOrder(f"{pool.forget_calls} descriptors reach the head within {pool.margin_ns} ns "
                              "of the time at which the latest claimed time is forgotten")
+    if pool.last_calls:
+        raise AmbiguousOrder(f"{pool.last_calls} descriptors are decided within {pool.margin_ns} ns of the time "
+                             "at which the last stamp is forgotten")
+    if pool.lag_calls:
+        raise AmbiguousOrder(f"{pool.lag_calls} descriptors are decided within {pool.margin_ns} ns of the time "
+                             "at which a lane's lag is forgotten")
+    if pool.old_calls:
+        raise AmbiguousOrder(f"{pool.old_calls} descriptors are decided within {pool.margin_ns} ns of the time "
+                             "at which the pool turns old or young")
     return pool
 
 

@@ -881,3 +881,85 @@ def test_pool_lane_ahead_of_the_last_stamp_with_its_section_among_its_compares_i
     pool = Pool(TopConfig(lane_enable=0x3), period)
     pool.run(deliveries)
     assert sorted(pool.ring[3].added) == [0, 1] and pool.jump_calls and not pool.stamp_calls
+
+
+# Lifetimes of stamps, lags and inserts
+
+def test_pool_last_stamp_is_forgotten_16384_cycles_after_its_claim():
+    # Lane 0 claims section 0, and lane 1 inserts section 1 10,000 cycles later. The insert keeps
+    # neither the last stamp nor its lifetime, so the last stamp is gone 16,384 cycles after the
+    # claim, while the latest claimed time of the eAxC stays for 65,536 cycles.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3, age_limit=300), period), [0, 0])
+    pool.run([_spread(0, 0, 0.0), _spread(1, 0, 1.0)])
+    pool._insert(_spread(1, 1, 10000 * period), (1, 1), pool.position[1])
+    assert pool.latest_at(16380 * period).last is pool.ring[0]
+    view = pool.latest_at(16390 * period)
+    assert view.last is None and view.latest == {0: section_time(pool.ring[0].key)}
+
+
+def test_pool_claims_after_an_idle_gap_of_32768_to_65535_cycles():
+    # One burst of eight one-PRB sections, eAxC 0 to 7, 37,583 idle cycles, then a second burst.
+    # The last stamp of the first burst is forgotten, so lane 0 claims the second burst at the head
+    # rather than taking a stamp that old, which reads as later, as evidence of a loss.
+    period = 0.904224
+    pool = Pool(TopConfig(lane_enable=0xF), period)
+    offsets = (0.0, 20.0, 11.0, 3.0)
+    gap = 37583 * period
+    deliveries = [_spread(lane, k, 1854.0 + 12.0 * k + (gap if k >= 8 else 0.0) + offsets[lane])
+                  for k in range(16) for lane in range(4)]
+    pool.run(deliveries)
+    assert [e.key[5] for e in pool.ring] == list(range(16))
+    assert all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring)
+    assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_turns_old_while_the_tail_stamp_is_16384_cycles_old():
+    # Lane 1 is expected but silent, and the age limit (beyond the register's range, in place of a
+    # MAC stall) holds each section for 20,000 cycles (18.1 us). Lane 0 claims a section every
+    # microsecond up to 15 us. The pool is old from 16,384 cycles (14.8 us) after section 0's
+    # stamp. The tail passes the head position of that moment, after section 14, 17 us later, so
+    # the pool is marked again at the head after section 15, which the tail passes 1 us later.
+    period = 0.904224
+    pool = Pool(TopConfig(lane_enable=0x3, age_limit=20000), period)
+    pool.rejoining = {0}
+    pool.lag[1] = 0.0
+    pool.run([_spread(0, k, 1000.0 * k) for k in range(16)])
+    states = []
+    for when in (16000.0, 31000.0, 32600.0, 34000.0):
+        pool._free_until(when)
+        states.append(pool.latest_at(when).old)
+    assert states == [True, True, True, False]
+    assert pool.old_edges == [pytest.approx(16384 * period), pytest.approx(pool.ring[15].sent_ns)]
+    assert pool.old_mark == pytest.approx(pool.ring[14].sent_ns) and pool.old_head == 16
+
+
+def test_pool_old_pool_gives_no_stamp_evidence_and_measures_no_lag():
+    # Lane 2 is expected but silent and the age limit holds every section 20,000 cycles, so the
+    # pool is old from about 14.8 us on. Lane 1 runs 650 ns behind lane 0 and 20 ns further from
+    # 16 us, where its placements measure no lag. Lane 0 loses section 170. Lane 1's compares with
+    # sections 171 to 174, stamped later than its expected stamp, give no evidence in the old pool,
+    # so it walks rather than insert section 170.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7, age_limit=20000), period), [0, 650, None])
+    deliveries = []
+    for k in range(180):
+        deliveries.append(_delivery(1, k, 100.0 * k + 650.0 + (20.0 if k >= 160 else 0.0)))
+        if k != 170:
+            deliveries.append(_delivery(0, k, 100.0 * k))
+    pool.run(deliveries)
+    assert pool.lag[1] == pytest.approx(650.0)
+    assert not pool.insert_log
+    assert [(lane, walk.start) for lane, walk, _, _ in pool.walk_log] + \
+        [(lane, walk.start) for lane, walk in pool.walks.items()] == [(1, 17670.0)]
+
+
+def test_pool_lag_is_forgotten_16384_cycles_after_its_last_measurement():
+    # Lane 1 stops after ten sections, while lane 0 claims on for 20 us. Lane 1's lag is gone
+    # 16,384 cycles after its last placement, and lane 0 keeps its own through its head claims.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), period), [0, 20])
+    deliveries = [_delivery(0, k, 100.0 * k) for k in range(200)]
+    deliveries += [_delivery(1, k, 100.0 * k + 20.0) for k in range(10)]
+    pool.run(deliveries)
+    assert pool.lag == [0.0, None] and 1 in pool.rejoining
