@@ -98,7 +98,8 @@ class Entry:
     passed: dict = field(default_factory=dict)    # lane -> time
     late: dict = field(default_factory=dict)      # lane -> list of late PRB indices
     close: dict = field(default_factory=dict)     # lane -> PRBs that arrive at the age limit
-    stand: object = None       # for an insert, the inserting lane's position
+    stand: object = None       # for an insert, its anchor: the inserting lane's position
+    entry: bool = False        # an entry insert, made by a lane without a lag
     sent_ns: object = None     # when the pool has sent it
     stamp: float = 0.0         # ns: the claiming lane's descriptor less its lag
     mark: object = None        # the lane whose entry mark the header may carry
@@ -194,6 +195,7 @@ class Pool:
         self.forgotten_at = -math.inf
         self.lag_at = [0.0] * 4  # ns of a lane's last lag measurement or head claim other than an insert
         self.aged_lag = [None] * 4   # the lag that each lane forgot last
+        self.entry_inserted = [False] * 4
         self.lag_calls = 0
         self.last_calls = 0
         self.old_calls = 0
@@ -231,6 +233,7 @@ class Pool:
         self.lag[lane] = None
         self.aged_lag[lane] = None
         self.entry_end[lane] = None
+        self.entry_inserted[lane] = False
         self.cleared[lane] = when
         self.position[lane] = self.freed
 
@@ -365,6 +368,7 @@ class Pool:
             return False
         self.lag[lane] = self._wrap(when - entry.stamp)
         self.lag_at[lane] = when
+        self.entry_inserted[lane] = False
         self.rejoining.discard(lane)
         return True
 
@@ -455,8 +459,9 @@ class Pool:
 
     def _decide(self, key, start: int, sent: int, latest, pushed=False):
         """Where the descriptor of a lane without a lag goes from its position: ("add", index),
-        ("claim", ring length) or ("drop", "head"). The search has no look-ahead limit and the
-        model never cuts it short, so it always covers the pool from the position. sent: how many
+        also to join an insert of its key, ("claim", ring length) or ("drop", "head"). The search
+        has no look-ahead limit and the model never cuts it short, so it always covers the pool
+        from the position, and the insert list adds only inserts behind it. sent: how many
         sections the pool has sent. A section counts among the last four sent once the pool starts
         to send its header, which it does as soon as the section before it is sent. Keys refuse a
         claim at the head, and so do times: never one earlier than the latest claimed time of the
@@ -467,6 +472,9 @@ class Pool:
         for index in range(start, len(ring)):
             if ring[index].key == key:
                 return "add", index
+        joined = next((index for index in live if ring[index].key == key), None)
+        if joined is not None:
+            return "add", joined
 
         time = section_time(key)
         last_key = self.last_key.get(key[4]) if latest else None
@@ -555,6 +563,8 @@ class Pool:
             decision = "drop", None
         elif decision[0] == "insert":
             decision = self._insert(delivery, key, position)
+        elif decision[0] == "entry":
+            decision = self._insert(delivery, key, position, entry=True)
         if decision[0] == "pass":
             return
 
@@ -606,13 +616,17 @@ class Pool:
                 self.walks[lane] = Walk(when, 0, None, len(self.ring), head=len(self.ring))
 
     def _search(self, delivery: Delivery, key, start: int, reach: int, view: View, pushed: bool):
-        """The decision of a lane that does not walk."""
+        """The decision of a lane that does not walk. A lane without a lag that may claim at the
+        head while another expected lane has a lag makes its one entry insert there instead."""
         lane = delivery.lane
         when = delivery.time
         if lane in self.rejoining:
             def search(first, sent, seen):
                 return self._decide(key, first, sent, seen.latest, pushed)
-            return self._timing_calls(delivery, search, start, reach, view)
+            decision = self._timing_calls(delivery, search, start, reach, view)
+            if decision[0] == "claim" and not self.entry_inserted[lane] and self._others_timed(lane, when):
+                return ("refuse", None) if self._refused(key, self.freed, view.latest) else ("entry", None)
+            return decision
         expected = self._expected(lane, when)
 
         def search(first, sent, seen):
@@ -621,7 +635,7 @@ class Pool:
 
     def _lag_calls(self, delivery: Delivery, key, start: int, reach: int, view: View, pushed: bool, decision):
         """Counts a descriptor whose decision changes where a lag that ends within margin_ns of
-        it ends on the other side."""
+        it ends on the other side: its own lane's, or another lane's, which decides entry inserts."""
         counts = ("free_calls", "stamp_calls", "jump_calls", "forget_calls", "last_calls", "old_calls",
                   "either_words")
         for lane in range(len(self.lag)):
@@ -688,7 +702,8 @@ class Pool:
 
     def _live_inserts(self):
         """The insert list: an insert leaves it once the pool sends it or every expected lane's
-        position has passed the section at which the inserting lane stood."""
+        position has passed its anchor, the section at which the inserting lane stood, or for an
+        entry insert the insert itself."""
         lanes = self.expected(self.now)
         self.inserts = [index for index in self.inserts if index >= self.freed
                         and not all(self.position[lane] > self.ring[index].stand for lane in lanes)]
@@ -811,13 +826,18 @@ class Pool:
                 or len(self._live_inserts()) >= INSERTS
                 or (sent_time is not None and earlier(section_time(key), sent_time)))
 
-    def _insert(self, delivery: Delivery, key, position: int):
+    def _insert(self, delivery: Delivery, key, position: int, entry=False):
         """The lane claims a header for its section at the head and keeps its position. The
-        insert moves neither the latest claimed time nor the last claimed key of its eAxC."""
+        insert moves neither the latest claimed time nor the last claimed key of its eAxC. An
+        entry insert of a lane without a lag is anchored at its own header."""
         lane = delivery.lane
-        self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery}, stand=position,
-                               stamp=delivery.time - self.lag[lane]))
-        self.inserts.append(len(self.ring) - 1)
+        index = len(self.ring)
+        lag = self.lag[lane] if self.lag[lane] is not None else 0.0
+        self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery},
+                               stand=index if entry else position, stamp=delivery.time - lag, entry=entry))
+        if entry:
+            self.entry_inserted[lane] = True
+        self.inserts.append(index)
         self.insert_log.append((lane, len(self.ring) - 1, delivery.time))
         self._claimed(delivery.time)
         return "pass", None

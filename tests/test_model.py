@@ -485,13 +485,14 @@ def _spread(lane, k, when):
     return delivery
 
 
-def test_pool_lane_entering_ahead_marks_its_claims_and_the_lanes_behind_insert_then_take_its_timing():
+def test_pool_lane_entering_ahead_makes_an_entry_insert_then_marks_its_claims():
     # Lanes 0, 1 and 3 are in step, and lane 2 enters 250 ns ahead of them at 5 us. Its first
-    # section 53 is later than every time claimed of its eAxC, so lane 2 claims at the head with
-    # lag 0 and, as the other lanes have a lag, marks its claims. Lane 0's searches for sections 51
-    # and 52 reach the head, where the last stamp carries lane 2's mark and lane 0 has a mark
-    # pending, so it inserts them and lanes 1 and 3 join. Lane 0 then finds 53 by key and takes a
-    # lag of 250 ns, and every later section carries all four lanes.
+    # section 53 is later than every time claimed of its eAxC and the other lanes have a lag, so
+    # lane 2 makes its entry insert of 53 and keeps its position. Its search for 54 finds nothing
+    # again, so it claims 54 at the head with lag 0 and marks its claims. Lane 0 claims 51 after its
+    # own last claim, and inserts 52 on lane 2's marked claim, lanes 1 and 3 joining each. The three
+    # lanes join the entry insert of 53 and take lane 2's timing, so every section from 53 carries
+    # all four lanes and none is sent twice.
     pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 2, None, 4])
     pool.rejoining = {2}
     offsets = {0: 0.0, 1: 2.0, 2: -250.0, 3: 4.0}
@@ -500,9 +501,11 @@ def test_pool_lane_entering_ahead_marks_its_claims_and_the_lanes_behind_insert_t
     pool.run(deliveries, rejoins=[(5000.0, 2)])
     order = [e.key[5] for e in pool.ring]
     assert order[50:56] == [50, 53, 51, 54, 52, 55]
-    assert all(e.mark == 2 and e.mark_on for e in pool.ring if 2 in e.added and e.first_time == e.added[2].time)
-    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(0, 51), (0, 52)]
-    assert sorted(lane for lane, _, _ in pool.joins) == [1, 1, 3, 3]
+    assert pool.ring[51].entry and pool.ring[51].mark is None
+    assert all(e.mark == 2 and e.mark_on for e in pool.ring
+               if 2 in e.added and e.first_time == e.added[2].time and not e.entry)
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(2, 53), (0, 52)]
+    assert sorted(order) == sorted(set(order))
     assert [round(lag) for lag in pool.lag] == [250, 252, 0, 254]
     assert all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring if e.key[5] >= 53)
     assert pool.counters.section_drops == [0, 0, 0, 0]
@@ -537,33 +540,37 @@ def test_pool_leading_lane_claims_after_the_first_claim_of_another_lane():
 
 
 def test_pool_entry_claims_end_after_4096_cycles():
-    # Lane 0 enters while lane 1 has a lag, so its claims in the 4,096 cycles from its first carry
-    # its entry mark. Once they end it still claims at the head, because the mark is its own. A
-    # lane alone after core reset never marks its claims.
+    # Lane 0 enters while lane 1 has a lag, so its first section is its entry insert, and its
+    # claims in the 4,096 cycles from its first claim carry its entry mark. Once they end it still
+    # claims at the head, because the mark is its own. A lane alone after core reset never marks
+    # its claims.
     period = 0.904224
     pool = Pool(TopConfig(lane_enable=0x3), period)
     pool.rejoining = {0}
     pool.lag[1] = 0.0
     pool.run([_spread(0, k, 100.0 * k) for k in range(50)])
-    assert [e.mark_on for e in pool.ring] == [100.0 * k < 4096 * period for k in range(50)]
-    assert not pool.insert_log and pool.counters.section_drops == [0, 0, 0, 0]
+    assert pool.ring[0].entry and pool.ring[0].mark is None
+    assert [e.mark_on for e in pool.ring[1:]] == [100.0 * k < 100.0 + 4096 * period for k in range(1, 50)]
+    assert [index for _, index, _ in pool.insert_log] == [0] and pool.counters.section_drops == [0, 0, 0, 0]
     alone = Pool(TopConfig(lane_enable=0x1), period)
     alone.run([_spread(0, k, 100.0 * k) for k in range(50)])
     assert all(e.mark is None for e in alone.ring)
 
 
 def test_pool_mark_pending_ends_with_a_placement_by_key():
-    # Lanes 0 and 1 are in step, and lane 2 enters 50 ns ahead of them and delivers section 5
-    # alone. Its claim carries its entry mark, but lane 0 finds section 5 by key before its search
-    # for section 6 reaches the head, so it has no mark pending there and claims.
+    # Lanes 0 and 1 are in step, and lane 2 enters 50 ns ahead of them and delivers sections 4 and
+    # 5 alone. Section 4 is its entry insert, which lanes 0 and 1 join, and its claim of section 5
+    # carries its entry mark. Lane 0 finds section 5 by key before its search for section 6
+    # reaches the head, so it has no mark pending there and claims.
     pool = _in_step(Pool(TopConfig(lane_enable=0x7), 0.904224), [0, 2, None, None])
     pool.rejoining = {2}
     deliveries = [_spread(lane, k, 100.0 * k + lane) for k in range(8) for lane in range(2)]
-    deliveries.append(_spread(2, 5, 450.0))
-    pool.run(deliveries, rejoins=[(420.0, 2)])
-    assert [e.key[5] for e in pool.ring] == list(range(8)) and not pool.insert_log
-    assert pool.ring[5].mark == 2 and pool.ring[5].mark_on and pool.ring[6].mark is None
-    assert [sorted(e.added) for e in pool.ring] == [[0, 1]] * 5 + [[0, 1, 2]] + [[0, 1]] * 2
+    deliveries += [_spread(2, 4, 350.0), _spread(2, 5, 450.0)]
+    pool.run(deliveries, rejoins=[(320.0, 2)])
+    assert [e.key[5] for e in pool.ring] == list(range(8))
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(2, 4)]
+    assert pool.ring[4].entry and pool.ring[5].mark == 2 and pool.ring[5].mark_on and pool.ring[6].mark is None
+    assert [sorted(e.added) for e in pool.ring] == [[0, 1]] * 4 + [[0, 1, 2]] * 2 + [[0, 1]] * 2
     assert pool.lag[0] == pytest.approx(50.0) and pool.counters.section_drops == [0, 0, 0, 0]
 
 
@@ -963,3 +970,52 @@ def test_pool_lag_is_forgotten_16384_cycles_after_its_last_measurement():
     deliveries += [_delivery(1, k, 100.0 * k + 20.0) for k in range(10)]
     pool.run(deliveries)
     assert pool.lag == [0.0, None] and 1 in pool.rejoining
+
+
+def test_pool_lane_without_a_lag_after_a_long_pause_makes_an_entry_insert():
+    # Lanes 0 and 1 are level before a pause of 20 us, and lane 1 is 27 ns (30 cycles) behind
+    # after it. Lane 0 loses the first section after the pause, X of eAxC 7. Lane 1's lag is
+    # forgotten, so it does not take lane 0's claims as level with X from a lag 30 cycles short.
+    # It makes an entry insert of X, finds Y by key and takes its lag there.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), period), [0, 2])
+    deliveries = []
+    for k in range(30):
+        when = 11.0 * k + (20000.0 if k >= 10 else 0.0)
+        for lane in range(2):
+            if lane == 0 and k == 10:
+                continue
+            delivery = _spread(lane, k, when + (2.0 if k < 10 else 27.0) * lane)
+            delivery.section.key.eaxc = 7 if k == 10 else k % 7
+            deliveries.append(delivery)
+    pool.run(deliveries)
+    order = [e.key[5] for e in pool.ring]
+    assert all(sorted(e.added) == [0, 1] for e in pool.ring if e.key[5] != 10)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+    assert order == list(range(10)) + [11, 12] + [10] + list(range(13, 30))
+    assert pool.ring[12].entry and sorted(pool.ring[12].added) == [1] and pool.lag[1] == pytest.approx(27.0)
+
+
+def test_pool_lane_entering_behind_the_leading_link_makes_an_entry_insert():
+    # Lane 2 runs 300 ns behind lane 0, and lane 1 enters 250 ns behind it. Lane 0 loses section
+    # 30, the only one of eAxC 7, which is lane 1's first. Lane 1 makes an entry insert of it,
+    # keeps its position, finds section 31 by key and takes its lag of 250 ns, so it sends none of
+    # its sections twice. Lane 2 joins the entry insert.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), period), [0, None, 300.0])
+    pool.rejoining = {1}
+    deliveries = []
+    for k in range(60):
+        for lane, offset in ((0, 0.0), (1, 250.0), (2, 300.0)):
+            if (lane == 1 and k < 30) or (lane == 0 and k == 30):
+                continue
+            delivery = _spread(lane, k, 100.0 * k + offset)
+            delivery.section.key.eaxc = 7 if k == 30 else k % 7
+            deliveries.append(delivery)
+    pool.run(deliveries, rejoins=[(2950.0, 1)])
+    order = [e.key[5] for e in pool.ring]
+    assert all(sorted(e.added) == [0, 1, 2] for e in pool.ring if e.key[5] > 30)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+    assert sorted(order) == list(range(60)) and order[30:33] == [31, 32, 30]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30)]
+    assert pool.ring[32].entry and sorted(pool.ring[32].added) == [1, 2] and pool.lag[1] == pytest.approx(250.0)
