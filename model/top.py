@@ -701,12 +701,17 @@ class Pool:
     # insert
 
     def _live_inserts(self):
-        """The insert list: an insert leaves it once the pool sends it or every expected lane's
-        position has passed its anchor, the section at which the inserting lane stood, or for an
-        entry insert the insert itself."""
+        """The insert list: an insert leaves it once the pool sends it or every expected lane has
+        added to it or has a position past its anchor, the section at which the inserting lane
+        stood, or for an entry insert the insert itself."""
         lanes = self.expected(self.now)
-        self.inserts = [index for index in self.inserts if index >= self.freed
-                        and not all(self.position[lane] > self.ring[index].stand for lane in lanes)]
+
+        def listed(index):
+            entry = self.ring[index]
+            if index < self.freed or entry.stand < self.freed:
+                return False
+            return not all(lane in entry.added or self.position[lane] > entry.stand for lane in lanes)
+        self.inserts = [index for index in self.inserts if listed(index)]
         return self.inserts
 
     def _step(self, key, start: int, sent: int, view: View, pushed: bool, lane: int, expected: float, fork):

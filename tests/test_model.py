@@ -632,17 +632,18 @@ def test_pool_match_at_the_next_compare_goes_before_an_insert():
 
 
 def test_pool_lane_at_the_head_joins_an_insert_of_its_key_before_claiming():
-    # Lane 0 delivers X after B and C, lanes 1 and 2 before B. Lane 1 inserts X on B's later time
-    # and lane 2 joins. Lane 0's position is already at the head when X comes, and as X is still
-    # in the insert list it joins rather than claims X again, and measures its lag there.
+    # Lane 0 delivers X after B and C, lanes 1 and 2 before B. Lane 1 inserts X on B's later time.
+    # Lane 0's position is already at the head when X comes, and as lane 2 has not yet joined, X
+    # is still in the insert list, so lane 0 joins rather than claims X again, and measures its
+    # lag there. Lane 2 joins last.
     pool = _in_step(Pool(TopConfig(lane_enable=0x7), 0.904224), [0, 50, 110])
     orders = {0: (0, 2, 3, 1), 1: (0, 1, 2, 3), 2: (0, 1, 2, 3)}
-    offsets = {0: [0.0, 100.0, 200.0, 290.0], 1: [50.0, 150.0, 250.0, 350.0], 2: [110.0, 210.0, 310.0, 410.0]}
+    offsets = {0: [0.0, 100.0, 200.0, 290.0], 1: [50.0, 150.0, 250.0, 350.0], 2: [110.0, 310.0, 410.0, 510.0]}
     deliveries = [_timed(lane, k, offsets[lane][n], symbol=k) for lane in range(3) for n, k in enumerate(orders[lane])]
     pool.run(deliveries)
     assert [e.key[5] for e in pool.ring] == [0, 2, 1, 3]
     assert [(lane, index) for lane, index, _ in pool.insert_log] == [(1, 2)]
-    assert [(lane, index) for lane, index, _ in pool.joins] == [(2, 2), (0, 2)]
+    assert [(lane, index) for lane, index, _ in pool.joins] == [(0, 2), (2, 2)]
     assert sorted(pool.ring[2].added) == [0, 1, 2] and pool.lag[0] == pytest.approx(190.0)
     assert pool.counters.section_drops == [0, 0, 0, 0]
 
@@ -1019,3 +1020,27 @@ def test_pool_lane_entering_behind_the_leading_link_makes_an_entry_insert():
     assert sorted(order) == list(range(60)) and order[30:33] == [31, 32, 30]
     assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30)]
     assert pool.ring[32].entry and sorted(pool.ring[32].added) == [1, 2] and pool.lag[1] == pytest.approx(250.0)
+
+
+def test_pool_frame_of_seven_sections_lost_on_the_leading_link_is_inserted_whole():
+    # Lane 1 leads the others by 1 us and loses one frame of seven sections of eAxC 6. The lagging
+    # lanes stand at one position for all seven. Lane 0 inserts each, lanes 2 and 3 join, and each
+    # insert leaves the list once all three have added to it, so the fifth to seventh are not
+    # refused on a full list.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), period), [1000.0, 0.0, 1005.0, 1010.0])
+    deliveries = []
+    for k in range(30):
+        for lane in range(4):
+            lost = 10 <= k < 17
+            if lane == 1 and lost:
+                continue
+            delivery = _timed(lane, k, 30.0 * k + (0.0 if lane == 1 else 1000.0 + 5.0 * lane),
+                              symbol=9 if lost else k % 14, frame=90 if lost else 1)
+            delivery.section.key.eaxc = 6 if lost else k % 6
+            deliveries.append(delivery)
+    pool.run(deliveries)
+    inserted = [pool.ring[index].key[5] for _, index, _ in pool.insert_log]
+    assert inserted == list(range(10, 17)) and not pool.refused_inserts
+    assert all(sorted(pool.ring[index].added) == [0, 2, 3] for _, index, _ in pool.insert_log)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
