@@ -178,6 +178,8 @@ module ulc_deskew_pool (
   logic [3:0][11:0]      lane_hdr;
   logic [3:0][11:0]      lane_position;
   logic [3:0]            lane_claim_insert;
+  logic [3:0]            lane_claim_entry;
+  logic [3:0]            lane_insert_placed;
   logic [3:0]            lane_insert_hit;
   logic [3:0][11:0]      lane_insert_hdr;
   logic [3:0]            lane_insert_refused;
@@ -209,10 +211,21 @@ module ulc_deskew_pool (
   logic [3:0]  head_later;
   logic        head_insert;
 
-  // Stamp of the last header claim that was not an insert, with its entry
-  // mark, forgotten with the latest claimed times
+  // Stamp of the last header claim that was not an insert of a lane with a
+  // lag, with its entry mark, forgotten 16,384 cycles after that claim, so that no stamp
+  // compared with it is 32,768 or more cycles away
   logic [16:0] last_stamp;
   logic        last_known;
+  logic [13:0] last_age;
+
+  // The pool is old while its oldest section's stamp may be 16,384 cycles
+  // old or more, which only a long MAC stall brings about. The lanes then
+  // use no header stamp, since a 16-bit stamp that old can read as recent.
+  logic        pool_old;
+  logic        tail_aged;
+  logic [11:0] old_until;
+  logic [13:0] old_count;
+  logic [15:0] tail_stamp_age;
   logic [3:0]  claim_granted_q;
   logic [3:0]  foreign_mark;
   logic [3:0]  lane_timed;
@@ -224,6 +237,7 @@ module ulc_deskew_pool (
 
   logic [INSERTS-1:0]       insert_valid;
   logic [INSERTS-1:0][11:0] insert_at;
+  logic [INSERTS-1:0]       insert_entry;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     ulc_pool_lane u_lane (
@@ -266,6 +280,7 @@ module ulc_deskew_pool (
       .tail_stamp             (tail_stamp),
       .last_stamp             (last_stamp),
       .last_known             (last_known),
+      .stamps_usable          (!pool_old),
       .foreign_mark           (foreign_mark[lane]),
       .others_timed           (others_timed[lane]),
       .timed_out              (lane_timed[lane]),
@@ -275,7 +290,10 @@ module ulc_deskew_pool (
       .insert_refused         (lane_insert_refused[lane]),
       .insert_valid           (insert_valid),
       .insert_at              (insert_at),
+      .insert_entry           (insert_entry),
       .claim_insert           (lane_claim_insert[lane]),
+      .claim_entry            (lane_claim_entry[lane]),
+      .insert_placed          (lane_insert_placed[lane]),
       .claim_header           (claim_header[lane]),
       .claim_key              (claim_key[lane]),
       .claim_stamp            (claim_stamp[lane]),
@@ -376,16 +394,20 @@ module ulc_deskew_pool (
   end
 
   // Inserts: sections missing from the pool that a lagging lane claimed at
-  // the head. An entry stays until every expected lane has passed the
-  // section at which the inserting lane stood, so that no lane still to
-  // deliver the section makes a second copy of it.
+  // the head. An entry stays until every expected lane has inserted or
+  // joined it or passed the section at which the inserting lane stood, so
+  // that no lane still to deliver the section makes a second copy of it. A
+  // lane without a lag claims as an insert too, anchored at its own header.
   logic [INSERTS-1:0][57:0] insert_key;
   logic [INSERTS-1:0][11:0] insert_anchor;
+  logic [INSERTS-1:0][3:0]  insert_joined;
   logic [INSERTS-1:0]       insert_done;
   logic [1:0]               insert_slot;
   logic                     insert_full;
   logic                     insert_claim;
   logic                     insert_claim_q;
+  logic                     entry_claim_q;
+  logic                     stamp_claim_q;
   logic [3:0]               insert_block;
   logic [3:0]               claim_request;
 
@@ -468,7 +490,8 @@ module ulc_deskew_pool (
       anchor_distance = insert_anchor[e] - live_base;
       passed = 1'b1;
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_expected[lane] && 12'(lane_progress[lane] - live_base) <= anchor_distance) begin
+        if (lane_expected[lane] && !insert_joined[e][lane] &&
+            12'(lane_progress[lane] - live_base) <= anchor_distance) begin
           passed = 1'b0;
         end
       end
@@ -480,8 +503,10 @@ module ulc_deskew_pool (
     if (core_rst) begin
       insert_valid   <= '0;
       insert_claim_q <= 1'b0;
+      entry_claim_q  <= 1'b0;
     end else begin
       insert_claim_q <= insert_claim;
+      entry_claim_q  <= insert_claim && lane_claim_entry[header_winner];
       for (int e = 0; e < INSERTS; e++) begin
         if (insert_valid[e] && insert_done[e]) begin
           insert_valid[e] <= 1'b0;
@@ -494,7 +519,23 @@ module ulc_deskew_pool (
     if (insert_claim) begin
       insert_at[insert_slot]     <= header_addr;
       insert_key[insert_slot]    <= claim_key[header_winner];
-      insert_anchor[insert_slot] <= lane_position[header_winner];
+      insert_anchor[insert_slot] <= lane_claim_entry[header_winner] ? header_addr : lane_position[header_winner];
+      insert_entry[insert_slot]  <= lane_claim_entry[header_winner];
+    end
+  end
+
+  // Lanes in each insert, from the claim and from each lane's placement
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < INSERTS; e++) begin
+      if (insert_claim && insert_slot == 2'(e)) begin
+        insert_joined[e] <= claim_header_granted;
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_insert_placed[lane] && lane_hdr[lane] == insert_at[e]) begin
+            insert_joined[e][lane] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -764,25 +805,79 @@ module ulc_deskew_pool (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       latest_known <= '0;
-      last_known   <= 1'b0;
       claim_idle   <= '0;
     end else if (header_claim_q) begin
       if (!insert_claim_q) begin
         latest_known[head_eaxc] <= 1'b1;
-        last_known              <= 1'b1;
       end
       claim_idle <= '0;
     end else begin
       claim_idle <= claim_idle + 16'd1;
       if (claim_idle == 16'hFFFF) begin
         latest_known <= '0;
-        last_known   <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (header_claim_q && !insert_claim_q) begin
+    if (core_rst) begin
+      last_known <= 1'b0;
+      last_age   <= '0;
+    end else if (stamp_claim_q) begin
+      last_known <= 1'b1;
+      last_age   <= '0;
+    end else if (last_known) begin
+      last_age <= last_age + 14'd1;
+      if (last_age == '1) begin
+        last_known <= 1'b0;
+      end
+    end
+  end
+
+  // Old pool: marked from the tail section's stamp, and cleared once the
+  // tail has passed every section claimed before the mark, if that took
+  // less than 12,288 cycles. Sections enter the ring in claim order, so
+  // the rest were claimed since and their stamps are younger than 16,384
+  // cycles even with a lag of 4,095.
+  assign tail_stamp_age = now - tail_stamp[15:0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      tail_aged <= 1'b0;
+      pool_old  <= 1'b0;
+      old_until <= '0;
+      old_count <= '0;
+    end else begin
+      tail_aged <= tail_section_valid && tail_stamp_age[15:14] != 2'b00;
+      if (!pool_old) begin
+        if (tail_aged) begin
+          pool_old  <= 1'b1;
+          old_until <= head_ptr;
+          old_count <= '0;
+        end
+      end else begin
+        if (old_count != '1) begin
+          old_count <= old_count + 14'd1;
+        end
+        if (old_until == live_base || 12'(old_until - live_base) > 12'(head_ptr - live_base)) begin
+          if (old_count[13:12] == 2'b11) begin
+            old_until <= head_ptr;
+            old_count <= '0;
+          end else begin
+            pool_old <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A lane without a lag inserts with a marked stamp, which stands as the
+  // last stamp like any marked claim, so that lanes behind it insert their
+  // sections rather than pass it
+  assign stamp_claim_q = header_claim_q && (!insert_claim_q || entry_claim_q);
+
+  always_ff @(posedge core_clk) begin
+    if (stamp_claim_q) begin
       last_stamp <= head_word[88:72];
     end
     claim_granted_q <= claim_header_granted;
@@ -794,7 +889,7 @@ module ulc_deskew_pool (
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       others_timed[lane] = (lane_timed & lane_expected & ~(4'b1 << lane)) != '0;
-      foreign_mark[lane] = header_claim_q && !insert_claim_q && head_word[88] && !claim_granted_q[lane];
+      foreign_mark[lane] = stamp_claim_q && head_word[88] && !claim_granted_q[lane];
     end
   end
 

@@ -8,7 +8,10 @@
 // Where the four compares fail otherwise, the lane walks on towards the head.
 // A lane that has just entered the expected set has no lag: it searches from
 // the oldest section for as long as it takes, and claims at the head only a
-// section that cannot be in the pool. The packer builds a word of three REs
+// section that cannot be in the pool, the first one as an insert while other
+// lanes have a lag, so that its next search finds its own sections and
+// measures its lag. A lag is forgotten 16,384 cycles after it was last
+// measured or confirmed by a claim at the head. The packer builds a word of three REs
 // from every one and a half beats, and up to six words wait in a FIFO whose
 // head is offered to the pipe of its address.
 module ulc_pool_lane (
@@ -55,6 +58,7 @@ module ulc_pool_lane (
   input  logic [16:0]       tail_stamp,
   input  logic [16:0]       last_stamp,
   input  logic              last_known,
+  input  logic              stamps_usable,
   input  logic              foreign_mark,
   input  logic              others_timed,
   output logic              timed_out,
@@ -66,7 +70,10 @@ module ulc_pool_lane (
   input  logic              insert_refused,
   input  logic [3:0]        insert_valid,
   input  logic [3:0][11:0]  insert_at,
+  input  logic [3:0]        insert_entry,
   output logic              claim_insert,
+  output logic              claim_entry,
+  output logic              insert_placed,
 
   // Claims
   output logic              claim_header,
@@ -438,6 +445,14 @@ module ulc_pool_lane (
   logic        claim_taken;
   logic        stamp_ahead;
   logic        jump_now;
+  logic        step_usable;
+  logic        place_usable;
+  logic        cand_entry;
+  logic        place_entry;
+  logic [13:0] lag_age;
+  logic        entry_claim;
+  logic        entry_inserting;
+  logic        entry_inserted;
 
   assign timed           = lag_known && !deep;
 
@@ -454,6 +469,11 @@ module ulc_pool_lane (
   assign claim_stamp     = {(!lag_known && others_timed) || entry_window != '0, expect_stamp};
   assign timed_out       = lag_known;
 
+  // A lane without a lag makes its first claim at the head an insert while
+  // another lane has a lag, since its link may lag one that lost the section
+  assign entry_claim     = !lag_known && others_timed && !entry_inserted;
+  assign claim_entry     = entry_inserting;
+
   assign sync_point  = tail_section_valid ? tail_section : tail_ptr;
   assign pos_stale   = behind_tail(pos, tail_ptr, used) && !(tail_section_valid && pos == tail_section);
   assign cand_stale  = behind_tail(cand, tail_ptr, used) && !(tail_section_valid && cand == tail_section);
@@ -467,9 +487,11 @@ module ulc_pool_lane (
     // Each key source is compared with the lane's key at once, and only the
     // match bit of the source that holds the candidate is picked.
     cand_insert = 1'b0;
+    cand_entry  = 1'b0;
     for (int e = 0; e < 4; e++) begin
       if (insert_valid[e] && insert_at[e] == cand) begin
         cand_insert = 1'b1;
+        cand_entry  = insert_entry[e];
       end
     end
     cand_known = 1'b1;
@@ -683,7 +705,7 @@ module ulc_pool_lane (
   // compared is registered first, so the time compare stays off the
   // candidate's paths
   assign step_later = step_pending && later_same(step_key, key[26:0]);
-  assign step_after = step_pending && timed &&
+  assign step_after = step_pending && timed && step_usable &&
                       stamp_after(step_stamp[15:0], expect_stamp);
 
   // The pool compares a new key with the inserts two cycles after its
@@ -746,10 +768,12 @@ module ulc_pool_lane (
           if ((key_fresh || (timed && step_pending)) && !claim_header_full && !search_overflow) begin
             // The insert compare of the new key, or the evidence of the
             // compare just made, is a cycle away
-          end else if (timed && insert_hit && !claim_header_full && !search_overflow) begin
+          end else if (insert_hit && !claim_header_full && !search_overflow) begin
             join_now = 1'b1;
           end else if (timed && (stamp_behind || step_missing) && !pushed && !claim_header_full &&
                        !search_lost && !search_overflow) begin
+            insert_now = 1'b1;
+          end else if (entry_claim && may_claim && !claim_header_full) begin
             insert_now = 1'b1;
           end else if (claim_header_full || !may_claim) begin
             drop_now  = 1'b1;
@@ -840,8 +864,12 @@ module ulc_pool_lane (
       pushed       <= 1'b0;
       lag          <= '0;
       lag_known    <= 1'b0;
+      lag_age      <= '0;
       entry_window <= '0;
       lag_take     <= 1'b0;
+      entry_inserting <= 1'b0;
+      entry_inserted  <= 1'b0;
+      insert_placed   <= 1'b0;
       mark_pending <= 1'b0;
       stamp_ahead  <= 1'b0;
       claim_taken  <= 1'b0;
@@ -869,6 +897,7 @@ module ulc_pool_lane (
       step_pending <= step_now && !skip_now && !walk && !deep;
       step_key     <= cand_key;
       step_stamp   <= cand_stamp;
+      step_usable  <= stamps_usable;
       step_missing <= step_later || step_after;
 
       // Expected stamp of the descriptor, and whether the last claim at the
@@ -885,21 +914,39 @@ module ulc_pool_lane (
       lag_take   <= placed_match || placed_late;
       place_time  <= desc_time;
       place_stamp <= cand_stamp;
+      place_usable <= stamps_usable;
+      // An entry insert's stamp is its lane's own count, with no lag
+      place_entry  <= cand_entry;
       // The count runs one a cycle, so this is the next cycle's now less the lag
       now_less_lag <= now + 16'd1 - lag;
       if (entry_window != '0) begin
         entry_window <= entry_window - 12'd1;
       end
-      if (lag_take) begin
-        lag          <= place_time - place_stamp[15:0];
-        lag_known    <= 1'b1;
-        entry_window <= '0;
+      if (lag_age != '1) begin
+        lag_age <= lag_age + 14'd1;
+      end
+      if (lag_take && place_usable && !place_entry) begin
+        lag            <= place_time - place_stamp[15:0];
+        lag_known      <= 1'b1;
+        lag_age        <= '0;
+        entry_window   <= '0;
+        entry_inserted <= 1'b0;
+      end
+
+      // A lag that has not been measured or confirmed for 16,384 cycles may
+      // have drifted out of the band, so an idle lane forgets it
+      if (lag_known && lag_age == '1 && state == L_IDLE && !sec_valid) begin
+        lag_known      <= 1'b0;
+        entry_inserted <= 1'b0;
       end
 
       // A lane without a lag takes its first claim's timing, a cycle after
       // the grant, and marks its claims for a while so that lanes behind it
       // insert rather than pass them
       claim_taken <= claim_header_granted && !inserting;
+      if (claim_taken) begin
+        lag_age <= '0;
+      end
       if (claim_taken && !lag_known) begin
         lag          <= '0;
         lag_known    <= 1'b1;
@@ -910,7 +957,7 @@ module ulc_pool_lane (
       // stamp until the lane is next placed by key or claims
       if (foreign_mark) begin
         mark_pending <= 1'b1;
-      end else if (lag_take || claim_taken) begin
+      end else if (lag_take || claim_taken || (placed_now && inserting)) begin
         mark_pending <= 1'b0;
       end
       // Beat counters
@@ -1040,6 +1087,7 @@ module ulc_pool_lane (
           end
           if (insert_now) begin
             inserting <= 1'b1;
+            entry_inserting <= !timed;
             deciding  <= 1'b0;
             deciding_late <= 1'b0;
           end
@@ -1061,6 +1109,7 @@ module ulc_pool_lane (
       if (state == L_SEARCH && new_keep && !slot_free) begin
         search_lost <= 1'b1;
       end
+      insert_placed <= placed_now && (joining || inserting || (!claim_header_granted && !cand_at_head && cand_insert));
       if (placed_now) begin
         discard <= search_lost || (new_keep && !slot_free);
         if (search_lost || (new_keep && !slot_free)) begin
@@ -1084,9 +1133,15 @@ module ulc_pool_lane (
           open   <= placed_open && !(close_valid && close_hdr == cand);
           stored <= (close_valid && close_hdr == cand) ? close_stored : cand_stored;
         end
-        deep   <= 1'b0;
+        // An entry insert keeps the lane's search from the oldest section
+        deep   <= deep && entry_inserting;
         walk   <= 1'b0;
         after_open <= 1'b0;
+        if (entry_inserting) begin
+          entry_inserted <= 1'b1;
+          restart        <= 1'b1;
+        end
+        entry_inserting <= 1'b0;
       end
 
       // A placed lane whose word finds the buffer full sits out the rest of
@@ -1101,11 +1156,15 @@ module ulc_pool_lane (
       if (drop_now && deep && head_drop && !search_lost && !search_overflow) begin
         restart <= 1'b1;
       end
+      if (drop_now && entry_inserting) begin
+        restart <= 1'b1;
+      end
       if (drop_now) begin
         deciding  <= 1'b0;
         deciding_late <= 1'b0;
         joining   <= 1'b0;
         inserting <= 1'b0;
+        entry_inserting <= 1'b0;
         section_drop <= 1'b1;
         state <= (in_section && !(smp_valid && smp_sec_last)) ? L_DROP : L_IDLE;
       end
@@ -1125,6 +1184,7 @@ module ulc_pool_lane (
         deciding  <= 1'b0;
         deciding_late <= 1'b0;
         inserting <= 1'b0;
+        entry_inserting <= 1'b0;
         joining   <= 1'b0;
         in_insert <= 1'b0;
         search_lost <= 1'b0;
