@@ -3131,6 +3131,136 @@ def leader_lost_frame_backpressure(seed=LEADER_LOST_SEEDS[0], name="leader_lost_
     return case
 
 
+# Requirement runs of long pauses, of a lane that enters behind a loss and of a long frame lost at
+# the leading lane
+def idle_bytes(cycles):
+    """Idle bytes on a link at line rate that last the given count of core cycles."""
+    return int(cycles * CORE_PERIOD_NS * LINE_RATE_BYTES_PER_NS)
+
+
+def claim_gap(wanted, after):
+    """Core cycles between the first claims of the sections at after - 1 and after."""
+    return (wanted[after].claims()[0].time - wanted[after - 1].claims()[0].time) / CORE_PERIOD_NS
+
+
+PAUSE_BURST = 8
+PAUSE_CYCLES = 37583
+
+
+def burst_frames(case, frame_id, first, bursts, idle):
+    """Bursts of eight frames back to back, each one section of one PRB of eAxC 0 to 7 in turn, at
+    successive symbol times, with idle bytes after each burst but the last."""
+    times = symbol_sequence(*first, PAUSE_BURST * bursts)
+    for burst in range(bursts):
+        for eaxc in range(PAUSE_BURST):
+            subframe, slot, symbol = next(times)
+            number = PAUSE_BURST * burst + eaxc
+            plan_frame = FramePlan(eaxc, frame_id, subframe, slot, symbol,
+                                   [SectionPlan(0x300 + number, case.rng.randint(0, 272), 1)])
+            if eaxc == PAUSE_BURST - 1 and burst < bursts - 1:
+                plan_frame.gap_after = idle
+            case.add_frame(plan_frame)
+
+
+def check_every_lane(case, wanted, count):
+    if len(wanted) != count or any(sorted(w.lanes) != [0, 1, 2, 3] for w in wanted):
+        raise ValueError(f"{case.name}: the links deliver {len(wanted)} sections, "
+                         f"{sum(1 for w in wanted if len(w.lanes) < 4)} of them to fewer than four lanes")
+
+
+def pause_after_burst(seed=211, name="pause_after_burst"):
+    """Links at 0 ppm, lane 0 leading and lanes 3, 2 and 1 1, 4 and 7 words behind it, AGE_LIMIT
+    at its reset value. A burst of eight one-PRB sections of eAxC 0 to 7 back to back, then all
+    links idle for 37,583 core cycles (34 us), then a second such burst. Every section must be
+    sent once as the sum of all four lanes."""
+    case = leader_case(name, seed, 0, 0, lag_words=(7, 4, 1))
+    burst_frames(case, 0x81, (3, 0, 4), 2, idle_bytes(PAUSE_CYCLES))
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_every_lane(case, wanted, 2 * PAUSE_BURST)
+    case.notes.append(f"{claim_gap(wanted, PAUSE_BURST):.0f} core cycles between the claims of "
+                      "the two bursts")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+PAUSE_DRIFT_SPREAD_WORDS = 400
+PAUSE_DRIFT_NEAREST_WORDS = 10
+PAUSE_DRIFT_CYCLES = (34000, 64000)
+
+
+def pause_after_burst_drift(seed=213, name="pause_after_burst_drift"):
+    """As pause_after_burst with the links at up to 100 ppm from nominal, a leading link drawn by
+    the seed and the others 10 to 400 words behind it, and a pause of 34,000 to 64,000 core
+    cycles. Every section must be sent once as the sum of all four lanes."""
+    rng = random.Random(seed)
+    leader = rng.randrange(4)
+    lags = [rng.randint(PAUSE_DRIFT_NEAREST_WORDS, PAUSE_DRIFT_SPREAD_WORDS) for _ in range(3)]
+    case = leader_case(name, seed, leader, 0, lag_words=lags)
+    case.rx_period = [WORD_NS * (1 + rng.uniform(-100, 100) * 1e-6) for _ in range(4)]
+    # the links drift by up to 13 ns against each other over the pause, which the model follows
+    case.jitter_ns = 3.0
+    cycles = rng.randint(*PAUSE_DRIFT_CYCLES)
+    burst_frames(case, 0x82, (7, 1, 3), 2, idle_bytes(cycles))
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_every_lane(case, wanted, 2 * PAUSE_BURST)
+    starts = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+    ppm = ", ".join(f"{(WORD_NS / p - 1) * 1e6:+.0f}" for p in case.rx_period)
+    case.notes.append(f"links start {starts} words after link {leader}, at {ppm} ppm; "
+                      f"{claim_gap(wanted, PAUSE_BURST):.0f} core cycles between the claims of the bursts")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+STALL_NS = 36000.0
+STALL_DRAIN_NS = 1000.0
+
+
+def pause_after_stall(seed=215, name="pause_after_stall"):
+    """Links as in pause_after_burst. mac_ready goes low as the first burst of eight one-PRB
+    sections starts and stays low for 36 us, so the burst waits in the pool, and the links stay
+    idle until 1 us after the stall, when the pool has sent it. Then the second burst follows.
+    Every section must be sent once as the sum of all four lanes."""
+    case = leader_case(name, seed, 0, 0, lag_words=(7, 4, 1))
+    burst_frames(case, 0x83, (1, 1, 6), 2, 0)
+    case.start_sequence()
+    go_links(case)
+    case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
+    case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
+    low_from = GO
+    low_to = low_from + STALL_NS
+    second = nominal_starts(case, 0)[PAUSE_BURST]
+    idle = idle_bytes((low_to + STALL_DRAIN_NS - second) / CORE_PERIOD_NS)
+    for link in range(4):
+        case.link_frames[link][PAUSE_BURST - 1].gap_after = idle
+    case.ready_low = [(low_from, low_to)]
+    case.wait(low_from)
+    case.mac_ready(0)
+    case.wait(low_to)
+    case.mac_ready(1)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_every_lane(case, wanted, 2 * PAUSE_BURST)
+    case.notes.append(f"{claim_gap(wanted, PAUSE_BURST):.0f} core cycles between the claims of "
+                      "the two bursts")
+    settle_requirement(case, wanted, refused)
+    held = case.records[PAUSE_BURST - 1].deadline_ns
+    if not low_to < held < low_to + STALL_DRAIN_NS + OUTPUT_SLACK_NS:
+        raise ValueError(f"{case.name}: the first burst is due at {held:.0f} ns, the stall ends at {low_to:.0f} ns")
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
 REQUIRED_BUILDERS = {
     "entering_lane_repeat": entering_lane_repeat,
     "leader_loss_two": leader_loss_two,
@@ -3140,6 +3270,9 @@ REQUIRED_BUILDERS = {
     "leader_reset_gap": leader_reset_gap,
     "leader_reset_start": leader_reset_start,
     "leader_lost_frame_backpressure": leader_lost_frame_backpressure,
+    "pause_after_burst": pause_after_burst,
+    "pause_after_burst_drift": pause_after_burst_drift,
+    "pause_after_stall": pause_after_stall,
 }
 REQUIRED_BUILDERS.update({
     f"leader_lost_frame_backpressure_seed{seed}":
