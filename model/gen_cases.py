@@ -3261,6 +3261,81 @@ def pause_after_stall(seed=215, name="pause_after_stall"):
     return case
 
 
+ENTERING_BEFORE = 10
+ENTERING_AFTER = 24
+ENTERING_DRAIN_NS = 4000.0
+ENTERING_TRAFFIC_NS = 300.0
+
+
+def entering_behind_loss(seed=217, name="entering_behind_loss"):
+    """Links at 0 ppm, AGE_LIMIT 3100 and LANE_ENABLE 0xD. Lane 3 leads, lanes 0 and 2 are 118
+    words behind it and lane 1, which is left out, 95 words. Ten frames of one or two sections
+    of 1 to 4 PRBs, then idle until the pool has sent them. LANE_ENABLE is then written 0xF, and
+    300 ns later 24 frames of one section of 1 to 3 PRBs follow at line rate. The first of them,
+    of one PRB and the only frame of eAxC 7, carries a wrong ecpriPcid on link 3. Every section
+    must be sent once, the lost one as the sum of lanes 0 to 2 and every later one as the sum of
+    all four lanes."""
+    case = leader_case(name, seed, 3, 118, lag_words=(0, -23, 0))
+    case.top_config.lane_enable = 0xD
+    rng = case.rng
+    times = itertools.chain(symbol_sequence(5, 0, 2, ENTERING_BEFORE), symbol_sequence(5, 0, 12, ENTERING_AFTER))
+    for number in range(ENTERING_BEFORE + ENTERING_AFTER):
+        subframe, slot, symbol = next(times)
+        after = number - ENTERING_BEFORE
+        per_link = None
+        if after < 0:
+            eaxc = rng.randrange(7)
+            sections = []
+            for _ in range(rng.randint(1, 2)):
+                size = rng.randint(1, 4)
+                sections.append(SectionPlan(rng.randrange(0x1000), rng.randint(0, 273 - size), size))
+        elif after == 0:
+            eaxc = 7
+            sections = [SectionPlan(rng.randrange(0x1000), rng.randint(0, 272), 1)]
+            per_link = {3: wrong_pcid(eaxc)}
+        else:
+            eaxc = rng.randrange(7)
+            size = rng.randint(1, 3)
+            sections = [SectionPlan(rng.randrange(0x1000), rng.randint(0, 273 - size), size)]
+        plan_frame = FramePlan(eaxc, 0x31, subframe, slot, symbol, sections)
+        if number == ENTERING_BEFORE - 1:
+            plan_frame.gap_after = int(ENTERING_DRAIN_NS * LINE_RATE_BYTES_PER_NS)
+        case.add_frame(plan_frame, per_link)
+    case.start_sequence()
+    go_links(case)
+    case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
+    case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
+    enable_ns = nominal_starts(case, 3)[ENTERING_BEFORE] - ENTERING_TRAFFIC_NS
+    case.config_changes.append((enable_ns, 4, {"lane_enable": 0xF}))
+    case.wait(enable_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x0F)
+    case.ring_sync()
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    before = [w for w in wanted if w.first.time < enable_ns]
+    later = [w for w in wanted if w.first.time > enable_ns]
+    lost = [w for w in later if w.key[4] == 7]
+    if len(lost) != 1 or sorted(lost[0].lanes) != [0, 1, 2] \
+            or any(sorted(w.lanes) != [0, 2, 3] for w in before) \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in later if w not in lost) \
+            or len(later) != ENTERING_AFTER or case.lane_counters[-1][3].frames_dropped != 1:
+        raise ValueError(f"{case.name}: the links deliver {len(before)} sections before the write and "
+                         f"{len(later)} after it")
+    drained = max(w.lanes[lane].prb_times[-1] for w in before for lane in w.lanes)
+    if drained > enable_ns - ENTERING_DRAIN_NS / 2:
+        raise ValueError(f"{case.name}: the last section before the write ends at {drained:.0f} ns, the write "
+                         f"is at {enable_ns:.0f} ns")
+    order = [w.key for w in later]
+    position = order.index(lost[0].key)
+    case.notes.append(f"LANE_ENABLE 0xF at {enable_ns:.0f} ns; lane 1 first delivers the lost "
+                      f"{section_name(lost[0].key)} {lost[0].lanes[1].time - enable_ns:.0f} ns after the write, "
+                      f"after {section_name(order[position - 1])}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
 REQUIRED_BUILDERS = {
     "entering_lane_repeat": entering_lane_repeat,
     "leader_loss_two": leader_loss_two,
@@ -3273,6 +3348,7 @@ REQUIRED_BUILDERS = {
     "pause_after_burst": pause_after_burst,
     "pause_after_burst_drift": pause_after_burst_drift,
     "pause_after_stall": pause_after_stall,
+    "entering_behind_loss": entering_behind_loss,
 }
 REQUIRED_BUILDERS.update({
     f"leader_lost_frame_backpressure_seed{seed}":
