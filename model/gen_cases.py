@@ -3336,6 +3336,57 @@ def entering_behind_loss(seed=217, name="entering_behind_loss"):
     return case
 
 
+LONG_LOST_FRAMES = 16
+LONG_LOST_INDEX = 6
+LONG_LOST_SECTIONS = 7
+
+
+def leader_lost_long_frame(seed=219, name="leader_lost_long_frame"):
+    """Links at 0 ppm, link 1 390 words (1 us) ahead of the others, AGE_LIMIT 3100, and 16 frames
+    of one to three sections of 1 to 4 PRBs back to back, of eAxCs 0 to 7 in turn. The seventh
+    frame has seven sections, sectionIds 100 to 106 of one or two PRBs each, and carries a wrong
+    ecpriPcid on link 1. The seven must each be sent as the sum of lanes 0, 2 and 3, and every
+    other section as the sum of all four."""
+    case = leader_case(name, seed, 1, LAG_WORDS)
+    rng = case.rng
+    lost_ids = list(range(100, 100 + LONG_LOST_SECTIONS))
+    number = 0
+    for frame, (subframe, slot, symbol) in enumerate(symbol_sequence(0, 1, 2, LONG_LOST_FRAMES)):
+        eaxc = frame % 8
+        sections = []
+        per_link = None
+        if frame == LONG_LOST_INDEX:
+            start = rng.randint(0, 100)
+            for section_id in lost_ids:
+                size = rng.randint(1, 2)
+                sections.append(SectionPlan(section_id, start, size))
+                start += size
+            per_link = {1: wrong_pcid(eaxc)}
+        else:
+            for _ in range(rng.randint(1, 3)):
+                size = rng.randint(1, 4)
+                sections.append(SectionPlan(0x200 + number, rng.randint(0, 273 - size), size))
+                number += 1
+        case.add_frame(FramePlan(eaxc, 0x5A, subframe, slot, symbol, sections), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    lost = [w for w in wanted if w.key[5] in lost_ids]
+    kept = [w for w in wanted if w.key[5] not in lost_ids]
+    if len(lost) != LONG_LOST_SECTIONS or any(sorted(w.lanes) != [0, 2, 3] for w in lost) \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in kept) or case.lane_counters[-1][1].frames_dropped != 1:
+        raise ValueError(f"{case.name}: the links deliver {len(kept)} sections to every lane and "
+                         f"{len(lost)} to lanes 0, 2 and 3")
+    order = [w.key[5] for w in wanted]
+    first = order.index(lost_ids[0])
+    case.notes.append(f"lost sections placed after {order[first - 1]:#x}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
 REQUIRED_BUILDERS = {
     "entering_lane_repeat": entering_lane_repeat,
     "leader_loss_two": leader_loss_two,
@@ -3349,6 +3400,7 @@ REQUIRED_BUILDERS = {
     "pause_after_burst_drift": pause_after_burst_drift,
     "pause_after_stall": pause_after_stall,
     "entering_behind_loss": entering_behind_loss,
+    "leader_lost_long_frame": leader_lost_long_frame,
 }
 REQUIRED_BUILDERS.update({
     f"leader_lost_frame_backpressure_seed{seed}":
