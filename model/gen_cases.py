@@ -3387,6 +3387,72 @@ def leader_lost_long_frame(seed=219, name="leader_lost_long_frame"):
     return case
 
 
+DRIFT_BEFORE = 10
+DRIFT_AFTER = 16
+DRIFT_PAUSE_CYCLES = 126868
+DRIFT_PAUSE_RANGE = (100000, 160000)
+DRIFT_LAG_WORDS = 5
+DRIFT_PERIODS = (2.560256, 2.560256, 2.559744, 2.560256)
+# Seeds that fail on the RTL of 4f050db. The extra runs draw the pause, 151,084 cycles for 222
+# and 104,230 for 224.
+DRIFT_SEEDS = (221, 222, 224)
+
+
+def drift_pause_loss(seed=DRIFT_SEEDS[0], name="drift_pause_loss", drawn=False):
+    """Link 2 at +100 ppm, the other three at -100 ppm and 5 words behind it, AGE_LIMIT 3100. Ten
+    frames of one or two sections of 1 to 4 PRBs, then all links idle for 126,868 core cycles
+    (115 us), then 16 one-PRB frames at line rate. The first after the pause, the only frame of
+    eAxC 7, carries a wrong ecpriPcid on link 2. It must be sent as the sum of lanes 0, 1 and 3,
+    and every other section as the sum of all four. With drawn, the seed draws a pause of 100,000
+    to 160,000 cycles."""
+    case = leader_case(name, seed, 2, DRIFT_LAG_WORDS, lag_words=(0, 0, 0))
+    case.rx_period = list(DRIFT_PERIODS)
+    # lane 2 gains about 23 ns on the others over the pause, which the model follows
+    case.jitter_ns = 3.0
+    rng = case.rng
+    cycles = rng.randint(*DRIFT_PAUSE_RANGE) if drawn else DRIFT_PAUSE_CYCLES
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(9, 1, 2, DRIFT_BEFORE)):
+        sections = []
+        for _ in range(rng.randint(1, 2)):
+            size = rng.randint(1, 4)
+            sections.append(SectionPlan(rng.randrange(0x1000), rng.randint(0, 273 - size), size))
+        plan_frame = FramePlan(number % 7, 0xB3, subframe, slot, symbol, sections)
+        if number == DRIFT_BEFORE - 1:
+            plan_frame.gap_after = idle_bytes(cycles)
+        case.add_frame(plan_frame)
+    lost_id = None
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(0, 0, 0, DRIFT_AFTER)):
+        section = SectionPlan(rng.randrange(0x1000), rng.randint(0, 272), 1)
+        per_link = None
+        eaxc = (number - 1) % 7
+        if number == 0:
+            eaxc = 7
+            lost_id = section.section_id
+            per_link = {2: wrong_pcid(eaxc)}
+        case.add_frame(FramePlan(eaxc, 0xB4, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    lost = [w for w in wanted if w.key[4] == 7]
+    kept = [w for w in wanted if w.key[4] != 7]
+    if len(lost) != 1 or sorted(lost[0].lanes) != [0, 1, 3] or lost[0].key[5] != lost_id \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in kept) or case.lane_counters[-1][2].frames_dropped != 1:
+        raise ValueError(f"{case.name}: the links deliver {len(kept)} sections to every lane and "
+                         f"{len(lost)} to lanes 0, 1 and 3")
+    resume = next(index for index, w in enumerate(wanted) if w.key[0] == 0xB4)
+    following = next(w for w in wanted[resume:] if 2 in w.lanes)
+    lead = min(d.time for lane, d in following.lanes.items() if lane != 2) - following.lanes[2].time
+    case.notes.append(f"{claim_gap(wanted, resume):.0f} core cycles between the claims across the pause; "
+                      f"lane 2 delivers {section_name(following.key)} {lead:.1f} ns ahead of the others and "
+                      f"{lost[0].first.time - following.lanes[2].time:.1f} ns before lane 0 delivers the lost "
+                      f"{section_name(lost[0].key)}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
 REQUIRED_BUILDERS = {
     "entering_lane_repeat": entering_lane_repeat,
     "leader_loss_two": leader_loss_two,
@@ -3401,11 +3467,15 @@ REQUIRED_BUILDERS = {
     "pause_after_stall": pause_after_stall,
     "entering_behind_loss": entering_behind_loss,
     "leader_lost_long_frame": leader_lost_long_frame,
+    "drift_pause_loss": drift_pause_loss,
 }
 REQUIRED_BUILDERS.update({
     f"leader_lost_frame_backpressure_seed{seed}":
         (lambda seed=seed: leader_lost_frame_backpressure(seed, f"leader_lost_frame_backpressure_seed{seed}"))
     for seed in LEADER_LOST_SEEDS[1:]})
+REQUIRED_BUILDERS.update({
+    f"drift_pause_loss_seed{seed}": (lambda seed=seed: drift_pause_loss(seed, f"drift_pause_loss_seed{seed}", True))
+    for seed in DRIFT_SEEDS[1:]})
 BUILDERS.update(REQUIRED_BUILDERS)
 
 
