@@ -284,3 +284,13 @@ plusargs = ["+test=entering_lane_repeat", "+test=leader_loss_two", "+test=leader
             "+test=leader_lost_frame_backpressure", "+test=leader_lost_frame_backpressure +seed=2",
             "+test=leader_loss_interleaved"]
 timescale = "1ns/1ps"
+
+# Directed runs checked against the requirement after long pauses, with a lane that enters behind
+# a loss and with a long frame lost at the leading lane
+[[extra_bench]]
+top = "ulc_top_tb"
+files = ["tb/ulc_top_tb_link.sv", "tb/ulc_top_tb.sv"]
+plusargs = ["+test=pause_after_burst", "+test=pause_after_burst_drift", "+test=pause_after_stall",
+            "+test=entering_behind_loss", "+test=leader_lost_long_frame", "+test=drift_pause_loss",
+            "+test=drift_pause_loss +seed=222", "+test=drift_pause_loss +seed=224"]
+timescale = "1ns/1ps"
