@@ -402,6 +402,7 @@ module ulc_deskew_pool (
   logic [INSERTS-1:0][11:0] insert_anchor;
   logic [INSERTS-1:0][3:0]  insert_joined;
   logic [INSERTS-1:0]       insert_done;
+  logic [INSERTS-1:0]       insert_freed;
   logic [1:0]               insert_slot;
   logic                     insert_full;
   logic                     insert_claim;
@@ -474,11 +475,13 @@ module ulc_deskew_pool (
     end
   end
 
-  // Entries passed by every expected lane, or whose anchor the tail has
-  // freed, found a cycle late. Distances count from the section the tail
-  // sends, whose header is live until its last word has left. A live
-  // address is less than 2,048 words ahead of it, so bit 11 of the
-  // distance marks one the tail has passed.
+  // Entries passed or joined by every expected lane, found a cycle late.
+  // Distances count from the section the tail sends, whose header is live
+  // until its last word has left. A live address is less than 2,048 words
+  // ahead of it, so bit 11 of the distance marks one the tail has passed.
+  // An anchor that the tail has freed moves to the insert's own header,
+  // because a lagging lane may still be to join, and the entry ends once
+  // the tail has sent the insert itself.
   logic [11:0] live_base;
 
   assign live_base = tail_section_valid ? tail_section : tail_ptr;
@@ -495,7 +498,10 @@ module ulc_deskew_pool (
           passed = 1'b0;
         end
       end
-      insert_done[e] <= (passed || anchor_distance[11]) && !(insert_claim && insert_slot == 2'(e));
+      insert_done[e]  <= (passed || (anchor_distance[11] && insert_anchor[e] == insert_at[e])) &&
+                         !(insert_claim && insert_slot == 2'(e));
+      insert_freed[e] <= anchor_distance[11] && insert_anchor[e] != insert_at[e] &&
+                         !(insert_claim && insert_slot == 2'(e));
     end
   end
 
@@ -514,6 +520,11 @@ module ulc_deskew_pool (
       end
       if (insert_claim) begin
         insert_valid[insert_slot] <= 1'b1;
+      end
+    end
+    for (int e = 0; e < INSERTS; e++) begin
+      if (insert_freed[e]) begin
+        insert_anchor[e] <= insert_at[e];
       end
     end
     if (insert_claim) begin
