@@ -3131,6 +3131,328 @@ def leader_lost_frame_backpressure(seed=LEADER_LOST_SEEDS[0], name="leader_lost_
     return case
 
 
+# Requirement runs of long pauses, of a lane that enters behind a loss and of a long frame lost at
+# the leading lane
+def idle_bytes(cycles):
+    """Idle bytes on a link at line rate that last the given count of core cycles."""
+    return int(cycles * CORE_PERIOD_NS * LINE_RATE_BYTES_PER_NS)
+
+
+def claim_gap(wanted, after):
+    """Core cycles between the first claims of the sections at after - 1 and after."""
+    return (wanted[after].claims()[0].time - wanted[after - 1].claims()[0].time) / CORE_PERIOD_NS
+
+
+PAUSE_BURST = 8
+PAUSE_CYCLES = 37583
+
+
+def burst_frames(case, frame_id, first, bursts, idle):
+    """Bursts of eight frames back to back, each one section of one PRB of eAxC 0 to 7 in turn, at
+    successive symbol times, with idle bytes after each burst but the last."""
+    times = symbol_sequence(*first, PAUSE_BURST * bursts)
+    for burst in range(bursts):
+        for eaxc in range(PAUSE_BURST):
+            subframe, slot, symbol = next(times)
+            number = PAUSE_BURST * burst + eaxc
+            plan_frame = FramePlan(eaxc, frame_id, subframe, slot, symbol,
+                                   [SectionPlan(0x300 + number, case.rng.randint(0, 272), 1)])
+            if eaxc == PAUSE_BURST - 1 and burst < bursts - 1:
+                plan_frame.gap_after = idle
+            case.add_frame(plan_frame)
+
+
+def check_every_lane(case, wanted, count):
+    if len(wanted) != count or any(sorted(w.lanes) != [0, 1, 2, 3] for w in wanted):
+        raise ValueError(f"{case.name}: the links deliver {len(wanted)} sections, "
+                         f"{sum(1 for w in wanted if len(w.lanes) < 4)} of them to fewer than four lanes")
+
+
+def pause_after_burst(seed=211, name="pause_after_burst"):
+    """Links at 0 ppm, lane 0 leading and lanes 3, 2 and 1 1, 4 and 7 words behind it, AGE_LIMIT
+    at its reset value. A burst of eight one-PRB sections of eAxC 0 to 7 back to back, then all
+    links idle for 37,583 core cycles (34 us), then a second such burst. Every section must be
+    sent once as the sum of all four lanes."""
+    case = leader_case(name, seed, 0, 0, lag_words=(7, 4, 1))
+    burst_frames(case, 0x81, (3, 0, 4), 2, idle_bytes(PAUSE_CYCLES))
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_every_lane(case, wanted, 2 * PAUSE_BURST)
+    case.notes.append(f"{claim_gap(wanted, PAUSE_BURST):.0f} core cycles between the claims of "
+                      "the two bursts")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+PAUSE_DRIFT_SPREAD_WORDS = 400
+PAUSE_DRIFT_NEAREST_WORDS = 10
+PAUSE_DRIFT_CYCLES = (34000, 64000)
+
+
+def pause_after_burst_drift(seed=213, name="pause_after_burst_drift"):
+    """As pause_after_burst with the links at up to 100 ppm from nominal, a leading link drawn by
+    the seed and the others 10 to 400 words behind it, and a pause of 34,000 to 64,000 core
+    cycles. Every section must be sent once as the sum of all four lanes."""
+    rng = random.Random(seed)
+    leader = rng.randrange(4)
+    lags = [rng.randint(PAUSE_DRIFT_NEAREST_WORDS, PAUSE_DRIFT_SPREAD_WORDS) for _ in range(3)]
+    case = leader_case(name, seed, leader, 0, lag_words=lags)
+    case.rx_period = [WORD_NS * (1 + rng.uniform(-100, 100) * 1e-6) for _ in range(4)]
+    # the links drift by up to 13 ns against each other over the pause, which the model follows
+    case.jitter_ns = 3.0
+    cycles = rng.randint(*PAUSE_DRIFT_CYCLES)
+    burst_frames(case, 0x82, (7, 1, 3), 2, idle_bytes(cycles))
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_every_lane(case, wanted, 2 * PAUSE_BURST)
+    starts = ", ".join(f"{(t - GO) / WORD_NS:.0f}" for t in case.go_ns)
+    ppm = ", ".join(f"{(WORD_NS / p - 1) * 1e6:+.0f}" for p in case.rx_period)
+    case.notes.append(f"links start {starts} words after link {leader}, at {ppm} ppm; "
+                      f"{claim_gap(wanted, PAUSE_BURST):.0f} core cycles between the claims of the bursts")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+STALL_NS = 36000.0
+STALL_DRAIN_NS = 1000.0
+
+
+def pause_after_stall(seed=215, name="pause_after_stall"):
+    """Links as in pause_after_burst. mac_ready goes low as the first burst of eight one-PRB
+    sections starts and stays low for 36 us, so the burst waits in the pool, and the links stay
+    idle until 1 us after the stall, when the pool has sent it. Then the second burst follows.
+    Every section must be sent once as the sum of all four lanes."""
+    case = leader_case(name, seed, 0, 0, lag_words=(7, 4, 1))
+    burst_frames(case, 0x83, (1, 1, 6), 2, 0)
+    case.start_sequence()
+    go_links(case)
+    case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
+    case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
+    low_from = GO
+    low_to = low_from + STALL_NS
+    second = nominal_starts(case, 0)[PAUSE_BURST]
+    idle = idle_bytes((low_to + STALL_DRAIN_NS - second) / CORE_PERIOD_NS)
+    for link in range(4):
+        case.link_frames[link][PAUSE_BURST - 1].gap_after = idle
+    case.ready_low = [(low_from, low_to)]
+    case.wait(low_from)
+    case.mac_ready(0)
+    case.wait(low_to)
+    case.mac_ready(1)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    check_every_lane(case, wanted, 2 * PAUSE_BURST)
+    case.notes.append(f"{claim_gap(wanted, PAUSE_BURST):.0f} core cycles between the claims of "
+                      "the two bursts")
+    settle_requirement(case, wanted, refused)
+    held = case.records[PAUSE_BURST - 1].deadline_ns
+    if not low_to < held < low_to + STALL_DRAIN_NS + OUTPUT_SLACK_NS:
+        raise ValueError(f"{case.name}: the first burst is due at {held:.0f} ns, the stall ends at {low_to:.0f} ns")
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+ENTERING_BEFORE = 10
+ENTERING_AFTER = 24
+ENTERING_DRAIN_NS = 4000.0
+ENTERING_TRAFFIC_NS = 300.0
+
+
+def entering_behind_loss(seed=217, name="entering_behind_loss"):
+    """Links at 0 ppm, AGE_LIMIT 3100 and LANE_ENABLE 0xD. Lane 3 leads, lanes 0 and 2 are 118
+    words behind it and lane 1, which is left out, 95 words. Ten frames of one or two sections
+    of 1 to 4 PRBs, then idle until the pool has sent them. LANE_ENABLE is then written 0xF, and
+    300 ns later 24 frames of one section of 1 to 3 PRBs follow at line rate. The first of them,
+    of one PRB and the only frame of eAxC 7, carries a wrong ecpriPcid on link 3. Every section
+    must be sent once, the lost one as the sum of lanes 0 to 2 and every later one as the sum of
+    all four lanes."""
+    case = leader_case(name, seed, 3, 118, lag_words=(0, -23, 0))
+    case.top_config.lane_enable = 0xD
+    rng = case.rng
+    times = itertools.chain(symbol_sequence(5, 0, 2, ENTERING_BEFORE), symbol_sequence(5, 0, 12, ENTERING_AFTER))
+    for number in range(ENTERING_BEFORE + ENTERING_AFTER):
+        subframe, slot, symbol = next(times)
+        after = number - ENTERING_BEFORE
+        per_link = None
+        if after < 0:
+            eaxc = rng.randrange(7)
+            sections = []
+            for _ in range(rng.randint(1, 2)):
+                size = rng.randint(1, 4)
+                sections.append(SectionPlan(rng.randrange(0x1000), rng.randint(0, 273 - size), size))
+        elif after == 0:
+            eaxc = 7
+            sections = [SectionPlan(rng.randrange(0x1000), rng.randint(0, 272), 1)]
+            per_link = {3: wrong_pcid(eaxc)}
+        else:
+            eaxc = rng.randrange(7)
+            size = rng.randint(1, 3)
+            sections = [SectionPlan(rng.randrange(0x1000), rng.randint(0, 273 - size), size)]
+        plan_frame = FramePlan(eaxc, 0x31, subframe, slot, symbol, sections)
+        if number == ENTERING_BEFORE - 1:
+            plan_frame.gap_after = int(ENTERING_DRAIN_NS * LINE_RATE_BYTES_PER_NS)
+        case.add_frame(plan_frame, per_link)
+    case.start_sequence()
+    go_links(case)
+    case.builds = [build_link(case.link_frames[n], case.pause_before[n]) for n in range(4)]
+    case.times = [case.word_times(n, case.builds[n]) for n in range(4)]
+    enable_ns = nominal_starts(case, 3)[ENTERING_BEFORE] - ENTERING_TRAFFIC_NS
+    case.config_changes.append((enable_ns, 4, {"lane_enable": 0xF}))
+    case.wait(enable_ns)
+    case.ring_write(NODE_TOP, 0x00, 0x0F)
+    case.ring_sync()
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    before = [w for w in wanted if w.first.time < enable_ns]
+    later = [w for w in wanted if w.first.time > enable_ns]
+    lost = [w for w in later if w.key[4] == 7]
+    if len(lost) != 1 or sorted(lost[0].lanes) != [0, 1, 2] \
+            or any(sorted(w.lanes) != [0, 2, 3] for w in before) \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in later if w not in lost) \
+            or len(later) != ENTERING_AFTER or case.lane_counters[-1][3].frames_dropped != 1:
+        raise ValueError(f"{case.name}: the links deliver {len(before)} sections before the write and "
+                         f"{len(later)} after it")
+    drained = max(w.lanes[lane].prb_times[-1] for w in before for lane in w.lanes)
+    if drained > enable_ns - ENTERING_DRAIN_NS / 2:
+        raise ValueError(f"{case.name}: the last section before the write ends at {drained:.0f} ns, the write "
+                         f"is at {enable_ns:.0f} ns")
+    order = [w.key for w in later]
+    position = order.index(lost[0].key)
+    case.notes.append(f"LANE_ENABLE 0xF at {enable_ns:.0f} ns; lane 1 first delivers the lost "
+                      f"{section_name(lost[0].key)} {lost[0].lanes[1].time - enable_ns:.0f} ns after the write, "
+                      f"after {section_name(order[position - 1])}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+LONG_LOST_FRAMES = 16
+LONG_LOST_INDEX = 6
+LONG_LOST_SECTIONS = 7
+
+
+def leader_lost_long_frame(seed=219, name="leader_lost_long_frame"):
+    """Links at 0 ppm, link 1 390 words (1 us) ahead of the others, AGE_LIMIT 3100, and 16 frames
+    of one to three sections of 1 to 4 PRBs back to back, of eAxCs 0 to 7 in turn. The seventh
+    frame has seven sections, sectionIds 100 to 106 of one or two PRBs each, and carries a wrong
+    ecpriPcid on link 1. The seven must each be sent as the sum of lanes 0, 2 and 3, and every
+    other section as the sum of all four."""
+    case = leader_case(name, seed, 1, LAG_WORDS)
+    rng = case.rng
+    lost_ids = list(range(100, 100 + LONG_LOST_SECTIONS))
+    number = 0
+    for frame, (subframe, slot, symbol) in enumerate(symbol_sequence(0, 1, 2, LONG_LOST_FRAMES)):
+        eaxc = frame % 8
+        sections = []
+        per_link = None
+        if frame == LONG_LOST_INDEX:
+            start = rng.randint(0, 100)
+            for section_id in lost_ids:
+                size = rng.randint(1, 2)
+                sections.append(SectionPlan(section_id, start, size))
+                start += size
+            per_link = {1: wrong_pcid(eaxc)}
+        else:
+            for _ in range(rng.randint(1, 3)):
+                size = rng.randint(1, 4)
+                sections.append(SectionPlan(0x200 + number, rng.randint(0, 273 - size), size))
+                number += 1
+        case.add_frame(FramePlan(eaxc, 0x5A, subframe, slot, symbol, sections), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    lost = [w for w in wanted if w.key[5] in lost_ids]
+    kept = [w for w in wanted if w.key[5] not in lost_ids]
+    if len(lost) != LONG_LOST_SECTIONS or any(sorted(w.lanes) != [0, 2, 3] for w in lost) \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in kept) or case.lane_counters[-1][1].frames_dropped != 1:
+        raise ValueError(f"{case.name}: the links deliver {len(kept)} sections to every lane and "
+                         f"{len(lost)} to lanes 0, 2 and 3")
+    order = [w.key[5] for w in wanted]
+    first = order.index(lost_ids[0])
+    case.notes.append(f"lost sections placed after {order[first - 1]:#x}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
+DRIFT_BEFORE = 10
+DRIFT_AFTER = 16
+DRIFT_PAUSE_CYCLES = 126868
+DRIFT_PAUSE_RANGE = (100000, 160000)
+DRIFT_LAG_WORDS = 5
+DRIFT_PERIODS = (2.560256, 2.560256, 2.559744, 2.560256)
+# Seeds that fail on the RTL of 4f050db. The extra runs draw the pause, 151,084 cycles for 222
+# and 104,230 for 224.
+DRIFT_SEEDS = (221, 222, 224)
+
+
+def drift_pause_loss(seed=DRIFT_SEEDS[0], name="drift_pause_loss", drawn=False):
+    """Link 2 at +100 ppm, the other three at -100 ppm and 5 words behind it, AGE_LIMIT 3100. Ten
+    frames of one or two sections of 1 to 4 PRBs, then all links idle for 126,868 core cycles
+    (115 us), then 16 one-PRB frames at line rate. The first after the pause, the only frame of
+    eAxC 7, carries a wrong ecpriPcid on link 2. It must be sent as the sum of lanes 0, 1 and 3,
+    and every other section as the sum of all four. With drawn, the seed draws a pause of 100,000
+    to 160,000 cycles."""
+    case = leader_case(name, seed, 2, DRIFT_LAG_WORDS, lag_words=(0, 0, 0))
+    case.rx_period = list(DRIFT_PERIODS)
+    # lane 2 gains about 23 ns on the others over the pause, which the model follows
+    case.jitter_ns = 3.0
+    rng = case.rng
+    cycles = rng.randint(*DRIFT_PAUSE_RANGE) if drawn else DRIFT_PAUSE_CYCLES
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(9, 1, 2, DRIFT_BEFORE)):
+        sections = []
+        for _ in range(rng.randint(1, 2)):
+            size = rng.randint(1, 4)
+            sections.append(SectionPlan(rng.randrange(0x1000), rng.randint(0, 273 - size), size))
+        plan_frame = FramePlan(number % 7, 0xB3, subframe, slot, symbol, sections)
+        if number == DRIFT_BEFORE - 1:
+            plan_frame.gap_after = idle_bytes(cycles)
+        case.add_frame(plan_frame)
+    lost_id = None
+    for number, (subframe, slot, symbol) in enumerate(symbol_sequence(0, 0, 0, DRIFT_AFTER)):
+        section = SectionPlan(rng.randrange(0x1000), rng.randint(0, 272), 1)
+        per_link = None
+        eaxc = (number - 1) % 7
+        if number == 0:
+            eaxc = 7
+            lost_id = section.section_id
+            per_link = {2: wrong_pcid(eaxc)}
+        case.add_frame(FramePlan(eaxc, 0xB4, subframe, slot, symbol, [section]), per_link)
+    case.start_sequence()
+    go_links(case)
+    refused = model_outcome(case)
+    wanted = wanted_sections(case)
+    lost = [w for w in wanted if w.key[4] == 7]
+    kept = [w for w in wanted if w.key[4] != 7]
+    if len(lost) != 1 or sorted(lost[0].lanes) != [0, 1, 3] or lost[0].key[5] != lost_id \
+            or any(sorted(w.lanes) != [0, 1, 2, 3] for w in kept) or case.lane_counters[-1][2].frames_dropped != 1:
+        raise ValueError(f"{case.name}: the links deliver {len(kept)} sections to every lane and "
+                         f"{len(lost)} to lanes 0, 1 and 3")
+    resume = next(index for index, w in enumerate(wanted) if w.key[0] == 0xB4)
+    following = next(w for w in wanted[resume:] if 2 in w.lanes)
+    lead = min(d.time for lane, d in following.lanes.items() if lane != 2) - following.lanes[2].time
+    case.notes.append(f"{claim_gap(wanted, resume):.0f} core cycles between the claims across the pause; "
+                      f"lane 2 delivers {section_name(following.key)} {lead:.1f} ns ahead of the others and "
+                      f"{lost[0].first.time - following.lanes[2].time:.1f} ns before lane 0 delivers the lost "
+                      f"{section_name(lost[0].key)}")
+    settle_requirement(case, wanted, refused)
+    required_note(case, wanted)
+    finish(case)
+    return case
+
+
 REQUIRED_BUILDERS = {
     "entering_lane_repeat": entering_lane_repeat,
     "leader_loss_two": leader_loss_two,
@@ -3140,11 +3462,20 @@ REQUIRED_BUILDERS = {
     "leader_reset_gap": leader_reset_gap,
     "leader_reset_start": leader_reset_start,
     "leader_lost_frame_backpressure": leader_lost_frame_backpressure,
+    "pause_after_burst": pause_after_burst,
+    "pause_after_burst_drift": pause_after_burst_drift,
+    "pause_after_stall": pause_after_stall,
+    "entering_behind_loss": entering_behind_loss,
+    "leader_lost_long_frame": leader_lost_long_frame,
+    "drift_pause_loss": drift_pause_loss,
 }
 REQUIRED_BUILDERS.update({
     f"leader_lost_frame_backpressure_seed{seed}":
         (lambda seed=seed: leader_lost_frame_backpressure(seed, f"leader_lost_frame_backpressure_seed{seed}"))
     for seed in LEADER_LOST_SEEDS[1:]})
+REQUIRED_BUILDERS.update({
+    f"drift_pause_loss_seed{seed}": (lambda seed=seed: drift_pause_loss(seed, f"drift_pause_loss_seed{seed}", True))
+    for seed in DRIFT_SEEDS[1:]})
 BUILDERS.update(REQUIRED_BUILDERS)
 
 
