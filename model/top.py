@@ -161,7 +161,7 @@ class Pool:
         self.counters = TopCounters()
         self.ring = []
         self.position = [0, 0, 0, 0]
-        self.rejoining = set(range(4))    # lanes without a lag, as after core reset
+        self.rejoining = set(range(4))    # lanes in deep search, as after core reset
         self.close_calls = 0
         self.free_calls = 0
         self.forget_calls = 0
@@ -195,7 +195,9 @@ class Pool:
         self.forgotten_at = -math.inf
         self.lag_at = [0.0] * 4  # ns of a lane's last lag measurement or head claim other than an insert
         self.aged_lag = [None] * 4   # the lag that each lane forgot last
+        self.lag_register = [0.0] * 4    # ns, the lag that a lane's claims are stamped with
         self.entry_inserted = [False] * 4
+        self.aged_inserted = [False] * 4  # each lane's entry insert count when it forgot its lag
         self.lag_calls = 0
         self.last_calls = 0
         self.old_calls = 0
@@ -232,10 +234,12 @@ class Pool:
         self.pushed.discard(lane)
         self.lag[lane] = None
         self.aged_lag[lane] = None
+        self.lag_register[lane] = 0.0
         self.entry_end[lane] = None
         self.entry_inserted[lane] = False
         self.cleared[lane] = when
         self.position[lane] = self.freed
+        self._live_inserts()
 
     def completion(self, entry: Entry):
         """When the entry's last PRB completes, from the lanes that add to it or pass it so far.
@@ -358,32 +362,33 @@ class Pool:
     def _expected(self, lane: int, when: float):
         return when - self.lag[lane]
 
-    def _measure(self, lane: int, entry: Entry, when: float):
-        """A placement by key, also in an insert: the lane has no mark pending, and unless the
-        pool is old it takes the section's timing and its entry claims end. Returns whether the
-        lane measured a lag."""
+    def _measure(self, lane: int, entry: Entry, when: float, listed=False):
+        """A placement by key, also in an insert: the lane has no mark pending and its deep search
+        ends. Unless the pool is old or the section is a listed entry insert, whose stamp carries
+        no lag, it takes the section's timing, and its entry claims and entry insert count end.
+        Returns whether the lane measured a lag."""
         self.cleared[lane] = when
-        self.entry_end[lane] = None
-        if self._old_at(when):
+        self.rejoining.discard(lane)
+        if self._old_at(when) or (entry.entry and listed):
             return False
         self.lag[lane] = self._wrap(when - entry.stamp)
+        self.lag_register[lane] = self.lag[lane]
         self.lag_at[lane] = when
+        self.entry_end[lane] = None
         self.entry_inserted[lane] = False
-        self.rejoining.discard(lane)
         return True
 
     def _age_lags(self, when: float):
-        """A lag is forgotten STAMP_LIFE_CYCLES after its last measurement or head claim, and
-        the lane then searches as one without a lag."""
+        """A lag is forgotten STAMP_LIFE_CYCLES after its last measurement or head claim. The
+        lane keeps its position, its walk and the lag its claims are stamped with, and its entry
+        insert count clears."""
         for lane, lag in enumerate(self.lag):
             if lag is not None and when - self.lag_at[lane] >= self.life_ns:
                 self.aged_lag[lane] = self.lag[lane]
+                self.aged_inserted[lane] = self.entry_inserted[lane]
                 self.lag[lane] = None
                 self.entry_end[lane] = None
-                self.rejoining.add(lane)
-                walk = self.walks.pop(lane, None)
-                if walk is not None:
-                    self.walk_log.append((lane, walk, walk.count, "lag"))
+                self.entry_inserted[lane] = False
 
     def _later(self, entry: Entry, expected: float, fork):
         difference = self._wrap(entry.stamp - expected) / self.core_period_ns
@@ -519,6 +524,22 @@ class Pool:
             return "drop", "head"
         return "claim", len(self.ring)
 
+    def _head_untimed(self, key, sent: int, view: View, pushed: bool, lane: int, lead: bool):
+        """A search or walk of a lane without a lag, outside deep search, that reaches the head
+        without a match or an insert to join. It may claim there only where it made no compare on
+        the way (lead) or where its time is later than every time claimed for its eAxC, and a
+        pushed lane only where the time is later. While another expected lane has a lag its first
+        such claim is an entry insert."""
+        time = section_time(key)
+        last_key = self.last_key.get(key[4]) if view.latest else None
+        latest = view.latest.get(key[4])
+        later = latest is None or earlier(latest, time)
+        if self._repeat(key, sent, last_key, latest) or (pushed and not later) or not (lead or later):
+            return "drop", "head"
+        if not self.entry_inserted[lane] and self._others_timed(lane, self.now):
+            return ("refuse", None) if self._refused(key, sent, view.latest) else ("entry", None)
+        return "claim", len(self.ring)
+
     def _all_late(self, entry: Entry, delivery: Delivery):
         firsts = self.first_times(entry)
         return all(when - firsts[k] > self.age_ns + self.margin_ns for k, when in enumerate(delivery.prb_times))
@@ -565,21 +586,33 @@ class Pool:
             decision = self._insert(delivery, key, position)
         elif decision[0] == "entry":
             decision = self._insert(delivery, key, position, entry=True)
+        elif decision[0] == "cogrant":
+            entry = self.ring[decision[1]]
+            entry.added[lane] = delivery
+            self.joins.append((lane, decision[1], when))
+            self.cleared[lane] = when
+            self.entry_inserted[lane] = True
+            self._check_age(entry, lane)
+            decision = "pass", None
         if decision[0] == "pass":
+            self._live_inserts()
             return
 
         kind, place = decision
         if kind == "claim":
             self._pass(lane, position, len(self.ring), when)
             mark, mark_on, mark_open = self._claim_mark(lane, when)
+            # The claim is stamped with the lag register, which still holds a lag that was
+            # forgotten. A lane without a lag then takes lag 0.
+            stamp = when - self.lag_register[lane]
             if self.lag[lane] is None:
-                # a lane without a lag takes the timing of its first claim
                 self.lag[lane] = 0.0
+                self.lag_register[lane] = 0.0
                 if mark is not None:
                     self.entry_end[lane] = when + ENTRY_CYCLES * self.core_period_ns
             self.cleared[lane] = when
             self.lag_at[lane] = when
-            entry = Entry(key, delivery.section, when, {lane: delivery}, stamp=when - self.lag[lane],
+            entry = Entry(key, delivery.section, when, {lane: delivery}, stamp=stamp,
                           mark=mark, mark_on=mark_on, mark_open=mark_open)
             self.ring.append(entry)
             self.last_entry = entry
@@ -598,7 +631,7 @@ class Pool:
             entry = self.ring[place]
             entry.added[lane] = delivery
             self.joins.append((lane, place, when))
-            self._measure(lane, entry, when)
+            self._measure(lane, entry, when, listed=True)
             self._check_age(entry, lane)
         elif kind == "add":
             entry = self.ring[place]
@@ -614,10 +647,13 @@ class Pool:
             if waits:
                 # a lane that went to the head in place of its walk walks on from there
                 self.walks[lane] = Walk(when, 0, None, len(self.ring), head=len(self.ring))
+        self._live_inserts()
 
     def _search(self, delivery: Delivery, key, start: int, reach: int, view: View, pushed: bool):
-        """The decision of a lane that does not walk. A lane without a lag that may claim at the
-        head while another expected lane has a lag makes its one entry insert there instead."""
+        """The decision of a lane that does not walk. A lane in deep search that may claim at the
+        head while another expected lane has a lag makes its one entry insert there instead. A
+        lane whose lag was forgotten searches from its position as a lane with a lag does, with
+        no stamp evidence and no jump, and follows the head rules of a lane without a lag."""
         lane = delivery.lane
         when = delivery.time
         if lane in self.rejoining:
@@ -626,12 +662,26 @@ class Pool:
             decision = self._timing_calls(delivery, search, start, reach, view)
             if decision[0] == "claim" and not self.entry_inserted[lane] and self._others_timed(lane, when):
                 return ("refuse", None) if self._refused(key, self.freed, view.latest) else ("entry", None)
-            return decision
-        expected = self._expected(lane, when)
+            return self._cogranted(lane, when, decision)
+        expected = self._expected(lane, when) if self.lag[lane] is not None else None
 
         def search(first, sent, seen):
             return self._settle(lambda fork: self._step(key, first, sent, seen, pushed, lane, expected, fork))
-        return self._timing_calls(delivery, search, start, reach, view)
+        return self._cogranted(lane, when, self._timing_calls(delivery, search, start, reach, view))
+
+    def _cogranted(self, lane: int, when: float, decision):
+        """A lane without a lag whose entry insert claim meets another lane's of the same key in
+        one core cycle is granted with it, so the insert is its own entry insert as well. In the
+        model the second lane finds the first one's insert instead, which it would join."""
+        kind, place = decision
+        if kind != "add" or self.lag[lane] is not None or self.entry_inserted[lane] \
+                or place not in self._live_inserts():
+            return decision
+        entry = self.ring[place]
+        if not entry.entry or abs(when - entry.first_time) >= self.core_period_ns \
+                or not self._others_timed(lane, when):
+            return decision
+        return "cogrant", place
 
     def _lag_calls(self, delivery: Delivery, key, start: int, reach: int, view: View, pushed: bool, decision):
         """Counts a descriptor whose decision changes where a lag that ends within margin_ns of
@@ -643,24 +693,23 @@ class Pool:
                 continue
             if self.lag[lane] is None and self.aged_lag[lane] is None:
                 continue
-            kept = self.lag[lane], lane in self.rejoining, self.entry_end[lane]
+            if lane in self.rejoining:
+                continue
+            kept = self.lag[lane], self.entry_inserted[lane], self.entry_end[lane]
             saved = {name: getattr(self, name) for name in counts}
             either, settle = list(self.either), dict(self.settle)
             if self.lag[lane] is None:
                 self.lag[lane] = self.aged_lag[lane]
-                self.rejoining.discard(lane)
+                self.entry_inserted[lane] = self.aged_inserted[lane]
             else:
                 self.lag[lane] = None
-                self.rejoining.add(lane)
+                self.entry_inserted[lane] = False
+                self.entry_end[lane] = None
             other = self._search(delivery, key, start, reach, view, pushed)
             for name, value in saved.items():
                 setattr(self, name, value)
             self.either, self.settle = either, settle
-            self.lag[lane], self.entry_end[lane] = kept[0], kept[2]
-            if kept[1]:
-                self.rejoining.add(lane)
-            else:
-                self.rejoining.discard(lane)
+            self.lag[lane], self.entry_inserted[lane], self.entry_end[lane] = kept
             if other != decision:
                 self.lag_calls += 1
                 return
@@ -703,13 +752,16 @@ class Pool:
     def _live_inserts(self):
         """The insert list: an insert leaves it once the pool sends it or every expected lane has
         added to it or has a position past its anchor, the section at which the inserting lane
-        stood, or for an entry insert the insert itself."""
+        stood, or for an entry insert the insert itself. Once the pool has sent the anchor, the
+        insert's own header is its anchor, because a lagging lane may still be on its way to it."""
         lanes = self.expected(self.now)
 
         def listed(index):
             entry = self.ring[index]
-            if index < self.freed or entry.stand < self.freed:
+            if index < self.freed:
                 return False
+            if entry.stand < self.freed:
+                entry.stand = index
             return not all(lane in entry.added or self.position[lane] > entry.stand for lane in lanes)
         self.inserts = [index for index in self.inserts if listed(index)]
         return self.inserts
@@ -729,20 +781,33 @@ class Pool:
         section (the last header claimed) in its first cycle that follows no compare, and compares
         from there. With every header at hand that is after an insert passed or after its four
         compares, in place of the walk. A header read makes that cycle earlier, which the model
-        does not know, so each compare before the fourth is a test of kind "jump"."""
+        does not know, so each compare before the fourth is a test of kind "jump".
+
+        A lane whose lag was forgotten (expected None) searches the same way with no stamp
+        evidence and no jump. Its inserts are entry inserts, and at the head it neither waits for
+        its last compare's evidence nor takes it as a refusal, but follows the head rules of a lane
+        without a lag."""
         ring = self.ring
         live = self._live_inserts()
         joined = next((index for index in live if ring[index].key == key), None)
         time = section_time(key)
+        timed = expected is not None
         jumping = []
 
         def ahead():
             if not jumping:
-                jumping.append(joined is None and self._ahead(view, lane, expected, fork))
+                jumping.append(timed and joined is None and self._ahead(view, lane, expected, fork))
             return jumping[0]
 
         def insert():
-            return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
+            if self._refused(key, sent, view.latest):
+                return "refuse", None
+            return ("insert", None) if timed else ("entry", None)
+
+        def head(lead):
+            if timed:
+                return self._head(key, sent, view, pushed, lane, expected, fork)
+            return self._head_untimed(key, sent, view, pushed, lane, lead)
 
         index = start
         compares = 0
@@ -763,18 +828,18 @@ class Pool:
                 if index > last:
                     if walking:
                         # a walk makes no evidence, and it goes on after a drop
-                        decision = self._head(key, sent, view, pushed, lane, expected, fork)
+                        decision = head(False)
                         return (decision[0], "walk") if decision[0] in ("drop", "refuse") else decision
                     if joined is not None and not fresh:
                         return "add", joined
                     if missing and not pushed:
                         return insert()
-                    if fresh or after:
+                    if fresh or (after and timed):
                         continue
-                    if missing:
+                    if missing and timed:
                         # that evidence refuses the claim of a pushed lane
                         return "drop", "head"
-                    return self._head(key, sent, view, pushed, lane, expected, fork)
+                    return head(compares == 0)
                 if index < last and not fresh and not after and (walking or ahead()):
                     index = last
                 elif index < last and not walking and ahead() and fork(False, "jump"):
@@ -789,7 +854,8 @@ class Pool:
                         compared = not walking
                         if compared and joined is None and (entry.key[4] == key[4]
                                                             and earlier(time, section_time(entry.key))
-                                                            or not view.old and self._later(entry, expected, fork)):
+                                                            or timed and not view.old
+                                                            and self._later(entry, expected, fork)):
                             evidence.add(cycle + 2)
                         if compares == LOOK_AHEAD:
                             fourth = cycle
@@ -832,16 +898,22 @@ class Pool:
                 or (sent_time is not None and earlier(section_time(key), sent_time)))
 
     def _insert(self, delivery: Delivery, key, position: int, entry=False):
-        """The lane claims a header for its section at the head and keeps its position. The
-        insert moves neither the latest claimed time nor the last claimed key of its eAxC. An
-        entry insert of a lane without a lag is anchored at its own header."""
+        """The lane claims a header for its section at the head and keeps its position, and its
+        grant clears the lane's pending mark. The insert moves neither the latest claimed time nor
+        the last claimed key of its eAxC. An entry insert of a lane without a lag is anchored at
+        its own header and stands as the last stamp. While another expected lane has a lag its
+        header carries the lane's mark, which every other lane then has pending."""
         lane = delivery.lane
+        when = delivery.time
         index = len(self.ring)
-        lag = self.lag[lane] if self.lag[lane] is not None else 0.0
-        self.ring.append(Entry(key, delivery.section, delivery.time, {lane: delivery},
-                               stand=index if entry else position, stamp=delivery.time - lag, entry=entry))
+        mark = lane if entry and self._others_timed(lane, when) else None
+        inserted = Entry(key, delivery.section, when, {lane: delivery}, stand=index if entry else position,
+                         stamp=when - self.lag_register[lane], entry=entry, mark=mark, mark_on=mark is not None)
+        self.ring.append(inserted)
+        self.cleared[lane] = when
         if entry:
             self.entry_inserted[lane] = True
+            self.last_entry = inserted
         self.inserts.append(index)
         self.insert_log.append((lane, len(self.ring) - 1, delivery.time))
         self._claimed(delivery.time)
@@ -897,7 +969,8 @@ class Pool:
         walk.count += 1
         when = delivery.time
         ahead = False
-        if not first and not any(self.ring[index].key == key for index in self._live_inserts()):
+        if not first and self.lag[lane] is not None \
+                and not any(self.ring[index].key == key for index in self._live_inserts()):
             expected = self._expected(lane, when)
             aheads = self._readings(lambda fork: self._ahead(view, lane, expected, fork))
             if len(aheads) > 1:
@@ -968,6 +1041,8 @@ class Pool:
             return True
         if lane not in self.pushed:
             return False
+        if self.lag[lane] is None:
+            return self._head_untimed(key, self.freed, view, True, lane, False)[0] == "drop"
         expected = self._expected(lane, delivery.time)
         decisions = self._readings(lambda fork: self._head(key, self.freed, view, True, lane, expected, fork))
         return all(kind == "drop" for kind, _ in decisions)
@@ -993,9 +1068,13 @@ class Pool:
         if found is None:
             found = next((index for index in self._live_inserts() if self.ring[index].key == key), None)
         if found is None:
-            expected = self._expected(lane, delivery.time)
             pushed = lane in self.pushed
-            decision = self._settle(lambda fork: self._head(key, self.freed, view, pushed, lane, expected, fork))
+            if self.lag[lane] is None:
+                decision = self._head_untimed(key, self.freed, view, pushed, lane, False)
+            else:
+                expected = self._expected(lane, delivery.time)
+                decision = self._settle(lambda fork: self._head(key, self.freed, view, pushed, lane, expected,
+                                                                fork))
             if decision[0] == "claim":
                 self._end_walk(lane, how)
             else:

@@ -488,11 +488,11 @@ def _spread(lane, k, when):
 def test_pool_lane_entering_ahead_makes_an_entry_insert_then_marks_its_claims():
     # Lanes 0, 1 and 3 are in step, and lane 2 enters 250 ns ahead of them at 5 us. Its first
     # section 53 is later than every time claimed of its eAxC and the other lanes have a lag, so
-    # lane 2 makes its entry insert of 53 and keeps its position. Its search for 54 finds nothing
-    # again, so it claims 54 at the head with lag 0 and marks its claims. Lane 0 claims 51 after its
-    # own last claim, and inserts 52 on lane 2's marked claim, lanes 1 and 3 joining each. The three
-    # lanes join the entry insert of 53 and take lane 2's timing, so every section from 53 carries
-    # all four lanes and none is sent twice.
+    # lane 2 makes its entry insert of 53, which is marked and stands as the last stamp, and keeps
+    # its position. Its search for 54 finds nothing again, so it claims 54 at the head with lag 0
+    # and marks its claims. Lane 0 inserts 51 on the entry insert's mark and 52 on the mark of 54,
+    # lanes 1 and 3 joining each. The three lanes join the entry insert of 53 without a lag and take
+    # lane 2's timing at 54, so every section from 53 carries all four lanes and none is sent twice.
     pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 2, None, 4])
     pool.rejoining = {2}
     offsets = {0: 0.0, 1: 2.0, 2: -250.0, 3: 4.0}
@@ -501,10 +501,10 @@ def test_pool_lane_entering_ahead_makes_an_entry_insert_then_marks_its_claims():
     pool.run(deliveries, rejoins=[(5000.0, 2)])
     order = [e.key[5] for e in pool.ring]
     assert order[50:56] == [50, 53, 51, 54, 52, 55]
-    assert pool.ring[51].entry and pool.ring[51].mark is None
+    assert pool.ring[51].entry and pool.ring[51].mark == 2 and pool.ring[51].mark_on
     assert all(e.mark == 2 and e.mark_on for e in pool.ring
                if 2 in e.added and e.first_time == e.added[2].time and not e.entry)
-    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(2, 53), (0, 52)]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(2, 53), (0, 51), (0, 52)]
     assert sorted(order) == sorted(set(order))
     assert [round(lag) for lag in pool.lag] == [250, 252, 0, 254]
     assert all(sorted(e.added) == [0, 1, 2, 3] for e in pool.ring if e.key[5] >= 53)
@@ -540,8 +540,9 @@ def test_pool_leading_lane_claims_after_the_first_claim_of_another_lane():
 
 
 def test_pool_entry_claims_end_after_4096_cycles():
-    # Lane 0 enters while lane 1 has a lag, so its first section is its entry insert, and its
-    # claims in the 4,096 cycles from its first claim carry its entry mark. Once they end it still
+    # Lane 0 enters while lane 1 has a lag, so its first section is its entry insert, marked and
+    # the last stamp, and its claims in the 4,096 cycles from its first claim carry its entry mark.
+    # Once they end it still
     # claims at the head, because the mark is its own. A lane alone after core reset never marks
     # its claims.
     period = 0.904224
@@ -549,7 +550,7 @@ def test_pool_entry_claims_end_after_4096_cycles():
     pool.rejoining = {0}
     pool.lag[1] = 0.0
     pool.run([_spread(0, k, 100.0 * k) for k in range(50)])
-    assert pool.ring[0].entry and pool.ring[0].mark is None
+    assert pool.ring[0].entry and pool.ring[0].mark == 0 and pool.last_entry is pool.ring[-1]
     assert [e.mark_on for e in pool.ring[1:]] == [100.0 * k < 100.0 + 4096 * period for k in range(1, 50)]
     assert [index for _, index, _ in pool.insert_log] == [0] and pool.counters.section_drops == [0, 0, 0, 0]
     alone = Pool(TopConfig(lane_enable=0x1), period)
@@ -965,12 +966,13 @@ def test_pool_old_pool_gives_no_stamp_evidence_and_measures_no_lag():
 def test_pool_lag_is_forgotten_16384_cycles_after_its_last_measurement():
     # Lane 1 stops after ten sections, while lane 0 claims on for 20 us. Lane 1's lag is gone
     # 16,384 cycles after its last placement, and lane 0 keeps its own through its head claims.
+    # Lane 1 has not entered again, so it is not in deep search.
     period = 0.904224
     pool = _in_step(Pool(TopConfig(lane_enable=0x3), period), [0, 20])
     deliveries = [_delivery(0, k, 100.0 * k) for k in range(200)]
     deliveries += [_delivery(1, k, 100.0 * k + 20.0) for k in range(10)]
     pool.run(deliveries)
-    assert pool.lag == [0.0, None] and 1 in pool.rejoining
+    assert pool.lag == [0.0, None] and 1 not in pool.rejoining
 
 
 def test_pool_lane_without_a_lag_after_a_long_pause_makes_an_entry_insert():
@@ -1001,7 +1003,9 @@ def test_pool_lane_entering_behind_the_leading_link_makes_an_entry_insert():
     # Lane 2 runs 300 ns behind lane 0, and lane 1 enters 250 ns behind it. Lane 0 loses section
     # 30, the only one of eAxC 7, which is lane 1's first. Lane 1 makes an entry insert of it,
     # keeps its position, finds section 31 by key and takes its lag of 250 ns, so it sends none of
-    # its sections twice. Lane 2 joins the entry insert.
+    # its sections twice. Lane 2 joins the entry insert. The entry insert's mark is pending at lane
+    # 0, so lane 0 inserts its next section 33, and its own insert clears the mark, so it claims 34
+    # at the head.
     period = 0.904224
     pool = _in_step(Pool(TopConfig(lane_enable=0x7), period), [0, None, 300.0])
     pool.rejoining = {1}
@@ -1018,8 +1022,68 @@ def test_pool_lane_entering_behind_the_leading_link_makes_an_entry_insert():
     assert all(sorted(e.added) == [0, 1, 2] for e in pool.ring if e.key[5] > 30)
     assert pool.counters.section_drops == [0, 0, 0, 0]
     assert sorted(order) == list(range(60)) and order[30:33] == [31, 32, 30]
-    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30)]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30), (0, 33)]
     assert pool.ring[32].entry and sorted(pool.ring[32].added) == [1, 2] and pool.lag[1] == pytest.approx(250.0)
+    assert pool.ring[34].key[5] == 34 and pool.ring[34].first_time == pool.ring[34].added[0].time
+
+
+def test_pool_join_of_an_entry_insert_measures_no_lag():
+    # As above, up to lane 2's copy of section 30. Lane 2 joins lane 1's entry insert, stamped
+    # with lane 1's own count, so it keeps its lag of 300 ns rather than take 50 ns from it.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), period), [0, None, 300.0])
+    pool.rejoining = {1}
+    deliveries = []
+    for k in range(31):
+        for lane, offset in ((0, 0.0), (1, 250.0), (2, 300.0)):
+            if (lane == 1 and k < 30) or (lane == 0 and k == 30):
+                continue
+            delivery = _spread(lane, k, 100.0 * k + offset)
+            delivery.section.key.eaxc = 7 if k == 30 else k % 7
+            deliveries.append(delivery)
+    pool.run(deliveries, rejoins=[(2950.0, 1)])
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.joins] == [(2, 30)]
+    assert pool.lag[2] == pytest.approx(300.0) and pool.lag_at[2] == pytest.approx(3200.0)
+
+
+def test_pool_lane_whose_lag_was_forgotten_walks_from_its_position():
+    # Lanes 0 and 1 are in step before a pause of 20 us, which both lags outlast. After it the
+    # sections follow every 12 ns and lane 1's link loses the first five. Lane 1 has not entered
+    # again, so rather than search the whole pool it makes its four compares from its position and
+    # walks. It drops sections until its walk bound and adds from there, where it measures its lag.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3), period), [0, 20.0])
+    deliveries = []
+    for k in range(60):
+        when = 100.0 * k if k < 10 else 20000.0 + 12.0 * k
+        for lane in range(2):
+            if lane == 1 and 10 <= k < 15:
+                continue
+            deliveries.append(_spread(lane, k, when + 20.0 * lane))
+    pool.run(deliveries)
+    assert not pool.rejoining and not pool.insert_log
+    assert [(lane, walk.lost, count, how) for lane, walk, count, how in pool.walk_log] == [(1, 5, 9, "bound")]
+    assert pool.counters.section_drops == [0, 8, 0, 0]
+    assert [e.key[5] for e in pool.ring if 1 not in e.added] == list(range(10, 23))
+    assert pool.lag[1] == pytest.approx(20.0)
+
+
+def test_pool_forgotten_lag_clears_the_entry_insert_count():
+    # After the run in which lane 2 enters ahead, lane 2 has made its entry insert and then taken
+    # lag 0 at a head claim, so its count stays set. Once its lag is forgotten the count clears, and
+    # its next head claim while another lane has a lag is an entry insert again.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), [0, 2, None, 4])
+    pool.rejoining = {2}
+    offsets = {0: 0.0, 1: 2.0, 2: -250.0, 3: 4.0}
+    deliveries = [_spread(lane, k, 100.0 * k + offsets[lane]) for k in range(70) for lane in range(4)
+                  if lane != 2 or k >= 53]
+    pool.run(deliveries, rejoins=[(5000.0, 2)])
+    assert pool.entry_inserted == [False, False, True, False]
+    pool.lag_at[2] -= pool.life_ns
+    pool._age_lags(pool.now)
+    assert pool.lag[2] is None and pool.entry_inserted == [False] * 4
+    assert pool._head_untimed(_spread(2, 70, pool.now).section.key.as_tuple(), pool.freed,
+                              pool.latest_at(pool.now), False, 2, True) == ("entry", None)
 
 
 def test_pool_frame_of_seven_sections_lost_on_the_leading_link_is_inserted_whole():
@@ -1043,4 +1107,39 @@ def test_pool_frame_of_seven_sections_lost_on_the_leading_link_is_inserted_whole
     inserted = [pool.ring[index].key[5] for _, index, _ in pool.insert_log]
     assert inserted == list(range(10, 17)) and not pool.refused_inserts
     assert all(sorted(pool.ring[index].added) == [0, 2, 3] for _, index, _ in pool.insert_log)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_insert_whose_anchor_is_sent_stays_listed_at_its_own_header():
+    # Lane 0 leads by 1 us and loses sections 3 and 9, and lane 3 runs 140 ns behind lane 1. Lane
+    # 1 inserts section 3 after section 8, and when it inserts section 9 its position is that
+    # insert, which the pool sends before lane 3 comes to section 9. The anchor then moves to the
+    # insert of section 9, so lane 3 still joins it rather than lose its copy.
+    lags = (0.0, 1010.0, 1015.0, 1150.0)
+    pool = _in_step(Pool(TopConfig(lane_enable=0xF), 0.904224), list(lags))
+    deliveries = [_spread(lane, k, 200.0 * k + lags[lane]) for k in range(30) for lane in range(4)
+                  if not (lane == 0 and k in (3, 9))]
+    pool.run(deliveries)
+    inserted = {pool.ring[index].key[5]: index for _, index, _ in pool.insert_log}
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 3), (1, 9)]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.joins] == [(2, 3), (3, 3), (2, 9), (3, 9)]
+    assert pool.ring[inserted[9]].stand == inserted[9]
+    assert all(sorted(e.added) == ([1, 2, 3] if e.key[5] in (3, 9) else [0, 1, 2, 3]) for e in pool.ring)
+    assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_lanes_entering_in_one_cycle_share_their_entry_insert():
+    # Lanes 1 and 3 enter together while lane 0 has a lag, and their first descriptors reach the
+    # pool in the same core cycle. Both are granted the entry insert of section 30, so both stay
+    # in deep search, and both claim section 31 at the head together. Lane 0, 250 ns behind, inserts
+    # sections 28 and 29 on their marks.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xB), 0.904224), [0, None, None, None])
+    pool.rejoining = {1, 3}
+    deliveries = [_spread(0, k, 100.0 * k + 250.0) for k in range(40)]
+    deliveries += [_spread(lane, k, 100.0 * k) for k in range(30, 40) for lane in (1, 3)]
+    pool.run(deliveries, rejoins=[(2950.0, 1), (2950.0, 3)])
+    entry = next(e for e in pool.ring if e.key[5] == 30)
+    assert entry.entry and sorted(entry.added) == [0, 1, 3]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30), (0, 28), (0, 29)]
+    assert all(sorted(e.added) == [0, 1, 3] for e in pool.ring if e.key[5] >= 30)
     assert pool.counters.section_drops == [0, 0, 0, 0]
