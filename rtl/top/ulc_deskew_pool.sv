@@ -211,12 +211,13 @@ module ulc_deskew_pool (
   logic [3:0]  head_later;
   logic        head_insert;
 
-  // Stamp of the last header claim that was not an insert of a lane with a
-  // lag, with its entry mark, forgotten 16,384 cycles after that claim, so that no stamp
+  // Stamp of the last header claim that was not an insert, forgotten
+  // 16,384 cycles after that claim, so that no stamp
   // compared with it is 32,768 or more cycles away
   logic [16:0] last_stamp;
   logic        last_known;
   logic [13:0] last_age;
+  logic        last_mark;
 
   // The pool is old while its oldest section's stamp may be 16,384 cycles
   // old or more, which only a long MAC stall brings about. The lanes then
@@ -280,6 +281,7 @@ module ulc_deskew_pool (
       .tail_stamp             (tail_stamp),
       .last_stamp             (last_stamp),
       .last_known             (last_known),
+      .last_mark              (last_mark),
       .stamps_usable          (!pool_old),
       .foreign_mark           (foreign_mark[lane]),
       .others_timed           (others_timed[lane]),
@@ -834,7 +836,7 @@ module ulc_deskew_pool (
     if (core_rst) begin
       last_known <= 1'b0;
       last_age   <= '0;
-    end else if (stamp_claim_q) begin
+    end else if (header_claim_q && !insert_claim_q) begin
       last_known <= 1'b1;
       last_age   <= '0;
     end else if (last_known) begin
@@ -882,13 +884,20 @@ module ulc_deskew_pool (
     end
   end
 
-  // A lane without a lag inserts with a marked stamp, which stands as the
-  // last stamp like any marked claim, so that lanes behind it insert their
-  // sections rather than pass it
+  // The mark of the last claim. An entry insert is marked like the first
+  // claims of a lane without a lag, so that lanes behind it insert their
+  // sections rather than pass it, but its stamp, the lane's own count,
+  // does not become the last stamp, which would mislead a leading lane
+  // whose lag is not 0.
   assign stamp_claim_q = header_claim_q && (!insert_claim_q || entry_claim_q);
 
   always_ff @(posedge core_clk) begin
-    if (stamp_claim_q) begin
+    if (core_rst) begin
+      last_mark <= 1'b0;
+    end else if (stamp_claim_q) begin
+      last_mark <= head_word[88];
+    end
+    if (header_claim_q && !insert_claim_q) begin
       last_stamp <= head_word[88:72];
     end
     claim_granted_q <= claim_header_granted;

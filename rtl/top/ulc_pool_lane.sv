@@ -58,6 +58,7 @@ module ulc_pool_lane (
   input  logic [16:0]       tail_stamp,
   input  logic [16:0]       last_stamp,
   input  logic              last_known,
+  input  logic              last_mark,
   input  logic              stamps_usable,
   input  logic              foreign_mark,
   input  logic              others_timed,
@@ -903,9 +904,8 @@ module ulc_pool_lane (
       // Expected stamp of the descriptor, and whether the last claim at the
       // head was stamped after it
       expect_stamp <= expect_next;
-      stamp_ahead  <= !last_known || (stamp_before(last_stamp[15:0], expect_stamp) && !(last_stamp[16] && mark_pending));
-      stamp_behind <= last_known && (stamp_after(last_stamp[15:0], expect_stamp) ||
-                                   (last_stamp[16] && mark_pending));
+      stamp_ahead  <= (!last_known || stamp_before(last_stamp[15:0], expect_stamp)) && !(last_mark && mark_pending);
+      stamp_behind <= (last_known && stamp_after(last_stamp[15:0], expect_stamp)) || (last_mark && mark_pending);
       if (sec_valid) begin
         desc_time <= now;
       end
@@ -1133,11 +1133,12 @@ module ulc_pool_lane (
           open   <= placed_open && !(close_valid && close_hdr == cand);
           stored <= (close_valid && close_hdr == cand) ? close_stored : cand_stored;
         end
-        // An entry insert keeps the lane's search from the oldest section
-        deep   <= deep && entry_inserting;
+        // An entry insert, its own or another lane's, keeps a new lane's
+        // search from the oldest section
+        deep   <= deep && (entry_inserting || cand_entry);
         walk   <= 1'b0;
         after_open <= 1'b0;
-        if (entry_inserting) begin
+        if (entry_inserting || (deep && cand_entry)) begin
           entry_inserted <= 1'b1;
           restart        <= 1'b1;
         end
