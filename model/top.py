@@ -115,6 +115,7 @@ class View:
     last: object               # Entry of the last header claim that was not an insert, or None
     forgotten: bool = False    # the latest claimed times are forgotten
     old: bool = False
+    mark: object = None        # Entry of the last claim that was not an insert or was an entry insert
 
 
 @dataclass
@@ -181,6 +182,7 @@ class Pool:
         self.entry_end = [None] * 4     # ns at which a lane's entry claims end
         self.cleared = [-math.inf] * 4  # ns of a lane's last placement by key or own header claim
         self.last_entry = None   # the last header claim that was not an insert
+        self.last_mark = None    # the last header claim that was not an insert, or an entry insert
         self.head_calls = 0
         self.stamp_calls = 0
         self.jump_calls = 0
@@ -286,16 +288,17 @@ class Pool:
         self.last_claim = when
 
     def latest_at(self, when: float):
-        """T of every eAxC and the last stamp as a descriptor at the given time sees them. The
-        latest claimed times are unset after FORGET_CYCLES without a header claim, and the last
-        stamp STAMP_LIFE_CYCLES after its own claim, which inserts do not restart."""
+        """T of every eAxC, the last stamp and the last mark as a descriptor at the given time
+        sees them. The latest claimed times are unset after FORGET_CYCLES without a header claim,
+        and the last stamp STAMP_LIFE_CYCLES after its own claim, which inserts do not restart.
+        The last mark is kept until core reset."""
         old = self._old_at(when)
         last = self.last_entry
         if last is not None and when - last.first_time >= self.life_ns:
             last = None
         if self.last_claim is None or when - self.last_claim > self.forget_ns:
-            return View({}, last, True, old)
-        return View(self.latest, last, False, old)
+            return View({}, last, True, old, self.last_mark)
+        return View(self.latest, last, False, old, self.last_mark)
 
     # old pool
 
@@ -363,13 +366,18 @@ class Pool:
         return when - self.lag[lane]
 
     def _measure(self, lane: int, entry: Entry, when: float, listed=False):
-        """A placement by key, also in an insert: the lane has no mark pending and its deep search
-        ends. Unless the pool is old or the section is a listed entry insert, whose stamp carries
-        no lag, it takes the section's timing, and its entry claims and entry insert count end.
-        Returns whether the lane measured a lag."""
+        """A placement by key, also in an insert: the lane has no mark pending. A listed entry
+        insert carries no lag in its stamp, and a lane in deep search placed there stays in deep
+        search with its entry insert count set, as after its own. Any other placement ends deep
+        search, and unless the pool is old the lane takes the section's timing, and its entry
+        claims and entry insert count end. Returns whether the lane measured a lag."""
         self.cleared[lane] = when
+        if entry.entry and listed:
+            if lane in self.rejoining:
+                self.entry_inserted[lane] = True
+            return False
         self.rejoining.discard(lane)
-        if self._old_at(when) or (entry.entry and listed):
+        if self._old_at(when):
             return False
         self.lag[lane] = self._wrap(when - entry.stamp)
         self.lag_register[lane] = self.lag[lane]
@@ -404,17 +412,18 @@ class Pool:
 
     def _ahead(self, view: View, lane: int, expected: float, fork):
         """Whether the descriptor is expected more than STAMP_BAND cycles after the last stamp, or
-        there is none. A marked last stamp that counts as later for the lane is not earlier."""
+        there is none, and the last mark does not count as later for the lane."""
         last = view.last
-        if last is None:
-            return True
-        return self._before(last, expected, fork) and not self._marked(last, lane, fork)
+        if last is not None and not self._before(last, expected, fork):
+            return False
+        return not self._marked(view.mark, lane, fork)
 
     def _marked(self, entry: Entry, lane: int, fork):
-        """Whether the last stamp's entry mark counts as later for the lane: the header carries
-        another lane's mark, and the lane has had a mark pending since that claim, because it has
-        been neither placed by key nor granted a header claim of its own."""
-        if entry.mark is None or entry.mark == lane or entry.first_time <= self.cleared[lane]:
+        """Whether the last mark counts as later for the lane: the last claim that was not an
+        insert, or a later entry insert, carries another lane's mark, and the lane has had a mark
+        pending since that claim, because it has been neither placed by key nor granted a header
+        claim of its own."""
+        if entry is None or entry.mark is None or entry.mark == lane or entry.first_time <= self.cleared[lane]:
             return False
         return fork(entry.mark_on) if entry.mark_open else entry.mark_on
 
@@ -504,14 +513,14 @@ class Pool:
     def _head(self, key, sent: int, view: View, pushed: bool, lane: int, expected: float, fork):
         """A search or walk of a lane with a lag that reaches the head without a match or an
         insert to join. Where the last stamp is later than the descriptor's expected stamp, or
-        carries another lane's entry mark while the lane has a mark pending, the lane lags the
+        the last mark is another lane's entry mark while the lane has a mark pending, the lane lags the
         lane that claimed there, so it inserts its section (a pushed lane drops it). Otherwise it
         claims a header, refused by key, and for a pushed lane also by a time that is not later
         than the latest claimed time of its eAxC. The lanes' word buffers are not modelled, so
         neither is the gate under which a search whose buffer is full, or holds five words or
         more, ends with neither a claim nor an insert."""
         last = view.last
-        if last is not None and (self._later(last, expected, fork) or self._marked(last, lane, fork)):
+        if (last is not None and self._later(last, expected, fork)) or self._marked(view.mark, lane, fork):
             if pushed:
                 return "drop", "head"
             return ("refuse", None) if self._refused(key, sent, view.latest) else ("insert", None)
@@ -616,6 +625,7 @@ class Pool:
                           mark=mark, mark_on=mark_on, mark_open=mark_open)
             self.ring.append(entry)
             self.last_entry = entry
+            self.last_mark = entry
             self.position[lane] = len(self.ring)
             self.rejoining.discard(lane)
             self.pushed.discard(lane)
@@ -734,15 +744,16 @@ class Pool:
             else:
                 self.free_calls += 1
         if self.last_claim is not None and abs(when - self.last_claim - self.forget_ns) < self.margin_ns:
-            other = View(self.latest if view.forgotten else {}, view.last, not view.forgotten, view.old)
+            other = View(self.latest if view.forgotten else {}, view.last, not view.forgotten, view.old, view.mark)
             if search(start, self.freed, other) != decision:
                 self.forget_calls += 1
         if self.last_entry is not None and abs(when - self.last_entry.first_time - self.life_ns) < self.margin_ns:
-            other = View(view.latest, self.last_entry if view.last is None else None, view.forgotten, view.old)
+            other = View(view.latest, self.last_entry if view.last is None else None, view.forgotten, view.old,
+                         view.mark)
             if search(start, self.freed, other) != decision:
                 self.last_calls += 1
         if self._old_near(when):
-            other = View(view.latest, view.last, view.forgotten, not view.old)
+            other = View(view.latest, view.last, view.forgotten, not view.old, view.mark)
             if search(start, self.freed, other) != decision:
                 self.old_calls += 1
         return decision
@@ -900,9 +911,9 @@ class Pool:
     def _insert(self, delivery: Delivery, key, position: int, entry=False):
         """The lane claims a header for its section at the head and keeps its position, and its
         grant clears the lane's pending mark. The insert moves neither the latest claimed time nor
-        the last claimed key of its eAxC. An entry insert of a lane without a lag is anchored at
-        its own header and stands as the last stamp. While another expected lane has a lag its
-        header carries the lane's mark, which every other lane then has pending."""
+        the last claimed key of its eAxC, nor the last stamp. An entry insert of a lane without a
+        lag is anchored at its own header and stands as the last mark. While another expected lane
+        has a lag its header carries the lane's mark, which every other lane then has pending."""
         lane = delivery.lane
         when = delivery.time
         index = len(self.ring)
@@ -913,7 +924,7 @@ class Pool:
         self.cleared[lane] = when
         if entry:
             self.entry_inserted[lane] = True
-            self.last_entry = inserted
+            self.last_mark = inserted
         self.inserts.append(index)
         self.insert_log.append((lane, len(self.ring) - 1, delivery.time))
         self._claimed(delivery.time)

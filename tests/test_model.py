@@ -299,6 +299,7 @@ def _in_step(pool, lags):
     """The pool long after core reset: each lane has its lag in ns and none makes entry claims."""
     pool.rejoining.clear()
     pool.lag = list(lags)
+    pool.lag_register = [lag or 0.0 for lag in lags]
     return pool
 
 
@@ -488,7 +489,7 @@ def _spread(lane, k, when):
 def test_pool_lane_entering_ahead_makes_an_entry_insert_then_marks_its_claims():
     # Lanes 0, 1 and 3 are in step, and lane 2 enters 250 ns ahead of them at 5 us. Its first
     # section 53 is later than every time claimed of its eAxC and the other lanes have a lag, so
-    # lane 2 makes its entry insert of 53, which is marked and stands as the last stamp, and keeps
+    # lane 2 makes its entry insert of 53, which is marked and stands as the last mark, and keeps
     # its position. Its search for 54 finds nothing again, so it claims 54 at the head with lag 0
     # and marks its claims. Lane 0 inserts 51 on the entry insert's mark and 52 on the mark of 54,
     # lanes 1 and 3 joining each. The three lanes join the entry insert of 53 without a lag and take
@@ -541,10 +542,9 @@ def test_pool_leading_lane_claims_after_the_first_claim_of_another_lane():
 
 def test_pool_entry_claims_end_after_4096_cycles():
     # Lane 0 enters while lane 1 has a lag, so its first section is its entry insert, marked and
-    # the last stamp, and its claims in the 4,096 cycles from its first claim carry its entry mark.
-    # Once they end it still
-    # claims at the head, because the mark is its own. A lane alone after core reset never marks
-    # its claims.
+    # the last mark, and its claims in the 4,096 cycles from its first claim carry its entry mark.
+    # Once they end it still claims at the head, because the mark is its own. A lane alone after
+    # core reset never marks its claims.
     period = 0.904224
     pool = Pool(TopConfig(lane_enable=0x3), period)
     pool.rejoining = {0}
@@ -576,7 +576,7 @@ def test_pool_mark_pending_ends_with_a_placement_by_key():
 
 
 def test_pool_entry_mark_among_the_compares_makes_no_insert():
-    # Lane 0 loses section 1, whose header carries lane 1's entry mark. Only the last stamp's mark
+    # Lane 0 loses section 1, whose header carries lane 1's entry mark. Only the last mark
     # counts, so lane 0's search for section 2 passes section 1 and adds to section 2.
     pool = _in_step(Pool(TopConfig(lane_enable=0x3), 0.904224), [0, 0])
     pool.run([_spread(1, k, 100.0 * k) for k in range(3)] + [_spread(0, 0, 5.0)])
@@ -1027,6 +1027,51 @@ def test_pool_lane_entering_behind_the_leading_link_makes_an_entry_insert():
     assert pool.ring[34].key[5] == 34 and pool.ring[34].first_time == pool.ring[34].added[0].time
 
 
+def test_pool_entry_insert_leaves_the_last_stamp_to_a_leading_lane_with_a_lag():
+    # As above, but lane 0 leads with a lag of 789 ns and lane 2 with one of 1,089 ns. Lane 1's
+    # entry insert of section 30 carries its own count, 739 ns later than lane 0's expected stamps.
+    # It sets only the last mark, so lane 0 inserts its next section 33 on the mark and claims from
+    # 34 on, rather than insert every section that follows.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x7), period), [789.0, None, 1089.0])
+    pool.rejoining = {1}
+    deliveries = []
+    for k in range(60):
+        for lane, offset in ((0, 0.0), (1, 250.0), (2, 300.0)):
+            if (lane == 1 and k < 30) or (lane == 0 and k == 30):
+                continue
+            delivery = _spread(lane, k, 100.0 * k + offset)
+            delivery.section.key.eaxc = 7 if k == 30 else k % 7
+            deliveries.append(delivery)
+    pool.run(deliveries, rejoins=[(2950.0, 1)])
+    order = [e.key[5] for e in pool.ring]
+    assert sorted(order) == list(range(60)) and order[30:33] == [31, 32, 30]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30), (0, 33)]
+    assert pool.last_entry is pool.ring[-1] and pool.ring[-1].added[0].time == pool.ring[-1].first_time
+    assert all(sorted(e.added) == [0, 1, 2] for e in pool.ring if e.key[5] > 30)
+    assert pool.counters.section_drops == [0, 0, 0, 0] and pool.lag[1] == pytest.approx(1039.0)
+
+
+def test_pool_mark_pending_counts_after_the_last_stamp_is_forgotten():
+    # Lane 1's entry insert is the last mark, 20,000 cycles after the last claim, whose stamp is
+    # forgotten by then. Lane 0 last measured its lag 5,000 cycles before the insert, so it keeps
+    # its lag and has the mark pending, and at the head it inserts its section rather than claim
+    # there. Once its own insert is granted the mark no longer counts for it.
+    period = 0.904224
+    pool = _in_step(Pool(TopConfig(lane_enable=0x3, age_limit=300), period), [0, None])
+    pool.rejoining = {1}
+    pool.run([_spread(0, 0, 0.0)])
+    pool.lag_at[0] = pool.cleared[0] = 15000 * period
+    pool.run([_spread(1, 1, 20000 * period)])
+    assert pool.ring[1].entry and pool.last_mark is pool.ring[1] and pool.last_entry is pool.ring[0]
+    key = _spread(0, 2, 20010 * period).section.key.as_tuple()
+    view = pool.latest_at(20010 * period)
+    assert view.last is None and view.mark is pool.ring[1]
+    assert pool._head(key, pool.freed, view, False, 0, 20010 * period, lambda taken: taken) == ("insert", None)
+    pool.cleared[0] = 20010 * period
+    assert pool._head(key, pool.freed, view, False, 0, 20010 * period, lambda taken: taken) == ("claim", 2)
+
+
 def test_pool_join_of_an_entry_insert_measures_no_lag():
     # As above, up to lane 2's copy of section 30. Lane 2 joins lane 1's entry insert, stamped
     # with lane 1's own count, so it keeps its lag of 300 ns rather than take 50 ns from it.
@@ -1143,3 +1188,24 @@ def test_pool_lanes_entering_in_one_cycle_share_their_entry_insert():
     assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30), (0, 28), (0, 29)]
     assert all(sorted(e.added) == [0, 1, 3] for e in pool.ring if e.key[5] >= 30)
     assert pool.counters.section_drops == [0, 0, 0, 0]
+
+
+def test_pool_new_lane_that_joins_an_entry_insert_stays_in_deep_search():
+    # As above, but lane 3's first descriptor comes 20 ns after lane 1's, so it joins lane 1's entry
+    # insert of section 30. That counts as its own entry insert and it stays in deep search. Lane 1
+    # loses section 31, so lane 3 finds nothing for it and claims it at the head with lag 0, and it
+    # takes its lag of 20 ns from lane 1's claim of 32. Lane 0 joins the entry insert, and no
+    # section is sent twice or dropped.
+    pool = _in_step(Pool(TopConfig(lane_enable=0xB), 0.904224), [0, None, None, None])
+    pool.rejoining = {1, 3}
+    deliveries = [_spread(0, k, 100.0 * k + 250.0) for k in range(40)]
+    deliveries += [_spread(lane, k, 100.0 * k + (20.0 if lane == 3 else 0.0)) for k in range(30, 40)
+                   for lane in (1, 3) if not (lane == 1 and k == 31)]
+    pool.run(deliveries, rejoins=[(2950.0, 1), (2950.0, 3)])
+    order = [e.key[5] for e in pool.ring]
+    assert sorted(order) == list(range(40)) and order[28:32] == [30, 28, 31, 29]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.insert_log] == [(1, 30), (0, 28), (0, 29)]
+    assert [(lane, pool.ring[index].key[5]) for lane, index, _ in pool.joins] == [(3, 30), (0, 30)]
+    claim = next(e for e in pool.ring if e.key[5] == 31)
+    assert sorted(claim.added) == [0, 3] and claim.first_time == claim.added[3].time and claim.mark == 3
+    assert pool.lag[3] == pytest.approx(20.0) and pool.counters.section_drops == [0, 0, 0, 0]
