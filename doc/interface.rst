@@ -442,15 +442,15 @@ The eight deskew SRAMs form one pool of 2,048 words of 128 bits, interleaved by 
 
 Each lane has a position in the ring. A lane whose position is at the head is the leading lane: its descriptor or PRB claims new words there. Every other lane compares its descriptor's key (frame, subframe, slot, symbol, eAxC index, sectionId, rb, startPrbu and PRB count) with the section at its position, and adds its PRBs to that section's data words. Where the keys differ, the lane looks at the next three sections too. On a match it moves there, and passes the sections in between, which no longer wait for it. With no match within four compares the lane joins or makes an insert, or walks on (below). A section that is dropped is counted in ``SECTION_DROPS`` of that lane, and the lane's position stays where it was. A match found in the cycle in which the lane's next descriptor arrives comes too late for the section's words: the section is counted in ``SECTION_DROPS``, the lane stands after it, and the new descriptor is compared from there.
 
-Every section header carries a stamp, which tells a lane whose search finds nothing whether it lags the head or is level with it. The stamp is the core cycle (modulo 2^16) in which the claiming lane's descriptor arrived, less that lane's lag. A lane's lag is the cycle in which its descriptor arrived less the stamp of the section in which that descriptor placed it, measured at every placement by key (at its position, further on in a search or walk, in an insert, or in the cycle of its next descriptor). A lane forgets its lag 16,384 cycles after it last measured it or made a head claim other than an insert, whichever is later, and then counts as a lane without a lag (below). Its claims are still stamped with the forgotten lag until it takes a new one, and those of a lane that has entered the expected set with lag 0. A descriptor's expected stamp is its arrival cycle less the lane's lag: the stamp that its section carries if another lane claimed it. A stamp is later than the expected stamp where it exceeds it by more than 8 cycles. The 8 cycles cover the spread of a descriptor's arrival behind its link (word alignment and the clock crossing) and the drift of the links while a lag is kept (3.3 cycles in 16,384 cycles for links 200 ppm apart), and lie below the 12 cycles that a one-PRB section takes at line rate, so the next section of a link is always stamped later. The pool keeps the stamp of the last header claim that is not an insert, or is an entry insert (below), for 16,384 cycles after that claim, and other inserts do not restart that count. After that the pool has no last stamp, as after core reset.
+Every section header carries a stamp, which tells a lane whose search finds nothing whether it lags the head or is level with it. The stamp is the core cycle (modulo 2^16) in which the claiming lane's descriptor arrived, less that lane's lag. A lane's lag is the cycle in which its descriptor arrived less the stamp of the section in which that descriptor placed it, measured at every placement by key (at its position, further on in a search or walk, in an insert, or in the cycle of its next descriptor). A lane forgets its lag 16,384 cycles after it last measured it or made a head claim other than an insert, whichever is later, and then counts as a lane without a lag (below). Its claims are still stamped with the forgotten lag until it takes a new one, and those of a lane that has entered the expected set with lag 0. A descriptor's expected stamp is its arrival cycle less the lane's lag: the stamp that its section carries if another lane claimed it. A stamp is later than the expected stamp where it exceeds it by more than 8 cycles. The 8 cycles cover the spread of a descriptor's arrival behind its link (word alignment and the clock crossing) and the drift of the links while a lag is kept (3.3 cycles in 16,384 cycles for links 200 ppm apart), and lie below the 12 cycles that a one-PRB section takes at line rate, so the next section of a link is always stamped later. The pool keeps the stamp of the last header claim that is not an insert for 16,384 cycles after that claim, and inserts do not restart that count. After that the pool has no last stamp, as after core reset. The pool also keeps a last mark, which is set where the last header claim that is not an insert, or a later entry insert, carries an entry mark (below). It does not age, and only core reset clears it without a claim.
 
 Stamps are 16 bits, so a stamp 32,768 or more cycles old would read as a recent one. The pool is therefore old while the stamp of its tail section, which holds the oldest claim in the pool, is 16,384 or more cycles old (the cycle count less the stamp). When it turns old the pool records the head position. Once the tail has passed that position, the pool is no longer old where fewer than 12,288 cycles have passed since it was marked, and is otherwise marked again from the head position of that cycle. While the pool is old no lane uses a header's stamp: a compare gives no stamp evidence, only that of a later time of its eAxC, and a placement by key measures no lag. Only ``mac_ready`` can hold sections in the pool that long, because ``AGE_LIMIT`` is at most 4,095.
 
-A search that compares a section stamped later than its expected stamp has passed the place of its own section, which is therefore missing from the pool, and the lane inserts it (below), unless one of its next two compares, which come before that evidence is acted on, finds its section. A search that reaches the head without a match inserts its section too where the last stamp is later than the expected stamp. Otherwise the lane is level with the head or ahead of it: its section is not in the pool, the sections that it passed are ones that its own link lost, and it claims a new header at the head. A lane whose descriptor's expected stamp is more than 8 cycles later than the last stamp, or that finds no last stamp, does not compare the sections before the head at all: it goes to the open head section (or the head) at once, because none of them can be its own, and the compare there catches a claim of its section made meanwhile. A lane that lost sections while it led is therefore placed again by its first section after the loss. A lane whose key is among the inserts joins that insert instead. In the first cycle of a descriptor every lane at the head waits, because the pool checks its key against the inserts, the latest claimed times and the sections sent a cycle later. A head claim is refused where the section's key is that of the last section claimed for its eAxC or of one of the last four sections sent (below). A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC and never inserts, so its section is dropped otherwise.
+A search that compares a section stamped later than its expected stamp has passed the place of its own section, which is therefore missing from the pool, and the lane inserts it (below), unless one of its next two compares, which come before that evidence is acted on, finds its section. A search that reaches the head without a match inserts its section too where the last stamp is later than the expected stamp. Otherwise the lane is level with the head or ahead of it: its section is not in the pool, the sections that it passed are ones that its own link lost, and it claims a new header at the head. A lane whose descriptor's expected stamp is more than 8 cycles later than the last stamp, or that finds no last stamp, and that does not take the last mark as later (below), does not compare the sections before the head at all: it goes to the open head section (or the head) at once, because none of them can be its own, and the compare there catches a claim of its section made meanwhile. A lane that lost sections while it led is therefore placed again by its first section after the loss. A lane whose key is among the inserts joins that insert instead. In the first cycle of a descriptor every lane at the head waits, because the pool checks its key against the inserts, the latest claimed times and the sections sent a cycle later. A head claim is refused where the section's key is that of the last section claimed for its eAxC or of one of the last four sections sent (below). A lane whose position the tail has moved since its last placement claims only a section whose time is later than the latest claimed time of its eAxC and never inserts, so its section is dropped otherwise.
 
-A lane that has just entered the expected set has no lag and is in deep search: each of its searches compares from the oldest section in the pool, with no limit of four compares, until its first placement other than its own entry insert. A lane without a lag takes lag 0 with its first header claim. In deep search it claims at the head only a section whose time is later than the latest claimed time of its eAxC, or one whose time is not earlier where the search of that descriptor started at the lane's position, so compared every section in the pool, and passed no open head section other than an insert. Such a claim cannot repeat a section that is still in the pool. A lane that has forgotten its lag and not entered again since is not in deep search. It searches from its position with four compares and walks as a lane in step does, but it has no stamp evidence and does not go to the head at once. At the head it claims only where its first compare was at the head and it passed no open head section other than an insert, or where the section's time is later than the latest claimed time of its eAxC. A placement by key ends deep search also where it measures no lag (in an old pool or in an entry insert).
+A lane that has just entered the expected set has no lag and is in deep search: each of its searches compares from the oldest section in the pool, with no limit of four compares, until its first placement other than an entry insert, its own or another lane's. A lane without a lag takes lag 0 with its first header claim. In deep search it claims at the head only a section whose time is later than the latest claimed time of its eAxC, or one whose time is not earlier where the search of that descriptor started at the lane's position, so compared every section in the pool, and passed no open head section other than an insert. Such a claim cannot repeat a section that is still in the pool. A lane that has forgotten its lag and not entered again since is not in deep search. It searches from its position with four compares and walks as a lane in step does, but it has no stamp evidence and does not go to the head at once. At the head it claims only where its first compare was at the head and it passed no open head section other than an insert, or where the section's time is later than the latest claimed time of its eAxC. Any other placement by key ends deep search, also one in an old pool that measures no lag.
 
-Where another expected lane has a lag, a lane without a lag claims its first such section at the head as an insert instead, its entry insert, and an insert that it makes on a later time of its eAxC is an entry insert too. It keeps its position, stays without a lag (and in deep search), and its next search starts at its position again. The entry insert's header carries the lane's entry mark, and it stands as the pool's last stamp with a new 16,384-cycle count. Its stamp has no lag, so a placement in a listed entry insert, by a join or by a compare that matches its header, measures none. A lane that entered behind the others then finds its next section by key and measures its real lag, and a lane that entered ahead of them finds nothing again and claims at the head. A lane makes one entry insert until it next measures a lag, forgets its lag or enters the expected set again. A lane without a lag whose search reaches the head with its key among the inserts joins that insert. Where two such lanes ask for the entry insert of one section in the same cycle, both are granted it, and both stay in deep search. A search in deep search starts where the previous one was cut off by the next descriptor, and at the lane's position again after a search that reached the head and was refused there or made its entry insert. Where another expected lane has a lag, the new lane may run ahead of it with timing of its own, so its claims carry an entry mark for 4,096 cycles from its first claim, or until it first measures a lag. A lane has a mark pending from a granted marked claim or entry insert of another lane until its own next placement by key, header claim or granted insert, and while it has one it takes a marked last claim as stamped later than any expected stamp. The lanes behind an entering lane therefore insert the sections that they deliver before its entry insert, rather than claim them at the head past it, and a lane that leads inserts its next section after an entry insert and then claims again. The lanes behind a lane that entered ahead insert the sections that it lost, rather than pass its claims, and take over its timing as they find its sections by key.
+Where another expected lane has a lag, a lane without a lag claims its first such section at the head as an insert instead, its entry insert, and an insert that it makes on a later time of its eAxC is an entry insert too. It keeps its position, stays without a lag (and in deep search), and its next search starts at its position again. The entry insert's header carries the lane's entry mark and sets the last mark. It does not set the last stamp or restart its count, because its stamp is the lane's own count, which would read as later than the expected stamps of a leading lane whose lag is not 0. Its stamp has no lag, so a placement in a listed entry insert, by a join or by a compare that matches its header, measures none. A lane that entered behind the others then finds its next section by key and measures its real lag, and a lane that entered ahead of them finds nothing again and claims at the head. A lane makes one entry insert until it next measures a lag, forgets its lag or enters the expected set again. A lane without a lag whose search reaches the head with its key among the inserts joins that insert. A lane in deep search that is placed in another lane's listed entry insert, by a join or by a compare, takes it as its own entry insert: it stays in deep search, its entry insert is counted and its next search starts at its position. Where two lanes in deep search ask for the entry insert of one section in the same cycle, both are granted it in the same way. A search in deep search starts where the previous one was cut off by the next descriptor, and at the lane's position again after a search that reached the head and was refused there, or that ended in an entry insert. Where another expected lane has a lag, the new lane may run ahead of it with timing of its own, so its claims carry an entry mark for 4,096 cycles from its first claim, or until it first measures a lag. A lane has a mark pending from a granted marked claim or entry insert of another lane until its own next placement by key, header claim or granted insert. While it has one and the last mark is set, it takes the last stamp as later than any expected stamp, also where the pool has no last stamp, and it does not go to the head at once. The lanes behind an entering lane therefore insert the sections that they deliver before its entry insert, rather than claim them at the head past it, and a lane that leads inserts its next section after an entry insert and then claims again. The lanes behind a lane that entered ahead insert the sections that it lost, rather than pass its claims, and take over its timing as they find its sections by key.
 
 Between searches a lane keeps the headers of its position and of the sections after it at hand, so that its four compares need no SRAM read. Headers in the head, tail and reserved-section registers are at hand already. The lane reads the others one at a time into a cache of three headers, up to the third section after its position or until the cache holds three of them, and a new header replaces the one furthest from the position. A lane whose link lost up to three sections then finds its next section within a few cycles of its descriptor, with one header read where its position and the next three sections are all outside those registers. A lane holds up to six finished words while it searches, while its header or PRB claim waits, and while its oldest word waits for its pipe (below). A lane whose words outgrow that buffer sits out its section, which is counted once in ``SECTION_DROPS``. A search whose buffer holds five words or more makes no claim and no insert, because the lane would sit out a section that it claims and close it empty, and its section is dropped. Where that happens during its search, the search claims no header and makes no insert, and where it still ends in a match the lane adds nothing to the section. Where it happens after the lane was placed, the word that found the buffer full and the rest of the section are not added. Its earlier words are still added where their PRB was already claimed, and the other waiting words are not, as for a lane that leaves the expected set in the middle of a section. Either way, once its copy of the section has ended the lane stands after the section, as a lane that delivered it does. Where two lanes at the head deliver descriptors in the same cycle, the lower-numbered lane claims first and the other lane then compares with the section just claimed.
 
@@ -498,8 +498,6 @@ These cases are still lost or sent wrongly, and are known limitations of the rul
 - A copy whose key was corrupted on its link and that meets the conditions of an insert is sent as a section of its own, with that lane's samples. A corrupted time earlier than the latest time sent in full for its eAxC is refused.
 - The bound above holds only while no other section is missing from the pool.
 - A section that arrives again at the leading lane is refused only while it is the last section claimed for its eAxC or one of the last four sent, and at a lane that has just entered also where its time is earlier than the latest claimed time. Otherwise the lane claims it and it is sent a second time. This can happen where a link repeats a section after more than four others, for example of an eAxC that has several sections in one symbol.
-- A lane in deep search that joins another lane's entry insert, not in the cycle of its claim, leaves deep search at the position at which it entered. With its next descriptor it compares from there and walks, so it drops sections until the walk places it.
-- An entry insert is stamped with the entering lane's own count, while the other lanes' lags are measured from the stamps of the claims in the pool. Where the leading lane itself has a lag, as after a receive reset of the lane whose timing the others took, a lane with a lag can take the entry insert as stamped later than its expected stamps for up to the difference. The leading lane then inserts its next sections rather than claim them, and once four inserts are listed the next section is refused at every lane.
 - A lane whose search meets the buffer limit above drops its section. Where this is the first section after a return ahead of the others, the lanes behind insert it, and more than four such sections in a row are dropped at every lane.
 
 Configuration ring
