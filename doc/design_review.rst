@@ -154,9 +154,9 @@ The plan was reviewed against the requirements before design work, by working co
    * - P7
      - The window in which a second loss on the leading link is lost at every lane was stated as 2.7 us. It is the lag of the latest lane less that of the inserting lane plus the inserted section's length, up to 5.15 us.
      - low
-     - As built the pool holds four inserts, each until every expected lane has passed the section at which its lane stood, and a fifth section lost meanwhile is dropped at every lane (interface specification, section Deskew pool).
-     - ``leader_loss`` (at most two inserts at once); a fifth insert is not run
-     - open
+     - As built the pool holds four inserts, each until every expected lane has inserted or joined it or passed the section at which its lane stood, so an insert leaves the list a few cycles after its claim once the lagging lanes have joined it (interface specification, section Deskew pool). Four inserts that lanes are still to join at once are the limit.
+     - ``leader_loss`` (at most two inserts at once), ``leader_lost_long_frame`` (a frame of seven sections lost on the leading link, all seven inserted); four inserts still to be joined at once are not run
+     - passed for a long lost frame; the list's size open
    * - P8
      - The walk's header reads might add request terms to the pipe grant on the tail's read path, which has +35.0 ps routed on the 432.432 um die.
      - low

@@ -964,6 +964,19 @@ earlier layout never saw an insert. It touches ``ulc_deskew_pool``,
 ``ulc_pool_lane``, ``ulc_pool_pipe`` and ``ulc_pool_tail`` (run record
 pool-5).
 
+A seventh change keeps every stamp and lag that the pool compares within
+16,384 cycles of its claim, gives a lane without a lag an entry insert, and
+lets an insert leave the list once every lane has joined it, because eight
+directed runs failed on the signed-off RTL of pool-5: after a pause of 32,768
+to 65,535 cycles every claim was taken as an insert and sections were lost
+(``pause_after_burst``, ``pause_after_burst_drift``, ``pause_after_stall``), a
+lane that entered behind a section lost on the leading link sent sections
+twice (``entering_behind_loss``), a frame of seven sections lost on the
+leading link lost the last three (``leader_lost_long_frame``), and after a
+pause of 115 us with links 200 ppm apart a section went out with the leading
+lane alone (``drift_pause_loss`` with three seeds). It touches
+``ulc_deskew_pool`` and ``ulc_pool_lane`` (run record pool-6).
+
 The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
 434.16 by 234.9 um (101,984 um2; 70,818 um2 outside the four lanes), with a
 36.72 um band (section Top outline above).
@@ -1009,11 +1022,13 @@ Counting the four sections compared before the walk starts, a lane that lost ``d
      - 46
      - 33
 
-A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides two cycles after each compare, from the key and stamp it registered and then from a registered result, so the time and stamp compares stay off the search's and the claim's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
+A section that the leading link lost never enters the pool through that lane. A lane in step knows the order of its own link, and every link carries an eAxC's sections in time order. Where a compare shows a section of the lane's eAxC with a later time, the lane's section comes before that one on every link. The ring is in first-arrival order, so the lane's section is not at or after that section, it is not between the lane's position and that section (the lane compared them), and it is not before the lane's position, where the lane has passed everything. So it is missing, and the lane claims it at the head as an insert and keeps its position. The other lanes find it by key in a list of four inserts, which the pool compares with each lane's key, and join it. An entry stays until every expected lane has inserted or joined it, or has passed the section at which the inserting lane stood, so a lane that still has the section to deliver cannot make a second copy. The lagging lanes stand at one position for every section of a frame that the leading link lost, so without the joins no entry would leave the list before a fifth section of that frame was refused (``leader_lost_long_frame``). With them an entry leaves once the last lagging lane has joined it, a few cycles after the insert, and the list holds only the inserts that lanes are still to join. An insert earlier than the latest time of its eAxC among the sections sent in full is refused. That catches a copy whose time was corrupted to an earlier one, and a lane later than ``AGE_LIMIT``. A lane whose position the tail has moved makes no insert, since its position no longer tells what it has passed. Searches pass an insert without counting it, so a leading lane whose position fell on an insert still leads. The lane decides two cycles after each compare, from the key and stamp it registered and then from a registered result, so the time and stamp compares stay off the search's and the claim's paths, and an insert is claimed a few cycles after the descriptor while the lane still holds the section's first words.
 
-The same-eAxC reasoning needs a later section of the lane's eAxC among its four compares, which eight eAxCs in symbol order seldom give, and it cannot judge a search that reaches the head. Stamps give the same proof for any section. Each header carries the cycle in which the claiming lane's descriptor arrived, less that lane's lag, so the stamps follow the timing of one link. A lane measures its lag at every placement by key, and its descriptor's expected stamp is then the stamp that its section carries if it is in the pool, to within the spread of a descriptor's arrival behind its link. Where the lane compares a section stamped more than 8 cycles later than that, the section came after its own on the stamping link. Every link carries the sections in one order, so the lane's own section would lie before that one in the ring, and the lane compared everything from its position: the section is missing, and the lane inserts it. A search that reaches the head where the last stamp is at most 8 cycles later than the expected stamp is level with the head or ahead of it. Its section is not in the pool yet, and the sections that it passed came before its own on its link, so it lost them, and it claims at the head and passes them. Where the expected stamp is more than 8 cycles later than the last stamp, this holds before the lane compares anything, so it goes to the head at once and a lane that lost a frame while it led is placed again by its first section after the loss, with no walk (``leader_lost_frame_backpressure``). It still compares the open head section, which another lane may have claimed with its key in the cycles that the last stamp takes to reach the lane. The band must exceed the arrival spread, which is a word (2.8 cycles) for the start character's place in the word and a cycle of the clock crossing, and the drift between placements, and stay below the time between two sections of a link (12.4 cycles for one-PRB sections at line rate). Eight cycles meet both, and keep the drift of links 200 ppm apart within the band for 40,000 cycles without a placement.
+The same-eAxC reasoning needs a later section of the lane's eAxC among its four compares, which eight eAxCs in symbol order seldom give, and it cannot judge a search that reaches the head. Stamps give the same proof for any section. Each header carries the cycle in which the claiming lane's descriptor arrived, less that lane's lag, so the stamps follow the timing of one link. A lane measures its lag at every placement by key, and its descriptor's expected stamp is then the stamp that its section carries if it is in the pool, to within the spread of a descriptor's arrival behind its link. Where the lane compares a section stamped more than 8 cycles later than that, the section came after its own on the stamping link. Every link carries the sections in one order, so the lane's own section would lie before that one in the ring, and the lane compared everything from its position: the section is missing, and the lane inserts it. A search that reaches the head where the last stamp is at most 8 cycles later than the expected stamp is level with the head or ahead of it. Its section is not in the pool yet, and the sections that it passed came before its own on its link, so it lost them, and it claims at the head and passes them. Where the expected stamp is more than 8 cycles later than the last stamp, this holds before the lane compares anything, so it goes to the head at once and a lane that lost a frame while it led is placed again by its first section after the loss, with no walk (``leader_lost_frame_backpressure``). It still compares the open head section, which another lane may have claimed with its key in the cycles that the last stamp takes to reach the lane. The band must exceed the arrival spread, which is a word (2.8 cycles) for the start character's place in the word and a cycle of the clock crossing, and the drift between placements, and stay below the time between two sections of a link (12.4 cycles for one-PRB sections at line rate). Eight cycles meet both. Links 200 ppm apart drift by 3.3 cycles in 16,384 cycles, so a lane forgets its lag 16,384 cycles after it was last measured or confirmed by a claim at the head, and after a longer pause it searches as a lane without a lag (below) until its first placement by key measures the lag again (``drift_pause_loss``).
 
-A lane that enters the expected set has no lag, and its timing may differ from the stamps by up to the 2.7 us spread. It claims at the head only a section that cannot be in the pool: one with a time later than every time claimed for its eAxC, or one whose time is not earlier where its search compared the whole pool from the oldest section. Its searches resume where the last one was cut off, so that a lane that enters ahead reaches the head, but start again from the oldest section after a search that reached the head and was refused there, because its next section may lie anywhere in the pool (``entering_lane_repeat``). Its first claim gives it lag 0, and, where another lane already has a lag, its claims carry an entry mark for 4,096 cycles or until it is placed by key. A lane that has a mark pending, from a marked claim of another lane until its own next placement or claim, takes a marked last claim as later than its expected stamp. The lanes behind a lane that came back ahead therefore insert the sections that it lost rather than pass its claims (``leader_reset_start``, ``leader_reset_gap``), and their first placement on one of its sections takes over its timing. The mark is pending only until then, because after that the lane's lag is measured on the new timing, and a lane that leads never sees its own marks. Marks count only at the head and not in the four compares, where a marked section that the lane passes on its way to its own would otherwise start an insert.
+Stamps and the cycle count are 16 bits wide, and a difference of two stamps is read as signed, so no stamp may be compared with another that is 32,768 cycles or more away. The last stamp is forgotten 16,384 cycles after the claim that set it, on a count of its own, because inserts restart the idle count of the claimed times without setting the last stamp (``pause_after_burst``). A header's stamp is read against the lane's expected stamp, which follows the cycle count within its lag of 4,095 cycles at most. Sections enter the ring in claim order and leave within ``AGE_LIMIT`` (at most 4,095 cycles) unless the MAC holds them, so the pool watches only its oldest one: while the tail section's stamp is 16,384 cycles old or more, the pool is old and the lanes use no header stamp, until the tail has passed every section claimed before that moment, and again from the head of that moment if that took 12,288 cycles or more. Every section left then was claimed less than 12,288 cycles ago, and its stamp is younger than 16,384 cycles even with the largest lag (``pause_after_stall``).
+
+A lane that enters the expected set has no lag, and its timing may differ from the stamps by up to the 2.7 us spread. It claims at the head only a section that cannot be in the pool: one with a time later than every time claimed for its eAxC, or one whose time is not earlier where its search compared the whole pool from the oldest section. Its searches resume where the last one was cut off, so that a lane that enters ahead reaches the head, but start again from the oldest section after a search that reached the head and was refused there, because its next section may lie anywhere in the pool (``entering_lane_repeat``). Where another lane already has a lag, its first section that reaches the head is claimed as an insert, an entry insert: the lane keeps its position, stays without a lag, and its next search starts again from that position, which for a lane that has just entered is the oldest section. A lane that entered behind the leading link and whose first section the leading link lost then finds its next section in the pool by key and measures its real lag, where a first claim with lag 0 had sent it to the head past its own sections (``entering_behind_loss``). An entry insert is anchored at its own header, since the lane's position says nothing, and stays listed until the other lanes have joined or passed it. An insert whose anchor the tail has freed is anchored at its own header too, because a lagging lane a few cycles behind may still be on its way to it, and it leaves the list at the latest once the tail has sent it. A lane that entered ahead finds nothing with its next section either, and claims that one at the head. Its claim gives it lag 0, and, where another lane already has a lag, its claims and its entry insert carry an entry mark for 4,096 cycles or until it is placed by key. The entry insert marks the last claim, but its stamp, which is the lane's own count, does not become the last stamp, because it would read as later than every expected stamp of a leading lane whose lag is not 0. A lane that has just entered and is placed in another lane's entry insert goes on as after its own. A lane that has a mark pending, from a marked claim of another lane until its own next placement or claim, takes a marked last claim as later than its expected stamp. The lanes behind a lane that came back ahead therefore insert the sections that it lost rather than pass its claims (``leader_reset_start``, ``leader_reset_gap``), and their first placement on one of its sections takes over its timing. The mark is pending only until then or until the lane's own insert, because after that the lane's lag is measured on the new timing, and a lane that leads never sees its own marks. A leading lane that meets another lane's entry insert therefore inserts at most its next section and then claims as before. Marks count only at the head and not in the four compares, where a marked section that the lane passes on its way to its own would otherwise start an insert.
 
 A time earlier than the latest claimed one does not prove that a section was sent. A single frameId corrupted to a later value (its FCS is wrong, but the frame has already passed on) makes the real sections of that eAxC look earlier until their time passes it, and a stream that pauses for more than 128 frames comes back with a time that counts as earlier. Times therefore refuse a head claim only for lanes that may carry a section sent already: a lane whose position the tail has moved, which is later than ``AGE_LIMIT``, and a lane that has just entered. A late lane's section with the latest claimed time was claimed by the other lanes first, so for such a lane an equal time is refused too, and two sections of one eAxC and time are no longer sent twice. A lane in step finds every section that is still in the pool, and the keys of the last section claimed for each eAxC and of the last four sent catch a link that repeats a section.
 
