@@ -17,9 +17,9 @@ export ADDITIONAL_GDS = $(LANE_VIEWS)/../results/asap7/ulc_lane/base/6_final.gds
 # About twice as wide as tall: a strip of seven rows, the lanes, a band of
 # rows for the lane interface and the pool, the SRAMs, and a margin under the
 # MAC pins. The band is a whole number of 2.16 um grid steps.
-export DIE_AREA = 0 0 434.16 234.9
-export CORE_AREA = 0.216 0.27 433.944 234.63
-export INTERFACE_BAND = 36.72
+export DIE_AREA = 0 0 434.16 239.22
+export CORE_AREA = 0.216 0.27 433.944 238.95
+export INTERFACE_BAND = 41.04
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
