@@ -94,9 +94,9 @@ The plan was reviewed against the requirements before design work, by working co
    * - S2
      - A section lost on the leading link never enters the pool. The other three lanes find no match for it under a pure look-ahead rule and drop it, so it is lost from all four radio units.
      - high
-     - Every header carries a stamp of the claiming lane's timing, and each lane measures its lag behind it at every placement. A lagging lane in step that compares a section stamped after its descriptor's expected stamp, or one of its eAxC with a later time, or that reaches the head where the last claim was stamped after it, inserts the section at the head, and the other lanes join it by key. Four inserts can be in the pool at once (interface specification, section Deskew pool; plan, section "Deskew pool: walk and inserts").
-     - ``leader_loss`` (three inserts, six joins); ``leader_loss_interleaved`` (four lost sections of eight eAxCs); ``leader_loss_two``, ``leader_loss_pair_stream`` and ``leader_loss_near`` (two lost sections in a row, and a leader 27 words ahead); ``lagging_at_head`` and ``lagging_walk_at_head`` (the only section of its eAxC); ``loss``; ``corrupt_frame_id``
-     - passed in the runs of pool-5; a fifth insert at once is refused
+     - Every header carries a stamp of the claiming lane's timing, and each lane measures its lag behind it at every placement. A lagging lane in step that compares a section stamped after its descriptor's expected stamp, or one of its eAxC with a later time, or that reaches the head where the last claim was stamped after it, inserts the section at the head, and the other lanes join it by key. An insert leaves the list of four once every lane has joined or passed it, and stamps and lags are kept within 16,384 cycles, so pauses and MAC stalls leave them valid (interface specification, section Deskew pool; plan, section "Deskew pool: walk and inserts").
+     - ``leader_loss`` (three inserts, six joins); ``leader_loss_interleaved`` (four lost sections of eight eAxCs); ``leader_loss_two``, ``leader_loss_pair_stream`` and ``leader_loss_near`` (two lost sections in a row, and a leader 27 words ahead); ``lagging_at_head`` and ``lagging_walk_at_head`` (the only section of its eAxC); ``loss``; ``corrupt_frame_id``; ``leader_lost_long_frame`` (seven lost sections of one frame); ``drift_pause_loss`` (a section lost after a pause of 115 us at 200 ppm apart); ``entering_behind_loss`` (a lane entering behind a lost section)
+     - passed in the runs of pool-6; a fifth insert while four are still to be joined is refused
    * - S3
      - One lost frame (about 46 one-PRB sections) puts a lane's next section beyond a look-ahead of a few sections, and the lane stays shut out while traffic continues.
      - high

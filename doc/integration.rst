@@ -445,7 +445,7 @@ Known limitations
 These stay listed until a run closes them. Each has its figure in ``signoff/pending`` or in the run that found it.
 
 - In shift mode the raw resets are bounded like functional-mode raw resets, with no hold check and their paths through the synchronizers' bypass false. The scan shift simulation, which changes them at random on every shift cycle, is what shows that shift does not depend on them. Capture-mode timing of the raw resets is not constrained by any mode.
-- Mutants meet the bar with two to spare at the top and one at the lane: 28 of 30 caught over all modules at the top and 27 of 30 at the lane against 26, at the top 18 of 20 and at the lane 16 of 20 in control logic against 14 (sign-off run pool-5). At the top, mutants 5 (the noise meter's guard) and 16 (the weighting's zero beats) survive, and in control logic 95 (a placed lane's sit-out on a full word buffer) and 104 (a pool lane's lookahead read while its position is behind the tail). At the lane, 10 (a reset synchronizer's scan bypass), 23 (the unpacker's first-section flag at a frame end) and 30 (the weight requester's start on a section of no PRBs) survive, and in control logic 99 (the parser's terminate detect), 106, 107 and 109 (the ring node's handshake resets). Each needs a better test.
+- Mutants meet the bar with two to spare at the top and one at the lane: 28 of 30 caught over all modules at the top and 27 of 30 at the lane against 26, at the top 18 of 20 and at the lane 16 of 20 in control logic against 14 (sign-off run pool-6). At the top, mutants 5 (the noise meter's guard) and 16 (the weighting's zero beats) survive, and in control logic 95 (a placed lane's sit-out on a full word buffer) and 104 (a pool lane's lookahead read while its position is behind the tail). At the lane, 10 (a reset synchronizer's scan bypass), 23 (the unpacker's first-section flag at a frame end) and 30 (the weight requester's start on a section of no PRBs) survive, and in control logic 99 (the parser's terminate detect), 106, 107 and 109 (the ring node's handshake resets). Each needs a better test.
 - A section that the leading link lost is inserted by the lagging lanes, which tell it from sections lost on their own links by the header stamps and their lags. An insert leaves the pool's list of four once every lagging lane has joined it, and a fifth insert that meets four still to be joined is dropped at every lane. Stamps and lags are kept within 16,384 cycles, so pauses of any length and MAC stalls leave them valid (interface specification, section Deskew pool). An insert leaves the MAC port up to the leading lane's lead later than its place on the links. A lane that lost sections walks and adds again within the bound that the interface specification gives (section Deskew pool), for a walk that reads a header every 6 cycles. The walk's read interval is not bounded in congested pipes, and a pool lane's word buffer can overflow in legal traffic (plan, sections Pool lane word buffer and Deskew pool: walk and inserts). Such a lane sits out its section and counts it in ``SECTION_DROPS``. A lane that comes back ahead of the others adds again from its first section later than every time claimed for its eAxC. The interface specification states these rules and the cases in which a section is sent twice, refused or lost.
 - The Murphi model of the release's ordering rules does not contain the reserve step, by which a header claim that meets the open head section reserves that section's unclaimed rest. In the release that step is exercised by the directed runs ``header_claim``, ``header_claim_gap``, ``header_claim_wait``, ``header_claim_wait_lane0`` to ``header_claim_wait_lane2`` and ``header_claim_pair`` and by no model.
 - The fix that places a lane after a section it sat out also handles two lanes that claim at the head in the cycle in which a reservation is made, where the losing lane must then compare with the section just claimed. The directed run ``header_claim_pair`` reaches that path, and the claim probe of ``scripts/sim_claim_pair.sh`` shows lanes 1 and 3 placing their claims in the granting cycle.

@@ -595,7 +595,7 @@ The top is built around fixed shapes. From south to north:
      - 108.0 um
      - four lanes, 11.664 um channels between them
    * - interface band
-     - 34.56 um (16 steps of the 2.16 um grid)
+     - 41.04 um (19 steps of the 2.16 um grid)
      - the top's flops at the lanes' north pins, the pool's lane front ends
        and its wiring from the lanes to the pipes
    * - SRAMs
@@ -620,8 +620,8 @@ With the front ends over their lanes, the cut at the west edge of the deskew
 pairs carries lanes 0 and 1, about 1,100 wires, and the cut at the east edge
 the same for lanes 2 and 3. In the band M4 gives 20.8 tracks a micron and M6
 about 13 once its straps are taken out, and M2 is left to the cells, so the
-band holds about 34 east-west tracks a micron. A band of 36.72 um has 1,248
-tracks, so that traffic fills 88% of them. Where placement moves the front
+band holds about 34 east-west tracks a micron. A band of 41.04 um has 1,395
+tracks, so that traffic fills 79% of them. Where placement moves the front
 ends next to the pipes the same cut carries only the 141 ``smp_`` and
 ``sec_`` bits of each lane, and the rows left over hold pool logic.
 
@@ -673,8 +673,11 @@ lanes (run fix-1b), and a die of 427.68 by 232.74 um put them at 52.3%
 0.432 um), 101,984 um2, with a band of 36.72 um, 1.85 times as wide as tall,
 at 51.7% placed (run pool-2b). The lanes and the SRAM columns stay centred,
 so the extra width goes to the margins east and west of them, and the extra
-height to the band, where the pool's lane logic sits. The SRAMs start at
-y = 146.904 um.
+height to the band, where the pool's lane logic sits. The stamp and lag lifetimes and the entry inserts then took the placed cells
+and SRAMs to 53.3% of that die (run pool-6c), so the band grows by two grid
+steps to 41.04 um and the die is 434.16 by 239.22 um, 103,860 um2 (72,694 um2
+outside the lanes), at 51.6% placed (run pool-6d). The SRAMs start at
+y = 151.224 um.
 
 Macros
 ~~~~~~
@@ -978,8 +981,8 @@ lane alone (``drift_pause_loss`` with three seeds). It touches
 ``ulc_deskew_pool`` and ``ulc_pool_lane`` (run record pool-6).
 
 The lane's outline is 72.144 by 108 um (7,791.6 um2). The top's die is
-434.16 by 234.9 um (101,984 um2; 70,818 um2 outside the four lanes), with a
-36.72 um band (section Top outline above).
+434.16 by 239.22 um (103,860 um2; 72,694 um2 outside the four lanes), with a
+41.04 um band (section Top outline above).
 
 Deskew pool: walk and inserts
 -----------------------------

@@ -118,3 +118,9 @@ pool-5f,8c743c1 (carry-select stamp and time differences),ulc_top,final,-22.2 (f
 pool-5g,d0e6c24 (registered claim requests),ulc_top,cts,-125.2 (flow; stopped),not recorded,not read,not read,not run,not recorded,not run,not read,101984,not read
 pool-5h,bde74fe (insert list declared ahead of the lanes),ulc_top,final,-79.9 (flow),-181.1,not read,not read,+24.3 (SS flow),not recorded,not run,90824 (synthesized),101984,not read
 pool-5i,45220d3 (head checks from the key register),ulc_top,final,+13.6 (flow),0.0,+144.9 (flow),+144.9 (flow),+12.4 (FF flow),not recorded,0 (router),84235 (synthesized),101984,not read
+lane-run-21,7b25626 (ring_clk pin up to 100 ps early in shift hold repair),ulc_lane,final,+20.9 (flow),0.0,+153.6 (flow),+105.8 (flow),+8.2 (FF flow),not recorded,0 (router),24368 (synthesized),7791.6,57.6
+pool-5j,4f050db (pool-5 RTL) with the views of lane run 21,ulc_top,final,+31.4 (flow),0.0,+166.3 (flow),+166.3 (flow),+10.4 (FF flow),not recorded,0 (router),83832 (synthesized),101984,not read
+pool-6a,73a06af (stamp and lag lifetimes; entry inserts; inserts retired on joins),ulc_top,final,+25.6 (flow),0.0,+185.2 (flow),+185.2 (flow),+11.8 (FF flow),not recorded,0 (router),86115 (synthesized),101984,53.0
+pool-6b,f9bda90 (insert anchor moved to its own header when freed),ulc_top,final,-99.2 (flow),-197.6,not read,not read,+10.9 (FF flow),not recorded,not read,not read,101984,not read
+pool-6c,4645069 (entry insert sets the last mark only; new lane kept in deep search),ulc_top,final,+25.3 (flow),0.0,+161.9 (flow),+161.9 (flow),+11.5 (FF flow),not recorded,0 (router),90202 (synthesized),101984,53.3
+pool-6d,2f3a119 (band 41.04 um; RTL of 4645069),ulc_top,final,+43.8 (flow),0.0,+199.5 (flow),+199.5 (flow),+11.0 (FF flow),not recorded,0 (router),90202 (synthesized),103860,51.6

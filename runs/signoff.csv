@@ -24,16 +24,16 @@ ulc_top,bench_eb_high_water_lane2,1
 ulc_top,bench_eb_high_water_lane3,1
 ulc_top,bench_mre_per_s,1221.1
 ulc_top,bench_pool_high_water,666
-ulc_top,cell_area_um2,15750.6
-ulc_top,core_area_um2,101648
-ulc_top,die_area_um2,101984
-ulc_top,excepted_endpoints,34448
+ulc_top,cell_area_um2,15932.5
+ulc_top,core_area_um2,103522
+ulc_top,die_area_um2,103860
+ulc_top,excepted_endpoints,34742
 ulc_top,exceptions,16
-ulc_top,hold_slack_ns,0.011416
+ulc_top,hold_slack_ns,0.010304
 ulc_top,max_delays_ns,0.7
 ulc_top,period_ns,0.904224
-ulc_top,power_mw,147.114
-ulc_top,setup_slack_ns,0.018773
-ulc_top,synth_cells,84215
-ulc_top,timed_endpoints,84245
-ulc_top,wire_length_um,1.39058e+06
+ulc_top,power_mw,147.243
+ulc_top,setup_slack_ns,0.046513
+ulc_top,synth_cells,90182
+ulc_top,timed_endpoints,84980
+ulc_top,wire_length_um,1.36473e+06
